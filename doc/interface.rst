@@ -1,0 +1,374 @@
+Rakvere-RTMR interface reference
+================================
+
+Every port of both levels and every register is listed here, with the
+behaviour that a testbench needs. The units behind them are described in the
+specification.
+
+Top ports
+---------
+
+``<i>`` is the lane, 0 to 3. The PHY ports lie on the south edge in the
+quad's order, each lane's group below that lane. ``tx_clk`` enters in the
+channel between lanes 1 and 2. The other ports lie on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``tx_clk``
+     - in
+     - 1
+     -
+     - transmit clock, 1.25 GHz
+   * - ``tx_rst_n``
+     - in
+     - 1
+     - async
+     - transmit reset, active low
+   * - ``rx_clk<i>``
+     - in
+     - 1
+     -
+     - recovered clock of lane ``i``, 1.25 GHz within 5,600 ppm
+   * - ``rx_rst_n<i>``
+     - in
+     - 1
+     - async
+     - receive reset of lane ``i``, active low
+   * - ``phy<i>_rx_data``
+     - in
+     - 8
+     - ``rx_clk<i>``
+     - receive raw word, bit 0 first
+   * - ``phy<i>_rx_status``
+     - in
+     - 3
+     - ``rx_clk<i>``
+     - bit 0 valid, bit 1 CDR lock, bit 2 electrical idle
+   * - ``phy<i>_tx_data``
+     - out
+     - 8
+     - ``tx_clk``
+     - transmit raw word, bit 0 first
+   * - ``phy<i>_tx_ctrl``
+     - out
+     - 4
+     - ``tx_clk``
+     - bit 0 valid, bit 1 electrical idle, bit 2 LFPS, bit 3 10 GT/s
+   * - ``axi_awvalid``, ``axi_awready``
+     - in, out
+     - 1
+     - ``tx_clk_div2``
+     - write address handshake
+   * - ``axi_awaddr``
+     - in
+     - 12
+     - ``tx_clk_div2``
+     - write byte address
+   * - ``axi_wvalid``, ``axi_wready``
+     - in, out
+     - 1
+     - ``tx_clk_div2``
+     - write data handshake
+   * - ``axi_wdata``
+     - in
+     - 32
+     - ``tx_clk_div2``
+     - write data
+   * - ``axi_wstrb``
+     - in
+     - 4
+     - ``tx_clk_div2``
+     - byte strobes
+   * - ``axi_bvalid``, ``axi_bready``
+     - out, in
+     - 1
+     - ``tx_clk_div2``
+     - write response handshake
+   * - ``axi_bresp``
+     - out
+     - 2
+     - ``tx_clk_div2``
+     - ``OKAY`` or ``SLVERR``
+   * - ``axi_arvalid``, ``axi_arready``
+     - in, out
+     - 1
+     - ``tx_clk_div2``
+     - read address handshake
+   * - ``axi_araddr``
+     - in
+     - 12
+     - ``tx_clk_div2``
+     - read byte address
+   * - ``axi_rvalid``, ``axi_rready``
+     - out, in
+     - 1
+     - ``tx_clk_div2``
+     - read data handshake
+   * - ``axi_rdata``
+     - out
+     - 32
+     - ``tx_clk_div2``
+     - read data
+   * - ``axi_rresp``
+     - out
+     - 2
+     - ``tx_clk_div2``
+     - ``OKAY`` or ``SLVERR``
+   * - ``axi_phase``
+     - out
+     - 1
+     - ``tx_clk``
+     - high in the first ``tx_clk`` cycle of each ``tx_clk_div2`` cycle
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - reset synchronizers follow their ports
+   * - ``scan_en``
+     - in
+     - 1
+     - static in ``func``
+     - scan shift enable, opens every clock gate
+   * - ``scan_in``
+     - in
+     - 10
+     - chain clock
+     - chains 0 to 7 are the lanes' (lane ``i`` has ``2i`` on ``tx_clk`` and
+       ``2i+1`` on ``rx_clk<i>``), 8 and 9 the top's own on ``tx_clk``
+   * - ``scan_out``
+     - out
+     - 10
+     - chain clock
+     - as ``scan_in``. Tied low in the RTL
+
+AXI4-Lite is sampled on the rising edge of the top's ``tx_clk_div2``.
+``axi_phase`` is the only way for the fabric to find that edge: the fabric's
+625 MHz clock must rise in the ``tx_clk`` cycles in which ``axi_phase`` is
+high, seen two ``tx_clk`` cycles after launch.
+
+Lane ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``rx_clk``, ``rx_rst_n``
+     - in
+     - 1
+     -
+     - as at the top, south edge
+   * - ``phy_rx_data``, ``phy_rx_status``
+     - in
+     - 8, 3
+     - ``rx_clk``
+     - as at the top, south edge
+   * - ``phy_tx_data``, ``phy_tx_ctrl``
+     - out
+     - 8, 4
+     - ``tx_clk``
+     - as at the top, south edge
+   * - ``tx_clk``, ``tx_rst_n``
+     - in
+     - 1
+     -
+     - as at the top, north edge
+   * - ``div_sync``
+     - in
+     - 1
+     - ``tx_clk``
+     - divider start pulse from the top, registered once
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - chain clock
+     - chain 0 on ``tx_clk``, chain 1 on ``rx_clk``. Outputs tied low in the RTL
+   * - ``rxq_valid``
+     - out
+     - 1
+     - ``tx_clk_div4``
+     - a lane word is on ``rxq_word``
+   * - ``rxq_word``
+     - out
+     - 40
+     - ``tx_clk_div4``
+     - lane word read from the elastic buffer
+   * - ``rxq_fill``
+     - out
+     - 5
+     - ``tx_clk_div4``
+     - elastic buffer fill as the read side sees it
+   * - ``rxq_skp_seq``
+     - out
+     - 4
+     - ``tx_clk_div4``
+     - number of the last SKP set read, moves with its marker word
+   * - ``rxq_skp_event``
+     - out
+     - 2
+     - ``tx_clk_div4``
+     - bit 0 a SKP word was inserted, bit 1 one was deleted, for one cycle
+   * - ``rxq_skp_cmd_valid``
+     - in
+     - 1
+     - ``tx_clk_div4``
+     - a SKP command for this lane
+   * - ``rxq_skp_cmd_insert``
+     - in
+     - 1
+     - ``tx_clk_div4``
+     - 1 insert, 0 delete
+   * - ``rxq_skp_cmd_seq``
+     - in
+     - 4
+     - ``tx_clk_div4``
+     - number of the SKP set that the command applies to
+   * - ``txq_valid``
+     - in
+     - 1
+     - ``tx_clk_div4``
+     - a lane word is on ``txq_word``
+   * - ``txq_word``
+     - in
+     - 40
+     - ``tx_clk_div4``
+     - lane word to transmit
+   * - ``ctl_rate_10g``
+     - in
+     - 1
+     - ``tx_clk_div2``
+     - 1 for 10 GT/s, 0 for 5 GT/s
+   * - ``ctl_x2``
+     - in
+     - 1
+     - ``tx_clk_div2``
+     - x2, fill band off
+   * - ``ctl_tx_idle``
+     - in
+     - 1
+     - ``tx_clk_div2``
+     - transmit electrical idle
+   * - ``ctl_tx_lfps``
+     - in
+     - 1
+     - ``tx_clk_div2``
+     - transmit LFPS
+   * - ``ctl_u3``
+     - in
+     - 1
+     - ``tx_clk_div2``
+     - U3, datapath clock gates closed
+   * - ``sts_locked``
+     - out
+     - 1
+     - ``tx_clk_div2``
+     - the aligner is locked, synchronized
+   * - ``sts_cdr_lock``
+     - out
+     - 1
+     - ``tx_clk_div2``
+     - ``phy_rx_status[1]``, synchronized
+   * - ``sts_elec_idle``
+     - out
+     - 1
+     - ``tx_clk_div2``
+     - ``phy_rx_status[2]``, synchronized
+
+Every lane output comes from a register and every lane input lands on one.
+The ``ctl_*`` and ``sts_*`` ports belong to the /2 gate that never closes in
+U3. All lane-to-top crossings are single ``tx_clk_div4`` (``rxq_*``,
+``txq_*``) or ``tx_clk_div2`` (``ctl_*``, ``sts_*``) cycles.
+
+Registers
+---------
+
+Addresses are byte addresses. Unlisted addresses answer ``SLVERR``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x52544D52``
+     - design identifier
+   * - ``0x004``
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``enable``, bit 1 ``x2``, bit 2 ``flip``, bit 3 ``allow_10g``,
+       bit 4 ``map_sel``
+   * - ``0x008``
+     - ``LANE_MAP``
+     - RW
+     - 0
+     - bits ``2j+1:2j`` source receive lane of transmit lane ``j``, bits
+       ``8+j`` transmit lane ``j`` in use. Used while ``CTRL.map_sel`` is set
+   * - ``0x00C``
+     - ``LINK_CMD``
+     - WO, reads 0
+     -
+     - bits 1:0 request in U0: 1 U1, 2 U2, 3 U3
+   * - ``0x010``
+     - ``LINK_STATUS``
+     - RO
+     -
+     - bits 2:0 tracker state, bit 4 10 GT/s, bit 5 host pair deskewed, bit 6
+       connector pair deskewed, bits 11:8 lanes locked, bits 15:12 lanes in
+       electrical idle, bits 19:16 lanes with CDR lock
+   * - ``0x014``
+     - ``DESKEW``
+     - RO
+     -
+     - bits ``8i+4:8i`` delay ``d`` of lane ``i``
+   * - ``0x018``
+     - ``FILL``
+     - RO
+     -
+     - bits ``8i+4:8i`` elastic fill of lane ``i``
+   * - ``0x020 + 4i``
+     - ``ERRORS<i>``
+     - RO, clear on write
+     - 0
+     - bits 15:0 words with the error flag, bits 23:16 parity errors, bits
+       31:24 deskew range errors, each saturating
+   * - ``0x030 + 4i``
+     - ``SKP<i>``
+     - RO, clear on write
+     - 0
+     - bits 15:0 SKP words inserted, bits 31:16 deleted, each saturating
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+* A read and a write waiting in the same cycle: the write is served first,
+  so the read returns the written value.
+* A write to ``CTRL`` or ``LANE_MAP`` takes effect in the cycle of the write
+  response, and the next read returns it.
+* A write to a counter clears the whole register, whatever the data and
+  strobes. An increment in the cycle of the clear is lost. A read in the cycle
+  of an increment returns the value before it.
+* ``LINK_CMD`` outside U0 is ignored. A second request before the first has
+  been acted on replaces it.
+* A lane's elastic buffer receives SKP commands from the coordinator only in
+  x2 and acts on its fill band only in x1, so the two never meet.
