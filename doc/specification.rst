@@ -268,10 +268,11 @@ The elastic buffer holds ``ELASTIC_DEPTH`` lane words (16, within 12 to 24).
 The write side runs on ``rx_clk_div4`` and the read side on ``tx_clk_div4``.
 
 Pointers count modulo ``2*ELASTIC_DEPTH`` in a reflected Gray code. For a
-depth ``D`` the count ``p`` is coded as the 5-bit Gray code of ``p + o`` with
-``o = 16 - D``, so the codes used are centred in the 32 codes and the step
-from the last code back to the first changes one bit, as every other step
-does. Only these pointers cross between the sides, each through a two-flop
+depth ``D`` the count ``p`` is coded as the ``N``-bit Gray code of ``p + o``,
+where ``N`` is the smallest width with ``2^N >= 2*D`` and
+``o = 2^(N-1) - D``. The codes used are then centred in the ``2^N`` codes, and
+the step from the last code back to the first changes one bit, as every other
+step does (5 bits and ``o = 0`` for the planned depth of 16). Only these pointers cross between the sides, each through a two-flop
 synchronizer. A word is read only after the synchronized write pointer shows
 it written, so the data crossing is qualified by the pointer.
 
