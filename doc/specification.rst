@@ -650,3 +650,343 @@ Chains never cross a clock port, and none ends on a synchronizer's first
 stage. The lane has two chains (0 on ``tx_clk``, 1 on ``rx_clk``) and the top
 has two of its own on ``tx_clk``. Scan ports are declared in the RTL with
 their outputs tied low, and the layout flow swaps and stitches the flops.
+
+Latency
+-------
+
+The x1 latency is counted for each bit, from the cycle in which the bit is
+at the receive pins to the cycle in which the same bit is at the transmit
+pins, less the time that its lane word waits in the elastic buffer. The wait
+runs from the edge at which the aligner writes the word to the edge at which
+the read side loads it into the read register, so the read register's own
+cycle is part of the count. The count is made for the worst-placed bit, which
+waits longest for the rest of its raw word, for the rest of its lane word at
+the worst header or comma offset, and for its place in the transmit raw word.
+Cycles are ``tx_clk_div4`` cycles of 3.2 ns, and a quarter cycle is one
+``tx_clk`` or ``rx_clk`` cycle. The receive part of the count is at most 19
+``rx_clk`` cycles, so a receive clock 5,600 ppm slow adds less than 0.03
+cycle, which is left out.
+
+.. list-table:: x1 latency of the worst-placed bit, in ``tx_clk_div4`` cycles (derived from the register stages below)
+   :header-rows: 1
+
+   * - stage
+     - 10 GT/s
+     - 5 GT/s
+   * - receive pin register
+     - 0.25
+     - 0.25
+   * - rest of the raw word (three bytes at 10 GT/s, one empty ``rx_clk`` cycle at 5 GT/s)
+     - 0.75
+     - 0.25
+   * - gather into the raw word register
+     - 0.25
+     - 0.25
+   * - rest of the lane word, at the worst offset
+     - 1.00
+     - 3.00
+   * - aligner, descrambler and decoder, written to the elastic buffer
+     - 1.00
+     - 1.00
+   * - elastic buffer read register and crossbar, to the lane input register
+     - 1.00
+     - 1.00
+   * - encoder, scrambler and gearbox
+     - 1.00
+     - 1.00
+   * - bits held in the gearbox ahead of the word
+     - 2.00
+     - 1.00
+   * - serializer ``tx_clk_div2`` register
+     - 0.50
+     - 0.50
+   * - transmit pin register, after the bytes ahead of the bit
+     - 0.25
+     - 0.75
+   * - total
+     - 8.00
+     - 9.00
+   * - limit
+     - 12
+     - 12
+
+At 10 GT/s the worst bit is the first data bit of a lane word whose 32 data
+bits start in the first byte of one raw word and end in the next. At 5 GT/s
+it is the first code bit of a lane word of four symbols (40 code bits) that
+starts in the second byte of a raw word and ends in the third raw word after
+it. A bit further into its lane word waits less for the rest of the word and
+as much longer for its place in the transmit stream, so the first bit of a
+word is the worst one.
+
+The bits held in the gearbox follow from its start. At 10 GT/s the gearbox
+starts on a first word of 36 bits and a second of 32, sends 32 bits and keeps
+36. Each block header adds 4 bits, and the read credit withholds one read in
+every 33 cycles, so a word arriving at the gearbox finds 32 to 64 bits ahead
+of it. At 5 GT/s a lane word of four symbols arrives every 2.5 cycles and
+finds 12 to 24 bits ahead of it.
+
+At 5 GT/s a data word that the aligner closes early, before an ordered set,
+costs the read credit only its counted symbols, so it is read sooner than its
+bits are sent and waits one raw word longer in the gearbox. The worst bit of
+such a word takes 10.0 cycles next to a SKP ordered set, and up to 11.0 cycles
+where ordered sets follow each other within a few words or open the traffic.
+This time is taken from the word's wait in the elastic buffer, so the delay
+of the stream from pin to pin does not grow.
+
+The count rests on these choices of the RTL:
+
+* The raw word register takes the last byte of its period straight from the
+  pin register. A further gather register would add 0.25 cycle.
+* The aligner writes a lane word at the ``rx_clk_div4`` edge after the raw
+  word that completes it. A word closed early is written after the raw word
+  that completes the first symbol of the ordered set.
+* The gearbox counts the word that it takes in together with the bits that it
+  holds when it decides to start. Counting the held bits alone would raise the
+  level by one raw word and every total above by one cycle, to 12.0 cycles at
+  5 GT/s with closely spaced ordered sets.
+* The read credit has reached its limit of 64 bits when reading starts, which
+  it does while the buffer fills to half.
+* The serializer's ``tx_clk_div2`` register takes the first half of a raw
+  word at the first ``tx_clk_div2`` edge after the raw word is loaded.
+
+The testbench's ``latency`` run measures the count and reports the larger of
+the two rates as ``x1_latency_cycles`` (see Test plan).
+
+Reset lengths
+-------------
+
+Every reset synchronizer asserts asynchronously, including the copies of the
+transmit reset on each lane's ``rx_clk`` and of the receive reset on
+``tx_clk``. At the next edge of its root clock the synchronizer's output sets
+the holds that keep its domains in reset, and the logic behind a hold is
+cleared by synchronous resets at the edges of its own clock. A hold ends only
+after the release sequence below and at an edge of its own divided clock, so
+every divided domain sees edges in reset after the port rises, even one that
+saw none before. While ``tx_rst_n`` is low the top's gates open in every
+``tx_clk`` cycle and each lane's transmit datapath gates stay open, in U3 as
+well. The receive phase counter of lane i stops while ``rx_rst_n<i>`` is low,
+so that lane's ``rx_clk_div4`` logic is cleared by the edges that follow the
+release. A receive reset in U3 leaves the lane's transmit datapath gates
+closed, and the read side of that lane's elastic buffer then stays held in
+reset until U3 ends, because its hold is released only at a ``tx_clk_div4``
+edge that its gate passes.
+
+The minimum length of a reset is the time in which every register that it
+clears before release sees an edge of its clock with the reset asserted while
+the port is still low, counted with every clock at its slowest period, the
+phase counters in their worst phase and U3 in force. The reset's own clock
+and the clock of the other side of the elastic buffer must run during that
+time, ``rx_clk<i>`` while ``rx_rst_n<i>`` is low included.
+
+.. list-table:: Clearing while a reset is asserted (worst case, derived)
+   :header-rows: 1
+
+   * - what is cleared
+     - ``tx_rst_n``
+     - ``rx_rst_n<i>``
+   * - reset synchronizers on every root clock (two flops, asserted without a clock)
+     - 0
+     - 0
+   * - holds set at the first root-clock edge
+     - 0.80 ns (1 ``tx_clk``)
+     - 0.80 ns (1 ``rx_clk``)
+   * - the top's ``tx_clk_div2`` and ``tx_clk_div4`` logic (register file and AXI4-Lite slave, tracker, deskew, SKP coordination), whose gates open in every cycle during reset
+     - 1.60 ns (2 ``tx_clk``)
+     - none
+   * - lane ``tx_clk_div2`` logic (``ctl_*``, ``sts_*`` and the transmit side of the status synchronizers)
+     - 2.40 ns (3 ``tx_clk``)
+     - none
+   * - lane ``tx_clk_div4`` logic at the next ``tx_clk_div4`` edge (elastic read side, lane input, encoder, gearbox, and for a receive reset the read side alone)
+     - 4.00 ns (5 ``tx_clk``)
+     - 4.00 ns (5 ``tx_clk``) outside U3, at U3 exit in U3
+   * - lane ``rx_clk_div4`` logic (elastic write side for a transmit reset, with the raw word and aligner for a receive reset), the gate reopening at its next phase in U3
+     - 7.24 ns (9 ``rx_clk``)
+     - after release, while the hold lasts
+   * - derived minimum
+     - 7.24 ns, 10 ``tx_clk`` cycles
+     - 4.00 ns, 6 ``rx_clk`` cycles at 0.7955 ns
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - own clock
+     - derived
+     - minimum
+     - margin
+   * - ``tx_rst_n``
+     - ``tx_clk``, 0.8 ns
+     - 10 cycles
+     - 16 cycles (12.8 ns)
+     - 6 cycles (4.8 ns)
+   * - ``rx_rst_n<i>``
+     - ``rx_clk<i>``, 0.7955 to 0.8045 ns
+     - 6 cycles
+     - 16 cycles (12.7 ns at the fastest receive clock)
+     - 10 cycles (8.0 ns)
+
+The margin of the transmit reset is more than one ``rx_clk_div4`` cycle, which
+covers a receive gate that opens one phase late. With 16 cycles every
+``tx_clk_div4`` domain sees at least three edges in reset. The holds keep each
+domain in reset after the port rises until its release below, so a shorter
+pulse that reaches the synchronizers clears the logic as well, but only the
+stated length is verified. Both resets may be asserted and released together
+or in either order.
+
+.. list-table:: Release after the port rises (derived)
+   :header-rows: 1
+
+   * - event
+     - ``tx_rst_n``
+     - ``rx_rst_n<i>``
+   * - synchronizers release
+     - 2 ``tx_clk`` cycles
+     - 2 ``rx_clk`` cycles
+   * - ``div_sync`` issued in the top counter's last phase, then registered in each lane
+     - at most 4 and 1 more ``tx_clk`` cycles
+     - not issued
+   * - divided-clock logic released, eight ``tx_clk`` cycles after the registered ``div_sync`` and on a ``tx_clk_div4`` edge
+     - within 16 ``tx_clk`` cycles (12.8 ns)
+     - receive ``rx_clk_div4`` logic within 14 ``rx_clk`` cycles
+   * - ``axi_phase`` starts
+     - with the first ``div_sync``, within 8 ``tx_clk`` cycles
+     - unaffected
+   * - AXI4-Lite ready signals may rise
+     - within 16 ``tx_clk`` cycles (12.8 ns)
+     - unaffected
+   * - elastic buffer writes again, after the read side's ready reaches the write side
+     - within 20 ``tx_clk_div4`` cycles (64 ns)
+     - within 20 ``tx_clk_div4`` cycles, and only once the aligner has locked
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - cleared
+     - kept running
+   * - ``tx_rst_n``
+     - The whole transmit side of the top and the lanes: clock generation, which
+       issues ``div_sync`` again, the register file and its AXI4-Lite slave, the
+       tracker (to disabled), deskew with its presence arrays, SKP coordination,
+       and in each lane the control and status registers, the lane input,
+       encoder, gearbox and serializer. Each elastic buffer is emptied through
+       its read side. Its write side sees the reset through its own
+       synchronizer, holds its pointer at the initial value and drops words
+       until the read side's ready returns.
+     - The receive side of every lane. The aligners keep their lock at
+       5 GT/s. At 10 GT/s they lose it, because ``ctl_rate_10g`` returns to
+       its reset value of 5 GT/s and lock ends on a rate change.
+   * - ``rx_rst_n<i>``
+     - Lane i's receive logic: gather, raw word, aligner and the elastic write
+       side. The lane is marked unlocked (``sts_locked`` falls). The
+       elastic buffer is emptied through the read side's copy of the reset,
+       which also drops the lane's queued SKP commands and restarts its SKP
+       set count.
+     - The top and the other lanes, and the transmit side of lane i. The
+       transmit lane that lane i feeds receives no valid words until the
+       buffer refills. In x2 the deskew of the pair measures again when the
+       lane's markers return at another offset (see Deskew). SKP
+       coordination records the offset between the pair's numberings again
+       when the pair's markers next leave the delay lines together.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low, and
+  ``axi_bvalid`` and ``axi_rvalid`` low, until the register file has left
+  reset.
+* ``phy_tx_ctrl`` shows electrical idle (bit 1 set, the others clear) from
+  the first ``tx_clk`` edge after ``tx_rst_n`` falls until the tracker drives
+  it, so no byte is marked valid.
+* A lane writes no received word into its elastic buffer while its receive
+  logic or either side of the buffer is in reset, nor before the read side's
+  ready has reached the write side.
+* ``rxq_valid`` stays low while the read side is in reset, and a lane ignores
+  ``rxq_skp_cmd_valid`` and ``txq_valid`` while the logic behind them is in
+  reset.
+
+Test plan
+---------
+
+One self-checking testbench of the top carries every run. It compares every
+transmit lane with the reference model word by word and fails on the first
+difference, on a counter that the run does not expect and on a watchdog. Its
+AXI4-Lite driver, in every run, clocks the fabric side from a 625 MHz clock
+that it aligns to ``axi_phase`` before its first access. A run is selected by
+its name. The lane is tested where it stands, by the same runs.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - run
+     - traffic and conditions
+     - checks
+     - findings
+   * - ``workload``
+     - x2 both ways at 10 GT/s on all four lanes, every receive clock 5,600 ppm
+       fast, a steady window after elastic fill
+     - every word against the model, no overflow, underflow or error counted,
+       SKP deletions at the rate of the offset, ``lane_bits_per_cycle`` of the
+       slowest lane at least 32, activity of ``u_lane0`` for power
+     - SR-3
+   * - ``latency``
+     - x1 at 10 GT/s and then 5 GT/s, receive clocks at the transmit rate, the
+       stream shifted through the header and comma offsets
+     - per-bit latency less the elastic wait, reported as
+       ``x1_latency_cycles`` (the larger rate), at most 12 (see Latency)
+     - DR-4
+   * - ``ppm_x1``, ``ppm_x2``
+     - 5 GT/s, x1 flipped and x2, receive clocks at +5,600 and -5,600 ppm, SKP
+       ordered sets sent one at a time, at least 33 us of traffic (three times
+       the 11 us in which whole-word deletion overflowed)
+     - no overflow or underflow, insertions and deletions at the rate of the
+       offset in ``SKP<i>``, every word against the model
+     - DR-1, SR-3
+   * - ``skew``
+     - x2 at both rates with near-maximum lane-to-lane skew at +5,600 and
+       -5,600 ppm. At 5 GT/s also lane 0 leading by 10 words with SKP sets
+       deferred and sent about 18 symbols apart, so that up to four commands
+       wait in a lane
+     - ordered sets of equal length on both transmit lanes of a pair, every
+       command acting on the same set in both lanes, striped data against the
+       model, ``DESKEW`` within the skew
+     - DR-3, SR-1
+   * - ``resets``
+     - each reset alone in mid-traffic at both offset extremes, all resets
+       together, each at the minimum length of 16 cycles, from a random start
+       state, with receive resets repeated so that one lands in each cycle of
+       the elastic buffer's ready handshake and a transmit reset inside an
+       AXI4-Lite access
+     - the effects listed under Reset lengths, an access in the first cycle
+       after each reset ends held off and then served, no buffer left empty,
+       traffic against the model after each reset
+     - DR-5, DR-6, SR-5
+   * - ``u3``
+     - U3, U1 and U2 entered by ``LINK_CMD`` in x2 flipped, a wake-up from the
+       host side and from the connector side, register traffic across each
+       exit, a receive reset during U3
+     - electrical idle in the low-power state, wake-up LFPS forwarded, traffic
+       against the model after exit, every register access correct across the
+       exit, the lane locked again after the reset in U3
+     - DR-2, DR-6
+   * - ``deskew``
+     - x2 at both rates, a longer and a shorter delay on one lane of each pair
+       in mid-traffic, a receive reset of one lane of a pair
+     - no empty slot and no word from before a reset or delay change read as a
+       word (presence array and the d + 1 window), no parity error, ``DESKEW``
+       at the new delays, data against the model
+     - DR-9, SR-4
+   * - ``registers``
+     - every register from reset, unlisted addresses, byte strobes, a write and
+       a read waiting together, counter clears swept across an increment,
+       ``LINK_CMD`` outside U0, lane map and orientation, a rate change
+     - reset values, ``SLVERR`` with reads of zero and no write, the outcomes
+       given under Where requests meet in the interface reference,
+       ``axi_phase`` low in reset and high in the first ``tx_clk`` cycle of
+       every ``tx_clk_div2`` cycle
+     - SR-2
+
+Besides the testbench, three simulations of the project's own cover the rest:
+a scan shift simulation through every chain, a four-state simulation in which
+no control output is unknown after reset, and a zero-delay netlist simulation
+that shows every divider in phase after reset and after U3 exit, from random
+start states and with staggered reset release.

@@ -1,0 +1,162 @@
+Rakvere-RTMR design review
+==========================
+
+The plan was reviewed twice before design work, each time by reviewers who
+had only the requirements and the plan and worked concrete cases through it.
+Every finding below held for the plan as it then stood, and its fix is now in
+the specification. DR-1 to DR-11 come from the first review and SR-1 to SR-5
+from the second. A serious finding loses or corrupts data, stops the link or
+misses a limit. Runs are those of the specification's Test plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-1
+     - At 5 GT/s a SKP ordered set has two symbols and never fills a lane
+       word of four. A buffer that could drop or repeat only whole SKP words
+       could not follow 5,600 ppm and ran from half full to overflow or
+       underflow in about 11 us with sets sent one at a time.
+     - serious
+     - One SKP ordered set is the unit at 5 GT/s. The aligner gives every
+       ordered set a word of its own with a symbol count, and the gearbox
+       packs only the counted symbols.
+     - ``ppm_x1`` and ``ppm_x2`` runs
+   * - DR-2
+     - The status synchronizers and the ``sts_*`` and ``ctl_*`` registers ran
+       on clocks that U3 stops, so a wake-up LFPS reached neither the tracker
+       nor the far side and the link stayed in U3.
+     - serious
+     - Only the datapath gates close in U3. A second lane ``tx_clk_div2`` gate
+       that never closes carries the status synchronizers, ``sts_*``,
+       ``ctl_*`` and the transmit control.
+     - ``u3`` run, zero-delay divider simulation after U3 exit
+   * - DR-3
+     - In x2 the lanes of a pair reach their read ports up to the deskew range
+       apart, so a lane's own fill trigger or a command could act on set n in
+       one lane and n+1 in the other, pairing striped data wrongly for a whole
+       SKP interval.
+     - serious
+     - In x2 the fill triggers are off and only the coordinator's commands
+       act, which now name their set (SR-1).
+     - ``skew`` run
+   * - DR-4
+     - Counted per bit at the worst comma offset, the 5 GT/s x1 latency was
+       12.7 to 13.8 cycles against 12, because 40-bit symbol groups waited
+       for 32-bit raw words that came every second cycle.
+     - serious
+     - The crossbar has no register, alignment with decoding and encoding with
+       the gearbox are one stage each, and 16 raw bits pass in every cycle at
+       5 GT/s. The specification counts 8.0 and 9.0 cycles (Latency).
+     - ``latency`` run
+   * - DR-5
+     - ``tx_rst_n`` alone in mid-traffic reset the read pointer while the write
+       pointer ran on. Both sides saw a false distance, and at +5,600 ppm the
+       writer overwrote unread entries without a flag.
+     - serious
+     - The elastic buffer is reset as one unit. Each side takes both resets
+       through synchronizers on its own clock, with the ready handshake of
+       SR-5.
+     - ``resets`` run
+   * - DR-6
+     - Reset synchronizers release on different edges, so a lane's counter
+       could start a cycle late. A ``div_sync`` landing on a running divider
+       shortened a ``tx_clk_div2`` or ``tx_clk_div4`` cycle under live logic
+       and corrupted an AXI4-Lite access across U3 exit.
+     - serious
+     - ``div_sync`` is issued only in the master counter's last phase, so a
+       counter in phase never moves, and each level releases its divided logic
+       eight ``tx_clk`` cycles after its registered ``div_sync``.
+     - zero-delay divider simulation from random start states with staggered
+       release, ``u3`` run with register traffic across each exit
+   * - DR-7
+     - At the top the PHY registers are inside hardened lanes, which
+       mean-arrival port budgets do not see, so the budgets counted from the
+       ideal port clock and showed about -200 ps of false hold on every
+       receive input.
+     - serious
+     - The PHY budgets are locked at the lane level, where the registers are.
+       The top's SDC constrains the ports to the lanes' pins, and the
+       flat-timing script checks each whole PHY path against the same budgets.
+     - lane sign-off timing in ``func`` at both corners, flat-timing report
+   * - DR-8
+     - The transmit pin registers were planned at 595 ps within 30 ps, while
+       595 ps is also the insertion limit from the top's port.
+     - serious
+     - Their mean arrival lies between 575 and 595 ps at the slow corner, and
+       the lane's SDC takes the output hold as 80 ps to cover the lead.
+     - insertion report of the routed top at the slow corner
+   * - DR-9
+     - After a reset or a change of the deskew delay d, the first reads hit
+       addresses written before or never written, which passed as valid words
+       or sent unknowns to the transmit valid bit.
+     - minor
+     - The read word is forced invalid and its parity unchecked for d + 1
+       cycles, with the presence array of SR-4.
+     - ``deskew`` run, four-state reset simulation
+   * - DR-10
+     - The limits set the cell count to twice the planned one, so the size
+       check would pass a lane far above its outline.
+     - minor
+     - None to the limits. The count is an estimate that synthesis settings
+       alone move by half, so its ceiling is twice it. Area is held by the
+       utilization check and by the die-area goal added at RTL freeze.
+     - first synthesis in the runs table, floorplan check in CI
+   * - DR-11
+     - Sign-off adds the SRAM power figure to the placeholder power of the
+       SRAM's Liberty, so each SRAM counted about 2.6 mW instead of 0.8 mW.
+     - minor
+     - The flow and sign-off read a run-time copy of the SRAM view without its
+       power tables.
+     - the top's power report, 0.8 mW on each SRAM instance
+   * - SR-1
+     - At 5 GT/s with SKP sets deferred and closely spaced (lane 0 leading by
+       10 words, sets about 18 symbols apart), the leading lane reads two sets
+       while the other reads one, so a command for the next set acted on
+       different sets in the two lanes.
+     - serious
+     - The lanes number their SKP sets. The coordinator learns the offset
+       between the numberings at the deskew output, and each command names a
+       set that neither lane has read, two sets after the later lane's last.
+       Each lane queues up to four commands.
+     - ``skew`` run with deferred, closely spaced sets
+   * - SR-2
+     - The AXI4-Lite port had neither its divided clock nor its phase at the
+       boundary. A fabric clock one ``tx_clk`` cycle late sampled at the wrong
+       edge, while sign-off and a testbench on the internal clock passed.
+     - serious
+     - ``axi_phase`` on the north edge, registered on ``tx_clk`` and high in
+       the first ``tx_clk`` cycle of each ``tx_clk_div2`` cycle, is
+       constrained as a two-cycle ``tx_clk`` path with its reason. The
+       testbench drives AXI4-Lite only from a clock aligned to it.
+     - AXI4-Lite driver of every run, ``registers`` run
+   * - SR-3
+     - Nothing paced the elastic reads to the destination gearbox. Four
+       10 GT/s words are 132 raw bits, so a gearbox takes only 32 words in 33
+       cycles, and at +5,600 ppm the buffer stayed nearly empty while the
+       gearbox overflowed.
+     - serious
+     - The raw-bit read credit of the specification (Read credit).
+     - ``workload``, ``ppm_x1`` and ``ppm_x2`` runs at +5,600 ppm
+   * - SR-4
+     - The deskew SRAM word had no presence bit, so empty slots (most slots at
+       5 GT/s) read back as words, and words from before a reset came back
+       after the d + 1 window.
+     - serious
+     - A 32-entry presence array in flip-flops beside each SRAM, written in
+       every cycle and cleared on reset, qualifies the read word and its
+       parity check.
+     - ``deskew`` run (delay changes and a reset in x2)
+   * - SR-5
+     - A transmit reset alone could leave the elastic buffer empty for good,
+       because the write side could move its pointer before the read side had
+       seen its initial value. A full buffer's behaviour was not specified.
+     - serious
+     - The read side returns a ready signal to the write side, which writes
+       nothing until it sees it. A full buffer drops the word and counts it.
+     - ``resets`` run, with resets landing in each cycle of the handshake
