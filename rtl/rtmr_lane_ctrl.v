@@ -1,0 +1,89 @@
+module rtmr_lane_ctrl (
+    input       clk,
+    input       rst,
+    input       ctl_rate_10g,
+    input       ctl_x2,
+    input       ctl_tx_idle,
+    input       ctl_tx_lfps,
+    input       ctl_u3,
+    // status_q[0] is the receive valid, which no status port reports
+    /* verilator lint_off UNUSEDSIGNAL */
+    input [2:0] status_q,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input       locked,
+    output reg  sts_locked,
+    output reg  sts_cdr_lock,
+    output reg  sts_elec_idle,
+    output reg  rate_10g,
+    output reg  x2,
+    output reg  tx_idle,
+    output reg  tx_lfps,
+    output reg  u3
+);
+
+    // control port registers
+    reg rate_10g_port_reg;
+    reg x2_port_reg;
+    reg tx_idle_port_reg;
+    reg tx_lfps_port_reg;
+    reg u3_port_reg;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            rate_10g_port_reg <= 1'b0;
+            x2_port_reg <= 1'b0;
+            tx_idle_port_reg <= 1'b1;
+            tx_lfps_port_reg <= 1'b0;
+            u3_port_reg <= 1'b0;
+        end else begin
+            rate_10g_port_reg <= ctl_rate_10g;
+            x2_port_reg <= ctl_x2;
+            tx_idle_port_reg <= ctl_tx_idle;
+            tx_lfps_port_reg <= ctl_tx_lfps;
+            u3_port_reg <= ctl_u3;
+        end
+    end
+
+    // local copies for the lane
+    always @(posedge clk) begin
+        if (rst) begin
+            rate_10g <= 1'b0;
+            x2 <= 1'b0;
+            tx_idle <= 1'b1;
+            tx_lfps <= 1'b0;
+            u3 <= 1'b0;
+        end else begin
+            rate_10g <= rate_10g_port_reg;
+            x2 <= x2_port_reg;
+            tx_idle <= tx_idle_port_reg;
+            tx_lfps <= tx_lfps_port_reg;
+            u3 <= u3_port_reg;
+        end
+    end
+
+    // status synchronizers
+    wire [2:0] status_sync;
+
+    rtmr_sync #(
+        .WIDTH (3)
+    ) u_status_sync (
+        .clk (clk),
+        .rst (rst),
+        .d   ({status_q[2:1], locked}),
+        .q   (status_sync)
+    );
+
+    // status port registers
+    always @(posedge clk) begin
+        if (rst) begin
+            sts_locked <= 1'b0;
+            sts_cdr_lock <= 1'b0;
+            sts_elec_idle <= 1'b0;
+        end else begin
+            sts_locked <= status_sync[0];
+            sts_cdr_lock <= status_sync[1];
+            sts_elec_idle <= status_sync[2];
+        end
+    end
+
+endmodule
