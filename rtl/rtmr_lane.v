@@ -1,5 +1,5 @@
 module rtmr_lane #(
-    parameter ELASTIC_DEPTH = 16
+    parameter ELASTIC_DEPTH = 24
 ) (
     input         rx_clk,
     input         rx_rst_n,

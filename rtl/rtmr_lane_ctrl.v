@@ -62,6 +62,8 @@ module rtmr_lane_ctrl (
     end
 
     // status synchronizers
+    // electrical idle crosses inverted, so that the cleared synchronizer reads
+    // as idle and a reset never shows the tracker a false LFPS burst
     wire [2:0] status_sync;
 
     rtmr_sync #(
@@ -69,7 +71,7 @@ module rtmr_lane_ctrl (
     ) u_status_sync (
         .clk (clk),
         .rst (rst),
-        .d   ({status_q[2:1], locked}),
+        .d   ({~status_q[2], status_q[1], locked}),
         .q   (status_sync)
     );
 
@@ -78,11 +80,11 @@ module rtmr_lane_ctrl (
         if (rst) begin
             sts_locked <= 1'b0;
             sts_cdr_lock <= 1'b0;
-            sts_elec_idle <= 1'b0;
+            sts_elec_idle <= 1'b1;
         end else begin
             sts_locked <= status_sync[0];
             sts_cdr_lock <= status_sync[1];
-            sts_elec_idle <= status_sync[2];
+            sts_elec_idle <= ~status_sync[2];
         end
     end
 
