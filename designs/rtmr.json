@@ -102,7 +102,8 @@
   "spec": "doc/specification.rst",
   "model": "model/rtmr_line_pkg.sv",
   "macros": [
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "rtmr_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -36,7 +36,6 @@ reason = "scan flops are swapped and stitched by the layout flow; the RTL ties t
 name = "phy*_tx_*"
 modes = ["func"]
 output_ns = [-0.655, -0.275]
-against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
