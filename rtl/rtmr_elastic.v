@@ -1,5 +1,5 @@
 module rtmr_elastic #(
-    parameter ELASTIC_DEPTH = 16
+    parameter ELASTIC_DEPTH = 24
 ) (
     input             wr_clk,
     input             wr_rst,

@@ -1,0 +1,207 @@
+module rtmr_deskew (
+    input         clk,
+    input         rst,
+    input         x2,
+    input  [1:0]  in_valid,
+    input  [39:0] in_word0,
+    input  [39:0] in_word1,
+    output [1:0]  out_valid,
+    output [39:0] out_word0,
+    output [39:0] out_word1,
+    output [4:0]  delay0,
+    output [4:0]  delay1,
+    output        deskewed,
+    output [1:0]  parity_err,
+    output        range_err,
+    output [1:0]  marker_in,
+    output [1:0]  marker_out
+);
+
+    localparam IDLE = 2'd0;
+    localparam WAIT = 2'd1;
+    localparam HOLD = 2'd2;
+
+    // first word of a SKP block (10 GT/s) or SKP ordered set (5 GT/s), the
+    // same words on which the lane advances its set number
+    localparam [39:0] MARKER_10G = {1'b0, 1'b1, 2'd3, 4'hF, 32'hCCCCCCCC};
+    localparam [39:0] MARKER_5G = {1'b0, 1'b1, 2'd1, 4'h3, 32'h00003C3C};
+
+    // even parity, one bit per byte
+    function [4:0] byte_parity;
+        input [39:0] word;
+        begin
+            byte_parity = {^word[39:32], ^word[31:24], ^word[23:16], ^word[15:8], ^word[7:0]};
+        end
+    endfunction
+
+    wire [79:0] in_words = {in_word1, in_word0};
+    wire [79:0] out_words;
+
+    reg  [4:0] write_address;
+    reg  [9:0] delays;
+    wire [9:0] next_delays;
+    wire [1:0] delay_change;
+    wire [1:0] parity_bad;
+
+    reg  [1:0] state;
+    reg        first_lane;
+    reg  [4:0] elapsed;
+    reg  [4:0] quiet0;
+    reg  [4:0] quiet1;
+    reg  [1:0] mismatches;
+    reg  [1:0] parity_err_q;
+    reg        range_err_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            write_address <= 5'd0;
+        end else begin
+            write_address <= write_address + 5'd1;
+        end
+    end
+
+    // delay lines
+    genvar lane;
+    generate
+        for (lane = 0; lane < 2; lane = lane + 1) begin : line
+            wire [39:0] word = in_words[40*lane +: 40];
+            wire [4:0]  delay = delays[5*lane +: 5];
+            wire [4:0]  read_address = write_address - 5'd1 - delay;
+            wire        word_marker = (word == MARKER_10G) | (word == MARKER_5G);
+            wire [45:0] read_data;
+            reg  [31:0] presence;
+            reg         present;
+
+            rtmr_sram_32x46 u_sram (
+                .clk(clk),
+                .write_enable(x2),
+                .write_address(write_address),
+                .write_data({word_marker, byte_parity(word), word}),
+                .read_enable(x2),
+                .read_address(read_address),
+                .read_data(read_data)
+            );
+
+            // a change of delay clears the presence bits, so the next d + 1
+            // reads, which all address words written before the change, come
+            // out invalid and unchecked
+            always @(posedge clk) begin
+                if (rst | ~x2 | delay_change[lane]) begin
+                    presence <= 32'd0;
+                end else begin
+                    presence[write_address] <= in_valid[lane];
+                end
+            end
+
+            always @(posedge clk) begin
+                if (rst | ~x2) begin
+                    present <= 1'b0;
+                end else begin
+                    present <= presence[read_address];
+                end
+            end
+
+            // x1 passes the lane word straight through
+            assign out_valid[lane] = x2 ? present : in_valid[lane] & ~rst;
+            assign out_words[40*lane +: 40] = x2 ? (present ? read_data[39:0] : 40'd0) : word;
+
+            assign marker_in[lane] = x2 & in_valid[lane] & word_marker;
+            assign marker_out[lane] = x2 & present & read_data[45];
+            assign parity_bad[lane] = x2 & present & (byte_parity(read_data[39:0]) != read_data[44:40]);
+        end
+    endgenerate
+
+    assign out_word0 = out_words[39:0];
+    assign out_word1 = out_words[79:40];
+
+    // measurement
+    wire qualified0 = marker_in[0] & (quiet0 == 5'd31);
+    wire qualified1 = marker_in[1] & (quiet1 == 5'd31);
+    wire start = (state == IDLE) & (qualified0 | qualified1);
+    wire together = start & marker_in[0] & marker_in[1];
+    wire partner = (state == WAIT) & (first_lane ? marker_in[0] : marker_in[1]);
+    wire out_of_range = (state == WAIT) & ~partner & (elapsed == 5'd30);
+    wire load = together | partner;
+
+    assign next_delays[4:0] = (partner & ~first_lane) ? elapsed : 5'd0;
+    assign next_delays[9:5] = (partner & first_lane) ? elapsed : 5'd0;
+    assign delay_change[0] = load & (next_delays[4:0] != delays[4:0]);
+    assign delay_change[1] = load & (next_delays[9:5] != delays[9:5]);
+
+    // misaligned exits while held
+    wire lone_exit = marker_out[0] ^ marker_out[1];
+    wire joint_exit = marker_out[0] & marker_out[1];
+
+    always @(posedge clk) begin
+        if (rst | ~x2) begin
+            quiet0 <= 5'd31;
+            quiet1 <= 5'd31;
+        end else begin
+            quiet0 <= marker_in[0] ? 5'd0 : (quiet0 == 5'd31) ? quiet0 : quiet0 + 5'd1;
+            quiet1 <= marker_in[1] ? 5'd0 : (quiet1 == 5'd31) ? quiet1 : quiet1 + 5'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst | ~x2) begin
+            state <= IDLE;
+            first_lane <= 1'b0;
+            elapsed <= 5'd0;
+            mismatches <= 2'd0;
+            delays <= 10'd0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (together) begin
+                        state <= HOLD;
+                        delays <= next_delays;
+                    end else if (start) begin
+                        state <= WAIT;
+                        first_lane <= ~qualified0;
+                        elapsed <= 5'd1;
+                    end
+                    mismatches <= 2'd0;
+                end
+                WAIT: begin
+                    if (partner) begin
+                        state <= HOLD;
+                        delays <= next_delays;
+                    end else if (out_of_range) begin
+                        state <= IDLE;
+                    end
+                    elapsed <= elapsed + 5'd1;
+                end
+                HOLD: begin
+                    if (joint_exit) begin
+                        mismatches <= 2'd0;
+                    end else if (lone_exit) begin
+                        mismatches <= mismatches + 2'd1;
+                    end
+                    if (lone_exit & (mismatches == 2'd3)) begin
+                        state <= IDLE;
+                    end
+                end
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            parity_err_q <= 2'd0;
+            range_err_q <= 1'b0;
+        end else begin
+            parity_err_q <= parity_bad;
+            range_err_q <= out_of_range;
+        end
+    end
+
+    assign delay0 = delays[4:0];
+    assign delay1 = delays[9:5];
+    assign deskewed = (state == HOLD);
+    assign parity_err = parity_err_q;
+    assign range_err = range_err_q;
+
+endmodule
