@@ -1,0 +1,131 @@
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set mode $env(CHECK_MODE)
+set corner $env(CHECK_CORNER)
+set report [open $env(CHECK_REPORT) w]
+
+proc say {text} {
+    puts $::report $text
+}
+
+proc shown {slack} {
+    expr {$slack eq "" ? "-" : [format %.1f $slack]}
+}
+
+set lanes [read_flat_design]
+read_flat_constraints $lanes
+
+say "flat timing, mode $mode, corner $corner"
+say "top $env(CHECK_TOP_NETLIST), lanes [join $lanes {, }] from $env(CHECK_LANE_NETLIST)"
+if {$env(CHECK_LANE_SPEF) ne ""} {
+    say "parasitics $env(CHECK_TOP_SPEF), lanes $env(CHECK_LANE_SPEF)"
+}
+say "constraints [join $env(CHECK_TOP_SDC) {, }] with the lanes' [join $env(CHECK_LANE_SDC) {, }]"
+set failures {}
+
+# nets that the parasitics leave out
+if {$env(CHECK_LANE_SPEF) ne ""} {
+    set annotation_file [file join $env(CHECK_WORK) annotation_${mode}_$corner.txt]
+    report_parasitic_annotation > $annotation_file
+    set channel [open $annotation_file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Found (\d+) (.*)\.$} $line -> count what]} {
+            lappend flat_notes "$count $what"
+        }
+    }
+    close $channel
+}
+
+# registers without a clock and endpoints without a constraint
+set setup_file [file join $env(CHECK_WORK) check_setup_${mode}_$corner.txt]
+check_setup -verbose -no_clock -unconstrained_endpoints -generated_clocks -loops > $setup_file
+set channel [open $setup_file]
+set text [string trim [read $channel]]
+close $channel
+set unchecked [regexp -all -line {^\S} $text]
+say "check_setup: [expr {$text eq "" ? "clean" : "$unchecked warnings"}]"
+foreach line [lrange [split $text \n] 0 19] {
+    say "  $line"
+}
+if {$text ne ""} {
+    lappend failures "check_setup finds registers without a clock or endpoints without a constraint"
+}
+
+# every endpoint
+say ""
+say [format "%-6s %10s %12s %10s" check "WNS (ps)" "TNS (ps)" violations]
+# OpenSTA frees the paths of one search at the next, so each is read at once
+foreach {check delay} {setup max hold min} {
+    set total 0.0
+    set violations 0
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+        set total [expr {$total + [get_property $path slack]}]
+        incr violations
+    }
+    set slack ""
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        if {$slack eq "" || [get_property $path slack] < $slack} {
+            set slack [get_property $path slack]
+            set between "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+        }
+    }
+    say [format "%-6s %10s %12.1f %10d" $check [shown $slack] $total $violations]
+    if {$slack eq ""} {
+        lappend failures "no $check path was timed"
+    } elseif {$slack < 0} {
+        lappend failures "$check slack [shown $slack] ps from $between"
+    }
+}
+
+# PHY ports against the specification's budgets, in functional mode
+if {$mode eq "func"} {
+    say ""
+    say [format "%-5s %12s %12s %12s %12s %9s" lane "rx setup" "rx hold" "tx setup" "tx hold" untimed]
+    set phys [lsort -unique [lmap port [get_ports phy*_rx_data*] {regsub {^(phy\d+)_.*} [get_full_name $port] {\1}}]]
+    if {![llength $phys]} {
+        lappend failures "the top has no PHY port"
+    }
+    foreach phy $phys {
+        set slacks {}
+        set untimed {}
+        foreach {direction delay} {rx max rx min tx max tx min} {
+            set slacks_of_ports {}
+            foreach port [get_ports ${phy}_${direction}_*] {
+                set side [expr {$direction eq "rx" ? "-from" : "-to"}]
+                set found [find_timing_paths $side $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+                if {![llength $found]} {
+                    lappend untimed [get_full_name $port]
+                }
+                lappend slacks_of_ports {*}[lmap path $found {get_property $path slack}]
+            }
+            set slack [lindex [lsort -real $slacks_of_ports] 0]
+            lappend slacks [shown $slack]
+            if {$slack ne "" && $slack < 0} {
+                lappend failures "$phy $direction [expr {$delay eq "max" ? "setup" : "hold"}] slack [shown $slack] ps"
+            }
+        }
+        set untimed [lsort -unique $untimed]
+        say [format "%-5s %12s %12s %12s %12s %9d" $phy {*}$slacks [llength $untimed]]
+        foreach port $untimed {
+            lappend failures "$port has no timed path"
+        }
+    }
+}
+
+say ""
+foreach note $flat_notes {
+    say "note: $note"
+}
+set reported {}
+foreach line [concat $flat_errors $failures] {
+    if {$line ni $reported} {
+        lappend reported $line
+        say "fail: $line"
+    }
+}
+if {[llength $flat_errors] || [llength $failures]} {
+    say "FAIL flat $mode $corner"
+} else {
+    say "PASS flat $mode $corner"
+}
+close $report
