@@ -1,0 +1,687 @@
+`timescale 1ns/1fs
+
+module rtmr_tb;
+
+    import rtmr_line_pkg::*;
+    import rtmr_link_pkg::*;
+    import rtmr_tb_pkg::*;
+
+    real          tx_period_ns = 0.8;
+    int           reset_cycles = 16;
+    real          watchdog_ns = 120000.0;
+    string        test = "workload";
+    int unsigned  seed = 1;
+    int unsigned  random_state = 1;
+
+    logic         tx_clk = 1'b0;
+    logic         tx_rst_n = 1'b0;
+    logic [3:0]   rx_rst_n = 4'h0;
+    logic         test_mode = 1'b0;
+    logic         scan_en = 1'b0;
+    logic [9:0]   scan_in = '0;
+    wire  [9:0]   scan_out;
+
+    wire  [3:0]   rx_clk;
+    wire  [7:0]   rx_data [4];
+    wire  [2:0]   rx_status [4];
+    wire  [7:0]   tx_data [4];
+    wire  [3:0]   tx_ctrl [4];
+
+    wire          axi_awvalid;
+    wire          axi_awready;
+    wire  [11:0]  axi_awaddr;
+    wire          axi_wvalid;
+    wire          axi_wready;
+    wire  [31:0]  axi_wdata;
+    wire  [3:0]   axi_wstrb;
+    wire          axi_bvalid;
+    wire          axi_bready;
+    wire  [1:0]   axi_bresp;
+    wire          axi_arvalid;
+    wire          axi_arready;
+    wire  [11:0]  axi_araddr;
+    wire          axi_rvalid;
+    wire          axi_rready;
+    wire  [31:0]  axi_rdata;
+    wire  [1:0]   axi_rresp;
+    wire          axi_phase;
+
+    rtmr dut (
+        .tx_clk          (tx_clk),
+        .tx_rst_n        (tx_rst_n),
+        .rx_clk0         (rx_clk[0]),
+        .rx_clk1         (rx_clk[1]),
+        .rx_clk2         (rx_clk[2]),
+        .rx_clk3         (rx_clk[3]),
+        .rx_rst_n0       (rx_rst_n[0]),
+        .rx_rst_n1       (rx_rst_n[1]),
+        .rx_rst_n2       (rx_rst_n[2]),
+        .rx_rst_n3       (rx_rst_n[3]),
+        .phy0_rx_data    (rx_data[0]),
+        .phy1_rx_data    (rx_data[1]),
+        .phy2_rx_data    (rx_data[2]),
+        .phy3_rx_data    (rx_data[3]),
+        .phy0_rx_status  (rx_status[0]),
+        .phy1_rx_status  (rx_status[1]),
+        .phy2_rx_status  (rx_status[2]),
+        .phy3_rx_status  (rx_status[3]),
+        .phy0_tx_data    (tx_data[0]),
+        .phy1_tx_data    (tx_data[1]),
+        .phy2_tx_data    (tx_data[2]),
+        .phy3_tx_data    (tx_data[3]),
+        .phy0_tx_ctrl    (tx_ctrl[0]),
+        .phy1_tx_ctrl    (tx_ctrl[1]),
+        .phy2_tx_ctrl    (tx_ctrl[2]),
+        .phy3_tx_ctrl    (tx_ctrl[3]),
+        .axi_awvalid     (axi_awvalid),
+        .axi_awready     (axi_awready),
+        .axi_awaddr      (axi_awaddr),
+        .axi_wvalid      (axi_wvalid),
+        .axi_wready      (axi_wready),
+        .axi_wdata       (axi_wdata),
+        .axi_wstrb       (axi_wstrb),
+        .axi_bvalid      (axi_bvalid),
+        .axi_bready      (axi_bready),
+        .axi_bresp       (axi_bresp),
+        .axi_arvalid     (axi_arvalid),
+        .axi_arready     (axi_arready),
+        .axi_araddr      (axi_araddr),
+        .axi_rvalid      (axi_rvalid),
+        .axi_rready      (axi_rready),
+        .axi_rdata       (axi_rdata),
+        .axi_rresp       (axi_rresp),
+        .axi_phase       (axi_phase),
+        .test_mode       (test_mode),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in),
+        .scan_out        (scan_out)
+    );
+
+    for (genvar i = 0; i < 4; i++) begin : lane
+        rtmr_tb_source #(.LANE(i)) u_source (
+            .rx_clk    (rx_clk[i]),
+            .rx_data   (rx_data[i]),
+            .rx_status (rx_status[i])
+        );
+
+        rtmr_tb_sink #(.LANE(i)) u_sink (
+            .tx_clk  (tx_clk),
+            .tx_data (tx_data[i]),
+            .tx_ctrl (tx_ctrl[i])
+        );
+    end
+
+    rtmr_tb_axi u_axi (
+        .tx_clk      (tx_clk),
+        .tx_rst_n    (tx_rst_n),
+        .axi_phase   (axi_phase),
+        .axi_awvalid (axi_awvalid),
+        .axi_awready (axi_awready),
+        .axi_awaddr  (axi_awaddr),
+        .axi_wvalid  (axi_wvalid),
+        .axi_wready  (axi_wready),
+        .axi_wdata   (axi_wdata),
+        .axi_wstrb   (axi_wstrb),
+        .axi_bvalid  (axi_bvalid),
+        .axi_bready  (axi_bready),
+        .axi_bresp   (axi_bresp),
+        .axi_arvalid (axi_arvalid),
+        .axi_arready (axi_arready),
+        .axi_araddr  (axi_araddr),
+        .axi_rvalid  (axi_rvalid),
+        .axi_rready  (axi_rready),
+        .axi_rdata   (axi_rdata),
+        .axi_rresp   (axi_rresp)
+    );
+
+    initial begin
+        wait (config_ready);
+        forever begin
+            #(tx_period_ns / 2.0);
+            tx_clk = ~tx_clk;
+        end
+    end
+
+    // transmit pins in electrical idle from the first edge of tx_rst_n until training starts
+    int reset_edges = 0;
+    bit expect_tx_idle = 0;
+
+    always @(posedge tx_clk)
+        reset_edges = tx_rst_n ? 0 : reset_edges + 1;
+
+    always @(negedge tx_clk) begin
+        if (reset_applied && (reset_edges >= 1 || expect_tx_idle))
+            for (int j = 0; j < 4; j++)
+                if (tx_ctrl[j] !== 4'b0010)
+                    fail($sformatf("tx lane %0d ctrl %b, expected electrical idle %s", j, tx_ctrl[j],
+                                   tx_rst_n ? "before training" : "during tx_rst_n"));
+    end
+
+    // bench randomness, independent of the simulator's own seed
+    function automatic int unsigned next_random();
+        random_state = mix(random_state, 64'(seed), 32'h7777);
+        return random_state;
+    endfunction
+
+    function automatic real random_fraction();
+        return real'(next_random() % 10000) / 10000.0;
+    endfunction
+
+    function automatic real period_for_ppm(input real ppm);
+        return tx_period_ns / (1.0 + ppm * 1.0e-6);
+    endfunction
+
+    // minimum reset lengths, in cycles of each reset's own clock
+    function automatic real tx_reset_ns();
+        return reset_cycles * tx_period_ns;
+    endfunction
+
+    function automatic real rx_reset_ns(input int lane);
+        return reset_cycles * rx_period_ns[lane];
+    endfunction
+
+    function automatic real all_reset_ns();
+        real longest;
+        longest = tx_reset_ns();
+        for (int l = 0; l < 4; l++)
+            if (rx_reset_ns(l) > longest)
+                longest = rx_reset_ns(l);
+        return longest;
+    endfunction
+
+    function automatic real div2_ns();
+        return 2.0 * tx_period_ns;
+    endfunction
+
+    function automatic real skp_interval_ns();
+        if (link_rate_10g)
+            return skp_blocks[0] * 13.2;
+        return skp_symbols[0] * 2.0;
+    endfunction
+
+    function automatic real recovery_ns();
+        return 14.0 * skp_interval_ns() + 1500.0;
+    endfunction
+
+    // registers
+    task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
+                             input logic [3:0] strobe = 4'hF, input logic [1:0] expected = RESP_OKAY);
+        logic [1:0] response;
+        u_axi.write(address, data, strobe, response);
+        if (!u_axi.aborted && response !== expected)
+            fail($sformatf("write %03h: response %b, expected %b", address, response, expected));
+    endtask
+
+    task automatic reg_read(input logic [11:0] address, output logic [31:0] data,
+                            input logic [1:0] expected = RESP_OKAY);
+        logic [1:0] response;
+        u_axi.read(address, data, response);
+        if (!u_axi.aborted && response !== expected)
+            fail($sformatf("read %03h: response %b, expected %b", address, response, expected));
+        if (!u_axi.aborted && expected == RESP_SLVERR && data !== 32'h0)
+            fail($sformatf("read %03h: SLVERR with data %08h", address, data));
+    endtask
+
+    task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected,
+                              input logic [31:0] mask = 32'hFFFFFFFF);
+        logic [31:0] data;
+        reg_read(address, data);
+        if (!u_axi.aborted && (data & mask) !== (expected & mask))
+            fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, data, expected, mask));
+    endtask
+
+    task automatic read_state(output int state);
+        logic [31:0] data;
+        reg_read(ADDR_LINK_STATUS, data);
+        state = int'(data[2:0]);
+    endtask
+
+    task automatic wait_state(input int target, input real timeout_ns, input string context_name);
+        int  state;
+        real deadline;
+        deadline = $realtime + timeout_ns;
+        forever begin
+            read_state(state);
+            if (state == target)
+                return;
+            if ($realtime > deadline) begin
+                fail($sformatf("%s: tracker in state %0d, expected %0d", context_name, state, target));
+                return;
+            end
+            #(40.0);
+        end
+    endtask
+
+    // link partners
+    task automatic lfps_burst(input logic [3:0] lanes, input real length_ns, input real gap_ns);
+        for (int l = 0; l < 4; l++)
+            if (lanes[l])
+                src_mode[l] = MODE_LFPS;
+        #(length_ns);
+        for (int l = 0; l < 4; l++)
+            if (lanes[l]) begin
+                src_mode[l] = MODE_IDLE;
+                lfps_sent_ns[l][lfps_sent[l] % 64] = length_ns;
+                lfps_sent[l]++;
+            end
+        #(gap_ns);
+    endtask
+
+    function automatic logic [3:0] side_lanes(input int side, input bit x2, input bit flip);
+        if (side == 0)
+            return x2 ? 4'b0011 : 4'b0001;
+        if (x2)
+            return 4'b1100;
+        return flip ? 4'b1000 : 4'b0100;
+    endfunction
+
+    task automatic polling_bursts(input logic [3:0] lanes);
+        for (int b = 0; b < POLLING_BURSTS; b++)
+            lfps_burst(lanes, 24 * div2_ns(), 32 * div2_ns());
+    endtask
+
+    task automatic lbpm_message(input logic [3:0] lanes, input bit capable_10g);
+        logic [3:0] message;
+        message = {capable_10g, 2'b00, 1'b1};
+        for (int b = 0; b < 4; b++)
+            lfps_burst(lanes, (message[b] ? LBPM_ONE_CYCLES + 32 : 24) * div2_ns(), 32 * div2_ns());
+    endtask
+
+    task automatic start_traffic(input logic [3:0] lanes, input bit rate_10g);
+        for (int pair = 0; pair < 2; pair++) begin
+            longint base;
+            longint period;
+            longint start;
+            base = src_next[2 * pair] > src_next[2 * pair + 1] ? src_next[2 * pair] : src_next[2 * pair + 1];
+            period = rate_10g ? skp_blocks[2 * pair] : skp_symbols[2 * pair];
+            start = (base / period + 2) * period;
+            for (int l = 2 * pair; l < 2 * pair + 2; l++)
+                if (lanes[l] && src_mode[l] != MODE_DATA) begin
+                    src_rate_10g[l] = rate_10g;
+                    src_start[l] = start;
+                end
+        end
+        for (int l = 0; l < 4; l++)
+            if (lanes[l])
+                src_mode[l] = MODE_DATA;
+    endtask
+
+    task automatic stop_traffic();
+        for (int l = 0; l < 4; l++) begin
+            src_mode[l] = MODE_IDLE;
+            snk_active[l] = 0;
+            snk_unused[l] = 0;
+            window_open[l] = 0;
+        end
+        link_in_u0 = 0;
+    endtask
+
+    // transmit lanes that carry traffic and their sources
+    bit          link_flip = 0;
+    bit          link_map_sel = 0;
+    logic [31:0] link_lane_map = '0;
+    logic [3:0]  data_lanes = '0;
+    bit          link_in_u0 = 0;
+
+    task automatic set_sinks(input string reason);
+        for (int j = 0; j < 4; j++) begin
+            int source;
+            source = map_source(link_x2, link_flip, link_map_sel, link_lane_map, j);
+            snk_source[j] = source;
+            snk_active[j] = source >= 0 && data_lanes[source];
+            snk_unused[j] = source < 0;
+            if (snk_active[j])
+                open_window(j, recovery_ns(), reason);
+            else
+                window_open[j] = 0;
+        end
+    endtask
+
+    task automatic open_windows_from(input logic [3:0] sources, input string reason);
+        for (int j = 0; j < 4; j++)
+            if (snk_active[j] && snk_source[j] >= 0 && sources[snk_source[j]])
+                open_window(j, recovery_ns(), reason);
+    endtask
+
+    task automatic wait_windows(input string reason);
+        real         deadline;
+        logic [31:0] data;
+        deadline = $realtime + recovery_ns() + 500.0;
+        while (any_window_open() && $realtime < deadline && !stop_request)
+            #(20.0);
+        if (any_window_open())
+            fail($sformatf("traffic did not settle after %s", reason));
+        if (!link_x2 || !link_in_u0)
+            return;
+        reg_read(ADDR_LINK_STATUS, data);
+        while (data[6:5] != 2'b11 && $realtime < deadline && !stop_request) begin
+            #(40.0);
+            reg_read(ADDR_LINK_STATUS, data);
+        end
+        if (data[6:5] != 2'b11)
+            fail($sformatf("pairs not reported deskewed after %s (LINK_STATUS %08h)", reason, data));
+    endtask
+
+    task automatic check_forwarding(input int seen_before [4], input int sent_before [4], input string reason);
+        for (int j = 0; j < 4; j++) begin
+            int source;
+            int seen;
+            int sent;
+            source = snk_source[j];
+            if (source < 0)
+                continue;
+            seen = lfps_seen[j] - seen_before[j];
+            sent = lfps_sent[source] - sent_before[source];
+            if (seen != sent) begin
+                string lengths;
+                lengths = "";
+                for (int b = 0; b < seen && b < 16; b++)
+                    lengths = {lengths, $sformatf(" %0.1f at %0.1f", lfps_seen_ns[j][(seen_before[j] + b) % 64],
+                                                  lfps_seen_at[j][(seen_before[j] + b) % 64])};
+                fail($sformatf("%s: tx lane %0d forwarded %0d LFPS bursts (ns:%s ns), rx lane %0d received %0d",
+                               reason, j, seen, lengths, source, sent));
+                continue;
+            end
+            for (int b = 0; b < seen; b++) begin
+                real difference;
+                difference = lfps_seen_ns[j][(seen_before[j] + b) % 64] - lfps_sent_ns[source][(sent_before[source] + b) % 64];
+                if (difference > 4 * div2_ns() || difference < -4 * div2_ns())
+                    fail($sformatf("%s: tx lane %0d LFPS burst %0d is %0.1f ns long, sent %0.1f ns", reason, j, b,
+                                   lfps_seen_ns[j][(seen_before[j] + b) % 64],
+                                   lfps_sent_ns[source][(sent_before[source] + b) % 64]));
+            end
+        end
+    endtask
+
+    task automatic check_link_status(input int state);
+        logic [31:0] data;
+        reg_read(ADDR_LINK_STATUS, data);
+        if (data[2:0] != state[2:0])
+            fail($sformatf("LINK_STATUS state %0d, expected %0d", data[2:0], state));
+        if (data[4] != link_rate_10g)
+            fail($sformatf("LINK_STATUS rate bit %b, link at %s", data[4], link_rate_10g ? "10 GT/s" : "5 GT/s"));
+        if (link_x2 && data[6:5] != 2'b11)
+            fail($sformatf("LINK_STATUS deskewed bits %b in x2", data[6:5]));
+        if (data[11:8] != data_lanes)
+            fail($sformatf("LINK_STATUS locked lanes %b, expected %b", data[11:8], data_lanes));
+        if (data[15:12] != ~data_lanes)
+            fail($sformatf("LINK_STATUS idle lanes %b, expected %b", data[15:12], ~data_lanes));
+        if (data[19:16] != data_lanes)
+            fail($sformatf("LINK_STATUS CDR lock %b, expected %b", data[19:16], data_lanes));
+    endtask
+
+    // training from disabled or polling to U0 with traffic on every active lane
+    task automatic link_up(input bit x2, input bit flip, input bit allow_10g, input bit host_10g,
+                           input bit connector_10g, input bit map_sel = 0, input logic [31:0] lane_map = '0);
+        logic [31:0] control;
+        int          seen_before [4];
+        int          sent_before [4];
+        logic [3:0]  host;
+        logic [3:0]  connector;
+        bit          rate_10g;
+
+        stop_traffic();
+        link_x2 = x2;
+        link_flip = flip;
+        link_map_sel = map_sel;
+        link_lane_map = lane_map;
+        host = side_lanes(0, x2, flip);
+        connector = side_lanes(1, x2, flip);
+        control = 32'(1 << CTRL_ENABLE) | 32'(x2 << CTRL_X2) | 32'(flip << CTRL_FLIP) |
+                  32'(allow_10g << CTRL_ALLOW_10G) | 32'(map_sel << CTRL_MAP_SEL);
+        if (map_sel)
+            reg_write(ADDR_LANE_MAP, lane_map);
+        expect_tx_idle = 0;
+        reg_write(ADDR_CTRL, control);
+        wait_state(STATE_POLLING, 2000.0, "enable");
+
+        for (int j = 0; j < 4; j++) begin
+            seen_before[j] = lfps_seen[j];
+            sent_before[j] = lfps_sent[j];
+            snk_source[j] = map_source(x2, flip, map_sel, lane_map, j);
+        end
+        fork
+            polling_bursts(host);
+            polling_bursts(connector);
+        join
+        wait_state(STATE_RATE, 2000.0, "polling");
+        fork
+            lbpm_message(host, host_10g);
+            lbpm_message(connector, connector_10g);
+        join
+
+        rate_10g = allow_10g && host_10g && connector_10g;
+        link_rate_10g = rate_10g;
+        data_lanes = host | connector;
+        start_traffic(data_lanes, rate_10g);
+        set_sinks("link training");
+        wait_state(STATE_U0, 3000.0, "rate negotiation");
+        link_in_u0 = 1;
+        check_forwarding(seen_before, sent_before, "training");
+        wait_windows("link training");
+        check_link_status(STATE_U0);
+        note($sformatf("link up: %0d GT/s, x%0d, %s, lanes %b", rate_10g ? 10 : 5, x2 ? 2 : 1,
+                       flip ? "flipped" : "unflipped", data_lanes));
+    endtask
+
+    // resets
+    task automatic start_run();
+        for (int l = 0; l < 4; l++) begin
+            src_mode[l] = MODE_IDLE;
+            rx_phase_ns[l] = random_fraction() * tx_period_ns;
+        end
+        tx_rst_n = 1'b0;
+        rx_rst_n = 4'h0;
+        config_ready = 1;
+        #(all_reset_ns());
+        reset_applied = 1;
+        release_resets(4'hF, 1'b1);
+        expect_tx_idle = 1;
+        wait_fabric_phase();
+    endtask
+
+    // release in a random order, each at a random phase of its clock
+    task automatic release_resets(input logic [3:0] receive, input bit transmit);
+        real delay [5];
+        for (int i = 0; i < 5; i++)
+            delay[i] = random_fraction() * 4.0;
+        fork
+            begin
+                #(delay[0]);
+                if (transmit)
+                    tx_rst_n = 1'b1;
+            end
+            begin
+                #(delay[1]);
+                if (receive[0])
+                    rx_rst_n[0] = 1'b1;
+            end
+            begin
+                #(delay[2]);
+                if (receive[1])
+                    rx_rst_n[1] = 1'b1;
+            end
+            begin
+                #(delay[3]);
+                if (receive[2])
+                    rx_rst_n[2] = 1'b1;
+            end
+            begin
+                #(delay[4]);
+                if (receive[3])
+                    rx_rst_n[3] = 1'b1;
+            end
+        join
+    endtask
+
+    task automatic wait_fabric_phase();
+        real deadline;
+        deadline = $realtime + 500.0;
+        while (!u_axi.phase_started && $realtime < deadline)
+            #(1.0);
+        if (!u_axi.phase_started)
+            fail("axi_phase did not start after tx_rst_n");
+    endtask
+
+    task automatic clear_observations();
+        for (int j = 0; j < 4; j++) begin
+            snk_inserted[j] = 0;
+            snk_deleted[j] = 0;
+            snk_edb[j] = 0;
+        end
+    endtask
+
+    // throughput over a window that starts on a tx_clk edge
+    task automatic measure_throughput(input real length_ns, output real slowest);
+        @(posedge tx_clk);
+        for (int j = 0; j < 4; j++)
+            measure_bits[j] = 0;
+        measure_start = $realtime;
+        measure_stop = $realtime + length_ns;
+        measure_on = 1;
+        #(length_ns + 300.0);
+        measure_on = 0;
+        slowest = 1.0e9;
+        for (int j = 0; j < 4; j++) begin
+            real rate;
+            if (!snk_active[j])
+                continue;
+            rate = real'(measure_bits[j]) * 4.0 * tx_period_ns / length_ns;
+            note($sformatf("tx lane %0d delivered %0d matched bits, %0.3f per tx_clk/4 cycle", j, measure_bits[j], rate));
+            if (rate < slowest)
+                slowest = rate;
+        end
+    endtask
+
+    // SKP counters against the sets seen at the pins, cleared and read between sets
+    task automatic check_skp_counter(input int rx_lane, input int sets);
+        int          tx_lane;
+        int          inserted_before;
+        int          deleted_before;
+        int          sets_before;
+        bit          steady;
+        logic [31:0] data;
+        tx_lane = -1;
+        for (int j = 0; j < 4; j++)
+            if (snk_active[j] && snk_source[j] == rx_lane)
+                tx_lane = j;
+        if (tx_lane < 0)
+            return;
+        wait_next_set(tx_lane);
+        #(skp_interval_ns() / 4.0);
+        reg_write(ADDR_SKP + 12'(4 * rx_lane), 32'h0, 4'h0);
+        inserted_before = snk_inserted[tx_lane];
+        deleted_before = snk_deleted[tx_lane];
+        sets_before = snk_sets[tx_lane];
+        steady = !window_open[tx_lane];
+        for (int s = 0; s < sets; s++)
+            wait_next_set(tx_lane);
+        #(skp_interval_ns() / 4.0);
+        reg_read(ADDR_SKP + 12'(4 * rx_lane), data);
+        if (!steady || window_open[tx_lane] || snk_sets[tx_lane] - sets_before != sets)
+            fail($sformatf("SKP%0d not checked: tx lane %0d did not carry %0d SKP sets in steady traffic", rx_lane,
+                           tx_lane, sets));
+        else if (data[15:0] != snk_inserted[tx_lane] - inserted_before || data[31:16] != snk_deleted[tx_lane] - deleted_before)
+            fail($sformatf("SKP%0d reads %0d inserted and %0d deleted, tx lane %0d showed %0d and %0d", rx_lane,
+                           data[15:0], data[31:16], tx_lane, snk_inserted[tx_lane] - inserted_before,
+                           snk_deleted[tx_lane] - deleted_before));
+        else
+            note($sformatf("SKP%0d: %0d inserted, %0d deleted, as seen on tx lane %0d", rx_lane, data[15:0],
+                           data[31:16], tx_lane));
+    endtask
+
+    task automatic wait_next_set(input int tx_lane);
+        int  previous;
+        real deadline;
+        previous = snk_sets[tx_lane];
+        deadline = $realtime + 4.0 * skp_interval_ns() + 200.0;
+        while (snk_sets[tx_lane] == previous && $realtime < deadline)
+            #(2.0);
+        if (snk_sets[tx_lane] == previous)
+            fail($sformatf("tx lane %0d: no SKP set seen", tx_lane));
+    endtask
+
+    task automatic check_error_counters(input int expected [4]);
+        logic [31:0] data;
+        for (int i = 0; i < 4; i++) begin
+            reg_read(ADDR_ERRORS + 12'(4 * i), data);
+            if (data[15:0] != expected[i])
+                fail($sformatf("ERRORS%0d counts %0d error words, expected %0d", i, data[15:0], expected[i]));
+            if (data[23:16] != 0)
+                fail($sformatf("ERRORS%0d counts %0d parity errors", i, data[23:16]));
+        end
+    endtask
+
+    // the delay d of the earlier lane is the skew at the pins, give or take the difference in
+    // elastic wait between the lanes, which FILL gives in words
+    task automatic check_deskew(input int lane, input real skew_cycles);
+        logic [31:0] fill;
+        logic [31:0] data;
+        int          delay;
+        int          partner;
+        real         word_cycles;
+        real         margin;
+        partner = lane ^ 1;
+        word_cycles = real'(src_word_bits[lane]) / real'(src_words[lane]) / credit_per_cycle(link_rate_10g);
+        reg_read(ADDR_FILL, fill);
+        reg_read(ADDR_DESKEW, data);
+        delay = int'(data[8 * lane +: 5]);
+        margin = (real'(fill[8 * partner +: 5]) - real'(fill[8 * lane +: 5])) * word_cycles;
+        if (margin < 0.0)
+            margin = -margin;
+        if (delay < skew_cycles - 3.0 - margin || delay > skew_cycles + 3.0 + margin)
+            fail($sformatf("DESKEW lane %0d delay %0d, expected %0.1f within %0.1f cycles (FILL %08h)", lane,
+                           delay, skew_cycles, 3.0 + margin, fill));
+        if (data[8 * partner +: 5] != 0)
+            fail($sformatf("DESKEW lane %0d delay %0d, expected 0 on the later lane", partner, data[8 * partner +: 5]));
+        note($sformatf("DESKEW %08h, FILL %08h, lane %0d skew %0.1f cycles", data, fill, lane, skew_cycles));
+    endtask
+
+    // tests
+    `include "rtmr_tb_tests.svh"
+
+    initial begin
+        void'($value$plusargs("test=%s", test));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("period_ns=%f", tx_period_ns));
+        random_state = seed;
+        run_seed = seed;
+        u_axi.tx_period_ns = tx_period_ns;
+        note($sformatf("test %s, seed %0d, tx_clk %0.4f ns", test, seed, tx_period_ns));
+        case (test)
+            "workload":  test_workload();
+            "latency":   test_latency();
+            "ppm_x1":    test_ppm(0);
+            "ppm_x2":    test_ppm(1);
+            "skew":      test_skew();
+            "resets":    test_resets();
+            "u3":        test_low_power();
+            "deskew":    test_deskew();
+            "registers": test_registers();
+            default:     fail($sformatf("unknown test %s", test));
+        endcase
+        finish_run();
+    end
+
+    initial begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test, watchdog_ns));
+        finish_run();
+    end
+
+    initial begin
+        wait (stop_request);
+        #(100.0);
+        finish_run();
+    end
+
+    task automatic finish_run();
+        if (fail_count == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d failed checks, first: %s", fail_count, first_failure);
+        end
+        $finish(0);
+    endtask
+
+endmodule

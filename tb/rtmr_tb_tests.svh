@@ -1,0 +1,657 @@
+    // run for a time, cut short once the run has failed
+    task automatic run_for(input real length_ns);
+        real stop;
+        stop = $realtime + length_ns;
+        while ($realtime < stop && !stop_request)
+            #(100.0);
+    endtask
+
+    function automatic real plusarg_ns(input string name, input real default_ns);
+        real value;
+        string format;
+        format = {name, "=%f"};
+        if ($value$plusargs(format, value))
+            return value;
+        return default_ns;
+    endfunction
+
+    task automatic set_offsets(input real host_ppm, input real connector_ppm);
+        for (int l = 0; l < 4; l++) begin
+            real ppm;
+            ppm = l < 2 ? host_ppm : connector_ppm;
+            rx_period_ns[l] = period_for_ppm(ppm);
+            src_ppm_sign[l] = ppm > 0.0 ? 1 : ppm < 0.0 ? -1 : 0;
+        end
+    endtask
+
+    task automatic set_schedule(input int blocks, input int symbols, input int gap, input int com);
+        for (int l = 0; l < 4; l++) begin
+            skp_blocks[l] = blocks;
+            skp_symbols[l] = symbols;
+            skp_gap[l] = gap;
+            com_symbols[l] = com;
+        end
+    endtask
+
+    task automatic transmit_reset(input string reason);
+        @(posedge tx_clk);
+        #(random_fraction() * tx_period_ns);
+        tx_rst_n = 1'b0;
+        stop_traffic();
+        #(tx_reset_ns());
+        release_resets(4'h0, 1'b1);
+        expect_tx_idle = 1;
+        // an access in the first fabric cycle after the reset, accepted once the register file runs
+        reg_expect(ADDR_ID, ID_VALUE);
+        reg_expect(ADDR_CTRL, 32'h0);
+        wait_fabric_phase();
+        note($sformatf("tx_rst_n pulse: %s", reason));
+    endtask
+
+    function automatic logic [3:0] pair_of(input int lane);
+        return lane < 2 ? 4'b0011 : 4'b1100;
+    endfunction
+
+    task automatic receive_reset(input int lane, input real release_fraction);
+        @(posedge rx_clk[lane]);
+        #(random_fraction() * rx_period_ns[lane]);
+        rx_rst_n[lane] = 1'b0;
+        open_windows_from(link_x2 ? pair_of(lane) : 4'(1 << lane), $sformatf("rx_rst_n%0d", lane));
+        #(rx_reset_ns(lane));
+        @(posedge rx_clk[lane]);
+        #(release_fraction * rx_period_ns[lane]);
+        rx_rst_n[lane] = 1'b1;
+        reg_expect(ADDR_ID, ID_VALUE);
+    endtask
+
+    // net SKP actions that a 5,600 ppm offset needs in a time, less a start up to six words off
+    // the middle of the band
+    function automatic int expected_events(input real length_ns);
+        real unit_ns;
+        int  minimum;
+        unit_ns = link_rate_10g ? 3.2 : 4.0;
+        minimum = int'(length_ns * 5600.0e-6 / unit_ns * 0.7) - 6;
+        return minimum < 1 ? 1 : minimum;
+    endfunction
+
+    task automatic expect_events(input int tx_lane, input int minimum, input string reason);
+        int source;
+        source = snk_source[tx_lane];
+        if (source < 0 || !snk_active[tx_lane])
+            return;
+        if (src_ppm_sign[source] > 0 && snk_deleted[tx_lane] - snk_inserted[tx_lane] < minimum)
+            fail($sformatf("%s: tx lane %0d shows %0d SKP deletions and %0d insertions, expected at least %0d more deletions",
+                           reason, tx_lane, snk_deleted[tx_lane], snk_inserted[tx_lane], minimum));
+        if (src_ppm_sign[source] < 0 && snk_inserted[tx_lane] - snk_deleted[tx_lane] < minimum)
+            fail($sformatf("%s: tx lane %0d shows %0d SKP insertions and %0d deletions, expected at least %0d more insertions",
+                           reason, tx_lane, snk_inserted[tx_lane], snk_deleted[tx_lane], minimum));
+        note($sformatf("tx lane %0d: %0d SKP insertions, %0d deletions", tx_lane, snk_inserted[tx_lane],
+                       snk_deleted[tx_lane]));
+    endtask
+
+    task automatic check_parity_counters();
+        logic [31:0] data;
+        for (int i = 0; i < 4; i++) begin
+            reg_read(ADDR_ERRORS + 12'(4 * i), data);
+            if (data[23:16] != 0)
+                fail($sformatf("ERRORS%0d counts %0d parity errors", i, data[23:16]));
+        end
+    endtask
+
+    // workload, four lanes at 10 GT/s in x2 both ways
+    task automatic test_workload();
+        real slowest;
+        int  no_errors [4];
+        no_errors = '{0, 0, 0, 0};
+        for (int l = 0; l < 4; l++)
+            rx_period_ns[l] = 0.7955;
+        start_run();
+        link_up(1, 0, 1, 1, 1);
+        measure_throughput(plusarg_ns("window_ns", 4000.0), slowest);
+        if (slowest < 1.0e8)
+            $display("FIGURE lane_bits_per_cycle %0d", int'($floor(slowest)));
+        check_skp_counter(0, 2);
+        check_skp_counter(3, 2);
+        check_error_counters(no_errors);
+        check_link_status(STATE_U0);
+    endtask
+
+    // x1 latency from receive to transmit pins, less the elastic wait
+    real worst_latency [2];
+
+    task automatic latency_phase(input int shift);
+        real fill_sum [4];
+        int  reads;
+        logic [31:0] data;
+        if (shift != 0) begin
+            for (int l = 0; l < 4; l++)
+                if (data_lanes[l])
+                    src_slip[l] = 1;
+            open_windows_from(data_lanes, $sformatf("a shift to offset %0d", shift));
+            wait_windows("the offset shift");
+        end
+        for (int l = 0; l < 4; l++)
+            fill_sum[l] = 0.0;
+        reads = 0;
+        clear_latency();
+        latency_on = 1;
+        for (int r = 0; r < 8; r++) begin
+            reg_read(ADDR_FILL, data);
+            for (int l = 0; l < 4; l++)
+                fill_sum[l] += data[8 * l +: 5];
+            reads++;
+            #(150.0);
+        end
+        latency_on = 0;
+
+        // the elastic wait of a word is the fill ahead of it, read at the mean word cost. FILL is
+        // the read side's view and leaves out words still behind the pointer synchronizer, so the
+        // figure errs high by that lag
+        for (int j = 0; j < 4; j++) begin
+            int  source;
+            real wait_cycles;
+            real mean_cost;
+            real worst;
+            source = snk_source[j];
+            if (!snk_active[j] || source < 0)
+                continue;
+            mean_cost = real'(src_word_bits[source]) / real'(src_words[source]);
+            wait_cycles = fill_sum[source] / reads * mean_cost / credit_per_cycle(link_rate_10g);
+            worst = 0.0;
+            for (int c = 0; c < 32; c++) begin
+                real cycles;
+                if (latency_count[j][c] == 0)
+                    continue;
+                cycles = latency_sum[j][c] / latency_count[j][c] / (4.0 * tx_period_ns) - wait_cycles;
+                if (cycles > worst)
+                    worst = cycles;
+            end
+            note($sformatf("%s offset %0d, tx lane %0d: fill %0.2f words of %0.1f bits, latency %0.2f cycles beyond the elastic wait",
+                           link_rate_10g ? "10 GT/s" : "5 GT/s", shift, j, fill_sum[source] / reads, mean_cost, worst));
+            if (worst > worst_latency[link_rate_10g])
+                worst_latency[link_rate_10g] = worst;
+        end
+    endtask
+
+    task automatic test_latency();
+        real figure;
+        worst_latency = '{0.0, 0.0};
+        for (int l = 0; l < 4; l++)
+            rx_period_ns[l] = tx_period_ns;
+        start_run();
+        link_up(0, 0, 1, 1, 1);
+        for (int shift = 0; shift < 4; shift++)
+            latency_phase(shift);
+        transmit_reset("rate change for the latency run");
+        link_up(0, 0, 0, 1, 1);
+        for (int shift = 0; shift < 2; shift++)
+            latency_phase(shift);
+        figure = worst_latency[0] > worst_latency[1] ? worst_latency[0] : worst_latency[1];
+        note($sformatf("x1 latency %0.2f cycles at 10 GT/s, %0.2f cycles at 5 GT/s", worst_latency[1], worst_latency[0]));
+        $display("FIGURE x1_latency_cycles %0d", int'($ceil(figure)));
+    endtask
+
+    // 5 GT/s at both offset extremes, SKP ordered sets one at a time
+    task automatic test_ppm(input bit x2);
+        real length_ns;
+        int  minimum;
+        set_offsets(5600.0, -5600.0);
+        set_schedule(40, 340, 0, 96);
+        if (x2) begin
+            src_lead_bits = '{0, 40, 60, 0};
+        end
+        start_run();
+        link_up(x2, !x2, 0, 1, 1);
+        clear_observations();
+        length_ns = plusarg_ns("steady_ns", 33000.0);
+        run_for(length_ns);
+        minimum = expected_events(length_ns);
+        for (int j = 0; j < 4; j++)
+            expect_events(j, minimum, "offset");
+        check_skp_counter(0, 2);
+        check_skp_counter(x2 ? 2 : 3, 2);
+        check_parity_counters();
+        check_link_status(STATE_U0);
+    endtask
+
+    // x2 with near-maximum skew at both offsets and both rates
+    task automatic test_skew();
+        set_offsets(5600.0, -5600.0);
+        set_schedule(40, 340, 20, 96);
+        src_lead_bits = '{0, 400, 400, 0};
+        start_run();
+        link_up(1, 0, 0, 1, 1);
+        clear_observations();
+        run_for(12000.0);
+        for (int j = 0; j < 4; j++)
+            expect_events(j, expected_events(12000.0), "5 GT/s skew");
+        check_deskew(0, 25.0);
+        check_deskew(3, 25.0);
+
+        transmit_reset("rate change for the skew run");
+        set_schedule(40, 340, 0, 96);
+        src_lead_bits = '{0, 864, 864, 0};
+        link_up(1, 0, 1, 1, 1);
+        clear_observations();
+        run_for(8000.0);
+        for (int j = 0; j < 4; j++)
+            expect_events(j, expected_events(8000.0), "10 GT/s skew");
+        check_deskew(0, 27.0);
+        check_deskew(3, 27.0);
+        check_parity_counters();
+    endtask
+
+    // each reset alone, repeated resets across the buffer's reset handshake, and all together
+    task automatic test_resets();
+        bit   rate_10g;
+        bit   x2;
+        int   lane;
+        logic [1:0] response;
+        rate_10g = seed % 2 == 1;
+        x2 = seed % 2 == 1;
+        set_offsets(5600.0, -5600.0);
+        set_schedule(12, 120, 0, 40);
+        start_run();
+        link_up(x2, 0, rate_10g, 1, 1);
+
+        for (int i = 0; i < 4; i++) begin
+            receive_reset(i, real'((i + seed) % 8) / 8.0);
+            wait_windows($sformatf("rx_rst_n%0d", i));
+        end
+
+        lane = x2 ? int'(seed % 4) : 0;
+        for (int k = 0; k < 20; k++) begin
+            @(posedge rx_clk[lane]);
+            rx_rst_n[lane] = 1'b0;
+            open_windows_from(link_x2 ? pair_of(lane) : 4'(1 << lane), "repeated receive resets");
+            #(rx_reset_ns(lane));
+            @(posedge rx_clk[lane]);
+            #(real'(k) / 8.0 * rx_period_ns[lane]);
+            rx_rst_n[lane] = 1'b1;
+            // the next reset lands k rx_clk_div4 cycles into the handshake that follows the release
+            #(4.0 * k * rx_period_ns[lane]);
+        end
+        reg_expect(ADDR_ID, ID_VALUE);
+        wait_windows("repeated receive resets");
+
+        // transmit reset inside an access, in each cycle of the transfer over the two seeds
+        for (int cycle = int'(seed % 2); cycle < 5; cycle += 2) begin
+            fork
+                u_axi.write(ADDR_LANE_MAP, 32'h00000321, 4'hF, response);
+                begin
+                    repeat (cycle) @(u_axi.drive);
+                    #(random_fraction() * div2_ns());
+                    tx_rst_n = 1'b0;
+                    stop_traffic();
+                end
+            join
+            #(tx_reset_ns());
+            release_resets(4'h0, 1'b1);
+            expect_tx_idle = 1;
+            reg_expect(ADDR_LANE_MAP, 32'h0);
+            wait_fabric_phase();
+            note($sformatf("tx_rst_n in cycle %0d of a register write", cycle));
+            link_up(x2, 0, rate_10g, 1, 1);
+        end
+
+        @(posedge tx_clk);
+        #(random_fraction() * tx_period_ns);
+        tx_rst_n = 1'b0;
+        rx_rst_n = 4'h0;
+        stop_traffic();
+        #(all_reset_ns());
+        release_resets(4'hF, 1'b1);
+        expect_tx_idle = 1;
+        reg_expect(ADDR_ID, ID_VALUE);
+        wait_fabric_phase();
+        link_up(x2, 0, rate_10g, 1, 1);
+        check_parity_counters();
+    endtask
+
+    // U3, U1 and U2 with a wake-up from each side and register traffic across the exit
+    bit exit_done;
+
+    task automatic fabric_traffic();
+        logic [31:0] value;
+        logic [31:0] data;
+        int          count;
+        count = 0;
+        while (!exit_done && !stop_request) begin
+            value = next_random() & 32'h0FF;
+            reg_expect(ADDR_ID, ID_VALUE);
+            reg_write(ADDR_LANE_MAP, value);
+            reg_read(ADDR_LANE_MAP, data);
+            if (data !== value)
+                fail($sformatf("LANE_MAP reads %08h after writing %08h across a low-power exit", data, value));
+            count++;
+        end
+        note($sformatf("%0d register round trips across the exit", count));
+    endtask
+
+    function automatic string side_name(input int side);
+        if (side == 0)
+            return "host";
+        return "connector";
+    endfunction
+
+    task automatic low_power_cycle(input int command, input int wake_side, input int reset_lane = -1);
+        logic [3:0] waking;
+        logic [3:0] answering;
+        int         seen_before [4];
+        int         sent_before [4];
+        real        burst_start;
+        // the transmit lanes go idle as soon as the tracker acts, so their checks stop first
+        for (int j = 0; j < 4; j++)
+            snk_active[j] = 0;
+        link_in_u0 = 0;
+        reg_write(ADDR_LINK_CMD, 32'(command));
+        wait_state(STATE_U0 + command, 2000.0, $sformatf("LINK_CMD %0d", command));
+        note($sformatf("U%0d entered, wake-up from the %s side next", command, side_name(wake_side)));
+        stop_traffic();
+        #(300.0);
+        for (int j = 0; j < 4; j++)
+            if (!tx_ctrl[j][1] || tx_ctrl[j][0])
+                fail($sformatf("tx lane %0d not in electrical idle in U%0d (ctrl %b)", j, command, tx_ctrl[j]));
+        if (reset_lane >= 0) begin
+            @(posedge rx_clk[reset_lane]);
+            rx_rst_n[reset_lane] = 1'b0;
+            #(rx_reset_ns(reset_lane));
+            rx_rst_n[reset_lane] = 1'b1;
+            reg_expect(ADDR_ID, ID_VALUE);
+            #(200.0);
+            note($sformatf("rx_rst_n%0d pulse in U%0d", reset_lane, command));
+        end
+        for (int j = 0; j < 4; j++) begin
+            seen_before[j] = lfps_seen[j];
+            sent_before[j] = lfps_sent[j];
+        end
+        waking = side_lanes(wake_side, link_x2, link_flip);
+        answering = side_lanes(1 - wake_side, link_x2, link_flip);
+        exit_done = 0;
+        fork
+            fabric_traffic();
+            begin
+                real deadline;
+                bit  forwarded;
+                for (int l = 0; l < 4; l++)
+                    if (waking[l])
+                        src_mode[l] = MODE_LFPS;
+                burst_start = $realtime;
+                deadline = $realtime + 1000.0;
+                forwarded = 0;
+                while (!forwarded && $realtime < deadline) begin
+                    #(1.6);
+                    for (int j = 0; j < 4; j++)
+                        if (snk_source[j] >= 0 && waking[snk_source[j]] && tx_ctrl[j][2])
+                            forwarded = 1;
+                end
+                if (!forwarded)
+                    fail($sformatf("U%0d: wake-up LFPS not forwarded", command));
+                for (int l = 0; l < 4; l++)
+                    if (answering[l])
+                        src_mode[l] = MODE_LFPS;
+                #(150.0);
+                for (int l = 0; l < 4; l++)
+                    if (waking[l] || answering[l]) begin
+                        lfps_sent_ns[l][lfps_sent[l] % 64] = waking[l] ? $realtime - burst_start : 150.0;
+                        lfps_sent[l]++;
+                    end
+                start_traffic(data_lanes, link_rate_10g);
+                set_sinks($sformatf("U%0d exit from the %s side", command, side_name(wake_side)));
+                note($sformatf("wake-up forwarded, traffic restarted after U%0d", command));
+                wait_state(STATE_U0, 3000.0, $sformatf("U%0d exit", command));
+                link_in_u0 = 1;
+                wait_windows($sformatf("U%0d exit", command));
+                exit_done = 1;
+            end
+        join
+        check_forwarding(seen_before, sent_before, $sformatf("U%0d exit", command));
+        check_link_status(STATE_U0);
+    endtask
+
+    task automatic test_low_power();
+        set_offsets(5600.0, -5600.0);
+        set_schedule(20, 120, 0, 40);
+        start_run();
+        link_up(1, 1, 1, 1, 1);
+        low_power_cycle(3, 0);
+        low_power_cycle(3, 1, 2);
+        low_power_cycle(1, 1);
+        low_power_cycle(2, 0);
+        check_parity_counters();
+    endtask
+
+    // deskew with delay changes and a receive reset in x2 traffic
+    task automatic test_deskew();
+        set_offsets(2000.0, -2000.0);
+        set_schedule(24, 120, 0, 40);
+        for (int l = 0; l < 4; l++)
+            skp_n_random[l] = 1;
+        src_lead_bits = '{0, 96, 160, 0};
+        start_run();
+        link_up(1, 0, 1, 1, 1);
+        check_deskew(0, 3.0);
+        check_deskew(3, 5.0);
+
+        src_slip[1] = 11 * 32 + 5;
+        open_windows_from(4'b0011, "a longer delay on rx lane 1");
+        wait_windows("a longer delay on rx lane 1");
+        check_deskew(0, (96.0 + 357.0) / 32.0);
+
+        src_slip[1] = -200;
+        open_windows_from(4'b0011, "a shorter delay on rx lane 1");
+        wait_windows("a shorter delay on rx lane 1");
+        check_deskew(0, (96.0 + 157.0) / 32.0);
+
+        src_slip[3] = 500;
+        open_windows_from(4'b1100, "a longer delay on rx lane 3");
+        wait_windows("a longer delay on rx lane 3");
+        check_deskew(2, (500.0 - 160.0) / 32.0);
+
+        receive_reset(0, 0.5);
+        wait_windows("rx_rst_n0 in x2");
+        check_deskew(0, (96.0 + 157.0) / 32.0);
+        check_parity_counters();
+
+        // the same at 5 GT/s, 16 raw bits in every cycle
+        transmit_reset("rate change for the deskew run");
+        src_lead_bits = '{0, 48, 80, 0};
+        link_up(1, 0, 0, 1, 1);
+        check_deskew(0, 3.0);
+        check_deskew(3, 5.0);
+
+        src_slip[1] = 11 * 16 + 3;
+        open_windows_from(4'b0011, "a longer delay on rx lane 1 at 5 GT/s");
+        wait_windows("a longer delay on rx lane 1 at 5 GT/s");
+        check_deskew(0, (48.0 + 179.0) / 16.0);
+
+        src_slip[1] = -100;
+        open_windows_from(4'b0011, "a shorter delay on rx lane 1 at 5 GT/s");
+        wait_windows("a shorter delay on rx lane 1 at 5 GT/s");
+        check_deskew(0, (48.0 + 79.0) / 16.0);
+
+        src_slip[3] = 250;
+        open_windows_from(4'b1100, "a longer delay on rx lane 3 at 5 GT/s");
+        wait_windows("a longer delay on rx lane 3 at 5 GT/s");
+        check_deskew(2, (250.0 - 80.0) / 16.0);
+
+        receive_reset(1, 0.25);
+        wait_windows("rx_rst_n1 in x2 at 5 GT/s");
+        check_deskew(0, (48.0 + 79.0) / 16.0);
+        check_parity_counters();
+    endtask
+
+    // registers, orientation, lane map, rate change and requests that meet
+    task automatic clear_sweep();
+        logic [31:0] data;
+        real         generated;
+        real         latency;
+        real         write_time;
+        real         delay;
+        int          zeros;
+        int          ones;
+        reg_write(ADDR_ERRORS, 32'h0);
+        src_inject[0] = 1;
+        wait (src_injected[0] != 0);
+        generated = $realtime;
+        data = 0;
+        while (data[15:0] == 0 && $realtime < generated + 2000.0)
+            reg_read(ADDR_ERRORS, data);
+        latency = $realtime - generated;
+        if (data[15:0] != 1) begin
+            fail($sformatf("ERRORS0 reads %0d after one error word", data[15:0]));
+            return;
+        end
+        write_time = $realtime;
+        reg_write(ADDR_ERRORS, 32'hFFFFFFFF, 4'h0);
+        write_time = $realtime - write_time;
+        reg_expect(ADDR_ERRORS, 32'h0);
+        note($sformatf("an error word shows in ERRORS0 %0.1f ns after it is sent; a write takes %0.1f ns", latency, write_time));
+
+        // sweep the clear across the increment of one error word in steps of one tx_clk_div2 cycle
+        zeros = 0;
+        ones = 0;
+        for (int k = 0; k < 24; k++) begin
+            int previous;
+            previous = src_injected[0];
+            src_inject[0] = 2;
+            wait (src_injected[0] == previous + 2);
+            #(latency + 30.0);
+            src_inject[0] = 1;
+            wait (src_injected[0] == previous + 3);
+            delay = latency - write_time + (k - 16) * div2_ns();
+            if (delay > 0.0)
+                #(delay);
+            reg_write(ADDR_ERRORS, 32'h0, 4'(k));
+            #(latency + 30.0);
+            reg_read(ADDR_ERRORS, data);
+            if (data[15:0] > 1)
+                fail($sformatf("ERRORS0 reads %0d after a clear that met an increment (step %0d)", data[15:0], k));
+            else if (data[15:0] == 0)
+                zeros++;
+            else
+                ones++;
+        end
+        note($sformatf("clear sweep: %0d steps lost the increment, %0d counted it", zeros, ones));
+        if (zeros == 0 || ones == 0)
+            fail("clear sweep did not cross the increment");
+    endtask
+
+    task automatic test_registers();
+        logic [31:0] data;
+        logic [1:0]  write_response;
+        logic [1:0]  read_response;
+        logic [11:0] unmapped [5];
+        int          injected [4];
+        set_offsets(5600.0, -5600.0);
+        set_schedule(40, 340, 0, 96);
+        start_run();
+
+        // reset values
+        reg_expect(ADDR_ID, ID_VALUE);
+        reg_expect(ADDR_CTRL, 32'h0);
+        reg_expect(ADDR_LANE_MAP, 32'h0);
+        reg_expect(ADDR_LINK_CMD, 32'h0);
+        reg_expect(ADDR_LINK_STATUS, STATE_DISABLED, 32'h7);
+        for (int i = 0; i < 4; i++) begin
+            reg_expect(ADDR_ERRORS + 12'(4 * i), 32'h0);
+            reg_expect(ADDR_SKP + 12'(4 * i), 32'h0);
+        end
+
+        // addresses that name no register
+        unmapped = '{12'h01C, 12'h040, 12'h100, 12'hFFC, 12'h006};
+        foreach (unmapped[i]) begin
+            reg_read(unmapped[i], data, RESP_SLVERR);
+            reg_write(unmapped[i], 32'hFFFFFFFF, 4'hF, RESP_SLVERR);
+        end
+        reg_expect(ADDR_CTRL, 32'h0);
+        reg_expect(ADDR_LANE_MAP, 32'h0);
+
+        // fields, strobes and reserved bits
+        reg_write(ADDR_CTRL, 32'hFFFFFFFE);
+        reg_expect(ADDR_CTRL, 32'h0000001E);
+        reg_write(ADDR_CTRL, 32'h0, 4'b1110);
+        reg_expect(ADDR_CTRL, 32'h0000001E);
+        reg_write(ADDR_CTRL, 32'h0, 4'b0001);
+        reg_expect(ADDR_CTRL, 32'h0);
+        reg_write(ADDR_LANE_MAP, 32'hFFFFFFFF);
+        reg_expect(ADDR_LANE_MAP, 32'h00000FFF);
+        reg_write(ADDR_LANE_MAP, 32'h00000A5C, 4'b0001);
+        reg_expect(ADDR_LANE_MAP, 32'h00000F5C);
+        reg_write(ADDR_LANE_MAP, 32'h0, 4'b0010);
+        reg_expect(ADDR_LANE_MAP, 32'h0000005C);
+
+        // read-only registers keep their values
+        u_axi.write(ADDR_ID, 32'h0, 4'hF, write_response);
+        reg_expect(ADDR_ID, ID_VALUE);
+        u_axi.write(ADDR_LINK_STATUS, 32'hFFFFFFFF, 4'hF, write_response);
+        reg_expect(ADDR_LINK_STATUS, STATE_DISABLED, 32'h7);
+
+        // a write and a read waiting together on one address, the write first
+        u_axi.access(1, ADDR_LANE_MAP, 32'h00000321, 4'hF, 1, ADDR_LANE_MAP, write_response, data, read_response);
+        if (data !== 32'h00000321 || write_response !== RESP_OKAY || read_response !== RESP_OKAY)
+            fail($sformatf("LANE_MAP read together with a write returned %08h", data));
+        reg_write(ADDR_LANE_MAP, 32'h0);
+
+        // LINK_CMD outside U0 changes nothing
+        reg_write(ADDR_LINK_CMD, 32'h3);
+        reg_expect(ADDR_LINK_CMD, 32'h0);
+        reg_expect(ADDR_LINK_STATUS, STATE_DISABLED, 32'h7);
+
+        link_up(1, 0, 1, 1, 1);
+        reg_read(ADDR_FILL, data);
+        for (int i = 0; i < 4; i++)
+            if (data[8 * i +: 5] == 0 || data[8 * i +: 5] > 24)
+                fail($sformatf("FILL lane %0d reads %0d in steady traffic", i, data[8 * i +: 5]));
+        reg_read(ADDR_DESKEW, data);
+        for (int i = 0; i < 4; i++)
+            if (data[8 * i +: 5] > 3)
+                fail($sformatf("DESKEW lane %0d reads %0d with no skew", i, data[8 * i +: 5]));
+        check_skp_counter(0, 3);
+        check_skp_counter(2, 3);
+
+        // rate change, the partners silent for the idle timeout and trained again at 5 GT/s
+        stop_traffic();
+        wait_state(STATE_POLLING, IDLE_TIMEOUT_CYCLES * div2_ns() + 3000.0, "idle timeout");
+        link_up(1, 0, 1, 1, 0);
+
+        // error words
+        clear_observations();
+        for (int i = 0; i < 4; i++)
+            reg_write(ADDR_ERRORS + 12'(4 * i), 32'h0);
+        src_inject_gap[0] = 100;
+        src_inject[0] = 3;
+        wait (src_inject[0] == 0);
+        #(1000.0);
+        injected = '{3, 0, 0, 0};
+        check_error_counters(injected);
+        if (snk_edb[2] != 3)
+            fail($sformatf("tx lane 2 carried %0d EDB symbols for 3 code errors", snk_edb[2]));
+        // the host side runs at the transmit rate during the sweep, so the fill and with it the
+        // time from an error word to its count stay put
+        for (int l = 0; l < 2; l++) begin
+            rx_period_ns[l] = tx_period_ns;
+            src_ppm_sign[l] = 0;
+        end
+        run_for(1000.0);
+        src_inject_gap[0] = 4;
+        clear_sweep();
+        set_offsets(5600.0, -5600.0);
+
+        // orientation change in traffic
+        reg_write(ADDR_CTRL, 32'h0000000F);
+        link_flip = 1;
+        set_sinks("the orientation change");
+        wait_windows("the orientation change");
+
+        // own lane map, transmit lane 1 unused
+        reg_write(ADDR_LANE_MAP, 32'h00000D12);
+        reg_write(ADDR_CTRL, 32'h0000001F);
+        link_map_sel = 1;
+        link_lane_map = 32'h00000D12;
+        set_sinks("the lane map change");
+        wait_windows("the lane map change");
+        run_for(1000.0);
+        check_link_status(STATE_U0);
+        check_parity_counters();
+    endtask
