@@ -20,11 +20,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "tx_clk", "period_ns": 0.8, "target_ns": 0.8},
-    {"port": "rx_clk", "period_ns": 0.7955, "target_ns": 0.7955}
+    {
+      "port": "tx_clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 0.7955,
+      "target_ns": 0.7955
+    }
   ],
-  "reset": {"port": "tx_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rx_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "tx_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rtmr_tb",
     "files": [
@@ -45,15 +63,41 @@
       "tb/rtmr_tb_axi.sv",
       "tb/rtmr_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [
+      "tb"
+    ],
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ppm_x1",
+      "+test=ppm_x2",
+      "+test=skew",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=u3",
+      "+test=deskew",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1fs"
   },
   "spec": "doc/specification.rst",
   "model": "model/rtmr_line_pkg.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/lane/config.mk", "sdc": ["constraints/lane_func.sdc", "constraints/lane.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/lane/config.mk",
+    "sdc": [
+      "constraints/lane_func.sdc",
+      "constraints/lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

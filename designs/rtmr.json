@@ -96,8 +96,18 @@
       "tb"
     ],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=ppm_x1",
+      "+test=ppm_x2",
+      "+test=skew",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=u3",
+      "+test=deskew",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1fs"
   },
   "spec": "doc/specification.rst",
   "model": "model/rtmr_line_pkg.sv",
