@@ -1,0 +1,42 @@
+# equivalence of the placed lane netlist with the RTL
+EQUIV_EXE := eqcheck
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_LANE_DB ?= $(LANE_RESULTS)/3_place.odb
+EQUIV_LANE := build/equiv/lane
+
+# An x of the reference comes only from the elastic store read past its
+# last entry, which the pointers never address, so it may take any value.
+# The checker refuses a path through a link and inputs in its own folder,
+# so it runs in the real folder with its inputs one folder below.
+.PHONY: equiv-lane
+
+equiv-lane: $(EQUIV_LANE_DB)
+	rm -rf $(EQUIV_LANE)
+	mkdir -p $(EQUIV_LANE)/in
+	NETLIST_LIBS="$(SLOW_LIBS)" NETLIST_ODB=$(EQUIV_LANE_DB) NETLIST_VERILOG=$(EQUIV_LANE)/placed.v NETLIST_SPEF=$(EQUIV_LANE)/placed.spef \
+	$(call pnr_script,scripts/write_netlist.tcl,$(EQUIV_LANE)/netlist.log)
+	python3 scripts/drop_port.py $(EQUIV_LANE)/placed.v $(EQUIV_LANE)/in/net.v rtmr_lane scan_out
+	$(SYNTH_EXE) ref --top rtmr_lane $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQUIV_LANE)/in/ref.v \
+		--remove-port scan_out --findings $(EQUIV_LANE)/in/findings.txt $(LANE_RTL) > $(EQUIV_LANE)/ref.log 2>&1
+	cp -r $(LANE)/synth/stages $(EQUIV_LANE)/in/st
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'rtmr_lane'"; \
+	  echo "verilog_design2_top: 'rtmr_lane'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['tx_clk', 'rx_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/st']"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_LANE)/job.yaml
+	cd $(realpath $(EQUIV_LANE)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	grep -h "Verdict" $(EQUIV_LANE)/run.log
