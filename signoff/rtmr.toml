@@ -31,11 +31,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the layout flow; the RTL ties the scan outputs low"
 
-# the PHY's capture clock lags tx_clk at this port by 595 ps, so the lane budgets of 320 ps and 60 ps hold move by it
+# the same transmit budget as at the lane, from the mean arrival of the registers that the tree balances with the lanes' pin registers
 [[timing.port]]
 name = "phy*_tx_*"
 modes = ["func"]
-output_ns = [-0.655, -0.275]
+output_ns = [-0.08, 0.32]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 

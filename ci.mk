@@ -1,0 +1,35 @@
+# continuous integration: bench on both levels, the lane through global
+# placement, equivalence of that netlist, early sign-off of both levels and
+# the floorplan check
+CI := build/ci
+SIGNOFF ?= signoff
+
+.PHONY: ci ci-bench ci-place ci-equiv ci-early ci-floorplan
+
+ci: ci-bench ci-place ci-equiv ci-early ci-floorplan
+	@echo "CI PASS"
+
+ci-bench:
+	mkdir -p $(CI)
+	$(SIGNOFF) run signoff/lane.toml --only $(CI_CHECKS) --out $(CI)/lane_bench
+	$(SIGNOFF) run signoff/rtmr.toml --only $(CI_CHECKS) --out $(CI)/rtmr_bench
+
+CI_CHECKS ?= lock,design,bench
+
+ci-place: $(LANE_RESULTS)/3_place.odb
+	mkdir -p $(CI)
+	CHECK_LIBS="$(SLOW_LIBS)" CHECK_ODB=$(LANE_RESULTS)/3_place.odb \
+	$(call pnr_script,scripts/check_placed.tcl,$(CI)/lane_placed.txt)
+	grep -E '^(pass|FAIL|PASS)' $(CI)/lane_placed.txt
+
+ci-equiv: equiv-lane
+
+ci-early: $(CI)/lane_placed.def $(RTMR)/synth/rtmr.v
+	$(SIGNOFF) run signoff/lane.toml --early $(CI)/lane_placed.def --out $(CI)/lane_early
+	$(SIGNOFF) run signoff/rtmr.toml --early $(RTMR)/synth/rtmr.v --out $(CI)/rtmr_early
+
+$(CI)/lane_placed.def: $(LANE_RESULTS)/3_place.odb
+	mkdir -p $(CI)
+	DEF_ODB=$< DEF_OUT=$@ $(call pnr_script,scripts/write_def.tcl,$(CI)/lane_def.log)
+
+ci-floorplan: floorplan-check-lane

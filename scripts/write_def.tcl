@@ -1,0 +1,2 @@
+read_db $::env(DEF_ODB)
+write_def $::env(DEF_OUT)
