@@ -3,10 +3,11 @@ Rakvere-RTMR design review
 
 The plan was reviewed twice before design work, each time by reviewers who
 had only the requirements and the plan and worked concrete cases through it.
-Every finding below held for the plan as it then stood, and its fix is now in
-the specification. DR-1 to DR-11 come from the first review and SR-1 to SR-5
-from the second. A serious finding loses or corrupts data, stops the link or
-misses a limit. Runs are those of the specification's Test plan.
+DR-1 to DR-11 come from the first review and SR-1 to SR-5 from the second.
+Each of them held for the plan as it then stood, and its fix is now in the
+specification. RT-1 was found in the RTL and is open. A serious finding
+loses or corrupts data, stops the link or misses a limit. Runs are those of
+the specification's Test plan.
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +70,10 @@ misses a limit. Runs are those of the specification's Test plan.
        shortened a ``tx_clk_div2`` or ``tx_clk_div4`` cycle under live logic
        and corrupted an AXI4-Lite access across U3 exit.
      - serious
-     - ``div_sync`` is issued only in the master counter's last phase, so a
-       counter in phase never moves, and each level releases its divided logic
-       eight ``tx_clk`` cycles after its registered ``div_sync``.
+     - ``div_sync`` is raised only at the end of the top counter's last
+       phase, so a counter in phase never moves, and each level releases its
+       divided logic at a phase 0 edge at least eight ``tx_clk`` cycles after
+       its registered ``div_sync``.
      - zero-delay divider simulation from random start states with staggered
        release, ``u3`` run with register traffic across each exit
    * - DR-7
@@ -160,3 +162,15 @@ misses a limit. Runs are those of the specification's Test plan.
      - The read side returns a ready signal to the write side, which writes
        nothing until it sees it. A full buffer drops the word and counts it.
      - ``resets`` run, with resets landing in each cycle of the handshake
+   * - RT-1
+     - With ``CTRL.allow_10g`` clear and two partners that can run at
+       10 GT/s, the tracker forwards their LBPM bursts unchanged. The
+       partners choose 10 GT/s while the retimer sets its lanes to 5 GT/s,
+       and no data passes.
+     - minor
+     - None yet. A fix needs the tracker to rewrite the 10 GT/s bit of each
+       forwarded message. With ``allow_10g`` set the rate is negotiated
+       correctly, and the specification lists the case under Known
+       limitations.
+     - none. The testbench's partners take their rate from the run, not from
+       the forwarded messages

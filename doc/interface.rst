@@ -129,7 +129,7 @@ channel between lanes 1 and 2. The other ports lie on the north edge.
      - in
      - 1
      - static
-     - reset synchronizers follow their ports
+     - every reset follows its port
    * - ``scan_en``
      - in
      - 1
@@ -148,9 +148,37 @@ channel between lanes 1 and 2. The other ports lie on the north edge.
      - as ``scan_in``. Tied low in the RTL
 
 AXI4-Lite is sampled on the rising edge of the top's ``tx_clk_div2``.
-``axi_phase`` is the only way for the fabric to find that edge: the fabric's
+``axi_phase`` is the only way for the fabric to find that edge. The fabric's
 625 MHz clock must rise in the ``tx_clk`` cycles in which ``axi_phase`` is
 high, seen two ``tx_clk`` cycles after launch.
+
+.. list-table:: Top outputs in reset
+   :header-rows: 1
+
+   * - output
+     - value
+     - from the ``tx_clk`` edge after ``tx_rst_n`` falls
+   * - ``phy<i>_tx_ctrl``
+     - ``4'b0010`` (electrical idle)
+     - first
+   * - ``phy<i>_tx_data``
+     - 0
+     - third
+   * - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
+       ``axi_rvalid``
+     - 0
+     - second
+   * - ``axi_bresp``, ``axi_rresp``, ``axi_rdata``
+     - ``OKAY``, ``OKAY``, 0
+     - second
+   * - ``axi_phase``
+     - 0
+     - first
+
+``phy<i>_tx_ctrl`` and ``phy<i>_tx_data`` keep these values until the
+tracker drives the lanes, and the AXI4-Lite outputs until the register file
+leaves reset (see Reset lengths in the specification). ``scan_out`` is tied
+low.
 
 Lane ports
 ----------
@@ -187,7 +215,8 @@ Lane ports
      - in
      - 1
      - ``tx_clk``
-     - divider start pulse from the top, registered once
+     - divider start pulse from the top, registered once (see Divider
+       start in the specification)
    * - ``test_mode``, ``scan_en``
      - in
      - 1
@@ -207,17 +236,20 @@ Lane ports
      - out
      - 40
      - ``tx_clk_div4``
-     - lane word read from the elastic buffer
+     - lane word read from the elastic buffer. It holds its last value
+       while ``rxq_valid`` is low
    * - ``rxq_fill``
      - out
      - 5
      - ``tx_clk_div4``
-     - elastic buffer fill as the read side sees it
+     - elastic buffer fill as the read side sees it, 0 until the read
+       side's ready rises
    * - ``rxq_skp_seq``
      - out
      - 4
      - ``tx_clk_div4``
-     - number of the last SKP set read, moves with its marker word
+     - number of the last SKP set read. It moves with the set's marker
+       word, and also for a deleted 5 GT/s set
    * - ``rxq_skp_event``
      - out
      - 2
@@ -257,7 +289,8 @@ Lane ports
      - in
      - 1
      - ``tx_clk_div2``
-     - x2, fill band off
+     - x2, fill band off. The SKP command queue is flushed while it is
+       low
    * - ``ctl_tx_idle``
      - in
      - 1
@@ -287,17 +320,46 @@ Lane ports
      - out
      - 1
      - ``tx_clk_div2``
-     - ``phy_rx_status[2]``, synchronized
+     - ``phy_rx_status[2]``, synchronized. It crosses inverted, so that a
+       cleared synchronizer reads as idle
 
 Every lane output comes from a register and every lane input lands on one.
 The ``ctl_*`` and ``sts_*`` ports belong to the /2 gate that never closes in
 U3. All lane-to-top crossings are single ``tx_clk_div4`` (``rxq_*``,
 ``txq_*``) or ``tx_clk_div2`` (``ctl_*``, ``sts_*``) cycles.
 
+Each ``ctl_*`` input passes a port register and a local copy, so it acts two
+``tx_clk_div2`` edges after it is driven. In reset both hold 5 GT/s, x1,
+electrical idle on, LFPS off and U3 off, and the lane acts on these values
+until the copies take the port values.
+
+.. list-table:: Lane outputs in reset
+   :header-rows: 1
+
+   * - output
+     - value
+     - cleared by
+   * - ``rxq_valid``, ``rxq_word``, ``rxq_fill``, ``rxq_skp_seq``,
+       ``rxq_skp_event``
+     - 0
+     - the elastic read side's reset, from ``tx_rst_n`` or ``rx_rst_n``, at
+       the next ``tx_clk_div4`` edge that its gate passes
+   * - ``sts_locked``, ``sts_cdr_lock``
+     - 0
+     - ``tx_rst_n``, at the next ``tx_clk_div2`` edge
+   * - ``sts_elec_idle``
+     - 1
+     - ``tx_rst_n``, at the next ``tx_clk_div2`` edge
+   * - ``phy_tx_ctrl``, ``phy_tx_data``
+     - as at the top
+     - ``tx_rst_n``
+
 Registers
 ---------
 
-Addresses are byte addresses. Unlisted addresses answer ``SLVERR``.
+Addresses are byte addresses. All 12 address bits are decoded, so an
+unlisted or unaligned address answers ``SLVERR``, reads zero and writes
+nothing. Reserved bits read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -317,58 +379,94 @@ Addresses are byte addresses. Unlisted addresses answer ``SLVERR``.
      - RW
      - 0
      - bit 0 ``enable``, bit 1 ``x2``, bit 2 ``flip``, bit 3 ``allow_10g``,
-       bit 4 ``map_sel``
+       bit 4 ``map_sel``, all written with ``axi_wstrb[0]``
    * - ``0x008``
      - ``LANE_MAP``
      - RW
      - 0
-     - bits ``2j+1:2j`` source receive lane of transmit lane ``j``, bits
-       ``8+j`` transmit lane ``j`` in use. Used while ``CTRL.map_sel`` is set
+     - bits ``2j+1:2j`` ``source<j>``, the source receive lane of transmit
+       lane ``j``, written with ``axi_wstrb[0]``. Bits ``8+j`` ``in_use<j>``,
+       transmit lane ``j`` in use, written with ``axi_wstrb[1]``. Used while
+       ``CTRL.map_sel`` is set
    * - ``0x00C``
      - ``LINK_CMD``
      - WO, reads 0
      -
-     - bits 1:0 request in U0: 1 U1, 2 U2, 3 U3
+     - bits 1:0 request in U0, written with ``axi_wstrb[0]``: 1 U1, 2 U2,
+       3 U3. Code 0 is ignored
    * - ``0x010``
      - ``LINK_STATUS``
      - RO
-     -
+     - ``0x0000F000``
      - bits 2:0 tracker state, bit 4 10 GT/s, bit 5 host pair deskewed, bit 6
-       connector pair deskewed, bits 11:8 lanes locked, bits 15:12 lanes in
-       electrical idle, bits 19:16 lanes with CDR lock
+       connector pair deskewed (both 0 in x1), bits 11:8 lanes locked, bits
+       15:12 lanes in electrical idle, bits 19:16 lanes with CDR lock
    * - ``0x014``
      - ``DESKEW``
      - RO
-     -
+     - 0
      - bits ``8i+4:8i`` delay ``d`` of lane ``i``
    * - ``0x018``
      - ``FILL``
      - RO
-     -
-     - bits ``8i+4:8i`` elastic fill of lane ``i``
+     - 0
+     - bits ``8i+4:8i`` elastic fill of lane ``i``, as on its ``rxq_fill``
    * - ``0x020 + 4i``
      - ``ERRORS<i>``
      - RO, clear on write
      - 0
-     - bits 15:0 words with the error flag, bits 23:16 parity errors, bits
-       31:24 deskew range errors, each saturating
+     - bits 15:0 words read from lane ``i``'s elastic buffer with the error
+       flag, bits 23:16 parity errors of its delay line, bits 31:24 range
+       errors of its pair, each saturating
    * - ``0x030 + 4i``
      - ``SKP<i>``
      - RO, clear on write
      - 0
-     - bits 15:0 SKP words inserted, bits 31:16 deleted, each saturating
+     - bits 15:0 insertions, bits 31:16 deletions, each saturating
+
+A range
+error is counted in ``ERRORS`` of both lanes of the pair. A write to a
+read-only register answers ``OKAY`` and changes nothing.
+
+Access timing
+~~~~~~~~~~~~~
+
+Cycles here are ``tx_clk_div2`` cycles, counted from the first cycle in
+which a request is seen at a rising edge. Every handshake output comes from
+a register.
+
+* A write is waiting as soon as ``axi_awvalid`` or ``axi_wvalid`` is high, and
+  it starts only when both are high. ``axi_awready`` and ``axi_wready`` are
+  high together for one cycle, one cycle after the request, and
+  ``axi_bvalid`` rises three cycles after it and stays high until
+  ``axi_bready``.
+* A read starts when ``axi_arvalid`` is high and no write is waiting.
+  ``axi_arready`` is high for one cycle, one cycle after the request, and
+  ``axi_rvalid`` rises three cycles after it and stays high until
+  ``axi_rready``.
+* A write takes effect in the first cycle of its response. A read takes its
+  data in the cycle before ``axi_rvalid`` rises.
+* ``LINK_CMD`` is acted on at the ``tx_clk_div2`` edge that ends the first
+  cycle of the write response.
+* The counters count the ``tx_clk_div4`` event pulses on ``tx_clk_div2``,
+  only in the first half of each ``tx_clk_div4`` cycle, so each event counts
+  once.
+* The lane map is combinational from ``CTRL`` and ``LANE_MAP``. The crossbar
+  follows a new map from the next ``tx_clk_div4`` edge after the write takes
+  effect, and LFPS forwarding from the next ``tx_clk_div2`` edge.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
 * A read and a write waiting in the same cycle: the write is served first,
-  so the read returns the written value.
-* A write to ``CTRL`` or ``LANE_MAP`` takes effect in the cycle of the write
-  response, and the next read returns it.
+  so a read of the same register returns the written value. A read also
+  waits behind a write of which only one channel is valid.
+* A write to ``CTRL`` or ``LANE_MAP`` takes effect in the first cycle of the
+  write response, and the next read returns it.
 * A write to a counter clears the whole register, whatever the data and
   strobes. An increment in the cycle of the clear is lost. A read in the cycle
   of an increment returns the value before it.
-* ``LINK_CMD`` outside U0 is ignored. A second request before the first has
-  been acted on replaces it.
+* ``LINK_CMD`` outside U0 is ignored and not kept. In U0 it wins over the
+  tracker's return to polling in the same cycle.
 * A lane's elastic buffer receives SKP commands from the coordinator only in
   x2 and acts on its fill band only in x1, so the two never meet.

@@ -117,7 +117,7 @@ Every data block and every control block other than SKP has 16 symbols,
 to 7. A transmitter sends ``n = 3``, so a nominal SKP block also has 16
 symbols. Retimers change ``n`` by one for each insertion or deletion. Any
 other header value is a decode error, and its block is taken as a data block
-of 16 symbols.
+of 16 symbols, for the scrambler's seed rule as well.
 
 The symbols of data blocks are scrambled. Control blocks are not scrambled
 and do not advance the scrambler. The scrambler is additive, over
@@ -126,14 +126,20 @@ and do not advance the scrambler. The scrambler is additive, over
 XORed with ``s[22]`` and the state then moves to
 ``{s[21:0], s[22]^s[20]^s[15]^s[7]^s[4]^s[1]}``. The state is loaded with
 the seed ``23'h1DBFBC`` at the start of every data block that follows a
-control block, and at the first data block after lock.
+control block. The receiver also loads it at the first data block after
+lock, and the transmitter at the first data block after a reset or a rate
+change.
 
 5 GT/s, 8b/10b
 ~~~~~~~~~~~~~~
 
 Symbols are coded with the standard 8b/10b code and running disparity. Code
-bit ``a`` is sent first. The running disparity starts negative at lock in the
-receiver and after reset in the transmitter.
+bit ``a`` is sent first. The transmitter's running disparity starts negative
+after a reset and after a rate change. The receiver takes its running
+disparity from the form of the COM that it locks on. It accepts a code only
+if the encoder would produce it from the current running disparity. After
+every code, accepted or not, the running disparity follows the code's
+sub-blocks.
 
 .. list-table:: Special symbols at 5 GT/s
    :header-rows: 1
@@ -160,19 +166,25 @@ all). A SKP ordered set is exactly two SKP symbols and carries no COM. Every
 other symbol is data.
 
 Data symbols are scrambled. K symbols are not scrambled and do not advance
-the scrambler. The scrambler is additive, over
-``G(x) = x^16 + x^5 + x^4 + x^3 + 1``, with 16 state bits ``s[15:0]``. For
-each bit of a data byte, from bit 0, the bit is XORed with ``s[15]`` and the
-state then moves to ``{s[14:0], s[15]^s[4]^s[3]^s[2]}``. The state is loaded
-with ``16'hFFFF`` at every COM.
+the scrambler. The one exception is a received symbol that is decoded as
+EDB because of a code error. It advances the descrambler as a data symbol
+would, so that a single line error does not corrupt the data up to the next
+COM. The scrambler is additive, over ``G(x) = x^16 + x^5 + x^4 + x^3 + 1``,
+with 16 state bits ``s[15:0]``. For each bit of a data byte, from bit 0, the
+bit is XORed with ``s[15]`` and the state then moves to
+``{s[14:0], s[15]^s[4]^s[3]^s[2]}``. The state is ``16'hFFFF`` after a reset
+and is loaded with ``16'hFFFF`` at every COM. The receiver takes a COM to be
+a valid K28.5 code. The transmitter takes it to be a symbol with its K flag
+set and the byte ``8'hBC``, in any position of the lane word.
 
 The PHY word enable
 ~~~~~~~~~~~~~~~~~~~
 
 At 10 GT/s every PHY word is valid. At 5 GT/s the PHY marks every second
 receive word valid with ``phy_rx_status[0]``, and the block marks every
-second transmit word valid with ``phy_tx_ctrl[0]``. The 5 GT/s rate is
-therefore no separate timing mode.
+second transmit word valid with ``phy_tx_ctrl[0]``. The receive capture
+honours ``phy_rx_status[0]`` at both rates. The 5 GT/s rate is therefore no
+separate timing mode.
 
 Lane word
 ---------
@@ -203,15 +215,28 @@ The aligner delivers symbols in 40-bit lane words.
      - a decode error in this word
 
 At 10 GT/s a block of 16 symbols gives four words, and a SKP block gives
-``n + 1``. At 5 GT/s words gather up to four data symbols. The aligner closes
-the current word early, with a smaller count, before each ordered set, and
-gives every ordered set a word of its own. A COM ordered set is one word of
-four symbols. A SKP ordered set is one word of two symbols. Symbols beyond
-the count are zero.
+``n + 1``. At 5 GT/s the aligner builds words symbol by symbol.
 
-A symbol that is not a valid code, or that breaks the running disparity, is
-decoded as EDB (``8'hFE``, K flag set) and sets the error flag of its word.
-The transmit side then sends EDB in its place.
+* A COM opens an ordered set and takes the next three symbols into its
+  word, whatever they are.
+* A SKP opens a SKP ordered set. When the next symbol is also a SKP, the set
+  is one word of two symbols. Otherwise the lone SKP is closed as a word of
+  one symbol (count 0, first flag set), and the next symbol starts afresh.
+* Every other symbol, EDB and the other K symbols included, is a data
+  symbol. Data symbols gather into words of up to four, and a COM or SKP
+  closes the current data word early with a smaller count.
+
+Symbols beyond the count are zero. The aligner takes at most two symbols
+in a cycle and writes at most one word. A second word completed in the same
+cycle waits one cycle in a spill register. A third word, which can only
+arise where ordered sets come fewer than about three symbols apart, is
+dropped and the error flag of the word kept in the spill register is set.
+
+The error flag is set for a symbol that is not a valid code for the running
+disparity, which is decoded as EDB (``8'hFE``, K flag set) and which the
+transmit side then sends as EDB. At 10 GT/s it is set on the first word of a
+block with an invalid header and on a SKPEND word that is not four SKPEND
+symbols.
 
 SKP words
 ~~~~~~~~~
@@ -219,14 +244,42 @@ SKP words
 A SKP word is the unit that the elastic buffer inserts or deletes.
 
 * At 10 GT/s it is a word of four SKP symbols with the control flags set and
-  the first flag clear, so the first word of a SKP block, which carries the
-  header, is never removed. A SKP block has ``n`` such words minus the first
-  one that can be removed, and at least one SKP word must remain.
+  the first flag clear. The first word of a SKP block carries the header and
+  is never removed, so a block with ``n`` SKP words has ``n - 1`` that can
+  be removed.
 * At 5 GT/s it is the whole word of a SKP ordered set (count 1, both symbols
-  K28.1 with K flags, first flag set).
+  K28.1 with K flags, first flag set). A lone SKP closed as a word of one
+  symbol is neither removed nor repeated.
 
 The first word of every SKP block or SKP ordered set is its SKP marker.
-Markers number the SKP sets and align the lanes at the deskew.
+Markers number the SKP sets and align the lanes at the deskew. A marker is
+recognized by an exact compare of all 40 bits, so a word with its error flag
+set is never a marker.
+
+.. list-table:: SKP markers
+   :header-rows: 1
+
+   * - rate
+     - error
+     - first
+     - count
+     - control
+     - data
+     - word
+   * - 10 GT/s
+     - 0
+     - 1
+     - 3
+     - ``4'hF``
+     - ``32'hCCCCCCCC``
+     - ``40'h7FCCCCCCCC``
+   * - 5 GT/s
+     - 0
+     - 1
+     - 1
+     - ``4'h3``
+     - ``32'h00003C3C``
+     - ``40'h5300003C3C``
 
 Receive path
 ------------
@@ -235,66 +288,92 @@ Capture and gather
 ~~~~~~~~~~~~~~~~~~
 
 ``phy_rx_data`` and ``phy_rx_status`` are registered on ``rx_clk`` at the
-pins. The gather collects the valid bytes of each ``rx_clk_div4`` period and
-passes them, with their number, to the raw word register on
-``rx_clk_div4``. At 10 GT/s this is four bytes (32 bits) in every cycle and at
-5 GT/s two bytes (16 bits) in every cycle. Bytes are never held over from one
-period to the next.
+pins, in registers without reset. The gather collects the bytes that
+``phy_rx_status[0]`` marks valid in each ``rx_clk_div4`` period and passes
+them, with their number, to the raw word register on ``rx_clk_div4``. The
+byte of the period's last ``rx_clk`` cycle goes from the pin register
+straight into the raw word. Bytes above the count are zero. At 10 GT/s this
+is four bytes (32 bits) in every cycle and at 5 GT/s two bytes (16 bits).
+Bytes are never held over from one period to the next.
 
 Aligner, descrambler and decoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The aligner keeps a window of recent raw bits. While unlocked it searches
-every bit offset for its lock pattern.
+every bit offset for its lock pattern, and it writes no words.
 
 * At 10 GT/s the pattern is a control header followed by four SKP symbols
-  (36 bits). The aligner locks on the first SKP block at any offset and then
-  follows block boundaries. It loses lock after four consecutive blocks with
-  an invalid header.
-* At 5 GT/s the pattern is the comma of K28.5 in either disparity. The
-  aligner locks on the first COM and then follows 10-bit symbol boundaries.
-  It loses lock after 16 consecutive symbol errors, or when it sees a comma at
-  another offset twice.
+  (36 bits), which is exactly the first word of a SKP block. The aligner
+  locks on the first such word at any offset, writes it as the block's
+  marker and then follows block boundaries.
+* At 5 GT/s the pattern is the full 10-bit code of K28.5 in either
+  disparity. The lock COM gives the running disparity, loads the
+  descrambler and opens the first written ordered set. The aligner then
+  follows 10-bit symbol boundaries.
 
-Lock also ends on a receive reset, on a rate change and while
-``phy_rx_status[1]`` (CDR lock) is low. While unlocked the aligner writes no
-words. The descrambler starts from its seed at the first control block or COM
-after lock, and words before that point are not written.
+Lock ends on a receive reset, on a change of rate, while
+``phy_rx_status[1]`` (CDR lock) is low, and on the rules below. The rate
+reaches the aligner through a synchronizer on ``rx_clk_div4``.
+
+At 10 GT/s a SKP block continues after its marker with words of four SKP
+symbols until seven SKP words have been seen. Any other word ends the block
+as its SKPEND word, and the eighth word always does. A block with an invalid
+header is descrambled as a data block of four words, with the error flag on
+its first word. Each valid header ends the run of invalid ones. The fourth
+block in a row with an invalid header is not written, and lock is lost.
+
+At 5 GT/s lock is lost after 16 consecutive symbol errors, or on a second
+comma off the symbol boundary with no aligned comma since the first.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-The elastic buffer holds ``ELASTIC_DEPTH`` lane words (16, within 12 to 24).
-The write side runs on ``rx_clk_div4`` and the read side on ``tx_clk_div4``.
+The elastic buffer holds ``ELASTIC_DEPTH`` lane words. The write side runs
+on ``rx_clk_div4`` and the read side on ``tx_clk_div4``. The depth is 24,
+the top of the accepted range of 12 to 24. Each pointer reaches the other
+side through a two-flop synchronizer, so the write side sees about three
+words more than the read side does. With the fill band centred at half the
+depth, a buffer of 16 entries or fewer overflows at +5,600 ppm.
 
 Pointers count modulo ``2*ELASTIC_DEPTH`` in a reflected Gray code. For a
 depth ``D`` the count ``p`` is coded as the ``N``-bit Gray code of ``p + o``,
 where ``N`` is the smallest width with ``2^N >= 2*D`` and
-``o = 2^(N-1) - D``. The codes used are then centred in the ``2^N`` codes, and
-the step from the last code back to the first changes one bit, as every other
-step does (5 bits and ``o = 0`` for the planned depth of 16). Only these pointers cross between the sides, each through a two-flop
-synchronizer. A word is read only after the synchronized write pointer shows
-it written, so the data crossing is qualified by the pointer.
+``o = 2^(N-1) - D``. The codes used are then centred in the ``2^N`` codes,
+and the step from the last code back to the first changes one bit, as every
+other step does (6 bits and ``o = 8`` at the depth of 24). Only these
+pointers cross between the sides. A word is read only after the
+synchronized write pointer shows it written, so the data crossing is
+qualified by the pointer. The read pointer that crosses to the write side
+moves at most one step in a cycle, so a deletion that takes two words in
+one cycle reaches the write side a cycle later and its code still changes
+in one bit.
 
-The write side writes each word from the aligner. When the buffer is full it
-drops the word and counts an overflow. The write pointer is held at its
-initial value until the read side returns its ready signal through a
-synchronizer, as described under resets.
+The write side writes each word from the aligner. When its view of the
+fill is ``D`` it drops the word and counts an overflow. While the read
+side's ready signal, seen through a synchronizer, is low, the write side
+holds its pointer at the initial value and writes nothing.
 
-The read side starts reading once the fill reaches ``ELASTIC_DEPTH/2`` after
-the buffer was empty, and it then reads under the raw-bit credit below. When
-the buffer runs empty it stops, counts an underflow, and starts again at half
-fill.
+After a reset of the read side, ready stays low for at least eight read
+cycles, long enough for a write side that ran on to see it low and return
+its pointer to the initial value. Ready then rises once the synchronized
+write pointer shows its initial code, and it stays high until the next
+reset.
+
+The read side starts reading once the fill reaches ``D/2`` (12), and it
+then reads under the raw-bit credit below. A cycle in which it is reading
+and the fill is 0 counts an underflow and stops reading until the fill is
+back at ``D/2``.
 
 Read credit
 ~~~~~~~~~~~
 
 Four 10 GT/s lane words make 132 raw bits, not 128, so the transmit gearbox
 of the destination lane cannot take a word in every cycle. The read side
-paces itself to that gearbox with a raw-bit credit. In every
-``tx_clk_div4`` cycle the credit grows by the raw bits that a transmit lane
-sends in a cycle (32 at 10 GT/s, 16 at 5 GT/s). A word may be read only if the
-credit is at least its cost, which is then subtracted.
+paces itself to that gearbox with a raw-bit credit, kept in pairs of bits,
+reset to 0 and capped at 64 bits. A word is read when the credit at the
+start of the cycle is at least its cost. In every ``tx_clk_div4`` cycle the
+credit then grows by the raw bits that a transmit lane sends in a cycle (32
+at 10 GT/s, 16 at 5 GT/s), loses the cost of the word read, and is capped.
 
 .. list-table:: Read cost of a word
    :header-rows: 1
@@ -306,55 +385,103 @@ credit is at least its cost, which is then subtracted.
    * - 5 GT/s
      - 10 for each symbol that the count gives
 
-The credit never exceeds 64 bits, so no more than two words follow each other
-after the buffer has been empty. A deleted SKP word costs nothing and an
-inserted one costs as a read word does. The words then arrive at the
-gearbox at exactly the rate at which it sends them, so the excess of a fast
-receive clock builds up in the elastic buffer, where the fill band sees it.
+A deleted 5 GT/s set costs nothing. A deleted 10 GT/s SKP word gives its
+cycle to the word behind it, which costs as usual, and an inserted word
+costs as a read word does. The credit grows while the read side waits for
+half fill, so reading starts with the full 64 bits. The words then arrive
+at the gearbox at exactly the rate at which it sends them, so the excess of
+a fast receive clock builds up in the elastic buffer, where the fill band
+sees it.
 
 SKP insertion and deletion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read side acts on SKP sets as it reads them. It deletes a SKP word by
-skipping it and inserts one by reading the same SKP word twice. At most one
-word is inserted or deleted in each SKP set.
+The read side decides what to do with a SKP set when it reads the set's
+marker, and it inserts or deletes at most one SKP word in each set.
 
-* In x1 (``ctl_x2`` low) each lane follows its own fill band. When a SKP set
-  is read with the fill below ``ELASTIC_DEPTH/2 - 2`` one word is inserted,
-  and when it is read with the fill above ``ELASTIC_DEPTH/2 + 2`` one is
-  deleted.
-* In x2 (``ctl_x2`` high) the fill band is off and only the top's commands
+* In x1 (``ctl_x2`` low) each lane follows its own fill band. A set whose
+  marker is read with the fill below ``D/2 - 2`` (10) gets an insertion, and
+  one whose marker is read with the fill above ``D/2 + 2`` (14) a deletion.
+* In x2 (``ctl_x2`` high) the fill band is off, and only the top's commands
   act.
 
+.. list-table:: SKP actions
+   :header-rows: 1
+
+   * - rate
+     - deletion
+     - insertion
+   * - 10 GT/s
+     - The first SKP word after the marker is skipped, and the word behind
+       it is read in the same cycle. Where that word is not yet written,
+       the next SKP word of the block is skipped instead. In a block with
+       ``n = 1`` the deletion lapses.
+     - The last SKP word of the block (the marker where ``n = 1``) is sent
+       again with its first flag clear, just before the SKPEND word. In a
+       block with ``n = 7`` the insertion lapses.
+   * - 5 GT/s
+     - The whole set is skipped.
+     - The set is sent again right after it with its first flag clear, so
+       each set keeps exactly one marker.
+
+Every insertion and deletion is reported on ``rxq_skp_event`` for one
+cycle. An action that lapses reports no event.
+
+Set numbering and commands
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The read side numbers the SKP sets that it reads with a 4-bit count,
-``rxq_skp_seq``, which moves when the set's marker is read. A command from the
-top names the number of the set it applies to (``rxq_skp_cmd_seq``) and
-whether to insert or delete. The lane keeps up to four commands and carries
-one out when it reads the set of that number. A command whose number lies
-more than eight sets behind the count is dropped. Every insertion and
-deletion is reported on ``rxq_skp_event`` for one cycle.
+``rxq_skp_seq``. The count is 0 after a reset of the read side, so the first
+set read after it is number 1. The count moves when a set's marker is read,
+and also for a 5 GT/s set that is deleted, although no marker then reaches
+``rxq_word``.
+
+A command from the top names a set by its number (``rxq_skp_cmd_seq``) and
+says whether to insert or delete. It passes an input register into a queue
+of four entries, so it can act on a marker read from the second cycle after
+it reaches the port. A command that finds the queue full is dropped.
+Numbers are compared modulo 16 when a marker is read. Every entry that
+names the set being read is then consumed and its action taken, and an
+entry is dropped without effect when the set nine past its number is read.
+A command can therefore name a set up to six sets beyond the next one to be
+read. The queue is flushed while ``ctl_x2`` is low.
 
 Transmit path
 -------------
 
-Encoder, scrambler and gearbox
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Encoder and scrambler
+~~~~~~~~~~~~~~~~~~~~~
 
 The lane input register takes ``txq_word`` with ``txq_valid`` in every
 ``tx_clk_div4`` cycle. The encoder codes valid words for the rate in force.
+It ignores the error flag at both rates, since a bad symbol already arrives
+as EDB.
 
-* At 10 GT/s a word with the first flag starts a block, and its control flag
-  selects the control or the data header. Data block symbols are scrambled as
-  on receive, with the seed loaded at every data block that follows a control
-  block and at the first block after the transmitter starts.
-* At 5 GT/s the symbols given by the count are coded, K flags as K codes and
-  data symbols scrambled, with the scrambler loaded at every COM.
+* At 10 GT/s a word with the first flag starts a block, and the control
+  flag of its symbol 0 selects the control or the data header. Later words
+  follow their block's header. Data block symbols are scrambled under the
+  seed rule of 10 GT/s, 128b/132b. A block received with an invalid header
+  therefore leaves as a data block.
+* At 5 GT/s the symbols that the count gives are coded, K flags as K codes
+  and data symbols scrambled. A K flag on a byte that has no K code is sent
+  as EDB (K30.7), not scrambled.
+
+The encoder registers the rate. A change of rate clears the gearbox, both
+scramblers, the running disparity and the seed flag as a reset does, and a
+word in flight is dropped. The tracker sets the rate on the move to U0,
+while the transmit lanes are still in electrical idle. On a return from U0
+to polling or disabled it clears the rate one ``tx_clk_div2`` cycle before
+it sets electrical idle.
+
+Gearbox
+~~~~~~~
 
 The gearbox packs the coded bits, in order, into 32-bit raw words at
-10 GT/s and 16-bit raw words at 5 GT/s. It starts sending once it holds two
-raw words, and it sends one raw word in every cycle while it holds one. When
-it holds less, because the source ran empty, it sends none, and the raw word
-slot is marked invalid.
+10 GT/s and 16-bit raw words at 5 GT/s, from a store of 96 bits. It starts
+once the bits that it holds, together with the word arriving in the same
+cycle, make two raw words. It then sends one raw word in every cycle while
+it holds one. When it runs empty it stops, marks the raw word invalid with
+zero data, and waits for two raw words again.
 
 Serializer
 ~~~~~~~~~~
@@ -364,11 +491,15 @@ and then into bytes on ``tx_clk``. The last 2:1 select and the pin register
 ``phy_tx_data`` form one ``tx_clk`` cycle. At 10 GT/s every byte is valid. At
 5 GT/s the two bytes of a 16-bit raw word go out in alternate ``tx_clk``
 cycles with ``phy_tx_ctrl[0]`` high, and the cycles between have it low.
+While the gearbox runs, every byte slot carries a valid byte.
 
 Transmit control
 ~~~~~~~~~~~~~~~~
 
-``phy_tx_ctrl`` is registered on the free-running ``tx_clk``.
+``phy_tx_ctrl`` is registered on the free-running ``tx_clk`` and reads
+``4'b0010`` (electrical idle) in reset. Valid is never set together with
+electrical idle. ``phy_tx_data`` is zero whenever valid is low, except for
+bytes that drain from the serializer while electrical idle is set.
 
 .. list-table:: ``phy_tx_ctrl``
    :header-rows: 1
@@ -381,10 +512,11 @@ Transmit control
      - a data byte is on ``phy_tx_data``
    * - 1
      - electrical idle
-     - from ``ctl_tx_idle``. Valid is low while it is set
+     - from ``ctl_tx_idle``
    * - 2
      - LFPS
-     - from ``ctl_tx_lfps``. The PHY sends LFPS while it is set
+     - from ``ctl_tx_lfps``. The PHY sends LFPS while it is set, and bit 1
+       stays set with it
    * - 3
      - 10 GT/s
      - from ``ctl_rate_10g``
@@ -402,34 +534,49 @@ reads address ``w - 1 - d``, so the SRAM never reads and writes one address
 in a cycle and the delay is ``d + 2`` cycles including the read register. The
 SRAM word holds the 40-bit lane word, one even parity bit for each byte of it
 (5 bits) and the marker bit. A 32-bit presence array in flip-flops beside each
-SRAM is written at ``w`` in every cycle with the word's valid and cleared on
-reset, and the read word counts only where its presence bit is set. The
-parity is checked on every present word and an error is counted.
+SRAM is written at ``w`` in every cycle with the word's valid, and the read
+word counts only where its presence bit is set. A read word that is not
+present comes out invalid and zero. The parity is checked on every present
+word. A parity error is counted, and the word passes unchanged with its
+error flag as it was.
 
-In x1 the delay line is bypassed and the crossbar takes the lane word
-straight from the lane.
+In x1 the SRAMs are neither written nor read, the presence bits are
+cleared, both delays are 0 and no marker is seen. The lane word passes
+straight through to the crossbar, and neither pair is deskewed.
 
 In x2 each pair (host lanes 0 and 1, connector lanes 2 and 3) is aligned on
-its SKP markers as they enter the delay lines. The deskew waits for a marker
-on either lane with no marker of the same lane in the 31 cycles before it. If
-the other lane's next marker follows ``k`` cycles later, with ``k`` from 0 to
-30, the earlier lane gets ``d = k`` and the later one ``d = 0``, and the pair
-is deskewed. The delays are then held. When four markers in a row leave the
-two delay lines in different cycles, the deskew measures again. A marker
-with no partner within 30 cycles is a range error and is counted. The range
-of 30 cycles is 96 ns, which is 30 words at 10 GT/s and 12 words at 5 GT/s.
+its SKP markers as they enter the delay lines. A marker on either lane with
+no marker of the same lane in the 31 cycles before it starts a measurement,
+and the counts of marker-free cycles start full after a reset and in x1.
+Markers on both lanes in that cycle give both lanes ``d = 0``. Otherwise, if
+the other lane's next marker follows ``k`` cycles later, with ``k`` from 1
+to 30, the earlier lane gets ``d = k`` and the later one ``d = 0``. The pair
+is then deskewed and the delays are held. A marker with no partner within
+30 cycles is a range error, and the deskew waits for the next qualified
+marker. The range of 30 cycles is 96 ns, which is 30 words at 10 GT/s and 12
+words at 5 GT/s.
 
-After a reset, and after any change of a lane's ``d``, the read word of that
-lane is forced invalid and its parity is not checked for ``d + 1`` cycles,
-since those addresses hold no word written since.
+While the pair is deskewed, a marker that leaves one delay line in a cycle
+in which none leaves the other is a lone exit, and a joint exit clears the
+count of lone exits. After four lone exits the pair is no longer deskewed
+and measures again. The old delays stay in force until the new measurement
+loads.
+
+A change of a lane's ``d`` clears that lane's presence bits, and a reset
+clears them as well. The next ``d + 1`` reads, which address words written
+before, are therefore invalid and their parity is not checked.
 
 Crossbar
 ~~~~~~~~
 
 The crossbar is a 4:1 select for each transmit lane with no register of its
 own. It takes the deskewed (x2) or direct (x1) word of the receive lane that
-the map names. The map follows the orientation unless ``LANE_MAP`` selects
-its own map.
+the map names. The map follows the orientation unless ``CTRL.map_sel``
+selects ``LANE_MAP``. It is combinational from ``CTRL`` and ``LANE_MAP``,
+and the lane input registers take a new selection at the next
+``tx_clk_div4`` edge. Each transmit lane also has an in-use bit (the
+crossbar's ``in_use`` input). A lane that is not in use gets no valid words
+and is held in electrical idle.
 
 .. list-table:: Default lane map (source receive lane of each transmit lane)
    :header-rows: 1
@@ -451,49 +598,62 @@ its own map.
      - 0
    * - x1
      - 2
-     - none
+     - 0, not in use
      - 0
-     - none
+     - 0, not in use
    * - x1 flipped
      - 3
-     - none
-     - none
+     - 0, not in use
+     - 0, not in use
      - 0
-
-A transmit lane with no source gets no valid words and is held in
-electrical idle.
 
 SKP coordination
 ~~~~~~~~~~~~~~~~
 
-In x2 the coordinator commands insertions and deletions for both lanes of a
-pair, so that the lanes stay aligned.
+In x2 the coordinator of each pair commands insertions and deletions for
+both lanes, so that the lanes stay aligned. The lanes number their SKP sets
+independently, and the coordinator learns the offset between the two
+numberings at the deskew output.
 
-The lanes number their SKP sets independently. The coordinator learns the
-offset between the two numberings from the deskew. For each lane it tracks
-the markers inside the delay line, and when the markers of both lanes leave
-the delay lines together it records the difference of the lanes' numbers of
-those sets. Until it has an offset it issues no command.
+For each lane it counts the markers held in the delay line, and from the
+lane's set number it knows the number of the set whose marker leaves the
+line. The count is trusted once the pair is deskewed and 32 cycles have
+passed without a marker entering that lane's line, which then holds none.
+Trust is lost when a set is read with no marker entering while markers are
+held, which is a 5 GT/s set that the lane deleted, and it returns after the
+next 32 marker-free cycles.
 
-A command is considered right after the lagging lane of the pair has read a
-SKP set. When the smaller fill of the pair is below ``ELASTIC_DEPTH/2 - 2``
-it commands an insertion, and when the larger fill is above
-``ELASTIC_DEPTH/2 + 2`` a deletion. The command names a set that neither lane
-has read yet: two sets after the later of the two lanes' last sets, in each
-lane's own numbering. Both lanes then act on the same SKP set, however the
-sets are spaced and however far one lane leads the other within the deskew
-range.
+The offset is learned at the first joint exit of markers with both counts
+trusted. It is dropped when the pair is no longer deskewed, when
+``CTRL.x2`` is cleared, when a lane's set number moves by other than one
+(the count restarted after a receive reset), and when a later joint exit
+measures a different offset. It is learned again at the next joint exit
+with trusted counts. Without an offset no command is issued.
+
+A command is considered when the set number of the lagging lane of the pair
+moves. An insertion is wanted when the smaller fill of the pair is below
+``D/2 - 2``, and a deletion when the larger fill is above ``D/2 + 2``.
+Insertion wins when both hold. The command names the set two after the
+later of the two lanes' last sets, which neither lane has read, in each
+lane's own numbering, and both lanes receive it in the same cycle. A command
+is issued only for a later set than the last one commanded, so closely
+spaced sets never command one set twice. The leading lane must be at most
+five sets ahead of the lagging one, or the lagging lane drops the command
+(see Set numbering and commands).
 
 Link-state tracker
 ~~~~~~~~~~~~~~~~~~
 
-The tracker runs on the top's ``tx_clk_div2``. It watches the synchronized
-status of the host lane 0 and of the active connector lane (2, or 3 when
-flipped), which the lanes send on ``sts_*``, and drives each lane's
-``ctl_*``.
+The tracker runs on the top's ``tx_clk_div2``. It watches the status of
+host lane 0 and of the active connector lane (2, or 3 when ``CTRL.flip`` is
+set), which the lanes send on ``sts_*`` and the tracker registers once more,
+and it drives each lane's ``ctl_*``.
 
-A lane shows LFPS while its PHY reports no electrical idle and no CDR lock.
-It shows data while the PHY reports CDR lock and the aligner is locked.
+A lane shows LFPS while its PHY reports neither electrical idle nor CDR
+lock. It shows data while the PHY reports CDR lock and the aligner is
+locked. A burst is a run of LFPS samples on one side. It counts only if its
+start was seen in the current state, so a burst that runs across a change
+of state is ignored.
 
 .. list-table:: Tracker states
    :header-rows: 1
@@ -508,50 +668,56 @@ It shows data while the PHY reports CDR lock and the aligner is locked.
      - polling when ``CTRL.enable`` is set
    * - polling
      - 1
-     - forwards LFPS
-     - rate after four LFPS bursts seen on each side
+     - idle, forwards LFPS
+     - rate after four bursts of any length on each side
    * - rate
      - 2
-     - forwards LFPS
+     - idle, forwards LFPS
      - U0 after an LBPM message from each side
    * - U0
      - 3
-     - data
+     - data on the lanes in use
      - U1, U2 or U3 by ``LINK_CMD``. Polling when a side shows electrical
-       idle without LFPS for 2,048 cycles
+       idle in 2,048 consecutive samples
    * - U1, U2
      - 4, 5
      - idle, forwards LFPS
-     - U0 after LFPS on either side and then data on both
+     - U0 once LFPS has been seen on either side and data is seen on both
    * - U3
      - 6
      - idle, forwards LFPS, datapath clocks stopped
-     - U0 after LFPS on either side and then data on both
+     - U0 once the wake-up below has run and data is seen on both sides
 
-While LFPS is forwarded, each transmit lane of a direction sends LFPS for as
-long as the receive lane that feeds it shows LFPS.
+Clearing ``CTRL.enable`` returns the tracker to disabled from any state.
+Each side has its own count of idle samples, which runs only in U0.
 
-In the rate state each side sends an LBPM message as LFPS bursts. A burst of
-at least 64 ``tx_clk_div2`` cycles is a 1 and a shorter one a 0. A message is
-four bits, the first bit first, starting with 1, and its bit 3 (the last)
-says the side can run at 10 GT/s. The link runs at 10 GT/s when both sides
-say so and ``CTRL.allow_10g`` is set, and at 5 GT/s otherwise. The rate goes
-to every lane on ``ctl_rate_10g``.
+In every state except disabled and U0, each transmit lane in use sends LFPS
+for as long as its source receive lane in the lane map shows LFPS.
+``ctl_tx_idle`` stays set while LFPS is forwarded.
 
-In U3 the tracker raises ``ctl_u3``. The lanes then close their datapath
-clock gates. On exit the tracker drops ``ctl_u3``, the top's clock
-generation issues ``div_sync`` again, and the lanes reopen their gates only
-after the divided-clock logic has been released.
+In the rate state each side sends an LBPM message as LFPS bursts. A burst
+of at least 64 ``tx_clk_div2`` cycles is a 1 and a shorter one a 0. A
+message is four bits, the first bit first. It starts with 1, so short bursts
+before the first 1 are skipped. Bits 1 and 2 are ignored, and bit 3, the
+last, says that the side can run at 10 GT/s. On the move to U0 the link is
+set to 10 GT/s when both sides said so and ``CTRL.allow_10g`` is set, and to
+5 GT/s otherwise. The rate returns to 5 GT/s in disabled and polling, and it
+goes to every lane on ``ctl_rate_10g``.
+
+On entry to U3 the tracker raises ``ctl_u3``, and the lanes close their
+datapath clock gates. A wake-up LFPS on either side drops ``ctl_u3`` at
+once, while the state stays at 6. Four ``tx_clk_div2`` cycles later the
+tracker starts ``div_sync`` through the top's clock generation, and the
+lanes reopen their gates as given under Clocks, dividers and resets. The
+state moves to U0 when data is then seen on both sides.
 
 Register file
 ~~~~~~~~~~~~~
 
 The register file is an AXI4-Lite slave on ``tx_clk_div2`` with 12-bit
-addresses and 32-bit data. It serves one access at a time. When a read and
-a write are both waiting, the write is served first. Writes take effect in
-the cycle of the write response. Byte strobes apply to every writable field.
-An address that names no register answers with ``SLVERR``, reads zero and
-writes nothing. The registers are listed in the interface reference.
+addresses and 32-bit data. It serves one access at a time, with a waiting
+write ahead of a read. Its registers, timing, address decode and the
+outcome where requests meet are given in the interface reference.
 
 Clocks, dividers and resets
 ---------------------------
@@ -579,41 +745,69 @@ Clocks, dividers and resets
      - 3.182 ns
 
 A divider is a 2-bit phase counter on the undivided clock and clock gates.
-The /2 gate opens in every second cycle and the /4 gate in every fourth, and
-the full-rate datapath clock leaves through a gate of the same cell, so all
-three branches start with equal delay. The divided clocks are generated
-clocks on the gate outputs, with edges 1, 2, 5 and 1, 2, 9 of ``tx_clk``.
-Every path among /1, /2 and /4 is a single-cycle 800 ps path.
+Phase 0 is the cycle after a ``tx_clk_div4`` edge. The /4 gate is enabled in
+phase 3, so ``tx_clk_div4`` rises at the edge that starts phase 0, and the /2
+gates are enabled in phases 1 and 3. The receive counter is numbered the
+same way, so ``rx_phase`` reads 3 in the ``rx_clk`` cycle that ends with a
+rising edge of ``rx_clk_div4``. The full-rate datapath clock leaves through
+a gate of the same cell, so all three branches start with equal delay. The
+divided clocks are generated clocks on the gate outputs, with edges 1, 2, 5
+and 1, 2, 9 of ``tx_clk``. Every path among /1, /2 and /4 is a single-cycle
+800 ps path.
 
 Each lane has two /2 gates. In U3 only the datapath gates close (the
 full-rate datapath gate, the /4 gate, one /2 gate and ``rx_clk_div4``). The
-other /2 gate never closes in U3, and the status synchronizers, the
-``sts_*`` and ``ctl_*`` registers and the transmit control run on it.
+other /2 gate never closes, and the status synchronizers, the ``sts_*`` and
+``ctl_*`` registers and the transmit control run on it.
 
-The top's counter and the four lane counters are loaded together by
-``div_sync``. The top raises it for one ``tx_clk`` cycle, only in the cycle
-after its own counter's last phase, and each lane registers it once at its
-input. A counter that is already in phase does not move. ``div_sync`` is
-issued after ``tx_rst_n`` is released and again on U3 exit. Each level holds
-its divided-clock logic in reset until eight ``tx_clk`` cycles after its
-registered ``div_sync``.
+Divider start
+~~~~~~~~~~~~~
+
+The top's counter and the four lane counters are aligned by ``div_sync``.
+During reset the top's counter rests in phase 3 and its gates pass every
+``tx_clk`` edge. The top raises ``div_sync`` for one ``tx_clk`` cycle in its
+own phase 0. The first pulse follows at the first edge after the top's reset
+synchronizer releases, and a new one at the next phase 0 after a U3 exit.
+Each lane registers ``div_sync`` once, in the cycle in which the top's
+counter is at 1, and then loads its counter with 2, so a counter that is
+already in phase does not move. The lane's transmit counter has no reset and
+is set only by ``div_sync``. Its divided clocks therefore keep running while
+``tx_rst_n`` is low, and the synchronous resets behind them act.
+
+Each level holds its divided-clock logic in reset until a phase 0 edge at
+least eight ``tx_clk`` cycles after its registered ``div_sync``. In the top
+the hold falls eight cycles after ``div_sync`` rises. In a lane whose
+registered ``div_sync`` is high in cycle ``T``, the hold falls at the edge
+that starts cycle ``T + 11``, and ``T + 15`` is the first ``tx_clk_div4``
+edge with the logic running. A lane must register ``div_sync`` no earlier
+than the fourth ``tx_clk`` edge after ``tx_rst_n`` rises, once its own reset
+synchronizer has released. The top's first pulse meets this. A U3 exit does
+not reset the top, and it leaves a lane's divided logic out of reset as
+well.
+
+A lane's datapath gates stop and start only on ``tx_clk_div4`` boundaries,
+and they stay open during every reset hold. After U3 entry they reopen when
+``ctl_u3`` is low and at least eight ``tx_clk`` cycles have passed since a
+``div_sync`` that the lane received after the entry. ``rx_clk_div4`` follows
+``ctl_u3`` through a synchronizer on ``rx_clk`` and also stops and starts on
+its own divided boundaries.
+
+Resets
+~~~~~~
 
 Resets assert asynchronously and release through a synchronizer in each
 domain. ``tx_rst_n`` clears all transmit-clock logic of the top and the
 lanes, the AXI4-Lite slave included. ``rx_rst_n<i>`` clears the receive logic
-of lane ``i`` alone. Datapath registers use synchronous reset or none, so
-every register but the synchronizers can be scanned.
+of lane ``i`` alone and marks the lane unlocked. Datapath registers use
+synchronous reset or none, so every register but the synchronizers can be
+scanned. With ``test_mode`` high every reset follows its port.
 
-The elastic buffer is reset as one unit. Each side takes both resets, each
-synchronized to its own clock. After a reset the read side waits until it
-sees the synchronized write pointer at its initial value and then raises its
-ready signal, which reaches the write side through a synchronizer. The write
-side writes nothing until it sees ready. A receive reset also marks the lane
-unlocked.
-
-No port accepts a transfer while the logic behind it is in reset.
-``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low until the
-register file has left reset.
+The elastic buffer is reset as one unit. Its write side is reset by either
+reset, synchronized to ``rx_clk``. Its read side is reset by the transmit
+divided-clock reset or by the receive reset synchronized to ``tx_clk``, and
+it is released only at a ``tx_clk_div4`` edge that its gate passes, so a
+receive reset during U3 holds it until U3 ends. The ready handshake of the
+elastic buffer then starts the two sides together.
 
 AXI4-Lite clock phase
 ~~~~~~~~~~~~~~~~~~~~~
@@ -624,8 +818,8 @@ counter starts. The top therefore drives ``axi_phase``, registered on
 ``tx_clk``, high in the first ``tx_clk`` cycle of each ``tx_clk_div2`` cycle
 and low in the second. The fabric samples it on ``tx_clk`` two cycles after
 launch and aligns its own divider to it before its first access.
-``axi_phase`` is low while ``tx_rst_n`` is low and starts with the first
-``div_sync``.
+``axi_phase`` falls at the first ``tx_clk`` edge after ``tx_rst_n`` falls, and
+it is first high in the cycle of the first ``div_sync``.
 
 Modes and test
 --------------
@@ -645,7 +839,7 @@ Modes and test
 
 In ``shift``, ``scan_en`` opens every clock gate, so the transmit domains
 run from ``tx_clk`` and each lane's receive domain from its own receive
-clock. ``test_mode`` makes each reset synchronizer follow its reset port.
+clock. ``test_mode`` makes each reset follow its reset port.
 Chains never cross a clock port, and none ends on a synchronizer's first
 stage. The lane has two chains (0 on ``tx_clk``, 1 on ``rx_clk``) and the top
 has two of its own on ``tx_clk``. Scan ports are declared in the RTL with
@@ -716,7 +910,9 @@ it is the first code bit of a lane word of four symbols (40 code bits) that
 starts in the second byte of a raw word and ends in the third raw word after
 it. A bit further into its lane word waits less for the rest of the word and
 as much longer for its place in the transmit stream, so the first bit of a
-word is the worst one.
+word is the worst one. From the ``txq`` port to the transmit pins, the last
+bit of that word takes 22 ``tx_clk`` cycles (5.5 cycles) at 10 GT/s and 25
+(6.25 cycles) at 5 GT/s.
 
 The bits held in the gearbox follow from its start. At 10 GT/s the gearbox
 starts on a first word of 36 bits and a second of 32, sends 32 bits and keeps
@@ -733,7 +929,7 @@ where ordered sets follow each other within a few words or open the traffic.
 This time is taken from the word's wait in the elastic buffer, so the delay
 of the stream from pin to pin does not grow.
 
-The count rests on these choices of the RTL:
+The count rests on these properties of the RTL:
 
 * The raw word register takes the last byte of its period straight from the
   pin register. A further gather register would add 0.25 cycle.
@@ -749,8 +945,9 @@ The count rests on these choices of the RTL:
 * The serializer's ``tx_clk_div2`` register takes the first half of a raw
   word at the first ``tx_clk_div2`` edge after the raw word is loaded.
 
-The testbench's ``latency`` run measures the count and reports the larger of
-the two rates as ``x1_latency_cycles`` (see Test plan).
+The testbench's ``latency`` run measures the count from the pins and
+reports the larger of the two rates as ``x1_latency_cycles`` (see Test
+plan).
 
 Reset lengths
 -------------
@@ -833,30 +1030,37 @@ pulse that reaches the synchronizers clears the logic as well, but only the
 stated length is verified. Both resets may be asserted and released together
 or in either order.
 
-.. list-table:: Release after the port rises (derived)
+.. list-table:: Release after the port rises, in edges of the root clock counted from the rise (derived)
    :header-rows: 1
 
    * - event
      - ``tx_rst_n``
      - ``rx_rst_n<i>``
    * - synchronizers release
-     - 2 ``tx_clk`` cycles
-     - 2 ``rx_clk`` cycles
-   * - ``div_sync`` issued in the top counter's last phase, then registered in each lane
-     - at most 4 and 1 more ``tx_clk`` cycles
+     - edge 2
+     - edge 2
+   * - ``div_sync`` high in the top's phase 0, then registered in each lane
+     - edge 3, and edge 4 in the lanes
      - not issued
-   * - divided-clock logic released, eight ``tx_clk`` cycles after the registered ``div_sync`` and on a ``tx_clk_div4`` edge
-     - within 16 ``tx_clk`` cycles (12.8 ns)
-     - receive ``rx_clk_div4`` logic within 14 ``rx_clk`` cycles
+   * - the top's divided-clock logic released
+     - edge 11, first running ``tx_clk_div2`` edge 13 and ``tx_clk_div4`` edge 15
+     - unaffected
+   * - lane divided-clock logic released, at ``T + 11`` of the registered ``div_sync``
+     - edge 15, first running ``tx_clk_div4`` edge 19 (15.2 ns)
+     - receive ``rx_clk_div4`` logic at edge 10, first running edge 14
    * - ``axi_phase`` starts
-     - with the first ``div_sync``, within 8 ``tx_clk`` cycles
+     - edge 3, with the first ``div_sync``
      - unaffected
    * - AXI4-Lite ready signals may rise
-     - within 16 ``tx_clk`` cycles (12.8 ns)
+     - edge 13
      - unaffected
    * - elastic buffer writes again, after the read side's ready reaches the write side
      - within 20 ``tx_clk_div4`` cycles (64 ns)
      - within 20 ``tx_clk_div4`` cycles, and only once the aligner has locked
+
+Every figure in this table grows by one edge where a synchronizer resolves
+late, and the lanes then still register ``div_sync`` at the fourth edge or
+later, as the divider start requires.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -884,10 +1088,11 @@ or in either order.
        set count.
      - The top and the other lanes, and the transmit side of lane i. The
        transmit lane that lane i feeds receives no valid words until the
-       buffer refills. In x2 the deskew of the pair measures again when the
-       lane's markers return at another offset (see Deskew). SKP
-       coordination records the offset between the pair's numberings again
-       when the pair's markers next leave the delay lines together.
+       buffer refills. In x2 the deskew of the pair measures again after four
+       lone exits if the lane's markers return at another offset (see
+       Deskew). SKP coordination drops the pair's offset when the lane's set
+       count restarts and learns it again at the next joint exit with
+       trusted counts.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -914,6 +1119,12 @@ AXI4-Lite driver, in every run, clocks the fabric side from a 625 MHz clock
 that it aligns to ``axi_phase`` before its first access. A run is selected by
 its name. The lane is tested where it stands, by the same runs.
 
+Every run brings the link up through polling and rate. Its link partners
+send polling LFPS as bursts of 24 ``tx_clk_div2`` cycles with gaps of 32,
+and an LBPM message of 1, 0, 0 and then the 10 GT/s bit, a 1 being a burst
+of 96 cycles and a 0 one of 24. The forwarded bursts must match the sent
+ones in number and, within 4 cycles, in length.
+
 .. list-table:: Testbench runs
    :header-rows: 1
 
@@ -924,15 +1135,19 @@ its name. The lane is tested where it stands, by the same runs.
    * - ``workload``
      - x2 both ways at 10 GT/s on all four lanes, every receive clock 5,600 ppm
        fast, a steady window after elastic fill
-     - every word against the model, no overflow, underflow or error counted,
-       SKP deletions at the rate of the offset, ``lane_bits_per_cycle`` of the
+     - every word against the model, which shows any overflow or underflow,
+       no error counted, SKP deletions at the rate of the offset, ``lane_bits_per_cycle`` of the
        slowest lane at least 32, activity of ``u_lane0`` for power
      - SR-3
    * - ``latency``
      - x1 at 10 GT/s and then 5 GT/s, receive clocks at the transmit rate, the
        stream shifted through the header and comma offsets
-     - per-bit latency less the elastic wait, reported as
-       ``x1_latency_cycles`` (the larger rate), at most 12 (see Latency)
+     - the mean latency of the worst bit in each offset class, less the
+       mean ``FILL`` times the mean word cost, at most 12 (see Latency).
+       ``FILL`` leaves out the words still behind the pointer synchronizer,
+       so the figure errs high (10.63 cycles at 10 GT/s and 10.92 at
+       5 GT/s). The larger rate is reported rounded up as
+       ``x1_latency_cycles`` (11)
      - DR-4
    * - ``ppm_x1``, ``ppm_x2``
      - 5 GT/s, x1 flipped and x2, receive clocks at +5,600 and -5,600 ppm, SKP
@@ -952,10 +1167,11 @@ its name. The lane is tested where it stands, by the same runs.
      - DR-3, SR-1
    * - ``resets``
      - each reset alone in mid-traffic at both offset extremes, all resets
-       together, each at the minimum length of 16 cycles, from a random start
-       state, with receive resets repeated so that one lands in each cycle of
-       the elastic buffer's ready handshake and a transmit reset inside an
-       AXI4-Lite access
+       together, each for 16 cycles of its own clock, from a random start
+       state. A receive reset is repeated so that one lands in each of the
+       first 20 ``rx_clk_div4`` cycles of the elastic buffer's ready
+       handshake, and a transmit reset lands in each cycle 0 to 4 of an
+       AXI4-Lite write, over the two seeds
      - the effects listed under Reset lengths, an access in the first cycle
        after each reset ends held off and then served, no buffer left empty,
        traffic against the model after each reset
@@ -990,3 +1206,23 @@ a scan shift simulation through every chain, a four-state simulation in which
 no control output is unknown after reset, and a zero-delay netlist simulation
 that shows every divider in phase after reset and after U3 exit, from random
 start states and with staggered reset release.
+
+Known limitations
+-----------------
+
+* ``CTRL.allow_10g`` does not limit the link as intended. The tracker
+  forwards the LBPM bursts unchanged, so with ``allow_10g`` clear two
+  partners that can run at 10 GT/s choose 10 GT/s while the retimer runs
+  its lanes at 5 GT/s. ``allow_10g``, which resets to 0, must therefore be
+  set together with ``enable`` unless both partners are held to 5 GT/s by
+  other means.
+* The deskew's range rule can pair the wrong sets of the two lanes when SKP
+  sets come less than about 61 cycles apart and the skew is near 30 cycles.
+* LFPS is not forwarded in U0, so a warm reset from either partner is not
+  passed on.
+* U1, U2 and U3 have no timeout for electrical idle.
+* Polling has no glitch filter. A burst of any length counts.
+* The elastic buffers' overflow and underflow counts reach no port or
+  register.
+* No bound is given for the skew between the two transmit lanes of a pair at
+  the pins, nor for the difference of their fills in x2.
