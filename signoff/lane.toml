@@ -84,3 +84,63 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the layout flow; the RTL ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["txq_word[39]"]
+reason = "the decode error flag travels with the word for the top's counters; the transmit side sends the EDB symbols that the receiver already put in its place"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["tx_rst_n"]
+to = ["u_clkgen.u_tx_reset_rx_sync.stage1_reg", "u_clkgen.u_tx_reset_rx_sync.stage2_reg", "u_clkgen.u_tx_reset_sync.stage1_reg", "u_clkgen.u_tx_reset_sync.stage2_reg"]
+reason = "transmit reset port, released through a synchronizer on each clock root"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n"]
+to = ["u_clkgen.u_rx_reset_sync.stage1_reg", "u_clkgen.u_rx_reset_sync.stage2_reg", "u_clkgen.u_rx_reset_tx_sync.stage1_reg", "u_clkgen.u_rx_reset_tx_sync.stage2_reg"]
+reason = "receive reset port, released through a synchronizer on each clock root"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u3"]
+reason = "U3 request from the transmit control domain into the receive clock gate enable"
+gated_by = ["u_clkgen.rx_hold_reg"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.rate_10g"]
+gated_by = ["u_clkgen.rx_hold_reg"]
+reason = "rate from the transmit control domain into the aligner; it changes only while the link is in idle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic.write_code"]
+gated_by = ["u_clkgen.read_hold_reg"]
+reason = "elastic buffer write pointer in a reflected Gray code"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic.read_code"]
+gated_by = ["u_clkgen.write_hold_reg"]
+reason = "elastic buffer read pointer in a reflected Gray code"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic.read_ready"]
+gated_by = ["u_clkgen.write_hold_reg"]
+reason = "the read side's ready after reset, a level that stays high until the next reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_align.locked_reg", "u_rx_capture.status_reg"]
+gated_by = ["u_clkgen.divided_hold_reg"]
+reason = "aligner lock and PHY status levels into the never-stopped /2 control domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic.storage"]
+reason = "elastic buffer words, read only where the synchronized write pointer shows them written"
