@@ -42,6 +42,7 @@ module rtmr_deskew (
     wire [9:0] next_delays;
     wire [1:0] delay_change;
     wire [1:0] parity_bad;
+    wire [1:0] returned;
 
     reg  [1:0] state;
     reg        first_lane;
@@ -71,6 +72,7 @@ module rtmr_deskew (
             wire [45:0] read_data;
             reg  [31:0] presence;
             reg         present;
+            reg  [2:0]  silent;
 
             rtmr_sram_32x46 u_sram (
                 .clk(clk),
@@ -100,6 +102,20 @@ module rtmr_deskew (
                     present <= presence[read_address];
                 end
             end
+
+            // A running buffer leaves at most two cycles without a word, and a
+            // refill to half takes longer than seven. A word after seven empty
+            // cycles therefore starts a new stream, which may stand at another
+            // offset, so the pair measures again on its first markers.
+            always @(posedge clk) begin
+                if (rst | ~x2 | in_valid[lane]) begin
+                    silent <= 3'd0;
+                end else if (silent != 3'd7) begin
+                    silent <= silent + 3'd1;
+                end
+            end
+
+            assign returned[lane] = x2 & in_valid[lane] & (silent == 3'd7);
 
             // x1 passes the lane word straight through
             assign out_valid[lane] = x2 ? present : in_valid[lane] & ~rst;
@@ -177,7 +193,7 @@ module rtmr_deskew (
                     end else if (lone_exit) begin
                         mismatches <= mismatches + 2'd1;
                     end
-                    if (lone_exit & (mismatches == 2'd3)) begin
+                    if ((lone_exit & (mismatches == 2'd3)) | (|returned)) begin
                         state <= IDLE;
                     end
                 end

@@ -502,8 +502,10 @@ module rtmr_elastic #(
     end
 
     // command queue update
+    // a command names a set of the stream being read, so the queue empties
+    // when reading stops on an empty buffer and the stream ends
     always @(posedge rd_clk) begin
-        if (rd_rst || !x2) begin
+        if (rd_rst || !x2 || !reading) begin
             queue_valid <= 4'd0;
             queue_insert <= 4'd0;
             queue_seq <= 16'd0;

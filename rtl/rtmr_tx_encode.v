@@ -17,6 +17,8 @@ module rtmr_tx_encode (
     localparam [3:0] HEADER_CONTROL = 4'b0011;
     localparam [3:0] HEADER_DATA = 4'b1100;
     localparam [7:0] STORE_BITS = 8'd96;
+    localparam [6:0] STEADY_10G = 7'd32;
+    localparam [6:0] STEADY_5G = 7'd12;
 
     // lane input register
     reg        word_valid;
@@ -166,8 +168,16 @@ module rtmr_tx_encode (
     assign joined = {32'd0, store} | ({88'd0, take ? word_code : 40'd0} << store_count);
     assign level = take ? total : {1'b0, store_count};
 
+    // In steady traffic a word finds at least 32 bits (10 GT/s) or 12 bits
+    // (5 GT/s) ahead of it. Less follows a break in mid-stream, such as a change
+    // of deskew delay or lane map, where no full read credit refills the
+    // gearbox, and would empty it later on a short word or a SKP action. The
+    // slot of such a word is left empty once, which adds one raw word.
+    wire [6:0] steady_ahead = rate ? STEADY_10G : STEADY_5G;
+    wire       below_steady = running & word_valid & (store_count < steady_ahead);
+
     // start at two raw words
-    assign send = running ? (level >= raw_bits) : (level >= {raw_bits[6:0], 1'b0});
+    assign send = ~below_steady & (running ? (level >= raw_bits) : (level >= {raw_bits[6:0], 1'b0}));
     // the difference is at most 96, so seven bits hold it even where level is 128
     assign left = level[6:0] - raw_bits[6:0];
     assign remain = rate ? joined[127:32] : joined[111:16];
