@@ -444,7 +444,9 @@ Numbers are compared modulo 16 when a marker is read. Every entry that
 names the set being read is then consumed and its action taken, and an
 entry is dropped without effect when the set nine past its number is read.
 A command can therefore name a set up to six sets beyond the next one to be
-read. The queue is flushed while ``ctl_x2`` is low.
+read. The queue is flushed while ``ctl_x2`` is low, and while the read side
+is not reading, because a command names a set of the stream being read and
+that stream ends when the buffer runs empty.
 
 Transmit path
 -------------
@@ -482,6 +484,13 @@ once the bits that it holds, together with the word arriving in the same
 cycle, make two raw words. It then sends one raw word in every cycle while
 it holds one. When it runs empty it stops, marks the raw word invalid with
 zero data, and waits for two raw words again.
+
+In steady traffic a word finds at least 32 bits (10 GT/s) or 12 bits
+(5 GT/s) ahead of it in the store. After a break in mid-stream, such as a
+change of deskew delay or of the lane map, no full read credit refills the
+store, and a short word or a SKP action would later empty it. A word that
+finds less than that level ahead therefore leaves its raw word slot empty
+once, which raises the store by one raw word.
 
 Serializer
 ~~~~~~~~~~
@@ -559,8 +568,11 @@ words at 5 GT/s.
 While the pair is deskewed, a marker that leaves one delay line in a cycle
 in which none leaves the other is a lone exit, and a joint exit clears the
 count of lone exits. After four lone exits the pair is no longer deskewed
-and measures again. The old delays stay in force until the new measurement
-loads.
+and measures again. It also measures again when a lane's words return after
+seven cycles without a word, since a running buffer leaves at most two
+empty cycles and a refill to half fill takes longer than seven, so the
+returning stream may stand at another offset. The old delays stay in force
+until the new measurement loads.
 
 A change of a lane's ``d`` clears that lane's presence bits, and a reset
 clears them as well. The next ``d + 1`` reads, which address words written
@@ -1088,9 +1100,8 @@ later, as the divider start requires.
        set count.
      - The top and the other lanes, and the transmit side of lane i. The
        transmit lane that lane i feeds receives no valid words until the
-       buffer refills. In x2 the deskew of the pair measures again after four
-       lone exits if the lane's markers return at another offset (see
-       Deskew). SKP coordination drops the pair's offset when the lane's set
+       buffer refills. In x2 the deskew of the pair measures again when the
+       lane's words return (see Deskew). SKP coordination drops the pair's offset when the lane's set
        count restarts and learns it again at the next joint exit with
        trusted counts.
 
