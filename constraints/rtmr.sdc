@@ -58,11 +58,14 @@ set_output_delay {*}[at_mean_arrival tx_clk] -min 0 [get_ports axi_phase]
 set_multicycle_path -setup 2 -to [get_ports axi_phase]
 set_multicycle_path -hold 1 -to [get_ports axi_phase]
 
-# PHY transmit, referred to the PHY capture clock, which lags tx_clk at
-# this port by 595 ps, so the 320 ps setup and 60 ps hold move by that lag.
+# PHY transmit, referred to the PHY capture clock, which lags tx_clk at this
+# port by 595 ps at the slow corner and tracks the tree over corners. The
+# top's registers stand in for it, as the tree puts them a little after the
+# lanes' transmit pin registers, and as in the lanes the hold of 60 ps grows
+# by the 20 ps that those registers may lead it.
 set phy_tx [get_ports {phy*_tx_data[*] phy*_tx_ctrl[*]}]
-set_output_delay -clock tx_clk -max [expr {320 - 595}] $phy_tx
-set_output_delay -clock tx_clk -min [expr {-60 - 595}] $phy_tx
+set_output_delay {*}[at_mean_arrival tx_clk] -max 320 $phy_tx
+set_output_delay {*}[at_mean_arrival tx_clk] -min -80 $phy_tx
 
 # The receive budget counts from the capture registers inside the lanes,
 # which only the lane level sees, so here the ports only have to reach the

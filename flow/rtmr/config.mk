@@ -8,24 +8,25 @@ export VERILOG_FILES = $(PROJECT)/build/rtmr/synth/rtmr.v
 export SDC_FILE = $(PROJECT)/build/rtmr/flow.sdc
 export LAYOUT_SDC = $(SDC_FILE)
 
-# libraries: slow corner, RVT first, LVT where timing needs it; the lanes
-# by their placed views and the SRAM by its view without power tables
+# libraries: RVT first, LVT where timing needs it; the lanes by their
+# routed views of each corner and the SRAM by its typical view without
+# power tables, at both corners
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 export ADDITIONAL_LEFS = $(PROJECT)/build/rtmr_lane/views/rtmr_lane.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
 export ADDITIONAL_LIBS = $(PROJECT)/build/rtmr_lane/views/rtmr_lane_slow.lib \
 	$(PROJECT)/build/rtmr/views/fakeregfile_32x46.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PROJECT)/build/rtmr_lane/views/rtmr_lane_fast.lib \
+	$(PROJECT)/build/rtmr/views/fakeregfile_32x46.lib
 
-# floorplan: four lanes of 66.42 by 33.21 um with channels of 8.1 um and
-# margins of 4.32 um give 298.62 um. Rows of 2.16 um for the PHY port
-# buffers, 2.16 um of halo, the lanes, 2.16 um, an upright SRAM of 16.8 um
-# and 3.18 um give 59.67 um (221 rows). As in the lanes, the core stops
-# one site short of the west and east edges.
-export DIE_AREA = 0 0 298.62 59.67
-export CORE_AREA = 0.054 0 298.566 59.67
+# floorplan: the outline follows the lanes' and the SRAM's abstracts, as
+# the outline script derives it
+include $(PROJECT)/build/rtmr/outline.mk
 export FOOTPRINT_TCL = $(FLOW_DIR)/rtmr/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/rtmr/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rtmr/macros.tcl
 export MACRO_PLACE_HALO = 2.16 2.16
 export MACRO_ROWS_HALO_X = 2.16
@@ -35,9 +36,35 @@ export PDN_TCL = $(FLOW_DIR)/rtmr/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAINS = tx_clk {8 9}
 
-# routing
+# Clock tree: SRAM clocks hung on the register tree after it is built, and
+# delay lines that put the lanes' transmit pin registers in the middle of
+# the PHY's 575 to 595 ps window at the slow corner and the top's registers,
+# which stand in for the PHY's capture clock, a little after them. Those
+# 12 ps are what the top's clock tree, with its derates, takes from the PHY
+# outputs' setup over the lane's own check, and a little more. The top's
+# tx_clk registers, on the shallowest branch, stay under 595 ps. The
+# constraints are then read again on the built tree before repair.
+export PRE_CTS_TCL = $(FLOW_DIR)/rtmr/clock_tree.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+export TX_CLOCK_ARRIVAL = 585
+export TX_TOP_OFFSET = 12
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/rtmr/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing, with more of M6 for the lane buses over the SRAMs, and the
+# delay lines set again on the routed clock tree
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_DIR)/rtmr/fastroute.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rtmr/clock_eco.tcl
+
+# final database without the placement guides
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+
+# layout stream: the lanes from their own GDS; the SRAM has no layout
+export ADDITIONAL_GDS = $(PROJECT)/build/rtmr_lane/final/rtmr_lane.gds
+export GDS_ALLOW_EMPTY = fake.*

@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
     if {$lane eq ""} {
         utl::error FLW 931 "SRAM [$inst getName] belongs to no lane"
     }
-    place_macro -macro_name [$inst getName] -location [list [expr {[geometry::lane_x $lane] + 2.16}] [geometry::band_y]] \
+    place_macro -macro_name [$inst getName] -location [list [expr {[geometry::lane_x $lane] + $geometry::sram_x}] [geometry::band_y]] \
         -orientation MY -exact
     $inst setPlacementStatus FIRM
 }

@@ -34,7 +34,7 @@ foreach lane {0 1 2 3} {
 
 # tx_clk in the middle of the channel between lanes 1 and 2
 lassign [geometry::lane_size] lane_width
-set channel_middle [expr {[geometry::lane_x 1] + $lane_width + $geometry::channel / 2}]
+set channel_middle [expr {([geometry::lane_x 1] + $lane_width + [geometry::lane_x 2]) / 2}]
 place_pin -pin_name tx_clk -layer M5 -location [list [format %.3f $channel_middle] 0] -force_to_die_boundary
 
 # each lane's scan pins on the north edge, above the lane's own
