@@ -484,3 +484,6 @@ check-scan: check-inputs
 		> $(CHECKS)/scan/report.txt 2>&1 || true
 	@cat $(CHECKS)/scan/report.txt
 	$(call verdict,$@,$(CHECKS)/scan/report.txt,2)
+
+include tools/equiv.mk
+include ci.mk
