@@ -57,3 +57,6 @@ foreach bterm [$block getBTerms] {
     incr added
 }
 utl::info FLW 951 "$added port buffers added"
+
+# the new buffers join the supply nets now, not only at a later stage
+global_connect
