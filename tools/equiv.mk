@@ -38,5 +38,5 @@ equiv-lane: $(EQUIV_LANE_DB)
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_LANE)/job.yaml
-	cd $(realpath $(EQUIV_LANE)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	cd "$$(realpath $(EQUIV_LANE))" && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	grep -h "Verdict" $(EQUIV_LANE)/run.log
