@@ -54,3 +54,27 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no writable register field lies in bits 31 to 12, so the upper write data and its two byte strobes are not read"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["tx_rst_n"]
+to = ["u_clkgen.u_reset_sync.stage1_reg", "u_clkgen.u_reset_sync.stage2_reg"]
+reason = "transmit reset port, released through the top's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["tx_rst_n", "rx_rst_n*"]
+to = ["u_lane*.tx_rst_n", "u_lane*.rx_rst_n"]
+reason = "each lane releases its resets through synchronizers of its own, which the lane level's crossing check holds to the reset scheme"
+
+[[crossing]]
+scheme = "other"
+from = ["phy*_rx_status", "phy*_rx_data"]
+to = ["u_lane*.phy_rx_status", "u_lane*.phy_rx_data"]
+reason = "PHY receive inputs go straight to the lane's pin registers on that lane's receive clock, where the lane level times them against the PHY budget; the flat timing check times the whole path"
