@@ -453,12 +453,16 @@ module rtmr_tb;
         rate_10g = allow_10g && host_10g && connector_10g;
         link_rate_10g = rate_10g;
         data_lanes = host | connector;
+        for (int j = 0; j < 4; j++)
+            snk_start_check[j] = rate_10g;
         start_traffic(data_lanes, rate_10g);
         set_sinks("link training");
         wait_state(STATE_U0, 3000.0, "rate negotiation");
         link_in_u0 = 1;
         check_forwarding(seen_before, sent_before, "training");
         wait_windows("link training");
+        for (int j = 0; j < 4; j++)
+            snk_start_check[j] = 0;
         check_link_status(STATE_U0);
         note($sformatf("link up: %0d GT/s, x%0d, %s, lanes %b", rate_10g ? 10 : 5, x2 ? 2 : 1,
                        flip ? "flipped" : "unflipped", data_lanes));

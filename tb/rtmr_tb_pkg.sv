@@ -130,6 +130,7 @@ package rtmr_tb_pkg;
     int          snk_deleted  [4] = '{0, 0, 0, 0};
     int          snk_edb      [4] = '{0, 0, 0, 0};
     int          snk_sets     [4] = '{0, 0, 0, 0};
+    bit          snk_start_check[4] = '{0, 0, 0, 0};
 
     longint      set_key      [4][SETS];
     int          set_length   [4][SETS];

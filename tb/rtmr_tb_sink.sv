@@ -66,6 +66,12 @@ module rtmr_tb_sink #(
     int           com_bytes = 0;
     logic [23:0]  com_id = '0;
 
+    // first stream after training at 10 GT/s
+    bit           start_armed = 0;
+    longint       start_bit = 0;
+    bit           start_lock_due = 0;
+    bit           start_sync_due = 0;
+
     function automatic bit strict();
         return snk_active[LANE] && !window_open[LANE];
     endfunction
@@ -86,6 +92,8 @@ module rtmr_tb_sink #(
         synced = 0;
         in_set = 0;
         com_pending = 0;
+        start_lock_due = 0;
+        start_sync_due = 0;
     endfunction
 
     function automatic void mismatch(input string detail);
@@ -244,6 +252,22 @@ module rtmr_tb_sink #(
         bit     ok;
         length = kind == KIND_SKP ? 4 + 32 * (length_n + 1) : 132;
 
+        // the lock block and the block behind it open the stream
+        if (start_sync_due && kind != KIND_SKP) begin
+            bit first_ok;
+            start_sync_due = 0;
+            first_ok = 0;
+            if (kind == KIND_DATA || kind == KIND_CTRL) begin
+                block_index = kind == KIND_DATA ? longint'(data[31:0]) : longint'(data[39:8]);
+                slot = int'(block_index % H10);
+                first_ok = h10_index[source][slot] == block_index && h10_kind[source][slot] == kind &&
+                           h10_payload[source][slot] == data;
+            end
+            if (!first_ok)
+                fail($sformatf("tx lane %0d: the block after the first SKP block of the stream (kind %0d, %032h) is not from rx lane %0d",
+                               LANE, kind, data, source));
+        end
+
         // a block that was already sent must never come out again, in recovery or not
         if (kind == KIND_DATA || kind == KIND_CTRL) begin
             block_index = kind == KIND_DATA ? longint'(data[31:0]) : longint'(data[39:8]);
@@ -363,6 +387,13 @@ module rtmr_tb_sink #(
             if (seen >= 36 && window36 == {{4{SYM_SKP}}, HDR_CTRL}) begin
                 locked = 1;
                 block_start = out_bits - 35;
+                if (start_lock_due) begin
+                    start_lock_due = 0;
+                    start_sync_due = 1;
+                    if (block_start != start_bit)
+                        fail($sformatf("tx lane %0d: the stream after training starts %0d bits before its first SKP block",
+                                       LANE, block_start - start_bit));
+                end
                 block_kind = KIND_SKP;
                 skp_n = 1;
                 payload = '0;
@@ -587,6 +618,19 @@ module rtmr_tb_sink #(
                 lfps_seen_ns[LANE][lfps_seen[LANE] % 64] = last_rise - lfps_start;
                 lfps_seen_at[LANE][lfps_seen[LANE] % 64] = lfps_start;
                 lfps_seen[LANE]++;
+            end
+
+            // the aligner writes nothing before its lock word, so in x1 the first stream after
+            // training must open with a whole SKP block. In x2 the deskew may still cut the start
+            if (!snk_start_check[LANE])
+                start_armed = 0;
+            else if (!tx_ctrl[0])
+                start_armed = 1;
+            if (start_armed && tx_ctrl[0] && snk_active[LANE] && source >= 0) begin
+                start_armed = 0;
+                snk_start_check[LANE] = 0;
+                start_bit = out_bits;
+                start_lock_due = rate_10g && !link_x2;
             end
 
             if (tx_ctrl[0] && snk_active[LANE] && source >= 0) begin

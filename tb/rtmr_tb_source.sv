@@ -89,7 +89,7 @@ module rtmr_tb_source #(
             kind = KIND_DATA;
         skp_n = 3;
         if (skp_n_random[LANE])
-            skp_n = 1 + int'(mix(run_seed ^ 32'h5A5A, index, LANE / 2) % 6);
+            skp_n = 1 + int'(mix(run_seed ^ 32'h5A5A, index, LANE / 2) % SKP_N_MAX);
         payload = '0;
         bits = '0;
 

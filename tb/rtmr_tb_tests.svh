@@ -186,6 +186,15 @@
         link_up(0, 0, 0, 1, 1);
         for (int shift = 0; shift < 2; shift++)
             latency_phase(shift);
+
+        // single-bit slips at 5 GT/s, each one lost and locked again
+        for (int slip = 0; slip < 16; slip++) begin
+            for (int l = 0; l < 4; l++)
+                if (data_lanes[l])
+                    src_slip[l] = 1;
+            open_windows_from(data_lanes, $sformatf("bit slip %0d at 5 GT/s", slip));
+            wait_windows($sformatf("bit slip %0d at 5 GT/s", slip));
+        end
         figure = worst_latency[0] > worst_latency[1] ? worst_latency[0] : worst_latency[1];
         note($sformatf("x1 latency %0.2f cycles at 10 GT/s, %0.2f cycles at 5 GT/s", worst_latency[1], worst_latency[0]));
         $display("FIGURE x1_latency_cycles %0d", int'($ceil(figure)));
