@@ -1,0 +1,101 @@
+Runs
+====
+
+Each row is a run that decided something. Setup is the worst slack at the
+slow corner and hold the worst at the fast corner, from the stage's own
+report or, where named, from the sign-off command. Placement rows have ideal
+clocks, scan flops, clock gates, 5% derates and uncertainty in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis, depth 16
+     - lane
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,165 um2, 8,530 cells
+     - ``size.rst``
+   * - first placement, depth 16
+     - lane
+     - global and detailed placement
+     - +165 ps (tx_clk_div4; tx_clk +227, rx_clk +191)
+     - 0
+     - not repaired
+     - 0.096 (placement density)
+     - 
+     - 1,310 um2, 60%
+     - ``size.rst``
+   * - first placement, depth 16
+     - top
+     - placement, lanes from placed views
+     - +49 ps (PHY receive bound; tx_clk +67)
+     - 0
+     - not repaired
+     - 0.0995
+     - 
+     - 845 um2 of cells
+     - ``size.rst``
+   * - synthesis, depth 24
+     - lane
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,361.5 um2, 9,994 cells
+     - ``size.rst``
+   * - first routed lane, whole sign-off
+     - lane
+     - GDS
+     - +61.6 ps (sign-off)
+     - 0
+     - +14.3 ps (sign-off)
+     - 0
+     - 0
+     - 1,595.9 um2, 61.5%
+     - ``lane_first_signoff.rst``
+   * - first pass, lane
+     - lane
+     - GDS
+     - +11.0 / +109.6 ps (flow / sign-off)
+     - 0
+     - +12.0 / +14.1 ps
+     - 0
+     - 0
+     - 1,598 um2, 61.4%
+     - ``first_pass.rst``
+   * - first pass, top
+     - top
+     - GDS
+     - +23.0 / +22.8 ps (flow / sign-off)
+     - 0
+     - +11.2 / +10.3 ps
+     - 0
+     - 0
+     - 1,084 um2 of cells, 59.4%
+     - ``first_pass.rst``
+   * - whole sign-off, both levels
+     - lane and top
+     - GDS
+     - see record
+     - 0
+     - see record
+     - 0
+     - 0
+     - see record
+     - ``signoff.rst``
