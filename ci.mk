@@ -14,7 +14,7 @@ ci-bench:
 	$(SIGNOFF) run signoff/lane.toml --only $(CI_CHECKS) --out $(CI)/lane_bench
 	$(SIGNOFF) run signoff/rtmr.toml --only $(CI_CHECKS) --out $(CI)/rtmr_bench
 
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci-place: $(LANE_RESULTS)/3_place.odb
 	mkdir -p $(CI)
