@@ -89,13 +89,23 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 0
      - 1,084 um2 of cells, 59.4%
      - ``first_pass.rst``
-   * - whole sign-off, both levels
-     - lane and top
+   * - whole sign-off, lane
+     - lane
      - GDS
-     - see record
+     - +106.4 ps (sign-off)
      - 0
-     - see record
+     - +13.4 ps (sign-off)
      - 0
      - 0
-     - see record
+     - 1,585.8 um2, 61.1%
+     - ``signoff.rst``
+   * - whole sign-off, top
+     - top
+     - GDS
+     - +22.8 ps (sign-off)
+     - 0
+     - +10.3 ps (sign-off)
+     - 0
+     - 0
+     - 1,083.9 um2 of cells, 59.4%
      - ``signoff.rst``
