@@ -1,3 +1,4 @@
+set flat_scripts [file dirname [file normalize [info script]]]
 set flat_notes {}
 set flat_errors {}
 
@@ -60,13 +61,33 @@ proc read_flat_design {} {
     if {$env(CHECK_LANE_SPEF) eq "" || $env(CHECK_TOP_SPEF) eq ""} {
         lappend flat_notes "no parasitics: wires have no delay"
     } else {
-        foreach lane $lanes {
-            read_spef -path $lane $env(CHECK_LANE_SPEF)
-        }
-        read_spef $env(CHECK_TOP_SPEF)
-        lappend flat_notes "parasitics $env(CHECK_PARASITICS)"
+        # Read a level at a time, a net across a lane's edge would keep
+        # only its top part, so the two levels are joined into one file.
+        file mkdir $env(CHECK_WORK)
+        set joined [file join $env(CHECK_WORK) flat_[pid].spef]
+        exec python3 [file join $::flat_scripts flat_spef.py] $env(CHECK_TOP_SPEF) $env(CHECK_LANE_SPEF) $joined {*}$lanes
+        read_spef $joined
+        file delete $joined
+        lappend flat_notes "parasitics $env(CHECK_PARASITICS), both levels joined at the lanes' pins"
     }
     return $lanes
+}
+
+# one partition alone, with its own constraints
+proc read_block_design {} {
+    global env flat_notes
+    foreach library $env(CHECK_LIBS) {
+        read_liberty [flat_liberty $library [file join $env(CHECK_WORK) liberty]]
+    }
+    read_verilog $env(CHECK_LANE_NETLIST)
+    link_design $env(CHECK_TOP)
+    read_spef $env(CHECK_LANE_SPEF)
+    lappend flat_notes "parasitics $env(CHECK_PARASITICS)"
+    set ::clock_tree_built 1
+    foreach path $env(CHECK_LANE_SDC) {
+        source $path
+    }
+    set_propagated_clock [all_clocks]
 }
 
 # The lane's generated clocks, as {name {pin patterns}}, found by reading
@@ -206,6 +227,11 @@ namespace eval lane_view {
     }
     proc flat_clock_name {name} {
         variable clock_names
+        # the layout tool's own commands look clocks up by their flat names
+        # from here too
+        if {$name in [dict values $clock_names]} {
+            return $name
+        }
         if {![dict exists $clock_names $name]} {
             error "lane clock $name has no flat counterpart"
         }
