@@ -12,36 +12,50 @@ RTMR_VIEW_DIR ?= $(RTMR)/views
 corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 handoff_libs = $(filter-out $(SRAM_VIEW),$(call check_libs,$(call corner_code,$(1)))) $(HANDOFF_SRAM_VIEW)
 
-# views of the routed top, a LEF abstract and a timing view for each corner,
-# each written in a session of its own. The top's flow leaves the hold of the
-# PHY receive inputs to the lanes, but the chip needs those arcs at the
-# block's pins. The written constraints join them with the resets' in one
-# hold false path, which is therefore set again for the resets alone.
+# views of the routed top: a LEF abstract, and a timing view for each
+# corner in a session of its own. Written from the top with the lanes as
+# timing views, some arcs through a lane came out up to 38 ps short of what
+# the same session timed (runs/handoff.rst), so the timing views are written
+# from flat timing of both levels, with the constraints of the flat check.
+# Those keep the hold of the PHY receive inputs at the block's pins, which
+# the top's flow leaves to the lanes.
 RTMR_VIEWS := $(RTMR_VIEW_DIR)/rtmr.lef $(foreach corner,slow typical fast,$(RTMR_VIEW_DIR)/rtmr_$(corner).lib)
+HANDOFF_LANE_NETLIST ?= $(HANDOFF_LANE_RESULTS)/6_final.v
+HANDOFF_RTMR_NETLIST ?= $(HANDOFF_RTMR_RESULTS)/6_final.v
+HANDOFF_LANE_SPEF ?= $(HANDOFF_LANE_RESULTS)/6_final.spef
+HANDOFF_RTMR_SPEF ?= $(HANDOFF_RTMR_RESULTS)/6_final.spef
 
-# The views are written on every call, in seconds, and name the layouts
-# only as inputs, so that they never start a rebuild of either level.
+# flat design of a corner: $(call flat_env,corner,work folder)
+flat_env = CHECK_CORNER=$(call corner_code,$(1)) CHECK_SLOW_CORNER=SS CHECK_MODE=func \
+	CHECK_LIBS="$(call handoff_libs,$(1))" CHECK_TOP=rtmr \
+	CHECK_LANE_NETLIST=$(HANDOFF_LANE_NETLIST) CHECK_TOP_NETLIST=$(HANDOFF_RTMR_NETLIST) \
+	CHECK_LANE_SPEF=$(HANDOFF_LANE_SPEF) CHECK_TOP_SPEF=$(HANDOFF_RTMR_SPEF) \
+	CHECK_PARASITICS="extracted by the flow" CHECK_CLOCKS=propagated \
+	CHECK_TOP_SDC="constraints/rtmr_func.sdc $(2)/rtmr_unloaded.sdc" CHECK_LANE_SDC="$(CHECK_LANE_SDC_func)" \
+	CHECK_WORK=$(2)
+
+# The port loads are left out of the constraints, because the views are
+# compared with no load beyond each output's own net, and a load of zero
+# set over another does not replace it once parasitics are read. Driving
+# cells are left out as they would go into every arc.
+unloaded_sdc = grep -v -e set_driving_cell -e '^set_load'
+
+# The views are written on every call, in about a minute, and name the
+# layouts only as inputs, so that they never start a rebuild of either level.
 views-rtmr:
-	$(call require,$@,$(HANDOFF_RTMR_RESULTS)/6_final.odb $(HANDOFF_RTMR_RESULTS)/6_final.sdc $(HANDOFF_SRAM_VIEW) \
-		$(foreach corner,slow typical fast,$(HANDOFF_LANE_VIEWS)/rtmr_lane_$(corner).lib))
-	mkdir -p $(RTMR_VIEW_DIR)
-	awk '{ statement = statement $$0 "\n" } /\\$$/ { next } \
-		statement !~ /^set_driving_cell/ && statement !~ /^set_false_path -hold.*phy0_rx_data/ { printf "%s", statement } \
-		{ statement = "" }' $(HANDOFF_RTMR_RESULTS)/6_final.sdc > $(RTMR_VIEW_DIR)/abstract.sdc
-	grep -x 'set_false_path -hold -from \[get_ports {tx_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}\]' \
-		constraints/rtmr.sdc >> $(RTMR_VIEW_DIR)/abstract.sdc
-	cat constraints/rtmr_func.sdc >> $(RTMR_VIEW_DIR)/abstract.sdc
+	$(call require,$@,$(HANDOFF_RTMR_RESULTS)/6_final.odb $(HANDOFF_SRAM_VIEW) $(HANDOFF_LANE_NETLIST) \
+		$(HANDOFF_RTMR_NETLIST) $(HANDOFF_LANE_SPEF) $(HANDOFF_RTMR_SPEF))
+	rm -rf $(RTMR_VIEW_DIR)/flat
+	mkdir -p $(RTMR_VIEW_DIR)/flat
+	$(unloaded_sdc) constraints/rtmr.sdc > $(RTMR_VIEW_DIR)/flat/rtmr_unloaded.sdc
 	ABSTRACT_ODB=$(HANDOFF_RTMR_RESULTS)/6_final.odb ABSTRACT_LEF=$(RTMR_VIEW_DIR)/rtmr.lef \
 	$(call pnr_script,flow/rtmr/abstract.tcl,$(RTMR_VIEW_DIR)/abstract_lef.log)
-	$(call view_model,slow)
-	$(call view_model,typical)
-	$(call view_model,fast)
+	$(foreach corner,slow typical fast,$(call flat_env,$(corner),$(RTMR_VIEW_DIR)/flat) VIEW_LIB=$(RTMR_VIEW_DIR)/rtmr_$(corner).lib \
+		$(call pnr_script,flow/rtmr/flat_view.tcl,$(RTMR_VIEW_DIR)/flat_view_$(corner).log)$(newline))
 
-define view_model
-ABSTRACT_LIBS="$(call handoff_libs,$(1)) $(HANDOFF_LANE_VIEWS)/rtmr_lane_$(1).lib" \
-	ABSTRACT_ODB=$(HANDOFF_RTMR_RESULTS)/6_final.odb ABSTRACT_SDC=$(RTMR_VIEW_DIR)/abstract.sdc \
-	ABSTRACT_LIB=$(RTMR_VIEW_DIR)/rtmr_$(1).lib \
-	$(call pnr_script,flow/rtmr/abstract.tcl,$(RTMR_VIEW_DIR)/abstract_$(1).log)
+define newline
+
+
 endef
 
 # Each view against the layout that it came from: the LEF against the final
@@ -49,32 +63,36 @@ endef
 # netlists and parasitics at its corner. Like the other checks, this one
 # builds nothing and fails on a missing input.
 VIEW_CHECKS := $(CHECKS)/views
-CHECK_VIEWS_LANE_NETLIST ?= $(HANDOFF_LANE_RESULTS)/6_final.v
-CHECK_VIEWS_RTMR_NETLIST ?= $(HANDOFF_RTMR_RESULTS)/6_final.v
-CHECK_VIEWS_LANE_SPEF ?= $(HANDOFF_LANE_RESULTS)/6_final.spef
-CHECK_VIEWS_RTMR_SPEF ?= $(HANDOFF_RTMR_RESULTS)/6_final.spef
 
-view_session = CHECK_VIEW=$(RTMR_VIEW_DIR)/rtmr_$(1).lib CHECK_CORNER=$(call corner_code,$(1)) CHECK_SLOW_CORNER=SS \
-	CHECK_MODE=func CHECK_LIBS="$(call handoff_libs,$(1))" CHECK_TOP=rtmr \
-	CHECK_LANE_NETLIST=$(CHECK_VIEWS_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_VIEWS_RTMR_NETLIST) \
-	CHECK_LANE_SPEF=$(CHECK_VIEWS_LANE_SPEF) CHECK_TOP_SPEF=$(CHECK_VIEWS_RTMR_SPEF) \
-	CHECK_PARASITICS="extracted by the flow" CHECK_CLOCKS=propagated \
-	CHECK_TOP_SDC="constraints/rtmr_func.sdc $(VIEW_CHECKS)/rtmr_undriven.sdc" CHECK_LANE_SDC="$(CHECK_LANE_SDC_func)" \
-	CHECK_WORK=$(VIEW_CHECKS) CHECK_REPORT=$(VIEW_CHECKS)/timing_$(1).txt \
-	timeout 900 $(STA_EXE) -no_init -exit scripts/check_view_timing.tcl > $(VIEW_CHECKS)/timing_$(1).log 2>&1
+view_session = CHECK_LEVEL=top CHECK_VIEW=$(RTMR_VIEW_DIR)/rtmr_$(1).lib $(call flat_env,$(1),$(VIEW_CHECKS)) \
+	CHECK_REPORT=$(VIEW_CHECKS)/timing_$(1).txt \
+	timeout 1200 $(STA_EXE) -no_init -exit scripts/check_view_timing.tcl > $(VIEW_CHECKS)/timing_$(1).log 2>&1
+
+# The lane's views come from the flow's constraints, in which scan_en and
+# test_mode are free, so the lane alone is timed with those too.
+lane_view_session = CHECK_LEVEL=lane CHECK_VIEW=$(HANDOFF_LANE_VIEWS)/rtmr_lane_$(1).lib CHECK_CORNER=$(call corner_code,$(1)) \
+	CHECK_LIBS="$(call handoff_libs,$(1))" CHECK_TOP=rtmr_lane \
+	CHECK_LANE_NETLIST=$(HANDOFF_LANE_NETLIST) CHECK_LANE_SPEF=$(HANDOFF_LANE_SPEF) \
+	CHECK_PARASITICS="extracted by the flow" CHECK_LANE_SDC=$(VIEW_CHECKS)/lane_unloaded.sdc \
+	CHECK_WORK=$(VIEW_CHECKS)/lane CHECK_REPORT=$(VIEW_CHECKS)/lane_timing_$(1).txt \
+	timeout 900 $(STA_EXE) -no_init -exit scripts/check_view_timing.tcl > $(VIEW_CHECKS)/lane_timing_$(1).log 2>&1
+
+VIEW_PARTS := abstract $(foreach corner,slow typical fast,lane_timing_$(corner) timing_$(corner))
 
 check-views:
-	$(call require,$@,$(RTMR_VIEWS) $(HANDOFF_RTMR_DEF) $(CHECK_VIEWS_LANE_NETLIST) $(CHECK_VIEWS_RTMR_NETLIST) \
-		$(CHECK_VIEWS_LANE_SPEF) $(CHECK_VIEWS_RTMR_SPEF))
+	$(call require,$@,$(RTMR_VIEWS) $(HANDOFF_RTMR_DEF) $(HANDOFF_LANE_NETLIST) $(HANDOFF_RTMR_NETLIST) \
+		$(HANDOFF_LANE_SPEF) $(HANDOFF_RTMR_SPEF) $(foreach corner,slow typical fast,$(HANDOFF_LANE_VIEWS)/rtmr_lane_$(corner).lib))
 	rm -rf $(VIEW_CHECKS)
-	mkdir -p $(VIEW_CHECKS)
-	grep -v set_driving_cell constraints/rtmr.sdc > $(VIEW_CHECKS)/rtmr_undriven.sdc
+	mkdir -p $(VIEW_CHECKS)/lane
+	$(unloaded_sdc) constraints/rtmr.sdc > $(VIEW_CHECKS)/rtmr_unloaded.sdc
+	cat $(LANE_SDC) | $(unloaded_sdc) > $(VIEW_CHECKS)/lane_unloaded.sdc
 	-tclsh scripts/check_view_abstract.tcl $(RTMR_VIEW_DIR)/rtmr.lef $(HANDOFF_RTMR_DEF) rtmr \
 		$(VIEW_CHECKS)/abstract.txt > $(VIEW_CHECKS)/abstract.log 2>&1
-	@echo "timing views against flat timing in $(STA_EXE), slow, typical and fast, logs in $(VIEW_CHECKS)"
-	-@$(call view_session,slow) & $(call view_session,typical) & $(call view_session,fast) & wait
-	$(call sections,$(VIEW_CHECKS)/report.txt,$(foreach part,abstract timing_slow timing_typical timing_fast,$(VIEW_CHECKS)/$(part).txt))
-	$(call verdict,$@,$(VIEW_CHECKS)/report.txt,4)
+	@echo "timing views against the routed lane and flat timing in $(STA_EXE), slow, typical and fast, logs in $(VIEW_CHECKS)"
+	-@$(call lane_view_session,slow) & $(call lane_view_session,typical) & $(call lane_view_session,fast) & \
+	$(call view_session,slow) & $(call view_session,typical) & $(call view_session,fast) & wait
+	$(call sections,$(VIEW_CHECKS)/report.txt,$(foreach part,$(VIEW_PARTS),$(VIEW_CHECKS)/$(part).txt))
+	$(call verdict,$@,$(VIEW_CHECKS)/report.txt,$(words $(VIEW_PARTS)))
 
 # Skew among tx_clk, tx_clk_div2 and tx_clk_div4 through the hierarchy, at
 # both corners, from the netlists and parasitics that CHECK_STAGE names.

@@ -42,13 +42,18 @@ lassign $view view_figures view_directions view_loads
 # The constraints' input delays are left out while they are read, because
 # OpenSTA can neither replace nor unset one with a reference pin, and the
 # check sets its own at every input below.
-set lanes [read_flat_design]
 rename set_input_delay constrained_set_input_delay
 proc set_input_delay {args} {}
-read_flat_constraints $lanes
+if {$env(CHECK_LEVEL) eq "lane"} {
+    read_block_design
+    say "lane $env(CHECK_LANE_NETLIST)"
+} else {
+    set lanes [read_flat_design]
+    read_flat_constraints $lanes
+    say "top $env(CHECK_TOP_NETLIST), lanes [join $lanes {, }] from $env(CHECK_LANE_NETLIST)"
+}
 rename set_input_delay {}
 rename constrained_set_input_delay set_input_delay
-say "top $env(CHECK_TOP_NETLIST), lanes [join $lanes {, }] from $env(CHECK_LANE_NETLIST)"
 
 # ports
 set flat_directions {}
@@ -128,6 +133,7 @@ set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports 
 foreach port $inputs {
     catch {unset_path_exceptions -setup -from $port}
 }
+set resets [lmap port $inputs {expr {[string match *rst_n* [get_full_name $port]] ? [get_full_name $port] : [continue]}}]
 foreach clock [all_clocks] {
     if {[get_property $clock is_generated]} {
         continue
@@ -135,14 +141,26 @@ foreach clock [all_clocks] {
     set related [clock_port $clock]
     set period [get_property $clock period]
     set_input_delay 0 -clock $clock $inputs
+
     foreach port $inputs {
         set name [get_full_name $port]
         foreach edge {rise fall} {
             foreach {delay type} {max setup_rising min hold_rising} {
-                foreach path [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-                    if {[clock_port [get_property $path endpoint_clock]] ne $related} {
-                        continue
+                # Recovery and removal of every clock share one path group, so
+                # a reset is searched through every path of that group, or its
+                # worst path on another clock would hide those of this one.
+                set paths {}
+                foreach count {1 1000} {
+                    foreach path [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count $count -endpoint_path_count 1] {
+                        if {[clock_port [get_property $path endpoint_clock]] eq $related} {
+                            lappend paths $path
+                        }
                     }
+                    if {[get_full_name $port] ni $resets} {
+                        break
+                    }
+                }
+                foreach path $paths {
                     # Every capture edge of a clock divided from this port
                     # falls on one of its own edges, one period after launch.
                     set slack [get_property $path slack]
@@ -156,6 +174,7 @@ foreach clock [all_clocks] {
             }
         }
     }
+    unset_input_delay -clock $clock $inputs
 }
 
 # Clock tree and clock to output without derates, as the view gives them.
@@ -198,7 +217,10 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 
-# clock to output, early and late, also where no output delay is set
+# clock to output, early and late, also where no output delay is set. A
+# view has no modes and keeps the arcs that the functional constraints take
+# out of setup (the scan outputs), so those exceptions are taken off.
+catch {unset_path_exceptions -setup -to [get_ports scan_out*]}
 foreach port [all_outputs] {
     set name [get_full_name $port]
     foreach edge {rise fall} {
@@ -208,9 +230,15 @@ foreach port [all_outputs] {
                 if {$related eq ""} {
                     continue
                 }
-                set points [get_property $path points]
+                set arrival [get_property [lindex [get_property $path points] end] arrival]
                 set key [list $name $related rising_edge $group $edge]
-                dict set flat_figures $key [get_property [lindex $points end] arrival]
+                if {[dict exists $flat_figures $key]} {
+                    set known [dict get $flat_figures $key]
+                    if {$group eq "late" ? $arrival <= $known : $arrival >= $known} {
+                        continue
+                    }
+                }
+                dict set flat_figures $key $arrival
                 dict set estimates $key [is_sram [get_property $path startpoint]]
             }
         }
