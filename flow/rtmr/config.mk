@@ -53,9 +53,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/rtmr/clock_tree.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R
 # The line counts the lanes' latency as their views give it, which the pin
 # registers exceed or miss by up to 9 ps from one lane build to the next.
-# 586 ps put their means at 578 to 584 ps on the lanes of this build, the
-# latest of them under 595 ps.
-export TX_CLOCK_ARRIVAL = 586
+# Flat timing with both levels' parasitics joined at the lanes' pins put
+# the means at 590 to 595 ps and the latest at 598.8 ps with 586 ps, so the
+# target is 7 ps lower.
+export TX_CLOCK_ARRIVAL = 579
 export TX_TOP_OFFSET = 12
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/rtmr/post_cts.tcl
