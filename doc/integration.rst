@@ -177,11 +177,12 @@ Hand-off views
 top's views, checks them against the layout and copies every file to
 ``build/handoff``. The lane's views are copied as well, but serve only the
 top's own flow. The top's LEF matches its final DEF in outline, pins and
-supply pins. Its timing views differ from flat timing of the routed design
-by up to about 20 ps of clock-to-output at some 450 arcs a corner, more than
-the 1% or 0.5 ps that their check allows, so ``make handoff`` fails after
-copying them and the timing views must not yet be used for sign-off at the
-chip. The AXI4-Lite arcs of the views are given against ``tx_clk``, from
+supply pins. Its timing views are written from flat timing of both levels'
+routed netlists and parasitics and match it within 1% or 0.5 ps at every
+corner, as the lanes' views match the routed lane. The views keep the
+arcs of the scan ports, which functional mode does not time, and leave out
+exceptions with ``-through`` or ``-to``, which can only make an arc tighter.
+The AXI4-Lite arcs of the views are given against ``tx_clk``, from
 which the register file's ``tx_clk_div2`` is divided.
 
 .. list-table::
@@ -202,9 +203,10 @@ which the register file's ``tx_clk_div2`` is divided.
    * - Liberty
      - one timing view for each corner: SS (0.63 V, 100 C), TT and FF
        (0.77 V), each written in a session of its own
-     - no for the port arcs, which pass through no SRAM. The top's internal
-       slack behind them times the SRAMs by their typical view with a 10%
-       derate and is an estimate
+     - the latest clock tree latency, which ends at an SRAM clock pin. The
+       other port arcs pass through no SRAM, and the top's internal slack
+       behind them times the SRAMs by their typical view with a 10% derate
+       and is an estimate
    * - netlist
      - the routed top and lane netlists with the scan chains stitched
      - no

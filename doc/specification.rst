@@ -1588,3 +1588,21 @@ start states and with staggered reset release.
 Known limitations
 -----------------
 
+
+An unpaired pair's running lane is steered with one SKP action for each
+close group of sets (see SKP coordination). At 5,600 ppm with every set
+followed by a deferred set, that is about half the actions needed, so a
+running lane can leave the band of 7 to 17 words during a long receive
+reset of its partner (18 words after 14.7 SKP intervals at 5 GT/s).
+
+A joint command that a receive reset flushes from one lane's queue still
+acts on the other lane alone. If it deletes the first set of a close group
+at 5 GT/s, the next set of that lane follows 72 quiet cycles in appearance,
+becomes a candidate and can pair one set off.
+
+A running lane whose delay changes when its returning partner loads has its
+presence bits cleared, so its stream breaks and its transmit lane starts
+again. With a steering rule that kept the running lane in its band, the
+pair's transmit lanes were then seen one data word apart (8.0 ns at
+5 GT/s), beyond the pair bound of the SKP coordination section. This cause
+was traced but not proven.

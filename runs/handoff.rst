@@ -5,12 +5,12 @@ The top is handed to chip integration as a hardened block with its four
 lanes and four SRAMs inside. Besides the files that the flow writes, the
 hand-off holds a LEF abstract of the top and a timing view at each of the
 slow, typical and fast corners, each written in a session of its own from
-constraints without ``set_driving_cell``. The lanes inside the top are timed
-from their own views at the same corner.
+flat timing of both levels' routed netlists and parasitics, with
+constraints without ``set_driving_cell`` or ``set_load``.
 
-The figures below are from the routed flow databases of commit ``23289d1``
-(``make views-rtmr``, ``make check-views`` and ``make skew-report
-CHECK_STAGE=routed``), not yet from the sign-off run. Every figure that ends
+The skew figures below are from the routed flow databases of commit
+``23289d1`` (``make skew-report CHECK_STAGE=routed``), the view check's from
+those of ``35ef9e5``, not from the sign-off run. Every figure that ends
 at or passes through an SRAM rests on its typical-only view with a 10%
 derate and is an estimate.
 
@@ -56,67 +56,86 @@ Each view is compared at zero input transition and with no load beyond the
 output's own net with the flat timing of both levels' routed netlists and
 parasitics at its corner. The compared figures are setup and hold at every
 input, clock to output early and late at every output, and the clock tree
-latency from each clock port, within 1% or 0.5 ps.
+latency from each clock port, within 1% or 0.5 ps. Each lane view is also
+compared in the same way with the routed lane alone, timed with the flow's
+constraints from which it was written.
 
-The views do not pass yet. The first run found two faults in the view's
-constraints and a remaining difference of 10 to 20 ps at the outputs.
+The first views of the top differed from flat timing at 440 to 474 arcs a
+corner (10 to 20 ps of clock to output, of one sign at the top's own
+outputs and the other at the lanes'). Three faults lay behind this, and none
+of them in the lane views, which match the routed lane within 0.92 ps at
+every corner:
 
-The view's constraints are the flow's written SDC without
-``set_driving_cell``, and the hold false path of the PHY receive inputs had
-to come out, because the chip needs those arcs at the block's pins. The
-written SDC spreads that false path over 52 continued lines, joined with
-the resets', ``scan_en`` and ``test_mode``, so removing its first line with
-``grep`` left it in place, and the view had no hold arcs at the receive
-inputs (the flat design had 88 at SS). The statement is now removed whole
-and the resets' hold false path is set again from the constraints. The
-hold false path of ``scan_en`` and ``test_mode`` belongs to the flow's
-constraints only and is not set again, as in the flat timing.
+* The flat timing read one SPEF for each level. The timer looks up a net
+  that crosses a lane's edge on its top part only, so every such net lost
+  the wire and pins beyond the edge (for example 3.2 fF of tx_clk pin load
+  of each lane, and the top's loads of every lane output).
+  ``scripts/flat_spef.py`` now joins the two levels at the lanes' pins into
+  one file (576 crossing nets), which the flat check, the clock check, the
+  skew report and this check read.
+* The check set a zero load on every output over the constraints' 3 and
+  5 fF. Once parasitics are read, the timer keeps the earlier load, so the
+  flat outputs carried it (``axi_awready`` 5.34 fF against 0.34 fF). The
+  constraints are now read without ``set_load`` and ``set_driving_cell``.
+* The top's views were written from the top with the lanes as timing
+  views. For arcs through a lane the writer gave up to 38 ps less than the
+  same session's own timing (``phy2_tx_data[3]`` clock to output late rise:
+  923.8 ps in the view, 962.4 ps in the session, 961.9 ps flat). The top's
+  views are now written from the flat design, with the flat check's
+  constraints, by ``flow/rtmr/flat_view.tcl``.
 
-The remaining difference has one sign at the top's own outputs and the
-other at the lanes' outputs, which points to the lanes' views inside the
-top, not to the parasitics. A session with the view's inputs gave the same
-clock to output for ``axi_awready`` (781.1 ps late) with the flow's SPEF as
-with in-session extraction, and the view gives 781.8 ps, but the flat design
-gives 798.9 ps. The likely cause is the load that the lane views put on the
-top's clock tree and their own clock latency, but this was not shown.
+The reset inputs' setup arcs and the six ``scan_out`` arcs that the old view
+had and the flat timing lacked were faults of the check, not of the view.
+The resets reach the catch flops of both clocks, and the check took only the
+worst path of the recovery path group, which ended on the other clock, so
+it now searches the whole group for the reset inputs. The functional
+constraints take the scan ports out of setup. A Liberty view has no modes
+and keeps those arcs, which shift mode needs, so both the view writer and
+the check take those two exceptions off. The view writer notes that it
+leaves out exceptions with ``-through`` or ``-to``, which can only make an
+arc tighter than the flat figure.
+
+``make check-views`` on the routed layouts of ``35ef9e5`` (views written by
+``make views-rtmr`` at commit ``34e586b``):
 
 .. code-block:: text
 
+   top, SS
    arc                        compared   worst (ps)  where
-   rising_edge early             200        22.07  scan_out[2] rise, view 760.2 flat 738.1
-   rising_edge late              180       -17.10  axi_awready rise, view 781.8 flat 798.9
-   hold_rising                   106         7.72  scan_in[6] fall, view 415.5 flat 407.8
-   setup_rising                  174         8.04  phy0_rx_data[3] rise, view 11.2 flat 3.2
-   max_clock_tree_path late       10         0.64  rx_clk0 fall, view 169.5 flat 168.9
-   min_clock_tree_path early      10         7.42  tx_clk fall, view 596.6 flat 589.2
-   FAIL view timing SS
+   rising_edge early             200         0.97  scan_out[0] rise, view 761.5 flat 760.5
+   rising_edge late              200         1.75  scan_out[0] rise, view 800.1 flat 798.4
+   hold_rising                   194         0.88  axi_awaddr[8] fall, view 515.1 flat 514.2
+   setup_rising                  207         0.29  axi_bready rise, view -303.1 flat -303.4
+   max_clock_tree_path late       10         0.14  tx_clk fall, view 673.0 flat 672.9
+   min_clock_tree_path early      10         0.10  tx_clk fall, view 607.6 flat 607.6
+   PASS view timing SS
+
+   lane, SS
+   setup_rising                  142         0.92  test_mode rise, view 331.4 flat 330.4
+   rising_edge late              144         0.73  phy_tx_ctrl[3] fall, view 460.5 flat 459.7
+   PASS view timing SS
+
+   PASS abstract, PASS at SS, TT and FF for the lane and the top
+   PASS check-views
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - failures, first views
-     - failures, views with receive hold arcs
-   * - SS
-     - 440
-     - 440, with 194 hold arcs compared instead of 106
-   * - TT
-     - 448
-     - 448
-   * - FF
-     - 474
-     - 465
+   * - input
+     - result
+   * - top view at SS as written
+     - PASS
+   * - the same view with the early rise clock to output of ``axi_awready``
+       raised by 1% plus 0.5 ps (744.52 to 752.48 ps in the table)
+     - FAIL, ``axi_awready rising_edge early rise from tx_clk: view 752.5 ps,
+       flat 744.3 ps``, and no other arc
 
-The remaining failures also include setup arcs of the reset inputs that the
-view gives and the flat timing does not find, and late clock to output of
-six ``scan_out`` bits that the flat timing does not find.
-
-A view with one arc changed by 20 ps (``axi_arready`` clock to output, early
-rise) was run against the same flat timing. The check still failed, but that
-arc had failed before and the change brought it within 1% of the flat
-figure, so this run does not show that a single wrong arc is caught. The
-check fails on a missing view, and the Liberty reader stops on any text it
-cannot place.
+The joined parasitics also moved the flat figures of the other checks.
+``make check-flat CHECK_STAGE=final`` still passed, with the least transmit
+setup at 7.1 ps (was 20.8 ps), and ``make check-clocks CHECK_STAGE=final``
+read 598.8 ps of tx_clk insertion at lane 3's pin registers, over 595 ps.
+The delay line's target was lowered from 586 to 579 ps, see the release
+record for the figures of the rebuilt top.
 
 Skew through the hierarchy
 --------------------------
@@ -211,10 +230,11 @@ Not checked
 -----------
 
 The figures of the view check and of the skew report above are from the
-routed flow databases of ``23289d1``, not from the sign-off run. ``make
+routed flow databases, not from the sign-off run, and the skew report's
+figures were taken before the two levels' parasitics were joined. ``make
 handoff`` builds both levels where their sources changed, writes the views,
 runs the view check, copies every file and then fails where the check
 failed. Its run from a clean checkout is recorded in ``release.rst``. The
-views take 4 s to write, the abstract check 1.3 s, the three timing
-sessions of the view check about 10 minutes side by side, and the skew
+views take about a minute to write, the abstract check 1.3 s, the six timing
+sessions of the view check about 14 minutes side by side, and the skew
 report under 3 minutes.
