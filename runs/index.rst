@@ -159,9 +159,49 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 0
      - 1,325.1 um2 of cells, 60.6%
      - ``closure.rst``
-   * - clean checkout, make signoff and make handoff
+   * - clean checkout at ``f923402``, trial of the release procedure
      - both
      - GDS
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release.rst``
+   * - steering mechanisms A and B against the skew run
+     - both
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``steering.rst``
+   * - views from flat timing, parasitics joined at the lanes' pins
+     - top
+     - GDS, ``35ef9e5``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``handoff.rst``
+   * - whole sign-off, top, delay line 579 ps
+     - top
+     - GDS, ``57af237``
+     - +42.9 ps (sign-off)
+     - 0
+     - +11.2 ps (sign-off)
+     - 0
+     - 0
+     - 
+     - ``release.rst``
+   * - release 1.0, clean checkout
+     - both
+     - GDS, ``13e4323``
      - see record
      - 
      - 

@@ -1,5 +1,66 @@
-Release 1.0 run from a clean checkout
-=====================================
+Release 1.0 from a clean checkout
+=================================
+
+A clean clone of commit ``13e4323`` with an empty build folder ran ``make
+signoff`` in 29 min 52 s, on a machine that also ran other work. Both levels
+were built to GDS, the sign-off command ran every check of each level, and
+every own check passed on the final files. ``make handoff`` and ``signoff
+run --release`` of each level then ran on that build. The figures of both
+sign-off runs equal those of the working build of ``57af237``, whose top
+figures were recorded in ``runs/signoff.csv`` after this run (the run's own
+record check had passed against the earlier figures). The CI script passed
+on a clean clone of the same commit with an empty home folder in 18 min.
+
+.. code-block:: text
+
+   SIGNOFF OPEN lane (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+   SIGNOFF OPEN rtmr (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels
+   PASS check-targets / check-xprop / check-scan / check-dividers / check-flat / check-clocks
+   PASS check-views (abstract, and the lane and top views at SS, TT and FF)
+
+   --release
+   SIGNOFF FAIL lane (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim
+   SIGNOFF FAIL rtmr (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial, ``f923402``
+     - release 1.0, ``13e4323``
+   * - setup WNS, lane / top (sign-off)
+     - +100.2 / +31.5 ps
+     - +100.2 / +42.9 ps
+   * - hold WNS, lane / top (sign-off)
+     - +12.9 / +10.5 ps
+     - +12.9 / +11.2 ps
+   * - static IR drop, lane / top
+     - 0.25% / 0.35%
+     - 0.25% / 0.38%
+   * - power, lane / top with lanes
+     - 1.93 / 12.85 mW
+     - 1.93 / 12.84 mW
+   * - least flat transmit setup, SS
+     - +20.8 ps, each level's parasitics read alone
+     - +13.3 ps, both levels joined
+   * - latest tx_clk sink from the top's port, SS
+     - 592.1 ps, each level's parasitics read alone
+     - 591.5 ps, both levels joined (598.8 ps before the delay line moved
+       from 586 to 579 ps)
+   * - ``make check-views``
+     - FAIL, 440 to 474 arcs a corner
+     - PASS, lane and top at SS, TT and FF
+   * - ``make handoff``
+     - FAIL
+     - PASS, every view written to ``build/handoff`` (20 min 37 s)
+
+The release is not signed off. What stays open is the ``skew`` run's long
+receive reset, with the coverage, mutant and gate-level checks that rerun it
+and the top's ``levels`` check, after three steering mechanisms missed it
+(``steering.rst``). Each is listed in ``signoff/pending``.
+
+Trial of the release procedure at ``f923402``
+---------------------------------------------
 
 A clean clone of commit ``bb9810d`` with an empty build folder ran ``make
 signoff`` in 21 min 55 s. Both levels were built to GDS, the sign-off
@@ -27,7 +88,5 @@ top's sign-off ran again on the same build. ``make handoff`` and
 netlists, SPEF, SDC) to ``build/handoff`` and failed on the check of the
 top's timing views against flat timing, as recorded in ``handoff.rst``.
 
-Release 1.0 is therefore not signed off. What stays open is the ``skew``
-run's long receive reset, with the coverage, mutant and gate-level checks
-that rerun it and the top's ``levels`` check, and the top's timing views,
-all listed in ``signoff/pending`` and in the README.
+That run was a trial of the release procedure, not a release, and nothing
+was called release 1.0 from it.

@@ -16,17 +16,17 @@ lane,timed_endpoints,7104
 lane,wire_length_um,45269.4
 rtmr,bench_lane_bits_per_cycle,32
 rtmr,bench_x1_latency_cycles,12
-rtmr,cell_area_um2,1325.06
+rtmr,cell_area_um2,1315.83
 rtmr,core_area_um2,20450.8
 rtmr,die_area_um2,20633.2
 rtmr,excepted_endpoints,2162
 rtmr,exceptions,26
-rtmr,hold_slack_ns,0.010505
+rtmr,hold_slack_ns,0.011175
 rtmr,max_delays_ns,3.15
 rtmr,multicycles,10
 rtmr,period_ns,0.8
-rtmr,power_mw,12.8459
-rtmr,setup_slack_ns,0.031488
+rtmr,power_mw,12.8419
+rtmr,setup_slack_ns,0.042872
 rtmr,synth_cells,6404
 rtmr,timed_endpoints,5278
-rtmr,wire_length_um,113260
+rtmr,wire_length_um,112460
