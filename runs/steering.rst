@@ -132,3 +132,8 @@ candidate (one set off, seen in the project's simulator); the running
 lane's stream breaks when its delay changes at the load; and the running
 lane's fill can leave the band before any lone decision, while the pair
 relearns its offset after a short reset.
+
+The three mechanisms stand as patches against ``35ef9e5`` in
+``runs/steering/`` (``two_actions.patch``, ``a_group_commands.patch`` and
+``b_band_per_set.patch``, each with its specification text), so that each
+run can be repeated with ``git apply`` on that commit.
