@@ -383,9 +383,12 @@ endif
 	$(call require,$@,$(CHECK_LANE_NETLIST) $(CHECK_RTMR_NETLIST) $(foreach corner,SS FF,$(call check_lane_spef,$(corner)) $(call check_rtmr_spef,$(corner))))
 
 # flat timing: one session for each mode and corner, side by side
+# CHECK_JOINED_SPEF_SS or _FF names a joined file (as scripts/flat_spef.py
+# writes it) that a corner's sessions read in place of joining both levels
 flat_session = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SLOW_CORNER=SS CHECK_LIBS="$(call check_libs,$(2))" \
 	CHECK_TOP=rtmr CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_RTMR_NETLIST) \
 	CHECK_LANE_SPEF=$(call check_lane_spef,$(2)) CHECK_TOP_SPEF=$(call check_rtmr_spef,$(2)) \
+	CHECK_JOINED_SPEF=$(CHECK_JOINED_SPEF_$(2)) \
 	CHECK_PARASITICS="$(CHECK_PARASITICS)" CHECK_CLOCKS=$(CHECK_CLOCKS) \
 	CHECK_TOP_SDC="$(CHECK_TOP_SDC_$(1))" CHECK_LANE_SDC="$(CHECK_LANE_SDC_$(1))" \
 	CHECK_WORK=$(CHECKS)/flat CHECK_REPORT=$(CHECKS)/flat/$(1)_$(2).txt \

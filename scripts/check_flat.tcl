@@ -23,17 +23,66 @@ if {$env(CHECK_LANE_SPEF) ne ""} {
 say "constraints [join $env(CHECK_TOP_SDC) {, }] with the lanes' [join $env(CHECK_LANE_SDC) {, }]"
 set failures {}
 
-# nets that the parasitics leave out
+# drivers that the parasitics leave out
 if {$env(CHECK_LANE_SPEF) ne ""} {
     set annotation_file [file join $env(CHECK_WORK) annotation_${mode}_$corner.txt]
-    report_parasitic_annotation > $annotation_file
+    report_parasitic_annotation -report_unannotated > $annotation_file
     set channel [open $annotation_file]
+    set unannotated {}
     foreach line [split [read $channel] \n] {
         if {[regexp {^Found (\d+) (.*)\.$} $line -> count what]} {
             lappend flat_notes "$count $what"
+        } elseif {[string trim $line] ne ""} {
+            lappend unannotated [string trim $line]
         }
     }
     close $channel
+    set kinds {}
+    set loaded {}
+    set on_timed {}
+
+    # A driver whose net reaches no other pin has no wire to extract, and
+    # its delay is the cell's own at no load. Paths that pass such a pin
+    # (the kit's full adder times SN from its own CON output) leave through
+    # the cell, not through the net. A load with an arrival time fails.
+    foreach name $unannotated {
+        set object [get_ports -quiet [list $name]]
+        set cell ""
+        if {[llength $object]} {
+            set kind "[regsub {\[\d+\]$} $name {}] input port"
+        } else {
+            set object [get_pins -quiet [list $name]]
+            if {![llength $object]} {
+                lappend failures "unannotated driver $name is not found in the design"
+                continue
+            }
+            set cell [get_full_name [get_cells -of_objects $object]]
+            set library_cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $object]]]
+            set kind "[regsub {_ASAP7_75t_\w+$} $library_cell {}] [lindex [split $name /] end] output"
+        }
+        set level [expr {[lindex [split $name /] 0] in $lanes ? "lanes" : "top"}]
+
+        set loads 0
+        set timed 0
+        foreach pin [get_fanout -from $object -flat -pin_levels 1] {
+            set pin_name [get_full_name $pin]
+            if {$pin_name eq $name || ($cell ne "" && [string first $cell/ $pin_name] == 0)} {
+                continue
+            }
+            incr loads
+            foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+                if {[get_property $pin $property] ne ""} {
+                    incr timed
+                    lappend failures "$name has no parasitics and drives $pin_name, which is timed"
+                    break
+                }
+            }
+        }
+        set key [list $kind $level]
+        dict incr kinds $key
+        dict incr loaded $key [expr {$loads > 0}]
+        dict incr on_timed $key [expr {$timed > 0}]
+    }
 }
 
 # registers without a clock and endpoints without a constraint
@@ -143,6 +192,16 @@ if {$mode eq "func"} {
     }
     say ""
     say "scan inputs: [llength $scan_ports] ports reach $shown_endpoints SI pins"
+}
+
+if {[info exists unannotated]} {
+    say ""
+    say [format "%-32s %-6s %8s %12s %12s" "drivers without parasitics" level count "with loads" "timed loads"]
+    foreach key [lsort [dict keys $kinds]] {
+        say [format "%-32s %-6s %8d %12d %12d" {*}$key [dict get $kinds $key] [dict get $loaded $key] [dict get $on_timed $key]]
+    }
+    say [format "%-32s %-6s %8d %12d %12d" total "" [llength $unannotated] \
+        [tcl::mathop::+ 0 {*}[dict values $loaded]] [tcl::mathop::+ 0 {*}[dict values $on_timed]]]
 }
 
 say ""

@@ -60,6 +60,9 @@ proc read_flat_design {} {
     }
     if {$env(CHECK_LANE_SPEF) eq "" || $env(CHECK_TOP_SPEF) eq ""} {
         lappend flat_notes "no parasitics: wires have no delay"
+    } elseif {[info exists env(CHECK_JOINED_SPEF)] && $env(CHECK_JOINED_SPEF) ne ""} {
+        read_spef $env(CHECK_JOINED_SPEF)
+        lappend flat_notes "parasitics of both levels as joined in $env(CHECK_JOINED_SPEF), not joined here"
     } else {
         # Read a level at a time, a net across a lane's edge would keep
         # only its top part, so the two levels are joined into one file.
