@@ -12,6 +12,20 @@ proc shown {slack} {
     expr {$slack eq "" ? "-" : [format %.1f $slack]}
 }
 
+proc path_ends {path} {
+    list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+
+# slack and ends of a worst path, at this corner
+proc say_path {what worst} {
+    if {[llength $worst]} {
+        lassign $worst slack start end
+        say [format "%-22s %+8.1f ps at %s, from %s to %s" $what $slack $::corner $start $end]
+    } else {
+        say [format "%-22s %8s" $what "no path"]
+    }
+}
+
 set lanes [read_flat_design]
 read_flat_constraints $lanes
 
@@ -104,6 +118,7 @@ if {$text ne ""} {
 say ""
 say [format "%-6s %10s %12s %10s" check "WNS (ps)" "TNS (ps)" violations]
 # OpenSTA frees the paths of one search at the next, so each is read at once
+set worst_paths {}
 foreach {check delay} {setup max hold min} {
     set total 0.0
     set violations 0
@@ -115,9 +130,11 @@ foreach {check delay} {setup max hold min} {
     foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
         if {$slack eq "" || [get_property $path slack] < $slack} {
             set slack [get_property $path slack]
-            set between "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+            set ends [path_ends $path]
+            set between "[lindex $ends 0] to [lindex $ends 1]"
         }
     }
+    dict set worst_paths $check [expr {$slack eq "" ? {} : [list $slack {*}$ends]}]
     say [format "%-6s %10s %12.1f %10d" $check [shown $slack] $total $violations]
     if {$slack eq ""} {
         lappend failures "no $check path was timed"
@@ -134,6 +151,7 @@ if {$mode eq "func"} {
     if {![llength $phys]} {
         lappend failures "the top has no PHY port"
     }
+    set least_paths {}
     foreach phy $phys {
         set slacks {}
         set untimed {}
@@ -145,7 +163,14 @@ if {$mode eq "func"} {
                 if {![llength $found]} {
                     lappend untimed [get_full_name $port]
                 }
-                lappend slacks_of_ports {*}[lmap path $found {get_property $path slack}]
+                foreach path $found {
+                    set slack [get_property $path slack]
+                    lappend slacks_of_ports $slack
+                    set group "$direction $delay"
+                    if {![dict exists $least_paths $group] || $slack < [lindex [dict get $least_paths $group] 0]} {
+                        dict set least_paths $group [list $slack {*}[path_ends $path]]
+                    }
+                }
             }
             set slack [lindex [lsort -real $slacks_of_ports] 0]
             lappend slacks [shown $slack]
@@ -158,6 +183,16 @@ if {$mode eq "func"} {
         foreach port $untimed {
             lappend failures "$port has no timed path"
         }
+    }
+}
+
+# worst paths over every endpoint, and the least of each PHY budget
+say ""
+say_path "worst setup" [dict get $worst_paths setup]
+say_path "worst hold" [dict get $worst_paths hold]
+if {$mode eq "func"} {
+    foreach {group what} {{rx max} "least receive setup" {rx min} "least receive hold" {tx max} "least transmit setup" {tx min} "least transmit hold"} {
+        say_path $what [expr {[dict exists $least_paths $group] ? [dict get $least_paths $group] : {}}]
     }
 }
 
