@@ -209,3 +209,13 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``release.rst``
+   * - flat timing of release 1.0's files, drivers without parasitics
+     - both
+     - GDS, ``13e4323``
+     - +13.3 ps (flat)
+     - 0
+     - +11.2 ps (flat)
+     - 
+     - 
+     - 
+     - ``flat_notes.rst``
