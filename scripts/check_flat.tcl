@@ -58,8 +58,12 @@ if {$env(CHECK_LANE_SPEF) ne ""} {
     # A driver whose net reaches no other pin has no wire to extract, and
     # its delay is the cell's own at no load. Paths that pass such a pin
     # (the kit's full adder times SN from its own CON output) leave through
-    # the cell, not through the net. A load with an arrival time fails.
+    # the cell, not through the net. A load with a finite arrival time
+    # fails. The loads of a constant are traced too, and have none.
     foreach name $unannotated {
+        # the report escapes brackets in instance names, and the escaped
+        # name is not found
+        set name [string map {\\ {}} $name]
         set object [get_ports -quiet [list $name]]
         set cell ""
         if {[llength $object]} {
@@ -78,14 +82,14 @@ if {$env(CHECK_LANE_SPEF) ne ""} {
 
         set loads 0
         set timed 0
-        foreach pin [get_fanout -from $object -flat -pin_levels 1] {
+        foreach pin [get_fanout -from $object -flat -pin_levels 1 -trace_arcs all] {
             set pin_name [get_full_name $pin]
             if {$pin_name eq $name || ($cell ne "" && [string first $cell/ $pin_name] == 0)} {
                 continue
             }
             incr loads
             foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
-                if {[get_property $pin $property] ne ""} {
+                if {[get_property $pin $property] ni {"" INF -INF}} {
                     incr timed
                     lappend failures "$name has no parasitics and drives $pin_name, which is timed"
                     break
