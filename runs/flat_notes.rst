@@ -4,10 +4,12 @@ Flat timing: drivers without parasitics and the reported figures
 These runs read release 1.0's final files, built from commit ``13e4323``:
 the routed netlists of both levels and the parasitics that their sign-off
 runs extracted. The scripts were those of ``040793f``, then the same with
-commits ``11ce0a4`` (drivers without parasitics) and ``47b6d9e`` (paths of
-the reported figures). The commands were ``make check-flat
-CHECK_STAGE=final`` and ``make check-clocks CHECK_STAGE=final``. Both passed
-before and after the change, with the same slacks.
+commits ``11ce0a4`` (drivers without parasitics), ``47b6d9e`` (paths of the
+reported figures) and ``cdf9181`` (constants and escaped names in the
+driver check), on which the figures below were taken again. The commands
+were ``make check-flat CHECK_STAGE=final`` and ``make check-clocks
+CHECK_STAGE=final``. Both passed before and after the change, with the same
+slacks.
 
 Drivers without parasitics
 --------------------------
@@ -37,9 +39,9 @@ The timer's list of them falls into three kinds.
 
 None of them has a net beyond its own pin. Synthesis uses the kit's full
 adder as a three-input XOR and leaves its carry output open (122 of the
-lane's 156 full adders and 138 of the top's 178). The register file uses
-only the low 12 bits of write data and the two low strobes, so the upper
-AXI write inputs connect to nothing. A net with no load has no wire, so
+lane's 156 full adders and 138 of the top's 178). The register file
+registers only ``axi_wdata[11:0]`` and ``axi_wstrb[1:0]``, so the upper AXI
+write inputs connect to nothing. A net with no load has no wire, so
 extraction writes no entry for it, and neither level's file holds one. The
 joining in ``scripts/flat_spef.py`` neither drops nor renames any net, and
 there was nothing to annotate.
@@ -55,7 +57,7 @@ The check
 
 The flat timing script now lists every unannotated driver, finds the load
 pins of its net across the hierarchy (pins of its own cell excluded), and
-fails where a load has an arrival time. It prints the drivers by kind and
+fails where a load has a finite arrival time. It prints the drivers by kind and
 level:
 
 .. code-block:: text
@@ -143,12 +145,23 @@ path found is named. At the other corner the worst setup is +246.3 ps at FF
 has +1,517.2 ps of setup and +28.3 ps of hold at SS, and +2,295.6 ps and
 +11.2 ps at FF.
 
+Other stages
+------------
+
+At placement (``CHECK_STAGE=placed``), whose parasitics are estimated, the
+same check also lists 215 tie cells (``TIEHIx1``, 28 in the lanes and 187
+in the top), which tie the SRAM write masks, clock gate enables and reset
+synchronizer inputs. Their loads have no finite arrival time, so none is
+timed. That stage's verdicts equal those of the scripts of ``040793f``: the
+functional sessions fail on the transmit hold of the ideal clocks
+(-526.3 ps at SS), and the shift sessions pass. The routed stage
+(``CHECK_STAGE=routed``) passed with 626 full adder outputs and no load,
+but it was run before the last change to the check (``cdf9181``), which
+changes only constants and escaped names.
+
 Not checked
 -----------
 
-The check runs on the final files only as the release left them. The
-placed and routed stages use parasitics written by the flow, whose
-unannotated drivers were not listed here. The release record's row "least
-flat transmit setup" (+13.3 ps, and +20.8 ps for the trial) carries the same
-mislabel. The trial's figure was not measured again, so that row is left
-as it was.
+The release record's row "least flat transmit setup" (+13.3 ps, and
++20.8 ps for the trial) carries the same mislabel. The trial's figure was
+not measured again, so that row is left as it was.
