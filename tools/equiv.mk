@@ -40,3 +40,34 @@ equiv-lane: $(EQUIV_LANE_DB)
 	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_LANE)/job.yaml
 	cd "$$(realpath $(EQUIV_LANE))" && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	grep -h "Verdict" $(EQUIV_LANE)/run.log
+
+# A routed netlist against a synthesized one, both without the scan
+# outputs, with scan_en held at 0:
+# $(call equiv_netlists,folder,top,golden netlist,netlist,libraries,stages,clocks)
+define equiv_netlists
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	python3 scripts/drop_port.py $(4) $(1)/in/net.v $(2) scan_out
+	$(SYNTH_EXE) ref --top $(2) $(addprefix --lib ,$(abspath $(5))) -o $(1)/in/ref.v \
+		--remove-port scan_out --findings $(1)/in/findings.txt $(3) > $(1)/ref.log 2>&1
+	cp -r $(6) $(1)/in/st
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(abspath $(5)),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(7),'$(clock)'))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/st']"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	grep -h "Verdict" $(1)/run.log
+endef
