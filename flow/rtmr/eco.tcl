@@ -1,0 +1,610 @@
+# Functional ECO on the routed top. The patch written from the old and the
+# new synthesized netlist brings the changed registers' cones into the
+# database, and only the new cells are placed and their nets routed.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_ODB)
+read_sdc $::env(ECO_START_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(ECO_REPORTS)
+file mkdir $reports
+
+namespace eval eco {
+    variable nets {}
+    variable created 0
+    variable dropped {}
+    variable removed {}
+    variable registers {}
+    variable new_cells {}
+}
+
+# placement and connections of every cell, to find what the ECO changed
+proc eco::state {block} {
+    set cells {}
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            continue
+        }
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+        lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $cells $nets]
+}
+
+# nets whose pins changed, or whose cells were moved or resized
+proc eco::touched_nets {block before} {
+    lassign $before cells nets
+    set touched {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+        lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+        if {![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
+            lappend touched $net
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set cell [$inst getName]
+            if {[lrange [dict get $cells $cell] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+                lappend touched $net
+                break
+            }
+        }
+    }
+    return $touched
+}
+
+proc eco::net {id} {
+    variable nets
+    variable created
+    if {![dict exists $nets $id]} {
+        set net [odb::dbNet_create [ord::get_db_block] eco_net_[incr created]]
+        dict set nets $id $net
+    }
+    return [dict get $nets $id]
+}
+
+proc eco::inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 980 "the patch names $name, which the database lacks"
+    }
+    return $inst
+}
+
+proc eco::output_net {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        variable created
+        set net [odb::dbNet_create [ord::get_db_block] eco_net_[incr created]]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc eco::rename {old new} {
+    [inst $old] rename $new
+}
+
+proc eco::remove {name} {
+    variable removed
+    lappend removed [inst $name]
+}
+
+# an input port by its buffer's output, where the layout put one at the pin
+proc eco::port_net {id port} {
+    variable nets
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+            set net [[$buffer findITerm Y] getNet]
+        }
+    }
+    dict set nets $id $net
+}
+
+proc eco::pin_net {id name pin} {
+    variable nets
+    dict set nets $id [output_net [[inst $name] findITerm $pin]]
+}
+
+proc eco::connect {inst pins} {
+    foreach {pin id} $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            utl::error FLW 981 "[[$inst getMaster] getName] has no pin $pin"
+        }
+        $iterm connect [net $id]
+    }
+}
+
+proc eco::gate {name master pins} {
+    variable new_cells
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    connect $inst $pins
+    lappend new_cells $inst
+}
+
+# new flip-flops become scan flip-flops, as the layout swaps them
+proc eco::register {name master pins clock} {
+    variable registers
+    variable new_cells
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> drive flavour]} {
+        set master SDFHx${drive}_ASAP7_75t_$flavour
+    }
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    connect $inst $pins
+    lappend registers [list $inst $clock]
+    lappend new_cells $inst
+}
+
+proc eco::drive_pin {name pin id} {
+    variable dropped
+    set iterm [[inst $name] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        lappend dropped [$old getName]
+    }
+    $iterm connect [net $id]
+}
+
+# an output port by its buffer's input, where the layout put one at the pin
+proc eco::drive_port {port id} {
+    variable dropped
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set input [[$iterm getInst] findITerm A]
+            lappend dropped [[$input getNet] getName]
+            $input disconnect
+            $input connect [net $id]
+            return
+        }
+    }
+    $bterm disconnect
+    $bterm connect [net $id]
+    lappend dropped [$net getName]
+}
+
+proc eco::driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The pins that a flop's output feeds along its scan chain: scan inputs,
+# the scan output port, and buffers that lead to those. A removed flop's
+# other loads are all dead, so a buffer that feeds the chain and dead
+# logic goes with the chain.
+proc eco::reaches_chain {net} {
+    return [expr {[llength [chain_loads $net]] > 0}]
+}
+
+proc eco::chain_loads {net} {
+    set found [$net getBTerms]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $iterm
+        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [reaches_chain $output]} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+# dead gates: a combinational cell whose outputs feed nothing goes, and
+# its inputs are looked at in turn
+proc eco::sweep {names} {
+    set block [ord::get_db_block]
+    set swept 0
+    while {[llength $names]} {
+        set net [$block findNet [lindex $names end]]
+        set names [lrange $names 0 end-1]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads} {
+            continue
+        }
+        set driver [driver $net]
+        if {$driver eq ""} {
+            if {[llength [$net getITerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+            continue
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [$net getSigType] ne "SIGNAL"
+                || [regexp {^(DFF|SDF|ICG)} [$master getName]]} {
+            continue
+        }
+        set busy 0
+        foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {$other eq "NULL" || ![$iterm isInputSignal]} {
+                continue
+            }
+            # port buffers stay
+            if {[llength [$other getBTerms]]} {
+                set busy 1
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        set busy 1
+                    }
+                }
+            }
+        }
+        if {$busy} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {$other eq "NULL" || [$other isSpecial]} {
+                continue
+            }
+            $iterm disconnect
+            if {[$iterm isInputSignal]} {
+                lappend names [$other getName]
+            } elseif {[llength [$other getITerms]] == 0 && [llength [$other getBTerms]] == 0} {
+                odb::dbNet_destroy $other
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr swept
+    }
+    return $swept
+}
+
+proc eco::center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco::distance {first second} {
+    lassign $first x1 y1
+    lassign $second x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# leaf nets of a clock tree, those that reach register clock pins
+proc eco::clock_leaves {net} {
+    set leaves {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB)} $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} $master] && $net ni $leaves} {
+                lappend leaves $net
+            }
+        }
+    }
+    return $leaves
+}
+
+set before [eco::state $block]
+set start_cells [dict size [lindex $before 0]]
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# cones, endpoints and removed registers
+source $::env(ECO_PATCH)
+utl::info FLW 982 "[llength $eco::new_cells] cells and [llength $eco::registers] registers added by the patch, [llength $eco::removed] registers to remove"
+
+# A removed flop's place in its scan chain goes to the net that fed its
+# scan input, and its cone is swept with the others.
+set bridged 0
+foreach inst $eco::removed {
+    set input [[$inst findITerm SI] getNet]
+    set output [[$inst findITerm QN] getNet]
+    if {$input ne "NULL" && $output ne "NULL"} {
+        foreach term [eco::chain_loads $output] {
+            $term disconnect
+            $term connect $input
+            incr bridged
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            $iterm disconnect
+            lappend eco::dropped [$net getName]
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+set swept [eco::sweep $eco::dropped]
+utl::info FLW 983 "$bridged scan chain links bridged over removed flops, $swept dead cells removed"
+
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+    if {[llength $drivers] > 1} {
+        utl::error FLW 991 "net [$net getName] has several drivers after the patch: $drivers"
+    }
+    if {[llength $drivers] == 0 && [llength [$net getBTerms]] == 0} {
+        set loads [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+        utl::error FLW 990 "net [$net getName] has loads and no driver after the patch: [lrange $loads 0 5]"
+    }
+}
+
+# New cells start at the middle of the cells that they connect to, new
+# ones by their last estimate, and are then legalized with every other
+# cell locked.
+set anchored {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+        dict set anchored $inst [eco::center $inst]
+    }
+}
+set placed {}
+for {set pass 0} {$pass < 8} {incr pass} {
+    foreach inst $eco::new_cells {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst} {
+                    continue
+                }
+                if {[dict exists $anchored $cell]} {
+                    lassign [dict get $anchored $cell] x y
+                } elseif {[dict exists $placed $cell]} {
+                    lassign [dict get $placed $cell] x y
+                } else {
+                    continue
+                }
+                lappend xs $x
+                lappend ys $y
+            }
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {[llength $xs]} {
+            dict set placed $inst [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                                       [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+        }
+    }
+}
+set core [$block getCoreArea]
+foreach inst $eco::new_cells {
+    if {![dict exists $placed $inst]} {
+        utl::error FLW 984 "[$inst getName] connects to nothing placed"
+    }
+    lassign [dict get $placed $inst] x y
+    set master [$inst getMaster]
+    set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+set statuses {}
+foreach inst [$block getInsts] {
+    if {$inst ni $eco::new_cells && [$inst isPlaced] && ![$inst isFixed]} {
+        dict set statuses $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+}
+
+# New flops hang on the leaf of their clock nearest to them, take the scan
+# enable of the nearest scan flop and enter the scan chain just ahead of it.
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $eco::new_cells} {
+        lappend scan_flops [list $inst [eco::center $inst]]
+    }
+}
+foreach entry $eco::registers {
+    lassign $entry inst clock
+    lassign $clock kind source
+    if {$kind eq "port"} {
+        set root [[$block findBTerm $source] getNet]
+    } else {
+        set root [[eco::inst $source] findITerm GCLK]
+        set root [$root getNet]
+    }
+    set here [eco::center $inst]
+    set nearest ""
+    foreach leaf [eco::clock_leaves $root] {
+        set driver [eco::driver $leaf]
+        if {$driver eq ""} {
+            continue
+        }
+        set distance [eco::distance $here [eco::center [$driver getInst]]]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        utl::error FLW 985 "no clock leaf below [$root getName] for [$inst getName]"
+    }
+    [$inst findITerm CLK] connect $nearest
+
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set next ""
+    foreach candidate $scan_flops {
+        lassign $candidate flop center
+        set distance [eco::distance $here $center]
+        if {$next eq "" || $distance < $closest} {
+            set next $flop
+            set closest $distance
+        }
+    }
+    [$inst findITerm SE] connect [[$next findITerm SE] getNet]
+    set chain [[$next findITerm SI] getNet]
+    [$next findITerm SI] disconnect
+    [$inst findITerm SI] connect $chain
+    [$next findITerm SI] connect [eco::output_net [$inst findITerm QN]]
+    utl::info FLW 986 "[$inst getName] on [$nearest getName], [format %.1f [expr {$best / 1000.0}]] um from its buffer, scan ahead of [$next getName]"
+}
+
+# route the nets whose pins changed or whose cells moved
+proc eco::reroute {block before tag} {
+    set count 0
+    foreach net [eco::touched_nets $block $before] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr count
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_REPORTS)/${tag}_drc.rpt -output_maze $::env(RESULTS_DIR)/${tag}_maze.log \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    return $count
+}
+
+set rerouted [eco::reroute $block $before eco_route]
+utl::info FLW 987 "$rerouted nets routed again"
+
+proc eco::timing {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/eco.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
+    }
+    set figures {}
+    foreach corner $::env(CORNERS) {
+        lappend figures [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]
+    }
+    return $figures
+}
+
+set figures [eco::timing]
+utl::info FLW 988 "after routing, setup and hold by corner ($::env(CORNERS)): $figures"
+
+# repair on extracted wires, with only new and resized cells placed again
+set rounds 0
+while {[tcl::mathfunc::min {*}$figures] < 0 && $rounds < 2} {
+    incr rounds
+    set repair_before [eco::state $block]
+    global_route -start_incremental
+    repair_timing_helper
+    lassign $repair_before cells
+    set statuses {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+                && [$inst isPlaced] && ![$inst isFixed]} {
+            dict set statuses $inst [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {inst status} $statuses {
+        $inst setPlacementStatus $status
+    }
+    incr rerouted [eco::reroute $block $repair_before eco_repair$rounds]
+    set figures [eco::timing]
+    utl::info FLW 989 "after repair round $rounds, setup and hold by corner ($::env(CORNERS)): $figures"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# what changed against the start, fill aside
+lassign $before cells
+set added 0
+set resized 0
+set moved 0
+set kept {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+        incr added
+        continue
+    }
+    dict set kept $name 1
+    lassign [dict get $cells $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {$location ne [$inst getLocation]} {
+        incr moved
+    }
+}
+set report [open $reports/eco_layout.txt w]
+puts $report "cells added: $added"
+puts $report "cells removed: [expr {[dict size $cells] - [dict size $kept]}]"
+puts $report "cells resized: $resized"
+puts $report "cells moved: $moved"
+puts $report "nets rerouted: $rerouted"
+puts $report "scan links bridged over removed flops: $bridged"
+puts $report "dead cells swept: $swept"
+puts $report "repair rounds: $rounds"
+close $report
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
