@@ -1,0 +1,84 @@
+# functional ECO on the routed top of release 1.0
+#
+# The patches in eco/ are applied, in name order, to a copy of the sources,
+# which is synthesized as the top is. The changed registers' cones are then
+# brought into the routed database of 1.0, whose RTL, constraints and
+# scripts stay as they are.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL = $(filter-out $(ECO_SRC)/rtl/rtmr_lane.v,$(wildcard $(ECO_SRC)/rtl/*.v))
+
+.PHONY: eco-src eco-synth
+
+eco-src: $(ECO_SRC)/patches.txt
+
+eco-synth: $(ECO)/synth/rtmr.v
+
+# a hunk that needs fuzz is rejected, and any reject stops the build
+$(ECO_SRC)/patches.txt: $(ECO_PATCHES) $(wildcard rtl/* tb/* model/* sim/*)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model sim $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SRC) -p1 -F0 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+$(ECO)/synth/rtmr.v: $(ECO_SRC)/patches.txt $(RTMR)/flow.sdc tools/synth.tcl $(LANE_VIEWS) $(SRAM_VIEW)
+	$(call synthesize,rtmr,$@,$(ECO_RTL),$(RTMR)/flow.sdc,$(SLOW_LIBS) $(LANE)/views/rtmr_lane_slow.lib $(SRAM_VIEW),$(DONT_USE),)
+
+# the changed cones as a patch for the router
+ECO_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(LANE)/views/rtmr_lane.lef
+
+$(ECO)/patch.tcl: $(ECO)/synth/rtmr.v $(RTMR)/synth/rtmr.v scripts/eco_patch.py $(LANE)/views/rtmr_lane.lef
+	mkdir -p $(ECO)/reports
+	python3 scripts/eco_patch.py --old $(RTMR)/synth/rtmr.v --new $(ECO)/synth/rtmr.v \
+		--lef $(ECO_LEFS) --lib $(SLOW_LIBS) --patch $@ --report $(ECO)/reports/changes.txt
+	sed -n '1,/^$$/p' $(ECO)/reports/changes.txt
+
+# The ECO is a variant of the top's flow, whose fill, report and GDS steps
+# then run on its result as on the release's.
+ECO_RESULTS := $(ECO)/results/asap7/rtmr/eco
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/rtmr/config.mk WORK_HOME=$(PROJECT)/$(ECO) FLOW_VARIANT=eco \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(ORFS_TOOLS)
+
+.PHONY: eco eco-route
+
+eco-route: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RTMR_RESULTS)/6_final.odb $(ECO)/patch.tcl flow/rtmr/eco.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO)/reports
+	ECO_START_ODB=$(PROJECT)/$(RTMR_RESULTS)/6_final.odb ECO_START_SDC=$(PROJECT)/$(RTMR_RESULTS)/6_final.sdc \
+	ECO_PATCH=$(PROJECT)/$(ECO)/patch.tcl ECO_REPORTS=$(PROJECT)/$(ECO)/reports \
+	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/rtmr/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(ECO)/eco.log 2>&1 \
+		|| { tail -20 $(ECO)/eco.log; false; }
+	grep -E 'FLW-098' $(ECO)/eco.log
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb flow/final.tcl
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(LANE)/final/rtmr_lane.gds
+	$(ECO_FLOW) do-gds
+
+$(ECO)/final/rtmr.def: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(ECO)/final/rtmr.gds: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(ECO)/reports/final_timing.txt: $(ECO_RESULTS)/6_final.odb flow/report_stage.tcl
+	$(call stage_report,$(ECO_RESULTS),6_final,6_final,extracted,$@,RTMR_VIEW_LIBS,$(RTMR_SINKS))
+
+eco: $(ECO)/final/rtmr.def $(ECO)/final/rtmr.gds $(ECO)/reports/final_timing.txt
+
+# the routed netlist of the ECO against the synthesized patched RTL
+.PHONY: eco-equiv
+
+eco-equiv: $(ECO_RESULTS)/6_final.odb $(ECO)/synth/rtmr.v
+	$(call equiv_netlists,$(ECO)/equiv,rtmr,$(ECO)/synth/rtmr.v,$(ECO_RESULTS)/6_final.v,\
+		$(SLOW_LIBS) $(LANE)/views/rtmr_lane_slow.lib $(SRAM_VIEW),$(ECO)/synth/stages,tx_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3)
