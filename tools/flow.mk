@@ -21,3 +21,6 @@ ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 define pnr_script
 	$(PNR_EXE) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -20 $(2); false)
 endef
+
+# overflow lines of the router's global routes in a log: $(call route_overflow,log)
+route_overflow = grep -hE 'GRT-(0752|9010|9038)' $(1) | sed -E 's/^\[[A-Z]+ [A-Z]+-[0-9]+\] //'
