@@ -74,7 +74,22 @@ $(ECO)/final/rtmr.gds: $(ECO_RESULTS)/6_final.gds
 $(ECO)/reports/final_timing.txt: $(ECO_RESULTS)/6_final.odb flow/report_stage.tcl
 	$(call stage_report,$(ECO_RESULTS),6_final,6_final,extracted,$@,RTMR_VIEW_LIBS,$(RTMR_SINKS))
 
-eco: $(ECO)/final/rtmr.def $(ECO)/final/rtmr.gds $(ECO)/reports/final_timing.txt
+# worst setup and hold of each corner from a stage report, before and after
+worst_slack = sed -n '/^corner check/,/^$$/p' $(1) | awk 'NF == 5 && $$2 ~ /^m/ { \
+	key = $$1 " " ($$2 == "max" ? "setup" : "hold"); if (!(key in worst) || $$4 < worst[key]) worst[key] = $$4 } \
+	END { for (key in worst) printf "  %-12s %7.1f\n", key, worst[key] }' | sort
+
+$(ECO)/reports/eco.txt: $(ECO)/reports/final_timing.txt $(RTMR)/reports/final_timing.txt
+	{ echo "patches: $$(tr '\n' ' ' < $(ECO_SRC)/patches.txt)"; echo; \
+	  sed -n '1,/^$$/p' $(ECO)/reports/changes.txt; \
+	  cat $(ECO)/reports/eco_layout.txt; echo; \
+	  echo "global routing:"; $(call route_overflow,$(ECO)/eco.log) | sed 's/^/  /'; echo; \
+	  echo "worst slack in ps, flow extraction of release 1.0:"; $(call worst_slack,$(RTMR)/reports/final_timing.txt); echo; \
+	  echo "worst slack in ps, flow extraction after the ECO:"; $(call worst_slack,$(ECO)/reports/final_timing.txt); \
+	} > $@
+	cat $@
+
+eco: $(ECO)/final/rtmr.def $(ECO)/final/rtmr.gds $(ECO)/reports/eco.txt
 
 # the routed netlist of the ECO against the synthesized patched RTL
 .PHONY: eco-equiv

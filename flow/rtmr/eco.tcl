@@ -23,6 +23,7 @@ namespace eval eco {
     variable removed {}
     variable registers {}
     variable new_cells {}
+    variable violations 0
 }
 
 # placement and connections of every cell, to find what the ECO changed
@@ -518,8 +519,13 @@ proc eco::reroute {block before tag} {
         incr count
     }
     global_route -end_incremental
-    detailed_route -output_drc $::env(ECO_REPORTS)/${tag}_drc.rpt -output_maze $::env(RESULTS_DIR)/${tag}_maze.log \
+    set drc $::env(ECO_REPORTS)/${tag}_drc.rpt
+    detailed_route -output_drc $drc \
         -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+    set channel [open $drc]
+    set ::eco::violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
     return $count
 }
 
@@ -539,15 +545,22 @@ proc eco::timing {} {
     return $figures
 }
 
-set figures [eco::timing]
-utl::info FLW 988 "after routing, setup and hold by corner ($::env(CORNERS)): $figures"
+proc eco::limit_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
 
-# repair on extracted wires, with only new and resized cells placed again
+set figures [eco::timing]
+utl::info FLW 988 "after routing, setup and hold by corner ($::env(CORNERS)): $figures, [eco::limit_violations] slew and capacitance violations"
+
+# Repair on extracted wires, slew and capacitance first, with only new and
+# resized cells placed again. The new cones come without the buffering
+# that the flow's repairs gave the old logic, so there is always a round.
 set rounds 0
-while {[tcl::mathfunc::min {*}$figures] < 0 && $rounds < 2} {
+while {$rounds < 3 && ($rounds == 0 || [tcl::mathfunc::min {*}$figures] < 0 || [eco::limit_violations] > 0)} {
     incr rounds
     set repair_before [eco::state $block]
     global_route -start_incremental
+    repair_design_helper
     repair_timing_helper
     lassign $repair_before cells
     set statuses {}
@@ -565,7 +578,7 @@ while {[tcl::mathfunc::min {*}$figures] < 0 && $rounds < 2} {
     }
     incr rerouted [eco::reroute $block $repair_before eco_repair$rounds]
     set figures [eco::timing]
-    utl::info FLW 989 "after repair round $rounds, setup and hold by corner ($::env(CORNERS)): $figures"
+    utl::info FLW 989 "after repair round $rounds, setup and hold by corner ($::env(CORNERS)): $figures, [eco::limit_violations] slew and capacitance violations"
 }
 
 filler_placement $::env(FILL_CELLS)
@@ -601,6 +614,7 @@ puts $report "cells removed: [expr {[dict size $cells] - [dict size $kept]}]"
 puts $report "cells resized: $resized"
 puts $report "cells moved: $moved"
 puts $report "nets rerouted: $rerouted"
+puts $report "detailed route violations: $eco::violations"
 puts $report "scan links bridged over removed flops: $bridged"
 puts $report "dead cells swept: $swept"
 puts $report "repair rounds: $rounds"
