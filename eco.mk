@@ -48,11 +48,16 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco-route: $(ECO_RESULTS)/6_1_fill.odb
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RTMR_RESULTS)/6_final.odb $(ECO)/patch.tcl flow/rtmr/eco.tcl
+# The new cones load registers that also drive unchanged paths, such as
+# u_regs.ctrl_reg[1] into the lanes, which lost 39 ps at sign-off with a
+# repair that aimed at zero. The ECO's repair aims 20 ps past it.
+ECO_SETUP_MARGIN ?= 20
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RTMR_RESULTS)/6_final.odb $(ECO)/patch.tcl flow/rtmr/eco.tcl eco.mk
 	mkdir -p $(ECO_RESULTS) $(ECO)/reports
 	ECO_START_ODB=$(PROJECT)/$(RTMR_RESULTS)/6_final.odb ECO_START_SDC=$(PROJECT)/$(RTMR_RESULTS)/6_final.sdc \
 	ECO_PATCH=$(PROJECT)/$(ECO)/patch.tcl ECO_REPORTS=$(PROJECT)/$(ECO)/reports \
-	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/rtmr/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(ECO)/eco.log 2>&1 \
+	$(ECO_FLOW) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) run RUN_SCRIPT=$(PROJECT)/flow/rtmr/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(ECO)/eco.log 2>&1 \
 		|| { tail -20 $(ECO)/eco.log; false; }
 	grep -E 'FLW-098' $(ECO)/eco.log
 

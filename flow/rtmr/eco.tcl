@@ -12,7 +12,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
 
@@ -24,6 +23,12 @@ namespace eval eco {
     variable registers {}
     variable new_cells {}
     variable violations 0
+}
+
+proc eco::net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    return [lsort $pins]
 }
 
 # placement and connections of every cell, to find what the ECO changed
@@ -40,9 +45,7 @@ proc eco::state {block} {
         if {[$net isSpecial]} {
             continue
         }
-        set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-        lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
-        dict set nets [$net getName] [lsort $pins]
+        dict set nets [$net getName] [net_pins $net]
     }
     return [list $cells $nets]
 }
@@ -56,9 +59,7 @@ proc eco::touched_nets {block before} {
             continue
         }
         set name [$net getName]
-        set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-        lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
-        if {![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
+        if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
             lappend touched $net
             continue
         }
@@ -334,8 +335,62 @@ proc eco::clock_leaves {net} {
     return $leaves
 }
 
+# route the nets whose pins changed or whose cells moved
+proc eco::reroute {block before tag} {
+    set count 0
+    foreach net [eco::touched_nets $block $before] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr count
+    }
+    global_route -end_incremental
+    set drc $::env(ECO_REPORTS)/${tag}_drc.rpt
+    detailed_route -output_drc $drc \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+    set channel [open $drc]
+    set ::eco::violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+proc eco::timing {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/eco.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
+    }
+    set figures {}
+    foreach corner $::env(CORNERS) {
+        lappend figures [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]
+    }
+    return $figures
+}
+
+proc eco::limit_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Cells that keep their master stay where they are, and the others are
+# legalized around them.
+proc eco::legalize {block cells} {
+    set statuses {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+                && [$inst isPlaced] && ![$inst isFixed]} {
+            dict set statuses $inst [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {inst status} $statuses {
+        $inst setPlacementStatus $status
+    }
+}
+
 set before [eco::state $block]
-set start_cells [dict size [lindex $before 0]]
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -369,6 +424,7 @@ foreach inst $eco::removed {
 set swept [eco::sweep $eco::dropped]
 utl::info FLW 983 "$bridged scan chain links bridged over removed flops, $swept dead cells removed"
 
+# every net with loads has one driver
 foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getITerms]] == 0} {
         continue
@@ -385,7 +441,7 @@ foreach net [$block getNets] {
 
 # New cells start at the middle of the cells that they connect to, new
 # ones by their last estimate, and are then legalized with every other
-# cell locked.
+# cell held.
 set anchored {}
 foreach inst [$block getInsts] {
     if {[$inst isPlaced]} {
@@ -442,17 +498,7 @@ foreach inst $eco::new_cells {
     $inst setPlacementStatus PLACED
 }
 
-set statuses {}
-foreach inst [$block getInsts] {
-    if {$inst ni $eco::new_cells && [$inst isPlaced] && ![$inst isFixed]} {
-        dict set statuses $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-dict for {inst status} $statuses {
-    $inst setPlacementStatus $status
-}
+eco::legalize $block [lindex $before 0]
 
 # New flops hang on the leaf of their clock nearest to them, take the scan
 # enable of the nearest scan flop and enter the scan chain just ahead of it.
@@ -506,76 +552,30 @@ foreach entry $eco::registers {
     [$next findITerm SI] disconnect
     [$inst findITerm SI] connect $chain
     [$next findITerm SI] connect [eco::output_net [$inst findITerm QN]]
-    utl::info FLW 986 "[$inst getName] on [$nearest getName], [format %.1f [expr {$best / 1000.0}]] um from its buffer, scan ahead of [$next getName]"
-}
-
-# route the nets whose pins changed or whose cells moved
-proc eco::reroute {block before tag} {
-    set count 0
-    foreach net [eco::touched_nets $block $before] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr count
-    }
-    global_route -end_incremental
-    set drc $::env(ECO_REPORTS)/${tag}_drc.rpt
-    detailed_route -output_drc $drc \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-
-    set channel [open $drc]
-    set ::eco::violations [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
-    return $count
+    utl::info FLW 986 "[$inst getName] on [$nearest getName], [format %.1f [expr {double($best) / [$block getDbUnitsPerMicron]}]] um from its buffer, scan ahead of [$next getName]"
 }
 
 set rerouted [eco::reroute $block $before eco_route]
 utl::info FLW 987 "$rerouted nets routed again"
-
-proc eco::timing {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/eco.spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
-    }
-    set figures {}
-    foreach corner $::env(CORNERS) {
-        lappend figures [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]
-    }
-    return $figures
-}
-
-proc eco::limit_violations {} {
-    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-}
 
 set figures [eco::timing]
 utl::info FLW 988 "after routing, setup and hold by corner ($::env(CORNERS)): $figures, [eco::limit_violations] slew and capacitance violations"
 
 # Repair on extracted wires, slew and capacitance first, with only new and
 # resized cells placed again. The new cones come without the buffering
-# that the flow's repairs gave the old logic, so there is always a round.
+# that the flow's repairs gave the old logic, so there is always a round,
+# and a second one while setup is short of the margin. A third round was
+# seen to lose what the second had gained, so there is none.
+set margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set rounds 0
-while {$rounds < 3 && ($rounds == 0 || [tcl::mathfunc::min {*}$figures] < 0 || [eco::limit_violations] > 0)} {
+while {$rounds < 2 && ($rounds == 0 || [tcl::mathfunc::min {*}$figures] < 0 || [lindex $figures 0] < $margin
+        || [eco::limit_violations] > 0)} {
     incr rounds
     set repair_before [eco::state $block]
     global_route -start_incremental
     repair_design_helper
     repair_timing_helper
-    lassign $repair_before cells
-    set statuses {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
-                && [$inst isPlaced] && ![$inst isFixed]} {
-            dict set statuses $inst [$inst getPlacementStatus]
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    dict for {inst status} $statuses {
-        $inst setPlacementStatus $status
-    }
+    eco::legalize $block [lindex $repair_before 0]
     incr rerouted [eco::reroute $block $repair_before eco_repair$rounds]
     set figures [eco::timing]
     utl::info FLW 989 "after repair round $rounds, setup and hold by corner ($::env(CORNERS)): $figures, [eco::limit_violations] slew and capacitance violations"
