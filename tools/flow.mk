@@ -23,4 +23,4 @@ define pnr_script
 endef
 
 # overflow lines of the router's global routes in a log: $(call route_overflow,log)
-route_overflow = grep -hE 'GRT-(0752|9010|9038)' $(1) | sed -E 's/^\[[A-Z]+ [A-Z]+-[0-9]+\] //'
+route_overflow = grep -hE 'GRT-(0752|1279|9010|9038)' $(1) | sed -E 's/^\[[A-Z]+ [A-Z]+-[0-9]+\] //'
