@@ -1,9 +1,6 @@
-# functional ECO on the routed top of release 1.0
-#
-# The patches in eco/ are applied, in name order, to a copy of the sources,
-# which is synthesized as the top is. The changed registers' cones are then
-# brought into the routed database of 1.0, whose RTL, constraints and
-# scripts stay as they are.
+# Functional ECO on the routed top of release 1.0, whose RTL, constraints
+# and scripts stay as they are: the patches in eco/ go into a copy of the
+# sources.
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -57,8 +54,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RTMR_RESULTS)/6_final.odb $(ECO)/patch.tcl flow/r
 	mkdir -p $(ECO_RESULTS) $(ECO)/reports
 	ECO_START_ODB=$(PROJECT)/$(RTMR_RESULTS)/6_final.odb ECO_START_SDC=$(PROJECT)/$(RTMR_RESULTS)/6_final.sdc \
 	ECO_PATCH=$(PROJECT)/$(ECO)/patch.tcl ECO_REPORTS=$(PROJECT)/$(ECO)/reports \
-	$(ECO_FLOW) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) run RUN_SCRIPT=$(PROJECT)/flow/rtmr/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(ECO)/eco.log 2>&1 \
-		|| { tail -20 $(ECO)/eco.log; false; }
+	$(ECO_FLOW) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) run RUN_SCRIPT=$(PROJECT)/flow/rtmr/eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; false; }
 	grep -E 'FLW-098' $(ECO)/eco.log
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb flow/final.tcl
