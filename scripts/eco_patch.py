@@ -402,9 +402,9 @@ def main():
         raise SystemExit("the ports differ, which an ECO on the routed top cannot follow")
 
     functions = read_functions(options.lib)
-    leaves = {}
-    old_values = Simulation(old, functions, leaves)
-    new_values = Simulation(new, functions, leaves)
+    leaf_values = {}
+    old_values = Simulation(old, functions, leaf_values)
+    new_values = Simulation(new, functions, leaf_values)
     old_ends, old_clocks = endpoints(old, old_values)
     new_ends, new_clocks = endpoints(new, new_values)
     old_registers = registers(old)
@@ -417,6 +417,8 @@ def main():
         old_master = old.instances[old_registers[register]][0]
         new_master = new.instances[new_registers[register]][0]
         if family(old_master) != family(new_master):
+            if old_registers[register] == new_registers[register]:
+                raise SystemExit(f"{register} changes its kind and keeps its name, which this ECO cannot follow")
             added.append(register)
             removed.append(register)
     renamed = [(old_registers[register], new_registers[register])
@@ -437,7 +439,7 @@ def main():
             raise SystemExit(f"endpoint {key} is new and not on a new register")
         if old_ends[key][0] != value:
             changed.append((key, net))
-    new_inputs = [((("register", register, pin)), net)
+    new_inputs = [(("register", register, pin), net)
                   for register in added
                   for pin, net in new.instances[new_registers[register]][1].items()
                   if pin != "CLK" and new.direction(new.instances[new_registers[register]][0], pin) != "OUTPUT"]
