@@ -209,3 +209,13 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``release.rst``
+   * - functional ECO with the stand-in patch, on the routed top of 1.0
+     - top
+     - GDS, ECO database
+     - +15.3 ps (sign-off; +12.1 flow)
+     - 0
+     - +13.0 ps (sign-off)
+     - 0 after the last incremental route
+     - 0
+     - 1,374.3 um2 of cells
+     - ``eco.rst``

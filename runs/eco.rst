@@ -1,0 +1,193 @@
+Functional ECO of the routed top
+================================
+
+A functional change of the top after release 1.0 is made on the routed
+database of 1.0, which keeps its RTL, constraints and scripts, so that
+``make`` still rebuilds it. The lanes' layout is not touched. The change
+comes as patches in ``eco/``, applied to a copy of the sources in
+``build/eco/src`` (a hunk that needs fuzz fails the build). The copy is
+synthesized as the top is, and the patch writer compares the new netlist
+with the synthesized netlist of 1.0. The ECO stage then runs in the router
+on ``6_final.odb`` of 1.0, as flow variant ``eco`` of the top, and the
+flow's own final report and GDS steps run on its result. ``make eco``
+builds ``build/eco/final/rtmr.def`` and ``rtmr.gds`` with
+``build/eco/reports/eco.txt``, and ``make eco-equiv`` proves the routed
+netlist equal to the new synthesis.
+
+The run below used a stand-in for the coming fix: the RTL part of steering
+mechanism B (``runs/steering/b_band_per_set.patch``), which changes the SKP
+coordinators and the deskew units of both pairs and wires the steered
+markers between them. From an empty ``build/eco``, ``make eco eco-equiv``
+took 78 s at ``THREADS=4``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what it does
+   * - patched sources
+     - ``rtl/``, ``tb/``, ``model/`` and ``sim/`` copied, every ``eco/*.patch`` applied in name order with no fuzz
+   * - synthesis
+     - the top's script, libraries, constraints, lane and SRAM views and cells to avoid, on the patched RTL
+   * - patch writer
+     - registers added and removed by name, without the suffix that names the register's kind; every register
+       input, macro input and output port whose input cone differs; the union of those cones from the new
+       netlist, back to ports, register and macro outputs, written as a Tcl patch (``build/eco/patch.tcl``)
+   * - ECO stage
+     - fill removed; the cones' gates and the new registers created (``eco_`` cells and ``eco_net_`` nets);
+       the cones' leaves joined to the database's nets of the same registers, macro pins and ports, behind an
+       input buffer where the layout put one; each changed pin moved to its new cone; removed flops taken out
+       of their scan chain and deleted; gates left without a load swept until none is left
+   * - placement
+     - new cells started at the mean of the cells that they connect to, and legalized while every other cell
+       is locked; the old cells then get their status back
+   * - clock and scan
+     - each new flop swapped for the scan flop of its size, on the leaf net of its clock whose buffer is
+       nearest, with the scan enable of the nearest scan flop, and stitched into the chain just ahead of it
+   * - routing
+     - incremental global route; wires destroyed on every net whose pins changed or whose cells moved or
+       were resized; detailed route
+   * - repair
+     - ``repair_design`` then ``repair_timing`` with both corners on extracted wires, only new and resized
+       cells legalized, routed again as above; a second round while setup is short of 20 ps
+   * - finish
+     - fill, supply connections, ``6_1_fill.odb`` of the variant, then the flow's final report (DEF, netlist,
+       SPEF) and GDS steps
+
+Finding the changed registers
+-----------------------------
+
+The first patch writer compared the cones structurally, cell families and
+pins back to the leaves. It found 983 of the 1,016 registers changed, and
+930 once inverter pairs cancelled, because synthesis of the patched RTL
+restructured logic that the patch does not touch. In ``u_tracker``, for
+one, an OR3 with an inverted input became an inverter after an AND3. The
+writer now simulates both netlists bit-parallel over the leaves they share
+by name, 5,632 patterns with ones at 1/64 to 63/64, and also compares each
+cone's set of leaves. Simulation alone found 24 registers and missed the
+deskew registers whose cones change only when a candidate marker meets a
+steered lane (``waiting0``, whose input read the removed ``steered0`` and
+now reads the coordinator's four new registers). The leaf sets catch those.
+A register whose function differs only on patterns that the simulation
+misses would stay unchanged in the database, so the equivalence check of
+the routed netlist is the proof.
+
+.. code-block:: text
+
+   registers added: 24          (u_skp_coord_*.steer[0..1].{acted,later_insert,later_owed,next_insert,next_owed,steering})
+   registers removed: 32        (u_deskew_*.since0, since1, steered0, steered1)
+   registers with a changed input cone: 213
+   macro pins with a changed cone: 0
+   output ports with a changed cone: 0
+   gates in the copied cones: 1452
+   leaves of the copied cones: 509
+
+Faults on the way
+-----------------
+
+A full adder whose two outputs both lay in the cones was copied twice, and
+the equivalence check refused the netlist for a net with two drivers. The
+writer now copies each gate once, and the ECO stage stops on a net with
+two drivers or with loads and no driver. A removed flop whose output fed
+its scan successor through a slew buffer, which also fed dead logic, was
+first left with that buffer behind a driverless net. A buffer that leads to
+a scan input now goes with the chain.
+
+Without ``repair_design`` the first sign-off run failed ``electrical`` on
+74 pins at SS (``eco_315/A1`` 0.4955 ns against 0.32 ns), because the
+copied cones carry none of the buffering that the flow's repairs gave the
+old logic. The repair round now starts with it. With ``repair_timing``
+aiming at zero, setup at sign-off was +3.8 ps, on the unchanged path from
+``u_regs.ctrl_reg[1]`` into ``u_lane3``, which the new cones load (+42.9 ps
+in release 1.0). The repair now aims 20 ps past zero in up to two rounds. A
+third round was tried and lost what the second had gained (+12.2 to
++8.8 ps).
+
+New cells could not all go where their connections are. Legalization
+found no free sites near them for 465 cells and moved those over up to 12
+rows (24.4 um), so setup after the first route was -179.6 ps at SS.
+
+.. code-block:: text
+
+   after routing, setup and hold by corner (slow fast): -179.6 13.8 144.9 2.2, 139 slew and capacitance violations
+   after repair round 1, setup and hold by corner (slow fast): 6.7 35.0 144.9 13.0, 0 slew and capacitance violations
+   after repair round 2, setup and hold by corner (slow fast): 12.2 34.2 144.9 13.0, 0 slew and capacitance violations
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - after the ECO
+   * - registers of the top
+     - 1,024
+     - 1,016
+   * - scan flops on the top's chains 8 and 9
+     - 512 and 511 (the stitch step's report)
+     - 508 and 507 (``make check-scan``)
+   * - setup WNS, SS (flow extraction / sign-off)
+     - +12.5 / +42.9 ps
+     - +12.1 / +15.3 ps
+   * - hold WNS, FF (flow extraction / sign-off)
+     - +8.6 / +11.2 ps
+     - +13.0 / +13.0 ps
+   * - hold WNS, SS (flow extraction)
+     - +26.9 ps
+     - +34.2 ps
+   * - cell area (sign-off)
+     - 1,315.8 um2
+     - 1,374.3 um2
+   * - wire length (sign-off)
+     - 112,460 um
+     - 129,720 um
+   * - detailed route violations
+     - 0
+     - 0
+
+Against the start database, the ECO stage counts 1,724 cells added, 1,051
+removed (1,019 dead gates swept and 32 flops), 88 resized and 12 moved
+without a resize, and 3,299 nets routed again over its three routes. The
+sign-off command's frozen check counts 34 cells moved, resized ones among
+them, and 4,735 nets with other wires, since the router also moves wires of
+nets next to those it routes. The 12 moved cells are shifted by one to four
+sites by the router's repair to make room. After the last incremental route
+the global router kept no congestion marker.
+
+Checks
+------
+
+.. code-block:: text
+
+   make eco-equiv: equivalent, with scan_en held at 0, the scan outputs off both netlists, and the 8 macros compared at their pins
+   the same check of release 1.0's routed netlist against the new synthesis: not equivalent
+   make check-scan CHECK_STAGE=routed (ECO database, netlist and SPEF): PASS chains, PASS scan, 7963 scan flops on chains
+   signoff run (scratch configuration in build/eco/signoff): PASS placement, grid, structure, macros, equiv, crossings,
+     parasitics, electrical, slack, corners, routing, clocks, sdc, lvs, drc, power (5.14 mW), ir
+   frozen, keep ports, pins, pin_order, outline: pass; placement: 1085 changes (1051 removed, 34 moved); clock_tree: 56 changes (32 flops removed, 24 added)
+
+The sign-off runs used a configuration copied from ``signoff/rtmr.toml``
+into ``build/eco/signoff``, with ``files`` at the ECO's synthesis, DEF and
+GDS and the design at a copy of ``designs/rtmr.json`` whose files are those
+of ``build/eco/src``. The scan check ran with the check variables pointed
+at the ECO's database, netlist and SPEF, as ``CHECK_STAGE=final`` needs
+files of a whole sign-off run of the ECO.
+
+Not run or open:
+
+* The testbench, coverage, mutants and gate-level runs on the patched
+  sources. The stand-in's own results are in ``runs/steering.rst``.
+* A committed sign-off configuration for the ECO with a ``[frozen]`` table.
+  Its ``placement`` and ``clock_tree`` items fail on every removed cell and
+  every added or removed flop unless these are listed under ``except``, and
+  it needs a limits file of its own name in the lock.
+* ``make signoff`` does not build or judge the ECO yet.
+* ``antenna``, which is N/A at ASAP7.
+* A patch that adds a port, a clock gate or a register on a new clock stops
+  the patch writer with a message, since the ECO does not place pins or
+  build clock branches.
