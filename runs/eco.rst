@@ -166,7 +166,7 @@ Checks
 
    make eco-equiv: equivalent, with scan_en held at 0, the scan outputs off both netlists, and the 8 macros compared at their pins
    the same check of release 1.0's routed netlist against the new synthesis: not equivalent
-   make check-scan CHECK_STAGE=routed (ECO database, netlist and SPEF): PASS chains, PASS scan, 7963 scan flops on chains
+   make check-scan CHECK_STAGE=final (the ECO's sign-off netlist and SPEF): PASS chains, PASS scan, 7963 scan flops on chains
    signoff run (scratch configuration in build/eco/signoff): PASS placement, grid, structure, macros, equiv, crossings,
      parasitics, electrical, slack, corners, routing, clocks, sdc, lvs, drc, power (5.14 mW), ir
    frozen, keep ports, pins, pin_order, outline: pass; placement: 1085 changes (1051 removed, 34 moved); clock_tree: 56 changes (32 flops removed, 24 added)
@@ -174,9 +174,12 @@ Checks
 The sign-off runs used a configuration copied from ``signoff/rtmr.toml``
 into ``build/eco/signoff``, with ``files`` at the ECO's synthesis, DEF and
 GDS and the design at a copy of ``designs/rtmr.json`` whose files are those
-of ``build/eco/src``. The scan check ran with the check variables pointed
-at the ECO's database, netlist and SPEF, as ``CHECK_STAGE=final`` needs
-files of a whole sign-off run of the ECO.
+of ``build/eco/src``. The scan check ran with ``CHECK_RTMR_DB``,
+``CHECK_RTMR_NETLIST`` and ``check_rtmr_spef`` pointed at the ECO's
+database and at the netlist and SPEF of its sign-off run, and the lane's
+netlist and SPEF from its flow, since the lane had no sign-off run in this
+build folder. With the ECO's flow netlist and SPEF (``CHECK_STAGE=routed``)
+it passed as well.
 
 Not run or open:
 
