@@ -96,10 +96,10 @@ its scan successor through a slew buffer, which also fed dead logic, was
 first left with that buffer behind a driverless net. A buffer that leads to
 a scan input now goes with the chain.
 
-Without ``repair_design`` the first sign-off run failed ``electrical`` on
-74 pins at SS (``eco_315/A1`` 0.4955 ns against 0.32 ns), because the
-copied cones carry none of the buffering that the flow's repairs gave the
-old logic. The repair round now starts with it. With ``repair_timing``
+An early sign-off run failed ``electrical`` on 74 pins at SS
+(``eco_315/A1`` 0.4955 ns against 0.32 ns), because the copied cones carry
+none of the buffering that the flow's repairs gave the old logic, and the
+ECO ran no ``repair_design``. The repair round now starts with it. With ``repair_timing``
 aiming at zero, setup at sign-off was +3.8 ps, on the unchanged path from
 ``u_regs.ctrl_reg[1]`` into ``u_lane3``, which the new cones load (+42.9 ps
 in release 1.0). The repair now aims 20 ps past zero in up to two rounds. A
@@ -169,6 +169,7 @@ Checks
    make check-scan CHECK_STAGE=final (the ECO's sign-off netlist and SPEF): PASS chains, PASS scan, 7963 scan flops on chains
    signoff run (scratch configuration in build/eco/signoff): PASS placement, grid, structure, macros, equiv, crossings,
      parasitics, electrical, slack, corners, routing, clocks, sdc, lvs, drc, power (5.14 mW), ir
+     drc: the deck ran on 47 of the die's 231 windows; 17840 markers lie in 15 rules that stock blocks break too
    frozen, keep ports, pins, pin_order, outline: pass; placement: 1085 changes (1051 removed, 34 moved); clock_tree: 56 changes (32 flops removed, 24 added)
 
 The sign-off runs used a configuration copied from ``signoff/rtmr.toml``
