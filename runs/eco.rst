@@ -52,7 +52,8 @@ Stages
        were resized; detailed route
    * - repair
      - ``repair_design`` then ``repair_timing`` with both corners on extracted wires, only new and resized
-       cells legalized, routed again as above; a second round while setup is short of 20 ps
+       cells legalized, routed again as above, where a limit or a slack is missed; a second round while
+       setup is short of 20 ps
    * - finish
      - fill, supply connections, ``6_1_fill.odb`` of the variant, then the flow's final report (DEF, netlist,
        SPEF) and GDS steps
@@ -158,6 +159,10 @@ them, and 4,735 nets with other wires, since the router also moves wires of
 nets next to those it routes. The 12 moved cells are shifted by one to four
 sites by the router's repair to make room. After the last incremental route
 the global router kept no congestion marker.
+
+With no patch in ``eco/`` the patch writer finds nothing changed, no
+repair round runs, and the final DEF equals that of release 1.0 byte for
+byte.
 
 Checks
 ------

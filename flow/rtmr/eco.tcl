@@ -562,14 +562,14 @@ set figures [eco::timing]
 utl::info FLW 988 "after routing, setup and hold by corner ($::env(CORNERS)): $figures, [eco::limit_violations] slew and capacitance violations"
 
 # Repair on extracted wires, slew and capacitance first, with only new and
-# resized cells placed again. The new cones come without the buffering
-# that the flow's repairs gave the old logic, so there is always a round,
-# and a second one while setup is short of the margin. A third round was
-# seen to lose what the second had gained, so there is none.
+# resized cells placed again, where a limit or a slack is missed. Once
+# repaired, a second round follows while setup is short of the margin. A
+# third round was seen to lose what the second had gained, so there is
+# none.
 set margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set rounds 0
-while {$rounds < 2 && ($rounds == 0 || [tcl::mathfunc::min {*}$figures] < 0 || [lindex $figures 0] < $margin
-        || [eco::limit_violations] > 0)} {
+while {$rounds < 2 && ([tcl::mathfunc::min {*}$figures] < 0 || [eco::limit_violations] > 0
+        || ($rounds > 0 && [lindex $figures 0] < $margin))} {
     incr rounds
     set repair_before [eco::state $block]
     global_route -start_incremental
