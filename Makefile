@@ -491,3 +491,4 @@ check-scan: check-inputs
 include tools/equiv.mk
 include ci.mk
 include handoff.mk
+include eco.mk

@@ -1,0 +1,101 @@
+# Functional ECO on the routed top of release 1.0, whose RTL, constraints
+# and scripts stay as they are: the patches in eco/ go into a copy of the
+# sources.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL = $(filter-out $(ECO_SRC)/rtl/rtmr_lane.v,$(wildcard $(ECO_SRC)/rtl/*.v))
+
+.PHONY: eco-src eco-synth
+
+eco-src: $(ECO_SRC)/patches.txt
+
+eco-synth: $(ECO)/synth/rtmr.v
+
+# a hunk that needs fuzz is rejected, and any reject stops the build
+$(ECO_SRC)/patches.txt: $(ECO_PATCHES) $(wildcard rtl/* tb/* model/* sim/*)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model sim $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SRC) -p1 -F0 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+$(ECO)/synth/rtmr.v: $(ECO_SRC)/patches.txt $(RTMR)/flow.sdc tools/synth.tcl $(LANE_VIEWS) $(SRAM_VIEW)
+	$(call synthesize,rtmr,$@,$(ECO_RTL),$(RTMR)/flow.sdc,$(SLOW_LIBS) $(LANE)/views/rtmr_lane_slow.lib $(SRAM_VIEW),$(DONT_USE),)
+
+# the changed cones as a patch for the router
+ECO_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(LANE)/views/rtmr_lane.lef
+
+$(ECO)/patch.tcl: $(ECO)/synth/rtmr.v $(RTMR)/synth/rtmr.v scripts/eco_patch.py $(LANE)/views/rtmr_lane.lef
+	mkdir -p $(ECO)/reports
+	python3 scripts/eco_patch.py --old $(RTMR)/synth/rtmr.v --new $(ECO)/synth/rtmr.v \
+		--lef $(ECO_LEFS) --lib $(SLOW_LIBS) --patch $@ --report $(ECO)/reports/changes.txt
+	sed -n '1,/^$$/p' $(ECO)/reports/changes.txt
+
+# The ECO is a variant of the top's flow, whose fill, report and GDS steps
+# then run on its result as on the release's.
+ECO_RESULTS := $(ECO)/results/asap7/rtmr/eco
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/rtmr/config.mk WORK_HOME=$(PROJECT)/$(ECO) FLOW_VARIANT=eco \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(ORFS_TOOLS)
+
+.PHONY: eco eco-route
+
+eco-route: $(ECO_RESULTS)/6_1_fill.odb
+
+# The new cones load registers that also drive unchanged paths, such as
+# u_regs.ctrl_reg[1] into the lanes, which lost 39 ps at sign-off with a
+# repair that aimed at zero. The ECO's repair aims 20 ps past it.
+ECO_SETUP_MARGIN ?= 20
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RTMR_RESULTS)/6_final.odb $(ECO)/patch.tcl flow/rtmr/eco.tcl eco.mk
+	mkdir -p $(ECO_RESULTS) $(ECO)/reports
+	ECO_START_ODB=$(PROJECT)/$(RTMR_RESULTS)/6_final.odb ECO_START_SDC=$(PROJECT)/$(RTMR_RESULTS)/6_final.sdc \
+	ECO_PATCH=$(PROJECT)/$(ECO)/patch.tcl ECO_REPORTS=$(PROJECT)/$(ECO)/reports \
+	$(ECO_FLOW) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) run RUN_SCRIPT=$(PROJECT)/flow/rtmr/eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; false; }
+	grep -E 'FLW-098' $(ECO)/eco.log
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb flow/final.tcl
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(LANE)/final/rtmr_lane.gds
+	$(ECO_FLOW) do-gds
+
+$(ECO)/final/rtmr.def: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(ECO)/final/rtmr.gds: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(ECO)/reports/final_timing.txt: $(ECO_RESULTS)/6_final.odb flow/report_stage.tcl
+	$(call stage_report,$(ECO_RESULTS),6_final,6_final,extracted,$@,RTMR_VIEW_LIBS,$(RTMR_SINKS))
+
+# worst setup and hold of each corner from a stage report, before and after
+worst_slack = sed -n '/^corner check/,/^$$/p' $(1) | awk 'NF == 5 && $$2 ~ /^m/ { \
+	key = $$1 " " ($$2 == "max" ? "setup" : "hold"); if (!(key in worst) || $$4 < worst[key]) worst[key] = $$4 } \
+	END { for (key in worst) printf "  %-12s %7.1f\n", key, worst[key] }' | sort
+
+$(ECO)/reports/eco.txt: $(ECO)/reports/final_timing.txt $(RTMR)/reports/final_timing.txt
+	{ echo "patches: $$(tr '\n' ' ' < $(ECO_SRC)/patches.txt)"; echo; \
+	  sed -n '1,/^$$/p' $(ECO)/reports/changes.txt; \
+	  cat $(ECO)/reports/eco_layout.txt; echo; \
+	  echo "global routing:"; $(call route_overflow,$(ECO)/eco.log) | sed 's/^/  /'; echo; \
+	  echo "worst slack in ps, flow extraction of release 1.0:"; $(call worst_slack,$(RTMR)/reports/final_timing.txt); echo; \
+	  echo "worst slack in ps, flow extraction after the ECO:"; $(call worst_slack,$(ECO)/reports/final_timing.txt); \
+	} > $@
+	cat $@
+
+eco: $(ECO)/final/rtmr.def $(ECO)/final/rtmr.gds $(ECO)/reports/eco.txt
+
+# the routed netlist of the ECO against the synthesized patched RTL
+.PHONY: eco-equiv
+
+eco-equiv: $(ECO_RESULTS)/6_final.odb $(ECO)/synth/rtmr.v
+	$(call equiv_netlists,$(ECO)/equiv,rtmr,$(ECO)/synth/rtmr.v,$(ECO_RESULTS)/6_final.v,\
+		$(SLOW_LIBS) $(LANE)/views/rtmr_lane_slow.lib $(SRAM_VIEW),$(ECO)/synth/stages,tx_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3)
