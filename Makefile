@@ -247,7 +247,7 @@ final-rtmr: $(RTMR)/final/rtmr.def $(RTMR)/final/rtmr.gds $(RTMR)/reports/final_
 
 # pictures of the routed layouts
 CELL_IMAGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
-IMAGES := $(LANE)/final/rtmr_lane.png $(RTMR)/final/rtmr.png
+IMAGES := $(LANE)/final/rtmr_lane.png $(RTMR)/final/rtmr.png build/eco/final/rtmr.png
 
 .PHONY: images
 
@@ -261,6 +261,11 @@ $(RTMR)/final/rtmr.png: $(RTMR)/final/rtmr.def $(LANE)/views/rtmr_lane.lef flow/
 	IMAGE_LEFS="$(CELL_IMAGE_LEFS) $(LANE)/views/rtmr_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef" \
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/image.tcl > $(RTMR)/final/image.log 2>&1 || (tail -20 $(RTMR)/final/image.log; false)
+
+build/eco/final/rtmr.png: build/eco/final/rtmr.def $(LANE)/views/rtmr_lane.lef flow/image.tcl
+	IMAGE_LEFS="$(CELL_IMAGE_LEFS) $(LANE)/views/rtmr_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef" \
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit flow/image.tcl > build/eco/final/image.log 2>&1 || (tail -20 build/eco/final/image.log; false)
 
 # floorplan and scan targets, on the floorplan and the placed database of each level
 .PHONY: floorplan-check-lane floorplan-check-rtmr
@@ -303,6 +308,34 @@ check_libs = $(foreach vt,RVT LVT SLVT,\
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(SRAM_VIEW)
+
+# CHECK_RELEASE chooses the top's files at the routed and final stages:
+# 1.1 (the default) takes the ECO's database and its sign-off run, 1.0 the
+# release's own flow. Both releases share the lane's layout, and 1.1 has no
+# placed stage of its own.
+CHECK_RELEASE ?= 1.1
+
+ifeq ($(CHECK_RELEASE),1.1)
+ifeq ($(CHECK_STAGE),final)
+CHECK_RTMR_DB ?= $(ECO_RESULTS)/6_final.odb
+CHECK_LANE_NETLIST ?= build/signoff/lane_1_1/layout/final.v
+CHECK_RTMR_NETLIST ?= build/signoff/rtmr_1_1/layout/final.v
+check_lane_spef = build/signoff/lane_1_1/parasitics/$(1).spef
+check_rtmr_spef = build/signoff/rtmr_1_1/parasitics/$(1).spef
+else ifeq ($(CHECK_STAGE),routed)
+CHECK_RTMR_DB ?= $(ECO_RESULTS)/6_final.odb
+CHECK_RTMR_NETLIST ?= $(ECO_RESULTS)/6_final.v
+check_rtmr_spef = $(ECO_RESULTS)/6_final.spef
+endif
+CHECK_RTL = $(ECO_RTL) rtl/rtmr_lane.v
+CHECK_RTMR_SYNTH := $(ECO)/synth/rtmr.v
+CHECKS := build/checks_1_1
+else ifeq ($(CHECK_RELEASE),1.0)
+CHECK_RTL = $(RTL)
+CHECK_RTMR_SYNTH := $(RTMR)/synth/rtmr.v
+else
+$(error CHECK_RELEASE is 1.0 or 1.1)
+endif
 
 ifeq ($(CHECK_STAGE),final)
 CHECK_LANE_DB ?= $(LANE_RESULTS)/6_final.odb
@@ -438,7 +471,7 @@ check-targets:
 # four-state reset simulation of the RTL top
 check-xprop:
 	rm -rf $(CHECKS)/xprop
-	$(call sim_files,$(CHECKS)/xprop/files.f,$(RTL) sim/fakeregfile_32x46.v tests/netlist/xprop_tb.sv,tests/netlist)
+	$(call sim_files,$(CHECKS)/xprop/files.f,$(CHECK_RTL) sim/fakeregfile_32x46.v tests/netlist/xprop_tb.sv,tests/netlist)
 	-$(call simulate,$(CHECKS)/xprop/files.f,xprop_tb,1,$(CHECKS)/xprop/run.log)
 	@grep -v '^ *Time:' $(CHECKS)/xprop/run.log | tail -12 > $(CHECKS)/xprop/report.txt
 	@cat $(CHECKS)/xprop/report.txt
@@ -446,7 +479,7 @@ check-xprop:
 
 # dividers in phase, on the synthesized netlists and on those of the stage,
 # each from random start states drawn from the seeds
-divider_netlists_synth := $(RTMR)/synth/rtmr.v $(LANE)/synth/rtmr_lane.v
+divider_netlists_synth = $(CHECK_RTMR_SYNTH) $(LANE)/synth/rtmr_lane.v
 divider_netlists_stage = $(CHECK_RTMR_NETLIST) $(CHECK_LANE_NETLIST)
 
 define divider_runs
@@ -489,6 +522,6 @@ check-scan: check-inputs
 	$(call verdict,$@,$(CHECKS)/scan/report.txt,2)
 
 include tools/equiv.mk
+include eco.mk
 include ci.mk
 include handoff.mk
-include eco.mk

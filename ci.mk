@@ -34,14 +34,16 @@ $(CI)/lane_placed.def: $(LANE_RESULTS)/3_place.odb
 
 ci-floorplan: floorplan-check-lane
 
-# every level from its sources to GDS, the sign-off of each and the
-# project's own checks on the final files; a failing step does not stop the
-# others, and the target fails if any did
+# every level of both releases from its sources to GDS, the sign-off of
+# each and the project's own checks on release 1.1's final files; a failing
+# step does not stop the others, and the target fails if any did
 .PHONY: signoff
 
-signoff: final-lane views-lane final-rtmr images
+signoff: final-lane views-lane final-rtmr eco images
 	status=0; \
 	$(SIGNOFF) run signoff/lane.toml || status=1; \
 	$(SIGNOFF) run signoff/rtmr.toml || status=1; \
-	$(MAKE) --no-print-directory -k check-all CHECK_STAGE=final || status=1; \
+	$(SIGNOFF) run signoff/lane_1_1.toml || status=1; \
+	$(SIGNOFF) run signoff/rtmr_1_1.toml || status=1; \
+	$(MAKE) --no-print-directory -k check-all CHECK_STAGE=final CHECK_RELEASE=1.1 || status=1; \
 	exit $$status

@@ -4,7 +4,8 @@
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL = $(filter-out $(ECO_SRC)/rtl/rtmr_lane.v,$(wildcard $(ECO_SRC)/rtl/*.v))
+# named from the sources, since the copy does not exist when make starts
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTMR_RTL))
 
 .PHONY: eco-src eco-synth
 
