@@ -5,6 +5,7 @@ module rtmr_deskew (
     input  [1:0]  in_valid,
     input  [39:0] in_word0,
     input  [39:0] in_word1,
+    input  [1:0]  steered,
     output [1:0]  out_valid,
     output [39:0] out_word0,
     output [39:0] out_word1,
@@ -14,7 +15,10 @@ module rtmr_deskew (
     output [1:0]  parity_err,
     output        range_err,
     output [1:0]  marker_in,
-    output [1:0]  marker_out
+    output [1:0]  marker_out,
+    output [1:0]  candidate,
+    output        load,
+    output [1:0]  stopped
 );
 
     localparam MEASURE = 1'b0;
@@ -26,8 +30,6 @@ module rtmr_deskew (
     localparam [6:0] CANDIDATE_QUIET = 7'd72;
     localparam [6:0] CLEAR_QUIET = 7'd60;
     localparam [4:0] RANGE = 5'd30;
-    localparam [6:0] STEER_DELAY = 7'd32;
-    localparam [6:0] STEER_QUIET = 7'd72;
 
     // first word of a SKP block (10 GT/s) or SKP ordered set (5 GT/s), the
     // same words on which the lane advances its set number
@@ -51,7 +53,7 @@ module rtmr_deskew (
     wire [1:0] delay_change;
     wire [1:0] parity_bad;
     wire [1:0] broken;
-    wire       load;
+    wire [1:0] returning;
 
     reg        state;
     reg  [6:0] quiet0;
@@ -100,13 +102,22 @@ module rtmr_deskew (
             // loads its delays. The first read after the load then addresses
             // the paired marker in both lanes, so the stream leaves deskewed
             // from that marker on and no slot is lost to the load.
+            // A lane that ran on while its partner was out is held as well
+            // from the partner's first word. Its gearbox then empties and
+            // starts again at the paired marker with the partner's, since a
+            // stream that ran on keeps its own phase at the pins and a change
+            // of its delay would only cut it.
             always @(posedge clk) begin
                 if (rst | ~x2 | broken[lane]) begin
                     starting <= 1'b1;
                 end else if (load) begin
                     starting <= 1'b0;
+                end else if (returning[1 - lane]) begin
+                    starting <= 1'b1;
                 end
             end
+
+            assign returning[lane] = starting & in_valid[lane];
 
             // a change of delay in a running stream clears the presence bits,
             // so the next d + 1 reads, which all address words written before
@@ -155,59 +166,10 @@ module rtmr_deskew (
     assign out_word0 = out_words[39:0];
     assign out_word1 = out_words[79:40];
 
-    // While the pair measures, the SKP coordinator may command a SKP action
-    // for one lane only, on its next set, once the other lane has had no
-    // marker for 72 cycles. It decides 32 cycles after the lane's last
-    // marker, from counts kept exactly as here. That next marker is never a
-    // candidate, because its set may be longer, shorter or missing in this
-    // lane only.
-    reg [6:0] since0;
-    reg [6:0] since1;
-    reg       steered0;
-    reg       steered1;
-
-    always @(posedge clk) begin
-        if (rst | ~x2) begin
-            since0 <= STEER_QUIET;
-        end else if (marker_in[0]) begin
-            since0 <= 7'd0;
-        end else if (since0 != STEER_QUIET) begin
-            since0 <= since0 + 7'd1;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (rst | ~x2) begin
-            since1 <= STEER_QUIET;
-        end else if (marker_in[1]) begin
-            since1 <= 7'd0;
-        end else if (since1 != STEER_QUIET) begin
-            since1 <= since1 + 7'd1;
-        end
-    end
-
-    wire steer_due0 = (state == MEASURE) & (since0 == STEER_DELAY) & ~marker_in[0] & (since1 == STEER_QUIET);
-    wire steer_due1 = (state == MEASURE) & (since1 == STEER_DELAY) & ~marker_in[1] & (since0 == STEER_QUIET);
-
-    always @(posedge clk) begin
-        if (rst | ~x2 | marker_in[0]) begin
-            steered0 <= 1'b0;
-        end else if (steer_due0) begin
-            steered0 <= 1'b1;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (rst | ~x2 | marker_in[1]) begin
-            steered1 <= 1'b0;
-        end else if (steer_due1) begin
-            steered1 <= 1'b1;
-        end
-    end
-
-    // measurement
-    wire candidate0 = marker_in[0] & (quiet0 >= CANDIDATE_QUIET) & ~steered0;
-    wire candidate1 = marker_in[1] & (quiet1 >= CANDIDATE_QUIET) & ~steered1;
+    // A marker that the SKP coordinator marks as steered may stand a SKP
+    // action apart from the other lane, so it is never a candidate
+    wire candidate0 = marker_in[0] & (quiet0 >= CANDIDATE_QUIET) & ~steered[0];
+    wire candidate1 = marker_in[1] & (quiet1 >= CANDIDATE_QUIET) & ~steered[1];
     wire together = candidate0 & candidate1;
     wire lane0_first = candidate1 & waiting0;
     wire lane1_first = candidate0 & waiting1;
@@ -340,6 +302,8 @@ module rtmr_deskew (
         end
     end
 
+    assign candidate = {candidate1, candidate0};
+    assign stopped = broken;
     assign delay0 = delays[4:0];
     assign delay1 = delays[9:5];
     assign deskewed = (state == HOLD);

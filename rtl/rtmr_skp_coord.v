@@ -7,6 +7,9 @@ module rtmr_skp_coord #(
     input            deskewed,
     input      [1:0] marker_in,
     input      [1:0] marker_out,
+    input      [1:0] candidate,
+    input            load,
+    input      [1:0] stopped,
     input      [3:0] seq0,
     input      [3:0] seq1,
     input      [4:0] fill0,
@@ -14,7 +17,8 @@ module rtmr_skp_coord #(
     output reg [1:0] cmd_valid,
     output reg [1:0] cmd_insert,
     output reg [3:0] cmd_seq0,
-    output reg [3:0] cmd_seq1
+    output reg [3:0] cmd_seq1,
+    output     [1:0] steered
 );
 
     localparam [4:0] FILL_LOW = ELASTIC_DEPTH / 2 - 2;
@@ -43,13 +47,13 @@ module rtmr_skp_coord #(
 
     // a set number that moves by other than one means the lane restarted its
     // count after a receive reset, so the offset is dropped at once
-    wire jump = (read[0] & (seq0 != seq0_previous + 4'd1)) | (read[1] & (seq1 != seq1_previous + 4'd1));
+    wire [1:0] restart = {read[1] & (seq1 != seq1_previous + 4'd1), read[0] & (seq0 != seq0_previous + 4'd1)};
+    wire       jump = |restart;
 
     // markers held in each delay line
     wire [7:0]  leaving;
     wire [1:0]  trusted;
     wire [13:0] since;
-    wire [1:0]  steer_due;
 
     genvar lane;
     generate
@@ -102,14 +106,14 @@ module rtmr_skp_coord #(
             assign leaving[4*lane +: 4] = seqs[4*lane +: 4] + 4'd1 - held[3:0] - {3'd0, entering};
             assign trusted[lane] = counted;
 
-            // cycles since the last marker entered, up to 72. The deskew keeps
-            // the same count to know which markers may carry a steering command
+            // cycles since the last set was read, up to 72. A 5 GT/s set
+            // that the lane deleted counts as read, although no marker enters
             reg [6:0] idle;
 
             always @(posedge clk) begin
                 if (rst | ~x2) begin
                     idle <= STEER_QUIET;
-                end else if (entering) begin
+                end else if (entering | (read[lane] & ~restart[lane])) begin
                     idle <= 7'd0;
                 end else if (idle != STEER_QUIET) begin
                     idle <= idle + 7'd1;
@@ -157,8 +161,37 @@ module rtmr_skp_coord #(
     wire [3:0] exit_set1 = late0 ? unmatched_set1 : leaving[7:4];
     wire [3:0] measured = exit_set0 - exit_set1;
 
+    // The markers on which the pair loads belong to one set, so the offset is
+    // known from their set numbers at the load. Without it the coordinator
+    // would wait for the held lines to empty and for the next joint exit,
+    // about one SKP interval with no command.
+    reg  [3:0] candidate_set0;
+    reg  [3:0] candidate_set1;
+    wire [3:0] paired_set0 = candidate[0] ? seq0 : candidate_set0;
+    wire [3:0] paired_set1 = candidate[1] ? seq1 : candidate_set1;
+
     always @(posedge clk) begin
-        if (rst | ~x2 | ~deskewed | jump) begin
+        if (rst | ~x2) begin
+            candidate_set0 <= 4'd0;
+            candidate_set1 <= 4'd0;
+        end else begin
+            if (candidate[0]) begin
+                candidate_set0 <= seq0;
+            end
+            if (candidate[1]) begin
+                candidate_set1 <= seq1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst | ~x2 | jump) begin
+            offset_known <= 1'b0;
+            offset <= 4'd0;
+        end else if (load) begin
+            offset_known <= 1'b1;
+            offset <= paired_set0 - paired_set1;
+        end else if (~deskewed) begin
             offset_known <= 1'b0;
             offset <= 4'd0;
         end else if (joint_exit & ~offset_known) begin
@@ -177,7 +210,7 @@ module rtmr_skp_coord #(
     wire       lagging_read = (read[1] & lane0_leads) | (read[0] & lane1_leads);
     wire [3:0] lead = lane0_leads ? seq0 : seq1_common;
     wire [3:0] lag = lane0_leads ? seq1_common : seq0;
-    wire [3:0] target = lead + 4'd2;
+    wire [3:0] first_target = lead + 4'd2;
 
     // fill band
     wire [4:0] fill_low = (fill0 < fill1) ? fill0 : fill1;
@@ -185,15 +218,20 @@ module rtmr_skp_coord #(
     wire       want_insert = (fill_low < FILL_LOW);
     wire       want_delete = (fill_high > FILL_HIGH);
 
-    // closely spaced sets can give the same target twice before the lagging
-    // lane reaches it. The last target is kept until then and a command is
-    // issued only for a later one
+    // Closely spaced sets can give the same first target twice before the
+    // lagging lane reaches it. The last target is kept until then, and a
+    // read that gives no later first target commands the set after the last
+    // one instead, so that every set read can act. That set must still fit
+    // the lagging lane's queue of four.
     reg        pending;
     reg  [3:0] pending_target;
-    wire [3:0] beyond = target - pending_target;
+    wire [3:0] beyond = first_target - pending_target;
     wire       reached = ((lag - pending_target) < 4'd8);
     wire       later_target = ~pending | (~beyond[3] & (beyond != 4'd0));
-    wire       issue = offset_known & ~jump & lagging_read & (want_insert | want_delete) & later_target;
+    wire [3:0] next_target = pending_target + 4'd1;
+    wire [3:0] queued = next_target - lag;
+    wire [3:0] target = later_target ? first_target : next_target;
+    wire       issue = offset_known & ~jump & lagging_read & (want_insert | want_delete) & (later_target | (queued <= 4'd4));
 
     always @(posedge clk) begin
         if (rst | ~x2 | ~offset_known) begin
@@ -207,19 +245,118 @@ module rtmr_skp_coord #(
         end
     end
 
+    // A receive reset flushes the queue of its own lane only, so a joint
+    // command may act on the other lane alone. A lane whose stream has stopped
+    // has flushed its queue and owes nothing. When the pair or its offset is
+    // lost before the lagging lane has passed the last commanded set, each lane
+    // refuses its markers up to the one behind that set, as for a lone command.
+    wire       lost = offset_known & pending & (~deskewed | jump);
+    wire [7:0] lost_target = {pending_target - offset, pending_target};
+    wire [1:0] flushed;
+
+    generate
+        for (lane = 0; lane < 2; lane = lane + 1) begin : flush
+            wire [3:0] distance = lost_target[4*lane +: 4] - seqs[4*lane +: 4];
+            reg        owed;
+            reg  [3:0] owed_set;
+
+            always @(posedge clk) begin
+                if (rst | ~x2 | restart[lane] | stopped[lane]) begin
+                    owed <= 1'b0;
+                    owed_set <= 4'd0;
+                end else if (lost & ~distance[3]) begin
+                    owed <= 1'b1;
+                    owed_set <= lost_target[4*lane +: 4];
+                end else if (read[lane] & (seqs[4*lane +: 4] == owed_set + 4'd1)) begin
+                    owed <= 1'b0;
+                end
+            end
+
+            assign flushed[lane] = owed;
+        end
+    endgenerate
+
     // While the pair measures and the other lane has sent no marker for 72
-    // cycles, a running lane is steered on its own towards half fill, where
-    // a returning lane starts. A decision comes 32 cycles after the
-    // lane's last marker, when any pairing on that marker has loaded, and
-    // names the lane's next set. The deskew takes the same decisions and
-    // never pairs on that next marker.
-    wire [1:0] steer_low = {fill1 < STEER_LOW, fill0 < STEER_LOW};
-    wire [1:0] steer_high = {fill1 > STEER_HIGH, fill0 > STEER_HIGH};
+    // cycles, a running lane follows its own band towards half fill, where a
+    // returning lane starts. Steering starts 32 cycles after the lane's last
+    // marker, when any pairing on that marker has loaded, and it ends when a
+    // marker of the other lane enters its line.
+    wire [1:0] lone_issue;
+    wire [1:0] lone_insert;
+    wire [7:0] lone_seq;
 
-    assign steer_due[0] = ~deskewed & (since[6:0] == STEER_DELAY) & ~marker_in[0] & (since[13:7] == STEER_QUIET);
-    assign steer_due[1] = ~deskewed & (since[13:7] == STEER_DELAY) & ~marker_in[1] & (since[6:0] == STEER_QUIET);
+    generate
+        for (lane = 0; lane < 2; lane = lane + 1) begin : steer
+            wire [4:0] fill = lane ? fill1 : fill0;
+            wire [3:0] seq = seqs[4*lane +: 4];
+            wire [6:0] own_since = since[7*lane +: 7];
+            wire [6:0] partner_since = since[7*(1-lane) +: 7];
+            wire       partner_marker = marker_in[1-lane];
+            reg        steering;
+            reg        next_owed;
+            reg        next_insert;
+            reg        later_owed;
+            reg        later_insert;
+            reg        acted;
 
-    wire [1:0] steer_issue = steer_due & (steer_low | steer_high);
+            // The start commands the next set. After it, each set read
+            // commands the set after the next one, which the lane reads at
+            // least two sets later. A command for the next set could arrive
+            // too late where a 10 GT/s deletion brings the following block
+            // within three cycles, and it would then hold a queue entry
+            // until it expires nine sets later.
+            wire start = ~deskewed & ~steering & ~next_owed & ~later_owed & ~read[lane] & ~marker_in[lane]
+                         & (own_since == STEER_DELAY) & (partner_since == STEER_QUIET);
+            wire due = (start | (steering & read[lane])) & ~partner_marker & ~deskewed;
+
+            // the fill once the actions already commanded are taken
+            wire [5:0] projected = {1'b0, fill}
+                                   + {5'd0, next_owed & next_insert} - {5'd0, next_owed & ~next_insert}
+                                   + {5'd0, later_owed & later_insert} - {5'd0, later_owed & ~later_insert};
+            wire       low = (projected < {1'b0, STEER_LOW}) | projected[5];
+            wire       high = (projected > {1'b0, STEER_HIGH}) & ~projected[5];
+
+            assign lone_issue[lane] = due & (low | high);
+            assign lone_insert[lane] = low;
+            assign lone_seq[4*lane +: 4] = start ? seq + 4'd1 : seq + 4'd2;
+
+            always @(posedge clk) begin
+                if (rst | ~x2 | deskewed) begin
+                    steering <= 1'b0;
+                end else begin
+                    steering <= (steering | start) & ~partner_marker;
+                end
+            end
+
+            // sets that may carry a lone action, the next one, the one after
+            // it and the one last read
+            always @(posedge clk) begin
+                if (rst | ~x2 | restart[lane]) begin
+                    next_owed <= 1'b0;
+                    next_insert <= 1'b0;
+                    later_owed <= 1'b0;
+                    later_insert <= 1'b0;
+                    acted <= 1'b0;
+                end else if (read[lane]) begin
+                    acted <= next_owed;
+                    next_owed <= later_owed;
+                    next_insert <= later_insert;
+                    later_owed <= lone_issue[lane];
+                    later_insert <= lone_insert[lane];
+                end else if (lone_issue[lane]) begin
+                    next_owed <= 1'b1;
+                    next_insert <= lone_insert[lane];
+                end
+            end
+
+            // A marker of a set that may carry a lone action is not a
+            // candidate at the deskew, nor is the lane's next marker, because
+            // a 5 GT/s set that the lane deleted has no marker of its own and
+            // the marker behind it would stand a set early against the other
+            // lane.
+            assign steered[lane] = steering | next_owed | later_owed | acted | flushed[lane];
+        end
+    endgenerate
 
     // commands, in each lane's own numbering
     always @(posedge clk) begin
@@ -234,10 +371,10 @@ module rtmr_skp_coord #(
             cmd_seq0 <= target;
             cmd_seq1 <= target - offset;
         end else begin
-            cmd_valid <= steer_issue;
-            cmd_insert <= steer_low;
-            cmd_seq0 <= seq0 + 4'd1;
-            cmd_seq1 <= seq1 + 4'd1;
+            cmd_valid <= lone_issue;
+            cmd_insert <= lone_insert;
+            cmd_seq0 <= lone_seq[3:0];
+            cmd_seq1 <= lone_seq[7:4];
         end
     end
 
