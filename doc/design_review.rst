@@ -5,7 +5,8 @@ The plan was reviewed twice before design work, each time by reviewers who
 had only the requirements and the plan and worked concrete cases through it.
 DR-1 to DR-11 come from the first review and SR-1 to SR-5 from the second.
 Each of them held for the plan as it then stood, and its fix is now in the
-specification. RT-1 was found in the RTL and is open. A serious finding
+specification. RT-1 was found in the RTL and is open. FP-8 to FP-11 were
+found by tracing the ``skew`` run's long receive reset after release 1.0. A serious finding
 loses or corrupts data, stops the link or misses a limit. Runs are those of
 the specification's Test plan.
 
@@ -270,3 +271,55 @@ the specification's Test plan.
        because the returning lane starts at half fill while the other can
        stand 5 words above it at 5,600 ppm (SKP coordination).
      - ``skew`` and ``workload`` runs, which report the worst figures
+   * - FP-8
+     - At 5,600 ppm with a deferred SKP set behind every set, steering an
+       unpaired pair's running lane with one action for each close group of
+       sets gave about half the actions needed. In the 5 GT/s long receive
+       reset the running lane 0 reached 18 words against the band of 7 to
+       17.
+     - serious
+     - The running lane follows its own band of 11 to 13 words set by set
+       while steered, and each set that it reads commands the set after its
+       next one. Every marker of the lane is refused at the deskew while it
+       is steered, and after steering ends those of the sets that may carry
+       an action and of the set behind each.
+     - ``skew`` run, long receive resets at both rates
+   * - FP-9
+     - A joint deletion was commanded for one set, a receive reset of lane 1
+       then flushed lane 1's queue, and lane 0 deleted the set alone. A
+       deleted 5 GT/s set leaves no marker, so lane 0's next set, 11 cycles
+       behind, followed 72 quiet cycles in appearance, became a candidate and
+       paired with lane 1's earlier set. The transmit lanes then ran 37.6 ns
+       apart in the project's simulator.
+     - serious
+     - When the offset is dropped with a joint command that the lagging lane
+       has not yet taken, each lane whose stream still runs refuses its
+       markers up to that of the set after the commanded one, as for a lone
+       command.
+     - ``skew`` run, short receive reset of rx lane 1 at 5 GT/s
+   * - FP-10
+     - After the 5 GT/s long receive reset the connector pair loaded with the
+       running lane 3's delay moving from 22 to 20 cycles. Its presence bits
+       were cleared, its stream broke for 21 cycles and its gearbox started
+       again at a later word than the returning lane's, and the transmit
+       lanes stood one data word (8.0 ns) apart against 6.4 ns.
+     - serious
+     - A running lane is held from the first word of its returning partner
+       until the load. Both lanes then leave from the paired markers and
+       both gearboxes start together, as after training.
+     - ``skew`` run, pairing after the long receive resets
+   * - FP-11
+     - After the short receive resets the pair had no command until its
+       offset was learned at a joint exit with trusted counts, about one SKP
+       interval after the load, and with one joint command for each group of
+       close sets it never won back the drift. The running lane 0 entered
+       the long receive reset at 18 words, before any lone decision.
+     - serious
+     - The offset is taken at the load from the set numbers of the two
+       paired candidates, and a lagging lane's read that gives no later
+       first target commands the set after the last one commanded, within
+       the lagging lane's queue of four. Steering starts 32 cycles after the
+       lane's last set, a deleted 5 GT/s set included, so a set that a
+       flushed joint command deleted no longer puts the start off by an
+       interval.
+     - ``skew`` run, long receive resets at both rates

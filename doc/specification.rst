@@ -665,9 +665,19 @@ both lanes. The stream therefore leaves deskewed from that SKP set on. A
 later first pairing delays the start of the stream and the deskewed state,
 but it leaves no empty slot within a stream. Words that arrived before the
 paired marker are not sent. The gearbox starts such a stream at its x2
-start level (see Gearbox). A lane that keeps running while its partner returns keeps
-its old delay until the load. If the load changes that delay, its presence
-bits are cleared as for any change of delay below.
+start level (see Gearbox).
+
+A lane that keeps running while its partner is out keeps its old delay and
+sends on. When the first word of the returning stream enters its delay line,
+the running lane is held as well, and it stays held until the load. Its
+gearbox runs empty, and at the load both lanes leave from their paired
+markers and both gearboxes start together, as after training. The hold lasts
+at least the 72 cycles in which the returning lane cannot offer a candidate.
+A running stream keeps its own phase at the pins, so a change of its delay
+alone could not align it with the returning lane. Clearing its presence bits
+instead broke the stream for ``d + 1`` cycles and restarted its gearbox at a
+later word than the partner's, which left the pair up to a data word apart
+(8.0 ns at 5 GT/s).
 
 While the pair is deskewed, markers that leave the two delay lines up to two
 cycles apart make a joint exit. The read credit of each lane places a word
@@ -686,16 +696,17 @@ the returning stream, which may stand at another offset, is paired afresh.
 The old delays stay in force until the new measurement loads.
 
 While the pair measures, a marker that may carry a SKP action of its own
-lane only is never a candidate. The deskew keeps the same count of cycles
-since each lane's last marker as the coordinator (reset to 72 and held there
-in x1, cleared by a marker and counting up to 72). When a lane's count
-reaches 32 in a cycle without a marker, while the pair measures and the
-other lane's count stands at 72, the lane's next marker is not a candidate.
-These are exactly the cycles in which the coordinator may command that lane
-alone. Refusing a candidate never makes a wrong pair, and the argument for
-the candidate interval above holds with it. A set that one lane deleted has
-no marker in that lane, so the next marker of that lane is the excluded
-one.
+lane only is never a candidate. The SKP coordinator marks these markers for
+each lane (see SKP coordination), and the deskew takes the mark as it is. A
+lane is marked for as long as it is steered on its own, while either of the
+two sets that it may still read with a lone command is ahead, and up to the
+marker of the first set after the last one that may carry such an action. A
+set that the lane deleted at 5 GT/s has no marker of its own, so the marker
+behind it would stand a set early against the other lane, and it is
+therefore refused too. The same marks cover a joint command that a receive
+reset has left to one lane (see SKP coordination). Refusing a candidate
+never makes a wrong pair, and the argument for the candidate interval above
+holds with it.
 
 A change of a lane's ``d`` clears that lane's presence bits, and a reset
 clears them as well. The next ``d + 1`` reads, which address words written
@@ -758,14 +769,19 @@ Trust is lost when a set is read with no marker entering while markers are
 held, which is a 5 GT/s set that the lane deleted, and it returns after the
 next 32 marker-free cycles.
 
-The offset is learned at the first joint exit of markers with both counts
-trusted. As at the deskew, exits up to two cycles apart are joint, and the
-set number of the earlier exit is kept for two cycles. It is dropped when
-the pair is no longer deskewed, when ``CTRL.x2`` is cleared, when a lane's
-set number moves by other than one (the count restarted after a receive
-reset), and when a later joint exit measures a different offset. It is
-learned again at the next joint exit with trusted counts. Without an offset
-no command is issued.
+The offset is taken at the load. The deskew reports each candidate, and
+the coordinator keeps the set number that the lane read with it. The two
+candidates on which the pair loads belong to one set, so the difference of
+their numbers is the offset. Commands can then follow from the first set
+read after the load, where waiting for trusted counts and a joint exit left
+the pair without commands for about one SKP interval. The offset is dropped
+when the pair is no longer deskewed, when ``CTRL.x2`` is cleared, when a
+lane's set number moves by other than one (the count restarted after a
+receive reset), and when a joint exit with both counts trusted measures a
+different offset. As at the deskew, exits up to two cycles apart are joint,
+and the set number of the earlier exit is kept for two cycles. A pair that
+is deskewed without an offset learns it at the next joint exit with trusted
+counts. Without an offset no command is issued.
 
 A command is considered when the set number of the lagging lane of the pair
 moves. An insertion is wanted when the smaller fill of the pair is below
@@ -774,38 +790,93 @@ Insertion wins when both hold. The command names the set two after the
 later of the two lanes' last sets, which neither lane has read, in each
 lane's own numbering, and both lanes receive it in the same cycle. A command
 is issued only for a later set than the last one commanded, so closely
-spaced sets never command one set twice. The leading lane must be at most
+spaced sets never command one set twice. Where the set two after the later
+lane's last one is not later, the command names the set after the last one
+commanded, as long as the lagging lane then holds at most four commands, one
+for each entry of its queue. Every set that the lagging lane reads can
+therefore act. With one command for each group of close sets, the pair
+could not win back what it drifted while it had no offset, and a fill that
+stood near ``D/2 + 5`` stayed there. The leading lane must be at most
 five sets ahead of the lagging one, or the lagging lane drops the command
 (see Set numbering and commands). At the full range of 30 cycles and sets 18
 symbols (11.25 cycles) apart at 5 GT/s, it is at most three sets ahead.
 
-While the pair measures and one lane has had no marker for 72 cycles, the
-other lane is steered on its own. Its decision comes in the cycle in which
-its own count of cycles since its last marker reaches 32 (see Deskew). An
-insertion is wanted below ``D/2 - 1`` (11) and a deletion above ``D/2 + 1``
-(13), the command names the lane's next set in its own numbering, and only
-that lane receives it. The band is narrower than in x1 because the
-returning lane starts at ``D/2``.
+While the pair measures and one lane has read no set for 72 cycles, the
+other lane is steered on its own. Each lane counts the cycles since it last
+read a set, up to 72. A 5 GT/s set that the lane deleted counts as read,
+although no marker enters its line, and a restart of the set count after a
+receive reset does not. Steering starts in the cycle in which the
+lane's own count reaches 32, with no lone
+command of that lane still ahead. That cycle decides for the lane's next
+set. From then on every set that the lane reads decides for the set after
+its next one, so every set can take an action, as in x1. A command for the
+next set would arrive too late where a 10 GT/s deletion brings the following
+SKP block within three cycles, and it would then hold a queue entry until it
+expires. An insertion is wanted below ``D/2 - 1`` (11) and a deletion above
+``D/2 + 1`` (13), judged on the fill as it will stand once the lone actions
+already commanded are taken. The command names the set in the lane's own
+numbering, and only that lane receives it. The band is narrower than in x1
+because the returning lane starts at ``D/2``. Steering ends in the cycle in
+which a marker of the other lane enters its line, and that cycle takes no
+decision. It also ends when the pair is deskewed or x2 ends.
+
+.. list-table:: Lone steering of a running lane
+   :header-rows: 1
+
+   * - event
+     - set commanded
+     - markers refused at the deskew
+   * - start, 32 cycles after the lane's last set
+     - next set
+     - every marker from here on
+   * - a set read while steered
+     - the set after the next
+     - every marker
+   * - steering ends after set ``n`` was read
+     - none
+     - that of each commanded set among ``n + 1`` and ``n + 2``, and that of
+       the set behind it
 
 A lone action must never reach a set at or after the set on which the pair
-loads, or the lanes would leave the delay lines a SKP action apart. Three
-facts exclude it. A pairing on a marker loads within 30 cycles of it, so 32
-cycles after the lane's last marker any pairing on that marker is already
-visible as deskewed, and no decision is taken. The next marker of the lane,
-which carries the action, is not a candidate at the deskew. Any later
-pairing therefore uses a later set of that lane, whose marker is read after
-the action. A command that reaches the lane after its next set was read
-names a set already passed and is dropped without effect nine sets later.
-Steering stops when the other lane's markers return, because with both lanes
-running every candidate must stay usable. Within the accepted skew the other
-lane's marker of the same set is then at most 62 cycles old at the
-decision, short of 72.
+loads, or the lanes would leave the delay lines a SKP action apart. A
+pairing on a marker loads within 30 cycles of it, so at the start any
+pairing on the lane's last marker is already visible as deskewed, and
+steering does not start. From the start on, every marker of the lane is
+refused until steering ends. The last set read while steered, ``n``, may
+command set ``n + 2``, and no later set is commanded. The marker of a
+commanded set is refused because it may carry the action, and that of the
+set behind it because the commanded set may have been deleted. Any pairing
+therefore uses a set of that lane that comes after the end of steering and
+at least two sets after the last one commanded, so it is read after every
+lone action. A command that reaches the
+lane after its set was read names a set already passed and is dropped
+without effect nine sets later.
+
+A receive reset flushes the command queue of its own lane only. A joint
+command that the reset lane had not yet taken then acts on the other lane
+alone, and a deleted 5 GT/s set leaves no marker there, so the next set of
+that lane could become a candidate and pair one set off. The coordinator
+therefore treats such a command as a lone one. When the offset is dropped
+because the pair is no longer deskewed or a set count restarted, while the
+lagging lane has not yet read the last commanded set, each lane whose
+stream still runs refuses its markers up to and including that of the set
+after the commanded one. A lane whose set count restarted, or whose words
+have stopped for seven cycles, has flushed its queue and refuses nothing on
+this account.
+
+Steering cannot start while both lanes run. With sets at the nominal
+interval each count reaches 72 between sets, but the start is judged only 32
+cycles after the lane's own last set. Within the accepted skew the other
+lane's marker of the same set is then at most 62 cycles old, short of 72.
+A returning lane whose stream starts within a group of close sets ends
+steering with its first marker, whichever set of the group it is.
 
 At 5,600 ppm one SKP action per set about balances the drift at 10 GT/s (a
-word against about 0.9 words per 40 blocks), so steering holds a running
-lane near its level rather than returning it to the band. The lanes of a
-pair receive from one partner, so their drift is common and joint commands
-never change the difference of their fills.
+word against about 0.9 words per 40 blocks). Where sets come in groups, as
+with a deferred set behind each one, every set of the group can act, and
+steering returns a running lane to the band. The lanes of a pair receive
+from one partner, so their drift is common and joint commands never change
+the difference of their fills.
 
 Once the pair is deskewed, the words of one set leave the two delay lines
 within two cycles of each other, which is the rounding of the read credit in
@@ -1486,7 +1557,7 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        to 17), the fast lane shows SKP deletions and the slow one insertions,
        and ``ELASTIC<i>`` of both reads 0. Both pairs must then pair again
        within the recovery window
-     - DR-3, SR-1, FP-3, FP-7
+     - DR-3, SR-1, FP-3, FP-7 to FP-11
      - a coordinator without lone steering (the running lanes overflow and
        underflow during the long reset)
    * - ``resets``
@@ -1588,21 +1659,13 @@ start states and with staggered reset release.
 Known limitations
 -----------------
 
+A running lane is held from the first word of its returning partner until
+the pair loads. If the returning lane finds no partner in range, both
+transmit lanes of the pair therefore stay idle for as long as the pair
+stays unpaired (see Deskew), where before only the returning lane was
+idle.
 
-An unpaired pair's running lane is steered with one SKP action for each
-close group of sets (see SKP coordination). At 5,600 ppm with every set
-followed by a deferred set, that is about half the actions needed, so a
-running lane can leave the band of 7 to 17 words during a long receive
-reset of its partner (18 words after 14.7 SKP intervals at 5 GT/s).
-
-A joint command that a receive reset flushes from one lane's queue still
-acts on the other lane alone. If it deletes the first set of a close group
-at 5 GT/s, the next set of that lane follows 72 quiet cycles in appearance,
-becomes a candidate and can pair one set off.
-
-A running lane whose delay changes when its returning partner loads has its
-presence bits cleared, so its stream breaks and its transmit lane starts
-again. With a steering rule that kept the running lane in its band, the
-pair's transmit lanes were then seen one data word apart (8.0 ns at
-5 GT/s), beyond the pair bound of the SKP coordination section. This cause
-was traced but not proven.
+A joint command that follows another one for the next set is judged on the
+fill as it stands, without the commands still queued. With up to four
+commands queued, a pair can pass ``D/2 + 2`` by up to four words on its way
+back before the commands stop.
