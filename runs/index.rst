@@ -179,6 +179,16 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``steering.rst``
+   * - steering at every set, held running lane, offset at the load, against the skew run
+     - both
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 45,190 cells flat (release RTL 45,038)
+     - ``steering_fix.rst``
    * - views from flat timing, parasitics joined at the lanes' pins
      - top
      - GDS, ``35ef9e5``

@@ -1,0 +1,161 @@
+Steering rule and the three faults of the skew run
+==================================================
+
+The ``skew`` run failed in its long receive reset at 5 GT/s: with sets 18
+symbols apart, the running rx lane 0 reached 18 words against the band of
+7 to 17. Mechanism B of ``steering.rst`` held the band but left three faults
+that the specification listed under Known limitations. The RTL now carries
+mechanism B and a fix of each fault at its cause. Only the top's RTL
+changed (``rtmr_skp_coord.v``, ``rtmr_deskew.v`` and their wiring in
+``rtmr.v``), and the top's ports are unchanged.
+
+Rule
+----
+
+While a pair is deskewed and its offset is known, every set that the
+lagging lane reads can command one joint action. An insertion is wanted
+when the smaller fill is below 10 and a deletion when the larger fill is
+above 14, and insertion wins. The command names the set two after the
+leading lane's last set. Where that set is not later than the last one
+commanded, it names the set after the last one commanded, provided that
+the lagging lane then holds at most four commands.
+
+While the pair measures and the other lane has read no set for 72 cycles,
+a running lane is steered on its own. Steering starts 32 cycles after the
+lane's last set (a deleted 5 GT/s set counts) and commands its next set.
+Each set that it then reads commands the set after its next one. The band
+is 11 to 13 words on the fill projected over the lone commands still ahead.
+Steering ends when a marker of the other lane enters its line.
+
+The deskew refuses as candidates every marker of a lane while it is
+steered, and after steering the markers of each commanded set and of the
+set behind it. The same refusal covers a joint command that a receive reset
+left to one lane.
+
+Faults and fixes
+----------------
+
+A joint command that a receive reset flushed from one lane's queue acted
+on the other lane alone, and the next set of that lane could become a
+candidate. In the project's simulator both the release RTL and mechanism B
+paired the host pair one set off after the short reset of rx lane 1, and
+the first failure read ``tx lane 2: no steady traffic from rx lane 0 after
+rx_rst_n1 (... 37.6 ns apart)``. In the trace of the final RTL, joint
+deletions of lane 0's sets 3 and 4 were commanded just before rx lane 1 was
+reset, lane 0 deleted both alone and refused its markers up to that of set
+5, and the pair loaded on lane 0's set 7 with its offset known at the load.
+The coordinator now keeps the last joint target when it
+drops its offset. Each lane whose stream still runs refuses its markers up
+to that of the set after the target. A lane whose set count restarted or
+whose words stopped has flushed its queue and refuses nothing.
+
+A running lane whose delay changed at the load had its presence bits
+cleared and restarted its gearbox at a later word than the returning lane.
+The fix holds the running lane from the first word of its returning partner
+until the load, so both lanes leave from their paired markers and both
+gearboxes start together, as after training. A running stream keeps its
+own phase at the pins, so no change of its delay alone could have aligned
+it.
+
+The running lane entered the long reset at 18 words. The pair had no
+command from the short receive reset until its offset was learned at a
+joint exit, about one SKP interval after the load. With one joint command
+for each group of close sets, it never won that drift back. At 10 GT/s the
+host pair then held lane 0 at 18 words, with one deletion commanded in
+each interval of two blocks, which about balances the drift. The offset is now taken at the
+load from the set numbers of the two paired candidates, and each set read
+by the lagging lane can act. A second cause was found in the trace: the
+count that starts steering restarted only at markers, so two sets that a
+flushed joint command deleted put the first lone decision off by a whole
+interval. The count now restarts at every set read.
+
+Runs
+----
+
+The project's simulator ran each variant (``+test=skew``, about 10 s a run)
+from the same bench, and the sign-off command's bench check ran the final
+RTL (``signoff run signoff/lane.toml --only bench``). The fill figures are
+the running lanes' range during the long reset (lane 0, lane 3), and the
+pin figures the bench's worst skew of a common set after the resets (host
+pair, connector pair).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - simulator
+     - 5 GT/s fill
+     - 10 GT/s fill
+     - pins, 5 GT/s
+     - pins, 10 GT/s
+     - result
+   * - release 1.0
+     - project's
+     - not reached
+     - not reached
+     - 37.6 ns after the short reset of rx lane 1
+     -
+     - 40 failed checks
+   * - mechanism B
+     - project's
+     - not reached
+     - not reached
+     - 37.6 ns after the short reset of rx lane 1
+     -
+     - 40 failed checks
+   * - B with the fixes of the first two faults
+     - project's
+     - 13 to 18, 7 to 10
+     - 13 to 18, 8 to 12
+     - 3.2, 4.0 ns
+     - 1.6, 1.2 ns
+     - 13 failed checks (running lane 0 at 18 words at both rates,
+       connector pair not back after the short 10 GT/s reset)
+   * - final
+     - project's
+     - 14 to 17, 8 to 10
+     - 13 to 16, 9 to 10
+     - 2.4, 1.6 ns
+     - 2.4, 2.0 ns
+     - 1 failed check (below)
+   * - final
+     - Verilator (sign-off bench check)
+     - 13 to 16, 8 to 10
+     - 13 to 15, 8 to 10
+     - 5.6, 4.8 ns
+     - 5.6, 2.4 ns
+     - ``BENCH PASS``
+
+The sign-off bench check on the final RTL (``build/so_1``) passed every
+run and failed only the pending row of the skew run, which no longer fails::
+
+    FAIL  bench        16 of 17 items passed, 194 s
+            fail pending/run/test=skew: nothing fails under the pending row lane:bench:run/test=skew: remove the row
+    figures: bench_lane_bits_per_cycle=32 bench_x1_latency_cycles=12
+
+The other eleven runs also pass in the project's simulator. Synthesis of
+the whole top with the lanes flattened in gives 45,190 cells against
+45,038 on the release RTL, 28 registers more.
+
+Open
+----
+
+In the project's simulator the ``skew`` run still fails one check, after
+the skew is cut to 17 cycles at 5 GT/s and before any reset::
+
+    FAIL 38638.880 ns: DESKEW lane 1 delay 1, expected 0 on the later lane
+    note 38638.880 ns: DESKEW 10000100, FILL 0a090b12, lane 0 skew 17.0 cycles
+
+The cut leaves the host fills 7 words apart (18 and 11), which is about 17
+cycles at 5 GT/s and cancels the skew at the delay lines. Which lane of the
+pair then carries the delay is decided by a cycle of rounding. The release
+RTL read ``DESKEW 0f000000`` there and the Verilator build reads
+``14000001``. The check takes the fill difference as a margin on the
+delay but not on the choice of the later lane, so it is a check of the
+testbench and not of the rule. It is left to the testbench, which this
+change does not touch.
+
+The fixes went through neither gate-level simulation nor equivalence
+checking, since the routed top takes them as a functional ECO. The bench
+author's runs for each fault were not yet merged, so each fault is covered
+only by the ``skew`` run.
