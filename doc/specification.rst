@@ -805,10 +805,9 @@ While the pair measures and one lane has read no set for 72 cycles, the
 other lane is steered on its own. Each lane counts the cycles since it last
 read a set, up to 72. A 5 GT/s set that the lane deleted counts as read,
 although no marker enters its line, and a restart of the set count after a
-receive reset does not. Steering starts in the cycle in which the
-lane's own count reaches 32, with no lone
-command of that lane still ahead. That cycle decides for the lane's next
-set. From then on every set that the lane reads decides for the set after
+receive reset does not. Steering starts in the cycle in which the lane's
+own count reaches 32, with no lone command of that lane still ahead. That
+cycle decides for the lane's next set. From then on every set that the lane reads decides for the set after
 its next one, so every set can take an action, as in x1. A command for the
 next set would arrive too late where a 10 GT/s deletion brings the following
 SKP block within three cycles, and it would then hold a queue entry until it
@@ -848,9 +847,8 @@ commanded set is refused because it may carry the action, and that of the
 set behind it because the commanded set may have been deleted. Any pairing
 therefore uses a set of that lane that comes after the end of steering and
 at least two sets after the last one commanded, so it is read after every
-lone action. A command that reaches the
-lane after its set was read names a set already passed and is dropped
-without effect nine sets later.
+lone action. A command that reaches the lane after its set was read names
+a set already passed and is dropped without effect nine sets later.
 
 A receive reset flushes the command queue of its own lane only. A joint
 command that the reset lane had not yet taken then acts on the other lane
