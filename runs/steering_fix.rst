@@ -133,6 +133,22 @@ run and failed only the pending row of the skew run, which no longer fails::
             fail pending/run/test=skew: nothing fails under the pending row lane:bench:run/test=skew: remove the row
     figures: bench_lane_bits_per_cycle=32 bench_x1_latency_cycles=12
 
+The top's bench check (``signoff run signoff/rtmr.toml --only bench``)
+passed 19 of 19 items. Coverage now passes at both levels, since the skew
+run no longer fails, and the lane's mutants pass their bars (30 of 30 and
+17 of 20 caught). The top's mutants do not::
+
+    FAIL  mutants      0 of 3 items passed, 367 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            fail control: 60 % (at least 70), 12 of 20 caught (1 others proved equivalent)
+
+Five of the thirteen survivors lie in the SKP coordination. A lone deletion
+of the connector pair's slow lane 3 and the clear of a returning lane's lone
+marks at its restart are reached by no run, and the other three are bits of
+the quiet, idle and held counts. The rest lie in the lanes, the crossbar
+and the deskew, in logic that this change did not touch. They need better
+runs, which are the testbench's part.
+
 The other eleven runs also pass in the project's simulator. Synthesis of
 the whole top with the lanes flattened in gives 45,190 cells against
 45,038 on the release RTL, 28 registers more.
@@ -156,6 +172,9 @@ testbench and not of the rule. It is left to the testbench, which this
 change does not touch.
 
 The fixes went through neither gate-level simulation nor equivalence
-checking, since the routed top takes them as a functional ECO. The bench
+checking, since the routed top takes them as a functional ECO, and the
+build folder of this change holds no lane netlist or timing view, so ``make
+synth-rtmr`` was not run. The synthesis figure above comes from the
+synthesis tool run by hand on the whole RTL. The bench
 author's runs for each fault were not yet merged, so each fault is covered
 only by the ``skew`` run.
