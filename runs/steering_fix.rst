@@ -133,6 +133,13 @@ run and failed only the pending row of the skew run, which no longer fails::
             fail pending/run/test=skew: nothing fails under the pending row lane:bench:run/test=skew: remove the row
     figures: bench_lane_bits_per_cycle=32 bench_x1_latency_cycles=12
 
+With that row and the coverage rows removed from the pending list, the
+lane's bench, coverage and mutant checks pass together (``build/so_5``)::
+
+    PASS  bench        16 of 16 items passed, 212 s
+    PASS  coverage     3 of 3 items passed, 219 s
+    PASS  mutants      2 of 2 items passed, 289 s
+
 The top's bench check (``signoff run signoff/rtmr.toml --only bench``)
 passed 19 of 19 items. Coverage now passes at both levels, since the skew
 run no longer fails, and the lane's mutants pass their bars (30 of 30 and
