@@ -1,16 +1,23 @@
+Release 1.1's RTL change: lone steering of a running lane at every set, the pair offset taken at the load,
+joint commands at every set of the lagging lane, markers of a flushed joint command refused at the deskew,
+and the running lane held with its returning partner until the load (review rows FP-8 to FP-11).
+
 diff --git a/rtl/rtmr.v b/rtl/rtmr.v
-index 2b09ebf..5dc42ee 100644
+index 2b09ebf..9e47d1b 100644
 --- a/rtl/rtmr.v
 +++ b/rtl/rtmr.v
-@@ -104,6 +104,7 @@ module rtmr (
+@@ -104,6 +104,10 @@ module rtmr (
      wire [1:0]   range_error;
      wire [3:0]   marker_in;
      wire [3:0]   marker_out;
 +    wire [3:0]   steered;
++    wire [3:0]   candidate;
++    wire [1:0]   load;
++    wire [3:0]   stopped;
  
      // clocks and resets
      rtmr_top_clkgen u_clkgen (
-@@ -277,6 +278,7 @@ module rtmr (
+@@ -277,6 +281,7 @@ module rtmr (
          .in_valid   (rxq_valid[1:0]),
          .in_word0   (rxq_word[39:0]),
          .in_word1   (rxq_word[79:40]),
@@ -18,7 +25,19 @@ index 2b09ebf..5dc42ee 100644
          .out_valid  (deskew_valid[1:0]),
          .out_word0  (deskew_word[39:0]),
          .out_word1  (deskew_word[79:40]),
-@@ -296,6 +298,7 @@ module rtmr (
+@@ -286,7 +291,10 @@ module rtmr (
+         .parity_err (parity_error[1:0]),
+         .range_err  (range_error[0]),
+         .marker_in  (marker_in[1:0]),
+-        .marker_out (marker_out[1:0])
++        .marker_out (marker_out[1:0]),
++        .candidate  (candidate[1:0]),
++        .load       (load[0]),
++        .stopped    (stopped[1:0])
+     );
+ 
+     rtmr_deskew u_deskew_connector (
+@@ -296,6 +304,7 @@ module rtmr (
          .in_valid   (rxq_valid[3:2]),
          .in_word0   (rxq_word[119:80]),
          .in_word1   (rxq_word[159:120]),
@@ -26,7 +45,29 @@ index 2b09ebf..5dc42ee 100644
          .out_valid  (deskew_valid[3:2]),
          .out_word0  (deskew_word[119:80]),
          .out_word1  (deskew_word[159:120]),
-@@ -323,7 +326,8 @@ module rtmr (
+@@ -305,7 +314,10 @@ module rtmr (
+         .parity_err (parity_error[3:2]),
+         .range_err  (range_error[1]),
+         .marker_in  (marker_in[3:2]),
+-        .marker_out (marker_out[3:2])
++        .marker_out (marker_out[3:2]),
++        .candidate  (candidate[3:2]),
++        .load       (load[1]),
++        .stopped    (stopped[3:2])
+     );
+ 
+     // SKP coordination, host pair and connector pair
+@@ -316,6 +328,9 @@ module rtmr (
+         .deskewed   (deskewed[0]),
+         .marker_in  (marker_in[1:0]),
+         .marker_out (marker_out[1:0]),
++        .candidate  (candidate[1:0]),
++        .load       (load[0]),
++        .stopped    (stopped[1:0]),
+         .seq0       (rxq_skp_seq[3:0]),
+         .seq1       (rxq_skp_seq[7:4]),
+         .fill0      (rxq_fill[4:0]),
+@@ -323,7 +338,8 @@ module rtmr (
          .cmd_valid  (skp_cmd_valid[1:0]),
          .cmd_insert (skp_cmd_insert[1:0]),
          .cmd_seq0   (skp_cmd_seq[3:0]),
@@ -36,7 +77,17 @@ index 2b09ebf..5dc42ee 100644
      );
  
      rtmr_skp_coord u_skp_coord_connector (
-@@ -340,7 +344,8 @@ module rtmr (
+@@ -333,6 +349,9 @@ module rtmr (
+         .deskewed   (deskewed[1]),
+         .marker_in  (marker_in[3:2]),
+         .marker_out (marker_out[3:2]),
++        .candidate  (candidate[3:2]),
++        .load       (load[1]),
++        .stopped    (stopped[3:2]),
+         .seq0       (rxq_skp_seq[11:8]),
+         .seq1       (rxq_skp_seq[15:12]),
+         .fill0      (rxq_fill[14:10]),
+@@ -340,7 +359,8 @@ module rtmr (
          .cmd_valid  (skp_cmd_valid[3:2]),
          .cmd_insert (skp_cmd_insert[3:2]),
          .cmd_seq0   (skp_cmd_seq[11:8]),
@@ -47,7 +98,7 @@ index 2b09ebf..5dc42ee 100644
  
      // lane map, source receive lane of each transmit lane
 diff --git a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
-index 9fe5155..7e0df78 100644
+index 9fe5155..0e997a2 100644
 --- a/rtl/rtmr_deskew.v
 +++ b/rtl/rtmr_deskew.v
 @@ -5,6 +5,7 @@ module rtmr_deskew (
@@ -58,7 +109,19 @@ index 9fe5155..7e0df78 100644
      output [1:0]  out_valid,
      output [39:0] out_word0,
      output [39:0] out_word1,
-@@ -26,8 +27,6 @@ module rtmr_deskew (
+@@ -14,7 +15,10 @@ module rtmr_deskew (
+     output [1:0]  parity_err,
+     output        range_err,
+     output [1:0]  marker_in,
+-    output [1:0]  marker_out
++    output [1:0]  marker_out,
++    output [1:0]  candidate,
++    output        load,
++    output [1:0]  stopped
+ );
+ 
+     localparam MEASURE = 1'b0;
+@@ -26,8 +30,6 @@ module rtmr_deskew (
      localparam [6:0] CANDIDATE_QUIET = 7'd72;
      localparam [6:0] CLEAR_QUIET = 7'd60;
      localparam [4:0] RANGE = 5'd30;
@@ -67,7 +130,40 @@ index 9fe5155..7e0df78 100644
  
      // first word of a SKP block (10 GT/s) or SKP ordered set (5 GT/s), the
      // same words on which the lane advances its set number
-@@ -155,59 +154,10 @@ module rtmr_deskew (
+@@ -51,7 +53,7 @@ module rtmr_deskew (
+     wire [1:0] delay_change;
+     wire [1:0] parity_bad;
+     wire [1:0] broken;
+-    wire       load;
++    wire [1:0] returning;
+ 
+     reg        state;
+     reg  [6:0] quiet0;
+@@ -100,14 +102,23 @@ module rtmr_deskew (
+             // loads its delays. The first read after the load then addresses
+             // the paired marker in both lanes, so the stream leaves deskewed
+             // from that marker on and no slot is lost to the load.
++            // A lane that ran on while its partner was out is held as well
++            // from the partner's first word. Its gearbox then empties and
++            // starts again at the paired marker with the partner's, since a
++            // stream that ran on keeps its own phase at the pins and a change
++            // of its delay would only cut it.
+             always @(posedge clk) begin
+                 if (rst | ~x2 | broken[lane]) begin
+                     starting <= 1'b1;
+                 end else if (load) begin
+                     starting <= 1'b0;
++                end else if (returning[1 - lane]) begin
++                    starting <= 1'b1;
+                 end
+             end
+ 
++            assign returning[lane] = starting & in_valid[lane];
++
+             // a change of delay in a running stream clears the presence bits,
+             // so the next d + 1 reads, which all address words written before
+             // the change, come out invalid and unchecked
+@@ -155,59 +166,10 @@ module rtmr_deskew (
      assign out_word0 = out_words[39:0];
      assign out_word1 = out_words[79:40];
  
@@ -131,11 +227,30 @@ index 9fe5155..7e0df78 100644
      wire together = candidate0 & candidate1;
      wire lane0_first = candidate1 & waiting0;
      wire lane1_first = candidate0 & waiting1;
+@@ -340,6 +302,8 @@ module rtmr_deskew (
+         end
+     end
+ 
++    assign candidate = {candidate1, candidate0};
++    assign stopped = broken;
+     assign delay0 = delays[4:0];
+     assign delay1 = delays[9:5];
+     assign deskewed = (state == HOLD);
 diff --git a/rtl/rtmr_skp_coord.v b/rtl/rtmr_skp_coord.v
-index 18368c1..701e580 100644
+index 18368c1..a4f963b 100644
 --- a/rtl/rtmr_skp_coord.v
 +++ b/rtl/rtmr_skp_coord.v
-@@ -14,7 +14,8 @@ module rtmr_skp_coord #(
+@@ -7,6 +7,9 @@ module rtmr_skp_coord #(
+     input            deskewed,
+     input      [1:0] marker_in,
+     input      [1:0] marker_out,
++    input      [1:0] candidate,
++    input            load,
++    input      [1:0] stopped,
+     input      [3:0] seq0,
+     input      [3:0] seq1,
+     input      [4:0] fill0,
+@@ -14,7 +17,8 @@ module rtmr_skp_coord #(
      output reg [1:0] cmd_valid,
      output reg [1:0] cmd_insert,
      output reg [3:0] cmd_seq0,
@@ -145,7 +260,15 @@ index 18368c1..701e580 100644
  );
  
      localparam [4:0] FILL_LOW = ELASTIC_DEPTH / 2 - 2;
-@@ -49,7 +50,6 @@ module rtmr_skp_coord #(
+@@ -43,13 +47,13 @@ module rtmr_skp_coord #(
+ 
+     // a set number that moves by other than one means the lane restarted its
+     // count after a receive reset, so the offset is dropped at once
+-    wire jump = (read[0] & (seq0 != seq0_previous + 4'd1)) | (read[1] & (seq1 != seq1_previous + 4'd1));
++    wire [1:0] restart = {read[1] & (seq1 != seq1_previous + 4'd1), read[0] & (seq0 != seq0_previous + 4'd1)};
++    wire       jump = |restart;
+ 
+     // markers held in each delay line
      wire [7:0]  leaving;
      wire [1:0]  trusted;
      wire [13:0] since;
@@ -153,19 +276,133 @@ index 18368c1..701e580 100644
  
      genvar lane;
      generate
-@@ -102,8 +102,7 @@ module rtmr_skp_coord #(
+@@ -102,14 +106,14 @@ module rtmr_skp_coord #(
              assign leaving[4*lane +: 4] = seqs[4*lane +: 4] + 4'd1 - held[3:0] - {3'd0, entering};
              assign trusted[lane] = counted;
  
 -            // cycles since the last marker entered, up to 72. The deskew keeps
 -            // the same count to know which markers may carry a steering command
-+            // cycles since the last marker entered, up to 72
++            // cycles since the last set was read, up to 72. A 5 GT/s set
++            // that the lane deleted counts as read, although no marker enters
              reg [6:0] idle;
  
              always @(posedge clk) begin
-@@ -208,18 +207,86 @@ module rtmr_skp_coord #(
+                 if (rst | ~x2) begin
+                     idle <= STEER_QUIET;
+-                end else if (entering) begin
++                end else if (entering | (read[lane] & ~restart[lane])) begin
+                     idle <= 7'd0;
+                 end else if (idle != STEER_QUIET) begin
+                     idle <= idle + 7'd1;
+@@ -157,8 +161,37 @@ module rtmr_skp_coord #(
+     wire [3:0] exit_set1 = late0 ? unmatched_set1 : leaving[7:4];
+     wire [3:0] measured = exit_set0 - exit_set1;
+ 
++    // The markers on which the pair loads belong to one set, so the offset is
++    // known from their set numbers at the load. Without it the coordinator
++    // would wait for the held lines to empty and for the next joint exit,
++    // about one SKP interval with no command.
++    reg  [3:0] candidate_set0;
++    reg  [3:0] candidate_set1;
++    wire [3:0] paired_set0 = candidate[0] ? seq0 : candidate_set0;
++    wire [3:0] paired_set1 = candidate[1] ? seq1 : candidate_set1;
++
++    always @(posedge clk) begin
++        if (rst | ~x2) begin
++            candidate_set0 <= 4'd0;
++            candidate_set1 <= 4'd0;
++        end else begin
++            if (candidate[0]) begin
++                candidate_set0 <= seq0;
++            end
++            if (candidate[1]) begin
++                candidate_set1 <= seq1;
++            end
++        end
++    end
++
+     always @(posedge clk) begin
+-        if (rst | ~x2 | ~deskewed | jump) begin
++        if (rst | ~x2 | jump) begin
++            offset_known <= 1'b0;
++            offset <= 4'd0;
++        end else if (load) begin
++            offset_known <= 1'b1;
++            offset <= paired_set0 - paired_set1;
++        end else if (~deskewed) begin
+             offset_known <= 1'b0;
+             offset <= 4'd0;
+         end else if (joint_exit & ~offset_known) begin
+@@ -177,7 +210,7 @@ module rtmr_skp_coord #(
+     wire       lagging_read = (read[1] & lane0_leads) | (read[0] & lane1_leads);
+     wire [3:0] lead = lane0_leads ? seq0 : seq1_common;
+     wire [3:0] lag = lane0_leads ? seq1_common : seq0;
+-    wire [3:0] target = lead + 4'd2;
++    wire [3:0] first_target = lead + 4'd2;
+ 
+     // fill band
+     wire [4:0] fill_low = (fill0 < fill1) ? fill0 : fill1;
+@@ -185,15 +218,20 @@ module rtmr_skp_coord #(
+     wire       want_insert = (fill_low < FILL_LOW);
+     wire       want_delete = (fill_high > FILL_HIGH);
+ 
+-    // closely spaced sets can give the same target twice before the lagging
+-    // lane reaches it. The last target is kept until then and a command is
+-    // issued only for a later one
++    // Closely spaced sets can give the same first target twice before the
++    // lagging lane reaches it. The last target is kept until then, and a
++    // read that gives no later first target commands the set after the last
++    // one instead, so that every set read can act. That set must still fit
++    // the lagging lane's queue of four.
+     reg        pending;
+     reg  [3:0] pending_target;
+-    wire [3:0] beyond = target - pending_target;
++    wire [3:0] beyond = first_target - pending_target;
+     wire       reached = ((lag - pending_target) < 4'd8);
+     wire       later_target = ~pending | (~beyond[3] & (beyond != 4'd0));
+-    wire       issue = offset_known & ~jump & lagging_read & (want_insert | want_delete) & later_target;
++    wire [3:0] next_target = pending_target + 4'd1;
++    wire [3:0] queued = next_target - lag;
++    wire [3:0] target = later_target ? first_target : next_target;
++    wire       issue = offset_known & ~jump & lagging_read & (want_insert | want_delete) & (later_target | (queued <= 4'd4));
+ 
+     always @(posedge clk) begin
+         if (rst | ~x2 | ~offset_known) begin
+@@ -207,19 +245,118 @@ module rtmr_skp_coord #(
+         end
      end
  
++    // A receive reset flushes the queue of its own lane only, so a joint
++    // command may act on the other lane alone. A lane whose stream has stopped
++    // has flushed its queue and owes nothing. When the pair or its offset is
++    // lost before the lagging lane has passed the last commanded set, each lane
++    // refuses its markers up to the one behind that set, as for a lone command.
++    wire       lost = offset_known & pending & (~deskewed | jump);
++    wire [7:0] lost_target = {pending_target - offset, pending_target};
++    wire [1:0] flushed;
++
++    generate
++        for (lane = 0; lane < 2; lane = lane + 1) begin : flush
++            wire [3:0] distance = lost_target[4*lane +: 4] - seqs[4*lane +: 4];
++            reg        owed;
++            reg  [3:0] owed_set;
++
++            always @(posedge clk) begin
++                if (rst | ~x2 | restart[lane] | stopped[lane]) begin
++                    owed <= 1'b0;
++                    owed_set <= 4'd0;
++                end else if (lost & ~distance[3]) begin
++                    owed <= 1'b1;
++                    owed_set <= lost_target[4*lane +: 4];
++                end else if (read[lane] & (seqs[4*lane +: 4] == owed_set + 4'd1)) begin
++                    owed <= 1'b0;
++                end
++            end
++
++            assign flushed[lane] = owed;
++        end
++    endgenerate
++
      // While the pair measures and the other lane has sent no marker for 72
 -    // cycles, a running lane is steered on its own towards half fill, where
 -    // a returning lane starts. A decision comes 32 cycles after the
@@ -181,9 +418,7 @@ index 18368c1..701e580 100644
 +    wire [1:0] lone_issue;
 +    wire [1:0] lone_insert;
 +    wire [7:0] lone_seq;
- 
--    assign steer_due[0] = ~deskewed & (since[6:0] == STEER_DELAY) & ~marker_in[0] & (since[13:7] == STEER_QUIET);
--    assign steer_due[1] = ~deskewed & (since[13:7] == STEER_DELAY) & ~marker_in[1] & (since[6:0] == STEER_QUIET);
++
 +    generate
 +        for (lane = 0; lane < 2; lane = lane + 1) begin : steer
 +            wire [4:0] fill = lane ? fill1 : fill0;
@@ -226,11 +461,13 @@ index 18368c1..701e580 100644
 +                    steering <= (steering | start) & ~partner_marker;
 +                end
 +            end
-+
+ 
+-    assign steer_due[0] = ~deskewed & (since[6:0] == STEER_DELAY) & ~marker_in[0] & (since[13:7] == STEER_QUIET);
+-    assign steer_due[1] = ~deskewed & (since[13:7] == STEER_DELAY) & ~marker_in[1] & (since[6:0] == STEER_QUIET);
 +            // sets that may carry a lone action, the next one, the one after
 +            // it and the one last read
 +            always @(posedge clk) begin
-+                if (rst | ~x2) begin
++                if (rst | ~x2 | restart[lane]) begin
 +                    next_owed <= 1'b0;
 +                    next_insert <= 1'b0;
 +                    later_owed <= 1'b0;
@@ -254,13 +491,13 @@ index 18368c1..701e580 100644
 +            // a 5 GT/s set that the lane deleted has no marker of its own and
 +            // the marker behind it would stand a set early against the other
 +            // lane.
-+            assign steered[lane] = steering | next_owed | later_owed | acted;
++            assign steered[lane] = steering | next_owed | later_owed | acted | flushed[lane];
 +        end
 +    endgenerate
  
      // commands, in each lane's own numbering
      always @(posedge clk) begin
-@@ -234,10 +301,10 @@ module rtmr_skp_coord #(
+@@ -234,10 +371,10 @@ module rtmr_skp_coord #(
              cmd_seq0 <= target;
              cmd_seq1 <= target - offset;
          end else begin
