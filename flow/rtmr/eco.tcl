@@ -335,6 +335,13 @@ proc eco::clock_leaves {net} {
     return $leaves
 }
 
+proc eco::violating_nets {drc} {
+    set channel [open $drc]
+    set names [lsort -unique [regexp -all -inline -line {net:[^ \t\n]+} [read $channel]]]
+    close $channel
+    return [lmap name $names {string range $name 4 end}]
+}
+
 # route the nets whose pins changed or whose cells moved
 proc eco::reroute {block before tag} {
     set count 0
@@ -349,6 +356,32 @@ proc eco::reroute {block before tag} {
     detailed_route -output_drc $drc \
         -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
+    # Where violations are left, the nets in them and every net of their
+    # cells lose their wires, and are routed again in the room that frees.
+    for {set retry 0} {[violating_nets $drc] ne "" && $retry < 2} {incr retry} {
+        set again {}
+        foreach name [violating_nets $drc] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                foreach other [[$iterm getInst] getITerms] {
+                    if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+                        dict set again [$other getNet] 1
+                    }
+                }
+            }
+        }
+        foreach net [dict keys $again] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        utl::info FLW 992 "[dict size $again] nets around the violations routed again"
+        detailed_route -output_drc $drc \
+            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    }
     set channel [open $drc]
     set ::eco::violations [regexp -all -line {^\s*violation type} [read $channel]]
     close $channel
