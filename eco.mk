@@ -28,10 +28,11 @@ $(ECO)/synth/rtmr.v: $(ECO_SRC)/patches.txt $(RTMR)/flow.sdc tools/synth.tcl $(L
 # the changed cones as a patch for the router
 ECO_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(LANE)/views/rtmr_lane.lef
 
-$(ECO)/patch.tcl: $(ECO)/synth/rtmr.v $(RTMR)/synth/rtmr.v scripts/eco_patch.py $(LANE)/views/rtmr_lane.lef
+$(ECO)/patch.tcl $(ECO)/reports/changes.txt &: $(ECO)/synth/rtmr.v $(RTMR)/synth/rtmr.v scripts/eco_patch.py \
+		$(LANE)/views/rtmr_lane.lef
 	mkdir -p $(ECO)/reports
 	python3 scripts/eco_patch.py --old $(RTMR)/synth/rtmr.v --new $(ECO)/synth/rtmr.v \
-		--lef $(ECO_LEFS) --lib $(SLOW_LIBS) --patch $@ --report $(ECO)/reports/changes.txt
+		--lef $(ECO_LEFS) --lib $(SLOW_LIBS) --patch $(ECO)/patch.tcl --report $(ECO)/reports/changes.txt
 	sed -n '1,/^$$/p' $(ECO)/reports/changes.txt
 
 # The ECO is a variant of the top's flow, whose fill, report and GDS steps
@@ -81,7 +82,7 @@ worst_slack = sed -n '/^corner check/,/^$$/p' $(1) | awk 'NF == 5 && $$2 ~ /^m/ 
 	key = $$1 " " ($$2 == "max" ? "setup" : "hold"); if (!(key in worst) || $$4 < worst[key]) worst[key] = $$4 } \
 	END { for (key in worst) printf "  %-12s %7.1f\n", key, worst[key] }' | sort
 
-$(ECO)/reports/eco.txt: $(ECO)/reports/final_timing.txt $(RTMR)/reports/final_timing.txt
+$(ECO)/reports/eco.txt: $(ECO)/reports/changes.txt $(ECO)/reports/final_timing.txt $(RTMR)/reports/final_timing.txt
 	{ echo "patches: $$(tr '\n' ' ' < $(ECO_SRC)/patches.txt)"; echo; \
 	  sed -n '1,/^$$/p' $(ECO)/reports/changes.txt; \
 	  cat $(ECO)/reports/eco_layout.txt; echo; \
