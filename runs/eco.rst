@@ -164,6 +164,22 @@ With no patch in ``eco/`` the patch writer finds nothing changed, no
 repair round runs, and the final DEF equals that of release 1.0 byte for
 byte.
 
+A second patch
+--------------
+
+The RTL part of steering mechanism A (``runs/steering/a_group_commands.patch``)
+ran through the same stages in a scratch folder (``make eco eco-equiv
+ECO=build/eco_a ECO_PATCHES=...``): 52 registers added, 32 removed, 267
+with a changed cone and 1,826 gates copied. The detailed route of its first
+repair round ended with one open on a new net at an M1 pin after 38 rounds.
+The ECO stage now routes the nets of a violation and the other nets of
+their cells again, up to twice, and the 11 nets so routed closed it. The
+result was equivalent to its synthesis, its chains 8 and 9 (522 and 521
+flops) passed ``make check-scan CHECK_STAGE=routed``, and the flow's
+extraction read +12.5 ps setup at SS and +12.6 ps hold at FF. The chain
+took 480 s, most of it in detailed routing around the coordinators. The
+sign-off command was not run on it.
+
 Checks
 ------
 
