@@ -641,6 +641,33 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
+
+# names of the start cells that the ECO removed or moved and of the
+# registers that it added or removed, for the frozen check's exceptions
+set names [open $reports/frozen.txt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+        if {[[$inst getMaster] isSequential]} {
+            puts $names "added_register $name"
+        }
+    } elseif {[lindex [dict get $cells $name] 1] ne [$inst getLocation]} {
+        puts $names "moved $name"
+    }
+}
+dict for {name data} $cells {
+    if {![dict exists $kept $name]} {
+        set master [[ord::get_db] findMaster [lindex $data 0]]
+        if {$master ne "NULL" && [$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        puts $names "removed $name"
+        if {$master ne "NULL" && [$master isSequential]} {
+            puts $names "removed_register $name"
+        }
+    }
+}
+close $names
 set report [open $reports/eco_layout.txt w]
 puts $report "cells added: $added"
 puts $report "cells removed: [expr {[dict size $cells] - [dict size $kept]}]"
