@@ -71,3 +71,35 @@ define equiv_netlists
 	cd "$$(realpath $(1))" && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	grep -h "Verdict" $(1)/run.log
 endef
+
+# Two synthesized netlists with the same registers, compared register by
+# register with their outputs free, listing each point left unproved:
+# $(call equiv_points,folder,top,golden netlist,netlist,libraries,clocks,list)
+# The search stops after one sweep, since the list is all that is wanted.
+define equiv_points
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(4) $(1)/in/net.v
+	$(SYNTH_EXE) ref --top $(2) $(addprefix --lib ,$(abspath $(5))) -o $(1)/in/ref.v \
+		--findings $(1)/in/findings.txt $(3) > $(1)/ref.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(abspath $(5)),'$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(6),'$(clock)'))]"; \
+	  echo "control_rule: off"; \
+	  echo "search: points"; \
+	  echo "max_reported_differences: 1000000"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
+	cd "$$(realpath $(1))" && { $(EQUIV_EXE) --config job.yaml > run.log 2>&1; echo $$? > exit.txt; }
+	grep -h "Verdict" $(1)/run.log || tail -5 $(1)/run.log
+	python3 tools/equiv_points.py $(1)/report.json $$(cat $(1)/exit.txt) > $(7).part
+	mv $(7).part $(7)
+endef
