@@ -26,14 +26,30 @@ $(ECO_SRC)/patches.txt: $(ECO_PATCHES) $(wildcard rtl/* tb/* model/* sim/*)
 $(ECO)/synth/rtmr.v: $(ECO_SRC)/patches.txt $(RTMR)/flow.sdc tools/synth.tcl $(LANE_VIEWS) $(SRAM_VIEW)
 	$(call synthesize,rtmr,$@,$(ECO_RTL),$(RTMR)/flow.sdc,$(SLOW_LIBS) $(LANE)/views/rtmr_lane_slow.lib $(SRAM_VIEW),$(DONT_USE),)
 
-# the changed cones as a patch for the router
 ECO_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(LANE)/views/rtmr_lane.lef
+ECO_CLOCKS := tx_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
 
-$(ECO)/patch.tcl $(ECO)/reports/changes.txt &: $(ECO)/synth/rtmr.v $(RTMR)/synth/rtmr.v scripts/eco_patch.py \
+# both synthesized netlists without the registers that only one of them has
+$(ECO)/cut/old.v $(ECO)/cut/new.v &: $(ECO)/synth/rtmr.v $(RTMR)/synth/rtmr.v scripts/eco_patch.py \
 		$(LANE)/views/rtmr_lane.lef
+	mkdir -p $(ECO)/cut
+	python3 scripts/eco_patch.py --old $(RTMR)/synth/rtmr.v --new $(ECO)/synth/rtmr.v \
+		--lef $(ECO_LEFS) --lib $(SLOW_LIBS) --cut $(ECO)/cut/old.v $(ECO)/cut/new.v
+
+# A register keeps its cone only where its next state is proved equal.
+$(ECO)/reports/unproved.txt: $(ECO)/cut/old.v $(ECO)/cut/new.v
+	mkdir -p $(ECO)/reports
+	$(call equiv_points,$(ECO)/proof,rtmr,$(ECO)/cut/old.v,$(ECO)/cut/new.v,\
+		$(SLOW_LIBS) $(LANE)/views/rtmr_lane_slow.lib $(SRAM_VIEW),$(ECO_CLOCKS),$@)
+	wc -l < $@
+
+# the changed cones as a patch for the router
+$(ECO)/patch.tcl $(ECO)/reports/changes.txt &: $(ECO)/synth/rtmr.v $(RTMR)/synth/rtmr.v scripts/eco_patch.py \
+		$(LANE)/views/rtmr_lane.lef $(ECO)/reports/unproved.txt
 	mkdir -p $(ECO)/reports
 	python3 scripts/eco_patch.py --old $(RTMR)/synth/rtmr.v --new $(ECO)/synth/rtmr.v \
-		--lef $(ECO_LEFS) --lib $(SLOW_LIBS) --patch $(ECO)/patch.tcl --report $(ECO)/reports/changes.txt
+		--lef $(ECO_LEFS) --lib $(SLOW_LIBS) --unproved $(ECO)/reports/unproved.txt \
+		--patch $(ECO)/patch.tcl --report $(ECO)/reports/changes.txt
 	sed -n '1,/^$$/p' $(ECO)/reports/changes.txt
 
 # The ECO is a variant of the top's flow, whose fill, report and GDS steps
@@ -100,4 +116,4 @@ eco: $(ECO)/final/rtmr.def $(ECO)/final/rtmr.gds $(ECO)/reports/eco.txt
 
 eco-equiv: $(ECO_RESULTS)/6_final.odb $(ECO)/synth/rtmr.v
 	$(call equiv_netlists,$(ECO)/equiv,rtmr,$(ECO)/synth/rtmr.v,$(ECO_RESULTS)/6_final.v,\
-		$(SLOW_LIBS) $(LANE)/views/rtmr_lane_slow.lib $(SRAM_VIEW),$(ECO)/synth/stages,tx_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3)
+		$(SLOW_LIBS) $(LANE)/views/rtmr_lane_slow.lib $(SRAM_VIEW),$(ECO)/synth/stages,$(ECO_CLOCKS))

@@ -373,6 +373,103 @@ def registers(netlist):
     return {base_name(name): name for name in netlist.instances if netlist.kind(name) == "register"}
 
 
+def pair_registers(old, new, old_registers, new_registers):
+    # by base name, since the suffix names the synthesized kind
+    added = sorted(set(new_registers) - set(old_registers))
+    removed = sorted(set(old_registers) - set(new_registers))
+    for register in sorted(set(new_registers) & set(old_registers)):
+        old_master = old.instances[old_registers[register]][0]
+        new_master = new.instances[new_registers[register]][0]
+        if family(old_master) != family(new_master):
+            if old_registers[register] == new_registers[register]:
+                raise SystemExit(f"{register} changes its kind and keeps its name, which this ECO cannot follow")
+            added.append(register)
+            removed.append(register)
+    renamed = [(old_registers[register], new_registers[register])
+               for register in sorted(set(new_registers) & set(old_registers))
+               if register not in added and old_registers[register] != new_registers[register]]
+    return added, removed, renamed
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
+
+
+def verilog_bit(netlist, net):
+    found = re.match(r"^(.*)\[(\d+)\]$", net)
+    if found and found.group(1) in netlist.ranges:
+        return f"{verilog_name(found.group(1))}[{found.group(2)}]"
+    return verilog_name(net)
+
+
+def write_cut(netlist, source, target, cut_instances, ports):
+    """A copy of the netlist without the given registers, whose outputs come
+    from input ports instead, and with every port of the cut on both sides."""
+    assigns = []
+    for name in cut_instances:
+        master, pins = netlist.instances[name]
+        for pin, net in sorted(pins.items()):
+            if netlist.direction(master, pin) == "OUTPUT":
+                assigns.append(f"  assign {verilog_bit(netlist, net)} = {ports[(base_name(name), pin)]};\n")
+
+    with open(source) as text:
+        lines = text.readlines()
+    output = []
+    dropped = 0
+    skipping = False
+    header = True
+    for line in lines:
+        if skipping:
+            skipping = line.strip() != ");"
+            continue
+        words = line.split()
+        if not header and len(words) >= 3 and words[2] == "(" and netlist.identifier(words[1]) in cut_instances:
+            dropped += 1
+            skipping = True
+            continue
+        if header and line.rstrip().endswith(");"):
+            names = ", ".join(ports.values())
+            line = line.rstrip()[:-2] + (f", {names});\n" if names else ");\n")
+            output.append(line)
+            output.extend(f"  input {port};\n" for port in ports.values())
+            header = False
+            continue
+        if line.strip() == "endmodule":
+            output.extend(assigns)
+        output.append(line)
+    if dropped != len(cut_instances):
+        raise SystemExit(f"{source}: {dropped} of {len(cut_instances)} registers to cut were found")
+    with open(target, "w") as result:
+        result.writelines(output)
+
+
+def read_unproved(path, netlist):
+    """Compared endpoints that the equivalence check of the two synthesized
+    netlists did not prove, from its list of points: instance:pin or port."""
+    unproved = {}
+    registers_by_name = {name: base_name(name) for name in netlist.instances if netlist.kind(name) == "register"}
+    with open(path) as listing:
+        for line in listing:
+            kind, point = line.split(maxsplit=1)
+            point = point.strip()
+            owner, _, label = point.rpartition(":")
+            if owner in registers_by_name:
+                master, pins = netlist.instances[owner]
+                keys = [("register", registers_by_name[owner], pin) for pin in pins
+                        if pin != "CLK" and netlist.direction(master, pin) != "OUTPUT"]
+            elif owner in netlist.instances and netlist.kind(owner) == "macro":
+                master, pins = netlist.instances[owner]
+                keys = [("macro", owner, pin) for pin in pins
+                        if netlist.direction(master, pin) != "OUTPUT" and (pin == label or label not in pins)]
+            elif point in netlist.outputs:
+                keys = [("port", point)]
+            else:
+                raise SystemExit(f"{path}: no endpoint for {point}")
+            for key in keys:
+                unproved[key] = kind
+    return unproved
+
+
 def clock_source(netlist, net):
     while net in netlist.driver:
         name, pin = netlist.driver[net]
@@ -390,9 +487,13 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
-    parser.add_argument("--patch", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--cut", nargs=2, metavar=("OLD", "NEW"))
+    parser.add_argument("--unproved")
+    parser.add_argument("--patch")
+    parser.add_argument("--report")
     options = parser.parse_args()
+    if not options.cut and not (options.unproved and options.patch and options.report):
+        parser.error("give --cut, or --unproved with --patch and --report")
 
     sys.setrecursionlimit(200000)
     masters = read_lefs(options.lef)
@@ -400,6 +501,26 @@ def main():
     new = Netlist(options.new, masters)
     if sorted(old.inputs) != sorted(new.inputs) or sorted(old.outputs) != sorted(new.outputs):
         raise SystemExit("the ports differ, which an ECO on the routed top cannot follow")
+
+    # Registers without a partner are cut on both sides, so that the
+    # equivalence check pairs every other register by name and compares each
+    # next-state function with register outputs as free inputs.
+    if options.cut:
+        old_registers = registers(old)
+        new_registers = registers(new)
+        added, removed, renamed = pair_registers(old, new, old_registers, new_registers)
+        old_cut = [old_registers[register] for register in removed]
+        new_cut = [new_registers[register] for register in added]
+        outputs = sorted({(base_name(name), pin)
+                          for netlist, names in ((old, old_cut), (new, new_cut))
+                          for name in names
+                          for pin in netlist.instances[name][1]
+                          if netlist.direction(netlist.instances[name][0], pin) == "OUTPUT"})
+        ports = {output: f"eco_cut_{index}" for index, output in enumerate(outputs, 1)}
+        write_cut(old, options.old, options.cut[0], set(old_cut), ports)
+        write_cut(new, options.new, options.cut[1], set(new_cut), ports)
+        print(f"{len(old_cut)} registers cut from the old netlist, {len(new_cut)} from the new, {len(ports)} ports")
+        return
 
     functions = read_functions(options.lib)
     leaf_values = {}
@@ -410,20 +531,7 @@ def main():
     old_registers = registers(old)
     new_registers = registers(new)
 
-    # registers by base name, since the suffix names the synthesized kind
-    added = sorted(set(new_registers) - set(old_registers))
-    removed = sorted(set(old_registers) - set(new_registers))
-    for register in sorted(set(new_registers) & set(old_registers)):
-        old_master = old.instances[old_registers[register]][0]
-        new_master = new.instances[new_registers[register]][0]
-        if family(old_master) != family(new_master):
-            if old_registers[register] == new_registers[register]:
-                raise SystemExit(f"{register} changes its kind and keeps its name, which this ECO cannot follow")
-            added.append(register)
-            removed.append(register)
-    renamed = [(old_registers[register], new_registers[register])
-               for register in sorted(set(new_registers) & set(old_registers))
-               if register not in added and old_registers[register] != new_registers[register]]
+    added, removed, renamed = pair_registers(old, new, old_registers, new_registers)
 
     for register in set(new_clocks) & set(old_clocks):
         if register in added:
@@ -431,14 +539,24 @@ def main():
         if old_values.support(old_clocks[register]) != new_values.support(new_clocks[register]):
             raise SystemExit(f"{register} changes its clock, which this ECO does not do")
 
+    # Simulation and leaf sets only add to what the proof leaves open. A pin
+    # whose function is equal but whose old cone reads other leaves is still
+    # copied, since those leaves may be removed registers.
+    unproved = read_unproved(options.unproved, new)
     changed = []
+    found_by_proof = 0
     for key, (value, net) in sorted(new_ends.items()):
         if key[0] == "register" and key[1] in added:
+            if key in unproved:
+                raise SystemExit(f"the proof names {key}, which is on a new register")
             continue
         if key not in old_ends:
             raise SystemExit(f"endpoint {key} is new and not on a new register")
-        if old_ends[key][0] != value:
+        if old_ends[key][0][0] != value[0] and key not in unproved:
+            raise SystemExit(f"simulation shows {key} changed, which the proof passed")
+        if key in unproved or old_ends[key][0] != value:
             changed.append((key, net))
+            found_by_proof += old_ends[key][0] == value
     new_inputs = [(("register", register, pin), net)
                   for register in added
                   for pin, net in new.instances[new_registers[register]][1].items()
@@ -522,6 +640,9 @@ def main():
         report.write(f"registers removed: {len(removed) - len(set(added) & set(removed))}\n")
         report.write(f"registers replaced by another kind: {len(set(added) & set(removed))}\n")
         report.write(f"registers with a changed input cone: {len(changed_registers)}\n")
+        report.write(f"pins that the proof left open: {len(unproved)} "
+                     f"({sum(1 for kind in unproved.values() if kind == 'undecided')} undecided)\n")
+        report.write(f"pins that simulation and leaf sets missed: {found_by_proof}\n")
         report.write(f"registers renamed by synthesis: {len(renamed)}\n")
         report.write(f"macro pins with a changed cone: {sum(1 for key, net in changed if key[0] == 'macro')}\n")
         report.write(f"output ports with a changed cone: {sum(1 for key, net in changed if key[0] == 'port')}\n")
