@@ -65,26 +65,57 @@ The first patch writer compared the cones structurally, cell families and
 pins back to the leaves. It found 983 of the 1,016 registers changed, and
 930 once inverter pairs cancelled, because synthesis of the patched RTL
 restructured logic that the patch does not touch. In ``u_tracker``, for
-one, an OR3 with an inverted input became an inverter after an AND3. The
-writer now simulates both netlists bit-parallel over the leaves they share
-by name, 5,632 patterns with ones at 1/64 to 63/64, and also compares each
-cone's set of leaves. Simulation alone found 24 registers and missed the
-deskew registers whose cones change only when a candidate marker meets a
-steered lane (``waiting0``, whose input read the removed ``steered0`` and
-now reads the coordinator's four new registers). The leaf sets catch those.
-A register whose function differs only on patterns that the simulation
-misses would stay unchanged in the database, so the equivalence check of
-the routed netlist is the proof.
+one, an OR3 with an inverted input became an inverter after an AND3.
+
+The writer then simulated both netlists bit-parallel over the leaves they
+share by name, 5,632 patterns with ones at 1/64 to 63/64, and also compared
+each cone's set of leaves. With the stand-in patch this found every change,
+but with the release 1.1 patch (``eco/rtl.patch``) the sign-off equivalence
+check of the routed ECO failed:
 
 .. code-block:: text
 
-   registers added: 24          (u_skp_coord_*.steer[0..1].{acted,later_insert,later_owed,next_insert,next_owed,steering})
-   registers removed: 32        (u_deskew_*.since0, since1, steered0, steered1)
-   registers with a changed input cone: 213
-   macro pins with a changed cone: 0
-   output ports with a changed cone: 0
-   gates in the copied cones: 1452
-   leaves of the copied cones: 509
+   fail registers: 5 of 1053 registers' next states differ from the synthesised netlist:
+     u_skp_coord_connector.pending, u_skp_coord_connector.pending_target[0], [1], [2], [3]
+
+The patch gives ``pending`` a second way to issue a command, the set after
+the last one when a read gives no later first target and that set still
+fits the lagging lane's queue. Both coordinators carry the same change. The
+next state differs only when the offset is known, a command is pending, no
+jump is seen, the lagging lane reads, a fill is out of band, the first
+target is not later and the queue check passes, all at once. Of the 5,632
+patterns, 2 met that in the host coordinator and none in the connector
+coordinator, whose leaves draw other random values by name. The cone of
+``u_skp_coord_connector.pending`` reads the same 38 leaves in both
+netlists (its own ``pending``, ``pending_target``, ``offset``,
+``offset_known``, ``seq0_previous`` and ``seq1_previous``, the pins of
+``u_lane2`` and ``u_lane3``, ``u_regs.ctrl_reg[1]`` and the divider reset),
+so the leaf sets could not catch it either.
+
+A register now keeps its cone only where the equivalence check proves its
+next state unchanged. The registers that only one netlist has are cut first,
+each of their outputs becoming an input port of both netlists, so that every
+other register pairs by name. The check then compares each register input,
+macro input and output port of the two synthesized netlists, with every
+register output as a free input, and lists each point that it does not
+prove. Such a point is changed, as is one that it leaves undecided, and the
+stage stops on a netlist that the check refuses, on a crash and on any point
+that it neither proves nor names. Simulation and leaf sets are still run. A
+pin whose function is equal but whose old cone reads other leaves is still
+copied, since those leaves may be removed registers, and a pin that
+simulation shows changed but the check passes stops the stage, which guards
+the mapping from the check's names back to pins.
+
+.. code-block:: text
+
+   check of the synthesized netlists: points-left, 252 compare points seem to differ and 0 are not decided
+   registers with a changed input cone: 264 (259 before)
+   pins that the proof left open: 252 (0 undecided)
+   pins that simulation and leaf sets missed: 5
+
+The 12 registers that the leaf sets add beyond the check's 252 keep their
+function but read removed registers in 1.0's cones. The check of 1.0's
+synthesized netlist against itself passes with no point left.
 
 Faults on the way
 -----------------
@@ -163,6 +194,60 @@ the global router kept no congestion marker.
 With no patch in ``eco/`` the patch writer finds nothing changed, no
 repair round runs, and the final DEF equals that of release 1.0 byte for
 byte.
+
+Release 1.1
+-----------
+
+The release 1.1 patch (``eco/rtl.patch``) ran from release 1.0's build
+with ``make eco eco-equiv THREADS=4``. The table sets the ECO before the
+proof chose the changed registers (the first run, whose sign-off
+equivalence check failed on the connector coordinator's ``pending``
+registers) against the ECO after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - simulation and leaf sets
+     - with the proof
+   * - registers added, removed
+     - 60, 32
+     - 60, 32
+   * - registers with a changed input cone
+     - 259
+     - 264
+   * - gates in the copied cones
+     - 1,879
+     - 1,891
+   * - cells added, removed, resized, moved
+     - 2,538, 1,341, 518, 110
+     - 2,710, 1,458, 266, 96
+   * - nets routed again, detailed route violations
+     - 5,645, 0
+     - 5,547, 0
+   * - setup WNS at SS, hold WNS at FF (flow extraction)
+     - +15.3, +13.6 ps
+     - +19.8, +13.6 ps
+   * - sign-off ``equiv``
+     - fail, 5 of 1053 registers
+     - pass
+
+.. code-block:: text
+
+   make eco-equiv: EQUIVALENT (exit 0), mode replace, scan_en held at 0, 8 boxes compared at their pins
+   signoff run signoff/rtmr_1_1.toml --only equiv: PASS equiv, 6 of 6 items
+     1053 of 1053 registers' next states proved equal to the synthesised netlist
+   signoff run signoff/rtmr_1_1.toml --only frozen, after scripts/eco_frozen.py: PASS frozen, 7 of 7 items
+     placement: frozen.except allows 1652 changes
+     clock_tree: frozen.except allows 92 changes
+
+The ECO stage wrote ``build/eco/reports/frozen.txt`` with 1,744 lines
+(1,458 cells removed, 194 moved, 60 registers added and 32 removed), from
+which the writer put 1,712 names into the configuration's ``except`` list.
+Of these, 88 hold brackets, and the check matched them. The rewritten
+configuration is not kept in the repository, since it follows each ECO
+run. No other sign-off check, scan check, testbench or gate-level run was
+made on this ECO.
 
 A second patch
 --------------
