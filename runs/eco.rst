@@ -34,7 +34,8 @@ Stages
      - the top's script, libraries, constraints, lane and SRAM views and cells to avoid, on the patched RTL
    * - patch writer
      - registers added and removed by name, without the suffix that names the register's kind; every register
-       input, macro input and output port whose input cone differs; the union of those cones from the new
+       input, macro input and output port whose function the equivalence check of both synthesized netlists
+       does not prove, or whose cone reads other leaves; the union of those cones from the new
        netlist, back to ports, register and macro outputs, written as a Tcl patch (``build/eco/patch.tcl``)
    * - ECO stage
      - fill removed; the cones' gates and the new registers created (``eco_`` cells and ``eco_net_`` nets);
