@@ -1,6 +1,6 @@
-# continuous integration: bench on both levels, the lane through global
-# placement, equivalence of that netlist, early sign-off of both levels and
-# the floorplan check
+# continuous integration: bench of both releases on both levels, the lane
+# through global placement, equivalence of that netlist, early sign-off of
+# both levels and the floorplan check
 CI := build/ci
 SIGNOFF ?= signoff
 
@@ -9,10 +9,14 @@ SIGNOFF ?= signoff
 ci: ci-bench ci-place ci-equiv ci-early ci-floorplan
 	@echo "CI PASS"
 
-ci-bench:
+# release 1.1's bench in full, and release 1.0's, whose open rows 1.1
+# answers, without its mutants and coverage
+ci-bench: eco-src
 	mkdir -p $(CI)
-	$(SIGNOFF) run signoff/lane.toml --only $(CI_CHECKS) --out $(CI)/lane_bench
-	$(SIGNOFF) run signoff/rtmr.toml --only $(CI_CHECKS) --out $(CI)/rtmr_bench
+	$(SIGNOFF) run signoff/lane_1_1.toml --only $(CI_CHECKS) --out $(CI)/lane_1_1_bench
+	$(SIGNOFF) run signoff/rtmr_1_1.toml --only $(CI_CHECKS) --out $(CI)/rtmr_1_1_bench
+	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench --out $(CI)/lane_bench
+	$(SIGNOFF) run signoff/rtmr.toml --only lock,design,bench --out $(CI)/rtmr_bench
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -24,9 +28,10 @@ ci-place: $(LANE_RESULTS)/3_place.odb
 
 ci-equiv: equiv-lane
 
-ci-early: $(CI)/lane_placed.def $(RTMR)/synth/rtmr.v
+ci-early: $(CI)/lane_placed.def $(RTMR)/synth/rtmr.v $(ECO)/synth/rtmr.v
 	$(SIGNOFF) run signoff/lane.toml --early $(CI)/lane_placed.def --out $(CI)/lane_early
 	$(SIGNOFF) run signoff/rtmr.toml --early $(RTMR)/synth/rtmr.v --out $(CI)/rtmr_early
+	$(SIGNOFF) run signoff/rtmr_1_1.toml --early $(ECO)/synth/rtmr.v --out $(CI)/rtmr_1_1_early
 
 $(CI)/lane_placed.def: $(LANE_RESULTS)/3_place.odb
 	mkdir -p $(CI)
