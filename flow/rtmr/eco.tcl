@@ -23,6 +23,8 @@ namespace eval eco {
     variable registers {}
     variable new_cells {}
     variable violations 0
+    variable capacitances {}
+    variable clock_buffers {}
 }
 
 proc eco::net_pins {net} {
@@ -335,6 +337,82 @@ proc eco::clock_leaves {net} {
     return $leaves
 }
 
+proc eco::pin_capacitance {iterm} {
+    variable capacitances
+    set master [[$iterm getInst] getMaster]
+    set key [$master getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $capacitances $key]} {
+        set capacitance 0.0
+        set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+        if {$cell ne ""} {
+            set port [$cell find_liberty_port [[$iterm getMTerm] getName]]
+            if {$port ne "NULL"} {
+                set capacitance [$port capacitance rise max]
+            }
+        }
+        dict set capacitances $key $capacitance
+    }
+    return [dict get $capacitances $key]
+}
+
+# Estimated load of a clock leaf in farads, its pins and a wire of its half
+# perimeter, with extra sinks given as {x y capacitance}.
+proc eco::leaf_load {net extra} {
+    set block [ord::get_db_block]
+    set xs {}
+    set ys {}
+    set load 0.0
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [center [$iterm getInst]] x y
+        }
+        lappend xs $x
+        lappend ys $y
+        if {[$iterm isInputSignal]} {
+            set load [expr {$load + [pin_capacitance $iterm]}]
+        }
+    }
+    foreach sink $extra {
+        lassign $sink x y capacitance
+        lappend xs $x
+        lappend ys $y
+        set load [expr {$load + $capacitance}]
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+    return [expr {$load + $span * 1e-6 * [rsz::wire_signal_capacitance [sta::cmd_corner]]}]
+}
+
+proc eco::clock_root {clock} {
+    lassign $clock kind source
+    if {$kind eq "port"} {
+        return [[[ord::get_db_block] findBTerm $source] getNet]
+    }
+    return [[[inst $source] findITerm GCLK] getNet]
+}
+
+# A second leaf buffer of the same cell on the parent net of an existing
+# one, placed beside it so that both see the same parent wire.
+proc eco::clock_buffer {sibling leaf} {
+    variable clock_buffers
+    set block [ord::get_db_block]
+    set index [expr {[llength $clock_buffers] + 1}]
+    set buffer [odb::dbInst_create $block [$sibling getMaster] eco_clkbuf_$index]
+    set net [odb::dbNet_create $block eco_clknet_$index]
+    $net setSigType CLOCK
+    if {[$leaf getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule [$leaf getNonDefaultRule]
+    }
+    [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$sibling getLocation]
+    $buffer setOrient [$sibling getOrient]
+    $buffer setPlacementStatus PLACED
+    lappend clock_buffers $buffer
+    return $net
+}
+
 proc eco::violating_nets {drc} {
     set channel [open $drc]
     set names [lsort -unique [regexp -all -inline -line {net:[^ \t\n]+} [read $channel]]]
@@ -533,40 +611,76 @@ foreach inst $eco::new_cells {
 
 eco::legalize $block [lindex $before 0]
 
-# New flops hang on the leaf of their clock nearest to them, take the scan
-# enable of the nearest scan flop and enter the scan chain just ahead of it.
+# New flops hang on the nearest leaf of their clock whose buffer still has
+# room, take the scan enable of the nearest scan flop and enter the scan
+# chain just ahead of it. A leaf has room while its estimated load stays
+# within the largest that the flow gave a leaf of the same buffer cell.
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $eco::new_cells} {
         lappend scan_flops [list $inst [eco::center $inst]]
     }
 }
+
+# leaves and their normal load, before any new sink
+set leaves {}
+set normal_load {}
 foreach entry $eco::registers {
-    lassign $entry inst clock
-    lassign $clock kind source
-    if {$kind eq "port"} {
-        set root [[$block findBTerm $source] getNet]
-    } else {
-        set root [[eco::inst $source] findITerm GCLK]
-        set root [$root getNet]
+    set root [eco::clock_root [lindex $entry 1]]
+    if {[dict exists $leaves $root]} {
+        continue
     }
-    set here [eco::center $inst]
-    set nearest ""
+    dict set leaves $root {}
     foreach leaf [eco::clock_leaves $root] {
         set driver [eco::driver $leaf]
         if {$driver eq ""} {
             continue
         }
-        set distance [eco::distance $here [eco::center [$driver getInst]]]
-        if {$nearest eq "" || $distance < $best} {
+        dict lappend leaves $root $leaf
+        set cell [[[$driver getInst] getMaster] getName]
+        set load [eco::leaf_load $leaf {}]
+        if {![dict exists $normal_load $cell] || $load > [dict get $normal_load $cell]} {
+            dict set normal_load $cell $load
+        }
+    }
+}
+dict for {cell load} $normal_load {
+    utl::info FLW 993 "largest leaf load of $cell in the clock trees: [format %.2f [expr {$load * 1e15}]] fF"
+}
+
+foreach entry $eco::registers {
+    lassign $entry inst clock
+    set root [eco::clock_root $clock]
+    set here [eco::center $inst]
+    set clock_pin [$inst findITerm CLK]
+    set sink [list {*}$here [eco::pin_capacitance $clock_pin]]
+    set candidates {}
+    foreach leaf [dict get $leaves $root] {
+        set driver [[eco::driver $leaf] getInst]
+        lappend candidates [list [eco::distance $here [eco::center $driver]] $leaf $driver]
+    }
+    if {![llength $candidates]} {
+        utl::error FLW 985 "no clock leaf below [$root getName] for [$inst getName]"
+    }
+    set candidates [lsort -integer -index 0 $candidates]
+    set nearest ""
+    foreach candidate $candidates {
+        lassign $candidate distance leaf driver
+        set load [eco::leaf_load $leaf [list $sink]]
+        if {$load <= [dict get $normal_load [[$driver getMaster] getName]]} {
             set nearest $leaf
             set best $distance
+            break
         }
     }
     if {$nearest eq ""} {
-        utl::error FLW 985 "no clock leaf below [$root getName] for [$inst getName]"
+        lassign [lindex $candidates 0] best leaf driver
+        set nearest [eco::clock_buffer $driver $leaf]
+        dict lappend leaves $root $nearest
+        set load [eco::leaf_load $nearest [list $sink]]
+        utl::info FLW 994 "no leaf of its clock has room for [$inst getName]; [[lindex $eco::clock_buffers end] getName] added beside [$driver getName]"
     }
-    [$inst findITerm CLK] connect $nearest
+    $clock_pin connect $nearest
 
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
@@ -585,7 +699,16 @@ foreach entry $eco::registers {
     [$next findITerm SI] disconnect
     [$inst findITerm SI] connect $chain
     [$next findITerm SI] connect [eco::output_net [$inst findITerm QN]]
-    utl::info FLW 986 "[$inst getName] on [$nearest getName], [format %.1f [expr {double($best) / [$block getDbUnitsPerMicron]}]] um from its buffer, scan ahead of [$next getName]"
+    utl::info FLW 986 "[$inst getName] on [$nearest getName], [format %.1f [expr {double($best) / [$block getDbUnitsPerMicron]}]] um from its buffer, [format %.2f [expr {$load * 1e15}]] fF, scan ahead of [$next getName]"
+}
+
+# added clock buffers legalized with every other cell held
+if {[llength $eco::clock_buffers]} {
+    set held [lindex [eco::state $block] 0]
+    foreach buffer $eco::clock_buffers {
+        dict unset held [$buffer getName]
+    }
+    eco::legalize $block $held
 }
 
 set rerouted [eco::reroute $block $before eco_route]
@@ -650,6 +773,8 @@ foreach inst [$block getInsts] {
     if {![dict exists $cells $name]} {
         if {[[$inst getMaster] isSequential]} {
             puts $names "added_register $name"
+        } elseif {$inst in $eco::clock_buffers} {
+            puts $names "added_clock_cell $name"
         }
     } elseif {[lindex [dict get $cells $name] 1] ne [$inst getLocation]} {
         puts $names "moved $name"
@@ -675,6 +800,7 @@ puts $report "cells resized: $resized"
 puts $report "cells moved: $moved"
 puts $report "nets rerouted: $rerouted"
 puts $report "detailed route violations: $eco::violations"
+puts $report "clock buffers added: [llength $eco::clock_buffers]"
 puts $report "scan links bridged over removed flops: $bridged"
 puts $report "dead cells swept: $swept"
 puts $report "repair rounds: $rounds"
