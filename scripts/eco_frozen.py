@@ -1,19 +1,20 @@
 #!/usr/bin/env python3
 """Write the frozen check's exceptions of release 1.1's top from the ECO's
-list of the cells that it removed or moved and the registers that it added
-or removed (build/eco/reports/frozen.txt)."""
+list of the cells that it removed or moved, the registers that it added or
+removed and the clock buffers that it added (build/eco/reports/frozen.txt)."""
 import re
 import sys
 
 listing, config = sys.argv[1], sys.argv[2]
+KINDS = ('removed', 'moved', 'added_register', 'removed_register', 'added_clock_cell')
 
 names = []
 for line in open(listing):
     kind, name = line.split()
     name = name.replace('\\', '')
-    if kind in ('removed', 'moved', 'added_register', 'removed_register') and name not in names:
+    if kind in KINDS and name not in names:
         names.append(name)
-    elif kind not in ('removed', 'moved', 'added_register', 'removed_register'):
+    elif kind not in KINDS:
         sys.exit(f'{listing}: unknown kind {kind}')
 if not names:
     sys.exit(f'{listing} lists no change')
