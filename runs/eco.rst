@@ -46,8 +46,9 @@ Stages
      - new cells started at the mean of the cells that they connect to, and legalized while every other cell
        is locked; the old cells then get their status back
    * - clock and scan
-     - each new flop swapped for the scan flop of its size, on the leaf net of its clock whose buffer is
-       nearest, with the scan enable of the nearest scan flop, and stitched into the chain just ahead of it
+     - each new flop swapped for the scan flop of its size, on the nearest leaf net of its clock whose
+       estimated load stays within the tree's own (see below), or on a new leaf buffer, with the scan enable
+       of the nearest scan flop, and stitched into the chain just ahead of it
    * - routing
      - incremental global route; wires destroyed on every net whose pins changed or whose cells moved or
        were resized; detailed route
@@ -249,6 +250,125 @@ Of these, 88 hold brackets, and the check matched them. The rewritten
 configuration is not kept in the repository, since it follows each ECO
 run. No other sign-off check, scan check, testbench or gate-level run was
 made on this ECO.
+
+Clock slew of the new flops
+---------------------------
+
+The sign-off run of release 1.1 on the integrator's build failed
+``clocks`` in both modes:
+
+.. code-block:: text
+
+   fail slew/func/TT: 61.893 ps (at most 60), u_skp_coord_host.steer[0].steering$_SDFF_PP0_/CLK; 9 of 1052 pins over
+   fail slew/shift/TT: the same
+
+All nine pins were new flops of the host coordinator. The ECO stage hung
+each new flop on the leaf whose buffer lay nearest, whatever that leaf
+already carried. Leaf ``clknet_leaf_2__01442_`` of ``tx_clk_div4``, a
+BUFx6f with 19 sinks over 14.8 um in release 1.0, took 14 new flops up to
+37 um away and ended with 33 sinks over 41.0 um. Leaves 3 and 24 grew from
+26 to 34 and from 19 to 32 sinks in the same way.
+
+A new flop now goes to the nearest leaf that still has room. A leaf's load
+is estimated as the Liberty capacitance of its pins and a wire of its half
+perimeter at the platform's signal wire capacitance, and a leaf has room
+while its load with the new flop stays within the largest load that the
+clock tree synthesis gave any leaf of the same buffer cell. The limits are
+taken from the start database before any new flop is connected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf buffer
+     - largest leaf load
+   * - BUFx4f
+     - 7.05 fF
+   * - BUFx6f
+     - 11.15 fF
+   * - BUFx8
+     - 10.82 fF
+   * - BUFx12f
+     - 21.27 fF
+
+Where no leaf of the clock has room, a buffer of the same cell as the
+nearest leaf's is added on that leaf's parent net, placed beside it so that
+both see the same parent wire, and legalized with every other cell held.
+Its leaf net takes the sibling's routing rule. The new buffers
+(``eco_clkbuf_N`` driving ``eco_clknet_N``) are listed in
+``frozen.txt`` as ``added_clock_cell``, and the frozen writer puts them
+into the ``except`` list, since the ``clock_tree`` item counts them.
+
+Of the 60 new flops, 37 went to 15 existing leaves and 23 to four new
+buffers: ``eco_clkbuf_1`` and ``eco_clkbuf_3`` beside
+``clkbuf_leaf_15__01442_``, ``eco_clkbuf_2`` beside
+``clkbuf_leaf_21__01442_`` and ``eco_clkbuf_4`` beside
+``clkbuf_leaf_2__01442_``. Some flops now hang on a leaf whose buffer lies
+farther away than the nearest one (up to 50.3 um, on the BUFx12f leaf
+``clknet_leaf_1__01442_``), though within the span of that leaf's own
+sinks.
+
+.. code-block:: text
+
+   after routing, setup and hold by corner (slow fast): -70.1 0.4 144.9 -2.6, 92 slew and capacitance violations
+   after repair round 1, setup and hold by corner (slow fast): 11.1 37.0 144.9 13.0, 0 slew and capacitance violations
+   after repair round 2, setup and hold by corner (slow fast): 12.0 37.0 144.9 13.0, 0 slew and capacitance violations
+   signoff run signoff/rtmr_1_1.toml --only timing: PASS electrical, slack, corners, clocks (13 of 13), exceptions, constrained, sdc
+     slew/func/TT: 49.502 ps (at most 60), u_deskew_host.write_address[0]$_SDFF_PP0_/CLK; 0 of 1052 pins over
+   signoff run signoff/rtmr_1_1.toml --only equiv,frozen, after scripts/eco_frozen.py: PASS equiv, PASS frozen
+     placement: frozen.except allows 1522 changes
+     clock_tree: frozen.except allows 96 changes
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - ECO, nearest leaf
+     - ECO, leaf with room
+   * - clock pin slew at TT (sign-off)
+     - 44.0 ps
+     - 61.9 ps, 9 pins over
+     - 49.5 ps
+   * - clock pin slew at SS (sign-off)
+     - 61.8 ps
+     - 83.8 ps
+     - 62.2 ps (an SRAM clock pin)
+   * - clock skew, latency (sign-off figures)
+     - 25.2, 597.3 ps
+     -
+     - 34.5, 600.8 ps
+   * - port register skew, worst (sign-off figure)
+     - 12.9 ps
+     -
+     - 14.0 ps
+   * - setup WNS at SS, hold WNS at FF (sign-off)
+     - +42.9, +11.2 ps
+     - +24.1, +14.1 ps
+     - +15.4, +13.0 ps
+   * - setup WNS at SS, hold WNS at FF (flow extraction)
+     - +12.5, +8.6 ps
+     - +19.8, +13.6 ps
+     - +11.9, +13.0 ps
+   * - cells added, removed, resized, moved
+     -
+     - 2,710, 1,458, 266, 96
+     - 2,407, 1,458, 73, 49
+   * - nets routed again, detailed route violations
+     -
+     - 5,547, 0
+     - 4,613, 0
+   * - clock buffers added
+     -
+     - 0
+     - 4
+
+The middle column's sign-off figures are from the integrator's run, whose
+folder keeps the timing reports but no figures, so its skew and latency
+are not given. The ECO's repair met no 20 ps setup margin at the flow's
+extraction after its two rounds (+12.0 ps), and sign-off setup at SS fell
+from +24.1 to +15.4 ps. The project's own clock check (``check-clocks``),
+the scan check and the rest of the sign-off command were not run on this
+ECO.
 
 A second patch
 --------------
