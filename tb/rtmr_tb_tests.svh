@@ -598,7 +598,7 @@
             fork
                 u_axi.write(ADDR_LANE_MAP, 32'h00000321, 4'hF, response);
                 begin
-                    repeat (cycle) @(u_axi.drive);
+                    repeat (cycle) u_axi.next_cycle();
                     #(random_fraction() * div2_ns());
                     tx_rst_n = 1'b0;
                     stop_traffic();
