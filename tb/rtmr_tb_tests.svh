@@ -506,7 +506,10 @@
             end
             #(200.0);
         end
+        // released half a cycle after the edge, never in the time step of the edge that the
+        // lane's reset synchronizer samples
         @(posedge rx_clk[2]);
+        #(0.5 * rx_period_ns[2]);
         rx_rst_n[1] = 1'b1;
         rx_rst_n[2] = 1'b1;
         reg_expect(ADDR_ID, ID_VALUE);
