@@ -209,3 +209,13 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``release.rst``
+   * - bench builds agree, and runs for the three traced faults
+     - lane
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_agreement.rst``
