@@ -239,3 +239,13 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 0
      - 1,374.3 um2 of cells
      - ``eco.rst``
+   * - bench builds agree, and runs for the three traced faults
+     - lane
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_agreement.rst``
