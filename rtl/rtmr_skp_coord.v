@@ -21,12 +21,10 @@ module rtmr_skp_coord #(
     output     [1:0] steered
 );
 
-    localparam [4:0] FILL_LOW = ELASTIC_DEPTH / 2 - 2;
-    localparam [4:0] FILL_HIGH = ELASTIC_DEPTH / 2 + 2;
+    localparam [4:0] HALF_FILL = ELASTIC_DEPTH / 2;
+    localparam [5:0] HALF_SUM = ELASTIC_DEPTH;
     localparam [6:0] STEER_DELAY = 7'd32;
     localparam [6:0] STEER_QUIET = 7'd72;
-    localparam [4:0] STEER_LOW = ELASTIC_DEPTH / 2 - 1;
-    localparam [4:0] STEER_HIGH = ELASTIC_DEPTH / 2 + 1;
 
     // sets read
     reg  [3:0] seq0_previous;
@@ -202,21 +200,30 @@ module rtmr_skp_coord #(
         end
     end
 
+    // the load decides as a lagging read does, so the first joint action
+    // can land two sets after the paired one
+    wire [3:0] offset_now = load ? paired_set0 - paired_set1 : offset;
+    wire       known_now = offset_known | load;
+
     // lagging lane and target, in lane 0 numbering
-    wire [3:0] seq1_common = seq1 + offset;
+    wire [3:0] seq1_common = seq1 + offset_now;
     wire [3:0] gap = seq0 - seq1_common;
     wire       lane0_leads = ~gap[3];
     wire       lane1_leads = gap[3] | (gap == 4'd0);
-    wire       lagging_read = (read[1] & lane0_leads) | (read[0] & lane1_leads);
+    wire       lagging_read = (read[1] & lane0_leads) | (read[0] & lane1_leads) | load;
     wire [3:0] lead = lane0_leads ? seq0 : seq1_common;
     wire [3:0] lag = lane0_leads ? seq1_common : seq0;
     wire [3:0] first_target = lead + 4'd2;
 
-    // fill band
-    wire [4:0] fill_low = (fill0 < fill1) ? fill0 : fill1;
-    wire [4:0] fill_high = (fill0 < fill1) ? fill1 : fill0;
-    wire       want_insert = (fill_low < FILL_LOW);
-    wire       want_delete = (fill_high > FILL_HIGH);
+    // The pair is steered on the sum of its fills. After a receive reset
+    // the two fills can stand 5 words apart, where a band on each fill alone
+    // wanted an insertion and a deletion at once. At 5,600 ppm one action a
+    // set only just outruns the drift, so the sum settles at the edge of the
+    // band, and the band is kept to a sum of 23 to 25 words. Without a dead
+    // band the 5 GT/s deletions at low offsets emptied a gearbox.
+    wire [5:0] fill_sum = {1'b0, fill0} + {1'b0, fill1};
+    wire       want_insert = (fill_sum < HALF_SUM - 6'd1);
+    wire       want_delete = (fill_sum > HALF_SUM + 6'd1);
 
     // Closely spaced sets can give the same first target twice before the
     // lagging lane reaches it. The last target is kept until then, and a
@@ -231,15 +238,18 @@ module rtmr_skp_coord #(
     wire [3:0] next_target = pending_target + 4'd1;
     wire [3:0] queued = next_target - lag;
     wire [3:0] target = later_target ? first_target : next_target;
-    wire       issue = offset_known & ~jump & lagging_read & (want_insert | want_delete) & (later_target | (queued <= 4'd4));
+    wire       issue = known_now & ~jump & lagging_read & (want_insert | want_delete) & (later_target | (queued <= 4'd4));
 
     always @(posedge clk) begin
-        if (rst | ~x2 | ~offset_known) begin
+        if (rst | ~x2) begin
             pending <= 1'b0;
             pending_target <= 4'd0;
         end else if (issue) begin
             pending <= 1'b1;
             pending_target <= target;
+        end else if (~offset_known) begin
+            pending <= 1'b0;
+            pending_target <= 4'd0;
         end else if (reached) begin
             pending <= 1'b0;
         end
@@ -267,6 +277,9 @@ module rtmr_skp_coord #(
                 end else if (lost & ~distance[3]) begin
                     owed <= 1'b1;
                     owed_set <= lost_target[4*lane +: 4];
+                end else if (read[lane] & (seqs[4*lane +: 4] == owed_set) & marker_in[lane]) begin
+                    // the set kept its marker, so the next one is not refused
+                    owed <= 1'b0;
                 end else if (read[lane] & (seqs[4*lane +: 4] == owed_set + 4'd1)) begin
                     owed <= 1'b0;
                 end
@@ -276,11 +289,14 @@ module rtmr_skp_coord #(
         end
     endgenerate
 
-    // While the pair measures and the other lane has sent no marker for 72
-    // cycles, a running lane follows its own band towards half fill, where a
-    // returning lane starts. Steering starts 32 cycles after the lane's last
-    // marker, when any pairing on that marker has loaded, and it ends when a
-    // marker of the other lane enters its line.
+    // While the pair measures and the other lane is out, a running lane
+    // follows its own fill towards half fill, where a returning lane starts.
+    // The other lane is out once it has sent no marker for 72 cycles or its
+    // words have stopped, and while its buffer reads empty. Steering starts
+    // at least 32 cycles after the lane's last marker, when any pairing on
+    // that marker has loaded. It ends when the other lane's buffer starts to
+    // refill or one of its markers enters its line, so that the lane's next
+    // markers can pair.
     wire [1:0] lone_issue;
     wire [1:0] lone_insert;
     wire [7:0] lone_seq;
@@ -288,6 +304,8 @@ module rtmr_skp_coord #(
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : steer
             wire [4:0] fill = lane ? fill1 : fill0;
+            wire [4:0] partner_fill = lane ? fill0 : fill1;
+            wire       partner_empty = (partner_fill == 5'd0);
             wire [3:0] seq = seqs[4*lane +: 4];
             wire [6:0] own_since = since[7*lane +: 7];
             wire [6:0] partner_since = since[7*(1-lane) +: 7];
@@ -306,39 +324,42 @@ module rtmr_skp_coord #(
             // within three cycles, and it would then hold a queue entry
             // until it expires nine sets later.
             wire start = ~deskewed & ~steering & ~next_owed & ~later_owed & ~read[lane] & ~marker_in[lane]
-                         & (own_since == STEER_DELAY) & (partner_since == STEER_QUIET);
-            wire due = (start | (steering & read[lane])) & ~partner_marker & ~deskewed;
+                         & (((own_since == STEER_DELAY) & (partner_since == STEER_QUIET))
+                            | ((own_since >= STEER_DELAY) & stopped[1 - lane]))
+                         & partner_empty & ~stopped[lane];
+            wire due = (start | (steering & read[lane])) & ~partner_marker & partner_empty & ~deskewed;
 
-            // the fill once the actions already commanded are taken
+            // The fill once the action for the next set is taken. The action
+            // for the set after it is left out, because at high offsets it
+            // only makes up the drift until it lands.
             wire [5:0] projected = {1'b0, fill}
-                                   + {5'd0, next_owed & next_insert} - {5'd0, next_owed & ~next_insert}
-                                   + {5'd0, later_owed & later_insert} - {5'd0, later_owed & ~later_insert};
-            wire       low = (projected < {1'b0, STEER_LOW}) | projected[5];
-            wire       high = (projected > {1'b0, STEER_HIGH}) & ~projected[5];
+                                   + {5'd0, next_owed & next_insert} - {5'd0, next_owed & ~next_insert};
+            wire       low = (projected < {1'b0, HALF_FILL}) | projected[5];
+            wire       high = (projected > {1'b0, HALF_FILL}) & ~projected[5];
 
             assign lone_issue[lane] = due & (low | high);
             assign lone_insert[lane] = low;
             assign lone_seq[4*lane +: 4] = start ? seq + 4'd1 : seq + 4'd2;
 
             always @(posedge clk) begin
-                if (rst | ~x2 | deskewed) begin
+                if (rst | ~x2 | deskewed | stopped[lane] | restart[lane]) begin
                     steering <= 1'b0;
                 end else begin
-                    steering <= (steering | start) & ~partner_marker;
+                    steering <= (steering | start) & ~partner_marker & partner_empty;
                 end
             end
 
             // sets that may carry a lone action, the next one, the one after
             // it and the one last read
             always @(posedge clk) begin
-                if (rst | ~x2 | restart[lane]) begin
+                if (rst | ~x2 | restart[lane] | stopped[lane]) begin
                     next_owed <= 1'b0;
                     next_insert <= 1'b0;
                     later_owed <= 1'b0;
                     later_insert <= 1'b0;
                     acted <= 1'b0;
                 end else if (read[lane]) begin
-                    acted <= next_owed;
+                    acted <= next_owed & ~marker_in[lane];
                     next_owed <= later_owed;
                     next_insert <= later_insert;
                     later_owed <= lone_issue[lane];
@@ -350,10 +371,10 @@ module rtmr_skp_coord #(
             end
 
             // A marker of a set that may carry a lone action is not a
-            // candidate at the deskew, nor is the lane's next marker, because
-            // a 5 GT/s set that the lane deleted has no marker of its own and
-            // the marker behind it would stand a set early against the other
-            // lane.
+            // candidate at the deskew. A commanded set read without a marker
+            // is a 5 GT/s set that the lane deleted, and the marker behind it
+            // would stand a set early against the other lane, so it is
+            // refused as well. A 10 GT/s block keeps its marker.
             assign steered[lane] = steering | next_owed | later_owed | acted | flushed[lane];
         end
     endgenerate
@@ -369,7 +390,7 @@ module rtmr_skp_coord #(
             cmd_valid <= 2'b11;
             cmd_insert <= {2{want_insert}};
             cmd_seq0 <= target;
-            cmd_seq1 <= target - offset;
+            cmd_seq1 <= target - offset_now;
         end else begin
             cmd_valid <= lone_issue;
             cmd_insert <= lone_insert;
