@@ -6,7 +6,12 @@ had only the requirements and the plan and worked concrete cases through it.
 DR-1 to DR-11 come from the first review and SR-1 to SR-5 from the second.
 Each of them held for the plan as it then stood, and its fix is now in the
 specification. RT-1 was found in the RTL and is open. FP-8 to FP-11 were
-found by tracing the ``skew`` run's long receive reset after release 1.0. A serious finding
+found by tracing the ``skew`` run's long receive reset after release 1.0.
+FR-1 to FR-13 come from a review of the SKP steering that followed, made
+from the specification alone. Their review cases were run in a copy of the
+testbench with a check of every lane's ``rxq_fill`` in every cycle and of
+``FILL`` every 200 ns (the review case below), and they are not yet runs of
+the testbench. A serious finding
 loses or corrupts data, stops the link or misses a limit. Runs are those of
 the specification's Test plan.
 
@@ -323,3 +328,131 @@ the specification's Test plan.
        flushed joint command deleted no longer puts the start off by an
        interval.
      - ``skew`` run, long receive resets at both rates
+   * - FR-1
+     - 10 GT/s at the nominal SKP interval (40 blocks), host pair at
+       +5,600 ppm and connector pair at -5,600 ppm, rx lanes 1 and 2 reset
+       for 300 ns three times 12 us apart and then for 20 us. Every set from
+       the last joint action to the first joint action after the load went
+       without an action. Steering did not start in a short reset, the
+       markers of the running lane's commanded sets and of the set behind
+       each were refused, which put the load off by up to two sets, and the
+       first joint action landed three sets after the paired one. With one
+       action a set only 8% above the drift, the running rx lane 0 reached
+       21 words, rx lane 3 ran empty and tx lane 2 then sent a wrong block.
+       At 5 GT/s rx lane 0 reached 21 words.
+     - serious
+     - The load decides as a lagging read does, so the first joint action
+       lands two sets after the paired one. Only the marker behind a
+       commanded set read without a marker (a deleted 5 GT/s set) is
+       refused with it. Steering starts at the next set once the other
+       lane's words have stopped, and it ends when the other lane's buffer
+       starts to refill, so the returning lane's second set can pair. The
+       pair is steered on the sum of its fills (FR-2), and the running lane
+       on its own fill at ``D/2`` (FR-3). A single reset of either length
+       now keeps every fill within 7 to 17 words in every cycle at both
+       rates, and the whole case does so at 10 GT/s. At 5 GT/s the second
+       short reset took rx lane 0 to 18 words, which Known limitations
+       states.
+     - review case at both rates, ``skew`` run
+   * - FR-2
+     - After a receive reset with rx lane 0 at 17 words and rx lane 1
+       returning at 12, insertion for the lower fill below 10 and deletion
+       for the higher fill above 14 were 4 words apart and insertion won, so
+       the pair climbed while rx lane 0 stood above the band. In the FR-1
+       case at 5 GT/s the fills of the host pair differed by 7 words against
+       the bound of 6.
+     - serious
+     - The joint band is judged on the sum of the two fills, with an
+       insertion below ``D - 1`` and a deletion above ``D + 1``, so one fill
+       can no longer hold the other out of its band. The pair's fills now differ by
+       at most 3 words in the FR-1 case.
+     - review case at both rates, ``skew`` run (pair fill bounds)
+   * - FR-3
+     - A steered lane judged its band of 11 to 13 words on the fill projected
+       over both lone actions ahead. At 5,600 ppm these only make up the
+       drift until they land, so the lane stood at 9 to 10 words (draining)
+       through the 20 us reset at 10 GT/s, and at 6 words after it.
+     - minor
+     - Only the action for the lane's next set is projected, and the band is
+       ``D/2``. The running lane now stays within 7 to 12 words through the
+       long reset and after it.
+     - review case at 10 GT/s
+   * - FR-4
+     - A joint command can be decided on the fill of a lane whose receive
+       reset is asserted, until seven cycles after its words stop.
+     - minor
+     - Stated in SKP coordination. The fill view is not the buffer's content
+       in that window, and its actions reach only the running lane, one word
+       for each set that the lagging lane reads in it. The coordinator does
+       not see the receive reset, and a synchronizer for it would add a
+       crossing to the routed top.
+     - none
+   * - FR-5
+     - The Deskew section said both that the load clears no presence bits of
+       a held lane and that a change of a lane's ``d`` clears them.
+     - minor (documents)
+     - The second rule now applies to a running stream, and the held lane is
+       named as the exception.
+     - none needed
+   * - FR-6
+     - Nothing said what a steered lane does when its own receive reset
+       comes while its partner is still out.
+     - minor
+     - Steering and the lane's lone commands ahead are dropped when its own
+       words stop for seven cycles or its set count restarts, and steering
+       never starts for a lane whose words have stopped.
+     - none
+   * - FR-7
+     - A joint command that a receive reset left to one lane was not stated
+       as counting, or not, as a lone command ahead.
+     - minor
+     - Stated in SKP coordination: it counts neither for the start of
+       steering nor in the projection, so the starting fill can be one word
+       off. Its markers are refused as before.
+     - none
+   * - FR-8
+     - The last commanded set across a receive reset was not stated.
+     - minor
+     - Stated: it is dropped with the offset, and the command at the next
+       load names the set two after the later lane's paired set.
+     - ``skew`` run
+   * - FR-9
+     - The running lane's words from the returning lane's first word to the
+       load are not sent, and a second outage of the partner before the load
+       keeps it held.
+     - minor
+     - Stated in Deskew with its bound (72 cycles up to about four SKP
+       intervals), what the transmit lane sends while held, and that it
+       stays held through a second outage, since a release in mid-stream
+       would start its gearbox at no marker.
+     - ``skew`` run
+   * - FR-10
+     - With SKP blocks back to back at 10 GT/s and 25 cycles of skew, the
+       leading lane can be 6 to 8 sets ahead in a group of 7 or more blocks,
+       beyond the five that the lane's queue accepts.
+     - minor
+     - Open. The lagging lane then drops the command, and the set goes
+       without an action. Not changed in this round.
+     - none
+   * - FR-11
+     - A lane whose words stop for seven cycles is taken to have flushed its
+       queue.
+     - minor
+     - None needed. The lane flushes its queue whenever its read side stops
+       reading (Set numbering and commands), and words stop only when the
+       buffer runs empty or the read side is reset. The coordinator now
+       also drops its lone bookkeeping at that point (FR-6).
+     - none
+   * - FR-12
+     - A set read in the cycle that ends steering gets no decision.
+     - note
+     - Stated. Since steering now ends at the refill of the other lane, no
+       set after that point is meant to take a lone action, so that its
+       marker can pair.
+     - none
+   * - FR-13
+     - It was not stated that a refused marker still counts as a marker for
+       the 72-cycle count.
+     - note
+     - Stated in Deskew.
+     - none

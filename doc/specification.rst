@@ -680,6 +680,15 @@ later word than the partner's, which left the pair up to a data word apart
 (8.0 ns at 5 GT/s).
 
 While the pair is deskewed, markers that leave the two delay lines up to two
+The running lane's words from the returning lane's first word up to the
+paired marker are therefore not sent. That is at least 72 cycles, up to the
+first set on which both lanes can pair, which in the runs was the returning
+lane's second to fourth set. While held, its transmit lane marks its raw
+words invalid with zero data, as a gearbox that has run empty does. If the
+returning stream stops again before the load, the running lane stays held
+until the next load, so the pair sends no data for the whole second
+outage.
+
 cycles apart make a joint exit. The read credit of each lane places a word
 up to one cycle after its due time, so the arrival difference of one set
 varies over two cycles from set to set, and the pairing samples it on one
@@ -698,19 +707,25 @@ The old delays stay in force until the new measurement loads.
 While the pair measures, a marker that may carry a SKP action of its own
 lane only is never a candidate. The SKP coordinator marks these markers for
 each lane (see SKP coordination), and the deskew takes the mark as it is. A
-lane is marked for as long as it is steered on its own, while either of the
-two sets that it may still read with a lone command is ahead, and up to the
-marker of the first set after the last one that may carry such an action. A
-set that the lane deleted at 5 GT/s has no marker of its own, so the marker
-behind it would stand a set early against the other lane, and it is
-therefore refused too. The same marks cover a joint command that a receive
-reset has left to one lane (see SKP coordination). Refusing a candidate
+lane is marked for as long as it is steered on its own, and while either of
+the two sets that it may still read with a lone command is ahead. A set that
+the lane deleted at 5 GT/s has no marker of its own, so the marker behind it
+would stand a set early against the other lane, and it is therefore refused
+too. A 10 GT/s block keeps its marker, and every action lies after the
+marker of its own set, so the next marker already includes the action and
+is not refused. The same marks cover a joint command that a receive reset
+has left to one lane (see SKP coordination). Refusing a candidate
 never makes a wrong pair, and the argument for the candidate interval above
 holds with it.
 
-A change of a lane's ``d`` clears that lane's presence bits, and a reset
-clears them as well. The next ``d + 1`` reads, which address words written
-before, are therefore invalid and their parity is not checked.
+A change of a lane's ``d`` in a running stream clears that lane's presence
+bits, and a reset clears them as well. The next ``d + 1`` reads, which
+address words written before, are therefore invalid and their parity is not
+checked. A lane that is held at the load keeps its presence bits, as
+described above.
+
+A refused marker is still a marker for the count of 72 cycles, so a marker
+behind a refused one within 72 cycles is not a candidate either.
 
 Crossbar
 ~~~~~~~~
@@ -784,19 +799,25 @@ is deskewed without an offset learns it at the next joint exit with trusted
 counts. Without an offset no command is issued.
 
 A command is considered when the set number of the lagging lane of the pair
-moves. An insertion is wanted when the smaller fill of the pair is below
-``D/2 - 2``, and a deletion when the larger fill is above ``D/2 + 2``.
-Insertion wins when both hold. The command names the set two after the
-later of the two lanes' last sets, which neither lane has read, in each
-lane's own numbering, and both lanes receive it in the same cycle. A command
-is issued only for a later set than the last one commanded, so closely
-spaced sets never command one set twice. Where the set two after the later
-lane's last one is not later, the command names the set after the last one
-commanded, as long as the lagging lane then holds at most four commands, one
-for each entry of its queue. Every set that the lagging lane reads can
-therefore act. With one command for each group of close sets, the pair
-could not win back what it drifted while it had no offset, and a fill that
-stood near ``D/2 + 5`` stayed there. The leading lane must be at most
+moves, and in the cycle of the load, where the lagging lane has just read
+the paired set. An insertion is wanted when the sum of the two fills is
+below ``D - 1`` (23), and a deletion when it is above ``D + 1`` (25). After
+a receive reset the two fills can stand several words apart, and a band on
+each fill alone then wanted an insertion for the lower fill and a deletion
+for the higher one at once. At 5,600 ppm one action a set only just outruns
+the drift, so the sum settles at the edge of the band, which is therefore
+narrow. Without a dead band every set acts at low offsets, and a run of 5
+GT/s deletions can then empty a gearbox (see Gearbox). The command names the
+set two after the later of the two lanes' last sets, which neither lane has
+read, in each lane's own numbering, and both lanes receive it in the same
+cycle. A command is issued only for a later set than the last one commanded,
+so closely spaced sets never command one set twice. Where the set two after
+the later lane's last one is not later, the command names the set after the
+last one commanded, as long as the lagging lane then holds at most four
+commands, one for each entry of its queue. Every set that the lagging lane
+reads can therefore act. With one command for each group of close sets, the
+pair could not win back what it drifted while it had no offset, and a fill
+that stood near ``D/2 + 5`` stayed there. The leading lane must be at most
 five sets ahead of the lagging one, or the lagging lane drops the command
 (see Set numbering and commands). At the full range of 30 cycles and sets 18
 symbols (11.25 cycles) apart at 5 GT/s, it is at most three sets ahead.
@@ -805,19 +826,32 @@ While the pair measures and one lane has read no set for 72 cycles, the
 other lane is steered on its own. Each lane counts the cycles since it last
 read a set, up to 72. A 5 GT/s set that the lane deleted counts as read,
 although no marker enters its line, and a restart of the set count after a
-receive reset does not. Steering starts in the cycle in which the lane's
-own count reaches 32, with no lone command of that lane still ahead. That
-cycle decides for the lane's next set. From then on every set that the lane reads decides for the set after
-its next one, so every set can take an action, as in x1. A command for the
-next set would arrive too late where a 10 GT/s deletion brings the following
-SKP block within three cycles, and it would then hold a queue entry until it
-expires. An insertion is wanted below ``D/2 - 1`` (11) and a deletion above
-``D/2 + 1`` (13), judged on the fill as it will stand once the lone actions
-already commanded are taken. The command names the set in the lane's own
-numbering, and only that lane receives it. The band is narrower than in x1
-because the returning lane starts at ``D/2``. Steering ends in the cycle in
-which a marker of the other lane enters its line, and that cycle takes no
-decision. It also ends when the pair is deskewed or x2 ends.
+receive reset does not. Steering also needs the other lane's buffer to read
+empty, and it never starts for a lane whose own words have stopped. It
+starts in the cycle in which the lane's own count reaches 32 with the other
+lane's count at 72, or in any later cycle before the lane's next set once
+the other lane's words have stopped for seven cycles, with no lone command
+of that lane still ahead. The second form lets a short receive reset, whose
+stream is out for less than an interval, steer the running lane at its next
+set. The start decides for the lane's next set. From then on every set that
+the lane reads decides for the set after its next one, so every set can take
+an action, as in x1. A command for the next set would arrive too late where
+a 10 GT/s deletion brings the following SKP block within three cycles, and
+it would then hold a queue entry until it expires. An insertion is wanted
+below ``D/2`` (12) and a deletion above ``D/2``, judged on the fill as it
+will stand once the lone action already commanded for the lane's next set is
+taken. The action for the set after it is left out, because at high offsets
+it only makes up the drift until it lands, and with it the lane stood two
+words from ``D/2``. The command names the set in the lane's own numbering,
+and only that lane receives it. The band is narrower than in x1 because the
+returning lane starts at ``D/2``. Steering ends in the cycle in which the
+other lane's buffer no longer reads empty, which is the refill of its
+returning stream, or in which a marker of the other lane enters its line.
+That cycle and the rest of the measurement take no lone decision, so the
+markers of the next sets can pair. Steering also ends when the pair is
+deskewed, when x2 ends, when the lane's own words stop for seven cycles and
+when its set count restarts. The last two also drop the lane's lone commands
+still ahead, since its queue was flushed.
 
 .. list-table:: Lone steering of a running lane
    :header-rows: 1
@@ -825,7 +859,7 @@ decision. It also ends when the pair is deskewed or x2 ends.
    * - event
      - set commanded
      - markers refused at the deskew
-   * - start, 32 cycles after the lane's last set
+   * - start, 32 cycles or more after the lane's last set
      - next set
      - every marker from here on
    * - a set read while steered
@@ -834,7 +868,7 @@ decision. It also ends when the pair is deskewed or x2 ends.
    * - steering ends after set ``n`` was read
      - none
      - that of each commanded set among ``n + 1`` and ``n + 2``, and that of
-       the set behind it
+       the set behind a commanded set that was read without a marker
 
 A lone action must never reach a set at or after the set on which the pair
 loads, or the lanes would leave the delay lines a SKP action apart. A
@@ -842,13 +876,15 @@ pairing on a marker loads within 30 cycles of it, so at the start any
 pairing on the lane's last marker is already visible as deskewed, and
 steering does not start. From the start on, every marker of the lane is
 refused until steering ends. The last set read while steered, ``n``, may
-command set ``n + 2``, and no later set is commanded. The marker of a
-commanded set is refused because it may carry the action, and that of the
-set behind it because the commanded set may have been deleted. Any pairing
-therefore uses a set of that lane that comes after the end of steering and
-at least two sets after the last one commanded, so it is read after every
-lone action. A command that reaches the lane after its set was read names
-a set already passed and is dropped without effect nine sets later.
+command set ``n + 2``, and no later set is commanded. While either of these
+is ahead, every marker of the lane is refused as well. The marker of a
+commanded set is refused because it may carry the action. The set behind it
+is refused too only where the commanded set was read without a marker, a 5
+GT/s set that the lane deleted. Any pairing therefore uses a set of that
+lane that comes after the end of steering and after the last one commanded,
+so it is read after every lone action. A command that reaches the lane after
+its set was read names a set already passed and is dropped without effect
+nine sets later.
 
 A receive reset flushes the command queue of its own lane only. A joint
 command that the reset lane had not yet taken then acts on the other lane
@@ -857,24 +893,46 @@ that lane could become a candidate and pair one set off. The coordinator
 therefore treats such a command as a lone one. When the offset is dropped
 because the pair is no longer deskewed or a set count restarted, while the
 lagging lane has not yet read the last commanded set, each lane whose
-stream still runs refuses its markers up to and including that of the set
-after the commanded one. A lane whose set count restarted, or whose words
+stream still runs refuses its markers up to and including that of the
+commanded set, and that of the set after it where the commanded set was
+read without a marker. A lane whose set count restarted, or whose words
 have stopped for seven cycles, has flushed its queue and refuses nothing on
-this account.
+this account. The coordinator counts such a command neither as a lone
+command ahead, which would delay the start of steering, nor in the lone
+projection, so the fill that steering starts from can be one word off.
+
+A receive reset returns the lane's write pointer to its initial value, so
+the read side's view of the fill (``rxq_fill``) is not the content of the
+buffer from then until the lane's words stop, and the pair stays deskewed
+until seven cycles after that. Joint decisions in that window are judged on
+that view. Their actions reach only the running lane, one word for each set
+that the lagging lane reads in the window. The offset and the last commanded
+set are dropped when the pair is no longer deskewed, and a command at the
+next load starts afresh from the set two after the later lane's paired set.
 
 Steering cannot start while both lanes run. With sets at the nominal
-interval each count reaches 72 between sets, but the start is judged only 32
-cycles after the lane's own last set. Within the accepted skew the other
-lane's marker of the same set is then at most 62 cycles old, short of 72.
-A returning lane whose stream starts within a group of close sets ends
-steering with its first marker, whichever set of the group it is.
+interval each count reaches 72 between sets, but the first form of the start
+is judged only 32 cycles after the lane's own last set. Within the accepted
+skew the other lane's marker of the same set is then at most 62 cycles old,
+short of 72. The second form needs the other lane's words to have stopped.
+A returning lane ends steering when its buffer starts to refill, before its
+first marker, whichever set of a group that is.
 
 At 5,600 ppm one SKP action per set about balances the drift at 10 GT/s (a
-word against about 0.9 words per 40 blocks). Where sets come in groups, as
+word against about 0.92 words per 40 blocks), and at 5 GT/s at the nominal
+interval the margin is as small. A pair at the nominal interval therefore
+holds its fills but wins back less than 0.1 word a set, and every set
+without an action moves it by most of a word. Where sets come in groups, as
 with a deferred set behind each one, every set of the group can act, and
-steering returns a running lane to the band. The lanes of a pair receive
-from one partner, so their drift is common and joint commands never change
-the difference of their fills.
+steering returns a running lane to the band.
+
+After a receive reset neither the paired set nor the set after it carries an
+action, and the returning lane takes none from its first set until two sets
+after the paired one. With the lone decisions stopped at the refill, the
+paired set is the first candidate of the returning lane that no lone command
+of the running lane covers, usually its second or third set. The lanes of a
+pair receive from one partner, so their drift is common and joint commands
+never change the difference of their fills.
 
 Once the pair is deskewed, the words of one set leave the two delay lines
 within two cycles of each other, which is the rounding of the read credit in
@@ -891,11 +949,12 @@ not yet reached (one word), by the words that one lane has written and the
 other not yet, and by a deletion that reads two words in one cycle. After
 training both lanes start at ``D/2`` and differ by at most one word at the
 load. After a receive reset the returning lane starts at ``D/2``, while the
-other stands where joint and lone commands left it. The joint band acts on
-the set two after the later lane's last one, so at 5,600 ppm a fill climbs
-about two words past ``D/2 + 2`` before its deletion lands (16), and the
-``rxq_fill`` view of the other lane can read one more (17). The difference at
-the load is then up to 5 words, and one more while a joint action has
+other stands where joint and lone commands left it. The pair is steered on
+the sum of its fills, and a joint action lands two sets after its decision,
+so at 5,600 ppm the ``rxq_fill`` view of each lane reads up to about 4 words
+from ``D/2`` (8 to 16 in the runs). The returning lane drifts from ``D/2``
+until its first action two sets after the paired one. The difference at the
+load is then up to 5 words, and one more while a joint action has
 reached one lane only. A change of the lane-to-lane skew at the receive pins
 while the pair runs moves the difference by the change in words, and
 nothing reduces it while the pair stays deskewed.
@@ -1663,7 +1722,15 @@ transmit lanes of the pair therefore stay idle for as long as the pair
 stays unpaired (see Deskew), where before only the returning lane was
 idle.
 
-A joint command that follows another one for the next set is judged on the
-fill as it stands, without the commands still queued. With up to four
-commands queued, a pair can pass ``D/2 + 2`` by up to four words on its way
-back before the commands stop.
+A joint decision is judged on the fills as they stand, without the commands
+still queued, so the pair overshoots by the commands in flight, two at the
+nominal SKP interval and up to four in groups of close sets.
+
+At the nominal SKP interval and 5,600 ppm one action a set outruns the drift
+by less than 0.1 word, so a pair wins back almost nothing of what it drifts
+in the sets that carry no action after a receive reset, and what one reset
+leaves, the next one adds to. A single short or long receive reset keeps
+each fill within 7 to 17 words at both rates, and three short resets 15 us
+apart and a long one do so at 10 GT/s. At 5 GT/s the second of the short
+resets took the running lane to 18 words, where it stayed. An action of one
+word a set is set by the lane's elastic buffer.
