@@ -189,6 +189,16 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 45,190 cells flat (release RTL 45,038)
      - ``steering_fix.rst``
+   * - second round of the steering, answering the review (sum band, load decision, steering at the partner's stop and refill)
+     - both
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - not synthesized
+     - ``steering_fix.rst``
    * - views from flat timing, parasitics joined at the lanes' pins
      - top
      - GDS, ``35ef9e5``

@@ -185,3 +185,112 @@ synth-rtmr`` was not run. The synthesis figure above comes from the
 synthesis tool run by hand on the whole RTL. The bench
 author's runs for each fault were not yet merged, so each fault is covered
 only by the ``skew`` run.
+
+Second round
+------------
+
+A review of the rule from the specification alone found that a receive
+reset at the nominal SKP interval (40 blocks at 10 GT/s, 340 symbols at
+5 GT/s) and 5,600 ppm leaves both fills outside 7 to 17 words (FR-1), and
+that the joint band cannot hold a fill difference of 5 words (FR-2). A copy
+of the testbench ran the review case in the project's simulator: host pair
+at +5,600 ppm and connector pair at -5,600 ppm, 3 cycles of skew, rx lanes
+1 and 2 reset together for 300 ns three times 12 us apart and then for
+20 us, with every lane's ``rxq_fill`` checked in every cycle and ``FILL``
+every 200 ns once the lane is back at half fill. Both findings held on the
+first round's RTL::
+
+    FAIL 4205.200 ns: BAND rx lane 3 at 6 words, expected 7 to 17 (fills 16 15 7 6)
+    FAIL 51716.800 ns: tx lane 2 (from rx lane 0): block 3935 expected kind 0, got kind 10 (n 0): ...
+    FAIL 55110.080 ns: FILL 03090d14: rx lanes 0 and 1 differ by 7 words, bound 6 after a receive reset of one lane
+
+At the nominal interval one action a set outruns the drift by less than
+0.1 word, so every set without an action after a reset stays in the fill.
+The traces showed four to six such sets in each pair. In a short reset the
+running lane was never steered, because its partner's stream was out for
+less than the 72 cycles that the start waited for. The markers of its
+commanded sets and of the set behind each were refused, which put the load
+off by up to two sets. The first joint action landed three sets after the
+paired one, and the returning lane had none from its first set until then.
+The joint band on the smaller and the larger fill also wanted both actions
+at once when the fills stood 5 words apart, and insertion won.
+
+The fix keeps the rule's structure and removes those sets. The load decides
+as a lagging read does, so the first joint action lands two sets after the
+paired one. Only the marker behind a commanded set that was read without
+a marker, a deleted 5 GT/s set, is refused with it. Steering starts at the
+running lane's next set once its partner's words have stopped, and it ends
+when the partner's buffer starts to refill, so the returning lane's second
+set can pair. The pair is steered on the sum of its fills (23 to 25 words),
+and the running lane on its own fill at 12 words projected over the action
+for its next set only. Steering and its bookkeeping are also dropped when
+the steered lane's own words stop (FR-6).
+
+Two intermediate versions failed the sign-off bench check in its
+``deskew`` run and were dropped. The sum band with no dead band at all
+made every set act at low offsets, and at 5 GT/s the run of deletions
+emptied the connector pair's gearbox after the reset of rx lane 1
+(``build/so_8``)::
+
+    fail run/test=deskew: BENCH FAIL: 4 failed checks, first: tx lane 1: gap in the transmit stream
+
+A first version with a band of 23 to 25 but without the steering changes
+paired the connector pair a word off after the skew change on rx lane 3 at
+5 GT/s (``build/so_6``, 8.4 ns at the pins). The same run in the project's
+simulator also failed on the first round's RTL with only its band replaced
+by a sum band without a dead band, so the pairing of a running pair after a
+skew change depends on the action history. It is listed below.
+
+.. list-table:: Review case, lowest and highest ``rxq_fill`` of rx lanes 0 to 3 in any cycle
+   :header-rows: 1
+
+   * - RTL
+     - 10 GT/s
+     - 5 GT/s
+     - pair fill difference (``FILL``)
+   * - first round
+     - 13-21, 12-20, 5-13, 0-13 (stopped after 70 failed checks)
+     - 12-21, 11-17, 7-13, 2-11
+     - 7 words
+   * - sum band, load decision, narrower refusal
+     - 12-18, 12-18, 7-13, 5-12
+     - 12-18, 11-15, 8-13, 6-12
+     -
+   * - with the steering start and end
+     - 11-17, 12-17, 8-13, 6-12
+     - 12-18, 11-15, 9-13, 6-11
+     -
+   * - final
+     - 11-16, 12-17, 8-13, 7-12
+     - 12-18, 11-15, 9-13, 8-12
+     - 3 words (10 GT/s), 5 words (5 GT/s)
+   * - final, one short and the long reset (10 GT/s), the long reset alone (5 GT/s)
+     - 11-16, 12-17, 8-13, 8-12
+     - 12-16, 11-15, 9-12, 8-12
+     - 2 words
+
+With the final RTL the 10 GT/s case passes in every cycle. At 5 GT/s the
+second short reset took the running rx lane 0 to 18 words, which the
+earlier resets had left at 17, and it stayed there through the long reset::
+
+    FAIL 58514.880 ns: SAMPLED FILL 0a0b0e12: rx lane 0 at 18 words, expected 7 to 17
+
+The sign-off bench check on the committed coordinator passed every run of
+the lane (``build/so_13``), ``skew`` included, and of the top
+(``build/so_14``)::
+
+    PASS  bench        16 of 16 items passed, 204 s
+    PASS  bench        19 of 19 items passed, 176 s
+
+Still open after the second round:
+
+* FR-1 at 5 GT/s with short resets about 15 us apart, one word over the
+  band, as above. A single reset of either length passes at both rates.
+* A running pair that measures again after a skew change restarts only the
+  lane whose delay changed, so its alignment at the pins depends on the
+  other lane's gearbox level, which the action history sets. The ``deskew``
+  run passes with the final RTL in both simulators.
+* FR-4 and FR-10 are stated but not changed.
+* The review case is a copy of the testbench in the build folder. It is
+  not a run of the testbench yet, and coverage, mutants, gate-level
+  simulation and equivalence were not run on this change.
