@@ -328,7 +328,7 @@ CHECK_RTMR_NETLIST ?= $(ECO_RESULTS)/6_final.v
 check_rtmr_spef = $(ECO_RESULTS)/6_final.spef
 endif
 CHECK_RTL = $(ECO_RTL) rtl/rtmr_lane.v
-CHECK_RTMR_SYNTH := $(ECO)/synth/rtmr.v
+CHECK_RTMR_SYNTH = $(ECO)/synth/rtmr.v
 CHECKS := build/checks_1_1
 else ifeq ($(CHECK_RELEASE),1.0)
 CHECK_RTL = $(RTL)

@@ -1,6 +1,8 @@
-Release 1.1's RTL change: lone steering of a running lane at every set, the pair offset taken at the load,
-joint commands at every set of the lagging lane, markers of a flushed joint command refused at the deskew,
-and the running lane held with its returning partner until the load (review rows FP-8 to FP-11).
+Release 1.1's RTL change of the SKP coordinators and the deskew: a running lane steered at every set it reads,
+the pair steered on the sum of its fills with the first joint decision at the load, markers of commanded sets
+refused (and the marker behind a set that lost its own), markers of a joint command that a receive reset left to
+one lane refused, and the running lane held with its returning partner until the load (review rows FP-8 to FP-11
+and FR-1 to FR-13).
 
 diff --git a/rtl/rtmr.v b/rtl/rtmr.v
 index 2b09ebf..9e47d1b 100644
@@ -237,7 +239,7 @@ index 9fe5155..0e997a2 100644
      assign delay1 = delays[9:5];
      assign deskewed = (state == HOLD);
 diff --git a/rtl/rtmr_skp_coord.v b/rtl/rtmr_skp_coord.v
-index 18368c1..a4f963b 100644
+index 18368c1..a24f343 100644
 --- a/rtl/rtmr_skp_coord.v
 +++ b/rtl/rtmr_skp_coord.v
 @@ -7,6 +7,9 @@ module rtmr_skp_coord #(
@@ -250,7 +252,7 @@ index 18368c1..a4f963b 100644
      input      [3:0] seq0,
      input      [3:0] seq1,
      input      [4:0] fill0,
-@@ -14,7 +17,8 @@ module rtmr_skp_coord #(
+@@ -14,15 +17,14 @@ module rtmr_skp_coord #(
      output reg [1:0] cmd_valid,
      output reg [1:0] cmd_insert,
      output reg [3:0] cmd_seq0,
@@ -259,8 +261,18 @@ index 18368c1..a4f963b 100644
 +    output     [1:0] steered
  );
  
-     localparam [4:0] FILL_LOW = ELASTIC_DEPTH / 2 - 2;
-@@ -43,13 +47,13 @@ module rtmr_skp_coord #(
+-    localparam [4:0] FILL_LOW = ELASTIC_DEPTH / 2 - 2;
+-    localparam [4:0] FILL_HIGH = ELASTIC_DEPTH / 2 + 2;
++    localparam [4:0] HALF_FILL = ELASTIC_DEPTH / 2;
++    localparam [5:0] HALF_SUM = ELASTIC_DEPTH;
+     localparam [6:0] STEER_DELAY = 7'd32;
+     localparam [6:0] STEER_QUIET = 7'd72;
+-    localparam [4:0] STEER_LOW = ELASTIC_DEPTH / 2 - 1;
+-    localparam [4:0] STEER_HIGH = ELASTIC_DEPTH / 2 + 1;
+ 
+     // sets read
+     reg  [3:0] seq0_previous;
+@@ -43,13 +45,13 @@ module rtmr_skp_coord #(
  
      // a set number that moves by other than one means the lane restarted its
      // count after a receive reset, so the offset is dropped at once
@@ -276,7 +288,7 @@ index 18368c1..a4f963b 100644
  
      genvar lane;
      generate
-@@ -102,14 +106,14 @@ module rtmr_skp_coord #(
+@@ -102,14 +104,14 @@ module rtmr_skp_coord #(
              assign leaving[4*lane +: 4] = seqs[4*lane +: 4] + 4'd1 - held[3:0] - {3'd0, entering};
              assign trusted[lane] = counted;
  
@@ -294,7 +306,7 @@ index 18368c1..a4f963b 100644
                      idle <= 7'd0;
                  end else if (idle != STEER_QUIET) begin
                      idle <= idle + 7'd1;
-@@ -157,8 +161,37 @@ module rtmr_skp_coord #(
+@@ -157,8 +159,37 @@ module rtmr_skp_coord #(
      wire [3:0] exit_set1 = late0 ? unmatched_set1 : leaving[7:4];
      wire [3:0] measured = exit_set0 - exit_set1;
  
@@ -307,7 +319,8 @@ index 18368c1..a4f963b 100644
 +    wire [3:0] paired_set0 = candidate[0] ? seq0 : candidate_set0;
 +    wire [3:0] paired_set1 = candidate[1] ? seq1 : candidate_set1;
 +
-+    always @(posedge clk) begin
+     always @(posedge clk) begin
+-        if (rst | ~x2 | ~deskewed | jump) begin
 +        if (rst | ~x2) begin
 +            candidate_set0 <= 4'd0;
 +            candidate_set1 <= 4'd0;
@@ -321,8 +334,7 @@ index 18368c1..a4f963b 100644
 +        end
 +    end
 +
-     always @(posedge clk) begin
--        if (rst | ~x2 | ~deskewed | jump) begin
++    always @(posedge clk) begin
 +        if (rst | ~x2 | jump) begin
 +            offset_known <= 1'b0;
 +            offset <= 4'd0;
@@ -333,18 +345,42 @@ index 18368c1..a4f963b 100644
              offset_known <= 1'b0;
              offset <= 4'd0;
          end else if (joint_exit & ~offset_known) begin
-@@ -177,7 +210,7 @@ module rtmr_skp_coord #(
-     wire       lagging_read = (read[1] & lane0_leads) | (read[0] & lane1_leads);
+@@ -169,57 +200,184 @@ module rtmr_skp_coord #(
+         end
+     end
+ 
++    // the load decides as a lagging read does, so the first joint action
++    // can land two sets after the paired one
++    wire [3:0] offset_now = load ? paired_set0 - paired_set1 : offset;
++    wire       known_now = offset_known | load;
++
+     // lagging lane and target, in lane 0 numbering
+-    wire [3:0] seq1_common = seq1 + offset;
++    wire [3:0] seq1_common = seq1 + offset_now;
+     wire [3:0] gap = seq0 - seq1_common;
+     wire       lane0_leads = ~gap[3];
+     wire       lane1_leads = gap[3] | (gap == 4'd0);
+-    wire       lagging_read = (read[1] & lane0_leads) | (read[0] & lane1_leads);
++    wire       lagging_read = (read[1] & lane0_leads) | (read[0] & lane1_leads) | load;
      wire [3:0] lead = lane0_leads ? seq0 : seq1_common;
      wire [3:0] lag = lane0_leads ? seq1_common : seq0;
 -    wire [3:0] target = lead + 4'd2;
 +    wire [3:0] first_target = lead + 4'd2;
  
-     // fill band
-     wire [4:0] fill_low = (fill0 < fill1) ? fill0 : fill1;
-@@ -185,15 +218,20 @@ module rtmr_skp_coord #(
-     wire       want_insert = (fill_low < FILL_LOW);
-     wire       want_delete = (fill_high > FILL_HIGH);
+-    // fill band
+-    wire [4:0] fill_low = (fill0 < fill1) ? fill0 : fill1;
+-    wire [4:0] fill_high = (fill0 < fill1) ? fill1 : fill0;
+-    wire       want_insert = (fill_low < FILL_LOW);
+-    wire       want_delete = (fill_high > FILL_HIGH);
++    // The pair is steered on the sum of its fills. After a receive reset
++    // the two fills can stand 5 words apart, where a band on each fill alone
++    // wanted an insertion and a deletion at once. At 5,600 ppm one action a
++    // set only just outruns the drift, so the sum settles at the edge of the
++    // band, and the band is kept to a sum of 23 to 25 words. Without a dead
++    // band the 5 GT/s deletions at low offsets emptied a gearbox.
++    wire [5:0] fill_sum = {1'b0, fill0} + {1'b0, fill1};
++    wire       want_insert = (fill_sum < HALF_SUM - 6'd1);
++    wire       want_delete = (fill_sum > HALF_SUM + 6'd1);
  
 -    // closely spaced sets can give the same target twice before the lagging
 -    // lane reaches it. The last target is kept until then and a command is
@@ -364,14 +400,32 @@ index 18368c1..a4f963b 100644
 +    wire [3:0] next_target = pending_target + 4'd1;
 +    wire [3:0] queued = next_target - lag;
 +    wire [3:0] target = later_target ? first_target : next_target;
-+    wire       issue = offset_known & ~jump & lagging_read & (want_insert | want_delete) & (later_target | (queued <= 4'd4));
++    wire       issue = known_now & ~jump & lagging_read & (want_insert | want_delete) & (later_target | (queued <= 4'd4));
  
      always @(posedge clk) begin
-         if (rst | ~x2 | ~offset_known) begin
-@@ -207,19 +245,118 @@ module rtmr_skp_coord #(
+-        if (rst | ~x2 | ~offset_known) begin
++        if (rst | ~x2) begin
+             pending <= 1'b0;
+             pending_target <= 4'd0;
+         end else if (issue) begin
+             pending <= 1'b1;
+             pending_target <= target;
++        end else if (~offset_known) begin
++            pending <= 1'b0;
++            pending_target <= 4'd0;
+         end else if (reached) begin
+             pending <= 1'b0;
          end
      end
  
+-    // While the pair measures and the other lane has sent no marker for 72
+-    // cycles, a running lane is steered on its own towards half fill, where
+-    // a returning lane starts. A decision comes 32 cycles after the
+-    // lane's last marker, when any pairing on that marker has loaded, and
+-    // names the lane's next set. The deskew takes the same decisions and
+-    // never pairs on that next marker.
+-    wire [1:0] steer_low = {fill1 < STEER_LOW, fill0 < STEER_LOW};
+-    wire [1:0] steer_high = {fill1 > STEER_HIGH, fill0 > STEER_HIGH};
 +    // A receive reset flushes the queue of its own lane only, so a joint
 +    // command may act on the other lane alone. A lane whose stream has stopped
 +    // has flushed its queue and owes nothing. When the pair or its offset is
@@ -380,7 +434,9 @@ index 18368c1..a4f963b 100644
 +    wire       lost = offset_known & pending & (~deskewed | jump);
 +    wire [7:0] lost_target = {pending_target - offset, pending_target};
 +    wire [1:0] flushed;
-+
+ 
+-    assign steer_due[0] = ~deskewed & (since[6:0] == STEER_DELAY) & ~marker_in[0] & (since[13:7] == STEER_QUIET);
+-    assign steer_due[1] = ~deskewed & (since[13:7] == STEER_DELAY) & ~marker_in[1] & (since[6:0] == STEER_QUIET);
 +    generate
 +        for (lane = 0; lane < 2; lane = lane + 1) begin : flush
 +            wire [3:0] distance = lost_target[4*lane +: 4] - seqs[4*lane +: 4];
@@ -394,27 +450,27 @@ index 18368c1..a4f963b 100644
 +                end else if (lost & ~distance[3]) begin
 +                    owed <= 1'b1;
 +                    owed_set <= lost_target[4*lane +: 4];
++                end else if (read[lane] & (seqs[4*lane +: 4] == owed_set) & marker_in[lane]) begin
++                    // the set kept its marker, so the next one is not refused
++                    owed <= 1'b0;
 +                end else if (read[lane] & (seqs[4*lane +: 4] == owed_set + 4'd1)) begin
 +                    owed <= 1'b0;
 +                end
 +            end
-+
+ 
+-    wire [1:0] steer_issue = steer_due & (steer_low | steer_high);
 +            assign flushed[lane] = owed;
 +        end
 +    endgenerate
 +
-     // While the pair measures and the other lane has sent no marker for 72
--    // cycles, a running lane is steered on its own towards half fill, where
--    // a returning lane starts. A decision comes 32 cycles after the
--    // lane's last marker, when any pairing on that marker has loaded, and
--    // names the lane's next set. The deskew takes the same decisions and
--    // never pairs on that next marker.
--    wire [1:0] steer_low = {fill1 < STEER_LOW, fill0 < STEER_LOW};
--    wire [1:0] steer_high = {fill1 > STEER_HIGH, fill0 > STEER_HIGH};
-+    // cycles, a running lane follows its own band towards half fill, where a
-+    // returning lane starts. Steering starts 32 cycles after the lane's last
-+    // marker, when any pairing on that marker has loaded, and it ends when a
-+    // marker of the other lane enters its line.
++    // While the pair measures and the other lane is out, a running lane
++    // follows its own fill towards half fill, where a returning lane starts.
++    // The other lane is out once it has sent no marker for 72 cycles or its
++    // words have stopped, and while its buffer reads empty. Steering starts
++    // at least 32 cycles after the lane's last marker, when any pairing on
++    // that marker has loaded. It ends when the other lane's buffer starts to
++    // refill or one of its markers enters its line, so that the lane's next
++    // markers can pair.
 +    wire [1:0] lone_issue;
 +    wire [1:0] lone_insert;
 +    wire [7:0] lone_seq;
@@ -422,6 +478,8 @@ index 18368c1..a4f963b 100644
 +    generate
 +        for (lane = 0; lane < 2; lane = lane + 1) begin : steer
 +            wire [4:0] fill = lane ? fill1 : fill0;
++            wire [4:0] partner_fill = lane ? fill0 : fill1;
++            wire       partner_empty = (partner_fill == 5'd0);
 +            wire [3:0] seq = seqs[4*lane +: 4];
 +            wire [6:0] own_since = since[7*lane +: 7];
 +            wire [6:0] partner_since = since[7*(1-lane) +: 7];
@@ -440,41 +498,42 @@ index 18368c1..a4f963b 100644
 +            // within three cycles, and it would then hold a queue entry
 +            // until it expires nine sets later.
 +            wire start = ~deskewed & ~steering & ~next_owed & ~later_owed & ~read[lane] & ~marker_in[lane]
-+                         & (own_since == STEER_DELAY) & (partner_since == STEER_QUIET);
-+            wire due = (start | (steering & read[lane])) & ~partner_marker & ~deskewed;
++                         & (((own_since == STEER_DELAY) & (partner_since == STEER_QUIET))
++                            | ((own_since >= STEER_DELAY) & stopped[1 - lane]))
++                         & partner_empty & ~stopped[lane];
++            wire due = (start | (steering & read[lane])) & ~partner_marker & partner_empty & ~deskewed;
 +
-+            // the fill once the actions already commanded are taken
++            // The fill once the action for the next set is taken. The action
++            // for the set after it is left out, because at high offsets it
++            // only makes up the drift until it lands.
 +            wire [5:0] projected = {1'b0, fill}
-+                                   + {5'd0, next_owed & next_insert} - {5'd0, next_owed & ~next_insert}
-+                                   + {5'd0, later_owed & later_insert} - {5'd0, later_owed & ~later_insert};
-+            wire       low = (projected < {1'b0, STEER_LOW}) | projected[5];
-+            wire       high = (projected > {1'b0, STEER_HIGH}) & ~projected[5];
++                                   + {5'd0, next_owed & next_insert} - {5'd0, next_owed & ~next_insert};
++            wire       low = (projected < {1'b0, HALF_FILL}) | projected[5];
++            wire       high = (projected > {1'b0, HALF_FILL}) & ~projected[5];
 +
 +            assign lone_issue[lane] = due & (low | high);
 +            assign lone_insert[lane] = low;
 +            assign lone_seq[4*lane +: 4] = start ? seq + 4'd1 : seq + 4'd2;
 +
 +            always @(posedge clk) begin
-+                if (rst | ~x2 | deskewed) begin
++                if (rst | ~x2 | deskewed | stopped[lane] | restart[lane]) begin
 +                    steering <= 1'b0;
 +                end else begin
-+                    steering <= (steering | start) & ~partner_marker;
++                    steering <= (steering | start) & ~partner_marker & partner_empty;
 +                end
 +            end
- 
--    assign steer_due[0] = ~deskewed & (since[6:0] == STEER_DELAY) & ~marker_in[0] & (since[13:7] == STEER_QUIET);
--    assign steer_due[1] = ~deskewed & (since[13:7] == STEER_DELAY) & ~marker_in[1] & (since[6:0] == STEER_QUIET);
++
 +            // sets that may carry a lone action, the next one, the one after
 +            // it and the one last read
 +            always @(posedge clk) begin
-+                if (rst | ~x2 | restart[lane]) begin
++                if (rst | ~x2 | restart[lane] | stopped[lane]) begin
 +                    next_owed <= 1'b0;
 +                    next_insert <= 1'b0;
 +                    later_owed <= 1'b0;
 +                    later_insert <= 1'b0;
 +                    acted <= 1'b0;
 +                end else if (read[lane]) begin
-+                    acted <= next_owed;
++                    acted <= next_owed & ~marker_in[lane];
 +                    next_owed <= later_owed;
 +                    next_insert <= later_insert;
 +                    later_owed <= lone_issue[lane];
@@ -484,22 +543,24 @@ index 18368c1..a4f963b 100644
 +                    next_insert <= lone_insert[lane];
 +                end
 +            end
- 
--    wire [1:0] steer_issue = steer_due & (steer_low | steer_high);
++
 +            // A marker of a set that may carry a lone action is not a
-+            // candidate at the deskew, nor is the lane's next marker, because
-+            // a 5 GT/s set that the lane deleted has no marker of its own and
-+            // the marker behind it would stand a set early against the other
-+            // lane.
++            // candidate at the deskew. A commanded set read without a marker
++            // is a 5 GT/s set that the lane deleted, and the marker behind it
++            // would stand a set early against the other lane, so it is
++            // refused as well. A 10 GT/s block keeps its marker.
 +            assign steered[lane] = steering | next_owed | later_owed | acted | flushed[lane];
 +        end
 +    endgenerate
  
      // commands, in each lane's own numbering
      always @(posedge clk) begin
-@@ -234,10 +371,10 @@ module rtmr_skp_coord #(
+@@ -232,12 +390,12 @@ module rtmr_skp_coord #(
+             cmd_valid <= 2'b11;
+             cmd_insert <= {2{want_insert}};
              cmd_seq0 <= target;
-             cmd_seq1 <= target - offset;
+-            cmd_seq1 <= target - offset;
++            cmd_seq1 <= target - offset_now;
          end else begin
 -            cmd_valid <= steer_issue;
 -            cmd_insert <= steer_low;
