@@ -75,11 +75,11 @@
       "+test=skew",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=u3",
+      "+test=u3,joint_flush,relearn_fill",
       "+test=deskew",
       "+test=registers,elastic_counts",
-      "+test=polling_glitch,allow_10g",
-      "+test=warm_reset"
+      "+test=polling_glitch,allow_10g,warm_reset",
+      "+test=load_stream"
     ],
     "timescale": "1ns/1fs"
   },
