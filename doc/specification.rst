@@ -1703,9 +1703,40 @@ with a fatal error, so the simulator's exit code shows the failure as well.
      - FP-4, FP-4b
      -
 
-The sign-off runs ``registers`` with ``elastic_counts``, and
-``polling_glitch`` with ``allow_10g``, each pair in one simulation, so that
-the bench keeps to twelve runs.
+   * - ``joint_flush``
+     - the ``skew`` run's 5 GT/s conditions, with a deferred set 18 symbols
+       behind every set. After training, rx lane 1 is reset at symbol 60, 90,
+       100 or 120 of its SKP interval, one trial each, while joint commands
+       are in flight
+     - no SKP action on a set 18 symbols behind a set that the running lane
+       carried and its partner did not take, since only a joint command
+       reaches such a set, and the pair following again with common sets
+       within the pin skew bound
+     - FP-9
+     -
+   * - ``load_stream``
+     - the ``skew`` run's 5 GT/s conditions, a short receive reset of the
+       later lane of a pair, so that the pair pairs again with a new delay
+     - the running lane's transmit lane checked word by word through its
+       partner's reset and the load, with no gap, and the pair within the pin
+       skew bound after pairing
+     - FP-10
+     -
+   * - ``relearn_fill``
+     - the ``skew`` run's 5 GT/s conditions, the earlier lane of each pair
+       (rx lanes 0 and 3) reset at its minimum length up to six times, so
+       that the running lanes keep a delay of 0 while the pairs pair again
+     - ``FILL`` of every lane within 7 to 17 words while each pair pairs
+       again and relearns its offset, and the pair skew bound
+     - FP-11
+     -
+
+The sign-off runs ``registers`` with ``elastic_counts``, ``polling_glitch``
+with ``allow_10g`` and ``warm_reset``, and ``u3`` with ``joint_flush`` and
+``relearn_fill``, each group in one simulation, so that the bench keeps to
+twelve runs. Release 1.0's bench lists ``polling_glitch`` with ``allow_10g``
+and ``warm_reset`` alone, and has none of the three runs after ``warm_reset``
+in the table.
 
 Besides the testbench, three simulations of the project's own cover the rest:
 a scan shift simulation through every chain, a four-state simulation in which
