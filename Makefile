@@ -320,12 +320,12 @@ ifeq ($(CHECK_STAGE),final)
 CHECK_RTMR_DB ?= $(ECO_RESULTS)/6_final.odb
 CHECK_LANE_NETLIST ?= build/signoff/lane_1_1/layout/final.v
 CHECK_RTMR_NETLIST ?= build/signoff/rtmr_1_1/layout/final.v
-check_lane_spef = build/signoff/lane_1_1/parasitics/$(1).spef
-check_rtmr_spef = build/signoff/rtmr_1_1/parasitics/$(1).spef
+check_lane_spef ?= build/signoff/lane_1_1/parasitics/$(1).spef
+check_rtmr_spef ?= build/signoff/rtmr_1_1/parasitics/$(1).spef
 else ifeq ($(CHECK_STAGE),routed)
 CHECK_RTMR_DB ?= $(ECO_RESULTS)/6_final.odb
 CHECK_RTMR_NETLIST ?= $(ECO_RESULTS)/6_final.v
-check_rtmr_spef = $(ECO_RESULTS)/6_final.spef
+check_rtmr_spef ?= $(ECO_RESULTS)/6_final.spef
 endif
 CHECK_RTL = $(ECO_RTL) rtl/rtmr_lane.v
 CHECK_RTMR_SYNTH = $(ECO)/synth/rtmr.v
@@ -342,8 +342,8 @@ CHECK_LANE_DB ?= $(LANE_RESULTS)/6_final.odb
 CHECK_RTMR_DB ?= $(RTMR_RESULTS)/6_final.odb
 CHECK_LANE_NETLIST ?= build/signoff/lane/layout/final.v
 CHECK_RTMR_NETLIST ?= build/signoff/rtmr/layout/final.v
-check_lane_spef = build/signoff/lane/parasitics/$(1).spef
-check_rtmr_spef = build/signoff/rtmr/parasitics/$(1).spef
+check_lane_spef ?= build/signoff/lane/parasitics/$(1).spef
+check_rtmr_spef ?= build/signoff/rtmr/parasitics/$(1).spef
 CHECK_PARASITICS := extracted by sign-off
 CHECK_CLOCKS := propagated
 else ifeq ($(CHECK_STAGE),routed)
@@ -351,8 +351,8 @@ CHECK_LANE_DB ?= $(LANE_RESULTS)/6_final.odb
 CHECK_RTMR_DB ?= $(RTMR_RESULTS)/6_final.odb
 CHECK_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
 CHECK_RTMR_NETLIST ?= $(RTMR_RESULTS)/6_final.v
-check_lane_spef = $(LANE_RESULTS)/6_final.spef
-check_rtmr_spef = $(RTMR_RESULTS)/6_final.spef
+check_lane_spef ?= $(LANE_RESULTS)/6_final.spef
+check_rtmr_spef ?= $(RTMR_RESULTS)/6_final.spef
 CHECK_PARASITICS := extracted by the flow, one set for both corners
 CHECK_CLOCKS := propagated
 else ifeq ($(CHECK_STAGE),placed)
@@ -360,8 +360,8 @@ CHECK_LANE_DB ?= $(LANE_RESULTS)/3_place.odb
 CHECK_RTMR_DB ?= $(RTMR_RESULTS)/3_place.odb
 CHECK_LANE_NETLIST ?= $(CHECKS)/placed/rtmr_lane.v
 CHECK_RTMR_NETLIST ?= $(CHECKS)/placed/rtmr.v
-check_lane_spef = $(CHECKS)/placed/rtmr_lane.spef
-check_rtmr_spef = $(CHECKS)/placed/rtmr.spef
+check_lane_spef ?= $(CHECKS)/placed/rtmr_lane.spef
+check_rtmr_spef ?= $(CHECKS)/placed/rtmr.spef
 CHECK_PARASITICS := estimated from placement, not extracted
 CHECK_CLOCKS := ideal
 else
