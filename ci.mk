@@ -44,11 +44,17 @@ ci-floorplan: floorplan-check-lane
 # step does not stop the others, and the target fails if any did
 .PHONY: signoff
 
+# The two releases' runs of a level go side by side, each with its log in
+# build/signoff, and the lanes' runs come first, since each top's levels
+# check reads its lane's report.
 signoff: final-lane views-lane final-rtmr eco images
+	mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) run signoff/lane.toml || status=1; \
-	$(SIGNOFF) run signoff/rtmr.toml || status=1; \
-	$(SIGNOFF) run signoff/lane_1_1.toml || status=1; \
-	$(SIGNOFF) run signoff/rtmr_1_1.toml || status=1; \
+	for level in lane rtmr; do \
+		$(SIGNOFF) run signoff/$$level.toml > build/signoff/$$level.log 2>&1 & first=$$!; \
+		$(SIGNOFF) run signoff/$${level}_1_1.toml > build/signoff/$${level}_1_1.log 2>&1 & second=$$!; \
+		wait $$first || status=1; wait $$second || status=1; \
+		tail -n 1 build/signoff/$$level.log build/signoff/$${level}_1_1.log; \
+	done; \
 	$(MAKE) --no-print-directory -k check-all CHECK_STAGE=final CHECK_RELEASE=1.1 || status=1; \
 	exit $$status
