@@ -68,11 +68,17 @@ eco-route: $(ECO_RESULTS)/6_1_fill.odb
 # repair that aimed at zero. The ECO's repair aims 20 ps past it.
 ECO_SETUP_MARGIN ?= 20
 
+# u_regs.ctrl_reg[1] (ctrl_x2) starts the late paths into both SKP
+# coordinators' new command logic and, unchanged, into the lanes' txq_word
+# pins. A copy of it drives the new cones, so the original keeps its
+# release 1.0 load.
+ECO_REGISTER_COPIES ?= u_regs.ctrl_reg\\[1\\]$$_SDFFE_PP0P_
+
 $(ECO_RESULTS)/6_1_fill.odb: $(RTMR_RESULTS)/6_final.odb $(ECO)/patch.tcl flow/rtmr/eco.tcl eco.mk
 	mkdir -p $(ECO_RESULTS) $(ECO)/reports
 	ECO_START_ODB=$(PROJECT)/$(RTMR_RESULTS)/6_final.odb ECO_START_SDC=$(PROJECT)/$(RTMR_RESULTS)/6_final.sdc \
 	ECO_PATCH=$(PROJECT)/$(ECO)/patch.tcl ECO_REPORTS=$(PROJECT)/$(ECO)/reports \
-	$(ECO_FLOW) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) run RUN_SCRIPT=$(PROJECT)/flow/rtmr/eco.tcl \
+	ECO_REGISTER_COPIES='$(ECO_REGISTER_COPIES)' $(ECO_FLOW) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) run RUN_SCRIPT=$(PROJECT)/flow/rtmr/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; false; }
 	grep -E 'FLW-098' $(ECO)/eco.log
 

@@ -535,6 +535,45 @@ foreach inst $eco::removed {
 set swept [eco::sweep $eco::dropped]
 utl::info FLW 983 "$bridged scan chain links bridged over removed flops, $swept dead cells removed"
 
+# A register named in ECO_REGISTER_COPIES gets a copy that drives the new
+# cones' pins on its output, so that the unchanged paths see their old load
+# and the copy can be placed near the new logic. The copy shares the
+# original's data input and is hooked to its clock and scan chain below as
+# a new flop.
+if {[env_var_exists_and_non_empty ECO_REGISTER_COPIES]} {
+    foreach name $::env(ECO_REGISTER_COPIES) {
+        set original [eco::inst $name]
+        set output [[$original findITerm QN] getNet]
+        set copy [odb::dbInst_create $block [$original getMaster] ${name}_copy]
+        [$copy findITerm D] connect [[$original findITerm D] getNet]
+        set copy_net [eco::output_net [$copy findITerm QN]]
+        set moved 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] in $eco::new_cells} {
+                $iterm disconnect
+                $iterm connect $copy_net
+                incr moved
+            }
+        }
+        set root [[$original findITerm CLK] getNet]
+        while {[llength [$root getBTerms]] == 0} {
+            set source [[eco::driver $root] getInst]
+            if {[string match ICG* [[$source getMaster] getName]]} {
+                break
+            }
+            set root [[$source findITerm A] getNet]
+        }
+        if {[llength [$root getBTerms]]} {
+            set clock [list port [[lindex [$root getBTerms] 0] getName]]
+        } else {
+            set clock [list gate [$source getName]]
+        }
+        lappend eco::registers [list $copy $clock]
+        lappend eco::new_cells $copy
+        utl::info FLW 995 "[$copy getName] takes $moved new loads of [$output getName] on clock [lindex $clock 1]"
+    }
+}
+
 # every net with loads has one driver
 foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getITerms]] == 0} {
@@ -720,12 +759,12 @@ utl::info FLW 988 "after routing, setup and hold by corner ($::env(CORNERS)): $f
 # Repair on extracted wires, slew and capacitance first, with only new and
 # resized cells placed again, where a limit or a slack is missed. Once
 # repaired, a second round follows while setup is short of the margin. A
-# third round was seen to lose what the second had gained, so there is
-# none.
+# third round was seen to lose what the second had gained on a design that
+# met setup, so it runs only while a slack is still negative.
 set margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set rounds 0
-while {$rounds < 2 && ([tcl::mathfunc::min {*}$figures] < 0 || [eco::limit_violations] > 0
-        || ($rounds > 0 && [lindex $figures 0] < $margin))} {
+while {$rounds < 3 && ([tcl::mathfunc::min {*}$figures] < 0 || [eco::limit_violations] > 0
+        || ($rounds == 1 && [lindex $figures 0] < $margin))} {
     incr rounds
     set repair_before [eco::state $block]
     global_route -start_incremental
