@@ -422,3 +422,71 @@ Not run or open:
 * A patch that adds a port, a clock gate or a register on a new clock stops
   the patch writer with a message, since the ECO does not place pins or
   build clock branches.
+
+Second round of the SKP fix
+---------------------------
+
+With the second round of ``eco/rtl.patch`` the ECO routed clean and passed
+``equiv`` and ``frozen``, but missed setup. Every failing path started at
+``u_regs.ctrl_reg[1]`` (``ctrl_x2``, an SDFHx4 on ``tx_clk_div2`` at about
+638 ps of clock latency), whose output drove both the unchanged paths into
+the lanes' ``txq_word`` and ``txq_valid`` pins and the new command logic of
+both SKP coordinators (``cmd_seq*``, ``cmd_insert*``, ``pending*``). Its
+output net carried 26 fF, for 93 ps from clock to output, ahead of about
+30 levels of new logic.
+
+.. code-block:: text
+
+   after repair round 2, setup and hold by corner (slow fast): -127.0 37.0 144.9 13.0
+   fail setup/func/SS: -0.083588 ns, u_regs.ctrl_reg[1]$_SDFFE_PP0P_/QN to u_skp_coord_connector.cmd_seq1[2]$_SDFF_PP0_/D; 41 of 2594 endpoints miss
+
+The ECO stage now copies the registers in ``ECO_REGISTER_COPIES`` (set to
+``u_regs.ctrl_reg[1]`` in the make include). The copy
+(``u_regs.ctrl_reg[1]$_SDFFE_PP0P__copy``) shares the original's data
+input, takes the new cones' loads on its output (4 pins), and is hooked to
+a leaf of the same clock and to the scan chain as a new flop. It landed on
+the original's leaf (``clknet_leaf_0__01441_``). A third repair round now
+runs while a slack is still negative.
+
+.. code-block:: text
+
+   after routing, setup and hold by corner (slow fast): -725.8 6.1 144.9 -0.1, 10 slew and capacitance violations
+   after repair round 1, setup and hold by corner (slow fast): -133.8 37.0 144.9 13.0
+   after repair round 2, setup and hold by corner (slow fast): -70.0 38.9 144.9 16.4
+   after repair round 3, setup and hold by corner (slow fast): -70.1 45.5 144.9 16.4
+   fail setup/func/SS: -0.036773 ns (at least 0), u_regs.ctrl_reg[1]$_SDFFE_PP0P__copy/QN to u_skp_coord_connector.cmd_seq1[2]$_SDFF_PP0_/D; 5 of 2596 endpoints miss, by 0.07008 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - ECO, one register
+     - ECO, register copy
+   * - setup WNS at SS (flow extraction / sign-off)
+     - +12.5 / +42.9 ps
+     - -127.0 / -83.6 ps
+     - -70.3 / -36.8 ps
+   * - hold WNS at FF (flow extraction / sign-off)
+     - +8.6 / +11.2 ps
+     - +13.0 / -
+     - +16.4 / +16.1 ps
+   * - endpoints that miss setup at SS (sign-off)
+     - 0
+     - 41, 1.261 ns in all
+     - 5, 70.1 ps in all
+   * - load and delay of ``ctrl_reg[1]`` at SS (sign-off)
+     - 
+     - 25.9 fF, 96 ps
+     - 6.8 fF, 70 ps
+
+The third round gained nothing (-70.0 to -70.1 ps). Sign-off ``equiv``,
+``frozen``, ``placement`` and ``routing`` passed, with the copy paired by
+the equivalence check. The worst path is still the copy into the connector
+coordinator's ``cmd_seq1[2]`` (-36.8 ps). The unchanged path from the
+original into ``u_lane3/txq_valid`` misses by 13.6 ps at sign-off
+(+42.9 ps in release 1.0), behind buffers that the ECO's repair added on
+its way to the lane (``max_length7218``, ``max_length7219``,
+``rebuffer6073``), so the unchanged design's paths are still worse than in
+release 1.0. ``make eco-equiv``, the scan check and the other sign-off
+checks were not run on this ECO.
