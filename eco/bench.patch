@@ -1,11 +1,12 @@
 Release 1.1's testbench change: the AXI4-Lite driver starts an access strictly after its call, the skew run's long
-receive reset is released off lane 2's sampling edge, and the runs joint_flush, load_stream and relearn_fill.
+receive reset is released off lane 2's sampling edge, one run for each traced fault (joint_flush, load_stream,
+relearn_fill), runs for the design review's cases (return_fill, fill_gap, lane_resets_x2) and runs for the top's
+surviving mutants (pair_restart, lane_map_x2).
 
-diff --git a/tb/rtmr_tb.sv b/tb/rtmr_tb.sv
-index eff64de..b63ab95 100644
+diff -ruN a/tb/rtmr_tb.sv b/tb/rtmr_tb.sv
 --- a/tb/rtmr_tb.sv
 +++ b/tb/rtmr_tb.sv
-@@ -825,6 +825,9 @@ module rtmr_tb;
+@@ -825,6 +825,9 @@
              "ppm_x1":         test_ppm(0);
              "ppm_x2":         test_ppm(1);
              "skew":           test_skew();
@@ -15,11 +16,22 @@ index eff64de..b63ab95 100644
              "resets":         test_resets();
              "u3":             test_low_power();
              "deskew":         test_deskew();
-diff --git a/tb/rtmr_tb_axi.sv b/tb/rtmr_tb_axi.sv
-index 85c477c..4153845 100644
+@@ -833,6 +836,11 @@
+             "warm_reset":     test_warm_reset();
+             "polling_glitch": test_polling_glitch();
+             "elastic_counts": test_elastic_counts();
++            "return_fill":    test_return_fill();
++            "fill_gap":       test_fill_gap();
++            "pair_restart":   test_pair_restart();
++            "lane_map_x2":    test_lane_map_x2();
++            "lane_resets_x2": test_lane_resets_x2();
+             default:          fail($sformatf("unknown test %s", name));
+         endcase
+     endtask
+diff -ruN a/tb/rtmr_tb_axi.sv b/tb/rtmr_tb_axi.sv
 --- a/tb/rtmr_tb_axi.sv
 +++ b/tb/rtmr_tb_axi.sv
-@@ -167,12 +167,27 @@ module rtmr_tb_axi (
+@@ -167,12 +167,27 @@
      // callers are served in the order in which they ask
      int          next_ticket = 0;
      int          now_serving = 0;
@@ -49,7 +61,7 @@ index 85c477c..4153845 100644
              @(drive);
      endtask
  
-@@ -187,7 +202,6 @@ module rtmr_tb_axi (
+@@ -187,7 +202,6 @@
          bit  b_wait;
          bit  r_wait;
          acquire();
@@ -57,7 +69,7 @@ index 85c477c..4153845 100644
          b_start = b_count;
          r_start = r_count;
          b_wait = do_write;
-@@ -229,6 +243,7 @@ module rtmr_tb_axi (
+@@ -229,6 +243,7 @@
          read_data = last_rdata;
          read_response = last_rresp;
          now_serving++;
@@ -65,11 +77,271 @@ index 85c477c..4153845 100644
      endtask
  
      task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-diff --git a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
-index e627ad1..a2c44cf 100644
+diff -ruN a/tb/rtmr_tb_review.svh b/tb/rtmr_tb_review.svh
+--- a/tb/rtmr_tb_review.svh
++++ b/tb/rtmr_tb_review.svh
+@@ -0,0 +1,251 @@
++    // A returning lane starts at half fill and its partner stands at most 5 words away, which is
++    // what the deskew range across a receive reset assumes. So in x2 every fill of a running or
++    // refilled lane must stay within 5 words of half fill
++    bit  fill_live [4] = '{0, 0, 0, 0};
++    bit  fill_band_on = 1;
++    int  fill_lowest [4];
++    int  fill_highest [4];
++
++    task automatic clear_fill_extremes();
++        for (int l = 0; l < 4; l++) begin
++            fill_lowest[l] = 2 * HALF_FILL;
++            fill_highest[l] = 0;
++        end
++    endtask
++
++    // a lane is judged from the first sample at half fill after its receive reset
++    task automatic watch_fills(input real length_ns, input string reason);
++        real stop;
++        stop = $realtime + length_ns;
++        while ($realtime < stop && !stop_request) begin
++            logic [31:0] data;
++            reg_read(ADDR_FILL, data);
++            for (int l = 0; l < 4; l++) begin
++                int fill;
++                fill = int'(data[8 * l +: 5]);
++                if (!rx_rst_n[l] || src_mode[l] != MODE_DATA)
++                    fill_live[l] = 0;
++                else if (fill >= HALF_FILL)
++                    fill_live[l] = 1;
++                if (!fill_live[l] || !fill_band_on)
++                    continue;
++                if (fill < fill_lowest[l])
++                    fill_lowest[l] = fill;
++                if (fill > fill_highest[l])
++                    fill_highest[l] = fill;
++                if (fill < HALF_FILL - RETURN_FILL_OFFSET || fill > HALF_FILL + RETURN_FILL_OFFSET)
++                    fail($sformatf("%s: FILL %08h, rx lane %0d at %0d words, expected %0d to %0d", reason, data, l,
++                                   fill, HALF_FILL - RETURN_FILL_OFFSET, HALF_FILL + RETURN_FILL_OFFSET));
++            end
++            for (int pair = 0; pair < 2; pair++) begin
++                int difference;
++                if (!fill_live[2 * pair] || !fill_live[2 * pair + 1] || !fill_band_on)
++                    continue;
++                difference = int'(data[16 * pair +: 5]) - int'(data[16 * pair + 8 +: 5]);
++                if (difference < 0)
++                    difference = -difference;
++                if (difference > pair_fill_bound[pair])
++                    fail($sformatf("%s: FILL %08h, rx lanes %0d and %0d differ by %0d words, bound %0d", reason, data,
++                                   2 * pair, 2 * pair + 1, difference, pair_fill_bound[pair]));
++            end
++            #(200.0);
++        end
++    endtask
++
++    task automatic report_fill_extremes(input string reason);
++        for (int l = 0; l < 4; l++)
++            note($sformatf("%s: rx lane %0d FILL between %0d and %0d words", reason, l, fill_lowest[l], fill_highest[l]));
++    endtask
++
++    // wait until the running lane of a pair stands at or beyond a fill, so that the reset of its
++    // partner restarts the pair with the largest difference
++    task automatic wait_fill(input int lane, input int target, input bit above, input string reason);
++        real deadline;
++        int  fill;
++        logic [31:0] data;
++        deadline = $realtime + 20.0 * skp_interval_ns();
++        forever begin
++            reg_read(ADDR_FILL, data);
++            fill = int'(data[8 * lane +: 5]);
++            if (above ? fill >= target : fill <= target)
++                break;
++            if ($realtime > deadline || stop_request) begin
++                note($sformatf("%s: rx lane %0d did not reach %0d words, reset at %0d", reason, lane, target, fill));
++                break;
++            end
++            #(20.0);
++        end
++    endtask
++
++    // receive resets of any length on one lane of each pair together. The running lanes stay
++    // checked against the model and their fills are watched throughout
++    task automatic paired_receive_reset(input logic [3:0] lanes, input real length_ns, input string reason);
++        @(posedge tx_clk);
++        for (int l = 0; l < 4; l++)
++            if (lanes[l]) begin
++                rx_rst_n[l] = 1'b0;
++                fill_live[l] = 0;
++                pair_fill_bound[l / 2] = FILL_BOUND_RETURNED;
++            end
++        for (int j = 0; j < 4; j++)
++            if (snk_active[j] && snk_source[j] >= 0 && lanes[snk_source[j]])
++                open_window(j, length_ns + recovery_ns(), reason);
++        watch_fills(length_ns, reason);
++        for (int l = 0; l < 4; l++)
++            if (lanes[l])
++                rx_rst_n[l] = 1'b1;
++        reg_expect(ADDR_ID, ID_VALUE);
++
++        // the running partner is held from the first returning word until the pair loads
++        for (int l = 0; l < 4; l++)
++            if (lanes[l])
++                open_windows_from(pair_of(l), reason);
++        watch_fills(recovery_ns(), reason);
++        wait_windows(reason);
++        watch_fills(6.0 * skp_interval_ns(), reason);
++    endtask
++
++    // SR-1: one lane of a pair reset for about 300 ns and for about 20 us at 10 GT/s, SKP blocks at
++    // the nominal 40-block interval, at both offset signs. Rx lane 1 is reset in the host pair
++    // and rx lane 2, its mirror, in the connector pair
++    task automatic return_fill_phase(input real host_ppm, input string reason);
++        string where;
++        set_offsets(host_ppm, -host_ppm);
++        set_schedule(40, 340, 0, 96);
++        link_up(1, 0, 1, 1, 1);
++        clear_fill_extremes();
++        for (int l = 0; l < 4; l++)
++            fill_live[l] = 1;
++        watch_fills(4.0 * skp_interval_ns(), reason);
++
++        where = $sformatf("%s, rx lanes 1 and 2 reset for 300 ns", reason);
++        paired_receive_reset(4'b0110, 300.0, where);
++        where = $sformatf("%s, rx lanes 1 and 2 reset for 20 us", reason);
++        paired_receive_reset(4'b0110, plusarg_ns("long_reset_ns", 20000.0), where);
++        check_parity_counters();
++        report_fill_extremes(reason);
++    endtask
++
++    task automatic test_return_fill();
++        start_run();
++        return_fill_phase(5600.0, "10 GT/s, host +5,600 ppm");
++        transmit_reset("the mirror offsets");
++        return_fill_phase(-5600.0, "10 GT/s, host -5,600 ppm");
++    endtask
++
++    // SR-2: the partner of the reset lane stands near the top (or bottom) of the joint band when
++    // the reset comes, so the returning lane loads at half fill about 5 words away. Both lanes must
++    // stay within 5 words of half fill afterwards
++    task automatic fill_gap_phase(input real host_ppm, input string reason);
++        string where;
++        set_offsets(host_ppm, host_ppm);
++        set_schedule(40, 340, 0, 96);
++        link_up(1, 0, 1, 1, 1);
++        clear_fill_extremes();
++        for (int l = 0; l < 4; l++)
++            fill_live[l] = 1;
++        for (int pair = 0; pair < 2; pair++) begin
++            int running;
++            running = pair == 0 ? 0 : 3;
++            watch_fills(2.0 * skp_interval_ns(), reason);
++            wait_fill(running, host_ppm > 0.0 ? HALF_FILL + 3 : HALF_FILL - 3, host_ppm > 0.0, reason);
++            where = $sformatf("%s, rx lane %0d reset with rx lane %0d %s half fill", reason, running ^ 1, running,
++                              host_ppm > 0.0 ? "above" : "below");
++            paired_receive_reset(4'(1 << (running ^ 1)), rx_reset_ns(running ^ 1), where);
++        end
++        check_parity_counters();
++        report_fill_extremes(reason);
++    endtask
++
++    task automatic test_fill_gap();
++        start_run();
++        fill_gap_phase(5600.0, "10 GT/s, +5,600 ppm");
++        transmit_reset("the mirror offsets");
++        fill_gap_phase(-5600.0, "10 GT/s, -5,600 ppm");
++    endtask
++
++    // a pair measures again as soon as a lane's words stop for seven cycles, so LINK_STATUS must
++    // show it not deskewed shortly after a receive reset of either lane
++    task automatic expect_pair_measuring(input int lane, input string reason);
++        logic [31:0] data;
++        bit          measuring;
++        real         deadline;
++        measuring = 0;
++        deadline = $realtime + 300.0;
++        while (!measuring && $realtime < deadline && !stop_request) begin
++            reg_read(ADDR_LINK_STATUS, data);
++            measuring = !data[5 + lane / 2];
++        end
++        if (!measuring)
++            fail($sformatf("%s: LINK_STATUS %08h still shows the pair of rx lane %0d deskewed 300 ns after its words stopped",
++                           reason, data, lane));
++    endtask
++
++    task automatic short_receive_reset(input int lane, input string reason);
++        @(posedge rx_clk[lane]);
++        rx_rst_n[lane] = 1'b0;
++        pair_fill_bound[lane / 2] = FILL_BOUND_RETURNED;
++        open_windows_from(pair_of(lane), reason);
++        #(rx_reset_ns(lane));
++        rx_rst_n[lane] = 1'b1;
++        expect_pair_measuring(lane, reason);
++        wait_windows(reason);
++    endtask
++
++    // rx lane 3 reset alone in x2, then rx lane 2 held in reset while rx lane 3 runs fast, so that
++    // rx lane 3 alone needs SKP deletions
++    task automatic test_pair_restart();
++        int  deleted_before;
++        int  running_tx;
++        real length_ns;
++        set_offsets(-5600.0, 5600.0);
++        set_schedule(40, 340, 0, 96);
++        start_run();
++        link_up(1, 0, 1, 1, 1);
++        short_receive_reset(3, "rx_rst_n3 alone in x2");
++
++        // the fill band after a return is the subject of return_fill, so only the lone actions
++        // are judged here
++        fill_band_on = 0;
++
++        running_tx = -1;
++        for (int j = 0; j < 4; j++)
++            if (snk_active[j] && snk_source[j] == 3)
++                running_tx = j;
++        deleted_before = snk_deleted[running_tx];
++        clear_fill_extremes();
++        fill_live = '{0, 0, 0, 1};
++        length_ns = 8.0 * skp_interval_ns();
++        paired_receive_reset(4'b0100, length_ns, "rx lane 2 in reset while rx lane 3 runs fast");
++        if (snk_deleted[running_tx] == deleted_before)
++            fail($sformatf("rx lane 3 took no SKP deletion on its own while rx lane 2 was in reset for %0.0f ns", length_ns));
++        report_fill_extremes("rx lane 2 in reset while rx lane 3 runs fast");
++        fill_band_on = 1;
++        check_parity_counters();
++    endtask
++
++    // each lane reset alone, one after the other, in x2 at 10 GT/s with nominal SKP spacing
++    task automatic test_lane_resets_x2();
++        set_offsets(-5600.0, 5600.0);
++        set_schedule(40, 340, 0, 96);
++        start_run();
++        link_up(1, 0, 1, 1, 1);
++        clear_fill_extremes();
++        fill_live = '{1, 1, 1, 1};
++        for (int l = 0; l < 4; l++) begin
++            short_receive_reset(l, $sformatf("rx_rst_n%0d alone in x2", l));
++            watch_fills(4.0 * skp_interval_ns(), $sformatf("rx_rst_n%0d alone in x2", l));
++        end
++        report_fill_extremes("each lane reset alone in x2");
++    endtask
++
++    // x2 through LANE_MAP, each pair looped back to its own side with its lanes crossed
++    task automatic test_lane_map_x2();
++        set_offsets(2000.0, -2000.0);
++        set_schedule(40, 340, 0, 96);
++        start_run();
++        link_up(1, 0, 1, 1, 1, 1, 32'h00000FB1);
++        run_for(4.0 * skp_interval_ns());
++        check_link_status(STATE_U0);
++        check_parity_counters();
++    endtask
+diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
 --- a/tb/rtmr_tb_tests.svh
 +++ b/tb/rtmr_tb_tests.svh
-@@ -506,7 +506,10 @@
+@@ -1,3 +1,5 @@
++`include "rtmr_tb_review.svh"
++
+     // run for a time, cut short once the run has failed
+     task automatic run_for(input real length_ns);
+         real stop;
+@@ -506,7 +508,10 @@
              end
              #(200.0);
          end
@@ -80,7 +352,7 @@ index e627ad1..a2c44cf 100644
          rx_rst_n[1] = 1'b1;
          rx_rst_n[2] = 1'b1;
          reg_expect(ADDR_ID, ID_VALUE);
-@@ -557,6 +560,182 @@
+@@ -557,6 +562,182 @@
              skp_gap_blocks[l] = 0;
      endtask
  
@@ -263,7 +535,7 @@ index e627ad1..a2c44cf 100644
      // each reset alone, repeated resets across the buffer's reset handshake, and all together
      task automatic test_resets();
          bit   rate_10g;
-@@ -598,7 +777,7 @@
+@@ -598,7 +779,7 @@
              fork
                  u_axi.write(ADDR_LANE_MAP, 32'h00000321, 4'hF, response);
                  begin

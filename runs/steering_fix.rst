@@ -294,3 +294,56 @@ Still open after the second round:
 * The review case is a copy of the testbench in the build folder. It is
   not a run of the testbench yet, and coverage, mutants, gate-level
   simulation and equivalence were not run on this change.
+
+Third round, not taken
+----------------------
+
+The ``load_stream`` run fails on the second round's RTL because the running
+lane is held in its delay line from the first word of its returning partner
+until the load::
+
+    FAIL 6160.000 ns: tx lane 2: gap in the transmit stream
+
+With the three runs in the plusargs list after ``+test=u3``, the sign-off
+bench check of that RTL (``build/so_16``) passed 15 of 16 items. The
+combined entry failed in the first ``load_stream`` trial, in which the
+delays were the same before and after the load, after all four
+``joint_flush`` trials had paired again within 1.6 ns::
+
+    fail run/test=u3,joint_flush,load_stream,relearn_fill: BENCH FAIL: 79 failed checks, first: tx lane 2: gap in the transmit stream
+    note 49594.080 ns: rx_rst_n1 at symbol 90 of the SKP interval: DESKEW 12000011 before, 12000011 after
+
+The trial RTL no longer holds a running lane. At the load it keeps the
+running lane's delay and gives the returning lane the measured offset on top
+of it. Only where that leaves the range of 0 to 30 cycles does the running
+lane's delay change, and then its presence bits are cleared as before. A
+held lane keeps only its newest candidate marker and the words after it, so
+the reads between the load and its paired marker come out empty.
+
+The sign-off bench check of the lane with the three added runs in its
+plusargs list (``build/so_15``) read 13 of 16 items passed. The running
+lane's stream stayed whole in all four ``load_stream`` trials, with lane 0
+kept at 17 cycles and rx lane 1 loaded at 0 to 2 cycles::
+
+    note 50734.880 ns: rx_rst_n1 at symbol 90 of the SKP interval: DESKEW 12000011 before, 12000211 after
+    FAIL 86938.880 ns: no trial changed the running lane's delay at the load
+
+Every failure of the ``skew`` (18) and ``deskew`` (4) runs is a check of the
+``DESKEW`` register that takes the later lane of a pair at a delay of 0 and
+the earlier one at the skew, which the kept delay no longer gives::
+
+    FAIL 37410.080 ns: DESKEW lane 0 delay 28, expected 17.0 within 5.5 cycles (FILL 0b090c0d)
+    FAIL 37410.080 ns: DESKEW lane 1 delay 14, expected 0 on the later lane
+
+In the ``skew`` run the delays also grew from one return to the next (lane 0
+at 28 cycles and lane 1 at 14), so both lanes of the pair carried 14 cycles
+of latency more than the skew needs. The fourth ``joint_flush`` trial failed
+as well and was not traced::
+
+    FAIL 43376.480 ns: rx_rst_n1 at symbol 120 of the SKP interval: rx lane 0 took a SKP  deletion alone on set 16338, 18 symbols behind a set that it carried, which only a joint command reaches
+
+The rule therefore needs the testbench's delay checks and the ``load_stream``
+run's last check to follow it, and a way to bring both delays back down while
+the pair runs. The pin skew of the returning lane's fresh gearbox against the
+running one was not measured, the top's bench check was not run, and the
+specification is unchanged.
