@@ -14,6 +14,21 @@ lane,setup_slack_ns,0.100215
 lane,synth_cells,9988
 lane,timed_endpoints,7104
 lane,wire_length_um,45269.4
+lane_1_1,bench_lane_bits_per_cycle,32
+lane_1_1,bench_x1_latency_cycles,12
+lane_1_1,cell_area_um2,1574.14
+lane_1_1,core_area_um2,2613.96
+lane_1_1,die_area_um2,2657.2
+lane_1_1,excepted_endpoints,464
+lane_1_1,exceptions,26
+lane_1_1,hold_slack_ns,0.012869
+lane_1_1,max_delays_ns,3
+lane_1_1,period_ns,0.8
+lane_1_1,power_mw,1.93365
+lane_1_1,setup_slack_ns,0.100215
+lane_1_1,synth_cells,9988
+lane_1_1,timed_endpoints,7104
+lane_1_1,wire_length_um,45269.4
 rtmr,bench_lane_bits_per_cycle,32
 rtmr,bench_x1_latency_cycles,12
 rtmr,cell_area_um2,1315.83
@@ -30,3 +45,19 @@ rtmr,setup_slack_ns,0.042872
 rtmr,synth_cells,6404
 rtmr,timed_endpoints,5278
 rtmr,wire_length_um,112460
+rtmr_1_1,bench_lane_bits_per_cycle,32
+rtmr_1_1,bench_x1_latency_cycles,12
+rtmr_1_1,cell_area_um2,1473.56
+rtmr_1_1,core_area_um2,20450.8
+rtmr_1_1,die_area_um2,20633.2
+rtmr_1_1,excepted_endpoints,2218
+rtmr_1_1,exceptions,26
+rtmr_1_1,hold_slack_ns,0.016075
+rtmr_1_1,max_delays_ns,3.15
+rtmr_1_1,multicycles,10
+rtmr_1_1,period_ns,0.8
+rtmr_1_1,power_mw,12.9686
+rtmr_1_1,setup_slack_ns,-0.036773
+rtmr_1_1,synth_cells,6980
+rtmr_1_1,timed_endpoints,5394
+rtmr_1_1,wire_length_um,144323

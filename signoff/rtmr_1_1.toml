@@ -94,48 +94,92 @@ start = "build/rtmr/final/rtmr.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # except: written by scripts/eco_frozen.py from the ECO stage's list
 except = [
-    "_07005_",
-    "_07070_",
-    "_07079_",
-    "_07094_",
-    "_07130_",
+    "_07042_",
+    "_07064_",
+    "_07082_",
+    "_07100_",
+    "_07112_",
     "_07148_",
     "_07154_",
+    "_07157_",
+    "_07166_",
+    "_07178_",
+    "_07190_",
+    "_07223_",
+    "_07252_",
+    "_07256_",
     "_07268_",
+    "_07281_",
+    "_07382_",
+    "_07629_",
     "_07630_",
-    "_07656_",
+    "_07657_",
+    "_07660_",
+    "_07671_",
+    "_07672_",
+    "_07684_",
+    "_07685_",
+    "_07686_",
+    "_07690_",
+    "_07699_",
+    "_07706_",
+    "_07707_",
+    "_07709_",
+    "_07714_",
     "_07715_",
     "_07717_",
-    "_07720_",
-    "_07722_",
+    "_07721_",
+    "_07725_",
+    "_07727_",
+    "_07728_",
     "_07729_",
-    "_07736_",
-    "_07739_",
+    "_07731_",
+    "_07733_",
+    "_07741_",
+    "_07742_",
+    "_07743_",
+    "_07745_",
+    "_07747_",
+    "_07748_",
+    "_07749_",
     "_07750_",
     "_07751_",
-    "_07755_",
-    "_07758_",
+    "_07753_",
+    "_07754_",
+    "_07756_",
+    "_07757_",
+    "_07759_",
+    "_07760_",
+    "_07761_",
+    "_07762_",
     "_07764_",
     "_07765_",
-    "_07770_",
     "_07775_",
     "_07777_",
-    "_07778_",
+    "_07779_",
     "_07861_",
+    "_07881_",
+    "_07883_",
     "_07886_",
-    "_07888_",
-    "_07895_",
-    "_07899_",
+    "_07889_",
+    "_07896_",
     "_07900_",
-    "_07904_",
+    "_07905_",
+    "_07906_",
     "_07919_",
-    "_07928_",
+    "_07922_",
+    "_07926_",
+    "_07927_",
+    "_07930_",
     "_07933_",
-    "_07934_",
     "_07936_",
-    "_07937_",
-    "_07950_",
-    "_07958_",
+    "_07945_",
+    "_07946_",
+    "_07952_",
+    "_07953_",
+    "_07955_",
+    "_07957_",
+    "_07959_",
     "_07980_",
     "_07981_",
     "_07983_",
@@ -325,7 +369,6 @@ except = [
     "_08355_",
     "_08356_",
     "_08357_",
-    "_08370_",
     "_08371_",
     "_08384_",
     "_08385_",
@@ -408,10 +451,9 @@ except = [
     "_08471_",
     "_08472_",
     "_08473_",
+    "_08474_",
     "_08476_",
     "_08477_",
-    "_08478_",
-    "_08480_",
     "_08481_",
     "_08482_",
     "_08483_",
@@ -597,11 +639,11 @@ except = [
     "_08755_",
     "_08756_",
     "_08758_",
-    "_08759_",
     "_08768_",
     "_08769_",
     "_08770_",
     "_08771_",
+    "_08773_",
     "_08775_",
     "_08776_",
     "_08780_",
@@ -610,7 +652,6 @@ except = [
     "_08783_",
     "_08784_",
     "_08785_",
-    "_08786_",
     "_08789_",
     "_08793_",
     "_08794_",
@@ -623,17 +664,26 @@ except = [
     "_08808_",
     "_08809_",
     "_08810_",
+    "_08811_",
     "_08814_",
     "_08818_",
     "_08819_",
     "_08820_",
-    "_08863_",
-    "_08864_",
-    "_08889_",
+    "_08868_",
+    "_08869_",
+    "_08870_",
+    "_08871_",
     "_08890_",
     "_08892_",
-    "_10590_",
-    "_10708_",
+    "_08930_",
+    "_08933_",
+    "_08937_",
+    "_09280_",
+    "_09350_",
+    "_10370_",
+    "_10728_",
+    "_10729_",
+    "_10875_",
     "_10903_",
     "_10904_",
     "_10905_",
@@ -675,10 +725,16 @@ except = [
     "_11003_",
     "_11011_",
     "_11012_",
-    "_11209_",
-    "_11226_",
-    "_11244_",
-    "_11249_",
+    "_11213_",
+    "_11214_",
+    "_11243_",
+    "_11245_",
+    "_11252_",
+    "_11254_",
+    "_11255_",
+    "_11258_",
+    "_11306_",
+    "_11307_",
     "_11314_",
     "_11315_",
     "_11316_",
@@ -846,14 +902,11 @@ except = [
     "_11478_",
     "_11480_",
     "_11481_",
-    "_11484_",
-    "_11485_",
-    "_11487_",
-    "_11488_",
     "_11490_",
     "_11492_",
-    "_11493_",
-    "_11494_",
+    "_11496_",
+    "_11497_",
+    "_11722_",
     "_11758_",
     "_11759_",
     "_11760_",
@@ -918,7 +971,6 @@ except = [
     "_11825_",
     "_11826_",
     "_11827_",
-    "_11829_",
     "_11834_",
     "_11835_",
     "_11836_",
@@ -1379,33 +1431,71 @@ except = [
     "_12316_",
     "_12317_",
     "_12318_",
-    "hold4183",
-    "hold4230",
+    "eco_clkbuf_1",
+    "eco_clkbuf_2",
+    "eco_clkbuf_3",
+    "eco_clkbuf_4",
+    "eco_clkbuf_5",
+    "eco_clkbuf_6",
+    "hold4184",
+    "hold4185",
+    "hold4227",
+    "hold6420",
+    "hold6422",
+    "hold6424",
+    "hold6426",
+    "hold6427",
+    "hold6428",
+    "hold6429",
+    "hold6430",
+    "hold6431",
+    "hold6432",
+    "hold6433",
+    "hold6434",
+    "hold6436",
+    "hold6437",
+    "hold6438",
+    "hold6439",
+    "hold6440",
     "input43",
     "input44",
     "input46",
+    "load_slew4254",
     "load_slew4340",
     "load_slew4347",
     "load_slew4348",
     "load_slew4354",
-    "load_slew4444",
-    "load_slew4455",
-    "load_slew4483",
-    "load_slew4491",
+    "load_slew4486",
     "load_slew4495",
+    "load_slew4504",
     "load_slew4510",
+    "load_slew4517",
+    "load_slew4521",
+    "load_slew4523",
+    "load_slew4525",
+    "load_slew4529",
+    "load_slew4533",
+    "load_slew4550",
+    "load_slew4574",
     "load_slew4599",
-    "load_slew4630",
     "load_slew4646",
-    "load_slew4658",
+    "load_slew4693",
+    "load_slew4700",
     "load_slew4701",
-    "load_slew4730",
+    "load_slew4723",
+    "load_slew4737",
+    "load_slew4747",
+    "load_slew4767",
     "load_slew4773",
     "load_slew4786",
-    "load_slew4832",
+    "load_slew4825",
     "load_slew4833",
+    "load_slew4843",
     "load_slew4857",
+    "load_slew4877",
+    "load_slew4886",
     "load_slew4887",
+    "load_slew4924",
     "load_slew4964",
     "load_slew4965",
     "load_slew4966",
@@ -1413,84 +1503,156 @@ except = [
     "load_slew4968",
     "load_slew4969",
     "load_slew4971",
+    "load_slew4998",
     "load_slew5014",
+    "load_slew5016",
+    "load_slew5018",
+    "load_slew5020",
+    "load_slew5027",
     "load_slew5041",
+    "load_slew5048",
+    "load_slew5049",
     "load_slew5050",
+    "load_slew5051",
+    "load_slew5056",
     "load_slew5057",
     "load_slew5059",
     "load_slew5073",
-    "load_slew5081",
+    "load_slew5075",
     "load_slew5083",
+    "load_slew5118",
+    "load_slew5132",
     "load_slew5138",
+    "load_slew5139",
     "load_slew5164",
+    "load_slew5173",
+    "load_slew5175",
+    "load_slew5195",
     "load_slew5197",
-    "load_slew5206",
-    "load_slew5213",
+    "load_slew5199",
     "load_slew5220",
+    "load_slew5222",
     "load_slew5226",
+    "load_slew5229",
+    "load_slew5237",
+    "load_slew5239",
     "load_slew5249",
-    "load_slew5256",
-    "load_slew5264",
-    "load_slew5285",
+    "load_slew5262",
+    "load_slew5268",
+    "load_slew5286",
+    "load_slew5323",
+    "load_slew5328",
+    "load_slew5333",
     "load_slew5335",
-    "load_slew5337",
     "load_slew5338",
+    "load_slew5347",
     "load_slew5348",
-    "load_slew5353",
+    "load_slew5351",
+    "load_slew5356",
+    "load_slew5363",
+    "load_slew5372",
     "load_slew5382",
-    "load_slew5385",
-    "load_slew5393",
+    "load_slew5391",
     "load_slew5405",
     "load_slew5410",
     "load_slew5411",
     "load_slew5415",
     "load_slew5419",
+    "load_slew5431",
     "load_slew5434",
     "load_slew5437",
-    "load_slew5451",
+    "load_slew5449",
+    "load_slew5450",
+    "load_slew5467",
     "load_slew5486",
+    "load_slew5503",
+    "load_slew5504",
     "load_slew5506",
     "load_slew5509",
-    "load_slew5646",
-    "load_slew5709",
+    "load_slew5552",
+    "load_slew5731",
+    "load_slew5737",
+    "load_slew5742",
     "load_slew5746",
     "load_slew5781",
+    "load_slew5787",
     "max_length2936",
     "max_length2938",
-    "max_length2946",
+    "max_length2944",
+    "max_length2945",
     "max_length4474",
+    "max_length4527",
+    "max_length4565",
     "max_length4724",
     "max_length4788",
+    "max_length4796",
     "max_length4823",
-    "max_length4925",
+    "max_length4919",
     "max_length4938",
+    "max_length4945",
+    "max_length4950",
+    "max_length4960",
+    "max_length4961",
+    "max_length5334",
+    "max_length5350",
     "max_length5428",
     "max_length5536",
-    "max_length5542",
+    "max_length5548",
     "max_length5608",
     "max_length5641",
+    "max_length5711",
     "max_length5719",
     "max_length5730",
     "max_length5738",
     "max_length5747",
     "max_length5769",
+    "max_length5783",
+    "output203",
+    "rebuffer1029",
+    "rebuffer1049",
     "rebuffer1050",
+    "rebuffer1051",
+    "rebuffer1058",
     "rebuffer1061",
-    "rebuffer1087",
+    "rebuffer1066",
+    "rebuffer1077",
+    "rebuffer1097",
+    "rebuffer1103",
+    "rebuffer1112",
+    "rebuffer1126",
+    "rebuffer1139",
+    "rebuffer1154",
     "rebuffer1162",
+    "rebuffer1163",
+    "rebuffer1178",
+    "rebuffer1188",
+    "rebuffer1191",
+    "rebuffer1209",
+    "rebuffer1220",
+    "rebuffer1224",
     "rebuffer1225",
-    "rebuffer1252",
+    "rebuffer1235",
+    "rebuffer1245",
+    "rebuffer1246",
+    "rebuffer1253",
+    "rebuffer1256",
+    "rebuffer1261",
+    "rebuffer1279",
     "rebuffer1280",
     "rebuffer1288",
+    "rebuffer1290",
     "rebuffer1292",
     "rebuffer1303",
     "rebuffer1304",
     "rebuffer1314",
-    "rebuffer1335",
     "rebuffer1343",
     "rebuffer1344",
     "rebuffer1345",
     "rebuffer1346",
+    "rebuffer1360",
+    "rebuffer1361",
+    "rebuffer1363",
+    "rebuffer1371",
     "rebuffer1384",
     "rebuffer1400",
     "rebuffer1401",
@@ -1498,7 +1660,8 @@ except = [
     "rebuffer1432",
     "rebuffer1433",
     "rebuffer1434",
-    "rebuffer1501",
+    "rebuffer1510",
+    "rebuffer1518",
     "rebuffer1520",
     "rebuffer1525",
     "rebuffer1568",
@@ -1509,15 +1672,18 @@ except = [
     "rebuffer1577",
     "rebuffer1580",
     "rebuffer1581",
-    "rebuffer1625",
+    "rebuffer1601",
+    "rebuffer1619",
     "rebuffer1635",
+    "rebuffer1755",
+    "rebuffer1758",
+    "rebuffer1805",
     "rebuffer1838",
     "rebuffer1861",
     "rebuffer1866",
     "rebuffer1869",
     "rebuffer1873",
     "rebuffer1883",
-    "rebuffer1885",
     "rebuffer1891",
     "rebuffer1896",
     "rebuffer1902",
@@ -1561,8 +1727,12 @@ except = [
     "rebuffer1979",
     "rebuffer2127",
     "rebuffer2131",
+    "rebuffer2190",
     "rebuffer2196",
+    "rebuffer2199",
+    "rebuffer2201",
     "rebuffer2254",
+    "rebuffer228",
     "rebuffer229",
     "rebuffer2292",
     "rebuffer2301",
@@ -1578,7 +1748,9 @@ except = [
     "rebuffer2347",
     "rebuffer2348",
     "rebuffer2349",
-    "rebuffer2351",
+    "rebuffer2353",
+    "rebuffer2359",
+    "rebuffer2364",
     "rebuffer2366",
     "rebuffer2374",
     "rebuffer2375",
@@ -1596,7 +1768,6 @@ except = [
     "rebuffer2387",
     "rebuffer2388",
     "rebuffer2389",
-    "rebuffer2396",
     "rebuffer2406",
     "rebuffer2413",
     "rebuffer2414",
@@ -1633,7 +1804,10 @@ except = [
     "rebuffer2461",
     "rebuffer2462",
     "rebuffer2484",
+    "rebuffer2516",
+    "rebuffer2524",
     "rebuffer2548",
+    "rebuffer2553",
     "rebuffer2570",
     "rebuffer2571",
     "rebuffer2572",
@@ -1646,72 +1820,125 @@ except = [
     "rebuffer2579",
     "rebuffer2580",
     "rebuffer2581",
+    "rebuffer2583",
     "rebuffer2596",
     "rebuffer2597",
     "rebuffer2598",
     "rebuffer295",
     "rebuffer308",
-    "rebuffer3300",
+    "rebuffer316",
+    "rebuffer321",
+    "rebuffer323",
+    "rebuffer324",
     "rebuffer3331",
     "rebuffer3351",
     "rebuffer3352",
     "rebuffer3353",
     "rebuffer3354",
+    "rebuffer3382",
+    "rebuffer3383",
+    "rebuffer3384",
+    "rebuffer3386",
+    "rebuffer3387",
     "rebuffer3388",
-    "rebuffer3433",
-    "rebuffer3434",
+    "rebuffer3400",
+    "rebuffer3431",
+    "rebuffer3437",
+    "rebuffer3479",
+    "rebuffer3483",
+    "rebuffer3530",
+    "rebuffer3539",
+    "rebuffer3555",
     "rebuffer3566",
     "rebuffer3567",
     "rebuffer3568",
     "rebuffer3569",
+    "rebuffer357",
     "rebuffer3570",
     "rebuffer3571",
     "rebuffer3572",
-    "rebuffer3573",
+    "rebuffer3577",
+    "rebuffer3594",
     "rebuffer3602",
+    "rebuffer3604",
+    "rebuffer3626",
+    "rebuffer3627",
     "rebuffer363",
-    "rebuffer3639",
-    "rebuffer3642",
-    "rebuffer3644",
+    "rebuffer3630",
+    "rebuffer3641",
+    "rebuffer3646",
+    "rebuffer3648",
     "rebuffer366",
     "rebuffer400",
     "rebuffer401",
+    "rebuffer521",
     "rebuffer526",
     "rebuffer537",
+    "rebuffer543",
     "rebuffer578",
-    "rebuffer5864",
-    "rebuffer6006",
+    "rebuffer5873",
+    "rebuffer5989",
+    "rebuffer5994",
+    "rebuffer5997",
+    "rebuffer6000",
+    "rebuffer6008",
+    "rebuffer6011",
+    "rebuffer6019",
     "rebuffer6020",
+    "rebuffer6021",
     "rebuffer6025",
-    "rebuffer6028",
+    "rebuffer6027",
+    "rebuffer6030",
+    "rebuffer6031",
+    "rebuffer6033",
+    "rebuffer6036",
     "rebuffer6040",
+    "rebuffer6041",
     "rebuffer6042",
-    "rebuffer6052",
+    "rebuffer6044",
+    "rebuffer6048",
+    "rebuffer6056",
+    "rebuffer6057",
     "rebuffer6058",
     "rebuffer6060",
-    "rebuffer6072",
-    "rebuffer6077",
-    "rebuffer6078",
+    "rebuffer6068",
+    "rebuffer6084",
     "rebuffer6087",
-    "rebuffer6092",
+    "rebuffer6093",
+    "rebuffer6105",
+    "rebuffer6106",
+    "rebuffer6107",
     "rebuffer6110",
+    "rebuffer6112",
     "rebuffer6113",
     "rebuffer6114",
+    "rebuffer6115",
+    "rebuffer6120",
     "rebuffer6122",
+    "rebuffer6123",
     "rebuffer6125",
-    "rebuffer6128",
     "rebuffer6129",
-    "rebuffer6134",
+    "rebuffer6130",
+    "rebuffer6133",
+    "rebuffer6135",
+    "rebuffer6138",
     "rebuffer6139",
+    "rebuffer6141",
+    "rebuffer6144",
+    "rebuffer6146",
+    "rebuffer6155",
     "rebuffer664",
+    "rebuffer807",
     "rebuffer825",
+    "rebuffer853",
     "rebuffer864",
-    "rebuffer869",
+    "rebuffer867",
     "rebuffer908",
     "rebuffer918",
     "rebuffer930",
     "rebuffer957",
     "rebuffer959",
+    "rebuffer964",
     "u_deskew_connector.since0[0]$_SDFFE_PP0P_",
     "u_deskew_connector.since0[1]$_SDFFE_PP0P_",
     "u_deskew_connector.since0[2]$_SDFFE_PP0P_",
@@ -1728,6 +1955,7 @@ except = [
     "u_deskew_connector.since1[6]$_SDFFE_PP1P_",
     "u_deskew_connector.steered0$_SDFFE_PP0P_",
     "u_deskew_connector.steered1$_SDFFE_PP0P_",
+    "u_deskew_connector.waiting1$_SDFFE_PP0P_",
     "u_deskew_host.since0[0]$_SDFFE_PP0P_",
     "u_deskew_host.since0[1]$_SDFFE_PP0P_",
     "u_deskew_host.since0[2]$_SDFFE_PP0P_",
@@ -1744,6 +1972,8 @@ except = [
     "u_deskew_host.since1[6]$_SDFFE_PP1P_",
     "u_deskew_host.steered0$_SDFFE_PP0P_",
     "u_deskew_host.steered1$_SDFFE_PP0P_",
+    "u_regs.ctrl_reg[1]$_SDFFE_PP0P__copy",
+    "u_regs.lane_map_reg[7]$_SDFFE_PP0P_",
     "u_skp_coord_connector.candidate_set0[0]$_SDFFE_PP0P_",
     "u_skp_coord_connector.candidate_set0[1]$_SDFFE_PP0P_",
     "u_skp_coord_connector.candidate_set0[2]$_SDFFE_PP0P_",
@@ -1752,6 +1982,10 @@ except = [
     "u_skp_coord_connector.candidate_set1[1]$_SDFFE_PP0P_",
     "u_skp_coord_connector.candidate_set1[2]$_SDFFE_PP0P_",
     "u_skp_coord_connector.candidate_set1[3]$_SDFFE_PP0P_",
+    "u_skp_coord_connector.cmd_seq0[0]$_SDFF_PP0_",
+    "u_skp_coord_connector.cmd_seq0[1]$_SDFF_PP0_",
+    "u_skp_coord_connector.cmd_seq0[2]$_SDFF_PP0_",
+    "u_skp_coord_connector.cmd_seq1[3]$_SDFF_PP0_",
     "u_skp_coord_connector.flush[0].owed$_SDFFE_PP0P_",
     "u_skp_coord_connector.flush[0].owed_set[0]$_SDFFE_PP0P_",
     "u_skp_coord_connector.flush[0].owed_set[1]$_SDFFE_PP0P_",
@@ -1762,6 +1996,10 @@ except = [
     "u_skp_coord_connector.flush[1].owed_set[1]$_SDFFE_PP0P_",
     "u_skp_coord_connector.flush[1].owed_set[2]$_SDFFE_PP0P_",
     "u_skp_coord_connector.flush[1].owed_set[3]$_SDFFE_PP0P_",
+    "u_skp_coord_connector.pending_target[0]$_SDFFE_PP0P_",
+    "u_skp_coord_connector.pending_target[1]$_SDFFE_PP0P_",
+    "u_skp_coord_connector.pending_target[2]$_SDFFE_PP0P_",
+    "u_skp_coord_connector.pending_target[3]$_SDFFE_PP0P_",
     "u_skp_coord_connector.steer[0].acted$_SDFFE_PP0P_",
     "u_skp_coord_connector.steer[0].later_insert$_SDFFE_PP0P_",
     "u_skp_coord_connector.steer[0].later_owed$_SDFFE_PP0P_",
@@ -1782,6 +2020,7 @@ except = [
     "u_skp_coord_host.candidate_set1[1]$_SDFFE_PP0P_",
     "u_skp_coord_host.candidate_set1[2]$_SDFFE_PP0P_",
     "u_skp_coord_host.candidate_set1[3]$_SDFFE_PP0P_",
+    "u_skp_coord_host.cmd_seq1[2]$_SDFF_PP0_",
     "u_skp_coord_host.flush[0].owed$_SDFFE_PP0P_",
     "u_skp_coord_host.flush[0].owed_set[0]$_SDFFE_PP0P_",
     "u_skp_coord_host.flush[0].owed_set[1]$_SDFFE_PP0P_",
