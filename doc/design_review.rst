@@ -10,8 +10,9 @@ found by tracing the ``skew`` run's long receive reset after release 1.0.
 FR-1 to FR-13 come from a review of the SKP steering that followed, made
 from the specification alone. Their review cases were run in a copy of the
 testbench with a check of every lane's ``rxq_fill`` in every cycle and of
-``FILL`` every 200 ns (the review case below), and they are not yet runs of
-the testbench. A serious finding
+``FILL`` every 200 ns. The serious ones are now also runs of the testbench
+(``return_fill``, ``fill_gap`` and ``lane_resets_x2``), which fail on the
+first round of the fix and pass on release 1.1's RTL. A serious finding
 loses or corrupts data, stops the link or misses a limit. Runs are those of
 the specification's Test plan.
 
