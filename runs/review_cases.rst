@@ -175,3 +175,14 @@ failing entries (``build/so_m_4``), which is not committed.
 
 The control bar stays missed. Of the control survivors only 97 was
 answered, and its run fails on the RTL for the reason above.
+
+On the second round
+-------------------
+
+The runs above were made on the first round of the steering fix. Release
+1.1 carries the second round (``steering_fix.rst``). In the whole sign-off
+runs of ``lane_1_1`` and ``rtmr_1_1`` on the working build of ``0d18f0c``,
+the entry ``+test=return_fill,fill_gap,lane_resets_x2,pair_restart`` passes
+on the RTL and on both netlists, and so do ``deskew,lane_map_x2`` and every
+other entry but ``load_stream``. The mutant check of 1.1 could not be judged
+on the committed list, since ``load_stream`` fails with no mutant.
