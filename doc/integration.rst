@@ -175,7 +175,8 @@ Hand-off views
 
 ``make handoff`` builds both levels where their sources changed, writes the
 top's views, checks them against the layout and copies every file to
-``build/handoff``. The lane's views are copied as well, but serve only the
+``build/handoff``. The files are release 1.1's: the lane's layout of
+release 1.0 and the top's layout after the ECO (``build/eco``). The lane's views are copied as well, but serve only the
 top's own flow. The top's LEF matches its final DEF in outline, pins and
 supply pins. Its timing views are written from flat timing of both levels'
 routed netlists and parasitics and match it within 1% or 0.5 ps at every
