@@ -259,3 +259,24 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``bench_agreement.rst``
+   * - review cases of the steering rule and runs for the top's mutants
+     - top
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``review_cases.rst``
+   * - release 1.1, ECO of the second-round patch with a copy of
+       ``u_regs.ctrl_reg[1]``, clean checkout of ``c8e3aa2``
+     - top
+     - GDS, ECO database
+     - -36.8 ps (sign-off; -70.3 flow)
+     - -70.1 ps (sign-off)
+     - +16.1 ps (sign-off)
+     - 0 after the last incremental route
+     - 0
+     - 1,473.6 um2 of cells
+     - ``release.rst``, ``eco.rst``
