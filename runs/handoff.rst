@@ -230,11 +230,45 @@ Not checked
 -----------
 
 The figures of the view check and of the skew report above are from the
-routed flow databases, not from the sign-off run, and the skew report's
-figures were taken before the two levels' parasitics were joined. ``make
+routed flow databases of release 1.0, not from the sign-off run, and the
+skew report's figures were taken before the two levels' parasitics were
+joined. The skew report on release 1.1 follows. ``make
 handoff`` builds both levels where their sources changed, writes the views,
 runs the view check, copies every file and then fails where the check
 failed. Its run from a clean checkout is recorded in ``release.rst``. The
 views take about a minute to write, the abstract check 1.3 s, the six timing
 sessions of the view check about 14 minutes side by side, and the skew
 report under 3 minutes.
+
+Skew report of release 1.1
+--------------------------
+
+``make skew-report CHECK_STAGE=final`` ran on the clean checkout of
+``c8e3aa2`` after ``make signoff``, on release 1.1's sign-off netlists and
+parasitics of both levels, joined at the lanes' pins, with the 579 ps delay
+line target. It passed at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - worst skew at crossing register pairs among /1, /2 and /4 (limit 100 ps)
+     - 53.8 ps, ``tx_clk_div4`` from an SRAM's ``rclk`` in the top to lane 2
+     - 25.7 ps, ``tx_clk_div2`` to ``tx_clk_div4`` in the top
+   * - latest tx_clk sink from the top's port (limit 595 ps)
+     - 594.4 ps, lane 0's transmit pin registers
+     -
+   * - transmit pin registers' mean arrival (575 to 595 ps)
+     - 583.7 to 590.4 ps
+     -
+   * - skew within a domain of a partition (limit 80 ps)
+     - 36.9 ps, the top's ``tx_clk_div4``
+     -
+
+.. code-block:: text
+
+   tx_clk                     154      580.2      594.4      14.3     595, -
+   tx_clk_div4 to tx_clk_div4, top to lane           1288      -53.8  u_deskew_host.line[0].u_sram.u_ram/rclk to u_lane2/u_tx_encode.word[5]$_DFF_P_/CLK
+   PASS clocks flat SS
