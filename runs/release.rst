@@ -1,3 +1,84 @@
+Release 1.1 from a clean checkout
+=================================
+
+A clean clone of commit ``c8e3aa2`` with an empty build folder ran ``make
+signoff`` in 47 min 27 s, on a machine that also ran the CI script
+and other work. It built release 1.0's two levels to GDS, applied
+``eco/bench.patch`` and ``eco/rtl.patch`` to a copy of the sources,
+synthesized the patched top and ran the ECO stage on release 1.0's routed
+top, then ran the sign-off of all four configurations (``lane`` and
+``lane_1_1``, then ``rtmr`` and ``rtmr_1_1``) and the project's own checks
+on release 1.1's files. ``make handoff``, the skew report and ``signoff
+run --release`` of both 1.1 configurations then ran on that build. The CI
+script passed on a clean clone of the same commit with an empty home folder
+in 25 min 9 s. The whole procedure took 69 min 34 s.
+
+.. code-block:: text
+
+   SIGNOFF OPEN lane (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+   SIGNOFF OPEN lane_1_1 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+   SIGNOFF OPEN rtmr (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels
+   SIGNOFF OPEN rtmr_1_1 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, slack, levels
+   PASS check-targets / check-xprop / check-scan / check-dividers / check-clocks
+   FAIL check-flat: 3 of 4 parts passed (func SS: setup slack -36.8 ps from u_regs.ctrl_reg[1]$_SDFFE_PP0P__copy/QN
+        to u_skp_coord_connector.cmd_seq1[2]$_SDFF_PP0_/D)
+   PASS check-views (abstract, and the lane and top views at SS, TT and FF)
+   PASS skew-report (SS and FF)
+
+   --release
+   SIGNOFF FAIL lane_1_1 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim
+   SIGNOFF FAIL rtmr_1_1 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, slack, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, ``13e4323``
+     - release 1.1, ``c8e3aa2``
+   * - verdict, lane / top
+     - OPEN / OPEN
+     - OPEN / OPEN
+   * - failing bench runs
+     - ``skew``
+     - ``load_stream``
+   * - setup WNS, lane / top (sign-off)
+     - +100.2 / +42.9 ps
+     - +100.2 / -36.8 ps
+   * - hold WNS, lane / top (sign-off)
+     - +12.9 / +11.2 ps
+     - +12.9 / +16.1 ps
+   * - static IR drop, lane / top
+     - 0.25% / 0.38%
+     - 0.25% / 0.36%
+   * - power, lane / top with lanes
+     - 1.93 / 12.84 mW
+     - 1.93 / 12.97 mW
+   * - top's own cells after synthesis
+     - 6,404
+     - 6,980
+   * - ECO cells added / removed / resized / moved
+     -
+     - 2,761 / 1,454 / 610 / 430
+   * - latest tx_clk sink from the top's port, SS
+     - 591.5 ps
+     - 594.4 ps
+   * - flat timing, worst setup / least transmit setup, SS
+     - +13.3 / +26.8 ps
+     - -36.8 / +31.3 ps
+   * - ``make check-all``
+     - PASS
+     - PASS but flat timing (the setup path above), which fails at SS in func
+   * - ``make handoff``
+     - PASS
+     - PASS, every view written from the ECO's top (14 min 34 s)
+
+Release 1.1 is not signed off. Its misses are the ``load_stream`` run,
+with the coverage, mutant and gate-level checks that wait on it at both
+levels and the top's ``levels`` check, and the top's setup at SS, whose
+path also fails the project's flat timing check. Each is listed in
+``signoff/pending`` with its best figure and cause. Release 1.0's rows stay
+there, and each says what 1.1 fixes.
+
 Release 1.0 from a clean checkout
 =================================
 
