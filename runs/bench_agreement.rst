@@ -57,14 +57,9 @@ the reset is 0.4 ns longer than before (10,000 ns at 5 GT/s, 4,125 ns at
 
 The check ran every plusargs entry of ``designs/lane.json`` through the
 Verilator binary that the sign-off command builds (its own command line,
-``+verilator+seed+1 ... +period_ns=0.8``) and through the simulator:
-
-.. code-block:: text
-
-   poppy sim -f FILES --top rtmr_tb --timescale 1ns/1ps --seed SEED --threads 4 PLUSARGS +period_ns=0.8
-
-``FILES`` is ``tb/files.f`` with the testbench paths of the copy, and
-``SEED`` is the run's ``+seed`` (1 otherwise). After both fixes the note,
+``+verilator+seed+1 ... +period_ns=0.8``) and through the project's
+simulator, with the command line given in ``tools/README.rst`` (section on
+the testbench in the simulator). After both fixes the note,
 ``FAIL`` and ``BENCH`` lines of all 12 runs are the same line for line in
 both builds. The only differences are blanks that Verilator pads into a
 ``%s`` of a conditional string (``x1,   flipped``). The two ``resets`` runs
