@@ -9,12 +9,12 @@ SIGNOFF ?= signoff
 ci: ci-bench ci-place ci-equiv ci-early ci-floorplan
 	@echo "CI PASS"
 
-# release 1.1's bench in full, and release 1.0's, whose open rows 1.1
+# release 1.2's bench in full, and release 1.0's, whose open rows 1.2
 # answers, without its mutants and coverage
 ci-bench: eco-src
 	mkdir -p $(CI)
-	$(SIGNOFF) run signoff/lane_1_1.toml --only $(CI_CHECKS) --out $(CI)/lane_1_1_bench
-	$(SIGNOFF) run signoff/rtmr_1_1.toml --only $(CI_CHECKS) --out $(CI)/rtmr_1_1_bench
+	$(SIGNOFF) run signoff/lane_1_2.toml --only $(CI_CHECKS) --out $(CI)/lane_1_2_bench
+	$(SIGNOFF) run signoff/rtmr_1_2.toml --only $(CI_CHECKS) --out $(CI)/rtmr_1_2_bench
 	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench --out $(CI)/lane_bench
 	$(SIGNOFF) run signoff/rtmr.toml --only lock,design,bench --out $(CI)/rtmr_bench
 
@@ -31,7 +31,7 @@ ci-equiv: equiv-lane
 ci-early: $(CI)/lane_placed.def $(RTMR)/synth/rtmr.v $(ECO)/synth/rtmr.v
 	$(SIGNOFF) run signoff/lane.toml --early $(CI)/lane_placed.def --out $(CI)/lane_early
 	$(SIGNOFF) run signoff/rtmr.toml --early $(RTMR)/synth/rtmr.v --out $(CI)/rtmr_early
-	$(SIGNOFF) run signoff/rtmr_1_1.toml --early $(ECO)/synth/rtmr.v --out $(CI)/rtmr_1_1_early
+	$(SIGNOFF) run signoff/rtmr_1_2.toml --early $(ECO)/synth/rtmr.v --out $(CI)/rtmr_1_2_early
 
 $(CI)/lane_placed.def: $(LANE_RESULTS)/3_place.odb
 	mkdir -p $(CI)
@@ -40,7 +40,7 @@ $(CI)/lane_placed.def: $(LANE_RESULTS)/3_place.odb
 ci-floorplan: floorplan-check-lane
 
 # every level of both releases from its sources to GDS, the sign-off of
-# each and the project's own checks on release 1.1's final files; a failing
+# each and the project's own checks on release 1.2's final files; a failing
 # step does not stop the others, and the target fails if any did
 .PHONY: signoff
 
@@ -52,9 +52,9 @@ signoff: final-lane views-lane final-rtmr eco images
 	status=0; \
 	for level in lane rtmr; do \
 		$(SIGNOFF) run signoff/$$level.toml > build/signoff/$$level.log 2>&1 & first=$$!; \
-		$(SIGNOFF) run signoff/$${level}_1_1.toml > build/signoff/$${level}_1_1.log 2>&1 & second=$$!; \
+		$(SIGNOFF) run signoff/$${level}_1_2.toml > build/signoff/$${level}_1_2.log 2>&1 & second=$$!; \
 		wait $$first || status=1; wait $$second || status=1; \
-		tail -n 1 build/signoff/$$level.log build/signoff/$${level}_1_1.log; \
+		tail -n 1 build/signoff/$$level.log build/signoff/$${level}_1_2.log; \
 	done; \
-	$(MAKE) --no-print-directory -k check-all CHECK_STAGE=final CHECK_RELEASE=1.1 || status=1; \
+	$(MAKE) --no-print-directory -k check-all CHECK_STAGE=final CHECK_RELEASE=1.2 || status=1; \
 	exit $$status

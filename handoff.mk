@@ -1,5 +1,5 @@
 # hand-off views of the top, the checks of those views against the layout
-# and the skew report, on the routed layouts named below: release 1.1, whose
+# and the skew report, on the routed layouts named below: release 1.2, whose
 # top is the ECO's and whose lane is release 1.0's
 HANDOFF_LANE_RESULTS ?= $(LANE_RESULTS)
 HANDOFF_RTMR_RESULTS ?= $(ECO_RESULTS)

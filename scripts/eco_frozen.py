@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the frozen check's exceptions of release 1.1's top from the ECO's
+"""Write the frozen check's exceptions of the ECO's top from the ECO's
 list of the cells that it removed or moved, the registers that it added or
 removed and the clock buffers that it added (build/eco/reports/frozen.txt)."""
 import re

@@ -1,6 +1,6 @@
 include = "signoff/lane.limits.toml"
-name = "lane_1_1"
-design = "designs/lane_1_1.json"
+name = "lane_1_2"
+design = "designs/lane_1_2.json"
 
 [files]
 synth = "build/rtmr_lane/synth/rtmr_lane.v"
@@ -152,11 +152,11 @@ scheme = "qualified"
 from = ["u_elastic.storage"]
 reason = "elastic buffer words, read only where the synchronized write pointer shows them written"
 
-# Release 1.1 keeps release 1.0's lane layout. The check refuses that
+# Release 1.2 keeps release 1.0's lane layout. The check refuses that
 # layout's DEF as its own start, so the lane is frozen against the netlist
 # that the flow wrote from the same database, which covers the first four
 # kinds.
 [frozen]
 start = "build/rtmr_lane/results/asap7/rtmr_lane/base/6_final.v"
 keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "release 1.1 changes only the top's RTL, and the lane's layout is release 1.0's"
+reason = "release 1.2 changes only the top's RTL, and the lane's layout is release 1.0's"

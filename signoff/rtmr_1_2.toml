@@ -1,6 +1,6 @@
 include = "signoff/rtmr.limits.toml"
-name = "rtmr_1_1"
-design = "designs/rtmr_1_1.json"
+name = "rtmr_1_2"
+design = "designs/rtmr_1_2.json"
 
 [files]
 synth = "build/eco/synth/rtmr.v"
@@ -25,7 +25,7 @@ name = "rtmr_lane"
 lef = "build/rtmr_lane/views/rtmr_lane.lef"
 gds = "build/rtmr_lane/final/rtmr_lane.gds"
 lib = { slow = "build/rtmr_lane/views/rtmr_lane_slow.lib", typical = "build/rtmr_lane/views/rtmr_lane_typical.lib", fast = "build/rtmr_lane/views/rtmr_lane_fast.lib" }
-report = "build/signoff/lane_1_1/report.json"
+report = "build/signoff/lane_1_2/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -88,7 +88,7 @@ from = ["phy*_rx_status", "phy*_rx_data"]
 to = ["u_lane*.phy_rx_status", "u_lane*.phy_rx_data"]
 reason = "PHY receive inputs go straight to the lane's pin registers on that lane's receive clock, where the lane level times them against the PHY budget; the flat timing check times the whole path"
 
-# release 1.1 is a functional ECO on release 1.0's routed top
+# release 1.2 is a functional ECO on release 1.0's routed top
 [frozen]
 start = "build/rtmr/final/rtmr.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
