@@ -247,7 +247,7 @@ final-rtmr: $(RTMR)/final/rtmr.def $(RTMR)/final/rtmr.gds $(RTMR)/reports/final_
 
 # pictures of the routed layouts
 CELL_IMAGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
-IMAGES := $(LANE)/final/rtmr_lane.png $(RTMR)/final/rtmr.png build/eco/final/rtmr.png
+IMAGES := $(LANE)/final/rtmr_lane.png $(RTMR)/final/rtmr.png build/eco/final/rtmr.png build/eco/final/rtmr_cells.png
 
 .PHONY: images
 
@@ -266,6 +266,12 @@ build/eco/final/rtmr.png: build/eco/final/rtmr.def $(LANE)/views/rtmr_lane.lef f
 	IMAGE_LEFS="$(CELL_IMAGE_LEFS) $(LANE)/views/rtmr_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef" \
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/image.tcl > build/eco/final/image.log 2>&1 || (tail -20 build/eco/final/image.log; false)
+
+# the cells that the ECO added, in red over the rest of its placement
+build/eco/final/rtmr_cells.png: build/eco/final/rtmr.def build/eco/reports/added.txt scripts/eco_cell_map.py \
+		$(LANE)/views/rtmr_lane.lef
+	python3 scripts/eco_cell_map.py --def $< --cells build/eco/reports/added.txt --out $@ \
+		--lef $(CELL_IMAGE_LEFS) $(LANE)/views/rtmr_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 
 # floorplan and scan targets, on the floorplan and the placed database of each level
 .PHONY: floorplan-check-lane floorplan-check-rtmr

@@ -43,12 +43,29 @@ $(ECO)/reports/unproved.txt: $(ECO)/cut/old.v $(ECO)/cut/new.v
 		$(SLOW_LIBS) $(LANE)/views/rtmr_lane_slow.lib $(SRAM_VIEW),$(ECO_CLOCKS),$@)
 	wc -l < $@
 
+# Gate outputs of the new cones that simulation finds equal to a net of the
+# layout are probed on ports of both cut netlists, and the proof keeps those
+# that it shows equal. The patch then reads those nets instead of copying
+# their cones.
+$(ECO)/probe/list.txt $(ECO)/probe/old.v $(ECO)/probe/new.v &: $(ECO)/cut/old.v $(ECO)/cut/new.v \
+		$(ECO)/reports/unproved.txt $(RTMR_RESULTS)/6_final.v
+	mkdir -p $(ECO)/probe
+	python3 scripts/eco_patch.py --old $(RTMR)/synth/rtmr.v --new $(ECO)/synth/rtmr.v \
+		--lef $(ECO_LEFS) --lib $(SLOW_LIBS) --unproved $(ECO)/reports/unproved.txt --layout $(RTMR_RESULTS)/6_final.v \
+		--probe $(ECO)/cut/old.v $(ECO)/cut/new.v $(ECO)/probe/old.v $(ECO)/probe/new.v $(ECO)/probe/list.txt
+
+$(ECO)/reports/probes_left.txt: $(ECO)/probe/old.v $(ECO)/probe/new.v
+	$(call equiv_points,$(ECO)/probe/proof,rtmr,$(ECO)/probe/old.v,$(ECO)/probe/new.v,\
+		$(SLOW_LIBS) $(LANE)/views/rtmr_lane_slow.lib $(SRAM_VIEW),$(ECO_CLOCKS),$@)
+	wc -l < $@
+
 # the changed cones as a patch for the router
 $(ECO)/patch.tcl $(ECO)/reports/changes.txt &: $(ECO)/synth/rtmr.v $(RTMR)/synth/rtmr.v scripts/eco_patch.py \
-		$(LANE)/views/rtmr_lane.lef $(ECO)/reports/unproved.txt
+		$(LANE)/views/rtmr_lane.lef $(ECO)/reports/unproved.txt $(ECO)/probe/list.txt $(ECO)/reports/probes_left.txt
 	mkdir -p $(ECO)/reports
 	python3 scripts/eco_patch.py --old $(RTMR)/synth/rtmr.v --new $(ECO)/synth/rtmr.v \
-		--lef $(ECO_LEFS) --lib $(SLOW_LIBS) --unproved $(ECO)/reports/unproved.txt \
+		--lef $(ECO_LEFS) --lib $(SLOW_LIBS) --unproved $(ECO)/reports/unproved.txt --layout $(RTMR_RESULTS)/6_final.v \
+		--probed $(ECO)/probe/list.txt $(ECO)/reports/probes_left.txt \
 		--patch $(ECO)/patch.tcl --report $(ECO)/reports/changes.txt
 	sed -n '1,/^$$/p' $(ECO)/reports/changes.txt
 
@@ -63,11 +80,6 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco-route: $(ECO_RESULTS)/6_1_fill.odb
 
-# The new cones load registers that also drive unchanged paths, such as
-# u_regs.ctrl_reg[1] into the lanes, which lost 39 ps at sign-off with a
-# repair that aimed at zero. The ECO's repair aims 20 ps past it.
-ECO_SETUP_MARGIN ?= 20
-
 # u_regs.ctrl_reg[1] (ctrl_x2) starts the late paths into both SKP
 # coordinators' new command logic and, unchanged, into the lanes' txq_word
 # pins. A copy of it drives the new cones, so the original keeps its
@@ -78,9 +90,12 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RTMR_RESULTS)/6_final.odb $(ECO)/patch.tcl flow/r
 	mkdir -p $(ECO_RESULTS) $(ECO)/reports
 	ECO_START_ODB=$(PROJECT)/$(RTMR_RESULTS)/6_final.odb ECO_START_SDC=$(PROJECT)/$(RTMR_RESULTS)/6_final.sdc \
 	ECO_PATCH=$(PROJECT)/$(ECO)/patch.tcl ECO_REPORTS=$(PROJECT)/$(ECO)/reports \
-	ECO_REGISTER_COPIES='$(ECO_REGISTER_COPIES)' $(ECO_FLOW) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) run RUN_SCRIPT=$(PROJECT)/flow/rtmr/eco.tcl \
+	ECO_REGISTER_COPIES='$(ECO_REGISTER_COPIES)' $(ECO_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/rtmr/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; false; }
 	grep -E 'FLW-098' $(ECO)/eco.log
+
+# lists that the ECO stage writes beside its database
+$(ECO)/reports/added.txt $(ECO)/reports/frozen.txt: $(ECO_RESULTS)/6_1_fill.odb ;
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb flow/final.tcl
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
@@ -105,13 +120,33 @@ worst_slack = sed -n '/^corner check/,/^$$/p' $(1) | awk 'NF == 5 && $$2 ~ /^m/ 
 	key = $$1 " " ($$2 == "max" ? "setup" : "hold"); if (!(key in worst) || $$4 < worst[key]) worst[key] = $$4 } \
 	END { for (key in worst) printf "  %-12s %7.1f\n", key, worst[key] }' | sort
 
-$(ECO)/reports/eco.txt: $(ECO)/reports/changes.txt $(ECO)/reports/final_timing.txt $(RTMR)/reports/final_timing.txt
+# slack of every endpoint, release 1.0 and the ECO, from each one's stage report
+endpoint_slack = mkdir -p $(dir $(4)); \
+	REPORT_SLOW_LIBS="$(SLOW_LIBS) $(call RTMR_VIEW_LIBS,slow)" REPORT_FAST_LIBS="$(FAST_LIBS) $(call RTMR_VIEW_LIBS,fast)" \
+	REPORT_ODB=$(1) REPORT_SDC=$(2) REPORT_SPEF=$(3) REPORT_FILE=$(4) \
+	$(call pnr_script,flow/endpoint_slack.tcl,$(4).log)
+
+$(ECO)/reports/base_endpoints.txt: $(RTMR)/reports/final_timing.txt flow/endpoint_slack.tcl
+	$(call endpoint_slack,$(RTMR_RESULTS)/6_final.odb,$(RTMR_RESULTS)/6_final.sdc,$(RTMR)/reports/final_timing.spef,$@)
+
+$(ECO)/reports/endpoints.txt: $(ECO)/reports/final_timing.txt flow/endpoint_slack.tcl
+	$(call endpoint_slack,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.sdc,$(ECO)/reports/final_timing.spef,$@)
+
+$(ECO)/reports/compare.txt: $(RTMR)/final/rtmr.def $(ECO)/final/rtmr.def $(ECO)/reports/base_endpoints.txt \
+		$(ECO)/reports/endpoints.txt $(ECO)/reports/changes.txt scripts/eco_compare.py
+	python3 scripts/eco_compare.py --before $(RTMR)/final/rtmr.def --after $(ECO)/final/rtmr.def \
+		--slack $(ECO)/reports/base_endpoints.txt $(ECO)/reports/endpoints.txt --changes $(ECO)/reports/changes.txt > $@.part
+	mv $@.part $@
+
+$(ECO)/reports/eco.txt: $(ECO)/reports/changes.txt $(ECO)/reports/final_timing.txt $(RTMR)/reports/final_timing.txt \
+		$(ECO)/reports/compare.txt
 	{ echo "patches: $$(tr '\n' ' ' < $(ECO_SRC)/patches.txt)"; echo; \
 	  sed -n '1,/^$$/p' $(ECO)/reports/changes.txt; \
 	  cat $(ECO)/reports/eco_layout.txt; echo; \
 	  echo "global routing:"; $(call route_overflow,$(ECO)/eco.log) | sed 's/^/  /'; echo; \
 	  echo "worst slack in ps, flow extraction of release 1.0:"; $(call worst_slack,$(RTMR)/reports/final_timing.txt); echo; \
-	  echo "worst slack in ps, flow extraction after the ECO:"; $(call worst_slack,$(ECO)/reports/final_timing.txt); \
+	  echo "worst slack in ps, flow extraction after the ECO:"; $(call worst_slack,$(ECO)/reports/final_timing.txt); echo; \
+	  echo "against release 1.0's routed top:"; sed 's/^/  /' $(ECO)/reports/compare.txt; \
 	} > $@
 	cat $@
 

@@ -443,6 +443,38 @@ def write_cut(netlist, source, target, cut_instances, ports):
         result.writelines(output)
 
 
+def write_probes(source, target, probes):
+    """A copy of a cut netlist with each probed net on an output port of its
+    own, for the equivalence check to compare."""
+    with open(source) as text:
+        lines = text.readlines()
+    output = []
+    header = True
+    for line in lines:
+        if header and line.rstrip().endswith(");"):
+            names = ", ".join(name for name, net in probes)
+            output.append(line.rstrip()[:-2] + f", {names});\n")
+            output.extend(f"  output {name};\n" for name, net in probes)
+            header = False
+            continue
+        if line.strip() == "endmodule":
+            output.extend(f"  assign {name} = {net};\n" for name, net in probes)
+        output.append(line)
+    with open(target, "w") as result:
+        result.writelines(output)
+
+
+def read_equal(path):
+    """Pairs of a new net and the old net that the proof showed equal, from
+    the probe list and the proof's points left."""
+    pairs = {}
+    with open(path) as listing:
+        for line in listing:
+            new_net, old_net = line.rstrip("\n").split("\t")
+            pairs[new_net] = old_net
+    return pairs
+
+
 def read_unproved(path, netlist):
     """Compared endpoints that the equivalence check of the two synthesized
     netlists did not prove, from its list of points: instance:pin or port."""
@@ -491,9 +523,15 @@ def main():
     parser.add_argument("--unproved")
     parser.add_argument("--patch")
     parser.add_argument("--report")
+    parser.add_argument("--layout", help="the routed netlist that the patch applies to")
+    parser.add_argument("--probe", nargs=5, metavar=("CUT_OLD", "CUT_NEW", "PROBE_OLD", "PROBE_NEW", "LIST"),
+                        help="write the cut netlists with candidate pairs of equal nets on ports")
+    parser.add_argument("--probed", nargs=2, metavar=("LIST", "LEFT"),
+                        help="the candidate list and the points that their proof left")
     options = parser.parse_args()
-    if not options.cut and not (options.unproved and options.patch and options.report):
-        parser.error("give --cut, or --unproved with --patch and --report")
+    if not options.cut and not (options.unproved and options.layout and (options.probe or
+                                (options.patch and options.report and options.probed))):
+        parser.error("give --cut, or --unproved and --layout with --probe, or with --patch, --report and --probed")
 
     sys.setrecursionlimit(200000)
     masters = read_lefs(options.lef)
@@ -562,38 +600,98 @@ def main():
                   for pin, net in new.instances[new_registers[register]][1].items()
                   if pin != "CLK" and new.direction(new.instances[new_registers[register]][0], pin) != "OUTPUT"]
 
-    # the cones back to their leaves: ports, register and macro outputs
-    gates = set()
-    seen = set()
-    leaves = {}
-    stack = [net for key, net in changed + new_inputs]
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        if net.startswith("'"):
-            raise SystemExit(f"a constant ({net}) drives a changed pin directly")
-        if net not in new.driver:
-            if net not in new.inputs:
-                raise SystemExit(f"net {net} of the new netlist has no driver")
-            leaves[net] = ("port", net)
-            continue
-        name, pin = new.driver[net]
-        if new.kind(name) == "macro":
-            leaves[net] = ("pin", name, pin)
-            continue
-        if new.kind(name) == "register":
-            if base_name(name) not in added:
+    # Nets of the layout that the new cones may read: gate outputs of the
+    # old netlist whose cell the layout still has, under the same name.
+    layout_cells = {}
+    with open(options.layout) as text:
+        for found in re.finditer(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(", text.read(), re.M):
+            layout_cells[old.identifier(found.group(2))] = found.group(1)
+
+    def reusable(net):
+        if net not in old.driver:
+            return False
+        name, pin = old.driver[net]
+        master = old.instances[name][0]
+        return (old.kind(name) == "gate" and family(master) not in TRANSPARENT
+                and name in layout_cells and family(layout_cells[name]) == family(master))
+
+    # A net of the new cones stops the copy where the proof showed an old
+    # net equal to it.
+    equal = {}
+    if options.probed:
+        with open(options.probed[1]) as listing:
+            left = {line.split(maxsplit=1)[1].strip() for line in listing if line.strip()}
+        with open(options.probed[0]) as listing:
+            for line in listing:
+                port, new_net, old_net = line.rstrip("\n").split("\t")
+                if port not in left:
+                    equal[new_net] = old_net
+
+    def cones(stop):
+        gates = set()
+        seen = set()
+        leaves = {}
+        stack = [net for key, net in changed + new_inputs]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net.startswith("'"):
+                raise SystemExit(f"a constant ({net}) drives a changed pin directly")
+            if net not in new.driver:
+                if net not in new.inputs:
+                    raise SystemExit(f"net {net} of the new netlist has no driver")
+                leaves[net] = ("port", net)
+                continue
+            if net in stop:
+                leaves[net] = ("pin",) + old.driver[stop[net]]
+                continue
+            name, pin = new.driver[net]
+            if new.kind(name) == "macro":
                 leaves[net] = ("pin", name, pin)
-            continue
-        if name in gates:
-            continue
-        gates.add(name)
-        master, pins = new.instances[name]
-        for other, source in pins.items():
-            if new.direction(master, other) != "OUTPUT":
-                stack.append(source)
+                continue
+            if new.kind(name) == "register":
+                if base_name(name) not in added:
+                    leaves[net] = ("pin", name, pin)
+                continue
+            if name in gates:
+                continue
+            gates.add(name)
+            master, pins = new.instances[name]
+            for other, source in pins.items():
+                if new.direction(master, other) != "OUTPUT":
+                    stack.append(source)
+        return gates, leaves
+
+    # Candidates: each gate output of the copied cones whose simulated value
+    # and leaves match those of a reusable old net, the first by name.
+    if options.probe:
+        gates, leaves = cones({})
+        index = {}
+        for net in sorted(old.driver):
+            if reusable(net):
+                index.setdefault((old_values.of(net), old_values.support(net)), net)
+        probes = []
+        for name in sorted(gates):
+            master, pins = new.instances[name]
+            for pin, net in sorted(pins.items()):
+                if new.direction(master, pin) != "OUTPUT":
+                    continue
+                key = (new_values.of(net), new_values.support(net))
+                if key[1] and key in index:
+                    probes.append((f"eco_probe_{len(probes) + 1}", net, index[key]))
+        cut_old, cut_new, probe_old, probe_new, listing = options.probe
+        write_probes(cut_old, probe_old, [(port, verilog_bit(old, old_net)) for port, new_net, old_net in probes])
+        write_probes(cut_new, probe_new, [(port, verilog_bit(new, new_net)) for port, new_net, old_net in probes])
+        with open(listing, "w") as result:
+            result.writelines(f"{port}\t{new_net}\t{old_net}\n" for port, new_net, old_net in probes)
+        print(f"{len(probes)} nets of {len(gates)} copied gates have a candidate in the old netlist")
+        return
+
+    gates, leaves = cones(equal)
+    reused = sum(1 for leaf in leaves.values() if leaf[0] == "pin" and leaf[1] in old.instances
+                 and old.kind(leaf[1]) == "gate")
 
     numbers = {}
 
@@ -646,6 +744,8 @@ def main():
         report.write(f"registers renamed by synthesis: {len(renamed)}\n")
         report.write(f"macro pins with a changed cone: {sum(1 for key, net in changed if key[0] == 'macro')}\n")
         report.write(f"output ports with a changed cone: {sum(1 for key, net in changed if key[0] == 'port')}\n")
+        report.write(f"old nets proved equal to nets of the new cones: {len(equal)}\n")
+        report.write(f"old gate outputs that the copied cones read: {reused}\n")
         report.write(f"gates in the copied cones: {len(gates)}\n")
         report.write(f"leaves of the copied cones: {len(leaves)}\n\n")
         for title, names in (("added", [r for r in added if r not in removed]),

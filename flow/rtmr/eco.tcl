@@ -25,6 +25,7 @@ namespace eval eco {
     variable violations 0
     variable capacitances {}
     variable clock_buffers {}
+    variable placement ""
 }
 
 proc eco::net_pins {net} {
@@ -483,6 +484,27 @@ proc eco::limit_violations {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# Repair may change only what the patch added or connected: every cell of
+# the start and every net whose pins are as they were is held.
+proc eco::hold_unchanged {block before held} {
+    lassign $before cells nets
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $cells [$inst getName]]} {
+            $inst setDoNotTouch $held
+            incr count
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [dict exists $nets [$net getName]]
+                && [dict get $nets [$net getName]] eq [net_pins $net]} {
+            $net setDoNotTouch $held
+            incr count
+        }
+    }
+    return $count
+}
+
 # Cells that keep their master stay where they are, and the others are
 # legalized around them.
 proc eco::legalize {block cells} {
@@ -650,6 +672,16 @@ foreach inst $eco::new_cells {
 
 eco::legalize $block [lindex $before 0]
 
+# how far legalization took the new cells from the middle of their connections
+set shifts {}
+foreach inst $eco::new_cells {
+    lappend shifts [expr {double([eco::distance [dict get $placed $inst] [eco::center $inst]]) / [$block getDbUnitsPerMicron]}]
+}
+set shifts [lsort -real $shifts]
+set eco::placement [format "new cells from the middle of their connections: median %.1f um, 90%% within %.1f um, largest %.1f um" \
+    [lindex $shifts [expr {[llength $shifts] / 2}]] [lindex $shifts [expr {[llength $shifts] * 9 / 10}]] [lindex $shifts end]]
+utl::info FLW 998 $eco::placement
+
 # New flops hang on the nearest leaf of their clock whose buffer still has
 # room, take the scan enable of the nearest scan flop and enter the scan
 # chain just ahead of it. A leaf has room while its estimated load stays
@@ -768,8 +800,11 @@ while {$rounds < 3 && ([tcl::mathfunc::min {*}$figures] < 0 || [eco::limit_viola
     incr rounds
     set repair_before [eco::state $block]
     global_route -start_incremental
+    set held [eco::hold_unchanged $block $before 1]
+    utl::info FLW 996 "$held cells and nets of the start held in repair round [expr {$rounds}]"
     repair_design_helper
     repair_timing_helper
+    eco::hold_unchanged $block $before 0
     eco::legalize $block [lindex $repair_before 0]
     incr rerouted [eco::reroute $block $repair_before eco_repair$rounds]
     set figures [eco::timing]
@@ -832,6 +867,13 @@ dict for {name data} $cells {
     }
 }
 close $names
+set names [open $reports/added.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        puts $names [$inst getName]
+    }
+}
+close $names
 set report [open $reports/eco_layout.txt w]
 puts $report "cells added: $added"
 puts $report "cells removed: [expr {[dict size $cells] - [dict size $kept]}]"
@@ -843,6 +885,7 @@ puts $report "clock buffers added: [llength $eco::clock_buffers]"
 puts $report "scan links bridged over removed flops: $bridged"
 puts $report "dead cells swept: $swept"
 puts $report "repair rounds: $rounds"
+puts $report $eco::placement
 close $report
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
