@@ -6,7 +6,8 @@ had only the requirements and the plan and worked concrete cases through it.
 DR-1 to DR-11 come from the first review and SR-1 to SR-5 from the second.
 Each of them held for the plan as it then stood, and its fix is now in the
 specification. RT-1 was found in the RTL and is open. FP-8 to FP-11 were
-found by tracing the ``skew`` run's long receive reset after release 1.0.
+found by tracing the ``skew`` run's long receive reset after release 1.0,
+and FP-12 by the timing sign-off of release 1.1's ECO.
 FR-1 to FR-13 come from a review of the SKP steering that followed, made
 from the specification alone. Their review cases were run in a copy of the
 testbench with a check of every lane's ``rxq_fill`` in every cycle and of
@@ -329,6 +330,21 @@ the specification's Test plan.
        flushed joint command deleted no longer puts the start off by an
        interval.
      - ``skew`` run, long receive resets at both rates
+   * - FP-12
+     - The ECO of release 1.1 missed setup at SS by 36.8 ps on five
+       endpoints in the SKP coordinators (``cmd_seq1[2]`` of the connector
+       coordinator the worst). Each path started at ``u_regs.ctrl_reg[1]``
+       (``CTRL.x2``) on ``tx_clk_div2`` at about 638 ps of clock latency and
+       ran through about 30 levels of the new command logic, which then had
+       1.6 ns where the coordinator's own cycle is 3.2 ns.
+     - serious
+     - Each coordinator takes ``CTRL.x2`` into a register of its own on
+       ``tx_clk_div4``, and the deskew's marker outputs no longer carry the
+       mode term, so the path from ``ctrl_reg[1]`` ends at one register. The
+       coordinators follow a change of the mode one ``tx_clk_div4`` edge
+       after the deskew, and ``CTRL.x2`` may change only while the tracker
+       is disabled (SKP coordination).
+     - the ECO's timing sign-off, which has not been run on this change
    * - FR-1
      - 10 GT/s at the nominal SKP interval (40 blocks), host pair at
        +5,600 ppm and connector pair at -5,600 ppm, rx lanes 1 and 2 reset

@@ -391,7 +391,9 @@ nothing. Reserved bits read 0 and ignore writes.
      - RW
      - 0
      - bit 0 ``enable``, bit 1 ``x2``, bit 2 ``flip``, bit 3 ``allow_10g``,
-       bit 4 ``map_sel``, all written with ``axi_wstrb[0]``
+       bit 4 ``map_sel``, all written with ``axi_wstrb[0]``. ``x2`` may
+       change only while the tracker is disabled (see SKP coordination in
+       the specification)
    * - ``0x008``
      - ``LANE_MAP``
      - RW

@@ -776,6 +776,22 @@ both lanes, so that the lanes stay aligned. The lanes number their SKP sets
 independently, and the coordinator learns the offset between the two
 numberings at the deskew output.
 
+Each coordinator takes ``CTRL.x2`` into a register of its own at every
+``tx_clk_div4`` edge and works only from that copy. The register file runs
+on ``tx_clk_div2``, so a path from ``CTRL`` into the coordinator's logic
+would have half a ``tx_clk_div4`` cycle. The crossbar and the deskew's
+outputs follow ``CTRL.x2`` from the cycle in which it changes, and the
+deskew's registers take it at the next ``tx_clk_div4`` edge. The
+coordinators' registers take it one ``tx_clk_div4`` edge later (3.2 ns), and
+their first command in x2 can leave no earlier than that edge. No command is
+lost or added by the lag. On entry to x2 no pair can load within 72 cycles,
+and on exit the lanes flush their queues while ``ctl_x2`` is low.
+
+``CTRL.x2`` must change only while the tracker is disabled. A write that sets
+``CTRL.enable`` and ``CTRL.x2`` together is allowed. A change in any other
+state is not supported, because the crossbar and the deskew then change the
+path of every stream in mid-traffic.
+
 For each lane it counts the markers held in the delay line, and from the
 lane's set number it knows the number of the set whose marker leaves the
 line. The count is trusted once the pair is deskewed and 32 cycles have

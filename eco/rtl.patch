@@ -1,14 +1,15 @@
-Release 1.1's RTL change of the SKP coordinators and the deskew: a running lane steered at every set it reads,
-the pair steered on the sum of its fills with the first joint decision at the load, markers of commanded sets
-refused (and the marker behind a set that lost its own), markers of a joint command that a receive reset left to
-one lane refused, and the running lane held with its returning partner until the load (review rows FP-8 to FP-11
-and FR-1 to FR-13).
+Release 1.2's RTL change of the SKP coordinators and the deskew. It keeps release 1.1's change: a running lane
+steered at every set it reads, the pair steered on the sum of its fills with the first joint decision at the load,
+markers of commanded sets refused (and the marker behind a set that lost its own), markers of a joint command that a
+receive reset left to one lane refused, and the running lane held with its returning partner until the load (review
+rows FP-8 to FP-11 and FR-1 to FR-13). Each coordinator now takes CTRL.x2 through a register of its own on
+tx_clk_div4, and the deskew's marker outputs carry no mode term, so the mode register's half-cycle path ends at that
+register (review row FP-12).
 
-diff --git a/rtl/rtmr.v b/rtl/rtmr.v
-index 2b09ebf..9e47d1b 100644
+diff -ruN a/rtl/rtmr.v b/rtl/rtmr.v
 --- a/rtl/rtmr.v
 +++ b/rtl/rtmr.v
-@@ -104,6 +104,10 @@ module rtmr (
+@@ -104,6 +104,10 @@
      wire [1:0]   range_error;
      wire [3:0]   marker_in;
      wire [3:0]   marker_out;
@@ -19,7 +20,7 @@ index 2b09ebf..9e47d1b 100644
  
      // clocks and resets
      rtmr_top_clkgen u_clkgen (
-@@ -277,6 +281,7 @@ module rtmr (
+@@ -277,6 +281,7 @@
          .in_valid   (rxq_valid[1:0]),
          .in_word0   (rxq_word[39:0]),
          .in_word1   (rxq_word[79:40]),
@@ -27,7 +28,7 @@ index 2b09ebf..9e47d1b 100644
          .out_valid  (deskew_valid[1:0]),
          .out_word0  (deskew_word[39:0]),
          .out_word1  (deskew_word[79:40]),
-@@ -286,7 +291,10 @@ module rtmr (
+@@ -286,7 +291,10 @@
          .parity_err (parity_error[1:0]),
          .range_err  (range_error[0]),
          .marker_in  (marker_in[1:0]),
@@ -39,7 +40,7 @@ index 2b09ebf..9e47d1b 100644
      );
  
      rtmr_deskew u_deskew_connector (
-@@ -296,6 +304,7 @@ module rtmr (
+@@ -296,6 +304,7 @@
          .in_valid   (rxq_valid[3:2]),
          .in_word0   (rxq_word[119:80]),
          .in_word1   (rxq_word[159:120]),
@@ -47,7 +48,7 @@ index 2b09ebf..9e47d1b 100644
          .out_valid  (deskew_valid[3:2]),
          .out_word0  (deskew_word[119:80]),
          .out_word1  (deskew_word[159:120]),
-@@ -305,7 +314,10 @@ module rtmr (
+@@ -305,7 +314,10 @@
          .parity_err (parity_error[3:2]),
          .range_err  (range_error[1]),
          .marker_in  (marker_in[3:2]),
@@ -59,7 +60,7 @@ index 2b09ebf..9e47d1b 100644
      );
  
      // SKP coordination, host pair and connector pair
-@@ -316,6 +328,9 @@ module rtmr (
+@@ -316,6 +328,9 @@
          .deskewed   (deskewed[0]),
          .marker_in  (marker_in[1:0]),
          .marker_out (marker_out[1:0]),
@@ -69,7 +70,7 @@ index 2b09ebf..9e47d1b 100644
          .seq0       (rxq_skp_seq[3:0]),
          .seq1       (rxq_skp_seq[7:4]),
          .fill0      (rxq_fill[4:0]),
-@@ -323,7 +338,8 @@ module rtmr (
+@@ -323,7 +338,8 @@
          .cmd_valid  (skp_cmd_valid[1:0]),
          .cmd_insert (skp_cmd_insert[1:0]),
          .cmd_seq0   (skp_cmd_seq[3:0]),
@@ -79,7 +80,7 @@ index 2b09ebf..9e47d1b 100644
      );
  
      rtmr_skp_coord u_skp_coord_connector (
-@@ -333,6 +349,9 @@ module rtmr (
+@@ -333,6 +349,9 @@
          .deskewed   (deskewed[1]),
          .marker_in  (marker_in[3:2]),
          .marker_out (marker_out[3:2]),
@@ -89,7 +90,7 @@ index 2b09ebf..9e47d1b 100644
          .seq0       (rxq_skp_seq[11:8]),
          .seq1       (rxq_skp_seq[15:12]),
          .fill0      (rxq_fill[14:10]),
-@@ -340,7 +359,8 @@ module rtmr (
+@@ -340,7 +359,8 @@
          .cmd_valid  (skp_cmd_valid[3:2]),
          .cmd_insert (skp_cmd_insert[3:2]),
          .cmd_seq0   (skp_cmd_seq[11:8]),
@@ -99,11 +100,10 @@ index 2b09ebf..9e47d1b 100644
      );
  
      // lane map, source receive lane of each transmit lane
-diff --git a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
-index 9fe5155..0e997a2 100644
+diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 --- a/rtl/rtmr_deskew.v
 +++ b/rtl/rtmr_deskew.v
-@@ -5,6 +5,7 @@ module rtmr_deskew (
+@@ -5,6 +5,7 @@
      input  [1:0]  in_valid,
      input  [39:0] in_word0,
      input  [39:0] in_word1,
@@ -111,7 +111,7 @@ index 9fe5155..0e997a2 100644
      output [1:0]  out_valid,
      output [39:0] out_word0,
      output [39:0] out_word1,
-@@ -14,7 +15,10 @@ module rtmr_deskew (
+@@ -14,7 +15,10 @@
      output [1:0]  parity_err,
      output        range_err,
      output [1:0]  marker_in,
@@ -123,7 +123,7 @@ index 9fe5155..0e997a2 100644
  );
  
      localparam MEASURE = 1'b0;
-@@ -26,8 +30,6 @@ module rtmr_deskew (
+@@ -26,8 +30,6 @@
      localparam [6:0] CANDIDATE_QUIET = 7'd72;
      localparam [6:0] CLEAR_QUIET = 7'd60;
      localparam [4:0] RANGE = 5'd30;
@@ -132,7 +132,7 @@ index 9fe5155..0e997a2 100644
  
      // first word of a SKP block (10 GT/s) or SKP ordered set (5 GT/s), the
      // same words on which the lane advances its set number
-@@ -51,7 +53,7 @@ module rtmr_deskew (
+@@ -51,7 +53,7 @@
      wire [1:0] delay_change;
      wire [1:0] parity_bad;
      wire [1:0] broken;
@@ -141,7 +141,7 @@ index 9fe5155..0e997a2 100644
  
      reg        state;
      reg  [6:0] quiet0;
-@@ -100,14 +102,23 @@ module rtmr_deskew (
+@@ -100,14 +102,23 @@
              // loads its delays. The first read after the load then addresses
              // the paired marker in both lanes, so the stream leaves deskewed
              // from that marker on and no slot is lost to the load.
@@ -165,7 +165,22 @@ index 9fe5155..0e997a2 100644
              // a change of delay in a running stream clears the presence bits,
              // so the next d + 1 reads, which all address words written before
              // the change, come out invalid and unchecked
-@@ -155,59 +166,10 @@ module rtmr_deskew (
+@@ -146,8 +157,12 @@
+             assign out_valid[lane] = x2 ? present : in_valid[lane] & ~rst;
+             assign out_words[40*lane +: 40] = x2 ? (present ? read_data[39:0] : 40'd0) : word;
+ 
+-            assign marker_in[lane] = x2 & in_valid[lane] & word_marker;
+-            assign marker_out[lane] = x2 & present & read_data[45];
++            // No mode term here. The SKP coordinator takes the mode through a
++            // register of its own, and a term from the mode register would
++            // put its half cycle path back into the coordinator's cones.
++            // Every register that these reach is cleared in x1.
++            assign marker_in[lane] = in_valid[lane] & word_marker;
++            assign marker_out[lane] = present & read_data[45];
+             assign parity_bad[lane] = x2 & present & (byte_parity(read_data[39:0]) != read_data[44:40]);
+         end
+     endgenerate
+@@ -155,59 +170,10 @@
      assign out_word0 = out_words[39:0];
      assign out_word1 = out_words[79:40];
  
@@ -229,7 +244,7 @@ index 9fe5155..0e997a2 100644
      wire together = candidate0 & candidate1;
      wire lane0_first = candidate1 & waiting0;
      wire lane1_first = candidate0 & waiting1;
-@@ -340,6 +302,8 @@ module rtmr_deskew (
+@@ -340,6 +306,8 @@
          end
      end
  
@@ -238,11 +253,10 @@ index 9fe5155..0e997a2 100644
      assign delay0 = delays[4:0];
      assign delay1 = delays[9:5];
      assign deskewed = (state == HOLD);
-diff --git a/rtl/rtmr_skp_coord.v b/rtl/rtmr_skp_coord.v
-index 18368c1..a24f343 100644
+diff -ruN a/rtl/rtmr_skp_coord.v b/rtl/rtmr_skp_coord.v
 --- a/rtl/rtmr_skp_coord.v
 +++ b/rtl/rtmr_skp_coord.v
-@@ -7,6 +7,9 @@ module rtmr_skp_coord #(
+@@ -7,6 +7,9 @@
      input            deskewed,
      input      [1:0] marker_in,
      input      [1:0] marker_out,
@@ -252,7 +266,7 @@ index 18368c1..a24f343 100644
      input      [3:0] seq0,
      input      [3:0] seq1,
      input      [4:0] fill0,
-@@ -14,15 +17,14 @@ module rtmr_skp_coord #(
+@@ -14,15 +17,27 @@
      output reg [1:0] cmd_valid,
      output reg [1:0] cmd_insert,
      output reg [3:0] cmd_seq0,
@@ -269,10 +283,23 @@ index 18368c1..a24f343 100644
      localparam [6:0] STEER_QUIET = 7'd72;
 -    localparam [4:0] STEER_LOW = ELASTIC_DEPTH / 2 - 1;
 -    localparam [4:0] STEER_HIGH = ELASTIC_DEPTH / 2 + 1;
++
++    // The mode bit comes from the register file on tx_clk_div2. It is taken
++    // here on this clock first, so that only one register stands on the half
++    // cycle path and the cones below start from a full tx_clk_div4 cycle.
++    reg        x2_mode;
++
++    always @(posedge clk) begin
++        if (rst) begin
++            x2_mode <= 1'b0;
++        end else begin
++            x2_mode <= x2;
++        end
++    end
  
      // sets read
      reg  [3:0] seq0_previous;
-@@ -43,13 +45,13 @@ module rtmr_skp_coord #(
+@@ -43,13 +58,13 @@
  
      // a set number that moves by other than one means the lane restarted its
      // count after a receive reset, so the offset is dropped at once
@@ -288,7 +315,25 @@ index 18368c1..a24f343 100644
  
      genvar lane;
      generate
-@@ -102,14 +104,14 @@ module rtmr_skp_coord #(
+@@ -66,7 +81,7 @@
+             // restarts there, which also forgets markers that a change of
+             // delay discarded without an exit
+             always @(posedge clk) begin
+-                if (rst | ~x2) begin
++                if (rst | ~x2_mode) begin
+                     held <= 5'd0;
+                     quiet <= 6'd32;
+                 end else begin
+@@ -89,7 +104,7 @@
+             // deleted. It moves the set number past the markers still held, so
+             // their numbers are not trusted until the line has emptied
+             always @(posedge clk) begin
+-                if (rst | ~x2 | ~deskewed) begin
++                if (rst | ~x2_mode | ~deskewed) begin
+                     counted <= 1'b0;
+                 end else if (settled) begin
+                     counted <= 1'b1;
+@@ -102,14 +117,14 @@
              assign leaving[4*lane +: 4] = seqs[4*lane +: 4] + 4'd1 - held[3:0] - {3'd0, entering};
              assign trusted[lane] = counted;
  
@@ -299,14 +344,24 @@ index 18368c1..a24f343 100644
              reg [6:0] idle;
  
              always @(posedge clk) begin
-                 if (rst | ~x2) begin
+-                if (rst | ~x2) begin
++                if (rst | ~x2_mode) begin
                      idle <= STEER_QUIET;
 -                end else if (entering) begin
 +                end else if (entering | (read[lane] & ~restart[lane])) begin
                      idle <= 7'd0;
                  end else if (idle != STEER_QUIET) begin
                      idle <= idle + 7'd1;
-@@ -157,8 +159,37 @@ module rtmr_skp_coord #(
+@@ -132,7 +147,7 @@
+     wire       late1 = single1 & (|unmatched0);
+ 
+     always @(posedge clk) begin
+-        if (rst | ~x2) begin
++        if (rst | ~x2_mode) begin
+             unmatched0 <= 2'd0;
+             unmatched1 <= 2'd0;
+             unmatched_set0 <= 4'd0;
+@@ -157,8 +172,37 @@
      wire [3:0] exit_set1 = late0 ? unmatched_set1 : leaving[7:4];
      wire [3:0] measured = exit_set0 - exit_set1;
  
@@ -319,9 +374,8 @@ index 18368c1..a24f343 100644
 +    wire [3:0] paired_set0 = candidate[0] ? seq0 : candidate_set0;
 +    wire [3:0] paired_set1 = candidate[1] ? seq1 : candidate_set1;
 +
-     always @(posedge clk) begin
--        if (rst | ~x2 | ~deskewed | jump) begin
-+        if (rst | ~x2) begin
++    always @(posedge clk) begin
++        if (rst | ~x2_mode) begin
 +            candidate_set0 <= 4'd0;
 +            candidate_set1 <= 4'd0;
 +        end else begin
@@ -334,8 +388,9 @@ index 18368c1..a24f343 100644
 +        end
 +    end
 +
-+    always @(posedge clk) begin
-+        if (rst | ~x2 | jump) begin
+     always @(posedge clk) begin
+-        if (rst | ~x2 | ~deskewed | jump) begin
++        if (rst | ~x2_mode | jump) begin
 +            offset_known <= 1'b0;
 +            offset <= 4'd0;
 +        end else if (load) begin
@@ -345,7 +400,7 @@ index 18368c1..a24f343 100644
              offset_known <= 1'b0;
              offset <= 4'd0;
          end else if (joint_exit & ~offset_known) begin
-@@ -169,57 +200,184 @@ module rtmr_skp_coord #(
+@@ -169,57 +213,184 @@
          end
      end
  
@@ -372,6 +427,10 @@ index 18368c1..a24f343 100644
 -    wire [4:0] fill_high = (fill0 < fill1) ? fill1 : fill0;
 -    wire       want_insert = (fill_low < FILL_LOW);
 -    wire       want_delete = (fill_high > FILL_HIGH);
+-
+-    // closely spaced sets can give the same target twice before the lagging
+-    // lane reaches it. The last target is kept until then and a command is
+-    // issued only for a later one
 +    // The pair is steered on the sum of its fills. After a receive reset
 +    // the two fills can stand 5 words apart, where a band on each fill alone
 +    // wanted an insertion and a deletion at once. At 5,600 ppm one action a
@@ -381,10 +440,7 @@ index 18368c1..a24f343 100644
 +    wire [5:0] fill_sum = {1'b0, fill0} + {1'b0, fill1};
 +    wire       want_insert = (fill_sum < HALF_SUM - 6'd1);
 +    wire       want_delete = (fill_sum > HALF_SUM + 6'd1);
- 
--    // closely spaced sets can give the same target twice before the lagging
--    // lane reaches it. The last target is kept until then and a command is
--    // issued only for a later one
++
 +    // Closely spaced sets can give the same first target twice before the
 +    // lagging lane reaches it. The last target is kept until then, and a
 +    // read that gives no later first target commands the set after the last
@@ -404,7 +460,7 @@ index 18368c1..a24f343 100644
  
      always @(posedge clk) begin
 -        if (rst | ~x2 | ~offset_known) begin
-+        if (rst | ~x2) begin
++        if (rst | ~x2_mode) begin
              pending <= 1'b0;
              pending_target <= 4'd0;
          end else if (issue) begin
@@ -442,9 +498,10 @@ index 18368c1..a24f343 100644
 +            wire [3:0] distance = lost_target[4*lane +: 4] - seqs[4*lane +: 4];
 +            reg        owed;
 +            reg  [3:0] owed_set;
-+
+ 
+-    wire [1:0] steer_issue = steer_due & (steer_low | steer_high);
 +            always @(posedge clk) begin
-+                if (rst | ~x2 | restart[lane] | stopped[lane]) begin
++                if (rst | ~x2_mode | restart[lane] | stopped[lane]) begin
 +                    owed <= 1'b0;
 +                    owed_set <= 4'd0;
 +                end else if (lost & ~distance[3]) begin
@@ -457,8 +514,7 @@ index 18368c1..a24f343 100644
 +                    owed <= 1'b0;
 +                end
 +            end
- 
--    wire [1:0] steer_issue = steer_due & (steer_low | steer_high);
++
 +            assign flushed[lane] = owed;
 +        end
 +    endgenerate
@@ -516,7 +572,7 @@ index 18368c1..a24f343 100644
 +            assign lone_seq[4*lane +: 4] = start ? seq + 4'd1 : seq + 4'd2;
 +
 +            always @(posedge clk) begin
-+                if (rst | ~x2 | deskewed | stopped[lane] | restart[lane]) begin
++                if (rst | ~x2_mode | deskewed | stopped[lane] | restart[lane]) begin
 +                    steering <= 1'b0;
 +                end else begin
 +                    steering <= (steering | start) & ~partner_marker & partner_empty;
@@ -526,7 +582,7 @@ index 18368c1..a24f343 100644
 +            // sets that may carry a lone action, the next one, the one after
 +            // it and the one last read
 +            always @(posedge clk) begin
-+                if (rst | ~x2 | restart[lane] | stopped[lane]) begin
++                if (rst | ~x2_mode | restart[lane] | stopped[lane]) begin
 +                    next_owed <= 1'b0;
 +                    next_insert <= 1'b0;
 +                    later_owed <= 1'b0;
@@ -555,7 +611,7 @@ index 18368c1..a24f343 100644
  
      // commands, in each lane's own numbering
      always @(posedge clk) begin
-@@ -232,12 +390,12 @@ module rtmr_skp_coord #(
+@@ -232,12 +403,12 @@
              cmd_valid <= 2'b11;
              cmd_insert <= {2{want_insert}};
              cmd_seq0 <= target;
