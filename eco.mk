@@ -80,19 +80,16 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco-route: $(ECO_RESULTS)/6_1_fill.odb
 
-# u_regs.ctrl_reg[1] (ctrl_x2) starts the late paths into both SKP
-# coordinators' new command logic and, unchanged, into the lanes' txq_word
-# pins. A copy of it drives the new cones, so the original keeps its
-# release 1.0 load.
-ECO_REGISTER_COPIES ?= u_regs.ctrl_reg\\[1\\]$$_SDFFE_PP0P_
+# the buffer that takes the new loads of a net of the start
+ECO_ISOLATION_BUFFER ?= BUFx2_ASAP7_75t_R
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RTMR_RESULTS)/6_final.odb $(ECO)/patch.tcl flow/rtmr/eco.tcl eco.mk
 	mkdir -p $(ECO_RESULTS) $(ECO)/reports
 	ECO_START_ODB=$(PROJECT)/$(RTMR_RESULTS)/6_final.odb ECO_START_SDC=$(PROJECT)/$(RTMR_RESULTS)/6_final.sdc \
 	ECO_PATCH=$(PROJECT)/$(ECO)/patch.tcl ECO_REPORTS=$(PROJECT)/$(ECO)/reports \
-	ECO_REGISTER_COPIES='$(ECO_REGISTER_COPIES)' $(ECO_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/rtmr/eco.tcl \
+	ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) $(ECO_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/rtmr/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; false; }
-	grep -E 'FLW-098' $(ECO)/eco.log
+	grep -E 'FLW-(098|0999)' $(ECO)/eco.log
 
 # lists that the ECO stage writes beside its database
 $(ECO)/reports/added.txt $(ECO)/reports/frozen.txt: $(ECO_RESULTS)/6_1_fill.odb ;

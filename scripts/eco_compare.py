@@ -99,7 +99,7 @@ def read_changed(path):
     return changed
 
 
-def compare_slack(before_path, after_path, changes_path, noise):
+def compare_slack(before_path, after_path, changes_path, noise, near):
     before = read_slack(before_path)
     after = read_slack(after_path)
     changed = read_changed(changes_path)
@@ -108,17 +108,30 @@ def compare_slack(before_path, after_path, changes_path, noise):
         owner = key[2].rpartition("/")[0]
         return not owner or base_name(owner) not in changed
 
+    def scan(key):
+        return key[2].rpartition("/")[2] in ("SE", "SI")
+
     print()
-    print("endpoints whose cone the patch did not change, slack in ps (before, after):")
+    print(f"endpoints whose cone the patch did not change, slack in ps before and after, and of those within "
+          f"{near:.0f} ps of failing before, how many lost more than {noise:.0f} ps:")
     for corner in ("slow", "fast"):
         for side, label in (("max", "setup"), ("min", "hold")):
-            keys = [key for key in before if key[:2] == (corner, side) and unchanged(key) and key in after]
-            lost = [key for key in keys if after[key] < before[key] - noise]
-            worst_before = min(before[key] for key in keys)
-            worst_after = min(after[key] for key in keys)
-            drop = max(keys, key=lambda key: before[key] - after[key])
-            print(f"  {corner} {label}: {len(keys)} endpoints, worst {worst_before:.1f} and {worst_after:.1f}, "
-                  f"{len(lost)} lost more than {noise:.0f}, the most {before[drop] - after[drop]:.1f} at {drop[2]}")
+            for kind, wanted in (("data", False), ("scan", True)):
+                keys = [key for key in before if key[:2] == (corner, side) and unchanged(key)
+                        and key in after and scan(key) == wanted]
+                if not keys:
+                    continue
+                worst_before = min(before[key] for key in keys)
+                worst_after = min(after[key] for key in keys)
+                changes = sorted(after[key] - before[key] for key in keys)
+                close = [key for key in keys if before[key] < near]
+                lost = [key for key in close if after[key] < before[key] - noise]
+                line = (f"  {corner} {label}, {kind} pins: {len(keys)}, worst {worst_before:.1f} and {worst_after:.1f}, "
+                        f"median change {changes[len(changes) // 2]:+.1f}; {len(lost)} of {len(close)}")
+                if lost:
+                    most = max(lost, key=lambda key: before[key] - after[key])
+                    line += f", the most {before[most] - after[most]:.1f} at {most[2]}"
+                print(line)
     missing = [key for key in before if unchanged(key) and key not in after]
     print(f"  endpoints timed before and not after: {len(missing)}")
 
@@ -131,6 +144,7 @@ def main():
     parser.add_argument("--slack", nargs=2, metavar=("BEFORE", "AFTER"), help="endpoint slack lists")
     parser.add_argument("--changes", help="the patch writer's report, with the changed registers")
     parser.add_argument("--noise", type=float, default=5.0, help="slack change in ps counted as noise")
+    parser.add_argument("--near", type=float, default=100.0, help="slack in ps below which an endpoint counts as near")
     options = parser.parse_args()
 
     units, old_cells, old_nets = read_def(options.before)
@@ -179,7 +193,7 @@ def main():
     if options.slack:
         if not options.changes:
             parser.error("--slack needs --changes")
-        compare_slack(*options.slack, options.changes, options.noise)
+        compare_slack(*options.slack, options.changes, options.noise, options.near)
     grown = sorted(rerouted, key=lambda n: new_nets[n][2] - old_nets[n][2], reverse=True)[:options.top]
     print()
     print("most grown nets (um before, after, pins changed):")

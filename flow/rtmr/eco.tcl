@@ -26,6 +26,7 @@ namespace eval eco {
     variable capacitances {}
     variable clock_buffers {}
     variable placement ""
+    variable leaves {}
 }
 
 proc eco::net_pins {net} {
@@ -127,11 +128,15 @@ proc eco::port_net {id port} {
         }
     }
     dict set nets $id $net
+    variable leaves
+    lappend leaves $net
 }
 
 proc eco::pin_net {id name pin} {
     variable nets
+    variable leaves
     dict set nets $id [output_net [[inst $name] findITerm $pin]]
+    lappend leaves [dict get $nets $id]
 }
 
 proc eco::connect {inst pins} {
@@ -526,6 +531,7 @@ proc eco::legalize {block cells} {
 set before [eco::state $block]
 remove_fillers
 source $::env(FASTROUTE_TCL)
+
 global_route -start_incremental
 
 # cones, endpoints and removed registers
@@ -557,45 +563,6 @@ foreach inst $eco::removed {
 set swept [eco::sweep $eco::dropped]
 utl::info FLW 983 "$bridged scan chain links bridged over removed flops, $swept dead cells removed"
 
-# A register named in ECO_REGISTER_COPIES gets a copy that drives the new
-# cones' pins on its output, so that the unchanged paths see their old load
-# and the copy can be placed near the new logic. The copy shares the
-# original's data input and is hooked to its clock and scan chain below as
-# a new flop.
-if {[env_var_exists_and_non_empty ECO_REGISTER_COPIES]} {
-    foreach name $::env(ECO_REGISTER_COPIES) {
-        set original [eco::inst $name]
-        set output [[$original findITerm QN] getNet]
-        set copy [odb::dbInst_create $block [$original getMaster] ${name}_copy]
-        [$copy findITerm D] connect [[$original findITerm D] getNet]
-        set copy_net [eco::output_net [$copy findITerm QN]]
-        set moved 0
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getInst] in $eco::new_cells} {
-                $iterm disconnect
-                $iterm connect $copy_net
-                incr moved
-            }
-        }
-        set root [[$original findITerm CLK] getNet]
-        while {[llength [$root getBTerms]] == 0} {
-            set source [[eco::driver $root] getInst]
-            if {[string match ICG* [[$source getMaster] getName]]} {
-                break
-            }
-            set root [[$source findITerm A] getNet]
-        }
-        if {[llength [$root getBTerms]]} {
-            set clock [list port [[lindex [$root getBTerms] 0] getName]]
-        } else {
-            set clock [list gate [$source getName]]
-        }
-        lappend eco::registers [list $copy $clock]
-        lappend eco::new_cells $copy
-        utl::info FLW 995 "[$copy getName] takes $moved new loads of [$output getName] on clock [lindex $clock 1]"
-    }
-}
-
 # every net with loads has one driver
 foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getITerms]] == 0} {
@@ -610,6 +577,52 @@ foreach net [$block getNets] {
         utl::error FLW 990 "net [$net getName] has loads and no driver after the patch: [lrange $loads 0 5]"
     }
 }
+
+# New loads on a net of the start go behind a buffer at its driver's pin,
+# so that the start's paths keep their load and the repair of the new logic
+# does not reach them.
+set new_cell {}
+foreach inst $eco::new_cells {
+    dict set new_cell $inst 1
+}
+set isolated 0
+foreach net [lsort -unique $eco::leaves] {
+    set old_loads {}
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        } elseif {[dict exists $new_cell [$iterm getInst]]} {
+            lappend new_loads $iterm
+        } else {
+            lappend old_loads $iterm
+        }
+    }
+    if {![llength $new_loads] || ![llength $old_loads]} {
+        continue
+    }
+    incr isolated
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_ISOLATION_BUFFER)] eco_isolation_$isolated]
+    set output [odb::dbNet_create $block eco_isolation_net_$isolated]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $new_loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    set driver [eco::driver $net]
+    if {$driver ne ""} {
+        set box [$driver getBBox]
+    } else {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+    }
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+utl::info FLW 999 "$isolated nets of the start give their new loads a buffer of their own"
 
 # New cells start at the middle of the cells that they connect to, new
 # ones by their last estimate, and are then legalized with every other
