@@ -83,13 +83,21 @@ eco-route: $(ECO_RESULTS)/6_1_fill.odb
 # the buffer that takes the new loads of a net of the start
 ECO_ISOLATION_BUFFER ?= BUFx2_ASAP7_75t_R
 
+# Paths of the start that lose more than the noise (ps) and end below the
+# margin (ps) at SS are repaired back to it. Paths into the lanes read up to
+# about 50 ps worse in flat timing than with the lane's view.
+ECO_SLACK_NOISE ?= 5
+ECO_RESTORE_MARGIN ?= 60
+
 $(ECO_RESULTS)/6_1_fill.odb: $(RTMR_RESULTS)/6_final.odb $(ECO)/patch.tcl flow/rtmr/eco.tcl eco.mk
 	mkdir -p $(ECO_RESULTS) $(ECO)/reports
 	ECO_START_ODB=$(PROJECT)/$(RTMR_RESULTS)/6_final.odb ECO_START_SDC=$(PROJECT)/$(RTMR_RESULTS)/6_final.sdc \
 	ECO_PATCH=$(PROJECT)/$(ECO)/patch.tcl ECO_REPORTS=$(PROJECT)/$(ECO)/reports \
-	ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) $(ECO_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/rtmr/eco.tcl \
+	ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) ECO_SLACK_NOISE=$(ECO_SLACK_NOISE) \
+	ECO_RESTORE_MARGIN=$(ECO_RESTORE_MARGIN) \
+	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/rtmr/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; false; }
-	grep -E 'FLW-(098|0999)' $(ECO)/eco.log
+	grep -E 'FLW-(098|099|100)' $(ECO)/eco.log
 
 # lists that the ECO stage writes beside its database
 $(ECO)/reports/added.txt $(ECO)/reports/frozen.txt: $(ECO_RESULTS)/6_1_fill.odb ;

@@ -37,11 +37,20 @@ Stages
        input, macro input and output port whose function the equivalence check of both synthesized netlists
        does not prove, or whose cone reads other leaves; the union of those cones from the new
        netlist, back to ports, register and macro outputs, written as a Tcl patch (``build/eco/patch.tcl``)
+   * - equal nets
+     - each gate output of those cones whose simulated value and leaves match a gate output of release 1.0
+       that the layout still holds is put on a port of both cut netlists, and the equivalence check proves
+       each pair or leaves it out; the patch reads the proved nets of the layout and copies no gate behind
+       them
    * - ECO stage
      - fill removed; the cones' gates and the new registers created (``eco_`` cells and ``eco_net_`` nets);
        the cones' leaves joined to the database's nets of the same registers, macro pins and ports, behind an
        input buffer where the layout put one; each changed pin moved to its new cone; removed flops taken out
        of their scan chain and deleted; gates left without a load swept until none is left
+   * - isolation
+     - on every net of the start that gains new loads and keeps old ones, the new loads move behind a
+       ``BUFx2`` placed at the net's driver, so that the old paths keep their load and the repair of the new
+       logic does not reach them
    * - placement
      - new cells started at the mean of the cells that they connect to, and legalized while every other cell
        is locked; the old cells then get their status back
@@ -53,9 +62,9 @@ Stages
      - incremental global route; wires destroyed on every net whose pins changed or whose cells moved or
        were resized; detailed route
    * - repair
-     - ``repair_design`` then ``repair_timing`` with both corners on extracted wires, only new and resized
-       cells legalized, routed again as above, where a limit or a slack is missed; a second round while
-       setup is short of 20 ps
+     - ``repair_design`` then ``repair_timing`` with both corners on extracted wires and the flow's own
+       margins, with every cell of the start and every net whose pins are unchanged held (dont-touch), new
+       cells legalized and routed again as above, where a limit or a slack is missed
    * - finish
      - fill, supply connections, ``6_1_fill.odb`` of the variant, then the flow's final report (DEF, netlist,
        SPEF) and GDS steps

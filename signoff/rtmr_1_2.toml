@@ -94,36 +94,23 @@ start = "build/rtmr/final/rtmr.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # except: written by scripts/eco_frozen.py from the ECO stage's list
 except = [
-    "_07070_",
-    "_07082_",
-    "_07154_",
-    "_07178_",
-    "_07281_",
-    "_07671_",
+    "_07005_",
+    "_07006_",
+    "_07094_",
+    "_07382_",
     "_07684_",
     "_07685_",
-    "_07686_",
-    "_07702_",
-    "_07715_",
-    "_07728_",
-    "_07733_",
-    "_07734_",
-    "_07741_",
-    "_07742_",
-    "_07759_",
-    "_07764_",
+    "_07704_",
+    "_07729_",
+    "_07743_",
+    "_07745_",
+    "_07747_",
+    "_07749_",
+    "_07751_",
+    "_07755_",
+    "_07757_",
     "_07765_",
-    "_07770_",
-    "_07777_",
-    "_07781_",
-    "_07787_",
-    "_07861_",
-    "_07899_",
-    "_07903_",
-    "_07906_",
-    "_07910_",
-    "_07921_",
-    "_07933_",
+    "_07913_",
     "_07983_",
     "_07984_",
     "_07987_",
@@ -146,15 +133,6 @@ except = [
     "_08013_",
     "_08014_",
     "_08015_",
-    "_08019_",
-    "_08020_",
-    "_08021_",
-    "_08022_",
-    "_08024_",
-    "_08025_",
-    "_08027_",
-    "_08028_",
-    "_08029_",
     "_08030_",
     "_08031_",
     "_08032_",
@@ -186,34 +164,70 @@ except = [
     "_08065_",
     "_08066_",
     "_08067_",
+    "_08068_",
     "_08070_",
     "_08071_",
     "_08082_",
     "_08088_",
     "_08089_",
-    "_08091_",
     "_08093_",
     "_08095_",
     "_08096_",
     "_08097_",
+    "_08101_",
     "_08106_",
     "_08107_",
     "_08108_",
     "_08109_",
     "_08111_",
     "_08112_",
+    "_08113_",
     "_08114_",
     "_08151_",
     "_08152_",
-    "_08153_",
     "_08154_",
     "_08155_",
     "_08156_",
     "_08157_",
     "_08214_",
+    "_08220_",
+    "_08221_",
+    "_08223_",
+    "_08225_",
+    "_08226_",
+    "_08230_",
+    "_08232_",
+    "_08234_",
+    "_08235_",
+    "_08236_",
+    "_08237_",
+    "_08238_",
+    "_08239_",
+    "_08240_",
+    "_08241_",
+    "_08242_",
     "_08243_",
+    "_08244_",
+    "_08245_",
+    "_08247_",
+    "_08249_",
+    "_08250_",
+    "_08251_",
+    "_08252_",
     "_08253_",
+    "_08258_",
+    "_08260_",
+    "_08263_",
+    "_08265_",
+    "_08266_",
     "_08267_",
+    "_08269_",
+    "_08270_",
+    "_08271_",
+    "_08272_",
+    "_08274_",
+    "_08276_",
+    "_08277_",
     "_08278_",
     "_08310_",
     "_08311_",
@@ -243,14 +257,12 @@ except = [
     "_08337_",
     "_08338_",
     "_08339_",
-    "_08340_",
     "_08341_",
     "_08342_",
     "_08343_",
     "_08344_",
     "_08345_",
     "_08346_",
-    "_08347_",
     "_08348_",
     "_08349_",
     "_08350_",
@@ -262,11 +274,15 @@ except = [
     "_08356_",
     "_08357_",
     "_08371_",
+    "_08383_",
     "_08384_",
     "_08385_",
+    "_08386_",
     "_08387_",
+    "_08390_",
     "_08391_",
     "_08392_",
+    "_08393_",
     "_08394_",
     "_08395_",
     "_08396_",
@@ -280,10 +296,12 @@ except = [
     "_08405_",
     "_08406_",
     "_08408_",
+    "_08409_",
     "_08410_",
     "_08412_",
     "_08413_",
     "_08416_",
+    "_08418_",
     "_08419_",
     "_08420_",
     "_08421_",
@@ -332,13 +350,11 @@ except = [
     "_08471_",
     "_08472_",
     "_08473_",
-    "_08474_",
     "_08481_",
     "_08482_",
     "_08483_",
     "_08489_",
     "_08490_",
-    "_08491_",
     "_08494_",
     "_08496_",
     "_08497_",
@@ -355,7 +371,6 @@ except = [
     "_08508_",
     "_08509_",
     "_08510_",
-    "_08524_",
     "_08526_",
     "_08527_",
     "_08528_",
@@ -363,6 +378,7 @@ except = [
     "_08530_",
     "_08533_",
     "_08537_",
+    "_08538_",
     "_08539_",
     "_08544_",
     "_08546_",
@@ -389,8 +405,65 @@ except = [
     "_08578_",
     "_08579_",
     "_08580_",
+    "_08581_",
     "_08582_",
     "_08583_",
+    "_08584_",
+    "_08585_",
+    "_08586_",
+    "_08587_",
+    "_08588_",
+    "_08589_",
+    "_08596_",
+    "_08597_",
+    "_08598_",
+    "_08600_",
+    "_08601_",
+    "_08602_",
+    "_08603_",
+    "_08605_",
+    "_08606_",
+    "_08607_",
+    "_08609_",
+    "_08610_",
+    "_08611_",
+    "_08612_",
+    "_08613_",
+    "_08616_",
+    "_08617_",
+    "_08618_",
+    "_08619_",
+    "_08620_",
+    "_08621_",
+    "_08623_",
+    "_08624_",
+    "_08625_",
+    "_08626_",
+    "_08627_",
+    "_08632_",
+    "_08633_",
+    "_08634_",
+    "_08636_",
+    "_08637_",
+    "_08638_",
+    "_08639_",
+    "_08640_",
+    "_08642_",
+    "_08644_",
+    "_08645_",
+    "_08646_",
+    "_08647_",
+    "_08648_",
+    "_08650_",
+    "_08651_",
+    "_08652_",
+    "_08654_",
+    "_08655_",
+    "_08656_",
+    "_08657_",
+    "_08658_",
+    "_08659_",
+    "_08661_",
     "_08662_",
     "_08663_",
     "_08664_",
@@ -405,12 +478,16 @@ except = [
     "_08674_",
     "_08677_",
     "_08678_",
+    "_08679_",
     "_08680_",
     "_08681_",
     "_08682_",
+    "_08683_",
     "_08684_",
     "_08685_",
     "_08686_",
+    "_08688_",
+    "_08689_",
     "_08690_",
     "_08691_",
     "_08692_",
@@ -440,9 +517,12 @@ except = [
     "_08725_",
     "_08726_",
     "_08727_",
+    "_08728_",
     "_08729_",
     "_08730_",
     "_08731_",
+    "_08733_",
+    "_08734_",
     "_08735_",
     "_08736_",
     "_08737_",
@@ -458,21 +538,157 @@ except = [
     "_08753_",
     "_08756_",
     "_08758_",
+    "_08764_",
+    "_08767_",
+    "_08768_",
+    "_08769_",
+    "_08770_",
+    "_08771_",
+    "_08773_",
+    "_08775_",
+    "_08776_",
+    "_08778_",
+    "_08780_",
+    "_08781_",
+    "_08782_",
+    "_08783_",
+    "_08784_",
     "_08785_",
     "_08786_",
     "_08787_",
+    "_08788_",
+    "_08789_",
+    "_08790_",
+    "_08791_",
+    "_08792_",
+    "_08793_",
+    "_08794_",
+    "_08795_",
     "_08796_",
+    "_08800_",
+    "_08802_",
     "_08805_",
+    "_08807_",
+    "_08808_",
     "_08809_",
+    "_08812_",
     "_08814_",
+    "_08816_",
+    "_08818_",
+    "_08819_",
     "_08820_",
+    "_08821_",
+    "_08823_",
+    "_08824_",
+    "_08825_",
+    "_08826_",
+    "_08827_",
+    "_08828_",
+    "_08829_",
+    "_08831_",
+    "_08832_",
+    "_08834_",
+    "_08835_",
+    "_08836_",
+    "_08837_",
+    "_08840_",
+    "_08841_",
+    "_08842_",
+    "_08844_",
+    "_08845_",
+    "_08846_",
+    "_08847_",
+    "_08849_",
+    "_08850_",
+    "_08851_",
+    "_08852_",
+    "_08853_",
+    "_08854_",
+    "_08855_",
+    "_08857_",
+    "_08858_",
+    "_08859_",
+    "_08860_",
     "_08861_",
-    "_08863_",
-    "_08864_",
-    "_08889_",
+    "_08866_",
+    "_08867_",
+    "_08868_",
+    "_08869_",
+    "_08871_",
+    "_08872_",
+    "_08873_",
+    "_08874_",
+    "_08876_",
+    "_08878_",
+    "_08879_",
+    "_08880_",
+    "_08881_",
+    "_08882_",
+    "_08883_",
+    "_08884_",
+    "_08885_",
+    "_08886_",
+    "_08887_",
+    "_08888_",
+    "_08890_",
+    "_08891_",
+    "_08892_",
+    "_08893_",
+    "_08894_",
+    "_08895_",
+    "_08896_",
+    "_08903_",
+    "_08904_",
+    "_08905_",
+    "_08906_",
+    "_08907_",
+    "_08908_",
+    "_08909_",
+    "_08910_",
+    "_08911_",
+    "_08913_",
+    "_08915_",
+    "_08916_",
+    "_08917_",
+    "_08918_",
+    "_08919_",
+    "_08920_",
+    "_08921_",
+    "_08924_",
+    "_08925_",
+    "_08926_",
+    "_08927_",
+    "_08928_",
+    "_08929_",
+    "_08932_",
+    "_08933_",
     "_08934_",
     "_08935_",
-    "_10064_",
+    "_08936_",
+    "_08937_",
+    "_08938_",
+    "_08939_",
+    "_08940_",
+    "_08941_",
+    "_08942_",
+    "_08944_",
+    "_08945_",
+    "_08947_",
+    "_08948_",
+    "_08951_",
+    "_08952_",
+    "_08953_",
+    "_08954_",
+    "_08955_",
+    "_08956_",
+    "_08957_",
+    "_08958_",
+    "_08961_",
+    "_08962_",
+    "_08963_",
+    "_08964_",
+    "_08965_",
+    "_08966_",
     "_10903_",
     "_10904_",
     "_10906_",
@@ -484,12 +700,10 @@ except = [
     "_10914_",
     "_10915_",
     "_10916_",
-    "_10917_",
     "_10918_",
     "_10919_",
     "_10920_",
     "_10922_",
-    "_10923_",
     "_10924_",
     "_10925_",
     "_10926_",
@@ -541,6 +755,7 @@ except = [
     "_11349_",
     "_11351_",
     "_11352_",
+    "_11353_",
     "_11354_",
     "_11355_",
     "_11356_",
@@ -578,6 +793,7 @@ except = [
     "_11390_",
     "_11392_",
     "_11393_",
+    "_11394_",
     "_11395_",
     "_11396_",
     "_11397_",
@@ -609,6 +825,7 @@ except = [
     "_11424_",
     "_11425_",
     "_11428_",
+    "_11430_",
     "_11431_",
     "_11433_",
     "_11434_",
@@ -651,11 +868,21 @@ except = [
     "_11473_",
     "_11475_",
     "_11476_",
+    "_11477_",
     "_11478_",
+    "_11479_",
+    "_11480_",
     "_11481_",
+    "_11486_",
+    "_11488_",
     "_11490_",
     "_11492_",
+    "_11495_",
+    "_11496_",
     "_11497_",
+    "_11502_",
+    "_11504_",
+    "_11699_",
     "_11759_",
     "_11760_",
     "_11761_",
@@ -669,11 +896,21 @@ except = [
     "_11769_",
     "_11770_",
     "_11771_",
+    "_11772_",
+    "_11773_",
+    "_11774_",
     "_11775_",
+    "_11776_",
     "_11777_",
     "_11778_",
     "_11779_",
+    "_11780_",
     "_11781_",
+    "_11783_",
+    "_11784_",
+    "_11785_",
+    "_11786_",
+    "_11787_",
     "_11788_",
     "_11789_",
     "_11790_",
@@ -691,7 +928,9 @@ except = [
     "_11802_",
     "_11803_",
     "_11804_",
+    "_11805_",
     "_11806_",
+    "_11807_",
     "_11808_",
     "_11809_",
     "_11810_",
@@ -705,11 +944,19 @@ except = [
     "_11818_",
     "_11819_",
     "_11820_",
+    "_11821_",
+    "_11822_",
+    "_11823_",
     "_11824_",
+    "_11825_",
     "_11826_",
     "_11827_",
     "_11829_",
+    "_11830_",
+    "_11832_",
+    "_11833_",
     "_11835_",
+    "_11836_",
     "_11837_",
     "_11838_",
     "_11839_",
@@ -730,29 +977,26 @@ except = [
     "_11880_",
     "_11881_",
     "_11886_",
-    "_11892_",
-    "_11893_",
     "_11894_",
     "_11897_",
     "_11898_",
     "_11899_",
     "_11903_",
     "_11908_",
-    "_11910_",
-    "_11911_",
     "_11912_",
-    "_11914_",
-    "_11915_",
     "_11916_",
-    "_11919_",
     "_11920_",
     "_11925_",
+    "_11927_",
+    "_11928_",
     "_11929_",
     "_11931_",
     "_11932_",
     "_11933_",
     "_11937_",
     "_11941_",
+    "_11943_",
+    "_11944_",
     "_11945_",
     "_11947_",
     "_11948_",
@@ -765,13 +1009,11 @@ except = [
     "_11971_",
     "_11972_",
     "_11973_",
-    "_11975_",
-    "_11976_",
     "_11977_",
-    "_11979_",
-    "_11980_",
     "_11981_",
     "_11985_",
+    "_11987_",
+    "_11988_",
     "_11989_",
     "_11993_",
     "_11997_",
@@ -783,7 +1025,6 @@ except = [
     "_12011_",
     "_12012_",
     "_12013_",
-    "_12016_",
     "_12017_",
     "_12018_",
     "_12019_",
@@ -798,15 +1039,12 @@ except = [
     "_12028_",
     "_12029_",
     "_12031_",
-    "_12032_",
     "_12033_",
     "_12034_",
     "_12035_",
     "_12037_",
     "_12039_",
-    "_12040_",
     "_12041_",
-    "_12042_",
     "_12043_",
     "_12045_",
     "_12047_",
@@ -827,9 +1065,7 @@ except = [
     "_12069_",
     "_12070_",
     "_12071_",
-    "_12072_",
     "_12073_",
-    "_12074_",
     "_12075_",
     "_12077_",
     "_12078_",
@@ -842,7 +1078,6 @@ except = [
     "_12089_",
     "_12090_",
     "_12091_",
-    "_12092_",
     "_12093_",
     "_12094_",
     "_12095_",
@@ -856,29 +1091,27 @@ except = [
     "_12103_",
     "_12104_",
     "_12109_",
-    "_12114_",
-    "_12115_",
     "_12116_",
     "_12119_",
     "_12120_",
     "_12121_",
     "_12125_",
     "_12131_",
-    "_12133_",
-    "_12134_",
     "_12135_",
-    "_12137_",
-    "_12138_",
     "_12139_",
     "_12142_",
     "_12143_",
     "_12148_",
+    "_12150_",
+    "_12151_",
     "_12152_",
     "_12154_",
     "_12155_",
     "_12156_",
     "_12160_",
     "_12164_",
+    "_12166_",
+    "_12167_",
     "_12168_",
     "_12170_",
     "_12171_",
@@ -892,16 +1125,18 @@ except = [
     "_12194_",
     "_12195_",
     "_12196_",
-    "_12199_",
     "_12200_",
-    "_12203_",
     "_12204_",
     "_12208_",
+    "_12210_",
+    "_12211_",
     "_12212_",
     "_12216_",
     "_12220_",
     "_12224_",
     "_12228_",
+    "_12230_",
+    "_12231_",
     "_12232_",
     "_12234_",
     "_12235_",
@@ -920,23 +1155,22 @@ except = [
     "_12252_",
     "_12253_",
     "_12254_",
-    "_12255_",
     "_12256_",
     "_12257_",
     "_12258_",
     "_12260_",
     "_12262_",
-    "_12263_",
     "_12264_",
-    "_12265_",
     "_12266_",
     "_12268_",
     "_12270_",
+    "_12271_",
     "_12272_",
     "_12273_",
     "_12274_",
     "_12276_",
     "_12278_",
+    "_12279_",
     "_12280_",
     "_12281_",
     "_12282_",
@@ -950,11 +1184,13 @@ except = [
     "_12296_",
     "_12298_",
     "_12300_",
+    "_12301_",
     "_12302_",
     "_12304_",
     "_12306_",
     "_12308_",
     "_12310_",
+    "_12311_",
     "_12312_",
     "_12313_",
     "_12314_",
@@ -965,14 +1201,13 @@ except = [
     "eco_clkbuf_2",
     "eco_clkbuf_3",
     "eco_clkbuf_4",
-    "load_slew4274",
+    "eco_clkbuf_5",
+    "eco_clkbuf_6",
     "load_slew4340",
+    "load_slew4343",
     "load_slew4347",
     "load_slew4495",
-    "load_slew4498",
-    "load_slew4599",
-    "load_slew4877",
-    "load_slew4911",
+    "load_slew4723",
     "load_slew4964",
     "load_slew4965",
     "load_slew4966",
@@ -980,35 +1215,29 @@ except = [
     "load_slew4968",
     "load_slew4969",
     "load_slew4971",
-    "load_slew5041",
-    "load_slew5075",
+    "load_slew5070",
     "load_slew5138",
     "load_slew5220",
-    "load_slew5229",
-    "load_slew5353",
-    "load_slew5366",
+    "load_slew5351",
+    "load_slew5356",
     "load_slew5405",
     "load_slew5410",
     "load_slew5411",
     "load_slew5415",
-    "load_slew5449",
     "load_slew5746",
     "max_length2936",
     "max_length2938",
-    "max_length4823",
-    "max_length4945",
-    "max_length5294",
-    "max_length5350",
+    "max_length4752",
     "max_length5536",
     "max_length5747",
-    "rebuffer1253",
+    "rebuffer1039",
+    "rebuffer1126",
     "rebuffer1303",
     "rebuffer1304",
     "rebuffer1314",
     "rebuffer1384",
     "rebuffer1400",
     "rebuffer1401",
-    "rebuffer1431",
     "rebuffer1432",
     "rebuffer1433",
     "rebuffer1520",
@@ -1021,27 +1250,63 @@ except = [
     "rebuffer1577",
     "rebuffer1580",
     "rebuffer1581",
-    "rebuffer1601",
     "rebuffer1635",
-    "rebuffer1838",
+    "rebuffer1808",
+    "rebuffer1840",
     "rebuffer1861",
     "rebuffer1866",
+    "rebuffer1867",
     "rebuffer1869",
+    "rebuffer1870",
+    "rebuffer1871",
+    "rebuffer1872",
+    "rebuffer1873",
+    "rebuffer1879",
+    "rebuffer1880",
+    "rebuffer1881",
+    "rebuffer1882",
     "rebuffer1883",
+    "rebuffer1884",
+    "rebuffer1885",
+    "rebuffer1886",
+    "rebuffer1887",
+    "rebuffer1888",
+    "rebuffer1889",
+    "rebuffer1890",
     "rebuffer1891",
+    "rebuffer1892",
+    "rebuffer1893",
     "rebuffer1894",
     "rebuffer1896",
+    "rebuffer1897",
+    "rebuffer1898",
+    "rebuffer1899",
+    "rebuffer1900",
     "rebuffer1902",
+    "rebuffer1903",
+    "rebuffer1904",
     "rebuffer1905",
+    "rebuffer1906",
+    "rebuffer1907",
+    "rebuffer1908",
+    "rebuffer1909",
+    "rebuffer1910",
+    "rebuffer1911",
     "rebuffer1912",
     "rebuffer1913",
+    "rebuffer1914",
+    "rebuffer1915",
     "rebuffer1917",
+    "rebuffer1918",
     "rebuffer1919",
     "rebuffer1920",
     "rebuffer1921",
+    "rebuffer1922",
     "rebuffer1923",
     "rebuffer1924",
+    "rebuffer1925",
     "rebuffer1926",
+    "rebuffer1927",
     "rebuffer1928",
     "rebuffer1932",
     "rebuffer1933",
@@ -1061,12 +1326,10 @@ except = [
     "rebuffer1977",
     "rebuffer1978",
     "rebuffer1979",
-    "rebuffer2082",
     "rebuffer2127",
-    "rebuffer2131",
-    "rebuffer2196",
-    "rebuffer222",
+    "rebuffer2255",
     "rebuffer229",
+    "rebuffer2292",
     "rebuffer2301",
     "rebuffer2332",
     "rebuffer2333",
@@ -1075,7 +1338,7 @@ except = [
     "rebuffer2346",
     "rebuffer2347",
     "rebuffer2348",
-    "rebuffer2349",
+    "rebuffer2375",
     "rebuffer2376",
     "rebuffer2377",
     "rebuffer2378",
@@ -1087,18 +1350,14 @@ except = [
     "rebuffer2386",
     "rebuffer2387",
     "rebuffer2389",
-    "rebuffer2414",
-    "rebuffer2415",
     "rebuffer2416",
     "rebuffer2417",
     "rebuffer2418",
     "rebuffer2419",
-    "rebuffer2420",
     "rebuffer2422",
     "rebuffer2423",
     "rebuffer2424",
     "rebuffer2425",
-    "rebuffer2426",
     "rebuffer2427",
     "rebuffer2428",
     "rebuffer2429",
@@ -1120,7 +1379,7 @@ except = [
     "rebuffer2461",
     "rebuffer2462",
     "rebuffer2484",
-    "rebuffer2548",
+    "rebuffer2569",
     "rebuffer2570",
     "rebuffer2571",
     "rebuffer2572",
@@ -1133,18 +1392,18 @@ except = [
     "rebuffer2579",
     "rebuffer2580",
     "rebuffer2581",
+    "rebuffer2594",
     "rebuffer2596",
     "rebuffer2597",
     "rebuffer2598",
-    "rebuffer273",
     "rebuffer295",
     "rebuffer308",
-    "rebuffer324",
-    "rebuffer3288",
     "rebuffer3331",
+    "rebuffer3351",
     "rebuffer3354",
     "rebuffer3388",
-    "rebuffer3433",
+    "rebuffer3467",
+    "rebuffer3545",
     "rebuffer3566",
     "rebuffer3567",
     "rebuffer3568",
@@ -1152,12 +1411,15 @@ except = [
     "rebuffer3570",
     "rebuffer3571",
     "rebuffer3572",
+    "rebuffer537",
     "rebuffer578",
-    "rebuffer6000",
-    "rebuffer6039",
-    "rebuffer661",
-    "rebuffer666",
-    "rebuffer673",
+    "rebuffer5863",
+    "rebuffer5871",
+    "rebuffer6092",
+    "rebuffer818",
+    "rebuffer825",
+    "rebuffer826",
+    "rebuffer849",
     "rebuffer864",
     "rebuffer908",
     "rebuffer918",
@@ -1194,7 +1456,6 @@ except = [
     "u_deskew_host.since1[6]$_SDFFE_PP1P_",
     "u_deskew_host.steered0$_SDFFE_PP0P_",
     "u_deskew_host.steered1$_SDFFE_PP0P_",
-    "u_regs.ctrl_reg[1]$_SDFFE_PP0P__copy",
     "u_skp_coord_connector.candidate_set0[0]$_SDFFE_PP0P_",
     "u_skp_coord_connector.candidate_set0[1]$_SDFFE_PP0P_",
     "u_skp_coord_connector.candidate_set0[2]$_SDFFE_PP0P_",
@@ -1225,6 +1486,7 @@ except = [
     "u_skp_coord_connector.steer[1].next_insert$_SDFFE_PP0P_",
     "u_skp_coord_connector.steer[1].next_owed$_SDFFE_PP0P_",
     "u_skp_coord_connector.steer[1].steering$_SDFF_PP0_",
+    "u_skp_coord_connector.x2_mode$_SDFF_PP0_",
     "u_skp_coord_host.candidate_set0[0]$_SDFFE_PP0P_",
     "u_skp_coord_host.candidate_set0[1]$_SDFFE_PP0P_",
     "u_skp_coord_host.candidate_set0[2]$_SDFFE_PP0P_",
@@ -1255,6 +1517,7 @@ except = [
     "u_skp_coord_host.steer[1].next_insert$_SDFFE_PP0P_",
     "u_skp_coord_host.steer[1].next_owed$_SDFFE_PP0P_",
     "u_skp_coord_host.steer[1].steering$_SDFF_PP0_",
+    "u_skp_coord_host.x2_mode$_SDFF_PP0_",
     "wire5821",
 ]
 reason = "the ECO removes the gates of the changed cones and the registers that the patch drops, adds the new registers, and its legalization moves resized cells and some of their neighbours; the exceptions are exactly those cells and registers, as the ECO stage lists them"

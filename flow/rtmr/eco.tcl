@@ -27,6 +27,7 @@ namespace eval eco {
     variable clock_buffers {}
     variable placement ""
     variable leaves {}
+    variable redriven {}
 }
 
 proc eco::net_pins {net} {
@@ -171,6 +172,8 @@ proc eco::register {name master pins clock} {
 
 proc eco::drive_pin {name pin id} {
     variable dropped
+    variable redriven
+    dict set redriven [string map {\\ {}} $name] 1
     set iterm [[inst $name] findITerm $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
@@ -528,6 +531,18 @@ proc eco::legalize {block cells} {
     }
 }
 
+# setup slack of every endpoint at the start, at the slow corner
+proc eco::endpoint_slacks {} {
+    set slacks {}
+    foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 1000000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    return $slacks
+}
+
+eco::timing
+set start_slacks [eco::endpoint_slacks]
 set before [eco::state $block]
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -822,6 +837,132 @@ while {$rounds < 3 && ([tcl::mathfunc::min {*}$figures] < 0 || [eco::limit_viola
     incr rerouted [eco::reroute $block $repair_before eco_repair$rounds]
     set figures [eco::timing]
     utl::info FLW 989 "after repair round $rounds, setup and hold by corner ($::env(CORNERS)): $figures, [eco::limit_violations] slew and capacitance violations"
+}
+
+# the next larger cell of the same kind and threshold voltage, or nothing
+proc eco::larger {master} {
+    variable sizes
+    if {![info exists sizes]} {
+        set sizes {}
+        foreach library [[ord::get_db] getLibs] {
+            foreach cell [$library getMasters] {
+                set name [$cell getName]
+                if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} $name -> kind vt]} {
+                    continue
+                }
+                set unused 0
+                foreach pattern $::env(DONT_USE_CELLS) {
+                    if {[string match $pattern $name]} {
+                        set unused 1
+                    }
+                }
+                if {!$unused} {
+                    dict lappend sizes $kind/$vt [list [$cell getWidth] $cell]
+                }
+            }
+        }
+    }
+    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> kind vt] || ![dict exists $sizes $kind/$vt]} {
+        return ""
+    }
+    set best ""
+    foreach entry [dict get $sizes $kind/$vt] {
+        lassign $entry width cell
+        if {$width > [$master getWidth] && ($best eq "" || $width < $best_width)} {
+            set best $cell
+            set best_width $width
+        }
+    }
+    return $best
+}
+
+proc eco::endpoint_path {pin} {
+    return [find_timing_paths -path_delay max -scene slow -to $pin]
+}
+
+# Paths of the start that lost more than the noise of extraction and now
+# lie below the restore margin get their cells sized up, one cell at a time
+# and only where the path gains, up to their slack at the start or the
+# margin. The new wires' coupling took the path from u_clkgen.div_reset_reg
+# into u_lane0/txq_valid from +62.0 to +43.4 ps in a trial, and to -8.0 ps in
+# flat timing of both levels, where paths into the lanes read up to about
+# 50 ps worse than with the lane's view. The router's own repair works on
+# the worst end only, which the ECO cannot change.
+set restore_margin $::env(ECO_RESTORE_MARGIN)
+set noise $::env(ECO_SLACK_NOISE)
+set restore_before [eco::state $block]
+set restored 0
+set sized 0
+set restore_pins {}
+foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 1000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $restore_margin] {
+    set pin [get_property $path endpoint]
+    set endpoint [get_full_name $pin]
+    set owner [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]
+    if {$owner eq "" || [dict exists $eco::redriven $owner] || ![dict exists $start_slacks $endpoint]
+            || [get_property $path slack] > [dict get $start_slacks $endpoint] - $noise} {
+        continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $owner]]
+    if {$inst ne "NULL" && [dict exists $new_cell $inst]} {
+        continue
+    }
+    incr restored
+    lappend restore_pins $pin
+    set goal [expr {[dict get $start_slacks $endpoint] - $noise}]
+    set slack [get_property $path slack]
+    for {set pass 0} {$pass < 3 && $slack < $goal} {incr pass} {
+        set gained 0
+        set tried {}
+        foreach point [get_property [eco::endpoint_path $pin] points] {
+            set name [get_full_name [get_property $point pin]]
+            set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {[string last / $name] - 1}]]]]
+            if {$inst eq "NULL" || [dict exists $tried $inst] || [dict exists $new_cell $inst]
+                    || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+                continue
+            }
+            dict set tried $inst 1
+            set master [$inst getMaster]
+            set larger [eco::larger $master]
+            if {$larger eq ""} {
+                continue
+            }
+            $inst swapMaster $larger
+            set after [get_property [eco::endpoint_path $pin] slack]
+            if {$after > $slack + 0.5} {
+                set slack $after
+                set gained 1
+                incr sized
+            } else {
+                $inst swapMaster $master
+            }
+            if {$slack >= $goal} {
+                break
+            }
+        }
+        if {!$gained} {
+            break
+        }
+    }
+}
+utl::info FLW 1000 "$restored endpoints of the start below [format %.0f $restore_margin] ps after losing slack: $sized cells sized up"
+proc eco::restore_figures {pins starts} {
+    set lines {}
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        lappend lines "$name [format %.1f [dict get $starts $name]] [format %.1f [get_property [eco::endpoint_path $pin] slack]]"
+    }
+    return [join $lines "; "]
+}
+utl::info FLW 1002 "restored endpoints, slack at the start and now: [eco::restore_figures $restore_pins $start_slacks]"
+if {$sized} {
+    incr rounds
+    global_route -start_incremental
+    eco::legalize $block [lindex $restore_before 0]
+    incr rerouted [eco::reroute $block $restore_before eco_restore]
+    set figures [eco::timing]
+    utl::info FLW 1001 "after sizing up, setup and hold by corner ($::env(CORNERS)): $figures, [eco::limit_violations] slew and capacitance violations"
+    utl::info FLW 1003 "restored endpoints after routing, slack at the start and now: [eco::restore_figures $restore_pins $start_slacks]"
 }
 
 filler_placement $::env(FILL_CELLS)
