@@ -7,7 +7,8 @@ DR-1 to DR-11 come from the first review and SR-1 to SR-5 from the second.
 Each of them held for the plan as it then stood, and its fix is now in the
 specification. RT-1 was found in the RTL and is open. FP-8 to FP-11 were
 found by tracing the ``skew`` run's long receive reset after release 1.0,
-and FP-12 by the timing sign-off of release 1.1's ECO.
+FP-12 by the timing sign-off of release 1.1's ECO, and FP-13 and FP-14 by
+the ``load_stream`` run and a review case of release 1.1.
 FR-1 to FR-13 come from a review of the SKP steering that followed, made
 from the specification alone. Their review cases were run in a copy of the
 testbench with a check of every lane's ``rxq_fill`` in every cycle and of
@@ -311,9 +312,14 @@ the specification's Test plan.
        again at a later word than the returning lane's, and the transmit
        lanes stood one data word (8.0 ns) apart against 6.4 ns.
      - serious
-     - A running lane is held from the first word of its returning partner
-       until the load. Both lanes then leave from the paired markers and
-       both gearboxes start together, as after training.
+     - Release 1.1 held a running lane from the first word of its returning
+       partner until the load, so both gearboxes started together, and left
+       a gap in the running stream at every return (FP-13). Release 1.2
+       keeps the running lane's delay and stream and gives the returning
+       lane the offset from it, which needs no change of the running lane's
+       delay. Where the offset cannot be taken, both lines restart at the
+       first marker written after the load, so both gearboxes again start
+       together.
      - ``skew`` run, pairing after the long receive resets
    * - FP-11
      - After the short receive resets the pair had no command until its
@@ -345,6 +351,40 @@ the specification's Test plan.
        after the deskew, and ``CTRL.x2`` may change only while the tracker
        is disabled (SKP coordination).
      - the ECO's timing sign-off, which has not been run on this change
+   * - FP-13
+     - Release 1.1 held the running lane from its returning partner's first
+       word until the load. Its transmit lane had a gap of at least 72 cycles
+       at every return (``load_stream``: ``tx lane 2: gap in the transmit
+       stream`` at 6160 ns), and both lanes of a pair stayed idle while the
+       pair found no partner. A third round that kept the running lane's
+       delay let both delays grow from one return to the next (28 and 14
+       cycles in the ``skew`` run).
+     - serious
+     - The running lane keeps its delay and stream, and the returning lane
+       takes the measured offset from it. The excess delay that both lanes
+       then carry is drained while the pair runs, one SKP unit deleted from
+       both streams at the same set and one cycle off both lines a step,
+       until the later lane is back at 0 (Deskew, Drain). Where the offset
+       would leave 0 to 30 cycles both lines restart at the next marker. A
+       joint command that the partner's reset flushed now shows at the
+       running lane's pins, on a set that the partner did not carry, which
+       SKP coordination allows and the ``joint_flush`` check must follow.
+     - ``load_stream``, ``skew``, ``deskew``, ``joint_flush``
+   * - FP-14
+     - At 5 GT/s with the nominal SKP interval and 5,600 ppm, three short
+       receive resets of one lane about 14 us apart took the running lane to
+       18 words, where it stayed (Known limitations).
+     - minor
+     - None in the top. Each short reset leaves the running lane three sets
+       without an action, from its partner's refill, where lone steering ends
+       so that the partner's markers can pair, to two sets after the paired
+       one, the first set that a joint command reaches in both lanes. One
+       action a set then outruns the drift by about 0.1 symbol, so the pair
+       keeps what each reset leaves. That action is the lane's elastic
+       buffer's, which the ECO cannot change. The trace is quoted in Known
+       limitations.
+     - review case in a copy of the testbench (three resets of rx lanes 1 and
+       2 for 300 ns, 14 us apart, then 20 us), not yet a run of the testbench
    * - FR-1
      - 10 GT/s at the nominal SKP interval (40 blocks), host pair at
        +5,600 ppm and connector pair at -5,600 ppm, rx lanes 1 and 2 reset
@@ -441,7 +481,8 @@ the specification's Test plan.
      - Stated in Deskew with its bound (72 cycles up to about four SKP
        intervals), what the transmit lane sends while held, and that it
        stays held through a second outage, since a release in mid-stream
-       would start its gearbox at no marker.
+       would start its gearbox at no marker. Release 1.2 no longer holds a
+       running lane (FP-13), except in a restart.
      - ``skew`` run
    * - FR-10
      - With SKP blocks back to back at 10 GT/s and 25 cycles of skew, the

@@ -419,7 +419,8 @@ nothing. Reserved bits read 0 and ignore writes.
      - ``DESKEW``
      - RO
      - 0
-     - bits ``8i+4:8i`` delay ``d`` of lane ``i``
+     - bits ``8i+4:8i`` delay ``d`` of lane ``i``, which the drain lowers by
+       one a step after a load (see Deskew in the specification)
    * - ``0x018``
      - ``FILL``
      - RO
@@ -436,7 +437,8 @@ nothing. Reserved bits read 0 and ignore writes.
      - ``SKP<i>``
      - RO, clear on write
      - 0
-     - bits 15:0 insertions, bits 31:16 deletions, each saturating
+     - bits 15:0 insertions, bits 31:16 deletions, each saturating. Only
+       the elastic buffer's actions count, not the deskew's drain
    * - ``0x040 + 4i``
      - ``ELASTIC<i>``
      - RO, clear on write

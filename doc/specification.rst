@@ -656,39 +656,39 @@ do better. With sets ``S`` cycles apart and ``S < 2R + 2j + 1``, a skew
 range, so the pair cannot tell the two apart.
 
 A stream that starts is held back in its delay line until the pair loads
-its delays. This applies to both lanes after a reset and on entry to x2,
-and to a lane whose words return after seven empty cycles. While held, the
-lane gives no valid words to the crossbar, so its transmit lane sends no
-data and its gearbox does not run. The load clears no presence bits of a
-held lane, and the first read after the load addresses the paired marker in
-both lanes. The stream therefore leaves deskewed from that SKP set on. A
-later first pairing delays the start of the stream and the deskewed state,
-but it leaves no empty slot within a stream. Words that arrived before the
-paired marker are not sent. The gearbox starts such a stream at its x2
-start level (see Gearbox).
+its delays, and then until its first read reaches its paired marker. This
+applies to both lanes after a reset and on entry to x2, and to a lane whose
+words return after seven empty cycles. While held, the lane gives no valid
+words to the crossbar, so its transmit lane sends no data and its gearbox
+does not run. The load clears no presence bits of a held lane. Where both
+lanes start, the first read after the load addresses the paired marker in
+both lanes, and the stream leaves deskewed from that SKP set on. A later
+first pairing delays the start of the stream and the deskewed state, but it
+leaves no empty slot within a stream. Words that arrived before the paired
+marker are not sent. The gearbox starts such a stream at its x2 start level
+(see Gearbox).
 
-A lane that keeps running while its partner is out keeps its old delay and
-sends on. When the first word of the returning stream enters its delay line,
-the running lane is held as well, and it stays held until the load. Its
-gearbox runs empty, and at the load both lanes leave from their paired
-markers and both gearboxes start together, as after training. The hold lasts
-at least the 72 cycles in which the returning lane cannot offer a candidate.
-A running stream keeps its own phase at the pins, so a change of its delay
-alone could not align it with the returning lane. Clearing its presence bits
-instead broke the stream for ``d + 1`` cycles and restarted its gearbox at a
-later word than the partner's, which left the pair up to a data word apart
-(8.0 ns at 5 GT/s).
+A lane that keeps running while its partner is out keeps its delay ``d_U``,
+its stream and its phase at the pins. At the load the returning lane takes
+the delay that brings its paired marker out of its line together with the
+running lane's, ``d_R = d_U + k`` where its candidate came ``k`` cycles
+before the running lane's and ``d_R = d_U - k`` where it came ``k`` cycles
+after. The running lane's paired marker is then still in its line, and the
+returning stream leaves from its own paired marker in the cycle in which the
+running lane's paired marker leaves, within the two cycles of the read
+credit. The running lane loses no word and no slot at the load.
+
+Where ``d_R`` would lie outside 0 to 30 cycles, which happens when the
+returning lane comes back later than the running lane's delay allows, the
+pair loads as after training instead (``d = k`` on the earlier lane and 0 on
+the later one). Both lines are then cleared, both lanes are held, and each
+stream starts again at the first marker written into its line after the
+load, so both gearboxes start together on one set, as after training. The
+running lane's transmit lane then has a gap from the load until that
+marker leaves its line, at most one SKP interval and the line's delay, and
+the words in between are not sent.
 
 While the pair is deskewed, markers that leave the two delay lines up to two
-The running lane's words from the returning lane's first word up to the
-paired marker are therefore not sent. That is at least 72 cycles, up to the
-first set on which both lanes can pair, which in the runs was the returning
-lane's second to fourth set. While held, its transmit lane marks its raw
-words invalid with zero data, as a gearbox that has run empty does. If the
-returning stream stops again before the load, the running lane stays held
-until the next load, so the pair sends no data for the whole second
-outage.
-
 cycles apart make a joint exit. The read credit of each lane places a word
 up to one cycle after its due time, so the arrival difference of one set
 varies over two cycles from set to set, and the pairing samples it on one
@@ -718,14 +718,84 @@ has left to one lane (see SKP coordination). Refusing a candidate
 never makes a wrong pair, and the argument for the candidate interval above
 holds with it.
 
-A change of a lane's ``d`` in a running stream clears that lane's presence
-bits, and a reset clears them as well. The next ``d + 1`` reads, which
-address words written before, are therefore invalid and their parity is not
-checked. A lane that is held at the load keeps its presence bits, as
-described above.
+A change of a lane's ``d`` at a load in a running stream clears that lane's
+presence bits, and a reset clears them as well. The next ``d + 1`` reads,
+which address words written before, are therefore invalid and their parity
+is not checked. This applies where both lanes run when the pair measures
+again, as after a skew change at the source. A lane that is held at the load
+keeps its presence bits, and a step of the drain skips exactly one read and
+clears nothing.
 
 A refused marker is still a marker for the count of 72 cycles, so a marker
 behind a refused one within 72 cycles is not a candidate either.
+
+Drain
+^^^^^
+
+After a load that kept the running lane's delay, both lanes can carry delay
+beyond the skew. While the pair is deskewed, neither lane is held and both
+delays are above 0, the deskew takes the common excess down in steps. Each
+step shortens both lines by one cycle, and the drain ends when the later
+lane is back at 0. A step is one of two kinds:
+
+* A deletion removes one SKP unit from both streams at the same set. At
+  10 GT/s the unit is the first SKP word after the marker of a block, so the
+  block's ``n`` falls by one. At 5 GT/s it is a whole SKP ordered set, marker
+  included. Each line skips the unit as it reads, and every later word leaves
+  one cycle earlier.
+* At 5 GT/s a step before every fourth deletion skips an empty read slot
+  instead and takes no set.
+
+Both lanes count the units that they read from the load on, and a step names
+the unit after the newest that either lane has read, so both lanes take the
+unit of the same set, up to two cycles apart. The paired set and the set
+after it (units 1 and 2) are never taken. A 10 GT/s block offers no unit
+where its ``n`` is 1 or where its lane deleted one of its SKP words, so the
+model's limit of one action a set holds. A lane's own insertion can meet a
+unit of the drain in one block, which then keeps its ``n``. A 5 GT/s set that
+its lane deleted offers no unit, and one that its lane repeated keeps the
+repeat. The skipped 5 GT/s marker counts as an exit for the exit checks
+below and for SKP coordination.
+
+A 10 GT/s unit is 32 bits, one cycle of the transmit lane, so a deletion
+leaves each gearbox at the level it had. A 5 GT/s set is 20 code bits, 1.25
+cycles, so four deletions go with five cycles. The empty slot skipped first
+raises each gearbox by 16 bits, and each deletion then lowers it by 4 bits,
+so a gearbox never stands below its level before the drain, nor more than
+16 bits above it. The count of four starts afresh at every load, so a lane
+that runs through several drains can keep up to 16 bits more for each drain
+that ended before its fourth deletion. The steps are the same in both lanes,
+and the drain does not change the skew at the pins. The drain's deletions
+are not actions of the lanes. They are not counted in ``SKP<i>``, and at the pins a set that
+the drain shortened shows one SKP word (10 GT/s) or one SKP ordered set
+(5 GT/s) less than the lanes' own actions explain.
+
+.. list-table:: Drain of the excess delay (``m`` is the later lane's delay right after the load, at most 30)
+   :header-rows: 1
+
+   * - quantity
+     - 10 GT/s
+     - 5 GT/s
+   * - steps
+     - ``m``
+     - ``m``
+   * - SKP sets used
+     - ``m`` blocks that offer a unit
+     - ``m - ceil(m/5)`` sets
+   * - first unit used, counted from the paired set as 1
+     - 3
+     - 3
+   * - ``DESKEW`` at the load
+     - running lane unchanged, returning lane ``d_R``
+     - the same
+   * - ``DESKEW`` during the drain
+     - both delays fall by one a step. Within a step the lanes take their
+       units up to two cycles apart, so their difference may read one off
+       for up to two cycles
+     - the same, and a slot step moves both within a few cycles
+   * - ``DESKEW`` after the drain
+     - later lane 0, earlier lane ``|d_R - d_U|``
+     - the same
 
 Crossbar
 ~~~~~~~~
@@ -958,6 +1028,13 @@ word (see Gearbox), so each sends its lane's bits at a fixed rate from its
 start, and the two lanes send the same bits. The skew at the pins is then
 the difference of the two start cycles, which follows the arrival of the
 first words of each lane and so the same two-cycle rounding.
+
+After a load that kept the running lane's delay, only the returning lane's
+gearbox starts, at its paired marker, while the running lane's goes on at its
+own level, so the start cycles alone no longer give the skew. That case is
+not derived. The runs show at most 4.8 ns after such a load (Steering rule
+and the three faults of the skew run, Fourth round), and the drain does not
+change it.
 
 The fills of a pair keep the difference they had when the pair loaded. They
 differ further only while one lane has taken a SKP action that the other has
@@ -1623,8 +1700,9 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        3 run on unpaired
      - ordered sets of equal length on both transmit lanes of a pair, every
        command acting on the same set in both lanes, striped data against the
-       model, ``DESKEW`` within the skew before and after the resets, no range
-       error counted before the resets, the pair skew and fill bounds in
+       model, ``DESKEW`` within the skew before and after the resets once the
+       drain after each load has ended (see Deskew), no range error counted
+       before the resets, the pair skew and fill bounds in
        each part. During the long reset the running lanes stay checked
        against the model, their ``FILL`` stays within 5 words of half fill (7
        to 17), the fast lane shows SKP deletions and the slow one insertions,
@@ -1663,7 +1741,7 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        in mid-traffic, a receive reset of one lane of a pair
      - no empty slot and no word from before a reset or delay change read as a
        word (presence array and the d + 1 window), no parity error, ``DESKEW``
-       at the new delays, data against the model
+       at the new delays once the drain has ended, data against the model
      - DR-9, SR-4
      -
    * - ``registers``
@@ -1724,18 +1802,21 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        behind every set. After training, rx lane 1 is reset at symbol 60, 90,
        100 or 120 of its SKP interval, one trial each, while joint commands
        are in flight
-     - no SKP action on a set 18 symbols behind a set that the running lane
-       carried and its partner did not take, since only a joint command
-       reaches such a set, and the pair following again with common sets
-       within the pin skew bound
+     - no SKP action on a set 18 symbols behind a set that both lanes carried
+       and only the running lane took, since only a joint command reaches
+       such a set. A set that the partner did not carry, because its stream
+       had stopped, may carry a joint command that the reset flushed from the
+       partner's queue (see SKP coordination). The pair follows again with
+       common sets within the pin skew bound
      - FP-9
      -
    * - ``load_stream``
      - the ``skew`` run's 5 GT/s conditions, a short receive reset of the
        later lane of a pair, so that the pair pairs again with a new delay
      - the running lane's transmit lane checked word by word through its
-       partner's reset and the load, with no gap, and the pair within the pin
-       skew bound after pairing
+       partner's reset and the load, with no gap, the running lane's
+       ``DESKEW`` unchanged by the load and changed afterwards only by the
+       drain, and the pair within the pin skew bound after pairing
      - FP-10
      -
    * - ``relearn_fill``
@@ -1763,21 +1844,48 @@ start states and with staggered reset release.
 Known limitations
 -----------------
 
-A running lane is held from the first word of its returning partner until
-the pair loads. If the returning lane finds no partner in range, both
-transmit lanes of the pair therefore stay idle for as long as the pair
-stays unpaired (see Deskew), where before only the returning lane was
-idle.
+A returning lane that comes back later than the running lane's delay allows
+(its candidate more than ``d_U`` cycles after the running lane's) cannot
+take the offset from it, and both lines restart at the next marker (see
+Deskew). The running lane's transmit lane then has a gap of up to one SKP
+interval and the line's delay. In the ``skew`` run this happened at 3 of the
+12 loads with a running lane, each time with the returning lane 1 or 2
+cycles later than allowed. A standing delay of 2 cycles on the later lane
+would have avoided these three, at 2 cycles more latency in x2, and was not
+tried.
 
 A joint decision is judged on the fills as they stand, without the commands
 still queued, so the pair overshoots by the commands in flight, two at the
 nominal SKP interval and up to four in groups of close sets.
 
 At the nominal SKP interval and 5,600 ppm one action a set outruns the drift
-by less than 0.1 word, so a pair wins back almost nothing of what it drifts
-in the sets that carry no action after a receive reset, and what one reset
-leaves, the next one adds to. A single short or long receive reset keeps
-each fill within 7 to 17 words at both rates, and three short resets 15 us
-apart and a long one do so at 10 GT/s. At 5 GT/s the second of the short
-resets took the running lane to 18 words, where it stayed. An action of one
-word a set is set by the lane's elastic buffer.
+by less than 0.1 word (at 5 GT/s a deleted set of 2 symbols against about
+1.9 symbols of drift in 340), so a pair wins back almost nothing of what it
+drifts in the sets that carry no action after a receive reset, and what one
+reset leaves, the next one adds to. Each short receive reset leaves the
+running lane three sets without an action: the sets read from its partner's
+refill, when lone steering ends so that the partner's markers can pair, up
+to two sets after the paired one, which is the first set that a joint
+command can still reach in both lanes. A single short or long receive reset
+keeps each fill within 7 to 17 words at both rates, and three short resets
+15 us apart and a long one do so at 10 GT/s. At 5 GT/s three short resets of
+rx lanes 1 and 2 about 14 us apart took the running rx lane 0 to 18 words,
+where it stayed. Before the third reset the host pair already stood at 16
+and 14 words, 5 words above the band of its sum, with a joint deletion at
+every set, which only held it there. A trace of that case (release 1.2's
+RTL) reads, in the running lane's own set numbers:
+
+.. code-block:: text
+
+   34276 ns  set 1 read, joint deletion of set 3, fills 16 14
+   34900 ns  rx lane 1's words stop
+   34903 ns  lone deletion of set 2, fill 17 (start of steering)
+   34951 ns  set 2 read, lone deletion of set 4
+   35600 ns  rx lane 1 refills, steering ends
+   36980 ns  set 5 read, no action
+   37658 ns  load on set 6, no action, joint deletion of set 8
+   38340 ns  set 7 read, no action, fills 17 13
+   39002 ns  fills 18 14
+
+The one action a set is the lane's elastic buffer's, which this release
+cannot change.

@@ -1,10 +1,13 @@
 Release 1.2's RTL change of the SKP coordinators and the deskew. It keeps release 1.1's change: a running lane
 steered at every set it reads, the pair steered on the sum of its fills with the first joint decision at the load,
-markers of commanded sets refused (and the marker behind a set that lost its own), markers of a joint command that a
-receive reset left to one lane refused, and the running lane held with its returning partner until the load (review
-rows FP-8 to FP-11 and FR-1 to FR-13). Each coordinator now takes CTRL.x2 through a register of its own on
-tx_clk_div4, and the deskew's marker outputs carry no mode term, so the mode register's half-cycle path ends at that
-register (review row FP-12).
+markers of commanded sets refused (and the marker behind a set that lost its own), and markers of a joint command
+that a receive reset left to one lane refused (review rows FP-8, FP-9, FP-11 and FR-1 to FR-13). Each coordinator
+takes CTRL.x2 through a register of its own on tx_clk_div4, and the deskew's marker outputs carry no mode term, so
+the mode register's half-cycle path ends at that register (FP-12). A lane that runs on while its partner is out
+is no longer held: at the load it keeps its delay and the returning lane takes the measured offset from it, and the
+delay that both lanes then carry beyond the skew is drained by deleting one SKP unit from both streams at the same
+set until the later lane is back at 0. Where the offset cannot be taken, both lines restart at the first marker
+written after the load (FP-10, FP-13).
 
 diff -ruN a/rtl/rtmr.v b/rtl/rtmr.v
 --- a/rtl/rtmr.v
@@ -20,15 +23,16 @@ diff -ruN a/rtl/rtmr.v b/rtl/rtmr.v
  
      // clocks and resets
      rtmr_top_clkgen u_clkgen (
-@@ -277,6 +281,7 @@
+@@ -277,6 +281,8 @@
          .in_valid   (rxq_valid[1:0]),
          .in_word0   (rxq_word[39:0]),
          .in_word1   (rxq_word[79:40]),
++        .in_deleted ({rxq_skp_event[3], rxq_skp_event[1]}),
 +        .steered    (steered[1:0]),
          .out_valid  (deskew_valid[1:0]),
          .out_word0  (deskew_word[39:0]),
          .out_word1  (deskew_word[79:40]),
-@@ -286,7 +291,10 @@
+@@ -286,7 +292,10 @@
          .parity_err (parity_error[1:0]),
          .range_err  (range_error[0]),
          .marker_in  (marker_in[1:0]),
@@ -40,15 +44,16 @@ diff -ruN a/rtl/rtmr.v b/rtl/rtmr.v
      );
  
      rtmr_deskew u_deskew_connector (
-@@ -296,6 +304,7 @@
+@@ -296,6 +305,8 @@
          .in_valid   (rxq_valid[3:2]),
          .in_word0   (rxq_word[119:80]),
          .in_word1   (rxq_word[159:120]),
++        .in_deleted ({rxq_skp_event[7], rxq_skp_event[5]}),
 +        .steered    (steered[3:2]),
          .out_valid  (deskew_valid[3:2]),
          .out_word0  (deskew_word[119:80]),
          .out_word1  (deskew_word[159:120]),
-@@ -305,7 +314,10 @@
+@@ -305,7 +316,10 @@
          .parity_err (parity_error[3:2]),
          .range_err  (range_error[1]),
          .marker_in  (marker_in[3:2]),
@@ -60,7 +65,7 @@ diff -ruN a/rtl/rtmr.v b/rtl/rtmr.v
      );
  
      // SKP coordination, host pair and connector pair
-@@ -316,6 +328,9 @@
+@@ -316,6 +330,9 @@
          .deskewed   (deskewed[0]),
          .marker_in  (marker_in[1:0]),
          .marker_out (marker_out[1:0]),
@@ -70,7 +75,7 @@ diff -ruN a/rtl/rtmr.v b/rtl/rtmr.v
          .seq0       (rxq_skp_seq[3:0]),
          .seq1       (rxq_skp_seq[7:4]),
          .fill0      (rxq_fill[4:0]),
-@@ -323,7 +338,8 @@
+@@ -323,7 +340,8 @@
          .cmd_valid  (skp_cmd_valid[1:0]),
          .cmd_insert (skp_cmd_insert[1:0]),
          .cmd_seq0   (skp_cmd_seq[3:0]),
@@ -80,7 +85,7 @@ diff -ruN a/rtl/rtmr.v b/rtl/rtmr.v
      );
  
      rtmr_skp_coord u_skp_coord_connector (
-@@ -333,6 +349,9 @@
+@@ -333,6 +351,9 @@
          .deskewed   (deskewed[1]),
          .marker_in  (marker_in[3:2]),
          .marker_out (marker_out[3:2]),
@@ -90,7 +95,7 @@ diff -ruN a/rtl/rtmr.v b/rtl/rtmr.v
          .seq0       (rxq_skp_seq[11:8]),
          .seq1       (rxq_skp_seq[15:12]),
          .fill0      (rxq_fill[14:10]),
-@@ -340,7 +359,8 @@
+@@ -340,7 +361,8 @@
          .cmd_valid  (skp_cmd_valid[3:2]),
          .cmd_insert (skp_cmd_insert[3:2]),
          .cmd_seq0   (skp_cmd_seq[11:8]),
@@ -103,15 +108,16 @@ diff -ruN a/rtl/rtmr.v b/rtl/rtmr.v
 diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 --- a/rtl/rtmr_deskew.v
 +++ b/rtl/rtmr_deskew.v
-@@ -5,6 +5,7 @@
+@@ -5,6 +5,8 @@
      input  [1:0]  in_valid,
      input  [39:0] in_word0,
      input  [39:0] in_word1,
++    input  [1:0]  in_deleted,
 +    input  [1:0]  steered,
      output [1:0]  out_valid,
      output [39:0] out_word0,
      output [39:0] out_word1,
-@@ -14,7 +15,10 @@
+@@ -14,7 +16,10 @@
      output [1:0]  parity_err,
      output        range_err,
      output [1:0]  marker_in,
@@ -123,7 +129,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
  );
  
      localparam MEASURE = 1'b0;
-@@ -26,8 +30,6 @@
+@@ -26,13 +31,19 @@
      localparam [6:0] CANDIDATE_QUIET = 7'd72;
      localparam [6:0] CLEAR_QUIET = 7'd60;
      localparam [4:0] RANGE = 5'd30;
@@ -132,40 +138,210 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
  
      // first word of a SKP block (10 GT/s) or SKP ordered set (5 GT/s), the
      // same words on which the lane advances its set number
-@@ -51,7 +53,7 @@
+     localparam [39:0] MARKER_10G = {1'b0, 1'b1, 2'd3, 4'hF, 32'hCCCCCCCC};
+     localparam [39:0] MARKER_5G = {1'b0, 1'b1, 2'd1, 4'h3, 32'h00003C3C};
++    localparam [39:0] SKP_WORD_10G = {1'b0, 1'b0, 2'd3, 4'hF, 32'hCCCCCCCC};
++    localparam [4:0]  LONGEST = 5'd30;
++
++    // A 5 GT/s set is 20 code bits, 1.25 cycles of the transmit lane, so
++    // four deletions go with five cycles of delay. The fifth cycle is an
++    // empty slot skipped before the four, which keeps each gearbox at or
++    // above its level before the drain.
++    localparam [2:0]  SETS_PER_SLOT = 3'd4;
+ 
+     // even parity, one bit per byte
+     function [4:0] byte_parity;
+@@ -51,7 +62,14 @@
      wire [1:0] delay_change;
      wire [1:0] parity_bad;
      wire [1:0] broken;
 -    wire       load;
-+    wire [1:0] returning;
++    wire [1:0] opening;
++    wire [1:0] held;
++    wire       restart;
++    wire [1:0] skip;
++    wire [7:0] units;
++    wire [1:0] slow;
++    reg  [9:0] marks;
++    reg  [9:0] candidate_addresses;
  
      reg        state;
      reg  [6:0] quiet0;
-@@ -100,14 +102,23 @@
-             // loads its delays. The first read after the load then addresses
-             // the paired marker in both lanes, so the stream leaves deskewed
-             // from that marker on and no slot is lost to the load.
-+            // A lane that ran on while its partner was out is held as well
-+            // from the partner's first word. Its gearbox then empties and
-+            // starts again at the paired marker with the partner's, since a
-+            // stream that ran on keeps its own phase at the pins and a change
-+            // of its delay would only cut it.
+@@ -61,6 +79,11 @@
+     reg  [4:0] age0;
+     reg  [4:0] age1;
+     reg  [1:0] mismatches;
++    reg        draining;
++    reg  [1:0] due;
++    reg        due_slot;
++    reg  [3:0] due_unit;
++    reg  [2:0] spare;
+     reg  [1:0] parity_err_q;
+     reg        range_err_q;
+ 
+@@ -78,13 +101,65 @@
+         for (lane = 0; lane < 2; lane = lane + 1) begin : line
+             wire [39:0] word = in_words[40*lane +: 40];
+             wire [4:0]  delay = delays[5*lane +: 5];
+-            wire [4:0]  read_address = write_address - 5'd1 - delay;
+             wire        word_marker = (word == MARKER_10G) | (word == MARKER_5G);
+             wire [45:0] read_data;
+             reg  [31:0] presence;
++            reg  [31:0] unit;
+             reg         present;
+             reg  [2:0]  silent;
+             reg         starting;
++            reg         after_marker;
++            reg         rate_5g;
++            reg  [4:0]  last_unit;
++            reg         unit_open;
++            reg  [3:0]  count;
++            reg         dropped;
++
++            // A unit is what the drain may take out: the first SKP word after
++            // a 10 GT/s marker, or a whole 5 GT/s set
++            always @(posedge clk) begin
++                if (rst | ~x2) begin
++                    after_marker <= 1'b0;
++                    rate_5g <= 1'b0;
++                end else begin
++                    if (in_valid[lane]) begin
++                        after_marker <= (word == MARKER_10G);
++                    end
++                    if (in_valid[lane] & word_marker) begin
++                        rate_5g <= (word == MARKER_5G);
++                    end
++                end
++            end
++
++            // The model allows one SKP action a set, so a 10 GT/s block that
++            // its lane shortened offers no unit. The lane reports a deletion
++            // with the word behind the deleted one, which is normally the
++            // unit itself. A later one clears the unit if it is not yet read.
++            wire is_unit = ((word == SKP_WORD_10G) & after_marker & ~in_deleted[lane]) | (word == MARKER_5G);
++
++            always @(posedge clk) begin
++                if (rst | ~x2) begin
++                    last_unit <= 5'd0;
++                    unit_open <= 1'b0;
++                end else if (in_valid[lane]) begin
++                    if (is_unit) begin
++                        last_unit <= write_address;
++                    end
++                    unit_open <= (word == SKP_WORD_10G) & (is_unit | unit_open);
++                end
++            end
++
++            wire late_deletion = in_deleted[lane] & unit_open & ~(in_valid[lane] & is_unit);
++
++            // read address, one further where the drain skips
++            wire [4:0] base_address = write_address - 5'd1 - delay;
++            wire       base_present = presence[base_address] & ~starting;
++            wire       base_unit = base_present & unit[base_address];
++            wire       take_unit = due[lane] & ~due_slot & base_unit & (count + 4'd1 == due_unit);
++            wire       take_slot = due[lane] & due_slot & ~presence[base_address] & ~starting;
++            wire [4:0] read_address = base_address + {4'd0, skip[lane]};
++
++            assign skip[lane] = take_unit | take_slot;
+ 
+             rtmr_sram_32x46 u_sram (
+                 .clk(clk),
+@@ -97,36 +172,88 @@
+             );
+ 
+             // A stream that starts or returns is held back until the pair
+-            // loads its delays. The first read after the load then addresses
+-            // the paired marker in both lanes, so the stream leaves deskewed
+-            // from that marker on and no slot is lost to the load.
++            // loads its delays, and then until its read reaches the paired
++            // marker. After a restart both lines are cleared and each stream
++            // starts at the first marker written after the load, so that
++            // both gearboxes start together as after training.
++            reg         seeking;
++            reg  [31:0] marked;
++
++            assign opening[lane] = starting & (state == HOLD)
++                                   & (seeking ? presence[read_address] & marked[read_address]
++                                              : (read_address == marks[5*lane +: 5]));
++
              always @(posedge clk) begin
                  if (rst | ~x2 | broken[lane]) begin
                      starting <= 1'b1;
-                 end else if (load) begin
-                     starting <= 1'b0;
-+                end else if (returning[1 - lane]) begin
+-                end else if (load) begin
++                end else if (restart) begin
 +                    starting <= 1'b1;
++                end else if (opening[lane]) begin
+                     starting <= 1'b0;
                  end
              end
  
-+            assign returning[lane] = starting & in_valid[lane];
++            always @(posedge clk) begin
++                if (rst | ~x2 | opening[lane]) begin
++                    seeking <= 1'b0;
++                end else if (restart) begin
++                    seeking <= 1'b1;
++                end
++            end
 +
              // a change of delay in a running stream clears the presence bits,
              // so the next d + 1 reads, which all address words written before
              // the change, come out invalid and unchecked
-@@ -146,8 +157,12 @@
+             always @(posedge clk) begin
+-                if (rst | ~x2 | (delay_change[lane] & ~starting)) begin
++                if (rst | ~x2 | (delay_change[lane] & ~starting) | restart) begin
+                     presence <= 32'd0;
++                    unit <= 32'd0;
++                    marked <= 32'd0;
+                 end else begin
+                     presence[write_address] <= in_valid[lane];
++                    unit[write_address] <= in_valid[lane] & is_unit;
++                    marked[write_address] <= in_valid[lane] & word_marker;
++                    if (late_deletion & (last_unit != write_address)) begin
++                        unit[last_unit] <= 1'b0;
++                    end
+                 end
+             end
+ 
++            wire read_present = presence[read_address] & (~starting | opening[lane]);
++
+             always @(posedge clk) begin
+                 if (rst | ~x2) begin
+                     present <= 1'b0;
+                 end else begin
+-                    present <= presence[read_address] & ~starting;
++                    present <= read_present;
++                end
++            end
++
++            // units read or dropped since the load
++            wire read_unit = read_present & unit[read_address];
++
++            always @(posedge clk) begin
++                if (rst | ~x2 | load) begin
++                    count <= 4'd0;
++                end else begin
++                    count <= count + {3'd0, take_unit} + {3'd0, read_unit};
+                 end
+             end
+ 
++            // a dropped 5 GT/s set takes its marker along, which still counts
++            // as an exit for the exit checks and the SKP coordinator
++            always @(posedge clk) begin
++                if (rst | ~x2) begin
++                    dropped <= 1'b0;
++                end else begin
++                    dropped <= take_unit & rate_5g;
++                end
++            end
++
++            assign units[4*lane +: 4] = count + {3'd0, read_unit};
++            assign held[lane] = starting;
++            assign slow[lane] = rate_5g;
++
+             // A running buffer leaves at most two cycles without a word, and a
+             // refill to half takes longer than seven. Seven empty cycles
+             // therefore end the stream. The pair measures again at once, so
+@@ -146,8 +273,12 @@
              assign out_valid[lane] = x2 ? present : in_valid[lane] & ~rst;
              assign out_words[40*lane +: 40] = x2 ? (present ? read_data[39:0] : 40'd0) : word;
  
@@ -176,11 +352,11 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +            // put its half cycle path back into the coordinator's cones.
 +            // Every register that these reach is cleared in x1.
 +            assign marker_in[lane] = in_valid[lane] & word_marker;
-+            assign marker_out[lane] = present & read_data[45];
++            assign marker_out[lane] = (present & read_data[45]) | dropped;
              assign parity_bad[lane] = x2 & present & (byte_parity(read_data[39:0]) != read_data[44:40]);
          end
      endgenerate
-@@ -155,59 +170,10 @@
+@@ -155,75 +286,105 @@
      assign out_word0 = out_words[39:0];
      assign out_word1 = out_words[79:40];
  
@@ -194,17 +370,63 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 -    reg [6:0] since1;
 -    reg       steered0;
 -    reg       steered1;
--
--    always @(posedge clk) begin
--        if (rst | ~x2) begin
++    // A marker that the SKP coordinator marks as steered may stand a SKP
++    // action apart from the other lane, so it is never a candidate
++    wire candidate0 = marker_in[0] & (quiet0 >= CANDIDATE_QUIET) & ~steered[0];
++    wire candidate1 = marker_in[1] & (quiet1 >= CANDIDATE_QUIET) & ~steered[1];
++    wire together = candidate0 & candidate1;
++    wire lane0_first = candidate1 & waiting0;
++    wire lane1_first = candidate0 & waiting1;
++    wire paired = together | lane0_first | lane1_first;
++    wire expired0 = waiting0 & (age0 == RANGE) & ~paired;
++    wire expired1 = waiting1 & (age1 == RANGE) & ~paired;
++    wire clear0 = ~marker_in[0] & (quiet0 >= CLEAR_QUIET);
++    wire clear1 = ~marker_in[1] & (quiet1 >= CLEAR_QUIET);
++    wire out_of_range = (state == MEASURE) & ((expired0 & clear1) | (expired1 & clear0));
++    assign load = (state == MEASURE) & paired;
++
++    // Delays as after training, the later lane at 0. Where only one lane
++    // returns, the lane that runs on keeps its delay and the returning lane
++    // takes the measured offset from it, so the running stream is not cut.
++    // Where that would leave 0 to 30 cycles, both restart as after training.
++    wire [4:0] fresh0 = lane0_first ? age0 : 5'd0;
++    wire [4:0] fresh1 = lane1_first ? age1 : 5'd0;
++    wire [6:0] kept0 = {2'd0, delays[9:5]} + {2'd0, fresh0} - {2'd0, fresh1};
++    wire [6:0] kept1 = {2'd0, delays[4:0]} + {2'd0, fresh1} - {2'd0, fresh0};
++    wire       keep0 = ~held[0] & held[1] & ~kept1[6] & (kept1[5:0] <= {1'b0, LONGEST});
++    wire       keep1 = ~held[1] & held[0] & ~kept0[6] & (kept0[5:0] <= {1'b0, LONGEST});
+ 
++    assign restart = load & (held[0] ^ held[1]) & ~keep0 & ~keep1;
++
++    assign next_delays[4:0] = keep0 ? delays[4:0] : keep1 ? kept0[4:0] : fresh0;
++    assign next_delays[9:5] = keep1 ? delays[9:5] : keep0 ? kept1[4:0] : fresh1;
++    assign delay_change[0] = load & (next_delays[4:0] != delays[4:0]);
++    assign delay_change[1] = load & (next_delays[9:5] != delays[9:5]);
++
++    // the paired markers, where each held stream starts
+     always @(posedge clk) begin
+         if (rst | ~x2) begin
 -            since0 <= STEER_QUIET;
 -        end else if (marker_in[0]) begin
 -            since0 <= 7'd0;
 -        end else if (since0 != STEER_QUIET) begin
 -            since0 <= since0 + 7'd1;
--        end
--    end
--
++            candidate_addresses <= 10'd0;
++            marks <= 10'd0;
++        end else begin
++            if (candidate0) begin
++                candidate_addresses[4:0] <= write_address;
++            end
++            if (candidate1) begin
++                candidate_addresses[9:5] <= write_address;
++            end
++            if (load) begin
++                marks[4:0] <= candidate0 ? write_address : candidate_addresses[4:0];
++                marks[9:5] <= candidate1 ? write_address : candidate_addresses[9:5];
++            end
+         end
+     end
+ 
 -    always @(posedge clk) begin
 -        if (rst | ~x2) begin
 -            since1 <= STEER_QUIET;
@@ -212,9 +434,26 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 -            since1 <= 7'd0;
 -        end else if (since1 != STEER_QUIET) begin
 -            since1 <= since1 + 7'd1;
--        end
--    end
--
++    // Drain of the delay that both lanes carry beyond the skew, one cycle a
++    // step in both lines, until the later lane is back at 0. Both lanes take
++    // the unit of the same number counted from the load.
++    wire [3:0] count0 = units[3:0];
++    wire [3:0] count1 = units[7:4];
++    wire [3:0] ahead = count1 - count0;
++    wire [3:0] newest = ahead[3] ? count0 : count1;
++    wire       excess = (delays[4:0] != 5'd0) & (delays[9:5] != 5'd0);
++
++    // as with the SKP commands, the paired set and the one after it are left
++    reg        settled;
++
++    always @(posedge clk) begin
++        if (rst | ~x2 | load) begin
++            settled <= 1'b0;
++        end else if ((count0 >= 4'd2) & (count1 >= 4'd2)) begin
++            settled <= 1'b1;
+         end
+     end
+ 
 -    wire steer_due0 = (state == MEASURE) & (since0 == STEER_DELAY) & ~marker_in[0] & (since1 == STEER_QUIET);
 -    wire steer_due1 = (state == MEASURE) & (since1 == STEER_DELAY) & ~marker_in[1] & (since0 == STEER_QUIET);
 -
@@ -223,28 +462,68 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 -            steered0 <= 1'b0;
 -        end else if (steer_due0) begin
 -            steered0 <= 1'b1;
--        end
--    end
--
--    always @(posedge clk) begin
++    wire       step = (state == HOLD) & ~(|held) & excess & ~draining & settled;
++
++    always @(posedge clk) begin
++        if (rst | ~x2 | (state == MEASURE)) begin
++            draining <= 1'b0;
++            due <= 2'b00;
++            due_slot <= 1'b0;
++            due_unit <= 4'd0;
++        end else if (step) begin
++            draining <= 1'b1;
++            due <= 2'b11;
++            due_slot <= slow[0] & (spare == 3'd0);
++            due_unit <= newest + 4'd1;
++        end else begin
++            draining <= |(due & ~skip);
++            due <= due & ~skip;
+         end
+     end
+ 
+     always @(posedge clk) begin
 -        if (rst | ~x2 | marker_in[1]) begin
 -            steered1 <= 1'b0;
 -        end else if (steer_due1) begin
 -            steered1 <= 1'b1;
--        end
--    end
--
++        if (rst | ~x2 | load) begin
++            spare <= 3'd0;
++        end else if (step & slow[0]) begin
++            spare <= (spare == 3'd0) ? SETS_PER_SLOT : spare - 3'd1;
+         end
+     end
+ 
 -    // measurement
 -    wire candidate0 = marker_in[0] & (quiet0 >= CANDIDATE_QUIET) & ~steered0;
 -    wire candidate1 = marker_in[1] & (quiet1 >= CANDIDATE_QUIET) & ~steered1;
-+    // A marker that the SKP coordinator marks as steered may stand a SKP
-+    // action apart from the other lane, so it is never a candidate
-+    wire candidate0 = marker_in[0] & (quiet0 >= CANDIDATE_QUIET) & ~steered[0];
-+    wire candidate1 = marker_in[1] & (quiet1 >= CANDIDATE_QUIET) & ~steered[1];
-     wire together = candidate0 & candidate1;
-     wire lane0_first = candidate1 & waiting0;
-     wire lane1_first = candidate0 & waiting1;
-@@ -340,6 +306,8 @@
+-    wire together = candidate0 & candidate1;
+-    wire lane0_first = candidate1 & waiting0;
+-    wire lane1_first = candidate0 & waiting1;
+-    wire paired = together | lane0_first | lane1_first;
+-    wire expired0 = waiting0 & (age0 == RANGE) & ~paired;
+-    wire expired1 = waiting1 & (age1 == RANGE) & ~paired;
+-    wire clear0 = ~marker_in[0] & (quiet0 >= CLEAR_QUIET);
+-    wire clear1 = ~marker_in[1] & (quiet1 >= CLEAR_QUIET);
+-    wire out_of_range = (state == MEASURE) & ((expired0 & clear1) | (expired1 & clear0));
+-    assign load = (state == MEASURE) & paired;
+-
+-    assign next_delays[4:0] = lane0_first ? age0 : 5'd0;
+-    assign next_delays[9:5] = lane1_first ? age1 : 5'd0;
+-    assign delay_change[0] = load & (next_delays[4:0] != delays[4:0]);
+-    assign delay_change[1] = load & (next_delays[9:5] != delays[9:5]);
+-
+     // The read credit of each lane places a word up to a cycle late, so the
+     // markers of one set can leave up to two cycles apart. A lone marker exit
+     // waits two cycles for its partner before it counts as a mismatch.
+@@ -319,6 +480,7 @@
+             end
+             mismatches <= 2'd0;
+         end else begin
++            delays <= delays - {4'd0, skip[1], 4'd0, skip[0]};
+             if (joint_exit & joint_before) begin
+                 mismatches <= 2'd0;
+             end else if (lone_exit) begin
+@@ -340,6 +502,8 @@
          end
      end
  

@@ -347,3 +347,201 @@ run's last check to follow it, and a way to bring both delays back down while
 the pair runs. The pin skew of the returning lane's fresh gearbox against the
 running one was not measured, the top's bench check was not run, and the
 specification is unchanged.
+
+Fourth round
+------------
+
+Release 1.2 changes the top's RTL patch in three places. Each was traced in
+the project's simulator on a copy of the RTL with printouts added, and the
+committed RTL was then run in both simulators.
+
+The mode bit
+~~~~~~~~~~~~
+
+The ECO of release 1.1 missed setup at SS by 36.8 ps on five endpoints in
+the SKP coordinators, every one starting at ``u_regs.ctrl_reg[1]``
+(``CTRL.x2``) on ``tx_clk_div2`` (``runs/eco.rst``, second round). The
+coordinators run on ``tx_clk_div4``, so their command logic had half its
+cycle. Each coordinator now takes ``CTRL.x2`` into a register of its own on
+``tx_clk_div4`` and uses only that copy. The deskew's ``marker_in`` and
+``marker_out`` lost their mode term as well, since they feed the
+coordinators' cones combinationally. Every register that they reach is
+cleared in x1, so they need none. The path from ``ctrl_reg[1]`` now ends at
+one register. The coordinators follow a change of the mode one
+``tx_clk_div4`` edge after the deskew, and the specification now requires
+``CTRL.x2`` to change only while the tracker is disabled.
+
+This went in first on its own (commit 2db645c). The top's bench check on it
+(``build/so_1``) gave the same result as on release 1.1 (``build/so_0``)::
+
+    OPEN  bench        18 of 19 items passed, 444 s
+            fail run/test=load_stream: BENCH FAIL: 77 failed checks, first: tx lane 2: gap in the transmit stream
+
+The ECO was not synthesized, routed or timed again. The build folder of this
+change holds no lane views, so ``make eco-synth`` could not run, and the
+36.8 ps miss stays open until the ECO is rebuilt.
+
+The running lane's stream
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 held a running lane from its returning partner's first word to
+the load, which cut its stream at every return. The third round kept the
+running lane's delay, but the delays then grew from one return to the next.
+This round keeps the third round's load and adds the missing step. At the
+load the running lane keeps its delay, and the returning lane takes
+``d_U + k`` or ``d_U - k`` and starts at its own paired marker. The delay
+that both lanes then carry beyond the skew is drained while the pair runs.
+Each step deletes one SKP unit from both streams at the same set (the first
+SKP word of a 10 GT/s block, or a whole 5 GT/s set) and shortens both lines
+by one cycle, until the later lane is back at 0. Both lanes count the units
+that they read from the load on, and a step names the unit after the newest
+one read, so they take the same set. At 5 GT/s a skipped empty slot goes
+with every four deletions, since a set is 1.25 cycles of the transmit lane.
+The paired set and the one after it are left alone, and a 10 GT/s block that
+its lane shortened offers no unit, so no set carries two actions.
+
+Where the returning lane comes back later than the running lane's delay
+allows, it cannot take the offset, and both lines then restart at the first
+marker written after the load. That cuts the running stream, but both
+gearboxes start together on one set.
+
+The first version took units from the paired set on. In the ``joint_flush``
+run both lanes then deleted the deferred set right behind the paired one,
+and the run's check counted it as a deletion of the running lane alone. A
+second version
+cleared the unit of a 5 GT/s set whenever a deletion event followed, which
+is meant for a late 10 GT/s deletion within a block. In the ``skew`` run one
+lane then dropped a set that the other kept::
+
+    FAIL 40616.800 ns: tx lanes 2 and 3: SKP set 15640 has 1 and 0 units
+
+Both were fixed before the runs below. In the ``load_stream`` run the running
+rx lane 0 kept 17 cycles at every load. Rx lane 1 loaded at 1 or 2 cycles,
+and the drain then took both down by that much::
+
+    note 7538.880 ns: rx_rst_n1 at symbol 90 of the SKP interval: DESKEW 11000011 before, 1100000f after
+    note 19253.280 ns: rx_rst_n1 at symbol 100 of the SKP interval: DESKEW 11000011 before, 11000010 after
+
+In the ``skew`` run (traced copy) 9 of the 12 loads with a running lane kept
+its delay. The largest drain, after the skew was cut to 17 cycles, took the
+connector pair from 15 and 28 cycles to 2 and 15 in 13 steps (36.6 to
+40.1 us), when the next receive reset of rx lane 2 ended it. The other 3
+loads restarted, each with the returning lane 1 or 2 cycles later than the
+running lane's delay allowed::
+
+    u_deskew_connector load keep0=0 keep1=0 held=01 delays 0 15 -> 0 17 fresh 0 17
+
+.. list-table:: Top's bench, release 1.1's RTL with the mode register (before) and release 1.2 (after)
+   :header-rows: 1
+
+   * - run
+     - before, sign-off check
+     - after, sign-off check
+     - after, project's simulator
+   * - ``load_stream``
+     - FAIL, 77 checks, ``tx lane 2: gap in the transmit stream`` at 6160 ns
+     - PASS
+     - PASS
+   * - ``skew``
+     - PASS
+     - FAIL, 4 ``DESKEW`` checks at 37610 and 37626 ns, during a drain
+     - the same
+   * - ``deskew``
+     - PASS
+     - FAIL, 3 ``DESKEW`` checks, during a drain
+     - the same
+   * - ``joint_flush``
+     - PASS
+     - FAIL, 1 check at 58052 ns (below)
+     - the same
+   * - the other entries
+     - PASS
+     - PASS
+     - PASS
+   * - ``skew``, pins, 5 GT/s close sets (host, connector)
+     - 2.4, 4.0 ns
+     - 2.4, 4.8 ns
+     - 1.6, 2.4 ns
+   * - ``skew``, pins, 10 GT/s blocks back to back
+     - 2.0, 1.2 ns
+     - 2.0, 0.4 ns
+     - 2.0, 2.0 ns
+   * - ``skew``, running lanes 0 and 3 in the long resets, 5 GT/s
+     - 12 to 14, 10 to 12 words
+     - 12 to 14, 10 to 12 words
+     - 11 to 14, 10 to 12 words
+   * - ``skew``, the same at 10 GT/s
+     - 11 to 15, 7 to 12 words
+     - 11 to 14, 9 to 13 words
+     - 11 to 14, 8 to 12 words
+
+The sign-off check ran as ``signoff run signoff/rtmr_1_2.toml --only bench``
+(before ``build/so_1``, after ``build/so_3``), and the project's simulator as
+in the tools notes. The committed bench's summary of ``build/so_3``::
+
+    FAIL  bench        16 of 20 items passed, 344 s
+            fail run/test=skew: BENCH FAIL: 4 failed checks, first: DESKEW lane 0 delay 25, expected 17.0 within 5.5 cycles (FILL 0b0a0c0d)
+            fail run/test=u3,warm_reset,joint_flush,relearn_fill: BENCH FAIL: 1 failed checks, first: rx_rst_n1 at symbol 100 of the SKP interval: rx lane 0 took a SKP  deletion alone on set 10898, 18 symbols behind a set that it carried, which only a joint command reaches
+            fail run/test=deskew,lane_map_x2: BENCH FAIL: 3 failed checks, first: DESKEW lane 0 delay 16, expected 7.9 within 4.0 cycles (FILL 0a0b0b0c)
+            fail pending/run/test=load_stream: nothing fails under the pending row rtmr_1_2:bench:run/test=load_stream: remove the row
+
+The ``DESKEW`` checks take the later lane at 0 right after the pair follows
+again, while the drain is still under way. The specification now gives the
+drain's bound and what ``DESKEW`` reads during it, and the checks are the
+testbench's to change. The ``joint_flush`` failure is a joint deletion that
+was commanded just before rx lane 1 was reset. Lane 0 then took it alone on
+the deferred set, as SKP coordination allows, and release 1.1's hold had
+kept that set off the pins. In the trace of the second trial::
+
+    13484 ns  u_skp_coord_host joint delete seq 0 0 fills 13 13
+    13555 ns  u_deskew_host broken 10
+    14105 ns  u_skp_coord_host read 01 seqs 0 0
+
+The test plan now asks that check only of sets that both lanes carried. A
+copy of the testbench with ``DESKEW`` checked once the drain has ended and
+that ``joint_flush`` check limited to sets that both lanes carried passed
+all twelve entries in the project's simulator. That is a trial and not the
+testbench. The returning lane's fresh gearbox against the running lane's was
+not derived, and the pin skew after a load that kept the running lane's
+delay rests on the runs above (up to 4.8 ns against 6.4 ns).
+
+The third known limitation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy of the testbench ran ``return_fill``'s conditions at 5 GT/s: host
+pair at +5,600 ppm and connector pair at -5,600 ppm, the nominal interval,
+3 cycles of skew, rx lanes 1 and 2 reset for 300 ns three times about 14 us
+apart and then for 20 us. Release 1.1's RTL with the mode register and
+release 1.2's both took the
+fast running lane to 18 words after the third short reset, and the slow one
+to 18 words at -5,600 ppm::
+
+    FAIL 39668.480 ns: 5 GT/s, host +5,600 ppm, short reset 2: FILL 08090e12, rx lane 0 at 18 words, expected 7 to 17
+
+The trace (Known limitations in the specification) shows the host pair at
+16 and 14 words before the third reset, with a joint deletion at every set,
+which only holds the pair where it stands. The reset then leaves rx lane 0
+three sets without an action, from the refill of rx lane 1 to two sets after
+the paired one, and it climbs to 18. One deletion a set wins back about 0.1
+symbol of the 1.9 that a set interval drifts, so nothing brings it down
+again. The cause is the lane's action of one word a set. The sets without an
+action are those that the pairing rule needs, and the ECO cannot change the
+lane.
+
+One change in the top was tried and dropped. Lone steering decides the
+lane's next set at its start and two sets ahead at each read, so the set
+after the next has no lone command. Deciding it in the cycle after the start
+changed nothing in this case, because a joint command already covered that
+set, and the other runs gave the same results with and without it.
+
+Not run
+~~~~~~~
+
+* ``make eco-synth`` and the ECO's layout, timing and equivalence, since the
+  lane views are not in this build folder. The setup miss is therefore still
+  open, and no cell count of the new RTL was taken.
+* Coverage, mutants and gate-level simulation of the new RTL.
+* The lane configuration's bench check (``lane_1_2``), which runs the same
+  bench on the whole top.
+* A run of the testbench for the restart at the load, and for the review
+  case above, which is a copy of the testbench.
