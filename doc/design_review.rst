@@ -317,9 +317,9 @@ the specification's Test plan.
        a gap in the running stream at every return (FP-13). Release 1.2
        keeps the running lane's delay and stream and gives the returning
        lane the offset from it, which needs no change of the running lane's
-       delay. Where the offset cannot be taken, both lines restart at the
-       first marker written after the load, so both gearboxes again start
-       together.
+       delay. Where the offset cannot be taken, both lanes restart from
+       training delays at a marker that both count as the first one that the
+       running lane has not sent, so both gearboxes again start together.
      - ``skew`` run, pairing after the long receive resets
    * - FP-11
      - After the short receive resets the pair had no command until its
@@ -365,7 +365,7 @@ the specification's Test plan.
        then carry is drained while the pair runs, one SKP unit deleted from
        both streams at the same set and one cycle off both lines a step,
        until the later lane is back at 0 (Deskew, Drain). Where the offset
-       would leave 0 to 30 cycles both lines restart at the next marker. A
+       would leave 0 to 30 cycles both lanes restart at a common marker. A
        joint command that the partner's reset flushed now shows at the
        running lane's pins, on a set that the partner did not carry, which
        SKP coordination allows and the ``joint_flush`` check must follow.

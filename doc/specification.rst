@@ -681,12 +681,17 @@ credit. The running lane loses no word and no slot at the load.
 Where ``d_R`` would lie outside 0 to 30 cycles, which happens when the
 returning lane comes back later than the running lane's delay allows, the
 pair loads as after training instead (``d = k`` on the earlier lane and 0 on
-the later one). Both lines are then cleared, both lanes are held, and each
-stream starts again at the first marker written into its line after the
-load, so both gearboxes start together on one set, as after training. The
-running lane's transmit lane then has a gap from the load until that
-marker leaves its line, at most one SKP interval and the line's delay, and
-the words in between are not sent.
+the later one), and both lanes are held. The running lane has already sent
+the words up to its old read position, which its new delay reaches
+``d_new - d_old`` cycles after the load (at once where its delay falls).
+Both lanes read on without sending and count the markers that leave their
+lines from the load on. From that cycle on, both wait for the marker after
+the newest that either lane has counted and start to send with it, so both
+gearboxes start together on one set, as after training, and the running
+lane sends no word twice. Its transmit lane has a gap from the load until
+that marker leaves its line, at most one SKP interval and the two delays,
+and the words in between are not sent. The markers that leave while the
+lanes wait are not exits for the exit checks or for SKP coordination.
 
 While the pair is deskewed, markers that leave the two delay lines up to two
 cycles apart make a joint exit. The read credit of each lane places a word
@@ -723,8 +728,8 @@ presence bits, and a reset clears them as well. The next ``d + 1`` reads,
 which address words written before, are therefore invalid and their parity
 is not checked. This applies where both lanes run when the pair measures
 again, as after a skew change at the source. A lane that is held at the load
-keeps its presence bits, and a step of the drain skips exactly one read and
-clears nothing.
+keeps its presence bits, so do both lanes at a restart, and a step of the
+drain skips exactly one read and clears nothing.
 
 A refused marker is still a marker for the count of 72 cycles, so a marker
 behind a refused one within 72 cycles is not a candidate either.
@@ -1032,9 +1037,10 @@ first words of each lane and so the same two-cycle rounding.
 After a load that kept the running lane's delay, only the returning lane's
 gearbox starts, at its paired marker, while the running lane's goes on at its
 own level, so the start cycles alone no longer give the skew. That case is
-not derived. The runs show at most 4.8 ns after such a load (Steering rule
-and the three faults of the skew run, Fourth round), and the drain does not
-change it.
+not derived. In the ``load_stream`` run, where every load kept the running
+lane's delay, a copy of the testbench that prints the figure showed the pair
+at most 0.8 ns apart, and no run exceeded the bound (Steering rule and the three faults of the skew run,
+Fourth round). The drain does not change the skew.
 
 The fills of a pair keep the difference they had when the pair loaded. They
 differ further only while one lane has taken a SKP action that the other has
@@ -1846,9 +1852,9 @@ Known limitations
 
 A returning lane that comes back later than the running lane's delay allows
 (its candidate more than ``d_U`` cycles after the running lane's) cannot
-take the offset from it, and both lines restart at the next marker (see
+take the offset from it, and both lanes restart at a common marker (see
 Deskew). The running lane's transmit lane then has a gap of up to one SKP
-interval and the line's delay. In the ``skew`` run this happened at 3 of the
+interval and the two delays. In the ``skew`` run this happened at 3 of the
 12 loads with a running lane, each time with the returning lane 1 or 2
 cycles later than allowed. A standing delay of 2 cycles on the later lane
 would have avoided these three, at 2 cycles more latency in x2, and was not

@@ -6,8 +6,8 @@ takes CTRL.x2 through a register of its own on tx_clk_div4, and the deskew's mar
 the mode register's half-cycle path ends at that register (FP-12). A lane that runs on while its partner is out
 is no longer held: at the load it keeps its delay and the returning lane takes the measured offset from it, and the
 delay that both lanes then carry beyond the skew is drained by deleting one SKP unit from both streams at the same
-set until the later lane is back at 0. Where the offset cannot be taken, both lines restart at the first marker
-written after the load (FP-10, FP-13).
+set until the later lane is back at 0. Where the offset cannot be taken, both lanes restart from training delays at
+a marker that both count as the first one that the running lane has not sent (FP-10, FP-13).
 
 diff -ruN a/rtl/rtmr.v b/rtl/rtmr.v
 --- a/rtl/rtmr.v
@@ -151,7 +151,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
  
      // even parity, one bit per byte
      function [4:0] byte_parity;
-@@ -51,7 +62,14 @@
+@@ -51,7 +62,15 @@
      wire [1:0] delay_change;
      wire [1:0] parity_bad;
      wire [1:0] broken;
@@ -159,6 +159,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +    wire [1:0] opening;
 +    wire [1:0] held;
 +    wire       restart;
++    wire [7:0] markers_seen;
 +    wire [1:0] skip;
 +    wire [7:0] units;
 +    wire [1:0] slow;
@@ -167,7 +168,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
  
      reg        state;
      reg  [6:0] quiet0;
-@@ -61,6 +79,11 @@
+@@ -61,6 +80,11 @@
      reg  [4:0] age0;
      reg  [4:0] age1;
      reg  [1:0] mismatches;
@@ -179,7 +180,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
      reg  [1:0] parity_err_q;
      reg        range_err_q;
  
-@@ -78,13 +101,65 @@
+@@ -78,13 +102,65 @@
          for (lane = 0; lane < 2; lane = lane + 1) begin : line
              wire [39:0] word = in_words[40*lane +: 40];
              wire [4:0]  delay = delays[5*lane +: 5];
@@ -246,7 +247,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
  
              rtmr_sram_32x46 u_sram (
                  .clk(clk),
-@@ -97,36 +172,88 @@
+@@ -97,36 +173,96 @@
              );
  
              // A stream that starts or returns is held back until the pair
@@ -254,58 +255,68 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 -            // the paired marker in both lanes, so the stream leaves deskewed
 -            // from that marker on and no slot is lost to the load.
 +            // loads its delays, and then until its read reaches the paired
-+            // marker. After a restart both lines are cleared and each stream
-+            // starts at the first marker written after the load, so that
-+            // both gearboxes start together as after training.
++            // marker. After a restart each lane reads on but sends nothing
++            // until the marker that both lanes count as the first one that
++            // the running lane has not sent before, so that both gearboxes
++            // start together on one set.
 +            reg         seeking;
-+            reg  [31:0] marked;
++            reg  [3:0]  seen;
++            wire        leaving = present & read_data[45];
++            wire        found = seeking & armed & leaving & (seen + 4'd1 == restart_marker);
 +
-+            assign opening[lane] = starting & (state == HOLD)
-+                                   & (seeking ? presence[read_address] & marked[read_address]
-+                                              : (read_address == marks[5*lane +: 5]));
++            assign opening[lane] = starting & ~seeking & (state == HOLD) & (read_address == marks[5*lane +: 5]);
 +
              always @(posedge clk) begin
-                 if (rst | ~x2 | broken[lane]) begin
+-                if (rst | ~x2 | broken[lane]) begin
++                if (rst | ~x2 | broken[lane] | restart) begin
                      starting <= 1'b1;
 -                end else if (load) begin
-+                end else if (restart) begin
-+                    starting <= 1'b1;
-+                end else if (opening[lane]) begin
++                end else if (opening[lane] | found) begin
                      starting <= 1'b0;
                  end
              end
  
 +            always @(posedge clk) begin
-+                if (rst | ~x2 | opening[lane]) begin
++                if (rst | ~x2 | broken[lane] | found) begin
 +                    seeking <= 1'b0;
 +                end else if (restart) begin
 +                    seeking <= 1'b1;
 +                end
 +            end
 +
++            // markers leaving the line since the restart, sent or not
++            always @(posedge clk) begin
++                if (rst | ~x2 | restart) begin
++                    seen <= 4'd0;
++                end else begin
++                    seen <= seen + {3'd0, leaving};
++                end
++            end
++
++            assign markers_seen[4*lane +: 4] = seen + {3'd0, leaving};
++
              // a change of delay in a running stream clears the presence bits,
              // so the next d + 1 reads, which all address words written before
              // the change, come out invalid and unchecked
              always @(posedge clk) begin
 -                if (rst | ~x2 | (delay_change[lane] & ~starting)) begin
-+                if (rst | ~x2 | (delay_change[lane] & ~starting) | restart) begin
++                if (rst | ~x2 | (delay_change[lane] & ~starting & ~restart)) begin
                      presence <= 32'd0;
 +                    unit <= 32'd0;
-+                    marked <= 32'd0;
                  end else begin
                      presence[write_address] <= in_valid[lane];
 +                    unit[write_address] <= in_valid[lane] & is_unit;
-+                    marked[write_address] <= in_valid[lane] & word_marker;
 +                    if (late_deletion & (last_unit != write_address)) begin
 +                        unit[last_unit] <= 1'b0;
 +                    end
                  end
              end
  
-+            wire read_present = presence[read_address] & (~starting | opening[lane]);
++            wire read_present = presence[read_address] & (~starting | opening[lane] | seeking);
 +
              always @(posedge clk) begin
-                 if (rst | ~x2) begin
+-                if (rst | ~x2) begin
++                if (rst | ~x2 | restart) begin
                      present <= 1'b0;
                  end else begin
 -                    present <= presence[read_address] & ~starting;
@@ -341,9 +352,16 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              // A running buffer leaves at most two cycles without a word, and a
              // refill to half takes longer than seven. Seven empty cycles
              // therefore end the stream. The pair measures again at once, so
-@@ -146,8 +273,12 @@
-             assign out_valid[lane] = x2 ? present : in_valid[lane] & ~rst;
-             assign out_words[40*lane +: 40] = x2 ? (present ? read_data[39:0] : 40'd0) : word;
+@@ -143,11 +279,17 @@
+             assign broken[lane] = (silent == 3'd7);
+ 
+             // x1 passes the lane word straight through
+-            assign out_valid[lane] = x2 ? present : in_valid[lane] & ~rst;
+-            assign out_words[40*lane +: 40] = x2 ? (present ? read_data[39:0] : 40'd0) : word;
++            wire sent = present & (~seeking | read_data[45]);
++
++            assign out_valid[lane] = x2 ? sent : in_valid[lane] & ~rst;
++            assign out_words[40*lane +: 40] = x2 ? (sent ? read_data[39:0] : 40'd0) : word;
  
 -            assign marker_in[lane] = x2 & in_valid[lane] & word_marker;
 -            assign marker_out[lane] = x2 & present & read_data[45];
@@ -352,11 +370,11 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +            // put its half cycle path back into the coordinator's cones.
 +            // Every register that these reach is cleared in x1.
 +            assign marker_in[lane] = in_valid[lane] & word_marker;
-+            assign marker_out[lane] = (present & read_data[45]) | dropped;
++            assign marker_out[lane] = (sent & read_data[45]) | dropped;
              assign parity_bad[lane] = x2 & present & (byte_parity(read_data[39:0]) != read_data[44:40]);
          end
      endgenerate
-@@ -155,75 +286,105 @@
+@@ -155,75 +297,136 @@
      assign out_word0 = out_words[39:0];
      assign out_word1 = out_words[79:40];
  
@@ -395,9 +413,45 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +    wire [6:0] kept1 = {2'd0, delays[4:0]} + {2'd0, fresh1} - {2'd0, fresh0};
 +    wire       keep0 = ~held[0] & held[1] & ~kept1[6] & (kept1[5:0] <= {1'b0, LONGEST});
 +    wire       keep1 = ~held[1] & held[0] & ~kept0[6] & (kept0[5:0] <= {1'b0, LONGEST});
- 
++
 +    assign restart = load & (held[0] ^ held[1]) & ~keep0 & ~keep1;
 +
++    // After a restart the running lane has already sent the words up to its
++    // old read pointer, which its new delay reaches only after the
++    // difference of the two delays. From then on both lanes take the marker
++    // after the newest that either has let leave.
++    wire [4:0] running_old = held[0] ? delays[9:5] : delays[4:0];
++    wire [4:0] running_new = held[0] ? next_delays[9:5] : next_delays[4:0];
++    wire [4:0] restart_lag = (running_new > running_old) ? running_new - running_old : 5'd0;
++    reg  [5:0] restart_wait;
++    reg        armed;
++    reg  [3:0] restart_marker;
++    wire [3:0] seen0 = markers_seen[3:0];
++    wire [3:0] seen1 = markers_seen[7:4];
++    wire [3:0] seen_ahead = seen1 - seen0;
+ 
+     always @(posedge clk) begin
+         if (rst | ~x2) begin
+-            since0 <= STEER_QUIET;
+-        end else if (marker_in[0]) begin
+-            since0 <= 7'd0;
+-        end else if (since0 != STEER_QUIET) begin
+-            since0 <= since0 + 7'd1;
++            restart_wait <= 6'd0;
++            armed <= 1'b0;
++            restart_marker <= 4'd0;
++        end else if (restart) begin
++            restart_wait <= {1'b0, restart_lag} + 6'd1;
++            armed <= 1'b0;
++        end else if (restart_wait != 6'd0) begin
++            restart_wait <= restart_wait - 6'd1;
++            if (restart_wait == 6'd1) begin
++                armed <= 1'b1;
++                restart_marker <= (seen_ahead[3] ? seen0 : seen1) + 4'd1;
++            end
+         end
+     end
+ 
 +    assign next_delays[4:0] = keep0 ? delays[4:0] : keep1 ? kept0[4:0] : fresh0;
 +    assign next_delays[9:5] = keep1 ? delays[9:5] : keep0 ? kept1[4:0] : fresh1;
 +    assign delay_change[0] = load & (next_delays[4:0] != delays[4:0]);
@@ -406,11 +460,11 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +    // the paired markers, where each held stream starts
      always @(posedge clk) begin
          if (rst | ~x2) begin
--            since0 <= STEER_QUIET;
--        end else if (marker_in[0]) begin
--            since0 <= 7'd0;
--        end else if (since0 != STEER_QUIET) begin
--            since0 <= since0 + 7'd1;
+-            since1 <= STEER_QUIET;
+-        end else if (marker_in[1]) begin
+-            since1 <= 7'd0;
+-        end else if (since1 != STEER_QUIET) begin
+-            since1 <= since1 + 7'd1;
 +            candidate_addresses <= 10'd0;
 +            marks <= 10'd0;
 +        end else begin
@@ -427,13 +481,8 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
          end
      end
  
--    always @(posedge clk) begin
--        if (rst | ~x2) begin
--            since1 <= STEER_QUIET;
--        end else if (marker_in[1]) begin
--            since1 <= 7'd0;
--        end else if (since1 != STEER_QUIET) begin
--            since1 <= since1 + 7'd1;
+-    wire steer_due0 = (state == MEASURE) & (since0 == STEER_DELAY) & ~marker_in[0] & (since1 == STEER_QUIET);
+-    wire steer_due1 = (state == MEASURE) & (since1 == STEER_DELAY) & ~marker_in[1] & (since0 == STEER_QUIET);
 +    // Drain of the delay that both lanes carry beyond the skew, one cycle a
 +    // step in both lines, until the later lane is back at 0. Both lanes take
 +    // the unit of the same number counted from the load.
@@ -451,12 +500,9 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +            settled <= 1'b0;
 +        end else if ((count0 >= 4'd2) & (count1 >= 4'd2)) begin
 +            settled <= 1'b1;
-         end
-     end
++        end
++    end
  
--    wire steer_due0 = (state == MEASURE) & (since0 == STEER_DELAY) & ~marker_in[0] & (since1 == STEER_QUIET);
--    wire steer_due1 = (state == MEASURE) & (since1 == STEER_DELAY) & ~marker_in[1] & (since0 == STEER_QUIET);
--
 -    always @(posedge clk) begin
 -        if (rst | ~x2 | marker_in[0]) begin
 -            steered0 <= 1'b0;
@@ -515,7 +561,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
      // The read credit of each lane places a word up to a cycle late, so the
      // markers of one set can leave up to two cycles apart. A lone marker exit
      // waits two cycles for its partner before it counts as a mismatch.
-@@ -319,6 +480,7 @@
+@@ -319,6 +522,7 @@
              end
              mismatches <= 2'd0;
          end else begin
@@ -523,7 +569,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              if (joint_exit & joint_before) begin
                  mismatches <= 2'd0;
              end else if (lone_exit) begin
-@@ -340,6 +502,8 @@
+@@ -340,6 +544,8 @@
          end
      end
  

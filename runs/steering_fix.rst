@@ -401,9 +401,10 @@ The paired set and the one after it are left alone, and a 10 GT/s block that
 its lane shortened offers no unit, so no set carries two actions.
 
 Where the returning lane comes back later than the running lane's delay
-allows, it cannot take the offset, and both lines then restart at the first
-marker written after the load. That cuts the running stream, but both
-gearboxes start together on one set.
+allows, it cannot take the offset. Both lanes then restart from training
+delays at a marker that both count as the first one that the running lane
+has not yet sent. That cuts the running stream, but both gearboxes start
+together on one set.
 
 The first version took units from the paired set on. In the ``joint_flush``
 run both lanes then deleted the deferred set right behind the paired one,
@@ -415,7 +416,20 @@ lane then dropped a set that the other kept::
 
     FAIL 40616.800 ns: tx lanes 2 and 3: SKP set 15640 has 1 and 0 units
 
-Both were fixed before the runs below. In the ``load_stream`` run the running
+A third version cleared both lines at a restart and started each lane at
+the first marker written after the load. With a deferred set 11 cycles
+behind the paired one, that marker belonged to different sets in the two
+lanes, and the connector pair started a SKP interval apart (traced copy of
+the ``skew`` run)::
+
+    53724 ns  u_deskew_connector found 01
+    54368 ns  u_deskew_connector found 10
+
+Counting the markers in both lanes from the load on gives one set
+(``found 11`` at 53724 ns). All three were fixed before the runs below. In
+the ``load_stream`` run every load kept the running lane's delay, and a copy
+of the testbench that prints the pair figures after each trial showed the
+pair at most 0.8 ns apart at the pins. The running
 rx lane 0 kept 17 cycles at every load. Rx lane 1 loaded at 1 or 2 cycles,
 and the drain then took both down by that much::
 
@@ -435,55 +449,52 @@ running lane's delay allowed::
    :header-rows: 1
 
    * - run
-     - before, sign-off check
-     - after, sign-off check
-     - after, project's simulator
+     - before
+     - after
    * - ``load_stream``
      - FAIL, 77 checks, ``tx lane 2: gap in the transmit stream`` at 6160 ns
-     - PASS
      - PASS
    * - ``skew``
      - PASS
      - FAIL, 4 ``DESKEW`` checks at 37610 and 37626 ns, during a drain
-     - the same
    * - ``deskew``
      - PASS
-     - FAIL, 3 ``DESKEW`` checks, during a drain
-     - the same
+     - FAIL, 2 ``DESKEW`` checks at 6298 ns, during a drain
    * - ``joint_flush``
      - PASS
      - FAIL, 1 check at 58052 ns (below)
-     - the same
    * - the other entries
      - PASS
      - PASS
-     - PASS
-   * - ``skew``, pins, 5 GT/s close sets (host, connector)
+   * - ``skew``, pins, 5 GT/s close sets (tx lanes 0 and 1, tx lanes 2 and 3)
      - 2.4, 4.0 ns
-     - 2.4, 4.8 ns
-     - 1.6, 2.4 ns
+     - 6.4, 4.8 ns
    * - ``skew``, pins, 10 GT/s blocks back to back
      - 2.0, 1.2 ns
-     - 2.0, 0.4 ns
-     - 2.0, 2.0 ns
-   * - ``skew``, running lanes 0 and 3 in the long resets, 5 GT/s
+     - 2.0, 1.2 ns
+   * - ``skew``, running rx lanes 0 and 3 in the long resets, 5 GT/s
      - 12 to 14, 10 to 12 words
      - 12 to 14, 10 to 12 words
-     - 11 to 14, 10 to 12 words
    * - ``skew``, the same at 10 GT/s
      - 11 to 15, 7 to 12 words
      - 11 to 14, 9 to 13 words
-     - 11 to 14, 8 to 12 words
 
 The sign-off check ran as ``signoff run signoff/rtmr_1_2.toml --only bench``
-(before ``build/so_1``, after ``build/so_3``), and the project's simulator as
-in the tools notes. The committed bench's summary of ``build/so_3``::
+(before ``build/so_1``, after ``build/so_5``), and the project's simulator
+ran every entry as in the tools notes. Both simulators gave the same
+failures and the same figures after the change. The summary of
+``build/so_5``::
 
-    FAIL  bench        16 of 20 items passed, 344 s
+    FAIL  bench        16 of 20 items passed, 430 s
             fail run/test=skew: BENCH FAIL: 4 failed checks, first: DESKEW lane 0 delay 25, expected 17.0 within 5.5 cycles (FILL 0b0a0c0d)
             fail run/test=u3,warm_reset,joint_flush,relearn_fill: BENCH FAIL: 1 failed checks, first: rx_rst_n1 at symbol 100 of the SKP interval: rx lane 0 took a SKP  deletion alone on set 10898, 18 symbols behind a set that it carried, which only a joint command reaches
-            fail run/test=deskew,lane_map_x2: BENCH FAIL: 3 failed checks, first: DESKEW lane 0 delay 16, expected 7.9 within 4.0 cycles (FILL 0a0b0b0c)
+            fail run/test=deskew,lane_map_x2: BENCH FAIL: 2 failed checks, first: DESKEW lane 0 delay 17, expected 7.9 within 3.0 cycles (FILL 0b0b0b0b)
             fail pending/run/test=load_stream: nothing fails under the pending row rtmr_1_2:bench:run/test=load_stream: remove the row
+
+The 6.4 ns on tx lanes 0 and 1 comes after a restart of the connector pair
+in the long reset. It is the two cycles of the read credit that the
+specification allows where both gearboxes start together, and it passes the
+bound of 6.4 ns.
 
 The ``DESKEW`` checks take the later lane at 0 right after the pair follows
 again, while the drain is still under way. The specification now gives the
@@ -500,10 +511,46 @@ kept that set off the pins. In the trace of the second trial::
 The test plan now asks that check only of sets that both lanes carried. A
 copy of the testbench with ``DESKEW`` checked once the drain has ended and
 that ``joint_flush`` check limited to sets that both lanes carried passed
-all twelve entries in the project's simulator. That is a trial and not the
-testbench. The returning lane's fresh gearbox against the running lane's was
-not derived, and the pin skew after a load that kept the running lane's
-delay rests on the runs above (up to 4.8 ns against 6.4 ns).
+eleven of the twelve entries in the project's simulator. Its changed timing
+made the ``deskew`` entry fail one check, at 5 GT/s after a skew change
+while both lanes run, which loads as in release 1.1::
+
+    FAIL 18419.680 ns: DESKEW lane 0 delay 11, expected 14.2 within 3.0 cycles (FILL 0c0c0c0c)
+
+Release 1.1 read 10 cycles at the same point with the fills a word apart,
+which that check's margin then allowed. That copy is a trial and not the
+testbench, and it was not run in the other simulator. The returning lane's
+fresh gearbox against the running lane's was not derived, and the pin skew
+after a load that kept the running lane's delay rests on the runs above.
+
+.. list-table:: Cases of the rule and the runs that reach them (release 1.2, both simulators, committed testbench)
+   :header-rows: 1
+
+   * - case
+     - run
+     - outcome
+   * - short reset of the later lane, running lane kept at 17 cycles
+     - ``load_stream``, four trials
+     - running stream whole, drain of 1 or 2 cycles
+   * - short reset of the earlier lane, running lane at 0
+     - ``relearn_fill``, six resets of rx lanes 0 and 3
+     - PASS, no drain needed
+   * - long resets of both pairs, and a reset of each lane alone
+     - ``skew``, ``lane_resets_x2``, ``return_fill``, ``pair_restart``
+     - PASS but for the ``DESKEW`` checks of ``skew``
+   * - reset within a close group of sets
+     - ``joint_flush``, ``load_stream`` (symbols 60 to 120 of the interval)
+     - one ``joint_flush`` check against release 1.1's rule, above
+   * - returning lane later than the running lane's delay allows
+     - ``skew`` (three restarts)
+     - pair within 6.4 ns after each
+   * - no partner in range
+     - none
+     - by the rule only the returning lane stays idle, since a running lane
+       is no longer held; not run
+   * - both rates and both signs of 5,600 ppm
+     - ``skew``, ``return_fill``, ``fill_gap``
+     - PASS but for the ``DESKEW`` checks of ``skew``
 
 The third known limitation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -539,7 +586,13 @@ Not run
 
 * ``make eco-synth`` and the ECO's layout, timing and equivalence, since the
   lane views are not in this build folder. The setup miss is therefore still
-  open, and no cell count of the new RTL was taken.
+  open. The synthesis tool, run by hand on each module with the project's
+  synthesis script, no constraints and the SRAM as a black box, gives the
+  deskew 2,031 cells (269 registers) against 925 (126) in release 1.1, for
+  each of the two instances, and the SKP coordinator 778 cells (111
+  registers) against 774 (110). Most of the growth is the unit flags and the
+  second read select on the presence and unit flags, which the drain needs.
+  These are estimates of the modules alone.
 * Coverage, mutants and gate-level simulation of the new RTL.
 * The lane configuration's bench check (``lane_1_2``), which runs the same
   bench on the whole top.
