@@ -87,13 +87,16 @@ ECO_ISOLATION_BUFFER ?= BUFx2_ASAP7_75t_R
 # margin (ps) at SS are repaired back to it. Paths into the lanes read up to
 # about 50 ps worse in flat timing than with the lane's view.
 ECO_SLACK_NOISE ?= 5
+
+# above this many new cells, global placement spreads them before legalization
+ECO_SPREAD_CELLS ?= 3000
 ECO_RESTORE_MARGIN ?= 60
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RTMR_RESULTS)/6_final.odb $(ECO)/patch.tcl flow/rtmr/eco.tcl eco.mk
 	mkdir -p $(ECO_RESULTS) $(ECO)/reports
 	ECO_START_ODB=$(PROJECT)/$(RTMR_RESULTS)/6_final.odb ECO_START_SDC=$(PROJECT)/$(RTMR_RESULTS)/6_final.sdc \
 	ECO_PATCH=$(PROJECT)/$(ECO)/patch.tcl ECO_REPORTS=$(PROJECT)/$(ECO)/reports \
-	ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) ECO_SLACK_NOISE=$(ECO_SLACK_NOISE) \
+	ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) ECO_SLACK_NOISE=$(ECO_SLACK_NOISE) ECO_SPREAD_CELLS=$(ECO_SPREAD_CELLS) \
 	ECO_RESTORE_MARGIN=$(ECO_RESTORE_MARGIN) \
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/rtmr/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; false; }

@@ -485,6 +485,9 @@ def read_unproved(path, netlist):
             kind, point = line.split(maxsplit=1)
             point = point.strip()
             owner, _, label = point.rpartition(":")
+            if not owner and point not in netlist.outputs:
+                # a macro input is named instance.pin
+                owner, _, label = point.rpartition(".")
             if owner in registers_by_name:
                 master, pins = netlist.instances[owner]
                 keys = [("register", registers_by_name[owner], pin) for pin in pins
@@ -719,7 +722,11 @@ def main():
         lines.append(f"eco::register {tcl_word(db_name(name))} {master} {{{connections}}} {{{clock}}}")
     for index, name in enumerate(sorted(gates), 1):
         master, pins = new.instances[name]
-        connections = " ".join(f"{pin} {number(net)}" for pin, net in sorted(pins.items()))
+        # the other output of a two-output cell may be a net that the layout
+        # already drives, which this copy then leaves open
+        connections = " ".join(
+            f"{pin} {number(('open', name, pin) if net in leaves and new.direction(master, pin) == 'OUTPUT' else net)}"
+            for pin, net in sorted(pins.items()))
         lines.append(f"eco::gate eco_{index} {master} {{{connections}}}")
     for key, net in changed:
         if key[0] == "port":

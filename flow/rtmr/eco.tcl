@@ -698,6 +698,24 @@ foreach inst $eco::new_cells {
     $inst setPlacementStatus PLACED
 }
 
+# A large patch does not fit beside its connections: legalization alone
+# packed 4,447 new cells into the crowded middle of the top, up to 88 um
+# from their connections, and the global route overflowed there. Global
+# placement first spreads the new cells from their start, with every cell
+# of the start fixed.
+if {[llength $eco::new_cells] > $::env(ECO_SPREAD_CELLS)} {
+    set statuses {}
+    foreach inst [$block getInsts] {
+        if {[dict exists [lindex $before 0] [$inst getName]] && [$inst isPlaced] && ![$inst isFixed]} {
+            dict set statuses $inst [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_placement -incremental -skip_io -routability_driven -density $::env(PLACE_DENSITY)
+    dict for {inst status} $statuses {
+        $inst setPlacementStatus $status
+    }
+}
 eco::legalize $block [lindex $before 0]
 
 # how far legalization took the new cells from the middle of their connections
