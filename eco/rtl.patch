@@ -358,7 +358,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              // x1 passes the lane word straight through
 -            assign out_valid[lane] = x2 ? present : in_valid[lane] & ~rst;
 -            assign out_words[40*lane +: 40] = x2 ? (present ? read_data[39:0] : 40'd0) : word;
-+            wire sent = present & (~seeking | read_data[45]);
++            wire sent = present & (~seeking | found);
 +
 +            assign out_valid[lane] = x2 ? sent : in_valid[lane] & ~rst;
 +            assign out_words[40*lane +: 40] = x2 ? (sent ? read_data[39:0] : 40'd0) : word;

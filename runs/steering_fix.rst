@@ -426,7 +426,12 @@ the ``skew`` run)::
     54368 ns  u_deskew_connector found 10
 
 Counting the markers in both lanes from the load on gives one set
-(``found 11`` at 53724 ns). All three were fixed before the runs below. In
+(``found 11`` at 53724 ns). A fourth version let every marker that left a
+waiting line through to the crossbar, so the running lane sent a marker
+word twice after a restart, and the connector pair stood 6.4 ns apart in
+the ``skew`` run. It was found by reading the code. Only the marker that
+ends the wait now passes, and the figure fell to 3.2 ns. All four were fixed
+before the runs below. In
 the ``load_stream`` run every load kept the running lane's delay, and a copy
 of the testbench that prints the pair figures after each trial showed the
 pair at most 0.8 ns apart at the pins. The running
@@ -468,7 +473,7 @@ running lane's delay allowed::
      - PASS
    * - ``skew``, pins, 5 GT/s close sets (tx lanes 0 and 1, tx lanes 2 and 3)
      - 2.4, 4.0 ns
-     - 6.4, 4.8 ns
+     - 3.2, 4.8 ns
    * - ``skew``, pins, 10 GT/s blocks back to back
      - 2.0, 1.2 ns
      - 2.0, 1.2 ns
@@ -480,21 +485,17 @@ running lane's delay allowed::
      - 11 to 14, 9 to 13 words
 
 The sign-off check ran as ``signoff run signoff/rtmr_1_2.toml --only bench``
-(before ``build/so_1``, after ``build/so_5``), and the project's simulator
+(before ``build/so_1``, after ``build/so_7``), and the project's simulator
 ran every entry as in the tools notes. Both simulators gave the same
 failures and the same figures after the change. The summary of
-``build/so_5``::
+``build/so_7``::
 
-    FAIL  bench        16 of 20 items passed, 430 s
+    FAIL  bench        16 of 20 items passed, 459 s
             fail run/test=skew: BENCH FAIL: 4 failed checks, first: DESKEW lane 0 delay 25, expected 17.0 within 5.5 cycles (FILL 0b0a0c0d)
             fail run/test=u3,warm_reset,joint_flush,relearn_fill: BENCH FAIL: 1 failed checks, first: rx_rst_n1 at symbol 100 of the SKP interval: rx lane 0 took a SKP  deletion alone on set 10898, 18 symbols behind a set that it carried, which only a joint command reaches
             fail run/test=deskew,lane_map_x2: BENCH FAIL: 2 failed checks, first: DESKEW lane 0 delay 17, expected 7.9 within 3.0 cycles (FILL 0b0b0b0b)
             fail pending/run/test=load_stream: nothing fails under the pending row rtmr_1_2:bench:run/test=load_stream: remove the row
 
-The 6.4 ns on tx lanes 0 and 1 comes after a restart of the connector pair
-in the long reset. It is the two cycles of the read credit that the
-specification allows where both gearboxes start together, and it passes the
-bound of 6.4 ns.
 
 The ``DESKEW`` checks take the later lane at 0 right after the pair follows
 again, while the drain is still under way. The specification now gives the
@@ -510,18 +511,19 @@ kept that set off the pins. In the trace of the second trial::
 
 The test plan now asks that check only of sets that both lanes carried. A
 copy of the testbench with ``DESKEW`` checked once the drain has ended and
-that ``joint_flush`` check limited to sets that both lanes carried passed
-eleven of the twelve entries in the project's simulator. Its changed timing
-made the ``deskew`` entry fail one check, at 5 GT/s after a skew change
-while both lanes run, which loads as in release 1.1::
+that ``joint_flush`` check limited to sets that both lanes carried passed all
+twelve entries in the project's simulator. On an earlier version of the
+restart its changed timing made ``deskew`` fail one check at 5 GT/s, after
+a skew change while both lanes run, which loads as in release 1.1::
 
     FAIL 18419.680 ns: DESKEW lane 0 delay 11, expected 14.2 within 3.0 cycles (FILL 0c0c0c0c)
 
 Release 1.1 read 10 cycles at the same point with the fills a word apart,
-which that check's margin then allowed. That copy is a trial and not the
-testbench, and it was not run in the other simulator. The returning lane's
-fresh gearbox against the running lane's was not derived, and the pin skew
-after a load that kept the running lane's delay rests on the runs above.
+which that check's margin then allowed, so the check has little margin at
+5 GT/s. That copy is a trial and not the testbench, and it was not run in
+the other simulator. The returning lane's fresh gearbox against the running
+lane's was not derived, and the pin skew after a load that kept the running
+lane's delay rests on the runs above.
 
 .. list-table:: Cases of the rule and the runs that reach them (release 1.2, both simulators, committed testbench)
    :header-rows: 1
@@ -543,7 +545,7 @@ after a load that kept the running lane's delay rests on the runs above.
      - one ``joint_flush`` check against release 1.1's rule, above
    * - returning lane later than the running lane's delay allows
      - ``skew`` (three restarts)
-     - pair within 6.4 ns after each
+     - pair within the bound after each (3.2 ns at most in that part)
    * - no partner in range
      - none
      - by the rule only the returning lane stays idle, since a running lane
@@ -588,7 +590,7 @@ Not run
   lane views are not in this build folder. The setup miss is therefore still
   open. The synthesis tool, run by hand on each module with the project's
   synthesis script, no constraints and the SRAM as a black box, gives the
-  deskew 2,031 cells (269 registers) against 925 (126) in release 1.1, for
+  deskew 2,036 cells (269 registers) against 925 (126) in release 1.1, for
   each of the two instances, and the SKP coordinator 778 cells (111
   registers) against 774 (110). Most of the growth is the unit flags and the
   second read select on the presence and unit flags, which the drain needs.
