@@ -360,7 +360,7 @@ The mode bit
 
 The ECO of release 1.1 missed setup at SS by 36.8 ps on five endpoints in
 the SKP coordinators, every one starting at ``u_regs.ctrl_reg[1]``
-(``CTRL.x2``) on ``tx_clk_div2`` (``runs/eco.rst``, second round). The
+(``CTRL.x2``) on ``tx_clk_div2`` (Functional ECO of the routed top, Second round of the SKP fix). The
 coordinators run on ``tx_clk_div4``, so their command logic had half its
 cycle. Each coordinator now takes ``CTRL.x2`` into a register of its own on
 ``tx_clk_div4`` and uses only that copy. The deskew's ``marker_in`` and
@@ -409,9 +409,8 @@ together on one set.
 The first version took units from the paired set on. In the ``joint_flush``
 run both lanes then deleted the deferred set right behind the paired one,
 and the run's check counted it as a deletion of the running lane alone. A
-second version
-cleared the unit of a 5 GT/s set whenever a deletion event followed, which
-is meant for a late 10 GT/s deletion within a block. In the ``skew`` run one
+second version cleared the unit of a 5 GT/s set whenever a deletion event
+followed, which is meant for a late 10 GT/s deletion within a block. In the ``skew`` run one
 lane then dropped a set that the other kept::
 
     FAIL 40616.800 ns: tx lanes 2 and 3: SKP set 15640 has 1 and 0 units
@@ -431,11 +430,12 @@ waiting line through to the crossbar, so the running lane sent a marker
 word twice after a restart, and the connector pair stood 6.4 ns apart in
 the ``skew`` run. It was found by reading the code. Only the marker that
 ends the wait now passes, and the figure fell to 3.2 ns. All four were fixed
-before the runs below. In
-the ``load_stream`` run every load kept the running lane's delay, and a copy
-of the testbench that prints the pair figures after each trial showed the
-pair at most 0.8 ns apart at the pins. The running
-rx lane 0 kept 17 cycles at every load. Rx lane 1 loaded at 1 or 2 cycles,
+before the runs below.
+
+In the ``load_stream`` run every load kept the running lane's delay, and a
+copy of the testbench that prints the pair figures after each trial showed
+the pair at most 0.8 ns apart at the pins. The running rx lane 0 kept 17
+cycles at every load. Rx lane 1 loaded at 1 or 2 cycles,
 and the drain then took both down by that much::
 
     note 7538.880 ns: rx_rst_n1 at symbol 90 of the SKP interval: DESKEW 11000011 before, 1100000f after
@@ -496,6 +496,10 @@ failures and the same figures after the change. The summary of
             fail run/test=deskew,lane_map_x2: BENCH FAIL: 2 failed checks, first: DESKEW lane 0 delay 17, expected 7.9 within 3.0 cycles (FILL 0b0b0b0b)
             fail pending/run/test=load_stream: nothing fails under the pending row rtmr_1_2:bench:run/test=load_stream: remove the row
 
+The lane configuration's bench check (``signoff run signoff/lane_1_2.toml
+--only bench``, ``build/so_8``), which runs the same bench, read ``13 of 17
+items passed`` with the same three failing entries and the same request to
+remove the pending row of ``load_stream``.
 
 The ``DESKEW`` checks take the later lane at 0 right after the pair follows
 again, while the drain is still under way. The specification now gives the
@@ -561,9 +565,8 @@ A copy of the testbench ran ``return_fill``'s conditions at 5 GT/s: host
 pair at +5,600 ppm and connector pair at -5,600 ppm, the nominal interval,
 3 cycles of skew, rx lanes 1 and 2 reset for 300 ns three times about 14 us
 apart and then for 20 us. Release 1.1's RTL with the mode register and
-release 1.2's both took the
-fast running lane to 18 words after the third short reset, and the slow one
-to 18 words at -5,600 ppm::
+release 1.2's both took the fast running lane to 18 words after the third
+short reset, and the slow one to 18 words at -5,600 ppm::
 
     FAIL 39668.480 ns: 5 GT/s, host +5,600 ppm, short reset 2: FILL 08090e12, rx lane 0 at 18 words, expected 7 to 17
 
@@ -596,7 +599,5 @@ Not run
   second read select on the presence and unit flags, which the drain needs.
   These are estimates of the modules alone.
 * Coverage, mutants and gate-level simulation of the new RTL.
-* The lane configuration's bench check (``lane_1_2``), which runs the same
-  bench on the whole top.
 * A run of the testbench for the restart at the load, and for the review
   case above, which is a copy of the testbench.
