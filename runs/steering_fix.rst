@@ -360,7 +360,7 @@ The mode bit
 
 The ECO of release 1.1 missed setup at SS by 36.8 ps on five endpoints in
 the SKP coordinators, every one starting at ``u_regs.ctrl_reg[1]``
-(``CTRL.x2``) on ``tx_clk_div2`` (``runs/eco.rst``, second round). The
+(``CTRL.x2``) on ``tx_clk_div2`` (Functional ECO of the routed top, Second round of the SKP fix). The
 coordinators run on ``tx_clk_div4``, so their command logic had half its
 cycle. Each coordinator now takes ``CTRL.x2`` into a register of its own on
 ``tx_clk_div4`` and uses only that copy. The deskew's ``marker_in`` and
@@ -409,9 +409,8 @@ together on one set.
 The first version took units from the paired set on. In the ``joint_flush``
 run both lanes then deleted the deferred set right behind the paired one,
 and the run's check counted it as a deletion of the running lane alone. A
-second version
-cleared the unit of a 5 GT/s set whenever a deletion event followed, which
-is meant for a late 10 GT/s deletion within a block. In the ``skew`` run one
+second version cleared the unit of a 5 GT/s set whenever a deletion event
+followed, which is meant for a late 10 GT/s deletion within a block. In the ``skew`` run one
 lane then dropped a set that the other kept::
 
     FAIL 40616.800 ns: tx lanes 2 and 3: SKP set 15640 has 1 and 0 units
@@ -426,11 +425,17 @@ the ``skew`` run)::
     54368 ns  u_deskew_connector found 10
 
 Counting the markers in both lanes from the load on gives one set
-(``found 11`` at 53724 ns). All three were fixed before the runs below. In
-the ``load_stream`` run every load kept the running lane's delay, and a copy
-of the testbench that prints the pair figures after each trial showed the
-pair at most 0.8 ns apart at the pins. The running
-rx lane 0 kept 17 cycles at every load. Rx lane 1 loaded at 1 or 2 cycles,
+(``found 11`` at 53724 ns). A fourth version let every marker that left a
+waiting line through to the crossbar, so the running lane sent a marker
+word twice after a restart, and the connector pair stood 6.4 ns apart in
+the ``skew`` run. It was found by reading the code. Only the marker that
+ends the wait now passes, and the figure fell to 3.2 ns. All four were fixed
+before the runs below.
+
+In the ``load_stream`` run every load kept the running lane's delay, and a
+copy of the testbench that prints the pair figures after each trial showed
+the pair at most 0.8 ns apart at the pins. The running rx lane 0 kept 17
+cycles at every load. Rx lane 1 loaded at 1 or 2 cycles,
 and the drain then took both down by that much::
 
     note 7538.880 ns: rx_rst_n1 at symbol 90 of the SKP interval: DESKEW 11000011 before, 1100000f after
@@ -468,7 +473,7 @@ running lane's delay allowed::
      - PASS
    * - ``skew``, pins, 5 GT/s close sets (tx lanes 0 and 1, tx lanes 2 and 3)
      - 2.4, 4.0 ns
-     - 6.4, 4.8 ns
+     - 3.2, 4.8 ns
    * - ``skew``, pins, 10 GT/s blocks back to back
      - 2.0, 1.2 ns
      - 2.0, 1.2 ns
@@ -480,21 +485,21 @@ running lane's delay allowed::
      - 11 to 14, 9 to 13 words
 
 The sign-off check ran as ``signoff run signoff/rtmr_1_2.toml --only bench``
-(before ``build/so_1``, after ``build/so_5``), and the project's simulator
+(before ``build/so_1``, after ``build/so_7``), and the project's simulator
 ran every entry as in the tools notes. Both simulators gave the same
 failures and the same figures after the change. The summary of
-``build/so_5``::
+``build/so_7``::
 
-    FAIL  bench        16 of 20 items passed, 430 s
+    FAIL  bench        16 of 20 items passed, 459 s
             fail run/test=skew: BENCH FAIL: 4 failed checks, first: DESKEW lane 0 delay 25, expected 17.0 within 5.5 cycles (FILL 0b0a0c0d)
             fail run/test=u3,warm_reset,joint_flush,relearn_fill: BENCH FAIL: 1 failed checks, first: rx_rst_n1 at symbol 100 of the SKP interval: rx lane 0 took a SKP  deletion alone on set 10898, 18 symbols behind a set that it carried, which only a joint command reaches
             fail run/test=deskew,lane_map_x2: BENCH FAIL: 2 failed checks, first: DESKEW lane 0 delay 17, expected 7.9 within 3.0 cycles (FILL 0b0b0b0b)
             fail pending/run/test=load_stream: nothing fails under the pending row rtmr_1_2:bench:run/test=load_stream: remove the row
 
-The 6.4 ns on tx lanes 0 and 1 comes after a restart of the connector pair
-in the long reset. It is the two cycles of the read credit that the
-specification allows where both gearboxes start together, and it passes the
-bound of 6.4 ns.
+The lane configuration's bench check (``signoff run signoff/lane_1_2.toml
+--only bench``, ``build/so_8``), which runs the same bench, read ``13 of 17
+items passed`` with the same three failing entries and the same request to
+remove the pending row of ``load_stream``.
 
 The ``DESKEW`` checks take the later lane at 0 right after the pair follows
 again, while the drain is still under way. The specification now gives the
@@ -510,18 +515,19 @@ kept that set off the pins. In the trace of the second trial::
 
 The test plan now asks that check only of sets that both lanes carried. A
 copy of the testbench with ``DESKEW`` checked once the drain has ended and
-that ``joint_flush`` check limited to sets that both lanes carried passed
-eleven of the twelve entries in the project's simulator. Its changed timing
-made the ``deskew`` entry fail one check, at 5 GT/s after a skew change
-while both lanes run, which loads as in release 1.1::
+that ``joint_flush`` check limited to sets that both lanes carried passed all
+twelve entries in the project's simulator. On an earlier version of the
+restart its changed timing made ``deskew`` fail one check at 5 GT/s, after
+a skew change while both lanes run, which loads as in release 1.1::
 
     FAIL 18419.680 ns: DESKEW lane 0 delay 11, expected 14.2 within 3.0 cycles (FILL 0c0c0c0c)
 
 Release 1.1 read 10 cycles at the same point with the fills a word apart,
-which that check's margin then allowed. That copy is a trial and not the
-testbench, and it was not run in the other simulator. The returning lane's
-fresh gearbox against the running lane's was not derived, and the pin skew
-after a load that kept the running lane's delay rests on the runs above.
+which that check's margin then allowed, so the check has little margin at
+5 GT/s. That copy is a trial and not the testbench, and it was not run in
+the other simulator. The returning lane's fresh gearbox against the running
+lane's was not derived, and the pin skew after a load that kept the running
+lane's delay rests on the runs above.
 
 .. list-table:: Cases of the rule and the runs that reach them (release 1.2, both simulators, committed testbench)
    :header-rows: 1
@@ -543,7 +549,7 @@ after a load that kept the running lane's delay rests on the runs above.
      - one ``joint_flush`` check against release 1.1's rule, above
    * - returning lane later than the running lane's delay allows
      - ``skew`` (three restarts)
-     - pair within 6.4 ns after each
+     - pair within the bound after each (3.2 ns at most in that part)
    * - no partner in range
      - none
      - by the rule only the returning lane stays idle, since a running lane
@@ -559,9 +565,8 @@ A copy of the testbench ran ``return_fill``'s conditions at 5 GT/s: host
 pair at +5,600 ppm and connector pair at -5,600 ppm, the nominal interval,
 3 cycles of skew, rx lanes 1 and 2 reset for 300 ns three times about 14 us
 apart and then for 20 us. Release 1.1's RTL with the mode register and
-release 1.2's both took the
-fast running lane to 18 words after the third short reset, and the slow one
-to 18 words at -5,600 ppm::
+release 1.2's both took the fast running lane to 18 words after the third
+short reset, and the slow one to 18 words at -5,600 ppm::
 
     FAIL 39668.480 ns: 5 GT/s, host +5,600 ppm, short reset 2: FILL 08090e12, rx lane 0 at 18 words, expected 7 to 17
 
@@ -588,13 +593,11 @@ Not run
   lane views are not in this build folder. The setup miss is therefore still
   open. The synthesis tool, run by hand on each module with the project's
   synthesis script, no constraints and the SRAM as a black box, gives the
-  deskew 2,031 cells (269 registers) against 925 (126) in release 1.1, for
+  deskew 2,036 cells (269 registers) against 925 (126) in release 1.1, for
   each of the two instances, and the SKP coordinator 778 cells (111
   registers) against 774 (110). Most of the growth is the unit flags and the
   second read select on the presence and unit flags, which the drain needs.
   These are estimates of the modules alone.
 * Coverage, mutants and gate-level simulation of the new RTL.
-* The lane configuration's bench check (``lane_1_2``), which runs the same
-  bench on the whole top.
 * A run of the testbench for the restart at the load, and for the review
   case above, which is a copy of the testbench.
