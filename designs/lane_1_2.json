@@ -79,7 +79,7 @@
       "+test=registers,elastic_counts",
       "+test=polling_glitch,allow_10g",
       "+test=return_fill,fill_gap,lane_resets_x2,pair_restart",
-      "+test=load_stream"
+      "+test=load_stream,short_resets"
     ],
     "timescale": "1ns/1fs"
   },

@@ -1,12 +1,44 @@
-Release 1.1's testbench change: the AXI4-Lite driver starts an access strictly after its call, the skew run's long
-receive reset is released off lane 2's sampling edge, one run for each traced fault (joint_flush, load_stream,
-relearn_fill), runs for the design review's cases (return_fill, fill_gap, lane_resets_x2) and runs for the top's
-surviving mutants (pair_restart, lane_map_x2).
+Release 1.2's testbench change, on top of release 1.1's (the AXI4-Lite driver starts an access strictly after its
+call, the skew run's long receive reset is released off lane 2's sampling edge, the runs joint_flush, load_stream,
+relearn_fill, return_fill, fill_gap, lane_resets_x2, pair_restart and lane_map_x2): the short_resets run for the
+third known limitation, a check that CTRL.x2 changes only while the tracker is disabled, ordered sets with SKP
+symbols in their bodies in the ppm runs, rx lane 1 as the earlier lane of the host pair in ppm_x2, and range
+errors counted with the connector pair out of range in lane_map_x2.
 
 diff -ruN a/tb/rtmr_tb.sv b/tb/rtmr_tb.sv
 --- a/tb/rtmr_tb.sv
 +++ b/tb/rtmr_tb.sv
-@@ -825,6 +825,9 @@
+@@ -248,13 +248,28 @@
+         return RESTART_NS + PAIRING_INTERVAL_NS + 7.0 * skp_interval_ns();
+     endfunction
+ 
+-    // registers
++    // registers. CTRL.x2 may change only while the tracker is disabled, so a write that changes
++    // it reads the state first
++    logic [31:0] ctrl_written = '0;
++
++    always @(negedge tx_rst_n)
++        ctrl_written = '0;
++
+     task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
+                              input logic [3:0] strobe = 4'hF, input logic [1:0] expected = RESP_OKAY);
+         logic [1:0] response;
++        if (address == ADDR_CTRL && strobe[0] && data[CTRL_X2] != ctrl_written[CTRL_X2]) begin
++            logic [31:0] status;
++            u_axi.read(ADDR_LINK_STATUS, status, response);
++            if (!u_axi.aborted && status[2:0] != STATE_DISABLED)
++                fail($sformatf("CTRL.x2 written from %b to %b with the tracker in state %0d, allowed only while disabled",
++                               ctrl_written[CTRL_X2], data[CTRL_X2], status[2:0]));
++        end
+         u_axi.write(address, data, strobe, response);
+         if (!u_axi.aborted && response !== expected)
+             fail($sformatf("write %03h: response %b, expected %b", address, response, expected));
++        if (!u_axi.aborted && address == ADDR_CTRL && strobe[0] && response === RESP_OKAY)
++            ctrl_written[7:0] = data[7:0];
+     endtask
+ 
+     task automatic reg_read(input logic [11:0] address, output logic [31:0] data,
+@@ -825,6 +840,9 @@
              "ppm_x1":         test_ppm(0);
              "ppm_x2":         test_ppm(1);
              "skew":           test_skew();
@@ -16,7 +48,7 @@ diff -ruN a/tb/rtmr_tb.sv b/tb/rtmr_tb.sv
              "resets":         test_resets();
              "u3":             test_low_power();
              "deskew":         test_deskew();
-@@ -833,6 +836,11 @@
+@@ -833,6 +851,12 @@
              "warm_reset":     test_warm_reset();
              "polling_glitch": test_polling_glitch();
              "elastic_counts": test_elastic_counts();
@@ -25,6 +57,7 @@ diff -ruN a/tb/rtmr_tb.sv b/tb/rtmr_tb.sv
 +            "pair_restart":   test_pair_restart();
 +            "lane_map_x2":    test_lane_map_x2();
 +            "lane_resets_x2": test_lane_resets_x2();
++            "short_resets":   test_short_resets();
              default:          fail($sformatf("unknown test %s", name));
          endcase
      endtask
@@ -77,15 +110,27 @@ diff -ruN a/tb/rtmr_tb_axi.sv b/tb/rtmr_tb_axi.sv
      endtask
  
      task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+diff -ruN a/tb/rtmr_tb_pkg.sv b/tb/rtmr_tb_pkg.sv
+--- a/tb/rtmr_tb_pkg.sv
++++ b/tb/rtmr_tb_pkg.sv
+@@ -77,6 +77,7 @@
+     longint      src_word_bits[4] = '{0, 0, 0, 0};
+     longint      src_index    [4] = '{0, 0, 0, 0};
+     bit          src_alternating[4] = '{0, 0, 0, 0};
++    bit          src_com_skp  [4] = '{0, 0, 0, 0};
+ 
+     // schedules, shared by the two lanes of a pair
+     int          skp_blocks   [4] = '{40, 40, 40, 40};
 diff -ruN a/tb/rtmr_tb_review.svh b/tb/rtmr_tb_review.svh
 --- a/tb/rtmr_tb_review.svh
 +++ b/tb/rtmr_tb_review.svh
-@@ -0,0 +1,251 @@
+@@ -0,0 +1,280 @@
 +    // A returning lane starts at half fill and its partner stands at most 5 words away, which is
 +    // what the deskew range across a receive reset assumes. So in x2 every fill of a running or
 +    // refilled lane must stay within 5 words of half fill
 +    bit  fill_live [4] = '{0, 0, 0, 0};
 +    bit  fill_band_on = 1;
++    real fill_spacing_ns = 200.0;
 +    int  fill_lowest [4];
 +    int  fill_highest [4];
 +
@@ -131,7 +176,7 @@ diff -ruN a/tb/rtmr_tb_review.svh b/tb/rtmr_tb_review.svh
 +                    fail($sformatf("%s: FILL %08h, rx lanes %0d and %0d differ by %0d words, bound %0d", reason, data,
 +                                   2 * pair, 2 * pair + 1, difference, pair_fill_bound[pair]));
 +            end
-+            #(200.0);
++            #(fill_spacing_ns);
 +        end
 +    endtask
 +
@@ -331,7 +376,52 @@ diff -ruN a/tb/rtmr_tb_review.svh b/tb/rtmr_tb_review.svh
 +        run_for(4.0 * skp_interval_ns());
 +        check_link_status(STATE_U0);
 +        check_parity_counters();
++        range_errors();
 +    endtask
++
++    // At 5 GT/s short receive resets about 15 us apart took the running lane over the band, where
++    // it stayed. FILL is read back to back here, one access after the other
++    task automatic test_short_resets();
++        int lead;
++        set_offsets(5600.0, -5600.0);
++        set_schedule(40, 340, 0, 96);
++        lead = int'(3.0 * credit_per_cycle(0));
++        src_lead_bits = '{0, lead, lead, 0};
++        start_run();
++        link_up(1, 0, 0, 1, 1);
++        clear_fill_extremes();
++        fill_live = '{1, 1, 1, 1};
++        fill_spacing_ns = 0.0;
++        watch_fills(2.0 * skp_interval_ns(), "5 GT/s before the short resets");
++        for (int r = 1; r <= plusarg_int("short_resets", 3) && !stop_request; r++) begin
++            real   start;
++            string where;
++            start = $realtime;
++            where = $sformatf("5 GT/s, short receive reset %0d of rx lanes 1 and 2", r);
++            paired_receive_reset(4'b0110, 300.0, where);
++            watch_fills(start + 15000.0 - $realtime, where);
++        end
++        fill_spacing_ns = 200.0;
++        report_fill_extremes("5 GT/s, short receive resets 15 us apart");
++        check_parity_counters();
++    endtask
+diff -ruN a/tb/rtmr_tb_source.sv b/tb/rtmr_tb_source.sv
+--- a/tb/rtmr_tb_source.sv
++++ b/tb/rtmr_tb_source.sv
+@@ -203,6 +203,13 @@
+             k = 1;
+         end else if (kind == KIND_COM_BODY) begin
+             value = com_index[8 * (index - com_index - 1) +: 8];
++            // every second ordered set may carry two SKP symbols in its body, which stay in the
++            // set's word and never count as a SKP set
++            if (src_com_skp[LANE] && com_index % (2 * com_symbols[LANE]) >= com_symbols[LANE] &&
++                index - com_index < 3) begin
++                value = K_SKP;
++                k = 1;
++            end
+         end else if (kind == KIND_SKP || kind == KIND_SKP_2ND) begin
+             value = K_SKP;
+             k = 1;
 diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
 --- a/tb/rtmr_tb_tests.svh
 +++ b/tb/rtmr_tb_tests.svh
@@ -341,7 +431,42 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
      // run for a time, cut short once the run has failed
      task automatic run_for(input real length_ns);
          real stop;
-@@ -506,7 +508,10 @@
+@@ -15,6 +17,15 @@
+         return default_ns;
+     endfunction
+ 
++    function automatic int plusarg_int(input string name, input int default_value);
++        int value;
++        string format;
++        format = {name, "=%d"};
++        if ($value$plusargs(format, value))
++            return value;
++        return default_value;
++    endfunction
++
+     task automatic set_offsets(input real host_ppm, input real connector_ppm);
+         for (int l = 0; l < 4; l++) begin
+             real ppm;
+@@ -311,8 +322,9 @@
+         set_offsets(5600.0, -5600.0);
+         set_schedule(40, 340, 0, 96);
+         if (x2) begin
+-            src_lead_bits = '{0, 40, 60, 0};
++            src_lead_bits = '{400, 0, 60, 0};
+         end
++        src_com_skp = '{1, 1, 1, 1};
+         start_run();
+         link_up(x2, !x2, 0, 1, 1);
+         clear_observations();
+@@ -328,6 +340,7 @@
+         check_skp_counter(x2 ? 2 : 3, 2);
+         check_parity_counters();
+         check_link_status(STATE_U0);
++        src_com_skp = '{0, 0, 0, 0};
+         if (x2)
+             return;
+ 
+@@ -506,7 +519,10 @@
              end
              #(200.0);
          end
@@ -352,7 +477,7 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
          rx_rst_n[1] = 1'b1;
          rx_rst_n[2] = 1'b1;
          reg_expect(ADDR_ID, ID_VALUE);
-@@ -557,6 +562,182 @@
+@@ -557,6 +573,182 @@
              skp_gap_blocks[l] = 0;
      endtask
  
@@ -535,7 +660,7 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
      // each reset alone, repeated resets across the buffer's reset handshake, and all together
      task automatic test_resets();
          bit   rate_10g;
-@@ -598,7 +779,7 @@
+@@ -598,7 +790,7 @@
              fork
                  u_axi.write(ADDR_LANE_MAP, 32'h00000321, 4'hF, response);
                  begin
@@ -544,3 +669,84 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
                      #(random_fraction() * div2_ns());
                      tx_rst_n = 1'b0;
                      stop_traffic();
+@@ -731,6 +923,47 @@
+         check_parity_counters();
+     endtask
+ 
++    // The connector pair is put 40 cycles further apart, out of range, so that it measures again
++    // and finds no partner. Every candidate of either lane then counts a range error, two a set,
++    // until rx lane 2 takes the same 40 cycles and the pair pairs again
++    task automatic range_errors();
++        logic [31:0] data;
++        longint      first;
++        int          sets;
++        int          counted;
++        real         deadline;
++        src_slip[3] = 40 * 32;
++        for (int j = 0; j < 4; j++)
++            if (snk_active[j] && snk_source[j] >= 2)
++                open_window(j, 30.0 * skp_interval_ns(), "the connector pair out of range");
++        deadline = $realtime + 10.0 * skp_interval_ns();
++        reg_read(ADDR_LINK_STATUS, data);
++        while (data[6] && $realtime < deadline && !stop_request) begin
++            #(20.0);
++            reg_read(ADDR_LINK_STATUS, data);
++        end
++        if (data[6])
++            fail($sformatf("LINK_STATUS %08h still shows the connector pair deskewed 40 cycles out of range", data));
++        // rx lane 3 relocks after the slip, so counting starts three sets later. Sets are counted
++        // at rx lane 2's source, in 10 GT/s blocks
++        first = src_index[2] / skp_blocks[2];
++        while (src_index[2] / skp_blocks[2] < first + 3 && !stop_request)
++            #(20.0);
++        reg_write(ADDR_ERRORS + 12'h8, 32'h0);
++        first = src_index[2] / skp_blocks[2];
++        while (src_index[2] / skp_blocks[2] < first + 6 && !stop_request)
++            #(20.0);
++        reg_read(ADDR_ERRORS + 12'h8, data);
++        sets = int'(src_index[2] / skp_blocks[2] - first);
++        counted = int'(data[31:24]);
++        note($sformatf("connector pair out of range: %0d range errors over %0d SKP sets", counted, sets));
++        if (counted < 2 * sets - 2 || counted > 2 * sets + 2)
++            fail($sformatf("ERRORS2 counts %0d range errors over %0d SKP sets with the connector pair out of range, expected two a set",
++                           counted, sets));
++        src_slip[2] = 40 * 32;
++        wait_windows("the connector pair back in range");
++    endtask
++
+     // deskew with delay changes and a receive reset in x2 traffic
+     task automatic test_deskew();
+         set_offsets(2000.0, -2000.0);
+@@ -970,9 +1203,10 @@
+     endtask
+ 
+     // CTRL.allow_10g with partners that choose their rate from the LBPM that reaches them
++    // CTRL.x2 stays as it is until the tracker is disabled
+     task automatic disable_link(input string reason);
+         stop_traffic();
+-        reg_write(ADDR_CTRL, 32'h0);
++        reg_write(ADDR_CTRL, 32'(link_x2 << CTRL_X2));
+         wait_state(STATE_DISABLED, 2000.0, reason);
+         #(100.0);
+         expect_tx_idle = 1;
+@@ -995,11 +1229,19 @@
+         run_for(2000.0);
+         check_link_status(STATE_U0);
+ 
+-        // allow_10g set, x1 flipped, a connector partner that offers 5 GT/s only
++        // allow_10g set, x1 flipped, a connector partner that offers 5 GT/s only. CTRL.x2 is
++        // cleared in the write that sets CTRL.enable
+         disable_link("CTRL.enable cleared for a 5 GT/s partner");
+         link_up(0, 1, 1, 1, 0);
+         run_for(2000.0);
+         check_link_status(STATE_U0);
++
++        // back to x2, with CTRL.x2 set in a write of its own while the tracker is disabled
++        disable_link("CTRL.enable cleared for the return to x2");
++        reg_write(ADDR_CTRL, 32'(1 << CTRL_X2));
++        link_up(1, 0, 1, 1, 1);
++        run_for(2000.0);
++        check_link_status(STATE_U0);
+         check_parity_counters();
+     endtask
+ 
