@@ -600,7 +600,9 @@ The pair is then deskewed and the delays are held. A candidate with no
 partner within 30 cycles is dropped, and the pair waits for the next one.
 It counts a range error when the other lane had no marker at all within 30
 cycles before or after it. The range of 30 cycles is 96 ns, which is 30
-words at 10 GT/s and 12 words at 5 GT/s.
+words at 10 GT/s and 12 words at 5 GT/s. Each lane's candidates count on
+their own, so a pair whose lanes both run out of range counts two range
+errors for each SKP set.
 
 The candidate interval makes the pairing correct at any set spacing. Let
 ``R`` be the range and ``j`` the largest change in the timing of one lane
@@ -703,6 +705,17 @@ refill to half fill takes longer than seven. The stream has then ended, the
 SKP coordinator can steer the other lane at once (see SKP coordination), and
 the returning stream, which may stand at another offset, is paired afresh.
 The old delays stay in force until the new measurement loads.
+
+A single SKP set whose markers leave the lines more than two cycles apart
+gives one lone exit for each lane, two in all, and the pair stays deskewed.
+This is the case of a set that is longer in one lane than in the other,
+followed by a set that restores the skew. At the nominal SKP interval a pair
+whose lane returns from a receive reset of its minimum length is deskewed
+again within 500 ns, the pairing interval (230.4 ns) and three SKP intervals
+of the release. The ``lane_resets_x2`` and ``pair_restart`` runs show 1.2 to
+1.5 us at 10 GT/s, against a bound of 2.3 us. Lone marks of a lane are
+dropped when its set count restarts, since
+a mark kept across the restart would refuse up to three of its sets.
 
 While the pair measures, a marker that may carry a SKP action of its own
 lane only is never a candidate. The SKP coordinator marks these markers for
@@ -1555,6 +1568,13 @@ common set at the pins (in ns, UI and ``tx_clk`` cycles) and the worst fill
 difference in words, ``skew`` once for each of its four parts. The other x2
 runs check the pin skew bound but print neither figure.
 
+``CTRL.x2`` changes only while the tracker is disabled (see SKP
+coordination). Every write of ``CTRL`` that changes ``x2`` reads
+``LINK_STATUS`` first, and the run fails unless the state is disabled. A
+link is therefore taken down by a write that clears ``enable`` and keeps
+``x2``, and the next write may change ``x2``, alone or together with
+``enable``.
+
 In every run the top's scan inputs take random values that change every one
 to four ``tx_clk`` cycles, with ``scan_en`` and ``test_mode`` low, so that a
 netlist in which scan data reaches the function fails against the model.
@@ -1599,15 +1619,20 @@ with a fatal error, so the simulator's exit code shows the failure as well.
    * - ``ppm_x1``, ``ppm_x2``
      - 5 GT/s, x1 flipped and x2, receive clocks at +5,600 and -5,600 ppm, SKP
        ordered sets sent one at a time, at least 33 us of traffic (three times
-       the 11 us in which whole-word deletion overflowed). ``ppm_x1`` then
-       runs 8 us at 10 GT/s with SKP blocks every 10 blocks, two of every
-       three with ``n = 7`` and the third with ``n = 1``
+       the 11 us in which whole-word deletion overflowed). About every second
+       ordered set other than SKP carries K28.1 as its first two body
+       symbols. In ``ppm_x2`` rx lane 1 leads rx lane 0 by 25 cycles.
+       ``ppm_x1`` then runs 8 us at 10 GT/s with SKP blocks every 10 blocks,
+       two of every three with ``n = 7`` and the third with ``n = 1``
      - no overflow or underflow, insertions and deletions at the rate of the
        offset in ``SKP<i>``, every word against the model, every insertion
        into a block of ``n = 7`` and every deletion from a block of ``n = 1``
-       lapsed, the pair skew and fill bounds in ``ppm_x2``
+       lapsed, the body symbols kept in their ordered set and never inserted
+       or deleted, the pair skew and fill bounds in ``ppm_x2``
      - DR-1, SR-3, FP-7
-     - a SKP word count that never reaches 7
+     - a SKP word count that never reaches 7, an ordered set opened in the
+       second symbol step of lane 0 and taken as data, a marker count of the
+       host coordinator that forgets the markers held more than 16 cycles
    * - ``skew``
      - x2 at both rates with near-maximum lane-to-lane skew at +5,600 and
        -5,600 ppm. At 5 GT/s also lane 0 leading by 10 words with SKP sets
@@ -1700,10 +1725,11 @@ with a fatal error, so the simulator's exit code shows the failure as well.
    * - ``allow_10g``
      - both partners offer 10 GT/s in x2, trained with ``CTRL.allow_10g``
        clear, then again through disabled with it set, then in x1 flipped
-       with it set and a connector partner that offers 5 GT/s only
+       with it set and a connector partner that offers 5 GT/s only, then in
+       x2 again with ``CTRL.x2`` set in a write of its own while disabled
      - bit 3 forwarded short while ``allow_10g`` is clear, the partners and
-       ``LINK_STATUS`` at 5, 10 and 5 GT/s, traffic against the model at each
-       rate
+       ``LINK_STATUS`` at 5, 10, 5 and 10 GT/s, traffic against the model at
+       each rate, ``CTRL.x2`` changed only while disabled
      - FP-2
      -
    * - ``warm_reset``
@@ -1746,13 +1772,45 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        again and relearns its offset, and the pair skew bound
      - FP-11
      -
+   * - ``lane_resets_x2``, ``pair_restart``
+     - x2 at 10 GT/s at the nominal SKP interval, each lane reset alone at its
+       minimum length. In ``pair_restart`` rx lane 2 is then held in reset
+       for 8 SKP intervals while rx lane 3 runs fast
+     - the pair not deskewed within 300 ns of the reset, and deskewed again
+       within the bound of Deskew (500 ns, 230.4 ns and three SKP intervals
+       from the release), ``FILL`` within 7 to 17 words, lone deletions of
+       rx lane 3
+     - SR-1, FR-1
+     -
+   * - ``lane_map_x2``
+     - x2 at 10 GT/s through ``LANE_MAP`` 0xFB1. Then one SKP set three SKP
+       words longer on rx lane 2 and the next one on rx lane 3. Then rx lane
+       3 moved 40 cycles later, out of range, for six SKP sets, and rx lane 2
+       moved as far
+     - traffic against the model, the connector pair deskewed throughout the
+       two lone exits, ``ERRORS2`` counting two range errors a set (within
+       two) while out of range, and the pair following again afterwards
+     -
+     - a lone exit that ends the deskewed state, range errors counted for
+       one lane of the connector pair only
+   * - ``short_resets``
+     - x2 at 5 GT/s at the nominal SKP interval, host pair at +5,600 ppm and
+       connector pair at -5,600 ppm, 3 cycles of skew. Rx lanes 1 and 2 are
+       reset together for 300 ns three times, 15 us apart
+     - ``FILL`` read back to back, one access after the other (every 8 to
+       16 ns), every lane within 7 to 17 words from its first sample at half
+       fill after its return, the pair fill bound of 6 words
+     - FR-1
+     -
 
-The sign-off runs ``registers`` with ``elastic_counts``, ``polling_glitch``
-with ``allow_10g`` and ``warm_reset``, and ``u3`` with ``joint_flush`` and
-``relearn_fill``, each group in one simulation, so that the bench keeps to
-twelve runs. Release 1.0's bench lists ``polling_glitch`` with ``allow_10g``
-and ``warm_reset`` alone, and has none of the three runs after ``warm_reset``
-in the table.
+The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``u3`` with ``warm_reset``,
+``joint_flush`` and ``relearn_fill``, ``deskew`` with ``lane_map_x2``,
+``registers`` with ``elastic_counts``, ``polling_glitch`` with
+``allow_10g``, ``return_fill`` with ``fill_gap``, ``lane_resets_x2`` and
+``pair_restart``, and ``load_stream`` with ``short_resets``, each group in
+one simulation, so that the bench keeps to twelve runs. Release 1.0's bench
+lists ``polling_glitch`` with ``allow_10g`` and ``warm_reset`` alone, and
+has none of the runs after ``warm_reset`` in the table.
 
 Besides the testbench, three simulations of the project's own cover the rest:
 a scan shift simulation through every chain, a four-state simulation in which

@@ -2,8 +2,9 @@ Release 1.2's testbench change, on top of release 1.1's (the AXI4-Lite driver st
 call, the skew run's long receive reset is released off lane 2's sampling edge, the runs joint_flush, load_stream,
 relearn_fill, return_fill, fill_gap, lane_resets_x2, pair_restart and lane_map_x2): the short_resets run for the
 third known limitation, a check that CTRL.x2 changes only while the tracker is disabled, ordered sets with SKP
-symbols in their bodies in the ppm runs, rx lane 1 as the earlier lane of the host pair in ppm_x2, and range
-errors counted with the connector pair out of range in lane_map_x2.
+symbols in their bodies in the ppm runs, rx lane 1 as the earlier lane of the host pair in ppm_x2, the pair's
+return to the deskewed state within its bound after a short receive reset, and in lane_map_x2 two lone marker
+exits that must leave the connector pair deskewed and range errors counted with the pair out of range.
 
 diff -ruN a/tb/rtmr_tb.sv b/tb/rtmr_tb.sv
 --- a/tb/rtmr_tb.sv
@@ -113,18 +114,20 @@ diff -ruN a/tb/rtmr_tb_axi.sv b/tb/rtmr_tb_axi.sv
 diff -ruN a/tb/rtmr_tb_pkg.sv b/tb/rtmr_tb_pkg.sv
 --- a/tb/rtmr_tb_pkg.sv
 +++ b/tb/rtmr_tb_pkg.sv
-@@ -77,6 +77,7 @@
+@@ -77,6 +77,9 @@
      longint      src_word_bits[4] = '{0, 0, 0, 0};
      longint      src_index    [4] = '{0, 0, 0, 0};
      bit          src_alternating[4] = '{0, 0, 0, 0};
 +    bit          src_com_skp  [4] = '{0, 0, 0, 0};
++    // one SKP block of a lane, at this block index, carries three SKP words more
++    longint      src_longer_set[4] = '{-1, -1, -1, -1};
  
      // schedules, shared by the two lanes of a pair
      int          skp_blocks   [4] = '{40, 40, 40, 40};
 diff -ruN a/tb/rtmr_tb_review.svh b/tb/rtmr_tb_review.svh
 --- a/tb/rtmr_tb_review.svh
 +++ b/tb/rtmr_tb_review.svh
-@@ -0,0 +1,280 @@
+@@ -0,0 +1,302 @@
 +    // A returning lane starts at half fill and its partner stands at most 5 words away, which is
 +    // what the deskew range across a receive reset assumes. So in x2 every fill of a running or
 +    // refilled lane must stay within 5 words of half fill
@@ -309,14 +312,33 @@ diff -ruN a/tb/rtmr_tb_review.svh b/tb/rtmr_tb_review.svh
 +                           reason, data, lane));
 +    endtask
 +
++    // At the nominal SKP interval a pair whose lane returns from a short receive reset is deskewed
++    // again within the restart allowance, the pairing interval and three SKP intervals
++    task automatic expect_pair_deskewed(input int lane, input real released, input string reason);
++        logic [31:0] data;
++        real         deadline;
++        deadline = released + RESTART_NS + PAIRING_INTERVAL_NS + 3.0 * skp_interval_ns();
++        reg_read(ADDR_LINK_STATUS, data);
++        while (!data[5 + lane / 2] && $realtime < deadline && !stop_request)
++            reg_read(ADDR_LINK_STATUS, data);
++        if (!data[5 + lane / 2])
++            fail($sformatf("%s: LINK_STATUS %08h, the pair of rx lane %0d not deskewed %0.1f ns after the release",
++                           reason, data, lane, $realtime - released));
++        else
++            note($sformatf("%s: pair deskewed %0.1f ns after the release", reason, $realtime - released));
++    endtask
++
 +    task automatic short_receive_reset(input int lane, input string reason);
++        real released;
 +        @(posedge rx_clk[lane]);
 +        rx_rst_n[lane] = 1'b0;
 +        pair_fill_bound[lane / 2] = FILL_BOUND_RETURNED;
 +        open_windows_from(pair_of(lane), reason);
 +        #(rx_reset_ns(lane));
 +        rx_rst_n[lane] = 1'b1;
++        released = $realtime;
 +        expect_pair_measuring(lane, reason);
++        expect_pair_deskewed(lane, released, reason);
 +        wait_windows(reason);
 +    endtask
 +
@@ -371,11 +393,14 @@ diff -ruN a/tb/rtmr_tb_review.svh b/tb/rtmr_tb_review.svh
 +    task automatic test_lane_map_x2();
 +        set_offsets(2000.0, -2000.0);
 +        set_schedule(40, 340, 0, 96);
++        for (int l = 0; l < 4; l++)
++            skp_n_random[l] = 0;
 +        start_run();
 +        link_up(1, 0, 1, 1, 1, 1, 32'h00000FB1);
 +        run_for(4.0 * skp_interval_ns());
 +        check_link_status(STATE_U0);
 +        check_parity_counters();
++        lone_exits();
 +        range_errors();
 +    endtask
 +
@@ -408,7 +433,16 @@ diff -ruN a/tb/rtmr_tb_review.svh b/tb/rtmr_tb_review.svh
 diff -ruN a/tb/rtmr_tb_source.sv b/tb/rtmr_tb_source.sv
 --- a/tb/rtmr_tb_source.sv
 +++ b/tb/rtmr_tb_source.sv
-@@ -203,6 +203,13 @@
+@@ -95,6 +95,8 @@
+         // blocks at both ends of the range, where an insertion or a deletion must lapse
+         if (skp_n_edges[LANE])
+             skp_n = (index / skp_blocks[LANE]) % 3 == 2 ? 1 : SKP_N_MAX;
++        if (index == src_longer_set[LANE])
++            skp_n += 3;
+         payload = '0;
+         bits = '0;
+ 
+@@ -203,6 +205,13 @@
              k = 1;
          end else if (kind == KIND_COM_BODY) begin
              value = com_index[8 * (index - com_index - 1) +: 8];
@@ -669,7 +703,7 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
                      #(random_fraction() * div2_ns());
                      tx_rst_n = 1'b0;
                      stop_traffic();
-@@ -731,6 +923,47 @@
+@@ -731,6 +923,76 @@
          check_parity_counters();
      endtask
  
@@ -714,10 +748,39 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
 +        wait_windows("the connector pair back in range");
 +    endtask
 +
++    // One SKP set of rx lane 2 and the next one of rx lane 3 carry three SKP words more, so the
++    // markers of the set between leave the delay lines three cycles apart, one lone exit on
++    // each lane, and the skew is then as before. Fewer than four lone exits must leave the
++    // connector pair deskewed
++    task automatic lone_exits();
++        longint      set;
++        longint      last;
++        logic [31:0] data;
++        bit          dropped;
++        set = ((src_index[2] > src_index[3] ? src_index[2] : src_index[3]) / skp_blocks[2] + 2) * skp_blocks[2];
++        src_longer_set[2] = set;
++        src_longer_set[3] = set + skp_blocks[3];
++        for (int j = 0; j < 4; j++)
++            if (snk_active[j] && snk_source[j] >= 2)
++                open_window(j, recovery_ns() + 3.0 * skp_interval_ns(), "two lone marker exits in the connector pair");
++        last = set + 3 * skp_blocks[2];
++        dropped = 0;
++        while ((src_index[2] < last || src_index[3] < last) && !stop_request) begin
++            reg_read(ADDR_LINK_STATUS, data);
++            if (!data[6] && !dropped) begin
++                fail($sformatf("LINK_STATUS %08h: the connector pair left the deskewed state after two lone marker exits",
++                               data));
++                dropped = 1;
++            end
++        end
++        src_longer_set = '{-1, -1, -1, -1};
++        wait_windows("two lone marker exits in the connector pair");
++    endtask
++
      // deskew with delay changes and a receive reset in x2 traffic
      task automatic test_deskew();
          set_offsets(2000.0, -2000.0);
-@@ -970,9 +1203,10 @@
+@@ -970,9 +1232,10 @@
      endtask
  
      // CTRL.allow_10g with partners that choose their rate from the LBPM that reaches them
@@ -729,7 +792,7 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
          wait_state(STATE_DISABLED, 2000.0, reason);
          #(100.0);
          expect_tx_idle = 1;
-@@ -995,11 +1229,19 @@
+@@ -995,11 +1258,19 @@
          run_for(2000.0);
          check_link_status(STATE_U0);
  
