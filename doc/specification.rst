@@ -1646,11 +1646,21 @@ difference in words, ``skew`` once for each of its four parts. The other x2
 runs check the pin skew bound but print neither figure.
 
 ``CTRL.x2`` changes only while the tracker is disabled (see SKP
-coordination). Every write of ``CTRL`` that changes ``x2`` reads
-``LINK_STATUS`` first, and the run fails unless the state is disabled. A
-link is therefore taken down by a write that clears ``enable`` and keeps
-``x2``, and the next write may change ``x2``, alone or together with
-``enable``.
+coordination). The testbench fails a write of ``CTRL`` that changes ``x2``
+unless the tracker is disabled after a reset, or has read disabled in
+``LINK_STATUS`` since the write that cleared ``enable``. A link is therefore
+taken down by a write that clears ``enable`` and keeps ``x2``, and a write
+after the tracker reads disabled may change ``x2``, alone or together with
+``enable``. The check reads no register of its own, so the runs keep their
+timing.
+
+Where a run checks ``DESKEW`` after a load, it reads the register until the
+drain has ended (see Drain). Meanwhile the two delays must differ by the
+skew, within the fill margin and one cycle, and neither may grow. The
+smaller delay must reach 0 within 3 SKP sets and the sets that the drain
+takes (``m`` at 10 GT/s, ``m - ceil(m/5)`` at 5 GT/s, for ``m`` steps),
+counted from the first read, with one more set for each SKP deletion that
+the lanes took of their own and each 10 GT/s block with ``n = 1``.
 
 In every run the top's scan inputs take random values that change every one
 to four ``tx_clk`` cycles, with ``scan_en`` and ``test_mode`` low, so that a
@@ -1842,7 +1852,8 @@ with a fatal error, so the simulator's exit code shows the failure as well.
      - the running lane's transmit lane checked word by word through its
        partner's reset and the load, with no gap, the running lane's
        ``DESKEW`` unchanged by the load and changed afterwards only by the
-       drain, and the pair within the pin skew bound after pairing
+       drain, at least one trial that leaves a delay to drain, and the pair
+       within the pin skew bound after pairing
      - FP-10
      -
    * - ``relearn_fill``

@@ -1,45 +1,186 @@
 Release 1.2's testbench change, on top of release 1.1's (the AXI4-Lite driver starts an access strictly after its
 call, the skew run's long receive reset is released off lane 2's sampling edge, the runs joint_flush, load_stream,
 relearn_fill, return_fill, fill_gap, lane_resets_x2, pair_restart and lane_map_x2): the short_resets run for the
-third known limitation, a check that CTRL.x2 changes only while the tracker is disabled, ordered sets with SKP
-symbols in their bodies in the ppm runs, rx lane 1 as the earlier lane of the host pair in ppm_x2, the pair's
-return to the deskewed state within its bound after a short receive reset, and in lane_map_x2 two lone marker
-exits that must leave the connector pair deskewed and range errors counted with the pair out of range.
+third known limitation, a check that CTRL.x2 changes only while the tracker is disabled, DESKEW checked through
+the drain after a load (the difference of the two delays, neither growing, the later lane at 0 within the drain's
+bound), load_stream's running lane unchanged at the load and drained afterwards, joint_flush's deferred sets
+judged only where both lanes carried them, ordered sets with SKP symbols in their bodies in the ppm runs, rx lane
+1 as the earlier lane of the host pair in ppm_x2, the pair's return to the deskewed state within its bound after a
+short receive reset, and in lane_map_x2 two lone marker exits that must leave the connector pair deskewed and
+range errors counted with the pair out of range.
 
 diff -ruN a/tb/rtmr_tb.sv b/tb/rtmr_tb.sv
 --- a/tb/rtmr_tb.sv
 +++ b/tb/rtmr_tb.sv
-@@ -248,13 +248,28 @@
+@@ -248,13 +248,31 @@
          return RESTART_NS + PAIRING_INTERVAL_NS + 7.0 * skp_interval_ns();
      endfunction
  
 -    // registers
-+    // registers. CTRL.x2 may change only while the tracker is disabled, so a write that changes
-+    // it reads the state first
++    // registers. CTRL.x2 may change only while the tracker is disabled, which the bench knows from
++    // a reset, or from a state read after a write that cleared CTRL.enable
 +    logic [31:0] ctrl_written = '0;
++    bit          tracker_disabled = 1;
 +
-+    always @(negedge tx_rst_n)
++    always @(negedge tx_rst_n) begin
 +        ctrl_written = '0;
++        tracker_disabled = 1;
++    end
 +
      task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
                               input logic [3:0] strobe = 4'hF, input logic [1:0] expected = RESP_OKAY);
          logic [1:0] response;
-+        if (address == ADDR_CTRL && strobe[0] && data[CTRL_X2] != ctrl_written[CTRL_X2]) begin
-+            logic [31:0] status;
-+            u_axi.read(ADDR_LINK_STATUS, status, response);
-+            if (!u_axi.aborted && status[2:0] != STATE_DISABLED)
-+                fail($sformatf("CTRL.x2 written from %b to %b with the tracker in state %0d, allowed only while disabled",
-+                               ctrl_written[CTRL_X2], data[CTRL_X2], status[2:0]));
-+        end
++        if (address == ADDR_CTRL && strobe[0] && data[CTRL_X2] != ctrl_written[CTRL_X2] &&
++            (!tracker_disabled || ctrl_written[CTRL_ENABLE]))
++            fail($sformatf("CTRL.x2 written from %b to %b while the tracker is not known to be disabled",
++                           ctrl_written[CTRL_X2], data[CTRL_X2]));
          u_axi.write(address, data, strobe, response);
          if (!u_axi.aborted && response !== expected)
              fail($sformatf("write %03h: response %b, expected %b", address, response, expected));
-+        if (!u_axi.aborted && address == ADDR_CTRL && strobe[0] && response === RESP_OKAY)
++        if (!u_axi.aborted && address == ADDR_CTRL && strobe[0] && response === RESP_OKAY) begin
 +            ctrl_written[7:0] = data[7:0];
++            if (data[CTRL_ENABLE])
++                tracker_disabled = 0;
++        end
      endtask
  
      task automatic reg_read(input logic [11:0] address, output logic [31:0] data,
-@@ -825,6 +840,9 @@
+@@ -279,6 +297,8 @@
+         logic [31:0] data;
+         reg_read(ADDR_LINK_STATUS, data);
+         state = int'(data[2:0]);
++        if (state == STATE_DISABLED && !ctrl_written[CTRL_ENABLE])
++            tracker_disabled = 1;
+     endtask
+ 
+     task automatic wait_state(input int target, input real timeout_ns, input string context_name);
+@@ -764,29 +784,110 @@
+         end
+     endtask
+ 
+-    // the delay d of the earlier lane is the skew at the pins, give or take the difference in
+-    // elastic wait between the lanes, which FILL gives in words
+-    task automatic check_deskew(input int lane, input real skew_cycles);
++    // SKP sets that lane l has sent since a source index, deferred sets included
++    function automatic int sets_since(input int l, input longint first);
++        longint period;
++        int     per_period;
++        period = link_rate_10g ? skp_blocks[l] : skp_symbols[l];
++        per_period = (link_rate_10g ? skp_gap_blocks[l] : skp_gap[l]) != 0 ? 2 : 1;
++        return int'((src_index[l] / period - first / period) * per_period);
++    endfunction
++
++    // SKP deletions of their own that each lane of a pair has counted
++    task automatic own_deletions(input int pair, output int deleted [2]);
++        logic [31:0] data;
++        for (int l = 0; l < 2; l++) begin
++            reg_read(ADDR_SKP + 12'(4 * (2 * pair + l)), data);
++            deleted[l] = int'(data[31:16]);
++        end
++    endtask
++
++    // 10 GT/s blocks with n = 1 that lane l has sent since a block index, which offer no unit
++    function automatic int short_blocks_since(input int l, input longint first);
++        int count;
++        count = 0;
++        if (!link_rate_10g)
++            return 0;
++        for (longint b = first; b <= src_index[l]; b++)
++            if (h10_index[l][int'(b % H10)] == b && h10_kind[l][int'(b % H10)] == KIND_SKP && h10_n[l][int'(b % H10)] == 1)
++                count++;
++        return count;
++    endfunction
++
++    // The delay common to both lanes of a pair drains one cycle a step, both lanes at the same
++    // set, until the smaller delay is 0. A drain of m steps starts at the third set after the load
++    // and takes m sets at 10 GT/s and m - ceil(m/5) at 5 GT/s, leaving out sets on which a lane
++    // deleted a SKP unit of its own. Meanwhile the difference of the two delays is the skew, give
++    // or take one while the lanes take a step up to two cycles apart, and neither delay grows.
++    // The skew is known give or take the difference in elastic wait, which FILL gives in words
++    task automatic check_deskew(input int lane, input real skew_cycles, input string reason = "");
+         logic [31:0] fill;
+         logic [31:0] data;
+         int          delay;
++        int          later;
++        int          first_delays [2];
++        int          previous [2];
+         int          partner;
++        int          steps;
++        int          allowed;
++        int          deleted_before [2];
++        int          deleted [2];
++        int          blocked;
++        longint      first_index;
+         real         word_cycles;
+         real         margin;
++        bit          reported;
+         partner = lane ^ 1;
+         word_cycles = real'(src_word_bits[lane]) / real'(src_words[lane]) / credit_per_cycle(link_rate_10g);
+-        reg_read(ADDR_FILL, fill);
+-        reg_read(ADDR_DESKEW, data);
+-        delay = int'(data[8 * lane +: 5]);
+-        margin = (real'(fill[8 * partner +: 5]) - real'(fill[8 * lane +: 5])) * word_cycles;
+-        if (margin < 0.0)
+-            margin = -margin;
+-        if (delay < skew_cycles - 3.0 - margin || delay > skew_cycles + 3.0 + margin)
+-            fail($sformatf("DESKEW lane %0d delay %0d, expected %0.1f within %0.1f cycles (FILL %08h)", lane,
+-                           delay, skew_cycles, 3.0 + margin, fill));
+-        if (data[8 * partner +: 5] != 0)
+-            fail($sformatf("DESKEW lane %0d delay %0d, expected 0 on the later lane", partner, data[8 * partner +: 5]));
+-        note($sformatf("DESKEW %08h, FILL %08h, lane %0d skew %0.1f cycles", data, fill, lane, skew_cycles));
++        own_deletions(lane / 2, deleted_before);
++        first_index = src_index[lane];
++        reported = 0;
++        for (int k = 0; ; k++) begin
++            reg_read(ADDR_FILL, fill);
++            reg_read(ADDR_DESKEW, data);
++            delay = int'(data[8 * lane +: 5]);
++            later = int'(data[8 * partner +: 5]);
++            margin = (real'(fill[8 * partner +: 5]) - real'(fill[8 * lane +: 5])) * word_cycles;
++            if (margin < 0.0)
++                margin = -margin;
++            if (k == 0) begin
++                first_delays = '{delay, later};
++                previous = first_delays;
++                steps = delay < later ? delay : later;
++                if (steps != 0)
++                    note($sformatf("%sDESKEW %08h: %0d steps to drain", reason, data, steps));
++            end
++            if (!reported && (delay - later < skew_cycles - 4.0 - margin || delay - later > skew_cycles + 4.0 + margin)) begin
++                fail($sformatf("%sDESKEW lanes %0d and %0d at %0d and %0d cycles, expected %0.1f apart within %0.1f cycles (FILL %08h)",
++                               reason, lane, partner, delay, later, skew_cycles, 4.0 + margin, fill));
++                reported = 1;
++            end
++            if (!reported && (delay > previous[0] || later > previous[1])) begin
++                fail($sformatf("%sDESKEW %08h: a delay of lanes %0d and %0d grew while the pair drained (%0d and %0d before)",
++                               reason, data, lane, partner, previous[0], previous[1]));
++                reported = 1;
++            end
++            previous = '{delay, later};
++            if (delay == 0 || later == 0 || stop_request)
++                break;
++            // the lanes delete their own units jointly while the pair is deskewed
++            own_deletions(lane / 2, deleted);
++            blocked = deleted[0] - deleted_before[0] > deleted[1] - deleted_before[1] ?
++                      deleted[0] - deleted_before[0] : deleted[1] - deleted_before[1];
++            allowed = 3 + (link_rate_10g ? steps : steps - (steps + 4) / 5) + blocked +
++                      short_blocks_since(lane, first_index);
++            if (sets_since(lane, first_index) > allowed) begin
++                fail($sformatf("%sDESKEW %08h: lanes %0d and %0d still at %0d and %0d cycles %0d SKP sets after %0d and %0d, drain bound %0d sets",
++                               reason, data, lane, partner, delay, later, sets_since(lane, first_index), first_delays[0],
++                               first_delays[1], allowed));
++                break;
++            end
++            #(20.0);
++        end
++        if (!reported && (delay - later < skew_cycles - 3.0 - margin || delay - later > skew_cycles + 3.0 + margin))
++            fail($sformatf("%sDESKEW lane %0d delay %0d after the drain, expected %0.1f within %0.1f cycles (FILL %08h)",
++                           reason, lane, delay, skew_cycles, 3.0 + margin, fill));
++        note($sformatf("%sDESKEW %08h, FILL %08h, lane %0d skew %0.1f cycles", reason, data, fill, lane, skew_cycles));
+     endtask
+ 
+     // tests
+@@ -825,6 +926,9 @@
              "ppm_x1":         test_ppm(0);
              "ppm_x2":         test_ppm(1);
              "skew":           test_skew();
@@ -49,7 +190,7 @@ diff -ruN a/tb/rtmr_tb.sv b/tb/rtmr_tb.sv
              "resets":         test_resets();
              "u3":             test_low_power();
              "deskew":         test_deskew();
-@@ -833,6 +851,12 @@
+@@ -833,6 +937,12 @@
              "warm_reset":     test_warm_reset();
              "polling_glitch": test_polling_glitch();
              "elastic_counts": test_elastic_counts();
@@ -511,7 +652,7 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
          rx_rst_n[1] = 1'b1;
          rx_rst_n[2] = 1'b1;
          reg_expect(ADDR_ID, ID_VALUE);
-@@ -557,6 +573,182 @@
+@@ -557,6 +573,205 @@
              skp_gap_blocks[l] = 0;
      endtask
  
@@ -553,7 +694,8 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
 +
 +    // A lone command is decided 32 cycles after the lane's last marker and names its next set,
 +    // so a set 18 symbols (11.25 cycles) behind a set that the lane carried can only take a SKP
-+    // action from a joint command, which the partner must take as well
++    // action from a joint command, which the partner must take as well. A set that the partner
++    // did not carry may hold a joint command that the reset flushed from the partner's queue
 +    task automatic check_deferred_sets(input int running, input longint first_key, input longint last_key,
 +                                       input string reason);
 +        int running_tx;
@@ -570,9 +712,9 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
 +                continue;
 +            if (set_key[running_tx][leading] != key - SET_GAP_SYMBOLS || set_length[running_tx][leading] != 1)
 +                continue;
-+            if (set_key[partner_tx][slot] == key && set_length[partner_tx][slot] == set_length[running_tx][slot])
++            if (set_key[partner_tx][slot] != key || set_length[partner_tx][slot] == set_length[running_tx][slot])
 +                continue;
-+            fail($sformatf("%s: rx lane %0d took a SKP %s alone on set %0d, 18 symbols behind a set that it carried, which only a joint command reaches",
++            fail($sformatf("%s: rx lane %0d took a SKP %s alone on set %0d, 18 symbols behind a set that both lanes carried, which only a joint command reaches",
 +                           reason, running, set_length[running_tx][slot] == 0 ? "deletion" : "insertion", key));
 +        end
 +    endtask
@@ -600,16 +742,21 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
 +        end
 +    endtask
 +
-+    // the running lane's stream while its partner returns and the pair loads new delays
++    // The running lane's stream while its partner returns and the pair loads. The running lane
++    // keeps its delay at the load and loses it afterwards only to the drain, and at least one
++    // trial must leave the pair a delay to drain
 +    task automatic test_load_stream();
-+        int changed;
-+        changed = 0;
++        int drained;
++        drained = 0;
 +        close_sets_setup();
 +        foreach (trial_reset_phases[t]) begin
 +            string       reason;
 +            logic [31:0] deskew_before;
-+            logic [31:0] deskew_after;
++            logic [31:0] deskew_loaded;
++            logic [31:0] status;
 +            int          failures;
++            bit          measured;
++            real         deadline;
 +            close_sets_trial(t, trial_reset_phases[t]);
 +            reason = $sformatf("rx_rst_n1 at symbol %0d of the SKP interval", trial_reset_phases[t]);
 +            failures = fail_count;
@@ -623,21 +770,38 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
 +            open_window(tx_lane_of(1), recovery_ns(), reason);
 +            #(rx_reset_ns(1));
 +            rx_rst_n[1] = 1'b1;
-+            wait_windows(reason);
 +
-+            reg_read(ADDR_DESKEW, deskew_after);
-+            if (deskew_after[4:0] != deskew_before[4:0])
-+                changed++;
-+            note($sformatf("%s: DESKEW %08h before, %08h after", reason, deskew_before, deskew_after));
++            // DESKEW up to the load, which LINK_STATUS shows as the pair deskewed again
++            measured = 0;
++            deadline = $realtime + recovery_ns();
++            forever begin
++                reg_read(ADDR_LINK_STATUS, status);
++                reg_read(ADDR_DESKEW, deskew_loaded);
++                if (deskew_loaded[4:0] != deskew_before[4:0]) begin
++                    fail($sformatf("%s: running rx lane 0 changed from %0d to %0d cycles at the load (DESKEW %08h)",
++                                   reason, deskew_before[4:0], deskew_loaded[4:0], deskew_loaded));
++                    break;
++                end
++                if (!status[5])
++                    measured = 1;
++                if ((measured && status[5]) || $realtime > deadline || stop_request)
++                    break;
++                #(20.0);
++            end
++            note($sformatf("%s: DESKEW %08h before, %08h at the load", reason, deskew_before, deskew_loaded));
++            if (deskew_loaded[4:0] != 0 && deskew_loaded[12:8] != 0)
++                drained++;
++            check_deskew(0, RESET_SKEW_CYCLES_5G, {reason, ": "});
++            wait_windows(reason);
 +            if (fail_count != failures) begin
-+                fail($sformatf("%s: the stream of running rx lane 0 broke when the pair loaded delay %0d over %0d",
-+                               reason, deskew_after[4:0], deskew_before[4:0]));
++                fail($sformatf("%s: the stream of running rx lane 0 broke or its delay left the rule when the pair loaded delay %0d with %0d",
++                               reason, deskew_loaded[12:8], deskew_loaded[4:0]));
 +                return;
 +            end
 +            run_for(4.0 * skp_interval_ns());
 +        end
-+        if (changed == 0)
-+            fail("no trial changed the running lane's delay at the load");
++        if (drained == 0)
++            fail("no trial left the pair a delay to drain after the load");
 +    endtask
 +
 +    // The running lanes' fills while their pairs return from short receive resets, pair again
@@ -694,7 +858,7 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
      // each reset alone, repeated resets across the buffer's reset handshake, and all together
      task automatic test_resets();
          bit   rate_10g;
-@@ -598,7 +790,7 @@
+@@ -598,7 +813,7 @@
              fork
                  u_axi.write(ADDR_LANE_MAP, 32'h00000321, 4'hF, response);
                  begin
@@ -703,7 +867,7 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
                      #(random_fraction() * div2_ns());
                      tx_rst_n = 1'b0;
                      stop_traffic();
-@@ -731,6 +923,76 @@
+@@ -731,6 +946,76 @@
          check_parity_counters();
      endtask
  
@@ -780,7 +944,7 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
      // deskew with delay changes and a receive reset in x2 traffic
      task automatic test_deskew();
          set_offsets(2000.0, -2000.0);
-@@ -970,9 +1232,10 @@
+@@ -970,9 +1255,10 @@
      endtask
  
      // CTRL.allow_10g with partners that choose their rate from the LBPM that reaches them
@@ -792,7 +956,7 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
          wait_state(STATE_DISABLED, 2000.0, reason);
          #(100.0);
          expect_tx_idle = 1;
-@@ -995,11 +1258,19 @@
+@@ -995,11 +1281,19 @@
          run_for(2000.0);
          check_link_status(STATE_U0);
  
