@@ -1776,7 +1776,11 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        in mid-traffic, a receive reset of one lane of a pair
      - no empty slot and no word from before a reset or delay change read as a
        word (presence array and the d + 1 window), no parity error, ``DESKEW``
-       at the new delays once the drain has ended, data against the model
+       at the new delays once the drain has ended, data against the model.
+       At 10 GT/s rx lane 1 is twice moved 16 cycles later and then reset
+       while it moves back, so that the host pair loads about 16 cycles above
+       the skew on both lanes (12 and 17 steps in the runs) and drains them
+       within the bound of the test plan
      - DR-9, SR-4
      -
    * - ``registers``

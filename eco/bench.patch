@@ -3,7 +3,8 @@ call, the skew run's long receive reset is released off lane 2's sampling edge, 
 relearn_fill, return_fill, fill_gap, lane_resets_x2, pair_restart and lane_map_x2): the short_resets run for the
 third known limitation, a check that CTRL.x2 changes only while the tracker is disabled, DESKEW checked through
 the drain after a load (the difference of the two delays, neither growing, the later lane at 0 within the drain's
-bound), load_stream's running lane unchanged at the load and drained afterwards, joint_flush's deferred sets
+bound), load_stream's running lane unchanged at the load and drained afterwards, two loads in the deskew run that
+leave both delays about 16 cycles above the skew to drain, joint_flush's deferred sets
 judged only where both lanes carried them, ordered sets with SKP symbols in their bodies in the ppm runs, rx lane
 1 as the earlier lane of the host pair in ppm_x2, the pair's return to the deskewed state within its bound after a
 short receive reset, and in lane_map_x2 two lone marker exits that must leave the connector pair deskewed and
@@ -867,7 +868,7 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
                      #(random_fraction() * div2_ns());
                      tx_rst_n = 1'b0;
                      stop_traffic();
-@@ -731,6 +946,76 @@
+@@ -731,6 +946,98 @@
          check_parity_counters();
      endtask
  
@@ -941,10 +942,41 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
 +        wait_windows("two lone marker exits in the connector pair");
 +    endtask
 +
++    // Rx lane 1 moves 16 cycles later, so that rx lane 0 carries the skew and 16 cycles more, and
++    // it then returns from a receive reset at its old place. The pair loads with both delays about
++    // 16 cycles above the skew and drains them while both streams run
++    task automatic drain_trial(input int trial, input real skew_cycles);
++        string reason;
++        reason = $sformatf("rx lane 1 back 16 cycles earlier from a receive reset, trial %0d", trial);
++        src_slip[1] = 16 * 32;
++        open_windows_from(4'b0011, "rx lane 1 16 cycles later");
++        wait_windows("rx lane 1 16 cycles later");
++        check_deskew(0, skew_cycles + 16.0);
++        @(posedge rx_clk[1]);
++        #(0.5 * rx_period_ns[1]);
++        rx_rst_n[1] = 1'b0;
++        pair_fill_bound[0] = FILL_BOUND_RETURNED;
++        open_windows_from(4'b0011, reason);
++        src_slip[1] = -16 * 32;
++        #(rx_reset_ns(1));
++        rx_rst_n[1] = 1'b1;
++        wait_windows(reason);
++        check_deskew(0, skew_cycles, {reason, ": "});
++    endtask
++
      // deskew with delay changes and a receive reset in x2 traffic
      task automatic test_deskew();
          set_offsets(2000.0, -2000.0);
-@@ -970,9 +1255,10 @@
+@@ -761,6 +1068,8 @@
+         receive_reset(0, 0.5);
+         wait_windows("rx_rst_n0 in x2");
+         check_deskew(0, (96.0 + 157.0) / 32.0);
++        for (int t = 0; t < 2; t++)
++            drain_trial(t, (96.0 + 157.0) / 32.0);
+         check_parity_counters();
+ 
+         // the same at 5 GT/s, 16 raw bits in every cycle
+@@ -970,9 +1279,10 @@
      endtask
  
      // CTRL.allow_10g with partners that choose their rate from the LBPM that reaches them
@@ -956,7 +988,7 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
          wait_state(STATE_DISABLED, 2000.0, reason);
          #(100.0);
          expect_tx_idle = 1;
-@@ -995,11 +1281,19 @@
+@@ -995,11 +1305,19 @@
          run_for(2000.0);
          check_link_status(STATE_U0);
  
