@@ -186,3 +186,229 @@ the entry ``+test=return_fill,fill_gap,lane_resets_x2,pair_restart`` passes
 on the RTL and on both netlists, and so do ``deskew,lane_map_x2`` and every
 other entry but ``load_stream``. The mutant check of 1.1 could not be judged
 on the committed list, since ``load_stream`` fails with no mutant.
+
+Release 1.2
+-----------
+
+Release 1.2's testbench patch adds the ``short_resets`` run, checks the new
+rule of ``CTRL.x2`` and the drain of the deskew, and gives better checks to
+the top's mutants that survived release 1.1. The runs were made in the
+project's simulator (tools notes, section on the testbench in the simulator)
+on copies of the sources under ``build/bench`` and with the sign-off bench
+check. Results on release 1.1's RTL come from a scratch configuration that
+names a copy of 1.1's sources (``build/tmp/rtmr_s11.toml``, not committed).
+
+short_resets
+~~~~~~~~~~~~
+
+The third known limitation is now a run. Both pairs train in x2 at 5 GT/s at
+the nominal SKP interval, the host pair at +5,600 ppm and the connector pair
+at -5,600 ppm, with 3 cycles of skew. Rx lanes 1 and 2 are then reset
+together for 300 ns three times, 15 us apart. The testbench cannot see
+``rxq_fill``, so ``FILL`` is read back to back, one access after the other,
+which samples every lane every 8 to 16 ns. Every lane must stay within 7 to
+17 words from its first sample at half fill after its return, and the pair
+fill bound of 6 words applies. The run shares the ``load_stream`` entry,
+because the bench keeps to twelve entries.
+
+.. code-block:: text
+
+   release 1.1, simulator:
+   FAIL 38228.480 ns: 5 GT/s, short receive reset 3 of rx lanes 1 and 2: FILL 090a0e12, rx lane 0 at 18 words, expected 7 to 17
+   release 1.1, sign-off bench check (build/so_b1), with the first version of the CTRL.x2 check below:
+   FAIL 25388.480 ns: 5 GT/s, short receive reset 2 of rx lanes 1 and 2: FILL 090a0e12, rx lane 0 at 18 words, expected 7 to 17
+   release 1.2, sign-off bench check (build/so_b4) and simulator:
+   FAIL 84381.280 ns: 5 GT/s, short receive reset 3 of rx lanes 1 and 2: FILL 090b0f12, rx lane 0 at 18 words, expected 7 to 17
+
+On release 1.1's RTL the simulator reached 13 to 18 words on rx lane 0, 11
+to 15 on rx lane 1, 9 to 13 on rx lane 2 and 7 to 11 on rx lane 3. The run
+fails on release 1.2 as well, as the Known limitations of the specification
+state, and it stays in the list as a miss.
+
+The mode bit
+~~~~~~~~~~~~
+
+``CTRL.x2`` may change only while the tracker is disabled (SKP
+coordination). The testbench fails a write of ``CTRL`` that changes ``x2``
+unless the tracker is disabled after a reset or has read disabled since the
+write that cleared ``enable``. Release 1.1's ``allow_10g`` cleared
+``enable`` and ``x2`` in one write in U0, and the check fails on that flow
+(a copy of the testbench with the old write, release 1.2's RTL)::
+
+    FAIL 4127.680 ns: CTRL.x2 written from 1 to 0 while the tracker is not known to be disabled
+
+``allow_10g`` now disables the link with ``x2`` kept, changes it in the
+write that sets ``enable``, and at its end sets ``x2`` in a write of its own
+while disabled and trains x2 again. The lag of the coordinators' copy is not
+visible at the ports: no pair loads within 72 cycles of the entry into x2,
+and the lanes flush their queues while ``ctl_x2`` is low.
+
+The first version of the check read ``LINK_STATUS`` before each such write.
+That one access moved the timing of every run that trains, and three runs
+then failed on the RTL in both simulators. These failures depend on timing
+and are not settled:
+
+.. code-block:: text
+
+   release 1.2's mode register alone, skew (build/so_m1 and simulator):
+   FAIL 64835.680 ns: FILL 0e0a0a0a: rx lanes 2 and 3 differ by 4 words, bound 3 after training
+   release 1.2, lane_resets_x2 (simulator):
+   FAIL 160479.680 ns: rx_rst_n3 alone in x2: FILL 11120a0a, rx lane 2 at 18 words, expected 7 to 17
+   release 1.2, load_stream, first trial (simulator), trained delay 16 instead of 17, then a gap:
+   FAIL 7943.680 ns: rx_rst_n1 at symbol 90 of the SKP interval: running rx lane 0 changed from 16 to 17 cycles at the load (DESKEW 11000011)
+
+The last one is the restart of the Known limitations. The check now reads
+no register of its own, and the runs keep release 1.1's timing. With the
+final testbench the skew run also fails on release 1.1's RTL in the
+simulator (``FILL 0c0a0e0a: rx lanes 0 and 1 differ by 4 words, bound 3
+after training`` at 62758.880 ns), and passes on release 1.2.
+
+The drain
+~~~~~~~~~
+
+Every ``DESKEW`` check after a load now reads the register until the drain
+has ended. The two delays must differ by the skew, within the fill margin
+and one cycle, neither may grow, and the smaller must reach 0 within 3 SKP
+sets and the sets that the drain takes (Test plan). ``load_stream`` also
+requires the running lane's delay unchanged up to the load and at least one
+trial that leaves a delay to drain, and ``joint_flush`` judges only deferred
+sets that both lanes carried. The ``deskew`` run gained two loads with about
+16 cycles to drain, since ``load_stream`` drains only 1 or 2. On a copy of
+release 1.2's RTL with the drain's step held off, ``load_stream`` fails::
+
+    FAIL 8438.080 ns: rx_rst_n1 at symbol 90 of the SKP interval: DESKEW 11000211: lanes 0 and 1 still at 17 and 2 cycles 6 SKP sets after 17 and 2, drain bound 5 sets
+
+.. list-table:: Drains in the runs, release 1.2 (sign-off bench check, build/so_b4)
+   :header-rows: 1
+
+   * - run
+     - ``DESKEW`` at the first read after the load
+     - steps
+   * - ``load_stream``, trials at symbols 90 and 60
+     - ``11000211``, ``11000111``
+     - 2, 1
+   * - ``deskew``, the longer delay on rx lane 1, then two returns of rx lane 1
+     - ``05000410``, ``000b0c18``, ``000b1119``
+     - 4, 12, 17
+   * - ``skew``
+     - ``1403000f``, ``1b00021a``
+     - 3, 2
+
+Mutants
+~~~~~~~
+
+The sign-off mutant check errors while any entry fails with no mutant, so
+the figures were measured with a scratch copy of the configuration and its
+design whose list leaves out the entry ``load_stream,short_resets``. It is
+not committed.
+
+.. list-table:: Mutant check of the top, release 1.2's RTL
+   :header-rows: 1
+
+   * - testbench
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - run
+   * - release 1.1's list on release 1.1's RTL, without ``load_stream``
+     - 28 of 30, PASS
+     - 12 of 20, FAIL
+     - ``build/so_m0``
+   * - release 1.2, without ``load_stream,short_resets``
+     - 26 of 30, PASS
+     - 16 of 20, PASS
+     - ``build/so_m4``
+
+The numbers below are those of the release 1.2 draw. Where release 1.1's
+number differs it is given as well.
+
+.. list-table:: Survivors of release 1.1 and their checks
+   :header-rows: 1
+
+   * - mutant (1.1)
+     - place
+     - check
+     - result
+   * - 96
+     - host coordinator, ``track[1].quiet[4]`` stuck at 1, so rx lane 1's
+       held markers are forgotten after 16 quiet cycles
+     - ``ppm_x2`` with rx lane 1 leading by 25 cycles, so its line holds a
+       marker longer than 16 cycles. Joint commands then name different sets
+       (``SKP set 2380 has 1 and 0 units`` on a copy with the fault)
+     - caught
+   * - 101
+     - 5 GT/s second symbol step of lane 0, ``in_com`` stuck at 0
+     - the ppm runs' ordered sets with K28.1 as their first two body
+       symbols, which the fault turns into a SKP set that the buffer inserts
+       or deletes (``symbol 1657 expected 000, got 13c`` on a copy)
+     - caught
+   * - 91
+     - connector deskew, one lone exit ends the deskewed state
+     - ``lane_map_x2``, one set three SKP words longer on rx lane 2 and the
+       next on rx lane 3, two lone exits, with ``LINK_STATUS`` required to
+       show the pair deskewed throughout (Deskew now states this bound)
+     - caught
+   * - 97
+     - connector deskew, ``quiet1 >= CLEAR_QUIET`` stuck at 0, so range
+       errors of rx lane 2's candidates are lost
+     - ``lane_map_x2``, rx lane 3 40 cycles out of range for six sets,
+       ``ERRORS2`` to count two range errors a set. The RTL counted 12 over 6
+       sets, a copy with the fault 6
+     - caught
+   * - 108 (106)
+     - host coordinator, ``track[0].idle[2]`` inverted
+     - none. The count still reaches 32 and 72, only through other values,
+       so the start of steering moves by a few cycles at most
+     - survives
+   * - 110 (108)
+     - connector coordinator, bit 4 of ``track[0].held`` stuck at 0
+     - none. The count would need 16 markers in a line, where the deskew
+       range and the set spacing allow at most 3
+     - survives
+   * - 106 (105)
+     - 5 GT/s comma search of lane 3, ``position < new_bits`` stuck at 1
+     - none. Positions 0 to 15 are below the 16 new bits of every 5 GT/s
+       period, and a period with fewer valid bytes only finds the K28.5 of
+       the next period one cycle early, at the same place
+     - survives
+   * - 6
+     - lane 1, bit 8 of the lone SKP word (a one-symbol word) set
+     - none. The byte lies above the word's count, which the encoder, the
+       buffer's SKP decode and the marker compare all leave out
+     - survives
+   * - 18
+     - lane 2 receive capture, a byte above the count reads 8'h20 instead of 0
+     - none. The aligner takes only the counted bytes into its history, its
+       lock search and its comma search
+     - survives
+   * - 102
+     - elastic buffer of lane 3, two-word read with one word written
+     - none. A 10 GT/s deletion must meet a buffer that holds only the SKP
+       word behind the marker, which needs a stream that stops right after
+       a commanded set. No run was written for it
+     - survives
+   * - 25 (release 1.1)
+     - connector coordinator, lone marks of rx lane 2 kept across its
+       restart
+     - not in release 1.2's draw. Deskew now states the bound that the
+       design meets (deskewed within 500 ns, 230.4 ns and three SKP intervals
+       of the release, 1.2 to 1.5 us against 2.3 us in the runs), and
+       ``lane_resets_x2`` and ``pair_restart`` check it. It was seen to fail
+       only with the bound cut to one interval in a copy of the testbench
+     - bound checked
+
+With those checks the top passes both bars on release 1.2's RTL, all at
+exactly its bar. The release 1.2 draw has two new survivors in the deskew's
+drain logic: 9
+(``marked`` of address 27 in the host pair's line 0, used only where both
+lines restart at the load) and 23 (bit 10 of the host line 0's unit mask).
+``load_stream`` does not catch either (mutant bench of ``build/so_m3``), and
+no run was written for them.
+
+Not run
+~~~~~~~
+
+* Coverage, gate-level runs and the lane configuration's checks of the new
+  testbench. The lane's bench check was started and stopped when the drain
+  runs were added.
+* A Verilator run of the final testbench on release 1.1's RTL. Release 1.1's
+  results above come from the simulator, except the ``build/so_b1`` line.
