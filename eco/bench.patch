@@ -1,12 +1,187 @@
-Release 1.1's testbench change: the AXI4-Lite driver starts an access strictly after its call, the skew run's long
-receive reset is released off lane 2's sampling edge, one run for each traced fault (joint_flush, load_stream,
-relearn_fill), runs for the design review's cases (return_fill, fill_gap, lane_resets_x2) and runs for the top's
-surviving mutants (pair_restart, lane_map_x2).
+Release 1.2's testbench change, on top of release 1.1's (the AXI4-Lite driver starts an access strictly after its
+call, the skew run's long receive reset is released off lane 2's sampling edge, the runs joint_flush, load_stream,
+relearn_fill, return_fill, fill_gap, lane_resets_x2, pair_restart and lane_map_x2): the short_resets run for the
+third known limitation, a check that CTRL.x2 changes only while the tracker is disabled, DESKEW checked through
+the drain after a load (the difference of the two delays, neither growing, the later lane at 0 within the drain's
+bound), load_stream's running lane unchanged at the load and drained afterwards, two loads in the deskew run that
+leave both delays about 16 cycles above the skew to drain, joint_flush's deferred sets
+judged only where both lanes carried them, ordered sets with SKP symbols in their bodies in the ppm runs, rx lane
+1 as the earlier lane of the host pair in ppm_x2, the pair's return to the deskewed state within its bound after a
+short receive reset, and in lane_map_x2 two lone marker exits that must leave the connector pair deskewed and
+range errors counted with the pair out of range.
 
 diff -ruN a/tb/rtmr_tb.sv b/tb/rtmr_tb.sv
 --- a/tb/rtmr_tb.sv
 +++ b/tb/rtmr_tb.sv
-@@ -825,6 +825,9 @@
+@@ -248,13 +248,31 @@
+         return RESTART_NS + PAIRING_INTERVAL_NS + 7.0 * skp_interval_ns();
+     endfunction
+ 
+-    // registers
++    // registers. CTRL.x2 may change only while the tracker is disabled, which the bench knows from
++    // a reset, or from a state read after a write that cleared CTRL.enable
++    logic [31:0] ctrl_written = '0;
++    bit          tracker_disabled = 1;
++
++    always @(negedge tx_rst_n) begin
++        ctrl_written = '0;
++        tracker_disabled = 1;
++    end
++
+     task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
+                              input logic [3:0] strobe = 4'hF, input logic [1:0] expected = RESP_OKAY);
+         logic [1:0] response;
++        if (address == ADDR_CTRL && strobe[0] && data[CTRL_X2] != ctrl_written[CTRL_X2] &&
++            (!tracker_disabled || ctrl_written[CTRL_ENABLE]))
++            fail($sformatf("CTRL.x2 written from %b to %b while the tracker is not known to be disabled",
++                           ctrl_written[CTRL_X2], data[CTRL_X2]));
+         u_axi.write(address, data, strobe, response);
+         if (!u_axi.aborted && response !== expected)
+             fail($sformatf("write %03h: response %b, expected %b", address, response, expected));
++        if (!u_axi.aborted && address == ADDR_CTRL && strobe[0] && response === RESP_OKAY) begin
++            ctrl_written[7:0] = data[7:0];
++            if (data[CTRL_ENABLE])
++                tracker_disabled = 0;
++        end
+     endtask
+ 
+     task automatic reg_read(input logic [11:0] address, output logic [31:0] data,
+@@ -279,6 +297,8 @@
+         logic [31:0] data;
+         reg_read(ADDR_LINK_STATUS, data);
+         state = int'(data[2:0]);
++        if (state == STATE_DISABLED && !ctrl_written[CTRL_ENABLE])
++            tracker_disabled = 1;
+     endtask
+ 
+     task automatic wait_state(input int target, input real timeout_ns, input string context_name);
+@@ -764,29 +784,110 @@
+         end
+     endtask
+ 
+-    // the delay d of the earlier lane is the skew at the pins, give or take the difference in
+-    // elastic wait between the lanes, which FILL gives in words
+-    task automatic check_deskew(input int lane, input real skew_cycles);
++    // SKP sets that lane l has sent since a source index, deferred sets included
++    function automatic int sets_since(input int l, input longint first);
++        longint period;
++        int     per_period;
++        period = link_rate_10g ? skp_blocks[l] : skp_symbols[l];
++        per_period = (link_rate_10g ? skp_gap_blocks[l] : skp_gap[l]) != 0 ? 2 : 1;
++        return int'((src_index[l] / period - first / period) * per_period);
++    endfunction
++
++    // SKP deletions of their own that each lane of a pair has counted
++    task automatic own_deletions(input int pair, output int deleted [2]);
++        logic [31:0] data;
++        for (int l = 0; l < 2; l++) begin
++            reg_read(ADDR_SKP + 12'(4 * (2 * pair + l)), data);
++            deleted[l] = int'(data[31:16]);
++        end
++    endtask
++
++    // 10 GT/s blocks with n = 1 that lane l has sent since a block index, which offer no unit
++    function automatic int short_blocks_since(input int l, input longint first);
++        int count;
++        count = 0;
++        if (!link_rate_10g)
++            return 0;
++        for (longint b = first; b <= src_index[l]; b++)
++            if (h10_index[l][int'(b % H10)] == b && h10_kind[l][int'(b % H10)] == KIND_SKP && h10_n[l][int'(b % H10)] == 1)
++                count++;
++        return count;
++    endfunction
++
++    // The delay common to both lanes of a pair drains one cycle a step, both lanes at the same
++    // set, until the smaller delay is 0. A drain of m steps starts at the third set after the load
++    // and takes m sets at 10 GT/s and m - ceil(m/5) at 5 GT/s, leaving out sets on which a lane
++    // deleted a SKP unit of its own. Meanwhile the difference of the two delays is the skew, give
++    // or take one while the lanes take a step up to two cycles apart, and neither delay grows.
++    // The skew is known give or take the difference in elastic wait, which FILL gives in words
++    task automatic check_deskew(input int lane, input real skew_cycles, input string reason = "");
+         logic [31:0] fill;
+         logic [31:0] data;
+         int          delay;
++        int          later;
++        int          first_delays [2];
++        int          previous [2];
+         int          partner;
++        int          steps;
++        int          allowed;
++        int          deleted_before [2];
++        int          deleted [2];
++        int          blocked;
++        longint      first_index;
+         real         word_cycles;
+         real         margin;
++        bit          reported;
+         partner = lane ^ 1;
+         word_cycles = real'(src_word_bits[lane]) / real'(src_words[lane]) / credit_per_cycle(link_rate_10g);
+-        reg_read(ADDR_FILL, fill);
+-        reg_read(ADDR_DESKEW, data);
+-        delay = int'(data[8 * lane +: 5]);
+-        margin = (real'(fill[8 * partner +: 5]) - real'(fill[8 * lane +: 5])) * word_cycles;
+-        if (margin < 0.0)
+-            margin = -margin;
+-        if (delay < skew_cycles - 3.0 - margin || delay > skew_cycles + 3.0 + margin)
+-            fail($sformatf("DESKEW lane %0d delay %0d, expected %0.1f within %0.1f cycles (FILL %08h)", lane,
+-                           delay, skew_cycles, 3.0 + margin, fill));
+-        if (data[8 * partner +: 5] != 0)
+-            fail($sformatf("DESKEW lane %0d delay %0d, expected 0 on the later lane", partner, data[8 * partner +: 5]));
+-        note($sformatf("DESKEW %08h, FILL %08h, lane %0d skew %0.1f cycles", data, fill, lane, skew_cycles));
++        own_deletions(lane / 2, deleted_before);
++        first_index = src_index[lane];
++        reported = 0;
++        for (int k = 0; ; k++) begin
++            reg_read(ADDR_FILL, fill);
++            reg_read(ADDR_DESKEW, data);
++            delay = int'(data[8 * lane +: 5]);
++            later = int'(data[8 * partner +: 5]);
++            margin = (real'(fill[8 * partner +: 5]) - real'(fill[8 * lane +: 5])) * word_cycles;
++            if (margin < 0.0)
++                margin = -margin;
++            if (k == 0) begin
++                first_delays = '{delay, later};
++                previous = first_delays;
++                steps = delay < later ? delay : later;
++                if (steps != 0)
++                    note($sformatf("%sDESKEW %08h: %0d steps to drain", reason, data, steps));
++            end
++            if (!reported && (delay - later < skew_cycles - 4.0 - margin || delay - later > skew_cycles + 4.0 + margin)) begin
++                fail($sformatf("%sDESKEW lanes %0d and %0d at %0d and %0d cycles, expected %0.1f apart within %0.1f cycles (FILL %08h)",
++                               reason, lane, partner, delay, later, skew_cycles, 4.0 + margin, fill));
++                reported = 1;
++            end
++            if (!reported && (delay > previous[0] || later > previous[1])) begin
++                fail($sformatf("%sDESKEW %08h: a delay of lanes %0d and %0d grew while the pair drained (%0d and %0d before)",
++                               reason, data, lane, partner, previous[0], previous[1]));
++                reported = 1;
++            end
++            previous = '{delay, later};
++            if (delay == 0 || later == 0 || stop_request)
++                break;
++            // the lanes delete their own units jointly while the pair is deskewed
++            own_deletions(lane / 2, deleted);
++            blocked = deleted[0] - deleted_before[0] > deleted[1] - deleted_before[1] ?
++                      deleted[0] - deleted_before[0] : deleted[1] - deleted_before[1];
++            allowed = 3 + (link_rate_10g ? steps : steps - (steps + 4) / 5) + blocked +
++                      short_blocks_since(lane, first_index);
++            if (sets_since(lane, first_index) > allowed) begin
++                fail($sformatf("%sDESKEW %08h: lanes %0d and %0d still at %0d and %0d cycles %0d SKP sets after %0d and %0d, drain bound %0d sets",
++                               reason, data, lane, partner, delay, later, sets_since(lane, first_index), first_delays[0],
++                               first_delays[1], allowed));
++                break;
++            end
++            #(20.0);
++        end
++        if (!reported && (delay - later < skew_cycles - 3.0 - margin || delay - later > skew_cycles + 3.0 + margin))
++            fail($sformatf("%sDESKEW lane %0d delay %0d after the drain, expected %0.1f within %0.1f cycles (FILL %08h)",
++                           reason, lane, delay, skew_cycles, 3.0 + margin, fill));
++        note($sformatf("%sDESKEW %08h, FILL %08h, lane %0d skew %0.1f cycles", reason, data, fill, lane, skew_cycles));
+     endtask
+ 
+     // tests
+@@ -825,6 +926,9 @@
              "ppm_x1":         test_ppm(0);
              "ppm_x2":         test_ppm(1);
              "skew":           test_skew();
@@ -16,7 +191,7 @@ diff -ruN a/tb/rtmr_tb.sv b/tb/rtmr_tb.sv
              "resets":         test_resets();
              "u3":             test_low_power();
              "deskew":         test_deskew();
-@@ -833,6 +836,11 @@
+@@ -833,6 +937,12 @@
              "warm_reset":     test_warm_reset();
              "polling_glitch": test_polling_glitch();
              "elastic_counts": test_elastic_counts();
@@ -25,6 +200,7 @@ diff -ruN a/tb/rtmr_tb.sv b/tb/rtmr_tb.sv
 +            "pair_restart":   test_pair_restart();
 +            "lane_map_x2":    test_lane_map_x2();
 +            "lane_resets_x2": test_lane_resets_x2();
++            "short_resets":   test_short_resets();
              default:          fail($sformatf("unknown test %s", name));
          endcase
      endtask
@@ -77,15 +253,29 @@ diff -ruN a/tb/rtmr_tb_axi.sv b/tb/rtmr_tb_axi.sv
      endtask
  
      task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+diff -ruN a/tb/rtmr_tb_pkg.sv b/tb/rtmr_tb_pkg.sv
+--- a/tb/rtmr_tb_pkg.sv
++++ b/tb/rtmr_tb_pkg.sv
+@@ -77,6 +77,9 @@
+     longint      src_word_bits[4] = '{0, 0, 0, 0};
+     longint      src_index    [4] = '{0, 0, 0, 0};
+     bit          src_alternating[4] = '{0, 0, 0, 0};
++    bit          src_com_skp  [4] = '{0, 0, 0, 0};
++    // one SKP block of a lane, at this block index, carries three SKP words more
++    longint      src_longer_set[4] = '{-1, -1, -1, -1};
+ 
+     // schedules, shared by the two lanes of a pair
+     int          skp_blocks   [4] = '{40, 40, 40, 40};
 diff -ruN a/tb/rtmr_tb_review.svh b/tb/rtmr_tb_review.svh
 --- a/tb/rtmr_tb_review.svh
 +++ b/tb/rtmr_tb_review.svh
-@@ -0,0 +1,251 @@
+@@ -0,0 +1,302 @@
 +    // A returning lane starts at half fill and its partner stands at most 5 words away, which is
 +    // what the deskew range across a receive reset assumes. So in x2 every fill of a running or
 +    // refilled lane must stay within 5 words of half fill
 +    bit  fill_live [4] = '{0, 0, 0, 0};
 +    bit  fill_band_on = 1;
++    real fill_spacing_ns = 200.0;
 +    int  fill_lowest [4];
 +    int  fill_highest [4];
 +
@@ -131,7 +321,7 @@ diff -ruN a/tb/rtmr_tb_review.svh b/tb/rtmr_tb_review.svh
 +                    fail($sformatf("%s: FILL %08h, rx lanes %0d and %0d differ by %0d words, bound %0d", reason, data,
 +                                   2 * pair, 2 * pair + 1, difference, pair_fill_bound[pair]));
 +            end
-+            #(200.0);
++            #(fill_spacing_ns);
 +        end
 +    endtask
 +
@@ -264,14 +454,33 @@ diff -ruN a/tb/rtmr_tb_review.svh b/tb/rtmr_tb_review.svh
 +                           reason, data, lane));
 +    endtask
 +
++    // At the nominal SKP interval a pair whose lane returns from a short receive reset is deskewed
++    // again within the restart allowance, the pairing interval and three SKP intervals
++    task automatic expect_pair_deskewed(input int lane, input real released, input string reason);
++        logic [31:0] data;
++        real         deadline;
++        deadline = released + RESTART_NS + PAIRING_INTERVAL_NS + 3.0 * skp_interval_ns();
++        reg_read(ADDR_LINK_STATUS, data);
++        while (!data[5 + lane / 2] && $realtime < deadline && !stop_request)
++            reg_read(ADDR_LINK_STATUS, data);
++        if (!data[5 + lane / 2])
++            fail($sformatf("%s: LINK_STATUS %08h, the pair of rx lane %0d not deskewed %0.1f ns after the release",
++                           reason, data, lane, $realtime - released));
++        else
++            note($sformatf("%s: pair deskewed %0.1f ns after the release", reason, $realtime - released));
++    endtask
++
 +    task automatic short_receive_reset(input int lane, input string reason);
++        real released;
 +        @(posedge rx_clk[lane]);
 +        rx_rst_n[lane] = 1'b0;
 +        pair_fill_bound[lane / 2] = FILL_BOUND_RETURNED;
 +        open_windows_from(pair_of(lane), reason);
 +        #(rx_reset_ns(lane));
 +        rx_rst_n[lane] = 1'b1;
++        released = $realtime;
 +        expect_pair_measuring(lane, reason);
++        expect_pair_deskewed(lane, released, reason);
 +        wait_windows(reason);
 +    endtask
 +
@@ -326,12 +535,69 @@ diff -ruN a/tb/rtmr_tb_review.svh b/tb/rtmr_tb_review.svh
 +    task automatic test_lane_map_x2();
 +        set_offsets(2000.0, -2000.0);
 +        set_schedule(40, 340, 0, 96);
++        for (int l = 0; l < 4; l++)
++            skp_n_random[l] = 0;
 +        start_run();
 +        link_up(1, 0, 1, 1, 1, 1, 32'h00000FB1);
 +        run_for(4.0 * skp_interval_ns());
 +        check_link_status(STATE_U0);
 +        check_parity_counters();
++        lone_exits();
++        range_errors();
 +    endtask
++
++    // At 5 GT/s short receive resets about 15 us apart took the running lane over the band, where
++    // it stayed. FILL is read back to back here, one access after the other
++    task automatic test_short_resets();
++        int lead;
++        set_offsets(5600.0, -5600.0);
++        set_schedule(40, 340, 0, 96);
++        lead = int'(3.0 * credit_per_cycle(0));
++        src_lead_bits = '{0, lead, lead, 0};
++        start_run();
++        link_up(1, 0, 0, 1, 1);
++        clear_fill_extremes();
++        fill_live = '{1, 1, 1, 1};
++        fill_spacing_ns = 0.0;
++        watch_fills(2.0 * skp_interval_ns(), "5 GT/s before the short resets");
++        for (int r = 1; r <= plusarg_int("short_resets", 3) && !stop_request; r++) begin
++            real   start;
++            string where;
++            start = $realtime;
++            where = $sformatf("5 GT/s, short receive reset %0d of rx lanes 1 and 2", r);
++            paired_receive_reset(4'b0110, 300.0, where);
++            watch_fills(start + 15000.0 - $realtime, where);
++        end
++        fill_spacing_ns = 200.0;
++        report_fill_extremes("5 GT/s, short receive resets 15 us apart");
++        check_parity_counters();
++    endtask
+diff -ruN a/tb/rtmr_tb_source.sv b/tb/rtmr_tb_source.sv
+--- a/tb/rtmr_tb_source.sv
++++ b/tb/rtmr_tb_source.sv
+@@ -95,6 +95,8 @@
+         // blocks at both ends of the range, where an insertion or a deletion must lapse
+         if (skp_n_edges[LANE])
+             skp_n = (index / skp_blocks[LANE]) % 3 == 2 ? 1 : SKP_N_MAX;
++        if (index == src_longer_set[LANE])
++            skp_n += 3;
+         payload = '0;
+         bits = '0;
+ 
+@@ -203,6 +205,13 @@
+             k = 1;
+         end else if (kind == KIND_COM_BODY) begin
+             value = com_index[8 * (index - com_index - 1) +: 8];
++            // every second ordered set may carry two SKP symbols in its body, which stay in the
++            // set's word and never count as a SKP set
++            if (src_com_skp[LANE] && com_index % (2 * com_symbols[LANE]) >= com_symbols[LANE] &&
++                index - com_index < 3) begin
++                value = K_SKP;
++                k = 1;
++            end
+         end else if (kind == KIND_SKP || kind == KIND_SKP_2ND) begin
+             value = K_SKP;
+             k = 1;
 diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
 --- a/tb/rtmr_tb_tests.svh
 +++ b/tb/rtmr_tb_tests.svh
@@ -341,7 +607,42 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
      // run for a time, cut short once the run has failed
      task automatic run_for(input real length_ns);
          real stop;
-@@ -506,7 +508,10 @@
+@@ -15,6 +17,15 @@
+         return default_ns;
+     endfunction
+ 
++    function automatic int plusarg_int(input string name, input int default_value);
++        int value;
++        string format;
++        format = {name, "=%d"};
++        if ($value$plusargs(format, value))
++            return value;
++        return default_value;
++    endfunction
++
+     task automatic set_offsets(input real host_ppm, input real connector_ppm);
+         for (int l = 0; l < 4; l++) begin
+             real ppm;
+@@ -311,8 +322,9 @@
+         set_offsets(5600.0, -5600.0);
+         set_schedule(40, 340, 0, 96);
+         if (x2) begin
+-            src_lead_bits = '{0, 40, 60, 0};
++            src_lead_bits = '{400, 0, 60, 0};
+         end
++        src_com_skp = '{1, 1, 1, 1};
+         start_run();
+         link_up(x2, !x2, 0, 1, 1);
+         clear_observations();
+@@ -328,6 +340,7 @@
+         check_skp_counter(x2 ? 2 : 3, 2);
+         check_parity_counters();
+         check_link_status(STATE_U0);
++        src_com_skp = '{0, 0, 0, 0};
+         if (x2)
+             return;
+ 
+@@ -506,7 +519,10 @@
              end
              #(200.0);
          end
@@ -352,7 +653,7 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
          rx_rst_n[1] = 1'b1;
          rx_rst_n[2] = 1'b1;
          reg_expect(ADDR_ID, ID_VALUE);
-@@ -557,6 +562,182 @@
+@@ -557,6 +573,205 @@
              skp_gap_blocks[l] = 0;
      endtask
  
@@ -394,7 +695,8 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
 +
 +    // A lone command is decided 32 cycles after the lane's last marker and names its next set,
 +    // so a set 18 symbols (11.25 cycles) behind a set that the lane carried can only take a SKP
-+    // action from a joint command, which the partner must take as well
++    // action from a joint command, which the partner must take as well. A set that the partner
++    // did not carry may hold a joint command that the reset flushed from the partner's queue
 +    task automatic check_deferred_sets(input int running, input longint first_key, input longint last_key,
 +                                       input string reason);
 +        int running_tx;
@@ -411,9 +713,9 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
 +                continue;
 +            if (set_key[running_tx][leading] != key - SET_GAP_SYMBOLS || set_length[running_tx][leading] != 1)
 +                continue;
-+            if (set_key[partner_tx][slot] == key && set_length[partner_tx][slot] == set_length[running_tx][slot])
++            if (set_key[partner_tx][slot] != key || set_length[partner_tx][slot] == set_length[running_tx][slot])
 +                continue;
-+            fail($sformatf("%s: rx lane %0d took a SKP %s alone on set %0d, 18 symbols behind a set that it carried, which only a joint command reaches",
++            fail($sformatf("%s: rx lane %0d took a SKP %s alone on set %0d, 18 symbols behind a set that both lanes carried, which only a joint command reaches",
 +                           reason, running, set_length[running_tx][slot] == 0 ? "deletion" : "insertion", key));
 +        end
 +    endtask
@@ -441,16 +743,21 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
 +        end
 +    endtask
 +
-+    // the running lane's stream while its partner returns and the pair loads new delays
++    // The running lane's stream while its partner returns and the pair loads. The running lane
++    // keeps its delay at the load and loses it afterwards only to the drain, and at least one
++    // trial must leave the pair a delay to drain
 +    task automatic test_load_stream();
-+        int changed;
-+        changed = 0;
++        int drained;
++        drained = 0;
 +        close_sets_setup();
 +        foreach (trial_reset_phases[t]) begin
 +            string       reason;
 +            logic [31:0] deskew_before;
-+            logic [31:0] deskew_after;
++            logic [31:0] deskew_loaded;
++            logic [31:0] status;
 +            int          failures;
++            bit          measured;
++            real         deadline;
 +            close_sets_trial(t, trial_reset_phases[t]);
 +            reason = $sformatf("rx_rst_n1 at symbol %0d of the SKP interval", trial_reset_phases[t]);
 +            failures = fail_count;
@@ -464,21 +771,38 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
 +            open_window(tx_lane_of(1), recovery_ns(), reason);
 +            #(rx_reset_ns(1));
 +            rx_rst_n[1] = 1'b1;
-+            wait_windows(reason);
 +
-+            reg_read(ADDR_DESKEW, deskew_after);
-+            if (deskew_after[4:0] != deskew_before[4:0])
-+                changed++;
-+            note($sformatf("%s: DESKEW %08h before, %08h after", reason, deskew_before, deskew_after));
++            // DESKEW up to the load, which LINK_STATUS shows as the pair deskewed again
++            measured = 0;
++            deadline = $realtime + recovery_ns();
++            forever begin
++                reg_read(ADDR_LINK_STATUS, status);
++                reg_read(ADDR_DESKEW, deskew_loaded);
++                if (deskew_loaded[4:0] != deskew_before[4:0]) begin
++                    fail($sformatf("%s: running rx lane 0 changed from %0d to %0d cycles at the load (DESKEW %08h)",
++                                   reason, deskew_before[4:0], deskew_loaded[4:0], deskew_loaded));
++                    break;
++                end
++                if (!status[5])
++                    measured = 1;
++                if ((measured && status[5]) || $realtime > deadline || stop_request)
++                    break;
++                #(20.0);
++            end
++            note($sformatf("%s: DESKEW %08h before, %08h at the load", reason, deskew_before, deskew_loaded));
++            if (deskew_loaded[4:0] != 0 && deskew_loaded[12:8] != 0)
++                drained++;
++            check_deskew(0, RESET_SKEW_CYCLES_5G, {reason, ": "});
++            wait_windows(reason);
 +            if (fail_count != failures) begin
-+                fail($sformatf("%s: the stream of running rx lane 0 broke when the pair loaded delay %0d over %0d",
-+                               reason, deskew_after[4:0], deskew_before[4:0]));
++                fail($sformatf("%s: the stream of running rx lane 0 broke or its delay left the rule when the pair loaded delay %0d with %0d",
++                               reason, deskew_loaded[12:8], deskew_loaded[4:0]));
 +                return;
 +            end
 +            run_for(4.0 * skp_interval_ns());
 +        end
-+        if (changed == 0)
-+            fail("no trial changed the running lane's delay at the load");
++        if (drained == 0)
++            fail("no trial left the pair a delay to drain after the load");
 +    endtask
 +
 +    // The running lanes' fills while their pairs return from short receive resets, pair again
@@ -535,7 +859,7 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
      // each reset alone, repeated resets across the buffer's reset handshake, and all together
      task automatic test_resets();
          bit   rate_10g;
-@@ -598,7 +779,7 @@
+@@ -598,7 +813,7 @@
              fork
                  u_axi.write(ADDR_LANE_MAP, 32'h00000321, 4'hF, response);
                  begin
@@ -544,3 +868,144 @@ diff -ruN a/tb/rtmr_tb_tests.svh b/tb/rtmr_tb_tests.svh
                      #(random_fraction() * div2_ns());
                      tx_rst_n = 1'b0;
                      stop_traffic();
+@@ -731,6 +946,98 @@
+         check_parity_counters();
+     endtask
+ 
++    // The connector pair is put 40 cycles further apart, out of range, so that it measures again
++    // and finds no partner. Every candidate of either lane then counts a range error, two a set,
++    // until rx lane 2 takes the same 40 cycles and the pair pairs again
++    task automatic range_errors();
++        logic [31:0] data;
++        longint      first;
++        int          sets;
++        int          counted;
++        real         deadline;
++        src_slip[3] = 40 * 32;
++        for (int j = 0; j < 4; j++)
++            if (snk_active[j] && snk_source[j] >= 2)
++                open_window(j, 30.0 * skp_interval_ns(), "the connector pair out of range");
++        deadline = $realtime + 10.0 * skp_interval_ns();
++        reg_read(ADDR_LINK_STATUS, data);
++        while (data[6] && $realtime < deadline && !stop_request) begin
++            #(20.0);
++            reg_read(ADDR_LINK_STATUS, data);
++        end
++        if (data[6])
++            fail($sformatf("LINK_STATUS %08h still shows the connector pair deskewed 40 cycles out of range", data));
++        // rx lane 3 relocks after the slip, so counting starts three sets later. Sets are counted
++        // at rx lane 2's source, in 10 GT/s blocks
++        first = src_index[2] / skp_blocks[2];
++        while (src_index[2] / skp_blocks[2] < first + 3 && !stop_request)
++            #(20.0);
++        reg_write(ADDR_ERRORS + 12'h8, 32'h0);
++        first = src_index[2] / skp_blocks[2];
++        while (src_index[2] / skp_blocks[2] < first + 6 && !stop_request)
++            #(20.0);
++        reg_read(ADDR_ERRORS + 12'h8, data);
++        sets = int'(src_index[2] / skp_blocks[2] - first);
++        counted = int'(data[31:24]);
++        note($sformatf("connector pair out of range: %0d range errors over %0d SKP sets", counted, sets));
++        if (counted < 2 * sets - 2 || counted > 2 * sets + 2)
++            fail($sformatf("ERRORS2 counts %0d range errors over %0d SKP sets with the connector pair out of range, expected two a set",
++                           counted, sets));
++        src_slip[2] = 40 * 32;
++        wait_windows("the connector pair back in range");
++    endtask
++
++    // One SKP set of rx lane 2 and the next one of rx lane 3 carry three SKP words more, so the
++    // markers of the set between leave the delay lines three cycles apart, one lone exit on
++    // each lane, and the skew is then as before. Fewer than four lone exits must leave the
++    // connector pair deskewed
++    task automatic lone_exits();
++        longint      set;
++        longint      last;
++        logic [31:0] data;
++        bit          dropped;
++        set = ((src_index[2] > src_index[3] ? src_index[2] : src_index[3]) / skp_blocks[2] + 2) * skp_blocks[2];
++        src_longer_set[2] = set;
++        src_longer_set[3] = set + skp_blocks[3];
++        for (int j = 0; j < 4; j++)
++            if (snk_active[j] && snk_source[j] >= 2)
++                open_window(j, recovery_ns() + 3.0 * skp_interval_ns(), "two lone marker exits in the connector pair");
++        last = set + 3 * skp_blocks[2];
++        dropped = 0;
++        while ((src_index[2] < last || src_index[3] < last) && !stop_request) begin
++            reg_read(ADDR_LINK_STATUS, data);
++            if (!data[6] && !dropped) begin
++                fail($sformatf("LINK_STATUS %08h: the connector pair left the deskewed state after two lone marker exits",
++                               data));
++                dropped = 1;
++            end
++        end
++        src_longer_set = '{-1, -1, -1, -1};
++        wait_windows("two lone marker exits in the connector pair");
++    endtask
++
++    // Rx lane 1 moves 16 cycles later, so that rx lane 0 carries the skew and 16 cycles more, and
++    // it then returns from a receive reset at its old place. The pair loads with both delays about
++    // 16 cycles above the skew and drains them while both streams run
++    task automatic drain_trial(input int trial, input real skew_cycles);
++        string reason;
++        reason = $sformatf("rx lane 1 back 16 cycles earlier from a receive reset, trial %0d", trial);
++        src_slip[1] = 16 * 32;
++        open_windows_from(4'b0011, "rx lane 1 16 cycles later");
++        wait_windows("rx lane 1 16 cycles later");
++        check_deskew(0, skew_cycles + 16.0);
++        @(posedge rx_clk[1]);
++        #(0.5 * rx_period_ns[1]);
++        rx_rst_n[1] = 1'b0;
++        pair_fill_bound[0] = FILL_BOUND_RETURNED;
++        open_windows_from(4'b0011, reason);
++        src_slip[1] = -16 * 32;
++        #(rx_reset_ns(1));
++        rx_rst_n[1] = 1'b1;
++        wait_windows(reason);
++        check_deskew(0, skew_cycles, {reason, ": "});
++    endtask
++
+     // deskew with delay changes and a receive reset in x2 traffic
+     task automatic test_deskew();
+         set_offsets(2000.0, -2000.0);
+@@ -761,6 +1068,8 @@
+         receive_reset(0, 0.5);
+         wait_windows("rx_rst_n0 in x2");
+         check_deskew(0, (96.0 + 157.0) / 32.0);
++        for (int t = 0; t < 2; t++)
++            drain_trial(t, (96.0 + 157.0) / 32.0);
+         check_parity_counters();
+ 
+         // the same at 5 GT/s, 16 raw bits in every cycle
+@@ -970,9 +1279,10 @@
+     endtask
+ 
+     // CTRL.allow_10g with partners that choose their rate from the LBPM that reaches them
++    // CTRL.x2 stays as it is until the tracker is disabled
+     task automatic disable_link(input string reason);
+         stop_traffic();
+-        reg_write(ADDR_CTRL, 32'h0);
++        reg_write(ADDR_CTRL, 32'(link_x2 << CTRL_X2));
+         wait_state(STATE_DISABLED, 2000.0, reason);
+         #(100.0);
+         expect_tx_idle = 1;
+@@ -995,11 +1305,19 @@
+         run_for(2000.0);
+         check_link_status(STATE_U0);
+ 
+-        // allow_10g set, x1 flipped, a connector partner that offers 5 GT/s only
++        // allow_10g set, x1 flipped, a connector partner that offers 5 GT/s only. CTRL.x2 is
++        // cleared in the write that sets CTRL.enable
+         disable_link("CTRL.enable cleared for a 5 GT/s partner");
+         link_up(0, 1, 1, 1, 0);
+         run_for(2000.0);
+         check_link_status(STATE_U0);
++
++        // back to x2, with CTRL.x2 set in a write of its own while the tracker is disabled
++        disable_link("CTRL.enable cleared for the return to x2");
++        reg_write(ADDR_CTRL, 32'(1 << CTRL_X2));
++        link_up(1, 0, 1, 1, 1);
++        run_for(2000.0);
++        check_link_status(STATE_U0);
+         check_parity_counters();
+     endtask
+ 
