@@ -711,7 +711,7 @@ if {[llength $eco::new_cells] > $::env(ECO_SPREAD_CELLS)} {
             $inst setPlacementStatus LOCKED
         }
     }
-    global_placement -incremental -skip_io -routability_driven -density $::env(PLACE_DENSITY)
+    global_placement -incremental -skip_io -routability_driven -timing_driven -density $::env(PLACE_DENSITY)
     dict for {inst status} $statuses {
         $inst setPlacementStatus $status
     }
@@ -835,13 +835,12 @@ set figures [eco::timing]
 utl::info FLW 988 "after routing, setup and hold by corner ($::env(CORNERS)): $figures, [eco::limit_violations] slew and capacitance violations"
 
 # Repair on extracted wires, slew and capacitance first, with only new and
-# resized cells placed again, where a limit or a slack is missed. Once
-# repaired, a second round follows while setup is short of the margin. A
-# third round was seen to lose what the second had gained on a design that
-# met setup, so it runs only while a slack is still negative.
+# resized cells placed again, while a limit or a slack is missed. A round
+# after one that met setup was seen to lose what it had gained, so rounds go
+# on only while a slack is negative, up to five: the drain patch needed four.
 set margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set rounds 0
-while {$rounds < 3 && ([tcl::mathfunc::min {*}$figures] < 0 || [eco::limit_violations] > 0
+while {$rounds < 5 && ([tcl::mathfunc::min {*}$figures] < 0 || [eco::limit_violations] > 0
         || ($rounds == 1 && [lindex $figures 0] < $margin))} {
     incr rounds
     set repair_before [eco::state $block]
@@ -900,8 +899,9 @@ proc eco::endpoint_path {pin} {
 
 # Paths of the start that lost more than the noise of extraction and now
 # lie below the restore margin get their cells sized up, one cell at a time
-# and only where the path gains, up to their slack at the start or the
-# margin. The new wires' coupling took the path from u_clkgen.div_reset_reg
+# and only where the path gains, toward their slack at the start, and so do
+# the paths that still miss setup after repair, the start's cells on them
+# included. The new wires' coupling took the path from u_clkgen.div_reset_reg
 # into u_lane0/txq_valid from +62.0 to +43.4 ps in a trial, and to -8.0 ps in
 # flat timing of both levels, where paths into the lanes read up to about
 # 50 ps worse than with the lane's view. The router's own repair works on
@@ -917,25 +917,25 @@ foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 10
     set pin [get_property $path endpoint]
     set endpoint [get_full_name $pin]
     set owner [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]
-    if {$owner eq "" || [dict exists $eco::redriven $owner] || ![dict exists $start_slacks $endpoint]
-            || [get_property $path slack] > [dict get $start_slacks $endpoint] - $noise} {
-        continue
-    }
+    set slack [get_property $path slack]
     set inst [$block findInst [string map {[ \\[ ] \\]} $owner]]
-    if {$inst ne "NULL" && [dict exists $new_cell $inst]} {
+    if {$owner ne "" && ![dict exists $eco::redriven $owner] && [dict exists $start_slacks $endpoint]
+            && $slack <= [dict get $start_slacks $endpoint] - $noise && !($inst ne "NULL" && [dict exists $new_cell $inst])} {
+        set goal [expr {[dict get $start_slacks $endpoint] - $noise}]
+    } elseif {$slack < 0} {
+        set goal 0
+    } else {
         continue
     }
     incr restored
     lappend restore_pins $pin
-    set goal [expr {[dict get $start_slacks $endpoint] - $noise}]
-    set slack [get_property $path slack]
     for {set pass 0} {$pass < 3 && $slack < $goal} {incr pass} {
         set gained 0
         set tried {}
         foreach point [get_property [eco::endpoint_path $pin] points] {
             set name [get_full_name [get_property $point pin]]
             set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {[string last / $name] - 1}]]]]
-            if {$inst eq "NULL" || [dict exists $tried $inst] || [dict exists $new_cell $inst]
+            if {$inst eq "NULL" || [dict exists $tried $inst]
                     || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
                 continue
             }
@@ -963,7 +963,7 @@ foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 10
         }
     }
 }
-utl::info FLW 1000 "$restored endpoints of the start below [format %.0f $restore_margin] ps after losing slack: $sized cells sized up"
+utl::info FLW 1000 "$restored endpoints that missed setup or lost slack below [format %.0f $restore_margin] ps: $sized cells sized up"
 proc eco::restore_figures {pins starts} {
     set lines {}
     foreach pin $pins {
