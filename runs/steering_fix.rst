@@ -524,8 +524,9 @@ a skew change while both lanes run, which loads as in release 1.1::
 
 Release 1.1 read 10 cycles at the same point with the fills a word apart,
 which that check's margin then allowed, so the check has little margin at
-5 GT/s. That copy is a trial and not the testbench, and it was not run in
-the other simulator. The returning lane's fresh gearbox against the running
+5 GT/s. That copy is a trial and not the testbench. Its build in the other
+simulator did not finish within 28 minutes on the shared machine, so it ran
+in the project's simulator only. The returning lane's fresh gearbox against the running
 lane's was not derived, and the pin skew after a load that kept the running
 lane's delay rests on the runs above.
 
