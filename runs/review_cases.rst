@@ -217,7 +217,7 @@ because the bench keeps to twelve entries.
    FAIL 38228.480 ns: 5 GT/s, short receive reset 3 of rx lanes 1 and 2: FILL 090a0e12, rx lane 0 at 18 words, expected 7 to 17
    release 1.1, sign-off bench check (build/so_b1), with the first version of the CTRL.x2 check below:
    FAIL 25388.480 ns: 5 GT/s, short receive reset 2 of rx lanes 1 and 2: FILL 090a0e12, rx lane 0 at 18 words, expected 7 to 17
-   release 1.2, sign-off bench check (build/so_b4) and simulator:
+   release 1.2, sign-off bench checks of both levels (build/so_b4, build/so_b5) and simulator:
    FAIL 84381.280 ns: 5 GT/s, short receive reset 3 of rx lanes 1 and 2: FILL 090b0f12, rx lane 0 at 18 words, expected 7 to 17
 
 On release 1.1's RTL the simulator reached 13 to 18 words on rx lane 0, 11
@@ -407,8 +407,9 @@ no run was written for them.
 Not run
 ~~~~~~~
 
-* Coverage, gate-level runs and the lane configuration's checks of the new
-  testbench. The lane's bench check was started and stopped when the drain
-  runs were added.
+* Coverage, gate-level runs, and the lane configuration's mutant check. The
+  lane's bench check (``signoff run signoff/lane_1_2.toml --only bench``,
+  ``build/so_b5``) gives the top's result, 15 of 17 items, with only the
+  entry ``load_stream,short_resets`` failing, on ``short_resets``.
 * A Verilator run of the final testbench on release 1.1's RTL. Release 1.1's
   results above come from the simulator, except the ``build/so_b1`` line.
