@@ -217,7 +217,8 @@ because the bench keeps to twelve entries.
    FAIL 38228.480 ns: 5 GT/s, short receive reset 3 of rx lanes 1 and 2: FILL 090a0e12, rx lane 0 at 18 words, expected 7 to 17
    release 1.1, sign-off bench check (build/so_b1), with the first version of the CTRL.x2 check below:
    FAIL 25388.480 ns: 5 GT/s, short receive reset 2 of rx lanes 1 and 2: FILL 090a0e12, rx lane 0 at 18 words, expected 7 to 17
-   release 1.2, sign-off bench checks of both levels (build/so_b4, build/so_b5) and simulator:
+   release 1.2, sign-off bench checks of both levels (build/so_b4, build/so_b5), the top's
+   again on the final RTL of f89f926 (build/so_b6), and simulator:
    FAIL 84381.280 ns: 5 GT/s, short receive reset 3 of rx lanes 1 and 2: FILL 090b0f12, rx lane 0 at 18 words, expected 7 to 17
 
 On release 1.1's RTL the simulator reached 13 to 18 words on rx lane 0, 11
@@ -278,7 +279,7 @@ release 1.2's RTL with the drain's step held off, ``load_stream`` fails::
 
     FAIL 8438.080 ns: rx_rst_n1 at symbol 90 of the SKP interval: DESKEW 11000211: lanes 0 and 1 still at 17 and 2 cycles 6 SKP sets after 17 and 2, drain bound 5 sets
 
-.. list-table:: Drains in the runs, release 1.2 (sign-off bench check, build/so_b4)
+.. list-table:: Drains in the runs, release 1.2's final RTL (sign-off bench check, build/so_b6)
    :header-rows: 1
 
    * - run
@@ -288,11 +289,14 @@ release 1.2's RTL with the drain's step held off, ``load_stream`` fails::
      - ``11000211``, ``11000111``
      - 2, 1
    * - ``deskew``, the longer delay on rx lane 1, then two returns of rx lane 1
-     - ``05000410``, ``000b0c18``, ``000b1119``
-     - 4, 12, 17
+     - ``05000410``, ``000b1119``, ``000b1019``
+     - 4, 17, 16
    * - ``skew``
-     - ``1403000f``, ``1b00021a``
-     - 3, 2
+     - ``1403000f``, ``1a02011b``
+     - 3, 1
+
+The RTL of the commit before (``build/so_b4``) gave 12 and 17 steps for the
+two returns and 2 in the ``skew`` run, and the same result of every entry.
 
 Mutants
 ~~~~~~~
@@ -313,13 +317,17 @@ not committed.
      - 28 of 30, PASS
      - 12 of 20, FAIL
      - ``build/so_m0``
-   * - release 1.2, without ``load_stream,short_resets``
+   * - release 1.2 up to 62c5ab7, without ``load_stream,short_resets``
      - 26 of 30, PASS
      - 16 of 20, PASS
      - ``build/so_m4``
+   * - release 1.2's final RTL (f89f926), the same list
+     - 27 of 30, PASS
+     - 17 of 20, PASS
+     - ``build/so_m5``
 
-The numbers below are those of the release 1.2 draw. Where release 1.1's
-number differs it is given as well.
+The numbers below are those of the final release 1.2 draw (``build/so_m5``).
+Where release 1.1's number differs it is given in parentheses.
 
 .. list-table:: Survivors of release 1.1 and their checks
    :header-rows: 1
@@ -354,17 +362,17 @@ number differs it is given as well.
        ``ERRORS2`` to count two range errors a set. The RTL counted 12 over 6
        sets, a copy with the fault 6
      - caught
-   * - 108 (106)
+   * - 109 (106)
      - host coordinator, ``track[0].idle[2]`` inverted
      - none. The count still reaches 32 and 72, only through other values,
        so the start of steering moves by a few cycles at most
      - survives
-   * - 110 (108)
+   * - (108)
      - connector coordinator, bit 4 of ``track[0].held`` stuck at 0
      - none. The count would need 16 markers in a line, where the deskew
        range and the set spacing allow at most 3
-     - survives
-   * - 106 (105)
+     - survived ``build/so_m4``, not in the final draw
+   * - 107 (105)
      - 5 GT/s comma search of lane 3, ``position < new_bits`` stuck at 1
      - none. Positions 0 to 15 are below the 16 new bits of every 5 GT/s
        period, and a period with fewer valid bytes only finds the K28.5 of
@@ -396,13 +404,12 @@ number differs it is given as well.
        only with the bound cut to one interval in a copy of the testbench
      - bound checked
 
-With those checks the top passes both bars on release 1.2's RTL, all at
-exactly its bar. The release 1.2 draw has two new survivors in the deskew's
-drain logic: 9
-(``marked`` of address 27 in the host pair's line 0, used only where both
-lines restart at the load) and 23 (bit 10 of the host line 0's unit mask).
-``load_stream`` does not catch either (mutant bench of ``build/so_m3``), and
-no run was written for them.
+With those checks the top passes both bars on release 1.2's RTL. The draw
+of 62c5ab7 had two new survivors in the deskew's drain logic: 9 (``marked``
+of address 27 in the host pair's line 0, used only where both lines restart
+at the load) and 23 (bit 10 of the host line 0's unit mask). ``load_stream``
+does not catch either (mutant bench of ``build/so_m3``). The final draw no
+longer holds the first, and 23 still survives. No run was written for them.
 
 Not run
 ~~~~~~~
