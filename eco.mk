@@ -80,8 +80,10 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco-route: $(ECO_RESULTS)/6_1_fill.odb
 
-# the buffer that takes the new loads of a net of the start
+# the buffer that takes the new loads of a net of the start, and the leaf
+# buffer of new clock leaves
 ECO_ISOLATION_BUFFER ?= BUFx2_ASAP7_75t_R
+ECO_CLOCK_BUFFER ?= BUFx8_ASAP7_75t_R
 
 # Paths of the start that lose more than the noise (ps) and end below the
 # margin (ps) at SS are repaired back to it. Paths into the lanes read up to
@@ -96,7 +98,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RTMR_RESULTS)/6_final.odb $(ECO)/patch.tcl flow/r
 	mkdir -p $(ECO_RESULTS) $(ECO)/reports
 	ECO_START_ODB=$(PROJECT)/$(RTMR_RESULTS)/6_final.odb ECO_START_SDC=$(PROJECT)/$(RTMR_RESULTS)/6_final.sdc \
 	ECO_PATCH=$(PROJECT)/$(ECO)/patch.tcl ECO_REPORTS=$(PROJECT)/$(ECO)/reports \
-	ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) ECO_SLACK_NOISE=$(ECO_SLACK_NOISE) ECO_SPREAD_CELLS=$(ECO_SPREAD_CELLS) \
+	ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_SLACK_NOISE=$(ECO_SLACK_NOISE) ECO_SPREAD_CELLS=$(ECO_SPREAD_CELLS) \
 	ECO_RESTORE_MARGIN=$(ECO_RESTORE_MARGIN) \
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/rtmr/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; false; }

@@ -401,13 +401,15 @@ proc eco::clock_root {clock} {
     return [[[inst $source] findITerm GCLK] getNet]
 }
 
-# A second leaf buffer of the same cell on the parent net of an existing
-# one, placed beside it so that both see the same parent wire.
+# A second leaf buffer on the parent net of an existing one, placed beside
+# it so that both see the same parent wire. It is of the tree's leaf cell
+# with the least input capacitance: with the sibling's BUFx12f, eleven new
+# leaves on one parent took a leaf's clock slew to 60.4 ps at TT (limit 60).
 proc eco::clock_buffer {sibling leaf} {
     variable clock_buffers
     set block [ord::get_db_block]
     set index [expr {[llength $clock_buffers] + 1}]
-    set buffer [odb::dbInst_create $block [$sibling getMaster] eco_clkbuf_$index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)] eco_clkbuf_$index]
     set net [odb::dbNet_create $block eco_clknet_$index]
     $net setSigType CLOCK
     if {[$leaf getNonDefaultRule] ne "NULL"} {
