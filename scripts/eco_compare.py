@@ -89,13 +89,16 @@ def read_slack(path):
 
 
 def read_changed(path):
-    """Registers that the patch added, removed or gave a new cone."""
+    """Registers that the patch added, removed or gave a new cone, and
+    macro pins and output ports with a new cone."""
     changed = set()
     with open(path) as report:
         for line in report:
             words = line.split()
             if len(words) == 2 and words[0] in ("added", "removed", "replaced", "changed"):
                 changed.add(words[1])
+            elif len(words) == 3 and words[0] == "changed":
+                changed.add(f"{words[1]}/{words[2]}")
     return changed
 
 
@@ -106,7 +109,7 @@ def compare_slack(before_path, after_path, changes_path, noise, near):
 
     def unchanged(key):
         owner = key[2].rpartition("/")[0]
-        return not owner or base_name(owner) not in changed
+        return key[2] not in changed and (not owner or base_name(owner) not in changed)
 
     def scan(key):
         return key[2].rpartition("/")[2] in ("SE", "SI")
