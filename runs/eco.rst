@@ -499,3 +499,112 @@ its way to the lane (``max_length7218``, ``max_length7219``,
 ``rebuffer6073``), so the unchanged design's paths are still worse than in
 release 1.0. ``make eco-equiv``, the scan check and the other sign-off
 checks were not run on this ECO.
+
+Release 1.2: a local ECO
+------------------------
+
+Release 1.1's ECO added 2,761 cells and removed 1,454 for a patch whose
+synthesis is 576 cells larger than release 1.0's, resized 610 cells,
+rerouted 7,301 nets and grew the wire length by 28%. Its record, the routed
+nets and the layout picture gave four causes.
+
+* The patch writer copied each changed register's whole cone from the new
+  netlist (1,911 gates) and swept the old cone (1,422 cells). Synthesis of
+  the patched RTL restructures logic, but 570 of the copied gates' outputs
+  matched, by simulated value and leaves, a gate output of release 1.0 that
+  the layout still holds.
+* Repair worked on the whole design: ``repair_design`` and
+  ``repair_timing`` resized 610 cells and added about 650 buffers, many on
+  unchanged nets that the new cones loaded. One of them put a slew buffer
+  (62 ps) on ``u_clkgen.div_reset_reg``'s output, which took the unchanged
+  path into ``u_lane3/txq_valid`` from +66.4 to +20.8 ps.
+* The new cones loaded the mode bit's tree (``u_regs.ctrl_reg[1]``), which
+  the release 1.1 RTL read across a half cycle, so repair aimed 20 ps past
+  zero and a register copy was added. Round four of the RTL captures the
+  bit in each coordinator, and both went.
+* New wires beside unchanged long nets add coupling: on the path from
+  ``u_clkgen.div_reset_reg`` into ``u_lane3/txq_valid`` two nets of 30 and
+  46 um kept their routes and gained 3.3 fF each, and the path lost 31.6 ps.
+
+The stage now works as follows. Each gate output of the new cones that
+simulation pairs with a reusable gate output of release 1.0 is put on a
+port of both cut netlists, and the equivalence check proves the pair or
+leaves it out (564 of 570 proved with release 1.1's patch). The patch reads
+the proved nets and copies nothing behind them. A net of the start that
+gains new loads and keeps old ones gives the new loads a ``BUFx2`` at its
+driver. Repair holds every cell of the start and every net whose pins are
+unchanged (dont-touch), with the flow's own margins, in up to five rounds
+while setup is negative. Endpoints that then miss setup, or unchanged ones
+that lost more than 5 ps to below 60 ps, get their cells sized up one at a
+time where the path gains. A patch of more than 3,000 new cells is first
+spread by timing-driven global placement with every start cell fixed. New
+clock leaves take ``BUFx8``, the tree's leaf cell with the least input
+capacitance.
+
+.. list-table:: The ECO against release 1.0's routed top (``build/eco/reports/eco.txt``)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.1's patch, new stage
+     - release 1.2
+   * - new registers, changed registers, changed lane pins
+     - 60, 262, 0
+     - 60, 262, 0
+     - 348, 347, 184
+   * - gates copied, old nets reused
+     - 1,911, 0
+     - 1,237, 564
+     - 4,111, 708
+   * - cells added, removed, resized, moved
+     - 2,761, 1,454, 610, 154
+     - 1,942, 1,018, 0, 79
+     - 6,534, 2,999, 0, 12
+   * - nets rerouted (pins unchanged)
+     - 3,014 (1,920)
+     - 2,193 (1,230)
+     - 2,175 (343)
+   * - wire length
+     - 144,323 um
+     - 135,242 um
+     - 128,376 um
+   * - setup WNS at SS, flow extraction (release 1.0: +12.5 ps)
+     - -70.3 ps
+     - -24.6 ps, the mode bit
+     - +0.8 ps
+   * - unchanged endpoints: worst setup at SS, worst hold at FF
+     - 
+     - 
+     - +14.4 ps (+12.5), +8.8 ps (+8.6)
+   * - unchanged endpoints within 100 ps of failing that lost more than 5 ps, setup at SS
+     - 
+     - 151 of 257
+     - 2 of 127, the most 11.7 ps
+
+The middle column ran release 1.1's patch through the stage with net reuse
+and held repair only. Release 1.2's patch is larger: the drain changes the
+deskew's output, so the cones of all 184 transmit pins of the lanes are new,
+and 348 registers are added. Legalized beside their connections alone, its
+4,447 patch cells packed the middle of the top and the global route stopped
+(``GRT-0232``, up to 662% demand near (168.7, 57.0) um). Spread by
+routability-driven global placement, it routed with setup at -52.3 ps, and
+with timing-driven spreading and a fourth repair round at +0.8 ps. New
+cells then sit a median 9.9 um from the middle of their connections, 90%
+within 22.2 um. ``build/eco/final/rtmr_cells.png`` draws them in red
+(``runs/rtmr_1_2_cells.png``).
+
+Three ideas failed and were taken out. Twice the spacing for new nets left
+the detailed router with 15,769 violations. Letting the router's own repair
+restore the unchanged paths with every other cell held made no move, since
+it works on the worst end first. Isolating only nets with up to 16 new
+loads left setup at -59.6 ps.
+
+The project's flat timing check fails on release 1.2: the new cones into
+the lanes' ``txq_valid`` meet setup with the lane's timing view (sign-off
++5.7 ps at SS) but miss by 56.0 ps in flat timing of both levels, from
+``u_clkgen.div_reset_reg`` to ``u_lane3/u_tx_encode.word_valid``. Inside
+the lane that pin is captured on ``tx_clk_div4``, with 96 ps of setup
+uncertainty and its own latency, which the lane's view reduces to a check
+at the lane's ``tx_clk`` pin with 24 ps. Release 1.0's path met by 13.3 ps
+in flat timing. Timing the lanes' clock pins in the ECO with 60 ps more
+uncertainty left repair stuck at -104.5 ps.
