@@ -1904,13 +1904,43 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        fill after its return, the pair fill bound of 6 words
      - FR-1
      -
+   * - ``repeat_return``
+     - the ``load_stream`` conditions. After training, the later rx lane 1 is
+       reset at its minimum length at symbol 90 and then at symbol 100 of its
+       SKP interval, about 8 us apart, with no training between
+     - tx lane 2, which carries the running rx lane 0, checked word by word
+       across both returns, loads and drains with no gap. Only tx lane 3 may
+       pause, and it must follow again within the recovery window. The pin
+       skew bound and the pair fill bound of 6 words
+     -
+     -
+   * - ``repeat_return_10g``
+     - x2 at 10 GT/s, host pair at -5,600 ppm, 3 cycles of skew with rx lane
+       0 earlier. Rx lane 0 is reset at its minimum length four times, about
+       9 us apart, with no training between
+     - the same checks, with tx lane 3 carrying the running rx lane 1
+     -
+     -
+   * - ``drain_levels``
+     - the ``load_stream`` conditions. Rx lane 1 is reset at its minimum
+       length five times, about 8 us apart, and its line comes back 20 bits
+       (two symbols) earlier each time, as if the running lane's fill had
+       risen by a word. Each return is then kept and leaves a drain
+     - tx lane 2 checked word by word, the pin skew bound on every common
+       set, at least three returns after which the running rx lane 0's delay
+       in ``DESKEW`` has fallen
+     -
+     -
 
 The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``u3`` with ``warm_reset``,
 ``joint_flush`` and ``relearn_fill``, ``deskew`` with ``lane_map_x2``,
 ``registers`` with ``elastic_counts``, ``polling_glitch`` with
 ``allow_10g``, ``return_fill`` with ``fill_gap``, ``lane_resets_x2`` and
 ``pair_restart``, and ``load_stream`` with ``short_resets``, each group in
-one simulation, so that the bench keeps to twelve runs. Release 1.0's bench
+one simulation, so that the bench keeps to twelve runs. ``repeat_return``
+follows ``deskew`` and ``lane_map_x2``, ``repeat_return_10g`` follows
+``registers`` and ``elastic_counts``, and ``drain_levels`` follows
+``polling_glitch`` and ``allow_10g``. Release 1.0's bench
 lists ``polling_glitch`` with ``allow_10g`` and ``warm_reset`` alone, and
 has none of the runs after ``warm_reset`` in the table.
 
