@@ -1931,6 +1931,18 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        in ``DESKEW`` has fallen
      -
      -
+   * - ``stream_stop``
+     - x2 at 10 GT/s, both pairs at +5,600 ppm with no skew, so that the
+       connector pair takes a joint deletion at nearly every set. Rx lane 3
+       goes to electrical idle 124 bits into a SKP block, within its second
+       SKP word, so its buffer holds the marker and one SKP word behind it
+       when the deletion is due
+     - rx lane 3's transmit lane checked word by word to the end of its
+       stream, with the gap check of every lane off for 600 ns, so that it
+       must carry the words written and none beyond them, and ``ELASTIC3``
+       reading one underflow and no overflow
+     -
+     -
 
 The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``u3`` with ``warm_reset``,
 ``joint_flush`` and ``relearn_fill``, ``deskew`` with ``lane_map_x2``,
@@ -1939,8 +1951,9 @@ The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``u3`` with ``warm_reset``,
 ``pair_restart``, and ``load_stream`` with ``short_resets``, each group in
 one simulation, so that the bench keeps to twelve runs. ``repeat_return``
 follows ``deskew`` and ``lane_map_x2``, ``repeat_return_10g`` follows
-``registers`` and ``elastic_counts``, and ``drain_levels`` follows
-``polling_glitch`` and ``allow_10g``. Release 1.0's bench
+``registers`` and ``elastic_counts``, ``drain_levels`` follows
+``polling_glitch`` and ``allow_10g``, and ``stream_stop`` follows
+``latency``. Release 1.0's bench
 lists ``polling_glitch`` with ``allow_10g`` and ``warm_reset`` alone, and
 has none of the runs after ``warm_reset`` in the table.
 
