@@ -1906,12 +1906,14 @@ with a fatal error, so the simulator's exit code shows the failure as well.
      -
    * - ``repeat_return``
      - the ``load_stream`` conditions. After training, the later rx lane 1 is
-       reset at its minimum length at symbol 90 and then at symbol 100 of its
-       SKP interval, about 8 us apart, with no training between
+       reset at its minimum length four times, at symbols 90, 100, 60 and 120
+       of its SKP interval, about 8 us apart, with no training between
      - tx lane 2, which carries the running rx lane 0, checked word by word
        across both returns, loads and drains with no gap. Only tx lane 3 may
        pause, and it must follow again within the recovery window. The pin
-       skew bound and the pair fill bound of 6 words
+       skew bound and the pair fill bound of 6 words. Whether a return comes
+       back later than the one before depends on the clock phases, so the run
+       has four returns
      -
      -
    * - ``repeat_return_10g``
