@@ -411,6 +411,123 @@ at the load) and 23 (bit 10 of the host line 0's unit mask). ``load_stream``
 does not catch either (mutant bench of ``build/so_m3``). The final draw no
 longer holds the first, and 23 still survives. No run was written for them.
 
+Returns without training
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A review of round four's drain worked the rule of Deskew through repeated
+returns of one lane and found that the drain leaves the running lane no
+margin and, at 5 GT/s, leaves bits in its gearbox. Four runs were written
+from the specification (Deskew, Drain and Elastic buffer). Only the
+returning lane's transmit lane may pause, and the running lane's transmit
+lane is checked word by word across every return, load and drain. The runs
+were made in the project's simulator on copies of the patched sources
+(``build/work``) and with the sign-off bench check (``build/so_b7`` and
+``build/so_b8``) on round four's RTL, the RTL of ``03ed9d6``.
+
+.. list-table:: New runs on round four's RTL
+   :header-rows: 1
+
+   * - run
+     - case
+     - first failing line
+   * - ``repeat_return``
+     - the later rx lane 1 returns four times at 5 GT/s, +5,600 ppm, 17
+       cycles of skew
+     - ``FAIL 84425.600 ns: tx lane 2: gap in the transmit stream`` at the
+       third return, in its entry (both simulators). Alone it fails at the
+       second return, at 15388.800 ns
+   * - ``repeat_return_10g``
+     - the earlier rx lane 0 returns four times at 10 GT/s, -5,600 ppm, 3
+       cycles of skew
+     - ``FAIL 77302.400 ns: tx lane 3: gap in the transmit stream`` at the
+       fourth return (both simulators)
+   * - ``drain_levels``
+     - rx lane 1 returns five times at 5 GT/s, its line 20 bits earlier each
+       time, so that every return is kept and drained
+     - ``FAIL 52116.000 ns: tx lane 2 (from rx lane 0): symbol 19740
+       expected 0f2, got 1bc`` at the fourth drain (both simulators)
+   * - ``stream_stop``
+     - rx lane 3 goes to electrical idle within the second SKP word of a
+       10 GT/s SKP block whose deletion is commanded
+     - passes
+
+In ``repeat_return`` the outcome of each return depends on the phases of
+the clocks, which differ between the run alone and the run after
+``deskew`` and ``lane_map_x2`` in one simulation. With two returns it
+passed in its entry in both simulators (``build/so_b7``, ``DESKEW
+1200000f`` and then ``1200000e`` after the drains). It now has four
+returns, and the third one restarts the pair.
+
+In ``drain_levels`` alone, the running rx lane 0 was drained from 17 to
+14, 13 and 11 cycles by the first three returns, and the fourth return
+loaded with no change of delay. The word lost at the fourth drain is the
+drop that the review predicted for a gearbox level above 72 bits.
+
+The third case of the review, a returning lane with no partner in range at
+10 GT/s and +5,600 ppm, was not reached. A scratch run in the copy
+(``+test=no_partner +no_partner_skew=N`` in ``build/work``, not committed)
+trained the host pair with 28, 29 and 30 cycles of skew, waited until rx
+lane 1 read 15 words in ``FILL`` and reset rx lane 0 at its minimum length.
+At each skew the pair paired again, was deskewed 10 us later, and rx lane 1
+stayed within 13 to 16 words with no failed check. The run is not in the
+list, since it cannot fail on the case it was written for.
+
+``stream_stop`` answers mutant 102 of round four's draw (``fill > 1``
+turned into ``fill > 0`` in the elastic buffer of lane 3, so a deletion
+reads a second word that was never written). On a copy of the RTL with
+that change the run fails in its entry::
+
+    FAIL 54979.200 ns: tx lane 1 (from rx lane 3): block 21640 expected kind 2, got kind 12 (n 1): got 00000000000000000000000000000000, expected 00000000000000000000000000000000
+
+The stop must fall within the second SKP word. Stopped 68 to 92 bits into
+the block, the aligner has not yet delivered the first SKP word, and from
+148 bits on the second one is delivered as well, so the buffer holds two
+words and the mutant has no effect. A copy that reads the second word
+unconditionally passed at those points and failed at 116 and 132 bits.
+
+The fix on the branch ``rtl5-work`` (``f683a39``, a standing margin of 5
+cycles at 10 GT/s and 13 at 5 GT/s above the later lane's 0, 5 GT/s drains
+in whole groups, and a restart of both lanes where both run at a load)
+merges without conflict. Its RTL patch with this testbench patch was run
+in the simulator only (``build/r5``), each run alone and in its entry:
+
+.. list-table:: New runs on the RTL of ``rtl5-work``
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``repeat_return``
+     - passes alone and in its entry. Rx lane 1 stood at 15, 14, 12 and 14
+       cycles after the four returns and rx lane 0 at 30
+   * - ``repeat_return_10g``
+     - passes alone and in its entry. Rx lane 0 stood at 6, 6, 5 and 4
+       cycles and rx lane 1 at 8
+   * - ``drain_levels``
+     - the transmit lanes pass, but the run fails on its own condition,
+       alone and in its entry: ``FAIL 47198.080 ns: only 1 of the returns
+       left the running lane a delay to drain``. With the margin the
+       returning lane takes the offset, and rx lane 0 fell only once, from
+       30 to 25 cycles
+   * - ``stream_stop``
+     - passes alone and in its entry
+
+The margin also changes the ``DESKEW`` readings that the existing runs
+expect after a drain, and ``deskew`` and ``registers`` fail first in their
+entries::
+
+    FAIL 6788.480 ns: DESKEW 0a050508: lanes 0 and 1 still at 8 and 5 cycles 14 SKP sets after 8 and 5, drain bound 13 sets
+    FAIL 3158.080 ns: DESKEW lane 0 reads 5 with no skew
+
+The sign-off bench check was not run on that RTL, so the second simulator
+has not seen it.
+
+Mutant 23 (bit 10 of the mask that clears a unit after a late deletion
+report in the host pair's line 0, stuck at 0) clears the unit at address 10
+whenever a late report clears another unit. It matters only where line 0
+holds two unread units, which needs close 10 GT/s SKP blocks during a drain
+with a late deletion report in lane 0 and the earlier block's unit at
+address 10. No run was written for it.
+
 Not run
 ~~~~~~~
 
