@@ -1944,7 +1944,7 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        must carry the words written and none beyond them, and ``ELASTIC3``
        reading one underflow and no overflow
      -
-     -
+     - a deletion that reads two words with one written
 
 The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``u3`` with ``warm_reset``,
 ``joint_flush`` and ``relearn_fill``, ``deskew`` with ``lane_map_x2``,

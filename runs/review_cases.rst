@@ -325,6 +325,15 @@ not committed.
      - 27 of 30, PASS
      - 17 of 20, PASS
      - ``build/so_m5``
+   * - round four's RTL (03ed9d6), the same list
+     - 27 of 30, PASS
+     - 17 of 20, PASS
+     - ``build/so_m6``
+   * - round four's RTL, the same list with ``stream_stop`` after
+       ``latency``
+     - 27 of 30, PASS
+     - 18 of 20, PASS
+     - ``build/so_m7``
 
 The numbers below are those of the final release 1.2 draw (``build/so_m5``).
 Where release 1.1's number differs it is given in parentheses.
@@ -474,8 +483,13 @@ list, since it cannot fail on the case it was written for.
 
 ``stream_stop`` answers mutant 102 of round four's draw (``fill > 1``
 turned into ``fill > 0`` in the elastic buffer of lane 3, so a deletion
-reads a second word that was never written). On a copy of the RTL with
-that change the run fails in its entry::
+reads a second word that was never written). The sign-off mutant check
+now counts it caught by ``latency,stream_stop`` (``build/so_m7``, 18 of 20
+control mutants, with the other survivors 107 and 109 unchanged). Its list
+was a scratch copy without ``load_stream,short_resets`` and without the
+three runs that fail on this RTL, since the check errors while an entry
+fails with no mutant. On a copy of the RTL with the mutant's change the
+run fails in its entry in the simulator::
 
     FAIL 54979.200 ns: tx lane 1 (from rx lane 3): block 21640 expected kind 2, got kind 12 (n 1): got 00000000000000000000000000000000, expected 00000000000000000000000000000000
 
@@ -537,3 +551,6 @@ Not run
   entry ``load_stream,short_resets`` failing, on ``short_resets``.
 * A Verilator run of the final testbench on release 1.1's RTL. Release 1.1's
   results above come from the simulator, except the ``build/so_b1`` line.
+* For the runs of repeated returns: the lane configuration's bench check,
+  gate-level runs, coverage, and the sign-off bench check on the RTL of
+  ``rtl5-work``, which was run in the simulator only.
