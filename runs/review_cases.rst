@@ -551,6 +551,8 @@ Not run
   entry ``load_stream,short_resets`` failing, on ``short_resets``.
 * A Verilator run of the final testbench on release 1.1's RTL. Release 1.1's
   results above come from the simulator, except the ``build/so_b1`` line.
-* For the runs of repeated returns: the lane configuration's bench check,
-  gate-level runs, coverage, and the sign-off bench check on the RTL of
-  ``rtl5-work``, which was run in the simulator only.
+* For the runs of repeated returns: gate-level runs, coverage, the lane
+  configuration's mutant check, and the sign-off bench check on the RTL of
+  ``rtl5-work``, which was run in the simulator only. The lane
+  configuration's bench check (``build/so_b9``) gives the top's result, 12
+  of 17 items, with the same four entries failing on the same first lines.
