@@ -1904,13 +1904,58 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        fill after its return, the pair fill bound of 6 words
      - FR-1
      -
+   * - ``repeat_return``
+     - the ``load_stream`` conditions. After training, the later rx lane 1 is
+       reset at its minimum length four times, at symbols 90, 100, 60 and 120
+       of its SKP interval, about 8 us apart, with no training between
+     - tx lane 2, which carries the running rx lane 0, checked word by word
+       across both returns, loads and drains with no gap. Only tx lane 3 may
+       pause, and it must follow again within the recovery window. The pin
+       skew bound and the pair fill bound of 6 words. Whether a return comes
+       back later than the one before depends on the clock phases, so the run
+       has four returns
+     -
+     -
+   * - ``repeat_return_10g``
+     - x2 at 10 GT/s, host pair at -5,600 ppm, 3 cycles of skew with rx lane
+       0 earlier. Rx lane 0 is reset at its minimum length four times, about
+       9 us apart, with no training between
+     - the same checks, with tx lane 3 carrying the running rx lane 1
+     -
+     -
+   * - ``drain_levels``
+     - the ``load_stream`` conditions. Rx lane 1 is reset at its minimum
+       length five times, about 8 us apart, and its line comes back 20 bits
+       (two symbols) earlier each time, as if the running lane's fill had
+       risen by a word. Each return is then kept and leaves a drain
+     - tx lane 2 checked word by word, the pin skew bound on every common
+       set, at least three returns after which the running rx lane 0's delay
+       in ``DESKEW`` has fallen
+     -
+     -
+   * - ``stream_stop``
+     - x2 at 10 GT/s, both pairs at +5,600 ppm with no skew, so that the
+       connector pair takes a joint deletion at nearly every set. Rx lane 3
+       goes to electrical idle 124 bits into a SKP block, within its second
+       SKP word, so its buffer holds the marker and one SKP word behind it
+       when the deletion is due
+     - rx lane 3's transmit lane checked word by word to the end of its
+       stream, with the gap check of every lane off for 600 ns, so that it
+       must carry the words written and none beyond them, and ``ELASTIC3``
+       reading one underflow and no overflow
+     -
+     - a deletion that reads two words with one written
 
 The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``u3`` with ``warm_reset``,
 ``joint_flush`` and ``relearn_fill``, ``deskew`` with ``lane_map_x2``,
 ``registers`` with ``elastic_counts``, ``polling_glitch`` with
 ``allow_10g``, ``return_fill`` with ``fill_gap``, ``lane_resets_x2`` and
 ``pair_restart``, and ``load_stream`` with ``short_resets``, each group in
-one simulation, so that the bench keeps to twelve runs. Release 1.0's bench
+one simulation, so that the bench keeps to twelve runs. ``repeat_return``
+follows ``deskew`` and ``lane_map_x2``, ``repeat_return_10g`` follows
+``registers`` and ``elastic_counts``, ``drain_levels`` follows
+``polling_glitch`` and ``allow_10g``, and ``stream_stop`` follows
+``latency``. Release 1.0's bench
 lists ``polling_glitch`` with ``allow_10g`` and ``warm_reset`` alone, and
 has none of the runs after ``warm_reset`` in the table.
 
