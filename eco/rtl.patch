@@ -1,13 +1,16 @@
 Release 1.2's RTL change of the SKP coordinators and the deskew. It keeps release 1.1's change: a running lane
 steered at every set it reads, the pair steered on the sum of its fills with the first joint decision at the load,
 markers of commanded sets refused (and the marker behind a set that lost its own), and markers of a joint command
-that a receive reset left to one lane refused (review rows FP-8, FP-9, FP-11 and FR-1 to FR-13). Each coordinator
-takes CTRL.x2 through a register of its own on tx_clk_div4, and the deskew's marker outputs carry no mode term, so
-the mode register's half-cycle path ends at that register (FP-12). A lane that runs on while its partner is out
-is no longer held: at the load it keeps its delay and the returning lane takes the measured offset from it, and the
-delay that both lanes then carry beyond the skew is drained by deleting one SKP unit from both streams at the same
-set until the later lane is back at 0. Where the offset cannot be taken, both lanes restart from training delays at
-a marker that both count as the first one that the running lane has not sent (FP-10, FP-13).
+that a receive reset left to one lane refused (review rows FP-8, FP-9, FP-11 and FR-1 to FR-13). The coordinators
+and the deskew each take CTRL.x2 through a register of their own on tx_clk_div4, and the deskew's marker outputs
+carry no mode term, so the mode register's half-cycle path ends at those registers (FP-12, FP-15). A lane that runs
+on while its partner is out is no longer held: at the load it keeps its delay and the returning lane takes the
+measured offset from it. Training, restarts and the drain leave the later lane at a standing margin of 5 cycles at
+10 GT/s and 13 at 5 GT/s, or what the range leaves, so that a lane that returns a few words of fill later still
+keeps the offset. Delay beyond the skew and the margin is drained by deleting one SKP unit from both streams at the
+same set, at 5 GT/s only in whole groups of one slot and four sets, which leave every gearbox where it was. Where the
+offset cannot be taken, both lanes restart from training delays at a marker that both count as the first one that
+the running lane has not sent (FP-10, FP-13, FR-14, FR-15).
 
 diff -ruN a/rtl/rtmr.v b/rtl/rtmr.v
 --- a/rtl/rtmr.v
@@ -129,7 +132,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
  );
  
      localparam MEASURE = 1'b0;
-@@ -26,13 +31,19 @@
+@@ -26,13 +31,26 @@
      localparam [6:0] CANDIDATE_QUIET = 7'd72;
      localparam [6:0] CLEAR_QUIET = 7'd60;
      localparam [4:0] RANGE = 5'd30;
@@ -148,10 +151,17 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +    // empty slot skipped before the four, which keeps each gearbox at or
 +    // above its level before the drain.
 +    localparam [2:0]  SETS_PER_SLOT = 3'd4;
++
++    // The drain stops with the later lane this far above 0, so that a lane
++    // that returns a few words of fill later than before still keeps the
++    // offset. A return's fill spread is up to 5 words, 5 cycles at 10 GT/s
++    // and 12.5 at 5 GT/s.
++    localparam [4:0]  MARGIN_10G = 5'd5;
++    localparam [4:0]  MARGIN_5G = 5'd13;
  
      // even parity, one bit per byte
      function [4:0] byte_parity;
-@@ -51,7 +62,15 @@
+@@ -51,7 +69,16 @@
      wire [1:0] delay_change;
      wire [1:0] parity_bad;
      wire [1:0] broken;
@@ -163,12 +173,13 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +    wire [1:0] skip;
 +    wire [7:0] units;
 +    wire [1:0] slow;
++    wire [1:0] slow_next;
 +    reg  [9:0] marks;
 +    reg  [9:0] candidate_addresses;
  
      reg        state;
      reg  [6:0] quiet0;
-@@ -61,6 +80,11 @@
+@@ -61,9 +88,27 @@
      reg  [4:0] age0;
      reg  [4:0] age1;
      reg  [1:0] mismatches;
@@ -180,7 +191,23 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
      reg  [1:0] parity_err_q;
      reg        range_err_q;
  
-@@ -78,13 +102,65 @@
++    // CTRL.x2 comes from the register file on tx_clk_div2 and may change
++    // only while the tracker is disabled, so a register here takes the half
++    // cycle path off the selects into the lanes
++    reg        x2_mode;
++
++    always @(posedge clk) begin
++        if (rst) begin
++            x2_mode <= 1'b0;
++        end else begin
++            x2_mode <= x2;
++        end
++    end
++
+     always @(posedge clk) begin
+         if (rst) begin
+             write_address <= 5'd0;
+@@ -78,62 +123,175 @@
          for (lane = 0; lane < 2; lane = lane + 1) begin : line
              wire [39:0] word = in_words[40*lane +: 40];
              wire [4:0]  delay = delays[5*lane +: 5];
@@ -202,7 +229,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +            // A unit is what the drain may take out: the first SKP word after
 +            // a 10 GT/s marker, or a whole 5 GT/s set
 +            always @(posedge clk) begin
-+                if (rst | ~x2) begin
++                if (rst | ~x2_mode) begin
 +                    after_marker <= 1'b0;
 +                    rate_5g <= 1'b0;
 +                end else begin
@@ -222,7 +249,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +            wire is_unit = ((word == SKP_WORD_10G) & after_marker & ~in_deleted[lane]) | (word == MARKER_5G);
 +
 +            always @(posedge clk) begin
-+                if (rst | ~x2) begin
++                if (rst | ~x2_mode) begin
 +                    last_unit <= 5'd0;
 +                    unit_open <= 1'b0;
 +                end else if (in_valid[lane]) begin
@@ -247,7 +274,14 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
  
              rtmr_sram_32x46 u_sram (
                  .clk(clk),
-@@ -97,36 +173,96 @@
+-                .write_enable(x2),
++                .write_enable(x2_mode),
+                 .write_address(write_address),
+                 .write_data({word_marker, byte_parity(word), word}),
+-                .read_enable(x2),
++                .read_enable(x2_mode),
+                 .read_address(read_address),
+                 .read_data(read_data)
              );
  
              // A stream that starts or returns is held back until the pair
@@ -268,7 +302,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +
              always @(posedge clk) begin
 -                if (rst | ~x2 | broken[lane]) begin
-+                if (rst | ~x2 | broken[lane] | restart) begin
++                if (rst | ~x2_mode | broken[lane] | restart) begin
                      starting <= 1'b1;
 -                end else if (load) begin
 +                end else if (opening[lane] | found) begin
@@ -277,7 +311,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              end
  
 +            always @(posedge clk) begin
-+                if (rst | ~x2 | broken[lane] | found) begin
++                if (rst | ~x2_mode | broken[lane] | found) begin
 +                    seeking <= 1'b0;
 +                end else if (restart) begin
 +                    seeking <= 1'b1;
@@ -286,7 +320,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +
 +            // markers leaving the line since the restart, sent or not
 +            always @(posedge clk) begin
-+                if (rst | ~x2 | restart) begin
++                if (rst | ~x2_mode | restart) begin
 +                    seen <= 4'd0;
 +                end else begin
 +                    seen <= seen + {3'd0, leaving};
@@ -300,7 +334,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              // the change, come out invalid and unchecked
              always @(posedge clk) begin
 -                if (rst | ~x2 | (delay_change[lane] & ~starting)) begin
-+                if (rst | ~x2 | (delay_change[lane] & ~starting & ~restart)) begin
++                if (rst | ~x2_mode | (delay_change[lane] & ~starting & ~restart)) begin
                      presence <= 32'd0;
 +                    unit <= 32'd0;
                  end else begin
@@ -316,7 +350,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +
              always @(posedge clk) begin
 -                if (rst | ~x2) begin
-+                if (rst | ~x2 | restart) begin
++                if (rst | ~x2_mode | restart) begin
                      present <= 1'b0;
                  end else begin
 -                    present <= presence[read_address] & ~starting;
@@ -328,31 +362,40 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +            wire read_unit = read_present & unit[read_address];
 +
 +            always @(posedge clk) begin
-+                if (rst | ~x2 | load) begin
++                if (rst | ~x2_mode | load) begin
 +                    count <= 4'd0;
 +                end else begin
 +                    count <= count + {3'd0, take_unit} + {3'd0, read_unit};
-                 end
-             end
- 
-+            // a dropped 5 GT/s set takes its marker along, which still counts
-+            // as an exit for the exit checks and the SKP coordinator
-+            always @(posedge clk) begin
-+                if (rst | ~x2) begin
-+                    dropped <= 1'b0;
-+                end else begin
-+                    dropped <= take_unit & rate_5g;
 +                end
 +            end
 +
++            // a dropped 5 GT/s set takes its marker along, which still counts
++            // as an exit for the exit checks and the SKP coordinator
++            always @(posedge clk) begin
++                if (rst | ~x2_mode) begin
++                    dropped <= 1'b0;
++                end else begin
++                    dropped <= take_unit & rate_5g;
+                 end
+             end
+ 
 +            assign units[4*lane +: 4] = count + {3'd0, read_unit};
 +            assign held[lane] = starting;
 +            assign slow[lane] = rate_5g;
++            assign slow_next[lane] = (in_valid[lane] & word_marker) ? (word == MARKER_5G) : rate_5g;
 +
              // A running buffer leaves at most two cycles without a word, and a
              // refill to half takes longer than seven. Seven empty cycles
              // therefore end the stream. The pair measures again at once, so
-@@ -143,11 +279,17 @@
+             // that the SKP coordinator can steer the other lane, and the new
+             // stream, which may stand at another offset, is paired afresh.
+             always @(posedge clk) begin
+-                if (rst | ~x2 | in_valid[lane]) begin
++                if (rst | ~x2_mode | in_valid[lane]) begin
+                     silent <= 3'd0;
+                 end else if (silent != 3'd7) begin
+                     silent <= silent + 3'd1;
+@@ -143,87 +301,165 @@
              assign broken[lane] = (silent == 3'd7);
  
              // x1 passes the lane word straight through
@@ -360,21 +403,22 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 -            assign out_words[40*lane +: 40] = x2 ? (present ? read_data[39:0] : 40'd0) : word;
 +            wire sent = present & (~seeking | found);
 +
-+            assign out_valid[lane] = x2 ? sent : in_valid[lane] & ~rst;
-+            assign out_words[40*lane +: 40] = x2 ? (sent ? read_data[39:0] : 40'd0) : word;
++            assign out_valid[lane] = x2_mode ? sent : in_valid[lane] & ~rst;
++            assign out_words[40*lane +: 40] = x2_mode ? (sent ? read_data[39:0] : 40'd0) : word;
  
 -            assign marker_in[lane] = x2 & in_valid[lane] & word_marker;
 -            assign marker_out[lane] = x2 & present & read_data[45];
+-            assign parity_bad[lane] = x2 & present & (byte_parity(read_data[39:0]) != read_data[44:40]);
 +            // No mode term here. The SKP coordinator takes the mode through a
 +            // register of its own, and a term from the mode register would
 +            // put its half cycle path back into the coordinator's cones.
 +            // Every register that these reach is cleared in x1.
 +            assign marker_in[lane] = in_valid[lane] & word_marker;
 +            assign marker_out[lane] = (sent & read_data[45]) | dropped;
-             assign parity_bad[lane] = x2 & present & (byte_parity(read_data[39:0]) != read_data[44:40]);
++            assign parity_bad[lane] = x2_mode & present & (byte_parity(read_data[39:0]) != read_data[44:40]);
          end
      endgenerate
-@@ -155,75 +297,136 @@
+ 
      assign out_word0 = out_words[39:0];
      assign out_word1 = out_words[79:40];
  
@@ -402,15 +446,29 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +    wire clear1 = ~marker_in[1] & (quiet1 >= CLEAR_QUIET);
 +    wire out_of_range = (state == MEASURE) & ((expired0 & clear1) | (expired1 & clear0));
 +    assign load = (state == MEASURE) & paired;
-+
-+    // Delays as after training, the later lane at 0. Where only one lane
-+    // returns, the lane that runs on keeps its delay and the returning lane
-+    // takes the measured offset from it, so the running stream is not cut.
-+    // Where that would leave 0 to 30 cycles, both restart as after training.
-+    wire [4:0] fresh0 = lane0_first ? age0 : 5'd0;
-+    wire [4:0] fresh1 = lane1_first ? age1 : 5'd0;
-+    wire [6:0] kept0 = {2'd0, delays[9:5]} + {2'd0, fresh0} - {2'd0, fresh1};
-+    wire [6:0] kept1 = {2'd0, delays[4:0]} + {2'd0, fresh1} - {2'd0, fresh0};
+ 
+-    always @(posedge clk) begin
+-        if (rst | ~x2) begin
+-            since0 <= STEER_QUIET;
+-        end else if (marker_in[0]) begin
+-            since0 <= 7'd0;
+-        end else if (since0 != STEER_QUIET) begin
+-            since0 <= since0 + 7'd1;
++    // Delays as after training, the later lane at the margin or as near it
++    // as the range leaves. Where only one lane returns, the lane that runs
++    // on keeps its delay and the returning lane takes the measured offset
++    // from it, so the running stream is not cut. Where that would leave 0 to
++    // 30 cycles, both restart as after training.
++    wire [4:0] offset0 = lane0_first ? age0 : 5'd0;
++    wire [4:0] offset1 = lane1_first ? age1 : 5'd0;
++    wire [4:0] offset = offset0 | offset1;
++    wire [4:0] margin = (candidate0 ? slow_next[0] : slow_next[1]) ? MARGIN_5G : MARGIN_10G;
++    wire [4:0] room = LONGEST - offset;
++    wire [4:0] pad = (margin > room) ? room : margin;
++    wire [4:0] fresh0 = offset0 + pad;
++    wire [4:0] fresh1 = offset1 + pad;
++    wire [6:0] kept0 = {2'd0, delays[9:5]} + {2'd0, offset0} - {2'd0, offset1};
++    wire [6:0] kept1 = {2'd0, delays[4:0]} + {2'd0, offset1} - {2'd0, offset0};
 +    wire       keep0 = ~held[0] & held[1] & ~kept1[6] & (kept1[5:0] <= {1'b0, LONGEST});
 +    wire       keep1 = ~held[1] & held[0] & ~kept0[6] & (kept0[5:0] <= {1'b0, LONGEST});
 +
@@ -429,14 +487,9 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +    wire [3:0] seen0 = markers_seen[3:0];
 +    wire [3:0] seen1 = markers_seen[7:4];
 +    wire [3:0] seen_ahead = seen1 - seen0;
- 
-     always @(posedge clk) begin
-         if (rst | ~x2) begin
--            since0 <= STEER_QUIET;
--        end else if (marker_in[0]) begin
--            since0 <= 7'd0;
--        end else if (since0 != STEER_QUIET) begin
--            since0 <= since0 + 7'd1;
++
++    always @(posedge clk) begin
++        if (rst | ~x2_mode) begin
 +            restart_wait <= 6'd0;
 +            armed <= 1'b0;
 +            restart_marker <= 4'd0;
@@ -459,12 +512,13 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +
 +    // the paired markers, where each held stream starts
      always @(posedge clk) begin
-         if (rst | ~x2) begin
+-        if (rst | ~x2) begin
 -            since1 <= STEER_QUIET;
 -        end else if (marker_in[1]) begin
 -            since1 <= 7'd0;
 -        end else if (since1 != STEER_QUIET) begin
 -            since1 <= since1 + 7'd1;
++        if (rst | ~x2_mode) begin
 +            candidate_addresses <= 10'd0;
 +            marks <= 10'd0;
 +        end else begin
@@ -483,20 +537,24 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
  
 -    wire steer_due0 = (state == MEASURE) & (since0 == STEER_DELAY) & ~marker_in[0] & (since1 == STEER_QUIET);
 -    wire steer_due1 = (state == MEASURE) & (since1 == STEER_DELAY) & ~marker_in[1] & (since0 == STEER_QUIET);
-+    // Drain of the delay that both lanes carry beyond the skew, one cycle a
-+    // step in both lines, until the later lane is back at 0. Both lanes take
-+    // the unit of the same number counted from the load.
++    // Drain of the delay that both lanes carry beyond the skew and the
++    // margin, one cycle a step in both lines. Both lanes take the unit of the
++    // same number counted from the load. At 5 GT/s a group of one slot and
++    // four sets leaves each gearbox where it was, and a part of a group
++    // would leave up to 16 bits in the lane that keeps running, so the drain
++    // starts only whole groups.
 +    wire [3:0] count0 = units[3:0];
 +    wire [3:0] count1 = units[7:4];
 +    wire [3:0] ahead = count1 - count0;
 +    wire [3:0] newest = ahead[3] ? count0 : count1;
-+    wire       excess = (delays[4:0] != 5'd0) & (delays[9:5] != 5'd0);
++    wire [4:0] least = (delays[4:0] < delays[9:5]) ? delays[4:0] : delays[9:5];
++    wire       excess = slow[0] ? ((spare != 3'd0) | (least >= MARGIN_5G + 5'd5)) : (least > MARGIN_10G);
 +
 +    // as with the SKP commands, the paired set and the one after it are left
 +    reg        settled;
 +
 +    always @(posedge clk) begin
-+        if (rst | ~x2 | load) begin
++        if (rst | ~x2_mode | load) begin
 +            settled <= 1'b0;
 +        end else if ((count0 >= 4'd2) & (count1 >= 4'd2)) begin
 +            settled <= 1'b1;
@@ -511,7 +569,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +    wire       step = (state == HOLD) & ~(|held) & excess & ~draining & settled;
 +
 +    always @(posedge clk) begin
-+        if (rst | ~x2 | (state == MEASURE)) begin
++        if (rst | ~x2_mode | (state == MEASURE)) begin
 +            draining <= 1'b0;
 +            due <= 2'b00;
 +            due_slot <= 1'b0;
@@ -532,7 +590,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 -            steered1 <= 1'b0;
 -        end else if (steer_due1) begin
 -            steered1 <= 1'b1;
-+        if (rst | ~x2 | load) begin
++        if (rst | ~x2_mode | load) begin
 +            spare <= 3'd0;
 +        end else if (step & slow[0]) begin
 +            spare <= (spare == 3'd0) ? SETS_PER_SLOT : spare - 3'd1;
@@ -561,7 +619,70 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
      // The read credit of each lane places a word up to a cycle late, so the
      // markers of one set can leave up to two cycles apart. A lone marker exit
      // waits two cycles for its partner before it counts as a mismatch.
-@@ -319,6 +522,7 @@
+@@ -237,7 +473,7 @@
+     wire       lone_exit = (unmatched0[1] & ~late1) | (unmatched1[1] & ~late0);
+ 
+     always @(posedge clk) begin
+-        if (rst | ~x2) begin
++        if (rst | ~x2_mode) begin
+             unmatched0 <= 2'd0;
+             unmatched1 <= 2'd0;
+         end else begin
+@@ -250,7 +486,7 @@
+     // that starts between two close sets would otherwise offer the second
+     // set as a candidate while the other lane offers the first
+     always @(posedge clk) begin
+-        if (rst | ~x2 | broken[0] | marker_in[0]) begin
++        if (rst | ~x2_mode | broken[0] | marker_in[0]) begin
+             quiet0 <= 7'd0;
+         end else if (quiet0 != CANDIDATE_QUIET) begin
+             quiet0 <= quiet0 + 7'd1;
+@@ -258,7 +494,7 @@
+     end
+ 
+     always @(posedge clk) begin
+-        if (rst | ~x2 | broken[1] | marker_in[1]) begin
++        if (rst | ~x2_mode | broken[1] | marker_in[1]) begin
+             quiet1 <= 7'd0;
+         end else if (quiet1 != CANDIDATE_QUIET) begin
+             quiet1 <= quiet1 + 7'd1;
+@@ -267,7 +503,7 @@
+ 
+     // unpaired candidates, each waiting out the range for its partner
+     always @(posedge clk) begin
+-        if (rst | ~x2) begin
++        if (rst | ~x2_mode) begin
+             waiting0 <= 1'b0;
+             age0 <= 5'd0;
+         end else if (paired | expired0) begin
+@@ -281,7 +517,7 @@
+     end
+ 
+     always @(posedge clk) begin
+-        if (rst | ~x2) begin
++        if (rst | ~x2_mode) begin
+             waiting1 <= 1'b0;
+             age1 <= 5'd0;
+         end else if (paired | expired1) begin
+@@ -300,7 +536,7 @@
+     reg joint_before;
+ 
+     always @(posedge clk) begin
+-        if (rst | ~x2 | (state == MEASURE) | lone_exit) begin
++        if (rst | ~x2_mode | (state == MEASURE) | lone_exit) begin
+             joint_before <= 1'b0;
+         end else if (joint_exit) begin
+             joint_before <= 1'b1;
+@@ -308,7 +544,7 @@
+     end
+ 
+     always @(posedge clk) begin
+-        if (rst | ~x2) begin
++        if (rst | ~x2_mode) begin
+             state <= MEASURE;
+             mismatches <= 2'd0;
+             delays <= 10'd0;
+@@ -319,6 +555,7 @@
              end
              mismatches <= 2'd0;
          end else begin
@@ -569,7 +690,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              if (joint_exit & joint_before) begin
                  mismatches <= 2'd0;
              end else if (lone_exit) begin
-@@ -340,6 +544,8 @@
+@@ -340,6 +577,8 @@
          end
      end
  
