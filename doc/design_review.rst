@@ -10,7 +10,9 @@ found by tracing the ``skew`` run's long receive reset after release 1.0,
 FP-12 by the timing sign-off of release 1.1's ECO, and FP-13 and FP-14 by
 the ``load_stream`` run and a review case of release 1.1.
 FR-1 to FR-13 come from a review of the SKP steering that followed, made
-from the specification alone. Their review cases were run in a copy of the
+from the specification alone, and FR-14 to FR-19 from a review of release
+1.2's drain with trials in a copy of the testbench. FP-15 was found in the
+timing of release 1.2's ECO. Their review cases were run in a copy of the
 testbench with a check of every lane's ``rxq_fill`` in every cycle and of
 ``FILL`` every 200 ns. The serious ones are now also runs of the testbench
 (``return_fill``, ``fill_gap`` and ``lane_resets_x2``), which fail on the
@@ -514,3 +516,80 @@ the specification's Test plan.
      - note
      - Stated in Deskew.
      - none
+   * - FR-14
+     - The drain took the later lane back to 0, so a later return of the
+       same lane that came back even one cycle later than before could not
+       take the offset and restarted. A return restarts its fill at ``D/2``
+       while the running lane's fill can stand 5 words away (up to 12.5
+       cycles at 5 GT/s). Trial at 5 GT/s, +5,600 ppm, 17 cycles of skew, rx
+       lane 1 reset twice with no training between: ``delays 15 0 -> 16 0
+       restart 1``, then ``tx lane 2: gap in the transmit stream`` at
+       15392 ns. The same at -5,600 ppm and at 10 GT/s with 3 cycles of skew.
+     - serious
+     - Training, restarts and the drain leave the later lane at a margin of
+       5 cycles at 10 GT/s and 13 at 5 GT/s, or what the range leaves
+       (Deskew, Margin). It adds that much x2 latency. The trials' four
+       stimuli passed on release 1.2's RTL with the margin, every load kept.
+     - the reviewer's trials in a copy of the testbench (``build/trial5``),
+       not yet a run of the testbench
+   * - FR-15
+     - At 5 GT/s a drain that stopped after 1 to 4 steps of its group of one
+       slot and four sets left 4 to 16 bits in both gearboxes. The returning
+       lane's gearbox restarts, so the running lane kept them as pin delay,
+       and they added up over returns. Trial with the returning line 2
+       symbols earlier each time: levels at the markers 40 to 52, then 64
+       to 76 and 76 to 88, the pair 6.4 ns apart at the pins and a dropped
+       word (``symbol 20424 expected 1bc, got 0e4``).
+     - serious
+     - The drain starts only whole groups of five steps at 5 GT/s and ends
+       with the later lane at 13 to 17 cycles (Drain). Only a stream that
+       breaks within a group leaves up to 16 bits, once. In the same trial
+       the levels stayed within 40 to 52 bits over five returns and the
+       pair at most 3.2 ns apart.
+     - the same trials
+   * - FR-16
+     - A returning lane with no partner in range ends lone steering of the
+       running lane when it refills, and neither lane gets a command while
+       the pair stays unpaired. At 10 GT/s, +5,600 ppm and 28 to 30 cycles of
+       skew the running lane would be full after about 7 us. Not reproduced,
+       because the trials paired.
+     - serious
+     - Stated with its bound in Deskew and Known limitations. Steering the
+       running lane on would refuse its markers, so the pair would not pair
+       again, and no small change avoids that.
+     - none
+   * - FR-17
+     - At +5,600 ppm the lanes' own actions take most sets, so a drain bound
+       in sets is no bound in time, and at 5 GT/s the pins carry no SKP
+       ordered set while a drain runs.
+     - minor
+     - Stated in Drain with estimates (about 165 us for the longest drain at
+       either rate, now 25 and 15 steps) and in Known limitations. No set is
+       kept back for the far receiver.
+     - none
+   * - FR-18
+     - A set that offers a unit in one lane only (a line error on one
+       lane's marker, or a command that only the leading lane takes, FR-10)
+       puts the lanes' unit counts apart, and every later step of that drain
+       shortens adjacent sets in the two lanes.
+     - minor
+     - Stated in Drain. The skew is the same after each step, the two sets
+       differ in length by one unit, and the counts restart at the next
+       load.
+     - none
+   * - FR-19
+     - A repeated 5 GT/s set that the drain takes loses its marker and keeps
+       only the repeat, against one marker a set.
+     - note
+     - Stated in Drain as the one exception. The flag is not sent, and the
+       skipped marker still counts as an exit.
+     - none
+   * - FP-15
+     - In release 1.2's ECO the deskew's output selects on ``CTRL.x2``
+       (``u_regs.ctrl_reg[1]`` on ``tx_clk_div2``) into the lanes' ``txq``
+       inputs missed setup at SS by about 1 ps.
+     - serious
+     - The deskew takes ``CTRL.x2`` into a register of its own on
+       ``tx_clk_div4``, as the coordinators do, and follows a change one
+       edge later (SKP coordination).
+     - the ECO's timing sign-off, which has not been run on this change

@@ -594,9 +594,11 @@ since its last marker, up to 72. The count starts at zero after a reset, in
 x1 and whenever the lane's words stop for seven cycles. A marker is a
 candidate when its lane's count has reached 72, so the lane has run for 72
 cycles with no marker before it. A candidate ``k`` cycles (1 to 30) after a
-candidate of the other lane gives the earlier lane ``d = k`` and the later
-one ``d = 0``, and candidates in the same cycle give both lanes ``d = 0``.
-The pair is then deskewed and the delays are held. A candidate with no
+candidate of the other lane gives the earlier lane ``d = k + p`` and the
+later one ``d = p``, and candidates in the same cycle give both lanes
+``d = p``. The margin ``p`` is 5 cycles at 10 GT/s and 13 cycles at 5 GT/s,
+or ``30 - k`` where that is less (see Margin). The pair is then deskewed and
+the delays are held. A candidate with no
 partner within 30 cycles is dropped, and the pair waits for the next one.
 It counts a range error when the other lane had no marker at all within 30
 cycles before or after it. The range of 30 cycles is 96 ns, which is 30
@@ -647,8 +649,19 @@ starts again at ``D/2`` while the other stands up to 5 words away (see SKP
 coordination). A pair that must survive a receive reset of one lane
 therefore accepts a line skew of 25 cycles at 10 GT/s and 17 cycles
 (54.4 ns) at 5 GT/s. Beyond that the returning lane finds no partner in
-range, and the pair stays unpaired without SKP commands until the buffers
-empty.
+range, and the pair stays unpaired. Lone steering of the running lane ends
+when the returning lane refills, so neither lane then gets a SKP command.
+At -5,600 ppm both buffers run empty, the streams break and the pair
+measures afresh. At +5,600 ppm they fill instead. At 10 GT/s with the
+nominal interval the running lane, which stands 2 words or more above the
+returning one, gains about 0.92 words an interval, passes 17 words after
+about 5 intervals (2.6 us) and is full after about 13 intervals (7 us).
+It then drops words from a stream that is still sent. These figures are a
+count on paper. Trials with 28 and 30 cycles of line skew paired and did not
+reach the case. Keeping the running lane steered while the pair is unpaired
+would refuse its markers as candidates, so the pair would never pair again,
+and this release does not change it. A line skew within the figures above
+avoids the case.
 
 A pair in x2 deskews only if its sets come at least 72 cycles (230.4 ns)
 apart at some point, which takes a SKP interval of at least 18 blocks at
@@ -682,8 +695,8 @@ credit. The running lane loses no word and no slot at the load.
 
 Where ``d_R`` would lie outside 0 to 30 cycles, which happens when the
 returning lane comes back later than the running lane's delay allows, the
-pair loads as after training instead (``d = k`` on the earlier lane and 0 on
-the later one), and both lanes are held. The running lane has already sent
+pair loads as after training instead (``d = k + p`` on the earlier lane and
+``p`` on the later one), and both lanes are held. The running lane has already sent
 the words up to its old read position, which its new delay reaches
 ``d_new - d_old`` cycles after the load (at once where its delay falls).
 Both lanes read on without sending and count the markers that leave their
@@ -747,22 +760,68 @@ drain skips exactly one read and clears nothing.
 A refused marker is still a marker for the count of 72 cycles, so a marker
 behind a refused one within 72 cycles is not a candidate either.
 
+Margin
+^^^^^^
+
+The later lane of a deskewed pair carries a standing delay, the margin
+``p``, beyond the skew. A lane that returns keeps the offset only if its
+candidate comes back no more than its own delay later than at the previous
+load, since its new delay would otherwise fall below 0 (see above). For the
+later lane that delay is the margin alone. The returning lane restarts
+its elastic buffer at ``D/2`` while the running lane's fill can stand up to
+5 words away, and a word of fill is 1 cycle at 10 GT/s and up to 2.5 cycles
+at 5 GT/s. A return can therefore come back up to 5 cycles (10 GT/s) or
+12.5 cycles (5 GT/s) later than the one before it, and with the later lane
+at 0 every such return would restart and gap the running stream. The margin
+covers that spread.
+
+.. list-table:: Margin and the returns that keep the offset (``s`` is the skew of the lines)
+   :header-rows: 1
+
+   * - quantity
+     - 10 GT/s
+     - 5 GT/s
+   * - margin ``p``
+     - 5 cycles (16 ns)
+     - 13 cycles (41.6 ns)
+   * - skew with the full margin
+     - up to 25 cycles
+     - up to 17 cycles
+   * - margin beyond that skew
+     - ``30 - s``
+     - ``30 - s``
+   * - a return keeps the offset if it comes back, against the previous load,
+     - at most its own delay later, or at most ``30`` less its own delay
+       earlier
+     - the same
+
+Both lanes carry the margin, so it does not change the skew at the pins.
+It adds ``p`` cycles to the x2 latency. In x1 the deskew is bypassed, and
+the x1 latency is unchanged. With a large skew the margin takes the room
+that returns which come back earlier would use. At 5 GT/s with 17 cycles of
+skew the earlier lane stands at 30 cycles, so a return of that lane
+restarts if it comes back even one cycle earlier, while the later lane
+keeps the offset from 13 cycles later to 17 cycles earlier.
+
 Drain
 ^^^^^
 
 After a load that kept the running lane's delay, both lanes can carry delay
-beyond the skew. While the pair is deskewed, neither lane is held and both
-delays are above 0, the deskew takes the common excess down in steps. Each
-step shortens both lines by one cycle, and the drain ends when the later
-lane is back at 0. A step is one of two kinds:
+beyond the skew and the margin. While the pair is deskewed and neither lane
+is held, the deskew takes the common excess down in steps, each of which
+shortens both lines by one cycle. At 10 GT/s the drain runs while the later
+lane's delay is above ``p`` and ends with it at ``p``. At 5 GT/s the drain
+runs in groups of five steps, one slot and four deletions, and starts a
+group only while the later lane's delay is ``p + 5`` or more, so it ends
+with the later lane at ``p`` to ``p + 4``. A step is one of two kinds:
 
 * A deletion removes one SKP unit from both streams at the same set. At
   10 GT/s the unit is the first SKP word after the marker of a block, so the
   block's ``n`` falls by one. At 5 GT/s it is a whole SKP ordered set, marker
   included. Each line skips the unit as it reads, and every later word leaves
   one cycle earlier.
-* At 5 GT/s a step before every fourth deletion skips an empty read slot
-  instead and takes no set.
+* At 5 GT/s the first step of each group skips an empty read slot instead
+  and takes no set.
 
 Both lanes count the units that they read from the load on, and a step names
 the unit after the newest that either lane has read, so both lanes take the
@@ -771,22 +830,31 @@ after it (units 1 and 2) are never taken. A 10 GT/s block offers no unit
 where its ``n`` is 1 or where its lane deleted one of its SKP words, so the
 model's limit of one action a set holds. A lane's own insertion can meet a
 unit of the drain in one block, which then keeps its ``n``. A 5 GT/s set that
-its lane deleted offers no unit, and one that its lane repeated keeps the
-repeat. The skipped 5 GT/s marker counts as an exit for the exit checks
-below and for SKP coordination.
+its lane deleted offers no unit. One that its lane repeated loses its first
+copy, marker included, and keeps the repeat, whose first flag is clear, so
+that set carries no marker in the lane word. It is the one exception to one
+marker a set (SKP insertion and deletion). The flag is not sent, and the pins
+show an ordinary SKP ordered set. The skipped 5 GT/s marker counts as an
+exit for the exit checks below and for SKP coordination.
 
 A 10 GT/s unit is 32 bits, one cycle of the transmit lane, so a deletion
 leaves each gearbox at the level it had. A 5 GT/s set is 20 code bits, 1.25
-cycles, so four deletions go with five cycles. The empty slot skipped first
-raises each gearbox by 16 bits, and each deletion then lowers it by 4 bits,
-so a gearbox never stands below its level before the drain, nor more than
-16 bits above it. The count of four starts afresh at every load, so a lane
-that runs through several drains can keep up to 16 bits more for each drain
-that ended before its fourth deletion. The steps are the same in both lanes,
-and the drain does not change the skew at the pins. The drain's deletions
-are not actions of the lanes. They are not counted in ``SKP<i>``, and at the pins a set that
-the drain shortened shows one SKP word (10 GT/s) or one SKP ordered set
-(5 GT/s) less than the lanes' own actions explain.
+cycles, so four deletions go with five cycles. The slot skipped first
+raises each gearbox by 16 bits, and each deletion then lowers it by 4 bits.
+Within a group a gearbox stands up to 16 bits above its level before the
+group, and a whole group leaves it where it was. A drain that stopped within
+a group would leave those bits as pin delay in a lane that keeps running,
+while a returning partner's gearbox starts afresh, and over repeated returns
+they would add up to the skew bound at the pins and then a dropped word.
+The drain therefore starts only whole groups. Only a stream that breaks
+while a group runs cuts it, and the lane that keeps running then keeps up to
+16 bits once. The next load starts the count afresh. The steps are the same
+in both lanes, and the drain does not change the skew at the pins.
+
+The drain's deletions are not actions of the lanes. They are not counted in
+``SKP<i>``, and at the pins a set that the drain shortened shows one SKP
+word (10 GT/s) or one SKP ordered set (5 GT/s) less than the lanes' own
+actions explain.
 
 .. list-table:: Drain of the excess delay (``m`` is the later lane's delay right after the load, at most 30)
    :header-rows: 1
@@ -795,11 +863,14 @@ the drain shortened shows one SKP word (10 GT/s) or one SKP ordered set
      - 10 GT/s
      - 5 GT/s
    * - steps
-     - ``m``
-     - ``m``
-   * - SKP sets used
-     - ``m`` blocks that offer a unit
-     - ``m - ceil(m/5)`` sets
+     - ``m - p`` where ``m > p``, else none
+     - ``5 * floor((m - p) / 5)`` where ``m >= p + 5``, else none
+   * - most steps
+     - 25
+     - 15
+   * - SKP sets used, for ``n`` steps
+     - ``n`` blocks that offer a unit
+     - ``4n / 5`` sets
    * - first unit used, counted from the paired set as 1
      - 3
      - 3
@@ -812,8 +883,36 @@ the drain shortened shows one SKP word (10 GT/s) or one SKP ordered set
        for up to two cycles
      - the same, and a slot step moves both within a few cycles
    * - ``DESKEW`` after the drain
-     - later lane 0, earlier lane ``|d_R - d_U|``
-     - the same
+     - later lane at ``p`` (5), earlier lane ``|d_R - d_U|`` above it
+     - later lane at ``p`` to ``p + 4`` (13 to 17), earlier lane the same
+       difference above it
+
+A lane's own SKP actions take precedence, so the drain gets only the sets
+that the lane left alone, and its bound in sets is not a bound in time. At
++5,600 ppm and the nominal interval the lanes act on about 92% of the
+blocks at 10 GT/s and about 95% of the sets at 5 GT/s. The longest drain,
+25 steps at 10 GT/s, then takes about 310 blocks (about 165 us), and the
+longest at 5 GT/s, 15 steps, about 240 SKP intervals (about 165 us). These
+are estimates from the rates of action, not runs. At -5,600 ppm an
+insertion meets the drain's unit in the same block or set, and the drain
+ends within about ``m + 2`` sets. ``DESKEW`` shows delays above the
+margin for as long as the drain runs. At 5 GT/s and +5,600 ppm the lanes'
+deletions and the drain together leave no SKP ordered set at the pins for
+that time. The far receiver's elastic buffer must then ride on the sets
+that the lanes send before and after it. This release does not leave a set
+in place for it.
+
+A set that offers a unit in one lane only moves the two lanes' unit counts
+apart. It happens when a line error hits one lane's marker or first SKP
+word, or when a command that only the leading lane takes (FR-10 of the
+design review) shortens one lane's block. Every later step of that drain
+then takes adjacent sets in the two lanes, so each step gives two sets at
+the pins whose lengths differ by one unit (one SKP word or one SKP ordered
+set). The lines still lose one cycle each a step, so the skew at the pins
+is the same before and after each step and is off by one unit only between
+the two sets. Nothing brings the counts back together before the drain
+ends, at most 25 steps at 10 GT/s and 15 at 5 GT/s. The next load restarts
+both counts.
 
 Crossbar
 ~~~~~~~~
@@ -867,11 +966,14 @@ numberings at the deskew output.
 Each coordinator takes ``CTRL.x2`` into a register of its own at every
 ``tx_clk_div4`` edge and works only from that copy. The register file runs
 on ``tx_clk_div2``, so a path from ``CTRL`` into the coordinator's logic
-would have half a ``tx_clk_div4`` cycle. The crossbar and the deskew's
-outputs follow ``CTRL.x2`` from the cycle in which it changes, and the
-deskew's registers take it at the next ``tx_clk_div4`` edge. The
-coordinators' registers take it one ``tx_clk_div4`` edge later (3.2 ns), and
-their first command in x2 can leave no earlier than that edge. No command is
+would have half a ``tx_clk_div4`` cycle. The deskew does the same,
+since its selects into the lanes' ``txq`` inputs missed setup at SS by about
+1 ps with ``CTRL.x2`` on the half-cycle path. The crossbar follows
+``CTRL.x2`` from the cycle in which it changes, and the deskew and the
+coordinators follow it one ``tx_clk_div4`` edge later (3.2 ns), all on the
+same edge. Their first marker or command in x2 can come no earlier than
+that edge. For that one cycle the deskew's outputs still follow the previous
+mode, which is harmless only because of the rule below. No command is
 lost or added by the lag. On entry to x2 no pair can load within 72 cycles,
 and on exit the lanes flush their queues while ``ctl_x2`` is low.
 
@@ -1663,10 +1765,12 @@ timing.
 Where a run checks ``DESKEW`` after a load, it reads the register until the
 drain has ended (see Drain). Meanwhile the two delays must differ by the
 skew, within the fill margin and one cycle, and neither may grow. The
-smaller delay must reach 0 within 3 SKP sets and the sets that the drain
-takes (``m`` at 10 GT/s, ``m - ceil(m/5)`` at 5 GT/s, for ``m`` steps),
+smaller delay must reach its end level (5 at 10 GT/s, 13 to 17 at 5 GT/s,
+or where it stood if it was below that) within 3 SKP sets and the sets that
+the drain takes (``n`` at 10 GT/s, ``4n/5`` at 5 GT/s, for ``n`` steps),
 counted from the first read, with one more set for each SKP deletion that
-the lanes took of their own and each 10 GT/s block with ``n = 1``.
+the lanes took of their own and each 10 GT/s block with ``n = 1``. A 5 GT/s
+drain takes a multiple of five steps.
 
 In every run the top's scan inputs take random values that change every one
 to four ``tx_clk`` cycles, with ``scan_en`` and ``test_mode`` low, so that a
@@ -1923,15 +2027,26 @@ start states and with staggered reset release.
 Known limitations
 -----------------
 
-A returning lane that comes back later than the running lane's delay allows
-(its candidate more than ``d_U`` cycles after the running lane's) cannot
-take the offset from it, and both lanes restart at a common marker (see
-Deskew). The running lane's transmit lane then has a gap of up to one SKP
-interval and the two delays. In the ``skew`` run this happened at 3 of the
-12 loads with a running lane, each time with the returning lane 1 or 2
-cycles later than allowed. A standing delay of 2 cycles on the later lane
-would have avoided these three, at 2 cycles more latency in x2, and was not
-tried.
+A returning lane that comes back more than its own delay later than at the
+previous load cannot take the offset, and both lanes restart at a common
+marker (see Deskew). The running lane's transmit lane then has a gap of up to
+one SKP interval and the two delays. The margin (see Margin) covers a return
+that comes back up to 5 cycles later at 10 GT/s and 13 cycles later at
+5 GT/s, and less where the skew leaves less room. In the ``skew`` run of
+release 1.2 without the margin this happened at 3 of the 12 loads with a
+running lane, each time with the returning lane 1 or 2 cycles later than
+allowed. A return that comes back earlier than 30 cycles less its own delay
+restarts in the same way.
+
+A pair whose returning lane finds no partner in range gets no SKP command
+while it stays unpaired, and at +5,600 ppm the running lane's buffer fills
+within about 7 us (see Deskew). Line skews within 25 cycles at 10 GT/s and
+17 cycles at 5 GT/s avoid it.
+
+At 5 GT/s and +5,600 ppm a drain can leave the pins without a SKP ordered
+set for up to about 165 us, and a drain whose two lanes count their units
+apart sends sets of unequal length on the two lanes until it ends (see
+Drain).
 
 A joint decision is judged on the fills as they stand, without the commands
 still queued, so the pair overshoots by the commands in flight, two at the
