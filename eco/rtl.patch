@@ -9,8 +9,9 @@ measured offset from it. Training, restarts and the drain leave the later lane a
 10 GT/s and 13 at 5 GT/s, or what the range leaves, so that a lane that returns a few words of fill later still
 keeps the offset. Delay beyond the skew and the margin is drained by deleting one SKP unit from both streams at the
 same set, at 5 GT/s only in whole groups of one slot and four sets, which leave every gearbox where it was. Where the
-offset cannot be taken, both lanes restart from training delays at a marker that both count as the first one that
-the running lane has not sent (FP-10, FP-13, FR-14, FR-15).
+offset cannot be taken, or both lanes run and a delay changes, both lanes restart from training delays at a marker
+that both count as the first one that a running lane has not sent, so no gearbox restarts in mid-stream (FP-10,
+FP-13, FP-16, FR-14, FR-15).
 
 diff -ruN a/rtl/rtmr.v b/rtl/rtmr.v
 --- a/rtl/rtmr.v
@@ -395,7 +396,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
                      silent <= 3'd0;
                  end else if (silent != 3'd7) begin
                      silent <= silent + 3'd1;
-@@ -143,87 +301,165 @@
+@@ -143,87 +301,169 @@
              assign broken[lane] = (silent == 3'd7);
  
              // x1 passes the lane word straight through
@@ -472,15 +473,19 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +    wire       keep0 = ~held[0] & held[1] & ~kept1[6] & (kept1[5:0] <= {1'b0, LONGEST});
 +    wire       keep1 = ~held[1] & held[0] & ~kept0[6] & (kept0[5:0] <= {1'b0, LONGEST});
 +
-+    assign restart = load & (held[0] ^ held[1]) & ~keep0 & ~keep1;
++    // A new delay in a running stream would restart its gearbox in
++    // mid-stream at whatever level the break left, which can run empty
++    // later at 5 GT/s. Where both lanes run and a delay changes, both
++    // therefore restart at a common marker as well.
++    assign restart = load & ~keep0 & ~keep1 & ((held[0] ^ held[1]) | (~(|held) & (|delay_change)));
 +
-+    // After a restart the running lane has already sent the words up to its
++    // After a restart a running lane has already sent the words up to its
 +    // old read pointer, which its new delay reaches only after the
 +    // difference of the two delays. From then on both lanes take the marker
 +    // after the newest that either has let leave.
-+    wire [4:0] running_old = held[0] ? delays[9:5] : delays[4:0];
-+    wire [4:0] running_new = held[0] ? next_delays[9:5] : next_delays[4:0];
-+    wire [4:0] restart_lag = (running_new > running_old) ? running_new - running_old : 5'd0;
++    wire [4:0] rise0 = (~held[0] & (next_delays[4:0] > delays[4:0])) ? next_delays[4:0] - delays[4:0] : 5'd0;
++    wire [4:0] rise1 = (~held[1] & (next_delays[9:5] > delays[9:5])) ? next_delays[9:5] - delays[9:5] : 5'd0;
++    wire [4:0] restart_lag = (rise0 > rise1) ? rise0 : rise1;
 +    reg  [5:0] restart_wait;
 +    reg        armed;
 +    reg  [3:0] restart_marker;
@@ -619,7 +624,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
      // The read credit of each lane places a word up to a cycle late, so the
      // markers of one set can leave up to two cycles apart. A lone marker exit
      // waits two cycles for its partner before it counts as a mismatch.
-@@ -237,7 +473,7 @@
+@@ -237,7 +477,7 @@
      wire       lone_exit = (unmatched0[1] & ~late1) | (unmatched1[1] & ~late0);
  
      always @(posedge clk) begin
@@ -628,7 +633,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              unmatched0 <= 2'd0;
              unmatched1 <= 2'd0;
          end else begin
-@@ -250,7 +486,7 @@
+@@ -250,7 +490,7 @@
      // that starts between two close sets would otherwise offer the second
      // set as a candidate while the other lane offers the first
      always @(posedge clk) begin
@@ -637,7 +642,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              quiet0 <= 7'd0;
          end else if (quiet0 != CANDIDATE_QUIET) begin
              quiet0 <= quiet0 + 7'd1;
-@@ -258,7 +494,7 @@
+@@ -258,7 +498,7 @@
      end
  
      always @(posedge clk) begin
@@ -646,7 +651,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              quiet1 <= 7'd0;
          end else if (quiet1 != CANDIDATE_QUIET) begin
              quiet1 <= quiet1 + 7'd1;
-@@ -267,7 +503,7 @@
+@@ -267,7 +507,7 @@
  
      // unpaired candidates, each waiting out the range for its partner
      always @(posedge clk) begin
@@ -655,7 +660,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              waiting0 <= 1'b0;
              age0 <= 5'd0;
          end else if (paired | expired0) begin
-@@ -281,7 +517,7 @@
+@@ -281,7 +521,7 @@
      end
  
      always @(posedge clk) begin
@@ -664,7 +669,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              waiting1 <= 1'b0;
              age1 <= 5'd0;
          end else if (paired | expired1) begin
-@@ -300,7 +536,7 @@
+@@ -300,7 +540,7 @@
      reg joint_before;
  
      always @(posedge clk) begin
@@ -673,7 +678,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              joint_before <= 1'b0;
          end else if (joint_exit) begin
              joint_before <= 1'b1;
-@@ -308,7 +544,7 @@
+@@ -308,7 +548,7 @@
      end
  
      always @(posedge clk) begin
@@ -682,7 +687,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              state <= MEASURE;
              mismatches <= 2'd0;
              delays <= 10'd0;
-@@ -319,6 +555,7 @@
+@@ -319,6 +559,7 @@
              end
              mismatches <= 2'd0;
          end else begin
@@ -690,7 +695,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              if (joint_exit & joint_before) begin
                  mismatches <= 2'd0;
              end else if (lone_exit) begin
-@@ -340,6 +577,8 @@
+@@ -340,6 +581,8 @@
          end
      end
  
