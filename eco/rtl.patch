@@ -311,7 +311,11 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
                  end
              end
  
-+            always @(posedge clk) begin
+-            // a change of delay in a running stream clears the presence bits,
+-            // so the next d + 1 reads, which all address words written before
+-            // the change, come out invalid and unchecked
+             always @(posedge clk) begin
+-                if (rst | ~x2 | (delay_change[lane] & ~starting)) begin
 +                if (rst | ~x2_mode | broken[lane] | found) begin
 +                    seeking <= 1'b0;
 +                end else if (restart) begin
@@ -330,12 +334,11 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +
 +            assign markers_seen[4*lane +: 4] = seen + {3'd0, leaving};
 +
-             // a change of delay in a running stream clears the presence bits,
-             // so the next d + 1 reads, which all address words written before
-             // the change, come out invalid and unchecked
-             always @(posedge clk) begin
--                if (rst | ~x2 | (delay_change[lane] & ~starting)) begin
-+                if (rst | ~x2_mode | (delay_change[lane] & ~starting & ~restart)) begin
++            // A load changes no delay in a running stream, since it either
++            // keeps the running lane's delay or restarts both lanes, so only
++            // a reset clears the presence bits
++            always @(posedge clk) begin
++                if (rst | ~x2_mode) begin
                      presence <= 32'd0;
 +                    unit <= 32'd0;
                  end else begin
