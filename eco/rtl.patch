@@ -9,9 +9,9 @@ measured offset from it. Training, restarts and the drain leave the later lane a
 10 GT/s and 13 at 5 GT/s, or what the range leaves, so that a lane that returns a few words of fill later still
 keeps the offset. Delay beyond the skew and the margin is drained by deleting one SKP unit from both streams at the
 same set, at 5 GT/s only in whole groups of one slot and four sets, which leave every gearbox where it was. Where the
-offset cannot be taken, or both lanes run and a delay changes, both lanes restart from training delays at a marker
-that both count as the first one that a running lane has not sent, so no gearbox restarts in mid-stream (FP-10,
-FP-13, FP-16, FR-14, FR-15).
+offset cannot be taken, or both lanes run and a delay changes at 5 GT/s, both lanes restart from training delays at
+a marker that both count as the first one that a running lane has not sent, so no 5 GT/s gearbox starts again in
+mid-stream (FP-10, FP-13, FP-16, FR-14, FR-15).
 
 diff -ruN a/rtl/rtmr.v b/rtl/rtmr.v
 --- a/rtl/rtmr.v
@@ -334,11 +334,11 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +
 +            assign markers_seen[4*lane +: 4] = seen + {3'd0, leaving};
 +
-+            // A load changes no delay in a running stream, since it either
-+            // keeps the running lane's delay or restarts both lanes, so only
-+            // a reset clears the presence bits
++            // a new delay in a running stream at 10 GT/s clears the presence
++            // bits, so the next d + 1 reads, which all address words written
++            // before the change, come out invalid and unchecked
 +            always @(posedge clk) begin
-+                if (rst | ~x2_mode) begin
++                if (rst | ~x2_mode | (delay_change[lane] & ~starting & ~restart)) begin
                      presence <= 32'd0;
 +                    unit <= 32'd0;
                  end else begin
@@ -399,7 +399,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
                      silent <= 3'd0;
                  end else if (silent != 3'd7) begin
                      silent <= silent + 3'd1;
-@@ -143,87 +301,169 @@
+@@ -143,87 +301,172 @@
              assign broken[lane] = (silent == 3'd7);
  
              // x1 passes the lane word straight through
@@ -476,11 +476,14 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
 +    wire       keep0 = ~held[0] & held[1] & ~kept1[6] & (kept1[5:0] <= {1'b0, LONGEST});
 +    wire       keep1 = ~held[1] & held[0] & ~kept0[6] & (kept0[5:0] <= {1'b0, LONGEST});
 +
-+    // A new delay in a running stream would restart its gearbox in
-+    // mid-stream at whatever level the break left, which can run empty
-+    // later at 5 GT/s. Where both lanes run and a delay changes, both
-+    // therefore restart at a common marker as well.
-+    assign restart = load & ~keep0 & ~keep1 & ((held[0] ^ held[1]) | (~(|held) & (|delay_change)));
++    // At 5 GT/s a new delay in a running stream would restart its gearbox
++    // in mid-stream at whatever level the break left, which can run empty
++    // later. Where both lanes run and a delay changes, both therefore
++    // restart at a common marker as well. At 10 GT/s the start level
++    // covers such a break, and the shorter gap is kept.
++    wire   fresh_break = ~(|held) & (|delay_change);
++
++    assign restart = load & ~keep0 & ~keep1 & ((held[0] ^ held[1]) | (fresh_break & slow_next[0]));
 +
 +    // After a restart a running lane has already sent the words up to its
 +    // old read pointer, which its new delay reaches only after the
@@ -627,7 +630,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
      // The read credit of each lane places a word up to a cycle late, so the
      // markers of one set can leave up to two cycles apart. A lone marker exit
      // waits two cycles for its partner before it counts as a mismatch.
-@@ -237,7 +477,7 @@
+@@ -237,7 +480,7 @@
      wire       lone_exit = (unmatched0[1] & ~late1) | (unmatched1[1] & ~late0);
  
      always @(posedge clk) begin
@@ -636,7 +639,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              unmatched0 <= 2'd0;
              unmatched1 <= 2'd0;
          end else begin
-@@ -250,7 +490,7 @@
+@@ -250,7 +493,7 @@
      // that starts between two close sets would otherwise offer the second
      // set as a candidate while the other lane offers the first
      always @(posedge clk) begin
@@ -645,7 +648,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              quiet0 <= 7'd0;
          end else if (quiet0 != CANDIDATE_QUIET) begin
              quiet0 <= quiet0 + 7'd1;
-@@ -258,7 +498,7 @@
+@@ -258,7 +501,7 @@
      end
  
      always @(posedge clk) begin
@@ -654,7 +657,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              quiet1 <= 7'd0;
          end else if (quiet1 != CANDIDATE_QUIET) begin
              quiet1 <= quiet1 + 7'd1;
-@@ -267,7 +507,7 @@
+@@ -267,7 +510,7 @@
  
      // unpaired candidates, each waiting out the range for its partner
      always @(posedge clk) begin
@@ -663,7 +666,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              waiting0 <= 1'b0;
              age0 <= 5'd0;
          end else if (paired | expired0) begin
-@@ -281,7 +521,7 @@
+@@ -281,7 +524,7 @@
      end
  
      always @(posedge clk) begin
@@ -672,7 +675,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              waiting1 <= 1'b0;
              age1 <= 5'd0;
          end else if (paired | expired1) begin
-@@ -300,7 +540,7 @@
+@@ -300,7 +543,7 @@
      reg joint_before;
  
      always @(posedge clk) begin
@@ -681,7 +684,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              joint_before <= 1'b0;
          end else if (joint_exit) begin
              joint_before <= 1'b1;
-@@ -308,7 +548,7 @@
+@@ -308,7 +551,7 @@
      end
  
      always @(posedge clk) begin
@@ -690,7 +693,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              state <= MEASURE;
              mismatches <= 2'd0;
              delays <= 10'd0;
-@@ -319,6 +559,7 @@
+@@ -319,6 +562,7 @@
              end
              mismatches <= 2'd0;
          end else begin
@@ -698,7 +701,7 @@ diff -ruN a/rtl/rtmr_deskew.v b/rtl/rtmr_deskew.v
              if (joint_exit & joint_before) begin
                  mismatches <= 2'd0;
              end else if (lone_exit) begin
-@@ -340,6 +581,8 @@
+@@ -340,6 +584,8 @@
          end
      end
  
