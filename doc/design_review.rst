@@ -12,7 +12,8 @@ the ``load_stream`` run and a review case of release 1.1.
 FR-1 to FR-13 come from a review of the SKP steering that followed, made
 from the specification alone, and FR-14 to FR-19 from a review of release
 1.2's drain with trials in a copy of the testbench. FP-15 was found in the
-timing of release 1.2's ECO. Their review cases were run in a copy of the
+timing of release 1.2's ECO, and FP-16 by the ``deskew`` run with the
+margin of FR-14. Their review cases were run in a copy of the
 testbench with a check of every lane's ``rxq_fill`` in every cycle and of
 ``FILL`` every 200 ns. The serious ones are now also runs of the testbench
 (``return_fill``, ``fill_gap`` and ``lane_resets_x2``), which fail on the
@@ -593,3 +594,21 @@ the specification's Test plan.
        ``tx_clk_div4``, as the coordinators do, and follows a change one
        edge later (SKP coordination).
      - the ECO's timing sign-off, which has not been run on this change
+   * - FP-16
+     - Where both lanes ran when the pair measured again and the load changed
+       a delay, the cleared presence bits broke both streams, and each
+       gearbox started again in mid-stream from whatever the break left. In
+       the ``deskew`` run at 5 GT/s, with the margin and the new end of the
+       drain in a copy of the testbench, tx lane 3's gearbox started at 48
+       bits and ran empty about 450 ns later (``tx lane 3: gap in the
+       transmit stream`` at 39069.6 ns). Release 1.2 took another path in
+       that run, and whether it can meet the same case was not traced.
+     - serious
+     - At 5 GT/s such a load restarts both lanes at a common marker, as a
+       load that cannot keep a running lane's delay does, so both gearboxes
+       start at their x2 start level on one set (Deskew). At 10 GT/s the
+       presence clear stays, since the start level covers the break and a
+       restart at both rates made the ``deskew`` run's 10 GT/s recovery
+       window expire (``tx lane 2: no steady traffic from rx lane 0 after rx
+       lane 1 16 cycles later`` at 60584.8 ns, ``build/so_3``).
+     - ``deskew`` run

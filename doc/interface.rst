@@ -419,8 +419,9 @@ nothing. Reserved bits read 0 and ignore writes.
      - ``DESKEW``
      - RO
      - 0
-     - bits ``8i+4:8i`` delay ``d`` of lane ``i``, which the drain lowers by
-       one a step after a load (see Deskew in the specification)
+     - bits ``8i+4:8i`` delay ``d`` of lane ``i``, the later lane of a pair
+       at its margin once the drain after a load has ended (see Deskew in the
+       specification)
    * - ``0x018``
      - ``FILL``
      - RO

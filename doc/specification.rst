@@ -696,8 +696,8 @@ credit. The running lane loses no word and no slot at the load.
 Where ``d_R`` would lie outside 0 to 30 cycles, which happens when the
 returning lane comes back later than the running lane's delay allows, the
 pair loads as after training instead (``d = k + p`` on the earlier lane and
-``p`` on the later one), and both lanes are held. The same restart follows a
-load at which both lanes run and either delay changes (see below). A running
+``p`` on the later one), and both lanes are held. At 5 GT/s the same restart
+follows a load at which both lanes run and either delay changes (see below). A running
 lane has already sent the words up to its old read position, which its new
 delay reaches ``d_new - d_old`` cycles after the load (at once where its
 delay falls). Where both lanes run, the larger of the two rises counts.
@@ -752,15 +752,17 @@ never makes a wrong pair, and the argument for the candidate interval above
 holds with it.
 
 Where both lanes run when the pair measures again, as after a skew change
-at the source, and the load changes either delay, both lanes restart at a
-common marker as above. Clearing the presence bits instead would break the
-streams in mid-word, and a gearbox that then starts again in mid-stream
-starts from whatever the break left. At 5 GT/s such a gearbox ran empty
-about 450 ns later in the ``deskew`` run. A reset clears the presence bits,
-so the next ``d + 1`` reads, which address words written before, are invalid
-and their parity is not checked. A lane that is held at the load keeps its
-presence bits, so do both lanes at a restart, and a step of the drain skips
-exactly one read and clears nothing.
+at the source, a change of a lane's ``d`` at the load clears that lane's
+presence bits at 10 GT/s, and a reset clears them as well. The next
+``d + 1`` reads, which address words written before, are therefore invalid
+and their parity is not checked. The stream then breaks, and the gearbox
+starts again in mid-stream from what the break left, which the 10 GT/s start
+level covers (see Gearbox). At 5 GT/s such a gearbox ran empty about 450 ns
+after its start in the ``deskew`` run, so at 5 GT/s that load restarts both
+lanes at a common marker as above. It gives a longer gap than clearing the
+presence bits, up to one SKP interval and the two delays. A lane that is
+held at the load keeps its presence bits, so do both lanes at a restart, and
+a step of the drain skips exactly one read and clears nothing.
 
 A refused marker is still a marker for the count of 72 cycles, so a marker
 behind a refused one within 72 cycles is not a candidate either.

@@ -602,3 +602,112 @@ Not run
 * Coverage, mutants and gate-level simulation of the new RTL.
 * A run of the testbench for the restart at the load, and for the review
   case above, which is a copy of the testbench.
+
+Fifth round
+-----------
+
+A review of release 1.2's drain (design review, FR-14 to FR-19) found two
+faults that break a running lane's stream, and the timing of the ECO found
+the mode bit's path into the lanes short by about 1 ps. This round changes
+only the deskew.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+The drain took the later lane back to 0, so a lane that returned a cycle
+later than at the previous load could not take the offset and restarted
+both lanes. The fill spread of a return is up to 5 words, 5 cycles at
+10 GT/s and 12.5 at 5 GT/s. Training, restarts and the drain now leave the
+later lane at a margin of 5 or 13 cycles, or at what the range leaves.
+
+At 5 GT/s a drain that stopped within its group of one slot and four sets
+left 4 to 16 bits in both gearboxes, and only the running lane kept them.
+The drain now starts only whole groups and ends with the later lane at 13
+to 17 cycles.
+
+With the margin in place the ``deskew`` run failed in a copy of the
+testbench whose drain checks follow the new end level. At 5 GT/s a slip of
+rx lane 1 left both lanes running, the pair measured again and the load
+changed both delays (15 and 13 to 13 and 26 cycles). The cleared presence
+bits broke both streams, tx lane 3's gearbox started again in mid-stream at
+48 bits, and it ran empty about 450 ns later::
+
+    FAIL 39069.600 ns: tx lane 3: gap in the transmit stream
+
+At 5 GT/s such a load now restarts both lanes at a common marker, as a load
+that cannot keep a running lane's delay already did. The wait before the
+common marker takes the larger rise of the two running delays. Release 1.2
+reached that point of the run by another path (rx lane 1's stream broke and
+returned), so whether it can meet the same case was not traced. A first
+version restarted at both rates. On the committed testbench the ``deskew``
+run's 10 GT/s recovery window then expired, because the restart waited
+about 350 ns for its common marker where the presence clear had resumed the
+streams after about 25 cycles (``build/so_3``)::
+
+    FAIL 60584.800 ns: tx lane 2: no steady traffic from rx lane 0 after rx lane 1 16 cycles later (    in sync, 158 units matched since, last common SKP set 4488: 4 and 4 units, 1.6 ns apart)
+
+At 10 GT/s the presence clear therefore stays, since the start level there
+covers a break in mid-stream.
+
+The deskew takes ``CTRL.x2`` into a register of its own on
+``tx_clk_div4``, as the coordinators do, so its selects into the lanes no
+longer start from the half-cycle path. The deskew and the coordinators now
+follow a change on the same edge.
+
+The unpaired pair at +5,600 ppm (FR-16), the drain's duration and the SKP
+content at the pins (FR-17), the unit counts (FR-18) and the repeated set's
+marker (FR-19) are stated in the specification, with no change.
+
+Runs
+~~~~
+
+The reviewer's four trials ran again in the project's simulator on the
+reviewer's copy of the testbench with this RTL (``build/trial5``). The logs
+do not record the trials' plusargs, so they were taken from the trial task
+and the findings (``+test=repeat_return`` with ``+host_ppm=5600``,
+``+host_ppm=5600 +slip=-20 +levels``, ``+rate10 +skew_cycles=3
++host_ppm=-5600 +reset_lane=0 +resets=4`` and ``+host_ppm=-5600``). The first
+loads fall within a few ns of the reviewer's, which suggests the same
+stimulus. The slip trial now reads::
+
+    TRIAL 22790.8 ns host load: held 10 delays 30 17 -> 30 19 restart 0, marker levels tx2 52 tx3 64
+    note 29618.880 ns: return 2 of rx lane 1 at symbol 60: DESKEW 1e0d111e before, 1e0d0e19 after
+
+which is one group of five steps, from 30 and 19 cycles to 25 and 14.
+
+.. list-table:: Release 1.2 (before) and this round (after)
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - trial, 5 GT/s, +5,600 ppm, rx lane 1 returning five times
+     - ``delays 15 0 -> 16 0 restart 1``, ``tx lane 2: gap`` at 15392 ns
+     - every load kept, PASS
+   * - the same at -5,600 ppm
+     - ``delays 14 0 -> 15 0 restart 1``, ``tx lane 2: gap`` at 40841.6 ns
+     - every load kept, PASS
+   * - trial, 10 GT/s, 3 cycles of skew, -5,600 ppm, rx lane 0 returning four times
+     - ``delays 0 0 -> 0 1 restart 1``, ``tx lane 3: gap`` at 39299.2 ns
+     - every load kept, PASS
+   * - trial, 5 GT/s, the returning line 2 symbols earlier each time, tx lane 2's level at the markers
+     - 40 to 88 bits, 6.4 ns at the pins, a word dropped at 40432.4 ns
+     - 40 to 52 bits, at most 3.2 ns at the pins, PASS
+   * - ``DESKEW`` after training with no skew, 10 GT/s
+     - 0
+     - 5 on both lanes of a pair
+   * - the top's bench check, entries passed
+     - 19 of 20, ``load_stream,short_resets`` the known miss (``build/so_b6``)
+     - see below (``build/so_3``)
+   * - copy of the testbench with the drain checks at the new end level, project's simulator
+     - not run
+     - 11 of 12 entries, ``load_stream,short_resets`` failing only on the known rx lane 0 at 18 words (``build/sim5``)
+
+The before column of the trials is the reviewer's logs in
+``/var/cache/rtmr-review/trial``. The copy of the testbench in
+``build/sim5`` differs from the committed one in three checks
+(``build/scratch_bench.diff``): the drain's loop ends at the new end level
+(5 cycles at 10 GT/s, 13 to 17 at 5 GT/s after whole groups), the step count
+follows the new table of Drain, and ``DESKEW`` with no skew may read 5 to 8.
+The testbench itself is the test author's, and it still expects the later
+lane at 0.
