@@ -696,9 +696,9 @@ which is one group of five steps, from 30 and 19 cycles to 25 and 14.
    * - ``DESKEW`` after training with no skew, 10 GT/s
      - 0
      - 5 on both lanes of a pair
-   * - the top's bench check, entries passed
+   * - the top's bench check, items passed
      - 19 of 20, ``load_stream,short_resets`` the known miss (``build/so_b6``)
-     - see below (``build/so_3``)
+     - 15 of 20 (``build/so_4``), below
    * - copy of the testbench with the drain checks at the new end level, project's simulator
      - not run
      - 11 of 12 entries, ``load_stream,short_resets`` failing only on the known rx lane 0 at 18 words (``build/sim5``)
@@ -711,3 +711,40 @@ The before column of the trials is the reviewer's logs in
 follows the new table of Drain, and ``DESKEW`` with no skew may read 5 to 8.
 The testbench itself is the test author's, and it still expects the later
 lane at 0.
+
+The top's bench check on the final RTL (``signoff run signoff/rtmr_1_2.toml
+--only bench``, ``build/so_4``) fails four entries, and every failed check
+is one that expects the later lane at 0::
+
+    FAIL  bench        15 of 20 items passed, 511 s
+            fail run/test=skew: BENCH FAIL: 9 failed checks, first: DESKEW 1e05061e: lanes 0 and 1 still at 30 and 6 cycles 14 SKP sets after 30 and 6, drain bound 13 sets
+            fail run/test=deskew,lane_map_x2: BENCH FAIL: 16 failed checks, first: DESKEW 0a050508: lanes 0 and 1 still at 8 and 5 cycles 14 SKP sets after 8 and 5, drain bound 13 sets
+            fail run/test=registers,elastic_counts: BENCH FAIL: 4 failed checks, first: DESKEW lane 0 reads 5 with no skew
+            fail run/test=load_stream,short_resets: BENCH FAIL: 41 failed checks, first: rx_rst_n1 at symbol 90 of the SKP interval: DESKEW 1e0d0f1e: lanes 0 and 1 still at 30 and 15 cycles 30 SKP sets after 30 and 15, drain bound 29 sets
+
+The ``skew`` run also stops on its watchdog after the drain checks, so its
+later parts were not checked by this bench. The pending row of
+``load_stream`` now reads as nothing failing under it, because the entry
+fails on these checks. Its 38 ``rx lane 0 at 18 words`` checks are the known
+third limitation. The copy of the testbench in ``build/sim5`` runs the same
+entries to their end, and there every entry passes except
+``load_stream,short_resets``, whose 40 failed checks are all that limitation.
+The project's simulator gave the same failures and counts on the committed
+testbench (``build/sim5o``) as the sign-off check.
+
+Synthesis of the deskew module alone (the project's synthesis script, a
+3.2 ns clock, the SRAM wrapper as a black box, ``build/cells``) gives 2,417
+cells and 270 registers against 2,275 and 269 for release 1.2, for each of
+the two instances. These are estimates of the module alone.
+
+Not run
+~~~~~~~
+
+* ``make eco-synth`` and the ECO's layout, timing and equivalence, since the
+  lane views are not in this build folder. The 1 ps miss of FP-15 is
+  therefore not shown closed.
+* The testbench runs for these findings, which the test author writes, and
+  coverage, mutants and gate-level simulation of this RTL.
+* The copy of the testbench in ``build/sim5`` and the reviewer's trials ran
+  in the project's simulator only.
+* FR-16 was not reproduced, before or after.
