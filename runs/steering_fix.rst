@@ -724,9 +724,9 @@ is one that expects the later lane at 0::
 
 The ``skew`` run also stops on its watchdog after the drain checks, so its
 later parts were not checked by this bench. The pending row of
-``load_stream`` now reads as nothing failing under it, because the entry
-fails on these checks. Its 38 ``rx lane 0 at 18 words`` checks are the known
-third limitation. The copy of the testbench in ``build/sim5`` runs the same
+``run/test=load_stream`` matches no entry, as before. Of the last entry's
+failed checks, 38 ``rx lane 0 at 18 words`` checks are the known third
+limitation. The copy of the testbench in ``build/sim5`` runs the same
 entries to their end, and there every entry passes except
 ``load_stream,short_resets``, whose 40 failed checks are all that limitation.
 The project's simulator gave the same failures and counts on the committed
