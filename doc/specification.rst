@@ -1980,7 +1980,8 @@ with a fatal error, so the simulator's exit code shows the failure as well.
    * - ``relearn_fill``
      - the ``skew`` run's 5 GT/s conditions, the earlier lane of each pair
        (rx lanes 0 and 3) reset at its minimum length up to six times, so
-       that the running lanes keep a delay of 0 while the pairs pair again
+       that the running lanes keep their delay at the margin while the pairs
+       pair again
      - ``FILL`` of every lane within 7 to 17 words while each pair pairs
        again and relearns its offset, and the pair skew bound
      - FP-11
@@ -2036,9 +2037,11 @@ with a fatal error, so the simulator's exit code shows the failure as well.
      -
    * - ``drain_levels``
      - the ``load_stream`` conditions. Rx lane 1 is reset at its minimum
-       length five times, about 8 us apart, and its line comes back 20 bits
-       (two symbols) earlier each time, as if the running lane's fill had
-       risen by a word. Each return is then kept and leaves a drain
+       length four times, about 8 us apart, and its line comes back 90 bits
+       (nine symbols, 5.6 cycles) earlier each time. Each return is then
+       kept, and each of the first three lifts rx lane 1 from its end level
+       of 13 to 17 cycles to the 18 that start a group of the drain. A fifth
+       return could take it beyond the range of 30 cycles
      - tx lane 2 checked word by word, the pin skew bound on every common
        set, at least three returns after which the running rx lane 0's delay
        in ``DESKEW`` has fallen

@@ -542,6 +542,41 @@ holds two unread units, which needs close 10 GT/s SKP blocks during a drain
 with a late deletion report in lane 0 and the earlier block's unit at
 address 10. No run was written for it.
 
+The margin of the fifth round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the deskew rule of the fifth round (Deskew, Margin and Drain in the
+specification) the later lane of a pair stands at 5 cycles at 10 GT/s and
+at 13 to 17 at 5 GT/s, or lower where the range leaves less. The testbench
+before this change still expected the later lane at 0. Besides the
+failures above it failed in ``skew`` and ``load_stream`` (simulator)::
+
+    FAIL 19278.080 ns: DESKEW 1e05061e: lanes 0 and 1 still at 30 and 6 cycles 14 SKP sets after 30 and 6, drain bound 13 sets
+
+The ``DESKEW`` check now ends at that level, counts the drain's steps as the
+Drain table gives them (whole groups of five at 5 GT/s) and fails a smaller
+delay that ends below the margin. ``registers`` expects every lane at the
+margin to 3 cycles above it. In ``drain_levels`` a return that comes back
+20 bits earlier lifts rx lane 1 by about 1.5 cycles, which starts a group
+only once in five returns. Its line now comes back 90 bits earlier, four
+times, and the running rx lane 0 fell from 30 to 25, 20 and 15 cycles in
+the first three returns (``DESKEW`` after them ``1e0c0f19``, ``1e0c0f14``,
+``1e0c110f``, simulator, entry ``polling_glitch,allow_10g,drain_levels``).
+The checks of stream continuity, pin skew and fill are as they were.
+
+In the simulator every entry passes except ``load_stream,short_resets``,
+whose 40 failed checks are all the third limitation (``rx lane 0 at 18
+words``). The sign-off bench check is in ``build/so_1``.
+
+``load_stream`` still counts a trial as leaving a delay to drain when
+neither delay is 0, which the margin now makes true of every trial. Counted
+as the Drain table counts steps, no trial leaves one (the later lane loads
+at 12 to 15 cycles), and the run fails::
+
+    FAIL 44378.080 ns: no trial left the pair a delay to drain after the load
+
+That count was left as it was and is open.
+
 Not run
 ~~~~~~~
 
