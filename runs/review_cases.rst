@@ -561,12 +561,19 @@ margin to 3 cycles above it. In ``drain_levels`` a return that comes back
 only once in five returns. Its line now comes back 90 bits earlier, four
 times, and the running rx lane 0 fell from 30 to 25, 20 and 15 cycles in
 the first three returns (``DESKEW`` after them ``1e0c0f19``, ``1e0c0f14``,
-``1e0c110f``, simulator, entry ``polling_glitch,allow_10g,drain_levels``).
+``1e0c110f``, entry ``polling_glitch,allow_10g,drain_levels``).
 The checks of stream continuity, pin skew and fill are as they were.
 
-In the simulator every entry passes except ``load_stream,short_resets``,
-whose 40 failed checks are all the third limitation (``rx lane 0 at 18
-words``). The sign-off bench check is in ``build/so_1``.
+In the simulator and in the sign-off bench check (``signoff run
+signoff/rtmr_1_2.toml --only bench``, ``build/so_1``, 18 of 19 items) every
+entry passes except ``load_stream,short_resets``. All 40 of its failed checks
+are the third limitation, and the first is::
+
+    FAIL 82699.680 ns: 5 GT/s, short receive reset 3 of rx lanes 1 and 2: FILL 090a0e12, rx lane 0 at 18 words, expected 7 to 17
+
+The ``drain_levels`` figures above are the same in both. Coverage, mutants,
+gate-level runs and the lane configuration's bench check were not run with
+this testbench.
 
 ``load_stream`` still counts a trial as leaving a delay to drain when
 neither delay is 0, which the margin now makes true of every trial. Counted
