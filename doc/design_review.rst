@@ -531,8 +531,10 @@ the specification's Test plan.
        5 cycles at 10 GT/s and 13 at 5 GT/s, or what the range leaves
        (Deskew, Margin). It adds that much x2 latency. The trials' four
        stimuli passed on release 1.2's RTL with the margin, every load kept.
-     - the reviewer's trials in a copy of the testbench (``build/trial5``),
-       not yet a run of the testbench
+     - ``repeat_return`` (5 GT/s) and ``repeat_return_10g``, which fail on
+       the fourth round's RTL (``tx lane 2: gap in the transmit stream`` at
+       84425.6 ns, ``tx lane 3: gap in the transmit stream`` at 77302.4 ns)
+       and pass with the margin
    * - FR-15
      - At 5 GT/s a drain that stopped after 1 to 4 steps of its group of one
        slot and four sets left 4 to 16 bits in both gearboxes. The returning
@@ -547,7 +549,9 @@ the specification's Test plan.
        breaks within a group leaves up to 16 bits, once. In the same trial
        the levels stayed within 40 to 52 bits over five returns and the
        pair at most 3.2 ns apart.
-     - the same trials
+     - ``drain_levels``, which fails on the fourth round's RTL (``symbol
+       19740 expected 0f2, got 1bc`` at 52116.0 ns) and passes with the
+       groups
    * - FR-16
      - A returning lane with no partner in range ends lone steering of the
        running lane when it refills, and neither lane gets a command while
