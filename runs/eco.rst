@@ -551,46 +551,49 @@ capacitance.
    * - new registers, changed registers, changed lane pins
      - 60, 262, 0
      - 60, 262, 0
-     - 348, 347, 184
+     - 350, 387, 192
    * - gates copied, old nets reused
      - 1,911, 0
      - 1,237, 564
-     - 4,111, 708
+     - 4,305, 792
    * - cells added, removed, resized, moved
      - 2,761, 1,454, 610, 154
      - 1,942, 1,018, 0, 79
-     - 6,534, 2,999, 0, 12
+     - 6,617, 3,059, 0, 2
    * - nets rerouted (pins unchanged)
      - 3,014 (1,920)
      - 2,193 (1,230)
-     - 2,175 (343)
+     - 2,080 (259)
    * - wire length
      - 144,323 um
      - 135,242 um
-     - 128,376 um
+     - 124,884 um
    * - setup WNS at SS, flow extraction (release 1.0: +12.5 ps)
      - -70.3 ps
      - -24.6 ps, the mode bit
-     - +0.8 ps
+     - +0.4 ps
    * - unchanged endpoints: worst setup at SS, worst hold at FF
      - 
      - 
-     - +14.4 ps (+12.5), +8.8 ps (+8.6)
+     - +11.7 ps (+12.5), +8.7 ps (+8.6)
    * - unchanged endpoints within 100 ps of failing that lost more than 5 ps, setup at SS
      - 
      - 151 of 257
-     - 2 of 127, the most 11.7 ps
+     - 20 of 127, the most 6.6 ps
 
 The middle column ran release 1.1's patch through the stage with net reuse
 and held repair only. Release 1.2's patch is larger: the drain changes the
-deskew's output, so the cones of all 184 transmit pins of the lanes are new,
-and 348 registers are added. Legalized beside their connections alone, its
+deskew's output, so the cones of all 184 transmit pins of the lanes are new
+(192 pins with the fifth round), and 350 registers are added. The figures
+below were taken on the fourth round's patch; the last column is the fifth
+round's (working build of ``490ffc4``). Legalized beside their connections alone, its
 4,447 patch cells packed the middle of the top and the global route stopped
 (``GRT-0232``, up to 662% demand near (168.7, 57.0) um). Spread by
 routability-driven global placement, it routed with setup at -52.3 ps, and
-with timing-driven spreading and a fourth repair round at +0.8 ps. New
-cells then sit a median 9.9 um from the middle of their connections, 90%
-within 22.2 um. ``build/eco/final/rtmr_cells.png`` draws them in red
+with timing-driven spreading and a fourth repair round at +0.8 ps. The
+fifth round's patch, whose deskew also takes the mode bit into a register of
+its own, met setup after two rounds (+0.4 ps). New cells sit a median 9.5 um
+from the middle of their connections, 90% within 19.7 um. ``build/eco/final/rtmr_cells.png`` draws them in red
 (``runs/rtmr_1_2_cells.png``).
 
 Three ideas failed and were taken out. Twice the spacing for new nets left
