@@ -29,6 +29,21 @@ lane_1_1,setup_slack_ns,0.100215
 lane_1_1,synth_cells,9988
 lane_1_1,timed_endpoints,7104
 lane_1_1,wire_length_um,45269.4
+lane_1_2,bench_lane_bits_per_cycle,32
+lane_1_2,bench_x1_latency_cycles,12
+lane_1_2,cell_area_um2,1574.14
+lane_1_2,core_area_um2,2613.96
+lane_1_2,die_area_um2,2657.2
+lane_1_2,excepted_endpoints,464
+lane_1_2,exceptions,26
+lane_1_2,hold_slack_ns,0.012869
+lane_1_2,max_delays_ns,3
+lane_1_2,period_ns,0.8
+lane_1_2,power_mw,1.93337
+lane_1_2,setup_slack_ns,0.100215
+lane_1_2,synth_cells,9988
+lane_1_2,timed_endpoints,7104
+lane_1_2,wire_length_um,45269.4
 rtmr,bench_lane_bits_per_cycle,32
 rtmr,bench_x1_latency_cycles,12
 rtmr,cell_area_um2,1315.83
@@ -61,3 +76,19 @@ rtmr_1_1,setup_slack_ns,-0.036773
 rtmr_1_1,synth_cells,6980
 rtmr_1_1,timed_endpoints,5394
 rtmr_1_1,wire_length_um,144323
+rtmr_1_2,bench_lane_bits_per_cycle,32
+rtmr_1_2,bench_x1_latency_cycles,12
+rtmr_1_2,cell_area_um2,1697.24
+rtmr_1_2,core_area_um2,20450.8
+rtmr_1_2,die_area_um2,20633.2
+rtmr_1_2,excepted_endpoints,2758
+rtmr_1_2,exceptions,26
+rtmr_1_2,hold_slack_ns,0.012052
+rtmr_1_2,max_delays_ns,3.15
+rtmr_1_2,multicycles,10
+rtmr_1_2,period_ns,0.8
+rtmr_1_2,power_mw,13.016
+rtmr_1_2,setup_slack_ns,0.004118
+rtmr_1_2,synth_cells,9032
+rtmr_1_2,timed_endpoints,6550
+rtmr_1_2,wire_length_um,124884
