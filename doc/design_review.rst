@@ -353,7 +353,10 @@ the specification's Test plan.
        coordinators follow a change of the mode one ``tx_clk_div4`` edge
        after the deskew, and ``CTRL.x2`` may change only while the tracker
        is disabled (SKP coordination).
-     - the ECO's timing sign-off, which has not been run on this change
+     - the ECO's timing sign-off: setup at SS +4.1 ps with the lane's view,
+       but flat timing of both levels still misses on the divider reset's
+       path into ``txq_valid`` (Functional ECO of the routed top, Release
+       1.2)
    * - FP-13
      - Release 1.1 held the running lane from its returning partner's first
        word until the load. Its transmit lane had a gap of at least 72 cycles
@@ -597,7 +600,10 @@ the specification's Test plan.
      - The deskew takes ``CTRL.x2`` into a register of its own on
        ``tx_clk_div4``, as the coordinators do, and follows a change one
        edge later (SKP coordination).
-     - the ECO's timing sign-off, which has not been run on this change
+     - the ECO's timing sign-off: setup at SS +4.1 ps with the lane's view,
+       but flat timing of both levels still misses on the divider reset's
+       path into ``txq_valid`` (Functional ECO of the routed top, Release
+       1.2)
    * - FP-16
      - Where both lanes ran when the pair measured again and the load changed
        a delay, the cleared presence bits broke both streams, and each

@@ -604,8 +604,9 @@ loads left setup at -59.6 ps.
 
 The project's flat timing check fails on release 1.2: the new cones into
 the lanes' ``txq_valid`` meet setup with the lane's timing view (sign-off
-+5.7 ps at SS) but miss by 56.0 ps in flat timing of both levels, from
-``u_clkgen.div_reset_reg`` to ``u_lane3/u_tx_encode.word_valid``. Inside
++4.1 ps at SS) but miss by 68.1 ps in flat timing of both levels (56.0 ps
+with the fourth round's patch), from ``u_clkgen.div_reset_reg`` to
+``u_lane3/u_tx_encode.word_valid``. Inside
 the lane that pin is captured on ``tx_clk_div4``, with 96 ps of setup
 uncertainty and its own latency, which the lane's view reduces to a check
 at the lane's ``tx_clk`` pin with 24 ps. Release 1.0's path met by 13.3 ps
