@@ -1,3 +1,96 @@
+Release 1.2 from a clean checkout
+=================================
+
+A clean clone of commit ``8088323`` with an empty build folder ran ``make
+signoff`` in 50 min 27 s, on a machine that also ran the CI script. It
+built release 1.0's two levels to GDS, applied ``eco/bench.patch`` and
+``eco/rtl.patch`` (the fifth round of the deskew rule) to a copy of the
+sources, synthesized the patched top, ran the ECO stage on release 1.0's
+routed top, then the sign-off of all four configurations and the project's
+own checks on release 1.2's files. ``make handoff`` (14 min 56 s), the skew
+report and ``signoff run --release`` of both 1.2 configurations then ran on
+that build. ``make signoff`` exits 2 because ``check-flat`` fails.
+
+.. code-block:: text
+
+   SIGNOFF OPEN lane (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+   SIGNOFF OPEN lane_1_2 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+   SIGNOFF OPEN rtmr (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels
+   SIGNOFF OPEN rtmr_1_2 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, levels
+   PASS check-targets / check-xprop / check-scan / check-dividers / check-clocks
+   FAIL check-flat: 3 of 4 parts passed (func SS: setup slack -68.1 ps from u_clkgen.div_reset_reg$_DFFE_PP_/QN
+        to u_lane3/u_tx_encode.word_valid$_SDFF_PP0_/D)
+   PASS check-views
+   PASS skew-report
+
+   --release
+   SIGNOFF FAIL lane_1_2 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim
+
+The only failing bench entry at both levels is ``load_stream,short_resets``,
+on ``short_resets`` (``FAIL 82699.680 ns: 5 GT/s, short receive reset 3 of
+rx lanes 1 and 2: FILL 090a0e12, rx lane 0 at 18 words, expected 7 to
+17``); ``load_stream`` in the same entry passes. The figures of both 1.2
+configurations equal those recorded in ``runs/signoff.csv`` from the
+working build, which the record check compares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, ``13e4323``
+     - release 1.1, ``c8e3aa2``
+     - release 1.2, ``8088323``
+   * - verdict, lane / top
+     - OPEN / OPEN
+     - OPEN / OPEN
+     - OPEN / OPEN
+   * - failing bench runs
+     - ``skew``
+     - ``load_stream``
+     - ``short_resets``
+   * - setup WNS, top (sign-off)
+     - +42.9 ps
+     - -36.8 ps
+     - +4.1 ps
+   * - hold WNS, top (sign-off)
+     - +11.2 ps
+     - +16.1 ps
+     - +12.1 ps
+   * - static IR drop, top
+     - 0.38%
+     - 0.36%
+     - 0.35%
+   * - power, top with lanes
+     - 12.84 mW
+     - 12.97 mW
+     - 13.02 mW
+   * - top's own cells after synthesis
+     - 6,404
+     - 6,980
+     - 9,032
+   * - ECO cells added / removed / resized / moved
+     -
+     - 2,761 / 1,454 / 610 / 154
+     - 6,617 / 3,059 / 0 / 2
+   * - wire length, top
+     - 112,460 um
+     - 144,323 um
+     - 124,884 um
+   * - flat timing, worst setup at SS
+     - +13.3 ps
+     - -36.8 ps
+     - -68.1 ps
+   * - ``make handoff``
+     - PASS
+     - PASS
+     - PASS
+
+Release 1.2 is not signed off. Its misses are ``short_resets`` with the
+coverage, mutant and gate-level checks and the top's ``levels`` check that
+wait on it, and the project's flat timing check. Each is in
+``signoff/pending`` or the README with its figure and cause. Release 1.0's
+rows stay there, and each says what 1.2 fixes.
+
 Release 1.1 from a clean checkout
 =================================
 
