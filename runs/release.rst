@@ -25,6 +25,7 @@ that build. ``make signoff`` exits 2 because ``check-flat`` fails.
 
    --release
    SIGNOFF FAIL lane_1_2 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim
+   SIGNOFF FAIL rtmr_1_2 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, levels
 
 The only failing bench entry at both levels is ``load_stream,short_resets``,
 on ``short_resets`` (``FAIL 82699.680 ns: 5 GT/s, short receive reset 3 of
