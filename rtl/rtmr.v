@@ -104,6 +104,10 @@ module rtmr (
     wire [1:0]   range_error;
     wire [3:0]   marker_in;
     wire [3:0]   marker_out;
+    wire [3:0]   steered;
+    wire [3:0]   candidate;
+    wire [1:0]   load;
+    wire [3:0]   stopped;
 
     // clocks and resets
     rtmr_top_clkgen u_clkgen (
@@ -277,6 +281,8 @@ module rtmr (
         .in_valid   (rxq_valid[1:0]),
         .in_word0   (rxq_word[39:0]),
         .in_word1   (rxq_word[79:40]),
+        .in_deleted ({rxq_skp_event[3], rxq_skp_event[1]}),
+        .steered    (steered[1:0]),
         .out_valid  (deskew_valid[1:0]),
         .out_word0  (deskew_word[39:0]),
         .out_word1  (deskew_word[79:40]),
@@ -286,7 +292,10 @@ module rtmr (
         .parity_err (parity_error[1:0]),
         .range_err  (range_error[0]),
         .marker_in  (marker_in[1:0]),
-        .marker_out (marker_out[1:0])
+        .marker_out (marker_out[1:0]),
+        .candidate  (candidate[1:0]),
+        .load       (load[0]),
+        .stopped    (stopped[1:0])
     );
 
     rtmr_deskew u_deskew_connector (
@@ -296,6 +305,8 @@ module rtmr (
         .in_valid   (rxq_valid[3:2]),
         .in_word0   (rxq_word[119:80]),
         .in_word1   (rxq_word[159:120]),
+        .in_deleted ({rxq_skp_event[7], rxq_skp_event[5]}),
+        .steered    (steered[3:2]),
         .out_valid  (deskew_valid[3:2]),
         .out_word0  (deskew_word[119:80]),
         .out_word1  (deskew_word[159:120]),
@@ -305,7 +316,10 @@ module rtmr (
         .parity_err (parity_error[3:2]),
         .range_err  (range_error[1]),
         .marker_in  (marker_in[3:2]),
-        .marker_out (marker_out[3:2])
+        .marker_out (marker_out[3:2]),
+        .candidate  (candidate[3:2]),
+        .load       (load[1]),
+        .stopped    (stopped[3:2])
     );
 
     // SKP coordination, host pair and connector pair
@@ -316,6 +330,9 @@ module rtmr (
         .deskewed   (deskewed[0]),
         .marker_in  (marker_in[1:0]),
         .marker_out (marker_out[1:0]),
+        .candidate  (candidate[1:0]),
+        .load       (load[0]),
+        .stopped    (stopped[1:0]),
         .seq0       (rxq_skp_seq[3:0]),
         .seq1       (rxq_skp_seq[7:4]),
         .fill0      (rxq_fill[4:0]),
@@ -323,7 +340,8 @@ module rtmr (
         .cmd_valid  (skp_cmd_valid[1:0]),
         .cmd_insert (skp_cmd_insert[1:0]),
         .cmd_seq0   (skp_cmd_seq[3:0]),
-        .cmd_seq1   (skp_cmd_seq[7:4])
+        .cmd_seq1   (skp_cmd_seq[7:4]),
+        .steered    (steered[1:0])
     );
 
     rtmr_skp_coord u_skp_coord_connector (
@@ -333,6 +351,9 @@ module rtmr (
         .deskewed   (deskewed[1]),
         .marker_in  (marker_in[3:2]),
         .marker_out (marker_out[3:2]),
+        .candidate  (candidate[3:2]),
+        .load       (load[1]),
+        .stopped    (stopped[3:2]),
         .seq0       (rxq_skp_seq[11:8]),
         .seq1       (rxq_skp_seq[15:12]),
         .fill0      (rxq_fill[14:10]),
@@ -340,7 +361,8 @@ module rtmr (
         .cmd_valid  (skp_cmd_valid[3:2]),
         .cmd_insert (skp_cmd_insert[3:2]),
         .cmd_seq0   (skp_cmd_seq[11:8]),
-        .cmd_seq1   (skp_cmd_seq[15:12])
+        .cmd_seq1   (skp_cmd_seq[15:12]),
+        .steered    (steered[3:2])
     );
 
     // lane map, source receive lane of each transmit lane

@@ -248,13 +248,31 @@ module rtmr_tb;
         return RESTART_NS + PAIRING_INTERVAL_NS + 7.0 * skp_interval_ns();
     endfunction
 
-    // registers
+    // registers. CTRL.x2 may change only while the tracker is disabled, which the bench knows from
+    // a reset, or from a state read after a write that cleared CTRL.enable
+    logic [31:0] ctrl_written = '0;
+    bit          tracker_disabled = 1;
+
+    always @(negedge tx_rst_n) begin
+        ctrl_written = '0;
+        tracker_disabled = 1;
+    end
+
     task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
                              input logic [3:0] strobe = 4'hF, input logic [1:0] expected = RESP_OKAY);
         logic [1:0] response;
+        if (address == ADDR_CTRL && strobe[0] && data[CTRL_X2] != ctrl_written[CTRL_X2] &&
+            (!tracker_disabled || ctrl_written[CTRL_ENABLE]))
+            fail($sformatf("CTRL.x2 written from %b to %b while the tracker is not known to be disabled",
+                           ctrl_written[CTRL_X2], data[CTRL_X2]));
         u_axi.write(address, data, strobe, response);
         if (!u_axi.aborted && response !== expected)
             fail($sformatf("write %03h: response %b, expected %b", address, response, expected));
+        if (!u_axi.aborted && address == ADDR_CTRL && strobe[0] && response === RESP_OKAY) begin
+            ctrl_written[7:0] = data[7:0];
+            if (data[CTRL_ENABLE])
+                tracker_disabled = 0;
+        end
     endtask
 
     task automatic reg_read(input logic [11:0] address, output logic [31:0] data,
@@ -279,6 +297,8 @@ module rtmr_tb;
         logic [31:0] data;
         reg_read(ADDR_LINK_STATUS, data);
         state = int'(data[2:0]);
+        if (state == STATE_DISABLED && !ctrl_written[CTRL_ENABLE])
+            tracker_disabled = 1;
     endtask
 
     task automatic wait_state(input int target, input real timeout_ns, input string context_name);
@@ -764,29 +784,133 @@ module rtmr_tb;
         end
     endtask
 
-    // the delay d of the earlier lane is the skew at the pins, give or take the difference in
-    // elastic wait between the lanes, which FILL gives in words
-    task automatic check_deskew(input int lane, input real skew_cycles);
+    // SKP sets that lane l has sent since a source index, deferred sets included
+    function automatic int sets_since(input int l, input longint first);
+        longint period;
+        int     per_period;
+        period = link_rate_10g ? skp_blocks[l] : skp_symbols[l];
+        per_period = (link_rate_10g ? skp_gap_blocks[l] : skp_gap[l]) != 0 ? 2 : 1;
+        return int'((src_index[l] / period - first / period) * per_period);
+    endfunction
+
+    // SKP deletions of their own that each lane of a pair has counted
+    task automatic own_deletions(input int pair, output int deleted [2]);
+        logic [31:0] data;
+        for (int l = 0; l < 2; l++) begin
+            reg_read(ADDR_SKP + 12'(4 * (2 * pair + l)), data);
+            deleted[l] = int'(data[31:16]);
+        end
+    endtask
+
+    // 10 GT/s blocks with n = 1 that lane l has sent since a block index, which offer no unit
+    function automatic int short_blocks_since(input int l, input longint first);
+        int count;
+        count = 0;
+        if (!link_rate_10g)
+            return 0;
+        for (longint b = first; b <= src_index[l]; b++)
+            if (h10_index[l][int'(b % H10)] == b && h10_kind[l][int'(b % H10)] == KIND_SKP && h10_n[l][int'(b % H10)] == 1)
+                count++;
+        return count;
+    endfunction
+
+    // standing delay of the later lane of a deskewed pair
+    function automatic int deskew_margin();
+        return link_rate_10g ? 5 : 13;
+    endfunction
+
+    // steps that the drain takes from a later lane's delay, in whole groups of five at 5 GT/s
+    function automatic int drain_steps(input int later_delay);
+        int excess;
+        excess = later_delay - deskew_margin();
+        if (excess <= 0)
+            return 0;
+        return link_rate_10g ? excess : 5 * (excess / 5);
+    endfunction
+
+    // The delay common to both lanes of a pair drains one cycle a step, both lanes at the same
+    // set, until the smaller delay stands at the margin (5 at 10 GT/s, 13 to 17 at 5 GT/s) or
+    // where it stood below that. A drain of n steps starts at the third set after the load and
+    // takes n sets at 10 GT/s and 4n/5 at 5 GT/s, leaving out sets on which a lane deleted a SKP
+    // unit of its own. Meanwhile the difference of the two delays is the skew, give or take one
+    // while the lanes take a step up to two cycles apart, and neither delay grows. The skew is
+    // known give or take the difference in elastic wait, which FILL gives in words
+    task automatic check_deskew(input int lane, input real skew_cycles, input string reason = "");
         logic [31:0] fill;
         logic [31:0] data;
         int          delay;
+        int          later;
+        int          first_delays [2];
+        int          previous [2];
         int          partner;
+        int          steps;
+        int          smaller;
+        int          first_smaller;
+        int          allowed;
+        int          deleted_before [2];
+        int          deleted [2];
+        int          blocked;
+        longint      first_index;
         real         word_cycles;
         real         margin;
+        bit          reported;
         partner = lane ^ 1;
         word_cycles = real'(src_word_bits[lane]) / real'(src_words[lane]) / credit_per_cycle(link_rate_10g);
-        reg_read(ADDR_FILL, fill);
-        reg_read(ADDR_DESKEW, data);
-        delay = int'(data[8 * lane +: 5]);
-        margin = (real'(fill[8 * partner +: 5]) - real'(fill[8 * lane +: 5])) * word_cycles;
-        if (margin < 0.0)
-            margin = -margin;
-        if (delay < skew_cycles - 3.0 - margin || delay > skew_cycles + 3.0 + margin)
-            fail($sformatf("DESKEW lane %0d delay %0d, expected %0.1f within %0.1f cycles (FILL %08h)", lane,
-                           delay, skew_cycles, 3.0 + margin, fill));
-        if (data[8 * partner +: 5] != 0)
-            fail($sformatf("DESKEW lane %0d delay %0d, expected 0 on the later lane", partner, data[8 * partner +: 5]));
-        note($sformatf("DESKEW %08h, FILL %08h, lane %0d skew %0.1f cycles", data, fill, lane, skew_cycles));
+        own_deletions(lane / 2, deleted_before);
+        first_index = src_index[lane];
+        reported = 0;
+        for (int k = 0; ; k++) begin
+            reg_read(ADDR_FILL, fill);
+            reg_read(ADDR_DESKEW, data);
+            delay = int'(data[8 * lane +: 5]);
+            later = int'(data[8 * partner +: 5]);
+            margin = (real'(fill[8 * partner +: 5]) - real'(fill[8 * lane +: 5])) * word_cycles;
+            if (margin < 0.0)
+                margin = -margin;
+            smaller = delay < later ? delay : later;
+            if (k == 0) begin
+                first_delays = '{delay, later};
+                previous = first_delays;
+                first_smaller = smaller;
+                steps = drain_steps(smaller);
+                if (steps != 0)
+                    note($sformatf("%sDESKEW %08h: %0d steps to drain", reason, data, steps));
+            end
+            if (!reported && (delay - later < skew_cycles - 4.0 - margin || delay - later > skew_cycles + 4.0 + margin)) begin
+                fail($sformatf("%sDESKEW lanes %0d and %0d at %0d and %0d cycles, expected %0.1f apart within %0.1f cycles (FILL %08h)",
+                               reason, lane, partner, delay, later, skew_cycles, 4.0 + margin, fill));
+                reported = 1;
+            end
+            if (!reported && (delay > previous[0] || later > previous[1])) begin
+                fail($sformatf("%sDESKEW %08h: a delay of lanes %0d and %0d grew while the pair drained (%0d and %0d before)",
+                               reason, data, lane, partner, previous[0], previous[1]));
+                reported = 1;
+            end
+            previous = '{delay, later};
+            // a 5 GT/s drain ends only after whole groups
+            if (stop_request || (drain_steps(smaller) == 0 && (link_rate_10g || (first_smaller - smaller) % 5 == 0)))
+                break;
+            // the lanes delete their own units jointly while the pair is deskewed
+            own_deletions(lane / 2, deleted);
+            blocked = deleted[0] - deleted_before[0] > deleted[1] - deleted_before[1] ?
+                      deleted[0] - deleted_before[0] : deleted[1] - deleted_before[1];
+            allowed = 3 + (link_rate_10g ? steps : 4 * steps / 5) + blocked +
+                      short_blocks_since(lane, first_index);
+            if (sets_since(lane, first_index) > allowed) begin
+                fail($sformatf("%sDESKEW %08h: lanes %0d and %0d still at %0d and %0d cycles %0d SKP sets after %0d and %0d, drain bound %0d sets",
+                               reason, data, lane, partner, delay, later, sets_since(lane, first_index), first_delays[0],
+                               first_delays[1], allowed));
+                break;
+            end
+            #(20.0);
+        end
+        if (!reported && (delay - later < skew_cycles - 3.0 - margin || delay - later > skew_cycles + 3.0 + margin))
+            fail($sformatf("%sDESKEW lane %0d delay %0d after the drain, expected %0.1f within %0.1f cycles (FILL %08h)",
+                           reason, lane, delay, skew_cycles, 3.0 + margin, fill));
+        if (!stop_request && smaller < (first_smaller < deskew_margin() ? first_smaller : deskew_margin()))
+            fail($sformatf("%sDESKEW %08h: lanes %0d and %0d end at %0d and %0d cycles, below the margin of %0d cycles",
+                           reason, data, lane, partner, delay, later, deskew_margin()));
+        note($sformatf("%sDESKEW %08h, FILL %08h, lane %0d skew %0.1f cycles", reason, data, fill, lane, skew_cycles));
     endtask
 
     // tests
@@ -825,6 +949,9 @@ module rtmr_tb;
             "ppm_x1":         test_ppm(0);
             "ppm_x2":         test_ppm(1);
             "skew":           test_skew();
+            "joint_flush":    test_joint_flush();
+            "load_stream":    test_load_stream();
+            "relearn_fill":   test_relearn_fill();
             "resets":         test_resets();
             "u3":             test_low_power();
             "deskew":         test_deskew();
@@ -833,6 +960,16 @@ module rtmr_tb;
             "warm_reset":     test_warm_reset();
             "polling_glitch": test_polling_glitch();
             "elastic_counts": test_elastic_counts();
+            "return_fill":    test_return_fill();
+            "fill_gap":       test_fill_gap();
+            "pair_restart":   test_pair_restart();
+            "lane_map_x2":    test_lane_map_x2();
+            "lane_resets_x2": test_lane_resets_x2();
+            "short_resets":   test_short_resets();
+            "repeat_return":  test_repeat_return();
+            "repeat_return_10g": test_repeat_return_10g();
+            "drain_levels":   test_drain_levels();
+            "stream_stop":    test_stream_stop();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask

@@ -167,12 +167,27 @@ module rtmr_tb_axi (
     // callers are served in the order in which they ask
     int          next_ticket = 0;
     int          now_serving = 0;
+    real         released_at = -1.0;
 
+    // A caller that wakes from a delay of whole fabric cycles meets the drive event in one time
+    // step, and simulators order the two differently. An access therefore starts at the first
+    // event strictly after its call and after the end of the access before it
     task automatic acquire();
-        int ticket;
+        int  ticket;
+        real called;
         ticket = next_ticket;
         next_ticket++;
-        while (now_serving != ticket)
+        called = $realtime;
+        while (now_serving != ticket || $realtime <= called || $realtime <= released_at)
+            @(drive);
+    endtask
+
+    // the first fabric cycle strictly after the call
+    task automatic next_cycle();
+        real called;
+        called = $realtime;
+        @(drive);
+        while ($realtime <= called)
             @(drive);
     endtask
 
@@ -187,7 +202,6 @@ module rtmr_tb_axi (
         bit  b_wait;
         bit  r_wait;
         acquire();
-        @(drive);
         b_start = b_count;
         r_start = r_count;
         b_wait = do_write;
@@ -229,6 +243,7 @@ module rtmr_tb_axi (
         read_data = last_rdata;
         read_response = last_rresp;
         now_serving++;
+        released_at = $realtime;
     endtask
 
     task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,

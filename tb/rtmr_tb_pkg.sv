@@ -77,6 +77,9 @@ package rtmr_tb_pkg;
     longint      src_word_bits[4] = '{0, 0, 0, 0};
     longint      src_index    [4] = '{0, 0, 0, 0};
     bit          src_alternating[4] = '{0, 0, 0, 0};
+    bit          src_com_skp  [4] = '{0, 0, 0, 0};
+    // one SKP block of a lane, at this block index, carries three SKP words more
+    longint      src_longer_set[4] = '{-1, -1, -1, -1};
 
     // schedules, shared by the two lanes of a pair
     int          skp_blocks   [4] = '{40, 40, 40, 40};

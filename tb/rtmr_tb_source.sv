@@ -95,6 +95,8 @@ module rtmr_tb_source #(
         // blocks at both ends of the range, where an insertion or a deletion must lapse
         if (skp_n_edges[LANE])
             skp_n = (index / skp_blocks[LANE]) % 3 == 2 ? 1 : SKP_N_MAX;
+        if (index == src_longer_set[LANE])
+            skp_n += 3;
         payload = '0;
         bits = '0;
 
@@ -203,6 +205,13 @@ module rtmr_tb_source #(
             k = 1;
         end else if (kind == KIND_COM_BODY) begin
             value = com_index[8 * (index - com_index - 1) +: 8];
+            // every second ordered set may carry two SKP symbols in its body, which stay in the
+            // set's word and never count as a SKP set
+            if (src_com_skp[LANE] && com_index % (2 * com_symbols[LANE]) >= com_symbols[LANE] &&
+                index - com_index < 3) begin
+                value = K_SKP;
+                k = 1;
+            end
         end else if (kind == KIND_SKP || kind == KIND_SKP_2ND) begin
             value = K_SKP;
             k = 1;

@@ -1,3 +1,5 @@
+`include "rtmr_tb_review.svh"
+
     // run for a time, cut short once the run has failed
     task automatic run_for(input real length_ns);
         real stop;
@@ -13,6 +15,15 @@
         if ($value$plusargs(format, value))
             return value;
         return default_ns;
+    endfunction
+
+    function automatic int plusarg_int(input string name, input int default_value);
+        int value;
+        string format;
+        format = {name, "=%d"};
+        if ($value$plusargs(format, value))
+            return value;
+        return default_value;
     endfunction
 
     task automatic set_offsets(input real host_ppm, input real connector_ppm);
@@ -311,8 +322,9 @@
         set_offsets(5600.0, -5600.0);
         set_schedule(40, 340, 0, 96);
         if (x2) begin
-            src_lead_bits = '{0, 40, 60, 0};
+            src_lead_bits = '{400, 0, 60, 0};
         end
+        src_com_skp = '{1, 1, 1, 1};
         start_run();
         link_up(x2, !x2, 0, 1, 1);
         clear_observations();
@@ -328,6 +340,7 @@
         check_skp_counter(x2 ? 2 : 3, 2);
         check_parity_counters();
         check_link_status(STATE_U0);
+        src_com_skp = '{0, 0, 0, 0};
         if (x2)
             return;
 
@@ -506,7 +519,10 @@
             end
             #(200.0);
         end
+        // released half a cycle after the edge, never in the time step of the edge that the
+        // lane's reset synchronizer samples
         @(posedge rx_clk[2]);
+        #(0.5 * rx_period_ns[2]);
         rx_rst_n[1] = 1'b1;
         rx_rst_n[2] = 1'b1;
         reg_expect(ADDR_ID, ID_VALUE);
@@ -557,6 +573,205 @@
             skp_gap_blocks[l] = 0;
     endtask
 
+    // A short receive reset of rx lane 1 in the 5 GT/s conditions of the skew run, in which a
+    // joint command may be waiting in both lanes' queues: the offsets at their extremes, a
+    // deferred set 18 symbols behind every set and the pair at the skew that it accepts across
+    // a receive reset. Each trial starts from training, so that the fills stand where joint
+    // commands left them, and the reset lands at a given symbol of rx lane 1's SKP interval
+    localparam int SET_GAP_SYMBOLS = 18;
+    localparam real RETURN_SETTLE_NS = 3000.0;
+
+    // symbols of the interval after the deferred set, where a command for the next group waits
+    int trial_reset_phases [4] = '{90, 100, 60, 120};
+
+    task automatic close_sets_setup();
+        int lead;
+        set_offsets(5600.0, -5600.0);
+        set_schedule(40, 340, SET_GAP_SYMBOLS, 96);
+        lead = int'(RESET_SKEW_CYCLES_5G * credit_per_cycle(0));
+        src_lead_bits = '{0, lead, lead, 0};
+        start_run();
+    endtask
+
+    task automatic close_sets_trial(input int trial, input int phase);
+        if (trial != 0)
+            transmit_reset($sformatf("trial %0d of the receive reset at 5 GT/s", trial));
+        link_up(1, 0, 0, 1, 1);
+        run_sampling_fills(RETURN_SETTLE_NS);
+        while (src_index[1] % skp_symbols[1] != phase && !stop_request)
+            #(1.0);
+    endtask
+
+    function automatic int tx_lane_of(input int rx_lane);
+        for (int j = 0; j < 4; j++)
+            if (snk_active[j] && snk_source[j] == rx_lane)
+                return j;
+        return -1;
+    endfunction
+
+    // A lone command is decided 32 cycles after the lane's last marker and names its next set,
+    // so a set 18 symbols (11.25 cycles) behind a set that the lane carried can only take a SKP
+    // action from a joint command, which the partner must take as well. A set that the partner
+    // did not carry may hold a joint command that the reset flushed from the partner's queue
+    task automatic check_deferred_sets(input int running, input longint first_key, input longint last_key,
+                                       input string reason);
+        int running_tx;
+        int partner_tx;
+        running_tx = tx_lane_of(running);
+        partner_tx = tx_lane_of(running ^ 1);
+        for (longint key = first_key - first_key % skp_symbols[running] + SET_GAP_SYMBOLS; key <= last_key;
+             key += skp_symbols[running]) begin
+            int slot;
+            int leading;
+            slot = int'(key % SETS);
+            leading = int'((key - SET_GAP_SYMBOLS) % SETS);
+            if (set_key[running_tx][slot] != key || set_length[running_tx][slot] == 1)
+                continue;
+            if (set_key[running_tx][leading] != key - SET_GAP_SYMBOLS || set_length[running_tx][leading] != 1)
+                continue;
+            if (set_key[partner_tx][slot] != key || set_length[partner_tx][slot] == set_length[running_tx][slot])
+                continue;
+            fail($sformatf("%s: rx lane %0d took a SKP %s alone on set %0d, 18 symbols behind a set that both lanes carried, which only a joint command reaches",
+                           reason, running, set_length[running_tx][slot] == 0 ? "deletion" : "insertion", key));
+        end
+    endtask
+
+    // a joint command in flight when one lane's receive reset flushes its queue
+    task automatic test_joint_flush();
+        close_sets_setup();
+        foreach (trial_reset_phases[t]) begin
+            string  reason;
+            longint first_key;
+            int     failures;
+            close_sets_trial(t, trial_reset_phases[t]);
+            reason = $sformatf("rx_rst_n1 at symbol %0d of the SKP interval", trial_reset_phases[t]);
+            failures = fail_count;
+            first_key = src_index[0] - skp_symbols[0];
+            receive_reset(1, 0.5);
+            wait_windows(reason);
+            if (fail_count != failures)
+                fail($sformatf("%s: rx lanes 0 and 1 did not pair again on one SKP set within %0.1f ns at the pins (%s)",
+                               reason, pair_skew_bound_ns, pair_last[tx_lane_of(0) / 2]));
+            check_deferred_sets(0, first_key, src_index[0] - skp_symbols[0], reason);
+            if (fail_count != failures)
+                return;
+            note($sformatf("%s: paired again, %s", reason, pair_last[tx_lane_of(0) / 2]));
+        end
+    endtask
+
+    // The running lane's stream while its partner returns and the pair loads. The running lane
+    // keeps its delay at the load and loses it afterwards only to the drain, and at least one
+    // trial must leave the pair a delay to drain
+    task automatic test_load_stream();
+        int drained;
+        drained = 0;
+        close_sets_setup();
+        foreach (trial_reset_phases[t]) begin
+            string       reason;
+            logic [31:0] deskew_before;
+            logic [31:0] deskew_loaded;
+            logic [31:0] status;
+            int          failures;
+            bit          measured;
+            real         deadline;
+            close_sets_trial(t, trial_reset_phases[t]);
+            reason = $sformatf("rx_rst_n1 at symbol %0d of the SKP interval", trial_reset_phases[t]);
+            failures = fail_count;
+            reg_read(ADDR_DESKEW, deskew_before);
+
+            // only the returning lane's transmit lane may pause, the running one stays checked
+            @(posedge rx_clk[1]);
+            #(0.5 * rx_period_ns[1]);
+            rx_rst_n[1] = 1'b0;
+            pair_fill_bound[0] = FILL_BOUND_RETURNED;
+            open_window(tx_lane_of(1), recovery_ns(), reason);
+            #(rx_reset_ns(1));
+            rx_rst_n[1] = 1'b1;
+
+            // DESKEW up to the load, which LINK_STATUS shows as the pair deskewed again
+            measured = 0;
+            deadline = $realtime + recovery_ns();
+            forever begin
+                reg_read(ADDR_LINK_STATUS, status);
+                reg_read(ADDR_DESKEW, deskew_loaded);
+                if (deskew_loaded[4:0] != deskew_before[4:0]) begin
+                    fail($sformatf("%s: running rx lane 0 changed from %0d to %0d cycles at the load (DESKEW %08h)",
+                                   reason, deskew_before[4:0], deskew_loaded[4:0], deskew_loaded));
+                    break;
+                end
+                if (!status[5])
+                    measured = 1;
+                if ((measured && status[5]) || $realtime > deadline || stop_request)
+                    break;
+                #(20.0);
+            end
+            note($sformatf("%s: DESKEW %08h before, %08h at the load", reason, deskew_before, deskew_loaded));
+            if (deskew_loaded[4:0] != 0 && deskew_loaded[12:8] != 0)
+                drained++;
+            check_deskew(0, RESET_SKEW_CYCLES_5G, {reason, ": "});
+            wait_windows(reason);
+            if (fail_count != failures) begin
+                fail($sformatf("%s: the stream of running rx lane 0 broke or its delay left the rule when the pair loaded delay %0d with %0d",
+                               reason, deskew_loaded[12:8], deskew_loaded[4:0]));
+                return;
+            end
+            run_for(4.0 * skp_interval_ns());
+        end
+        if (drained == 0)
+            fail("no trial left the pair a delay to drain after the load");
+    endtask
+
+    // The running lanes' fills while their pairs return from short receive resets, pair again
+    // and relearn their offsets. The earlier lane of each pair is reset, so that the running
+    // lane keeps its delay at the margin at the load and its stream stays whole
+    task automatic test_relearn_fill();
+        int running [2];
+        int lowest [2];
+        int highest [2];
+        running = '{1, 2};
+        lowest = '{2 * HALF_FILL, 2 * HALF_FILL};
+        highest = '{0, 0};
+        close_sets_setup();
+        close_sets_trial(0, trial_reset_phases[0]);
+        for (int r = 0; r < 6 && !stop_request; r++) begin
+            string reason;
+            real   start;
+            int    failures;
+            reason = $sformatf("short receive reset %0d of rx lanes 0 and 3", r);
+            failures = fail_count;
+            fork
+                receive_reset(0, 0.5);
+                receive_reset(3, 0.25);
+            join
+
+            // sampled until both pairs follow again, and for two SKP intervals at least
+            start = $realtime;
+            while ((any_window_open() || $realtime < start + 2.0 * skp_interval_ns()) &&
+                   $realtime < start + recovery_ns() && !stop_request) begin
+                logic [31:0] fill;
+                reg_read(ADDR_FILL, fill);
+                for (int p = 0; p < 2; p++) begin
+                    int value;
+                    value = int'(fill[8 * running[p] +: 5]);
+                    if (value < lowest[p])
+                        lowest[p] = value;
+                    if (value > highest[p])
+                        highest[p] = value;
+                    if (value < HALF_FILL - RETURN_FILL_OFFSET || value > HALF_FILL + RETURN_FILL_OFFSET)
+                        fail($sformatf("%s: FILL %08h, running rx lane %0d at %0d words, expected %0d to %0d", reason,
+                                       fill, running[p], value, HALF_FILL - RETURN_FILL_OFFSET,
+                                       HALF_FILL + RETURN_FILL_OFFSET));
+                end
+                #(200.0);
+            end
+            wait_windows(reason);
+            if (fail_count != failures)
+                return;
+        end
+        for (int p = 0; p < 2; p++)
+            note($sformatf("running rx lane %0d between %0d and %0d words", running[p], lowest[p], highest[p]));
+    endtask
+
     // each reset alone, repeated resets across the buffer's reset handshake, and all together
     task automatic test_resets();
         bit   rate_10g;
@@ -598,7 +813,7 @@
             fork
                 u_axi.write(ADDR_LANE_MAP, 32'h00000321, 4'hF, response);
                 begin
-                    repeat (cycle) @(u_axi.drive);
+                    repeat (cycle) u_axi.next_cycle();
                     #(random_fraction() * div2_ns());
                     tx_rst_n = 1'b0;
                     stop_traffic();
@@ -731,6 +946,98 @@
         check_parity_counters();
     endtask
 
+    // The connector pair is put 40 cycles further apart, out of range, so that it measures again
+    // and finds no partner. Every candidate of either lane then counts a range error, two a set,
+    // until rx lane 2 takes the same 40 cycles and the pair pairs again
+    task automatic range_errors();
+        logic [31:0] data;
+        longint      first;
+        int          sets;
+        int          counted;
+        real         deadline;
+        src_slip[3] = 40 * 32;
+        for (int j = 0; j < 4; j++)
+            if (snk_active[j] && snk_source[j] >= 2)
+                open_window(j, 30.0 * skp_interval_ns(), "the connector pair out of range");
+        deadline = $realtime + 10.0 * skp_interval_ns();
+        reg_read(ADDR_LINK_STATUS, data);
+        while (data[6] && $realtime < deadline && !stop_request) begin
+            #(20.0);
+            reg_read(ADDR_LINK_STATUS, data);
+        end
+        if (data[6])
+            fail($sformatf("LINK_STATUS %08h still shows the connector pair deskewed 40 cycles out of range", data));
+        // rx lane 3 relocks after the slip, so counting starts three sets later. Sets are counted
+        // at rx lane 2's source, in 10 GT/s blocks
+        first = src_index[2] / skp_blocks[2];
+        while (src_index[2] / skp_blocks[2] < first + 3 && !stop_request)
+            #(20.0);
+        reg_write(ADDR_ERRORS + 12'h8, 32'h0);
+        first = src_index[2] / skp_blocks[2];
+        while (src_index[2] / skp_blocks[2] < first + 6 && !stop_request)
+            #(20.0);
+        reg_read(ADDR_ERRORS + 12'h8, data);
+        sets = int'(src_index[2] / skp_blocks[2] - first);
+        counted = int'(data[31:24]);
+        note($sformatf("connector pair out of range: %0d range errors over %0d SKP sets", counted, sets));
+        if (counted < 2 * sets - 2 || counted > 2 * sets + 2)
+            fail($sformatf("ERRORS2 counts %0d range errors over %0d SKP sets with the connector pair out of range, expected two a set",
+                           counted, sets));
+        src_slip[2] = 40 * 32;
+        wait_windows("the connector pair back in range");
+    endtask
+
+    // One SKP set of rx lane 2 and the next one of rx lane 3 carry three SKP words more, so the
+    // markers of the set between leave the delay lines three cycles apart, one lone exit on
+    // each lane, and the skew is then as before. Fewer than four lone exits must leave the
+    // connector pair deskewed
+    task automatic lone_exits();
+        longint      set;
+        longint      last;
+        logic [31:0] data;
+        bit          dropped;
+        set = ((src_index[2] > src_index[3] ? src_index[2] : src_index[3]) / skp_blocks[2] + 2) * skp_blocks[2];
+        src_longer_set[2] = set;
+        src_longer_set[3] = set + skp_blocks[3];
+        for (int j = 0; j < 4; j++)
+            if (snk_active[j] && snk_source[j] >= 2)
+                open_window(j, recovery_ns() + 3.0 * skp_interval_ns(), "two lone marker exits in the connector pair");
+        last = set + 3 * skp_blocks[2];
+        dropped = 0;
+        while ((src_index[2] < last || src_index[3] < last) && !stop_request) begin
+            reg_read(ADDR_LINK_STATUS, data);
+            if (!data[6] && !dropped) begin
+                fail($sformatf("LINK_STATUS %08h: the connector pair left the deskewed state after two lone marker exits",
+                               data));
+                dropped = 1;
+            end
+        end
+        src_longer_set = '{-1, -1, -1, -1};
+        wait_windows("two lone marker exits in the connector pair");
+    endtask
+
+    // Rx lane 1 moves 16 cycles later, so that rx lane 0 carries the skew and 16 cycles more, and
+    // it then returns from a receive reset at its old place. The pair loads with both delays about
+    // 16 cycles above the skew and drains them while both streams run
+    task automatic drain_trial(input int trial, input real skew_cycles);
+        string reason;
+        reason = $sformatf("rx lane 1 back 16 cycles earlier from a receive reset, trial %0d", trial);
+        src_slip[1] = 16 * 32;
+        open_windows_from(4'b0011, "rx lane 1 16 cycles later");
+        wait_windows("rx lane 1 16 cycles later");
+        check_deskew(0, skew_cycles + 16.0);
+        @(posedge rx_clk[1]);
+        #(0.5 * rx_period_ns[1]);
+        rx_rst_n[1] = 1'b0;
+        pair_fill_bound[0] = FILL_BOUND_RETURNED;
+        open_windows_from(4'b0011, reason);
+        src_slip[1] = -16 * 32;
+        #(rx_reset_ns(1));
+        rx_rst_n[1] = 1'b1;
+        wait_windows(reason);
+        check_deskew(0, skew_cycles, {reason, ": "});
+    endtask
+
     // deskew with delay changes and a receive reset in x2 traffic
     task automatic test_deskew();
         set_offsets(2000.0, -2000.0);
@@ -761,6 +1068,8 @@
         receive_reset(0, 0.5);
         wait_windows("rx_rst_n0 in x2");
         check_deskew(0, (96.0 + 157.0) / 32.0);
+        for (int t = 0; t < 2; t++)
+            drain_trial(t, (96.0 + 157.0) / 32.0);
         check_parity_counters();
 
         // the same at 5 GT/s, 16 raw bits in every cycle
@@ -916,10 +1225,11 @@
         for (int i = 0; i < 4; i++)
             if (data[8 * i +: 5] == 0 || data[8 * i +: 5] > 24)
                 fail($sformatf("FILL lane %0d reads %0d in steady traffic", i, data[8 * i +: 5]));
+        // both lanes of a pair stand at the margin, the earlier one up to 3 cycles above it
         reg_read(ADDR_DESKEW, data);
         for (int i = 0; i < 4; i++)
-            if (data[8 * i +: 5] > 3)
-                fail($sformatf("DESKEW lane %0d reads %0d with no skew", i, data[8 * i +: 5]));
+            if (data[8 * i +: 5] < deskew_margin() || data[8 * i +: 5] > deskew_margin() + 3)
+                fail($sformatf("DESKEW lane %0d reads %0d with no skew, margin %0d cycles", i, data[8 * i +: 5], deskew_margin()));
         check_skp_counter(0, 3);
         check_skp_counter(2, 3);
 
@@ -970,9 +1280,10 @@
     endtask
 
     // CTRL.allow_10g with partners that choose their rate from the LBPM that reaches them
+    // CTRL.x2 stays as it is until the tracker is disabled
     task automatic disable_link(input string reason);
         stop_traffic();
-        reg_write(ADDR_CTRL, 32'h0);
+        reg_write(ADDR_CTRL, 32'(link_x2 << CTRL_X2));
         wait_state(STATE_DISABLED, 2000.0, reason);
         #(100.0);
         expect_tx_idle = 1;
@@ -995,9 +1306,17 @@
         run_for(2000.0);
         check_link_status(STATE_U0);
 
-        // allow_10g set, x1 flipped, a connector partner that offers 5 GT/s only
+        // allow_10g set, x1 flipped, a connector partner that offers 5 GT/s only. CTRL.x2 is
+        // cleared in the write that sets CTRL.enable
         disable_link("CTRL.enable cleared for a 5 GT/s partner");
         link_up(0, 1, 1, 1, 0);
+        run_for(2000.0);
+        check_link_status(STATE_U0);
+
+        // back to x2, with CTRL.x2 set in a write of its own while the tracker is disabled
+        disable_link("CTRL.enable cleared for the return to x2");
+        reg_write(ADDR_CTRL, 32'(1 << CTRL_X2));
+        link_up(1, 0, 1, 1, 1);
         run_for(2000.0);
         check_link_status(STATE_U0);
         check_parity_counters();

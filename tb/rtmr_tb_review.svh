@@ -1,0 +1,420 @@
+    // A returning lane starts at half fill and its partner stands at most 5 words away, which is
+    // what the deskew range across a receive reset assumes. So in x2 every fill of a running or
+    // refilled lane must stay within 5 words of half fill
+    bit  fill_live [4] = '{0, 0, 0, 0};
+    bit  fill_band_on = 1;
+    real fill_spacing_ns = 200.0;
+    int  fill_lowest [4];
+    int  fill_highest [4];
+
+    task automatic clear_fill_extremes();
+        for (int l = 0; l < 4; l++) begin
+            fill_lowest[l] = 2 * HALF_FILL;
+            fill_highest[l] = 0;
+        end
+    endtask
+
+    // a lane is judged from the first sample at half fill after its receive reset
+    task automatic watch_fills(input real length_ns, input string reason);
+        real stop;
+        stop = $realtime + length_ns;
+        while ($realtime < stop && !stop_request) begin
+            logic [31:0] data;
+            reg_read(ADDR_FILL, data);
+            for (int l = 0; l < 4; l++) begin
+                int fill;
+                fill = int'(data[8 * l +: 5]);
+                if (!rx_rst_n[l] || src_mode[l] != MODE_DATA)
+                    fill_live[l] = 0;
+                else if (fill >= HALF_FILL)
+                    fill_live[l] = 1;
+                if (!fill_live[l] || !fill_band_on)
+                    continue;
+                if (fill < fill_lowest[l])
+                    fill_lowest[l] = fill;
+                if (fill > fill_highest[l])
+                    fill_highest[l] = fill;
+                if (fill < HALF_FILL - RETURN_FILL_OFFSET || fill > HALF_FILL + RETURN_FILL_OFFSET)
+                    fail($sformatf("%s: FILL %08h, rx lane %0d at %0d words, expected %0d to %0d", reason, data, l,
+                                   fill, HALF_FILL - RETURN_FILL_OFFSET, HALF_FILL + RETURN_FILL_OFFSET));
+            end
+            for (int pair = 0; pair < 2; pair++) begin
+                int difference;
+                if (!fill_live[2 * pair] || !fill_live[2 * pair + 1] || !fill_band_on)
+                    continue;
+                difference = int'(data[16 * pair +: 5]) - int'(data[16 * pair + 8 +: 5]);
+                if (difference < 0)
+                    difference = -difference;
+                if (difference > pair_fill_bound[pair])
+                    fail($sformatf("%s: FILL %08h, rx lanes %0d and %0d differ by %0d words, bound %0d", reason, data,
+                                   2 * pair, 2 * pair + 1, difference, pair_fill_bound[pair]));
+            end
+            #(fill_spacing_ns);
+        end
+    endtask
+
+    task automatic report_fill_extremes(input string reason);
+        for (int l = 0; l < 4; l++)
+            note($sformatf("%s: rx lane %0d FILL between %0d and %0d words", reason, l, fill_lowest[l], fill_highest[l]));
+    endtask
+
+    // wait until the running lane of a pair stands at or beyond a fill, so that the reset of its
+    // partner restarts the pair with the largest difference
+    task automatic wait_fill(input int lane, input int target, input bit above, input string reason);
+        real deadline;
+        int  fill;
+        logic [31:0] data;
+        deadline = $realtime + 20.0 * skp_interval_ns();
+        forever begin
+            reg_read(ADDR_FILL, data);
+            fill = int'(data[8 * lane +: 5]);
+            if (above ? fill >= target : fill <= target)
+                break;
+            if ($realtime > deadline || stop_request) begin
+                note($sformatf("%s: rx lane %0d did not reach %0d words, reset at %0d", reason, lane, target, fill));
+                break;
+            end
+            #(20.0);
+        end
+    endtask
+
+    // receive resets of any length on one lane of each pair together. The running lanes stay
+    // checked against the model and their fills are watched throughout
+    task automatic paired_receive_reset(input logic [3:0] lanes, input real length_ns, input string reason);
+        @(posedge tx_clk);
+        for (int l = 0; l < 4; l++)
+            if (lanes[l]) begin
+                rx_rst_n[l] = 1'b0;
+                fill_live[l] = 0;
+                pair_fill_bound[l / 2] = FILL_BOUND_RETURNED;
+            end
+        for (int j = 0; j < 4; j++)
+            if (snk_active[j] && snk_source[j] >= 0 && lanes[snk_source[j]])
+                open_window(j, length_ns + recovery_ns(), reason);
+        watch_fills(length_ns, reason);
+        for (int l = 0; l < 4; l++)
+            if (lanes[l])
+                rx_rst_n[l] = 1'b1;
+        reg_expect(ADDR_ID, ID_VALUE);
+
+        // the running partner is held from the first returning word until the pair loads
+        for (int l = 0; l < 4; l++)
+            if (lanes[l])
+                open_windows_from(pair_of(l), reason);
+        watch_fills(recovery_ns(), reason);
+        wait_windows(reason);
+        watch_fills(6.0 * skp_interval_ns(), reason);
+    endtask
+
+    // SR-1: one lane of a pair reset for about 300 ns and for about 20 us at 10 GT/s, SKP blocks at
+    // the nominal 40-block interval, at both offset signs. Rx lane 1 is reset in the host pair
+    // and rx lane 2, its mirror, in the connector pair
+    task automatic return_fill_phase(input real host_ppm, input string reason);
+        string where;
+        set_offsets(host_ppm, -host_ppm);
+        set_schedule(40, 340, 0, 96);
+        link_up(1, 0, 1, 1, 1);
+        clear_fill_extremes();
+        for (int l = 0; l < 4; l++)
+            fill_live[l] = 1;
+        watch_fills(4.0 * skp_interval_ns(), reason);
+
+        where = $sformatf("%s, rx lanes 1 and 2 reset for 300 ns", reason);
+        paired_receive_reset(4'b0110, 300.0, where);
+        where = $sformatf("%s, rx lanes 1 and 2 reset for 20 us", reason);
+        paired_receive_reset(4'b0110, plusarg_ns("long_reset_ns", 20000.0), where);
+        check_parity_counters();
+        report_fill_extremes(reason);
+    endtask
+
+    task automatic test_return_fill();
+        start_run();
+        return_fill_phase(5600.0, "10 GT/s, host +5,600 ppm");
+        transmit_reset("the mirror offsets");
+        return_fill_phase(-5600.0, "10 GT/s, host -5,600 ppm");
+    endtask
+
+    // SR-2: the partner of the reset lane stands near the top (or bottom) of the joint band when
+    // the reset comes, so the returning lane loads at half fill about 5 words away. Both lanes must
+    // stay within 5 words of half fill afterwards
+    task automatic fill_gap_phase(input real host_ppm, input string reason);
+        string where;
+        set_offsets(host_ppm, host_ppm);
+        set_schedule(40, 340, 0, 96);
+        link_up(1, 0, 1, 1, 1);
+        clear_fill_extremes();
+        for (int l = 0; l < 4; l++)
+            fill_live[l] = 1;
+        for (int pair = 0; pair < 2; pair++) begin
+            int running;
+            running = pair == 0 ? 0 : 3;
+            watch_fills(2.0 * skp_interval_ns(), reason);
+            wait_fill(running, host_ppm > 0.0 ? HALF_FILL + 3 : HALF_FILL - 3, host_ppm > 0.0, reason);
+            where = $sformatf("%s, rx lane %0d reset with rx lane %0d %s half fill", reason, running ^ 1, running,
+                              host_ppm > 0.0 ? "above" : "below");
+            paired_receive_reset(4'(1 << (running ^ 1)), rx_reset_ns(running ^ 1), where);
+        end
+        check_parity_counters();
+        report_fill_extremes(reason);
+    endtask
+
+    task automatic test_fill_gap();
+        start_run();
+        fill_gap_phase(5600.0, "10 GT/s, +5,600 ppm");
+        transmit_reset("the mirror offsets");
+        fill_gap_phase(-5600.0, "10 GT/s, -5,600 ppm");
+    endtask
+
+    // a pair measures again as soon as a lane's words stop for seven cycles, so LINK_STATUS must
+    // show it not deskewed shortly after a receive reset of either lane
+    task automatic expect_pair_measuring(input int lane, input string reason);
+        logic [31:0] data;
+        bit          measuring;
+        real         deadline;
+        measuring = 0;
+        deadline = $realtime + 300.0;
+        while (!measuring && $realtime < deadline && !stop_request) begin
+            reg_read(ADDR_LINK_STATUS, data);
+            measuring = !data[5 + lane / 2];
+        end
+        if (!measuring)
+            fail($sformatf("%s: LINK_STATUS %08h still shows the pair of rx lane %0d deskewed 300 ns after its words stopped",
+                           reason, data, lane));
+    endtask
+
+    // At the nominal SKP interval a pair whose lane returns from a short receive reset is deskewed
+    // again within the restart allowance, the pairing interval and three SKP intervals
+    task automatic expect_pair_deskewed(input int lane, input real released, input string reason);
+        logic [31:0] data;
+        real         deadline;
+        deadline = released + RESTART_NS + PAIRING_INTERVAL_NS + 3.0 * skp_interval_ns();
+        reg_read(ADDR_LINK_STATUS, data);
+        while (!data[5 + lane / 2] && $realtime < deadline && !stop_request)
+            reg_read(ADDR_LINK_STATUS, data);
+        if (!data[5 + lane / 2])
+            fail($sformatf("%s: LINK_STATUS %08h, the pair of rx lane %0d not deskewed %0.1f ns after the release",
+                           reason, data, lane, $realtime - released));
+        else
+            note($sformatf("%s: pair deskewed %0.1f ns after the release", reason, $realtime - released));
+    endtask
+
+    task automatic short_receive_reset(input int lane, input string reason);
+        real released;
+        @(posedge rx_clk[lane]);
+        rx_rst_n[lane] = 1'b0;
+        pair_fill_bound[lane / 2] = FILL_BOUND_RETURNED;
+        open_windows_from(pair_of(lane), reason);
+        #(rx_reset_ns(lane));
+        rx_rst_n[lane] = 1'b1;
+        released = $realtime;
+        expect_pair_measuring(lane, reason);
+        expect_pair_deskewed(lane, released, reason);
+        wait_windows(reason);
+    endtask
+
+    // rx lane 3 reset alone in x2, then rx lane 2 held in reset while rx lane 3 runs fast, so that
+    // rx lane 3 alone needs SKP deletions
+    task automatic test_pair_restart();
+        int  deleted_before;
+        int  running_tx;
+        real length_ns;
+        set_offsets(-5600.0, 5600.0);
+        set_schedule(40, 340, 0, 96);
+        start_run();
+        link_up(1, 0, 1, 1, 1);
+        short_receive_reset(3, "rx_rst_n3 alone in x2");
+
+        // the fill band after a return is the subject of return_fill, so only the lone actions
+        // are judged here
+        fill_band_on = 0;
+
+        running_tx = -1;
+        for (int j = 0; j < 4; j++)
+            if (snk_active[j] && snk_source[j] == 3)
+                running_tx = j;
+        deleted_before = snk_deleted[running_tx];
+        clear_fill_extremes();
+        fill_live = '{0, 0, 0, 1};
+        length_ns = 8.0 * skp_interval_ns();
+        paired_receive_reset(4'b0100, length_ns, "rx lane 2 in reset while rx lane 3 runs fast");
+        if (snk_deleted[running_tx] == deleted_before)
+            fail($sformatf("rx lane 3 took no SKP deletion on its own while rx lane 2 was in reset for %0.0f ns", length_ns));
+        report_fill_extremes("rx lane 2 in reset while rx lane 3 runs fast");
+        fill_band_on = 1;
+        check_parity_counters();
+    endtask
+
+    // each lane reset alone, one after the other, in x2 at 10 GT/s with nominal SKP spacing
+    task automatic test_lane_resets_x2();
+        set_offsets(-5600.0, 5600.0);
+        set_schedule(40, 340, 0, 96);
+        start_run();
+        link_up(1, 0, 1, 1, 1);
+        clear_fill_extremes();
+        fill_live = '{1, 1, 1, 1};
+        for (int l = 0; l < 4; l++) begin
+            short_receive_reset(l, $sformatf("rx_rst_n%0d alone in x2", l));
+            watch_fills(4.0 * skp_interval_ns(), $sformatf("rx_rst_n%0d alone in x2", l));
+        end
+        report_fill_extremes("each lane reset alone in x2");
+    endtask
+
+    // x2 through LANE_MAP, each pair looped back to its own side with its lanes crossed
+    task automatic test_lane_map_x2();
+        set_offsets(2000.0, -2000.0);
+        set_schedule(40, 340, 0, 96);
+        for (int l = 0; l < 4; l++)
+            skp_n_random[l] = 0;
+        start_run();
+        link_up(1, 0, 1, 1, 1, 1, 32'h00000FB1);
+        run_for(4.0 * skp_interval_ns());
+        check_link_status(STATE_U0);
+        check_parity_counters();
+        lone_exits();
+        range_errors();
+    endtask
+
+    // At 5 GT/s short receive resets about 15 us apart took the running lane over the band, where
+    // it stayed. FILL is read back to back here, one access after the other
+    task automatic test_short_resets();
+        int lead;
+        set_offsets(5600.0, -5600.0);
+        set_schedule(40, 340, 0, 96);
+        lead = int'(3.0 * credit_per_cycle(0));
+        src_lead_bits = '{0, lead, lead, 0};
+        start_run();
+        link_up(1, 0, 0, 1, 1);
+        clear_fill_extremes();
+        fill_live = '{1, 1, 1, 1};
+        fill_spacing_ns = 0.0;
+        watch_fills(2.0 * skp_interval_ns(), "5 GT/s before the short resets");
+        for (int r = 1; r <= plusarg_int("short_resets", 3) && !stop_request; r++) begin
+            real   start;
+            string where;
+            start = $realtime;
+            where = $sformatf("5 GT/s, short receive reset %0d of rx lanes 1 and 2", r);
+            paired_receive_reset(4'b0110, 300.0, where);
+            watch_fills(start + 15000.0 - $realtime, where);
+        end
+        fill_spacing_ns = 200.0;
+        report_fill_extremes("5 GT/s, short receive resets 15 us apart");
+        check_parity_counters();
+    endtask
+
+    // One lane of a pair returns from receive resets of minimum length again and again, with no
+    // training in between. Only its own transmit lane may pause, so the running lane is checked
+    // word by word across every load and drain, and common sets against the pin skew bound
+    task automatic lone_returns(input int lane, input int returns, input int slip, input string reason,
+                                output int drains);
+        int returning_tx;
+        int running_tx;
+        returning_tx = tx_lane_of(lane);
+        running_tx = tx_lane_of(lane ^ 1);
+        drains = 0;
+        for (int r = 0; r < returns && !stop_request; r++) begin
+            string       where;
+            logic [31:0] deskew_before;
+            logic [31:0] deskew_after;
+            int          failures;
+            while (src_index[lane] % skp_symbols[lane] != trial_reset_phases[r % 4] && !stop_request)
+                #(1.0);
+            where = $sformatf("%s, return %0d of rx lane %0d", reason, r + 1, lane);
+            failures = fail_count;
+            reg_read(ADDR_DESKEW, deskew_before);
+
+            @(posedge rx_clk[lane]);
+            #(0.5 * rx_period_ns[lane]);
+            rx_rst_n[lane] = 1'b0;
+            pair_fill_bound[lane / 2] = FILL_BOUND_RETURNED;
+            open_window(returning_tx, recovery_ns(), where);
+            // a negative slip brings the returning line back earlier by that many bits
+            src_slip[lane] = slip;
+            #(rx_reset_ns(lane));
+            rx_rst_n[lane] = 1'b1;
+            wait_windows(where);
+            run_sampling_fills(8.0 * skp_interval_ns());
+            reg_read(ADDR_DESKEW, deskew_after);
+            note($sformatf("%s: DESKEW %08h before, %08h after", where, deskew_before, deskew_after));
+            if (deskew_after[8 * (lane ^ 1) +: 5] < deskew_before[8 * (lane ^ 1) +: 5])
+                drains++;
+            if (fail_count != failures) begin
+                fail($sformatf("%s: tx lane %0d of running rx lane %0d did not stay whole and in step",
+                               where, running_tx, lane ^ 1));
+                return;
+            end
+        end
+    endtask
+
+    // a returning lane that comes back later than at its previous return, after the drain
+    // has taken the running lane's margin
+    task automatic test_repeat_return();
+        int drains;
+        close_sets_setup();
+        link_up(1, 0, 0, 1, 1);
+        run_sampling_fills(RETURN_SETTLE_NS);
+        lone_returns(1, 4, 0, "5 GT/s, host +5,600 ppm, 17 cycles of skew", drains);
+    endtask
+
+    // the earlier lane of a pair with little skew, whose partner keeps no delay at all
+    task automatic test_repeat_return_10g();
+        int lead;
+        int drains;
+        set_offsets(-5600.0, 5600.0);
+        set_schedule(40, 340, SET_GAP_SYMBOLS, 96);
+        lead = int'(3.0 * credit_per_cycle(1));
+        src_lead_bits = '{0, lead, lead, 0};
+        start_run();
+        link_up(1, 0, 1, 1, 1);
+        run_sampling_fills(RETURN_SETTLE_NS);
+        lone_returns(0, 4, 0, "10 GT/s, host -5,600 ppm, 3 cycles of skew", drains);
+    endtask
+
+    // 5 GT/s drains of whole groups after the returns of the later lane, which comes back nine
+    // symbols (5.6 cycles) earlier each time, so that each of the first three returns lifts it
+    // from 13 to 17 cycles to the 18 that start a group. A fifth return could take it past the
+    // range of 30 cycles and restart the pair, so the run stops at four
+    task automatic test_drain_levels();
+        int drains;
+        close_sets_setup();
+        link_up(1, 0, 0, 1, 1);
+        run_sampling_fills(RETURN_SETTLE_NS);
+        lone_returns(1, 4, -90, "5 GT/s, host +5,600 ppm, 17 cycles of skew", drains);
+        if (drains < 3)
+            fail($sformatf("only %0d of the returns left the running lane a delay to drain", drains));
+    endtask
+
+    // A 10 GT/s stream that stops in the middle of a SKP block whose deletion is commanded, so
+    // that the buffer holds only the SKP word behind the marker when the deletion is due. The
+    // buffer must send the words it holds and no word that was never written. The connector
+    // pair at +5,600 ppm takes a joint deletion at nearly every set
+    task automatic test_stream_stop();
+        int          slot;
+        int          tx;
+        longint      block;
+        set_offsets(5600.0, 5600.0);
+        set_schedule(40, 340, 0, 96);
+        src_lead_bits = '{0, 0, 0, 0};
+        start_run();
+        link_up(1, 0, 1, 1, 1);
+        run_sampling_fills(4.0 * skp_interval_ns());
+        tx = tx_lane_of(3);
+
+        while (src_index[3] % skp_blocks[3] != 0 && !stop_request)
+            @(posedge rx_clk[3]);
+        block = src_index[3];
+        slot = int'(block % H10);
+        // the line stops in the second SKP word, which lets the aligner deliver the first
+        while (8 * src_bytes[3] < h10_bit[3][slot] + 124 && !stop_request)
+            @(posedge rx_clk[3]);
+        // rx lane 3's transmit lane stays strict, so a word read beyond the last written one
+        // fails against the model, while the end of the stream itself is no gap
+        gap_check = 0;
+        src_mode[3] = MODE_IDLE;
+        note($sformatf("rx lane 3 electrical idle within SKP block %0d", block));
+        run_for(600.0);
+        open_window(tx, recovery_ns(), "rx lane 3 in electrical idle");
+        gap_check = 1;
+
+        // the buffer ran empty once and stopped reading
+        reg_expect(ADDR_ELASTIC + 12'(12), 32'h0001_0000);
+    endtask
