@@ -247,7 +247,7 @@ final-rtmr: $(RTMR)/final/rtmr.def $(RTMR)/final/rtmr.gds $(RTMR)/reports/final_
 
 # pictures of the routed layouts
 CELL_IMAGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
-IMAGES := $(LANE)/final/rtmr_lane.png $(RTMR)/final/rtmr.png build/eco/final/rtmr.png build/eco/final/rtmr_cells.png
+IMAGES := $(LANE)/final/rtmr_lane.png $(RTMR)/final/rtmr.png
 
 .PHONY: images
 
@@ -315,33 +315,8 @@ check_libs = $(foreach vt,RVT LVT SLVT,\
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(SRAM_VIEW)
 
-# CHECK_RELEASE chooses the top's files at the routed and final stages:
-# 1.2 (the default) takes the ECO's database and its sign-off run, 1.0 the
-# release's own flow. Both releases share the lane's layout, and 1.2 has no
-# placed stage of its own.
-CHECK_RELEASE ?= 1.2
-
-ifeq ($(CHECK_RELEASE),1.2)
-ifeq ($(CHECK_STAGE),final)
-CHECK_RTMR_DB ?= $(ECO_RESULTS)/6_final.odb
-CHECK_LANE_NETLIST ?= build/signoff/lane_1_2/layout/final.v
-CHECK_RTMR_NETLIST ?= build/signoff/rtmr_1_2/layout/final.v
-check_lane_spef ?= build/signoff/lane_1_2/parasitics/$(1).spef
-check_rtmr_spef ?= build/signoff/rtmr_1_2/parasitics/$(1).spef
-else ifeq ($(CHECK_STAGE),routed)
-CHECK_RTMR_DB ?= $(ECO_RESULTS)/6_final.odb
-CHECK_RTMR_NETLIST ?= $(ECO_RESULTS)/6_final.v
-check_rtmr_spef ?= $(ECO_RESULTS)/6_final.spef
-endif
-CHECK_RTL = $(ECO_RTL) rtl/rtmr_lane.v
-CHECK_RTMR_SYNTH = $(ECO)/synth/rtmr.v
-CHECKS := build/checks_1_2
-else ifeq ($(CHECK_RELEASE),1.0)
 CHECK_RTL = $(RTL)
 CHECK_RTMR_SYNTH := $(RTMR)/synth/rtmr.v
-else
-$(error CHECK_RELEASE is 1.0 or 1.2)
-endif
 
 ifeq ($(CHECK_STAGE),final)
 CHECK_LANE_DB ?= $(LANE_RESULTS)/6_final.odb

@@ -1,24 +1,27 @@
-# continuous integration: bench of both releases on both levels, the lane
-# through global placement, equivalence of that netlist, early sign-off of
-# both levels and the floorplan check
+# continuous integration: the bench of both levels, the lane through global
+# placement, equivalence of that netlist, early sign-off of both levels and
+# the floorplan check. The parts are independent and run side by side.
 CI := build/ci
 SIGNOFF ?= signoff
+CI_JOBS ?= 4
 
-.PHONY: ci ci-bench ci-place ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-parts ci-bench-lane ci-bench-rtmr ci-place ci-equiv ci-early ci-floorplan
 
-ci: ci-bench ci-place ci-equiv ci-early ci-floorplan
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-parts
 	@echo "CI PASS"
 
-# release 1.2's bench in full, and release 1.0's, whose open rows 1.2
-# answers, without its mutants and coverage
-ci-bench: eco-src
-	mkdir -p $(CI)
-	$(SIGNOFF) run signoff/lane_1_2.toml --only $(CI_CHECKS) --out $(CI)/lane_1_2_bench
-	$(SIGNOFF) run signoff/rtmr_1_2.toml --only $(CI_CHECKS) --out $(CI)/rtmr_1_2_bench
-	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench --out $(CI)/lane_bench
-	$(SIGNOFF) run signoff/rtmr.toml --only lock,design,bench --out $(CI)/rtmr_bench
+ci-parts: ci-bench-lane ci-bench-rtmr ci-place ci-equiv ci-early ci-floorplan
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
+
+ci-bench-lane:
+	mkdir -p $(CI)
+	$(SIGNOFF) run signoff/lane.toml --only $(CI_CHECKS) --out $(CI)/lane_bench
+
+ci-bench-rtmr:
+	mkdir -p $(CI)
+	$(SIGNOFF) run signoff/rtmr.toml --only $(CI_CHECKS) --out $(CI)/rtmr_bench
 
 ci-place: $(LANE_RESULTS)/3_place.odb
 	mkdir -p $(CI)
@@ -28,10 +31,29 @@ ci-place: $(LANE_RESULTS)/3_place.odb
 
 ci-equiv: equiv-lane
 
-ci-early: $(CI)/lane_placed.def $(RTMR)/synth/rtmr.v $(ECO)/synth/rtmr.v
+# The top's early run reads views of the placed lane, so that CI need not
+# route the lane. Its synthesis reads the same views and stays in build/ci.
+CI_LANE_VIEWS := $(CI)/lane_views
+CI_LANE_LIBS := $(foreach corner,slow typical fast,$(CI_LANE_VIEWS)/rtmr_lane_$(corner).lib)
+
+$(CI_LANE_VIEWS)/rtmr_lane.lef: $(LANE_RESULTS)/3_place.odb flow/lane/abstract.tcl
+	mkdir -p $(dir $@)
+	ABSTRACT_ODB=$(LANE_RESULTS)/3_place.odb ABSTRACT_LEF=$@ \
+	$(call pnr_script,flow/lane/abstract.tcl,$(CI_LANE_VIEWS)/abstract_lef.log)
+
+$(CI_LANE_VIEWS)/rtmr_lane_%.lib: $(LANE_RESULTS)/3_place.odb flow/lane/abstract.tcl
+	mkdir -p $(dir $@)
+	grep -v set_driving_cell $(LANE_RESULTS)/3_place.sdc > $(CI_LANE_VIEWS)/abstract_$*.sdc
+	ABSTRACT_LIBS="$($(call uppercase,$*)_LIBS)" ABSTRACT_ODB=$(LANE_RESULTS)/3_place.odb ABSTRACT_PLACED=1 \
+	ABSTRACT_SDC=$(CI_LANE_VIEWS)/abstract_$*.sdc ABSTRACT_LIB=$@ \
+	$(call pnr_script,flow/lane/abstract.tcl,$(CI_LANE_VIEWS)/abstract_$*.log)
+
+$(CI)/rtmr_synth.v: $(RTMR_RTL) $(RTMR)/flow.sdc tools/synth.tcl $(CI_LANE_LIBS) $(SRAM_VIEW)
+	$(call synthesize,rtmr,$@,$(RTMR_RTL),$(RTMR)/flow.sdc,$(SLOW_LIBS) $(CI_LANE_VIEWS)/rtmr_lane_slow.lib $(SRAM_VIEW),$(DONT_USE),)
+
+ci-early: $(CI)/lane_placed.def $(CI)/rtmr_synth.v $(CI_LANE_VIEWS)/rtmr_lane.lef
 	$(SIGNOFF) run signoff/lane.toml --early $(CI)/lane_placed.def --out $(CI)/lane_early
-	$(SIGNOFF) run signoff/rtmr.toml --early $(RTMR)/synth/rtmr.v --out $(CI)/rtmr_early
-	$(SIGNOFF) run signoff/rtmr_1_2.toml --early $(ECO)/synth/rtmr.v --out $(CI)/rtmr_1_2_early
+	$(SIGNOFF) run signoff/rtmr.toml --early $(CI)/rtmr_synth.v -D lane_views=$(CI_LANE_VIEWS) --out $(CI)/rtmr_early
 
 $(CI)/lane_placed.def: $(LANE_RESULTS)/3_place.odb
 	mkdir -p $(CI)
@@ -39,22 +61,19 @@ $(CI)/lane_placed.def: $(LANE_RESULTS)/3_place.odb
 
 ci-floorplan: floorplan-check-lane
 
-# every level of both releases from its sources to GDS, the sign-off of
-# each and the project's own checks on release 1.2's final files; a failing
-# step does not stop the others, and the target fails if any did
+# every level from its sources to GDS, the sign-off of each and the
+# project's own checks on the final files; a failing step does not stop the
+# others, and the target fails if any did. The lane's run comes first, since
+# the top's levels check reads its report. The ECO stage runs only while
+# eco/ holds a patch.
 .PHONY: signoff
 
-# The two releases' runs of a level go side by side, each with its log in
-# build/signoff, and the lanes' runs come first, since each top's levels
-# check reads its lane's report.
 signoff: final-lane views-lane final-rtmr eco images
 	mkdir -p build/signoff
 	status=0; \
 	for level in lane rtmr; do \
-		$(SIGNOFF) run signoff/$$level.toml > build/signoff/$$level.log 2>&1 & first=$$!; \
-		$(SIGNOFF) run signoff/$${level}_1_2.toml > build/signoff/$${level}_1_2.log 2>&1 & second=$$!; \
-		wait $$first || status=1; wait $$second || status=1; \
-		tail -n 1 build/signoff/$$level.log build/signoff/$${level}_1_2.log; \
+		$(SIGNOFF) run signoff/$$level.toml > build/signoff/$$level.log 2>&1 || status=1; \
+		tail -n 1 build/signoff/$$level.log; \
 	done; \
-	$(MAKE) --no-print-directory -k check-all CHECK_STAGE=final CHECK_RELEASE=1.2 || status=1; \
+	$(MAKE) --no-print-directory -k check-all CHECK_STAGE=final || status=1; \
 	exit $$status

@@ -1,6 +1,6 @@
-# Functional ECO on the routed top of release 1.0, whose RTL, constraints
-# and scripts stay as they are: the patches in eco/ go into a copy of the
-# sources.
+# Functional ECO on the routed top: the patches in eco/ go into a copy of
+# the sources, and the changed cones are patched into the top's routed
+# database. With no patch in eco/ there is nothing to do.
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -160,7 +160,12 @@ $(ECO)/reports/eco.txt: $(ECO)/reports/changes.txt $(ECO)/reports/final_timing.t
 	} > $@
 	cat $@
 
+ifneq ($(ECO_PATCHES),)
 eco: $(ECO)/final/rtmr.def $(ECO)/final/rtmr.gds $(ECO)/reports/eco.txt
+else
+eco:
+	@echo "no patch in eco/, so no ECO"
+endif
 
 # the routed netlist of the ECO against the synthesized patched RTL
 .PHONY: eco-equiv

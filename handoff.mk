@@ -1,12 +1,11 @@
 # hand-off views of the top, the checks of those views against the layout
-# and the skew report, on the routed layouts named below: release 1.2, whose
-# top is the ECO's and whose lane is release 1.0's
+# and the skew report, on the routed layouts named below
 HANDOFF_LANE_RESULTS ?= $(LANE_RESULTS)
-HANDOFF_RTMR_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_RTMR_RESULTS ?= $(RTMR_RESULTS)
 HANDOFF_LANE_VIEWS ?= $(LANE)/views
 HANDOFF_SRAM_VIEW ?= $(SRAM_VIEW)
-HANDOFF_RTMR_DEF ?= $(ECO)/final/rtmr.def
-RTMR_VIEW_DIR ?= $(ECO)/views
+HANDOFF_RTMR_DEF ?= $(RTMR)/final/rtmr.def
+RTMR_VIEW_DIR ?= $(RTMR)/views
 
 .PHONY: views-rtmr check-views skew-report handoff
 
@@ -122,9 +121,9 @@ skew-report: check-inputs
 HANDOFF := build/handoff
 HANDOFF_FILES = $(LANE)/final/rtmr_lane.gds $(LANE)/views/rtmr_lane.lef $(LANE)/views/rtmr_lane_slow.lib \
 	$(LANE)/views/rtmr_lane_typical.lib $(LANE)/views/rtmr_lane_fast.lib $(LANE_RESULTS)/6_final.v \
-	$(LANE_RESULTS)/6_final.spef $(ECO)/final/rtmr.gds $(HANDOFF_RTMR_RESULTS)/6_final.v $(HANDOFF_RTMR_RESULTS)/6_final.spef
+	$(LANE_RESULTS)/6_final.spef $(RTMR)/final/rtmr.gds $(HANDOFF_RTMR_RESULTS)/6_final.v $(HANDOFF_RTMR_RESULTS)/6_final.spef
 
-handoff: final-lane views-lane eco
+handoff: final-lane views-lane final-rtmr
 	$(MAKE) --no-print-directory views-rtmr
 	$(call require,$@,$(HANDOFF_FILES))
 	status=0; $(MAKE) --no-print-directory check-views || status=1; \
@@ -133,7 +132,7 @@ handoff: final-lane views-lane eco
 	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/rtmr_lane.v && \
 	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/rtmr_lane.spef && \
 	cat constraints/lane_func.sdc constraints/lane.sdc > $(HANDOFF)/rtmr_lane.sdc && \
-	cp $(ECO)/final/rtmr.gds $(RTMR_VIEWS) $(HANDOFF)/ && \
+	cp $(RTMR)/final/rtmr.gds $(RTMR_VIEWS) $(HANDOFF)/ && \
 	cp $(HANDOFF_RTMR_RESULTS)/6_final.v $(HANDOFF)/rtmr.v && \
 	cp $(HANDOFF_RTMR_RESULTS)/6_final.spef $(HANDOFF)/rtmr.spef && \
 	cat constraints/rtmr_func.sdc constraints/rtmr.sdc > $(HANDOFF)/rtmr.sdc && \

@@ -69,17 +69,17 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=ppm_x1",
-      "+test=ppm_x2",
+      "+test=latency,stream_stop",
+      "+test=ppm_x1,ppm_x2",
       "+test=skew",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=u3",
-      "+test=deskew",
-      "+test=registers,elastic_counts",
-      "+test=polling_glitch,allow_10g",
-      "+test=warm_reset"
+      "+test=u3,warm_reset,joint_flush,relearn_fill",
+      "+test=deskew,lane_map_x2,repeat_return",
+      "+test=registers,elastic_counts,repeat_return_10g",
+      "+test=polling_glitch,allow_10g,drain_levels",
+      "+test=return_fill,fill_gap,lane_resets_x2,pair_restart",
+      "+test=load_stream,short_resets"
     ],
     "timescale": "1ns/1fs"
   },

@@ -924,14 +924,17 @@ both counts.
 Crossbar
 ~~~~~~~~
 
-The crossbar is a 4:1 select for each transmit lane with no register of its
-own. It takes the deskewed (x2) or direct (x1) word of the receive lane that
-the map names. The map follows the orientation unless ``CTRL.map_sel``
-selects ``LANE_MAP``. It is combinational from ``CTRL`` and ``LANE_MAP``,
-and the lane input registers take a new selection at the next
-``tx_clk_div4`` edge. Each transmit lane also has an in-use bit (the
+The crossbar is a 4:1 select for each transmit lane. It takes the deskewed
+(x2) or direct (x1) word of the receive lane that the map names. The map
+follows the orientation unless ``CTRL.map_sel`` selects ``LANE_MAP``. The
+selects and in-use bits are formed from ``CTRL`` and ``LANE_MAP`` on
+``tx_clk_div2`` and taken into registers at every ``tx_clk_div4`` edge, so
+that every path into a lane's ``txq`` inputs starts on ``tx_clk_div4``, as
+the lane captures them. A new selection reaches the lane input registers one
+``tx_clk_div4`` edge later. Each transmit lane also has an in-use bit (the
 crossbar's ``in_use`` input). A lane that is not in use gets no valid words
-and is held in electrical idle.
+and is held in electrical idle. The select registers clear to no lane in
+use while the divided-clock reset is held.
 
 .. list-table:: Default lane map (source receive lane of each transmit lane)
    :header-rows: 1
@@ -975,13 +978,11 @@ Each coordinator takes ``CTRL.x2`` into a register of its own at every
 on ``tx_clk_div2``, so a path from ``CTRL`` into the coordinator's logic
 would have half a ``tx_clk_div4`` cycle. The deskew does the same,
 since its selects into the lanes' ``txq`` inputs missed setup at SS by about
-1 ps with ``CTRL.x2`` on the half-cycle path. The crossbar follows
-``CTRL.x2`` from the cycle in which it changes, and the deskew and the
-coordinators follow it one ``tx_clk_div4`` edge later (3.2 ns), all on the
-same edge. Their first marker or command in x2 can come no earlier than
-that edge. For that one cycle the deskew's outputs still follow the previous
-mode, which is harmless only because of the rule below. No command is
-lost or added by the lag. On entry to x2 no pair can load within 72 cycles,
+1 ps with ``CTRL.x2`` on the half-cycle path, and so does the crossbar (see
+Crossbar). The crossbar, the deskew and the coordinators all follow
+``CTRL.x2`` one ``tx_clk_div4`` edge after it changes (3.2 ns), on the same
+edge. Their first marker or command in x2 can come no earlier than that
+edge. No command is lost or added by the lag. On entry to x2 no pair can load within 72 cycles,
 and on exit the lanes flush their queues while ``ctl_x2`` is low.
 
 ``CTRL.x2`` must change only while the tracker is disabled. A write that sets
@@ -1370,7 +1371,11 @@ is set only by ``div_sync``. Its divided clocks therefore keep running while
 
 Each level holds its divided-clock logic in reset until a phase 0 edge at
 least eight ``tx_clk`` cycles after its registered ``div_sync``. In the top
-the hold falls eight cycles after ``div_sync`` rises. In a lane whose
+the hold of the ``tx_clk_div2`` logic falls eight cycles after ``div_sync``
+rises. The ``tx_clk_div4`` logic takes the hold through a register of its
+own on ``tx_clk_div4``, so that its paths into the lanes start and end on
+that clock, and its hold falls one ``tx_clk_div4`` edge later (twelve
+cycles after ``div_sync``). The counter and the gates are unchanged by it. In a lane whose
 registered ``div_sync`` is high in cycle ``T``, the hold falls at the edge
 that starts cycle ``T + 11``, and ``T + 15`` is the first ``tx_clk_div4``
 edge with the logic running. A lane must register ``div_sync`` no earlier

@@ -393,12 +393,29 @@ module rtmr (
     wire [7:0] lane_source = ctrl_map_sel ? lane_map[7:0] : default_source;
     wire [3:0] lane_in_use = ctrl_map_sel ? lane_map[11:8] : default_in_use;
 
+    // The crossbar's selects come from the register file on tx_clk_div2. They
+    // are taken into tx_clk_div4 registers, on the edge on which the deskew
+    // and the coordinators take CTRL.x2, so that every path into the lanes'
+    // transmit inputs starts on tx_clk_div4.
+    reg  [7:0] crossbar_source;
+    reg  [3:0] crossbar_in_use;
+
+    always @(posedge clk_div4) begin
+        if (rst_div4) begin
+            crossbar_source <= 8'd0;
+            crossbar_in_use <= 4'd0;
+        end else begin
+            crossbar_source <= lane_source;
+            crossbar_in_use <= lane_in_use;
+        end
+    end
+
     rtmr_crossbar u_crossbar (
-        .sel0      (lane_source[1:0]),
-        .sel1      (lane_source[3:2]),
-        .sel2      (lane_source[5:4]),
-        .sel3      (lane_source[7:6]),
-        .in_use    (lane_in_use),
+        .sel0      (crossbar_source[1:0]),
+        .sel1      (crossbar_source[3:2]),
+        .sel2      (crossbar_source[5:4]),
+        .sel3      (crossbar_source[7:6]),
+        .in_use    (crossbar_in_use),
         .word0     (deskew_word[39:0]),
         .word1     (deskew_word[79:40]),
         .word2     (deskew_word[119:80]),

@@ -25,6 +25,7 @@ module rtmr_top_clkgen (
     reg       axi_phase_reg;
     reg [2:0] hold_count_reg;
     reg       div_reset_reg;
+    reg       div4_reset_reg;
 
     // clock gates
     rtmr_clock_gate u_gate_free (
@@ -111,10 +112,17 @@ module rtmr_top_clkgen (
         end
     end
 
+    // The /4 logic takes its reset from a /4 register, so that the reset's
+    // paths into the lanes' /4 inputs start and end on tx_clk_div4. The gate
+    // is open in reset, so the register follows it there.
+    always @(posedge clk_div4) begin
+        div4_reset_reg <= div_reset_reg;
+    end
+
     assign div_sync = div_sync_reg;
     assign axi_phase = axi_phase_reg;
     assign div4_second_half = phase_reg[1];
     assign rst_div2 = div_reset_reg;
-    assign rst_div4 = div_reset_reg;
+    assign rst_div4 = div4_reset_reg;
 
 endmodule

@@ -1,6 +1,10 @@
 include = "signoff/rtmr.limits.toml"
 design = "designs/rtmr.json"
 
+# CI points the lane at views of its placed database
+[vars]
+lane_views = "build/rtmr_lane/views"
+
 [files]
 synth = "build/rtmr/synth/rtmr.v"
 def = "build/rtmr/final/rtmr.def"
@@ -21,9 +25,9 @@ model = ["sim/fakeregfile_32x46.v"]
 
 [[macro]]
 name = "rtmr_lane"
-lef = "build/rtmr_lane/views/rtmr_lane.lef"
+lef = "$lane_views/rtmr_lane.lef"
 gds = "build/rtmr_lane/final/rtmr_lane.gds"
-lib = { slow = "build/rtmr_lane/views/rtmr_lane_slow.lib", typical = "build/rtmr_lane/views/rtmr_lane_typical.lib", fast = "build/rtmr_lane/views/rtmr_lane_fast.lib" }
+lib = { slow = "$lane_views/rtmr_lane_slow.lib", typical = "$lane_views/rtmr_lane_typical.lib", fast = "$lane_views/rtmr_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

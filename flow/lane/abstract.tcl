@@ -13,8 +13,14 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
         read_liberty $library
     }
     read_sdc $::env(ABSTRACT_SDC)
-    set_propagated_clock [all_clocks]
-    extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    # a placed database has no tree and no wires, for the views that CI uses
+    if {[info exists ::env(ABSTRACT_PLACED)]} {
+        source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+        estimate_parasitics -placement
+    } else {
+        set_propagated_clock [all_clocks]
+        extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    }
     write_timing_model -cell_name rtmr_lane -library_name [file rootname [file tail $::env(ABSTRACT_LIB)]] \
         $::env(ABSTRACT_LIB)
 }

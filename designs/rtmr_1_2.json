@@ -1,136 +1,0 @@
-{
-  "top": "rtmr",
-  "files": [
-    "build/eco/src/rtl/rtmr.v",
-    "build/eco/src/rtl/rtmr_top_clkgen.v",
-    "build/eco/src/rtl/rtmr_tracker.v",
-    "build/eco/src/rtl/rtmr_regs.v",
-    "build/eco/src/rtl/rtmr_deskew.v",
-    "build/eco/src/rtl/rtmr_skp_coord.v",
-    "build/eco/src/rtl/rtmr_crossbar.v",
-    "build/eco/src/rtl/rtmr_sram_32x46.v",
-    "rtl/rtmr_lane.v",
-    "rtl/rtmr_lane_clkgen.v",
-    "rtl/rtmr_lane_ctrl.v",
-    "rtl/rtmr_clock_gate.v",
-    "rtl/rtmr_sync.v",
-    "rtl/rtmr_reset_sync.v",
-    "rtl/rtmr_rx_capture.v",
-    "rtl/rtmr_rx_align.v",
-    "rtl/rtmr_rx_symbol_step.v",
-    "rtl/rtmr_dec_8b10b.v",
-    "rtl/rtmr_scramble_10g.v",
-    "rtl/rtmr_scramble_5g.v",
-    "rtl/rtmr_elastic.v",
-    "rtl/rtmr_tx_encode.v",
-    "rtl/rtmr_enc_8b10b.v",
-    "rtl/rtmr_tx_serial.v"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "tx_clk",
-      "period_ns": 0.8,
-      "target_ns": 0.8
-    },
-    {
-      "port": "rx_clk0",
-      "period_ns": 0.7955,
-      "target_ns": 0.7955
-    },
-    {
-      "port": "rx_clk1",
-      "period_ns": 0.7955,
-      "target_ns": 0.7955
-    },
-    {
-      "port": "rx_clk2",
-      "period_ns": 0.7955,
-      "target_ns": 0.7955
-    },
-    {
-      "port": "rx_clk3",
-      "period_ns": 0.7955,
-      "target_ns": 0.7955
-    }
-  ],
-  "reset": {
-    "port": "tx_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rx_rst_n0",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "rx_rst_n1",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "rx_rst_n2",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "rx_rst_n3",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "rtmr_tb",
-    "files": [
-      "build/eco/src/model/rtmr_line_pkg.sv",
-      "build/eco/src/model/rtmr_link_pkg.sv",
-      "build/eco/src/tb/rtmr_tb_pkg.sv",
-      "build/eco/src/tb/rtmr_tb_source.sv",
-      "build/eco/src/tb/rtmr_tb_sink.sv",
-      "build/eco/src/tb/rtmr_tb_axi.sv",
-      "build/eco/src/tb/rtmr_tb.sv"
-    ],
-    "inc": [
-      "build/eco/src/tb"
-    ],
-    "plusargs": [
-      "+test=workload",
-      "+test=latency,stream_stop",
-      "+test=ppm_x1,ppm_x2",
-      "+test=skew",
-      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=u3,warm_reset,joint_flush,relearn_fill",
-      "+test=deskew,lane_map_x2,repeat_return",
-      "+test=registers,elastic_counts,repeat_return_10g",
-      "+test=polling_glitch,allow_10g,drain_levels",
-      "+test=return_fill,fill_gap,lane_resets_x2,pair_restart",
-      "+test=load_stream,short_resets"
-    ],
-    "timescale": "1ns/1fs"
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/rtmr_line_pkg.sv",
-  "macros": [
-    "fakeregfile_32x46",
-    "rtmr_lane"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/rtmr/config.mk",
-    "sdc": [
-      "constraints/rtmr_func.sdc",
-      "constraints/rtmr.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
