@@ -13,7 +13,8 @@ FR-1 to FR-13 come from a review of the SKP steering that followed, made
 from the specification alone, and FR-14 to FR-19 from a review of release
 1.2's drain with trials in a copy of the testbench. FP-15 was found in the
 timing of release 1.2's ECO, and FP-16 by the ``deskew`` run with the
-margin of FR-14. Their review cases were run in a copy of the
+margin of FR-14. TR-1 to TR-6 come from a review of release 1.2 as a
+whole, which led to release 2.0. Their review cases were run in a copy of the
 testbench with a check of every lane's ``rxq_fill`` in every cycle and of
 ``FILL`` every 200 ns. The serious ones are now also runs of the testbench
 (``return_fill``, ``fill_gap`` and ``lane_resets_x2``), which fail on the
@@ -622,3 +623,68 @@ the specification's Test plan.
        window expire (``tx lane 2: no steady traffic from rx lane 0 after rx
        lane 1 16 cycles later`` at 60584.8 ns, ``build/so_3``).
      - ``deskew`` run
+   * - TR-1
+     - ``short_resets`` (5 GT/s, +5,600 ppm, three short receive resets of
+       one lane 15 us apart): the running lane ends at 18 words against 7 to
+       17. At every return of its partner the running lane gets no SKP
+       action on three sets, because lone steering stops so that the
+       partner's markers can pair and no lone action may reach a set at or
+       after the load. One action a set outruns the drift by less than 0.1
+       word, so the lost sets are never won back. The same coupling leaves a
+       pair with no partner in range unsteered (FR-16).
+     - serious
+     - Open. A rule under which a running lane acts on every set was written
+       and reviewed (each lane on its own fill in x2, each delay line undoing
+       its own lane's actions, common steps for the pair). The review found
+       six serious faults in it, among them a pair that cannot pair at
+       +5,600 ppm and 5 GT/s and delays that leave 0 to 30 cycles, so it is
+       not in the RTL (Proposed x2 SKP steering for release 2.0, first
+       round).
+     - ``short_resets`` and a run of an unpaired pair at 10 GT/s, both
+       failing
+   * - TR-2
+     - Flat timing missed by 68.1 ps at SS from ``u_clkgen.div_reset_reg``
+       (``tx_clk``) into the lanes' ``txq_valid``, which the lane captures on
+       ``tx_clk_div4``. The lane's timing view checks such a pin at the
+       lane's ``tx_clk`` pin with 24 ps of uncertainty instead of 96 ps, and
+       the view check passed beside the miss.
+     - serious
+     - The top's /4 logic takes the divided-clock reset from a
+       ``tx_clk_div4`` register, and the crossbar's selects and in-use bits
+       are registered on ``tx_clk_div4`` (Crossbar, Divider start), so every
+       path into the lanes' ``txq`` inputs starts on the capture clock.
+     - ``make check-flat``, ``make check-views``
+   * - TR-3
+     - ``load_stream``'s count of trials that leave a delay to drain passes
+       on every trial since the margin was added, so it no longer tests the
+       drain.
+     - serious
+     - A run whose trials drain, with a count that fails on a copy of the
+       RTL with the drain disabled.
+     - see the test plan
+   * - TR-4
+     - Two functional ECOs of release 1.0's routed top added 6,617 cells for
+       a synthesis growth of 2,628, raised the top's register skew from 25.2
+       to 62.5 ps and flat timing from +13.3 to -68.1 ps, and left each fix
+       as a patch over release 1.0's RTL.
+     - minor
+     - Release 1.2's patches are in ``rtl/`` and ``tb/``, and both levels are
+       laid out from the start on the same floorplan, outlines, pin order,
+       names and limits.
+     - whole sign-off runs, ``make check-clocks``
+   * - TR-5
+     - Mutants of release 1.2 were judged only on a scratch list. 6, 18 and
+       107 were said to look equivalent at the ports without proof, 23 and
+       109 have no run, and the lane's mutants were not measured.
+     - minor
+     - Open. The mutant check errors while ``short_resets`` fails with no
+       mutant, so neither level's mutants can be judged on the committed
+       list.
+     - mutant checks of both levels
+   * - TR-6
+     - CI took about 45 minutes against the aim of 20.
+     - minor
+     - CI runs its parts side by side, runs each level's bench once, and the
+       top's early check reads views of the placed lane instead of waiting
+       for the routed lane.
+     - CI time in the README

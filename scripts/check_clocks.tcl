@@ -117,7 +117,8 @@ proc domain_table {found insertion divided skew_limit} {
         set limit [expr {[through_divider $clock] ? $divided : $insertion}]
         say [format "%-22s %7d %10s %10s %9s %10s" $clock [dict size $latencies] [ps $low] [ps $high] [ps [expr {$high - $low}]] "$limit, $skew_limit"]
         if {$high > $limit} {
-            lappend ::failures "$clock insertion [ps $high] ps over $limit ps"
+            set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $latencies] 0]
+            lappend ::failures "$clock insertion [ps $high] ps over $limit ps, latest [get_full_name $latest]"
         }
         if {$skew_limit ne "-" && $high - $low > $skew_limit} {
             lappend ::failures "$clock skew [ps [expr {$high - $low}]] ps over $skew_limit ps"
