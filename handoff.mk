@@ -78,7 +78,20 @@ lane_view_session = CHECK_LEVEL=lane CHECK_VIEW=$(HANDOFF_LANE_VIEWS)/rtmr_lane_
 	CHECK_WORK=$(VIEW_CHECKS)/lane CHECK_REPORT=$(VIEW_CHECKS)/lane_timing_$(1).txt \
 	timeout 900 $(STA_EXE) -no_init -exit scripts/check_view_timing.tcl > $(VIEW_CHECKS)/lane_timing_$(1).log 2>&1
 
-VIEW_PARTS := abstract $(foreach corner,slow typical fast,lane_timing_$(corner) timing_$(corner))
+# Every lane input at the top with the lane views, as the top's sign-off
+# times it, against flat timing of both levels. The lane's view relates each
+# input to its tx_clk or rx_clk pin, so the top applies that clock's
+# uncertainty, while the registers behind the pin may run on a divided clock
+# with more. The first session writes the figures of the top with the
+# views, the second times the flat design and compares.
+input_session = (CHECK_SIDE=views CHECK_LANE=rtmr_lane CHECK_VIEW=$(HANDOFF_LANE_VIEWS)/rtmr_lane_$(1).lib \
+	CHECK_FIGURES=$(VIEW_CHECKS)/inputs_views_$(1).txt $(call flat_env,$(1),$(VIEW_CHECKS)) \
+	timeout 600 $(STA_EXE) -no_init -exit scripts/check_view_inputs.tcl > $(VIEW_CHECKS)/inputs_views_$(1).log 2>&1; \
+	CHECK_SIDE=flat CHECK_VIEW=$(HANDOFF_LANE_VIEWS)/rtmr_lane_$(1).lib CHECK_FIGURES=$(VIEW_CHECKS)/inputs_views_$(1).txt \
+	$(call flat_env,$(1),$(VIEW_CHECKS)) CHECK_REPORT=$(VIEW_CHECKS)/inputs_$(1).txt \
+	timeout 1200 $(STA_EXE) -no_init -exit scripts/check_view_inputs.tcl > $(VIEW_CHECKS)/inputs_$(1).log 2>&1)
+
+VIEW_PARTS := abstract $(foreach corner,slow typical fast,lane_timing_$(corner) timing_$(corner) inputs_$(corner))
 
 check-views:
 	$(call require,$@,$(RTMR_VIEWS) $(HANDOFF_RTMR_DEF) $(HANDOFF_LANE_NETLIST) $(HANDOFF_RTMR_NETLIST) \
@@ -89,9 +102,10 @@ check-views:
 	cat $(LANE_SDC) | $(unloaded_sdc) > $(VIEW_CHECKS)/lane_unloaded.sdc
 	-tclsh scripts/check_view_abstract.tcl $(RTMR_VIEW_DIR)/rtmr.lef $(HANDOFF_RTMR_DEF) rtmr \
 		$(VIEW_CHECKS)/abstract.txt > $(VIEW_CHECKS)/abstract.log 2>&1
-	@echo "timing views against the routed lane and flat timing in $(STA_EXE), slow, typical and fast, logs in $(VIEW_CHECKS)"
+	@echo "timing views and lane inputs against the routed lane and flat timing in $(STA_EXE), slow, typical and fast, logs in $(VIEW_CHECKS)"
 	-@$(call lane_view_session,slow) & $(call lane_view_session,typical) & $(call lane_view_session,fast) & \
-	$(call view_session,slow) & $(call view_session,typical) & $(call view_session,fast) & wait
+	$(call view_session,slow) & $(call view_session,typical) & $(call view_session,fast) & \
+	$(call input_session,slow) & $(call input_session,typical) & $(call input_session,fast) & wait
 	$(call sections,$(VIEW_CHECKS)/report.txt,$(foreach part,$(VIEW_PARTS),$(VIEW_CHECKS)/$(part).txt))
 	$(call verdict,$@,$(VIEW_CHECKS)/report.txt,$(words $(VIEW_PARTS)))
 
