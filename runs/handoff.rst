@@ -137,6 +137,152 @@ read 598.8 ps of tx_clk insertion at lane 3's pin registers, over 595 ps.
 The delay line's target was lowered from 586 to 579 ps, see the release
 record for the figures of the rebuilt top.
 
+Lane inputs at the top against flat timing
+------------------------------------------
+
+The lane's timing view relates every input to the lane's ``tx_clk`` or
+``rx_clk`` pin. The view writer gives each setup arc as the data path less
+the capture register's clock latency plus its setup time, without clock
+uncertainty, and the top then applies the uncertainty of the clock at the
+lane's pin. Where the lane captures an input on ``tx_clk_div2`` (48 ps) or
+``tx_clk_div4`` (96 ps), the top's sign-off therefore allows only the 24 ps
+of ``tx_clk``. The arc comparison above sets every uncertainty to zero on
+both sides, so it passed on release 1.2 while flat timing missed by
+68.1 ps at ``u_lane3/txq_valid``.
+
+``make check-views`` now also times every lane input of the top in two
+sessions a corner. The first reads the top's routed netlist and parasitics
+with the lane views and the functional constraints, as the top's sign-off
+does, and the second times the flat design of both levels with the
+constraints of the flat check. For each pin the worst setup and hold slack
+of a rising and of a falling input is compared, in the flat design at the
+pin's loads inside the lane. A figure fails where the slack with the views
+exceeds the flat slack by more than 1% of the data path's delay from its
+startpoint to the pin, or 0.5 ps, or where only the flat design has a path.
+Each failing pin is listed once per check, at its edge with the least flat
+slack, with the flat worst path and the clock that captures it. The PHY
+receive pins are left out, because the top bounds them only from its ports
+to the lane's pins and leaves the rest of the budget to the lane level.
+Both sessions use the flow's parasitics and the constraints without
+``set_driving_cell`` and ``set_load``.
+
+Release 1.2
+~~~~~~~~~~~
+
+Run on release 1.2's built files (the build folder of a clean run of
+``8088323``), the check took 13 min 20 s. The lane input sessions ended
+after 4.6 min, well inside the top's arc sessions.
+
+.. code-block:: text
+
+   make check-views CHECKS=build/checks_v \
+       HANDOFF_LANE_RESULTS=$R/rtmr_lane/results/asap7/rtmr_lane/base \
+       HANDOFF_RTMR_RESULTS=$R/eco/results/asap7/rtmr/eco \
+       HANDOFF_LANE_VIEWS=$R/rtmr_lane/views \
+       HANDOFF_SRAM_VIEW=$R/rtmr/views/fakeregfile_32x46.lib \
+       HANDOFF_RTMR_DEF=$R/eco/final/rtmr.def RTMR_VIEW_DIR=$R/eco/views
+
+   check  compared  optimistic  worst (ps)  where
+   setup       424         104       143.5  u_lane2/tx_rst_n rise, views +2936.6 ps flat +2793.0 ps
+                                    -728.0  u_lane1/txq_word[24] rise, views +55.1 ps flat +783.1 ps
+   hold        432           2         2.8  u_lane0/ctl_x2 rise, views +449.3 ps flat +446.5 ps
+                                     -14.1  u_lane2/txq_word[13] fall, views +354.1 ps flat +368.2 ps
+
+   fail: u_lane3/txq_valid setup fall: views +5.6 ps from u_clkgen.div_reset_reg$_DFFE_PP_, flat -66.4 ps
+         from u_clkgen.div_reset_reg$_DFFE_PP_ to u_lane3/u_tx_encode.word_valid$_SDFF_PP0_ on tx_clk_div4,
+         72.0 ps optimistic, limit 5.2 ps
+   fail: u_lane0/txq_valid setup fall: views +22.4 ps ..., flat -49.6 ps ..., 72.0 ps optimistic, limit 5.0 ps
+   fail: u_lane2/txq_valid setup fall: views +59.2 ps ..., flat -12.8 ps ..., 72.0 ps optimistic, limit 4.5 ps
+   fail: u_lane1/txq_valid setup fall: views +36.9 ps from u_regs.lane_map_reg[2]$_SDFFE_PP0P_, flat +3.6 ps
+         from u_clkgen.div_reset_reg$_DFFE_PP_ ..., 33.4 ps optimistic, limit 4.5 ps
+   fail: u_lane1/ctl_x2 hold fall: views +244.2 ps ..., flat +242.8 ps ... on tx_clk_div2, 1.4 ps optimistic, limit 0.9 ps
+   fail: u_lane3/ctl_rate_10g setup rise: views +747.7 ps ..., flat +723.7 ps ... on tx_clk_div2, 24.0 ps optimistic, limit 5.0 ps
+   fail: u_lane0/rx_rst_n setup rise: views +3066.8 ps from rx_rst_n0, flat +2923.4 ps from rx_rst_n0
+         to u_lane0/u_clkgen.u_rx_reset_tx_sync.catch_reg$_DFF_PP0_ on tx_clk, 143.4 ps optimistic, limit 0.5 ps
+   FAIL lane inputs SS
+   ...
+   PASS abstract, PASS view timing at SS, TT and FF for the lane and the top
+   FAIL lane inputs SS, TT and FF
+   FAIL check-views: 7 of 10 parts passed
+
+The slow, typical and fast parts each list 57 failing pins and checks
+(``$R`` is ``/var/cache/rtmr-release12``, and the full reports are in
+``build/checks_v/views/inputs_*.txt``).
+
+.. list-table:: Optimism of the views at the failing pins, in ps, four lanes each
+   :header-rows: 1
+
+   * - pins
+     - captured on
+     - SS
+     - TT
+     - FF
+   * - ``txq_valid``, setup
+     - ``tx_clk_div4``
+     - 33.4 to 72.0
+     - 63.2 to 71.9
+     - 72.0
+   * - ``rxq_skp_cmd_valid``, ``rxq_skp_cmd_insert``, ``rxq_skp_cmd_seq[3:0]``, setup
+     - ``tx_clk_div4``
+     - 72.0 to 72.1
+     - 72.0
+     - 72.0
+   * - ``ctl_rate_10g``, ``ctl_x2``, ``ctl_tx_idle``, ``ctl_tx_lfps``, ``ctl_u3``, setup
+     - ``tx_clk_div2``
+     - 20.9 to 24.0
+     - 22.0 to 24.1
+     - 22.6 to 24.0
+   * - ``tx_rst_n``, ``rx_rst_n``, setup
+     - ``tx_clk``
+     - 143.4 to 143.5
+     - 99.7 to 100.0
+     - 75.3 to 75.5
+   * - ``ctl_x2`` of lane 1, hold
+     - ``tx_clk_div2``
+     - 1.4
+     - 1.0
+     - 0.8
+
+The first three rows are the fault that the check was written for. Their
+optimism equals the difference between the capture clock's setup
+uncertainty and that of ``tx_clk``, 72 and 24 ps. At ``u_lane1/txq_valid``
+the worst path with the views starts at another register than the flat
+one, so the difference is smaller. Every lane input whose setup the
+functional constraints time on a divided clock fails at every corner,
+except ``txq_word``, where a ``tx_clk_div2`` register of the top
+(``u_regs.lane_map_reg``) gives the worst path with the views.
+The views time that path in one ``tx_clk`` cycle and flat timing in two,
+which makes them 728 ps pessimistic there.
+
+The reset rows have another cause. The top bounds the reset ports to the
+lanes' pins with 3,000 ps and ``-ignore_clock_latency``, as the lane bounds
+its own reset ports, but the view's recovery arc at the lane's pin already
+holds the lane's clock latency to the catch registers as a credit, so the
+top's bound no longer ignores it.
+
+The hold row is the view's pin capacitance. At lane 0's ``ctl_x2`` the
+top's last driver sees 3.24 fF with the view and 2.91 fF in the flat
+design, where the lane's wire is distributed, so the data arrives 2.1 ps
+later with the view. Lane 1's figure, the only one over its limit, was not
+traced and is taken to have the same cause.
+
+The lane's views were not changed. The writer has no uncertainty in its
+arcs and leaves out exceptions with ``-to``, so the model cannot be written
+once for each capture clock and merged. In the lane alone every data input
+reaches registers of one capture clock, so a fixed addition to each pin's
+setup arcs would be exact there, but ``scan_en`` and ``test_mode`` reach
+all five clocks, and the same view serves scan shift, where every clock has
+300 ps of setup uncertainty. The check therefore stays as the guard, and
+this run is its only run so far, on views that fail it.
+
+Not covered: the comparison takes the worst path of each pin and edge, so an
+optimistic path behind a worse, pessimistic one at the same pin is not seen
+(``u_lane1/txq_valid`` above shows the effect). The top's own views have
+the same relation at its inputs captured on ``tx_clk_div2``, which chip
+integration will time with its own ``tx_clk`` uncertainty, and no check
+covers them. The check was run only with the flow's parasitics, not the
+sign-off run's.
+
 Skew through the hierarchy
 --------------------------
 
@@ -236,8 +382,8 @@ joined. The skew report on release 1.1 follows. ``make
 handoff`` builds both levels where their sources changed, writes the views,
 runs the view check, copies every file and then fails where the check
 failed. Its run from a clean checkout is recorded in ``release.rst``. The
-views take about a minute to write, the abstract check 1.3 s, the six timing
-sessions of the view check about 14 minutes side by side, and the skew
+views take about a minute to write, the abstract check 1.3 s, the nine timing
+sessions of the view check 13 to 15 minutes side by side, and the skew
 report under 3 minutes.
 
 Skew report of release 1.1
