@@ -280,3 +280,24 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 0
      - 1,473.6 um2 of cells
      - ``release.rst``, ``eco.rst``
+   * - release 2.0's first layout of the top, from synthesis, working
+       build of ``5cecbbb``
+     - top
+     - GDS
+     - +44.0 ps (sign-off; +8.8 flow)
+     - 0
+     - +9.8 ps (sign-off)
+     - 0
+     - 0
+     - 1,806.1 um2 of cells
+     - ``layout_2_0.rst``
+   * - first round of a new x2 steering rule, with its review
+     - both
+     - specification text
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``steering_2_0.rst``

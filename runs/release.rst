@@ -1,3 +1,12 @@
+Releases and their commits
+==========================
+
+Release 1.0 is commit ``13e4323``, release 1.1 ``c8e3aa2`` and release 1.2
+``8088323``. Each is rebuilt by ``make signoff`` and ``make handoff`` in a
+clean checkout of its own commit, as recorded below. From release 2.0 on the
+main line holds only the ``lane`` and ``rtmr`` configurations, and the 1.1
+and 1.2 configurations and patches stay in their commits.
+
 Release 1.2 from a clean checkout
 =================================
 

@@ -46,20 +46,20 @@ lane_1_2,timed_endpoints,7104
 lane_1_2,wire_length_um,45269.4
 rtmr,bench_lane_bits_per_cycle,32
 rtmr,bench_x1_latency_cycles,12
-rtmr,cell_area_um2,1315.83
+rtmr,cell_area_um2,1806.11
 rtmr,core_area_um2,20450.8
 rtmr,die_area_um2,20633.2
-rtmr,excepted_endpoints,2162
+rtmr,excepted_endpoints,2758
 rtmr,exceptions,26
-rtmr,hold_slack_ns,0.011175
+rtmr,hold_slack_ns,0.009785
 rtmr,max_delays_ns,3.15
 rtmr,multicycles,10
 rtmr,period_ns,0.8
-rtmr,power_mw,12.8419
-rtmr,setup_slack_ns,0.042872
-rtmr,synth_cells,6404
-rtmr,timed_endpoints,5278
-rtmr,wire_length_um,112460
+rtmr,power_mw,13.1143
+rtmr,setup_slack_ns,0.043958
+rtmr,synth_cells,9309
+rtmr,timed_endpoints,6602
+rtmr,wire_length_um,134715
 rtmr_1_1,bench_lane_bits_per_cycle,32
 rtmr_1_1,bench_x1_latency_cycles,12
 rtmr_1_1,cell_area_um2,1473.56
