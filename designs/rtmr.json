@@ -107,7 +107,7 @@
       "+test=registers,elastic_counts,repeat_return_10g",
       "+test=polling_glitch,allow_10g,drain_levels",
       "+test=return_fill,fill_gap,lane_resets_x2,pair_restart",
-      "+test=load_stream,short_resets"
+      "+test=load_stream,unpaired_10g,short_resets"
     ],
     "timescale": "1ns/1fs"
   },

@@ -598,3 +598,177 @@ Not run
   ``rtl5-work``, which was run in the simulator only. The lane
   configuration's bench check (``build/so_b9``) gives the top's result, 12
   of 17 items, with the same four entries failing on the same first lines.
+
+Unpaired pair and drain count
+-----------------------------
+
+The review of release 1.2 asked for a run of a pair whose returning lane
+finds no partner in range, seen failing on 1.2 (TR-1), and for a count of
+draining trials that can fail (TR-3). Both were written from the
+specification (Deskew, Margin, Drain, SKP coordination and Known
+limitations) and run with the sign-off bench check of both levels on the
+RTL of ``8df269e``, which holds 1.2's steering (``signoff run
+signoff/lane.toml --only bench``, ``build/b_lane3``, and the same for
+``rtmr``, ``build/b_rtmr3``). Both levels give the same lines.
+
+.. list-table:: Sign-off bench check with the new runs, RTL of ``8df269e``
+   :header-rows: 1
+
+   * - entry
+     - lane
+     - top
+   * - the eleven other entries
+     - pass
+     - pass
+   * - ``+test=load_stream,unpaired_10g,short_resets``
+     - FAIL
+     - FAIL
+
+The entry was ``+test=load_stream,short_resets``. The new run stands before
+``short_resets``, because that run stops the simulation at its 40th failed
+check and a run behind it would not be reached. The pending rows that name
+the entry by its old name no longer match it, and both checks report them as
+rows under which nothing fails.
+
+unpaired_10g
+~~~~~~~~~~~~
+
+Both pairs train in x2 at 10 GT/s and +5,600 ppm at the nominal SKP
+interval, with 28 cycles of line skew (rx lanes 1 and 2 later). Rx lane 1 is
+then reset at its minimum length, and its line comes back 8 cycles later, at
+36 cycles. No fill of either buffer brings its markers within the range of
+30 cycles, so the host pair stays unpaired. For 20 us the run reads ``FILL``
+every 200 ns and holds every lane to 7 to 17 words (rx lane 1 from its first
+sample at half fill), checks the running rx lane 0's transmit lane word by
+word with the gap check on, and requires ``LINK_STATUS`` to show the host
+pair not deskewed, ``ERRORS0`` to count range errors, and ``ELASTIC0`` and
+``ELASTIC1`` to read no overflow or underflow. Only rx lane 1's own transmit
+lane may pause. The band is reported once for each lane, so that the run
+goes on to judge the running stream. Rx lane 1 then returns once more at 28
+cycles, and both transmit lanes must follow again within the recovery
+window, with the running stream whole. That part runs only where the
+unpaired part passed.
+
+A line skew that stays at 28 to 30 cycles does not reach the case reliably,
+which is why earlier trials paired. The two fills differ by about two words
+at the return, which leaves the returning lane's markers at the edge of the
+range, and the difference moves by a word from set to set. Scratch trials of
+this kind (not committed) paired again 1 to 5 us after the return. In one of
+them, with 28 cycles of skew and the earlier rx lane 0 reset while rx lane 1
+read 14 words, the pair paired with the running rx lane 1 going from 3 to 1
+cycle of delay, and its transmit lane then carried a wrong block with no
+gap::
+
+    FAIL 6952.800 ns: tx lane 3 (from rx lane 1): block 519 expected kind 0, got kind 0 (n 0): got 09e7729b0b0556b60678bc1300000207, expected 4761773401375f3914ad53a100000207
+
+Deskew allows a restart there, with a gap, but not a lost word without one.
+This was seen on the RTL of ``0114637``, was not diagnosed further and has
+no run.
+
+On the RTL of ``8df269e`` the run fails in its entry (both levels)::
+
+    FAIL 79154.080 ns: 10 GT/s, +5,600 ppm, rx lane 1 back 36 cycles behind rx lane 0: FILL 0d0d1112, rx lane 0 at 18 words, expected 7 to 17
+    FAIL 79370.080 ns: 10 GT/s, +5,600 ppm, rx lane 1 back 36 cycles behind rx lane 0: FILL 0d0d1212, rx lane 1 at 18 words, expected 7 to 17
+    FAIL 81040.000 ns: tx lane 2 (from rx lane 0): block 36287 expected kind 0, got kind 10 (n 0): got 00008dc0df9c91225f729fc7f14f6883, expected ba644423a6404a259c2c5ba000008dbf
+    FAIL 96202.080 ns: 10 GT/s, +5,600 ppm, rx lane 1 back 36 cycles behind rx lane 0: ELASTIC0 reads 25 overflows and 0 underflows
+
+Alone it fails first at 8340.480 ns with the same line. The reset falls at
+about 76.25 us, so the running lane leaves the band 2.9 us after it and
+loses its first word 4.8 us after it, earlier than the 2.6 us and 7 us of
+Deskew because rx lane 0 read about 14 words at the reset. Throughout the
+20 us ``LINK_STATUS`` reads ``000f0f53`` (host pair not deskewed),
+``DESKEW`` stays at ``1e02031e``, ``ERRORS0`` counts 73 range errors, about
+two a set, and tx lane 2 shows 3 SKP deletions. Rx lanes 0 and 1 read 13 to
+21 and 12 to 21 words, and the connector pair, which is not reset, 12 to 15.
+The unpaired part gives 10 failed checks, and the entry's ``short_resets``
+still reaches its own line (``FAIL 134422.080 ns: 5 GT/s, short receive
+reset 3 of rx lanes 1 and 2: FILL 08090d12, rx lane 0 at 18 words, expected
+7 to 17``). The second part was not reached. The run is expected to pass
+only with a steering rule that acts on a lane whatever its partner does.
+
+The drain count of load_stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``load_stream`` counted a trial as leaving a delay to drain when neither
+delay was 0 at the load, which the margin makes true of every trial. Its
+four trials load rx lane 1 at 12 to 15 cycles, and none needs a drain step.
+The run now has two more trials, at symbols 90 and 100 of the SKP interval,
+in which rx lane 1's line comes back 130 bits (13 symbols, 8.1 cycles)
+earlier from its reset. They load it at 21 and 22 cycles, at least the
+margin and five, so the drain must take a group of five steps. A trial
+counts where its load leaves the later lane at 18 cycles or more, and it
+counts as drained where the running rx lane 0's delay has fallen once the
+``DESKEW`` check ends. The run fails where no trial counts or where a
+counted trial did not drain. A failed trial now ends the trials, not the
+run, so the count is still judged. The four trials of before are unchanged
+and come first.
+
+.. list-table:: Trials of ``load_stream``, RTL of ``8df269e``
+   :header-rows: 1
+
+   * - trial
+     - ``DESKEW`` before, at the load, after the drain
+     - counted, drained
+   * - symbols 90, 100, 60, 120
+     - ``1e0d0d1e``, ``1e0d0f1e`` and the like, later lane 12 to 15
+     - no
+   * - symbol 90, line 130 bits earlier
+     - ``1e0d0d1d``, ``1e0d151d``, ``1e0d1018``
+     - yes, yes (5 steps)
+   * - symbol 100, line 130 bits earlier
+     - ``1e0d0d1e``, ``1e0d161e``, ``1e0d1119``
+     - yes, yes (5 steps)
+
+The copy with the drain disabled is the RTL of ``8df269e`` in
+``build/nodrain/rtl`` (not committed) with one line of ``rtmr_deskew.v``
+changed, the drain's step enable::
+
+    -    wire       step = (state == HOLD) & ~(|held) & excess & ~draining & settled;
+    +    wire       step = 1'b0;
+
+With the committed testbench, built in the simulator of the sign-off check
+(``build/nodrain``), ``load_stream`` fails on it, alone and in its entry::
+
+    FAIL 56259.680 ns: rx_rst_n1 at symbol 90 of the SKP interval, line back 130 bits earlier: DESKEW 1e0d151d: lanes 0 and 1 still at 29 and 21 cycles 16 SKP sets after 29 and 21, drain bound 14 sets
+    FAIL 56275.680 ns: rx_rst_n1 at symbol 90 of the SKP interval, line back 130 bits earlier: the stream of running rx lane 0 broke or its delay left the rule when the pair loaded delay 21 with 29
+    FAIL 56275.680 ns: only 0 of the 1 trials that left the pair a delay to drain took it off both lanes
+
+The last line is the count. On the RTL of ``8df269e`` the run passes with
+``2 trials loaded the later lane five cycles or more above the margin, 2 of
+them drained``.
+
+Times
+~~~~~
+
+The new trials and the new run lengthen the entry from 84.8 us to 135.2 us
+of simulated time. The other entries simulate the same time as before. The
+machine was shared while the times were taken, so each figure is the range
+of two passes, one entry at a time.
+
+.. list-table:: Wall time of the lane configuration's entries
+   :header-rows: 1
+
+   * - entries
+     - before (``build/b_base``, RTL of ``0114637``)
+     - after (``build/b_lane3``)
+   * - the eleven passing entries
+     - 25.0 to 26.1 s
+     - 26.8 to 28.1 s
+   * - the ``load_stream`` entry
+     - 2.3 to 3.1 s
+     - 5.6 s
+   * - all
+     - 28.1 to 28.4 s
+     - 32.4 to 33.7 s
+
+The bench stays under the 40 s that the sign-off check advises. Once
+``short_resets`` passes, its entry runs to the end of its third reset's
+15 us, about 146 us.
+
+Not run
+~~~~~~~
+
+* Coverage, mutants and gate-level runs with the new runs.
+* The second part of ``unpaired_10g``, which no RTL has reached.
+* The old count on the drain-disabled copy. Its four trials need no drain
+  step, so it cannot see the drain.

@@ -970,6 +970,7 @@ module rtmr_tb;
             "repeat_return_10g": test_repeat_return_10g();
             "drain_levels":   test_drain_levels();
             "stream_stop":    test_stream_stop();
+            "unpaired_10g":   test_unpaired_10g();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask

@@ -418,3 +418,140 @@
         // the buffer ran empty once and stopped reading
         reg_expect(ADDR_ELASTIC + 12'(12), 32'h0001_0000);
     endtask
+
+    // A pair whose returning lane finds no partner in range at 10 GT/s and +5,600 ppm. The host
+    // pair trains at 28 cycles of skew, and rx lane 1 comes back from a receive reset with its line
+    // 8 cycles later. At 36 cycles no fill of either buffer brings its markers within the range of
+    // 30 cycles, so the pair stays unpaired until rx lane 1 returns once more at 28 cycles
+    localparam real UNPAIRED_SKEW_CYCLES = 28.0;
+    localparam int  UNPAIRED_SLIP_CYCLES = 8;
+    localparam real UNPAIRED_NS = 20000.0;
+
+    bit fill_reported [4];
+
+    // the band is reported once for each lane, so that the run goes on to the running stream
+    task automatic sample_fills_once(input real length_ns, input string reason);
+        real stop;
+        stop = $realtime + length_ns;
+        while ($realtime < stop && !stop_request) begin
+            logic [31:0] data;
+            reg_read(ADDR_FILL, data);
+            for (int l = 0; l < 4; l++) begin
+                int fill;
+                fill = int'(data[8 * l +: 5]);
+                if (!rx_rst_n[l])
+                    fill_live[l] = 0;
+                else if (fill >= HALF_FILL)
+                    fill_live[l] = 1;
+                if (!fill_live[l])
+                    continue;
+                if (fill < fill_lowest[l])
+                    fill_lowest[l] = fill;
+                if (fill > fill_highest[l])
+                    fill_highest[l] = fill;
+                if (!fill_reported[l] && (fill < HALF_FILL - RETURN_FILL_OFFSET || fill > HALF_FILL + RETURN_FILL_OFFSET)) begin
+                    fail($sformatf("%s: FILL %08h, rx lane %0d at %0d words, expected %0d to %0d", reason, data, l, fill,
+                                   HALF_FILL - RETURN_FILL_OFFSET, HALF_FILL + RETURN_FILL_OFFSET));
+                    fill_reported[l] = 1;
+                end
+            end
+            #(200.0);
+        end
+    endtask
+
+    task automatic unpaired_return(input int slip, input string reason);
+        @(posedge rx_clk[1]);
+        #(0.5 * rx_period_ns[1]);
+        rx_rst_n[1] = 1'b0;
+        fill_live[1] = 0;
+        pair_fill_bound[0] = FILL_BOUND_RETURNED;
+        src_slip[1] = slip;
+        #(rx_reset_ns(1));
+        rx_rst_n[1] = 1'b1;
+        expect_pair_measuring(1, reason);
+    endtask
+
+    task automatic test_unpaired_10g();
+        int          lead;
+        int          range_count;
+        int          running_tx;
+        int          deleted_before;
+        int          failures;
+        string       where;
+        real         stop;
+        real         next_note;
+        bit          paired;
+        logic [31:0] status;
+        logic [31:0] fill;
+        logic [31:0] deskew;
+        logic [31:0] errors;
+        set_offsets(5600.0, 5600.0);
+        set_schedule(40, 340, 0, 96);
+        lead = int'(UNPAIRED_SKEW_CYCLES * credit_per_cycle(1));
+        src_lead_bits = '{0, lead, lead, 0};
+        start_run();
+        link_up(1, 0, 1, 1, 1);
+        run_sampling_fills(4.0 * skp_interval_ns());
+        check_deskew(0, UNPAIRED_SKEW_CYCLES);
+        check_deskew(3, UNPAIRED_SKEW_CYCLES);
+        running_tx = tx_lane_of(0);
+        clear_fill_extremes();
+        fill_live = '{1, 1, 1, 1};
+        fill_reported = '{0, 0, 0, 0};
+        for (int l = 0; l < 2; l++)
+            reg_write(ADDR_ELASTIC + 12'(4 * l), 32'h0, 4'h0);
+
+        // out of range, only rx lane 1's own transmit lane pauses
+        where = $sformatf("10 GT/s, +5,600 ppm, rx lane 1 back %0d cycles behind rx lane 0",
+                          int'(UNPAIRED_SKEW_CYCLES) + UNPAIRED_SLIP_CYCLES);
+        failures = fail_count;
+        deleted_before = snk_deleted[running_tx];
+        open_window(tx_lane_of(1), UNPAIRED_NS + recovery_ns(), where);
+        unpaired_return(UNPAIRED_SLIP_CYCLES * credit_per_cycle(1), where);
+        reg_write(ADDR_ERRORS, 32'h0);
+        paired = 0;
+        stop = $realtime + UNPAIRED_NS;
+        next_note = $realtime;
+        while ($realtime < stop && !stop_request) begin
+            sample_fills_once(200.0, where);
+            reg_read(ADDR_LINK_STATUS, status);
+            if (status[5] && !paired) begin
+                reg_read(ADDR_DESKEW, deskew);
+                fail($sformatf("%s: LINK_STATUS %08h shows the host pair deskewed beyond the range (DESKEW %08h)", where,
+                               status, deskew));
+                paired = 1;
+            end
+            if ($realtime >= next_note) begin
+                reg_read(ADDR_DESKEW, deskew);
+                reg_read(ADDR_FILL, fill);
+                reg_read(ADDR_ERRORS, errors);
+                note($sformatf("%s: LINK_STATUS %08h, DESKEW %08h, FILL %08h, %0d range errors", where, status, deskew,
+                               fill, errors[31:24]));
+                next_note += 1000.0;
+            end
+        end
+        reg_read(ADDR_ERRORS, errors);
+        range_count = int'(errors[31:24]);
+        if (range_count == 0)
+            fail($sformatf("%s: no range error counted, the returning lane found a partner", where));
+        for (int l = 0; l < 2; l++) begin
+            reg_read(ADDR_ELASTIC + 12'(4 * l), errors);
+            if (errors != 32'h0)
+                fail($sformatf("%s: ELASTIC%0d reads %0d overflows and %0d underflows", where, l, errors[15:0],
+                               errors[31:16]));
+        end
+        note($sformatf("%s: %0d range errors in %0.0f ns, tx lane %0d showed %0d SKP deletions", where, range_count,
+                       UNPAIRED_NS, running_tx, snk_deleted[running_tx] - deleted_before));
+        report_fill_extremes(where);
+        if (fail_count != failures)
+            return;
+
+        // back in range, the pair pairs again and the running stream stays whole
+        where = $sformatf("10 GT/s, +5,600 ppm, rx lane 1 back at %0d cycles", int'(UNPAIRED_SKEW_CYCLES));
+        open_window(tx_lane_of(1), recovery_ns(), where);
+        unpaired_return(-UNPAIRED_SLIP_CYCLES * credit_per_cycle(1), where);
+        sample_fills_once(recovery_ns(), where);
+        wait_windows(where);
+        check_deskew(0, UNPAIRED_SKEW_CYCLES, {where, ": "});
+        check_parity_counters();
+    endtask

@@ -660,22 +660,32 @@
     endtask
 
     // The running lane's stream while its partner returns and the pair loads. The running lane
-    // keeps its delay at the load and loses it afterwards only to the drain, and at least one
-    // trial must leave the pair a delay to drain
+    // keeps its delay at the load and loses it afterwards only to the drain. The last two trials
+    // bring rx lane 1's line back 13 symbols (8.1 cycles) earlier, so that it loads at least five
+    // cycles above the margin and the drain must take whole groups off both delays
+    localparam int DRAIN_SLIP_BITS = 130;
+
     task automatic test_load_stream();
-        int drained;
+        int  loads_above;
+        int  drained;
+        loads_above = 0;
         drained = 0;
         close_sets_setup();
-        foreach (trial_reset_phases[t]) begin
+        for (int t = 0; t < 6; t++) begin
             string       reason;
             logic [31:0] deskew_before;
             logic [31:0] deskew_loaded;
+            logic [31:0] deskew_after;
             logic [31:0] status;
             int          failures;
+            int          slip;
+            int          loaded_least;
             bit          measured;
             real         deadline;
-            close_sets_trial(t, trial_reset_phases[t]);
-            reason = $sformatf("rx_rst_n1 at symbol %0d of the SKP interval", trial_reset_phases[t]);
+            close_sets_trial(t, trial_reset_phases[t % 4]);
+            slip = t < 4 ? 0 : -DRAIN_SLIP_BITS;
+            reason = $sformatf("rx_rst_n1 at symbol %0d of the SKP interval%s", trial_reset_phases[t % 4],
+                               slip != 0 ? $sformatf(", line back %0d bits earlier", -slip) : "");
             failures = fail_count;
             reg_read(ADDR_DESKEW, deskew_before);
 
@@ -685,6 +695,7 @@
             rx_rst_n[1] = 1'b0;
             pair_fill_bound[0] = FILL_BOUND_RETURNED;
             open_window(tx_lane_of(1), recovery_ns(), reason);
+            src_slip[1] = slip;
             #(rx_reset_ns(1));
             rx_rst_n[1] = 1'b1;
 
@@ -706,19 +717,31 @@
                 #(20.0);
             end
             note($sformatf("%s: DESKEW %08h before, %08h at the load", reason, deskew_before, deskew_loaded));
-            if (deskew_loaded[4:0] != 0 && deskew_loaded[12:8] != 0)
-                drained++;
-            check_deskew(0, RESET_SKEW_CYCLES_5G, {reason, ": "});
+            check_deskew(0, RESET_SKEW_CYCLES_5G + real'(slip) / credit_per_cycle(0), {reason, ": "});
+
+            // a trial counts where the load left the later lane a whole group above the margin
+            loaded_least = deskew_loaded[4:0] < deskew_loaded[12:8] ? int'(deskew_loaded[4:0]) : int'(deskew_loaded[12:8]);
+            reg_read(ADDR_DESKEW, deskew_after);
+            if (drain_steps(loaded_least) != 0) begin
+                loads_above++;
+                if (deskew_after[4:0] < deskew_loaded[4:0])
+                    drained++;
+            end
             wait_windows(reason);
             if (fail_count != failures) begin
                 fail($sformatf("%s: the stream of running rx lane 0 broke or its delay left the rule when the pair loaded delay %0d with %0d",
                                reason, deskew_loaded[12:8], deskew_loaded[4:0]));
-                return;
+                break;
             end
             run_for(4.0 * skp_interval_ns());
         end
-        if (drained == 0)
+        note($sformatf("%0d trials loaded the later lane five cycles or more above the margin, %0d of them drained",
+                       loads_above, drained));
+        if (loads_above == 0)
             fail("no trial left the pair a delay to drain after the load");
+        else if (drained != loads_above)
+            fail($sformatf("only %0d of the %0d trials that left the pair a delay to drain took it off both lanes",
+                           drained, loads_above));
     endtask
 
     // The running lanes' fills while their pairs return from short receive resets, pair again
