@@ -640,8 +640,8 @@ the specification's Test plan.
        +5,600 ppm and 5 GT/s and delays that leave 0 to 30 cycles, so it is
        not in the RTL (Proposed x2 SKP steering for release 2.0, first
        round).
-     - ``short_resets`` and a run of an unpaired pair at 10 GT/s, both
-       failing
+     - ``short_resets`` and ``unpaired_10g`` (10 GT/s, +5,600 ppm, the line
+       of rx lane 1 back 36 cycles behind rx lane 0), both failing
    * - TR-2
      - Flat timing missed by 68.1 ps at SS from ``u_clkgen.div_reset_reg``
        (``tx_clk``) into the lanes' ``txq_valid``, which the lane captures on
@@ -659,9 +659,13 @@ the specification's Test plan.
        on every trial since the margin was added, so it no longer tests the
        drain.
      - serious
-     - A run whose trials drain, with a count that fails on a copy of the
-       RTL with the drain disabled.
-     - see the test plan
+     - ``load_stream`` gains two trials whose returning line comes back 130
+       bits earlier and loads the later lane at 21 and 22 cycles. Every
+       trial that leaves the later lane at 18 cycles or more must drain.
+       On a copy of the RTL with the drain's step held at 0 the count fails
+       (``only 0 of the 1 trials that left the pair a delay to drain took it
+       off both lanes``).
+     - ``load_stream``
    * - TR-4
      - Two functional ECOs of release 1.0's routed top added 6,617 cells for
        a synthesis growth of 2,628, raised the top's register skew from 25.2
