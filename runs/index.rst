@@ -301,3 +301,14 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``steering_2_0.rst``
+   * - wrong transmit block after a restart of the deskew, RTL of
+       ``d29ebaf`` and a patch of the deskew
+     - top
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``wrong_block.rst``
