@@ -205,7 +205,12 @@ Not checked
   is clean.
 * At 5 GT/s the running lane is not finished to a first word. A 5 GT/s
   restart cuts between lane words, each of whole symbols, and whether it can
-  cut an ordered set was not examined.
+  cut an ordered set was not examined. The scratch trial at 5 GT/s with 17
+  cycles of skew (seeds 1 to 3, three trials each) restarts three times in
+  each seed and passes on both RTLs, but only with the recovery windows
+  open, and its block check covers 10 GT/s only.
+* At -5,600 ppm the scratch trial (seeds 1 to 3, three trials each) gave no
+  restart on either RTL, so the case was not reached there.
 * A testbench that checks the running lane word by word across a restart
   must accept the restart's gap and the whole blocks that it leaves out. The
   scratch trial did so with a recovery window opened at each restart, which
