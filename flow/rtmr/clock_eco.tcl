@@ -9,7 +9,8 @@ source $::env(FLOW_DIR)/rtmr/delay_line.tcl
 set block [ord::get_db_block]
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
-# wires of every net at a stage or a levelled pin go, and are routed anew
+# wires of every net at a stage, a levelled pin or a buffer of the free
+# branch go, and are routed anew
 proc reroute {block} {
     detailed_placement
     set nets {}
@@ -23,6 +24,9 @@ proc reroute {block} {
         foreach iterm [delay_line::ends $block $side] {
             lappend nets [$iterm getNet]
         }
+    }
+    foreach buffer [delay_line::free_buffers $block] {
+        lappend nets [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
     }
     foreach net [lsort -unique $nets] {
         if {[$net getWire] ne "NULL"} {
@@ -86,6 +90,7 @@ global_route -start_incremental
 delay_line::even_tune $block
 delay_line::level_tune $block
 delay_line::tune $block
+delay_line::free_tune $block
 reroute $block
 extract_parasitics -for_timing -ext_model_file $rules
 delay_line::report $block

@@ -46,8 +46,7 @@ export SCAN_CHAINS = tx_clk {8 9}
 # 575 to 595 ps window at the slow corner, and the top's registers,
 # which stand in for the PHY's capture clock, a little after them. Those
 # 12 ps are what the top's clock tree, with its derates, takes from the PHY
-# outputs' setup over the lane's own check, and a little more. The top's
-# tx_clk registers, on the shallowest branch, stay under 595 ps. The
+# outputs' setup over the lane's own check, and a little more. The
 # constraints are then read again on the built tree before repair.
 export PRE_CTS_TCL = $(FLOW_DIR)/rtmr/clock_tree.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R
@@ -58,6 +57,13 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R B
 # target is 7 ps lower.
 export TX_CLOCK_ARRIVAL = 579
 export TX_TOP_OFFSET = 12
+# The clock generator's free-running registers are tx_clk sinks under the
+# 595 ps limit, and the top's constraints take their mean for the PHY's
+# capture clock. Levelled with the divided branches, flat timing put them
+# at 597.7 ps, so their own branch is sized to stand 6 ps after the lanes'
+# registers as the line counts them. Flat timing then put them at 587.5 ps,
+# level with the lanes' transmit pin registers.
+export TX_FREE_OFFSET = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/rtmr/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -372,6 +372,89 @@ namespace eval delay_line {
         }
     }
 
+    # The clock generator's free-running registers are tx_clk sinks, held to
+    # the 595 ps limit, and the top's constraints take their mean for the
+    # PHY's capture clock. Their gate drives one small branch, which the
+    # levelling above moves with the divided branches, so on its own it
+    # stands TX_FREE_OFFSET after the lanes' registers, short of the top's
+    # offset.
+    proc free_gate {block} {
+        foreach iterm [ends $block gates] {
+            set inst [$iterm getInst]
+            set clocks [lmap clock [get_property [get_pins [$inst getName]/GCLK] clocks] {get_name $clock}]
+            if {$clocks eq "tx_clk"} {
+                return $inst
+            }
+        }
+        utl::error FLW 969 "no top clock gate passes tx_clk undivided"
+    }
+
+    # buffers of the free branch: the stages in front of its gate and the
+    # tree below it
+    proc free_buffers {block} {
+        set gate [free_gate $block]
+        set buffers [branch_stages [$gate findITerm CLK] gates]
+        set queue [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                    lappend buffers $inst
+                    lappend queue [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        return $buffers
+    }
+
+    proc free_registers {block} {
+        set pins {}
+        set queue [list [[[free_gate $block] findITerm GCLK] getNet]]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal]} {
+                    continue
+                } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                    lappend queue [[$inst findITerm Y] getNet]
+                } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend pins [sta_pin $iterm]
+                }
+            }
+        }
+        return $pins
+    }
+
+    # The cell of each buffer of the free branch, one at a time over two
+    # rounds, that lands its registers nearest their target.
+    proc free_tune {block} {
+        variable drivers
+        set registers [free_registers $block]
+        set target [expr {[arrival] + $::env(TX_FREE_OFFSET)}]
+        for {set round 0} {$round < 2} {incr round} {
+            foreach buffer [free_buffers $block] {
+                set best [[$buffer getMaster] getName]
+                set best_miss [expr {abs([mean_arrival $registers slow] - $target)}]
+                foreach cell $drivers {
+                    replace_cell [$buffer getName] $cell
+                    set miss [expr {abs([mean_arrival $registers slow] - $target)}]
+                    if {$miss < $best_miss - 0.05} {
+                        set best $cell
+                        set best_miss $miss
+                    }
+                }
+                replace_cell [$buffer getName] $best
+            }
+        }
+        utl::info FLW 970 [format "free-running registers of the top at %.1f ps, %+.1f ps from their target, on %s" \
+            [mean_arrival $registers slow] [expr {[mean_arrival $registers slow] - $target}] \
+            [join [lmap buffer [free_buffers $block] {[$buffer getMaster] getName}] {, }]]
+    }
+
     proc report {block} {
         utl::info FLW 965 [format "%d delay stages at the port, %d at the gates and %d at the lanes: at the slow corner the lanes' registers at %.1f ps and the top's registers at %.1f ps" \
             [llength [stages $block]] [branch_count $block gates] [branch_count $block lanes] [arrival] \
