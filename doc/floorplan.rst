@@ -253,9 +253,14 @@ shortest and longest clock path. A levelling line, in front of the top's
 clock gates or of the lanes' clock pins, whichever are early, places the top's registers
 12 ps after the lanes' registers. Those 12 ps are what the top's clock tree,
 with its derates, takes from the setup of the PHY outputs over the lane's
-own check, and a little more. The top's registers stand in for the PHY's
-capture clock in the PHY constraints, which give the transmit outputs
-320 ps of setup and 80 ps of hold against their mean arrival.
+own check, and a little more. The top's ``tx_clk`` registers, which are the
+clock generator's free-running registers, stand in for the PHY's capture
+clock in the PHY constraints, which give the transmit outputs 320 ps of
+setup and 80 ps of hold against their mean arrival. They are also held to
+595 ps from the port, while the divided registers have 714 ps, so the
+buffers of their own branch (the free-running gate's delay stage and the
+tree below the gate) are sized to place them 6 ps after the lanes'
+registers, short of the top's whole offset.
 
 Each lane's clock generation splits ``tx_clk`` through gates of one cell into
 the full-rate datapath branch and the ``tx_clk_div2`` and ``tx_clk_div4``
@@ -292,8 +297,8 @@ in the bottom row of the core at the ``rx_clk`` pin.
    * - top ``tx_clk`` registers
      - top port
      - 595 ps
-     - 568 ps
-     - First pass of both levels to GDS
+     - 587.0 to 587.9 ps
+     - Top's free-running clock branch
    * - top registers through a divider
      - top port
      - 714 ps

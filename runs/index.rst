@@ -301,3 +301,14 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``steering_2_0.rst``
+   * - release 2.0's top with the clock generator's free-running branch
+       sized, from synthesis, working build of ``d29ebaf``
+     - top
+     - GDS
+     - +52.2 ps (sign-off timing only; +31.2 flow)
+     - 0
+     - +8.3 ps (sign-off timing only)
+     - 3 gcell edges over the adjusted capacity, each with free tracks
+     - 0 (router)
+     - 12,817 um2 with the SRAMs (flow)
+     - ``clock_2_0.rst``
