@@ -156,7 +156,8 @@ pins and the latency of their slow view) and flat timing differ by 5 to
 pin register, has 1.4 ps left under 595 ps. The free-running registers
 have 7.1 ps.
 
-The top's setup and hold at sign-off come from ``--only timing``, not from
-a whole sign-off run, and ``make check-targets``, ``check-scan``,
-``check-dividers``, ``check-xprop`` and ``make handoff`` were not run on
-this layout. The lane was not laid out again.
+``make check-targets check-scan check-dividers CHECK_STAGE=final``, on the
+same files, passes. The top's setup and hold at sign-off come from
+``--only timing``, not from a whole sign-off run, and ``make handoff`` was
+not run on this layout. ``check-xprop`` runs on the RTL, which is
+unchanged. The lane was not laid out again.
