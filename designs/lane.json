@@ -72,8 +72,8 @@
       "+test=latency,stream_stop",
       "+test=ppm_x1,ppm_x2",
       "+test=skew",
-      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=resets,earlier_return,random_resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets,random_resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=u3,warm_reset,joint_flush,relearn_fill",
       "+test=deskew,lane_map_x2,repeat_return",
       "+test=registers,elastic_counts,repeat_return_10g",

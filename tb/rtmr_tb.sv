@@ -131,6 +131,10 @@ module rtmr_tb;
         );
     end
 
+`ifdef RTMR_DESKEW_PROBE
+    rtmr_tb_deskew_probe u_deskew_probe ();
+`endif
+
     rtmr_tb_axi u_axi (
         .tx_clk      (tx_clk),
         .tx_rst_n    (tx_rst_n),
@@ -971,6 +975,8 @@ module rtmr_tb;
             "drain_levels":   test_drain_levels();
             "stream_stop":    test_stream_stop();
             "unpaired_10g":   test_unpaired_10g();
+            "random_resets":  test_random_resets();
+            "earlier_return": test_earlier_return();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask

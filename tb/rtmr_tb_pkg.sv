@@ -145,6 +145,19 @@ package rtmr_tb_pkg;
     real         snk_lost_at  [4] = '{0.0, 0.0, 0.0, 0.0};
     real         snk_synced_at[4] = '{0.0, 0.0, 0.0, 0.0};
 
+    // Checks that stay on inside recovery windows, armed by the runs that reset lanes on clean
+    // lines: a unit that differs from the model with no gap since the last matched unit (a data
+    // error), and a common SKP set of a pair that leaves the two transmit lanes with different
+    // lengths. Sets received before the end of a pair's last receive reset that leave the pins
+    // after its start are not compared
+    bit          jump_check = 0;
+    bit          units_check = 0;
+    real         pair_reset_start [2] = '{-1.0, -1.0};
+    real         pair_reset_end [2] = '{-1.0, -1.0};
+    int          jump_count [4] = '{0, 0, 0, 0};
+    int          units_compared [2] = '{0, 0};
+    bit          units_reported [2] = '{0, 0};
+
     // pair figures at the transmit pins, worst since the last clear
     real         pair_worst_skew[2] = '{0.0, 0.0};
     int          pair_worst_fill[2] = '{0, 0};
@@ -154,6 +167,7 @@ package rtmr_tb_pkg;
     real         set_time     [4][SETS];
     bit          set_strict   [4][SETS];
     bit          set_fresh    [4][SETS];
+    real         set_rx_time  [4][SETS];
 
     // throughput window
     bit          measure_on = 0;

@@ -555,3 +555,72 @@
         check_deskew(0, UNPAIRED_SKEW_CYCLES, {where, ": "});
         check_parity_counters();
     endtask
+
+    // The earlier lane of the host pair returns from receive resets of minimum length at
+    // 10 GT/s and +5,600 ppm with 28 cycles of line skew, each time with the running later lane
+    // at 14 words or more, at a given block of its SKP interval. Both transmit lanes are checked
+    // word by word: a word that differs from the model with no gap before it is a data error,
+    // while a restart at a common marker may leave a gap. DESKEW is noted with FILL whenever it
+    // changes during the recovery
+    localparam real EARLIER_RETURN_SKEW_CYCLES = 28.0;
+    localparam int  EARLIER_RETURN_FILL = 14;
+
+    int earlier_return_blocks [4] = '{4, 12, 24, 33};
+
+    task automatic trace_deskew(input real length_ns, input string reason);
+        logic [31:0] deskew;
+        logic [31:0] fill;
+        logic [31:0] last_deskew;
+        real         stop;
+        last_deskew = '1;
+        stop = $realtime + length_ns;
+        while ($realtime < stop && !stop_request) begin
+            reg_read(ADDR_DESKEW, deskew);
+            reg_read(ADDR_FILL, fill);
+            if (deskew != last_deskew)
+                note($sformatf("%s: DESKEW %08h, FILL %08h", reason, deskew, fill));
+            last_deskew = deskew;
+        end
+    endtask
+
+    task automatic test_earlier_return();
+        int lead;
+        set_offsets(5600.0, 5600.0);
+        set_schedule(40, 340, 0, 96);
+        lead = int'(EARLIER_RETURN_SKEW_CYCLES * credit_per_cycle(1));
+        src_lead_bits = '{0, lead, lead, 0};
+        start_run();
+        link_up(1, 0, 1, 1, 1);
+        run_sampling_fills(4.0 * skp_interval_ns());
+        jump_check = 1;
+        units_check = 1;
+        for (int t = 0; t < plusarg_int("earlier_returns", 4) && !stop_request; t++) begin
+            string reason;
+            int    block;
+            block = earlier_return_blocks[t % 4];
+            reason = $sformatf("rx_rst_n0 at block %0d of the SKP interval, rx lane 1 at %0d words or more", block,
+                               EARLIER_RETURN_FILL);
+            wait_fill(1, EARLIER_RETURN_FILL, 1, reason);
+            while (src_index[1] % skp_blocks[1] != block && !stop_request)
+                @(posedge rx_clk[1]);
+            @(posedge rx_clk[0]);
+            #(0.5 * rx_period_ns[0]);
+            rx_rst_n[0] = 1'b0;
+            pair_reset_start[0] = $realtime;
+            pair_fill_bound[0] = FILL_BOUND_RETURNED;
+            open_windows_from(4'b0011, reason);
+            fork
+                trace_deskew(recovery_ns(), reason);
+                begin
+                    #(rx_reset_ns(0));
+                    rx_rst_n[0] = 1'b1;
+                    pair_reset_end[0] = $realtime;
+                end
+            join
+            wait_windows(reason);
+            run_for(2.0 * skp_interval_ns());
+        end
+        jump_check = 0;
+        units_check = 0;
+        check_parity_counters();
+    endtask

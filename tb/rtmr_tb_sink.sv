@@ -65,6 +65,7 @@ module rtmr_tb_sink #(
     bit           com_pending = 0;
     int           com_bytes = 0;
     logic [23:0]  com_id = '0;
+    bit           gap_seen = 0;
 
     // first stream after training at 10 GT/s
     bit           start_armed = 0;
@@ -107,6 +108,9 @@ module rtmr_tb_sink #(
         if (strict()) begin
             fail($sformatf("tx lane %0d (from rx lane %0d): %s", LANE, source, detail));
             open_window(LANE, 4000.0, "recovery after a failure");
+        end else if (jump_check && synced && !gap_seen) begin
+            jump_count[LANE]++;
+            fail($sformatf("tx lane %0d (from rx lane %0d): data error with no gap before it, %s", LANE, source, detail));
         end
         synced = 0;
         in_set = 0;
@@ -142,6 +146,7 @@ module rtmr_tb_sink #(
 
     // bits counted for throughput and latency of a matched unit
     function automatic void account(input longint out_start, input longint source_bit, input int length, input bit timed);
+        gap_seen = 0;
         if (fresh(source_bit))
             fresh_units++;
         if (measure_on) begin
@@ -191,6 +196,19 @@ module rtmr_tb_sink #(
         pair_mark(key, length, start, source_bit, "SKP set");
     endfunction
 
+    // a common set that both lanes received after the pair's last receive reset ended, or that
+    // left both pins before it started
+    function automatic bit clean_set(input int slot, input int partner, input real start);
+        int  pair;
+        real latest;
+        pair = LANE / 2;
+        latest = start > set_time[partner][slot] ? start : set_time[partner][slot];
+        if (pair_reset_start[pair] < 0.0 || latest < pair_reset_start[pair])
+            return 1;
+        return pair_reset_end[pair] >= pair_reset_start[pair] && set_rx_time[LANE][slot] > pair_reset_end[pair] &&
+               set_rx_time[partner][slot] > pair_reset_end[pair];
+    endfunction
+
     // both lanes of a pair carry the same sets and ordered sets, in step
     function automatic void pair_mark(input longint key, input int length, input real start, input longint source_bit,
                                       input string what);
@@ -206,6 +224,7 @@ module rtmr_tb_sink #(
         set_strict[LANE][slot] = strict();
         set_fresh[LANE][slot] = fresh(source_bit) &&
                                 rx_byte_time[source][int'((source_bit >> 3) % BYTES)] > window_start[partner];
+        set_rx_time[LANE][slot] = rx_byte_time[source][int'((source_bit >> 3) % BYTES)];
 
         if (!(link_x2 && snk_active[partner] && snk_source[partner] == (source ^ 1)))
             return;
@@ -230,6 +249,14 @@ module rtmr_tb_sink #(
         if (!same_length && strict() && set_strict[partner][slot])
             fail($sformatf("tx lanes %0d and %0d: %s %0d has %0d and %0d units", LANE, partner, what, key,
                            length, set_length[partner][slot]));
+        else if (units_check && what == "SKP set" && clean_set(slot, partner, start)) begin
+            units_compared[LANE / 2]++;
+            if (!same_length && !units_reported[LANE / 2]) begin
+                units_reported[LANE / 2] = 1;
+                fail($sformatf("tx lanes %0d and %0d: SKP set %0d has %0d and %0d units, %s", LANE, partner, key,
+                               length, set_length[partner][slot], pair_last[LANE / 2]));
+            end
+        end
         // steady means in step with the same skew set after set, so that the deskew has settled
         if (!in_step) begin
             pair_in_step[LANE / 2] = 0;
@@ -665,6 +692,9 @@ module rtmr_tb_sink #(
                                pair_last[LANE / 2]));
                 window_open[LANE] = 0;
             end
+            // an empty slot: a byte cycle without valid at 10 GT/s, two at 5 GT/s
+            if (snk_active[LANE] && source >= 0 && !tx_ctrl[0] && (rate_10g || !previous_valid))
+                gap_seen = 1;
             previous_valid = tx_ctrl[0];
             previous_lfps = tx_ctrl[2];
         end

@@ -1,4 +1,5 @@
 `include "rtmr_tb_review.svh"
+`include "rtmr_tb_random.svh"
 
     // run for a time, cut short once the run has failed
     task automatic run_for(input real length_ns);
