@@ -39,6 +39,25 @@ module rtmr_tb_deskew_probe;
               rtmr_tb.dut.u_deskew_host.line[1].delay);
     end
 
+    // a cycle trace of the host pair's lines between +trace_from_ns and +trace_to_ns
+    real trace_from_ns = -1.0;
+    real trace_to_ns = -1.0;
+
+    initial begin
+        void'($value$plusargs("trace_from_ns=%f", trace_from_ns));
+        void'($value$plusargs("trace_to_ns=%f", trace_to_ns));
+    end
+
+    always @(posedge rtmr_tb.dut.u_deskew_host.clk)
+        if ($realtime >= trace_from_ns && $realtime <= trace_to_ns)
+            $display("trace %0.1f ns: load %b restart %b held %b delays %0d %0d write %0d read %0d %0d out %b %010h %010h",
+                     $realtime, rtmr_tb.dut.u_deskew_host.load, rtmr_tb.dut.u_deskew_host.restart,
+                     rtmr_tb.dut.u_deskew_host.held, rtmr_tb.dut.u_deskew_host.line[0].delay,
+                     rtmr_tb.dut.u_deskew_host.line[1].delay, rtmr_tb.dut.u_deskew_host.write_address,
+                     rtmr_tb.dut.u_deskew_host.line[0].read_address, rtmr_tb.dut.u_deskew_host.line[1].read_address,
+                     rtmr_tb.dut.u_deskew_host.out_valid, rtmr_tb.dut.u_deskew_host.out_word0,
+                     rtmr_tb.dut.u_deskew_host.out_word1);
+
     always @(posedge rtmr_tb.dut.u_deskew_connector.clk) begin
         judge(2, rtmr_tb.dut.u_deskew_connector.x2_mode, rtmr_tb.dut.u_deskew_connector.write_address,
               rtmr_tb.dut.u_deskew_connector.line[0].read_address, rtmr_tb.dut.u_deskew_connector.line[0].read_present,

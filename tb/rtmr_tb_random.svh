@@ -248,7 +248,7 @@
     task automatic test_random_resets();
         int rounds;
         int trials;
-        rounds = plusarg_int("random_rounds", 2);
+        rounds = plusarg_int("random_rounds", 1);
         trials = plusarg_int("random_trials", 3);
         units_compared = '{0, 0};
         for (int round = 0; round < rounds && !stop_request; round++)

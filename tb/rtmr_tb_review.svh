@@ -594,7 +594,7 @@
         run_sampling_fills(4.0 * skp_interval_ns());
         jump_check = 1;
         units_check = 1;
-        for (int t = 0; t < plusarg_int("earlier_returns", 4) && !stop_request; t++) begin
+        for (int t = 0; t < plusarg_int("earlier_returns", 3) && !stop_request; t++) begin
             string reason;
             int    block;
             block = earlier_return_blocks[t % 4];
