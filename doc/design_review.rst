@@ -692,3 +692,16 @@ the specification's Test plan.
        top's early check reads views of the placed lane instead of waiting
        for the routed lane.
      - CI time in the README
+   * - TR-7
+     - At 10 GT/s and +5,600 ppm with 28 cycles of line skew, the earlier rx
+       lane 0 returns from a receive reset of minimum length while rx lane 1
+       reads 16 words. The candidates come 30 cycles apart, ``d_R`` would be
+       32, and the pair restarts with the running rx lane 1's delay falling
+       from 2 to 0. Its read skips two words, its wait for the common marker
+       lasts one cycle, which the gearbox bridges, and tx lane 3 sends data
+       block 1399 with its last two words taken from the SKP block behind it
+       and no gap. ``random_resets`` loses words without a gap in the same
+       form at both rates.
+     - serious
+     - Open.
+     - ``earlier_return``, ``random_resets``
