@@ -52,6 +52,16 @@ views-rtmr:
 	$(call pnr_script,flow/rtmr/abstract.tcl,$(RTMR_VIEW_DIR)/abstract_lef.log)
 	$(foreach corner,slow typical fast,$(call flat_env,$(corner),$(RTMR_VIEW_DIR)/flat) VIEW_LIB=$(RTMR_VIEW_DIR)/rtmr_$(corner).lib \
 		$(call pnr_script,flow/rtmr/flat_view.tcl,$(RTMR_VIEW_DIR)/flat_view_$(corner).log)$(newline))
+	@echo "setup and hold arcs of the views from flat timing in $(STA_EXE), logs in $(RTMR_VIEW_DIR)"
+	@$(foreach corner,slow typical fast,$(call view_input_session,$(corner)) &) wait
+	@for corner in slow typical fast; do grep -h '^arcs:' $(RTMR_VIEW_DIR)/view_inputs_$$corner.log || \
+		{ tail -5 $(RTMR_VIEW_DIR)/view_inputs_$$corner.log; exit 1; }; done
+
+# Each view's setup and hold arcs, against the inputs' capture clocks, in the
+# timer of the sign-off and the checks: the layout tool's arcs of the AXI4-Lite
+# handshake inputs differ from it by up to 12 ps.
+view_input_session = $(call flat_env,$(1),$(RTMR_VIEW_DIR)/flat) VIEW_LIB=$(RTMR_VIEW_DIR)/rtmr_$(1).lib \
+	timeout 2400 $(STA_EXE) -no_init -exit flow/rtmr/view_inputs.tcl > $(RTMR_VIEW_DIR)/view_inputs_$(1).log 2>&1
 
 define newline
 
@@ -66,7 +76,7 @@ VIEW_CHECKS := $(CHECKS)/views
 
 view_session = CHECK_LEVEL=top CHECK_VIEW=$(RTMR_VIEW_DIR)/rtmr_$(1).lib $(call flat_env,$(1),$(VIEW_CHECKS)) \
 	CHECK_REPORT=$(VIEW_CHECKS)/timing_$(1).txt \
-	timeout 1200 $(STA_EXE) -no_init -exit scripts/check_view_timing.tcl > $(VIEW_CHECKS)/timing_$(1).log 2>&1
+	timeout 2400 $(STA_EXE) -no_init -exit scripts/check_view_timing.tcl > $(VIEW_CHECKS)/timing_$(1).log 2>&1
 
 # The lane's views come from the flow's constraints, in which scan_en and
 # test_mode are free, so the lane alone is timed with those too.
@@ -80,9 +90,9 @@ lane_view_session = CHECK_LEVEL=lane CHECK_VIEW=$(HANDOFF_LANE_VIEWS)/rtmr_lane_
 # Every lane input at the top with the lane views, as the top's sign-off
 # times it, against flat timing of both levels. The lane's view relates each
 # input to its tx_clk or rx_clk pin, so the top applies that clock's
-# uncertainty, while the registers behind the pin may run on a divided clock
-# with more. The first session writes the figures of the top with the
-# views, the second times the flat design and compares.
+# uncertainty, and its arcs carry the rest of the capture clock's. The
+# first session writes the figures of the top with the views, the second
+# times the flat design and compares.
 input_session = (CHECK_SIDE=views CHECK_LANE=rtmr_lane CHECK_VIEW=$(HANDOFF_LANE_VIEWS)/rtmr_lane_$(1).lib \
 	CHECK_FIGURES=$(VIEW_CHECKS)/inputs_views_$(1).txt $(call flat_env,$(1),$(VIEW_CHECKS)) \
 	timeout 600 $(STA_EXE) -no_init -exit scripts/check_view_inputs.tcl > $(VIEW_CHECKS)/inputs_views_$(1).log 2>&1; \

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 source [file join [file dirname [info script]] liberty_reader.tcl]
+source [file join [file dirname [info script]] .. flow view_arcs.tcl]
 
 set corner $env(CHECK_CORNER)
 set report [open $env(CHECK_REPORT) w]
@@ -115,8 +116,10 @@ proc is_sram {pin} {
 }
 
 # The view is characterized from zero transition at every input, with no
-# clock uncertainty and with no load beyond each output's own net.
-set_clock_uncertainty 0 [all_clocks]
+# load beyond each output's own net. Its setup and hold arcs carry the
+# capture clock's uncertainty beyond that of the clock port they name, and
+# the arcs of inputs under a bound that ignores clock latency carry no
+# latency, as the level above needs them.
 set_input_transition 0 [all_inputs]
 foreach port [all_outputs] {
     set_load 0 $port
@@ -125,56 +128,14 @@ foreach port [all_outputs] {
 set flat_figures {}
 set estimates {}
 
-# Setup and hold at the inputs, with the derates of the constraints, which
-# the view carries in its checks. The view leaves out the 3,000 ps bound of
-# the reset inputs and times them as ordinary inputs, so the bound is taken
-# off here too.
+# setup and hold at the inputs, with the derates of the constraints
 set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
-foreach port $inputs {
-    catch {unset_path_exceptions -setup -from $port}
-}
-set resets [lmap port $inputs {expr {[string match *rst_n* [get_full_name $port]] ? [get_full_name $port] : [continue]}}]
-foreach clock [all_clocks] {
-    if {[get_property $clock is_generated]} {
-        continue
-    }
-    set related [clock_port $clock]
-    set period [get_property $clock period]
-    set_input_delay 0 -clock $clock $inputs
-
-    foreach port $inputs {
-        set name [get_full_name $port]
-        foreach edge {rise fall} {
-            foreach {delay type} {max setup_rising min hold_rising} {
-                # Recovery and removal of every clock share one path group, so
-                # a reset is searched through every path of that group, or its
-                # worst path on another clock would hide those of this one.
-                set paths {}
-                foreach count {1 1000} {
-                    foreach path [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count $count -endpoint_path_count 1] {
-                        if {[clock_port [get_property $path endpoint_clock]] eq $related} {
-                            lappend paths $path
-                        }
-                    }
-                    if {[get_full_name $port] ni $resets} {
-                        break
-                    }
-                }
-                foreach path $paths {
-                    # Every capture edge of a clock divided from this port
-                    # falls on one of its own edges, one period after launch.
-                    set slack [get_property $path slack]
-                    set value [expr {$type eq "setup_rising" ? $period - $slack : -$slack}]
-                    set key [list $name $related $type - $edge]
-                    if {![dict exists $flat_figures $key] || $value > [dict get $flat_figures $key]} {
-                        dict set flat_figures $key $value
-                        dict set estimates $key [is_sram [get_property $path endpoint]]
-                    }
-                }
-            }
-        }
-    }
-    unset_input_delay -clock $clock $inputs
+set level_sdc [expr {$env(CHECK_LEVEL) eq "lane" ? $env(CHECK_LANE_SDC) : $env(CHECK_TOP_SDC)}]
+dict for {key figures} [view_input_margins $inputs [view_bounded_inputs $level_sdc]] {
+    lassign $key name related type edge
+    lassign $figures model target end
+    dict set flat_figures [list $name $related $type - $edge] $target
+    dict set estimates [list $name $related $type - $edge] [is_sram [get_pins -quiet $end]]
 }
 
 # Clock tree and clock to output without derates, as the view gives them.
