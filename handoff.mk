@@ -61,7 +61,7 @@ views-rtmr:
 # timer of the sign-off and the checks: the layout tool's arcs of the AXI4-Lite
 # handshake inputs differ from it by up to 12 ps.
 view_input_session = $(call flat_env,$(1),$(RTMR_VIEW_DIR)/flat) VIEW_LIB=$(RTMR_VIEW_DIR)/rtmr_$(1).lib \
-	timeout 2400 $(STA_EXE) -no_init -exit flow/rtmr/view_inputs.tcl > $(RTMR_VIEW_DIR)/view_inputs_$(1).log 2>&1
+	timeout 1200 $(STA_EXE) -no_init -exit flow/rtmr/view_inputs.tcl > $(RTMR_VIEW_DIR)/view_inputs_$(1).log 2>&1
 
 define newline
 
@@ -76,7 +76,7 @@ VIEW_CHECKS := $(CHECKS)/views
 
 view_session = CHECK_LEVEL=top CHECK_VIEW=$(RTMR_VIEW_DIR)/rtmr_$(1).lib $(call flat_env,$(1),$(VIEW_CHECKS)) \
 	CHECK_REPORT=$(VIEW_CHECKS)/timing_$(1).txt \
-	timeout 2400 $(STA_EXE) -no_init -exit scripts/check_view_timing.tcl > $(VIEW_CHECKS)/timing_$(1).log 2>&1
+	timeout 1200 $(STA_EXE) -no_init -exit scripts/check_view_timing.tcl > $(VIEW_CHECKS)/timing_$(1).log 2>&1
 
 # The lane's views come from the flow's constraints, in which scan_en and
 # test_mode are free, so the lane alone is timed with those too.

@@ -283,6 +283,152 @@ integration will time with its own ``tx_clk`` uncertainty, and no check
 covers them. The check was run only with the flow's parasitics, not the
 sign-off run's.
 
+Release 2.0
+~~~~~~~~~~~
+
+On release 2.0's routed layouts (the top of ``layout_2_0.rst`` with the
+lane of release 1.0, flow parasitics) the check failed in four of its ten
+parts before this change: the three lane input parts, with 214 failing
+pins and checks at each corner, and the top's view part at SS, TT and FF
+(3 to 5 AXI4-Lite arcs). Three causes lay behind them.
+
+* The view writer relates every input to the clock port that its capture
+  clock comes from, and gives each setup arc as the data path less the
+  capture latency plus the register's setup time. The top then applies the
+  port clock's uncertainty, 24 ps, where ``tx_clk_div2`` has 48 ps and
+  ``tx_clk_div4`` 96 ps.
+* The lane and the top bound the reset inputs with 3,000 ps and
+  ``-ignore_clock_latency``. The view's recovery arc at the lane's pin
+  already held the lane's clock latency to the catch registers as a credit
+  (138.5 ps at SS), and the arc varied with the clock pin's transition as
+  that latency does.
+* The layout tool, which writes the top's views, times the AXI4-Lite
+  handshake inputs apart from the timer of the sign-off and the checks.
+  On ``axi_bready`` to ``u_regs.arready_reg`` at FF its ``AO32x1`` stage
+  takes 11.5 ps where the timer gives 17.6 ps, so the view's hold arc was
+  6.4 ps larger than flat timing's.
+
+The view writers now set every setup and hold arc from the writing
+session's own timing of each input against each of its endpoints
+(``flow/view_arcs.tcl``). An arc takes the capture clock's uncertainty
+beyond that of the port clock it names, so the top with the views applies
+exactly the capture clock's, and an input that the constraints bound with
+``-ignore_clock_latency`` gets an arc of data path and check alone, with
+its values at zero clock transition along that axis. Each uncertainty is
+measured in the session, from the worst paths that the clock captures with
+and without it. The lane's views are corrected in the layout tool's
+session that writes them. The top's are set from flat timing of both
+levels in the timer (``flow/rtmr/view_inputs.tcl``), after the layout tool
+has written them. The view check's own figures for inputs follow the same
+rule, so its view parts compare each arc with the flat figure that the
+level above needs.
+
+Shift mode gives every clock 300 ps of setup uncertainty and no divided
+clock, so there the lane's arcs are up to 72 ps pessimistic at 10 ns.
+Writing the top's views now takes about 9 minutes, and ``make handoff``
+took 19 min 41 s in all on four cores.
+
+.. list-table:: The view check by part and pin group, optimism of the views in ps, release 2.0's layouts
+   :header-rows: 1
+
+   * - part, pins
+     - captured on
+     - before, SS / TT / FF
+     - after, SS / TT / FF
+   * - lane inputs, ``txq_valid``, ``txq_word``, setup
+     - ``tx_clk_div4``
+     - 72.0 / 72.0 / 72.0
+     - 0.1 / 0.1 / 0.0 at most
+   * - lane inputs, ``rxq_skp_cmd_*``, setup
+     - ``tx_clk_div4``
+     - 72.1 / 72.0 / 72.0
+     - 0.1 / 0.1 / 0.0 at most
+   * - lane inputs, ``ctl_*``, setup
+     - ``tx_clk_div2``
+     - 24.0 / 24.0 / 24.0
+     - 0.1 / 0.1 / 0.0 at most
+   * - lane inputs, ``tx_rst_n``, ``rx_rst_n``, setup
+     - ``tx_clk``
+     - 143.5 / 100.0 / 75.5
+     - 0.1 / 0.1 / 0.0 at most
+   * - lane inputs, ``ctl_x2``, hold
+     - ``tx_clk_div2``
+     - 3.1 / 2.0 / 1.5
+     - 3.1 / 2.0 / 1.5
+   * - top's views, AXI4-Lite inputs, largest difference
+     - ``tx_clk_div2``
+     - 11.7 / 8.4 / 6.4
+     - 0.00 / 0.00 / 0.00
+   * - lane's views against the lane alone, largest difference
+     -
+     - 0.92 / 0.79 / 0.65
+     - 0.92 / 0.78 / 0.67
+   * - parts passed
+     -
+     - 4 of 10
+     - 7 of 10
+
+The setup rows give the most optimistic setup figure over all 424 compared
+pins and edges of a corner, since no setup figure fails now. The figures
+after the change are from ``make handoff`` at commit ``684807f`` on the
+same layouts, with the lane's views written anew (``make views-lane``)
+and the top not laid out again (``make -o build/rtmr/synth/rtmr.v -o
+build/rtmr/outline.txt handoff``, since the top's synthesis names the
+lane's timing views as inputs). The top's views were written by the
+layout tool within 11.65 ps of the timer at SS and then set from it.
+
+.. code-block:: text
+
+   check  compared  optimistic  worst (ps)  where
+   setup       424           0         0.1  u_lane3/rxq_skp_cmd_seq[3] rise, views +2716.2 ps flat +2716.1 ps
+                                      -4.1  u_lane0/ctl_x2 rise, views +901.8 ps flat +905.8 ps
+   hold        432           4         3.7  u_lane0/ctl_x2 rise, views +468.1 ps flat +464.4 ps
+                                     -14.6  u_lane2/txq_word[10] rise, views +360.6 ps flat +375.2 ps
+
+   fail: u_lane1/ctl_x2 hold fall: views +222.7 ps ..., flat +221.2 ps ..., 1.5 ps optimistic, limit 0.7 ps
+   fail: u_lane0/ctl_x2 hold fall: views +445.7 ps ..., flat +442.6 ps ..., 3.1 ps optimistic, limit 3.0 ps
+   FAIL lane inputs SS
+
+   PASS abstract, PASS view timing at SS, TT and FF for the lane and the top
+   FAIL lane inputs SS, TT and FF, on ctl_x2's hold of lanes 0 and 1 alone
+   FAIL check-views: 7 of 10 parts passed
+
+The hold of ``ctl_x2`` is the one figure left, unchanged by this work. The
+lane's input buffer of that pin (``input5``) stands 5.6 um from the pin,
+where the other ``ctl`` inputs' buffers stand within 2 um, so the pin's
+net inside the lane carries 0.86 fF behind 181 ohm. The view gives the
+top's driver this net as 1.36 fF lumped at the pin, while flat timing
+sees it shielded by the wire's resistance, so the data arrives later with
+the view. A fix moves the buffer to the pin, which lays the lane out again,
+and this was not done. Every hold slack at that pin is above 90 ps.
+
+The new view check was seen to fail on the lane's view of SS as the layout
+tool writes it, without the corrections: 118 setup arcs fail, among them
+every ``ctl`` input by 24 ps and the resets by the lane's latency
+(``tx_rst_n`` rise from ``tx_clk``: view -104.6 ps, flat +33.9 ps).
+
+The sign-off timing of the top, which reads the new lane views
+(``signoff run signoff/rtmr.toml --only timing --out build/so_views_timing``),
+passed its eight checks:
+
+.. code-block:: text
+
+   figures: period_ns=0.8 setup_slack_ns=0.043958 hold_slack_ns=0.009785 timed_endpoints=6602 exceptions=26 excepted_endpoints=2758 max_delays_ns=3.15 multicycles=10
+   SIGNOFF PARTIAL rtmr (not signed off): 8 passed
+
+Its setup is +44.0 ps (func, SS) and its hold +9.8 ps (func, FF), as
+before, since neither lies at a lane pin. With the lane views at the top
+the least setup slack at a lane input is +271.7 ps at SS (``u_lane3/div_sync``)
+and the least hold slack +12.1 ps at FF (``u_lane2/scan_in[0]``).
+
+Not covered: the views' arcs and the view check's input figures come from
+the same procedure, so for inputs the view parts check the writing and the
+two levels' parasitics rather than an independent timing; the lane input
+parts, which time the top with the views, are independent of it. Each
+input arc is moved by one amount over its whole table, so its slope with
+transition stays the layout tool's. The check ran on the flow's parasitics
+only.
+
 Skew through the hierarchy
 --------------------------
 

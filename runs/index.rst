@@ -301,3 +301,14 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``steering_2_0.rst``
+   * - view arcs against the capture clock, the view check and the top's
+       sign-off timing through the lane views, ``684807f``
+     - both
+     - views of the routed layouts
+     - +44.0 ps (sign-off)
+     - 0
+     - +9.8 ps (sign-off)
+     - 
+     - 
+     - 
+     - ``handoff.rst``
