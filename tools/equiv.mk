@@ -103,3 +103,51 @@ define equiv_points
 	python3 tools/equiv_points.py $(1)/report.json $$(cat $(1)/exit.txt) > $(7).part
 	mv $(7).part $(7)
 endef
+
+# A copy of the RTL with one mutant's change, synthesized, against the RTL
+# as it is, with both designs compared only after their resets and the
+# registers free, so that the mutant's own registers may differ. The receive
+# front end (tests/equiv/rtmr_rx_front.v) holds the capture, the aligner and
+# the lane's clock generator that paces them, for mutants in those units.
+# make equiv-mutant MUTANT=26 MUTANT_RTL=folder [MUTANT_TOP=rtmr_lane]
+MUTANT_TOP ?= rtmr_rx_front
+MUTANT_BUDGET ?= 600
+MUTANT_FRONT := rtl/rtmr_lane_clkgen.v rtl/rtmr_clock_gate.v rtl/rtmr_reset_sync.v rtl/rtmr_sync.v \
+	rtl/rtmr_rx_capture.v rtl/rtmr_rx_align.v rtl/rtmr_rx_symbol_step.v rtl/rtmr_dec_8b10b.v \
+	rtl/rtmr_scramble_10g.v rtl/rtmr_scramble_5g.v tests/equiv/rtmr_rx_front.v
+MUTANT_SOURCES = $(if $(filter rtmr_rx_front,$(MUTANT_TOP)),$(MUTANT_FRONT),$(LANE_RTL))
+EQUIV_MUTANT = build/equiv/mutant$(MUTANT)
+
+.PHONY: equiv-mutant
+
+equiv-mutant:
+	rm -rf $(EQUIV_MUTANT)
+	mkdir -p $(EQUIV_MUTANT)/in $(EQUIV_MUTANT)/synth
+	touch $(EQUIV_MUTANT)/none.sdc
+	$(call synthesize,$(MUTANT_TOP),$(EQUIV_MUTANT)/synth/net.v,$(foreach file,$(MUTANT_SOURCES),$(if $(wildcard $(MUTANT_RTL)/$(notdir $(file))),$(MUTANT_RTL)/$(notdir $(file)),$(file))),$(EQUIV_MUTANT)/none.sdc,$(SLOW_LIBS),$(DONT_USE),)
+	cp $(EQUIV_MUTANT)/synth/net.v $(EQUIV_MUTANT)/in/net.v
+	cp -r $(EQUIV_MUTANT)/synth/stages $(EQUIV_MUTANT)/in/st
+	$(SYNTH_EXE) ref --top $(MUTANT_TOP) $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQUIV_MUTANT)/in/ref.v \
+		--findings $(EQUIV_MUTANT)/in/findings.txt $(MUTANT_SOURCES) > $(EQUIV_MUTANT)/ref.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(MUTANT_TOP)'"; \
+	  echo "verilog_design2_top: '$(MUTANT_TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
+	  echo "mode: reset"; \
+	  echo "reset: {tx_rst_n: 0, rx_rst_n: 0}"; \
+	  echo "reset_cycles: 16"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['tx_clk', 'rx_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "hints: ['in/st']"; \
+	  echo "budget_wall_s: $(MUTANT_BUDGET)"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_MUTANT)/job.yaml
+	cd "$$(realpath $(EQUIV_MUTANT))" && { $(EQUIV_EXE) --config job.yaml > run.log 2>&1; echo $$? > exit.txt; }
+	grep -h "Verdict" $(EQUIV_MUTANT)/run.log
+	test "$$(cat $(EQUIV_MUTANT)/exit.txt)" = 0
