@@ -69,7 +69,7 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=latency,stream_stop",
+      "+test=latency,stream_stop,lock_places",
       "+test=ppm_x1,ppm_x2",
       "+test=skew",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",

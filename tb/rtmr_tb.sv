@@ -971,6 +971,7 @@ module rtmr_tb;
             "drain_levels":   test_drain_levels();
             "stream_stop":    test_stream_stop();
             "unpaired_10g":   test_unpaired_10g();
+            "lock_places":    test_lock_places();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask

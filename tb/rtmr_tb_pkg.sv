@@ -41,6 +41,7 @@ package rtmr_tb_pkg;
     localparam int MODE_LFPS = 1;
     localparam int MODE_DATA = 2;
     localparam int MODE_FILLER = 3;
+    localparam int MODE_PART_COMMA = 4;
 
     // unit kinds in the history
     localparam int KIND_DATA     = 0;

@@ -28,6 +28,7 @@ module rtmr_tb_source #(
     word5_t        words_5g;
     longint        com_index;
     longint        last_error;
+    int            part_step;
 
     initial begin
         rx_clk = 1'b0;
@@ -44,6 +45,7 @@ module rtmr_tb_source #(
         words_5g = '0;
         com_index = 0;
         last_error = 0;
+        part_step = 0;
         scrambler_10g = SEED_10G;
         scrambler_5g = SEED_5G;
         disparity = 0;
@@ -316,6 +318,8 @@ module rtmr_tb_source #(
     // drive on the falling edge, capture on the rising edge
     always @(negedge rx_clk) begin
         byte_pending = 0;
+        if (src_mode[LANE] != MODE_PART_COMMA)
+            part_step = 0;
         if (src_mode[LANE] == MODE_DATA) begin
             if (!running)
                 start_stream();
@@ -339,6 +343,17 @@ module rtmr_tb_source #(
             rx_status[0] = src_rate_10g[LANE] || enable_phase;
             rx_data = rx_status[0] ? 8'h55 : 8'h00;
             enable_phase = ~enable_phase;
+        end else if (src_mode[LANE] == MODE_PART_COMMA) begin
+            // the first nine bits of K28.5 at negative disparity close a raw word that holds no
+            // other byte, and a one takes the place of its last bit in the next raw word. Zeros
+            // follow, which are no code
+            if (running)
+                src_next[LANE] = index;
+            running = 0;
+            rx_status[2:1] = 2'b01;
+            rx_status[0] = part_step == 0 || part_step == 4 || part_step == 8 || (part_step >= 12 && !part_step[0]);
+            rx_data = part_step == 4 ? 8'hBE : part_step == 8 ? 8'h01 : 8'h00;
+            part_step++;
         end else begin
             if (running)
                 src_next[LANE] = index;

@@ -133,6 +133,52 @@
         wait_windows($sformatf("rx_rst_n%0d without a lock pattern", lane));
     endtask
 
+    // Every lane locks afresh at 5 GT/s with the line shifted by one more bit each time,
+    // so that the first K28.5 ends at each place of the raw word in turn, in whichever
+    // disparity the data before it leaves. A lock that starts from the wrong running
+    // disparity turns the next unbalanced symbol into an error word, and so does a lock
+    // on a part of a K28.5.
+    task automatic lock_places(input int trials);
+        logic [31:0] counted [4];
+        logic [31:0] data;
+        for (int trial = 0; trial < trials; trial++) begin
+            open_windows_from(4'hF, $sformatf("lock %0d", trial));
+            for (int l = 0; l < 4; l++)
+                src_mode[l] = MODE_FILLER;
+            #(200.0);
+            for (int l = 0; l < 4; l++) begin
+                receive_reset(l, real'((trial + l) % 8) / 8.0);
+                src_lead_bits[l] = trial % 16 + 10 * (trial / 16);
+            end
+            #(200.0);
+            for (int l = 0; l < 4; l++)
+                reg_read(ADDR_ERRORS + 12'(4 * l), counted[l]);
+            // every eighth lock is preceded by a K28.5 that lacks its last bit, which is no lock pattern
+            if (trial % 8 == 7) begin
+                for (int l = 0; l < 4; l++)
+                    src_mode[l] = MODE_PART_COMMA;
+                #(100.0);
+            end
+            start_traffic(4'hF, 1'b0);
+            open_windows_from(4'hF, $sformatf("lock %0d with the line %0d bits later", trial, src_lead_bits[0]));
+            wait_windows($sformatf("lock %0d with the line %0d bits later", trial, src_lead_bits[0]));
+            #(400.0);
+            for (int l = 0; l < 4; l++) begin
+                reg_read(ADDR_ERRORS + 12'(4 * l), data);
+                if (data[15:0] != counted[l][15:0])
+                    fail($sformatf("lock %0d with the line %0d bits later: ERRORS%0d went from %0d to %0d error words",
+                                   trial, src_lead_bits[l], l, counted[l][15:0], data[15:0]));
+            end
+        end
+        src_lead_bits = '{0, 0, 0, 0};
+    endtask
+
+    task automatic test_lock_places();
+        start_run();
+        link_up(0, 0, 0, 1, 1);
+        lock_places(plusarg_int("lock_trials", 32));
+    endtask
+
     // net SKP actions that a 5,600 ppm offset needs in a time, less a start up to six words off
     // the middle of the band
     function automatic int expected_events(input real length_ns);
