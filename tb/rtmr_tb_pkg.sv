@@ -72,6 +72,7 @@ package rtmr_tb_pkg;
     int          src_inject   [4] = '{0, 0, 0, 0};
     int          src_injected [4] = '{0, 0, 0, 0};
     int          src_inject_gap[4] = '{1, 1, 1, 1};
+    int          src_pause    [4] = '{0, 0, 0, 0};
     int          src_ppm_sign [4] = '{0, 0, 0, 0};
     longint      src_bytes    [4] = '{0, 0, 0, 0};
     longint      src_words    [4] = '{0, 0, 0, 0};

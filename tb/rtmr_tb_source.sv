@@ -324,7 +324,11 @@ module rtmr_tb_source #(
             if (!running)
                 start_stream();
             rx_status[2:1] = 2'b01;
-            if (rate_10g || enable_phase) begin
+            // a pause of the PHY's byte valid holds the line where it is
+            if (src_pause[LANE] > 0) begin
+                rx_status[0] = 1'b0;
+                src_pause[LANE]--;
+            end else if (rate_10g || enable_phase) begin
                 rx_status[0] = 1'b1;
                 rx_data = next_byte();
                 pending_byte = src_bytes[LANE];

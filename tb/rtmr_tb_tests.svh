@@ -135,7 +135,7 @@
 
     // Every lane locks afresh at 5 GT/s with the line shifted by one more bit each time,
     // so that the first K28.5 ends at each place of the raw word in turn, in whichever
-    // disparity the data before it leaves. A lock that starts from the wrong running
+    // disparity the data before it leaves (negative in the first 32). A lock that starts from the wrong running
     // disparity turns the next unbalanced symbol into an error word, and so does a lock
     // on a part of a K28.5.
     task automatic lock_places(input int trials);
@@ -149,6 +149,8 @@
             for (int l = 0; l < 4; l++) begin
                 receive_reset(l, real'((trial + l) % 8) / 8.0);
                 src_lead_bits[l] = trial % 16 + 10 * (trial / 16);
+                // balanced data before the first K28.5 of the first 32 streams leaves it at negative disparity
+                src_alternating[l] = trial < 32;
             end
             #(200.0);
             for (int l = 0; l < 4; l++)
@@ -171,12 +173,43 @@
             end
         end
         src_lead_bits = '{0, 0, 0, 0};
+        src_alternating = '{0, 0, 0, 0};
+    endtask
+
+    // 15 symbol errors in a row keep the lock, also where the PHY holds back its bytes for
+    // three raw words in the middle of them, since no symbol is decoded there
+    task automatic error_run_pause();
+        for (int l = 0; l < 4; l++)
+            while ((src_index[l] % skp_symbols[l]) < 20 || (src_index[l] % skp_symbols[l]) + 40 > skp_symbols[l] ||
+                   (src_index[l] % skp_symbols[l] - 6) % com_symbols[l] < 5 ||
+                   (src_index[l] % skp_symbols[l] - 6) % com_symbols[l] > 40)
+                #(4.0);
+        for (int l = 0; l < 4; l++) begin
+            src_injected[l] = 0;
+            src_inject_gap[l] = 1;
+            src_inject[l] = 15;
+        end
+        for (int l = 0; l < 4; l++)
+            fork
+                automatic int lane = l;
+                begin
+                    wait (src_injected[lane] >= 7);
+                    src_pause[lane] = 12;
+                end
+            join_none
+        wait fork;
+        run_for(2000.0);
+        for (int l = 0; l < 4; l++)
+            if (src_injected[l] != 15)
+                fail($sformatf("rx lane %0d sent %0d of 15 symbol errors in a row", l, src_injected[l]));
+        note("15 symbol errors in a row with a pause of the PHY among them");
     endtask
 
     task automatic test_lock_places();
         start_run();
         link_up(0, 0, 0, 1, 1);
-        lock_places(plusarg_int("lock_trials", 32));
+        lock_places(plusarg_int("lock_trials", 48));
+        error_run_pause();
     endtask
 
     // net SKP actions that a 5,600 ppm offset needs in a time, less a start up to six words off
