@@ -179,6 +179,7 @@
     // 15 symbol errors in a row keep the lock, also where the PHY holds back its bytes for
     // three raw words in the middle of them, since no symbol is decoded there
     task automatic error_run_pause();
+        logic [3:0] paused;
         for (int l = 0; l < 4; l++)
             while ((src_index[l] % skp_symbols[l]) < 20 || (src_index[l] % skp_symbols[l]) + 40 > skp_symbols[l] ||
                    (src_index[l] % skp_symbols[l] - 6) % com_symbols[l] < 5 ||
@@ -189,15 +190,15 @@
             src_inject_gap[l] = 1;
             src_inject[l] = 15;
         end
-        for (int l = 0; l < 4; l++)
-            fork
-                automatic int lane = l;
-                begin
-                    wait (src_injected[lane] >= 7);
-                    src_pause[lane] = 12;
+        paused = 4'h0;
+        while (paused != 4'hF && !stop_request) begin
+            for (int l = 0; l < 4; l++)
+                if (!paused[l] && src_injected[l] >= 7) begin
+                    src_pause[l] = 12;
+                    paused[l] = 1'b1;
                 end
-            join_none
-        wait fork;
+            #(0.4);
+        end
         run_for(2000.0);
         for (int l = 0; l < 4; l++)
             if (src_injected[l] != 15)
