@@ -301,3 +301,14 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``steering_2_0.rst``
+   * - lane mutant check on a scratch list without the failing entry, and
+       runs and proof attempts for its survivors and the top's 6, 18 and 107
+     - both
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants_2_0.rst``

@@ -383,20 +383,28 @@ Where release 1.1's number differs it is given in parentheses.
      - survived ``build/so_m4``, not in the final draw
    * - 107 (105)
      - 5 GT/s comma search of lane 3, ``position < new_bits`` stuck at 1
-     - none. Positions 0 to 15 are below the 16 new bits of every 5 GT/s
-       period, and a period with fewer valid bytes only finds the K28.5 of
-       the next period one cycle early, at the same place
-     - survives
+     - ``lock_places`` (release 2.0, ``mutants_2_0.rst``). A raw word that
+       holds one byte can end in the first nine bits of K28.5 at negative
+       disparity, whose last bit is a zero like the bits above the count.
+       The fault then locks on them, and the zeros that follow count as
+       error words (``ERRORS0 went from 1 to 5 error words`` on a copy with
+       the fault)
+     - caught on a copy of the RTL in the simulator
    * - 6
      - lane 1, bit 8 of the lone SKP word (a one-symbol word) set
      - none. The byte lies above the word's count, which the encoder, the
-       buffer's SKP decode and the marker compare all leave out
-     - survives
+       buffer's SKP decode and the marker compare all leave out. It reaches
+       the lane's ``rxq_word``, so it is not equivalent at the lane, and a
+       proof at the top with its SRAMs was not tried (``mutants_2_0.rst``)
+     - survives, not proved
    * - 18
      - lane 2 receive capture, a byte above the count reads 8'h20 instead of 0
      - none. The aligner takes only the counted bytes into its history, its
-       lock search and its comma search
-     - survives
+       lock search and its comma search. The aligner's word differs only
+       while it is not valid, which the buffer does not write. The
+       equivalence checker could not decide the like case of the lane's
+       mutant 26, and 18 was not tried (``mutants_2_0.rst``)
+     - survives, not proved
    * - 102
      - elastic buffer of lane 3, two-word read with one word written
      - none. A 10 GT/s deletion must meet a buffer that holds only the SKP

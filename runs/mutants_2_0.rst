@@ -1,0 +1,210 @@
+Surviving mutants of the lane and the top's lane-unit survivors
+=================================================================
+
+The mutant check of either level cannot be judged on the committed bench
+list while its last entry, ``+test=load_stream,unpaired_10g,short_resets``,
+fails with no mutant. The lane's survivors were therefore listed with a
+scratch copy of ``signoff/lane.toml`` and ``designs/lane.json`` that leaves
+out only that entry (``build/scratch``, not committed), on the RTL and bench
+of ``d29ebaf``::
+
+    signoff run build/scratch/lane_mut.toml -j 4 --only mutants --out build/so_mut_lane
+
+Its figures are information, not a verdict. The scratch configuration keeps
+the name ``lane``, so the draw is the lane's own.
+
+.. list-table:: Lane mutant check on the scratch list, RTL of ``d29ebaf``
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - proved equivalent by the check
+     - survivors
+     - run
+   * - all (bar 26 of 30)
+     - 29 of 30
+     - 8, 14
+     - 26
+     - ``build/so_mut_lane``, 1,048 s
+   * - control (bar 14 of 20)
+     - 18 of 20
+     - 93
+     - 92, 103
+     - ``build/so_mut_lane``
+
+Every survivor lies in the aligner (``rtmr_rx_align.v``), as do 6 and 107 of
+the top's draw, while 18 lies in the capture that feeds it. The runs that
+answer them were checked in the project's simulator on copies of the sources whose RTL carries the mutant's change
+(``build/mutants/mNN``, not committed), each in its entry
+``+test=latency,stream_stop,lock_places``, and the same entry passes on the
+RTL as it is.
+
+New runs
+--------
+
+``lock_places`` trains x1 at 5 GT/s and then locks every lane 48 times
+afresh. Each lock puts the sources on filler, resets every receive lane at
+its minimum length, reads ``ERRORS0`` to ``ERRORS3`` and starts the streams
+again with the line one bit later than in the lock before, within each group
+of 16 locks, so that the first K28.5 ends at each of the 16 places of the raw
+word in turn. Once traffic
+has settled, no lane may count an error word more. In the first 32 locks the
+data before the first K28.5 is balanced, so that K28.5 is sent at negative
+disparity. Every eighth lock is preceded by the first nine bits of K28.5 at
+negative disparity alone in a raw word, a one in the next raw word where its
+last bit would be, and zeros, which is no lock pattern.
+
+The run then sends 15 symbol errors in a row on every lane and holds the
+PHY's byte valid low for 12 receive cycles after the seventh of them, so
+that at least one raw word brings no symbol in the middle of the run. The
+specification's rule (16 consecutive symbol errors) keeps the lock, so the
+transmit streams must carry on word by word.
+
+Answers
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - unit
+     - change
+     - answer
+     - evidence
+   * - lane 92
+     - aligner, 5 GT/s lock search
+     - ``match_5g_negative[5]`` stuck at 0 where the lock search keeps the
+       disparity of the K28.5 that it found, so a lock at place 5 starts
+       from the wrong running disparity
+     - ``lock_places``
+     - ``FAIL 74670.080 ns: lock 8 with the line 8 bits later: ERRORS0 went
+       from 0 to 1 error words``
+   * - lane 103
+     - aligner, 5 GT/s error run
+     - ``symbol_count == 2'd1`` stuck at 1 in ``error_run_next``, so a cycle
+       that decodes no symbol counts the leftover bits as a symbol
+     - ``lock_places`` (the 15 errors around a pause)
+     - ``FAIL 142929.600 ns: tx lane 2 (from rx lane 0): symbol 71710
+       expected 1fe, got 1bc``, a K28.5 where an EDB symbol was due
+   * - top 107
+     - aligner of lane 3, 5 GT/s lock search
+     - ``position < new_bits`` stuck at 1 in ``match_5g``, so nine bits of
+       K28.5 at negative disparity in a raw word with one byte lock the lane
+       before the tenth bit is seen
+     - ``lock_places`` (the part of a K28.5)
+     - ``FAIL 71543.680 ns: lock 7 with the line 7 bits later: ERRORS0 went
+       from 1 to 5 error words``, and the same on every lane
+   * - lane 26
+     - aligner, 10 GT/s lock search
+     - ``position < new_bits`` stuck at 1 in ``match_10g``
+     - no run, proof undecided
+     - see below
+   * - top 18
+     - receive capture of lane 2
+     - a byte above the count reads ``8'h20`` instead of 0
+     - none
+     - see below
+   * - top 6
+     - aligner of lane 1, 5 GT/s symbol step
+     - bit 8 of the lone SKP word (a one-symbol word) set
+     - none
+     - see below
+
+The copies with the change of 92 and 107 also fail in ``lock_places`` on
+the other lanes, and the copy of 103 on tx lane 0 as well (from rx lane 2).
+Without the balanced data before the first K28.5 the run hit place 5 at
+negative disparity on rx lanes 1 to 3 but not on rx lane 0 in its entry,
+which is why the first 32 locks have it.
+
+Mutants without a run
+---------------------
+
+Mutant 26 changes no port of the lane. Every bit of the raw word at or above
+``raw_count`` bytes is zero, because the capture clears its gather at the end
+of each period and packs from byte 0, and the padding above the raw word is
+zero. A match at a position at or above ``new_bits`` needs the last bit of
+the 36-bit pattern, which is a one, in that zero part. The equivalence
+checker was asked to prove the copy with the change equal to the RTL after
+both resets, with the registers free, and could not decide it. The
+command was the make target of ``tools/equiv.mk``, for example::
+
+    make equiv-mutant MUTANT=26 MUTANT_RTL=build/mutants/m26 THREADS=2 MUTANT_BUDGET=1500
+
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - budget
+     - result
+   * - the lane
+     - 600 s, 4 threads
+     - undecided after 575 s, no relation between the registers found
+   * - the receive front end (``tests/equiv/rtmr_rx_front.v``: clock
+       generator, capture and aligner)
+     - 600 s, 4 threads
+     - undecided after 533 s, no relation between the registers found
+   * - the receive front end
+     - 1,500 s, 2 threads
+     - undecided after 1,055 s, no relation between the registers found
+
+The proof needs the zero bytes above the count as an invariant, which the
+search did not find. The same target on a copy with a real fault (the fourth
+byte of the raw word taken at a count of 2, ``build/mutants/m9``) ends not
+equivalent, and the target fails. Mutant 26 is therefore not proved equivalent and
+stays a survivor.
+
+Mutant 18 of the top's draw changes the raw word's fourth byte only where
+fewer than four bytes were counted. The aligner's lock search, comma search
+and history take only counted bits, and its 10 GT/s word takes bits beyond
+them only where ``have_10g`` is low, in a word that the elastic buffer does
+not write. It changes ``u_rx_align.word`` while ``word_valid`` is low, so the
+receive front end is not equivalent and the proof would have to include the
+buffer's write. At the level of the lane that search was undecided for
+mutant 26, and it was not tried for 18.
+
+Mutant 6 of the top's draw changes a byte above the count of a lane word,
+which the lane passes to ``rxq_word``, so it is not equivalent at the lane's
+ports. The deskew carries the byte with its parity, and the encoder packs
+only the counted symbols at 5 GT/s, where lone SKP words arise, so no
+transmit pin shows it. A proof would have to take the top with its four
+SRAMs and was not tried.
+
+Bench time
+----------
+
+The run joins ``latency``, the entry that already ends at 5 GT/s in x1.
+With the committed list the lane's bench check passes every entry but the
+last one, as before (``signoff run signoff/lane.toml --only bench``,
+``build/so_bench_lane``, 15 of 16 items, RTL of ``d29ebaf``).
+
+.. list-table:: The entry in the sign-off bench check
+   :header-rows: 1
+
+   * - entry
+     - simulated
+     - wall time
+     - run
+   * - ``latency,stream_stop``
+     - 56 us
+     - 2.4 to 2.9 s
+     - ``build/so_mut_lane`` (bench of the mutant check)
+   * - ``latency,stream_stop,lock_places``
+     - 145 us
+     - 4.8 s
+     - ``build/so_bench_lane``
+
+The eleven passing entries took 28.1 s together in ``build/so_bench_lane``.
+With the last entry's 5.6 s of the earlier record (``review_cases.rst``,
+Times) the bench comes to about 34 s, under the 40 s that the check advises.
+The machine was shared while the times were taken.
+
+Not run
+-------
+
+* The top's mutant check with the new run. Mutant 107 was seen caught only
+  on a copy of the RTL in the project's simulator.
+* Mutants 23 and 109, in the deskew and the SKP coordinator, which the new
+  steering rule replaces.
+* Coverage and the gate-level runs with the new run.
