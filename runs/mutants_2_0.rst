@@ -32,6 +32,32 @@ the name ``lane``, so the draw is the lane's own.
      - 92, 103
      - ``build/so_mut_lane``
 
+With the new run in its entry the same scratch check catches both control
+survivors (``build/so_mut_lane2``, same draw, bench of ``8df33fd``). In that
+run the check's own proof, which in the first run was undecided within its
+time limit, replaced 26 as equivalent (a property proved by induction in
+9.3 s). The first run shared the machine with other jobs, so whether 26 is
+replaced can depend on the load.
+
+.. list-table:: Lane mutant check before and after the new run, scratch list
+   :header-rows: 1
+
+   * - bench
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - survivors
+     - run
+   * - ``d29ebaf``
+     - 29 of 30 (8 and 14 equivalent)
+     - 18 of 20 (93 equivalent)
+     - 26, 92, 103
+     - ``build/so_mut_lane``, 1,048 s
+   * - ``8df33fd``, with ``lock_places``
+     - 30 of 30 (8, 14 and 26 equivalent)
+     - 20 of 20 (93 equivalent)
+     - none
+     - ``build/so_mut_lane2``, 1,094 s
+
 Every survivor lies in the aligner (``rtmr_rx_align.v``), as do 6 and 107 of
 the top's draw, while 18 lies in the capture that feeds it. The runs that
 answer them were checked in the project's simulator on copies of the sources whose RTL carries the mutant's change
@@ -97,7 +123,8 @@ Answers
    * - lane 26
      - aligner, 10 GT/s lock search
      - ``position < new_bits`` stuck at 1 in ``match_10g``
-     - no run, proof undecided
+     - no run. The sign-off check's own proof replaced it as equivalent in
+       ``build/so_mut_lane2``. The equivalence checker did not decide it
      - see below
    * - top 18
      - receive capture of lane 2
@@ -125,12 +152,9 @@ of each period and packs from byte 0, and the padding above the raw word is
 zero. A match at a position at or above ``new_bits`` needs the last bit of
 the 36-bit pattern, which is a one, in that zero part. The equivalence
 checker was asked to prove the copy with the change equal to the RTL after
-both resets, with the registers free, and could not decide it. The
-command was the make target of ``tools/equiv.mk``, for example::
+both resets, with the registers free, and could not decide it. The command was the make target of ``tools/equiv.mk``, for example::
 
     make equiv-mutant MUTANT=26 MUTANT_RTL=build/mutants/m26 THREADS=2 MUTANT_BUDGET=1500
-
-
 
 .. list-table::
    :header-rows: 1
@@ -150,10 +174,12 @@ command was the make target of ``tools/equiv.mk``, for example::
      - undecided after 1,055 s, no relation between the registers found
 
 The proof needs the zero bytes above the count as an invariant, which the
-search did not find. The same target on a copy with a real fault (the fourth
+search did not find, while the sign-off check's own proof found one in its
+second run. The same target on a copy with a real fault (the fourth
 byte of the raw word taken at a count of 2, ``build/mutants/m9``) ends not
-equivalent, and the target fails. Mutant 26 is therefore not proved equivalent and
-stays a survivor.
+equivalent, and the target fails. The equivalence checker has therefore not
+proved mutant 26 equivalent. Its standing rests on the sign-off check's
+proof.
 
 Mutant 18 of the top's draw changes the raw word's fourth byte only where
 fewer than four bytes were counted. The aligner's lock search, comma search
