@@ -60,10 +60,10 @@ replaced can depend on the load.
 
 Every survivor lies in the aligner (``rtmr_rx_align.v``), as do 6 and 107 of
 the top's draw, while 18 lies in the capture that feeds it. The runs that
-answer them were checked in the project's simulator on copies of the sources whose RTL carries the mutant's change
-(``build/mutants/mNN``, not committed), each in its entry
-``+test=latency,stream_stop,lock_places``, and the same entry passes on the
-RTL as it is.
+answer them were checked in the project's simulator on copies of the
+sources whose RTL carries the mutant's change (``build/mutants/mNN``, not
+committed), each in its entry ``+test=latency,stream_stop,lock_places``, and
+the same entry passes on the RTL as it is.
 
 New runs
 --------
@@ -73,8 +73,8 @@ afresh. Each lock puts the sources on filler, resets every receive lane at
 its minimum length, reads ``ERRORS0`` to ``ERRORS3`` and starts the streams
 again with the line one bit later than in the lock before, within each group
 of 16 locks, so that the first K28.5 ends at each of the 16 places of the raw
-word in turn. Once traffic
-has settled, no lane may count an error word more. In the first 32 locks the
+word in turn. Once traffic has settled, no lane may count an error word
+more. In the first 32 locks the
 data before the first K28.5 is balanced, so that K28.5 is sent at negative
 disparity. Every eighth lock is preceded by the first nine bits of K28.5 at
 negative disparity alone in a raw word, a one in the next raw word where its
@@ -104,14 +104,15 @@ Answers
        from the wrong running disparity
      - ``lock_places``
      - ``FAIL 74670.080 ns: lock 8 with the line 8 bits later: ERRORS0 went
-       from 0 to 1 error words``
+       from 0 to 1 error words``, and caught in ``build/so_mut_lane2``
    * - lane 103
      - aligner, 5 GT/s error run
      - ``symbol_count == 2'd1`` stuck at 1 in ``error_run_next``, so a cycle
        that decodes no symbol counts the leftover bits as a symbol
      - ``lock_places`` (the 15 errors around a pause)
      - ``FAIL 142929.600 ns: tx lane 2 (from rx lane 0): symbol 71710
-       expected 1fe, got 1bc``, a K28.5 where an EDB symbol was due
+       expected 1fe, got 1bc``, a K28.5 where an EDB symbol was due, and
+       caught in ``build/so_mut_lane2``
    * - top 107
      - aligner of lane 3, 5 GT/s lock search
      - ``position < new_bits`` stuck at 1 in ``match_5g``, so nine bits of
