@@ -120,7 +120,10 @@ Answers
        before the tenth bit is seen
      - ``lock_places`` (the part of a K28.5)
      - ``FAIL 71543.680 ns: lock 7 with the line 7 bits later: ERRORS0 went
-       from 1 to 5 error words``, and the same on every lane
+       from 1 to 5 error words``, and the same on every lane. Alone in the
+       sign-off bench check on the copy (``build/so_bench_m107``):
+       ``FAIL 16039.680 ns: lock 7 with the line 7 bits later: ERRORS0 went
+       from 0 to 4 error words``
    * - lane 26
      - aligner, 10 GT/s lock search
      - ``position < new_bits`` stuck at 1 in ``match_10g``
@@ -230,8 +233,9 @@ The machine was shared while the times were taken.
 Not run
 -------
 
-* The top's mutant check with the new run. Mutant 107 was seen caught only
-  on a copy of the RTL in the project's simulator.
+* The top's mutant check with the new run, unless given above. Mutant 107
+  was seen caught on copies of the RTL that carry its change in every lane,
+  not in lane 3 alone.
 * Mutants 23 and 109, in the deskew and the SKP coordinator, which the new
   steering rule replaces.
 * Coverage and the gate-level runs with the new run.
