@@ -113,12 +113,14 @@ Answers
      - ``FAIL 142929.600 ns: tx lane 2 (from rx lane 0): symbol 71710
        expected 1fe, got 1bc``, a K28.5 where an EDB symbol was due, and
        caught in ``build/so_mut_lane2``
-   * - top 107
+   * - top 107 (105 in the present draw)
      - aligner of lane 3, 5 GT/s lock search
-     - ``position < new_bits`` stuck at 1 in ``match_5g``, so nine bits of
-       K28.5 at negative disparity in a raw word with one byte lock the lane
-       before the tenth bit is seen
-     - ``lock_places`` (the part of a K28.5)
+     - ``position < new_bits`` stuck at 1 in ``match_5g``. With every
+       position changed, nine bits of K28.5 at negative disparity in a raw
+       word with one byte lock the lane before the tenth bit is seen
+     - ``lock_places`` (the part of a K28.5) catches the copy with every
+       position changed, not the drawn mutant, which changes position 14
+       alone (see The top's draw)
      - ``FAIL 71543.680 ns: lock 7 with the line 7 bits later: ERRORS0 went
        from 1 to 5 error words``, and the same on every lane. Alone in the
        sign-off bench check on the copy (``build/so_bench_m107``):
@@ -146,6 +148,29 @@ the other lanes, and the copy of 103 on tx lane 0 as well (from rx lane 2).
 Without the balanced data before the first K28.5 the run hit place 5 at
 negative disparity on rx lanes 1 to 3 but not on rx lane 0 in its entry,
 which is why the first 32 locks have it.
+
+The top's draw
+--------------
+
+The same scratch check of the top (``build/scratch/rtmr_mut.toml``, the top's
+list without its last entry, bench of ``8df33fd``, ``build/so_mut_rtmr``,
+1,329 s) gives 27 of 30 over all modules and 17 of 20 in control logic, with
+no mutant replaced as equivalent. Its survivors are 6, 18 and 23, and in
+control logic 105, 107 and 109. Release 1.2's numbers of the lane-unit
+survivors have moved: 6 and 18 are the same mutants, 107 of release 1.2 is
+105 here, and 107 and 109 here are release 1.2's 109 and 108 in the SKP
+coordinators.
+
+Mutant 105 survives ``lock_places``. The check's netlist shows that it
+changes the compare of one position alone, position 14
+(``4'he < {raw_count, 3'h0}``), where the copies above changed all 16. A
+match at position 14 needs a K28.5 in window bits 40 to 49, and with at most
+one byte counted only bits 40 to 42 are received. The rest are zero, like
+the bits above the count for mutant 26, and neither disparity of K28.5 ends
+in seven zeros, so mutant 105 cannot change a port. The copies with all 16
+positions changed are caught through position 8. The equivalence checker
+was given a copy with position 14 alone (``build/mutants/m105``):
+no answer by the time this record was written (budget 840 s).
 
 Mutants without a run
 ---------------------
@@ -233,9 +258,6 @@ The machine was shared while the times were taken.
 Not run
 -------
 
-* The top's mutant check with the new run, unless given above. Mutant 107
-  was seen caught on copies of the RTL that carry its change in every lane,
-  not in lane 3 alone.
-* Mutants 23 and 109, in the deskew and the SKP coordinator, which the new
-  steering rule replaces.
+* Mutants 23, 107 and 109 of the top's present draw, in the deskew and the
+  SKP coordinators, which the new steering rule replaces.
 * Coverage and the gate-level runs with the new run.

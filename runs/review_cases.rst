@@ -383,13 +383,12 @@ Where release 1.1's number differs it is given in parentheses.
      - survived ``build/so_m4``, not in the final draw
    * - 107 (105)
      - 5 GT/s comma search of lane 3, ``position < new_bits`` stuck at 1
-     - ``lock_places`` (release 2.0, ``mutants_2_0.rst``). A raw word that
-       holds one byte can end in the first nine bits of K28.5 at negative
-       disparity, whose last bit is a zero like the bits above the count.
-       The fault then locks on them, and the zeros that follow count as
-       error words (``ERRORS0 went from 1 to 5 error words`` on a copy with
-       the fault)
-     - caught on a copy of the RTL in the simulator
+     - ``lock_places`` (release 2.0, ``mutants_2_0.rst``) catches a copy
+       with the compare of every position changed, which locks on the first
+       nine bits of K28.5 in a raw word that holds one byte. The drawn
+       mutant (105 in release 2.0's draw) changes position 14 alone, where
+       a match needs seven bits above the count, which are zero
+     - survives the sign-off check; no port can show it
    * - 6
      - lane 1, bit 8 of the lone SKP word (a one-symbol word) set
      - none. The byte lies above the word's count, which the encoder, the
