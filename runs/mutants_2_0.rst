@@ -120,7 +120,7 @@ Answers
        word with one byte lock the lane before the tenth bit is seen
      - ``lock_places`` (the part of a K28.5) catches the copy with every
        position changed, not the drawn mutant, which changes position 14
-       alone (see The top's draw)
+       alone and survives (see The top's draw)
      - ``FAIL 71543.680 ns: lock 7 with the line 7 bits later: ERRORS0 went
        from 1 to 5 error words``, and the same on every lane. Alone in the
        sign-off bench check on the copy (``build/so_bench_m107``):
@@ -163,14 +163,17 @@ coordinators.
 
 Mutant 105 survives ``lock_places``. The check's netlist shows that it
 changes the compare of one position alone, position 14
-(``4'he < {raw_count, 3'h0}``), where the copies above changed all 16. A
-match at position 14 needs a K28.5 in window bits 40 to 49, and with at most
-one byte counted only bits 40 to 42 are received. The rest are zero, like
-the bits above the count for mutant 26, and neither disparity of K28.5 ends
-in seven zeros, so mutant 105 cannot change a port. The copies with all 16
-positions changed are caught through position 8. The equivalence checker
-was given a copy with position 14 alone (``build/mutants/m105``):
-no answer by the time this record was written (budget 840 s).
+(``4'he < {raw_count, 3'h0}``), where the copies above changed all 16, and
+the run catches those copies through position 8. The equivalence checker,
+given a copy with position 14 alone (``build/mutants/m105``), found it not
+equivalent at the receive front end within seconds, with ``locked`` as the
+output that differs. The cause is the first raw word after the receive hold:
+``raw_count`` is still cleared by the hold while the raw word already holds
+the bytes of that period, so a K28.5 ending at bit 14 of it can lock the
+mutant, while the lane as it is drops those bits. No run places a K28.5 there
+yet. A run would time a single K28.5 over the bytes of the period in which
+the hold ends, swept over the cycles after the release of ``rx_rst_n``, and
+count error words as ``lock_places`` does. Mutant 105 stays a survivor.
 
 Mutants without a run
 ---------------------
@@ -179,7 +182,11 @@ Mutant 26 changes no port of the lane. Every bit of the raw word at or above
 ``raw_count`` bytes is zero, because the capture clears its gather at the end
 of each period and packs from byte 0, and the padding above the raw word is
 zero. A match at a position at or above ``new_bits`` needs the last bit of
-the 36-bit pattern, which is a one, in that zero part. The equivalence
+the 36-bit pattern, which is a one, in that zero part. The one exception is
+the first raw word after the receive hold (see mutant 105), which holds
+bytes with a count of 0, but the history is then zero and the pattern starts
+with two ones, so a match would have to start above bit 34 and end beyond
+the raw word. The equivalence
 checker was asked to prove the copy with the change equal to the RTL after
 both resets, with the registers free, and could not decide it. The command was the make target of ``tools/equiv.mk``, for example::
 

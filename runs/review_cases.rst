@@ -386,9 +386,10 @@ Where release 1.1's number differs it is given in parentheses.
      - ``lock_places`` (release 2.0, ``mutants_2_0.rst``) catches a copy
        with the compare of every position changed, which locks on the first
        nine bits of K28.5 in a raw word that holds one byte. The drawn
-       mutant (105 in release 2.0's draw) changes position 14 alone, where
-       a match needs seven bits above the count, which are zero
-     - survives the sign-off check; no port can show it
+       mutant (105 in release 2.0's draw) changes position 14 alone. It
+       can lock on a K28.5 in the first raw word after the receive hold,
+       which the equivalence checker found, and no run places one there yet
+     - survives
    * - 6
      - lane 1, bit 8 of the lone SKP word (a one-symbol word) set
      - none. The byte lies above the word's count, which the encoder, the
