@@ -167,7 +167,8 @@ changes the compare of one position alone, position 14
 the run catches those copies through position 8. The equivalence checker,
 given a copy with position 14 alone (``build/mutants/m105``), found it not
 equivalent at the receive front end within seconds, with ``locked`` as the
-output that differs. The cause is the first raw word after the receive hold:
+output that differs. Read from the RTL, and not yet checked against the
+checker's trace, the way in is the first raw word after the receive hold:
 ``raw_count`` is still cleared by the hold while the raw word already holds
 the bytes of that period, so a K28.5 ending at bit 14 of it can lock the
 mutant, while the lane as it is drops those bits. No run places a K28.5 there
