@@ -977,6 +977,7 @@ module rtmr_tb;
             "unpaired_10g":   test_unpaired_10g();
             "random_resets":  test_random_resets();
             "earlier_return": test_earlier_return();
+            "lock_places":    test_lock_places();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask

@@ -41,6 +41,7 @@ package rtmr_tb_pkg;
     localparam int MODE_LFPS = 1;
     localparam int MODE_DATA = 2;
     localparam int MODE_FILLER = 3;
+    localparam int MODE_PART_COMMA = 4;
 
     // unit kinds in the history
     localparam int KIND_DATA     = 0;
@@ -71,6 +72,7 @@ package rtmr_tb_pkg;
     int          src_inject   [4] = '{0, 0, 0, 0};
     int          src_injected [4] = '{0, 0, 0, 0};
     int          src_inject_gap[4] = '{1, 1, 1, 1};
+    int          src_pause    [4] = '{0, 0, 0, 0};
     int          src_ppm_sign [4] = '{0, 0, 0, 0};
     longint      src_bytes    [4] = '{0, 0, 0, 0};
     longint      src_words    [4] = '{0, 0, 0, 0};
