@@ -21,12 +21,30 @@ proc port_buffered {net} {
 }
 
 set added 0
+set moved 0
+set inputs_at_pins [expr {[info exists ::env(INPUT_BUFFERS_AT_PINS)] && $::env(INPUT_BUFFERS_AT_PINS)}]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
         continue
     }
-    if {[llength [$net getITerms]] == 0 || [port_buffered $net]} {
+    if {[llength [$net getITerms]] == 0} {
+        continue
+    }
+
+    # a partition's input buffer goes to its pin, so that the block's timing
+    # view sees the pin's load where the parent's timing sees it
+    if {[port_buffered $net]} {
+        if {$inputs_at_pins && [$bterm getIoType] eq "INPUT"} {
+            set buffer [[lindex [$net getITerms] 0] getInst]
+            set master [$buffer getMaster]
+            set pin [$bterm getBBox]
+            set core [$block getCoreArea]
+            set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+            set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+            $buffer setLocation $x $y
+            incr moved
+        }
         continue
     }
 
@@ -57,6 +75,7 @@ foreach bterm [$block getBTerms] {
     incr added
 }
 utl::info FLW 951 "$added port buffers added"
+utl::info FLW 952 "$moved input buffers moved to their pins"
 
 # the new buffers join the supply nets now, not only at a later stage
 global_connect

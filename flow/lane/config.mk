@@ -28,6 +28,7 @@ export PDN_TCL = $(FLOW_DIR)/lane/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export INPUT_BUFFERS_AT_PINS = 1
 export SCAN_CHAINS = tx_clk 0 rx_clk 1
 
 # clock tree, with the clock gates placed at their pins and BUFx12-class
