@@ -345,3 +345,15 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``mutants_2_0.rst``
+   * - second round of the x2 steering rule, its prototype in the RTL
+       (``steering/round2_prototype.patch`` on ``d29ebaf``) and a fresh
+       review with six serious faults, so not in the RTL
+     - both
+     - RTL simulation and synthesis
+     - -155.9 ps top, -133.6 ps lane (synthesis estimate)
+     - 
+     - 
+     - 
+     - 
+     - 14,369 cells top, 9,764 lane (synthesis)
+     - ``steering_2_0_round2.rst``, ``steering_2_0_review2.rst``
