@@ -18,9 +18,14 @@ whole, which led to release 2.0. Their review cases were run in a copy of the
 testbench with a check of every lane's ``rxq_fill`` in every cycle and of
 ``FILL`` every 200 ns. The serious ones are now also runs of the testbench
 (``return_fill``, ``fill_gap`` and ``lane_resets_x2``), which fail on the
-first round of the fix and pass on release 1.1's RTL. A serious finding
-loses or corrupts data, stops the link or misses a limit. Runs are those of
-the specification's Test plan.
+first round of the fix and pass on release 1.1's RTL. SR2-1 to SR2-15 come
+from the review of the first round of release 2.0's x2 steering rule, and
+their fix column gives the answer of the second round's prototype, which is
+not in the RTL, with the verdict of a fresh review. SR3-1 to SR3-10 come
+from that fresh review of the second round (x2 SKP steering for release 2.0,
+second round), whose six serious rows keep release 1.2's rule in the RTL. A
+serious finding loses or corrupts data, stops the link or misses a limit.
+Runs are those of the specification's Test plan.
 
 .. list-table::
    :header-rows: 1
@@ -639,7 +644,9 @@ the specification's Test plan.
        six serious faults in it, among them a pair that cannot pair at
        +5,600 ppm and 5 GT/s and delays that leave 0 to 30 cycles, so it is
        not in the RTL (Proposed x2 SKP steering for release 2.0, first
-       round).
+       round). Its second round answered part of that review, and a fresh
+       review of it found six serious faults (SR3-1 to SR3-6), so release
+       1.2's rule stays (x2 SKP steering for release 2.0, second round).
      - ``short_resets`` and ``unpaired_10g`` (10 GT/s, +5,600 ppm, the line
        of rx lane 1 back 36 cycles behind rx lane 0), both failing
    * - TR-2
@@ -705,3 +712,281 @@ the specification's Test plan.
      - serious
      - Open.
      - ``earlier_return``, ``random_resets``
+   * - SR2-1
+     - 5 GT/s, +5,600 ppm: a deletion mark that is never a candidate keeps a
+       pair from pairing while its lanes delete on about 95% of the sets, for
+       14 to 270 us or for good.
+     - serious
+     - Answered in the second round's prototype, not in the RTL: every set
+       is a candidate, a deletion mark as well, and both count as markers
+       for the range error. The fresh review found the answer correct.
+     - ``short_resets`` (passes on the prototype), ``random_resets``
+   * - SR2-2
+     - An undo raises the earlier line above 30 at a load of k = 25 (10 GT/s)
+       or k = 17 (5 GT/s), so it reads the address being written.
+     - serious
+     - Answered in the second round's prototype, not in the RTL: a ceiling
+       of 30 for every step and send, loads that leave the earlier line at
+       29 (10 GT/s), a skip where the larger projected delay passes 30, and
+       at 5 GT/s a marker filled in place at the end of the line. The fresh
+       review found the answer incomplete. It holds at 10 GT/s, but at
+       5 GT/s and k = 28 a filled marker makes the pair restart (SR3-3) and
+       a return can wait 5.2 us to pair (SR3-6).
+     - ``skew`` (passes on the prototype at 28 cycles)
+   * - SR2-3
+     - At k = 28 and -5,600 ppm the later line runs to 0, where an
+       insertion's undo can no longer read the next address.
+     - serious
+     - Answered in the second round's prototype, not in the RTL: a floor of
+       1 cycle (10 GT/s) and 2 (5 GT/s) for skips, the lane's own action in
+       the projection so that a repeat follows it, and no load below the
+       floor. The fresh review found the answer incomplete, because the
+       later line still reaches 0 at 10 GT/s and -5,600 ppm and the clamps
+       at both ends of the line drop undos without a correction (SR3-7).
+     - ``skew``
+   * - SR2-4
+     - A 5 GT/s restart counts markers, not deletion marks, so the lanes
+       start one SKP interval apart.
+     - serious
+     - Answered in the second round's prototype, not in the RTL: a restart
+       counts the set flags that leave the lines, marks included. The fresh
+       review found the answer correct. The restart's cut of the running
+       lane remains (SR3-5).
+     - ``pair_restart`` (passes on the prototype)
+   * - SR2-5
+     - Exits with differing set numbers within two cycles end a correct pair
+       at close sets.
+     - serious
+     - Answered in the second round's prototype, not in the RTL: exits pair
+       by read set number within two cycles, and a set without its partner
+       is a lone exit. The fresh review found the answer correct.
+     - ``skew`` with SKP blocks back to back (passes on the prototype)
+   * - SR2-6
+     - Residues of two lines can differ by 16 bits, a cycle beyond the exit
+       window.
+     - minor
+     - Answered in the second round's prototype, not in the RTL, with a
+       residue window of 8 bits either way. The fresh review found the
+       answer not correct: the residue reaches +12, -12 and +20 bits, and at
+       +20 bits the exits drift 3 cycles apart (SR3-1, SR3-3, SR3-10).
+     - ``deskew``, ``random_resets``
+   * - SR2-7
+     - A slot step can take a deletion mark, so the set goes missing in one
+       line.
+     - serious
+     - Answered in the second round's prototype, not in the RTL: a slot step
+       takes only a slot with neither a word nor a flag, and a skipped slot
+       must be followed by one without a flag. The fresh review found the
+       answer correct.
+     - ``short_resets``, ``random_resets``
+   * - SR2-8
+     - The decision lags the lane's own action by a set, so the later line
+       stands one cycle off the margin.
+     - minor
+     - Answered in the second round's prototype, not in the RTL: the lane's
+       action is read from ``rxq_fill`` at its marker and added to the
+       projection. The fresh review found the answer incomplete, because a
+       filled marker, the clamps and a 5 GT/s skip of a set with a copy
+       leave the projection one off (SR3-2, SR3-3, SR3-7).
+     - ``registers`` (``DESKEW`` at the margin, passes on the prototype)
+   * - SR2-9
+     - A line error on one lane's marker shifts its set numbers and ends the
+       deskewed state.
+     - minor
+     - Kept in the second round and stated as a limitation in the
+       prototype's specification (a break at 10 GT/s, a gap at 5 GT/s). The
+       fresh review accepted the statement and notes that the 10 GT/s
+       re-measure still clears the presence bits (SR3-5).
+     - none
+   * - SR2-10
+     - Undo and steps need the SRAM output at the read address in the same
+       cycle, per-slot unit knowledge and a store of decided steps.
+     - minor
+     - Answered in the second round's prototype, not in the RTL: eight
+       32-entry flag arrays per line and a step table of 32 entries, with no
+       path from the SRAM output to a read address. The fresh review found
+       the structure correct. A deskew is 6,101 cells against 2,404, the
+       projection looks only four sets ahead (SR3-8), and its SS timing is
+       open (SR3-9).
+     - synthesis and static timing of the prototype
+   * - SR2-11
+     - The 5 GT/s gearbox maximum was asserted, not derived.
+     - minor
+     - In the second round's prototype, not in the RTL, the 5 GT/s x2
+       gearbox starts four cycles after a stream's first word and the x2
+       credit cap is 84 bits, and the store's extremes are measured instead
+       of derived. The fresh review found it not answered: the extremes are
+       not derived and the store passes its limit of 112 bits (SR3-1).
+     - ``allow_10g``, ``deskew``, ``random_resets``
+   * - SR2-12
+     - A reset between a step's decision and its read leaves the running
+       line's tail without undo.
+     - minor
+     - Stated as a limitation in the prototype's specification (a tail of
+       up to ``d + 1`` cycles). The fresh review accepted it and found no
+       further fault on paper.
+     - none
+   * - SR2-13
+     - The pin skew after a load that keeps a running lane rests on one
+       figure of release 1.2.
+     - serious
+     - In the second round's prototype, not in the RTL, a gearbox in x2 at
+       5 GT/s starts four cycles after its stream's first word and the x2
+       read credit keeps one deleted set's credit. The fresh review found it
+       not answered: the 7.2 ns after a return at +5,600 ppm against 6.4 ns
+       comes from the bits that a returning gearbox keeps from its old
+       stream (SR3-4).
+     - ``short_resets``, ``relearn_fill`` (pass on the prototype);
+       ``drain_levels``, ``load_stream`` (fail on it)
+   * - SR2-14
+     - A line error on a 10 GT/s SKP word makes a step lapse in one line
+       only.
+     - minor
+     - Stated as a limitation in the prototype's specification, which the
+       fresh review accepted.
+     - none
+   * - SR2-15
+     - The fill difference of a pair after training grows from 3 to 4 words,
+       and ``SKP<i>`` stops matching the pins.
+     - minor
+     - Stated only in the prototype's specification (pair alignment table,
+       Steering in x2), with the testbench's bound of 3 words to move with
+       it. The fresh review notes that the interface document does not
+       state it (SR3-10).
+     - ``skew``, ``registers``
+   * - SR3-1
+     - 5 GT/s x2, second round: the transmit gearbox passes its limit of
+       112 bits (a store of 96 bits and a raw word) and drops a word whole.
+       With the start four cycles after a stream's first word and the credit
+       cap of 84 bits, store plus credit can reach 148 bits before the stale
+       bits of SR3-4 and the residue. ``allow_10g`` drops 20 words on all
+       four transmit lanes in training at 120 to 136 bits, ``deskew`` drops
+       one at 116 bits (symbol 5762 on tx lane 3), and ``random_resets``
+       with two rounds of four trials drops 4 to 7 words in seeds 1, 2 and
+       4 to 7.
+     - serious
+     - Open. Suggested: derive the store's extremes under the timed start,
+       the cap and the residue's real range and make them fit (a start at
+       four cycles or at a level, whichever comes first, or a 5 GT/s store
+       of 128 bits), take a slot step before a set's second unit where the
+       residue would pass 8 bits, and make ``drain_levels`` fail above
+       112 bits.
+     - ``allow_10g``, ``deskew``, ``random_resets``
+   * - SR3-2
+     - 5 GT/s, second round: a common skip of a set that its lane inserted
+       reads the address behind the marker, which holds the lane's copy, so
+       the copy leaves the line while the projection counts both the skip
+       and the undo. In ``deskew`` set 4920 leaves tx lanes 3 and 2 with 1
+       and 0 units.
+     - serious
+     - Open. Suggested: skip the marker and the copy together where the next
+       slot holds the lane's copy and the set has no repeat, and add a
+       5 GT/s run in which the two lanes of a pair act in opposite
+       directions on a set that takes a skip.
+     - ``deskew``
+   * - SR3-3
+     - 5 GT/s, k = 28, +5,600 ppm, second round: both lanes delete a set,
+       the earlier line at 30 projects 31 and the later line 2, so neither a
+       skip nor a repeat is allowed. The earlier line fills the marker in
+       place and keeps 20 bits of residue for 1.4 us, its exits drift 3
+       cycles from its partner's, and the pair restarts with both lanes
+       running, which cuts both streams (a gap on tx lane 3, a symbol error
+       on tx lane 2).
+     - serious
+     - Open. Suggested: a 5 GT/s ceiling of 29 for the steps with ``k`` up
+       to 27, or a skip whenever the later line is at 3 or more while the
+       earlier stands at 30 with a pending deletion, and a correction of -1
+       in the projection for a filled marker. The largest ``k`` at 5 GT/s is
+       to be stated with the residue that it leaves.
+     - none yet. The review's returns at 28 cycles and 5 GT/s ran in a copy
+       of the testbench
+   * - SR3-4
+     - x2, second round: a transmit gearbox whose stream ends keeps the bits
+       below a raw word (up to 31 at 10 GT/s, 15 at 5 GT/s) and sends them
+       in front of the next stream without a gap. ``random_resets`` seed 3
+       sends block 1224 of tx lane 3 as the wrong kind. The same bits cause
+       the 7.2 ns of ``drain_levels`` and ``load_stream`` (SR2-13) and add
+       to the store of SR3-1.
+     - serious
+     - Open. Suggested: in x2, after seven cycles without a word, send the
+       bits left as one last raw word padded to its width, then clear the
+       store and the start timer. A scratch change that clears the store
+       made ``random_resets`` seed 3 and
+       ``polling_glitch,allow_10g,drain_levels`` pass.
+     - ``random_resets``, ``drain_levels``, ``load_stream``
+   * - SR3-5
+     - The second round does not remove the cause of the wrong transmit
+       block (TR-7). A restart still cuts the running lane at its read
+       position and clears the presence bits, and the lane starts again at
+       the first set that leaves after the restart arms, sooner than its
+       gearbox can bridge. ``random_resets`` seed 6 (5 GT/s, two rounds of
+       four trials) gives a data
+       error without a gap on tx lane 3, and restarts at 10 GT/s and
+       k = 28 leave a gap of 8 ``tx_clk`` cycles. ``earlier_return`` passes
+       on the prototype only because the x2 band never reaches its trigger.
+     - serious
+     - Open. Suggested: the finishing rule of runs/wrong_block.rst (a
+       running lane cut by a restart keeps its old delay up to its next
+       first word, and the restart arms after it) for restarts and for the
+       10 GT/s re-measure, or a restart that waits out the running gearbox.
+       ``earlier_return`` is to get a trigger that the x2 band reaches and
+       a 10 GT/s trial at 24 to 26 cycles with the earlier lane returning 2
+       to 4 cycles earlier.
+     - ``earlier_return``, ``random_resets``
+   * - SR3-6
+     - 5 GT/s, k = 28, -5,600 ppm, second round: with the later line at the
+       floor of 2 and the earlier at 30, a return of the earlier lane 1 or 2
+       cycles off gives an offset of 29 or 30, which neither loads nor
+       restarts, so its candidates are dropped until the fills move. In the
+       review's resets a pair loaded 5.2 us after the break, against 2.3 us
+       stated for a return.
+     - serious
+     - Open. Suggested: keep room for the return spread at a load (at
+       5 GT/s a largest ``k`` of 26, or a margin that covers 2 cycles above
+       the earlier line), or state the wait with its bound in Known
+       limitations and in the recovery window of the Test plan.
+     - none yet. The review's returns ran in a copy of the testbench
+   * - SR3-7
+     - 10 GT/s, k = 28, second round: the table rests on the two lanes' own
+       actions differing by one unit at most, which is not derived. A
+       returning lane starts at 12.0 words against its partner's 12.9 to
+       13.9, so their actions can differ by 2 and the earlier line then
+       needs 31. The clamps at both ends of the line drop an undo or a skip
+       without correcting the projection. The later line reached 0 at
+       -5,600 ppm.
+     - minor
+     - Open. Suggested: measure the spread of the lanes' actions and the
+       delay difference in the runs, fail on any clamp in the probe, and
+       either derive the one-unit bound or load k = 28 only with the earlier
+       line at 28.
+     - none yet. Worked on paper and in a copy of the testbench
+   * - SR3-8
+     - Second round: the projection leaves out later sets' events only up to
+       three sets ahead. Five or more 10 GT/s SKP blocks of ``n = 1`` back to
+       back at ``k`` of 10 cycles or more wrap its four entries, so a set's
+       projection counts later sets' events.
+     - minor
+     - Open. Suggested: index the set events by the full set number, or
+       state that at most four sets may arrive within ``k`` cycles.
+     - ``skew`` (two blocks back to back only). Worked on paper
+   * - SR3-9
+     - Second round: the synthesis estimate of the top falls from -3.9 ps to
+       -155.9 ps at SS and names no path. Static timing of the same netlist
+       with ideal clocks and no wire load gives the deskew's read-address
+       cone +799.5 ps and its projection +426.5 ps, so the failing path lies
+       elsewhere or in the wire loads.
+     - note
+     - Open. Suggested: find the failing path of the synthesis estimate
+       before layout, and time the read-address cone (45 cells deep) with
+       wire loads.
+     - synthesis and static timing of the prototype
+   * - SR3-10
+     - Second round: the answers to SR2-6 and SR2-11 and the prototype's
+       Steering in x2 state a residue within 8 bits, while runs show +12,
+       -12 and +20 bits. The interface document is not brought to the rule
+       (the x2 band, the fill difference of 4 words, ``SKP<i>`` counting the
+       lanes' actions).
+     - note
+     - Open. Suggested: correct both statements once SR3-1 and SR3-3 are
+       fixed, and bring the interface document to the rule with it.
+     - none
