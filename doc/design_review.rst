@@ -15,7 +15,7 @@ from the specification alone, and FR-14 to FR-19 from a review of release
 timing of release 1.2's ECO, and FP-16 by the ``deskew`` run with the
 margin of FR-14. TR-1 to TR-6 come from a review of release 1.2 as a
 whole, which led to release 2.0, and TR-7 from a trial of release 1.2's
-RTL that sent a wrong block (runs/wrong_block.rst). Their review cases were run in a copy of the
+RTL that sent a wrong block (Wrong transmit block after a restart of the deskew). Their review cases were run in a copy of the
 testbench with a check of every lane's ``rxq_fill`` in every cycle and of
 ``FILL`` every 200 ns. The serious ones are now also runs of the testbench
 (``return_fill``, ``fill_gap`` and ``lane_resets_x2``), which fail on the
