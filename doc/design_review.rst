@@ -689,10 +689,14 @@ Runs are those of the specification's Test plan.
        107 were said to look equivalent at the ports without proof, 23 and
        109 have no run, and the lane's mutants were not measured.
      - minor
-     - Open. The mutant check errors while ``short_resets`` fails with no
-       mutant, so neither level's mutants can be judged on the committed
-       list.
-     - mutant checks of both levels
+     - Open. The mutant check errors while an entry fails with no mutant,
+       so neither level's mutants can be judged on the committed list. On a
+       scratch list the lane's survivors 92 and 103 are caught by
+       ``lock_places``, and 26 is undecided by the equivalence checker. The
+       top's 6, 18 and 105 (release 1.2's 107) have no answer; 105 was
+       shown not equivalent by the equivalence checker (Surviving mutants of
+       the lane and the top's lane-unit survivors).
+     - mutant checks of both levels, ``lock_places``
    * - TR-6
      - CI took about 45 minutes against the aim of 20.
      - minor

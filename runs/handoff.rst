@@ -402,6 +402,30 @@ sees it shielded by the wire's resistance, so the data arrives later with
 the view. A fix moves the buffer to the pin, which lays the lane out again,
 and this was not done. Every hold slack at that pin is above 90 ps.
 
+The lane's flow now places every input port's buffer at its pin after
+global placement (commit ``d061a13``), and both levels were laid out again
+from synthesis with it. ``ctl_x2``'s buffer then stands at its pin like the
+others, and ``make handoff`` on that build (15 min 23 s) passes every part:
+
+.. code-block:: text
+
+   check  compared  optimistic  worst (ps)  where
+   setup       424           0         0.0  u_lane3/ctl_x2 rise, views +866.5 ps flat +866.5 ps
+                                      -0.3  u_lane2/ctl_tx_lfps rise, views +1092.5 ps flat +1092.8 ps
+   hold        432           0         0.3  u_lane1/ctl_tx_lfps rise, views +252.9 ps flat +252.7 ps
+                                      -5.7  u_lane2/txq_word[0] fall, views +459.6 ps flat +465.3 ps
+   PASS lane inputs SS
+
+   PASS abstract, PASS view timing at SS, TT and FF for the lane and the top
+   PASS lane inputs SS, TT and FF
+   PASS check-views
+
+The typical and fast parts have no optimistic pin either (worst setup
++0.1 ps, worst hold +0.1 ps). The top's own input buffers stay where the
+placer puts them. Moved to the top's pins as well, they gave the top
++5.9 ps of setup in the flow's final report against +10.9 ps without, in
+two layouts of this build, and the top's views come from flat timing.
+
 The new view check was seen to fail on the lane's view of SS as the layout
 tool writes it, without the corrections: 118 setup arcs fail, among them
 every ``ctl`` input by 24 ps and the resets by the lane's latency

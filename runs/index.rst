@@ -357,3 +357,14 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 14,369 cells top, 9,764 lane (synthesis)
      - ``steering_2_0_round2.rst``, ``steering_2_0_review2.rst``
+   * - release 2.0's second layout of both levels from synthesis, the
+       lane's input buffers at their pins, working build of ``d061a13``
+     - both
+     - GDS
+     - +108.2 ps lane, +42.9 ps top (sign-off)
+     - 0
+     - +13.3 ps lane, +4.2 ps top (sign-off)
+     - 1 track on 1 gcell edge at each level, none short of tracks
+     - 0 (router)
+     - 1,576.2 um2 lane, 1,713.7 um2 top, of cells
+     - ``layout_2_0.rst``, ``handoff.rst``

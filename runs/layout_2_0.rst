@@ -112,3 +112,92 @@ Not run
 
 The skew report, ``signoff run --release`` and a run from a clean checkout
 were not made on this build.
+
+Second layout, lane and top from synthesis
+------------------------------------------
+
+Two flow changes followed this layout. The top's clock generator got a
+free-running branch of its own (``runs/clock_2_0.rst``), and the lane's
+flow now places every input port's buffer at its pin (``runs/handoff.rst``),
+so that the lane's timing view and flat timing see the same load at each
+pin. The lane's RTL is unchanged, but its netlist changes with its layout,
+so both levels were laid out again from synthesis at commit ``d061a13``
+(2 min 18 s for both, on six threads). That layout replaces
+release 1.0's lane in this build. Pictures: ``runs/lane_2_0_route.png`` and
+``runs/rtmr_2_0_route.png``.
+
+Both levels' whole sign-off runs, with ``--record``, on that build::
+
+   SIGNOFF OPEN lane (not signed off): 23 passed; open: bench, coverage, mutants, gatesim
+   SIGNOFF OPEN rtmr (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels
+
+The first run of the top started before the lane's run had written its
+report, so it counted the lanes' power from their Liberty alone (5.30 mW
+in all) and its ``levels`` check found no lane run. It was repeated once
+the lane's report stood, and the figures below are from the repeat.
+
+.. list-table:: Second layout against the first
+   :header-rows: 1
+
+   * - figure
+     - first layout (lane of release 1.0)
+     - second layout
+   * - lane setup WNS, SS
+     - +100.2 ps
+     - +108.2 ps
+   * - lane hold WNS, FF
+     - +12.9 ps
+     - +13.3 ps
+   * - lane clock skew
+     - 14.9 ps
+     - 14.6 ps
+   * - lane IR drop
+     - 0.25%
+     - 0.19%
+   * - top setup WNS, SS
+     - +44.0 ps
+     - +42.9 ps
+   * - top hold WNS, FF
+     - +9.8 ps
+     - +4.2 ps
+   * - top's own register skew
+     - 24.8 ps
+     - 18.7 ps
+   * - top IR drop
+     - 0.35%
+     - 0.33%
+   * - power, with the lanes
+     - 13.11 mW
+     - 12.89 mW
+   * - tx_clk insertion from the top's port, SS
+     - 598.1 ps (missed)
+     - 589.6 ps
+   * - flat timing, least PHY transmit setup at SS
+     - +3.7 ps
+     - +11.4 ps
+
+The top's least hold slack, +4.2 ps at FF, is on the scan input
+``scan_in[2]`` into ``u_lane1/scan_in[0]`` in the functional mode, and the
+least hold slack inside the top's own logic is larger. The lane's first
+run, without ``--record``, passed its record check against the first
+layout's figures (24 passed).
+
+``make check-all CHECK_STAGE=final`` (9 min 46 s) passes every part::
+
+   PASS check-targets / check-xprop / check-scan / check-dividers
+   least transmit setup      +11.4 ps at SS, from u_lane1/u_tx_serial.phy_tx_data[1]$_DFF_P_/QN to phy1_tx_data[1]
+   worst hold                 +3.6 ps at FF, from scan_in[2] to u_lane1/u_tx_encode.word[13]$_DFF_P_/SI
+   PASS check-flat
+   tx_clk                     154      583.8      589.6       5.8     595, -
+   phy0 to phy3 pin registers' means 584.0, 585.6, 587.2 and 588.6 ps
+   PASS check-clocks
+
+The top's flow setup at the final stage fell from +31.2 ps (the clock
+branch's layout with release 1.0's lane) to +10.9 ps. The new lane views
+carry the divided capture clocks' uncertainty into their setup arcs, so
+paths into the lanes' ``tx_clk_div4`` inputs lost the 72 ps that the old
+views had credited, as flat timing already counted them.
+
+``make handoff`` on the same layouts passed with ``check-views`` at every
+corner (``runs/handoff.rst``). The skew report, ``signoff run
+--release`` and a run from a clean checkout were not made on this build.

@@ -218,3 +218,22 @@ Not checked
 * The specification's Deskew section still describes the cut at the old read
   position and the 10 GT/s presence clearing. Both need the rule above where
   the patch is taken.
+
+The patch in the sign-off bench
+-------------------------------
+
+The patch was applied to a copy of the sources at ``0b93467`` and the top's
+bench check was run on it (``signoff run signoff/rtmr.toml --only bench``,
+scratch folder, not committed). Nine of the twelve entries passed, as on the
+RTL without it, and the two ``resets`` entries and
+``load_stream,unpaired_10g,short_resets`` failed. ``earlier_return`` still
+failed at its first restart::
+
+   FAIL 27546.400 ns: tx lane 3 (from rx lane 1): data error with no gap before it,
+   block 1801 expected kind 0, got kind 0 (n 0):
+   got 041c3217e258fe525ca088a100000731, expected e02ab6474196553f232a6da100000709
+
+The block that tx lane 3 sent is 40 blocks (one SKP interval) ahead of the
+one expected, so the running lane now stops at a block boundary but drops
+the interval of data up to the next common SKP set without a gap at its pin.
+The bench counts that as lost data, so the patch was not taken into the RTL.
