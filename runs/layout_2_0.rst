@@ -177,8 +177,8 @@ the lane's report stood, and the figures below are from the repeat.
      - +11.4 ps
 
 The top's least hold slack, +4.2 ps at FF, is on the scan input
-``scan_in[2]`` into ``u_lane1/scan_in[0]`` in the functional mode, and the
-least hold slack inside the top's own logic is larger. The lane's first
+``scan_in[2]`` into ``u_lane1/scan_in[0]`` in the functional mode (+11.1 ps
+in shift mode). Other endpoints' hold was not listed. The lane's first
 run, without ``--record``, passed its record check against the first
 layout's figures (24 passed).
 
