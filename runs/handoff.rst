@@ -588,3 +588,26 @@ line target. It passed at both corners.
    tx_clk                     154      580.2      594.4      14.3     595, -
    tx_clk_div4 to tx_clk_div4, top to lane           1288      -53.8  u_deskew_host.line[0].u_sram.u_ram/rclk to u_lane2/u_tx_encode.word[5]$_DFF_P_/CLK
    PASS clocks flat SS
+
+Skew report of release 2.0's second layout
+------------------------------------------
+
+``make skew-report CHECK_STAGE=final`` on the working build of ``d061a13``
+(3 min 56 s, both levels laid out again with the lane's input buffers at
+their pins) passes at SS and FF. Every crossing class lies within 100 ps
+and every domain of each partition within 80 ps::
+
+   tx_clk                     154      583.8      589.6       5.8     595, -
+   tx_clk_div4 to tx_clk_div4, lane to top          47544       44.3  u_lane0/u_elastic.rd_word[38] to u_deskew_host.line[0].u_sram.u_ram/rclk
+   tx_clk_div4 to tx_clk_div4, top to lane           6752      -44.6  u_deskew_host.line[0].u_sram.u_ram/rclk to u_lane0/u_tx_encode.word[...]
+   top        tx_clk_div4                779      591.0      628.5      37.5
+   PASS clocks flat SS
+   tx_clk_div4 to tx_clk_div4, lane to top          47544       19.4
+   tx_clk_div4 to tx_clk_div4, top to lane           6752      -21.6
+   top        tx_clk_div4                779      299.4      326.4      27.0
+   PASS clocks flat FF
+   PASS skew-report
+
+The worst pairs again start or end at an SRAM clock pin, whose load comes
+from the typical-only view, so those figures are estimates. This run used
+the flow's parasitics, not the sign-off run's.
