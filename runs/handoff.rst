@@ -609,5 +609,6 @@ and every domain of each partition within 80 ps::
    PASS skew-report
 
 The worst pairs again start or end at an SRAM clock pin, whose load comes
-from the typical-only view, so those figures are estimates. This run used
-the flow's parasitics, not the sign-off run's.
+from the typical-only view, so those figures are estimates. This run read
+the parasitics that the sign-off runs extracted, with both levels joined at
+the lanes' pins.
