@@ -199,5 +199,6 @@ paths into the lanes' ``tx_clk_div4`` inputs lost the 72 ps that the old
 views had credited, as flat timing already counted them.
 
 ``make handoff`` on the same layouts passed with ``check-views`` at every
-corner (``runs/handoff.rst``). The skew report, ``signoff run
---release`` and a run from a clean checkout were not made on this build.
+corner, and so did the skew report at SS and FF (``runs/handoff.rst``).
+``signoff run --release`` and a run from a clean checkout were not made on
+this build.
