@@ -55,7 +55,7 @@ set rxq_out [get_ports {rxq_valid rxq_word[*] rxq_fill[*] rxq_skp_seq[*] rxq_skp
 set_output_delay {*}[at_mean_arrival tx_clk_div4] -max 2700 $rxq_out
 set_output_delay {*}[at_mean_arrival tx_clk_div4] -min 0 $rxq_out
 
-set txq_in [get_ports {txq_valid txq_word[*] rxq_skp_cmd_valid rxq_skp_cmd_insert rxq_skp_cmd_seq[*]}]
+set txq_in [get_ports {txq_valid txq_word[*] rxq_skp_cmd_valid rxq_skp_cmd_insert rxq_skp_cmd_seq[*] rxq_restart}]
 set_input_delay {*}[at_mean_arrival tx_clk_div4] -max 2700 $txq_in
 set_input_delay {*}[at_mean_arrival tx_clk_div4] -min 0 $txq_in
 

@@ -33,7 +33,7 @@ set_input_delay {*}[at_mean_arrival rx_clk] -min 0 $rx_in
 set_output_delay {*}[at_mean_arrival rx_clk] -max 2000 [get_ports {scan_out[1]}]
 set_output_delay {*}[at_mean_arrival rx_clk] -min 0 [get_ports {scan_out[1]}]
 
-set tx_in [get_ports {div_sync txq_* rxq_skp_cmd_* ctl_* scan_in[0]}]
+set tx_in [get_ports {div_sync txq_* rxq_skp_cmd_* rxq_restart ctl_* scan_in[0]}]
 set_input_delay {*}[at_mean_arrival tx_clk] -max 2000 $tx_in
 set_input_delay {*}[at_mean_arrival tx_clk] -min 0 $tx_in
 

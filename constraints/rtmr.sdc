@@ -98,7 +98,7 @@ foreach lane {0 1 2 3} {
 # the flat netlist, where the flat timing across the hierarchy checks the
 # same paths on the registers' own clocks.
 set lane_word_out [get_pins {u_lane*/rxq_valid u_lane*/rxq_word[*] u_lane*/rxq_fill[*] u_lane*/rxq_skp_seq[*] u_lane*/rxq_skp_event[*] u_lane*/rxq_overflow[*] u_lane*/rxq_underflow}]
-set lane_word_in [get_pins {u_lane*/txq_valid u_lane*/txq_word[*] u_lane*/rxq_skp_cmd_*}]
+set lane_word_in [get_pins {u_lane*/txq_valid u_lane*/txq_word[*] u_lane*/rxq_skp_cmd_* u_lane*/rxq_restart}]
 set_multicycle_path -setup 4 -through $lane_word_out -to $lane_word_in
 set_multicycle_path -hold 3 -through $lane_word_out -to $lane_word_in
 

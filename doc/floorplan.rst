@@ -70,8 +70,8 @@ three quarters of it, and each group starts on a whole multiple of the
 pitch. The receive group therefore starts 10.8 um and the transmit group
 48.0 um from the west edge (derived from the 18.23 um and 54.68 um centres).
 
-The top pins lie on the north edge, also on M5. The 58 pins of the receive
-lane word and the SKP commands (``rxq_*``) start 10.64 um from the west edge,
+The top pins lie on the north edge, also on M5. The 59 pins of the receive
+lane word, the SKP commands and the read-side restart (``rxq_*``) start 10.64 um from the west edge,
 just east of where the SRAM and its halo stand in the band above, at a
 0.336 um pitch of seven M5 tracks. Their wires thus rise straight into the
 band beside the SRAM's pins. The 41 pins of the transmit lane word

@@ -30,6 +30,13 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
+name = "rxq_restart"
+modes = ["func"]
+input_ns = [0.0, 2.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
 name = "rxq_*"
 modes = ["func"]
 output_ns = [0.0, 2.7]

@@ -37,7 +37,7 @@ foreach pin [phy_quad::lane_offsets] {
 # a quarter of the width from the east edge.
 set receive_pitch 0.336
 set receive_word [concat rxq_valid [bus rxq_word 40] [bus rxq_fill 5] [bus rxq_skp_seq 4] \
-    [bus rxq_skp_event 2] [bus rxq_overflow 2] rxq_underflow rxq_skp_cmd_valid rxq_skp_cmd_insert [bus rxq_skp_cmd_seq 4]]
+    [bus rxq_skp_event 2] [bus rxq_overflow 2] rxq_underflow rxq_skp_cmd_valid rxq_skp_cmd_insert [bus rxq_skp_cmd_seq 4] rxq_restart]
 place_row $receive_word $height [expr {$geometry::sram_reach + 0.24}] $receive_pitch
 
 set transmit_pitch 0.384
