@@ -66,7 +66,9 @@ export TX_TOP_OFFSET = 12
 export TX_FREE_OFFSET = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/rtmr/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# the lanes' scan inputs read about 8 ps less hold at FF in sign-off than
+# in the flow, and a margin of 10 ps left 1.8 ps there
+export HOLD_SLACK_MARGIN = 20
 
 # routing, with more of M6 for the lane buses over the SRAMs, and the
 # delay lines set again on the routed clock tree
