@@ -104,10 +104,9 @@ module rtmr (
     wire [1:0]   range_error;
     wire [3:0]   marker_in;
     wire [3:0]   marker_out;
-    wire [3:0]   steered;
     wire [3:0]   candidate;
     wire [1:0]   load;
-    wire [3:0]   stopped;
+    wire [1:0]   pair_restart;
 
     // clocks and resets
     rtmr_top_clkgen u_clkgen (
@@ -150,6 +149,7 @@ module rtmr (
         .rxq_skp_cmd_valid  (skp_cmd_valid[0]),
         .rxq_skp_cmd_insert (skp_cmd_insert[0]),
         .rxq_skp_cmd_seq    (skp_cmd_seq[3:0]),
+        .rxq_restart        (pair_restart[0]),
         .txq_valid          (txq_valid[0]),
         .txq_word           (txq_word[39:0]),
         .ctl_rate_10g       (ctl_rate_10g[0]),
@@ -186,6 +186,7 @@ module rtmr (
         .rxq_skp_cmd_valid  (skp_cmd_valid[1]),
         .rxq_skp_cmd_insert (skp_cmd_insert[1]),
         .rxq_skp_cmd_seq    (skp_cmd_seq[7:4]),
+        .rxq_restart        (pair_restart[0]),
         .txq_valid          (txq_valid[1]),
         .txq_word           (txq_word[79:40]),
         .ctl_rate_10g       (ctl_rate_10g[1]),
@@ -222,6 +223,7 @@ module rtmr (
         .rxq_skp_cmd_valid  (skp_cmd_valid[2]),
         .rxq_skp_cmd_insert (skp_cmd_insert[2]),
         .rxq_skp_cmd_seq    (skp_cmd_seq[11:8]),
+        .rxq_restart        (pair_restart[1]),
         .txq_valid          (txq_valid[2]),
         .txq_word           (txq_word[119:80]),
         .ctl_rate_10g       (ctl_rate_10g[2]),
@@ -258,6 +260,7 @@ module rtmr (
         .rxq_skp_cmd_valid  (skp_cmd_valid[3]),
         .rxq_skp_cmd_insert (skp_cmd_insert[3]),
         .rxq_skp_cmd_seq    (skp_cmd_seq[15:12]),
+        .rxq_restart        (pair_restart[1]),
         .txq_valid          (txq_valid[3]),
         .txq_word           (txq_word[159:120]),
         .ctl_rate_10g       (ctl_rate_10g[3]),
@@ -281,8 +284,8 @@ module rtmr (
         .in_valid   (rxq_valid[1:0]),
         .in_word0   (rxq_word[39:0]),
         .in_word1   (rxq_word[79:40]),
-        .in_deleted ({rxq_skp_event[3], rxq_skp_event[1]}),
-        .steered    (steered[1:0]),
+        .fill0      (rxq_fill[4:0]),
+        .fill1      (rxq_fill[9:5]),
         .out_valid  (deskew_valid[1:0]),
         .out_word0  (deskew_word[39:0]),
         .out_word1  (deskew_word[79:40]),
@@ -295,7 +298,7 @@ module rtmr (
         .marker_out (marker_out[1:0]),
         .candidate  (candidate[1:0]),
         .load       (load[0]),
-        .stopped    (stopped[1:0])
+        .restart    (pair_restart[0])
     );
 
     rtmr_deskew u_deskew_connector (
@@ -305,8 +308,8 @@ module rtmr (
         .in_valid   (rxq_valid[3:2]),
         .in_word0   (rxq_word[119:80]),
         .in_word1   (rxq_word[159:120]),
-        .in_deleted ({rxq_skp_event[7], rxq_skp_event[5]}),
-        .steered    (steered[3:2]),
+        .fill0      (rxq_fill[14:10]),
+        .fill1      (rxq_fill[19:15]),
         .out_valid  (deskew_valid[3:2]),
         .out_word0  (deskew_word[119:80]),
         .out_word1  (deskew_word[159:120]),
@@ -319,7 +322,7 @@ module rtmr (
         .marker_out (marker_out[3:2]),
         .candidate  (candidate[3:2]),
         .load       (load[1]),
-        .stopped    (stopped[3:2])
+        .restart    (pair_restart[1])
     );
 
     // SKP coordination, host pair and connector pair
@@ -332,7 +335,6 @@ module rtmr (
         .marker_out (marker_out[1:0]),
         .candidate  (candidate[1:0]),
         .load       (load[0]),
-        .stopped    (stopped[1:0]),
         .seq0       (rxq_skp_seq[3:0]),
         .seq1       (rxq_skp_seq[7:4]),
         .fill0      (rxq_fill[4:0]),
@@ -340,8 +342,7 @@ module rtmr (
         .cmd_valid  (skp_cmd_valid[1:0]),
         .cmd_insert (skp_cmd_insert[1:0]),
         .cmd_seq0   (skp_cmd_seq[3:0]),
-        .cmd_seq1   (skp_cmd_seq[7:4]),
-        .steered    (steered[1:0])
+        .cmd_seq1   (skp_cmd_seq[7:4])
     );
 
     rtmr_skp_coord u_skp_coord_connector (
@@ -353,7 +354,6 @@ module rtmr (
         .marker_out (marker_out[3:2]),
         .candidate  (candidate[3:2]),
         .load       (load[1]),
-        .stopped    (stopped[3:2]),
         .seq0       (rxq_skp_seq[11:8]),
         .seq1       (rxq_skp_seq[15:12]),
         .fill0      (rxq_fill[14:10]),
@@ -361,8 +361,7 @@ module rtmr (
         .cmd_valid  (skp_cmd_valid[3:2]),
         .cmd_insert (skp_cmd_insert[3:2]),
         .cmd_seq0   (skp_cmd_seq[11:8]),
-        .cmd_seq1   (skp_cmd_seq[15:12]),
-        .steered    (steered[3:2])
+        .cmd_seq1   (skp_cmd_seq[15:12])
     );
 
     // lane map, source receive lane of each transmit lane

@@ -1,25 +1,27 @@
-module rtmr_deskew (
-    input         clk,
-    input         rst,
-    input         x2,
-    input  [1:0]  in_valid,
-    input  [39:0] in_word0,
-    input  [39:0] in_word1,
-    input  [1:0]  in_deleted,
-    input  [1:0]  steered,
-    output [1:0]  out_valid,
-    output [39:0] out_word0,
-    output [39:0] out_word1,
-    output [4:0]  delay0,
-    output [4:0]  delay1,
-    output        deskewed,
-    output [1:0]  parity_err,
-    output        range_err,
-    output [1:0]  marker_in,
-    output [1:0]  marker_out,
-    output [1:0]  candidate,
-    output        load,
-    output [1:0]  stopped
+module rtmr_deskew #(
+    parameter ELASTIC_DEPTH = 24
+) (
+    input             clk,
+    input             rst,
+    input             x2,
+    input      [1:0]  in_valid,
+    input      [39:0] in_word0,
+    input      [39:0] in_word1,
+    input      [4:0]  fill0,
+    input      [4:0]  fill1,
+    output     [1:0]  out_valid,
+    output     [39:0] out_word0,
+    output     [39:0] out_word1,
+    output     [4:0]  delay0,
+    output     [4:0]  delay1,
+    output            deskewed,
+    output     [1:0]  parity_err,
+    output            range_err,
+    output     [1:0]  marker_in,
+    output     [1:0]  marker_out,
+    output     [1:0]  candidate,
+    output            load,
+    output reg        restart
 );
 
     localparam MEASURE = 1'b0;
@@ -32,25 +34,15 @@ module rtmr_deskew (
     localparam [6:0] CLEAR_QUIET = 7'd60;
     localparam [4:0] RANGE = 5'd30;
 
+    // band of a held lane's fill
+    localparam [4:0] HALF_FILL = ELASTIC_DEPTH / 2;
+    localparam [4:0] BAND_LOW = HALF_FILL - 5'd4;
+    localparam [4:0] BAND_HIGH = HALF_FILL + 5'd4;
+
     // first word of a SKP block (10 GT/s) or SKP ordered set (5 GT/s), the
     // same words on which the lane advances its set number
     localparam [39:0] MARKER_10G = {1'b0, 1'b1, 2'd3, 4'hF, 32'hCCCCCCCC};
     localparam [39:0] MARKER_5G = {1'b0, 1'b1, 2'd1, 4'h3, 32'h00003C3C};
-    localparam [39:0] SKP_WORD_10G = {1'b0, 1'b0, 2'd3, 4'hF, 32'hCCCCCCCC};
-    localparam [4:0]  LONGEST = 5'd30;
-
-    // A 5 GT/s set is 20 code bits, 1.25 cycles of the transmit lane, so
-    // four deletions go with five cycles of delay. The fifth cycle is an
-    // empty slot skipped before the four, which keeps each gearbox at or
-    // above its level before the drain.
-    localparam [2:0]  SETS_PER_SLOT = 3'd4;
-
-    // The drain stops with the later lane this far above 0, so that a lane
-    // that returns a few words of fill later than before still keeps the
-    // offset. A return's fill spread is up to 5 words, 5 cycles at 10 GT/s
-    // and 12.5 at 5 GT/s.
-    localparam [4:0]  MARGIN_10G = 5'd5;
-    localparam [4:0]  MARGIN_5G = 5'd13;
 
     // even parity, one bit per byte
     function [4:0] byte_parity;
@@ -65,18 +57,10 @@ module rtmr_deskew (
 
     reg  [4:0] write_address;
     reg  [9:0] delays;
-    wire [9:0] next_delays;
-    wire [1:0] delay_change;
     wire [1:0] parity_bad;
     wire [1:0] broken;
     wire [1:0] opening;
     wire [1:0] held;
-    wire       restart;
-    wire [7:0] markers_seen;
-    wire [1:0] skip;
-    wire [7:0] units;
-    wire [1:0] slow;
-    wire [1:0] slow_next;
     reg  [9:0] marks;
     reg  [9:0] candidate_addresses;
 
@@ -88,13 +72,12 @@ module rtmr_deskew (
     reg  [4:0] age0;
     reg  [4:0] age1;
     reg  [1:0] mismatches;
-    reg        draining;
-    reg  [1:0] due;
-    reg        due_slot;
-    reg  [3:0] due_unit;
-    reg  [2:0] spare;
     reg  [1:0] parity_err_q;
     reg        range_err_q;
+    reg        flush;
+    reg        rejoin;
+    wire       restart_now;
+    wire       leave;
 
     // CTRL.x2 comes from the register file on tx_clk_div2 and may change
     // only while the tracker is disabled, so a register here takes the half
@@ -126,62 +109,21 @@ module rtmr_deskew (
             wire        word_marker = (word == MARKER_10G) | (word == MARKER_5G);
             wire [45:0] read_data;
             reg  [31:0] presence;
-            reg  [31:0] unit;
             reg         present;
             reg  [2:0]  silent;
             reg         starting;
-            reg         after_marker;
+            reg         closing;
             reg         rate_5g;
-            reg  [4:0]  last_unit;
-            reg         unit_open;
-            reg  [3:0]  count;
-            reg         dropped;
 
-            // A unit is what the drain may take out: the first SKP word after
-            // a 10 GT/s marker, or a whole 5 GT/s set
             always @(posedge clk) begin
                 if (rst | ~x2_mode) begin
-                    after_marker <= 1'b0;
                     rate_5g <= 1'b0;
-                end else begin
-                    if (in_valid[lane]) begin
-                        after_marker <= (word == MARKER_10G);
-                    end
-                    if (in_valid[lane] & word_marker) begin
-                        rate_5g <= (word == MARKER_5G);
-                    end
+                end else if (in_valid[lane] & word_marker) begin
+                    rate_5g <= (word == MARKER_5G);
                 end
             end
 
-            // The model allows one SKP action a set, so a 10 GT/s block that
-            // its lane shortened offers no unit. The lane reports a deletion
-            // with the word behind the deleted one, which is normally the
-            // unit itself. A later one clears the unit if it is not yet read.
-            wire is_unit = ((word == SKP_WORD_10G) & after_marker & ~in_deleted[lane]) | (word == MARKER_5G);
-
-            always @(posedge clk) begin
-                if (rst | ~x2_mode) begin
-                    last_unit <= 5'd0;
-                    unit_open <= 1'b0;
-                end else if (in_valid[lane]) begin
-                    if (is_unit) begin
-                        last_unit <= write_address;
-                    end
-                    unit_open <= (word == SKP_WORD_10G) & (is_unit | unit_open);
-                end
-            end
-
-            wire late_deletion = in_deleted[lane] & unit_open & ~(in_valid[lane] & is_unit);
-
-            // read address, one further where the drain skips
-            wire [4:0] base_address = write_address - 5'd1 - delay;
-            wire       base_present = presence[base_address] & ~starting;
-            wire       base_unit = base_present & unit[base_address];
-            wire       take_unit = due[lane] & ~due_slot & base_unit & (count + 4'd1 == due_unit);
-            wire       take_slot = due[lane] & due_slot & ~presence[base_address] & ~starting;
-            wire [4:0] read_address = base_address + {4'd0, skip[lane]};
-
-            assign skip[lane] = take_unit | take_slot;
+            wire [4:0] read_address = write_address - 5'd1 - delay;
 
             rtmr_sram_32x46 u_sram (
                 .clk(clk),
@@ -193,105 +135,56 @@ module rtmr_deskew (
                 .read_data(read_data)
             );
 
-            // A stream that starts or returns is held back until the pair
-            // loads its delays, and then until its read reaches the paired
-            // marker. After a restart each lane reads on but sends nothing
-            // until the marker that both lanes count as the first one that
-            // the running lane has not sent before, so that both gearboxes
-            // start together on one set.
-            reg         seeking;
-            reg  [3:0]  seen;
-            wire        leaving = present & read_data[45];
-            wire        found = seeking & armed & leaving & (seen + 4'd1 == restart_marker);
+            // A stream that starts is held back until the pair loads its
+            // delays, and then until its read reaches the paired marker. A
+            // stream that still runs when the pair stops ends before the next
+            // block (10 GT/s) or at once (5 GT/s), so the far receiver never
+            // sees part of a block.
+            wire cut = closing & (rate_5g | (present & read_data[38]));
 
-            assign opening[lane] = starting & ~seeking & (state == HOLD) & (read_address == marks[5*lane +: 5]);
+            assign opening[lane] = starting & (state == HOLD) & (read_address == marks[5*lane +: 5]);
 
             always @(posedge clk) begin
-                if (rst | ~x2_mode | broken[lane] | restart) begin
+                if (rst | ~x2_mode | broken[lane] | cut) begin
                     starting <= 1'b1;
-                end else if (opening[lane] | found) begin
+                end else if (opening[lane]) begin
                     starting <= 1'b0;
                 end
             end
 
             always @(posedge clk) begin
-                if (rst | ~x2_mode | broken[lane] | found) begin
-                    seeking <= 1'b0;
-                end else if (restart) begin
-                    seeking <= 1'b1;
+                if (rst | ~x2_mode | starting | cut) begin
+                    closing <= 1'b0;
+                end else if (leave) begin
+                    closing <= 1'b1;
                 end
             end
 
-            // markers leaving the line since the restart, sent or not
             always @(posedge clk) begin
-                if (rst | ~x2_mode | restart) begin
-                    seen <= 4'd0;
-                end else begin
-                    seen <= seen + {3'd0, leaving};
-                end
-            end
-
-            assign markers_seen[4*lane +: 4] = seen + {3'd0, leaving};
-
-            // a new delay in a running stream at 10 GT/s clears the presence
-            // bits, so the next d + 1 reads, which all address words written
-            // before the change, come out invalid and unchecked
-            always @(posedge clk) begin
-                if (rst | ~x2_mode | (delay_change[lane] & ~starting & ~restart)) begin
+                if (rst | ~x2_mode) begin
                     presence <= 32'd0;
-                    unit <= 32'd0;
                 end else begin
                     presence[write_address] <= in_valid[lane];
-                    unit[write_address] <= in_valid[lane] & is_unit;
-                    if (late_deletion & (last_unit != write_address)) begin
-                        unit[last_unit] <= 1'b0;
-                    end
                 end
             end
 
-            wire read_present = presence[read_address] & (~starting | opening[lane] | seeking);
+            wire read_present = presence[read_address] & (~starting | opening[lane]);
 
             always @(posedge clk) begin
-                if (rst | ~x2_mode | restart) begin
+                if (rst | ~x2_mode | cut) begin
                     present <= 1'b0;
                 end else begin
                     present <= read_present;
                 end
             end
 
-            // units read or dropped since the load
-            wire read_unit = read_present & unit[read_address];
-
-            always @(posedge clk) begin
-                if (rst | ~x2_mode | load) begin
-                    count <= 4'd0;
-                end else begin
-                    count <= count + {3'd0, take_unit} + {3'd0, read_unit};
-                end
-            end
-
-            // a dropped 5 GT/s set takes its marker along, which still counts
-            // as an exit for the exit checks and the SKP coordinator
-            always @(posedge clk) begin
-                if (rst | ~x2_mode) begin
-                    dropped <= 1'b0;
-                end else begin
-                    dropped <= take_unit & rate_5g;
-                end
-            end
-
-            assign units[4*lane +: 4] = count + {3'd0, read_unit};
-            assign held[lane] = starting;
-            assign slow[lane] = rate_5g;
-            assign slow_next[lane] = (in_valid[lane] & word_marker) ? (word == MARKER_5G) : rate_5g;
-
             // A running buffer leaves at most two cycles without a word, and a
             // refill to half takes longer than seven. Seven empty cycles
-            // therefore end the stream. The pair measures again at once, so
-            // that the SKP coordinator can steer the other lane, and the new
-            // stream, which may stand at another offset, is paired afresh.
+            // therefore end the stream.
             always @(posedge clk) begin
-                if (rst | ~x2_mode | in_valid[lane]) begin
+                if (rst | ~x2_mode) begin
+                    silent <= 3'd7;
+                end else if (in_valid[lane]) begin
                     silent <= 3'd0;
                 end else if (silent != 3'd7) begin
                     silent <= silent + 3'd1;
@@ -299,9 +192,10 @@ module rtmr_deskew (
             end
 
             assign broken[lane] = (silent == 3'd7);
+            assign held[lane] = starting;
 
             // x1 passes the lane word straight through
-            wire sent = present & (~seeking | found);
+            wire sent = present & ~cut;
 
             assign out_valid[lane] = x2_mode ? sent : in_valid[lane] & ~rst;
             assign out_words[40*lane +: 40] = x2_mode ? (sent ? read_data[39:0] : 40'd0) : word;
@@ -311,7 +205,7 @@ module rtmr_deskew (
             // put its half cycle path back into the coordinator's cones.
             // Every register that these reach is cleared in x1.
             assign marker_in[lane] = in_valid[lane] & word_marker;
-            assign marker_out[lane] = (sent & read_data[45]) | dropped;
+            assign marker_out[lane] = sent & read_data[45];
             assign parity_bad[lane] = x2_mode & present & (byte_parity(read_data[39:0]) != read_data[44:40]);
         end
     endgenerate
@@ -319,10 +213,88 @@ module rtmr_deskew (
     assign out_word0 = out_words[39:0];
     assign out_word1 = out_words[79:40];
 
-    // A marker that the SKP coordinator marks as steered may stand a SKP
-    // action apart from the other lane, so it is never a candidate
-    wire candidate0 = marker_in[0] & (quiet0 >= CANDIDATE_QUIET) & ~steered[0];
-    wire candidate1 = marker_in[1] & (quiet1 >= CANDIDATE_QUIET) & ~steered[1];
+    // Restart of both read sides. A pair that stops ends both streams, and
+    // once both are held it restarts both read sides, which also empties
+    // the command queue of a lane that still runs, so a held pair takes no
+    // SKP action. It restarts them again as soon as both lanes' words run
+    // after a stop, and whenever a held lane leaves its band. Each read side
+    // then starts on a SKP marker at half fill, so the pair measures from
+    // equal fills.
+    wire [1:0] live = ~broken;
+    wire [1:0] restarting;
+    wire       outside0 = live[0] & ~restarting[0] & ((fill0 < BAND_LOW) | (fill0 > BAND_HIGH));
+    wire       outside1 = live[1] & ~restarting[1] & ((fill1 < BAND_LOW) | (fill1 > BAND_HIGH));
+
+    assign restart_now = x2_mode & (state == MEASURE) & (&held) & ~(|restarting)
+                         & (flush | (rejoin & (&live)) | outside0 | outside1);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            restart <= 1'b0;
+        end else begin
+            restart <= restart_now;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst | ~x2_mode) begin
+            flush <= 1'b0;
+        end else if (leave) begin
+            flush <= 1'b1;
+        end else if (restart_now) begin
+            flush <= 1'b0;
+        end
+    end
+
+    // A lane that runs at the restart is restarting until the first marker
+    // of its new stream enters its line. Words of the old stream can still
+    // arrive in the two cycles after the restart leaves this register. A
+    // read side finds its marker within two SKP intervals and refills in
+    // less than 40 cycles, so a lane still silent after 511 cycles has
+    // stopped and must be restarted again on its return.
+    generate
+        for (lane = 0; lane < 2; lane = lane + 1) begin : restart_track
+            reg       waiting;
+            reg [8:0] age;
+
+            always @(posedge clk) begin
+                if (rst | ~x2_mode) begin
+                    waiting <= 1'b0;
+                end else if (restart_now) begin
+                    waiting <= live[lane];
+                end else if ((marker_in[lane] & (age > 9'd2)) | (&age)) begin
+                    waiting <= 1'b0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (rst | ~x2_mode | restart_now) begin
+                    age <= 9'd0;
+                end else if (~(&age)) begin
+                    age <= age + 9'd1;
+                end
+            end
+
+            assign restarting[lane] = waiting;
+        end
+    endgenerate
+
+    // a stream that stops outside a restart must be restarted on its return
+    always @(posedge clk) begin
+        if (rst | ~x2_mode) begin
+            rejoin <= 1'b1;
+        end else if (restart_now) begin
+            rejoin <= |broken;
+        end else if (|(broken & ~restarting)) begin
+            rejoin <= 1'b1;
+        end
+    end
+
+    // the pair measures only on streams that started at a restart
+    wire measuring = (state == MEASURE) & ~flush & ~rejoin & ~(|restarting);
+
+    wire candidate0 = marker_in[0] & (quiet0 >= CANDIDATE_QUIET) & measuring;
+    wire candidate1 = marker_in[1] & (quiet1 >= CANDIDATE_QUIET) & measuring;
     wire together = candidate0 & candidate1;
     wire lane0_first = candidate1 & waiting0;
     wire lane1_first = candidate0 & waiting1;
@@ -331,71 +303,13 @@ module rtmr_deskew (
     wire expired1 = waiting1 & (age1 == RANGE) & ~paired;
     wire clear0 = ~marker_in[0] & (quiet0 >= CLEAR_QUIET);
     wire clear1 = ~marker_in[1] & (quiet1 >= CLEAR_QUIET);
-    wire out_of_range = (state == MEASURE) & ((expired0 & clear1) | (expired1 & clear0));
-    assign load = (state == MEASURE) & paired;
+    wire out_of_range = measuring & ((expired0 & clear1) | (expired1 & clear0));
+    assign load = measuring & paired;
 
-    // Delays as after training, the later lane at the margin or as near it
-    // as the range leaves. Where only one lane returns, the lane that runs
-    // on keeps its delay and the returning lane takes the measured offset
-    // from it, so the running stream is not cut. Where that would leave 0 to
-    // 30 cycles, both restart as after training.
+    // Both lanes are held at every load, so the earlier lane takes the
+    // measured offset and the later one none
     wire [4:0] offset0 = lane0_first ? age0 : 5'd0;
     wire [4:0] offset1 = lane1_first ? age1 : 5'd0;
-    wire [4:0] offset = offset0 | offset1;
-    wire [4:0] margin = (candidate0 ? slow_next[0] : slow_next[1]) ? MARGIN_5G : MARGIN_10G;
-    wire [4:0] room = LONGEST - offset;
-    wire [4:0] pad = (margin > room) ? room : margin;
-    wire [4:0] fresh0 = offset0 + pad;
-    wire [4:0] fresh1 = offset1 + pad;
-    wire [6:0] kept0 = {2'd0, delays[9:5]} + {2'd0, offset0} - {2'd0, offset1};
-    wire [6:0] kept1 = {2'd0, delays[4:0]} + {2'd0, offset1} - {2'd0, offset0};
-    wire       keep0 = ~held[0] & held[1] & ~kept1[6] & (kept1[5:0] <= {1'b0, LONGEST});
-    wire       keep1 = ~held[1] & held[0] & ~kept0[6] & (kept0[5:0] <= {1'b0, LONGEST});
-
-    // At 5 GT/s a new delay in a running stream would restart its gearbox
-    // in mid-stream at whatever level the break left, which can run empty
-    // later. Where both lanes run and a delay changes, both therefore
-    // restart at a common marker as well. At 10 GT/s the start level
-    // covers such a break, and the shorter gap is kept.
-    wire   fresh_break = ~(|held) & (|delay_change);
-
-    assign restart = load & ~keep0 & ~keep1 & ((held[0] ^ held[1]) | (fresh_break & slow_next[0]));
-
-    // After a restart a running lane has already sent the words up to its
-    // old read pointer, which its new delay reaches only after the
-    // difference of the two delays. From then on both lanes take the marker
-    // after the newest that either has let leave.
-    wire [4:0] rise0 = (~held[0] & (next_delays[4:0] > delays[4:0])) ? next_delays[4:0] - delays[4:0] : 5'd0;
-    wire [4:0] rise1 = (~held[1] & (next_delays[9:5] > delays[9:5])) ? next_delays[9:5] - delays[9:5] : 5'd0;
-    wire [4:0] restart_lag = (rise0 > rise1) ? rise0 : rise1;
-    reg  [5:0] restart_wait;
-    reg        armed;
-    reg  [3:0] restart_marker;
-    wire [3:0] seen0 = markers_seen[3:0];
-    wire [3:0] seen1 = markers_seen[7:4];
-    wire [3:0] seen_ahead = seen1 - seen0;
-
-    always @(posedge clk) begin
-        if (rst | ~x2_mode) begin
-            restart_wait <= 6'd0;
-            armed <= 1'b0;
-            restart_marker <= 4'd0;
-        end else if (restart) begin
-            restart_wait <= {1'b0, restart_lag} + 6'd1;
-            armed <= 1'b0;
-        end else if (restart_wait != 6'd0) begin
-            restart_wait <= restart_wait - 6'd1;
-            if (restart_wait == 6'd1) begin
-                armed <= 1'b1;
-                restart_marker <= (seen_ahead[3] ? seen0 : seen1) + 4'd1;
-            end
-        end
-    end
-
-    assign next_delays[4:0] = keep0 ? delays[4:0] : keep1 ? kept0[4:0] : fresh0;
-    assign next_delays[9:5] = keep1 ? delays[9:5] : keep0 ? kept1[4:0] : fresh1;
-    assign delay_change[0] = load & (next_delays[4:0] != delays[4:0]);
-    assign delay_change[1] = load & (next_delays[9:5] != delays[9:5]);
 
     // the paired markers, where each held stream starts
     always @(posedge clk) begin
@@ -413,57 +327,6 @@ module rtmr_deskew (
                 marks[4:0] <= candidate0 ? write_address : candidate_addresses[4:0];
                 marks[9:5] <= candidate1 ? write_address : candidate_addresses[9:5];
             end
-        end
-    end
-
-    // Drain of the delay that both lanes carry beyond the skew and the
-    // margin, one cycle a step in both lines. Both lanes take the unit of the
-    // same number counted from the load. At 5 GT/s a group of one slot and
-    // four sets leaves each gearbox where it was, and a part of a group
-    // would leave up to 16 bits in the lane that keeps running, so the drain
-    // starts only whole groups.
-    wire [3:0] count0 = units[3:0];
-    wire [3:0] count1 = units[7:4];
-    wire [3:0] ahead = count1 - count0;
-    wire [3:0] newest = ahead[3] ? count0 : count1;
-    wire [4:0] least = (delays[4:0] < delays[9:5]) ? delays[4:0] : delays[9:5];
-    wire       excess = slow[0] ? ((spare != 3'd0) | (least >= MARGIN_5G + 5'd5)) : (least > MARGIN_10G);
-
-    // as with the SKP commands, the paired set and the one after it are left
-    reg        settled;
-
-    always @(posedge clk) begin
-        if (rst | ~x2_mode | load) begin
-            settled <= 1'b0;
-        end else if ((count0 >= 4'd2) & (count1 >= 4'd2)) begin
-            settled <= 1'b1;
-        end
-    end
-
-    wire       step = (state == HOLD) & ~(|held) & excess & ~draining & settled;
-
-    always @(posedge clk) begin
-        if (rst | ~x2_mode | (state == MEASURE)) begin
-            draining <= 1'b0;
-            due <= 2'b00;
-            due_slot <= 1'b0;
-            due_unit <= 4'd0;
-        end else if (step) begin
-            draining <= 1'b1;
-            due <= 2'b11;
-            due_slot <= slow[0] & (spare == 3'd0);
-            due_unit <= newest + 4'd1;
-        end else begin
-            draining <= |(due & ~skip);
-            due <= due & ~skip;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (rst | ~x2_mode | load) begin
-            spare <= 3'd0;
-        end else if (step & slow[0]) begin
-            spare <= (spare == 3'd0) ? SETS_PER_SLOT : spare - 3'd1;
         end
     end
 
@@ -489,11 +352,12 @@ module rtmr_deskew (
         end
     end
 
-    // Quiet counts start empty and restart after a break, because a stream
-    // that starts between two close sets would otherwise offer the second
-    // set as a candidate while the other lane offers the first
+    // Quiet counts start empty and restart after a break and during a
+    // restart, because a stream that starts between two close sets
+    // would otherwise offer the second set as a candidate while the other
+    // lane offers the first
     always @(posedge clk) begin
-        if (rst | ~x2_mode | broken[0] | marker_in[0]) begin
+        if (rst | ~x2_mode | broken[0] | marker_in[0] | restarting[0]) begin
             quiet0 <= 7'd0;
         end else if (quiet0 != CANDIDATE_QUIET) begin
             quiet0 <= quiet0 + 7'd1;
@@ -501,7 +365,7 @@ module rtmr_deskew (
     end
 
     always @(posedge clk) begin
-        if (rst | ~x2_mode | broken[1] | marker_in[1]) begin
+        if (rst | ~x2_mode | broken[1] | marker_in[1] | restarting[1]) begin
             quiet1 <= 7'd0;
         end else if (quiet1 != CANDIDATE_QUIET) begin
             quiet1 <= quiet1 + 7'd1;
@@ -510,7 +374,7 @@ module rtmr_deskew (
 
     // unpaired candidates, each waiting out the range for its partner
     always @(posedge clk) begin
-        if (rst | ~x2_mode) begin
+        if (rst | ~x2_mode | restart_now) begin
             waiting0 <= 1'b0;
             age0 <= 5'd0;
         end else if (paired | expired0) begin
@@ -524,7 +388,7 @@ module rtmr_deskew (
     end
 
     always @(posedge clk) begin
-        if (rst | ~x2_mode) begin
+        if (rst | ~x2_mode | restart_now) begin
             waiting1 <= 1'b0;
             age1 <= 5'd0;
         end else if (paired | expired1) begin
@@ -550,25 +414,27 @@ module rtmr_deskew (
         end
     end
 
+    // the pair stops on four lone exits or when a lane's words stop
+    assign leave = (state == HOLD) & ((lone_exit & (mismatches == 2'd3)) | (|broken));
+
     always @(posedge clk) begin
         if (rst | ~x2_mode) begin
             state <= MEASURE;
             mismatches <= 2'd0;
             delays <= 10'd0;
         end else if (state == MEASURE) begin
-            if (paired) begin
+            if (load) begin
                 state <= HOLD;
-                delays <= next_delays;
+                delays <= {offset1, offset0};
             end
             mismatches <= 2'd0;
         end else begin
-            delays <= delays - {4'd0, skip[1], 4'd0, skip[0]};
             if (joint_exit & joint_before) begin
                 mismatches <= 2'd0;
             end else if (lone_exit) begin
                 mismatches <= mismatches + 2'd1;
             end
-            if ((lone_exit & (mismatches == 2'd3)) | (|broken)) begin
+            if (leave) begin
                 state <= MEASURE;
             end
         end
@@ -585,7 +451,6 @@ module rtmr_deskew (
     end
 
     assign candidate = {candidate1, candidate0};
-    assign stopped = broken;
     assign delay0 = delays[4:0];
     assign delay1 = delays[9:5];
     assign deskewed = (state == HOLD);

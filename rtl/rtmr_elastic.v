@@ -9,6 +9,7 @@ module rtmr_elastic #(
     input             rd_rst,
     input             rate_10g,
     input             x2,
+    input             restart,
     input             skp_cmd_valid,
     input             skp_cmd_insert,
     input      [3:0]  skp_cmd_seq,
@@ -265,6 +266,8 @@ module rtmr_elastic #(
     wire head_end_10g = (head_word == SKP_END_10G);
     wire head_set_5g = (head_word == SKP_SET_5G);
     wire next_skp_10g = (next_word == SKP_WORD_10G);
+    wire head_marker = rate_10g ? head_marker_10g : head_set_5g;
+    wire next_marker = rate_10g ? (next_word == SKP_MARKER_10G) : (next_word == SKP_SET_5G);
 
     wire [5:0] head_cost = word_cost(head_word[38], head_word[37:36], rate_10g);
     wire [5:0] next_cost = word_cost(next_word[38], next_word[37:36], rate_10g);
@@ -284,6 +287,17 @@ module rtmr_elastic #(
             command_valid <= skp_cmd_valid;
             command_insert <= skp_cmd_insert;
             command_seq <= skp_cmd_seq;
+        end
+    end
+
+    // restart input register
+    reg restart_request;
+
+    always @(posedge rd_clk) begin
+        if (rd_rst) begin
+            restart_request <= 1'b0;
+        end else begin
+            restart_request <= restart;
         end
     end
 
@@ -331,6 +345,7 @@ module rtmr_elastic #(
     reg        pending_insert;
     reg        pending_delete;
     reg [2:0]  set_words;
+    reg        seeking;
 
     reg        slot_emit;
     reg [39:0] slot_word;
@@ -344,6 +359,7 @@ module rtmr_elastic #(
     reg        pending_insert_next;
     reg        pending_delete_next;
     reg [2:0]  set_words_next;
+    reg        seeking_next;
 
     always @(*) begin
         slot_emit = 1'b0;
@@ -358,8 +374,24 @@ module rtmr_elastic #(
         pending_insert_next = pending_insert;
         pending_delete_next = pending_delete;
         set_words_next = set_words;
+        seeking_next = seeking;
 
-        if (reading) begin
+        if (seeking) begin
+            // A restart drops words until a SKP marker is at the head with
+            // at most half fill behind it, dropping one word for each word
+            // written once the fill is down to half, so the fill stays at
+            // half. A marker that finds more than one word above half is
+            // dropped too. Every restarted stream therefore starts on a
+            // marker at half fill, and the lanes of a pair hold the same
+            // words.
+            if (has_one && head_marker && fill <= HALF_FILL + 1'b1) begin
+                seeking_next = 1'b0;
+            end else if (has_two && !head_marker && !next_marker && fill > HALF_FILL + 1'b1) begin
+                slot_step = 2'd2;
+            end else if (fill > HALF_FILL) begin
+                slot_step = 2'd1;
+            end
+        end else if (reading) begin
             if (pending_insert && !rate_10g) begin
                 // 5 GT/s insertion repeats the set just read
                 if (credit >= repeat_cost) begin
@@ -472,12 +504,22 @@ module rtmr_elastic #(
 
     // start at half fill, stop when empty
     always @(posedge rd_clk) begin
-        if (rd_rst || !read_ready) begin
+        if (rd_rst || !read_ready || restart_request) begin
             reading <= 1'b0;
         end else if (!reading) begin
-            reading <= (fill >= HALF_FILL);
+            reading <= !seeking && (fill >= HALF_FILL);
         end else if (slot_underflow) begin
             reading <= 1'b0;
+        end
+    end
+
+    always @(posedge rd_clk) begin
+        if (rd_rst || !read_ready) begin
+            seeking <= 1'b0;
+        end else if (restart_request) begin
+            seeking <= 1'b1;
+        end else begin
+            seeking <= seeking_next;
         end
     end
 

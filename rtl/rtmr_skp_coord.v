@@ -9,7 +9,6 @@ module rtmr_skp_coord #(
     input      [1:0] marker_out,
     input      [1:0] candidate,
     input            load,
-    input      [1:0] stopped,
     input      [3:0] seq0,
     input      [3:0] seq1,
     input      [4:0] fill0,
@@ -17,14 +16,10 @@ module rtmr_skp_coord #(
     output reg [1:0] cmd_valid,
     output reg [1:0] cmd_insert,
     output reg [3:0] cmd_seq0,
-    output reg [3:0] cmd_seq1,
-    output     [1:0] steered
+    output reg [3:0] cmd_seq1
 );
 
-    localparam [4:0] HALF_FILL = ELASTIC_DEPTH / 2;
     localparam [5:0] HALF_SUM = ELASTIC_DEPTH;
-    localparam [6:0] STEER_DELAY = 7'd32;
-    localparam [6:0] STEER_QUIET = 7'd72;
 
     // The mode bit comes from the register file on tx_clk_div2. It is taken
     // here on this clock first, so that only one register stands on the half
@@ -64,7 +59,6 @@ module rtmr_skp_coord #(
     // markers held in each delay line
     wire [7:0]  leaving;
     wire [1:0]  trusted;
-    wire [13:0] since;
 
     genvar lane;
     generate
@@ -116,22 +110,6 @@ module rtmr_skp_coord #(
             // number of the set now leaving, counted back from the newest set read
             assign leaving[4*lane +: 4] = seqs[4*lane +: 4] + 4'd1 - held[3:0] - {3'd0, entering};
             assign trusted[lane] = counted;
-
-            // cycles since the last set was read, up to 72. A 5 GT/s set
-            // that the lane deleted counts as read, although no marker enters
-            reg [6:0] idle;
-
-            always @(posedge clk) begin
-                if (rst | ~x2_mode) begin
-                    idle <= STEER_QUIET;
-                end else if (entering | (read[lane] & ~restart[lane])) begin
-                    idle <= 7'd0;
-                end else if (idle != STEER_QUIET) begin
-                    idle <= idle + 7'd1;
-                end
-            end
-
-            assign since[7*lane +: 7] = idle;
         end
     endgenerate
 
@@ -268,130 +246,6 @@ module rtmr_skp_coord #(
         end
     end
 
-    // A receive reset flushes the queue of its own lane only, so a joint
-    // command may act on the other lane alone. A lane whose stream has stopped
-    // has flushed its queue and owes nothing. When the pair or its offset is
-    // lost before the lagging lane has passed the last commanded set, each lane
-    // refuses its markers up to the one behind that set, as for a lone command.
-    wire       lost = offset_known & pending & (~deskewed | jump);
-    wire [7:0] lost_target = {pending_target - offset, pending_target};
-    wire [1:0] flushed;
-
-    generate
-        for (lane = 0; lane < 2; lane = lane + 1) begin : flush
-            wire [3:0] distance = lost_target[4*lane +: 4] - seqs[4*lane +: 4];
-            reg        owed;
-            reg  [3:0] owed_set;
-
-            always @(posedge clk) begin
-                if (rst | ~x2_mode | restart[lane] | stopped[lane]) begin
-                    owed <= 1'b0;
-                    owed_set <= 4'd0;
-                end else if (lost & ~distance[3]) begin
-                    owed <= 1'b1;
-                    owed_set <= lost_target[4*lane +: 4];
-                end else if (read[lane] & (seqs[4*lane +: 4] == owed_set) & marker_in[lane]) begin
-                    // the set kept its marker, so the next one is not refused
-                    owed <= 1'b0;
-                end else if (read[lane] & (seqs[4*lane +: 4] == owed_set + 4'd1)) begin
-                    owed <= 1'b0;
-                end
-            end
-
-            assign flushed[lane] = owed;
-        end
-    endgenerate
-
-    // While the pair measures and the other lane is out, a running lane
-    // follows its own fill towards half fill, where a returning lane starts.
-    // The other lane is out once it has sent no marker for 72 cycles or its
-    // words have stopped, and while its buffer reads empty. Steering starts
-    // at least 32 cycles after the lane's last marker, when any pairing on
-    // that marker has loaded. It ends when the other lane's buffer starts to
-    // refill or one of its markers enters its line, so that the lane's next
-    // markers can pair.
-    wire [1:0] lone_issue;
-    wire [1:0] lone_insert;
-    wire [7:0] lone_seq;
-
-    generate
-        for (lane = 0; lane < 2; lane = lane + 1) begin : steer
-            wire [4:0] fill = lane ? fill1 : fill0;
-            wire [4:0] partner_fill = lane ? fill0 : fill1;
-            wire       partner_empty = (partner_fill == 5'd0);
-            wire [3:0] seq = seqs[4*lane +: 4];
-            wire [6:0] own_since = since[7*lane +: 7];
-            wire [6:0] partner_since = since[7*(1-lane) +: 7];
-            wire       partner_marker = marker_in[1-lane];
-            reg        steering;
-            reg        next_owed;
-            reg        next_insert;
-            reg        later_owed;
-            reg        later_insert;
-            reg        acted;
-
-            // The start commands the next set. After it, each set read
-            // commands the set after the next one, which the lane reads at
-            // least two sets later. A command for the next set could arrive
-            // too late where a 10 GT/s deletion brings the following block
-            // within three cycles, and it would then hold a queue entry
-            // until it expires nine sets later.
-            wire start = ~deskewed & ~steering & ~next_owed & ~later_owed & ~read[lane] & ~marker_in[lane]
-                         & (((own_since == STEER_DELAY) & (partner_since == STEER_QUIET))
-                            | ((own_since >= STEER_DELAY) & stopped[1 - lane]))
-                         & partner_empty & ~stopped[lane];
-            wire due = (start | (steering & read[lane])) & ~partner_marker & partner_empty & ~deskewed;
-
-            // The fill once the action for the next set is taken. The action
-            // for the set after it is left out, because at high offsets it
-            // only makes up the drift until it lands.
-            wire [5:0] projected = {1'b0, fill}
-                                   + {5'd0, next_owed & next_insert} - {5'd0, next_owed & ~next_insert};
-            wire       low = (projected < {1'b0, HALF_FILL}) | projected[5];
-            wire       high = (projected > {1'b0, HALF_FILL}) & ~projected[5];
-
-            assign lone_issue[lane] = due & (low | high);
-            assign lone_insert[lane] = low;
-            assign lone_seq[4*lane +: 4] = start ? seq + 4'd1 : seq + 4'd2;
-
-            always @(posedge clk) begin
-                if (rst | ~x2_mode | deskewed | stopped[lane] | restart[lane]) begin
-                    steering <= 1'b0;
-                end else begin
-                    steering <= (steering | start) & ~partner_marker & partner_empty;
-                end
-            end
-
-            // sets that may carry a lone action, the next one, the one after
-            // it and the one last read
-            always @(posedge clk) begin
-                if (rst | ~x2_mode | restart[lane] | stopped[lane]) begin
-                    next_owed <= 1'b0;
-                    next_insert <= 1'b0;
-                    later_owed <= 1'b0;
-                    later_insert <= 1'b0;
-                    acted <= 1'b0;
-                end else if (read[lane]) begin
-                    acted <= next_owed & ~marker_in[lane];
-                    next_owed <= later_owed;
-                    next_insert <= later_insert;
-                    later_owed <= lone_issue[lane];
-                    later_insert <= lone_insert[lane];
-                end else if (lone_issue[lane]) begin
-                    next_owed <= 1'b1;
-                    next_insert <= lone_insert[lane];
-                end
-            end
-
-            // A marker of a set that may carry a lone action is not a
-            // candidate at the deskew. A commanded set read without a marker
-            // is a 5 GT/s set that the lane deleted, and the marker behind it
-            // would stand a set early against the other lane, so it is
-            // refused as well. A 10 GT/s block keeps its marker.
-            assign steered[lane] = steering | next_owed | later_owed | acted | flushed[lane];
-        end
-    endgenerate
-
     // commands, in each lane's own numbering
     always @(posedge clk) begin
         if (rst) begin
@@ -405,10 +259,7 @@ module rtmr_skp_coord #(
             cmd_seq0 <= target;
             cmd_seq1 <= target - offset_now;
         end else begin
-            cmd_valid <= lone_issue;
-            cmd_insert <= lone_insert;
-            cmd_seq0 <= lone_seq[3:0];
-            cmd_seq1 <= lone_seq[7:4];
+            cmd_valid <= 2'd0;
         end
     end
 

@@ -183,13 +183,32 @@ module rtmr_tx_encode (
     // words are enough, and more would overrun the store.
     wire [7:0] start_bits = {raw_bits[6:0], 1'b0} + ((x2 & ~rate) ? {1'b0, STEADY_5G} : 8'd0);
 
-    assign send = ~below_steady & (running ? (level >= raw_bits) : (level >= start_bits));
+    // In x2 a stream that has ended sends the bits it left behind, padded
+    // with zeros to a raw word, once seven cycles have passed without a
+    // word, which no stream does. Otherwise they would lead the next
+    // stream, which must start from an empty store on its paired set. At
+    // 5 GT/s a tail of 6 bits or fewer is dropped instead, because its
+    // padding would form a whole code of zeros ahead of the break.
+    reg  [2:0] idle;
+    wire       ended = x2 & ~word_valid & (idle == 3'd7) & (store_count != 7'd0);
+    wire       tail = ended & (rate | (store_count > 7'd6));
+    wire       last = tail & (level < raw_bits);
+
+    always @(posedge clk) begin
+        if (restart | word_valid) begin
+            idle <= 3'd0;
+        end else if (idle != 3'd7) begin
+            idle <= idle + 3'd1;
+        end
+    end
+
+    assign send = tail | (~below_steady & (running ? (level >= raw_bits) : (level >= start_bits)));
     // the difference is at most 96, so seven bits hold it even where level is 128
     assign left = level[6:0] - raw_bits[6:0];
     assign remain = rate ? joined[127:32] : joined[111:16];
 
     always @(posedge clk) begin
-        if (restart) begin
+        if (restart | (ended & ~tail)) begin
             store <= {STORE_BITS{1'b0}};
             store_count <= 7'd0;
             running <= 1'b0;
@@ -197,8 +216,8 @@ module rtmr_tx_encode (
             raw <= 32'd0;
         end else if (send) begin
             store <= remain;
-            store_count <= left;
-            running <= 1'b1;
+            store_count <= last ? 7'd0 : left;
+            running <= ~tail;
             raw_valid <= 1'b1;
             raw <= rate ? joined[31:0] : {16'd0, joined[15:0]};
         end else begin
