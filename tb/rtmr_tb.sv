@@ -27,6 +27,11 @@ module rtmr_tb;
     // reset and hold release, the ready handshake (64 ns), refill to half fill, the deskew
     // range (96 ns) and the pipeline to the pins
     localparam real RESTART_NS = 500.0;
+    // A pair whose lane stopped sends again within PAIR_GAP_NS and two SKP intervals of that
+    // lane's return: RESTART_NS, the pairing interval and both delay lines (32 cycles), one SKP
+    // interval for the lock block at 10 GT/s and one for the next candidate. The running
+    // lane's gap adds its partner's absence
+    localparam real PAIR_GAP_NS = RESTART_NS + PAIRING_INTERVAL_NS + 102.4;
     string        test = "workload";
     int unsigned  seed = 1;
     int unsigned  random_state = 1;
@@ -239,6 +244,10 @@ module rtmr_tb;
         if (link_rate_10g)
             return skp_blocks[0] * 13.2;
         return skp_symbols[0] * 2.0;
+    endfunction
+
+    function automatic real pair_gap_ns();
+        return PAIR_GAP_NS + 2.0 * skp_interval_ns();
     endfunction
 
     // In x2 a stream is back within one set interval (its lock block or COM) and the restart
@@ -788,133 +797,179 @@ module rtmr_tb;
         end
     endtask
 
-    // SKP sets that lane l has sent since a source index, deferred sets included
-    function automatic int sets_since(input int l, input longint first);
-        longint period;
-        int     per_period;
-        period = link_rate_10g ? skp_blocks[l] : skp_symbols[l];
-        per_period = (link_rate_10g ? skp_gap_blocks[l] : skp_gap[l]) != 0 ? 2 : 1;
-        return int'((src_index[l] / period - first / period) * per_period);
-    endfunction
-
-    // SKP deletions of their own that each lane of a pair has counted
-    task automatic own_deletions(input int pair, output int deleted [2]);
-        logic [31:0] data;
-        for (int l = 0; l < 2; l++) begin
-            reg_read(ADDR_SKP + 12'(4 * (2 * pair + l)), data);
-            deleted[l] = int'(data[31:16]);
-        end
+    // a held pair takes no SKP action, which SKP<i> shows between a clear and a read
+    task automatic clear_skp_counters(input logic [3:0] lanes);
+        for (int l = 0; l < 4; l++)
+            if (lanes[l])
+                reg_write(ADDR_SKP + 12'(4 * l), 32'h0, 4'h0);
     endtask
 
-    // 10 GT/s blocks with n = 1 that lane l has sent since a block index, which offer no unit
-    function automatic int short_blocks_since(input int l, input longint first);
-        int count;
-        count = 0;
-        if (!link_rate_10g)
-            return 0;
-        for (longint b = first; b <= src_index[l]; b++)
-            if (h10_index[l][int'(b % H10)] == b && h10_kind[l][int'(b % H10)] == KIND_SKP && h10_n[l][int'(b % H10)] == 1)
-                count++;
-        return count;
-    endfunction
+    task automatic expect_no_skp_action(input logic [3:0] lanes, input string reason);
+        logic [31:0] data;
+        for (int l = 0; l < 4; l++)
+            if (lanes[l]) begin
+                reg_read(ADDR_SKP + 12'(4 * l), data);
+                if (data != 32'h0)
+                    fail($sformatf("%s: SKP%0d counts %0d insertions and %0d deletions while the pair is held", reason, l,
+                                   data[15:0], data[31:16]));
+            end
+    endtask
 
     // standing delay of the later lane of a deskewed pair
     function automatic int deskew_margin();
         return link_rate_10g ? 5 : 13;
     endfunction
 
-    // steps that the drain takes from a later lane's delay, in whole groups of five at 5 GT/s
-    function automatic int drain_steps(input int later_delay);
-        int excess;
-        excess = later_delay - deskew_margin();
-        if (excess <= 0)
-            return 0;
-        return link_rate_10g ? excess : 5 * (excess / 5);
-    endfunction
-
-    // The delay common to both lanes of a pair drains one cycle a step, both lanes at the same
-    // set, until the smaller delay stands at the margin (5 at 10 GT/s, 13 to 17 at 5 GT/s) or
-    // where it stood below that. A drain of n steps starts at the third set after the load and
-    // takes n sets at 10 GT/s and 4n/5 at 5 GT/s, leaving out sets on which a lane deleted a SKP
-    // unit of its own. Meanwhile the difference of the two delays is the skew, give or take one
-    // while the lanes take a step up to two cycles apart, and neither delay grows. The skew is
-    // known give or take the difference in elastic wait, which FILL gives in words
+    // Every load is as after training. The later lane of the pair stands at the margin p, or at
+    // 30 - k where that is less, the earlier lane k cycles above it, and neither delay moves while
+    // the pair stays deskewed. The skew is known give or take the difference in elastic wait,
+    // which FILL gives in words
     task automatic check_deskew(input int lane, input real skew_cycles, input string reason = "");
         logic [31:0] fill;
         logic [31:0] data;
+        logic [31:0] status;
+        int          partner;
         int          delay;
         int          later;
         int          first_delays [2];
-        int          previous [2];
-        int          partner;
-        int          steps;
         int          smaller;
-        int          first_smaller;
-        int          allowed;
-        int          deleted_before [2];
-        int          deleted [2];
-        int          blocked;
-        longint      first_index;
+        int          spread;
+        int          expected;
         real         word_cycles;
         real         margin;
+        real         stop;
         bit          reported;
         partner = lane ^ 1;
         word_cycles = real'(src_word_bits[lane]) / real'(src_words[lane]) / credit_per_cycle(link_rate_10g);
-        own_deletions(lane / 2, deleted_before);
-        first_index = src_index[lane];
+        stop = $realtime + 2.0 * skp_interval_ns();
         reported = 0;
         for (int k = 0; ; k++) begin
             reg_read(ADDR_FILL, fill);
             reg_read(ADDR_DESKEW, data);
+            reg_read(ADDR_LINK_STATUS, status);
             delay = int'(data[8 * lane +: 5]);
             later = int'(data[8 * partner +: 5]);
             margin = (real'(fill[8 * partner +: 5]) - real'(fill[8 * lane +: 5])) * word_cycles;
             if (margin < 0.0)
                 margin = -margin;
-            smaller = delay < later ? delay : later;
-            if (k == 0) begin
+            if (!status[5 + lane / 2]) begin
+                fail($sformatf("%sLINK_STATUS %08h: the pair of lane %0d is not deskewed (DESKEW %08h)", reason, status,
+                               lane, data));
+                reported = 1;
+            end else if (k == 0) begin
                 first_delays = '{delay, later};
-                previous = first_delays;
-                first_smaller = smaller;
-                steps = drain_steps(smaller);
-                if (steps != 0)
-                    note($sformatf("%sDESKEW %08h: %0d steps to drain", reason, data, steps));
-            end
-            if (!reported && (delay - later < skew_cycles - 4.0 - margin || delay - later > skew_cycles + 4.0 + margin)) begin
-                fail($sformatf("%sDESKEW lanes %0d and %0d at %0d and %0d cycles, expected %0.1f apart within %0.1f cycles (FILL %08h)",
-                               reason, lane, partner, delay, later, skew_cycles, 4.0 + margin, fill));
+                smaller = delay < later ? delay : later;
+                spread = delay < later ? later - delay : delay - later;
+                expected = spread > 30 - deskew_margin() ? 30 - spread : deskew_margin();
+                if (smaller != expected) begin
+                    fail($sformatf("%sDESKEW %08h: lanes %0d and %0d at %0d and %0d cycles, the later lane loaded at %0d, expected %0d",
+                                   reason, data, lane, partner, delay, later, smaller, expected));
+                    reported = 1;
+                end else if (delay - later < skew_cycles - 3.0 - margin || delay - later > skew_cycles + 3.0 + margin) begin
+                    fail($sformatf("%sDESKEW lanes %0d and %0d at %0d and %0d cycles, expected %0.1f apart within %0.1f cycles (FILL %08h)",
+                                   reason, lane, partner, delay, later, skew_cycles, 3.0 + margin, fill));
+                    reported = 1;
+                end
+            end else if (delay != first_delays[0] || later != first_delays[1]) begin
+                fail($sformatf("%sDESKEW %08h: lanes %0d and %0d moved from %0d and %0d cycles while the pair stayed deskewed",
+                               reason, data, lane, partner, first_delays[0], first_delays[1]));
                 reported = 1;
             end
-            if (!reported && (delay > previous[0] || later > previous[1])) begin
-                fail($sformatf("%sDESKEW %08h: a delay of lanes %0d and %0d grew while the pair drained (%0d and %0d before)",
-                               reason, data, lane, partner, previous[0], previous[1]));
-                reported = 1;
-            end
-            previous = '{delay, later};
-            // a 5 GT/s drain ends only after whole groups
-            if (stop_request || (drain_steps(smaller) == 0 && (link_rate_10g || (first_smaller - smaller) % 5 == 0)))
+            if (reported || $realtime > stop || stop_request)
                 break;
-            // the lanes delete their own units jointly while the pair is deskewed
-            own_deletions(lane / 2, deleted);
-            blocked = deleted[0] - deleted_before[0] > deleted[1] - deleted_before[1] ?
-                      deleted[0] - deleted_before[0] : deleted[1] - deleted_before[1];
-            allowed = 3 + (link_rate_10g ? steps : 4 * steps / 5) + blocked +
-                      short_blocks_since(lane, first_index);
-            if (sets_since(lane, first_index) > allowed) begin
-                fail($sformatf("%sDESKEW %08h: lanes %0d and %0d still at %0d and %0d cycles %0d SKP sets after %0d and %0d, drain bound %0d sets",
-                               reason, data, lane, partner, delay, later, sets_since(lane, first_index), first_delays[0],
-                               first_delays[1], allowed));
-                break;
-            end
-            #(20.0);
+            #(100.0);
         end
-        if (!reported && (delay - later < skew_cycles - 3.0 - margin || delay - later > skew_cycles + 3.0 + margin))
-            fail($sformatf("%sDESKEW lane %0d delay %0d after the drain, expected %0.1f within %0.1f cycles (FILL %08h)",
-                           reason, lane, delay, skew_cycles, 3.0 + margin, fill));
-        if (!stop_request && smaller < (first_smaller < deskew_margin() ? first_smaller : deskew_margin()))
-            fail($sformatf("%sDESKEW %08h: lanes %0d and %0d end at %0d and %0d cycles, below the margin of %0d cycles",
-                           reason, data, lane, partner, delay, later, deskew_margin()));
         note($sformatf("%sDESKEW %08h, FILL %08h, lane %0d skew %0.1f cycles", reason, data, fill, lane, skew_cycles));
+    endtask
+
+    // A lane of a pair stops. Both transmit lanes of the pair may pause from here on, each stream
+    // that stops must end at a block or symbol boundary and open again with a SKP set, and a word
+    // that differs from the model with no gap before it fails
+    real outage_stop [2] = '{0.0, 0.0};
+    int  outage_pauses [4] = '{0, 0, 0, 0};
+    int  outages_open = 0;
+
+    task automatic pair_outage_start(input int pair, input string reason);
+        outage_stop[pair] = $realtime;
+        pair_reset_start[pair] = $realtime;
+        pair_reset_end[pair] = -1.0;
+        for (int j = 0; j < 4; j++)
+            if (snk_active[j] && snk_source[j] >= 0 && snk_source[j] / 2 == pair) begin
+                outage_pauses[j] = snk_pauses[j];
+                snk_restart_check[j] = 1;
+                open_window(j, 1.0e7, reason);
+            end
+        outages_open++;
+        jump_check = 1;
+        units_check = 1;
+    endtask
+
+    // The stopped lane's words run again. Each pause of either transmit lane must end within
+    // pair_gap_ns() of the return, both lanes starting within the pin skew bound of each other,
+    // and the pair must follow the model in step within three SKP intervals after that
+    task automatic pair_outage_end(input int pair, input real released, input string reason);
+        real deadline;
+        bit  done;
+        bit  paused [4];
+        int  resumed;
+        real first;
+        real last;
+        deadline = released + pair_gap_ns();
+        pair_reset_end[pair] = released;
+        forever begin
+            done = $realtime >= released + 200.0;
+            for (int j = 0; j < 4; j++)
+                if (snk_restart_check[j] && snk_source[j] / 2 == pair && snk_in_pause[j])
+                    done = 0;
+            if (done || $realtime > deadline || stop_request)
+                break;
+            #(2.0);
+        end
+        resumed = 0;
+        first = 1.0e12;
+        last = 0.0;
+        for (int j = 0; j < 4; j++) begin
+            if (!snk_restart_check[j] || snk_source[j] / 2 != pair)
+                continue;
+            paused[j] = snk_in_pause[j] || snk_pauses[j] != outage_pauses[j];
+            if (snk_in_pause[j]) begin
+                fail($sformatf("%s: tx lane %0d paused since %0.1f ns, still paused %0.1f ns after rx lane return, bound %0.1f ns",
+                               reason, j, snk_paused_at[j], $realtime - released, pair_gap_ns()));
+            end else if (paused[j] && snk_resumed_at[j] > deadline) begin
+                fail($sformatf("%s: tx lane %0d sends again %0.1f ns after the return, bound %0.1f ns", reason, j,
+                               snk_resumed_at[j] - released, pair_gap_ns()));
+            end else if (paused[j]) begin
+                note($sformatf("%s: tx lane %0d paused from %0.1f to %0.1f ns, a gap of %0.1f ns, %0.1f ns after the return (bound %0.1f ns)",
+                               reason, j, snk_paused_at[j], snk_resumed_at[j], snk_resumed_at[j] - snk_paused_at[j],
+                               snk_resumed_at[j] - released, pair_gap_ns()));
+                resumed++;
+                if (snk_resumed_at[j] < first)
+                    first = snk_resumed_at[j];
+                if (snk_resumed_at[j] > last)
+                    last = snk_resumed_at[j];
+            end else begin
+                note($sformatf("%s: tx lane %0d did not pause", reason, j));
+            end
+        end
+        if (resumed == 2 && last - first > pair_skew_bound_ns + 0.001)
+            fail($sformatf("%s: the transmit lanes of the pair start again %0.1f ns apart, bound %0.1f ns", reason,
+                           last - first, pair_skew_bound_ns));
+        for (int j = 0; j < 4; j++)
+            if (snk_restart_check[j] && snk_source[j] / 2 == pair && window_open[j])
+                window_end[j] = deadline + 3.0 * skp_interval_ns();
+    endtask
+
+    // after wait_windows
+    task automatic pair_outage_close(input int pair);
+        for (int j = 0; j < 4; j++)
+            if (snk_source[j] >= 0 && snk_source[j] / 2 == pair)
+                snk_restart_check[j] = 0;
+        if (outages_open > 0)
+            outages_open--;
+        if (outages_open == 0) begin
+            jump_check = 0;
+            units_check = 0;
+        end
     endtask
 
     // tests
@@ -978,6 +1033,7 @@ module rtmr_tb;
             "random_resets":  test_random_resets();
             "earlier_return": test_earlier_return();
             "lock_places":    test_lock_places();
+            "lost_marker":    test_lost_marker();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask

@@ -51,6 +51,9 @@ package rtmr_tb_pkg;
     localparam int KIND_COM_BODY = 4;
     localparam int KIND_SKP_2ND  = 5;
     localparam int KIND_ERROR    = 6;
+    // a SKP block whose first SKP symbol a line error changed, which the aligner takes for an
+    // ordered set of four words
+    localparam int KIND_HIT      = 7;
 
     localparam int H10 = 4096;
     localparam int H5  = 16384;
@@ -82,6 +85,8 @@ package rtmr_tb_pkg;
     bit          src_com_skp  [4] = '{0, 0, 0, 0};
     // one SKP block of a lane, at this block index, carries three SKP words more
     longint      src_longer_set[4] = '{-1, -1, -1, -1};
+    // one SKP block of a lane, at this block index, loses its marker to a bit error
+    longint      src_hit_set  [4] = '{-1, -1, -1, -1};
 
     // schedules, shared by the two lanes of a pair
     int          skp_blocks   [4] = '{40, 40, 40, 40};
@@ -147,17 +152,33 @@ package rtmr_tb_pkg;
     real         snk_lost_at  [4] = '{0.0, 0.0, 0.0, 0.0};
     real         snk_synced_at[4] = '{0.0, 0.0, 0.0, 0.0};
 
+    // pauses of each transmit stream, eight tx_clk cycles or more without a valid byte. Where
+    // snk_restart_check is set, a stream must end at a block or symbol boundary and start again
+    // with a SKP set
+    localparam int PAUSE_CYCLES = 8;
+    bit          snk_restart_check[4] = '{0, 0, 0, 0};
+    bit          snk_in_pause [4] = '{0, 0, 0, 0};
+    int          snk_pauses   [4] = '{0, 0, 0, 0};
+    real         snk_paused_at[4] = '{0.0, 0.0, 0.0, 0.0};
+    real         snk_resumed_at[4] = '{0.0, 0.0, 0.0, 0.0};
+    real         snk_last_valid[4] = '{0.0, 0.0, 0.0, 0.0};
+
     // Checks that stay on inside recovery windows, armed by the runs that reset lanes on clean
     // lines: a unit that differs from the model with no gap since the last matched unit (a data
     // error), and a common SKP set of a pair that leaves the two transmit lanes with different
     // lengths. Sets received before the end of a pair's last receive reset that leave the pins
-    // after its start are not compared
+    // after its start are not compared. Common sets numbered from unequal_from up to unequal_to
+    // may differ in length, in this check and in strict checking. Both are kept for each
+    // receive pair
     bit          jump_check = 0;
     bit          units_check = 0;
     real         pair_reset_start [2] = '{-1.0, -1.0};
     real         pair_reset_end [2] = '{-1.0, -1.0};
     int          jump_count [4] = '{0, 0, 0, 0};
     int          units_compared [2] = '{0, 0};
+    longint      unequal_from [2] = '{0, 0};
+    longint      unequal_to [2] = '{0, 0};
+    int          unequal_seen [2] = '{0, 0};
     bit          units_reported [2] = '{0, 0};
 
     // pair figures at the transmit pins, worst since the last clear

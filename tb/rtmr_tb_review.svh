@@ -78,31 +78,49 @@
         end
     endtask
 
-    // receive resets of any length on one lane of each pair together. The running lanes stay
-    // checked against the model and their fills are watched throughout
-    task automatic paired_receive_reset(input logic [3:0] lanes, input real length_ns, input string reason);
+    // Receive resets of any length on one lane of each pair together. Both transmit lanes of
+    // each pair may pause until the pair loads again, and the fills are watched throughout. SKP<i>
+    // of the held lanes, cleared once the hold has taken effect, must read no action at the release
+    task automatic paired_receive_reset(input logic [3:0] lanes, input real length_ns, input string reason,
+                                        input logic [3:0] held = 4'h0);
+        logic [1:0] pairs;
+        real        released;
+        pairs = 2'b00;
         @(posedge tx_clk);
         for (int l = 0; l < 4; l++)
             if (lanes[l]) begin
                 rx_rst_n[l] = 1'b0;
                 fill_live[l] = 0;
                 pair_fill_bound[l / 2] = FILL_BOUND_RETURNED;
+                pairs[l / 2] = 1'b1;
             end
-        for (int j = 0; j < 4; j++)
-            if (snk_active[j] && snk_source[j] >= 0 && lanes[snk_source[j]])
-                open_window(j, length_ns + recovery_ns(), reason);
-        watch_fills(length_ns, reason);
+        for (int pair = 0; pair < 2; pair++)
+            if (pairs[pair])
+                pair_outage_start(pair, reason);
+        if (held != 4'h0 && length_ns > 400.0) begin
+            watch_fills(200.0, reason);
+            clear_skp_counters(held);
+            watch_fills(length_ns - 200.0, reason);
+            expect_no_skp_action(held, reason);
+        end else begin
+            watch_fills(length_ns, reason);
+        end
         for (int l = 0; l < 4; l++)
             if (lanes[l])
                 rx_rst_n[l] = 1'b1;
+        released = $realtime;
         reg_expect(ADDR_ID, ID_VALUE);
 
-        // the running partner is held from the first returning word until the pair loads
-        for (int l = 0; l < 4; l++)
-            if (lanes[l])
-                open_windows_from(pair_of(l), reason);
-        watch_fills(recovery_ns(), reason);
+        fork
+            for (int pair = 0; pair < 2; pair++)
+                if (pairs[pair])
+                    pair_outage_end(pair, released, reason);
+            watch_fills(recovery_ns(), reason);
+        join
         wait_windows(reason);
+        for (int pair = 0; pair < 2; pair++)
+            if (pairs[pair])
+                pair_outage_close(pair);
         watch_fills(6.0 * skp_interval_ns(), reason);
     endtask
 
@@ -122,7 +140,7 @@
         where = $sformatf("%s, rx lanes 1 and 2 reset for 300 ns", reason);
         paired_receive_reset(4'b0110, 300.0, where);
         where = $sformatf("%s, rx lanes 1 and 2 reset for 20 us", reason);
-        paired_receive_reset(4'b0110, plusarg_ns("long_reset_ns", 20000.0), where);
+        paired_receive_reset(4'b0110, plusarg_ns("long_reset_ns", 20000.0), where, 4'b1001);
         check_parity_counters();
         report_fill_extremes(reason);
     endtask
@@ -212,11 +230,9 @@
         wait_windows(reason);
     endtask
 
-    // rx lane 3 reset alone in x2, then rx lane 2 held in reset while rx lane 3 runs fast, so that
-    // rx lane 3 alone needs SKP deletions
+    // rx lane 3 reset alone in x2, then rx lane 2 held in reset while rx lane 3 runs fast. The
+    // held pair takes no SKP action, so SKP3 must stay at zero
     task automatic test_pair_restart();
-        int  deleted_before;
-        int  running_tx;
         real length_ns;
         set_offsets(-5600.0, 5600.0);
         set_schedule(40, 340, 0, 96);
@@ -224,21 +240,13 @@
         link_up(1, 0, 1, 1, 1);
         short_receive_reset(3, "rx_rst_n3 alone in x2");
 
-        // the fill band after a return is the subject of return_fill, so only the lone actions
-        // are judged here
+        // the fill band after a return is the subject of return_fill
         fill_band_on = 0;
 
-        running_tx = -1;
-        for (int j = 0; j < 4; j++)
-            if (snk_active[j] && snk_source[j] == 3)
-                running_tx = j;
-        deleted_before = snk_deleted[running_tx];
         clear_fill_extremes();
         fill_live = '{0, 0, 0, 1};
         length_ns = 8.0 * skp_interval_ns();
-        paired_receive_reset(4'b0100, length_ns, "rx lane 2 in reset while rx lane 3 runs fast");
-        if (snk_deleted[running_tx] == deleted_before)
-            fail($sformatf("rx lane 3 took no SKP deletion on its own while rx lane 2 was in reset for %0.0f ns", length_ns));
+        paired_receive_reset(4'b0100, length_ns, "rx lane 2 in reset while rx lane 3 runs fast", 4'b1000);
         report_fill_extremes("rx lane 2 in reset while rx lane 3 runs fast");
         fill_band_on = 1;
         check_parity_counters();
@@ -302,20 +310,18 @@
     endtask
 
     // One lane of a pair returns from receive resets of minimum length again and again, with no
-    // training in between. Only its own transmit lane may pause, so the running lane is checked
-    // word by word across every load and drain, and common sets against the pin skew bound
-    task automatic lone_returns(input int lane, input int returns, input int slip, input string reason,
-                                output int drains);
-        int returning_tx;
-        int running_tx;
-        returning_tx = tx_lane_of(lane);
-        running_tx = tx_lane_of(lane ^ 1);
-        drains = 0;
+    // training in between, its line moved by a slip each time. Both transmit lanes may pause from
+    // each reset until the pair loads again, as after training, at the skew of the moment
+    task automatic lone_returns(input int lane, input int returns, input int slip, input real skew_cycles,
+                                input string reason);
+        real skew;
+        skew = skew_cycles;
         for (int r = 0; r < returns && !stop_request; r++) begin
             string       where;
             logic [31:0] deskew_before;
             logic [31:0] deskew_after;
             int          failures;
+            real         released;
             while (src_index[lane] % skp_symbols[lane] != trial_reset_phases[r % 4] && !stop_request)
                 #(1.0);
             where = $sformatf("%s, return %0d of rx lane %0d", reason, r + 1, lane);
@@ -326,39 +332,36 @@
             #(0.5 * rx_period_ns[lane]);
             rx_rst_n[lane] = 1'b0;
             pair_fill_bound[lane / 2] = FILL_BOUND_RETURNED;
-            open_window(returning_tx, recovery_ns(), where);
+            pair_outage_start(lane / 2, where);
             // a negative slip brings the returning line back earlier by that many bits
             src_slip[lane] = slip;
+            skew += (lane % 2 == 1 ? 1.0 : -1.0) * real'(slip) / credit_per_cycle(link_rate_10g);
             #(rx_reset_ns(lane));
             rx_rst_n[lane] = 1'b1;
+            released = $realtime;
+            pair_outage_end(lane / 2, released, where);
             wait_windows(where);
+            pair_outage_close(lane / 2);
+            check_deskew(2 * (lane / 2), skew, {where, ": "});
             run_sampling_fills(8.0 * skp_interval_ns());
             reg_read(ADDR_DESKEW, deskew_after);
             note($sformatf("%s: DESKEW %08h before, %08h after", where, deskew_before, deskew_after));
-            if (deskew_after[8 * (lane ^ 1) +: 5] < deskew_before[8 * (lane ^ 1) +: 5])
-                drains++;
-            if (fail_count != failures) begin
-                fail($sformatf("%s: tx lane %0d of running rx lane %0d did not stay whole and in step",
-                               where, running_tx, lane ^ 1));
+            if (fail_count != failures)
                 return;
-            end
         end
     endtask
 
-    // a returning lane that comes back later than at its previous return, after the drain
-    // has taken the running lane's margin
+    // the later lane of a pair returns with its line where it was
     task automatic test_repeat_return();
-        int drains;
         close_sets_setup();
         link_up(1, 0, 0, 1, 1);
         run_sampling_fills(RETURN_SETTLE_NS);
-        lone_returns(1, 4, 0, "5 GT/s, host +5,600 ppm, 17 cycles of skew", drains);
+        lone_returns(1, 4, 0, RESET_SKEW_CYCLES_5G, "5 GT/s, host +5,600 ppm, 17 cycles of skew");
     endtask
 
-    // the earlier lane of a pair with little skew, whose partner keeps no delay at all
+    // the earlier lane of a pair with little skew
     task automatic test_repeat_return_10g();
         int lead;
-        int drains;
         set_offsets(-5600.0, 5600.0);
         set_schedule(40, 340, SET_GAP_SYMBOLS, 96);
         lead = int'(3.0 * credit_per_cycle(1));
@@ -366,30 +369,28 @@
         start_run();
         link_up(1, 0, 1, 1, 1);
         run_sampling_fills(RETURN_SETTLE_NS);
-        lone_returns(0, 4, 0, "10 GT/s, host -5,600 ppm, 3 cycles of skew", drains);
+        lone_returns(0, 4, 0, 3.0, "10 GT/s, host -5,600 ppm, 3 cycles of skew");
     endtask
 
-    // 5 GT/s drains of whole groups after the returns of the later lane, which comes back nine
-    // symbols (5.6 cycles) earlier each time, so that each of the first three returns lifts it
-    // from 13 to 17 cycles to the 18 that start a group. A fifth return could take it past the
-    // range of 30 cycles and restart the pair, so the run stops at four
+    // The later lane comes back nine symbols (5.6 cycles) earlier at each of four returns, from
+    // 17 cycles of skew to 5.5 cycles the other way, and each load must give the pair the delays
+    // of that skew
     task automatic test_drain_levels();
-        int drains;
         close_sets_setup();
         link_up(1, 0, 0, 1, 1);
         run_sampling_fills(RETURN_SETTLE_NS);
-        lone_returns(1, 4, -90, "5 GT/s, host +5,600 ppm, 17 cycles of skew", drains);
-        if (drains < 3)
-            fail($sformatf("only %0d of the returns left the running lane a delay to drain", drains));
+        lone_returns(1, 4, -90, RESET_SKEW_CYCLES_5G, "5 GT/s, host +5,600 ppm, 17 cycles of skew");
     endtask
 
     // A 10 GT/s stream that stops in the middle of a SKP block whose deletion is commanded, so
     // that the buffer holds only the SKP word behind the marker when the deletion is due. The
     // buffer must send the words it holds and no word that was never written. The connector
-    // pair at +5,600 ppm takes a joint deletion at nearly every set
+    // pair at +5,600 ppm takes a joint deletion at nearly every set. Both transmit lanes of the
+    // pair then stop, each at a block boundary
     task automatic test_stream_stop();
         int          slot;
         int          tx;
+        int          partner_tx;
         longint      block;
         set_offsets(5600.0, 5600.0);
         set_schedule(40, 340, 0, 96);
@@ -398,6 +399,7 @@
         link_up(1, 0, 1, 1, 1);
         run_sampling_fills(4.0 * skp_interval_ns());
         tx = tx_lane_of(3);
+        partner_tx = tx_lane_of(2);
 
         while (src_index[3] % skp_blocks[3] != 0 && !stop_request)
             @(posedge rx_clk[3]);
@@ -407,13 +409,21 @@
         while (8 * src_bytes[3] < h10_bit[3][slot] + 124 && !stop_request)
             @(posedge rx_clk[3]);
         // rx lane 3's transmit lane stays strict, so a word read beyond the last written one
-        // fails against the model, while the end of the stream itself is no gap
+        // fails against the model, while the end of the stream itself is no gap. The partner's
+        // transmit lane may stop with it, but never with a wrong word
         gap_check = 0;
+        jump_check = 1;
+        snk_restart_check[tx] = 1;
+        snk_restart_check[partner_tx] = 1;
+        open_window(partner_tx, 1.0e7, "rx lane 3 in electrical idle");
         src_mode[3] = MODE_IDLE;
         note($sformatf("rx lane 3 electrical idle within SKP block %0d", block));
         run_for(600.0);
         open_window(tx, recovery_ns(), "rx lane 3 in electrical idle");
         gap_check = 1;
+        jump_check = 0;
+        snk_restart_check[tx] = 0;
+        snk_restart_check[partner_tx] = 0;
 
         // the buffer ran empty once and stopped reading
         reg_expect(ADDR_ELASTIC + 12'(12), 32'h0001_0000);
@@ -459,7 +469,7 @@
         end
     endtask
 
-    task automatic unpaired_return(input int slip, input string reason);
+    task automatic unpaired_return(input int slip, input string reason, output real released);
         @(posedge rx_clk[1]);
         #(0.5 * rx_period_ns[1]);
         rx_rst_n[1] = 1'b0;
@@ -468,18 +478,18 @@
         src_slip[1] = slip;
         #(rx_reset_ns(1));
         rx_rst_n[1] = 1'b1;
+        released = $realtime;
         expect_pair_measuring(1, reason);
     endtask
 
     task automatic test_unpaired_10g();
         int          lead;
         int          range_count;
-        int          running_tx;
-        int          deleted_before;
         int          failures;
         string       where;
         real         stop;
         real         next_note;
+        real         released;
         bit          paired;
         logic [31:0] status;
         logic [31:0] fill;
@@ -494,21 +504,21 @@
         run_sampling_fills(4.0 * skp_interval_ns());
         check_deskew(0, UNPAIRED_SKEW_CYCLES);
         check_deskew(3, UNPAIRED_SKEW_CYCLES);
-        running_tx = tx_lane_of(0);
         clear_fill_extremes();
         fill_live = '{1, 1, 1, 1};
         fill_reported = '{0, 0, 0, 0};
         for (int l = 0; l < 2; l++)
             reg_write(ADDR_ELASTIC + 12'(4 * l), 32'h0, 4'h0);
 
-        // out of range, only rx lane 1's own transmit lane pauses
+        // out of range, the host pair stays held: neither transmit lane sends and neither
+        // lane takes a SKP action
         where = $sformatf("10 GT/s, +5,600 ppm, rx lane 1 back %0d cycles behind rx lane 0",
                           int'(UNPAIRED_SKEW_CYCLES) + UNPAIRED_SLIP_CYCLES);
         failures = fail_count;
-        deleted_before = snk_deleted[running_tx];
-        open_window(tx_lane_of(1), UNPAIRED_NS + recovery_ns(), where);
-        unpaired_return(UNPAIRED_SLIP_CYCLES * credit_per_cycle(1), where);
+        pair_outage_start(0, where);
+        unpaired_return(UNPAIRED_SLIP_CYCLES * credit_per_cycle(1), where, released);
         reg_write(ADDR_ERRORS, 32'h0);
+        clear_skp_counters(4'b0011);
         paired = 0;
         stop = $realtime + UNPAIRED_NS;
         next_note = $realtime;
@@ -540,18 +550,25 @@
                 fail($sformatf("%s: ELASTIC%0d reads %0d overflows and %0d underflows", where, l, errors[15:0],
                                errors[31:16]));
         end
-        note($sformatf("%s: %0d range errors in %0.0f ns, tx lane %0d showed %0d SKP deletions", where, range_count,
-                       UNPAIRED_NS, running_tx, snk_deleted[running_tx] - deleted_before));
+        expect_no_skp_action(4'b0011, where);
+        for (int j = 0; j < 4; j++)
+            if (snk_active[j] && snk_source[j] >= 0 && snk_source[j] < 2 && snk_last_valid[j] > released + pair_gap_ns())
+                fail($sformatf("%s: tx lane %0d sent at %0.1f ns with its pair out of range", where, j,
+                               snk_last_valid[j]));
+        note($sformatf("%s: %0d range errors in %0.0f ns", where, range_count, UNPAIRED_NS));
         report_fill_extremes(where);
         if (fail_count != failures)
             return;
 
-        // back in range, the pair pairs again and the running stream stays whole
+        // back in range, the pair pairs again and both transmit lanes send again
         where = $sformatf("10 GT/s, +5,600 ppm, rx lane 1 back at %0d cycles", int'(UNPAIRED_SKEW_CYCLES));
-        open_window(tx_lane_of(1), recovery_ns(), where);
-        unpaired_return(-UNPAIRED_SLIP_CYCLES * credit_per_cycle(1), where);
-        sample_fills_once(recovery_ns(), where);
+        unpaired_return(-UNPAIRED_SLIP_CYCLES * credit_per_cycle(1), where, released);
+        fork
+            pair_outage_end(0, released, where);
+            sample_fills_once(recovery_ns(), where);
+        join
         wait_windows(where);
+        pair_outage_close(0);
         check_deskew(0, UNPAIRED_SKEW_CYCLES, {where, ": "});
         check_parity_counters();
     endtask
@@ -622,5 +639,81 @@
         end
         jump_check = 0;
         units_check = 0;
+        check_parity_counters();
+    endtask
+
+    // One SKP block of one lane of the host pair loses its marker to a bit error in its first SKP
+    // symbol, so the aligner takes it for an ordered set, while the pair stays deskewed. The lane
+    // then numbers its sets one behind its partner, and the coordinator must learn the offset
+    // again at the next joint exits. Commands decided before that name sets up to three after the
+    // error in the old numbering and land one set late in that lane, so only the common SKP sets
+    // from the fifth after the error on must carry the same units. At +2,000 ppm the pair deletes
+    // a unit about every third set
+    localparam int LOST_MARKER_SETS = 16;
+    localparam int LOST_MARKER_SETTLE_SETS = 5;
+
+    task automatic lost_marker(input int lane, input string reason);
+        longint      hit;
+        longint      first;
+        int          compared;
+        int          deleted_before;
+        int          host_tx;
+        int          differed;
+        bit          dropped;
+        logic [31:0] status;
+        host_tx = tx_lane_of(0);
+        hit = (src_index[lane] / skp_blocks[lane] + 2) * skp_blocks[lane];
+        src_hit_set[lane] = hit;
+        pair_reset_start[0] = -1.0;
+        unequal_from[0] = hit;
+        unequal_to[0] = hit + LOST_MARKER_SETTLE_SETS * skp_blocks[lane];
+        compared = units_compared[host_tx / 2];
+        differed = unequal_seen[0];
+        deleted_before = snk_deleted[host_tx];
+        units_reported = '{0, 0};
+        units_check = 1;
+        dropped = 0;
+        first = hit / skp_blocks[lane];
+        while (src_index[lane] / skp_blocks[lane] < first + LOST_MARKER_SETS && !stop_request) begin
+            reg_read(ADDR_LINK_STATUS, status);
+            if (!status[5] && !dropped) begin
+                fail($sformatf("%s: LINK_STATUS %08h, the host pair left the deskewed state after one lost marker", reason,
+                               status));
+                dropped = 1;
+            end
+            #(200.0);
+        end
+        units_check = 0;
+        src_hit_set[lane] = -1;
+
+        unequal_to[0] = 0;
+
+        // a run without SKP actions after the error would leave the offset untested
+        note($sformatf("%s: SKP block %0d lost its marker, %0d of the next %0d common SKP sets differ, %0d common SKP sets compared after them, %0d deletions on tx lane %0d, %s",
+                       reason, hit, unequal_seen[0] - differed, LOST_MARKER_SETTLE_SETS - 1, units_compared[host_tx / 2] - compared,
+                       snk_deleted[host_tx] - deleted_before, host_tx, pair_last[host_tx / 2]));
+        if (units_compared[host_tx / 2] - compared < LOST_MARKER_SETS - LOST_MARKER_SETTLE_SETS - 1)
+            fail($sformatf("%s: only %0d common SKP sets compared in %0d SKP intervals", reason,
+                           units_compared[host_tx / 2] - compared, LOST_MARKER_SETS));
+        if (snk_deleted[host_tx] - deleted_before < LOST_MARKER_SETS / 4)
+            fail($sformatf("%s: only %0d SKP deletions on tx lane %0d", reason, snk_deleted[host_tx] - deleted_before,
+                           host_tx));
+    endtask
+
+    // the error on the earlier lane of the pair and then on the later one
+    task automatic test_lost_marker();
+        set_offsets(2000.0, 0.0);
+        set_schedule(40, 340, 0, 96);
+        for (int l = 0; l < 4; l++) begin
+            skp_n_random[l] = 0;
+            skp_n_edges[l] = 0;
+            skp_gap_blocks[l] = 0;
+        end
+        src_lead_bits = '{96, 0, 0, 0};
+        start_run();
+        link_up(1, 0, 1, 1, 1);
+        run_for(4.0 * skp_interval_ns());
+        lost_marker(plusarg_int("lost_lane", 1), "rx lane 1, 3 cycles earlier than rx lane 0");
+        lost_marker(plusarg_int("lost_lane2", 0), "rx lane 0, 3 cycles later than rx lane 1");
         check_parity_counters();
     endtask

@@ -67,6 +67,12 @@ module rtmr_tb_sink #(
     logic [23:0]  com_id = '0;
     bit           gap_seen = 0;
 
+    // pauses
+    int           empty_cycles = 0;
+    bit           restart_due = 0;
+    int           restart_count = 0;
+    logic [35:0]  restart_bits = '0;
+
     // first stream after training at 10 GT/s
     bit           start_armed = 0;
     longint       start_bit = 0;
@@ -100,6 +106,7 @@ module rtmr_tb_sink #(
         com_pending = 0;
         start_lock_due = 0;
         start_sync_due = 0;
+        restart_due = 0;
     endfunction
 
     function automatic void mismatch(input string detail);
@@ -201,12 +208,16 @@ module rtmr_tb_sink #(
     function automatic bit clean_set(input int slot, input int partner, input real start);
         int  pair;
         real latest;
-        pair = LANE / 2;
+        pair = source / 2;
         latest = start > set_time[partner][slot] ? start : set_time[partner][slot];
         if (pair_reset_start[pair] < 0.0 || latest < pair_reset_start[pair])
             return 1;
         return pair_reset_end[pair] >= pair_reset_start[pair] && set_rx_time[LANE][slot] > pair_reset_end[pair] &&
                set_rx_time[partner][slot] > pair_reset_end[pair];
+    endfunction
+
+    function automatic bit excused(input longint key);
+        return key >= unequal_from[source / 2] && key < unequal_to[source / 2];
     endfunction
 
     // both lanes of a pair carry the same sets and ordered sets, in step
@@ -246,10 +257,12 @@ module rtmr_tb_sink #(
                 fail($sformatf("tx lanes %0d and %0d: %s %0d leaves %0.3f ns apart, bound %0.1f ns", LANE, partner, what,
                                key, skew, pair_skew_bound_ns));
         end
-        if (!same_length && strict() && set_strict[partner][slot])
+        if (!same_length && what == "SKP set" && excused(key))
+            unequal_seen[source / 2]++;
+        if (!same_length && strict() && set_strict[partner][slot] && !excused(key))
             fail($sformatf("tx lanes %0d and %0d: %s %0d has %0d and %0d units", LANE, partner, what, key,
                            length, set_length[partner][slot]));
-        else if (units_check && what == "SKP set" && clean_set(slot, partner, start)) begin
+        else if (units_check && what == "SKP set" && !excused(key) && clean_set(slot, partner, start)) begin
             units_compared[LANE / 2]++;
             if (!same_length && !units_reported[LANE / 2]) begin
                 units_reported[LANE / 2] = 1;
@@ -347,6 +360,8 @@ module rtmr_tb_sink #(
                 fail($sformatf("tx lane %0d: SKP block %0d sent with n = %0d for n = %0d", LANE, expected_index,
                                length_n, h10_n[source][slot]));
             end
+        end else if (expected_kind == KIND_HIT) begin
+            ok = kind == KIND_CTRL && data == h10_payload[source][slot];
         end else if (expected_kind != KIND_SKP) begin
             ok = kind == expected_kind && data == h10_payload[source][slot];
         end
@@ -621,6 +636,32 @@ module rtmr_tb_sink #(
         end
     endfunction
 
+    // a stream that stops in x2 ends at a block or symbol boundary and leaves no bits behind,
+    // so the next one opens with its paired SKP set
+    function automatic void stream_end_check();
+        if (!locked)
+            return;
+        if (rate_10g && !(phase == PHASE_HEADER && count == 0))
+            fail($sformatf("tx lane %0d: the stream stops %0d bits into a block", LANE, out_bits - block_start));
+        if (!rate_10g && symbol_bits != 0)
+            fail($sformatf("tx lane %0d: the stream stops %0d bits into a symbol", LANE, symbol_bits));
+    endfunction
+
+    function automatic void stream_start_check();
+        bit       ok;
+        encoded_t negative;
+        encoded_t positive;
+        negative = encode8b10b(K_SKP, 1'b1, 1'b0);
+        positive = encode8b10b(K_SKP, 1'b1, 1'b1);
+        if (rate_10g)
+            ok = restart_bits == {{4{SYM_SKP}}, HDR_CTRL};
+        else
+            ok = restart_bits[9:0] == negative.code || restart_bits[9:0] == positive.code;
+        if (!ok)
+            fail($sformatf("tx lane %0d: the stream after a pause opens with %0d bits %h, not with a SKP set", LANE,
+                           rate_10g ? 36 : 10, rate_10g ? restart_bits : 36'(restart_bits[9:0])));
+    endfunction
+
     always @(posedge tx_clk)
         last_rise = $realtime;
 
@@ -672,9 +713,42 @@ module rtmr_tb_sink #(
                 start_lock_due = rate_10g && !link_x2;
             end
 
+            // pauses of the stream
+            if (snk_active[LANE] && source >= 0) begin
+                if (tx_ctrl[0]) begin
+                    if (snk_in_pause[LANE]) begin
+                        snk_in_pause[LANE] = 0;
+                        snk_resumed_at[LANE] = last_rise;
+                        snk_pauses[LANE]++;
+                    end
+                    snk_last_valid[LANE] = last_rise;
+                    empty_cycles = 0;
+                end else if (empty_cycles < PAUSE_CYCLES) begin
+                    empty_cycles++;
+                    if (empty_cycles == PAUSE_CYCLES) begin
+                        snk_in_pause[LANE] = 1;
+                        snk_paused_at[LANE] = snk_last_valid[LANE];
+                        if (snk_restart_check[LANE]) begin
+                            stream_end_check();
+                            restart_due = 1;
+                            restart_count = 0;
+                        end
+                    end
+                end
+            end
+
             if (tx_ctrl[0] && snk_active[LANE] && source >= 0) begin
                 tx_byte_time[LANE][int'(out_bytes % BYTES)] = last_rise;
                 for (int i = 0; i < 8; i++) begin
+                    if (restart_due) begin
+                        restart_bits[restart_count] = tx_data[i];
+                        restart_count++;
+                        if (restart_count == (rate_10g ? 36 : 10)) begin
+                            restart_due = 0;
+                            if (snk_restart_check[LANE])
+                                stream_start_check();
+                        end
+                    end
                     if (rate_10g)
                         bit_10g(tx_data[i]);
                     else

@@ -114,6 +114,14 @@ module rtmr_tb_source #(
             for (int i = 0; i < skp_n; i++)
                 bits[4 + 32 * i +: 32] = {4{SYM_SKP}};
             bits[4 + 32 * skp_n +: 32] = {4{SYM_SKPEND}};
+            // a bit error in the first SKP symbol of a block of n = 3, which then reads as an
+            // ordered set of four words with no marker
+            if (index == src_hit_set[LANE] && skp_n == 3) begin
+                bits[4] = ~bits[4];
+                h10_kind[LANE][slot] = byte'(KIND_HIT);
+                h10_n[LANE][slot] = 0;
+                h10_payload[LANE][slot] = bits[131:4];
+            end
             push_bits(bits, 4 + 32 * (skp_n + 1));
             after_control = 1;
             src_words[LANE] += skp_n + 1;

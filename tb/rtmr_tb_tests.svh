@@ -544,27 +544,21 @@
         report_pair_figures(reason);
     endtask
 
-    // rx lanes 1 and 2 held in reset for longer than the offset takes to move a fill by 7 words
-    // (4.1 us at 10 GT/s, 10 us at 5 GT/s), several SKP intervals. The running lanes 0 (fast) and
-    // 3 (slow) are steered on their own meanwhile and must stay within 5 words of half fill, where
-    // the returning lanes start, and each pair must then pair again
+    // Rx lanes 1 and 2 held in reset for longer than the offset takes to move a fill by 7 words
+    // (4.1 us at 10 GT/s, 10 us at 5 GT/s), several SKP intervals. Both pairs are held, so their
+    // transmit lanes pause and the running rx lanes 0 (fast) and 3 (slow) take no SKP action.
+    // Their fills are kept within 5 words of half fill by restarts of the read sides, and each
+    // pair must then pair again
     task automatic long_receive_reset(input real skew_cycles, input string reason);
         int          running [2];
-        int          running_tx [2];
         int          lowest [2];
         int          highest [2];
-        int          inserted_before [2];
-        int          deleted_before [2];
         real         length_ns;
         real         stop;
+        real         released;
         string       where;
         logic [31:0] data;
         running = '{0, 3};
-        running_tx = '{-1, -1};
-        for (int j = 0; j < 4; j++)
-            for (int p = 0; p < 2; p++)
-                if (snk_active[j] && snk_source[j] == running[p])
-                    running_tx[p] = j;
         length_ns = 7.0 * (link_rate_10g ? 33.0 / 32.0 : 2.5) * 4.0 * tx_period_ns / 5600.0e-6;
         where = $sformatf("rx_rst_n1 and rx_rst_n2 held %0.0f ns (%0.1f SKP intervals) in %s", length_ns,
                           length_ns / skp_interval_ns(), reason);
@@ -572,19 +566,19 @@
             reg_write(ADDR_ELASTIC + 12'(4 * running[p]), 32'h0, 4'h0);
             lowest[p] = 2 * HALF_FILL;
             highest[p] = 0;
-            inserted_before[p] = snk_inserted[running_tx[p]];
-            deleted_before[p] = snk_deleted[running_tx[p]];
         end
 
-        // only the returning lanes' transmit lanes stop, the running lanes stay checked
         @(posedge rx_clk[1]);
         rx_rst_n[1] = 1'b0;
         rx_rst_n[2] = 1'b0;
         pair_fill_bound = '{FILL_BOUND_RETURNED, FILL_BOUND_RETURNED};
-        for (int j = 0; j < 4; j++)
-            if (snk_active[j] && (snk_source[j] == 1 || snk_source[j] == 2))
-                open_window(j, length_ns + recovery_ns(), where);
+        pair_outage_start(0, where);
+        pair_outage_start(1, where);
         stop = $realtime + length_ns;
+
+        // SKP<i> of the running lanes from once the hold has taken effect
+        #(200.0);
+        clear_skp_counters(4'b1001);
         while ($realtime < stop && !stop_request) begin
             reg_read(ADDR_FILL, data);
             for (int p = 0; p < 2; p++) begin
@@ -600,30 +594,26 @@
             end
             #(200.0);
         end
+        expect_no_skp_action(4'b1001, where);
+
         // released half a cycle after the edge, never in the time step of the edge that the
         // lane's reset synchronizer samples
         @(posedge rx_clk[2]);
         #(0.5 * rx_period_ns[2]);
         rx_rst_n[1] = 1'b1;
         rx_rst_n[2] = 1'b1;
+        released = $realtime;
         reg_expect(ADDR_ID, ID_VALUE);
-
-        // the offset drives the fast lane up and the slow one down, so steering must have acted
         for (int p = 0; p < 2; p++) begin
-            int toward;
-            toward = p == 0 ? snk_deleted[running_tx[p]] - deleted_before[p] :
-                              snk_inserted[running_tx[p]] - inserted_before[p];
-            note($sformatf("%s: running rx lane %0d between %0d and %0d words, tx lane %0d shows %0d SKP insertions and %0d deletions",
-                           where, running[p], lowest[p], highest[p], running_tx[p],
-                           snk_inserted[running_tx[p]] - inserted_before[p], snk_deleted[running_tx[p]] - deleted_before[p]));
-            if (toward == 0)
-                fail($sformatf("%s: running rx lane %0d took no SKP %s on its own", where, running[p],
-                               p == 0 ? "deletion" : "insertion"));
+            note($sformatf("%s: running rx lane %0d between %0d and %0d words", where, running[p], lowest[p], highest[p]));
             reg_expect(ADDR_ELASTIC + 12'(4 * running[p]), 32'h0);
         end
 
-        open_windows_from(4'b1111, where);
+        pair_outage_end(0, released, where);
+        pair_outage_end(1, released, where);
         wait_windows(where);
+        pair_outage_close(0);
+        pair_outage_close(1);
         check_deskew(0, skew_cycles);
         check_deskew(3, skew_cycles);
     endtask
@@ -740,94 +730,49 @@
         end
     endtask
 
-    // The running lane's stream while its partner returns and the pair loads. The running lane
-    // keeps its delay at the load and loses it afterwards only to the drain. The last two trials
-    // bring rx lane 1's line back 13 symbols (8.1 cycles) earlier, so that it loads at least five
-    // cycles above the margin and the drain must take whole groups off both delays
-    localparam int DRAIN_SLIP_BITS = 130;
+    // Short receive resets of the later rx lane 1, each from training. Both transmit lanes of
+    // the host pair may pause from the reset until the pair loads again, as after training. The
+    // last two trials bring rx lane 1's line back 13 symbols (8.1 cycles) earlier
+    localparam int RETURN_SLIP_BITS = 130;
 
     task automatic test_load_stream();
-        int  loads_above;
-        int  drained;
-        loads_above = 0;
-        drained = 0;
         close_sets_setup();
         for (int t = 0; t < 6; t++) begin
             string       reason;
             logic [31:0] deskew_before;
-            logic [31:0] deskew_loaded;
-            logic [31:0] deskew_after;
-            logic [31:0] status;
             int          failures;
             int          slip;
-            int          loaded_least;
-            bit          measured;
-            real         deadline;
+            real         released;
             close_sets_trial(t, trial_reset_phases[t % 4]);
-            slip = t < 4 ? 0 : -DRAIN_SLIP_BITS;
+            slip = t < 4 ? 0 : -RETURN_SLIP_BITS;
             reason = $sformatf("rx_rst_n1 at symbol %0d of the SKP interval%s", trial_reset_phases[t % 4],
                                slip != 0 ? $sformatf(", line back %0d bits earlier", -slip) : "");
             failures = fail_count;
             reg_read(ADDR_DESKEW, deskew_before);
 
-            // only the returning lane's transmit lane may pause, the running one stays checked
             @(posedge rx_clk[1]);
             #(0.5 * rx_period_ns[1]);
             rx_rst_n[1] = 1'b0;
             pair_fill_bound[0] = FILL_BOUND_RETURNED;
-            open_window(tx_lane_of(1), recovery_ns(), reason);
+            pair_outage_start(0, reason);
             src_slip[1] = slip;
             #(rx_reset_ns(1));
             rx_rst_n[1] = 1'b1;
+            released = $realtime;
 
-            // DESKEW up to the load, which LINK_STATUS shows as the pair deskewed again
-            measured = 0;
-            deadline = $realtime + recovery_ns();
-            forever begin
-                reg_read(ADDR_LINK_STATUS, status);
-                reg_read(ADDR_DESKEW, deskew_loaded);
-                if (deskew_loaded[4:0] != deskew_before[4:0]) begin
-                    fail($sformatf("%s: running rx lane 0 changed from %0d to %0d cycles at the load (DESKEW %08h)",
-                                   reason, deskew_before[4:0], deskew_loaded[4:0], deskew_loaded));
-                    break;
-                end
-                if (!status[5])
-                    measured = 1;
-                if ((measured && status[5]) || $realtime > deadline || stop_request)
-                    break;
-                #(20.0);
-            end
-            note($sformatf("%s: DESKEW %08h before, %08h at the load", reason, deskew_before, deskew_loaded));
-            check_deskew(0, RESET_SKEW_CYCLES_5G + real'(slip) / credit_per_cycle(0), {reason, ": "});
-
-            // a trial counts where the load left the later lane a whole group above the margin
-            loaded_least = deskew_loaded[4:0] < deskew_loaded[12:8] ? int'(deskew_loaded[4:0]) : int'(deskew_loaded[12:8]);
-            reg_read(ADDR_DESKEW, deskew_after);
-            if (drain_steps(loaded_least) != 0) begin
-                loads_above++;
-                if (deskew_after[4:0] < deskew_loaded[4:0])
-                    drained++;
-            end
+            pair_outage_end(0, released, reason);
             wait_windows(reason);
-            if (fail_count != failures) begin
-                fail($sformatf("%s: the stream of running rx lane 0 broke or its delay left the rule when the pair loaded delay %0d with %0d",
-                               reason, deskew_loaded[12:8], deskew_loaded[4:0]));
+            pair_outage_close(0);
+            note($sformatf("%s: DESKEW %08h before", reason, deskew_before));
+            check_deskew(0, RESET_SKEW_CYCLES_5G + real'(slip) / credit_per_cycle(0), {reason, ": "});
+            if (fail_count != failures)
                 break;
-            end
             run_for(4.0 * skp_interval_ns());
         end
-        note($sformatf("%0d trials loaded the later lane five cycles or more above the margin, %0d of them drained",
-                       loads_above, drained));
-        if (loads_above == 0)
-            fail("no trial left the pair a delay to drain after the load");
-        else if (drained != loads_above)
-            fail($sformatf("only %0d of the %0d trials that left the pair a delay to drain took it off both lanes",
-                           drained, loads_above));
     endtask
 
-    // The running lanes' fills while their pairs return from short receive resets, pair again
-    // and relearn their offsets. The earlier lane of each pair is reset, so that the running
-    // lane keeps its delay at the margin at the load and its stream stays whole
+    // The fills of rx lanes 1 and 2 while the earlier lane of each pair returns from short
+    // receive resets and the pairs pair again and learn their offsets afresh
     task automatic test_relearn_fill();
         int running [2];
         int lowest [2];
@@ -1121,8 +1066,8 @@
     endtask
 
     // Rx lane 1 moves 16 cycles later, so that rx lane 0 carries the skew and 16 cycles more, and
-    // it then returns from a receive reset at its old place. The pair loads with both delays about
-    // 16 cycles above the skew and drains them while both streams run
+    // it then returns from a receive reset at its old place, where the pair loads again at the
+    // old skew
     task automatic drain_trial(input int trial, input real skew_cycles);
         string reason;
         reason = $sformatf("rx lane 1 back 16 cycles earlier from a receive reset, trial %0d", trial);
