@@ -26,7 +26,9 @@ not in the RTL, with the verdict of a fresh review. SR3-1 to SR3-10 come
 from that fresh review of the second round (x2 SKP steering for release 2.0,
 second round), whose six serious rows keep release 1.2's rule in the RTL. A
 serious finding loses or corrupts data, stops the link or misses a limit.
-Runs are those of the specification's Test plan.
+Runs are those of the specification's Test plan. The checks that the x2
+restart rule of release 2.0 changed are listed after the table, as RB-1 to
+RB-11.
 
 .. list-table::
    :header-rows: 1
@@ -995,3 +997,113 @@ Runs are those of the specification's Test plan.
      - Open. Suggested: correct both statements once SR3-1 and SR3-3 are
        fixed, and bring the interface document to the rule with it.
      - none
+
+Testbench checks changed for the x2 restart rule
+------------------------------------------------
+
+Release 2.0 drops the promise that a running lane keeps its delay, stream
+and phase while its partner is out (architecture, Release 2.0). A pair now
+stops both transmit streams when either lane's words stop, takes no SKP
+action while held, and loads as after training once both lanes run again.
+The checks below encoded the old promise or its drain and were changed with
+it. Every stimulus stays. The gap bound that the new checks use is the
+specification's, given in its Test plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - id
+     - old check
+     - new check
+     - reason
+   * - RB-1
+     - ``load_stream``: only the returning lane's transmit lane may pause.
+       The running lane's ``DESKEW`` field is unchanged at the load and
+       falls afterwards only by the drain, and at least one trial leaves a
+       delay to drain.
+     - Both transmit lanes of the host pair may pause from the reset. Each
+       pause ends within the gap bound of the return, both lanes start
+       again within the pin skew bound, open with a SKP set and follow the
+       model in step. ``DESKEW`` then shows the load as after training and
+       stays as loaded.
+     - No load keeps a running lane's delay, and the drain goes with it.
+   * - RB-2
+     - ``repeat_return``, ``repeat_return_10g``: the running lane's transmit
+       lane is checked word by word with no gap across each return, load
+       and drain.
+     - As RB-1 for each of the four returns, with ``DESKEW`` checked at the
+       skew of the moment.
+     - The running lane pauses from its partner's stop to the load.
+   * - RB-3
+     - ``drain_levels``: at least three of four returns leave the running
+       lane's delay lower eight SKP intervals later.
+     - As RB-2. The line comes back 5.6 cycles earlier at each return, and
+       each load must give the later lane the margin and the earlier lane
+       the skew above it.
+     - The drain of excess delay is gone. Each load takes the skew afresh.
+   * - RB-4
+     - ``unpaired_10g``: only rx lane 1's transmit lane pauses while the pair
+       is out of range, and the running stream stays whole when it pairs
+       again.
+     - Both transmit lanes send nothing from the gap bound after the out of
+       range return until the pair returns in range, ``SKP0`` and ``SKP1``
+       count no action, range errors are counted and no buffer overflows.
+       After the in range return both lanes follow again within the gap
+       bound.
+     - A pair out of range stays held and keeps its fills in band by
+       restarts, not by lone steering.
+   * - RB-5
+     - ``skew``, long receive reset of rx lanes 1 and 2: the running rx lanes
+       0 and 3 stay checked word by word, and the fast one shows SKP
+       deletions and the slow one insertions.
+     - Both transmit lanes of each pair may pause until the gap bound after
+       the release, ``SKP0`` and ``SKP3`` count no action while the pairs
+       are held, and the fills stay within 7 to 17 words.
+     - A held pair takes no SKP action.
+   * - RB-6
+     - ``pair_restart``: rx lane 3 takes at least one SKP deletion on its own
+       while rx lane 2 is held in reset.
+     - ``SKP3`` counts no action while rx lane 2 is held, and both transmit
+       lanes follow again within the gap bound.
+     - As RB-5.
+   * - RB-7
+     - ``return_fill``, ``fill_gap``, ``short_resets`` and ``pair_restart``:
+       the running lanes of the pairs stay strict through their partners'
+       receive resets.
+     - Both transmit lanes of each pair may pause until the gap bound after
+       the release. In ``return_fill`` the 20 us resets also require
+       ``SKP0`` and ``SKP3`` to count no action.
+     - As RB-1.
+   * - RB-8
+     - ``stream_stop``: rx lane 2's transmit lane stays strict while rx lane
+       3's stream ends.
+     - Rx lane 2's transmit lane may stop too, never with a wrong word, and
+       both streams must end at a block boundary.
+     - A pair sends only while both lanes' words run.
+   * - RB-9
+     - Every ``DESKEW`` check (``skew``, ``deskew``, ``load_stream``,
+       ``unpaired_10g``): the delays drain to the margin within a bound of
+       SKP sets, neither grows, and 5 GT/s drains take whole groups.
+     - The later lane stands at the margin (or at 30 less the spread where
+       that is lower), the difference is the skew within the fill
+       difference and 3 cycles, and neither delay moves over two SKP
+       intervals.
+     - Every load is as after training, so there is nothing to drain.
+   * - RB-10
+     - None. Stale gearbox bits were seen only as a wrong block where they
+       happened to meet a restart without a gap (SR3-4).
+     - Where a pair stops in the runs above, each transmit stream must end
+       at a block or symbol boundary and open again with a SKP set.
+     - Both gearboxes must stop clean and start empty on the paired set.
+   * - RB-11
+     - None.
+     - ``lost_marker``: one SKP marker of rx lane 1, then of rx lane 0, lost
+       to a bit error while the host pair stays deskewed. The pair must
+       stay deskewed, and every common SKP set from the fifth after the
+       error on must carry equal units on both transmit lanes.
+     - The restart rule keeps the relearning of the set-number offset at a
+       joint exit with trusted counts, so that a lost marker cannot leave
+       the lanes acting on different sets. Commands decided before the
+       relearn name up to the third set after the error and land one set
+       late in the lane that lost its marker, so four sets are left out.

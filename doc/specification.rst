@@ -1755,6 +1755,27 @@ four lone exits, and must then show two sets in step. The window is therefore
 SKP intervals longer, because the partners start their data at a set up to
 two intervals later.
 
+In x2 both transmit lanes of a pair may pause from the moment that either
+lane's words stop, since the pair then ends both streams and is held until it
+loads again. Where a run resets one lane of a pair, each pause of either
+transmit lane must end within the gap bound after the reset lane's return,
+and the two lanes must start again within the pin skew bound of each other.
+The gap bound is 500 ns, the pairing interval of 230.4 ns, both delay lines
+(32 cycles, 102.4 ns) and two SKP intervals, one for the lock block of a
+10 GT/s line and one for the next candidate (1,889 ns at 10 GT/s and
+2,193 ns at 5 GT/s at the nominal SKP interval). It is the sum of the steps of
+a restart, not a measured figure. The running lane's gap is therefore its partner's absence and
+at most the gap bound. A pause is eight ``tx_clk`` cycles or more without a
+valid byte. A stream that stops in these runs must end at a block boundary
+at 10 GT/s or a symbol boundary at 5 GT/s, and the next stream must open with
+a SKP set, the header and first SKP symbols of a SKP block or a K28.1 code,
+so that no bits of the old stream go out ahead of it. Until both lanes follow
+the model in step again, a word that differs from the model with no empty
+slot before it fails, and a common SKP set that both lanes received after
+the reset must have the same units on both. A held pair takes no SKP action,
+which the runs check on ``SKP<i>``, cleared 200 ns after the stop and read
+before the release.
+
 In every x2 run a set that both lanes of a pair carry must leave their pins
 within the skew bound of SKP coordination (6.4 ns for the same bit). In
 ``workload``, ``ppm_x2`` and ``skew`` the ``FILL`` values of each pair are
@@ -1774,15 +1795,12 @@ after the tracker reads disabled may change ``x2``, alone or together with
 ``enable``. The check reads no register of its own, so the runs keep their
 timing.
 
-Where a run checks ``DESKEW`` after a load, it reads the register until the
-drain has ended (see Drain). Meanwhile the two delays must differ by the
-skew, within the fill margin and one cycle, and neither may grow. The
-smaller delay must reach its end level (5 at 10 GT/s, 13 to 17 at 5 GT/s,
-or where it stood if it was below that) within 3 SKP sets and the sets that
-the drain takes (``n`` at 10 GT/s, ``4n/5`` at 5 GT/s, for ``n`` steps),
-counted from the first read, with one more set for each SKP deletion that
-the lanes took of their own and each 10 GT/s block with ``n = 1``. A 5 GT/s
-drain takes a multiple of five steps.
+Where a run checks ``DESKEW`` after a load, it reads the register for two SKP
+intervals. Every load is as after training. The later lane must stand at the
+margin ``p``, or at ``30 - k`` where that is less, with ``k`` the difference
+of the two delays, and the difference must be the skew within the fill
+difference and 3 cycles. Neither delay may move while the pair stays
+deskewed.
 
 In every run the top's scan inputs take random values that change every one
 to four ``tx_clk`` cycles, with ``scan_en`` and ``test_mode`` low, so that a
@@ -1857,17 +1875,16 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        3 run on unpaired
      - ordered sets of equal length on both transmit lanes of a pair, every
        command acting on the same set in both lanes, striped data against the
-       model, ``DESKEW`` within the skew before and after the resets once the
-       drain after each load has ended (see Deskew), no range error counted
-       before the resets, the pair skew and fill bounds in
-       each part. During the long reset the running lanes stay checked
-       against the model, their ``FILL`` stays within 5 words of half fill (7
-       to 17), the fast lane shows SKP deletions and the slow one insertions,
-       and ``ELASTIC<i>`` of both reads 0. Both pairs must then pair again
-       within the recovery window
-     - DR-3, SR-1, FP-3, FP-7 to FP-11
-     - a coordinator without lone steering (the running lanes overflow and
-       underflow during the long reset)
+       model, ``DESKEW`` as after training before and after the resets, no
+       range error counted before the resets, the pair skew and fill bounds
+       in each part. During the long reset both transmit lanes of each pair
+       may pause, ``SKP0`` and ``SKP3`` count no action, the running lanes'
+       ``FILL`` stays within 5 words of half fill (7 to 17) and their
+       ``ELASTIC<i>`` reads 0. Each pause ends within the gap bound after the
+       release, and both pairs must then pair again within the recovery
+       window
+     - DR-3, SR-1, FP-3, FP-7 to FP-11, RB-5, RB-9
+     -
    * - ``resets``
      - each reset alone in mid-traffic at both offset extremes, all resets
        together, each at its minimum length, from a random start state, with
@@ -1898,12 +1915,10 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        in mid-traffic, a receive reset of one lane of a pair
      - no empty slot and no word from before a reset or delay change read as a
        word (presence array and the d + 1 window), no parity error, ``DESKEW``
-       at the new delays once the drain has ended, data against the model.
-       At 10 GT/s rx lane 1 is twice moved 16 cycles later and then reset
-       while it moves back, so that the host pair loads about 16 cycles above
-       the skew on both lanes (12 and 17 steps in the runs) and drains them
-       within the bound of the test plan
-     - DR-9, SR-4
+       as after training at the new skew, data against the model. At
+       10 GT/s rx lane 1 is twice moved 16 cycles later and then reset while
+       it moves back, and the host pair must load again at the old skew
+     - DR-9, SR-4, RB-9
      -
    * - ``registers``
      - every register from reset, unlisted addresses, byte strobes, a write and
@@ -1973,20 +1988,19 @@ with a fatal error, so the simulator's exit code shows the failure as well.
      - FP-9
      -
    * - ``load_stream``
-     - the ``skew`` run's 5 GT/s conditions, a short receive reset of the
-       later lane of a pair, so that the pair pairs again with a new delay
-     - the running lane's transmit lane checked word by word through its
-       partner's reset and the load, with no gap, the running lane's
-       ``DESKEW`` unchanged by the load and changed afterwards only by the
-       drain, at least one trial that leaves a delay to drain, and the pair
-       within the pin skew bound after pairing
-     - FP-10
+     - the ``skew`` run's 5 GT/s conditions, six trials from training, each a
+       short receive reset of the later rx lane 1 at symbol 90, 100, 60 or
+       120 of its SKP interval, the last two with its line back 130 bits
+       (8.1 cycles) earlier
+     - both transmit lanes of the host pair may pause, each pause within the
+       gap bound after the return, the streams stopped and started clean,
+       ``DESKEW`` as after training at the skew of the trial, and the pair
+       in step within the pin skew bound after pairing
+     - FP-10, RB-1, RB-9
      -
    * - ``relearn_fill``
      - the ``skew`` run's 5 GT/s conditions, the earlier lane of each pair
-       (rx lanes 0 and 3) reset at its minimum length up to six times, so
-       that the running lanes keep their delay at the margin while the pairs
-       pair again
+       (rx lanes 0 and 3) reset at its minimum length up to six times
      - ``FILL`` of every lane within 7 to 17 words while each pair pairs
        again and relearns its offset, and the pair skew bound
      - FP-11
@@ -1997,9 +2011,10 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        for 8 SKP intervals while rx lane 3 runs fast
      - the pair not deskewed within 300 ns of the reset, and deskewed again
        within the bound of Deskew (500 ns, 230.4 ns and three SKP intervals
-       from the release), ``FILL`` within 7 to 17 words, lone deletions of
-       rx lane 3
-     - SR-1, FR-1
+       from the release), ``FILL`` within 7 to 17 words. In ``pair_restart``
+       ``SKP3`` counts no action while rx lane 2 is held, and both transmit
+       lanes of the connector pair follow again within the gap bound
+     - SR-1, FR-1, RB-6, RB-7
      -
    * - ``lane_map_x2``
      - x2 at 10 GT/s through ``LANE_MAP`` 0xFB1. Then one SKP set three SKP
@@ -2018,39 +2033,35 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        reset together for 300 ns three times, 15 us apart
      - ``FILL`` read back to back, one access after the other (every 8 to
        16 ns), every lane within 7 to 17 words from its first sample at half
-       fill after its return, the pair fill bound of 6 words
-     - FR-1
+       fill after its return, the pair fill bound of 6 words, both transmit
+       lanes of each pair following again within the gap bound
+     - FR-1, RB-7
      -
    * - ``repeat_return``
      - the ``load_stream`` conditions. After training, the later rx lane 1 is
        reset at its minimum length four times, at symbols 90, 100, 60 and 120
        of its SKP interval, about 8 us apart, with no training between
-     - tx lane 2, which carries the running rx lane 0, checked word by word
-       across both returns, loads and drains with no gap. Only tx lane 3 may
-       pause, and it must follow again within the recovery window. The pin
-       skew bound and the pair fill bound of 6 words. Whether a return comes
-       back later than the one before depends on the clock phases, so the run
-       has four returns
-     -
+     - at each return, both transmit lanes of the host pair may pause, each
+       pause within the gap bound, the streams stopped and started clean,
+       ``DESKEW`` as after training, the pin skew bound and the pair fill
+       bound of 6 words
+     - RB-2, RB-9
      -
    * - ``repeat_return_10g``
      - x2 at 10 GT/s, host pair at -5,600 ppm, 3 cycles of skew with rx lane
        0 earlier. Rx lane 0 is reset at its minimum length four times, about
        9 us apart, with no training between
-     - the same checks, with tx lane 3 carrying the running rx lane 1
-     -
+     - the same checks
+     - RB-2, RB-9
      -
    * - ``drain_levels``
      - the ``load_stream`` conditions. Rx lane 1 is reset at its minimum
        length four times, about 8 us apart, and its line comes back 90 bits
-       (nine symbols, 5.6 cycles) earlier each time. Each return is then
-       kept, and each of the first three lifts rx lane 1 from its end level
-       of 13 to 17 cycles to the 18 that start a group of the drain. A fifth
-       return could take it beyond the range of 30 cycles
-     - tx lane 2 checked word by word, the pin skew bound on every common
-       set, at least three returns after which the running rx lane 0's delay
-       in ``DESKEW`` has fallen
-     -
+       (nine symbols, 5.6 cycles) earlier each time, so that the skew goes
+       from 17 cycles to 5.5 cycles the other way
+     - the checks of ``repeat_return``, with ``DESKEW`` at the skew after each
+       return
+     - RB-3, RB-9
      -
    * - ``stream_stop``
      - x2 at 10 GT/s, both pairs at +5,600 ppm with no skew, so that the
@@ -2061,11 +2072,51 @@ with a fatal error, so the simulator's exit code shows the failure as well.
      - rx lane 3's transmit lane checked word by word to the end of its
        stream, with the gap check of every lane off for 600 ns, so that it
        must carry the words written and none beyond them, and ``ELASTIC3``
-       reading one underflow and no overflow
-     -
+       reading one underflow and no overflow. Rx lane 2's transmit lane may
+       stop with it, never with a wrong word, and both streams must end at a
+       block boundary
+     - RB-8
      - a deletion that reads two words with one written
+   * - ``return_fill``, ``fill_gap``
+     - x2 at 10 GT/s at both offset signs. In ``return_fill`` rx lanes 1 and
+       2 are reset together for 300 ns and then for 20 us. In ``fill_gap``
+       one lane of each pair is reset at its minimum length while its
+       partner stands 3 words or more above or below half fill
+     - ``FILL`` of every lane within 7 to 17 words from its first sample at
+       half fill after its return, the pair fill bound of 6 words, both
+       transmit lanes of each pair following again within the gap bound,
+       and ``SKP0`` and ``SKP3`` counting no action during the 20 us resets
+     - SR-1, SR-2, RB-7
+     -
+   * - ``unpaired_10g``
+     - x2 at 10 GT/s and +5,600 ppm with 28 cycles of skew. Rx lane 1 comes
+       back from a receive reset 8 cycles later, out of range, for 20 us,
+       and then returns at 28 cycles
+     - while out of range, no byte on either transmit lane of the host pair
+       from the gap bound after the return on, ``SKP0`` and ``SKP1``
+       counting no action, range errors counted, ``ELASTIC<i>`` reading 0 and
+       ``FILL`` within 7 to 17 words. After the return in range, both
+       transmit lanes follow again within the gap bound and ``DESKEW`` is as
+       after training
+     - TR-1, RB-4, RB-9
+     -
+   * - ``lost_marker``
+     - x2 at 10 GT/s, the host pair at +2,000 ppm with rx lane 0 3 cycles
+       later than rx lane 1. The first SKP symbol of one SKP block of rx
+       lane 1, and later of rx lane 0, has one bit flipped, so that the
+       aligner takes the block for an ordered set and the set has no marker
+     - the transmit lanes checked against the model throughout, with the
+       damaged block sent as the ordered set that it became, the host pair
+       deskewed throughout, and equal SKP units on both transmit lanes at
+       every common set from the fifth after the error on, at least 10 such
+       sets and 4 deletions after each error. Commands decided before the
+       offset is learned again name up to the third set after the error in
+       the old numbering and land one set late in the lane that lost its
+       marker, so the four sets after the error are only counted
+     - RB-11
+     -
 
-The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``u3`` with ``warm_reset``,
+The sign-off runs ``ppm_x1`` with ``ppm_x2`` and ``lost_marker``, ``u3`` with ``warm_reset``,
 ``joint_flush`` and ``relearn_fill``, ``deskew`` with ``lane_map_x2``,
 ``registers`` with ``elastic_counts``, ``polling_glitch`` with
 ``allow_10g``, ``return_fill`` with ``fill_gap``, ``lane_resets_x2`` and
