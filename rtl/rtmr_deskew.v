@@ -34,6 +34,11 @@ module rtmr_deskew #(
     localparam [6:0] CLEAR_QUIET = 7'd60;
     localparam [4:0] RANGE = 5'd30;
 
+    // Every load leaves the later lane this far above 0, as training always
+    // has, so the x2 latency is the same after every load
+    localparam [4:0] MARGIN_10G = 5'd5;
+    localparam [4:0] MARGIN_5G = 5'd13;
+
     // band of a held lane's fill
     localparam [4:0] HALF_FILL = ELASTIC_DEPTH / 2;
     localparam [4:0] BAND_LOW = HALF_FILL - 5'd4;
@@ -61,6 +66,7 @@ module rtmr_deskew #(
     wire [1:0] broken;
     wire [1:0] opening;
     wire [1:0] held;
+    wire [1:0] slow_next;
     reg  [9:0] marks;
     reg  [9:0] candidate_addresses;
 
@@ -122,6 +128,8 @@ module rtmr_deskew #(
                     rate_5g <= (word == MARKER_5G);
                 end
             end
+
+            assign slow_next[lane] = (in_valid[lane] & word_marker) ? (word == MARKER_5G) : rate_5g;
 
             wire [4:0] read_address = write_address - 5'd1 - delay;
 
@@ -306,10 +314,16 @@ module rtmr_deskew #(
     wire out_of_range = measuring & ((expired0 & clear1) | (expired1 & clear0));
     assign load = measuring & paired;
 
-    // Both lanes are held at every load, so the earlier lane takes the
-    // measured offset and the later one none
+    // Both lanes are held at every load. The later lane takes the margin,
+    // or what the range leaves of it, and the earlier lane the measured
+    // offset above that.
     wire [4:0] offset0 = lane0_first ? age0 : 5'd0;
     wire [4:0] offset1 = lane1_first ? age1 : 5'd0;
+    wire [4:0] offset = offset0 | offset1;
+    wire       slow_load = candidate0 ? slow_next[0] : slow_next[1];
+    wire [4:0] margin = slow_load ? MARGIN_5G : MARGIN_10G;
+    wire [4:0] room = RANGE - offset;
+    wire [4:0] pad = (margin > room) ? room : margin;
 
     // the paired markers, where each held stream starts
     always @(posedge clk) begin
@@ -425,7 +439,7 @@ module rtmr_deskew #(
         end else if (state == MEASURE) begin
             if (load) begin
                 state <= HOLD;
-                delays <= {offset1, offset0};
+                delays <= {offset1 + pad, offset0 + pad};
             end
             mismatches <= 2'd0;
         end else begin

@@ -183,16 +183,20 @@ module rtmr_tx_encode (
     // words are enough, and more would overrun the store.
     wire [7:0] start_bits = {raw_bits[6:0], 1'b0} + ((x2 & ~rate) ? {1'b0, STEADY_5G} : 8'd0);
 
-    // In x2 a stream that has ended sends the bits it left behind, padded
-    // with zeros to a raw word, once seven cycles have passed without a
-    // word, which no stream does. Otherwise they would lead the next
-    // stream, which must start from an empty store on its paired set. At
-    // 5 GT/s a tail of 6 bits or fewer is dropped instead, because its
-    // padding would form a whole code of zeros ahead of the break.
+    // In x2 a store that has started never falls below a raw word while
+    // words arrive at the credit's pace, and a running stream leaves at most
+    // one cycle without a word. A second cycle without a word that finds
+    // less than a raw word therefore ends the stream. The bits left then go
+    // out in a last raw word padded with zeros, so that they do not lead
+    // the next stream, which starts from an empty store on its paired set.
+    // At 5 GT/s a tail of 6 bits or fewer is dropped instead, because its
+    // padding would form a whole code of zeros. Bits of a stream that never
+    // started are dropped after seven cycles without a word.
     reg  [2:0] idle;
-    wire       ended = x2 & ~word_valid & (idle == 3'd7) & (store_count != 7'd0);
-    wire       tail = ended & (rate | (store_count > 7'd6));
-    wire       last = tail & (level < raw_bits);
+    reg        started;
+    wire       ending = x2 & started & ~word_valid & (idle != 3'd0) & (store_count < raw_bits[6:0]);
+    wire       tail = ending & (store_count != 7'd0) & (rate | (store_count > 7'd6));
+    wire       stale = x2 & ~word_valid & (idle == 3'd7) & (store_count != 7'd0);
 
     always @(posedge clk) begin
         if (restart | word_valid) begin
@@ -202,13 +206,21 @@ module rtmr_tx_encode (
         end
     end
 
+    always @(posedge clk) begin
+        if (restart | ending | stale) begin
+            started <= 1'b0;
+        end else if (send) begin
+            started <= 1'b1;
+        end
+    end
+
     assign send = tail | (~below_steady & (running ? (level >= raw_bits) : (level >= start_bits)));
     // the difference is at most 96, so seven bits hold it even where level is 128
     assign left = level[6:0] - raw_bits[6:0];
     assign remain = rate ? joined[127:32] : joined[111:16];
 
     always @(posedge clk) begin
-        if (restart | (ended & ~tail)) begin
+        if (restart | stale | (ending & ~tail)) begin
             store <= {STORE_BITS{1'b0}};
             store_count <= 7'd0;
             running <= 1'b0;
@@ -216,7 +228,7 @@ module rtmr_tx_encode (
             raw <= 32'd0;
         end else if (send) begin
             store <= remain;
-            store_count <= last ? 7'd0 : left;
+            store_count <= tail ? 7'd0 : left;
             running <= ~tail;
             raw_valid <= 1'b1;
             raw <= rate ? joined[31:0] : {16'd0, joined[15:0]};
