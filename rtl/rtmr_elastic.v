@@ -507,7 +507,7 @@ module rtmr_elastic #(
         if (rd_rst || !read_ready || restart_request) begin
             reading <= 1'b0;
         end else if (!reading) begin
-            reading <= !seeking && (fill >= HALF_FILL);
+            reading <= !seeking_next && (fill >= HALF_FILL);
         end else if (slot_underflow) begin
             reading <= 1'b0;
         end
