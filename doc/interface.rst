@@ -282,6 +282,22 @@ Lane ports
      - 4
      - ``tx_clk_div4``
      - number of the SKP set that the command applies to
+   * - ``rxq_restart``
+     - in
+     - 1
+     - ``tx_clk_div4``
+     - restart of the elastic read side, high for one cycle. It lands on a
+       register at the next edge, and from the cycle after that edge the
+       read side reads nothing, so ``rxq_valid`` is low from the second edge
+       after the top drives the pulse. The read side then drops words until
+       a SKP marker is at its head with at most half fill behind it, and
+       reads on from that marker at half fill with the full read credit,
+       within one SKP interval and 12 words. The SKP command queue is
+       flushed, ``rxq_skp_seq`` keeps its count and the dropped markers are
+       not counted. ``rxq_fill`` only moves towards half fill meanwhile. The
+       register is cleared by the read side's reset, and a pulse during that
+       reset or before the buffer's ready rises has no effect. The top drives
+       it from a ``tx_clk_div4`` register in x2 only
    * - ``txq_valid``
      - in
      - 1
@@ -419,9 +435,10 @@ nothing. Reserved bits read 0 and ignore writes.
      - ``DESKEW``
      - RO
      - 0
-     - bits ``8i+4:8i`` delay ``d`` of lane ``i``, the later lane of a pair
-       at its margin once the drain after a load has ended (see Deskew in the
-       specification)
+     - bits ``8i+4:8i`` delay ``d`` of lane ``i`` as loaded, the later lane
+       of a pair at its margin and the earlier lane the skew above it (see
+       Deskew in the specification). The field no longer changes between
+       loads. While a pair is held it shows the delays of its last load
    * - ``0x018``
      - ``FILL``
      - RO
@@ -438,8 +455,10 @@ nothing. Reserved bits read 0 and ignore writes.
      - ``SKP<i>``
      - RO, clear on write
      - 0
-     - bits 15:0 insertions, bits 31:16 deletions, each saturating. Only
-       the elastic buffer's actions count, not the deskew's drain
+     - bits 15:0 insertions, bits 31:16 deletions, each saturating. A held
+       x2 pair takes no SKP action, so they stand still while it is held,
+       apart from a command that a lane still takes in the few cycles
+       between the stop of its partner's words and its own restart
    * - ``0x040 + 4i``
      - ``ELASTIC<i>``
      - RO, clear on write

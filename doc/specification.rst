@@ -364,6 +364,31 @@ then reads under the raw-bit credit below. A cycle in which it is reading
 and the fill is 0 counts an underflow and stops reading until the fill is
 back at ``D/2``.
 
+In x2 the top restarts the read sides of both lanes of a pair through
+``rxq_restart`` (see SKP coordination for when). The input passes a
+register on ``tx_clk_div4``, and from the cycle after that register is set
+the read side reads nothing for the stream that it was reading. It then
+seeks a SKP marker. Words are dropped, two in a cycle where neither of them
+is a marker and the fill is above ``D/2``, until the fill is down to
+``D/2``. From there on one word is dropped for each word written, so the
+fill stays at ``D/2`` (11 or 12 as the two sides meet), until a marker
+reaches the head with at most ``D/2`` words behind it. A marker that finds
+more words behind it, which can only happen while the fill is still coming
+down, is dropped as well. Reading starts in the cycle after the seek ends,
+with that marker. The seek takes at most one SKP interval and ``D/2``
+words, the time for the next marker to be written and to move up to the
+head. Dropped words cost no credit, so reading starts with the full credit,
+as after a reset. A restart does not touch the pointers' crossing, the
+ready handshake or the counts, and the fill seen on ``rxq_fill`` stays
+within the band that it had, so a restart is not a reset. A restart while
+the read side is in reset or waiting for ready has no effect.
+
+Both lanes of a pair receive one restart in the same cycle and their words
+differ only by the line skew, so both streams start on a marker at half
+fill, on the same SKP set unless a set lies within the skew of the point
+where the seek started. The fills of the pair are then equal in words and
+in content.
+
 Both counts are kept in the register file (``ELASTIC<i>``). An underflow is
 reported on ``rxq_underflow`` in the next read cycle. The overflows are
 counted on the write side modulo 8 in a 3-bit Gray code, which crosses to
@@ -462,7 +487,9 @@ entry is dropped without effect when the set nine past its number is read.
 A command can therefore name a set up to six sets beyond the next one to be
 read. The queue is flushed while ``ctl_x2`` is low, and while the read side
 is not reading, because a command names a set of the stream being read and
-that stream ends when the buffer runs empty.
+that stream ends when the buffer runs empty or the read side restarts. A
+restart does not change the set count, and the markers that the seek drops
+are not counted.
 
 Transmit path
 -------------
@@ -524,6 +551,26 @@ credit, and credit above the cap of 64 bits is lost there, so a stream with
 many deletions can still run empty once. The runs have not shown it. At 10 GT/s two raw words and 32 bits already give it,
 and a start at 96 bits would fill the store to its limit of 128 bits and
 drop a word. The start level in x1 is unchanged, so the x1 latency is too.
+
+In x2 a stream ends when the pair stops (see Deskew). Since a started store
+holds a raw word whenever a word is missing from a running stream, and a
+running stream misses at most one cycle, the second cycle in a row without
+a word that finds less than a raw word in the store ends the stream. The
+bits left, the end of the last block or symbol, then go out in one more raw
+word padded with zeros, and the store is empty. At 5 GT/s a tail of 6 bits
+or fewer is dropped instead, because its padding of 10 bits or more would
+reach the pins as a whole code of zeros ahead of the break. Bits of a
+stream that never reached its start level are dropped after seven cycles
+without a word. No bit of a stream therefore goes out after a pause or
+ahead of the next stream, which starts from an empty store on its paired
+set. In x1 none of this applies, and the gearbox keeps its bits across a
+break as before.
+
+A padded raw word ends the stream on a raw-word boundary, not on a block or
+symbol boundary, unless the stream happened to end there. A 10 GT/s block
+is 4 bits longer than a whole number of raw words, so the two coincide
+every eighth block of a stream. A 5 GT/s symbol of 10 bits meets a 16-bit
+raw word every eighth symbol.
 
 Serializer
 ~~~~~~~~~~
@@ -643,25 +690,10 @@ set as a word of its own.
 The range applies at the inputs of the delay lines. There the skew of the
 lines is joined by the difference of the two elastic fills, converted to
 cycles at one cycle a word at 10 GT/s and up to 2.5 cycles a word at
-5 GT/s. Both lanes start reading at half fill, so after training the fills
-differ by at most one word. After a receive reset of one lane, that lane
-starts again at ``D/2`` while the other stands up to 5 words away (see SKP
-coordination). A pair that must survive a receive reset of one lane
-therefore accepts a line skew of 25 cycles at 10 GT/s and 17 cycles
-(54.4 ns) at 5 GT/s. Beyond that the returning lane finds no partner in
-range, and the pair stays unpaired. Lone steering of the running lane ends
-when the returning lane refills, so neither lane then gets a SKP command.
-At -5,600 ppm both buffers run empty, the streams break and the pair
-measures afresh. At +5,600 ppm they fill instead. At 10 GT/s with the
-nominal interval the running lane, which stands 2 words or more above the
-returning one, gains about 0.92 words an interval, passes 17 words after
-about 5 intervals (2.6 us) and is full after about 13 intervals (7 us).
-It then drops words from a stream that is still sent. These figures are a
-count on paper. Trials with 28 and 30 cycles of line skew paired and did not
-reach the case. Keeping the running lane steered while the pair is unpaired
-would refuse its markers as candidates, so the pair would never pair again,
-and this release does not change it. A line skew within the figures above
-avoids the case.
+5 GT/s. The pair measures only streams that both started at half fill on a
+SKP marker, after training or after a restart (see Restarts below), so the
+fills differ by at most one word and the range of 30 cycles is a range of
+line skew at both rates.
 
 A pair in x2 deskews only if its sets come at least 72 cycles (230.4 ns)
 apart at some point, which takes a SKP interval of at least 18 blocks at
@@ -670,45 +702,15 @@ do better. With sets ``S`` cycles apart and ``S < 2R + 2j + 1``, a skew
 ``s`` and a skew ``s - S`` both place a marker of the other lane within the
 range, so the pair cannot tell the two apart.
 
-A stream that starts is held back in its delay line until the pair loads
-its delays, and then until its first read reaches its paired marker. This
-applies to both lanes after a reset and on entry to x2, and to a lane whose
-words return after seven empty cycles. While held, the lane gives no valid
-words to the crossbar, so its transmit lane sends no data and its gearbox
-does not run. The load clears no presence bits of a held lane. Where both
-lanes start, the first read after the load addresses the paired marker in
-both lanes, and the stream leaves deskewed from that SKP set on. A later
-first pairing delays the start of the stream and the deskewed state, but it
-leaves no empty slot within a stream. Words that arrived before the paired
-marker are not sent. The gearbox starts such a stream at its x2 start level
-(see Gearbox).
-
-A lane that keeps running while its partner is out keeps its delay ``d_U``,
-its stream and its phase at the pins. At the load the returning lane takes
-the delay that brings its paired marker out of its line together with the
-running lane's, ``d_R = d_U + k`` where its candidate came ``k`` cycles
-before the running lane's and ``d_R = d_U - k`` where it came ``k`` cycles
-after. The running lane's paired marker is then still in its line, and the
-returning stream leaves from its own paired marker in the cycle in which the
-running lane's paired marker leaves, within the two cycles of the read
-credit. The running lane loses no word and no slot at the load.
-
-Where ``d_R`` would lie outside 0 to 30 cycles, which happens when the
-returning lane comes back later than the running lane's delay allows, the
-pair loads as after training instead (``d = k + p`` on the earlier lane and
-``p`` on the later one), and both lanes are held. At 5 GT/s the same restart
-follows a load at which both lanes run and either delay changes (see below). A running
-lane has already sent the words up to its old read position, which its new
-delay reaches ``d_new - d_old`` cycles after the load (at once where its
-delay falls). Where both lanes run, the larger of the two rises counts.
-Both lanes read on without sending and count the markers that leave their
-lines from the load on. From that cycle on, both wait for the marker after
-the newest that either lane has counted and start to send with it, so both
-gearboxes start together on one set, as after training, and the running
-lane sends no word twice. Its transmit lane has a gap from the load until
-that marker leaves its line, at most one SKP interval and the two delays,
-and the words in between are not sent. The markers that leave while the
-lanes wait are not exits for the exit checks or for SKP coordination.
+A pair sends only while it is deskewed. A stream is held back in its delay
+line until the pair loads its delays, and then until its first read
+reaches its paired marker. While held, the lane gives no valid words to the
+crossbar, so its transmit lane sends no data and its gearbox does not run.
+Both lanes are held at every load, so the first read after the load
+addresses the paired marker in both lanes, both gearboxes start empty on
+the paired set (see Gearbox), and both streams leave deskewed from that set
+on. Words that arrived before the paired marker are not sent, and the load
+clears no presence bits.
 
 While the pair is deskewed, markers that leave the two delay lines up to two
 cycles apart make a joint exit. The read credit of each lane places a word
@@ -718,208 +720,141 @@ set only. A marker with no partner exit within two cycles before or after it
 is a lone exit. Two joint exits in a row clear the count of lone exits. A
 single joint exit does not, because a sudden change of skew by a few cycles
 can pair each set with a close neighbour and still give one joint exit in
-each group of sets. After four lone exits the pair is no longer deskewed and
-measures again. It also measures again as soon as a lane's words stop for
-seven cycles, since a running buffer leaves at most two empty cycles and a
-refill to half fill takes longer than seven. The stream has then ended, the
-SKP coordinator can steer the other lane at once (see SKP coordination), and
-the returning stream, which may stand at another offset, is paired afresh.
-The old delays stay in force until the new measurement loads.
+each group of sets. After four lone exits the pair stops being deskewed. It
+also stops as soon as a lane's words stop for seven cycles, since a running
+buffer leaves at most two empty cycles and a refill to half fill takes
+longer than seven. A single SKP set whose markers leave the lines more than
+two cycles apart gives one lone exit for each lane, two in all, and the
+pair stays deskewed. This is the case of a set that is longer in one lane
+than in the other, followed by a set that restores the skew.
 
-A single SKP set whose markers leave the lines more than two cycles apart
-gives one lone exit for each lane, two in all, and the pair stays deskewed.
-This is the case of a set that is longer in one lane than in the other,
-followed by a set that restores the skew. At the nominal SKP interval a pair
-whose lane returns from a receive reset of its minimum length is deskewed
-again within 500 ns, the pairing interval (230.4 ns) and three SKP intervals
-of the release. The ``lane_resets_x2`` and ``pair_restart`` runs show 1.2 to
-1.5 us at 10 GT/s, against a bound of 2.3 us. Lone marks of a lane are
-dropped when its set count restarts, since
-a mark kept across the restart would refuse up to three of its sets.
+When the pair stops being deskewed, both streams end and both lanes are
+held. A lane whose words stopped has ended already. A lane that still runs
+sends on up to the last word before its next block at 10 GT/s, that is
+before its next word with the first flag, and stops at once at 5 GT/s,
+where every lane word ends on a symbol. Each gearbox then sends the bits
+left (see Gearbox). The old delays stay in force until the next load, and
+the words that pass a held lane's line are not sent.
 
-While the pair measures, a marker that may carry a SKP action of its own
-lane only is never a candidate. The SKP coordinator marks these markers for
-each lane (see SKP coordination), and the deskew takes the mark as it is. A
-lane is marked for as long as it is steered on its own, and while either of
-the two sets that it may still read with a lone command is ahead. A set that
-the lane deleted at 5 GT/s has no marker of its own, so the marker behind it
-would stand a set early against the other lane, and it is therefore refused
-too. A 10 GT/s block keeps its marker, and every action lies after the
-marker of its own set, so the next marker already includes the action and
-is not refused. The same marks cover a joint command that a receive reset
-has left to one lane (see SKP coordination). Refusing a candidate
-never makes a wrong pair, and the argument for the candidate interval above
-holds with it.
+Restarts
+^^^^^^^^
 
-Where both lanes run when the pair measures again, as after a skew change
-at the source, a change of a lane's ``d`` at the load clears that lane's
-presence bits at 10 GT/s, and a reset clears them as well. The next
-``d + 1`` reads, which address words written before, are therefore invalid
-and their parity is not checked. The stream then breaks, and the gearbox
-starts again in mid-stream from what the break left, which the 10 GT/s start
-level covers (see Gearbox). At 5 GT/s such a gearbox ran empty about 450 ns
-after its start in the ``deskew`` run, so at 5 GT/s that load restarts both
-lanes at a common marker as above. It gives a longer gap than clearing the
-presence bits, up to one SKP interval and the two delays. A lane that is
-held at the load keeps its presence bits, so do both lanes at a restart, and
-a step of the drain skips exactly one read and clears nothing.
+Once both lanes are held, the deskew restarts both read sides of the pair
+with a one-cycle pulse on their ``rxq_restart`` inputs, driven from a
+``tx_clk_div4`` register (see Elastic buffer). The restart empties the
+command queue of a lane that still reads, and the SKP coordinator issues no
+command while the pair is not deskewed, so a held pair takes no SKP action
+in either lane. The pair restarts both read sides again:
 
-A refused marker is still a marker for the count of 72 cycles, so a marker
-behind a refused one within 72 cycles is not a candidate either.
+* as soon as both lanes' words run after a lane's words stopped, which is
+  the return of a lane after a receive reset, electrical idle or a read-side
+  reset, and on entry to x2,
+* whenever a held lane whose words run stands outside 8 to 16 words
+  (``D/2 - 4`` to ``D/2 + 4``), which keeps the fills of a held pair in band
+  at 5,600 ppm for as long as it stays held.
+
+No restart is issued while a lane that ran at the previous one has not yet
+delivered the first marker of its new stream. A lane still silent 511 cycles
+after a restart, longer than two SKP intervals and a refill at 5 GT/s,
+counts as stopped, and the pair restarts again when its words return. The
+quiet counts of a restarting lane stay at zero until that first marker, so
+each lane's first candidate is the first set that follows 72 cycles of its
+new stream. The pair measures only while both lanes' words run after a
+restart, and it loads as after training: the earlier lane takes
+``d = k + p`` and the later one ``d = p``. A restart never keeps a running
+lane's delay, so no marker needs to be refused, and the delay line holds the
+line skew and the margin alone.
+
+A pair whose skew is out of range stays held. Each of its candidates finds
+no partner and counts a range error, and its fills are kept in band by the
+same restarts. It pairs at the first candidate that finds its partner in
+range after the skew comes back, at the latest on the set after the first
+marker that follows the next restart.
+
+A receive reset of one lane of a pair in x2 runs as follows:
+
+#. The lane's read side is reset with it, so its words stop at once, and
+   seven cycles later the pair is no longer deskewed. The reset lane's
+   transmit stream ends where its words ended. The other transmit stream
+   ends before its next block, or at once at 5 GT/s.
+#. Once both lanes are held, both read sides are restarted. The reset
+   lane's read side is in reset and takes no notice. The running lane
+   drops its queued commands and seeks a marker at half fill. It then reads
+   on, held, with no SKP action, and it is restarted again each time its
+   fill leaves 8 to 16 words.
+#. The reset lane locks on its next lock pattern, refills to half fill and
+   reads again. As soon as its words reach the delay line, both read sides
+   are restarted together and start on a marker at half fill.
+#. The pair pairs on the set after those markers, loads as after training
+   (``DESKEW`` shows the later lane at ``p``), and both transmit streams
+   start together on the paired set. The SKP coordinator takes the offset
+   at the load.
+
+Both transmit lanes of the pair therefore pause from the stop to the load
+after the return. The return below is the first word of the returned lane
+at its delay line, and ``I`` is the SKP interval at the receive pins (528 ns
+at 10 GT/s for 40 blocks, 680 ns at 5 GT/s for 340 symbols).
+
+.. list-table:: From the return to both transmit lanes sending (derived, cycles of ``tx_clk_div4``)
+   :header-rows: 1
+
+   * - step
+     - 10 GT/s
+     - 5 GT/s
+   * - words run on both lanes, restart register, lane input register
+     - 4
+     - 4
+   * - fill down to half (at most 4 words above it, at two words a cycle
+       against the writes)
+     - 4
+     - 3
+   * - next marker written and moved up half fill (12 words)
+     - ``I`` + 13
+     - ``I`` + 30
+   * - marker out of the read register and ``rxq_word``
+     - 2
+     - 2
+   * - next set, 72 cycles or more later, and the later lane's candidate
+       up to 30 cycles after the earlier one
+     - ``I`` + 30
+     - ``I`` + 30
+   * - load to the paired marker out of the longer line
+     - 32
+     - 32
+   * - lane input register, gearbox start level (64 bits at 10 GT/s, 44 at
+       5 GT/s), serializer
+     - 5
+     - 11
+   * - time to pair, from the return to both lanes sending
+     - ``2I`` + 90 cycles, 1,344 ns
+     - ``2I`` + 112 cycles, 1,718 ns
+
+Where the two lanes start a set apart, their first markers lie a SKP
+interval apart, beyond the range, and both pair on the next common set,
+which is still the set after the first marker of the later stream, so the
+table holds. The running lane's gap, from its partner's stop to the load
+after the return, is the partner's absence and ``2I`` + 53 cycles at
+10 GT/s (1,226 ns) or ``2I`` + 69 cycles at 5 GT/s (1,581 ns). Its stream
+ended up to 9 words after the stop at 10 GT/s. The partner's absence is its
+reset, its lock (the next SKP block at 10 GT/s, at most ``I``, or the next
+K28.5 at 5 GT/s), the ready handshake (at most 64 ns) and its refill to
+half fill (12 words, 40 ns at 10 GT/s and up to 96 ns at 5 GT/s). From the
+release of a receive reset of its minimum length, both transmit lanes of a
+10 GT/s pair therefore send again within ``3I`` and 415 ns, about
+2,000 ns. The ``lane_resets_x2``, ``return_fill`` and ``repeat_return_10g``
+runs show 1,437 to 1,675 ns.
 
 Margin
 ^^^^^^
 
 The later lane of a deskewed pair carries a standing delay, the margin
-``p``, beyond the skew. A lane that returns keeps the offset only if its
-candidate comes back no more than its own delay later than at the previous
-load, since its new delay would otherwise fall below 0 (see above). For the
-later lane that delay is the margin alone. The returning lane restarts
-its elastic buffer at ``D/2`` while the running lane's fill can stand up to
-5 words away, and a word of fill is 1 cycle at 10 GT/s and up to 2.5 cycles
-at 5 GT/s. A return can therefore come back up to 5 cycles (10 GT/s) or
-12.5 cycles (5 GT/s) later than the one before it, and with the later lane
-at 0 every such return would restart and gap the running stream. The margin
-covers that spread.
-
-.. list-table:: Margin and the returns that keep the offset (``s`` is the skew of the lines)
-   :header-rows: 1
-
-   * - quantity
-     - 10 GT/s
-     - 5 GT/s
-   * - margin ``p``
-     - 5 cycles (16 ns)
-     - 13 cycles (41.6 ns)
-   * - skew with the full margin
-     - up to 25 cycles
-     - up to 17 cycles
-   * - margin beyond that skew
-     - ``30 - s``
-     - ``30 - s``
-   * - a return keeps the offset if it comes back, against the previous load,
-     - at most its own delay later, or at most ``30`` less its own delay
-       earlier
-     - the same
-
-Both lanes carry the margin, so it does not change the skew at the pins.
-It adds ``p`` cycles to the x2 latency. In x1 the deskew is bypassed, and
-the x1 latency is unchanged. With a large skew the margin takes the room
-that returns which come back earlier would use. At 5 GT/s with 17 cycles of
-skew the earlier lane stands at 30 cycles, so a return of that lane
-restarts if it comes back even one cycle earlier, while the later lane
-keeps the offset from 13 cycles later to 17 cycles earlier.
-
-Drain
-^^^^^
-
-After a load that kept the running lane's delay, both lanes can carry delay
-beyond the skew and the margin. While the pair is deskewed and neither lane
-is held, the deskew takes the common excess down in steps, each of which
-shortens both lines by one cycle. At 10 GT/s the drain runs while the later
-lane's delay is above ``p`` and ends with it at ``p``. At 5 GT/s the drain
-runs in groups of five steps, one slot and four deletions, and starts a
-group only while the later lane's delay is ``p + 5`` or more, so it ends
-with the later lane at ``p`` to ``p + 4``. A step is one of two kinds:
-
-* A deletion removes one SKP unit from both streams at the same set. At
-  10 GT/s the unit is the first SKP word after the marker of a block, so the
-  block's ``n`` falls by one. At 5 GT/s it is a whole SKP ordered set, marker
-  included. Each line skips the unit as it reads, and every later word leaves
-  one cycle earlier.
-* At 5 GT/s the first step of each group skips an empty read slot instead
-  and takes no set.
-
-Both lanes count the units that they read from the load on, and a step names
-the unit after the newest that either lane has read, so both lanes take the
-unit of the same set, up to two cycles apart. The paired set and the set
-after it (units 1 and 2) are never taken. A 10 GT/s block offers no unit
-where its ``n`` is 1 or where its lane deleted one of its SKP words, so the
-model's limit of one action a set holds. A lane's own insertion can meet a
-unit of the drain in one block, which then keeps its ``n``. A 5 GT/s set that
-its lane deleted offers no unit. One that its lane repeated loses its first
-copy, marker included, and keeps the repeat, whose first flag is clear, so
-that set carries no marker in the lane word. It is the one exception to one
-marker a set (SKP insertion and deletion). The flag is not sent, and the pins
-show an ordinary SKP ordered set. The skipped 5 GT/s marker counts as an
-exit for the exit checks below and for SKP coordination.
-
-A 10 GT/s unit is 32 bits, one cycle of the transmit lane, so a deletion
-leaves each gearbox at the level it had. A 5 GT/s set is 20 code bits, 1.25
-cycles, so four deletions go with five cycles. The slot skipped first
-raises each gearbox by 16 bits, and each deletion then lowers it by 4 bits.
-Within a group a gearbox stands up to 16 bits above its level before the
-group, and a whole group leaves it where it was. A drain that stopped within
-a group would leave those bits as pin delay in a lane that keeps running,
-while a returning partner's gearbox starts afresh, and over repeated returns
-they would add up to the skew bound at the pins and then a dropped word.
-The drain therefore starts only whole groups. Only a stream that breaks
-while a group runs cuts it, and the lane that keeps running then keeps up to
-16 bits once. The next load starts the count afresh. The steps are the same
-in both lanes, and the drain does not change the skew at the pins.
-
-The drain's deletions are not actions of the lanes. They are not counted in
-``SKP<i>``, and at the pins a set that the drain shortened shows one SKP
-word (10 GT/s) or one SKP ordered set (5 GT/s) less than the lanes' own
-actions explain.
-
-.. list-table:: Drain of the excess delay (``m`` is the later lane's delay right after the load, at most 30)
-   :header-rows: 1
-
-   * - quantity
-     - 10 GT/s
-     - 5 GT/s
-   * - steps
-     - ``m - p`` where ``m > p``, else none
-     - ``5 * floor((m - p) / 5)`` where ``m >= p + 5``, else none
-   * - most steps
-     - 25
-     - 15
-   * - SKP sets used, for ``n`` steps
-     - ``n`` blocks that offer a unit
-     - ``4n / 5`` sets
-   * - first unit used, counted from the paired set as 1
-     - 3
-     - 3
-   * - ``DESKEW`` at the load
-     - running lane unchanged, returning lane ``d_R``
-     - the same
-   * - ``DESKEW`` during the drain
-     - both delays fall by one a step. Within a step the lanes take their
-       units up to two cycles apart, so their difference may read one off
-       for up to two cycles
-     - the same, and a slot step moves both within a few cycles
-   * - ``DESKEW`` after the drain
-     - later lane at ``p`` (5), earlier lane ``|d_R - d_U|`` above it
-     - later lane at ``p`` to ``p + 4`` (13 to 17), earlier lane the same
-       difference above it
-
-A lane's own SKP actions take precedence, so the drain gets only the sets
-that the lane left alone, and its bound in sets is not a bound in time. At
-+5,600 ppm and the nominal interval the lanes act on about 92% of the
-blocks at 10 GT/s and about 95% of the sets at 5 GT/s. The longest drain,
-25 steps at 10 GT/s, then takes about 310 blocks (about 165 us), and the
-longest at 5 GT/s, 15 steps, about 240 SKP intervals (about 165 us). These
-are estimates from the rates of action, not runs. At -5,600 ppm an
-insertion meets the drain's unit in the same block or set, and the drain
-ends within about ``m + 2`` sets. ``DESKEW`` shows delays above the
-margin for as long as the drain runs. At 5 GT/s and +5,600 ppm the lanes'
-deletions and the drain together leave no SKP ordered set at the pins for
-that time. The far receiver's elastic buffer must then ride on the sets
-that the lanes send before and after it. This release does not leave a set
-in place for it.
-
-A set that offers a unit in one lane only moves the two lanes' unit counts
-apart. It happens when a line error hits one lane's marker or first SKP
-word, or when a command that only the leading lane takes (FR-10 of the
-design review) shortens one lane's block. Every later step of that drain
-then takes adjacent sets in the two lanes, so each step gives two sets at
-the pins whose lengths differ by one unit (one SKP word or one SKP ordered
-set). The lines still lose one cycle each a step, so the skew at the pins
-is the same before and after each step and is off by one unit only between
-the two sets. Nothing brings the counts back together before the drain
-ends, at most 25 steps at 10 GT/s and 15 at 5 GT/s. The next load restarts
-both counts.
+``p``, beyond the skew: 5 cycles (16 ns) at 10 GT/s and 13 cycles
+(41.6 ns) at 5 GT/s, or ``30 - k`` where that is less. Every load is as
+after training, so the margin no longer serves a return that keeps its
+offset. It is kept so that every load, ``DESKEW`` and the x2 latency are
+the same as after training in earlier releases. Both lanes carry it, so it
+does not change the skew at the pins. It adds ``p`` cycles to the x2
+latency and none to x1, where the deskew is bypassed.
 
 Crossbar
 ~~~~~~~~
@@ -1015,10 +950,10 @@ counts. Without an offset no command is issued.
 A command is considered when the set number of the lagging lane of the pair
 moves, and in the cycle of the load, where the lagging lane has just read
 the paired set. An insertion is wanted when the sum of the two fills is
-below ``D - 1`` (23), and a deletion when it is above ``D + 1`` (25). After
-a receive reset the two fills can stand several words apart, and a band on
-each fill alone then wanted an insertion for the lower fill and a deletion
-for the higher one at once. At 5,600 ppm one action a set only just outruns
+below ``D - 1`` (23), and a deletion when it is above ``D + 1`` (25). The
+fills of a pair can stand a few words apart, and a band on each fill alone
+would then want an insertion for the lower fill and a deletion for the
+higher one at once. At 5,600 ppm one action a set only just outruns
 the drift, so the sum settles at the edge of the band, which is therefore
 narrow. Without a dead band every set acts at low offsets, and a run of 5
 GT/s deletions can then empty a gearbox (see Gearbox). The command names the
@@ -1036,150 +971,55 @@ five sets ahead of the lagging one, or the lagging lane drops the command
 (see Set numbering and commands). At the full range of 30 cycles and sets 18
 symbols (11.25 cycles) apart at 5 GT/s, it is at most three sets ahead.
 
-While the pair measures and one lane has read no set for 72 cycles, the
-other lane is steered on its own. Each lane counts the cycles since it last
-read a set, up to 72. A 5 GT/s set that the lane deleted counts as read,
-although no marker enters its line, and a restart of the set count after a
-receive reset does not. Steering also needs the other lane's buffer to read
-empty, and it never starts for a lane whose own words have stopped. It
-starts in the cycle in which the lane's own count reaches 32 with the other
-lane's count at 72, or in any later cycle before the lane's next set once
-the other lane's words have stopped for seven cycles, with no lone command
-of that lane still ahead. The second form lets a short receive reset, whose
-stream is out for less than an interval, steer the running lane at its next
-set. The start decides for the lane's next set. From then on every set that
-the lane reads decides for the set after its next one, so every set can take
-an action, as in x1. A command for the next set would arrive too late where
-a 10 GT/s deletion brings the following SKP block within three cycles, and
-it would then hold a queue entry until it expires. An insertion is wanted
-below ``D/2`` (12) and a deletion above ``D/2``, judged on the fill as it
-will stand once the lone action already commanded for the lane's next set is
-taken. The action for the set after it is left out, because at high offsets
-it only makes up the drift until it lands, and with it the lane stood two
-words from ``D/2``. The command names the set in the lane's own numbering,
-and only that lane receives it. The band is narrower than in x1 because the
-returning lane starts at ``D/2``. Steering ends in the cycle in which the
-other lane's buffer no longer reads empty, which is the refill of its
-returning stream, or in which a marker of the other lane enters its line.
-That cycle and the rest of the measurement take no lone decision, so the
-markers of the next sets can pair. Steering also ends when the pair is
-deskewed, when x2 ends, when the lane's own words stop for seven cycles and
-when its set count restarts. The last two also drop the lane's lone commands
-still ahead, since its queue was flushed.
-
-.. list-table:: Lone steering of a running lane
-   :header-rows: 1
-
-   * - event
-     - set commanded
-     - markers refused at the deskew
-   * - start, 32 cycles or more after the lane's last set
-     - next set
-     - every marker from here on
-   * - a set read while steered
-     - the set after the next
-     - every marker
-   * - steering ends after set ``n`` was read
-     - none
-     - that of each commanded set among ``n + 1`` and ``n + 2``, and that of
-       the set behind a commanded set that was read without a marker
-
-A lone action must never reach a set at or after the set on which the pair
-loads, or the lanes would leave the delay lines a SKP action apart. A
-pairing on a marker loads within 30 cycles of it, so at the start any
-pairing on the lane's last marker is already visible as deskewed, and
-steering does not start. From the start on, every marker of the lane is
-refused until steering ends. The last set read while steered, ``n``, may
-command set ``n + 2``, and no later set is commanded. While either of these
-is ahead, every marker of the lane is refused as well. The marker of a
-commanded set is refused because it may carry the action. The set behind it
-is refused too only where the commanded set was read without a marker, a 5
-GT/s set that the lane deleted. Any pairing therefore uses a set of that
-lane that comes after the end of steering and after the last one commanded,
-so it is read after every lone action. A command that reaches the lane after
-its set was read names a set already passed and is dropped without effect
-nine sets later.
-
-A receive reset flushes the command queue of its own lane only. A joint
-command that the reset lane had not yet taken then acts on the other lane
-alone, and a deleted 5 GT/s set leaves no marker there, so the next set of
-that lane could become a candidate and pair one set off. The coordinator
-therefore treats such a command as a lone one. When the offset is dropped
-because the pair is no longer deskewed or a set count restarted, while the
-lagging lane has not yet read the last commanded set, each lane whose
-stream still runs refuses its markers up to and including that of the
-commanded set, and that of the set after it where the commanded set was
-read without a marker. A lane whose set count restarted, or whose words
-have stopped for seven cycles, has flushed its queue and refuses nothing on
-this account. The coordinator counts such a command neither as a lone
-command ahead, which would delay the start of steering, nor in the lone
-projection, so the fill that steering starts from can be one word off.
+The coordinator issues commands only while the pair is deskewed, and in the
+cycle of the load. A held pair therefore takes no SKP action: its lanes
+read no command, and a restart empties the queue of a lane that still reads
+when the pair stops (see Deskew). A receive reset flushes the queue of its
+own lane only, so a joint command that the reset lane had not yet taken may
+act on the other lane alone in the few cycles before its stream ends. The
+stream of that lane is held from then on and restarted before the next
+load, so the action never reaches the pins of a deskewed pair.
 
 A receive reset returns the lane's write pointer to its initial value, so
 the read side's view of the fill (``rxq_fill``) is not the content of the
 buffer from then until the lane's words stop, and the pair stays deskewed
 until seven cycles after that. Joint decisions in that window are judged on
-that view. Their actions reach only the running lane, one word for each set
-that the lagging lane reads in the window. The offset and the last commanded
-set are dropped when the pair is no longer deskewed, and a command at the
-next load starts afresh from the set two after the later lane's paired set.
-
-Steering cannot start while both lanes run. With sets at the nominal
-interval each count reaches 72 between sets, but the first form of the start
-is judged only 32 cycles after the lane's own last set. Within the accepted
-skew the other lane's marker of the same set is then at most 62 cycles old,
-short of 72. The second form needs the other lane's words to have stopped.
-A returning lane ends steering when its buffer starts to refill, before its
-first marker, whichever set of a group that is.
+that view. The offset and the last commanded set are dropped when the pair
+is no longer deskewed, and a command at the next load starts afresh from
+the set two after the later lane's paired set.
 
 At 5,600 ppm one SKP action per set about balances the drift at 10 GT/s (a
 word against about 0.92 words per 40 blocks), and at 5 GT/s at the nominal
 interval the margin is as small. A pair at the nominal interval therefore
-holds its fills but wins back less than 0.1 word a set, and every set
-without an action moves it by most of a word. Where sets come in groups, as
-with a deferred set behind each one, every set of the group can act, and
-steering returns a running lane to the band.
-
-After a receive reset neither the paired set nor the set after it carries an
-action, and the returning lane takes none from its first set until two sets
-after the paired one. With the lone decisions stopped at the refill, the
-paired set is the first candidate of the returning lane that no lone command
-of the running lane covers, usually its second or third set. The lanes of a
-pair receive from one partner, so their drift is common and joint commands
-never change the difference of their fills.
+holds its fills but wins back less than 0.1 word a set. Where sets come in
+groups, as with a deferred set behind each one, every set of the group can
+act. A restarted pair drifts from half fill without an action from the
+start of its streams to the first action, the set after the paired set and
+two more, about three SKP intervals or 2.8 words at 5,600 ppm and 10 GT/s,
+and the fills of both lanes settle that far from half fill. The first joint
+decision at the load is taken on fills at half, so it takes no action
+against the drift.
 
 Once the pair is deskewed, the words of one set leave the two delay lines
 within two cycles of each other, which is the rounding of the read credit in
 each lane (see Deskew). The crossbar hands them to the two transmit lanes in
 the same cycle. In x2 a gearbox leaves no slot empty while it holds a raw
 word (see Gearbox), so each sends its lane's bits at a fixed rate from its
-start, and the two lanes send the same bits. The skew at the pins is then
-the difference of the two start cycles, which follows the arrival of the
-first words of each lane and so the same two-cycle rounding.
-
-After a load that kept the running lane's delay, only the returning lane's
-gearbox starts, at its paired marker, while the running lane's goes on at its
-own level, so the start cycles alone no longer give the skew. That case is
-not derived. In the ``load_stream`` run, where every load kept the running
-lane's delay, a copy of the testbench that prints the figure showed the pair
-at most 0.8 ns apart, and no run exceeded the bound (Steering rule and the three faults of the skew run,
-Fourth round). The drain does not change the skew.
+start, and the two lanes send the same bits. Both gearboxes start empty on
+the paired set at every load, so the skew at the pins is the difference of
+the two start cycles, which follows the arrival of the first words of each
+lane and so the same two-cycle rounding.
 
 The fills of a pair keep the difference they had when the pair loaded. They
 differ further only while one lane has taken a SKP action that the other has
 not yet reached (one word), by the words that one lane has written and the
-other not yet, and by a deletion that reads two words in one cycle. After
-training both lanes start at ``D/2`` and differ by at most one word at the
-load. After a receive reset the returning lane starts at ``D/2``, while the
-other stands where joint and lone commands left it. The pair is steered on
-the sum of its fills, and a joint action lands two sets after its decision,
-so at 5,600 ppm the ``rxq_fill`` view of each lane reads up to about 4 words
-from ``D/2`` (8 to 16 in the runs). The returning lane drifts from ``D/2``
-until its first action two sets after the paired one. The difference at the
-load is then up to 5 words, and one more while a joint action has
-reached one lane only. A change of the lane-to-lane skew at the receive pins
-while the pair runs moves the difference by the change in words, and
-nothing reduces it while the pair stays deskewed.
+other not yet, and by a deletion that reads two words in one cycle. Every
+load follows a restart or training, after which both lanes start on a
+marker at half fill with the same words and differ by at most one word. The
+lanes of a pair receive from one partner, so their drift is common and
+joint commands never change the difference of their fills. A change of the
+lane-to-lane skew at the receive pins while the pair runs moves the
+difference by the change in words until the pair stops and restarts.
 
 .. list-table:: Transmit pair alignment in x2 while the pair is deskewed (derived)
    :header-rows: 1
@@ -1187,14 +1027,14 @@ nothing reduces it while the pair stays deskewed.
    * - quantity
      - bound
    * - skew between the two transmit lanes of a pair at the pins, for the
-       same bit
+       same bit, after every load
      - 2 ``tx_clk_div4`` cycles (8 ``tx_clk`` cycles, 6.4 ns), which is
        64 UI at 10 GT/s and 32 UI at 5 GT/s
    * - difference of the two elastic fills of a pair, as on ``rxq_fill``,
-       after training
+       after every load
      - 3 words
-   * - the same after a receive reset of one lane of the pair
-     - 6 words
+   * - fill of each lane of a held pair whose words run
+     - 8 to 16 words, restarted at half fill when it leaves them
 
 The far receiver's deskew must accept this skew together with the lane-to-lane
 skew of the channel behind the pins.
@@ -1411,6 +1251,16 @@ divided-clock reset or by the receive reset synchronized to ``tx_clk``, and
 it is released only at a ``tx_clk_div4`` edge that its gate passes, so a
 receive reset during U3 holds it until U3 ends. The ready handshake of the
 elastic buffer then starts the two sides together.
+
+A restart of the read side through ``rxq_restart`` is not a reset. It clears
+no register but the read side's reading state and command queue, and it
+leaves the pointers' crossing and the ready handshake alone, so it needs no
+minimum length and takes effect in the cycle after its input register is
+set. The input register is cleared by the read side's reset, and a restart
+during that reset or before ready rises has no effect. In x2 a reset of any
+kind that stops one lane's words stops the pair, and both lanes are
+restarted before the pair loads again (see Deskew). A transmit reset clears
+the deskew and the coordinators, so both pairs start as after training.
 
 AXI4-Lite clock phase
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1697,10 +1547,12 @@ later, as the divider start requires.
        set count.
      - The top and the other lanes, and the transmit side of lane i. The
        transmit lane that lane i feeds receives no valid words until the
-       buffer refills. In x2 the deskew of the pair measures again when the
-       lane's words return (see Deskew). SKP coordination drops the pair's offset when the lane's set
-       count restarts and learns it again at the next joint exit with
-       trusted counts.
+       buffer refills. In x2 the pair stops: both of its transmit streams end,
+       the other lane's read side is restarted and held, with no SKP action,
+       and when lane i's words return both read sides restart together and
+       the pair loads as after training (see Deskew). SKP coordination
+       drops the pair's offset when the pair stops and takes it again at the
+       load.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -2138,26 +1990,18 @@ start states and with staggered reset release.
 Known limitations
 -----------------
 
-A returning lane that comes back more than its own delay later than at the
-previous load cannot take the offset, and both lanes restart at a common
-marker (see Deskew). The running lane's transmit lane then has a gap of up to
-one SKP interval and the two delays. The margin (see Margin) covers a return
-that comes back up to 5 cycles later at 10 GT/s and 13 cycles later at
-5 GT/s, and less where the skew leaves less room. In the ``skew`` run of
-release 1.2 without the margin this happened at 3 of the 12 loads with a
-running lane, each time with the returning lane 1 or 2 cycles later than
-allowed. A return that comes back earlier than 30 cycles less its own delay
-restarts in the same way.
+In x2 a stop of either lane's words pauses both transmit lanes of the pair
+until the load after the lane's return, about ``2I`` and 290 to 360 ns after
+the return (see Deskew), and a pair whose skew is out of range sends
+nothing until the skew returns. The far receiver sees both lanes of its
+link stop, which it must recover from in any case, since it has lost one
+lane of a striped stream.
 
-A pair whose returning lane finds no partner in range gets no SKP command
-while it stays unpaired, and at +5,600 ppm the running lane's buffer fills
-within about 7 us (see Deskew). Line skews within 25 cycles at 10 GT/s and
-17 cycles at 5 GT/s avoid it.
-
-At 5 GT/s and +5,600 ppm a drain can leave the pins without a SKP ordered
-set for up to about 165 us, and a drain whose two lanes count their units
-apart sends sets of unequal length on the two lanes until it ends (see
-Drain).
+A transmit stream that ends is padded to a whole raw word. It ends on a
+block or symbol boundary at the pins only every eighth block (10 GT/s) or
+symbol (5 GT/s) of the stream, and a lane whose words stop inside a block
+ends inside it. The far receiver finds the next stream by its block or
+symbol lock, which the stream opens with a SKP set for.
 
 A joint decision is judged on the fills as they stand, without the commands
 still queued, so the pair overshoots by the commands in flight, two at the
@@ -2166,31 +2010,13 @@ nominal SKP interval and up to four in groups of close sets.
 At the nominal SKP interval and 5,600 ppm one action a set outruns the drift
 by less than 0.1 word (at 5 GT/s a deleted set of 2 symbols against about
 1.9 symbols of drift in 340), so a pair wins back almost nothing of what it
-drifts in the sets that carry no action after a receive reset, and what one
-reset leaves, the next one adds to. Each short receive reset leaves the
-running lane three sets without an action: the sets read from its partner's
-refill, when lone steering ends so that the partner's markers can pair, up
-to two sets after the paired one, which is the first set that a joint
-command can still reach in both lanes. A single short or long receive reset
-keeps each fill within 7 to 17 words at both rates, and three short resets
-15 us apart and a long one do so at 10 GT/s. At 5 GT/s three short resets of
-rx lanes 1 and 2 about 14 us apart took the running rx lane 0 to 18 words,
-where it stayed. Before the third reset the host pair already stood at 16
-and 14 words, 5 words above the band of its sum, with a joint deletion at
-every set, which only held it there. A trace of that case (release 1.2's
-RTL) reads, in the running lane's own set numbers:
+drifts before its first action. Every restart and every training start the
+fills at half, and the pair drifts for about three SKP intervals before its
+first action, so each fill settles up to about 3 words from half fill at
+10 GT/s, within the band of 7 to 17 words that the runs check.
 
-.. code-block:: text
-
-   34276 ns  set 1 read, joint deletion of set 3, fills 16 14
-   34900 ns  rx lane 1's words stop
-   34903 ns  lone deletion of set 2, fill 17 (start of steering)
-   34951 ns  set 2 read, lone deletion of set 4
-   35600 ns  rx lane 1 refills, steering ends
-   36980 ns  set 5 read, no action
-   37658 ns  load on set 6, no action, joint deletion of set 8
-   38340 ns  set 7 read, no action, fills 17 13
-   39002 ns  fills 18 14
-
-The one action a set is the lane's elastic buffer's, which this release
-cannot change.
+At 5 GT/s a lane word holds one to four symbols, so two fills of a pair in
+words can differ by one word more than their symbols do where the skew puts
+a SKP set in one buffer and not yet in the other. A per-cycle trace of the
+``skew`` run at 25 cycles showed a difference of 4 words for single cycles,
+with this release and with the one before it.
