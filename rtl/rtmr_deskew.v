@@ -227,14 +227,18 @@ module rtmr_deskew #(
     // SKP action. It restarts them again as soon as both lanes' words run
     // after a stop, and whenever a held lane leaves its band. Each read side
     // then starts on a SKP marker at half fill, so the pair measures from
-    // equal fills.
+    // equal fills. A returning lane counts as running from its first write,
+    // before it reads, so that the other lane can still find the returning
+    // lane's first marker in its own buffer.
     wire [1:0] live = ~broken;
+    wire [1:0] filling = {fill1 != 5'd0, fill0 != 5'd0};
+    wire [1:0] running = live | filling;
     wire [1:0] restarting;
     wire       outside0 = live[0] & ~restarting[0] & ((fill0 < BAND_LOW) | (fill0 > BAND_HIGH));
     wire       outside1 = live[1] & ~restarting[1] & ((fill1 < BAND_LOW) | (fill1 > BAND_HIGH));
 
     assign restart_now = x2_mode & (state == MEASURE) & (&held) & ~(|restarting)
-                         & (flush | (rejoin & (&live)) | outside0 | outside1);
+                         & (flush | (rejoin & (&running)) | outside0 | outside1);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -269,7 +273,7 @@ module rtmr_deskew #(
                 if (rst | ~x2_mode) begin
                     waiting <= 1'b0;
                 end else if (restart_now) begin
-                    waiting <= live[lane];
+                    waiting <= running[lane];
                 end else if ((marker_in[lane] & (age > 9'd2)) | (&age)) begin
                     waiting <= 1'b0;
                 end
@@ -292,7 +296,7 @@ module rtmr_deskew #(
         if (rst | ~x2_mode) begin
             rejoin <= 1'b1;
         end else if (restart_now) begin
-            rejoin <= |broken;
+            rejoin <= |(~running);
         end else if (|(broken & ~restarting)) begin
             rejoin <= 1'b1;
         end
