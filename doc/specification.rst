@@ -746,9 +746,12 @@ command queue of a lane that still reads, and the SKP coordinator issues no
 command while the pair is not deskewed, so a held pair takes no SKP action
 in either lane. The pair restarts both read sides again:
 
-* as soon as both lanes' words run after a lane's words stopped, which is
+* as soon as both lanes run again after a lane's words stopped, which is
   the return of a lane after a receive reset, electrical idle or a read-side
-  reset, and on entry to x2,
+  reset, and on entry to x2. A returning lane counts as running from its
+  first write into its elastic buffer (``rxq_fill`` above 0), before it
+  reads, so that the other lane may still hold the returning lane's first
+  SKP set in its own buffer when it seeks,
 * whenever a held lane whose words run stands outside 8 to 16 words
   (``D/2 - 4`` to ``D/2 + 4``), which keeps the fills of a held pair in band
   at 5,600 ppm for as long as it stays held.
@@ -782,18 +785,23 @@ A receive reset of one lane of a pair in x2 runs as follows:
    drops its queued commands and seeks a marker at half fill. It then reads
    on, held, with no SKP action, and it is restarted again each time its
    fill leaves 8 to 16 words.
-#. The reset lane locks on its next lock pattern, refills to half fill and
-   reads again. As soon as its words reach the delay line, both read sides
-   are restarted together and start on a marker at half fill.
+#. The reset lane locks on its next lock pattern and writes again. As soon
+   as its fill leaves 0, both read sides are restarted together. At 10 GT/s
+   the reset lane's seek ends at once on its lock marker, which is the first
+   word that it wrote, and it reads from there at half fill. The running lane
+   seeks its next marker, which is of the same set where the running lane is
+   the later one or less than half fill earlier.
 #. The pair pairs on the set after those markers, loads as after training
    (``DESKEW`` shows the later lane at ``p``), and both transmit streams
    start together on the paired set. The SKP coordinator takes the offset
    at the load.
 
 Both transmit lanes of the pair therefore pause from the stop to the load
-after the return. The return below is the first word of the returned lane
-at its delay line, and ``I`` is the SKP interval at the receive pins (528 ns
-at 10 GT/s for 40 blocks, 680 ns at 5 GT/s for 340 symbols).
+after the return. The return below is the first word that the returned lane
+writes into its elastic buffer, and ``I`` is the SKP interval at the receive
+pins (528 ns at 10 GT/s for 40 blocks, 680 ns at 5 GT/s for 340 symbols).
+The bound takes the seek at its longest, a running lane that finds no
+marker of the returned lane's first set left in its buffer.
 
 .. list-table:: From the return to both transmit lanes sending (derived, cycles of ``tx_clk_div4``)
    :header-rows: 1
@@ -801,9 +809,10 @@ at 10 GT/s for 40 blocks, 680 ns at 5 GT/s for 340 symbols).
    * - step
      - 10 GT/s
      - 5 GT/s
-   * - words run on both lanes, restart register, lane input register
-     - 4
-     - 4
+   * - the write seen on ``rxq_fill`` (pointer synchronizer and output
+       register), restart register, lane input register
+     - 7
+     - 7
    * - fill down to half (at most 4 words above it, at two words a cycle
        against the writes)
      - 4
@@ -826,23 +835,22 @@ at 10 GT/s for 40 blocks, 680 ns at 5 GT/s for 340 symbols).
      - 5
      - 11
    * - time to pair, from the return to both lanes sending
-     - ``2I`` + 90 cycles, 1,344 ns
-     - ``2I`` + 112 cycles, 1,718 ns
+     - ``2I`` + 93 cycles, 1,354 ns
+     - ``2I`` + 115 cycles, 1,728 ns
 
 Where the two lanes start a set apart, their first markers lie a SKP
 interval apart, beyond the range, and both pair on the next common set,
 which is still the set after the first marker of the later stream, so the
 table holds. The running lane's gap, from its partner's stop to the load
-after the return, is the partner's absence and ``2I`` + 53 cycles at
-10 GT/s (1,226 ns) or ``2I`` + 69 cycles at 5 GT/s (1,581 ns). Its stream
+after the return, is the partner's absence and ``2I`` + 56 cycles at
+10 GT/s (1,235 ns) or ``2I`` + 72 cycles at 5 GT/s (1,590 ns). Its stream
 ended up to 9 words after the stop at 10 GT/s. The partner's absence is its
-reset, its lock (the next SKP block at 10 GT/s, at most ``I``, or the next
-K28.5 at 5 GT/s), the ready handshake (at most 64 ns) and its refill to
-half fill (12 words, 40 ns at 10 GT/s and up to 96 ns at 5 GT/s). From the
-release of a receive reset of its minimum length, both transmit lanes of a
-10 GT/s pair therefore send again within ``3I`` and 415 ns, about
-2,000 ns. The ``lane_resets_x2``, ``return_fill`` and ``repeat_return_10g``
-runs show 1,437 to 1,675 ns.
+reset, the ready handshake (at most 64 ns) and its lock (the next SKP block
+at 10 GT/s, at most ``I``, or the next K28.5 at 5 GT/s). From the release of
+a receive reset of its minimum length, both transmit lanes of a 10 GT/s pair
+therefore send again within ``3I`` and 380 ns, about 1,960 ns. The twelve
+bench entries show 922 to 1,670 ns at 10 GT/s and 1,131 to 1,813 ns at
+5 GT/s from the release.
 
 Margin
 ^^^^^^
@@ -1991,7 +1999,7 @@ Known limitations
 -----------------
 
 In x2 a stop of either lane's words pauses both transmit lanes of the pair
-until the load after the lane's return, about ``2I`` and 290 to 360 ns after
+until both lanes send again after the lane's return, at most ``2I`` and 300 to 370 ns after
 the return (see Deskew), and a pair whose skew is out of range sends
 nothing until the skew returns. The far receiver sees both lanes of its
 link stop, which it must recover from in any case, since it has lost one
