@@ -365,7 +365,7 @@ and the fill is 0 counts an underflow and stops reading until the fill is
 back at ``D/2``.
 
 In x2 the top restarts the read sides of both lanes of a pair through
-``rxq_restart`` (see SKP coordination for when). The input passes a
+``rxq_restart`` (see Restarts under Deskew for when). The input passes a
 register on ``tx_clk_div4``, and from the cycle after that register is set
 the read side reads nothing for the stream that it was reading. It then
 seeks a SKP marker. Words are dropped, two in a cycle where neither of them
@@ -375,19 +375,19 @@ fill stays at ``D/2`` (11 or 12 as the two sides meet), until a marker
 reaches the head with at most ``D/2`` words behind it. A marker that finds
 more words behind it, which can only happen while the fill is still coming
 down, is dropped as well. Reading starts in the cycle after the seek ends,
-with that marker. The seek takes at most one SKP interval and ``D/2``
-words, the time for the next marker to be written and to move up to the
-head. Dropped words cost no credit, so reading starts with the full credit,
+with that marker, once the fill is at ``D/2``. Once the fill is down, the
+seek takes at most one SKP interval and ``D/2`` words, the time for the next
+marker to be written and to move up to the head. Dropped words cost no credit, so reading starts with the full credit,
 as after a reset. A restart does not touch the pointers' crossing, the
-ready handshake or the counts, and the fill seen on ``rxq_fill`` stays
-within the band that it had, so a restart is not a reset. A restart while
+ready handshake or the overflow and underflow counts, and the fill seen on
+``rxq_fill`` only moves towards ``D/2``, so a restart is not a reset. A restart while
 the read side is in reset or waiting for ready has no effect.
 
 Both lanes of a pair receive one restart in the same cycle and their words
 differ only by the line skew, so both streams start on a marker at half
 fill, on the same SKP set unless a set lies within the skew of the point
-where the seek started. The fills of the pair are then equal in words and
-in content.
+where the seek started. The fills of the pair are then equal in words, and
+where both start on the same set the two buffers hold the same words.
 
 Both counts are kept in the register file (``ELASTIC<i>``). An underflow is
 reported on ``rxq_underflow`` in the next read cycle. The overflows are
@@ -552,11 +552,10 @@ many deletions can still run empty once. The runs have not shown it. At 10 GT/s 
 and a start at 96 bits would fill the store to its limit of 128 bits and
 drop a word. The start level in x1 is unchanged, so the x1 latency is too.
 
-In x2 a stream ends when the pair stops (see Deskew). Since a started store
-holds a raw word whenever a word is missing from a running stream, and a
-running stream misses at most one cycle, the second cycle in a row without
-a word that finds less than a raw word in the store ends the stream. The
-bits left, the end of the last block or symbol, then go out in one more raw
+In x2 a stream ends when the pair stops (see Deskew). A started store holds
+a raw word in every cycle of a running x2 stream (see above), so a cycle
+without a word that finds less than a raw word in the store, after another
+cycle without a word, ends the stream. The bits left, the end of the last block or symbol, then go out in one more raw
 word padded with zeros, and the store is empty. At 5 GT/s a tail of 6 bits
 or fewer is dropped instead, because its padding of 10 bits or more would
 reach the pins as a whole code of zeros ahead of the break. Bits of a
@@ -1999,9 +1998,9 @@ Known limitations
 -----------------
 
 In x2 a stop of either lane's words pauses both transmit lanes of the pair
-until both lanes send again after the lane's return, at most ``2I`` and 300 to 370 ns after
-the return (see Deskew), and a pair whose skew is out of range sends
-nothing until the skew returns. The far receiver sees both lanes of its
+until both send again, at most ``2I`` and 300 to 370 ns after the lane's
+return (see Deskew), and a pair whose skew is out of range sends nothing
+until the skew returns. The far receiver sees both lanes of its
 link stop, which it must recover from in any case, since it has lost one
 lane of a striped stream.
 

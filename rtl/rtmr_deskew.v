@@ -143,11 +143,9 @@ module rtmr_deskew #(
                 .read_data(read_data)
             );
 
-            // A stream that starts is held back until the pair loads its
-            // delays, and then until its read reaches the paired marker. A
-            // stream that still runs when the pair stops ends before the next
-            // block (10 GT/s) or at once (5 GT/s), so the far receiver never
-            // sees part of a block.
+            // A stream is held until the pair loads and its read reaches the
+            // paired marker. A stream still running when the pair stops ends
+            // before its next block (10 GT/s) or at once (5 GT/s).
             wire cut = closing & (rate_5g | (present & read_data[38]));
 
             assign opening[lane] = starting & (state == HOLD) & (read_address == marks[5*lane +: 5]);
@@ -221,15 +219,10 @@ module rtmr_deskew #(
     assign out_word0 = out_words[39:0];
     assign out_word1 = out_words[79:40];
 
-    // Restart of both read sides. A pair that stops ends both streams, and
-    // once both are held it restarts both read sides, which also empties
-    // the command queue of a lane that still runs, so a held pair takes no
-    // SKP action. It restarts them again as soon as both lanes' words run
-    // after a stop, and whenever a held lane leaves its band. Each read side
-    // then starts on a SKP marker at half fill, so the pair measures from
-    // equal fills. A returning lane counts as running from its first write,
-    // before it reads, so that the other lane can still find the returning
-    // lane's first marker in its own buffer.
+    // Restarts of both read sides: once both lanes are held after a stop,
+    // when both run again, and when a held lane leaves its band. A returning
+    // lane counts as running from its first write, so that the other lane can
+    // still find the returning lane's first SKP set in its own buffer.
     wire [1:0] live = ~broken;
     wire [1:0] filling = {fill1 != 5'd0, fill0 != 5'd0};
     wire [1:0] running = live | filling;
@@ -258,12 +251,9 @@ module rtmr_deskew #(
         end
     end
 
-    // A lane that runs at the restart is restarting until the first marker
-    // of its new stream enters its line. Words of the old stream can still
-    // arrive in the two cycles after the restart leaves this register. A
-    // read side finds its marker within two SKP intervals and refills in
-    // less than 40 cycles, so a lane still silent after 511 cycles has
-    // stopped and must be restarted again on its return.
+    // A restarting lane stays so until the first marker of its new stream,
+    // past the old words still in flight for two cycles. One still silent
+    // after 511 cycles, more than two SKP intervals and a refill, has stopped.
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : restart_track
             reg       waiting;

@@ -377,13 +377,9 @@ module rtmr_elastic #(
         seeking_next = seeking;
 
         if (seeking) begin
-            // A restart drops words until a SKP marker is at the head with at
-            // most half fill behind it. From one word below half on it drops
-            // one word for each word written, so the fill waits there and
-            // the marker reaches the head with half fill behind it. A marker
-            // that finds more than half fill is dropped too. Every restarted
-            // stream therefore starts on a marker at half fill, and the lanes
-            // of a pair hold the same words.
+            // Words are dropped until a marker is at the head with at most
+            // half fill behind it, the fill held at half meanwhile, so that
+            // both lanes of a pair start on the same words.
             if (has_one && head_marker && fill <= HALF_FILL) begin
                 seeking_next = 1'b0;
             end else if (has_two && !head_marker && !next_marker && fill > HALF_FILL) begin

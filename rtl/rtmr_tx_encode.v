@@ -183,15 +183,11 @@ module rtmr_tx_encode (
     // words are enough, and more would overrun the store.
     wire [7:0] start_bits = {raw_bits[6:0], 1'b0} + ((x2 & ~rate) ? {1'b0, STEADY_5G} : 8'd0);
 
-    // In x2 a store that has started never falls below a raw word while
-    // words arrive at the credit's pace, and a running stream leaves at most
-    // one cycle without a word. A second cycle without a word that finds
-    // less than a raw word therefore ends the stream. The bits left then go
-    // out in a last raw word padded with zeros, so that they do not lead
-    // the next stream, which starts from an empty store on its paired set.
-    // At 5 GT/s a tail of 6 bits or fewer is dropped instead, because its
-    // padding would form a whole code of zeros. Bits of a stream that never
-    // started are dropped after seven cycles without a word.
+    // In x2 a started store holds a raw word while words arrive at the
+    // credit's pace, so less than a raw word in a second cycle without a word
+    // ends the stream. The bits left go out at once in a raw word padded with
+    // zeros, so that none leads the next stream. At 5 GT/s a tail of 6 bits
+    // or fewer is dropped, since its padding would form a code of zeros.
     reg  [2:0] idle;
     reg        started;
     wire       ending = x2 & started & ~word_valid & (idle != 3'd0) & (store_count < raw_bits[6:0]);
