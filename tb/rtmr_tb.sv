@@ -460,8 +460,15 @@ module rtmr_tb;
             snk_active[l] = 0;
             snk_unused[l] = 0;
             window_open[l] = 0;
+            snk_restart_check[l] = 0;
         end
         link_in_u0 = 0;
+        // a run that failed inside an outage leaves its checks armed
+        if (outages_open != 0) begin
+            outages_open = 0;
+            jump_check = 0;
+            units_check = 0;
+        end
     endtask
 
     // transmit lanes that carry traffic and their sources
