@@ -67,8 +67,10 @@ module rtmr_tb_sink #(
     logic [23:0]  com_id = '0;
     bit           gap_seen = 0;
 
-    // pauses
+    // pauses, and the bits since the last block or symbol boundary
     int           empty_cycles = 0;
+    int           trail_bits = 0;
+    bit           trail_zero = 1;
     bit           restart_due = 0;
     int           restart_count = 0;
     logic [35:0]  restart_bits = '0;
@@ -636,15 +638,18 @@ module rtmr_tb_sink #(
         end
     endfunction
 
-    // a stream that stops in x2 ends at a block or symbol boundary and leaves no bits behind,
-    // so the next one opens with its paired SKP set
+    // A stream that stops in x2 ends at a block or symbol boundary and leaves no bits behind, so
+    // the next one opens with its paired SKP set. The pins carry whole raw words, so zeros may
+    // fill the last one
+    function automatic bit at_boundary();
+        return rate_10g ? phase == PHASE_HEADER && count == 0 : symbol_bits == 0;
+    endfunction
+
     function automatic void stream_end_check();
-        if (!locked)
+        if (!locked || at_boundary() || (trail_zero && trail_bits < (rate_10g ? 32 : 16)))
             return;
-        if (rate_10g && !(phase == PHASE_HEADER && count == 0))
-            fail($sformatf("tx lane %0d: the stream stops %0d bits into a block", LANE, out_bits - block_start));
-        if (!rate_10g && symbol_bits != 0)
-            fail($sformatf("tx lane %0d: the stream stops %0d bits into a symbol", LANE, symbol_bits));
+        fail($sformatf("tx lane %0d: the stream stops %0d bits into a %s, %s", LANE, trail_bits,
+                       rate_10g ? "block" : "symbol", trail_zero ? "all zero" : "not all zero"));
     endfunction
 
     function automatic void stream_start_check();
@@ -740,6 +745,12 @@ module rtmr_tb_sink #(
             if (tx_ctrl[0] && snk_active[LANE] && source >= 0) begin
                 tx_byte_time[LANE][int'(out_bytes % BYTES)] = last_rise;
                 for (int i = 0; i < 8; i++) begin
+                    if (!locked || at_boundary()) begin
+                        trail_bits = 0;
+                        trail_zero = 1;
+                    end
+                    trail_bits++;
+                    trail_zero &= !tx_data[i];
                     if (restart_due) begin
                         restart_bits[restart_count] = tx_data[i];
                         restart_count++;
