@@ -1758,23 +1758,25 @@ two intervals later.
 In x2 both transmit lanes of a pair may pause from the moment that either
 lane's words stop, since the pair then ends both streams and is held until it
 loads again. Where a run resets one lane of a pair, each pause of either
-transmit lane must end within the gap bound after the reset lane's return,
-and the two lanes must start again within the pin skew bound of each other.
-The gap bound is 500 ns, the pairing interval of 230.4 ns, both delay lines
-(32 cycles, 102.4 ns) and two SKP intervals, one for the lock block of a
-10 GT/s line and one for the next candidate (1,889 ns at 10 GT/s and
-2,193 ns at 5 GT/s at the nominal SKP interval). It is the sum of the steps of
-a restart, not a measured figure. The running lane's gap is therefore its partner's absence and
-at most the gap bound. A pause is eight ``tx_clk`` cycles or more without a
-valid byte. A stream that stops in these runs must end at a block boundary
-at 10 GT/s or a symbol boundary at 5 GT/s, and the next stream must open with
-a SKP set, the header and first SKP symbols of a SKP block or a K28.1 code,
-so that no bits of the old stream go out ahead of it. Until both lanes follow
-the model in step again, a word that differs from the model with no empty
-slot before it fails, and a common SKP set that both lanes received after
-the reset must have the same units on both. A held pair takes no SKP action,
-which the runs check on ``SKP<i>``, cleared 200 ns after the stop and read
-before the release.
+transmit lane must end within the gap bound after the reset lane's return, and
+the two lanes must start again within the pin skew bound of each other. The
+gap bound is 500 ns, the pairing interval of 230.4 ns, both delay lines (32
+cycles, 102.4 ns) and two SKP intervals, one for the lock block of a 10 GT/s
+line and one for the next candidate (1,889 ns at 10 GT/s and 2,193 ns at 5
+GT/s at the nominal SKP interval). It is the sum of the steps of a restart,
+not a measured figure. The running lane's gap is therefore its partner's
+absence and at most the gap bound. A pause is 64 ``tx_clk`` cycles or more
+without a valid byte, longer than the seven ``tx_clk_div4`` cycles after which
+a gearbox sends the bits that an ended stream left. A stream that stops in
+these runs must end at a block boundary at 10 GT/s or a symbol boundary at 5
+GT/s, followed at most by zeros up to the end of its last raw word, since the
+pins carry whole raw words. The next stream must open with a SKP set, the
+header and first SKP symbols of a SKP block or a K28.1 code, so that no bits
+of the old stream go out ahead of it. Until both lanes follow the model in
+step again, a word that differs from the model with no empty slot before it
+fails, and a common SKP set that both lanes received after the reset must have
+the same units on both. A held pair takes no SKP action, which the runs check
+on ``SKP<i>``, cleared 200 ns after the stop and read before the release.
 
 In every x2 run a set that both lanes of a pair carry must leave their pins
 within the skew bound of SKP coordination (6.4 ns for the same bit). In

@@ -154,8 +154,12 @@ module rtmr_tb_sink #(
     endfunction
 
     // bits counted for throughput and latency of a matched unit
-    function automatic void account(input longint out_start, input longint source_bit, input int length, input bit timed);
-        gap_seen = 0;
+    // A SKP set carries no index, so one that follows a gap may belong to a new stream, and it
+    // leaves the gap standing for the unit behind it
+    function automatic void account(input longint out_start, input longint source_bit, input int length, input bit timed,
+                                    input bit skp_set = 0);
+        if (!skp_set)
+            gap_seen = 0;
         if (fresh(source_bit))
             fresh_units++;
         if (measure_on) begin
@@ -376,7 +380,7 @@ module rtmr_tb_sink #(
             pair_mark(expected_index, 1, pin_time(start), h10_bit[source][slot], "ordered set");
         last_matched = expected_index;
         expected_index++;
-        account(start, h10_bit[source][slot], length, expected_kind != KIND_SKP);
+        account(start, h10_bit[source][slot], length, expected_kind != KIND_SKP, expected_kind == KIND_SKP);
     endfunction
 
     function automatic void block_done();
@@ -497,7 +501,7 @@ module rtmr_tb_sink #(
         end
         record_set(set_index, set_count / 2, set_start, 1, h5_bit[source][int'(set_index % H5)]);
         if (set_count != 0)
-            account(set_start_bit, h5_bit[source][int'(set_index % H5)], 10 * set_count, 0);
+            account(set_start_bit, h5_bit[source][int'(set_index % H5)], 10 * set_count, 0, 1);
         expected_index += 2;
         last_matched = expected_index - 1;
     endfunction
