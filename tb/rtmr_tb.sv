@@ -27,11 +27,13 @@ module rtmr_tb;
     // reset and hold release, the ready handshake (64 ns), refill to half fill, the deskew
     // range (96 ns) and the pipeline to the pins
     localparam real RESTART_NS = 500.0;
-    // A pair whose lane stopped sends again within PAIR_GAP_NS and two SKP intervals of that
-    // lane's return: RESTART_NS, the pairing interval and both delay lines (32 cycles), one SKP
-    // interval for the lock block at 10 GT/s and one for the next candidate. The running
-    // lane's gap adds its partner's absence
-    localparam real PAIR_GAP_NS = RESTART_NS + PAIRING_INTERVAL_NS + 102.4;
+    // Both transmit lanes of a pair send again within three SKP intervals and PAIR_GAP_NS of the
+    // release of one lane's receive reset: the lane's lock, at most an interval, its ready
+    // handshake and refill, and the time to pair of two intervals and 90 tx_clk_div4 cycles at
+    // 10 GT/s or 112 at 5 GT/s. The 10 GT/s figure is the specification's (Deskew, Restarts),
+    // and the 5 GT/s one is summed the same way with its longer refill. The running lane's gap
+    // adds its partner's absence
+    localparam real PAIR_GAP_NS [2] = '{545.0, 415.0};
     string        test = "workload";
     int unsigned  seed = 1;
     int unsigned  random_state = 1;
@@ -247,7 +249,7 @@ module rtmr_tb;
     endfunction
 
     function automatic real pair_gap_ns();
-        return PAIR_GAP_NS + 2.0 * skp_interval_ns();
+        return 3.0 * skp_interval_ns() + PAIR_GAP_NS[link_rate_10g];
     endfunction
 
     // In x2 a stream is back within one set interval (its lock block or COM) and the restart

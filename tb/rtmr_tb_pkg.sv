@@ -152,9 +152,9 @@ package rtmr_tb_pkg;
     real         snk_lost_at  [4] = '{0.0, 0.0, 0.0, 0.0};
     real         snk_synced_at[4] = '{0.0, 0.0, 0.0, 0.0};
 
-    // pauses of each transmit stream, 64 tx_clk cycles or more without a valid byte, which is
-    // longer than the wait of seven tx_clk_div4 cycles before a gearbox sends the bits that an
-    // ended stream left. Where snk_restart_check is set, a stream must end at a block or symbol
+    // pauses of each transmit stream, 64 tx_clk cycles or more without a valid byte, so that the
+    // padded raw word that ends a stream, up to seven tx_clk_div4 cycles after its last word,
+    // counts with it. Where snk_restart_check is set, a stream must end at a block or symbol
     // boundary, followed at most by zeros up to the end of its raw word, and start again with a
     // SKP set
     localparam int PAUSE_CYCLES = 64;

@@ -339,7 +339,9 @@ module rtmr_tb_source #(
             end else if (rate_10g || enable_phase) begin
                 rx_status[0] = 1'b1;
                 rx_data = next_byte();
-                pending_byte = src_bytes[LANE];
+                // the byte's place among the bits pushed, which a slip back leaves ahead of the
+                // bytes sent, so that a unit's bit position finds its own receive time
+                pending_byte = (line_pushed - line_count - 8) >> 3;
                 byte_pending = 1;
                 src_bytes[LANE]++;
             end else begin
