@@ -1760,25 +1760,24 @@ lane's words stop, since the pair then ends both streams and is held until it
 loads again. Where a run resets one lane of a pair, each pause of either
 transmit lane must end within the gap bound after the reset lane's return, and
 the two lanes must start again within the pin skew bound of each other. The
-gap bound is three SKP intervals and 415 ns at 10 GT/s (1,999 ns at the
+gap bound is three SKP intervals and 380 ns at 10 GT/s (1,964 ns at the
 nominal interval), from the release of the reset. It is the time to pair of
-Deskew (two SKP intervals and 90 cycles) with the lane's lock on its next SKP
-block, its ready handshake and its refill. At 5 GT/s the same sum, with 112
-cycles and the longer refill, gives three SKP intervals and 545 ns (2,585 ns).
-The running lane's gap is therefore its partner's absence and at most the gap
-bound. A pause is 64 ``tx_clk`` cycles (16 ``tx_clk_div4`` cycles) or more
-without a valid byte, so that the padded raw word that ends a stream, sent up
-to seven cycles after its last word, counts with the stream. A stream that
-stops in these runs must end at a block boundary at 10 GT/s or a symbol
-boundary at 5 GT/s, followed at most by zeros up to the end of its last raw
-word, since the pins carry whole raw words. The next stream must open with a
-SKP set, the header and first SKP symbols of a SKP block or a K28.1 code, so
-that no bits of the old stream go out ahead of it. Until both lanes follow the
-model in step again, a word that differs from the model with no empty slot
-before it fails, and a common SKP set that both lanes received after the reset
-must have the same units on both. A held pair takes no SKP action, which the
-runs check on ``SKP<i>``, cleared 200 ns after the stop and read before the
-release.
+Deskew (two SKP intervals and 93 cycles) with the lane's lock on its next SKP
+block and its ready handshake. At 5 GT/s the same sum, with 115 cycles, gives
+three SKP intervals and 450 ns (2,490 ns). The running lane's gap is therefore
+its partner's absence and at most the gap bound. A pause is 64 ``tx_clk``
+cycles (16 ``tx_clk_div4`` cycles) or more without a valid byte, so that the
+padded raw word that ends a stream, sent up to seven cycles after its last
+word, counts with the stream. A stream that stops in these runs must end at a
+block boundary at 10 GT/s or a symbol boundary at 5 GT/s, followed at most by
+zeros up to the end of its last raw word, since the pins carry whole raw
+words. The next stream must open with a SKP set, the header and first SKP
+symbols of a SKP block or a K28.1 code, so that no bits of the old stream go
+out ahead of it. Until both lanes follow the model in step again, a word that
+differs from the model with no empty slot before it fails, and a common SKP
+set that both lanes received after the reset must have the same units on both.
+A held pair takes no SKP action, which the runs check on ``SKP<i>``, cleared
+200 ns after the stop and read before the release.
 
 In every x2 run a set that both lanes of a pair carry must leave their pins
 within the skew bound of SKP coordination (6.4 ns for the same bit). In

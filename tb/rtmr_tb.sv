@@ -29,11 +29,10 @@ module rtmr_tb;
     localparam real RESTART_NS = 500.0;
     // Both transmit lanes of a pair send again within three SKP intervals and PAIR_GAP_NS of the
     // release of one lane's receive reset: the lane's lock, at most an interval, its ready
-    // handshake and refill, and the time to pair of two intervals and 90 tx_clk_div4 cycles at
-    // 10 GT/s or 112 at 5 GT/s. The 10 GT/s figure is the specification's (Deskew, Restarts),
-    // and the 5 GT/s one is summed the same way with its longer refill. The running lane's gap
-    // adds its partner's absence
-    localparam real PAIR_GAP_NS [2] = '{545.0, 415.0};
+    // handshake, and the time to pair of two intervals and 93 tx_clk_div4 cycles at 10 GT/s or
+    // 115 at 5 GT/s. The 10 GT/s figure is the specification's (Deskew, Restarts), and the
+    // 5 GT/s one is summed the same way. The running lane's gap adds its partner's absence
+    localparam real PAIR_GAP_NS [2] = '{450.0, 380.0};
     string        test = "workload";
     int unsigned  seed = 1;
     int unsigned  random_state = 1;

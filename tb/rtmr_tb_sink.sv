@@ -742,6 +742,12 @@ module rtmr_tb_sink #(
                             restart_due = 1;
                             restart_count = 0;
                         end
+                        // an x2 stream starts again from an empty gearbox, so its framing is found
+                        // afresh, while x1 keeps its bits across a break
+                        if (link_x2) begin
+                            locked = 0;
+                            seen = 0;
+                        end
                     end
                 end
             end
