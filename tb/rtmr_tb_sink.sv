@@ -67,8 +67,10 @@ module rtmr_tb_sink #(
     logic [23:0]  com_id = '0;
     bit           gap_seen = 0;
 
-    // pauses
+    // pauses, and the bits since the last block or symbol boundary
     int           empty_cycles = 0;
+    int           trail_bits = 0;
+    bit           trail_zero = 1;
     bit           restart_due = 0;
     int           restart_count = 0;
     logic [35:0]  restart_bits = '0;
@@ -152,8 +154,12 @@ module rtmr_tb_sink #(
     endfunction
 
     // bits counted for throughput and latency of a matched unit
-    function automatic void account(input longint out_start, input longint source_bit, input int length, input bit timed);
-        gap_seen = 0;
+    // A SKP set carries no index, so one that follows a gap may belong to a new stream, and it
+    // leaves the gap standing for the unit behind it
+    function automatic void account(input longint out_start, input longint source_bit, input int length, input bit timed,
+                                    input bit skp_set = 0);
+        if (!skp_set)
+            gap_seen = 0;
         if (fresh(source_bit))
             fresh_units++;
         if (measure_on) begin
@@ -374,7 +380,7 @@ module rtmr_tb_sink #(
             pair_mark(expected_index, 1, pin_time(start), h10_bit[source][slot], "ordered set");
         last_matched = expected_index;
         expected_index++;
-        account(start, h10_bit[source][slot], length, expected_kind != KIND_SKP);
+        account(start, h10_bit[source][slot], length, expected_kind != KIND_SKP, expected_kind == KIND_SKP);
     endfunction
 
     function automatic void block_done();
@@ -495,7 +501,7 @@ module rtmr_tb_sink #(
         end
         record_set(set_index, set_count / 2, set_start, 1, h5_bit[source][int'(set_index % H5)]);
         if (set_count != 0)
-            account(set_start_bit, h5_bit[source][int'(set_index % H5)], 10 * set_count, 0);
+            account(set_start_bit, h5_bit[source][int'(set_index % H5)], 10 * set_count, 0, 1);
         expected_index += 2;
         last_matched = expected_index - 1;
     endfunction
@@ -636,15 +642,18 @@ module rtmr_tb_sink #(
         end
     endfunction
 
-    // a stream that stops in x2 ends at a block or symbol boundary and leaves no bits behind,
-    // so the next one opens with its paired SKP set
+    // A stream that stops in x2 ends at a block or symbol boundary and leaves no bits behind, so
+    // the next one opens with its paired SKP set. The pins carry whole raw words, so zeros may
+    // fill the last one
+    function automatic bit at_boundary();
+        return rate_10g ? phase == PHASE_HEADER && count == 0 : symbol_bits == 0;
+    endfunction
+
     function automatic void stream_end_check();
-        if (!locked)
+        if (!locked || at_boundary() || (trail_zero && trail_bits < (rate_10g ? 32 : 16)))
             return;
-        if (rate_10g && !(phase == PHASE_HEADER && count == 0))
-            fail($sformatf("tx lane %0d: the stream stops %0d bits into a block", LANE, out_bits - block_start));
-        if (!rate_10g && symbol_bits != 0)
-            fail($sformatf("tx lane %0d: the stream stops %0d bits into a symbol", LANE, symbol_bits));
+        fail($sformatf("tx lane %0d: the stream stops %0d bits into a %s, %s", LANE, trail_bits,
+                       rate_10g ? "block" : "symbol", trail_zero ? "all zero" : "not all zero"));
     endfunction
 
     function automatic void stream_start_check();
@@ -733,6 +742,12 @@ module rtmr_tb_sink #(
                             restart_due = 1;
                             restart_count = 0;
                         end
+                        // an x2 stream starts again from an empty gearbox, so its framing is found
+                        // afresh, while x1 keeps its bits across a break
+                        if (link_x2) begin
+                            locked = 0;
+                            seen = 0;
+                        end
                     end
                 end
             end
@@ -740,6 +755,12 @@ module rtmr_tb_sink #(
             if (tx_ctrl[0] && snk_active[LANE] && source >= 0) begin
                 tx_byte_time[LANE][int'(out_bytes % BYTES)] = last_rise;
                 for (int i = 0; i < 8; i++) begin
+                    if (!locked || at_boundary()) begin
+                        trail_bits = 0;
+                        trail_zero = 1;
+                    end
+                    trail_bits++;
+                    trail_zero &= !tx_data[i];
                     if (restart_due) begin
                         restart_bits[restart_count] = tx_data[i];
                         restart_count++;
