@@ -48,6 +48,7 @@ module rtmr_deskew #(
     // same words on which the lane advances its set number
     localparam [39:0] MARKER_10G = {1'b0, 1'b1, 2'd3, 4'hF, 32'hCCCCCCCC};
     localparam [39:0] MARKER_5G = {1'b0, 1'b1, 2'd1, 4'h3, 32'h00003C3C};
+    localparam [39:0] SKP_END_10G = {1'b0, 1'b0, 2'd3, 4'hF, 32'h33333333};
 
     // even parity, one bit per byte
     function [4:0] byte_parity;
@@ -148,10 +149,54 @@ module rtmr_deskew #(
             // before its next block (10 GT/s) or at once (5 GT/s).
             wire cut = closing & (rate_5g | (present & read_data[38]));
 
+            // A 10 GT/s stream whose words stop inside a block ends before
+            // that block where its first word is still in the line. A running
+            // 10 GT/s buffer never leaves two cycles in a row without a word,
+            // so the second empty cycle already marks the stop.
+            reg        block_open;
+            reg        block_skp;
+            reg  [1:0] block_words;
+            reg  [4:0] block_address;
+            reg        trimming;
+            reg  [4:0] trim_address;
+            wire [4:0] block_ahead = block_address - read_address;
+            wire       stop_seen = ~rate_5g & ~in_valid[lane] & (silent == 3'd1) & block_open & ~starting
+                                   & (block_ahead != 5'd0) & (block_ahead <= delay);
+            wire       trim_here = trimming & (read_address == trim_address);
+
+            always @(posedge clk) begin
+                if (rst | ~x2_mode) begin
+                    block_open <= 1'b0;
+                    block_skp <= 1'b0;
+                    block_words <= 2'd0;
+                    block_address <= 5'd0;
+                end else if (in_valid[lane] & word[38]) begin
+                    block_open <= 1'b1;
+                    block_skp <= (word == MARKER_10G);
+                    block_words <= 2'd1;
+                    block_address <= write_address;
+                end else if (in_valid[lane]) begin
+                    block_words <= block_words + 2'd1;
+                    if (block_skp ? (word == SKP_END_10G) : (block_words == 2'd3)) begin
+                        block_open <= 1'b0;
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (rst | ~x2_mode | starting | in_valid[lane]) begin
+                    trimming <= 1'b0;
+                    trim_address <= 5'd0;
+                end else if (stop_seen) begin
+                    trimming <= 1'b1;
+                    trim_address <= block_address;
+                end
+            end
+
             assign opening[lane] = starting & (state == HOLD) & (read_address == marks[5*lane +: 5]);
 
             always @(posedge clk) begin
-                if (rst | ~x2_mode | broken[lane] | cut) begin
+                if (rst | ~x2_mode | broken[lane] | cut | trim_here) begin
                     starting <= 1'b1;
                 end else if (opening[lane]) begin
                     starting <= 1'b0;
@@ -174,7 +219,7 @@ module rtmr_deskew #(
                 end
             end
 
-            wire read_present = presence[read_address] & (~starting | opening[lane]);
+            wire read_present = presence[read_address] & (~starting | opening[lane]) & ~trim_here;
 
             always @(posedge clk) begin
                 if (rst | ~x2_mode | cut) begin
