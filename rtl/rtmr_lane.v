@@ -187,6 +187,7 @@ module rtmr_lane #(
 
     // transmit path
     wire        raw_valid;
+    wire        raw_low_only;
     wire [31:0] raw;
 
     rtmr_tx_encode u_tx_encode (
@@ -197,6 +198,7 @@ module rtmr_lane #(
         .in_valid  (txq_valid),
         .in_word   (txq_word),
         .raw_valid (raw_valid),
+        .raw_low_only (raw_low_only),
         .raw       (raw)
     );
 
@@ -212,6 +214,7 @@ module rtmr_lane #(
         .tx_phase    (tx_phase),
         .rate_10g    (rate_10g),
         .raw_valid   (raw_valid),
+        .raw_low_only (raw_low_only),
         .raw         (raw),
         .tx_idle     (tx_idle),
         .tx_lfps     (tx_lfps),

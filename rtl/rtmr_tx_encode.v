@@ -9,6 +9,7 @@ module rtmr_tx_encode (
     input      [39:0] in_word,
     /* verilator lint_on UNUSEDSIGNAL */
     output reg        raw_valid,
+    output reg        raw_low_only,
     output reg [31:0] raw
 );
 
@@ -185,13 +186,15 @@ module rtmr_tx_encode (
 
     // In x2 a started store holds a raw word while words arrive at the
     // credit's pace, so less than a raw word in a second cycle without a word
-    // ends the stream. The bits left go out at once in a raw word padded with
-    // zeros, so that none leads the next stream. At 5 GT/s a tail of 6 bits
-    // or fewer is dropped, since its padding would form a code of zeros.
+    // ends the stream. The bits left go out at once, padded with zeros, so
+    // that none leads the next stream. At 5 GT/s a tail of 8 bits or fewer
+    // goes out in the low byte alone, since a padding of 10 bits or more
+    // would form a code of zeros.
     reg  [2:0] idle;
     reg        started;
     wire       ending = x2 & started & ~word_valid & (idle != 3'd0) & (store_count < raw_bits[6:0]);
-    wire       tail = ending & (store_count != 7'd0) & (rate | (store_count > 7'd6));
+    wire       tail = ending & (store_count != 7'd0);
+    wire       low_only = tail & ~rate & (store_count <= 7'd8);
     wire       stale = x2 & ~word_valid & (idle == 3'd7) & (store_count != 7'd0);
 
     always @(posedge clk) begin
@@ -221,18 +224,21 @@ module rtmr_tx_encode (
             store_count <= 7'd0;
             running <= 1'b0;
             raw_valid <= 1'b0;
+            raw_low_only <= 1'b0;
             raw <= 32'd0;
         end else if (send) begin
             store <= remain;
             store_count <= tail ? 7'd0 : left;
             running <= ~tail;
             raw_valid <= 1'b1;
+            raw_low_only <= low_only;
             raw <= rate ? joined[31:0] : {16'd0, joined[15:0]};
         end else begin
             store <= joined[STORE_BITS-1:0];
             store_count <= level[6:0];
             running <= 1'b0;
             raw_valid <= 1'b0;
+            raw_low_only <= 1'b0;
             raw <= 32'd0;
         end
     end

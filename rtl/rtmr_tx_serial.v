@@ -13,6 +13,7 @@ module rtmr_tx_serial (
     input      [1:0]  tx_phase,
     input             rate_10g,
     input             raw_valid,
+    input             raw_low_only,
     input      [31:0] raw,
     input             tx_idle,
     input             tx_lfps,
@@ -27,14 +28,17 @@ module rtmr_tx_serial (
     reg        high_next;
     reg [15:0] half;
     reg        half_valid;
+    reg        half_low_only;
 
     always @(posedge clk_div2) begin
         high_next <= rate_10g & ~tx_phase[1];
         half <= high_next ? raw[31:16] : raw[15:0];
         if (rst_div2) begin
             half_valid <= 1'b0;
+            half_low_only <= 1'b0;
         end else begin
             half_valid <= raw_valid;
+            half_low_only <= raw_low_only;
         end
     end
 
@@ -76,7 +80,7 @@ module rtmr_tx_serial (
         if (rst_tx_free) begin
             phy_tx_ctrl <= 4'b0010;
         end else begin
-            phy_tx_ctrl <= {rate_10g, tx_lfps, tx_idle, half_valid & slot & ~tx_idle};
+            phy_tx_ctrl <= {rate_10g, tx_lfps, tx_idle, half_valid & ~(half_low_only & take_high) & slot & ~tx_idle};
         end
     end
 
