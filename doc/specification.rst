@@ -555,21 +555,18 @@ drop a word. The start level in x1 is unchanged, so the x1 latency is too.
 In x2 a stream ends when the pair stops (see Deskew). A started store holds
 a raw word in every cycle of a running x2 stream (see above), so a cycle
 without a word that finds less than a raw word in the store, after another
-cycle without a word, ends the stream. The bits left, the end of the last block or symbol, then go out in one more raw
-word padded with zeros, and the store is empty. At 5 GT/s a tail of 6 bits
-or fewer is dropped instead, because its padding of 10 bits or more would
-reach the pins as a whole code of zeros ahead of the break. Bits of a
-stream that never reached its start level are dropped after seven cycles
-without a word. No bit of a stream therefore goes out after a pause or
-ahead of the next stream, which starts from an empty store on its paired
-set. In x1 none of this applies, and the gearbox keeps its bits across a
-break as before.
-
-A padded raw word ends the stream on a raw-word boundary, not on a block or
-symbol boundary, unless the stream happened to end there. A 10 GT/s block
-is 4 bits longer than a whole number of raw words, so the two coincide
-every eighth block of a stream. A 5 GT/s symbol of 10 bits meets a 16-bit
-raw word every eighth symbol.
+cycle without a word, ends the stream. The bits left, the end of the last
+block or symbol, then go out in one more raw word padded with zeros, and the
+store is empty. At 5 GT/s a tail of 8 bits or fewer goes out in the low
+byte of that raw word alone, with the high byte marked invalid, because
+padding it to 16 bits would add 10 or more zeros, a whole code, after the
+last symbol. Bits of a stream that never reached its start level are
+dropped after seven cycles without a word. No bit of a stream therefore
+goes out after a pause or ahead of the next stream, which starts from an
+empty store on its paired set. A stream that ends on a block or symbol
+boundary (see Deskew) reaches the pins with that boundary followed by fewer
+than 32 zeros at 10 GT/s and fewer than 8 at 5 GT/s. In x1 none of this
+applies, and the gearbox keeps its bits across a break as before.
 
 Serializer
 ~~~~~~~~~~
@@ -581,7 +578,8 @@ and then into bytes on ``tx_clk``. The last 2:1 select and the pin register
 cycles with ``phy_tx_ctrl[0]`` high, and the cycles between have it low.
 While the gearbox runs, every byte slot carries a valid byte, except the
 single slot that the gearbox leaves empty in x1 after a break in mid-stream
-(see Gearbox).
+and the high byte of the last raw word of an x2 stream at 5 GT/s that holds
+8 bits or fewer (see Gearbox).
 
 Transmit control
 ~~~~~~~~~~~~~~~~
@@ -728,12 +726,21 @@ pair stays deskewed. This is the case of a set that is longer in one lane
 than in the other, followed by a set that restores the skew.
 
 When the pair stops being deskewed, both streams end and both lanes are
-held. A lane whose words stopped has ended already. A lane that still runs
-sends on up to the last word before its next block at 10 GT/s, that is
-before its next word with the first flag, and stops at once at 5 GT/s,
-where every lane word ends on a symbol. Each gearbox then sends the bits
-left (see Gearbox). The old delays stay in force until the next load, and
-the words that pass a held lane's line are not sent.
+held. A lane that still runs sends on up to the last word before its next
+block at 10 GT/s, that is before its next word with the first flag, and
+stops at once at 5 GT/s, where every lane word ends on a symbol. A lane
+whose words stopped has ended where they stopped. At 5 GT/s that is a
+symbol boundary. At 10 GT/s it can be inside a block, so each line keeps
+the write address of the last word with the first flag and whether that
+block is complete (four words, or a SKP block up to its SKPEND word). A
+running 10 GT/s buffer never leaves two cycles in a row without a word, so
+the second empty cycle marks the stop, and where the first word of an
+incomplete block is still in the line the stream ends before it. With the
+stop seen two cycles after the last word, a data block's first word is
+still in a line of 5 cycles of delay or more, which the margin gives the
+later lane up to 25 cycles of skew. Each gearbox then sends the bits left
+(see Gearbox). The old delays stay in force until the next load, and the
+words that pass a held lane's line are not sent.
 
 Restarts
 ^^^^^^^^
@@ -2007,11 +2014,13 @@ until the skew returns. The far receiver sees both lanes of its
 link stop, which it must recover from in any case, since it has lost one
 lane of a striped stream.
 
-A transmit stream that ends is padded to a whole raw word. It ends on a
-block or symbol boundary at the pins only every eighth block (10 GT/s) or
-symbol (5 GT/s) of the stream, and a lane whose words stop inside a block
-ends inside it. The far receiver finds the next stream by its block or
-symbol lock, which the stream opens with a SKP set for.
+A 10 GT/s lane whose words stop inside a block ends inside it where the
+block's first word has already left its line: a SKP block longer than
+four words, or a lane with less than 5 cycles of delay, which is the later
+lane of a pair beyond 25 cycles of skew. The ``unpaired_10g`` run at 28
+cycles shows it once (``the stream stops 92 bits into a block``). The far
+receiver finds the next stream by its block lock, which the stream opens
+with a SKP block for.
 
 A joint decision is judged on the fills as they stand, without the commands
 still queued, so the pair overshoots by the commands in flight, two at the
