@@ -69,6 +69,7 @@ module rtmr_tb_sink #(
 
     // pauses, and the bits since the last block or symbol boundary
     int           empty_cycles = 0;
+    bit           relock_skp = 0;
     int           trail_bits = 0;
     bit           trail_zero = 1;
     bit           restart_due = 0;
@@ -624,13 +625,24 @@ module rtmr_tb_sink #(
     endfunction
 
     function automatic void bit_5g(input logic value);
+        encoded_t skp_negative;
+        encoded_t skp_positive;
+        skp_negative = encode8b10b(K_SKP, 1'b1, 1'b0);
+        skp_positive = encode8b10b(K_SKP, 1'b1, 1'b1);
         window10 = {value, window10[9:1]};
         if (!locked) begin
             seen++;
             if (seen >= 10 && (window10 == COMMA_NEG || window10 == COMMA_POS)) begin
                 locked = 1;
+                relock_skp = 0;
                 symbol_bits = 0;
                 disparity = window10 == COMMA_POS;
+                symbol_done(window10, out_bits - 9);
+            end else if (seen == 10 && relock_skp && (window10 == skp_negative.code || window10 == skp_positive.code)) begin
+                locked = 1;
+                relock_skp = 0;
+                symbol_bits = 0;
+                disparity = window10 == skp_positive.code;
                 symbol_done(window10, out_bits - 9);
             end
             return;
@@ -742,11 +754,12 @@ module rtmr_tb_sink #(
                             restart_due = 1;
                             restart_count = 0;
                         end
-                        // an x2 stream starts again from an empty gearbox, so its framing is found
-                        // afresh, while x1 keeps its bits across a break
+                        // an x2 stream starts again from an empty gearbox on its paired SKP set, so its
+                        // framing is found afresh there, while x1 keeps its bits across a break
                         if (link_x2) begin
                             locked = 0;
                             seen = 0;
+                            relock_skp = 1;
                         end
                     end
                 end
