@@ -150,9 +150,10 @@ module rtmr_deskew #(
             wire cut = closing & (rate_5g | (present & read_data[38]));
 
             // A 10 GT/s stream whose words stop inside a block ends before
-            // that block where its first word is still in the line. A running
-            // 10 GT/s buffer never leaves two cycles in a row without a word,
-            // so the second empty cycle already marks the stop.
+            // that block where its first word is still in the line. A read
+            // side that stops shows an empty buffer with its first missing
+            // word, and a running 10 GT/s buffer never leaves two cycles in a
+            // row without a word, so either marks the stop.
             reg        block_open;
             reg        block_skp;
             reg  [1:0] block_words;
@@ -160,9 +161,10 @@ module rtmr_deskew #(
             reg        trimming;
             reg  [4:0] trim_address;
             wire [4:0] block_ahead = block_address - read_address;
-            wire       stop_seen = ~rate_5g & ~in_valid[lane] & (silent == 3'd1) & block_open & ~starting
-                                   & (block_ahead != 5'd0) & (block_ahead <= delay);
-            wire       trim_here = trimming & (read_address == trim_address);
+            wire [4:0] fill = lane ? fill1 : fill0;
+            wire       stop_seen = ~rate_5g & ~in_valid[lane] & ((fill == 5'd0) | (silent == 3'd1)) & block_open
+                                   & ~starting & ~trimming & (block_ahead <= delay);
+            wire       trim_here = trimming ? (read_address == trim_address) : (stop_seen & (block_ahead == 5'd0));
 
             always @(posedge clk) begin
                 if (rst | ~x2_mode) begin
