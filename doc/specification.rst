@@ -733,12 +733,13 @@ whose words stopped has ended where they stopped. At 5 GT/s that is a
 symbol boundary. At 10 GT/s it can be inside a block, so each line keeps
 the write address of the last word with the first flag and whether that
 block is complete (four words, or a SKP block up to its SKPEND word). A
-running 10 GT/s buffer never leaves two cycles in a row without a word, so
-the second empty cycle marks the stop, and where the first word of an
-incomplete block is still in the line the stream ends before it. With the
-stop seen two cycles after the last word, a data block's first word is
-still in a line of 5 cycles of delay or more, which the margin gives the
-later lane up to 25 cycles of skew. Each gearbox then sends the bits left
+read side that stops shows an empty buffer (``rxq_fill`` 0) with its first
+missing word, and a running 10 GT/s buffer never leaves two cycles in a row
+without a word, so either marks the stop. Where the first word of an
+incomplete block is then still in the line, the stream ends before it. A
+data block cut by the stop began at most three words before it, so its
+first word is still in a line of 2 cycles of delay or more, which the margin
+gives the later lane up to 28 cycles of skew. Each gearbox then sends the bits left
 (see Gearbox). The old delays stay in force until the next load, and the
 words that pass a held lane's line are not sent.
 
@@ -2016,11 +2017,11 @@ lane of a striped stream.
 
 A 10 GT/s lane whose words stop inside a block ends inside it where the
 block's first word has already left its line: a SKP block longer than
-four words, or a lane with less than 5 cycles of delay, which is the later
-lane of a pair beyond 25 cycles of skew. The ``unpaired_10g`` run at 28
-cycles shows it once (``the stream stops 92 bits into a block``). The far
-receiver finds the next stream by its block lock, which the stream opens
-with a SKP block for.
+four words, or a lane with less than 2 cycles of delay, which is the later
+lane of a pair beyond 28 cycles of skew. A run at 29 cycles showed it
+(``the stream stops 104 bits into a block``). The far receiver finds the
+next stream by its block lock, which the stream opens with a SKP block
+for.
 
 A joint decision is judged on the fills as they stand, without the commands
 still queued, so the pair overshoots by the commands in flight, two at the
