@@ -785,8 +785,9 @@ A receive reset of one lane of a pair in x2 runs as follows:
 
 #. The lane's read side is reset with it, so its words stop at once, and
    seven cycles later the pair is no longer deskewed. The reset lane's
-   transmit stream ends where its words ended. The other transmit stream
-   ends before its next block, or at once at 5 GT/s.
+   transmit stream ends where its words ended, before the block that the
+   reset cut at 10 GT/s. The other transmit stream ends before its next
+   block, or at once at 5 GT/s.
 #. Once both lanes are held, both read sides are restarted. The reset
    lane's read side is in reset and takes no notice. The running lane
    drops its queued commands and seeks a marker at half fill. It then reads
@@ -856,7 +857,7 @@ reset, the ready handshake (at most 64 ns) and its lock (the next SKP block
 at 10 GT/s, at most ``I``, or the next K28.5 at 5 GT/s). From the release of
 a receive reset of its minimum length, both transmit lanes of a 10 GT/s pair
 therefore send again within ``3I`` and 380 ns, about 1,960 ns. The twelve
-bench entries show 922 to 1,670 ns at 10 GT/s and 1,131 to 1,813 ns at
+bench entries show 838 to 1,670 ns at 10 GT/s and 969 to 1,813 ns at
 5 GT/s from the release.
 
 Margin
