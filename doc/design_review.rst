@@ -1094,7 +1094,9 @@ specification's, given in its Test plan.
      - None. Stale gearbox bits were seen only as a wrong block where they
        happened to meet a restart without a gap (SR3-4).
      - Where a pair stops in the runs above, each transmit stream must end
-       at a block or symbol boundary and open again with a SKP set.
+       at a block or symbol boundary, followed at most by zeros to the end
+       of its raw word, and open again with a SKP set. In x2 the sinks find
+       their framing afresh after a pause.
      - Both gearboxes must stop clean and start empty on the paired set.
    * - RB-11
      - None.

@@ -368,3 +368,14 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 0 (router)
      - 1,576.2 um2 lane, 1,713.7 um2 top, of cells
      - ``layout_2_0.rst``, ``handoff.rst``
+   * - bench checks for the x2 pair restart rule, on the old RTL and the
+       restart rule's RTL, and ``lost_marker`` on a copy without relearning
+     - top
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_pair.rst``

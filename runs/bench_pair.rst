@@ -1,0 +1,221 @@
+Bench checks for the x2 pair restart rule
+=========================================
+
+The x2 rule of release 2.0 stops both transmit streams of a pair when
+either lane's words stop, holds the pair with no SKP action, restarts both
+read sides and loads as after training (architecture, Release 2.0). The
+testbench checks that encoded the old promise, a running lane that keeps
+its delay and stream across its partner's absence, were changed to the new
+rule, and a run for a lost SKP marker was added. Review rows RB-1 to RB-11
+give each changed check, and the specification's Test plan the checks as
+they now stand. Every stimulus stays.
+
+The new check
+-------------
+
+Where a run resets one lane of a pair, both transmit lanes of the pair may
+pause from the stop. Each pause must end within the gap bound after the
+release, both lanes must start again within the pin skew bound of each
+other, the stream must end at a block or symbol boundary (followed at most
+by zeros to the end of its raw word) and open again with a SKP set, and the
+pair must follow the model in step within three SKP intervals after the
+bound. The bound is one named parameter, ``PAIR_GAP_NS`` in
+``tb/rtmr_tb.sv``, added to three SKP intervals:
+
+.. list-table:: Gap bound from the release of a receive reset
+   :header-rows: 1
+
+   * - step
+     - 10 GT/s
+     - 5 GT/s
+   * - lock of the returning lane, next SKP block or K28.5
+     - at most ``I``
+     - at most ``I``
+   * - ready handshake and the rest of the lane's start
+     - 82 ns
+     - 82 ns
+   * - time to pair, from the return to both lanes sending (specification,
+       Deskew)
+     - ``2I`` + 93 cycles (297.6 ns)
+     - ``2I`` + 115 cycles (368 ns)
+   * - ``PAIR_GAP_NS``, beyond ``3I``
+     - 380 ns (the specification's figure)
+     - 450 ns (summed the same way)
+   * - at the nominal SKP interval
+     - 1,964 ns
+     - 2,490 ns
+
+Until the specification gave the time to pair, the bound was summed from
+the plan: 500 ns for the restart, the pairing interval, both delay lines and
+two SKP intervals (1,889 ns and 2,193 ns). On the RTL of ``39a0b2c`` the 78
+pauses of the changed runs end 921 to 1,670 ns after the release at
+10 GT/s (38 pauses) and 969 to 1,813 ns at 5 GT/s (40 pauses). Every lane
+paused, and every pair started again within the pin skew bound.
+
+lost_marker
+-----------
+
+The host pair trains at 10 GT/s and +2,000 ppm with rx lane 0 3 cycles later
+than rx lane 1. One SKP block of rx lane 1, and 18 us later one of rx lane
+0, has the first bit of its first SKP symbol flipped on the line, so the
+aligner takes it for an ordered set of four words and the set has no
+marker. The sinks compare the block as the ordered set that it became. The
+pair must stay deskewed, and from the fifth common SKP set after each error
+on, both transmit lanes must carry equal units, over 16 SKP intervals with
+at least 10 sets compared and 4 deletions. The run stands in the ``ppm``
+entry, ``+test=ppm_x1,ppm_x2,lost_marker``, in both design files. It
+simulates 23.9 us in 2.0 to 2.7 s of wall time alone, and the entry took
+7.7 to 10.2 s against 8.3 s without it.
+
+The copy without relearning, in the build folder only, is the RTL with
+these two lines taken out of ``rtl/rtmr_skp_coord.v``, so that a joint exit
+with trusted counts that measures another offset no longer drops it::
+
+    -        end else if (joint_exit & (measured != offset)) begin
+    -            offset_known <= 1'b0;
+
+On that copy of ``70b0811`` and of ``39a0b2c`` the run fails the same way,
+once the shifted commands meet a set without an action::
+
+    FAIL 11654.400 ns: tx lanes 3 and 2: SKP set 880 has 3 and 2 units
+    FAIL 13228.800 ns: tx lanes 3 and 2: SKP set 1000 has 2 and 3 units
+    BENCH FAIL: 2 failed checks, first: tx lanes 3 and 2: SKP set 880 has 3 and 2 units
+
+The second error passes on the copy, because it shifts rx lane 0's
+numbering back into line with the first. On both RTLs as they are the run
+passes, and two of the four sets after each error differ. Commands decided
+before the relearn name sets in the old numbering and land one set late in
+the lane that lost its marker. Where that lane is the later one, the
+command decided at its read of the set after the error still uses the old
+offset (set 1280, the third after the error at block 1160), because the
+offset is dropped only at that set's joint exit. The four sets are
+therefore left out of the comparison and counted in the run's note.
+
+Testbench faults found on the new RTL
+-------------------------------------
+
+The first runs on the branch of the restart rule failed in ways that
+traced back to the testbench. Each was fixed, and none changes a stimulus.
+
+* A SKP set carries no index, so a sink that had matched the last block
+  before a stop took the restarted stream's paired SKP block for the next
+  expected set and then failed block 1921 of ``earlier_return`` as a data
+  error with no gap. A SKP set now leaves a gap standing.
+* The receive time of a unit was looked up by its bit position, while the
+  source kept receive times by bytes sent. After a slip back the two part by
+  the slip, and with the shorter delays of the new loads ``deskew`` trial 1
+  saw no fresh unit for 2 us and failed its window. Receive times now
+  follow the bits pushed.
+* In x2 a stream now starts from an empty gearbox on its paired set, so the
+  sinks find their framing afresh after a pause of 64 ``tx_clk`` cycles,
+  taking the first SKP block or K28.1 for their lock. A sink that kept its
+  framing decoded seed 2's restarted stream through the cut symbol of the
+  old one and failed it as a data error with no gap.
+* ``random_resets`` drew the 10 GT/s deferred SKP block of each lane apart,
+  so the two lanes of a pair carried different schedules, and seed 1's
+  connector pair lost its deskewed state every 1.6 us after training. Both
+  lanes of a pair now take the first draw, and the second is drawn and left
+  unused, so every later draw is as before.
+* The sinks kept the reset times of the common-set check by transmit pair
+  while the runs wrote them by receive pair. Both are now by receive pair.
+
+Results
+-------
+
+Each plusargs entry ran in the simulator as ``tools/README.rst`` gives it, at
+two threads, with the testbench of ``9e75ae6``: once on the RTL of
+``70b0811`` (the old rule) and once on the RTL of ``39a0b2c`` from the
+branch of the restart rule, its own testbench replaced by this one. The
+lane level runs the same files and plusargs and was not run apart.
+
+.. list-table:: Bench entries
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - entry
+     - RTL of ``70b0811``
+     - RTL of ``39a0b2c``
+   * - ``workload``
+     - pass
+     - pass
+   * - ``latency,stream_stop,lock_places``
+     - 1 (stream end)
+     - pass
+   * - ``ppm_x1,ppm_x2,lost_marker``
+     - pass
+     - pass
+   * - ``skew``
+     - 13 (``DESKEW`` not as after training, ``SKP<i>`` while held, stream
+       end and start)
+     - 2 (5 GT/s stream end)
+   * - ``resets,earlier_return,random_resets +seed=1``
+     - 3 (the data error of review row TR-7, ``FILL`` of rx lane 1 at 18
+       and 20 words)
+     - pass
+   * - ``resets,random_resets +seed=2``
+     - pass
+     - pass
+   * - ``u3,warm_reset,joint_flush,relearn_fill``
+     - pass
+     - pass
+   * - ``deskew,lane_map_x2,repeat_return``
+     - 7 (``DESKEW`` not as after training, stream end and start)
+     - pass
+   * - ``registers,elastic_counts,repeat_return_10g``
+     - 1 (stream end)
+     - pass
+   * - ``polling_glitch,allow_10g,drain_levels``
+     - 1 (``DESKEW`` kept at 29 and 19 by the old load)
+     - 2 (5 GT/s stream end)
+   * - ``return_fill,fill_gap,lane_resets_x2,pair_restart``
+     - 34 (stream end and start, ``SKP<i>`` while held, ``FILL``)
+     - pass
+   * - ``load_stream,unpaired_10g,short_resets``
+     - 44 (data error with no gap, stream end and start, ``FILL``,
+       ``ELASTIC<i>``, a byte sent while out of range)
+     - 1 (10 GT/s stream end)
+
+On the old RTL the changed checks fail as the rule change predicts: loads
+keep a running lane's delay, held lanes take SKP actions, streams stop
+inside a block and the next one opens with the old stream's bits. Seed 2
+passes there now that the sinks find their framing afresh after a pause.
+
+The three failures left on the new RTL are stream ends, and they lie in the
+RTL and its specification rather than in the testbench:
+
+* At 5 GT/s the gearbox drops a tail of 6 bits or fewer, so the last
+  symbol of both streams of the pair reaches the pins cut
+  (``skew`` and ``drain_levels``)::
+
+    FAIL 54623.200 ns: tx lane 2: the stream stops 6 bits into a symbol, not all zero
+    FAIL 54626.400 ns: tx lane 3: the stream stops 6 bits into a symbol, not all zero
+
+  A far receiver that keeps its framing decodes the next stream through
+  those bits. On the RTL of ``42163cf`` this gave seed 2's data error at
+  23,188 ns on tx lane 3, where the 8 bits left of symbol 8772 and the first
+  2 bits of the restarted stream decoded as that symbol.
+* At 10 GT/s a lane whose words stop inside a block still sends the part of
+  the block whose first word had left its line. In ``unpaired_10g`` rx lane
+  1, the later lane at a delay of 2 cycles (``DESKEW`` ``1e02021e``), is
+  reset and tx lane 3 stops 124 bits into a block::
+
+    FAIL 85454.400 ns: tx lane 3: the stream stops 124 bits into a block, not all zero
+
+The plan requires both streams to end at a block or symbol boundary. The
+specification of the restart rule (Gearbox) ends a stream on a raw-word
+boundary and drops a short 5 GT/s tail, and the check follows the plan.
+Where the plan is taken as the specification states it, the check would
+have to allow a cut last symbol and a stopped lane's part block.
+
+Open and not run
+----------------
+
+* The sign-off bench in Verilator was not run. The testbench passes
+  Verilator's lint with the project's files, and the runs above are the
+  project's simulator only.
+* Gate-level runs, coverage and mutants with the changed checks.
+* ``random_resets`` and ``earlier_return`` do not arm the stream end and
+  start checks, which only the changed runs use.
+* The specification of the restart rule bounds the fill difference of a
+  pair at 3 words after every load. The testbench still allows 6 after a
+  receive reset.
