@@ -68,6 +68,8 @@ module rtmr_deskew #(
     wire [1:0] opening;
     wire [1:0] held;
     wire [1:0] slow_next;
+    wire [1:0] graded_in;
+    wire [1:0] graded_out;
     reg  [9:0] marks;
     reg  [9:0] candidate_addresses;
 
@@ -259,6 +261,35 @@ module rtmr_deskew #(
             // Every register that these reach is cleared in x1.
             assign marker_in[lane] = in_valid[lane] & word_marker;
             assign marker_out[lane] = sent & read_data[45];
+
+            // Candidate-grade markers are at least 72 cycles apart and the
+            // line is 32 words long, so one address follows the only such
+            // marker in the line until its slot is written again.
+            reg        graded_valid;
+            reg  [4:0] graded_address;
+            reg        graded_read;
+
+            always @(posedge clk) begin
+                if (rst | ~x2_mode) begin
+                    graded_valid <= 1'b0;
+                    graded_address <= 5'd0;
+                end else if (graded_in[lane]) begin
+                    graded_valid <= 1'b1;
+                    graded_address <= write_address;
+                end else if (write_address == graded_address) begin
+                    graded_valid <= 1'b0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (rst | ~x2_mode) begin
+                    graded_read <= 1'b0;
+                end else begin
+                    graded_read <= graded_valid & (read_address == graded_address);
+                end
+            end
+
+            assign graded_out[lane] = marker_out[lane] & graded_read;
             assign parity_bad[lane] = x2_mode & present & (byte_parity(read_data[39:0]) != read_data[44:40]);
         end
     endgenerate
@@ -342,8 +373,9 @@ module rtmr_deskew #(
     // the pair measures only on streams that started at a restart
     wire measuring = (state == MEASURE) & ~flush & ~rejoin & ~(|restarting);
 
-    wire candidate0 = marker_in[0] & (quiet0 >= CANDIDATE_QUIET) & measuring;
-    wire candidate1 = marker_in[1] & (quiet1 >= CANDIDATE_QUIET) & measuring;
+    assign graded_in = {marker_in[1] & (quiet1 >= CANDIDATE_QUIET), marker_in[0] & (quiet0 >= CANDIDATE_QUIET)};
+    wire candidate0 = graded_in[0] & measuring;
+    wire candidate1 = graded_in[1] & measuring;
     wire together = candidate0 & candidate1;
     wire lane0_first = candidate1 & waiting0;
     wire lane1_first = candidate0 & waiting1;
@@ -385,16 +417,18 @@ module rtmr_deskew #(
         end
     end
 
-    // The read credit of each lane places a word up to a cycle late, so the
-    // markers of one set can leave up to two cycles apart. A lone marker exit
-    // waits two cycles for its partner before it counts as a mismatch.
+    // Exits are judged on candidate-grade markers alone, since the sets
+    // behind them may lie at other distances on the two lanes. The read
+    // credit of each lane places a word up to a cycle late, so the markers of
+    // one set can leave up to two cycles apart, and a lone exit waits two
+    // cycles for its partner before it counts as a mismatch.
     reg  [1:0] unmatched0;
     reg  [1:0] unmatched1;
-    wire       single0 = marker_out[0] & ~marker_out[1];
-    wire       single1 = marker_out[1] & ~marker_out[0];
+    wire       single0 = graded_out[0] & ~graded_out[1];
+    wire       single1 = graded_out[1] & ~graded_out[0];
     wire       late0 = single0 & (|unmatched1);
     wire       late1 = single1 & (|unmatched0);
-    wire       joint_exit = (&marker_out) | late0 | late1;
+    wire       joint_exit = (&graded_out) | late0 | late1;
     wire       lone_exit = (unmatched0[1] & ~late1) | (unmatched1[1] & ~late0);
 
     always @(posedge clk) begin
@@ -456,19 +490,6 @@ module rtmr_deskew #(
         end
     end
 
-    // A skew change of a few cycles can pair each set with its close
-    // neighbour and leave a joint exit between lone ones, so only two joint
-    // exits in a row clear the count of lone exits.
-    reg joint_before;
-
-    always @(posedge clk) begin
-        if (rst | ~x2_mode | (state == MEASURE) | lone_exit) begin
-            joint_before <= 1'b0;
-        end else if (joint_exit) begin
-            joint_before <= 1'b1;
-        end
-    end
-
     // the pair stops on four lone exits or when a lane's words stop
     assign leave = (state == HOLD) & ((lone_exit & (mismatches == 2'd3)) | (|broken));
 
@@ -484,7 +505,7 @@ module rtmr_deskew #(
             end
             mismatches <= 2'd0;
         end else begin
-            if (joint_exit & joint_before) begin
+            if (joint_exit) begin
                 mismatches <= 2'd0;
             end else if (lone_exit) begin
                 mismatches <= mismatches + 2'd1;
