@@ -308,8 +308,10 @@ module rtmr_deskew #(
     wire       outside0 = live[0] & ~restarting[0] & ((fill0 < BAND_LOW) | (fill0 > BAND_HIGH));
     wire       outside1 = live[1] & ~restarting[1] & ((fill1 < BAND_LOW) | (fill1 > BAND_HIGH));
 
-    assign restart_now = x2_mode & (state == MEASURE) & (&held) & ~(|restarting)
-                         & (flush | (rejoin & (&running)) | outside0 | outside1);
+    wire       again;
+
+    assign restart_now = x2_mode & (state == MEASURE) & (&held)
+                         & ((~(|restarting) & (flush | (rejoin & (&running)) | outside0 | outside1)) | again);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -358,6 +360,32 @@ module rtmr_deskew #(
             assign restarting[lane] = waiting;
         end
     endgenerate
+
+    // First markers of one set after a restart lie less than 72 cycles
+    // apart. Where one lane found a later set, the other lane read on while
+    // that lane sought, and their fills no longer match, so both restart
+    // again. Both then seek the next set, which neither has reached.
+    reg        both_ran;
+    reg  [6:0] apart;
+    wire       one_restarting = restarting[0] ^ restarting[1];
+
+    always @(posedge clk) begin
+        if (rst | ~x2_mode) begin
+            both_ran <= 1'b0;
+        end else if (restart_now) begin
+            both_ran <= &running;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst | ~x2_mode | restart_now | ~one_restarting | ~both_ran) begin
+            apart <= 7'd0;
+        end else if (apart != CANDIDATE_QUIET) begin
+            apart <= apart + 7'd1;
+        end
+    end
+
+    assign again = (apart == CANDIDATE_QUIET);
 
     // a stream that stops outside a restart must be restarted on its return
     always @(posedge clk) begin
