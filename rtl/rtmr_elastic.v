@@ -379,8 +379,10 @@ module rtmr_elastic #(
         if (seeking) begin
             // Words are dropped until a marker is at the head with at most
             // half fill behind it, the fill held at half meanwhile, so that
-            // both lanes of a pair start on the same words.
-            if (has_one && head_marker && fill <= HALF_FILL) begin
+            // both lanes of a pair start on the same words. A write in the
+            // cycle that brings the marker up leaves one word above half,
+            // which is kept, or that lane would seek a set later than the other.
+            if (has_one && head_marker && fill <= HALF_FILL + 1) begin
                 seeking_next = 1'b0;
             end else if (has_two && !head_marker && !next_marker && fill > HALF_FILL) begin
                 slot_step = 2'd2;
