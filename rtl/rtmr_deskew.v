@@ -152,21 +152,31 @@ module rtmr_deskew #(
             wire cut = closing & (rate_5g | (present & read_data[38]));
 
             // A 10 GT/s stream whose words stop inside a block ends before
-            // that block where its first word is still in the line. A read
-            // side that stops shows an empty buffer with its first missing
-            // word, and a running 10 GT/s buffer never leaves two cycles in a
-            // row without a word, so either marks the stop.
+            // that block where its first word is still in the line. A SKP
+            // block whose first word has left is closed with a SKPEND word in
+            // the place of the first missing word instead. A read side that
+            // stops shows an empty buffer with its first missing word, and a
+            // running 10 GT/s buffer never leaves two cycles in a row without
+            // a word, so either marks the stop.
             reg        block_open;
             reg        block_skp;
             reg  [1:0] block_words;
             reg  [4:0] block_address;
             reg        trimming;
             reg  [4:0] trim_address;
+            reg  [4:0] last_address;
+            reg        sealing;
+            reg  [4:0] seal_address;
+            reg        sealed;
             wire [4:0] block_ahead = block_address - read_address;
+            wire [4:0] seal_ahead = last_address + 5'd1 - read_address;
             wire [4:0] fill = lane ? fill1 : fill0;
-            wire       stop_seen = ~rate_5g & ~in_valid[lane] & ((fill == 5'd0) | (silent == 3'd1)) & block_open
-                                   & ~starting & ~trimming & (block_ahead <= delay);
+            wire       stop_open = ~rate_5g & ~in_valid[lane] & ((fill == 5'd0) | (silent == 3'd1)) & block_open
+                                   & ~starting & ~trimming & ~sealing;
+            wire       stop_seen = stop_open & (block_ahead <= delay);
+            wire       seal_seen = stop_open & block_skp & (block_ahead > delay) & (seal_ahead <= delay + 5'd1);
             wire       trim_here = trimming ? (read_address == trim_address) : (stop_seen & (block_ahead == 5'd0));
+            wire       seal_here = sealing ? (read_address == seal_address) : (seal_seen & (seal_ahead == 5'd0));
 
             always @(posedge clk) begin
                 if (rst | ~x2_mode) begin
@@ -184,6 +194,34 @@ module rtmr_deskew #(
                     if (block_skp ? (word == SKP_END_10G) : (block_words == 2'd3)) begin
                         block_open <= 1'b0;
                     end
+                end else if (seal_seen) begin
+                    block_open <= 1'b0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (rst | ~x2_mode) begin
+                    last_address <= 5'd0;
+                end else if (in_valid[lane]) begin
+                    last_address <= write_address;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (rst | ~x2_mode | starting | in_valid[lane] | seal_here) begin
+                    sealing <= 1'b0;
+                    seal_address <= 5'd0;
+                end else if (seal_seen) begin
+                    sealing <= 1'b1;
+                    seal_address <= last_address + 5'd1;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (rst | ~x2_mode) begin
+                    sealed <= 1'b0;
+                end else begin
+                    sealed <= seal_here & ~starting;
                 end
             end
 
@@ -250,17 +288,19 @@ module rtmr_deskew #(
             assign held[lane] = starting;
 
             // x1 passes the lane word straight through
-            wire sent = present & ~cut;
+            wire sent_word = present & ~cut;
+            wire sent = sent_word | sealed;
+            wire [39:0] sent_data = sealed ? SKP_END_10G : read_data[39:0];
 
             assign out_valid[lane] = x2_mode ? sent : in_valid[lane] & ~rst;
-            assign out_words[40*lane +: 40] = x2_mode ? (sent ? read_data[39:0] : 40'd0) : word;
+            assign out_words[40*lane +: 40] = x2_mode ? (sent ? sent_data : 40'd0) : word;
 
             // No mode term here. The SKP coordinator takes the mode through a
             // register of its own, and a term from the mode register would
             // put its half cycle path back into the coordinator's cones.
             // Every register that these reach is cleared in x1.
             assign marker_in[lane] = in_valid[lane] & word_marker;
-            assign marker_out[lane] = sent & read_data[45];
+            assign marker_out[lane] = sent_word & read_data[45];
 
             // Candidate-grade markers are at least 72 cycles apart and the
             // line is 32 words long, so one address follows the only such
