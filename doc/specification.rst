@@ -372,9 +372,12 @@ seeks a SKP marker. Words are dropped, two in a cycle where neither of them
 is a marker and the fill is above ``D/2``, until the fill is down to
 ``D/2``. From there on one word is dropped for each word written, so the
 fill stays at ``D/2`` (11 or 12 as the two sides meet), until a marker
-reaches the head with at most ``D/2`` words behind it. A marker that finds
-more words behind it, which can only happen while the fill is still coming
-down, is dropped as well. Reading starts in the cycle after the seek ends,
+reaches the head with at most ``D/2 + 1`` words behind it. The extra word
+is one written in the cycle that brings the marker up. A seek that dropped
+the marker for it would start its lane one set later than the other lane
+of the pair, which read on meanwhile. A marker that finds more words behind
+it, which can only happen while the fill is still coming down, is dropped
+as well. Reading starts in the cycle after the seek ends,
 with that marker, once the fill is at ``D/2``. Once the fill is down, the
 seek takes at most one SKP interval and ``D/2`` words, the time for the next
 marker to be written and to move up to the head. Dropped words cost no credit, so reading starts with the full credit,
@@ -386,8 +389,9 @@ the read side is in reset or waiting for ready has no effect.
 Both lanes of a pair receive one restart in the same cycle and their words
 differ only by the line skew, so both streams start on a marker at half
 fill, on the same SKP set unless a set lies within the skew of the point
-where the seek started. The fills of the pair are then equal in words, and
-where both start on the same set the two buffers hold the same words.
+where the seek started. The fills of the pair then differ by at most one
+word, and where both start on the same set the two buffers hold the same
+words.
 
 Both counts are kept in the register file (``ELASTIC<i>``). An underflow is
 reported on ``rxq_underflow`` in the next read cycle. The overflows are
@@ -709,21 +713,37 @@ the paired set (see Gearbox), and both streams leave deskewed from that set
 on. Words that arrived before the paired marker are not sent, and the load
 clears no presence bits.
 
-While the pair is deskewed, markers that leave the two delay lines up to two
-cycles apart make a joint exit. The read credit of each lane places a word
-up to one cycle after its due time, so the arrival difference of one set
-varies over two cycles from set to set, and the pairing samples it on one
-set only. A marker with no partner exit within two cycles before or after it
-is a lone exit. Two joint exits in a row clear the count of lone exits. A
-single joint exit does not, because a sudden change of skew by a few cycles
-can pair each set with a close neighbour and still give one joint exit in
-each group of sets. After four lone exits the pair stops being deskewed. It
-also stops as soon as a lane's words stop for seven cycles, since a running
+While the pair is deskewed, the exits of candidate-grade markers are
+judged. A marker is of candidate grade when it enters its line after 72
+cycles with no marker in that lane, as a candidate does (the pair need
+not be measuring). Each line keeps the write address of its one such
+marker, since two of them lie at least 72 cycles apart and the line holds
+32 words. The markers of closer sets are not judged, because the transmitter
+may place a deferred set at other distances behind its set on the two
+lanes, one block on one lane and two on the other, for example. Graded
+markers that leave the two lines up to two cycles apart make a joint exit.
+The read credit of each lane places a word up to one cycle after its due
+time, so the arrival difference of one set varies over two cycles from set
+to set, and the pairing samples it on one set only. A graded marker with no
+graded partner exit within two cycles before or after it is a lone exit.
+One joint exit clears the count of lone exits, and after four lone exits the
+pair stops being deskewed.
+
+The rule still detects a loss of deskew. Graded markers of one lane lie at
+least 72 cycles apart, and the exits of one set in the two lines differ by
+the change of skew since the load, so a graded exit can meet only the
+graded exit of its own set in the other line. Where the pair is no longer
+deskewed, that difference is more than two cycles on every set, each
+graded set gives one lone exit for each lane and no joint exit, and the pair
+stops at the second graded set, within two SKP intervals. A set whose graded
+marker is missing in one lane (a marker lost to a bit error) gives one lone
+exit, and the next joint exit clears it. A single SKP set whose graded
+markers leave the lines more than two cycles apart gives one lone exit for
+each lane, two in all, and the pair stays deskewed. This is the case of a set that is longer in one lane
+than in the other, followed by a set that restores the skew. The pair also
+stops as soon as a lane's words stop for seven cycles, since a running
 buffer leaves at most two empty cycles and a refill to half fill takes
-longer than seven. A single SKP set whose markers leave the lines more than
-two cycles apart gives one lone exit for each lane, two in all, and the
-pair stays deskewed. This is the case of a set that is longer in one lane
-than in the other, followed by a set that restores the skew.
+longer than seven.
 
 When the pair stops being deskewed, both streams end and both lanes are
 held. A lane that still runs sends on up to the last word before its next
@@ -736,11 +756,18 @@ block is complete (four words, or a SKP block up to its SKPEND word). A
 read side that stops shows an empty buffer (``rxq_fill`` 0) with its first
 missing word, and a running 10 GT/s buffer never leaves two cycles in a row
 without a word, so either marks the stop. Where the first word of an
-incomplete block is then still in the line, the stream ends before it. A
-data block cut by the stop began at most three words before it, so its
-first word is still in a line of 2 cycles of delay or more, which the margin
-gives the later lane up to 28 cycles of skew. Each gearbox then sends the bits left
-(see Gearbox). The old delays stay in force until the next load, and the
+incomplete block is then still in the line, the stream ends before it.
+Where the first word of an incomplete SKP block has already left the line,
+the line sends a SKPEND word in the place of the first missing word, so
+the SKP block ends whole with fewer SKP symbols. A SKP block may carry 4 to
+28 SKP symbols, and the marker alone carries four, so the closed block is
+always a valid one. This covers SKP blocks of every length, including
+those that an insertion has made longer than four words. A data block cut
+by the stop began at most three words before it, so its first word is
+still in a line of 2 cycles of delay or more, which the margin gives the
+later lane up to 28 cycles of skew. At 29 and 30 cycles the later lane has
+1 and 0 cycles (see Known limitations). Each gearbox then sends the bits
+left (see Gearbox). The old delays stay in force until the next load, and the
 words that pass a held lane's line are not sent.
 
 Restarts
@@ -761,7 +788,10 @@ in either lane. The pair restarts both read sides again:
   SKP set in its own buffer when it seeks,
 * whenever a held lane whose words run stands outside 8 to 16 words
   (``D/2 - 4`` to ``D/2 + 4``), which keeps the fills of a held pair in band
-  at 5,600 ppm for as long as it stays held.
+  at 5,600 ppm for as long as it stays held,
+* when, after a restart at which both lanes ran, the first marker of one
+  lane's new stream has come and the other lane has delivered none for 72
+  cycles after it.
 
 No restart is issued while a lane that ran at the previous one has not yet
 delivered the first marker of its new stream. A lane still silent 511 cycles
@@ -774,6 +804,19 @@ restart, and it loads as after training: the earlier lane takes
 ``d = k + p`` and the later one ``d = p``. A restart never keeps a running
 lane's delay, so no marker needs to be refused, and the delay line holds the
 line skew and the margin alone.
+
+The first markers of one set reach the deskew at most the line skew apart,
+well under 72 cycles. Markers 72 cycles apart or more mean that one lane
+found a later set than the other, because the other lane's copy of the set
+had already been read when the restart came (a running lane more than half
+fill earlier than a returning one, for example). The lane that found the
+earlier set then read on while the other still sought, and its fill drifted
+for up to a SKP interval with no action (2 words at 5,600 ppm), so the pair
+would measure the skew with that error. The restart that follows comes 72
+cycles after a group's first marker in the earlier lane, which has by then
+passed both lanes, while the next group lies a SKP interval away in both.
+Both lanes therefore seek and find the next group's first marker, and one
+such restart is enough.
 
 A pair whose skew is out of range stays held. Each of its candidates finds
 no partner and counts a range error, and its fills are kept in band by the
@@ -798,7 +841,9 @@ A receive reset of one lane of a pair in x2 runs as follows:
    the reset lane's seek ends at once on its lock marker, which is the first
    word that it wrote, and it reads from there at half fill. The running lane
    seeks its next marker, which is of the same set where the running lane is
-   the later one or less than half fill earlier.
+   the later one or less than half fill earlier. Otherwise it is the next
+   set, and 72 cycles after the reset lane's first marker both read sides
+   are restarted once more and both seek that next set.
 #. The pair pairs on the set after those markers, loads as after training
    (``DESKEW`` shows the later lane at ``p``), and both transmit streams
    start together on the paired set. The SKP coordinator takes the offset
@@ -847,9 +892,12 @@ marker of the returned lane's first set left in its buffer.
      - ``2I`` + 115 cycles, 1,728 ns
 
 Where the two lanes start a set apart, their first markers lie a SKP
-interval apart, beyond the range, and both pair on the next common set,
-which is still the set after the first marker of the later stream, so the
-table holds. The running lane's gap, from its partner's stop to the load
+interval apart, and both read sides restart once more 72 cycles after the
+returned lane's first marker. That is about 93 cycles after the return at
+10 GT/s and 111 at 5 GT/s, before either lane has written its next set
+(``I`` less the skew of 30 cycles is 135 and 182 cycles). Both lanes then
+seek that set, whose marker the table's third step waits for already, so
+the table holds. The running lane's gap, from its partner's stop to the load
 after the return, is the partner's absence and ``2I`` + 56 cycles at
 10 GT/s (1,235 ns) or ``2I`` + 72 cycles at 5 GT/s (1,590 ns). Its stream
 ended up to 9 words after the stop at 10 GT/s. The partner's absence is its
@@ -963,6 +1011,18 @@ and the set number of the earlier exit is kept for two cycles. A pair that
 is deskewed without an offset learns it at the next joint exit with trusted
 counts. Without an offset no command is issued.
 
+A marker lost to a bit error while the pair is deskewed moves that lane's
+set numbers one behind its partner's. The next joint exit with trusted
+counts then measures a new offset, and the offset is dropped and learned
+again, so later commands name one set in both lanes. Commands issued before
+that exit stay queued in the lanes in the old numbering, and in the lane
+that lost the marker each of them acts one set later than in its partner.
+These are the commands for the sets up to two after the later lane's last
+set when the marker was lost, so two common sets can carry different SKP
+counts on the two lanes. The queues cannot be cleared without a command
+code of their own on the lane's port, and the difference lasts one set for
+each command (see Known limitations).
+
 A command is considered when the set number of the lagging lane of the pair
 moves, and in the cycle of the load, where the lagging lane has just read
 the paired set. An insertion is wanted when the sum of the two fills is
@@ -1026,14 +1086,27 @@ the paired set at every load, so the skew at the pins is the difference of
 the two start cycles, which follows the arrival of the first words of each
 lane and so the same two-cycle rounding.
 
-The fills of a pair keep the difference they had when the pair loaded. They
-differ further only while one lane has taken a SKP action that the other has
-not yet reached (one word), by the words that one lane has written and the
-other not yet, and by a deletion that reads two words in one cycle. Every
-load follows a restart or training, after which both lanes start on a
-marker at half fill with the same words and differ by at most one word. The
+The fills of a pair keep the difference they had when the pair loaded. The
 lanes of a pair receive from one partner, so their drift is common and
-joint commands never change the difference of their fills. A change of the
+joint commands never change the difference of their fills. The difference
+of the two fills as on ``rxq_fill`` is bounded by the sum of the following:
+
+* the load: every load follows a restart or training, after which both
+  lanes start on one marker at half fill or one word above it (see Elastic
+  buffer), 1 word,
+* the SKP actions that one lane has taken and the other has not yet
+  reached, one word each at both rates (a 10 GT/s SKP word, a 5 GT/s set
+  read twice or not at all). Such sets lie within the skew of 30 cycles,
+  and candidate-grade sets lie 72 cycles apart or more, so they belong to
+  one group. A group of one set and one deferred set gives 2 words,
+* a word that one lane has written and the other not yet, as seen through
+  the pointer synchronizer, 1 word,
+* at 5 GT/s only, the packing of one to four symbols into a word, so that
+  two fills equal in symbols differ by one word where the skew puts a set
+  in one buffer and not yet in the other, 1 word.
+
+That is 4 words at 10 GT/s and 5 words at 5 GT/s for groups of up to two
+sets, and one word more for each further set of a group. A change of the
 lane-to-lane skew at the receive pins while the pair runs moves the
 difference by the change in words until the pair stops and restarts.
 
@@ -1047,8 +1120,8 @@ difference by the change in words until the pair stops and restarts.
      - 2 ``tx_clk_div4`` cycles (8 ``tx_clk`` cycles, 6.4 ns), which is
        64 UI at 10 GT/s and 32 UI at 5 GT/s
    * - difference of the two elastic fills of a pair, as on ``rxq_fill``,
-       after every load
-     - 3 words
+       after every load, with SKP sets in groups of up to two
+     - 4 words at 10 GT/s, 5 words at 5 GT/s
    * - fill of each lane of a held pair whose words run
      - 8 to 16 words, restarted at half fill when it leaves them
 
@@ -1650,9 +1723,10 @@ A held pair takes no SKP action, which the runs check on ``SKP<i>``, cleared
 In every x2 run a set that both lanes of a pair carry must leave their pins
 within the skew bound of SKP coordination (6.4 ns for the same bit). In
 ``workload``, ``ppm_x2`` and ``skew`` the ``FILL`` values of each pair are
-read every 200 ns in steady traffic and must differ by at most 3 words after
-training, or 6 words once a lane of that pair has had a receive reset since
-the last training. These three runs print, for each pair, the worst skew of a
+read every 200 ns in steady traffic and must differ by no more than the
+fill bound of the alignment table in SKP coordination after training, or 6
+words once a lane of that pair has had a receive reset since the last
+training. These three runs print, for each pair, the worst skew of a
 common set at the pins (in ns, UI and ``tx_clk`` cycles) and the worst fill
 difference in words, ``skew`` once for each of its four parts. The other x2
 runs check the pin skew bound but print neither figure.
@@ -2016,13 +2090,24 @@ until the skew returns. The far receiver sees both lanes of its
 link stop, which it must recover from in any case, since it has lost one
 lane of a striped stream.
 
-A 10 GT/s lane whose words stop inside a block ends inside it where the
-block's first word has already left its line: a SKP block longer than
-four words, or a lane with less than 2 cycles of delay, which is the later
-lane of a pair beyond 28 cycles of skew. A run at 29 cycles showed it
-(``the stream stops 104 bits into a block``). The far receiver finds the
-next stream by its block lock, which the stream opens with a SKP block
-for.
+A 10 GT/s lane whose words stop inside a data block ends inside it where
+the block's first word has already left its line. That happens only to the
+later lane of a pair at 29 and 30 cycles of skew, whose delay is 1 and 0
+cycles. With 1 cycle a data block cut after its third word, and with 0
+cycles one cut after its second or third word, ends inside the block. A run
+at 29 cycles showed it (``the stream stops 104 bits into a block``). Giving
+that lane 2 cycles would take 31 and 32 cycles in the earlier lane's line,
+which delays by at most 30 because it never reads the address that it
+writes in the same cycle. A data block cannot be closed as a SKP block is,
+since its header has already gone out. The far receiver finds the next
+stream by its block lock, which the stream opens with a SKP block for.
+
+After a SKP marker is lost to a bit error while the pair is deskewed, the
+commands already queued act one set later in the lane that lost the marker
+than in its partner, so up to two common sets leave the pins with different
+SKP counts on the two lanes (see SKP coordination). The skew at the pins
+moves by one SKP word for those sets and returns after them. The
+``lost_marker`` run exempts the four common sets after each error.
 
 A joint decision is judged on the fills as they stand, without the commands
 still queued, so the pair overshoots by the commands in flight, two at the
@@ -2036,8 +2121,8 @@ fills at half, and the pair drifts for about three SKP intervals before its
 first action, so each fill settles up to about 3 words from half fill at
 10 GT/s, within the band of 7 to 17 words that the runs check.
 
-At 5 GT/s a lane word holds one to four symbols, so two fills of a pair in
-words can differ by one word more than their symbols do where the skew puts
-a SKP set in one buffer and not yet in the other. A per-cycle trace of the
-``skew`` run at 25 cycles showed a difference of 4 words for single cycles,
-with this release and with the one before it.
+The fills of a pair can differ by 4 words at 10 GT/s and 5 words at 5 GT/s
+(see SKP coordination), where earlier releases stated 3. A per-cycle trace
+of the ``skew`` run at 25 cycles showed 4 words at 5 GT/s for single
+cycles. The fill samples of the runs, every 200 ns, have shown 3 words at
+most.
