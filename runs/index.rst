@@ -379,3 +379,15 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``bench_pair.rst``
+   * - revision of the x2 pair restart rule after its review: exits on
+       candidate-grade markers, a second restart when first markers lie
+       72 cycles apart, SKP blocks closed by SKPEND
+     - top
+     - RTL simulation, synthesis of the deskew alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,788 cells deskew (synthesis)
+     - ``pair_restart_prototype.rst``
