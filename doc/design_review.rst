@@ -24,7 +24,9 @@ from the review of the first round of release 2.0's x2 steering rule, and
 their fix column gives the answer of the second round's prototype, which is
 not in the RTL, with the verdict of a fresh review. SR3-1 to SR3-10 come
 from that fresh review of the second round (x2 SKP steering for release 2.0,
-second round), whose six serious rows keep release 1.2's rule in the RTL. A
+second round), whose six serious rows keep release 1.2's rule in the RTL.
+PR-1 to PR-6 come from a review of the x2 pair restart rule's first RTL,
+worked in bench runs and by hand. A
 serious finding loses or corrupts data, stops the link or misses a limit.
 Runs are those of the specification's Test plan. The checks that the x2
 restart rule of release 2.0 changed are listed after the table, as RB-1 to
@@ -998,6 +1000,64 @@ RB-11.
        fixed, and bring the interface document to the rule with it.
      - none
 
+   * - PR-1
+     - A 5 GT/s stream ended mid-symbol, since the gearbox dropped a tail
+       of 6 bits or fewer, and the far receiver decoded the restarted
+       stream 8 bits off (``load_stream``, ``random_resets`` seed 2).
+     - serious
+     - Every tail is sent, one of 8 bits or fewer in the low byte alone
+       (Gearbox).
+     - ``load_stream``, ``short_resets``, ``drain_levels``, ``deskew``
+   * - PR-2
+     - A 10 GT/s stream whose words stopped inside a block ended inside it
+       where the block's first word had left the line: a SKP block longer
+       than four words, or a data block in the later lane at 29 and 30
+       cycles of skew (``unpaired_10g``, ``stream stops 124 bits into a
+       block``).
+     - serious
+     - A SKP block is closed with a SKPEND word in place of its first
+       missing word. The data-block case would need 31 or 32 cycles in the
+       earlier lane's line, which delays by at most 30, so it stays, stated
+       in Known limitations. The range of 30 cycles stays.
+     - ``stream_stop``, ``unpaired_10g``, ``lane_resets_x2``
+   * - PR-3
+     - ``random_resets`` seed 1 with each lane drawing its own deferred SKP
+       block spacing: the deferred markers left 5 cycles apart, two lone
+       exits a group, and the pair left after every load (167 failed
+       checks).
+     - serious
+     - Exits are judged on candidate-grade markers only, and one joint
+       exit clears the count of lone exits. The specification derives why
+       a loss of deskew still stops the pair within two graded sets.
+     - ``random_resets`` with per-lane spacing, ``lost_marker``
+   * - PR-4
+     - The restart on the returning lane's first write let a running lane
+       more than half fill earlier seek the next set while the returning
+       lane drifted, so the pair loaded from fills 13 and 15 and measured
+       29 to 30 cycles at 28 cycles of skew (``FILL 0d0a0f0b: differ by 4
+       words``).
+     - serious
+     - Both read sides restart once more when the first markers after a
+       restart lie 72 cycles apart or more, and the seek keeps a marker
+       with one word above half fill.
+     - ``skew``, ``random_resets``, ``return_fill``
+   * - PR-5
+     - After a marker lost while deskewed, commands already queued land one
+       set late in the lane that lost it, and two of the next four common
+       sets differ (``lost_marker``).
+     - minor
+     - Stated in SKP coordination and Known limitations. Clearing queued
+       commands needs a command code of its own on the lane's port.
+     - ``lost_marker``
+   * - PR-6
+     - The alignment table bounded the fill difference at 3 words, where
+       4 were seen at 5 GT/s and two back-to-back actions in one lane can
+       come before the other lane reaches either.
+     - minor
+     - Derived in SKP coordination: 4 words at 10 GT/s and 5 at 5 GT/s for
+       groups of up to two sets.
+     - ``workload``, ``ppm_x2``, ``skew``
+
 Testbench checks changed for the x2 restart rule
 ------------------------------------------------
 
@@ -1105,7 +1165,7 @@ specification's, given in its Test plan.
        stay deskewed, and every common SKP set from the fifth after the
        error on must carry equal units on both transmit lanes.
      - The restart rule keeps the relearning of the set-number offset at a
-       joint exit with trusted counts, so that a lost marker cannot leave
-       the lanes acting on different sets. Commands decided before the
+       joint exit with trusted counts, so that later commands name one set
+       in both lanes (PR-5). Commands decided before the
        relearn name up to the third set after the error and land one set
        late in the lane that lost its marker, so four sets are left out.
