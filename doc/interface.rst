@@ -290,8 +290,9 @@ Lane ports
        register at the next edge, and from the cycle after that edge the
        read side reads nothing, so ``rxq_valid`` is low from the second edge
        after the top drives the pulse. The read side then drops words until
-       a SKP marker is at its head with at most half fill behind it, and
-       reads on from that marker at half fill with the full read credit,
+       a SKP marker is at its head with at most half fill and one word
+       behind it, and reads on from that marker at half fill with the full
+       read credit,
        within one SKP interval and 12 words. The SKP command queue is
        flushed, ``rxq_skp_seq`` keeps its count and the dropped markers are
        not counted. ``rxq_fill`` only moves towards half fill meanwhile. The
