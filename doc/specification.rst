@@ -793,8 +793,8 @@ in either lane. The pair restarts both read sides again:
   lane's new stream has come and the other lane has delivered none for 72
   cycles after it.
 
-No restart is issued while a lane that ran at the previous one has not yet
-delivered the first marker of its new stream. A lane still silent 511 cycles
+Apart from that last case, no restart is issued while a lane that ran at
+the previous one has not yet delivered the first marker of its new stream. A lane still silent 511 cycles
 after a restart, longer than two SKP intervals and a refill at 5 GT/s,
 counts as stopped, and the pair restarts again when its words return. The
 quiet counts of a restarting lane stay at zero until that first marker, so
