@@ -47,9 +47,9 @@ bound. The bound is one named parameter, ``PAIR_GAP_NS`` in
 
 Until the specification gave the time to pair, the bound was summed from
 the plan: 500 ns for the restart, the pairing interval, both delay lines and
-two SKP intervals (1,889 ns and 2,193 ns). On the RTL of ``39a0b2c`` the 78
-pauses of the changed runs end 921 to 1,670 ns after the release at
-10 GT/s (38 pauses) and 969 to 1,813 ns at 5 GT/s (40 pauses). Every lane
+two SKP intervals (1,889 ns and 2,193 ns). On the RTL of ``aca1155`` the 84
+pauses of the changed runs end 838 to 1,670 ns after the release at
+10 GT/s (40 pauses) and 969 to 1,813 ns at 5 GT/s (44 pauses). Every lane
 paused, and every pair started again within the pin skew bound.
 
 lost_marker
@@ -74,7 +74,7 @@ with trusted counts that measures another offset no longer drops it::
     -        end else if (joint_exit & (measured != offset)) begin
     -            offset_known <= 1'b0;
 
-On that copy of ``70b0811`` and of ``39a0b2c`` the run fails the same way,
+On that copy of ``70b0811``, of ``39a0b2c`` and of ``aca1155`` the run fails the same way,
 once the shifted commands meet a set without an action::
 
     FAIL 11654.400 ns: tx lanes 3 and 2: SKP set 880 has 3 and 2 units
@@ -82,8 +82,9 @@ once the shifted commands meet a set without an action::
     BENCH FAIL: 2 failed checks, first: tx lanes 3 and 2: SKP set 880 has 3 and 2 units
 
 The second error passes on the copy, because it shifts rx lane 0's
-numbering back into line with the first. On both RTLs as they are the run
-passes, and two of the four sets after each error differ. Commands decided
+numbering back into line with the first. On the RTLs as they are the run
+passes. Two of the four sets after each error differ on ``70b0811``, and
+none and one on ``aca1155``. Commands decided
 before the relearn name sets in the old numbering and land one set late in
 the lane that lost its marker. Where that lane is the later one, the
 command decided at its read of the set after the error still uses the old
@@ -123,65 +124,79 @@ Results
 -------
 
 Each plusargs entry ran in the simulator as ``tools/README.rst`` gives it, at
-two threads, with the testbench of ``9e75ae6``: once on the RTL of
-``70b0811`` (the old rule) and once on the RTL of ``39a0b2c`` from the
+two threads, with the testbench of ``9e75ae6``: on the RTL of ``70b0811``
+(the old rule) and on the RTL of ``39a0b2c`` and ``aca1155`` from the
 branch of the restart rule, its own testbench replaced by this one. The
 lane level runs the same files and plusargs and was not run apart.
 
 .. list-table:: Bench entries
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 28 30 28 14
 
    * - entry
      - RTL of ``70b0811``
      - RTL of ``39a0b2c``
+     - RTL of ``aca1155``
    * - ``workload``
+     - pass
      - pass
      - pass
    * - ``latency,stream_stop,lock_places``
      - 1 (stream end)
      - pass
+     - pass
    * - ``ppm_x1,ppm_x2,lost_marker``
+     - pass
      - pass
      - pass
    * - ``skew``
      - 13 (``DESKEW`` not as after training, ``SKP<i>`` while held, stream
        end and start)
      - 2 (5 GT/s stream end)
+     - pass
    * - ``resets,earlier_return,random_resets +seed=1``
      - 3 (the data error of review row TR-7, ``FILL`` of rx lane 1 at 18
        and 20 words)
      - pass
+     - pass
    * - ``resets,random_resets +seed=2``
+     - pass
      - pass
      - pass
    * - ``u3,warm_reset,joint_flush,relearn_fill``
      - pass
      - pass
+     - pass
    * - ``deskew,lane_map_x2,repeat_return``
      - 7 (``DESKEW`` not as after training, stream end and start)
+     - pass
      - pass
    * - ``registers,elastic_counts,repeat_return_10g``
      - 1 (stream end)
      - pass
+     - pass
    * - ``polling_glitch,allow_10g,drain_levels``
      - 1 (``DESKEW`` kept at 29 and 19 by the old load)
      - 2 (5 GT/s stream end)
+     - pass
    * - ``return_fill,fill_gap,lane_resets_x2,pair_restart``
      - 34 (stream end and start, ``SKP<i>`` while held, ``FILL``)
+     - pass
      - pass
    * - ``load_stream,unpaired_10g,short_resets``
      - 44 (data error with no gap, stream end and start, ``FILL``,
        ``ELASTIC<i>``, a byte sent while out of range)
      - 1 (10 GT/s stream end)
+     - pass
 
 On the old RTL the changed checks fail as the rule change predicts: loads
 keep a running lane's delay, held lanes take SKP actions, streams stop
 inside a block and the next one opens with the old stream's bits. Seed 2
 passes there now that the sinks find their framing afresh after a pause.
 
-The three failures left on the new RTL are stream ends, and they lie in the
-RTL and its specification rather than in the testbench:
+Every entry passes on the RTL of ``aca1155``. The three failures on the RTL
+of ``39a0b2c`` were stream ends, which lay in the RTL and its specification
+rather than in the testbench:
 
 * At 5 GT/s the gearbox drops a tail of 6 bits or fewer, so the last
   symbol of both streams of the pair reaches the pins cut
@@ -201,11 +216,12 @@ RTL and its specification rather than in the testbench:
 
     FAIL 85454.400 ns: tx lane 3: the stream stops 124 bits into a block, not all zero
 
-The plan requires both streams to end at a block or symbol boundary. The
-specification of the restart rule (Gearbox) ends a stream on a raw-word
-boundary and drops a short 5 GT/s tail, and the check follows the plan.
-Where the plan is taken as the specification states it, the check would
-have to allow a cut last symbol and a stopped lane's part block.
+The plan requires both streams to end at a block or symbol boundary, and
+the check follows it. The RTL of ``aca1155`` sends a 5 GT/s tail of 8 bits
+or fewer in a byte of its own, so the last symbol is whole with at most
+zeros behind it, and withholds a 10 GT/s block cut by a stop down to a
+delay of 2 cycles. The specification of the restart rule states the limit
+where the line is shorter than that.
 
 Open and not run
 ----------------
