@@ -163,13 +163,8 @@
         set_offsets(ppm[0], ppm[1]);
         if (rate_10g) begin
             set_schedule(40, 340, 0, 96);
-            // both lanes of a pair carry one transmitter's schedule, so the second draw of each
-            // pair is made and left unused, which keeps the draws that follow
-            for (int l = 0; l < 4; l++) begin
-                int gap;
-                gap = 1 + int'(next_random() % 2);
-                skp_gap_blocks[l] = l % 2 == 0 ? gap : skp_gap_blocks[l - 1];
-            end
+            for (int l = 0; l < 4; l++)
+                skp_gap_blocks[l] = 1 + int'(next_random() % 2);
         end else begin
             set_schedule(40, 340, SET_GAP_SYMBOLS + int'(next_random() % 24), 96);
         end
