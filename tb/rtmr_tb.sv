@@ -967,6 +967,23 @@ module rtmr_tb;
                 window_end[j] = deadline + 3.0 * skp_interval_ns();
     endtask
 
+    // stream end and start checks on every transmit lane in use, for runs that reset lanes
+    // without pair_outage_start
+    int armed_pauses [4] = '{0, 0, 0, 0};
+
+    function automatic void arm_stream_checks(input bit on, input string reason = "");
+        string counts;
+        counts = "";
+        for (int j = 0; j < 4; j++) begin
+            if (!on && snk_restart_check[j])
+                counts = {counts, $sformatf(" %0d on tx lane %0d", snk_pauses[j] - armed_pauses[j], j)};
+            snk_restart_check[j] = on && snk_active[j] && snk_source[j] >= 0;
+            armed_pauses[j] = snk_pauses[j];
+        end
+        if (!on)
+            note($sformatf("%s: stream ends and starts checked:%s", reason, counts));
+    endfunction
+
     // after wait_windows
     task automatic pair_outage_close(input int pair);
         for (int j = 0; j < 4; j++)

@@ -195,6 +195,7 @@
             band_restart(later[pair], $realtime + skp_interval_ns());
         end
         hold_windows(4'b1111, $sformatf("the skew of %s", where));
+        arm_stream_checks(1);
         band_where = where;
         band_watch_on = 1;
         fork
@@ -240,6 +241,7 @@
         join
         jump_check = 0;
         units_check = 0;
+        arm_stream_checks(0, where);
         for (int l = 0; l < 4; l++)
             note($sformatf("%s: rx lane %0d FILL %0d to %0d words, DESKEW up to %0d cycles", where, l, band_lowest[l],
                            band_highest[l], delay_highest[l]));

@@ -611,6 +611,7 @@
         run_sampling_fills(4.0 * skp_interval_ns());
         jump_check = 1;
         units_check = 1;
+        arm_stream_checks(1);
         for (int t = 0; t < plusarg_int("earlier_returns", 3) && !stop_request; t++) begin
             string reason;
             int    block;
@@ -639,6 +640,7 @@
         end
         jump_check = 0;
         units_check = 0;
+        arm_stream_checks(0, "earlier_return");
         check_parity_counters();
     endtask
 
