@@ -169,18 +169,13 @@ package rtmr_tb_pkg;
     // lines: a unit that differs from the model with no gap since the last matched unit (a data
     // error), and a common SKP set of a pair that leaves the two transmit lanes with different
     // lengths. Sets received before the end of a pair's last receive reset that leave the pins
-    // after its start are not compared. Common sets numbered from unequal_from up to unequal_to
-    // may differ in length, in this check and in strict checking. Both are kept for each
-    // receive pair
+    // after its start are not compared. Both are kept for each receive pair
     bit          jump_check = 0;
     bit          units_check = 0;
     real         pair_reset_start [2] = '{-1.0, -1.0};
     real         pair_reset_end [2] = '{-1.0, -1.0};
     int          jump_count [4] = '{0, 0, 0, 0};
     int          units_compared [2] = '{0, 0};
-    longint      unequal_from [2] = '{0, 0};
-    longint      unequal_to [2] = '{0, 0};
-    int          unequal_seen [2] = '{0, 0};
     bit          units_reported [2] = '{0, 0};
 
     // pair figures at the transmit pins, worst since the last clear
