@@ -640,7 +640,6 @@ module rtmr_tb;
         partners_settle(seen_before, host_10g, connector_10g, allow_10g, rate_10g);
         link_rate_10g = rate_10g;
         data_lanes = host | connector;
-        pair_fill_bound = '{FILL_BOUND_TRAINED, FILL_BOUND_TRAINED};
         for (int j = 0; j < 4; j++)
             snk_start_check[j] = rate_10g;
         start_traffic(data_lanes, rate_10g);
@@ -889,6 +888,21 @@ module rtmr_tb;
         end
         note($sformatf("%sDESKEW %08h, FILL %08h, lane %0d skew %0.1f cycles", reason, data, fill, lane, skew_cycles));
     endtask
+
+    // The fills of a pair are judged while both of its transmit lanes follow in step, from shortly
+    // after each load until the pair next stops. A held pair's fills may stand apart
+    function automatic bit pair_following(input int pair);
+        if (!link_x2 || !link_in_u0)
+            return 0;
+        for (int j = 0; j < 4; j++)
+            if (snk_source[j] >= 0 && snk_source[j] / 2 == pair && (!snk_active[j] || window_open[j]))
+                return 0;
+        return 1;
+    endfunction
+
+    function automatic int fill_difference_bound();
+        return FILL_DIFFERENCE[link_rate_10g];
+    endfunction
 
     // A lane of a pair stops. Both transmit lanes of the pair may pause from here on, each stream
     // that stops must end at a block or symbol boundary and open again with a SKP set, and a word

@@ -137,12 +137,10 @@ package rtmr_tb_pkg;
     int          pair_sets_in_step [2] = '{0, 0};
     real         pair_skew    [2] = '{0.0, 0.0};
     string       pair_last    [2] = '{"no set seen on both lanes", "no set seen on both lanes"};
-    // bounds of a deskewed pair at the transmit pins: 2 tx_clk_div4 cycles for the same bit, and
-    // between the two fills 3 words after training or 6 once one lane has returned from a receive reset
+    // bounds of a deskewed pair after every load: 2 tx_clk_div4 cycles at the transmit pins for the
+    // same bit, and FILL_DIFFERENCE words between the two fills at each rate
     real         pair_skew_bound_ns = 6.4;
-    localparam int FILL_BOUND_TRAINED = 3;
-    localparam int FILL_BOUND_RETURNED = 6;
-    int          pair_fill_bound [2] = '{FILL_BOUND_TRAINED, FILL_BOUND_TRAINED};
+    localparam int FILL_DIFFERENCE [2] = '{3, 3};
     bit          gap_check = 1;
     int          snk_inserted [4] = '{0, 0, 0, 0};
     int          snk_deleted  [4] = '{0, 0, 0, 0};

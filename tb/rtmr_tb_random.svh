@@ -61,14 +61,14 @@
             end
             for (int pair = 0; pair < 2; pair++) begin
                 int difference;
-                if (!band_live[2 * pair] || !band_live[2 * pair + 1] || difference_reported[pair])
+                if (!pair_following(pair) || difference_reported[pair])
                     continue;
                 difference = int'(fill[16 * pair +: 5]) - int'(fill[16 * pair + 8 +: 5]);
                 if (difference < 0)
                     difference = -difference;
-                if (difference > pair_fill_bound[pair]) begin
-                    fail($sformatf("%s: FILL %08h, rx lanes %0d and %0d differ by %0d words, bound %0d", band_where, fill,
-                                   2 * pair, 2 * pair + 1, difference, pair_fill_bound[pair]));
+                if (difference > fill_difference_bound()) begin
+                    fail($sformatf("%s: FILL %08h, rx lanes %0d and %0d differ by %0d words, bound %0d after the load",
+                                   band_where, fill, 2 * pair, 2 * pair + 1, difference, fill_difference_bound()));
                     difference_reported[pair] = 1;
                 end
             end
@@ -134,7 +134,6 @@
         #(draw.phase * rx_period_ns[draw.lane]);
         rx_rst_n[draw.lane] = 1'b0;
         pair_reset_start[pair] = $realtime;
-        pair_fill_bound[pair] = FILL_BOUND_RETURNED;
         hold_windows(pair_of(draw.lane), reason);
         #(draw.length_ns);
         rx_rst_n[draw.lane] = 1'b1;

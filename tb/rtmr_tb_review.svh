@@ -40,14 +40,14 @@
             end
             for (int pair = 0; pair < 2; pair++) begin
                 int difference;
-                if (!fill_live[2 * pair] || !fill_live[2 * pair + 1] || !fill_band_on)
+                if (!fill_band_on || !pair_following(pair))
                     continue;
                 difference = int'(data[16 * pair +: 5]) - int'(data[16 * pair + 8 +: 5]);
                 if (difference < 0)
                     difference = -difference;
-                if (difference > pair_fill_bound[pair])
-                    fail($sformatf("%s: FILL %08h, rx lanes %0d and %0d differ by %0d words, bound %0d", reason, data,
-                                   2 * pair, 2 * pair + 1, difference, pair_fill_bound[pair]));
+                if (difference > fill_difference_bound())
+                    fail($sformatf("%s: FILL %08h, rx lanes %0d and %0d differ by %0d words, bound %0d after the load",
+                                   reason, data, 2 * pair, 2 * pair + 1, difference, fill_difference_bound()));
             end
             #(fill_spacing_ns);
         end
@@ -91,7 +91,6 @@
             if (lanes[l]) begin
                 rx_rst_n[l] = 1'b0;
                 fill_live[l] = 0;
-                pair_fill_bound[l / 2] = FILL_BOUND_RETURNED;
                 pairs[l / 2] = 1'b1;
             end
         for (int pair = 0; pair < 2; pair++)
@@ -220,7 +219,6 @@
         real released;
         @(posedge rx_clk[lane]);
         rx_rst_n[lane] = 1'b0;
-        pair_fill_bound[lane / 2] = FILL_BOUND_RETURNED;
         open_windows_from(pair_of(lane), reason);
         #(rx_reset_ns(lane));
         rx_rst_n[lane] = 1'b1;
@@ -331,7 +329,6 @@
             @(posedge rx_clk[lane]);
             #(0.5 * rx_period_ns[lane]);
             rx_rst_n[lane] = 1'b0;
-            pair_fill_bound[lane / 2] = FILL_BOUND_RETURNED;
             pair_outage_start(lane / 2, where);
             // a negative slip brings the returning line back earlier by that many bits
             src_slip[lane] = slip;
@@ -474,7 +471,6 @@
         #(0.5 * rx_period_ns[1]);
         rx_rst_n[1] = 1'b0;
         fill_live[1] = 0;
-        pair_fill_bound[0] = FILL_BOUND_RETURNED;
         src_slip[1] = slip;
         #(rx_reset_ns(1));
         rx_rst_n[1] = 1'b1;
@@ -625,7 +621,6 @@
             #(0.5 * rx_period_ns[0]);
             rx_rst_n[0] = 1'b0;
             pair_reset_start[0] = $realtime;
-            pair_fill_bound[0] = FILL_BOUND_RETURNED;
             open_windows_from(4'b0011, reason);
             fork
                 trace_deskew(recovery_ns(), reason);

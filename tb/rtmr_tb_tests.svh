@@ -69,8 +69,6 @@
         @(posedge rx_clk[lane]);
         #(release_fraction * rx_period_ns[lane]);
         rx_rst_n[lane] = 1'b0;
-        if (link_x2)
-            pair_fill_bound[lane / 2] = FILL_BOUND_RETURNED;
         open_windows_from(link_x2 ? pair_of(lane) : 4'(1 << lane), $sformatf("rx_rst_n%0d", lane));
         #(rx_reset_ns(lane));
         rx_rst_n[lane] = 1'b1;
@@ -459,23 +457,16 @@
             reg_read(ADDR_FILL, fill);
             for (int pair = 0; pair < 2; pair++) begin
                 int difference;
-                bit steady;
                 difference = int'(fill[16 * pair +: 5]) - int'(fill[16 * pair + 8 +: 5]);
                 if (difference < 0)
                     difference = -difference;
-                steady = link_x2 && link_in_u0;
-                for (int j = 0; j < 4; j++)
-                    if (snk_source[j] >= 0 && snk_source[j] / 2 == pair && (!snk_active[j] || window_open[j]))
-                        steady = 0;
-                if (!steady)
+                if (!pair_following(pair))
                     continue;
                 if (difference > pair_worst_fill[pair])
                     pair_worst_fill[pair] = difference;
-                if (difference > pair_fill_bound[pair])
-                    fail($sformatf("FILL %08h: rx lanes %0d and %0d differ by %0d words, bound %0d %s", fill, 2 * pair,
-                                   2 * pair + 1, difference, pair_fill_bound[pair],
-                                   pair_fill_bound[pair] == FILL_BOUND_TRAINED ? "after training" :
-                                   "after a receive reset of one lane"));
+                if (difference > fill_difference_bound())
+                    fail($sformatf("FILL %08h: rx lanes %0d and %0d differ by %0d words, bound %0d after the load", fill,
+                                   2 * pair, 2 * pair + 1, difference, fill_difference_bound()));
             end
             #(200.0);
         end
@@ -571,7 +562,6 @@
         @(posedge rx_clk[1]);
         rx_rst_n[1] = 1'b0;
         rx_rst_n[2] = 1'b0;
-        pair_fill_bound = '{FILL_BOUND_RETURNED, FILL_BOUND_RETURNED};
         pair_outage_start(0, where);
         pair_outage_start(1, where);
         stop = $realtime + length_ns;
@@ -753,7 +743,6 @@
             @(posedge rx_clk[1]);
             #(0.5 * rx_period_ns[1]);
             rx_rst_n[1] = 1'b0;
-            pair_fill_bound[0] = FILL_BOUND_RETURNED;
             pair_outage_start(0, reason);
             src_slip[1] = slip;
             #(rx_reset_ns(1));
@@ -844,8 +833,6 @@
             @(posedge rx_clk[lane]);
             #(real'(k) / 8.0 * rx_period_ns[lane]);
             rx_rst_n[lane] = 1'b0;
-            if (link_x2)
-                pair_fill_bound[lane / 2] = FILL_BOUND_RETURNED;
             open_windows_from(link_x2 ? pair_of(lane) : 4'(1 << lane), "repeated receive resets");
             #(rx_reset_ns(lane));
             rx_rst_n[lane] = 1'b1;
@@ -1078,7 +1065,6 @@
         @(posedge rx_clk[1]);
         #(0.5 * rx_period_ns[1]);
         rx_rst_n[1] = 1'b0;
-        pair_fill_bound[0] = FILL_BOUND_RETURNED;
         open_windows_from(4'b0011, reason);
         src_slip[1] = -16 * 32;
         #(rx_reset_ns(1));
