@@ -28,7 +28,7 @@ second round), whose six serious rows keep release 1.2's rule in the RTL. A
 serious finding loses or corrupts data, stops the link or misses a limit.
 Runs are those of the specification's Test plan. The checks that the x2
 restart rule of release 2.0 changed are listed after the table, as RB-1 to
-RB-11.
+RB-15.
 
 .. list-table::
    :header-rows: 1
@@ -1109,3 +1109,41 @@ specification's, given in its Test plan.
        the lanes acting on different sets. Commands decided before the
        relearn name up to the third set after the error and land one set
        late in the lane that lost its marker, so four sets are left out.
+   * - RB-12
+     - ``random_resets`` at 10 GT/s: both lanes of a pair took the first draw
+       of the deferred SKP block spacing, and the second draw was made and
+       left unused.
+     - Each lane draws its own spacing of 1 or 2 blocks again, as in the
+       bench of release 1.2. No check changes.
+     - Every stimulus stays. A group of sets whose deferred set lies at
+       another distance on each lane of a pair is a case that the pair must
+       carry, and with one spacing the run no longer reached it.
+   * - RB-13
+     - ``random_resets`` and ``earlier_return``: no stream end or start
+       check.
+     - The checks of RB-10 on every transmit lane in use, from the skew slip
+       of each round of ``random_resets`` and from the first reset of
+       ``earlier_return`` to the end of the run. Each run notes the number
+       of stream ends checked on each lane.
+     - Every reset that the testbench makes is checked for stale bits.
+   * - RB-14
+     - ``lost_marker``: the common SKP sets from the fifth after each error
+       on carry equal units, the four before them are only counted, and at
+       least 10 sets are compared.
+     - Every common SKP set after each error must carry equal units on both
+       transmit lanes, and at least 14 sets are compared in the 16 SKP
+       intervals after each error.
+     - A lost marker must not leave the two lanes acting on different sets,
+       and commands queued in the old numbering are no exception.
+   * - RB-15
+     - The fills of a pair differ by at most 3 words after training and 6
+       words once a lane of the pair had a receive reset. The runs that
+       watch the fills across resets (``return_fill``, ``fill_gap``,
+       ``lane_resets_x2``, ``short_resets``, ``random_resets``) judged them
+       from each lane's first sample at half fill, held pairs included.
+     - One bound for every load, 3 words at both rates, judged in every run
+       that samples ``FILL`` while both transmit lanes of the pair follow
+       the model in step.
+     - Every load is as after training, so the specification bounds the
+       difference after every load alike. The fills of a held pair are
+       bounded by each lane's band of 7 to 17 words alone.

@@ -1777,17 +1777,23 @@ out ahead of it. Until both lanes follow the model in step again, a word that
 differs from the model with no empty slot before it fails, and a common SKP
 set that both lanes received after the reset must have the same units on both.
 A held pair takes no SKP action, which the runs check on ``SKP<i>``, cleared
-200 ns after the stop and read before the release.
+200 ns after the stop and read before the release. ``random_resets`` and
+``earlier_return`` check every stream end and start in the same way, on
+every transmit lane in use, from the skew slip of each round or from the
+first reset to the end of the run. Their recovery is judged by their own
+windows rather than by the gap bound.
 
 In every x2 run a set that both lanes of a pair carry must leave their pins
-within the skew bound of SKP coordination (6.4 ns for the same bit). In
-``workload``, ``ppm_x2`` and ``skew`` the ``FILL`` values of each pair are
-read every 200 ns in steady traffic and must differ by at most 3 words after
-training, or 6 words once a lane of that pair has had a receive reset since
-the last training. These three runs print, for each pair, the worst skew of a
-common set at the pins (in ns, UI and ``tx_clk`` cycles) and the worst fill
+within the skew bound of SKP coordination (6.4 ns for the same bit). Wherever
+a run reads ``FILL``, every 200 ns or back to back, the two fills of each
+pair must differ by at most 3 words at either rate, after training and after
+every load alike. A sample counts while both transmit lanes of the pair
+follow the model in step, from shortly after each load until the pair next
+stops, since the fills of a held pair are bounded only by each lane's band.
+``workload``, ``ppm_x2`` and ``skew`` print, for each pair, the worst skew of
+a common set at the pins (in ns, UI and ``tx_clk`` cycles) and the worst fill
 difference in words, ``skew`` once for each of its four parts. The other x2
-runs check the pin skew bound but print neither figure.
+runs check both bounds but print neither figure.
 
 ``CTRL.x2`` changes only while the tracker is disabled (see SKP
 coordination). The testbench fails a write of ``CTRL`` that changes ``x2``
@@ -2036,9 +2042,9 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        reset together for 300 ns three times, 15 us apart
      - ``FILL`` read back to back, one access after the other (every 8 to
        16 ns), every lane within 7 to 17 words from its first sample at half
-       fill after its return, the pair fill bound of 6 words, both transmit
-       lanes of each pair following again within the gap bound
-     - FR-1, RB-7
+       fill after its return, the pair fill bound, both transmit lanes of
+       each pair following again within the gap bound
+     - FR-1, RB-7, RB-15
      -
    * - ``repeat_return``
      - the ``load_stream`` conditions. After training, the later rx lane 1 is
@@ -2047,8 +2053,8 @@ with a fatal error, so the simulator's exit code shows the failure as well.
      - at each return, both transmit lanes of the host pair may pause, each
        pause within the gap bound, the streams stopped and started clean,
        ``DESKEW`` as after training, the pin skew bound and the pair fill
-       bound of 6 words
-     - RB-2, RB-9
+       bound
+     - RB-2, RB-9, RB-15
      -
    * - ``repeat_return_10g``
      - x2 at 10 GT/s, host pair at -5,600 ppm, 3 cycles of skew with rx lane
@@ -2086,10 +2092,10 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        one lane of each pair is reset at its minimum length while its
        partner stands 3 words or more above or below half fill
      - ``FILL`` of every lane within 7 to 17 words from its first sample at
-       half fill after its return, the pair fill bound of 6 words, both
-       transmit lanes of each pair following again within the gap bound,
-       and ``SKP0`` and ``SKP3`` counting no action during the 20 us resets
-     - SR-1, SR-2, RB-7
+       half fill after its return, the pair fill bound, both transmit lanes
+       of each pair following again within the gap bound, and ``SKP0`` and
+       ``SKP3`` counting no action during the 20 us resets
+     - SR-1, SR-2, RB-7, RB-15
      -
    * - ``unpaired_10g``
      - x2 at 10 GT/s and +5,600 ppm with 28 cycles of skew. Rx lane 1 comes
@@ -2111,12 +2117,37 @@ with a fatal error, so the simulator's exit code shows the failure as well.
      - the transmit lanes checked against the model throughout, with the
        damaged block sent as the ordered set that it became, the host pair
        deskewed throughout, and equal SKP units on both transmit lanes at
-       every common set from the fifth after the error on, at least 10 such
-       sets and 4 deletions after each error. Commands decided before the
-       offset is learned again name up to the third set after the error in
-       the old numbering and land one set late in the lane that lost its
-       marker, so the four sets after the error are only counted
-     - RB-11
+       every common set after the error, at least 14 such sets and 4
+       deletions in the 16 SKP intervals after each error
+     - RB-11, RB-14
+     -
+   * - ``earlier_return``
+     - x2 at 10 GT/s, both pairs at +5,600 ppm with 28 cycles of skew, rx
+       lanes 0 and 3 the earlier ones. Rx lane 0 is reset at its minimum
+       length three times, at block 4, 12 and 24 of rx lane 1's SKP
+       interval, each once rx lane 1's fill stands at 14 words or more
+     - no word that differs from the model without a gap, equal units at
+       every common SKP set received after the reset, both pairs following
+       again within the recovery window, no parity error, the pair fill
+       bound, and every stream end and start as above
+     - TR-7, RB-13, RB-15
+     -
+   * - ``random_resets``
+     - one training a seed, at 10 GT/s for seed 1 and 5 GT/s for seed 2.
+       Each pair is moved to a random skew of 0 to 30 cycles by a slip of
+       its later line and runs at a random sign of 5,600 ppm, with SKP sets
+       in close groups (a deferred SKP block 1 or 2 blocks behind each set,
+       drawn for each lane, or a deferred set 18 to 41 symbols behind). Three
+       trials then reset one random lane of each pair for a random length at
+       a random point of the SKP interval, and a pair's sign may change
+       between trials
+     - ``FILL`` of every lane within 7 to 17 words from its first sample at
+       half fill after its return, ``DESKEW`` at most 30 cycles, the pair
+       fill bound, no word that differs from the model without a gap, equal
+       units at every common SKP set received after the resets, at least one
+       such set compared, and every stream end and start as above. A pair
+       that does not follow again is only noted
+     - TR-7, RB-12, RB-13, RB-15
      -
 
 The sign-off runs ``ppm_x1`` with ``ppm_x2`` and ``lost_marker``, ``u3`` with ``warm_reset``,
