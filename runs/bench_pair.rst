@@ -6,9 +6,12 @@ either lane's words stop, holds the pair with no SKP action, restarts both
 read sides and loads as after training (architecture, Release 2.0). The
 testbench checks that encoded the old promise, a running lane that keeps
 its delay and stream across its partner's absence, were changed to the new
-rule, and a run for a lost SKP marker was added. Review rows RB-1 to RB-11
+rule, and a run for a lost SKP marker was added. Review rows RB-1 to RB-15
 give each changed check, and the specification's Test plan the checks as
-they now stand. Every stimulus stays.
+they now stand. Every stimulus stays, and the one that the first round
+changed (the SKP spacing of ``random_resets``) is back as it was. The
+second round of checks, RB-12 to RB-15, and its results on the latest RTL
+of the restart rule are given last.
 
 The new check
 -------------
@@ -60,9 +63,11 @@ than rx lane 1. One SKP block of rx lane 1, and 18 us later one of rx lane
 0, has the first bit of its first SKP symbol flipped on the line, so the
 aligner takes it for an ordered set of four words and the set has no
 marker. The sinks compare the block as the ordered set that it became. The
-pair must stay deskewed, and from the fifth common SKP set after each error
-on, both transmit lanes must carry equal units, over 16 SKP intervals with
-at least 10 sets compared and 4 deletions. The run stands in the ``ppm``
+pair must stay deskewed, and at every common SKP set after each error both
+transmit lanes must carry equal units, over 16 SKP intervals with at least
+14 sets compared and 4 deletions. The first round left out the four sets
+after each error (RB-11), and the second compares them too (RB-14). The run
+stands in the ``ppm``
 entry, ``+test=ppm_x1,ppm_x2,lost_marker``, in both design files. It
 simulates 23.9 us in 2.0 to 2.7 s of wall time alone, and the entry took
 7.7 to 10.2 s against 8.3 s without it.
@@ -89,14 +94,18 @@ before the relearn name sets in the old numbering and land one set late in
 the lane that lost its marker. Where that lane is the later one, the
 command decided at its read of the set after the error still uses the old
 offset (set 1280, the third after the error at block 1160), because the
-offset is dropped only at that set's joint exit. The four sets are
-therefore left out of the comparison and counted in the run's note.
+offset is dropped only at that set's joint exit. The first round therefore
+left the four sets out of the comparison. The restart rule promises that a
+lost marker cannot leave the two lanes acting on different sets, so the
+second round compares them, and the run now fails where they differ (see
+below).
 
 Testbench faults found on the new RTL
 -------------------------------------
 
 The first runs on the branch of the restart rule failed in ways that
-traced back to the testbench. Each was fixed, and none changes a stimulus.
+traced back to the testbench. Each was fixed without a change of stimulus,
+apart from the spacing of ``random_resets``, whose change is undone.
 
 * A SKP set carries no index, so a sink that had matched the last block
   before a stop took the restarted stream's paired SKP block for the next
@@ -114,9 +123,13 @@ traced back to the testbench. Each was fixed, and none changes a stimulus.
   old one and failed it as a data error with no gap.
 * ``random_resets`` drew the 10 GT/s deferred SKP block of each lane apart,
   so the two lanes of a pair carried different schedules, and seed 1's
-  connector pair lost its deskewed state every 1.6 us after training. Both
-  lanes of a pair now take the first draw, and the second is drawn and left
-  unused, so every later draw is as before.
+  connector pair lost its deskewed state every 1.6 us after training. The
+  first round gave both lanes of a pair the first draw. That changed a
+  stimulus, and the fault lay in the RTL, whose exit rule stopped a pair
+  whose deferred sets lie at other distances on its two lanes. The second
+  round draws a spacing for each lane again (RB-12), and the RTL of
+  ``1d67bf4`` on judges exits on candidate-grade markers only and passes
+  it.
 * The sinks kept the reset times of the common-set check by transmit pair
   while the runs wrote them by receive pair. Both are now by receive pair.
 

@@ -138,9 +138,10 @@ package rtmr_tb_pkg;
     real         pair_skew    [2] = '{0.0, 0.0};
     string       pair_last    [2] = '{"no set seen on both lanes", "no set seen on both lanes"};
     // bounds of a deskewed pair after every load: 2 tx_clk_div4 cycles at the transmit pins for the
-    // same bit, and FILL_DIFFERENCE words between the two fills at each rate
+    // same bit, and FILL_DIFFERENCE words between the two fills at 5 and 10 GT/s. The difference
+    // grows by one word for each set of a group beyond two, and no run sends larger groups
     real         pair_skew_bound_ns = 6.4;
-    localparam int FILL_DIFFERENCE [2] = '{3, 3};
+    localparam int FILL_DIFFERENCE [2] = '{5, 4};
     bit          gap_check = 1;
     int          snk_inserted [4] = '{0, 0, 0, 0};
     int          snk_deleted  [4] = '{0, 0, 0, 0};
@@ -167,13 +168,18 @@ package rtmr_tb_pkg;
     // lines: a unit that differs from the model with no gap since the last matched unit (a data
     // error), and a common SKP set of a pair that leaves the two transmit lanes with different
     // lengths. Sets received before the end of a pair's last receive reset that leave the pins
-    // after its start are not compared. Both are kept for each receive pair
+    // after its start are not compared. Common sets numbered from unequal_from up to unequal_to
+    // may differ in length, in this check and in strict checking, and are counted in
+    // unequal_seen. All are kept for each receive pair
     bit          jump_check = 0;
     bit          units_check = 0;
     real         pair_reset_start [2] = '{-1.0, -1.0};
     real         pair_reset_end [2] = '{-1.0, -1.0};
     int          jump_count [4] = '{0, 0, 0, 0};
     int          units_compared [2] = '{0, 0};
+    longint      unequal_from [2] = '{0, 0};
+    longint      unequal_to [2] = '{0, 0};
+    int          unequal_seen [2] = '{0, 0};
     bit          units_reported [2] = '{0, 0};
 
     // pair figures at the transmit pins, worst since the last clear

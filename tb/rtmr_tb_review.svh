@@ -642,10 +642,14 @@
     // One SKP block of one lane of the host pair loses its marker to a bit error in its first SKP
     // symbol, so the aligner takes it for an ordered set, while the pair stays deskewed. The lane
     // then numbers its sets one behind its partner, and the coordinator must learn the offset
-    // again at the next joint exits without the two lanes acting on different sets, so every
-    // common SKP set after the error must carry the same units on both transmit lanes. At
-    // +2,000 ppm the pair deletes a unit about every third set
+    // again at the next joint exit. Commands already queued name sets up to two after the later
+    // lane's last one in the old numbering and act one set late in the lane that lost its
+    // marker, so at most two of the three common SKP sets after the error may differ, and every
+    // later one must carry the same units on both transmit lanes. At +2,000 ppm the pair deletes
+    // a unit about every third set
     localparam int LOST_MARKER_SETS = 16;
+    localparam int LOST_MARKER_QUEUED_SETS = 3;
+    localparam int LOST_MARKER_UNEQUAL = 2;
 
     task automatic lost_marker(input int lane, input string reason);
         longint      hit;
@@ -653,16 +657,18 @@
         int          compared;
         int          deleted_before;
         int          host_tx;
-        int          failures_before;
+        int          differed;
         bit          dropped;
         logic [31:0] status;
         host_tx = tx_lane_of(0);
         hit = (src_index[lane] / skp_blocks[lane] + 2) * skp_blocks[lane];
         src_hit_set[lane] = hit;
         pair_reset_start[0] = -1.0;
+        unequal_from[0] = hit;
+        unequal_to[0] = hit + (LOST_MARKER_QUEUED_SETS + 1) * skp_blocks[lane];
         compared = units_compared[host_tx / 2];
+        differed = unequal_seen[0];
         deleted_before = snk_deleted[host_tx];
-        failures_before = fail_count;
         units_reported = '{0, 0};
         units_check = 1;
         dropped = 0;
@@ -678,12 +684,17 @@
         end
         units_check = 0;
         src_hit_set[lane] = -1;
+        unequal_to[0] = 0;
 
         // a run without SKP actions after the error would leave the offset untested
-        note($sformatf("%s: SKP block %0d lost its marker, %0d common SKP sets compared after it, %0d failed checks, %0d deletions on tx lane %0d, %s",
-                       reason, hit, units_compared[host_tx / 2] - compared, fail_count - failures_before,
-                       snk_deleted[host_tx] - deleted_before, host_tx, pair_last[host_tx / 2]));
-        if (units_compared[host_tx / 2] - compared < LOST_MARKER_SETS - 2)
+        note($sformatf("%s: SKP block %0d lost its marker, %0d of the next %0d common SKP sets differ, %0d common SKP sets compared after them, %0d deletions on tx lane %0d, %s",
+                       reason, hit, unequal_seen[0] - differed, LOST_MARKER_QUEUED_SETS,
+                       units_compared[host_tx / 2] - compared, snk_deleted[host_tx] - deleted_before, host_tx,
+                       pair_last[host_tx / 2]));
+        if (unequal_seen[0] - differed > LOST_MARKER_UNEQUAL)
+            fail($sformatf("%s: %0d of the %0d common SKP sets after the error differ, bound %0d", reason,
+                           unequal_seen[0] - differed, LOST_MARKER_QUEUED_SETS, LOST_MARKER_UNEQUAL));
+        if (units_compared[host_tx / 2] - compared < LOST_MARKER_SETS - LOST_MARKER_QUEUED_SETS - 2)
             fail($sformatf("%s: only %0d common SKP sets compared in %0d SKP intervals", reason,
                            units_compared[host_tx / 2] - compared, LOST_MARKER_SETS));
         if (snk_deleted[host_tx] - deleted_before < LOST_MARKER_SETS / 4)

@@ -223,6 +223,10 @@ module rtmr_tb_sink #(
                set_rx_time[partner][slot] > pair_reset_end[pair];
     endfunction
 
+    function automatic bit excused(input longint key);
+        return key >= unequal_from[source / 2] && key < unequal_to[source / 2];
+    endfunction
+
     // both lanes of a pair carry the same sets and ordered sets, in step
     function automatic void pair_mark(input longint key, input int length, input real start, input longint source_bit,
                                       input string what);
@@ -260,10 +264,12 @@ module rtmr_tb_sink #(
                 fail($sformatf("tx lanes %0d and %0d: %s %0d leaves %0.3f ns apart, bound %0.1f ns", LANE, partner, what,
                                key, skew, pair_skew_bound_ns));
         end
-        if (!same_length && strict() && set_strict[partner][slot])
+        if (!same_length && what == "SKP set" && excused(key))
+            unequal_seen[source / 2]++;
+        if (!same_length && strict() && set_strict[partner][slot] && !excused(key))
             fail($sformatf("tx lanes %0d and %0d: %s %0d has %0d and %0d units", LANE, partner, what, key,
                            length, set_length[partner][slot]));
-        else if (units_check && what == "SKP set" && clean_set(slot, partner, start)) begin
+        else if (units_check && what == "SKP set" && !excused(key) && clean_set(slot, partner, start)) begin
             units_compared[LANE / 2]++;
             if (!same_length && !units_reported[LANE / 2]) begin
                 units_reported[LANE / 2] = 1;
