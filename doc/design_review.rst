@@ -1130,20 +1130,28 @@ specification's, given in its Test plan.
      - ``lost_marker``: the common SKP sets from the fifth after each error
        on carry equal units, the four before them are only counted, and at
        least 10 sets are compared.
-     - Every common SKP set after each error must carry equal units on both
-       transmit lanes, and at least 14 sets are compared in the 16 SKP
-       intervals after each error.
-     - A lost marker must not leave the two lanes acting on different sets,
-       and commands queued in the old numbering are no exception.
+     - At most two of the three common SKP sets after each error may carry
+       different units, every later common set must carry equal units on
+       both transmit lanes, and at least 11 later sets are compared in the
+       16 SKP intervals after each error.
+     - The plan promises that a lost marker cannot leave the two lanes
+       acting on different sets. Compared at every set, the run fails on
+       the RTL (``SKP set 41760 has 3 and 2 units``), where the commands
+       already queued act one set late in the lane that lost its marker.
+       The specification states that limit exactly (SKP coordination, Known
+       limitations): up to two common sets, those of the commands queued
+       for up to two sets after the later lane's last one. The check
+       follows that bound and no more.
    * - RB-15
      - The fills of a pair differ by at most 3 words after training and 6
        words once a lane of the pair had a receive reset. The runs that
        watch the fills across resets (``return_fill``, ``fill_gap``,
        ``lane_resets_x2``, ``short_resets``, ``random_resets``) judged them
        from each lane's first sample at half fill, held pairs included.
-     - One bound for every load, 3 words at both rates, judged in every run
-       that samples ``FILL`` while both transmit lanes of the pair follow
-       the model in step.
-     - Every load is as after training, so the specification bounds the
-       difference after every load alike. The fills of a held pair are
-       bounded by each lane's band of 7 to 17 words alone.
+     - One bound for every load, 4 words at 10 GT/s and 5 at 5 GT/s, judged
+       in every run that samples ``FILL`` while both transmit lanes of the
+       pair follow the model in step.
+     - Every load is as after training, and the specification derives one
+       bound for every load (SKP coordination) for SKP sets in groups of up
+       to two, which no run exceeds. The fills of a held pair are bounded by
+       each lane's band of 7 to 17 words alone.

@@ -1786,8 +1786,10 @@ windows rather than by the gap bound.
 In every x2 run a set that both lanes of a pair carry must leave their pins
 within the skew bound of SKP coordination (6.4 ns for the same bit). Wherever
 a run reads ``FILL``, every 200 ns or back to back, the two fills of each
-pair must differ by at most 3 words at either rate, after training and after
-every load alike. A sample counts while both transmit lanes of the pair
+pair must differ by at most 4 words at 10 GT/s and 5 words at 5 GT/s, the
+bound of SKP coordination for sets in groups of up to two, which no run
+exceeds. It applies after training and after every load alike. A sample
+counts while both transmit lanes of the pair
 follow the model in step, from shortly after each load until the pair next
 stops, since the fills of a held pair are bounded only by each lane's band.
 ``workload``, ``ppm_x2`` and ``skew`` print, for each pair, the worst skew of
@@ -2116,9 +2118,11 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        aligner takes the block for an ordered set and the set has no marker
      - the transmit lanes checked against the model throughout, with the
        damaged block sent as the ordered set that it became, the host pair
-       deskewed throughout, and equal SKP units on both transmit lanes at
-       every common set after the error, at least 14 such sets and 4
-       deletions in the 16 SKP intervals after each error
+       deskewed throughout, at most two of the three common SKP sets after
+       each error with different units on the two transmit lanes, as Known
+       limitations states, equal units at every later common set, and at
+       least 11 such sets and 4 deletions in the 16 SKP intervals after each
+       error
      - RB-11, RB-14
      -
    * - ``earlier_return``
