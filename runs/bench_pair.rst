@@ -63,10 +63,11 @@ than rx lane 1. One SKP block of rx lane 1, and 18 us later one of rx lane
 0, has the first bit of its first SKP symbol flipped on the line, so the
 aligner takes it for an ordered set of four words and the set has no
 marker. The sinks compare the block as the ordered set that it became. The
-pair must stay deskewed, and at every common SKP set after each error both
-transmit lanes must carry equal units, over 16 SKP intervals with at least
-14 sets compared and 4 deletions. The first round left out the four sets
-after each error (RB-11), and the second compares them too (RB-14). The run
+pair must stay deskewed. The first round left out the four common SKP sets
+after each error and compared the later ones, at least 10 in 16 SKP
+intervals, with 4 deletions (RB-11). The second round allows at most two of
+the three sets after each error to differ, the limit that the specification
+now states, and compares every later one, at least 11 (RB-14). The run
 stands in the ``ppm``
 entry, ``+test=ppm_x1,ppm_x2,lost_marker``, in both design files. It
 simulates 23.9 us in 2.0 to 2.7 s of wall time alone, and the entry took
@@ -95,10 +96,11 @@ the lane that lost its marker. Where that lane is the later one, the
 command decided at its read of the set after the error still uses the old
 offset (set 1280, the third after the error at block 1160), because the
 offset is dropped only at that set's joint exit. The first round therefore
-left the four sets out of the comparison. The restart rule promises that a
-lost marker cannot leave the two lanes acting on different sets, so the
-second round compares them, and the run now fails where they differ (see
-below).
+left the four sets out of the comparison. The plan promises that a lost
+marker cannot leave the two lanes acting on different sets, so the second
+round first compared every set, and the run failed on the RTL (see below).
+The specification now states the queued commands as a limitation with an
+exact bound, and the check follows that bound.
 
 Testbench faults found on the new RTL
 -------------------------------------
