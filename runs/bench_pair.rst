@@ -238,15 +238,140 @@ zeros behind it, and withholds a 10 GT/s block cut by a stop down to a
 delay of 2 cycles. The specification of the restart rule states the limit
 where the line is shorter than that.
 
+Second round
+------------
+
+The second round keeps every stimulus and checks what the plan still
+promises wherever the testbench reaches it (RB-12 to RB-15):
+
+* ``random_resets`` draws a deferred SKP block spacing for each lane again,
+  as in the bench of release 1.2.
+* ``random_resets`` and ``earlier_return`` check every stream end and start
+  on every transmit lane in use, from the skew slip of each round or from the
+  first reset to the end of the run. ``earlier_return`` checks 3 stream ends
+  on each lane of the host pair, and each round of ``random_resets`` 3 or 4
+  on each lane.
+* ``lost_marker`` first compared every common SKP set after each error. It
+  now follows the limit that the specification states for the commands
+  already queued: at most two of the three sets after each error may
+  differ, and every later set must carry equal units.
+* The fills of a pair are held to the specification's bound after every
+  load, training included, 4 words at 10 GT/s and 5 at 5 GT/s, where the
+  bench allowed 6 after a receive reset. A sample is judged while both
+  transmit lanes of the pair follow the model in step, since a held pair's
+  fills may stand apart within their bands. The runs that print the figure
+  show 3 words at most. To see that the check reaches the loads after
+  resets, a copy with a bound of 1 word, in the build folder only, was run
+  on the RTL of ``6325854``. Every x2 entry failed, ``return_fill`` for
+  example after its 300 ns resets::
+
+    FAIL 7727.680 ns: 10 GT/s, host +5,600 ppm, rx lanes 1 and 2 reset for 300 ns: FILL 080a0e10, rx lanes 0 and 1 differ by 2 words, bound 1 after the load
+
+Each entry ran as in the first round, two entries side by side at two
+threads each, on the RTL of the restart rule's branch at ``a9d82ea``, with the testbench of the first round (``0c22ed0``) and
+with this one.
+
+.. list-table:: Bench entries on the RTL of ``a9d82ea``
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - entry
+     - testbench of ``0c22ed0``
+     - this testbench
+   * - ``workload``
+     - pass
+     - pass
+   * - ``latency,stream_stop,lock_places``
+     - pass
+     - pass
+   * - ``ppm_x1,ppm_x2,lost_marker``
+     - pass
+     - pass (1 with every set compared, ``SKP set 41760 has 3 and 2 units``)
+   * - ``skew``
+     - pass
+     - pass
+   * - ``resets,earlier_return,random_resets +seed=1``
+     - pass
+     - 4 (stream ends of the reset lane, 3 in ``earlier_return``, 1 in
+       ``random_resets``)
+   * - ``resets,random_resets +seed=2``
+     - pass
+     - pass
+   * - ``u3,warm_reset,joint_flush,relearn_fill``
+     - pass
+     - pass
+   * - ``deskew,lane_map_x2,repeat_return``
+     - pass
+     - pass
+   * - ``registers,elastic_counts,repeat_return_10g``
+     - pass
+     - pass
+   * - ``polling_glitch,allow_10g,drain_levels``
+     - pass
+     - pass
+   * - ``return_fill,fill_gap,lane_resets_x2,pair_restart``
+     - pass
+     - pass
+   * - ``load_stream,unpaired_10g,short_resets``
+     - pass
+     - pass
+
+With a spacing for each lane, ``random_resets`` seed 1 passes every check
+but the stream end. The four failures of its entry are these::
+
+    FAIL 25473.600 ns: tx lane 2: the stream stops 96 bits into a block, not all zero
+    FAIL 31355.200 ns: tx lane 2: the stream stops 128 bits into a block, not all zero
+    FAIL 37288.000 ns: tx lane 2: the stream stops 112 bits into a block, not all zero
+    FAIL 54442.400 ns: tx lane 3: the stream stops 92 bits into a block, not all zero
+    BENCH FAIL: 4 failed checks, first: tx lane 2: the stream stops 96 bits into a block, not all zero
+
+The stream ends fail in the RTL. A receive reset stops the reset lane's
+read side at once, and the deskew marks the block that the stop cut so that
+the lane's stream ends before it once the read reaches that block, as many
+cycles later as the lane's delay. The pair's check of seven silent cycles
+(``broken`` in ``rtl/rtmr_deskew.v``) holds the lane seven cycles after the
+stop, wherever its read then stands. Where the delay is longer than that,
+the stream ends at whatever word the read has reached, inside an older
+block. In ``earlier_return`` the reset rx lane 0 is the earlier lane at 30
+cycles (``DESKEW 1e00021e``), and in ``random_resets`` seed 1 the reset rx
+lane 1 stands at 9 cycles (``DESKEW 05070905``). A cycle trace of the host
+pair's lines, from a copy of the deskew probe with the stop and trim terms
+added (in the build folder only), shows rx lane 1's stop seen with the cut
+block at address 28, and the lane held with its read at address 27, short
+of that block, so that the stream ends inside the block before it (values
+read off the trace)::
+
+    54350.8 ns: L1 in_valid 0, fill 0, stop_seen 1, block_address 28, block_ahead 9
+    54373.2 ns: L1 silent 7, trimming 1, block_ahead 2
+    54376.4 ns: L1 starting 1, read 27, state 0 (not deskewed)
+    FAIL 54442.400 ns: tx lane 3: the stream stops 92 bits into a block, not all zero
+
+The specification says that the reset lane's stream ends where its words
+ended, before the block that the reset cut, and its Known limitations name
+only a delay under 2 cycles and SKP blocks. The RTL would have to let the
+trim, not the silence, end a lane whose read has not yet reached its cut
+block.
+
+The ``lost_marker`` failure with every set compared is the limitation that
+the specification now states. The commands queued before the offset is
+learned again act one set late in rx lane 0, which lost its marker and is
+the later lane::
+
+    FAIL 105373.600 ns: tx lanes 3 and 2: SKP set 41760 has 3 and 2 units
+
+That is the second common set after the error at block 41680. With the
+stated bound the run passes, with none of the three sets after the first
+error and one after the second differing.
+
 Open and not run
 ----------------
 
-* The sign-off bench in Verilator was not run. The testbench passes
-  Verilator's lint with the project's files, and the runs above are the
-  project's simulator only.
+* The sign-off bench in Verilator was not run. The testbench of the second
+  round passes Verilator's lint with the project's files (no error), and
+  the runs above are the project's simulator only.
 * Gate-level runs, coverage and mutants with the changed checks.
-* ``random_resets`` and ``earlier_return`` do not arm the stream end and
-  start checks, which only the changed runs use.
-* The specification of the restart rule bounds the fill difference of a
-  pair at 3 words after every load. The testbench still allows 6 after a
-  receive reset.
+* The stream end of a reset lane at more than about seven cycles of delay
+  fails in ``earlier_return`` and ``random_resets`` seed 1, a fault of the
+  RTL that is still open.
+* ``random_resets`` judges recovery only by its own windows and notes a
+  pair that does not follow again. The gap bound is not applied there.

@@ -369,7 +369,10 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 1,576.2 um2 lane, 1,713.7 um2 top, of cells
      - ``layout_2_0.rst``, ``handoff.rst``
    * - bench checks for the x2 pair restart rule, on the old RTL and the
-       restart rule's RTL, and ``lost_marker`` on a copy without relearning
+       restart rule's RTL, and ``lost_marker`` on a copy without relearning;
+       second round (stimulus restored, stream checks in every reset run,
+       the stated lost-marker limit, the derived fill bound) on the latest
+       restart rule's RTL, failing on a reset lane's stream end
      - top
      - RTL
      - 
