@@ -1113,8 +1113,8 @@ specification's, given in its Test plan.
      - ``random_resets`` at 10 GT/s: both lanes of a pair took the first draw
        of the deferred SKP block spacing, and the second draw was made and
        left unused.
-     - Each lane draws its own spacing of 1 or 2 blocks again, as in the
-       bench of release 1.2. No check changes.
+     - Each lane draws its own spacing of 1 or 2 blocks again, as before
+       RB-1 to RB-11. No check changes.
      - Every stimulus stays. A group of sets whose deferred set lies at
        another distance on each lane of a pair is a case that the pair must
        carry, and with one spacing the run no longer reached it.

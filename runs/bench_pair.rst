@@ -245,7 +245,7 @@ The second round keeps every stimulus and checks what the plan still
 promises wherever the testbench reaches it (RB-12 to RB-15):
 
 * ``random_resets`` draws a deferred SKP block spacing for each lane again,
-  as in the bench of release 1.2.
+  as before the first round.
 * ``random_resets`` and ``earlier_return`` check every stream end and start
   on every transmit lane in use, from the skew slip of each round or from the
   first reset to the end of the run. ``earlier_return`` checks 3 stream ends
@@ -268,8 +268,8 @@ promises wherever the testbench reaches it (RB-12 to RB-15):
     FAIL 7727.680 ns: 10 GT/s, host +5,600 ppm, rx lanes 1 and 2 reset for 300 ns: FILL 080a0e10, rx lanes 0 and 1 differ by 2 words, bound 1 after the load
 
 Each entry ran as in the first round, two entries side by side at two
-threads each, on the RTL of the restart rule's branch at ``a9d82ea``, with the testbench of the first round (``0c22ed0``) and
-with this one.
+threads each, on the RTL of the restart rule's branch at ``a9d82ea``, with
+the testbench of the first round (``0c22ed0``) and with this one.
 
 .. list-table:: Bench entries on the RTL of ``a9d82ea``
    :header-rows: 1
