@@ -137,12 +137,11 @@ package rtmr_tb_pkg;
     int          pair_sets_in_step [2] = '{0, 0};
     real         pair_skew    [2] = '{0.0, 0.0};
     string       pair_last    [2] = '{"no set seen on both lanes", "no set seen on both lanes"};
-    // bounds of a deskewed pair at the transmit pins: 2 tx_clk_div4 cycles for the same bit, and
-    // between the two fills 3 words after training or 6 once one lane has returned from a receive reset
+    // bounds of a deskewed pair after every load: 2 tx_clk_div4 cycles at the transmit pins for the
+    // same bit, and FILL_DIFFERENCE words between the two fills at 5 and 10 GT/s. The difference
+    // grows by one word for each set of a group beyond two, and no run sends larger groups
     real         pair_skew_bound_ns = 6.4;
-    localparam int FILL_BOUND_TRAINED = 3;
-    localparam int FILL_BOUND_RETURNED = 6;
-    int          pair_fill_bound [2] = '{FILL_BOUND_TRAINED, FILL_BOUND_TRAINED};
+    localparam int FILL_DIFFERENCE [2] = '{5, 4};
     bit          gap_check = 1;
     int          snk_inserted [4] = '{0, 0, 0, 0};
     int          snk_deleted  [4] = '{0, 0, 0, 0};
@@ -170,8 +169,8 @@ package rtmr_tb_pkg;
     // error), and a common SKP set of a pair that leaves the two transmit lanes with different
     // lengths. Sets received before the end of a pair's last receive reset that leave the pins
     // after its start are not compared. Common sets numbered from unequal_from up to unequal_to
-    // may differ in length, in this check and in strict checking. Both are kept for each
-    // receive pair
+    // may differ in length, in this check and in strict checking, and are counted in
+    // unequal_seen. All are kept for each receive pair
     bit          jump_check = 0;
     bit          units_check = 0;
     real         pair_reset_start [2] = '{-1.0, -1.0};
