@@ -65,6 +65,9 @@ module rtmr_deskew #(
     reg  [9:0] delays;
     wire [1:0] parity_bad;
     wire [1:0] broken;
+    wire [1:0] ended;
+    wire [1:0] stopped;
+    wire [1:0] unconfirmed;
     wire [1:0] opening;
     wire [1:0] held;
     wire [1:0] slow_next;
@@ -171,8 +174,10 @@ module rtmr_deskew #(
             wire [4:0] block_ahead = block_address - read_address;
             wire [4:0] seal_ahead = last_address + 5'd1 - read_address;
             wire [4:0] fill = lane ? fill1 : fill0;
+            reg         ending;
+            reg  [4:0]  end_address;
             wire       stop_open = ~rate_5g & ~in_valid[lane] & ((fill == 5'd0) | (silent == 3'd1)) & block_open
-                                   & ~starting & ~trimming & ~sealing;
+                                   & ~starting & ~trimming & ~sealing & ~ending;
             wire       stop_seen = stop_open & (block_ahead <= delay);
             wire       seal_seen = stop_open & block_skp & (block_ahead > delay) & (seal_ahead <= delay + 5'd1);
             wire       trim_here = trimming ? (read_address == trim_address) : (stop_seen & (block_ahead == 5'd0));
@@ -208,7 +213,7 @@ module rtmr_deskew #(
             end
 
             always @(posedge clk) begin
-                if (rst | ~x2_mode | starting | in_valid[lane] | seal_here) begin
+                if (rst | ~x2_mode | starting | (in_valid[lane] & ~ending) | seal_here) begin
                     sealing <= 1'b0;
                     seal_address <= 5'd0;
                 end else if (seal_seen) begin
@@ -226,7 +231,7 @@ module rtmr_deskew #(
             end
 
             always @(posedge clk) begin
-                if (rst | ~x2_mode | starting | in_valid[lane]) begin
+                if (rst | ~x2_mode | starting | (in_valid[lane] & ~ending)) begin
                     trimming <= 1'b0;
                     trim_address <= 5'd0;
                 end else if (stop_seen) begin
@@ -235,10 +240,50 @@ module rtmr_deskew #(
                 end
             end
 
+            // A stop seen after seven silent cycles holds the lane only once its
+            // read has reached the stream's end, since the line can still hold up
+            // to 30 cycles of the stream. The end is the trimmed block's first
+            // word, the word after a SKPEND that closes a block, or else the first
+            // missing word. Where the read is already past it, the lane is held
+            // at once.
+            wire        stop_onset = broken[lane] & ~starting & ~ending;
+            wire [4:0]  stream_end = trimming ? trim_address : sealing ? seal_address + 5'd1 : last_address + 5'd1;
+            wire [4:0]  end_ahead = stream_end - read_address;
+            wire        draining = (end_ahead != 5'd0) & (end_ahead <= delay + 5'd1);
+
+            always @(posedge clk) begin
+                if (rst | ~x2_mode | starting) begin
+                    ending <= 1'b0;
+                    end_address <= 5'd0;
+                end else if (stop_onset & draining) begin
+                    ending <= 1'b1;
+                    end_address <= stream_end;
+                end
+            end
+
+            assign ended[lane] = ~starting & (trim_here | sealed | (ending & (read_address == end_address))
+                                              | (stop_onset & ~draining));
+
+            // A block trimmed before the stop has had seven silent cycles holds
+            // off the restart until then, so the lane is known as stopped when
+            // both read sides restart.
+            reg         early;
+
+            always @(posedge clk) begin
+                if (rst | ~x2_mode | broken[lane] | in_valid[lane]) begin
+                    early <= 1'b0;
+                end else if (ended[lane]) begin
+                    early <= 1'b1;
+                end
+            end
+
+            assign unconfirmed[lane] = early;
+            assign stopped[lane] = ended[lane] | (broken[lane] & starting);
+
             assign opening[lane] = starting & (state == HOLD) & (read_address == marks[5*lane +: 5]);
 
             always @(posedge clk) begin
-                if (rst | ~x2_mode | broken[lane] | cut | trim_here) begin
+                if (rst | ~x2_mode | ended[lane] | cut | trim_here) begin
                     starting <= 1'b1;
                 end else if (opening[lane]) begin
                     starting <= 1'b0;
@@ -350,7 +395,7 @@ module rtmr_deskew #(
 
     wire       again;
 
-    assign restart_now = x2_mode & (state == MEASURE) & (&held)
+    assign restart_now = x2_mode & (state == MEASURE) & (&held) & ~(|unconfirmed)
                          & ((~(|restarting) & (flush | (rejoin & (&running)) | outside0 | outside1)) | again);
 
     always @(posedge clk) begin
@@ -558,8 +603,8 @@ module rtmr_deskew #(
         end
     end
 
-    // the pair stops on four lone exits or when a lane's words stop
-    assign leave = (state == HOLD) & ((lone_exit & (mismatches == 2'd3)) | (|broken));
+    // the pair stops on four lone exits or when a stopped lane's stream has ended
+    assign leave = (state == HOLD) & ((lone_exit & (mismatches == 2'd3)) | (|stopped));
 
     always @(posedge clk) begin
         if (rst | ~x2_mode) begin
