@@ -174,8 +174,8 @@ module rtmr_deskew #(
             wire [4:0] block_ahead = block_address - read_address;
             wire [4:0] seal_ahead = last_address + 5'd1 - read_address;
             wire [4:0] fill = lane ? fill1 : fill0;
-            reg         ending;
-            reg  [4:0]  end_address;
+            reg        ending;
+            reg  [4:0] end_address;
             wire       stop_open = ~rate_5g & ~in_valid[lane] & ((fill == 5'd0) | (silent == 3'd1)) & block_open
                                    & ~starting & ~trimming & ~sealing & ~ending;
             wire       stop_seen = stop_open & (block_ahead <= delay);
@@ -246,10 +246,10 @@ module rtmr_deskew #(
             // word, the word after a SKPEND that closes a block, or else the first
             // missing word. Where the read is already past it, the lane is held
             // at once.
-            wire        stop_onset = broken[lane] & ~starting & ~ending;
-            wire [4:0]  stream_end = trimming ? trim_address : sealing ? seal_address + 5'd1 : last_address + 5'd1;
-            wire [4:0]  end_ahead = stream_end - read_address;
-            wire        draining = (end_ahead != 5'd0) & (end_ahead <= delay + 5'd1);
+            wire       stop_onset = broken[lane] & ~starting & ~ending;
+            wire [4:0] stream_end = trimming ? trim_address : sealing ? seal_address + 5'd1 : last_address + 5'd1;
+            wire [4:0] end_ahead = stream_end - read_address;
+            wire       draining = (end_ahead != 5'd0) & (end_ahead <= delay + 5'd1);
 
             always @(posedge clk) begin
                 if (rst | ~x2_mode | starting) begin
@@ -264,10 +264,10 @@ module rtmr_deskew #(
             assign ended[lane] = ~starting & (trim_here | sealed | (ending & (read_address == end_address))
                                               | (stop_onset & ~draining));
 
-            // A block trimmed before the stop has had seven silent cycles holds
-            // off the restart until then, so the lane is known as stopped when
-            // both read sides restart.
-            reg         early;
+            // A lane held at its trimmed block before its seventh silent cycle
+            // holds off the restart until that cycle, so that the restart
+            // already counts it as stopped.
+            reg        early;
 
             always @(posedge clk) begin
                 if (rst | ~x2_mode | broken[lane] | in_valid[lane]) begin
