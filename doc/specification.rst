@@ -740,10 +740,10 @@ marker is missing in one lane (a marker lost to a bit error) gives one lone
 exit, and the next joint exit clears it. A single SKP set whose graded
 markers leave the lines more than two cycles apart gives one lone exit for
 each lane, two in all, and the pair stays deskewed. This is the case of a set that is longer in one lane
-than in the other, followed by a set that restores the skew. The pair also
-stops as soon as a lane's words stop for seven cycles, since a running
-buffer leaves at most two empty cycles and a refill to half fill takes
-longer than seven.
+than in the other, followed by a set that restores the skew. A lane whose
+words stop for seven cycles has stopped, since a running buffer leaves at
+most two empty cycles and a refill to half fill takes longer than seven.
+The pair then stops once that lane's stream has ended (see below).
 
 When the pair stops being deskewed, both streams end and both lanes are
 held. A lane that still runs sends on up to the last word before its next
@@ -769,6 +769,24 @@ later lane up to 28 cycles of skew. At 29 and 30 cycles the later lane has
 1 and 0 cycles (see Known limitations). Each gearbox then sends the bits
 left (see Gearbox). The old delays stay in force until the next load, and the
 words that pass a held lane's line are not sent.
+
+A lane whose words stopped is held, and the pair stops being deskewed, when
+its read reaches the end of its stream. The end is the first word of the
+withheld block, the word after the SKPEND word that closes a SKP block, or
+else the first missing word. The stop is certain at the seventh silent
+cycle, and the line can then still hold up to 30 cycles of the stream. The
+line therefore keeps the end's address at that
+cycle and sends on until its read reaches it. The other lane's read stands
+at the same place in the pair's stream, within the cycle of its read
+credit, so it ends before the same block at 10 GT/s, or one block later
+where its block starts a cycle early, and at the same word at 5 GT/s. Where
+the read has already passed the end at the seventh silent cycle, which a
+delay of 6 cycles or less allows for a stream that stopped at a block
+boundary or at 5 GT/s, the lane is held then, and the other lane ends from
+that cycle on, up to 7 cycles later in the pair's stream. A lane that reaches
+its withheld block before its seventh silent cycle stops the pair there,
+and no restart is issued until that cycle, so that a restart always finds
+the lane stopped.
 
 Restarts
 ^^^^^^^^
@@ -826,11 +844,12 @@ marker that follows the next restart.
 
 A receive reset of one lane of a pair in x2 runs as follows:
 
-#. The lane's read side is reset with it, so its words stop at once, and
-   seven cycles later the pair is no longer deskewed. The reset lane's
-   transmit stream ends where its words ended, before the block that the
-   reset cut at 10 GT/s. The other transmit stream ends before its next
-   block, or at once at 5 GT/s.
+#. The lane's read side is reset with it, so its words stop at once. The
+   pair is no longer deskewed when the reset lane's read reaches the end of
+   its stream, or seven cycles after the stop where the read has passed it
+   by then. The reset lane's transmit stream ends where its words ended,
+   before the block that the reset cut at 10 GT/s. The other transmit
+   stream ends at the same place of the pair's stream (see above).
 #. Once both lanes are held, both read sides are restarted. The reset
    lane's read side is in reset and takes no notice. The running lane
    drops its queued commands and seeks a marker at half fill. It then reads
@@ -2141,7 +2160,9 @@ commands already queued act one set later in the lane that lost the marker
 than in its partner, so up to two common sets leave the pins with different
 SKP counts on the two lanes (see SKP coordination). The skew at the pins
 moves by one SKP word for those sets and returns after them. The
-``lost_marker`` run exempts the four common sets after each error.
+``lost_marker`` run allows at most two of the three common sets after each
+error to carry different SKP counts, and every later common set must carry
+equal counts on both transmit lanes.
 
 A joint decision is judged on the fills as they stand, without the commands
 still queued, so the pair overshoots by the commands in flight, two at the
