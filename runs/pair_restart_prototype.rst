@@ -218,3 +218,88 @@ written address and the SKPEND state of both lines and the restart counter.
 The lane's change is one comparison and was not synthesized. Layout,
 equivalence, sign-off, mutants and coverage were not run.
 
+
+The reset lane's stream end
+---------------------------
+
+With the second round of the testbench merged (``bench9`` at ``a39e5c0``),
+``random_resets`` and ``earlier_return`` check every stream end, and entry 5
+failed four of them on the RTL of ``a9d82ea``::
+
+    FAIL 25473.600 ns: tx lane 2: the stream stops 96 bits into a block, not all zero
+    FAIL 31355.200 ns: tx lane 2: the stream stops 128 bits into a block, not all zero
+    FAIL 37288.000 ns: tx lane 2: the stream stops 112 bits into a block, not all zero
+    FAIL 54442.400 ns: tx lane 3: the stream stops 92 bits into a block, not all zero
+
+A receive reset stops the reset lane's words at once. The deskew marks the
+block that the stop cut and withholds it when the read reaches it, as many
+cycles later as the lane's delay. The check of seven silent cycles held the
+lane at the seventh cycle wherever its read stood, so with a delay above
+about 7 cycles the stream ended inside an older block. In ``random_resets``
+rx lane 1 stood at 9 cycles. Its stop was seen with the cut block at
+address 28, and the lane was held with its read at 27, so the last word of
+the block before was lost. In ``earlier_return`` rx lane 0 stood at 30.
+
+The seventh silent cycle now only makes the stop certain. The line then
+keeps the address of the stream's end (the withheld block's first word, the
+word after a sealing SKPEND, or the first missing word) and sends on until
+its read reaches it. The lane is held, and the pair stops being deskewed,
+in that cycle, so the partner, whose read stands at the same place, ends
+before the same block. Where the read has passed the end already, the lane
+is held at the seventh cycle as before. A lane that reaches its withheld
+block sooner stops the pair there, and the restart then waits for its
+seventh silent cycle, because a restart before it would count the lane as
+running. A word written after the stop no longer cancels a pending trim or
+seal. Synthesis of the deskew alone gives 1,989 cells and 263 registers
+against 1,788 and 249.
+
+In the trace of ``random_resets`` after the change, rx lane 1 sends the
+word at address 27 and is held at 28, and rx lane 0, 4 cycles shorter in
+its line, ends before its block at address 0, the same place in the pair's
+stream::
+
+    54379.6 ns: L1 read 28, trimming 1, leave 1
+    54382.8 ns: L0 first flag 1, closing 1, not sent; L1 held
+
+Every entry of ``designs/rtmr.json`` ran as ``tools/README.rst`` gives it,
+two at a time with ``--threads 4``, on the merged testbench. The scratch
+runs used entry 5's plusargs with another seed, and the testbench copy of
+the Revision section for the skew and SKPEND runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL of ``a9d82ea``
+     - this RTL
+   * - ``resets,earlier_return,random_resets`` seed 1
+     - 4 failed checks (stream ends above)
+     - pass
+   * - the other eleven entries
+     - pass
+     - pass
+   * - ``random_resets`` seeds 3, 5 and 7
+     - 1, 2 and 1 failed checks, ``the stream stops 68, 96 and 92 bits
+       into a block``
+     - pass
+   * - ``random_resets`` seeds 4, 6 and 8
+     - pass
+     - pass
+   * - 28 cycles of skew at 10 GT/s and at 5 GT/s, both signs of 5,600 ppm
+     - pass
+     - pass
+   * - receive resets timed around a SKP block at 28 cycles, each sign of
+       5,600 ppm
+     - not run
+     - pass
+
+A probe in the build folder printed every stop of the pair in these runs
+with the stopped lane's delay. At 10 GT/s the stream ended at the first
+missing word at delays of 1 to 10, 13, 20 and 30 cycles and before a
+withheld block at 3 to 10, 13 and 30, and SKP blocks were closed at 1 and 2.
+At 5 GT/s the stream ended at delays of 2 to 6, 12 to 14, 19, 22, 23, 26,
+27, 29 and 30. No run set the other delays, and no run checks that the two
+lanes of a pair end at the same place. The 30-cycle copy of the skew run
+fails on both RTLs alike (``no steady traffic from rx lane 2 after a skew of
+30 cycles`` with SKP blocks back to back, 252 checks), which was not traced.
+Layout, equivalence, sign-off, mutants and coverage were not run.
