@@ -290,7 +290,7 @@ the Revision section for the skew and SKPEND runs.
      - pass
    * - receive resets timed around a SKP block at 28 cycles, each sign of
        5,600 ppm
-     - not run
+     - pass
      - pass
 
 A probe in the build folder printed every stop of the pair in these runs
