@@ -394,3 +394,14 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 1,788 cells deskew (synthesis)
      - ``pair_restart_prototype.rst``
+   * - the reset lane's stream end: a stopped lane held when its read
+       reaches the stream's end, on the second round of the testbench
+     - top
+     - RTL simulation, synthesis of the deskew alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,989 cells deskew (synthesis)
+     - ``pair_restart_prototype.rst``
