@@ -24,9 +24,13 @@ from the review of the first round of release 2.0's x2 steering rule, and
 their fix column gives the answer of the second round's prototype, which is
 not in the RTL, with the verdict of a fresh review. SR3-1 to SR3-10 come
 from that fresh review of the second round (x2 SKP steering for release 2.0,
-second round), whose six serious rows keep release 1.2's rule in the RTL. A
+second round), whose six serious rows keep release 1.2's rule in the RTL.
+PR-1 to PR-6 come from a review of the x2 pair restart rule's first RTL,
+worked in bench runs and by hand. A
 serious finding loses or corrupts data, stops the link or misses a limit.
-Runs are those of the specification's Test plan.
+Runs are those of the specification's Test plan. The checks that the x2
+restart rule of release 2.0 changed are listed after the table, as RB-1 to
+RB-15.
 
 .. list-table::
    :header-rows: 1
@@ -995,3 +999,219 @@ Runs are those of the specification's Test plan.
      - Open. Suggested: correct both statements once SR3-1 and SR3-3 are
        fixed, and bring the interface document to the rule with it.
      - none
+
+   * - PR-1
+     - A 5 GT/s stream ended mid-symbol, since the gearbox dropped a tail
+       of 6 bits or fewer, and the far receiver decoded the restarted
+       stream 8 bits off (``load_stream``, ``random_resets`` seed 2).
+     - serious
+     - Every tail is sent, one of 8 bits or fewer in the low byte alone
+       (Gearbox).
+     - ``load_stream``, ``short_resets``, ``drain_levels``, ``deskew``
+   * - PR-2
+     - A 10 GT/s stream whose words stopped inside a block ended inside it
+       where the block's first word had left the line: a SKP block longer
+       than four words, or a data block in the later lane at 29 and 30
+       cycles of skew (``unpaired_10g``, ``stream stops 124 bits into a
+       block``).
+     - serious
+     - A SKP block is closed with a SKPEND word in place of its first
+       missing word. The data-block case would need 31 or 32 cycles in the
+       earlier lane's line, which delays by at most 30, so it stays, stated
+       in Known limitations. The range of 30 cycles stays.
+     - ``stream_stop``, ``unpaired_10g``, ``lane_resets_x2``
+   * - PR-3
+     - ``random_resets`` seed 1 with each lane drawing its own deferred SKP
+       block spacing: the deferred markers left 5 cycles apart, two lone
+       exits a group, and the pair left after every load (167 failed
+       checks).
+     - serious
+     - Exits are judged on candidate-grade markers only, and one joint
+       exit clears the count of lone exits. The specification derives why
+       a loss of deskew still stops the pair within two graded sets.
+     - ``random_resets`` with per-lane spacing, ``lost_marker``
+   * - PR-4
+     - The restart on the returning lane's first write let a running lane
+       more than half fill earlier seek the next set while the returning
+       lane drifted, so the pair loaded from fills 13 and 15 and measured
+       29 to 30 cycles at 28 cycles of skew (``FILL 0d0a0f0b: differ by 4
+       words``).
+     - serious
+     - Both read sides restart once more when the first markers after a
+       restart lie 72 cycles apart or more, and the seek keeps a marker
+       with one word above half fill.
+     - ``skew``, ``random_resets``, ``return_fill``
+   * - PR-5
+     - After a marker lost while deskewed, commands already queued land one
+       set late in the lane that lost it, and two of the next four common
+       sets differ (``lost_marker``).
+     - minor
+     - Stated in SKP coordination and Known limitations. Clearing queued
+       commands needs a command code of its own on the lane's port.
+     - ``lost_marker``
+   * - PR-6
+     - The alignment table bounded the fill difference at 3 words, where
+       4 were seen at 5 GT/s and two back-to-back actions in one lane can
+       come before the other lane reaches either.
+     - minor
+     - Derived in SKP coordination: 4 words at 10 GT/s and 5 at 5 GT/s for
+       groups of up to two sets.
+     - ``workload``, ``ppm_x2``, ``skew``
+
+Testbench checks changed for the x2 restart rule
+------------------------------------------------
+
+Release 2.0 drops the promise that a running lane keeps its delay, stream
+and phase while its partner is out (architecture, Release 2.0). A pair now
+stops both transmit streams when either lane's words stop, takes no SKP
+action while held, and loads as after training once both lanes run again.
+The checks below encoded the old promise or its drain and were changed with
+it. Every stimulus stays. The gap bound that the new checks use is the
+specification's, given in its Test plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - id
+     - old check
+     - new check
+     - reason
+   * - RB-1
+     - ``load_stream``: only the returning lane's transmit lane may pause.
+       The running lane's ``DESKEW`` field is unchanged at the load and
+       falls afterwards only by the drain, and at least one trial leaves a
+       delay to drain.
+     - Both transmit lanes of the host pair may pause from the reset. Each
+       pause ends within the gap bound of the return, both lanes start
+       again within the pin skew bound, open with a SKP set and follow the
+       model in step. ``DESKEW`` then shows the load as after training and
+       stays as loaded.
+     - No load keeps a running lane's delay, and the drain goes with it.
+   * - RB-2
+     - ``repeat_return``, ``repeat_return_10g``: the running lane's transmit
+       lane is checked word by word with no gap across each return, load
+       and drain.
+     - As RB-1 for each of the four returns, with ``DESKEW`` checked at the
+       skew of the moment.
+     - The running lane pauses from its partner's stop to the load.
+   * - RB-3
+     - ``drain_levels``: at least three of four returns leave the running
+       lane's delay lower eight SKP intervals later.
+     - As RB-2. The line comes back 5.6 cycles earlier at each return, and
+       each load must give the later lane the margin and the earlier lane
+       the skew above it.
+     - The drain of excess delay is gone. Each load takes the skew afresh.
+   * - RB-4
+     - ``unpaired_10g``: only rx lane 1's transmit lane pauses while the pair
+       is out of range, and the running stream stays whole when it pairs
+       again.
+     - Both transmit lanes send nothing from the gap bound after the out of
+       range return until the pair returns in range, ``SKP0`` and ``SKP1``
+       count no action, range errors are counted and no buffer overflows.
+       After the in range return both lanes follow again within the gap
+       bound.
+     - A pair out of range stays held and keeps its fills in band by
+       restarts, not by lone steering.
+   * - RB-5
+     - ``skew``, long receive reset of rx lanes 1 and 2: the running rx lanes
+       0 and 3 stay checked word by word, and the fast one shows SKP
+       deletions and the slow one insertions.
+     - Both transmit lanes of each pair may pause until the gap bound after
+       the release, ``SKP0`` and ``SKP3`` count no action while the pairs
+       are held, and the fills stay within 7 to 17 words.
+     - A held pair takes no SKP action.
+   * - RB-6
+     - ``pair_restart``: rx lane 3 takes at least one SKP deletion on its own
+       while rx lane 2 is held in reset.
+     - ``SKP3`` counts no action while rx lane 2 is held, and both transmit
+       lanes follow again within the gap bound.
+     - As RB-5.
+   * - RB-7
+     - ``return_fill``, ``fill_gap``, ``short_resets`` and ``pair_restart``:
+       the running lanes of the pairs stay strict through their partners'
+       receive resets.
+     - Both transmit lanes of each pair may pause until the gap bound after
+       the release. In ``return_fill`` the 20 us resets also require
+       ``SKP0`` and ``SKP3`` to count no action.
+     - As RB-1.
+   * - RB-8
+     - ``stream_stop``: rx lane 2's transmit lane stays strict while rx lane
+       3's stream ends.
+     - Rx lane 2's transmit lane may stop too, never with a wrong word, and
+       both streams must end at a block boundary.
+     - A pair sends only while both lanes' words run.
+   * - RB-9
+     - Every ``DESKEW`` check (``skew``, ``deskew``, ``load_stream``,
+       ``unpaired_10g``): the delays drain to the margin within a bound of
+       SKP sets, neither grows, and 5 GT/s drains take whole groups.
+     - The later lane stands at the margin (or at 30 less the spread where
+       that is lower), the difference is the skew within the fill
+       difference and 3 cycles, and neither delay moves over two SKP
+       intervals.
+     - Every load is as after training, so there is nothing to drain.
+   * - RB-10
+     - None. Stale gearbox bits were seen only as a wrong block where they
+       happened to meet a restart without a gap (SR3-4).
+     - Where a pair stops in the runs above, each transmit stream must end
+       at a block or symbol boundary, followed at most by zeros to the end
+       of its raw word, and open again with a SKP set. In x2 the sinks find
+       their framing afresh after a pause.
+     - Both gearboxes must stop clean and start empty on the paired set.
+   * - RB-11
+     - None.
+     - ``lost_marker``: one SKP marker of rx lane 1, then of rx lane 0, lost
+       to a bit error while the host pair stays deskewed. The pair must
+       stay deskewed, and every common SKP set from the fifth after the
+       error on must carry equal units on both transmit lanes.
+     - The restart rule keeps the relearning of the set-number offset at a
+       joint exit with trusted counts, so that later commands name one set
+       in both lanes (PR-5). Commands decided before the
+       relearn name up to the third set after the error and land one set
+       late in the lane that lost its marker, so four sets are left out.
+   * - RB-12
+     - ``random_resets`` at 10 GT/s: both lanes of a pair took the first draw
+       of the deferred SKP block spacing, and the second draw was made and
+       left unused.
+     - Each lane draws its own spacing of 1 or 2 blocks again, as before
+       RB-1 to RB-11. No check changes.
+     - Every stimulus stays. A group of sets whose deferred set lies at
+       another distance on each lane of a pair is a case that the pair must
+       carry, and with one spacing the run no longer reached it.
+   * - RB-13
+     - ``random_resets`` and ``earlier_return``: no stream end or start
+       check.
+     - The checks of RB-10 on every transmit lane in use, from the skew slip
+       of each round of ``random_resets`` and from the first reset of
+       ``earlier_return`` to the end of the run. Each run notes the number
+       of stream ends checked on each lane.
+     - Every reset that the testbench makes is checked for stale bits.
+   * - RB-14
+     - ``lost_marker``: the common SKP sets from the fifth after each error
+       on carry equal units, the four before them are only counted, and at
+       least 10 sets are compared.
+     - At most two of the three common SKP sets after each error may carry
+       different units, every later common set must carry equal units on
+       both transmit lanes, and at least 11 later sets are compared in the
+       16 SKP intervals after each error.
+     - The plan promises that a lost marker cannot leave the two lanes
+       acting on different sets. Compared at every set, the run fails on
+       the RTL (``SKP set 41760 has 3 and 2 units``), where the commands
+       already queued act one set late in the lane that lost its marker.
+       The specification states that limit exactly (SKP coordination, Known
+       limitations): up to two common sets, those of the commands queued
+       for up to two sets after the later lane's last one. The check
+       follows that bound and no more.
+   * - RB-15
+     - The fills of a pair differ by at most 3 words after training and 6
+       words once a lane of the pair had a receive reset. The runs that
+       watch the fills across resets (``return_fill``, ``fill_gap``,
+       ``lane_resets_x2``, ``short_resets``, ``random_resets``) judged them
+       from each lane's first sample at half fill, held pairs included.
+     - One bound for every load, 4 words at 10 GT/s and 5 at 5 GT/s, judged
+       in every run that samples ``FILL`` while both transmit lanes of the
+       pair follow the model in step.
+     - Every load is as after training, and the specification derives one
+       bound for every load (SKP coordination) for SKP sets in groups of up
+       to two, which no run exceeds. The fills of a held pair are bounded by
+       each lane's band of 7 to 17 words alone.

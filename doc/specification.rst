@@ -364,6 +364,35 @@ then reads under the raw-bit credit below. A cycle in which it is reading
 and the fill is 0 counts an underflow and stops reading until the fill is
 back at ``D/2``.
 
+In x2 the top restarts the read sides of both lanes of a pair through
+``rxq_restart`` (see Restarts under Deskew for when). The input passes a
+register on ``tx_clk_div4``, and from the cycle after that register is set
+the read side reads nothing for the stream that it was reading. It then
+seeks a SKP marker. Words are dropped, two in a cycle where neither of them
+is a marker and the fill is above ``D/2``, until the fill is down to
+``D/2``. From there on one word is dropped for each word written, so the
+fill stays at ``D/2`` (11 or 12 as the two sides meet), until a marker
+reaches the head with at most ``D/2 + 1`` words behind it. The extra word
+is one written in the cycle that brings the marker up. A seek that dropped
+the marker for it would start its lane one set later than the other lane
+of the pair, which read on meanwhile. A marker that finds more words behind
+it, which can only happen while the fill is still coming down, is dropped
+as well. Reading starts in the cycle after the seek ends,
+with that marker, once the fill is at ``D/2``. Once the fill is down, the
+seek takes at most one SKP interval and ``D/2`` words, the time for the next
+marker to be written and to move up to the head. Dropped words cost no credit, so reading starts with the full credit,
+as after a reset. A restart does not touch the pointers' crossing, the
+ready handshake or the overflow and underflow counts, and the fill seen on
+``rxq_fill`` only moves towards ``D/2``, so a restart is not a reset. A restart while
+the read side is in reset or waiting for ready has no effect.
+
+Both lanes of a pair receive one restart in the same cycle and their words
+differ only by the line skew, so both streams start on a marker at half
+fill, on the same SKP set unless a set lies within the skew of the point
+where the seek started. The fills of the pair then differ by at most one
+word, and where both start on the same set the two buffers hold the same
+words.
+
 Both counts are kept in the register file (``ELASTIC<i>``). An underflow is
 reported on ``rxq_underflow`` in the next read cycle. The overflows are
 counted on the write side modulo 8 in a 3-bit Gray code, which crosses to
@@ -462,7 +491,9 @@ entry is dropped without effect when the set nine past its number is read.
 A command can therefore name a set up to six sets beyond the next one to be
 read. The queue is flushed while ``ctl_x2`` is low, and while the read side
 is not reading, because a command names a set of the stream being read and
-that stream ends when the buffer runs empty.
+that stream ends when the buffer runs empty or the read side restarts. A
+restart does not change the set count, and the markers that the seek drops
+are not counted.
 
 Transmit path
 -------------
@@ -525,6 +556,22 @@ many deletions can still run empty once. The runs have not shown it. At 10 GT/s 
 and a start at 96 bits would fill the store to its limit of 128 bits and
 drop a word. The start level in x1 is unchanged, so the x1 latency is too.
 
+In x2 a stream ends when the pair stops (see Deskew). A started store holds
+a raw word in every cycle of a running x2 stream (see above), so a cycle
+without a word that finds less than a raw word in the store, after another
+cycle without a word, ends the stream. The bits left, the end of the last
+block or symbol, then go out in one more raw word padded with zeros, and the
+store is empty. At 5 GT/s a tail of 8 bits or fewer goes out in the low
+byte of that raw word alone, with the high byte marked invalid, because
+padding it to 16 bits would add 10 or more zeros, a whole code, after the
+last symbol. Bits of a stream that never reached its start level are
+dropped after seven cycles without a word. No bit of a stream therefore
+goes out after a pause or ahead of the next stream, which starts from an
+empty store on its paired set. A stream that ends on a block or symbol
+boundary (see Deskew) reaches the pins with that boundary followed by fewer
+than 32 zeros at 10 GT/s and fewer than 8 at 5 GT/s. In x1 none of this
+applies, and the gearbox keeps its bits across a break as before.
+
 Serializer
 ~~~~~~~~~~
 
@@ -535,7 +582,8 @@ and then into bytes on ``tx_clk``. The last 2:1 select and the pin register
 cycles with ``phy_tx_ctrl[0]`` high, and the cycles between have it low.
 While the gearbox runs, every byte slot carries a valid byte, except the
 single slot that the gearbox leaves empty in x1 after a break in mid-stream
-(see Gearbox).
+and the high byte of the last raw word of an x2 stream at 5 GT/s that holds
+8 bits or fewer (see Gearbox).
 
 Transmit control
 ~~~~~~~~~~~~~~~~
@@ -643,25 +691,10 @@ set as a word of its own.
 The range applies at the inputs of the delay lines. There the skew of the
 lines is joined by the difference of the two elastic fills, converted to
 cycles at one cycle a word at 10 GT/s and up to 2.5 cycles a word at
-5 GT/s. Both lanes start reading at half fill, so after training the fills
-differ by at most one word. After a receive reset of one lane, that lane
-starts again at ``D/2`` while the other stands up to 5 words away (see SKP
-coordination). A pair that must survive a receive reset of one lane
-therefore accepts a line skew of 25 cycles at 10 GT/s and 17 cycles
-(54.4 ns) at 5 GT/s. Beyond that the returning lane finds no partner in
-range, and the pair stays unpaired. Lone steering of the running lane ends
-when the returning lane refills, so neither lane then gets a SKP command.
-At -5,600 ppm both buffers run empty, the streams break and the pair
-measures afresh. At +5,600 ppm they fill instead. At 10 GT/s with the
-nominal interval the running lane, which stands 2 words or more above the
-returning one, gains about 0.92 words an interval, passes 17 words after
-about 5 intervals (2.6 us) and is full after about 13 intervals (7 us).
-It then drops words from a stream that is still sent. These figures are a
-count on paper. Trials with 28 and 30 cycles of line skew paired and did not
-reach the case. Keeping the running lane steered while the pair is unpaired
-would refuse its markers as candidates, so the pair would never pair again,
-and this release does not change it. A line skew within the figures above
-avoids the case.
+5 GT/s. The pair measures only streams that both started at half fill on a
+SKP marker, after training or after a restart (see Restarts below), so the
+fills differ by at most one word and the range of 30 cycles is a range of
+line skew at both rates.
 
 A pair in x2 deskews only if its sets come at least 72 cycles (230.4 ns)
 apart at some point, which takes a SKP interval of at least 18 blocks at
@@ -670,256 +703,241 @@ do better. With sets ``S`` cycles apart and ``S < 2R + 2j + 1``, a skew
 ``s`` and a skew ``s - S`` both place a marker of the other lane within the
 range, so the pair cannot tell the two apart.
 
-A stream that starts is held back in its delay line until the pair loads
-its delays, and then until its first read reaches its paired marker. This
-applies to both lanes after a reset and on entry to x2, and to a lane whose
-words return after seven empty cycles. While held, the lane gives no valid
-words to the crossbar, so its transmit lane sends no data and its gearbox
-does not run. The load clears no presence bits of a held lane. Where both
-lanes start, the first read after the load addresses the paired marker in
-both lanes, and the stream leaves deskewed from that SKP set on. A later
-first pairing delays the start of the stream and the deskewed state, but it
-leaves no empty slot within a stream. Words that arrived before the paired
-marker are not sent. The gearbox starts such a stream at its x2 start level
-(see Gearbox).
+A pair sends only while it is deskewed. A stream is held back in its delay
+line until the pair loads its delays, and then until its first read
+reaches its paired marker. While held, the lane gives no valid words to the
+crossbar, so its transmit lane sends no data and its gearbox does not run.
+Both lanes are held at every load, so the first read after the load
+addresses the paired marker in both lanes, both gearboxes start empty on
+the paired set (see Gearbox), and both streams leave deskewed from that set
+on. Words that arrived before the paired marker are not sent, and the load
+clears no presence bits.
 
-A lane that keeps running while its partner is out keeps its delay ``d_U``,
-its stream and its phase at the pins. At the load the returning lane takes
-the delay that brings its paired marker out of its line together with the
-running lane's, ``d_R = d_U + k`` where its candidate came ``k`` cycles
-before the running lane's and ``d_R = d_U - k`` where it came ``k`` cycles
-after. The running lane's paired marker is then still in its line, and the
-returning stream leaves from its own paired marker in the cycle in which the
-running lane's paired marker leaves, within the two cycles of the read
-credit. The running lane loses no word and no slot at the load.
+While the pair is deskewed, the exits of candidate-grade markers are
+judged. A marker is of candidate grade when it enters its line after 72
+cycles with no marker in that lane, as a candidate does (the pair need
+not be measuring). Each line keeps the write address of its one such
+marker, since two of them lie at least 72 cycles apart and the line holds
+32 words. The markers of closer sets are not judged, because the transmitter
+may place a deferred set at other distances behind its set on the two
+lanes, one block on one lane and two on the other, for example. Graded
+markers that leave the two lines up to two cycles apart make a joint exit.
+The read credit of each lane places a word up to one cycle after its due
+time, so the arrival difference of one set varies over two cycles from set
+to set, and the pairing samples it on one set only. A graded marker with no
+graded partner exit within two cycles before or after it is a lone exit.
+One joint exit clears the count of lone exits, and after four lone exits the
+pair stops being deskewed.
 
-Where ``d_R`` would lie outside 0 to 30 cycles, which happens when the
-returning lane comes back later than the running lane's delay allows, the
-pair loads as after training instead (``d = k + p`` on the earlier lane and
-``p`` on the later one), and both lanes are held. At 5 GT/s the same restart
-follows a load at which both lanes run and either delay changes (see below). A running
-lane has already sent the words up to its old read position, which its new
-delay reaches ``d_new - d_old`` cycles after the load (at once where its
-delay falls). Where both lanes run, the larger of the two rises counts.
-Both lanes read on without sending and count the markers that leave their
-lines from the load on. From that cycle on, both wait for the marker after
-the newest that either lane has counted and start to send with it, so both
-gearboxes start together on one set, as after training, and the running
-lane sends no word twice. Its transmit lane has a gap from the load until
-that marker leaves its line, at most one SKP interval and the two delays,
-and the words in between are not sent. The markers that leave while the
-lanes wait are not exits for the exit checks or for SKP coordination.
+The rule still detects a loss of deskew. Graded markers of one lane lie at
+least 72 cycles apart, and the exits of one set in the two lines differ by
+the change of skew since the load, so a graded exit can meet only the
+graded exit of its own set in the other line. Where the pair is no longer
+deskewed, that difference is more than two cycles on every set, each
+graded set gives one lone exit for each lane and no joint exit, and the pair
+stops at the second graded set, within two SKP intervals. A set whose graded
+marker is missing in one lane (a marker lost to a bit error) gives one lone
+exit, and the next joint exit clears it. A single SKP set whose graded
+markers leave the lines more than two cycles apart gives one lone exit for
+each lane, two in all, and the pair stays deskewed. This is the case of a set that is longer in one lane
+than in the other, followed by a set that restores the skew. A lane whose
+words stop for seven cycles has stopped, since a running buffer leaves at
+most two empty cycles and a refill to half fill takes longer than seven.
+The pair then stops once that lane's stream has ended (see below).
 
-While the pair is deskewed, markers that leave the two delay lines up to two
-cycles apart make a joint exit. The read credit of each lane places a word
-up to one cycle after its due time, so the arrival difference of one set
-varies over two cycles from set to set, and the pairing samples it on one
-set only. A marker with no partner exit within two cycles before or after it
-is a lone exit. Two joint exits in a row clear the count of lone exits. A
-single joint exit does not, because a sudden change of skew by a few cycles
-can pair each set with a close neighbour and still give one joint exit in
-each group of sets. After four lone exits the pair is no longer deskewed and
-measures again. It also measures again as soon as a lane's words stop for
-seven cycles, since a running buffer leaves at most two empty cycles and a
-refill to half fill takes longer than seven. The stream has then ended, the
-SKP coordinator can steer the other lane at once (see SKP coordination), and
-the returning stream, which may stand at another offset, is paired afresh.
-The old delays stay in force until the new measurement loads.
+When the pair stops being deskewed, both streams end and both lanes are
+held. A lane that still runs sends on up to the last word before its next
+block at 10 GT/s, that is before its next word with the first flag, and
+stops at once at 5 GT/s, where every lane word ends on a symbol. A lane
+whose words stopped has ended where they stopped. At 5 GT/s that is a
+symbol boundary. At 10 GT/s it can be inside a block, so each line keeps
+the write address of the last word with the first flag and whether that
+block is complete (four words, or a SKP block up to its SKPEND word). A
+read side that stops shows an empty buffer (``rxq_fill`` 0) with its first
+missing word, and a running 10 GT/s buffer never leaves two cycles in a row
+without a word, so either marks the stop. Where the first word of an
+incomplete block is then still in the line, the stream ends before it.
+Where the first word of an incomplete SKP block has already left the line,
+the line sends a SKPEND word in the place of the first missing word, so
+the SKP block ends whole with fewer SKP symbols. A SKP block may carry 4 to
+28 SKP symbols, and the marker alone carries four, so the closed block is
+always a valid one. This covers SKP blocks of every length, including
+those that an insertion has made longer than four words. A data block cut
+by the stop began at most three words before it, so its first word is
+still in a line of 2 cycles of delay or more, which the margin gives the
+later lane up to 28 cycles of skew. At 29 and 30 cycles the later lane has
+1 and 0 cycles (see Known limitations). Each gearbox then sends the bits
+left (see Gearbox). The old delays stay in force until the next load, and the
+words that pass a held lane's line are not sent.
 
-A single SKP set whose markers leave the lines more than two cycles apart
-gives one lone exit for each lane, two in all, and the pair stays deskewed.
-This is the case of a set that is longer in one lane than in the other,
-followed by a set that restores the skew. At the nominal SKP interval a pair
-whose lane returns from a receive reset of its minimum length is deskewed
-again within 500 ns, the pairing interval (230.4 ns) and three SKP intervals
-of the release. The ``lane_resets_x2`` and ``pair_restart`` runs show 1.2 to
-1.5 us at 10 GT/s, against a bound of 2.3 us. Lone marks of a lane are
-dropped when its set count restarts, since
-a mark kept across the restart would refuse up to three of its sets.
+A lane whose words stopped is held, and the pair stops being deskewed, when
+its read reaches the end of its stream. The end is the first word of the
+withheld block, the word after the SKPEND word that closes a SKP block, or
+else the first missing word. The stop is certain at the seventh silent
+cycle, and the line can then still hold up to 30 cycles of the stream. The
+line therefore keeps the end's address at that
+cycle and sends on until its read reaches it. The other lane's read stands
+at the same place in the pair's stream, within the cycle of its read
+credit, so it ends before the same block at 10 GT/s, or one block later
+where its block starts a cycle early, and at the same word at 5 GT/s. Where
+the read has already passed the end at the seventh silent cycle, which a
+delay of 6 cycles or less allows for a stream that stopped at a block
+boundary or at 5 GT/s, the lane is held then, and the other lane ends from
+that cycle on, up to 7 cycles later in the pair's stream. A lane that reaches
+its withheld block before its seventh silent cycle stops the pair there,
+and no restart is issued until that cycle, so that a restart always finds
+the lane stopped.
 
-While the pair measures, a marker that may carry a SKP action of its own
-lane only is never a candidate. The SKP coordinator marks these markers for
-each lane (see SKP coordination), and the deskew takes the mark as it is. A
-lane is marked for as long as it is steered on its own, and while either of
-the two sets that it may still read with a lone command is ahead. A set that
-the lane deleted at 5 GT/s has no marker of its own, so the marker behind it
-would stand a set early against the other lane, and it is therefore refused
-too. A 10 GT/s block keeps its marker, and every action lies after the
-marker of its own set, so the next marker already includes the action and
-is not refused. The same marks cover a joint command that a receive reset
-has left to one lane (see SKP coordination). Refusing a candidate
-never makes a wrong pair, and the argument for the candidate interval above
-holds with it.
+Restarts
+^^^^^^^^
 
-Where both lanes run when the pair measures again, as after a skew change
-at the source, a change of a lane's ``d`` at the load clears that lane's
-presence bits at 10 GT/s, and a reset clears them as well. The next
-``d + 1`` reads, which address words written before, are therefore invalid
-and their parity is not checked. The stream then breaks, and the gearbox
-starts again in mid-stream from what the break left, which the 10 GT/s start
-level covers (see Gearbox). At 5 GT/s such a gearbox ran empty about 450 ns
-after its start in the ``deskew`` run, so at 5 GT/s that load restarts both
-lanes at a common marker as above. It gives a longer gap than clearing the
-presence bits, up to one SKP interval and the two delays. A lane that is
-held at the load keeps its presence bits, so do both lanes at a restart, and
-a step of the drain skips exactly one read and clears nothing.
+Once both lanes are held, the deskew restarts both read sides of the pair
+with a one-cycle pulse on their ``rxq_restart`` inputs, driven from a
+``tx_clk_div4`` register (see Elastic buffer). The restart empties the
+command queue of a lane that still reads, and the SKP coordinator issues no
+command while the pair is not deskewed, so a held pair takes no SKP action
+in either lane. The pair restarts both read sides again:
 
-A refused marker is still a marker for the count of 72 cycles, so a marker
-behind a refused one within 72 cycles is not a candidate either.
+* as soon as both lanes run again after a lane's words stopped, which is
+  the return of a lane after a receive reset, electrical idle or a read-side
+  reset, and on entry to x2. A returning lane counts as running from its
+  first write into its elastic buffer (``rxq_fill`` above 0), before it
+  reads, so that the other lane may still hold the returning lane's first
+  SKP set in its own buffer when it seeks,
+* whenever a held lane whose words run stands outside 8 to 16 words
+  (``D/2 - 4`` to ``D/2 + 4``), which keeps the fills of a held pair in band
+  at 5,600 ppm for as long as it stays held,
+* when, after a restart at which both lanes ran, the first marker of one
+  lane's new stream has come and the other lane has delivered none for 72
+  cycles after it.
+
+Apart from that last case, no restart is issued while a lane that ran at
+the previous one has not yet delivered the first marker of its new stream. A lane still silent 511 cycles
+after a restart, longer than two SKP intervals and a refill at 5 GT/s,
+counts as stopped, and the pair restarts again when its words return. The
+quiet counts of a restarting lane stay at zero until that first marker, so
+each lane's first candidate is the first set that follows 72 cycles of its
+new stream. The pair measures only while both lanes' words run after a
+restart, and it loads as after training: the earlier lane takes
+``d = k + p`` and the later one ``d = p``. A restart never keeps a running
+lane's delay, so no marker needs to be refused, and the delay line holds the
+line skew and the margin alone.
+
+The first markers of one set reach the deskew at most the line skew apart,
+well under 72 cycles. Markers 72 cycles apart or more mean that one lane
+found a later set than the other, because the other lane's copy of the set
+had already been read when the restart came (a running lane more than half
+fill earlier than a returning one, for example). The lane that found the
+earlier set then read on while the other still sought, and its fill drifted
+for up to a SKP interval with no action (2 words at 5,600 ppm), so the pair
+would measure the skew with that error. The restart that follows comes 72
+cycles after a group's first marker in the earlier lane, which has by then
+passed both lanes, while the next group lies a SKP interval away in both.
+Both lanes therefore seek and find the next group's first marker, and one
+such restart is enough.
+
+A pair whose skew is out of range stays held. Each of its candidates finds
+no partner and counts a range error, and its fills are kept in band by the
+same restarts. It pairs at the first candidate that finds its partner in
+range after the skew comes back, at the latest on the set after the first
+marker that follows the next restart.
+
+A receive reset of one lane of a pair in x2 runs as follows:
+
+#. The lane's read side is reset with it, so its words stop at once. The
+   pair is no longer deskewed when the reset lane's read reaches the end of
+   its stream, or seven cycles after the stop where the read has passed it
+   by then. The reset lane's transmit stream ends where its words ended,
+   before the block that the reset cut at 10 GT/s. The other transmit
+   stream ends at the same place of the pair's stream (see above).
+#. Once both lanes are held, both read sides are restarted. The reset
+   lane's read side is in reset and takes no notice. The running lane
+   drops its queued commands and seeks a marker at half fill. It then reads
+   on, held, with no SKP action, and it is restarted again each time its
+   fill leaves 8 to 16 words.
+#. The reset lane locks on its next lock pattern and writes again. As soon
+   as its fill leaves 0, both read sides are restarted together. At 10 GT/s
+   the reset lane's seek ends at once on its lock marker, which is the first
+   word that it wrote, and it reads from there at half fill. The running lane
+   seeks its next marker, which is of the same set where the running lane is
+   the later one or less than half fill earlier. Otherwise it is the next
+   set, and 72 cycles after the reset lane's first marker both read sides
+   are restarted once more and both seek that next set.
+#. The pair pairs on the set after those markers, loads as after training
+   (``DESKEW`` shows the later lane at ``p``), and both transmit streams
+   start together on the paired set. The SKP coordinator takes the offset
+   at the load.
+
+Both transmit lanes of the pair therefore pause from the stop to the load
+after the return. The return below is the first word that the returned lane
+writes into its elastic buffer, and ``I`` is the SKP interval at the receive
+pins (528 ns at 10 GT/s for 40 blocks, 680 ns at 5 GT/s for 340 symbols).
+The bound takes the seek at its longest, a running lane that finds no
+marker of the returned lane's first set left in its buffer.
+
+.. list-table:: From the return to both transmit lanes sending (derived, cycles of ``tx_clk_div4``)
+   :header-rows: 1
+
+   * - step
+     - 10 GT/s
+     - 5 GT/s
+   * - the write seen on ``rxq_fill`` (pointer synchronizer and output
+       register), restart register, lane input register
+     - 7
+     - 7
+   * - fill down to half (at most 4 words above it, at two words a cycle
+       against the writes)
+     - 4
+     - 3
+   * - next marker written and moved up half fill (12 words)
+     - ``I`` + 13
+     - ``I`` + 30
+   * - marker out of the read register and ``rxq_word``
+     - 2
+     - 2
+   * - next set, 72 cycles or more later, and the later lane's candidate
+       up to 30 cycles after the earlier one
+     - ``I`` + 30
+     - ``I`` + 30
+   * - load to the paired marker out of the longer line
+     - 32
+     - 32
+   * - lane input register, gearbox start level (64 bits at 10 GT/s, 44 at
+       5 GT/s), serializer
+     - 5
+     - 11
+   * - time to pair, from the return to both lanes sending
+     - ``2I`` + 93 cycles, 1,354 ns
+     - ``2I`` + 115 cycles, 1,728 ns
+
+Where the two lanes start a set apart, their first markers lie a SKP
+interval apart, and both read sides restart once more 72 cycles after the
+returned lane's first marker. That is about 93 cycles after the return at
+10 GT/s and 111 at 5 GT/s, before either lane has written its next set
+(``I`` less the skew of 30 cycles is 135 and 182 cycles). Both lanes then
+seek that set, whose marker the table's third step waits for already, so
+the table holds. The running lane's gap, from its partner's stop to the load
+after the return, is the partner's absence and ``2I`` + 56 cycles at
+10 GT/s (1,235 ns) or ``2I`` + 72 cycles at 5 GT/s (1,590 ns). Its stream
+ended up to 9 words after the stop at 10 GT/s. The partner's absence is its
+reset, the ready handshake (at most 64 ns) and its lock (the next SKP block
+at 10 GT/s, at most ``I``, or the next K28.5 at 5 GT/s). From the release of
+a receive reset of its minimum length, both transmit lanes of a 10 GT/s pair
+therefore send again within ``3I`` and 380 ns, about 1,960 ns. The twelve
+bench entries show 838 to 1,670 ns at 10 GT/s and 969 to 1,813 ns at
+5 GT/s from the release.
 
 Margin
 ^^^^^^
 
 The later lane of a deskewed pair carries a standing delay, the margin
-``p``, beyond the skew. A lane that returns keeps the offset only if its
-candidate comes back no more than its own delay later than at the previous
-load, since its new delay would otherwise fall below 0 (see above). For the
-later lane that delay is the margin alone. The returning lane restarts
-its elastic buffer at ``D/2`` while the running lane's fill can stand up to
-5 words away, and a word of fill is 1 cycle at 10 GT/s and up to 2.5 cycles
-at 5 GT/s. A return can therefore come back up to 5 cycles (10 GT/s) or
-12.5 cycles (5 GT/s) later than the one before it, and with the later lane
-at 0 every such return would restart and gap the running stream. The margin
-covers that spread.
-
-.. list-table:: Margin and the returns that keep the offset (``s`` is the skew of the lines)
-   :header-rows: 1
-
-   * - quantity
-     - 10 GT/s
-     - 5 GT/s
-   * - margin ``p``
-     - 5 cycles (16 ns)
-     - 13 cycles (41.6 ns)
-   * - skew with the full margin
-     - up to 25 cycles
-     - up to 17 cycles
-   * - margin beyond that skew
-     - ``30 - s``
-     - ``30 - s``
-   * - a return keeps the offset if it comes back, against the previous load,
-     - at most its own delay later, or at most ``30`` less its own delay
-       earlier
-     - the same
-
-Both lanes carry the margin, so it does not change the skew at the pins.
-It adds ``p`` cycles to the x2 latency. In x1 the deskew is bypassed, and
-the x1 latency is unchanged. With a large skew the margin takes the room
-that returns which come back earlier would use. At 5 GT/s with 17 cycles of
-skew the earlier lane stands at 30 cycles, so a return of that lane
-restarts if it comes back even one cycle earlier, while the later lane
-keeps the offset from 13 cycles later to 17 cycles earlier.
-
-Drain
-^^^^^
-
-After a load that kept the running lane's delay, both lanes can carry delay
-beyond the skew and the margin. While the pair is deskewed and neither lane
-is held, the deskew takes the common excess down in steps, each of which
-shortens both lines by one cycle. At 10 GT/s the drain runs while the later
-lane's delay is above ``p`` and ends with it at ``p``. At 5 GT/s the drain
-runs in groups of five steps, one slot and four deletions, and starts a
-group only while the later lane's delay is ``p + 5`` or more, so it ends
-with the later lane at ``p`` to ``p + 4``. A step is one of two kinds:
-
-* A deletion removes one SKP unit from both streams at the same set. At
-  10 GT/s the unit is the first SKP word after the marker of a block, so the
-  block's ``n`` falls by one. At 5 GT/s it is a whole SKP ordered set, marker
-  included. Each line skips the unit as it reads, and every later word leaves
-  one cycle earlier.
-* At 5 GT/s the first step of each group skips an empty read slot instead
-  and takes no set.
-
-Both lanes count the units that they read from the load on, and a step names
-the unit after the newest that either lane has read, so both lanes take the
-unit of the same set, up to two cycles apart. The paired set and the set
-after it (units 1 and 2) are never taken. A 10 GT/s block offers no unit
-where its ``n`` is 1 or where its lane deleted one of its SKP words, so the
-model's limit of one action a set holds. A lane's own insertion can meet a
-unit of the drain in one block, which then keeps its ``n``. A 5 GT/s set that
-its lane deleted offers no unit. One that its lane repeated loses its first
-copy, marker included, and keeps the repeat, whose first flag is clear, so
-that set carries no marker in the lane word. It is the one exception to one
-marker a set (SKP insertion and deletion). The flag is not sent, and the pins
-show an ordinary SKP ordered set. The skipped 5 GT/s marker counts as an
-exit for the exit checks below and for SKP coordination.
-
-A 10 GT/s unit is 32 bits, one cycle of the transmit lane, so a deletion
-leaves each gearbox at the level it had. A 5 GT/s set is 20 code bits, 1.25
-cycles, so four deletions go with five cycles. The slot skipped first
-raises each gearbox by 16 bits, and each deletion then lowers it by 4 bits.
-Within a group a gearbox stands up to 16 bits above its level before the
-group, and a whole group leaves it where it was. A drain that stopped within
-a group would leave those bits as pin delay in a lane that keeps running,
-while a returning partner's gearbox starts afresh, and over repeated returns
-they would add up to the skew bound at the pins and then a dropped word.
-The drain therefore starts only whole groups. Only a stream that breaks
-while a group runs cuts it, and the lane that keeps running then keeps up to
-16 bits once. The next load starts the count afresh. The steps are the same
-in both lanes, and the drain does not change the skew at the pins.
-
-The drain's deletions are not actions of the lanes. They are not counted in
-``SKP<i>``, and at the pins a set that the drain shortened shows one SKP
-word (10 GT/s) or one SKP ordered set (5 GT/s) less than the lanes' own
-actions explain.
-
-.. list-table:: Drain of the excess delay (``m`` is the later lane's delay right after the load, at most 30)
-   :header-rows: 1
-
-   * - quantity
-     - 10 GT/s
-     - 5 GT/s
-   * - steps
-     - ``m - p`` where ``m > p``, else none
-     - ``5 * floor((m - p) / 5)`` where ``m >= p + 5``, else none
-   * - most steps
-     - 25
-     - 15
-   * - SKP sets used, for ``n`` steps
-     - ``n`` blocks that offer a unit
-     - ``4n / 5`` sets
-   * - first unit used, counted from the paired set as 1
-     - 3
-     - 3
-   * - ``DESKEW`` at the load
-     - running lane unchanged, returning lane ``d_R``
-     - the same
-   * - ``DESKEW`` during the drain
-     - both delays fall by one a step. Within a step the lanes take their
-       units up to two cycles apart, so their difference may read one off
-       for up to two cycles
-     - the same, and a slot step moves both within a few cycles
-   * - ``DESKEW`` after the drain
-     - later lane at ``p`` (5), earlier lane ``|d_R - d_U|`` above it
-     - later lane at ``p`` to ``p + 4`` (13 to 17), earlier lane the same
-       difference above it
-
-A lane's own SKP actions take precedence, so the drain gets only the sets
-that the lane left alone, and its bound in sets is not a bound in time. At
-+5,600 ppm and the nominal interval the lanes act on about 92% of the
-blocks at 10 GT/s and about 95% of the sets at 5 GT/s. The longest drain,
-25 steps at 10 GT/s, then takes about 310 blocks (about 165 us), and the
-longest at 5 GT/s, 15 steps, about 240 SKP intervals (about 165 us). These
-are estimates from the rates of action, not runs. At -5,600 ppm an
-insertion meets the drain's unit in the same block or set, and the drain
-ends within about ``m + 2`` sets. ``DESKEW`` shows delays above the
-margin for as long as the drain runs. At 5 GT/s and +5,600 ppm the lanes'
-deletions and the drain together leave no SKP ordered set at the pins for
-that time. The far receiver's elastic buffer must then ride on the sets
-that the lanes send before and after it. This release does not leave a set
-in place for it.
-
-A set that offers a unit in one lane only moves the two lanes' unit counts
-apart. It happens when a line error hits one lane's marker or first SKP
-word, or when a command that only the leading lane takes (FR-10 of the
-design review) shortens one lane's block. Every later step of that drain
-then takes adjacent sets in the two lanes, so each step gives two sets at
-the pins whose lengths differ by one unit (one SKP word or one SKP ordered
-set). The lines still lose one cycle each a step, so the skew at the pins
-is the same before and after each step and is off by one unit only between
-the two sets. Nothing brings the counts back together before the drain
-ends, at most 25 steps at 10 GT/s and 15 at 5 GT/s. The next load restarts
-both counts.
+``p``, beyond the skew: 5 cycles (16 ns) at 10 GT/s and 13 cycles
+(41.6 ns) at 5 GT/s, or ``30 - k`` where that is less. Every load is as
+after training, so the margin no longer serves a return that keeps its
+offset. It is kept so that every load, ``DESKEW`` and the x2 latency are
+the same as after training in earlier releases. Both lanes carry it, so it
+does not change the skew at the pins. It adds ``p`` cycles to the x2
+latency and none to x1, where the deskew is bypassed.
 
 Crossbar
 ~~~~~~~~
@@ -1012,13 +1030,25 @@ and the set number of the earlier exit is kept for two cycles. A pair that
 is deskewed without an offset learns it at the next joint exit with trusted
 counts. Without an offset no command is issued.
 
+A marker lost to a bit error while the pair is deskewed moves that lane's
+set numbers one behind its partner's. The next joint exit with trusted
+counts then measures a new offset, and the offset is dropped and learned
+again, so later commands name one set in both lanes. Commands issued before
+that exit stay queued in the lanes in the old numbering, and in the lane
+that lost the marker each of them acts one set later than in its partner.
+These are the commands for the sets up to two after the later lane's last
+set when the marker was lost, so two common sets can carry different SKP
+counts on the two lanes. The queues cannot be cleared without a command
+code of their own on the lane's port, and the difference lasts one set for
+each command (see Known limitations).
+
 A command is considered when the set number of the lagging lane of the pair
 moves, and in the cycle of the load, where the lagging lane has just read
 the paired set. An insertion is wanted when the sum of the two fills is
-below ``D - 1`` (23), and a deletion when it is above ``D + 1`` (25). After
-a receive reset the two fills can stand several words apart, and a band on
-each fill alone then wanted an insertion for the lower fill and a deletion
-for the higher one at once. At 5,600 ppm one action a set only just outruns
+below ``D - 1`` (23), and a deletion when it is above ``D + 1`` (25). The
+fills of a pair can stand a few words apart, and a band on each fill alone
+would then want an insertion for the lower fill and a deletion for the
+higher one at once. At 5,600 ppm one action a set only just outruns
 the drift, so the sum settles at the edge of the band, which is therefore
 narrow. Without a dead band every set acts at low offsets, and a run of 5
 GT/s deletions can then empty a gearbox (see Gearbox). The command names the
@@ -1036,150 +1066,68 @@ five sets ahead of the lagging one, or the lagging lane drops the command
 (see Set numbering and commands). At the full range of 30 cycles and sets 18
 symbols (11.25 cycles) apart at 5 GT/s, it is at most three sets ahead.
 
-While the pair measures and one lane has read no set for 72 cycles, the
-other lane is steered on its own. Each lane counts the cycles since it last
-read a set, up to 72. A 5 GT/s set that the lane deleted counts as read,
-although no marker enters its line, and a restart of the set count after a
-receive reset does not. Steering also needs the other lane's buffer to read
-empty, and it never starts for a lane whose own words have stopped. It
-starts in the cycle in which the lane's own count reaches 32 with the other
-lane's count at 72, or in any later cycle before the lane's next set once
-the other lane's words have stopped for seven cycles, with no lone command
-of that lane still ahead. The second form lets a short receive reset, whose
-stream is out for less than an interval, steer the running lane at its next
-set. The start decides for the lane's next set. From then on every set that
-the lane reads decides for the set after its next one, so every set can take
-an action, as in x1. A command for the next set would arrive too late where
-a 10 GT/s deletion brings the following SKP block within three cycles, and
-it would then hold a queue entry until it expires. An insertion is wanted
-below ``D/2`` (12) and a deletion above ``D/2``, judged on the fill as it
-will stand once the lone action already commanded for the lane's next set is
-taken. The action for the set after it is left out, because at high offsets
-it only makes up the drift until it lands, and with it the lane stood two
-words from ``D/2``. The command names the set in the lane's own numbering,
-and only that lane receives it. The band is narrower than in x1 because the
-returning lane starts at ``D/2``. Steering ends in the cycle in which the
-other lane's buffer no longer reads empty, which is the refill of its
-returning stream, or in which a marker of the other lane enters its line.
-That cycle and the rest of the measurement take no lone decision, so the
-markers of the next sets can pair. Steering also ends when the pair is
-deskewed, when x2 ends, when the lane's own words stop for seven cycles and
-when its set count restarts. The last two also drop the lane's lone commands
-still ahead, since its queue was flushed.
-
-.. list-table:: Lone steering of a running lane
-   :header-rows: 1
-
-   * - event
-     - set commanded
-     - markers refused at the deskew
-   * - start, 32 cycles or more after the lane's last set
-     - next set
-     - every marker from here on
-   * - a set read while steered
-     - the set after the next
-     - every marker
-   * - steering ends after set ``n`` was read
-     - none
-     - that of each commanded set among ``n + 1`` and ``n + 2``, and that of
-       the set behind a commanded set that was read without a marker
-
-A lone action must never reach a set at or after the set on which the pair
-loads, or the lanes would leave the delay lines a SKP action apart. A
-pairing on a marker loads within 30 cycles of it, so at the start any
-pairing on the lane's last marker is already visible as deskewed, and
-steering does not start. From the start on, every marker of the lane is
-refused until steering ends. The last set read while steered, ``n``, may
-command set ``n + 2``, and no later set is commanded. While either of these
-is ahead, every marker of the lane is refused as well. The marker of a
-commanded set is refused because it may carry the action. The set behind it
-is refused too only where the commanded set was read without a marker, a 5
-GT/s set that the lane deleted. Any pairing therefore uses a set of that
-lane that comes after the end of steering and after the last one commanded,
-so it is read after every lone action. A command that reaches the lane after
-its set was read names a set already passed and is dropped without effect
-nine sets later.
-
-A receive reset flushes the command queue of its own lane only. A joint
-command that the reset lane had not yet taken then acts on the other lane
-alone, and a deleted 5 GT/s set leaves no marker there, so the next set of
-that lane could become a candidate and pair one set off. The coordinator
-therefore treats such a command as a lone one. When the offset is dropped
-because the pair is no longer deskewed or a set count restarted, while the
-lagging lane has not yet read the last commanded set, each lane whose
-stream still runs refuses its markers up to and including that of the
-commanded set, and that of the set after it where the commanded set was
-read without a marker. A lane whose set count restarted, or whose words
-have stopped for seven cycles, has flushed its queue and refuses nothing on
-this account. The coordinator counts such a command neither as a lone
-command ahead, which would delay the start of steering, nor in the lone
-projection, so the fill that steering starts from can be one word off.
+The coordinator issues commands only while the pair is deskewed, and in the
+cycle of the load. A held pair therefore takes no SKP action: its lanes
+read no command, and a restart empties the queue of a lane that still reads
+when the pair stops (see Deskew). A receive reset flushes the queue of its
+own lane only, so a joint command that the reset lane had not yet taken may
+act on the other lane alone in the few cycles before its stream ends. The
+stream of that lane is held from then on and restarted before the next
+load, so the action never reaches the pins of a deskewed pair.
 
 A receive reset returns the lane's write pointer to its initial value, so
 the read side's view of the fill (``rxq_fill``) is not the content of the
 buffer from then until the lane's words stop, and the pair stays deskewed
 until seven cycles after that. Joint decisions in that window are judged on
-that view. Their actions reach only the running lane, one word for each set
-that the lagging lane reads in the window. The offset and the last commanded
-set are dropped when the pair is no longer deskewed, and a command at the
-next load starts afresh from the set two after the later lane's paired set.
-
-Steering cannot start while both lanes run. With sets at the nominal
-interval each count reaches 72 between sets, but the first form of the start
-is judged only 32 cycles after the lane's own last set. Within the accepted
-skew the other lane's marker of the same set is then at most 62 cycles old,
-short of 72. The second form needs the other lane's words to have stopped.
-A returning lane ends steering when its buffer starts to refill, before its
-first marker, whichever set of a group that is.
+that view. The offset and the last commanded set are dropped when the pair
+is no longer deskewed, and a command at the next load starts afresh from
+the set two after the later lane's paired set.
 
 At 5,600 ppm one SKP action per set about balances the drift at 10 GT/s (a
 word against about 0.92 words per 40 blocks), and at 5 GT/s at the nominal
 interval the margin is as small. A pair at the nominal interval therefore
-holds its fills but wins back less than 0.1 word a set, and every set
-without an action moves it by most of a word. Where sets come in groups, as
-with a deferred set behind each one, every set of the group can act, and
-steering returns a running lane to the band.
-
-After a receive reset neither the paired set nor the set after it carries an
-action, and the returning lane takes none from its first set until two sets
-after the paired one. With the lone decisions stopped at the refill, the
-paired set is the first candidate of the returning lane that no lone command
-of the running lane covers, usually its second or third set. The lanes of a
-pair receive from one partner, so their drift is common and joint commands
-never change the difference of their fills.
+holds its fills but wins back less than 0.1 word a set. Where sets come in
+groups, as with a deferred set behind each one, every set of the group can
+act. A restarted pair drifts from half fill without an action from the
+start of its streams to the first action, the set after the paired set and
+two more, about three SKP intervals or 2.8 words at 5,600 ppm and 10 GT/s,
+and the fills of both lanes settle that far from half fill. The first joint
+decision at the load is taken on fills at half, so it takes no action
+against the drift.
 
 Once the pair is deskewed, the words of one set leave the two delay lines
 within two cycles of each other, which is the rounding of the read credit in
 each lane (see Deskew). The crossbar hands them to the two transmit lanes in
 the same cycle. In x2 a gearbox leaves no slot empty while it holds a raw
 word (see Gearbox), so each sends its lane's bits at a fixed rate from its
-start, and the two lanes send the same bits. The skew at the pins is then
-the difference of the two start cycles, which follows the arrival of the
-first words of each lane and so the same two-cycle rounding.
+start, and the two lanes send the same bits. Both gearboxes start empty on
+the paired set at every load, so the skew at the pins is the difference of
+the two start cycles, which follows the arrival of the first words of each
+lane and so the same two-cycle rounding.
 
-After a load that kept the running lane's delay, only the returning lane's
-gearbox starts, at its paired marker, while the running lane's goes on at its
-own level, so the start cycles alone no longer give the skew. That case is
-not derived. In the ``load_stream`` run, where every load kept the running
-lane's delay, a copy of the testbench that prints the figure showed the pair
-at most 0.8 ns apart, and no run exceeded the bound (Steering rule and the three faults of the skew run,
-Fourth round). The drain does not change the skew.
+The fills of a pair keep the difference they had when the pair loaded. The
+lanes of a pair receive from one partner, so their drift is common and
+joint commands never change the difference of their fills. The difference
+of the two fills as on ``rxq_fill`` is bounded by the sum of the following:
 
-The fills of a pair keep the difference they had when the pair loaded. They
-differ further only while one lane has taken a SKP action that the other has
-not yet reached (one word), by the words that one lane has written and the
-other not yet, and by a deletion that reads two words in one cycle. After
-training both lanes start at ``D/2`` and differ by at most one word at the
-load. After a receive reset the returning lane starts at ``D/2``, while the
-other stands where joint and lone commands left it. The pair is steered on
-the sum of its fills, and a joint action lands two sets after its decision,
-so at 5,600 ppm the ``rxq_fill`` view of each lane reads up to about 4 words
-from ``D/2`` (8 to 16 in the runs). The returning lane drifts from ``D/2``
-until its first action two sets after the paired one. The difference at the
-load is then up to 5 words, and one more while a joint action has
-reached one lane only. A change of the lane-to-lane skew at the receive pins
-while the pair runs moves the difference by the change in words, and
-nothing reduces it while the pair stays deskewed.
+* the load: every load follows a restart or training, after which both
+  lanes start on one marker at half fill or one word above it (see Elastic
+  buffer), 1 word,
+* the SKP actions that one lane has taken and the other has not yet
+  reached, one word each at both rates (a 10 GT/s SKP word, a 5 GT/s set
+  read twice or not at all). Such sets lie within the skew of 30 cycles,
+  and candidate-grade sets lie 72 cycles apart or more, so they belong to
+  one group. A group of one set and one deferred set gives 2 words,
+* a word that one lane has written and the other not yet, as seen through
+  the pointer synchronizer, 1 word,
+* at 5 GT/s only, the packing of one to four symbols into a word, so that
+  two fills equal in symbols differ by one word where the skew puts a set
+  in one buffer and not yet in the other, 1 word.
+
+That is 4 words at 10 GT/s and 5 words at 5 GT/s for groups of up to two
+sets, and one word more for each further set of a group. A change of the
+lane-to-lane skew at the receive pins while the pair runs moves the
+difference by the change in words until the pair stops and restarts.
 
 .. list-table:: Transmit pair alignment in x2 while the pair is deskewed (derived)
    :header-rows: 1
@@ -1187,14 +1135,14 @@ nothing reduces it while the pair stays deskewed.
    * - quantity
      - bound
    * - skew between the two transmit lanes of a pair at the pins, for the
-       same bit
+       same bit, after every load
      - 2 ``tx_clk_div4`` cycles (8 ``tx_clk`` cycles, 6.4 ns), which is
        64 UI at 10 GT/s and 32 UI at 5 GT/s
    * - difference of the two elastic fills of a pair, as on ``rxq_fill``,
-       after training
-     - 3 words
-   * - the same after a receive reset of one lane of the pair
-     - 6 words
+       after every load, with SKP sets in groups of up to two
+     - 4 words at 10 GT/s, 5 words at 5 GT/s
+   * - fill of each lane of a held pair whose words run
+     - 8 to 16 words, restarted at half fill when it leaves them
 
 The far receiver's deskew must accept this skew together with the lane-to-lane
 skew of the channel behind the pins.
@@ -1411,6 +1359,16 @@ divided-clock reset or by the receive reset synchronized to ``tx_clk``, and
 it is released only at a ``tx_clk_div4`` edge that its gate passes, so a
 receive reset during U3 holds it until U3 ends. The ready handshake of the
 elastic buffer then starts the two sides together.
+
+A restart of the read side through ``rxq_restart`` is not a reset. It clears
+no register but the read side's reading state and command queue, and it
+leaves the pointers' crossing and the ready handshake alone, so it needs no
+minimum length and takes effect in the cycle after its input register is
+set. The input register is cleared by the read side's reset, and a restart
+during that reset or before ready rises has no effect. In x2 a reset of any
+kind that stops one lane's words stops the pair, and both lanes are
+restarted before the pair loads again (see Deskew). A transmit reset clears
+the deskew and the coordinators, so both pairs start as after training.
 
 AXI4-Lite clock phase
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1697,10 +1655,12 @@ later, as the divider start requires.
        set count.
      - The top and the other lanes, and the transmit side of lane i. The
        transmit lane that lane i feeds receives no valid words until the
-       buffer refills. In x2 the deskew of the pair measures again when the
-       lane's words return (see Deskew). SKP coordination drops the pair's offset when the lane's set
-       count restarts and learns it again at the next joint exit with
-       trusted counts.
+       buffer refills. In x2 the pair stops: both of its transmit streams end,
+       the other lane's read side is restarted and held, with no SKP action,
+       and when lane i's words return both read sides restart together and
+       the pair loads as after training (see Deskew). SKP coordination
+       drops the pair's offset when the pair stops and takes it again at the
+       load.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -1755,15 +1715,47 @@ four lone exits, and must then show two sets in step. The window is therefore
 SKP intervals longer, because the partners start their data at a set up to
 two intervals later.
 
+In x2 both transmit lanes of a pair may pause from the moment that either
+lane's words stop, since the pair then ends both streams and is held until it
+loads again. Where a run resets one lane of a pair, each pause of either
+transmit lane must end within the gap bound after the reset lane's return, and
+the two lanes must start again within the pin skew bound of each other. The
+gap bound is three SKP intervals and 380 ns at 10 GT/s (1,964 ns at the
+nominal interval), from the release of the reset. It is the time to pair of
+Deskew (two SKP intervals and 93 cycles) with the lane's lock on its next SKP
+block and its ready handshake. At 5 GT/s the same sum, with 115 cycles, gives
+three SKP intervals and 450 ns (2,490 ns). The running lane's gap is therefore
+its partner's absence and at most the gap bound. A pause is 64 ``tx_clk``
+cycles (16 ``tx_clk_div4`` cycles) or more without a valid byte, so that the
+padded raw word that ends a stream, sent up to seven cycles after its last
+word, counts with the stream. A stream that stops in these runs must end at a
+block boundary at 10 GT/s or a symbol boundary at 5 GT/s, followed at most by
+zeros up to the end of its last raw word, since the pins carry whole raw
+words. The next stream must open with a SKP set, the header and first SKP
+symbols of a SKP block or a K28.1 code, so that no bits of the old stream go
+out ahead of it. Until both lanes follow the model in step again, a word that
+differs from the model with no empty slot before it fails, and a common SKP
+set that both lanes received after the reset must have the same units on both.
+A held pair takes no SKP action, which the runs check on ``SKP<i>``, cleared
+200 ns after the stop and read before the release. ``random_resets`` and
+``earlier_return`` check every stream end and start in the same way, on
+every transmit lane in use, from the skew slip of each round or from the
+first reset to the end of the run. Their recovery is judged by their own
+windows rather than by the gap bound.
+
 In every x2 run a set that both lanes of a pair carry must leave their pins
-within the skew bound of SKP coordination (6.4 ns for the same bit). In
-``workload``, ``ppm_x2`` and ``skew`` the ``FILL`` values of each pair are
-read every 200 ns in steady traffic and must differ by at most 3 words after
-training, or 6 words once a lane of that pair has had a receive reset since
-the last training. These three runs print, for each pair, the worst skew of a
-common set at the pins (in ns, UI and ``tx_clk`` cycles) and the worst fill
+within the skew bound of SKP coordination (6.4 ns for the same bit). Wherever
+a run reads ``FILL``, every 200 ns or back to back, the two fills of each
+pair must differ by at most 4 words at 10 GT/s and 5 words at 5 GT/s, the
+bound of SKP coordination for sets in groups of up to two, which no run
+exceeds. It applies after training and after every load alike. A sample
+counts while both transmit lanes of the pair
+follow the model in step, from shortly after each load until the pair next
+stops, since the fills of a held pair are bounded only by each lane's band.
+``workload``, ``ppm_x2`` and ``skew`` print, for each pair, the worst skew of
+a common set at the pins (in ns, UI and ``tx_clk`` cycles) and the worst fill
 difference in words, ``skew`` once for each of its four parts. The other x2
-runs check the pin skew bound but print neither figure.
+runs check both bounds but print neither figure.
 
 ``CTRL.x2`` changes only while the tracker is disabled (see SKP
 coordination). The testbench fails a write of ``CTRL`` that changes ``x2``
@@ -1774,15 +1766,12 @@ after the tracker reads disabled may change ``x2``, alone or together with
 ``enable``. The check reads no register of its own, so the runs keep their
 timing.
 
-Where a run checks ``DESKEW`` after a load, it reads the register until the
-drain has ended (see Drain). Meanwhile the two delays must differ by the
-skew, within the fill margin and one cycle, and neither may grow. The
-smaller delay must reach its end level (5 at 10 GT/s, 13 to 17 at 5 GT/s,
-or where it stood if it was below that) within 3 SKP sets and the sets that
-the drain takes (``n`` at 10 GT/s, ``4n/5`` at 5 GT/s, for ``n`` steps),
-counted from the first read, with one more set for each SKP deletion that
-the lanes took of their own and each 10 GT/s block with ``n = 1``. A 5 GT/s
-drain takes a multiple of five steps.
+Where a run checks ``DESKEW`` after a load, it reads the register for two SKP
+intervals. Every load is as after training. The later lane must stand at the
+margin ``p``, or at ``30 - k`` where that is less, with ``k`` the difference
+of the two delays, and the difference must be the skew within the fill
+difference and 3 cycles. Neither delay may move while the pair stays
+deskewed.
 
 In every run the top's scan inputs take random values that change every one
 to four ``tx_clk`` cycles, with ``scan_en`` and ``test_mode`` low, so that a
@@ -1857,17 +1846,16 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        3 run on unpaired
      - ordered sets of equal length on both transmit lanes of a pair, every
        command acting on the same set in both lanes, striped data against the
-       model, ``DESKEW`` within the skew before and after the resets once the
-       drain after each load has ended (see Deskew), no range error counted
-       before the resets, the pair skew and fill bounds in
-       each part. During the long reset the running lanes stay checked
-       against the model, their ``FILL`` stays within 5 words of half fill (7
-       to 17), the fast lane shows SKP deletions and the slow one insertions,
-       and ``ELASTIC<i>`` of both reads 0. Both pairs must then pair again
-       within the recovery window
-     - DR-3, SR-1, FP-3, FP-7 to FP-11
-     - a coordinator without lone steering (the running lanes overflow and
-       underflow during the long reset)
+       model, ``DESKEW`` as after training before and after the resets, no
+       range error counted before the resets, the pair skew and fill bounds
+       in each part. During the long reset both transmit lanes of each pair
+       may pause, ``SKP0`` and ``SKP3`` count no action, the running lanes'
+       ``FILL`` stays within 5 words of half fill (7 to 17) and their
+       ``ELASTIC<i>`` reads 0. Each pause ends within the gap bound after the
+       release, and both pairs must then pair again within the recovery
+       window
+     - DR-3, SR-1, FP-3, FP-7 to FP-11, RB-5, RB-9
+     -
    * - ``resets``
      - each reset alone in mid-traffic at both offset extremes, all resets
        together, each at its minimum length, from a random start state, with
@@ -1898,12 +1886,10 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        in mid-traffic, a receive reset of one lane of a pair
      - no empty slot and no word from before a reset or delay change read as a
        word (presence array and the d + 1 window), no parity error, ``DESKEW``
-       at the new delays once the drain has ended, data against the model.
-       At 10 GT/s rx lane 1 is twice moved 16 cycles later and then reset
-       while it moves back, so that the host pair loads about 16 cycles above
-       the skew on both lanes (12 and 17 steps in the runs) and drains them
-       within the bound of the test plan
-     - DR-9, SR-4
+       as after training at the new skew, data against the model. At
+       10 GT/s rx lane 1 is twice moved 16 cycles later and then reset while
+       it moves back, and the host pair must load again at the old skew
+     - DR-9, SR-4, RB-9
      -
    * - ``registers``
      - every register from reset, unlisted addresses, byte strobes, a write and
@@ -1973,20 +1959,19 @@ with a fatal error, so the simulator's exit code shows the failure as well.
      - FP-9
      -
    * - ``load_stream``
-     - the ``skew`` run's 5 GT/s conditions, a short receive reset of the
-       later lane of a pair, so that the pair pairs again with a new delay
-     - the running lane's transmit lane checked word by word through its
-       partner's reset and the load, with no gap, the running lane's
-       ``DESKEW`` unchanged by the load and changed afterwards only by the
-       drain, at least one trial that leaves a delay to drain, and the pair
-       within the pin skew bound after pairing
-     - FP-10
+     - the ``skew`` run's 5 GT/s conditions, six trials from training, each a
+       short receive reset of the later rx lane 1 at symbol 90, 100, 60 or
+       120 of its SKP interval, the last two with its line back 130 bits
+       (8.1 cycles) earlier
+     - both transmit lanes of the host pair may pause, each pause within the
+       gap bound after the return, the streams stopped and started clean,
+       ``DESKEW`` as after training at the skew of the trial, and the pair
+       in step within the pin skew bound after pairing
+     - FP-10, RB-1, RB-9
      -
    * - ``relearn_fill``
      - the ``skew`` run's 5 GT/s conditions, the earlier lane of each pair
-       (rx lanes 0 and 3) reset at its minimum length up to six times, so
-       that the running lanes keep their delay at the margin while the pairs
-       pair again
+       (rx lanes 0 and 3) reset at its minimum length up to six times
      - ``FILL`` of every lane within 7 to 17 words while each pair pairs
        again and relearns its offset, and the pair skew bound
      - FP-11
@@ -1997,9 +1982,10 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        for 8 SKP intervals while rx lane 3 runs fast
      - the pair not deskewed within 300 ns of the reset, and deskewed again
        within the bound of Deskew (500 ns, 230.4 ns and three SKP intervals
-       from the release), ``FILL`` within 7 to 17 words, lone deletions of
-       rx lane 3
-     - SR-1, FR-1
+       from the release), ``FILL`` within 7 to 17 words. In ``pair_restart``
+       ``SKP3`` counts no action while rx lane 2 is held, and both transmit
+       lanes of the connector pair follow again within the gap bound
+     - SR-1, FR-1, RB-6, RB-7
      -
    * - ``lane_map_x2``
      - x2 at 10 GT/s through ``LANE_MAP`` 0xFB1. Then one SKP set three SKP
@@ -2018,39 +2004,35 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        reset together for 300 ns three times, 15 us apart
      - ``FILL`` read back to back, one access after the other (every 8 to
        16 ns), every lane within 7 to 17 words from its first sample at half
-       fill after its return, the pair fill bound of 6 words
-     - FR-1
+       fill after its return, the pair fill bound, both transmit lanes of
+       each pair following again within the gap bound
+     - FR-1, RB-7, RB-15
      -
    * - ``repeat_return``
      - the ``load_stream`` conditions. After training, the later rx lane 1 is
        reset at its minimum length four times, at symbols 90, 100, 60 and 120
        of its SKP interval, about 8 us apart, with no training between
-     - tx lane 2, which carries the running rx lane 0, checked word by word
-       across both returns, loads and drains with no gap. Only tx lane 3 may
-       pause, and it must follow again within the recovery window. The pin
-       skew bound and the pair fill bound of 6 words. Whether a return comes
-       back later than the one before depends on the clock phases, so the run
-       has four returns
-     -
+     - at each return, both transmit lanes of the host pair may pause, each
+       pause within the gap bound, the streams stopped and started clean,
+       ``DESKEW`` as after training, the pin skew bound and the pair fill
+       bound
+     - RB-2, RB-9, RB-15
      -
    * - ``repeat_return_10g``
      - x2 at 10 GT/s, host pair at -5,600 ppm, 3 cycles of skew with rx lane
        0 earlier. Rx lane 0 is reset at its minimum length four times, about
        9 us apart, with no training between
-     - the same checks, with tx lane 3 carrying the running rx lane 1
-     -
+     - the same checks
+     - RB-2, RB-9
      -
    * - ``drain_levels``
      - the ``load_stream`` conditions. Rx lane 1 is reset at its minimum
        length four times, about 8 us apart, and its line comes back 90 bits
-       (nine symbols, 5.6 cycles) earlier each time. Each return is then
-       kept, and each of the first three lifts rx lane 1 from its end level
-       of 13 to 17 cycles to the 18 that start a group of the drain. A fifth
-       return could take it beyond the range of 30 cycles
-     - tx lane 2 checked word by word, the pin skew bound on every common
-       set, at least three returns after which the running rx lane 0's delay
-       in ``DESKEW`` has fallen
-     -
+       (nine symbols, 5.6 cycles) earlier each time, so that the skew goes
+       from 17 cycles to 5.5 cycles the other way
+     - the checks of ``repeat_return``, with ``DESKEW`` at the skew after each
+       return
+     - RB-3, RB-9
      -
    * - ``stream_stop``
      - x2 at 10 GT/s, both pairs at +5,600 ppm with no skew, so that the
@@ -2061,11 +2043,78 @@ with a fatal error, so the simulator's exit code shows the failure as well.
      - rx lane 3's transmit lane checked word by word to the end of its
        stream, with the gap check of every lane off for 600 ns, so that it
        must carry the words written and none beyond them, and ``ELASTIC3``
-       reading one underflow and no overflow
-     -
+       reading one underflow and no overflow. Rx lane 2's transmit lane may
+       stop with it, never with a wrong word, and both streams must end at a
+       block boundary
+     - RB-8
      - a deletion that reads two words with one written
+   * - ``return_fill``, ``fill_gap``
+     - x2 at 10 GT/s at both offset signs. In ``return_fill`` rx lanes 1 and
+       2 are reset together for 300 ns and then for 20 us. In ``fill_gap``
+       one lane of each pair is reset at its minimum length while its
+       partner stands 3 words or more above or below half fill
+     - ``FILL`` of every lane within 7 to 17 words from its first sample at
+       half fill after its return, the pair fill bound, both transmit lanes
+       of each pair following again within the gap bound, and ``SKP0`` and
+       ``SKP3`` counting no action during the 20 us resets
+     - SR-1, SR-2, RB-7, RB-15
+     -
+   * - ``unpaired_10g``
+     - x2 at 10 GT/s and +5,600 ppm with 28 cycles of skew. Rx lane 1 comes
+       back from a receive reset 8 cycles later, out of range, for 20 us,
+       and then returns at 28 cycles
+     - while out of range, no byte on either transmit lane of the host pair
+       from the gap bound after the return on, ``SKP0`` and ``SKP1``
+       counting no action, range errors counted, ``ELASTIC<i>`` reading 0 and
+       ``FILL`` within 7 to 17 words. After the return in range, both
+       transmit lanes follow again within the gap bound and ``DESKEW`` is as
+       after training
+     - TR-1, RB-4, RB-9
+     -
+   * - ``lost_marker``
+     - x2 at 10 GT/s, the host pair at +2,000 ppm with rx lane 0 3 cycles
+       later than rx lane 1. The first SKP symbol of one SKP block of rx
+       lane 1, and later of rx lane 0, has one bit flipped, so that the
+       aligner takes the block for an ordered set and the set has no marker
+     - the transmit lanes checked against the model throughout, with the
+       damaged block sent as the ordered set that it became, the host pair
+       deskewed throughout, at most two of the three common SKP sets after
+       each error with different units on the two transmit lanes, as Known
+       limitations states, equal units at every later common set, and at
+       least 11 such sets and 4 deletions in the 16 SKP intervals after each
+       error
+     - RB-11, RB-14
+     -
+   * - ``earlier_return``
+     - x2 at 10 GT/s, both pairs at +5,600 ppm with 28 cycles of skew, rx
+       lanes 0 and 3 the earlier ones. Rx lane 0 is reset at its minimum
+       length three times, at block 4, 12 and 24 of rx lane 1's SKP
+       interval, each once rx lane 1's fill stands at 14 words or more
+     - no word that differs from the model without a gap, equal units at
+       every common SKP set received after the reset, both pairs following
+       again within the recovery window, no parity error, the pair fill
+       bound, and every stream end and start as above
+     - TR-7, RB-13, RB-15
+     -
+   * - ``random_resets``
+     - one training a seed, at 10 GT/s for seed 1 and 5 GT/s for seed 2.
+       Each pair is moved to a random skew of 0 to 30 cycles by a slip of
+       its later line and runs at a random sign of 5,600 ppm, with SKP sets
+       in close groups (a deferred SKP block 1 or 2 blocks behind each set,
+       drawn for each lane, or a deferred set 18 to 41 symbols behind). Three
+       trials then reset one random lane of each pair for a random length at
+       a random point of the SKP interval, and a pair's sign may change
+       between trials
+     - ``FILL`` of every lane within 7 to 17 words from its first sample at
+       half fill after its return, ``DESKEW`` at most 30 cycles, the pair
+       fill bound, no word that differs from the model without a gap, equal
+       units at every common SKP set received after the resets, at least one
+       such set compared, and every stream end and start as above. A pair
+       that does not follow again is only noted
+     - TR-7, RB-12, RB-13, RB-15
+     -
 
-The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``u3`` with ``warm_reset``,
+The sign-off runs ``ppm_x1`` with ``ppm_x2`` and ``lost_marker``, ``u3`` with ``warm_reset``,
 ``joint_flush`` and ``relearn_fill``, ``deskew`` with ``lane_map_x2``,
 ``registers`` with ``elastic_counts``, ``polling_glitch`` with
 ``allow_10g``, ``return_fill`` with ``fill_gap``, ``lane_resets_x2`` and
@@ -2087,26 +2136,33 @@ start states and with staggered reset release.
 Known limitations
 -----------------
 
-A returning lane that comes back more than its own delay later than at the
-previous load cannot take the offset, and both lanes restart at a common
-marker (see Deskew). The running lane's transmit lane then has a gap of up to
-one SKP interval and the two delays. The margin (see Margin) covers a return
-that comes back up to 5 cycles later at 10 GT/s and 13 cycles later at
-5 GT/s, and less where the skew leaves less room. In the ``skew`` run of
-release 1.2 without the margin this happened at 3 of the 12 loads with a
-running lane, each time with the returning lane 1 or 2 cycles later than
-allowed. A return that comes back earlier than 30 cycles less its own delay
-restarts in the same way.
+In x2 a stop of either lane's words pauses both transmit lanes of the pair
+until both send again, at most ``2I`` and 300 to 370 ns after the lane's
+return (see Deskew), and a pair whose skew is out of range sends nothing
+until the skew returns. The far receiver sees both lanes of its
+link stop, which it must recover from in any case, since it has lost one
+lane of a striped stream.
 
-A pair whose returning lane finds no partner in range gets no SKP command
-while it stays unpaired, and at +5,600 ppm the running lane's buffer fills
-within about 7 us (see Deskew). Line skews within 25 cycles at 10 GT/s and
-17 cycles at 5 GT/s avoid it.
+A 10 GT/s lane whose words stop inside a data block ends inside it where
+the block's first word has already left its line. That happens only to the
+later lane of a pair at 29 and 30 cycles of skew, whose delay is 1 and 0
+cycles. With 1 cycle a data block cut after its third word, and with 0
+cycles one cut after its second or third word, ends inside the block. A run
+at 29 cycles showed it (``the stream stops 104 bits into a block``). Giving
+that lane 2 cycles would take 31 and 32 cycles in the earlier lane's line,
+which delays by at most 30 because it never reads the address that it
+writes in the same cycle. A data block cannot be closed as a SKP block is,
+since its header has already gone out. The far receiver finds the next
+stream by its block lock, which the stream opens with a SKP block for.
 
-At 5 GT/s and +5,600 ppm a drain can leave the pins without a SKP ordered
-set for up to about 165 us, and a drain whose two lanes count their units
-apart sends sets of unequal length on the two lanes until it ends (see
-Drain).
+After a SKP marker is lost to a bit error while the pair is deskewed, the
+commands already queued act one set later in the lane that lost the marker
+than in its partner, so up to two common sets leave the pins with different
+SKP counts on the two lanes (see SKP coordination). The skew at the pins
+moves by one SKP word for those sets and returns after them. The
+``lost_marker`` run allows at most two of the three common sets after each
+error to carry different SKP counts, and every later common set must carry
+equal counts on both transmit lanes.
 
 A joint decision is judged on the fills as they stand, without the commands
 still queued, so the pair overshoots by the commands in flight, two at the
@@ -2115,31 +2171,13 @@ nominal SKP interval and up to four in groups of close sets.
 At the nominal SKP interval and 5,600 ppm one action a set outruns the drift
 by less than 0.1 word (at 5 GT/s a deleted set of 2 symbols against about
 1.9 symbols of drift in 340), so a pair wins back almost nothing of what it
-drifts in the sets that carry no action after a receive reset, and what one
-reset leaves, the next one adds to. Each short receive reset leaves the
-running lane three sets without an action: the sets read from its partner's
-refill, when lone steering ends so that the partner's markers can pair, up
-to two sets after the paired one, which is the first set that a joint
-command can still reach in both lanes. A single short or long receive reset
-keeps each fill within 7 to 17 words at both rates, and three short resets
-15 us apart and a long one do so at 10 GT/s. At 5 GT/s three short resets of
-rx lanes 1 and 2 about 14 us apart took the running rx lane 0 to 18 words,
-where it stayed. Before the third reset the host pair already stood at 16
-and 14 words, 5 words above the band of its sum, with a joint deletion at
-every set, which only held it there. A trace of that case (release 1.2's
-RTL) reads, in the running lane's own set numbers:
+drifts before its first action. Every restart and every training start the
+fills at half, and the pair drifts for about three SKP intervals before its
+first action, so each fill settles up to about 3 words from half fill at
+10 GT/s, within the band of 7 to 17 words that the runs check.
 
-.. code-block:: text
-
-   34276 ns  set 1 read, joint deletion of set 3, fills 16 14
-   34900 ns  rx lane 1's words stop
-   34903 ns  lone deletion of set 2, fill 17 (start of steering)
-   34951 ns  set 2 read, lone deletion of set 4
-   35600 ns  rx lane 1 refills, steering ends
-   36980 ns  set 5 read, no action
-   37658 ns  load on set 6, no action, joint deletion of set 8
-   38340 ns  set 7 read, no action, fills 17 13
-   39002 ns  fills 18 14
-
-The one action a set is the lane's elastic buffer's, which this release
-cannot change.
+The fills of a pair can differ by 4 words at 10 GT/s and 5 words at 5 GT/s
+(see SKP coordination), where earlier releases stated 3. A per-cycle trace
+of the ``skew`` run at 25 cycles showed 4 words at 5 GT/s for single
+cycles. The fill samples of the runs, every 200 ns, have shown 3 words at
+most.

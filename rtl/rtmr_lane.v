@@ -27,6 +27,7 @@ module rtmr_lane #(
     input         rxq_skp_cmd_valid,
     input         rxq_skp_cmd_insert,
     input  [3:0]  rxq_skp_cmd_seq,
+    input         rxq_restart,
     input         txq_valid,
     input  [39:0] txq_word,
     input         ctl_rate_10g,
@@ -171,6 +172,7 @@ module rtmr_lane #(
         .rd_rst         (rst_elastic_rd),
         .rate_10g       (rate_10g),
         .x2             (x2),
+        .restart        (rxq_restart),
         .skp_cmd_valid  (rxq_skp_cmd_valid),
         .skp_cmd_insert (rxq_skp_cmd_insert),
         .skp_cmd_seq    (rxq_skp_cmd_seq),
@@ -185,6 +187,7 @@ module rtmr_lane #(
 
     // transmit path
     wire        raw_valid;
+    wire        raw_low_only;
     wire [31:0] raw;
 
     rtmr_tx_encode u_tx_encode (
@@ -195,6 +198,7 @@ module rtmr_lane #(
         .in_valid  (txq_valid),
         .in_word   (txq_word),
         .raw_valid (raw_valid),
+        .raw_low_only (raw_low_only),
         .raw       (raw)
     );
 
@@ -210,6 +214,7 @@ module rtmr_lane #(
         .tx_phase    (tx_phase),
         .rate_10g    (rate_10g),
         .raw_valid   (raw_valid),
+        .raw_low_only (raw_low_only),
         .raw         (raw),
         .tx_idle     (tx_idle),
         .tx_lfps     (tx_lfps),

@@ -61,14 +61,14 @@
             end
             for (int pair = 0; pair < 2; pair++) begin
                 int difference;
-                if (!band_live[2 * pair] || !band_live[2 * pair + 1] || difference_reported[pair])
+                if (!pair_following(pair) || difference_reported[pair])
                     continue;
                 difference = int'(fill[16 * pair +: 5]) - int'(fill[16 * pair + 8 +: 5]);
                 if (difference < 0)
                     difference = -difference;
-                if (difference > pair_fill_bound[pair]) begin
-                    fail($sformatf("%s: FILL %08h, rx lanes %0d and %0d differ by %0d words, bound %0d", band_where, fill,
-                                   2 * pair, 2 * pair + 1, difference, pair_fill_bound[pair]));
+                if (difference > fill_difference_bound()) begin
+                    fail($sformatf("%s: FILL %08h, rx lanes %0d and %0d differ by %0d words, bound %0d after the load",
+                                   band_where, fill, 2 * pair, 2 * pair + 1, difference, fill_difference_bound()));
                     difference_reported[pair] = 1;
                 end
             end
@@ -134,7 +134,6 @@
         #(draw.phase * rx_period_ns[draw.lane]);
         rx_rst_n[draw.lane] = 1'b0;
         pair_reset_start[pair] = $realtime;
-        pair_fill_bound[pair] = FILL_BOUND_RETURNED;
         hold_windows(pair_of(draw.lane), reason);
         #(draw.length_ns);
         rx_rst_n[draw.lane] = 1'b1;
@@ -195,6 +194,7 @@
             band_restart(later[pair], $realtime + skp_interval_ns());
         end
         hold_windows(4'b1111, $sformatf("the skew of %s", where));
+        arm_stream_checks(1);
         band_where = where;
         band_watch_on = 1;
         fork
@@ -240,6 +240,7 @@
         join
         jump_check = 0;
         units_check = 0;
+        arm_stream_checks(0, where);
         for (int l = 0; l < 4; l++)
             note($sformatf("%s: rx lane %0d FILL %0d to %0d words, DESKEW up to %0d cycles", where, l, band_lowest[l],
                            band_highest[l], delay_highest[l]));
