@@ -97,7 +97,7 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=latency,stream_stop,lock_places",
+      "+test=latency,stream_stop,lock_places,hold_comma",
       "+test=ppm_x1,ppm_x2,lost_marker",
       "+test=skew",
       "+test=resets,earlier_return,random_resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",

@@ -1042,6 +1042,7 @@ module rtmr_tb;
             "earlier_return": test_earlier_return();
             "lock_places":    test_lock_places();
             "lost_marker":    test_lost_marker();
+            "hold_comma":     test_hold_comma();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask

@@ -1603,3 +1603,4 @@
             reg_expect(ADDR_ELASTIC + 12'(4 * i), 32'h0);
         check_parity_counters();
     endtask
+`include "rtmr_tb_mutants.svh"
