@@ -98,6 +98,9 @@
             if (pairs[pair])
                 pair_outage_start(pair, reason);
         if (held != 4'h0 && length_ns > 400.0) begin
+            fork
+                held_fill_watch(held, length_ns, reason);
+            join_none
             watch_fills(200.0, reason);
             clear_skp_counters(held);
             watch_fills(length_ns - 200.0, reason);
