@@ -109,13 +109,21 @@ endef
 # registers free, so that the mutant's own registers may differ. The receive
 # front end (tests/equiv/rtmr_rx_front.v) holds the capture, the aligner and
 # the lane's clock generator that paces them, for mutants in those units.
+# rtmr_rx_written shows the lane word only with its valid, as the elastic
+# buffer stores it, for mutants that change the word only while it is invalid.
+# rtmr_rx_counted holds the capture alone and shows only the bytes that its
+# raw word counts.
 # make equiv-mutant MUTANT=26 MUTANT_RTL=folder [MUTANT_TOP=rtmr_lane]
 MUTANT_TOP ?= rtmr_rx_front
 MUTANT_BUDGET ?= 600
 MUTANT_FRONT := rtl/rtmr_lane_clkgen.v rtl/rtmr_clock_gate.v rtl/rtmr_reset_sync.v rtl/rtmr_sync.v \
 	rtl/rtmr_rx_capture.v rtl/rtmr_rx_align.v rtl/rtmr_rx_symbol_step.v rtl/rtmr_dec_8b10b.v \
 	rtl/rtmr_scramble_10g.v rtl/rtmr_scramble_5g.v tests/equiv/rtmr_rx_front.v
-MUTANT_SOURCES = $(if $(filter rtmr_rx_front,$(MUTANT_TOP)),$(MUTANT_FRONT),$(LANE_RTL))
+MUTANT_CAPTURE := rtl/rtmr_lane_clkgen.v rtl/rtmr_clock_gate.v rtl/rtmr_reset_sync.v rtl/rtmr_sync.v \
+	rtl/rtmr_rx_capture.v tests/equiv/rtmr_rx_counted.v
+MUTANT_SOURCES = $(if $(filter rtmr_rx_front,$(MUTANT_TOP)),$(MUTANT_FRONT),\
+	$(if $(filter rtmr_rx_written,$(MUTANT_TOP)),$(MUTANT_FRONT) tests/equiv/rtmr_rx_written.v,\
+	$(if $(filter rtmr_rx_counted,$(MUTANT_TOP)),$(MUTANT_CAPTURE),$(LANE_RTL))))
 EQUIV_MUTANT = build/equiv/mutant$(MUTANT)
 
 .PHONY: equiv-mutant
