@@ -503,6 +503,26 @@ check-scan: check-inputs
 	@cat $(CHECKS)/scan/report.txt
 	$(call verdict,$@,$(CHECKS)/scan/report.txt,2)
 
+# A copy of the capture with one mutant's change against the capture, by
+# model checking from both resets, where the equivalence check found no
+# relation between the registers. PROVE_UNIT=rtmr_rx_front_miter adds the
+# aligner behind both.
+# make prove-capture-mutant MUTANT=18 MUTANT_RTL=folder
+PROVE_UNIT ?= rtmr_rx_capture_miter
+PROVE_BUDGET ?= 600
+PROVE_MUTANT = build/prove/mutant$(MUTANT)
+PROVE_SOURCES := rtl/rtmr_rx_capture.v rtl/rtmr_rx_align.v rtl/rtmr_rx_symbol_step.v rtl/rtmr_dec_8b10b.v \
+	rtl/rtmr_scramble_10g.v rtl/rtmr_scramble_5g.v
+
+.PHONY: prove-capture-mutant
+
+prove-capture-mutant:
+	rm -rf $(PROVE_MUTANT)
+	mkdir -p $(PROVE_MUTANT)
+	cp tests/equiv/$(PROVE_UNIT).sv tests/equiv/$(PROVE_UNIT).sby $(PROVE_SOURCES) $(PROVE_MUTANT)/
+	sed 's/^module rtmr_rx_capture (/module rtmr_rx_capture_mutant (/' $(MUTANT_RTL)/rtmr_rx_capture.v > $(PROVE_MUTANT)/rtmr_rx_capture_mutant.v
+	cd $(PROVE_MUTANT) && timeout $(PROVE_BUDGET) sby -f $(PROVE_UNIT).sby > sby.log 2>&1; status=$$?; tail -3 sby.log; exit $$status
+
 include tools/equiv.mk
 include eco.mk
 include ci.mk
