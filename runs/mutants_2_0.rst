@@ -269,3 +269,158 @@ Not run
 * Mutants 23, 107 and 109 of the top's present draw, in the deskew and the
   SKP coordinators, which the new steering rule replaces.
 * Coverage and the gate-level runs with the new run.
+
+Survivors of the restart rule's first RTL
+=========================================
+
+The sign-off mutant check of the RTL and bench of ``f453306`` (the restart
+rule's first RTL with the bench of that commit) caught 29 of 30 mutants of
+the lane over all modules, with 3 replaced as equivalent, and 20 of 20 in
+control logic. The top's check caught 28 of 30 and 16 of 20. Both clear
+their bars. Each survivor was applied by hand to a copy of the RTL
+(``build/mutants/mNN``, not committed) and run in the project's simulator on
+the bench list. The copies of the lane-unit mutants change every lane,
+where the drawn mutant changes one, so a run that catches the copy was also
+checked to fail on the drawn lane.
+
+.. list-table:: Survivors and answers
+   :header-rows: 1
+
+   * - mutant
+     - unit
+     - change
+     - answer
+   * - lane 22
+     - elastic buffer of the lane under test, seek
+     - ``next_marker`` at 5 GT/s compares with ``16'h3C7C`` and is never
+       true, so a seek from above half fill drops a marker as the second of
+       two words
+     - open
+   * - top 5
+     - aligner of lane 1, 5 GT/s symbol step
+     - bit 8 of a lone SKP word (a one-symbol word) set
+     - open, not visible at the top's ports
+   * - top 18
+     - receive capture of lane 2
+     - byte 3 of the raw word reads ``8'h20`` where fewer than four bytes
+       were counted
+     - capture proved to change no counted byte; the whole front end
+       undecided
+   * - top 103
+     - aligner of lane 3, 5 GT/s lock search
+     - position 14 of the K28.5 search taken whatever the count
+     - ``hold_comma``
+   * - top 105
+     - SKP coordinator of the connector pair, lane 2
+     - bit 4 of the count of markers held in the delay line stuck at 0
+       when it counts up
+     - see Revised units
+   * - top 106
+     - deskew of the host pair
+     - a lone exit of lane 1 taken as late where no exit of lane 0 waits,
+       and not where one does
+     - see Revised units
+   * - top 108
+     - elastic buffer of lane 3, seek
+     - the seek's end inverted, so the seek ends at once unless a marker
+       with at most half fill behind it is at the head
+     - see Revised units
+
+Mutant 103 and hold_comma
+-------------------------
+
+The receive hold of a lane ends at the ``rx_clk_div4`` edge that loads a raw
+word with the bytes of the last period in hold. The count of that word is
+still cleared by the hold, so the aligner must take none of its bits. The
+mutant lets the search take a K28.5 that ends at bit 14 of it. The lane then
+locks with its offset six bits off, decodes errors until the second stray
+comma drops the lock, and counts error words. No run placed a K28.5 in that
+raw word, which is why ``lock_places`` missed it (the earlier record's
+mutant 105).
+
+``hold_comma`` trains x1 at 5 GT/s and locks every lane 16 times. Each trial
+puts the sources on filler, asserts every ``rx_rst_n`` for its minimum of 16
+receive cycles, starts the stream 12 cycles before the release and ends the
+reset a quarter cycle after a rising edge, so the hold always ends at the
+same place in the stream. The line starts 8 to 23 bits later from trial to
+trial, so the first K28.5 ends at each of the 16 places of the two bytes in
+that raw word. As in ``lock_places``, ``ERRORS0`` to ``ERRORS3`` are read
+before and after each trial and no lane may count an error word more.
+
+On a copy with the change in every lane the entry fails on every lane at
+the 17-bit trial, and on a copy with the change in lane 3 alone, as drawn::
+
+    FAIL 161579.680 ns: hold release 17 with the line 17 bits later: ERRORS3 went from 2 to 35 error words
+
+and the entry ``latency,stream_stop,lock_places,hold_comma`` passes on the RTL
+as it is.
+
+Mutant 18 and the capture proof
+-------------------------------
+
+Byte 3 of the raw word differs only where fewer than four bytes were
+counted. The aligner's lock search, comma search and history take only
+counted bits, and its 10 GT/s word takes other bits only where it is not
+valid, a word that the elastic buffer does not store. No run can see the
+change at a port. The equivalence check was asked to prove it on two units
+with the registers free after both resets and could not decide either
+(``make equiv-mutant MUTANT=18 MUTANT_RTL=build/mutants/m18 MUTANT_TOP=...
+THREADS=2 MUTANT_BUDGET=900``).
+
+.. list-table:: Proofs for mutant 18
+   :header-rows: 1
+
+   * - unit
+     - method
+     - result
+   * - front end with the word shown only when valid
+       (``tests/equiv/rtmr_rx_written.v``)
+     - equivalence check
+     - undecided after 624 s, the raw word's bit 29 the one point that
+       differs, no relation between the registers found
+   * - capture with only the counted bytes shown
+       (``tests/equiv/rtmr_rx_counted.v``)
+     - equivalence check
+     - undecided after 290 s, same point
+   * - capture and mutant copy from both resets, asserting equal status,
+       count and bytes 0 to 2, and equal words wherever the count is four
+       (``tests/equiv/rtmr_rx_capture_miter.sv``)
+     - model checking (property directed reachability), both clocks free
+     - proved in 1 s. The same miter fails at step 17 on a copy that
+       inverts bit 5 of byte 3 when four bytes are counted
+   * - front end and mutant copy, asserting equal lock, valid and valid
+       words (``tests/equiv/rtmr_rx_front_miter.sv``)
+     - model checking
+     - undecided after 1,200 s (budget), with no counterexample
+
+The check needs a relation in which bit 29 is equal only where the count is
+four, which its search does not form. The model checker finds it on the
+capture (``make prove-capture-mutant MUTANT=18 MUTANT_RTL=build/mutants/m18``).
+That proof covers the capture alone, so mutant 18 rests on it together with
+the aligner's use of counted bits only, which is read from the RTL, and it
+stays a survivor of the sign-off check.
+
+Open mutants
+------------
+
+Mutant 5 of the top sets a byte above the count of a lone SKP word. The
+lane passes it to ``rxq_word``, the deskew stores it with its parity and
+checks the same parity on the way out, the elastic buffer and the deskew
+compare only whole SKP sets (count 1) with their markers, and the 5 GT/s
+encoder codes only the counted symbols. No port of the top shows the byte
+and no run can catch it. It is not equivalent at the lane's ports, so a
+proof would have to take the top with its four SRAMs, and none was run.
+
+Mutant 22 of the lane drops a marker that is second in line while a seek
+brings the fill down from above half, where the RTL keeps it if at most
+half fill lies behind it. The lane then starts one set later than its
+partner, and the deskew restarts the pair again or loads it with a delay
+one cycle different. The case needs a 5 GT/s seek from 13 or 14 words with
+a marker second in line. Across the twelve entries it arose once, in
+``drain_levels`` in lane 1 of a copy that changes every lane (fill 13 at
+37,735.6 ns), which then loaded with ``DESKEW`` ``1e0c0d14`` where the RTL
+loads ``1e0c0d13`` and a gap 3.2 ns longer (1,260.8 against 1,257.6 ns,
+bound 2,490 ns). Both loads are legal, so the run passes. A run would have to
+hold lane 0 above half fill at 5 GT/s and sweep the return over the words of
+a SKP interval, and then tell a second restart from the gap alone. None was
+written.
