@@ -24,11 +24,13 @@ from the review of the first round of release 2.0's x2 steering rule, and
 their fix column gives the answer of the second round's prototype, which is
 not in the RTL, with the verdict of a fresh review. SR3-1 to SR3-10 come
 from that fresh review of the second round (x2 SKP steering for release 2.0,
-second round), whose six serious rows keep release 1.2's rule in the RTL. A
+second round), whose six serious rows keep release 1.2's rule in the RTL.
+PR-1 to PR-6 come from a review of the x2 pair restart rule's first RTL,
+worked in bench runs and by hand. A
 serious finding loses or corrupts data, stops the link or misses a limit.
 Runs are those of the specification's Test plan. The checks that the x2
 restart rule of release 2.0 changed are listed after the table, as RB-1 to
-RB-11.
+RB-15.
 
 .. list-table::
    :header-rows: 1
@@ -998,6 +1000,64 @@ RB-11.
        fixed, and bring the interface document to the rule with it.
      - none
 
+   * - PR-1
+     - A 5 GT/s stream ended mid-symbol, since the gearbox dropped a tail
+       of 6 bits or fewer, and the far receiver decoded the restarted
+       stream 8 bits off (``load_stream``, ``random_resets`` seed 2).
+     - serious
+     - Every tail is sent, one of 8 bits or fewer in the low byte alone
+       (Gearbox).
+     - ``load_stream``, ``short_resets``, ``drain_levels``, ``deskew``
+   * - PR-2
+     - A 10 GT/s stream whose words stopped inside a block ended inside it
+       where the block's first word had left the line: a SKP block longer
+       than four words, or a data block in the later lane at 29 and 30
+       cycles of skew (``unpaired_10g``, ``stream stops 124 bits into a
+       block``).
+     - serious
+     - A SKP block is closed with a SKPEND word in place of its first
+       missing word. The data-block case would need 31 or 32 cycles in the
+       earlier lane's line, which delays by at most 30, so it stays, stated
+       in Known limitations. The range of 30 cycles stays.
+     - ``stream_stop``, ``unpaired_10g``, ``lane_resets_x2``
+   * - PR-3
+     - ``random_resets`` seed 1 with each lane drawing its own deferred SKP
+       block spacing: the deferred markers left 5 cycles apart, two lone
+       exits a group, and the pair left after every load (167 failed
+       checks).
+     - serious
+     - Exits are judged on candidate-grade markers only, and one joint
+       exit clears the count of lone exits. The specification derives why
+       a loss of deskew still stops the pair within two graded sets.
+     - ``random_resets`` with per-lane spacing, ``lost_marker``
+   * - PR-4
+     - The restart on the returning lane's first write let a running lane
+       more than half fill earlier seek the next set while the returning
+       lane drifted, so the pair loaded from fills 13 and 15 and measured
+       29 to 30 cycles at 28 cycles of skew (``FILL 0d0a0f0b: differ by 4
+       words``).
+     - serious
+     - Both read sides restart once more when the first markers after a
+       restart lie 72 cycles apart or more, and the seek keeps a marker
+       with one word above half fill.
+     - ``skew``, ``random_resets``, ``return_fill``
+   * - PR-5
+     - After a marker lost while deskewed, commands already queued land one
+       set late in the lane that lost it, and two of the next four common
+       sets differ (``lost_marker``).
+     - minor
+     - Stated in SKP coordination and Known limitations. Clearing queued
+       commands needs a command code of its own on the lane's port.
+     - ``lost_marker``
+   * - PR-6
+     - The alignment table bounded the fill difference at 3 words, where
+       4 were seen at 5 GT/s and two back-to-back actions in one lane can
+       come before the other lane reaches either.
+     - minor
+     - Derived in SKP coordination: 4 words at 10 GT/s and 5 at 5 GT/s for
+       groups of up to two sets.
+     - ``workload``, ``ppm_x2``, ``skew``
+
 Testbench checks changed for the x2 restart rule
 ------------------------------------------------
 
@@ -1105,7 +1165,53 @@ specification's, given in its Test plan.
        stay deskewed, and every common SKP set from the fifth after the
        error on must carry equal units on both transmit lanes.
      - The restart rule keeps the relearning of the set-number offset at a
-       joint exit with trusted counts, so that a lost marker cannot leave
-       the lanes acting on different sets. Commands decided before the
+       joint exit with trusted counts, so that later commands name one set
+       in both lanes (PR-5). Commands decided before the
        relearn name up to the third set after the error and land one set
        late in the lane that lost its marker, so four sets are left out.
+   * - RB-12
+     - ``random_resets`` at 10 GT/s: both lanes of a pair took the first draw
+       of the deferred SKP block spacing, and the second draw was made and
+       left unused.
+     - Each lane draws its own spacing of 1 or 2 blocks again, as before
+       RB-1 to RB-11. No check changes.
+     - Every stimulus stays. A group of sets whose deferred set lies at
+       another distance on each lane of a pair is a case that the pair must
+       carry, and with one spacing the run no longer reached it.
+   * - RB-13
+     - ``random_resets`` and ``earlier_return``: no stream end or start
+       check.
+     - The checks of RB-10 on every transmit lane in use, from the skew slip
+       of each round of ``random_resets`` and from the first reset of
+       ``earlier_return`` to the end of the run. Each run notes the number
+       of stream ends checked on each lane.
+     - Every reset that the testbench makes is checked for stale bits.
+   * - RB-14
+     - ``lost_marker``: the common SKP sets from the fifth after each error
+       on carry equal units, the four before them are only counted, and at
+       least 10 sets are compared.
+     - At most two of the three common SKP sets after each error may carry
+       different units, every later common set must carry equal units on
+       both transmit lanes, and at least 11 later sets are compared in the
+       16 SKP intervals after each error.
+     - The plan promises that a lost marker cannot leave the two lanes
+       acting on different sets. Compared at every set, the run fails on
+       the RTL (``SKP set 41760 has 3 and 2 units``), where the commands
+       already queued act one set late in the lane that lost its marker.
+       The specification states that limit exactly (SKP coordination, Known
+       limitations): up to two common sets, those of the commands queued
+       for up to two sets after the later lane's last one. The check
+       follows that bound and no more.
+   * - RB-15
+     - The fills of a pair differ by at most 3 words after training and 6
+       words once a lane of the pair had a receive reset. The runs that
+       watch the fills across resets (``return_fill``, ``fill_gap``,
+       ``lane_resets_x2``, ``short_resets``, ``random_resets``) judged them
+       from each lane's first sample at half fill, held pairs included.
+     - One bound for every load, 4 words at 10 GT/s and 5 at 5 GT/s, judged
+       in every run that samples ``FILL`` while both transmit lanes of the
+       pair follow the model in step.
+     - Every load is as after training, and the specification derives one
+       bound for every load (SKP coordination) for SKP sets in groups of up
+       to two, which no run exceeds. The fills of a held pair are bounded by
+       each lane's band of 7 to 17 words alone.

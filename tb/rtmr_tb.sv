@@ -640,7 +640,6 @@ module rtmr_tb;
         partners_settle(seen_before, host_10g, connector_10g, allow_10g, rate_10g);
         link_rate_10g = rate_10g;
         data_lanes = host | connector;
-        pair_fill_bound = '{FILL_BOUND_TRAINED, FILL_BOUND_TRAINED};
         for (int j = 0; j < 4; j++)
             snk_start_check[j] = rate_10g;
         start_traffic(data_lanes, rate_10g);
@@ -890,6 +889,21 @@ module rtmr_tb;
         note($sformatf("%sDESKEW %08h, FILL %08h, lane %0d skew %0.1f cycles", reason, data, fill, lane, skew_cycles));
     endtask
 
+    // The fills of a pair are judged while both of its transmit lanes follow in step, from shortly
+    // after each load until the pair next stops. A held pair's fills may stand apart
+    function automatic bit pair_following(input int pair);
+        if (!link_x2 || !link_in_u0)
+            return 0;
+        for (int j = 0; j < 4; j++)
+            if (snk_source[j] >= 0 && snk_source[j] / 2 == pair && (!snk_active[j] || window_open[j]))
+                return 0;
+        return 1;
+    endfunction
+
+    function automatic int fill_difference_bound();
+        return FILL_DIFFERENCE[link_rate_10g];
+    endfunction
+
     // A lane of a pair stops. Both transmit lanes of the pair may pause from here on, each stream
     // that stops must end at a block or symbol boundary and open again with a SKP set, and a word
     // that differs from the model with no gap before it fails
@@ -966,6 +980,23 @@ module rtmr_tb;
             if (snk_restart_check[j] && snk_source[j] / 2 == pair && window_open[j])
                 window_end[j] = deadline + 3.0 * skp_interval_ns();
     endtask
+
+    // stream end and start checks on every transmit lane in use, for runs that reset lanes
+    // without pair_outage_start
+    int armed_pauses [4] = '{0, 0, 0, 0};
+
+    function automatic void arm_stream_checks(input bit on, input string reason = "");
+        string counts;
+        counts = "";
+        for (int j = 0; j < 4; j++) begin
+            if (!on && snk_restart_check[j])
+                counts = {counts, $sformatf(" %0d on tx lane %0d", snk_pauses[j] - armed_pauses[j], j)};
+            snk_restart_check[j] = on && snk_active[j] && snk_source[j] >= 0;
+            armed_pauses[j] = snk_pauses[j];
+        end
+        if (!on)
+            note($sformatf("%s: stream ends and starts checked:%s", reason, counts));
+    endfunction
 
     // after wait_windows
     task automatic pair_outage_close(input int pair);

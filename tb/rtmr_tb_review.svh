@@ -40,14 +40,14 @@
             end
             for (int pair = 0; pair < 2; pair++) begin
                 int difference;
-                if (!fill_live[2 * pair] || !fill_live[2 * pair + 1] || !fill_band_on)
+                if (!fill_band_on || !pair_following(pair))
                     continue;
                 difference = int'(data[16 * pair +: 5]) - int'(data[16 * pair + 8 +: 5]);
                 if (difference < 0)
                     difference = -difference;
-                if (difference > pair_fill_bound[pair])
-                    fail($sformatf("%s: FILL %08h, rx lanes %0d and %0d differ by %0d words, bound %0d", reason, data,
-                                   2 * pair, 2 * pair + 1, difference, pair_fill_bound[pair]));
+                if (difference > fill_difference_bound())
+                    fail($sformatf("%s: FILL %08h, rx lanes %0d and %0d differ by %0d words, bound %0d after the load",
+                                   reason, data, 2 * pair, 2 * pair + 1, difference, fill_difference_bound()));
             end
             #(fill_spacing_ns);
         end
@@ -91,7 +91,6 @@
             if (lanes[l]) begin
                 rx_rst_n[l] = 1'b0;
                 fill_live[l] = 0;
-                pair_fill_bound[l / 2] = FILL_BOUND_RETURNED;
                 pairs[l / 2] = 1'b1;
             end
         for (int pair = 0; pair < 2; pair++)
@@ -223,7 +222,6 @@
         real released;
         @(posedge rx_clk[lane]);
         rx_rst_n[lane] = 1'b0;
-        pair_fill_bound[lane / 2] = FILL_BOUND_RETURNED;
         open_windows_from(pair_of(lane), reason);
         #(rx_reset_ns(lane));
         rx_rst_n[lane] = 1'b1;
@@ -334,7 +332,6 @@
             @(posedge rx_clk[lane]);
             #(0.5 * rx_period_ns[lane]);
             rx_rst_n[lane] = 1'b0;
-            pair_fill_bound[lane / 2] = FILL_BOUND_RETURNED;
             pair_outage_start(lane / 2, where);
             // a negative slip brings the returning line back earlier by that many bits
             src_slip[lane] = slip;
@@ -477,7 +474,6 @@
         #(0.5 * rx_period_ns[1]);
         rx_rst_n[1] = 1'b0;
         fill_live[1] = 0;
-        pair_fill_bound[0] = FILL_BOUND_RETURNED;
         src_slip[1] = slip;
         #(rx_reset_ns(1));
         rx_rst_n[1] = 1'b1;
@@ -614,6 +610,7 @@
         run_sampling_fills(4.0 * skp_interval_ns());
         jump_check = 1;
         units_check = 1;
+        arm_stream_checks(1);
         for (int t = 0; t < plusarg_int("earlier_returns", 3) && !stop_request; t++) begin
             string reason;
             int    block;
@@ -627,7 +624,6 @@
             #(0.5 * rx_period_ns[0]);
             rx_rst_n[0] = 1'b0;
             pair_reset_start[0] = $realtime;
-            pair_fill_bound[0] = FILL_BOUND_RETURNED;
             open_windows_from(4'b0011, reason);
             fork
                 trace_deskew(recovery_ns(), reason);
@@ -642,18 +638,21 @@
         end
         jump_check = 0;
         units_check = 0;
+        arm_stream_checks(0, "earlier_return");
         check_parity_counters();
     endtask
 
     // One SKP block of one lane of the host pair loses its marker to a bit error in its first SKP
     // symbol, so the aligner takes it for an ordered set, while the pair stays deskewed. The lane
     // then numbers its sets one behind its partner, and the coordinator must learn the offset
-    // again at the next joint exits. Commands decided before that name sets up to three after the
-    // error in the old numbering and land one set late in that lane, so only the common SKP sets
-    // from the fifth after the error on must carry the same units. At +2,000 ppm the pair deletes
+    // again at the next joint exit. Commands already queued name sets up to two after the later
+    // lane's last one in the old numbering and act one set late in the lane that lost its
+    // marker, so at most two of the three common SKP sets after the error may differ, and every
+    // later one must carry the same units on both transmit lanes. At +2,000 ppm the pair deletes
     // a unit about every third set
     localparam int LOST_MARKER_SETS = 16;
-    localparam int LOST_MARKER_SETTLE_SETS = 5;
+    localparam int LOST_MARKER_QUEUED_SETS = 3;
+    localparam int LOST_MARKER_UNEQUAL = 2;
 
     task automatic lost_marker(input int lane, input string reason);
         longint      hit;
@@ -669,7 +668,7 @@
         src_hit_set[lane] = hit;
         pair_reset_start[0] = -1.0;
         unequal_from[0] = hit;
-        unequal_to[0] = hit + LOST_MARKER_SETTLE_SETS * skp_blocks[lane];
+        unequal_to[0] = hit + (LOST_MARKER_QUEUED_SETS + 1) * skp_blocks[lane];
         compared = units_compared[host_tx / 2];
         differed = unequal_seen[0];
         deleted_before = snk_deleted[host_tx];
@@ -688,14 +687,17 @@
         end
         units_check = 0;
         src_hit_set[lane] = -1;
-
         unequal_to[0] = 0;
 
         // a run without SKP actions after the error would leave the offset untested
         note($sformatf("%s: SKP block %0d lost its marker, %0d of the next %0d common SKP sets differ, %0d common SKP sets compared after them, %0d deletions on tx lane %0d, %s",
-                       reason, hit, unequal_seen[0] - differed, LOST_MARKER_SETTLE_SETS - 1, units_compared[host_tx / 2] - compared,
-                       snk_deleted[host_tx] - deleted_before, host_tx, pair_last[host_tx / 2]));
-        if (units_compared[host_tx / 2] - compared < LOST_MARKER_SETS - LOST_MARKER_SETTLE_SETS - 1)
+                       reason, hit, unequal_seen[0] - differed, LOST_MARKER_QUEUED_SETS,
+                       units_compared[host_tx / 2] - compared, snk_deleted[host_tx] - deleted_before, host_tx,
+                       pair_last[host_tx / 2]));
+        if (unequal_seen[0] - differed > LOST_MARKER_UNEQUAL)
+            fail($sformatf("%s: %0d of the %0d common SKP sets after the error differ, bound %0d", reason,
+                           unequal_seen[0] - differed, LOST_MARKER_QUEUED_SETS, LOST_MARKER_UNEQUAL));
+        if (units_compared[host_tx / 2] - compared < LOST_MARKER_SETS - LOST_MARKER_QUEUED_SETS - 2)
             fail($sformatf("%s: only %0d common SKP sets compared in %0d SKP intervals", reason,
                            units_compared[host_tx / 2] - compared, LOST_MARKER_SETS));
         if (snk_deleted[host_tx] - deleted_before < LOST_MARKER_SETS / 4)
