@@ -314,17 +314,17 @@ checked to fail on the drawn lane.
      - SKP coordinator of the connector pair, lane 2
      - bit 4 of the count of markers held in the delay line stuck at 0
        when it counts up
-     - see Revised units
+     - open, needs 16 markers in one line
    * - top 106
      - deskew of the host pair
      - a lone exit of lane 1 taken as late where no exit of lane 0 waits,
        and not where one does
-     - see Revised units
+     - ``deskew`` on the revised deskew
    * - top 108
      - elastic buffer of lane 3, seek
      - the seek's end inverted, so the seek ends at once unless a marker
        with at most half fill behind it is at the head
-     - see Revised units
+     - held fill check in ``paired_receive_reset``
 
 Mutant 103 and hold_comma
 -------------------------
@@ -399,6 +399,81 @@ capture (``make prove-capture-mutant MUTANT=18 MUTANT_RTL=build/mutants/m18``).
 That proof covers the capture alone, so mutant 18 rests on it together with
 the aligner's use of counted bits only, which is read from the RTL, and it
 stays a survivor of the sign-off check.
+
+Revised units
+-------------
+
+The deskew, the SKP coordinator and the elastic buffer were revised after
+``f453306``. Their survivors were looked at again on the RTL merged from
+``pair`` at ``cc76a1c``, whose lines of 105, 106 and 108 carry the same
+expressions (the seek's end now keeps a marker with one word above half
+fill, ``fill <= HALF_FILL + 1``).
+
+Mutant 108 inverts the seek's next state where the sign-off check's netlist
+places it: while seeking, the seek goes on only in a cycle where a marker
+with at most half fill behind it is at the head, and ends in every other.
+Such a lane reads on from wherever its restart found it. A held lane that
+left its band at 16 words then stays near 15 instead of coming back to half
+fill, and a pair restarted at a return loads with the fills a word or two
+further apart, still within the pair fill bound. The run that answers it is
+a stronger check in ``paired_receive_reset``: in every held window of a
+running lane, a lane that reads 16 words or more must read half fill
+(13 words or fewer) again within three words of drift at its offset and
+200 ns for the reads (1,914 ns at 10 GT/s and 5,600 ppm). On the RTL the
+longest such wait is 668.8 ns, and on a copy with the change in lane 3
+alone::
+
+    FAIL 59517.280 ns: 10 GT/s, host -5,600 ppm, rx lanes 1 and 2 reset for 20 us: held rx lane 3 read 16 words at 57600.5 ns and no half fill in the 1916.8 ns since, bound 1914.3 ns
+
+Mutant 106 makes a lone exit of lane 1 late where no exit of lane 0 waits,
+and lone where one does, so each set whose markers leave a cycle apart
+gives lone exits. Since exits are judged on candidate-grade markers, the
+existing ``deskew`` run catches a copy with the change in the host deskew
+alone::
+
+    FAIL 30497.600 ns: tx lane 2: no steady traffic from rx lane 0 after a longer delay on rx lane 1 at 5 GT/s (in sync, 1105 units matched since, last common ordered set 4246: 1 and 1 units, 32.0 ns apart)
+
+Mutant 105 stops the count of markers held in lane 2's delay line at 15
+when it counts up. The count reaches 16 only with 16 markers in one line at
+once, that is 16 sets in a row no more than about two cycles apart behind a
+delay of 16 cycles or more. A copy of the coordinator that reports its
+largest count saw at most 2 in ``skew``, ``ppm_x1,ppm_x2,lost_marker`` and
+``deskew,lane_map_x2,repeat_return``, the runs with the densest sets (SKP
+blocks back to back, deferred sets 18 symbols behind). The bench's sources
+have no schedule with such a burst of sets, and the specification does not
+say whether a partner may send one, so no run was written and 105 stays a
+survivor.
+
+Bench time
+~~~~~~~~~~
+
+With both changes every entry passes on the merged RTL in the project's
+simulator, and every run of the sign-off bench check passes on the RTL of
+``31c4152`` (``signoff run signoff/rtmr.toml --only bench -j 4``,
+``build/signoff/rtmr``). That check fails on its three stale pending rows
+only, whose runs now pass.
+
+.. list-table:: Entries with the new run and check, compiled bench of the sign-off check
+   :header-rows: 1
+
+   * - entry
+     - simulated
+     - wall time
+   * - ``latency,stream_stop,lock_places``
+     - 145 us
+     - 3.9 s
+   * - ``latency,stream_stop,lock_places,hold_comma``
+     - 170 us
+     - 4.7 s
+   * - ``return_fill,fill_gap,lane_resets_x2,pair_restart``, with the held
+       fill check
+     - 177 us
+     - 4.9 s
+
+``hold_comma`` adds 25 us and 0.8 s. The held fill check adds register
+reads but no simulated time, and the entry took the same time with and
+without it in the project's simulator (12.9 and 11.2 s, machine shared).
+The list stays at twelve entries.
 
 Open mutants
 ------------
