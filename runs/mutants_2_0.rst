@@ -449,9 +449,8 @@ Bench time
 
 With both changes every entry passes on the merged RTL in the project's
 simulator, and every run of the sign-off bench check passes on the RTL of
-``31c4152`` (``signoff run signoff/rtmr.toml --only bench -j 4``,
-``build/signoff/rtmr``). That check fails on its three stale pending rows
-only, whose runs now pass.
+``31c4152`` (``signoff run signoff/rtmr.toml --only bench -j 4``). That check
+fails only on three rows of ``signoff/pending`` whose runs now pass.
 
 .. list-table:: Entries with the new run and check, compiled bench of the sign-off check
    :header-rows: 1
