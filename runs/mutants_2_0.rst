@@ -447,10 +447,11 @@ survivor.
 Bench time
 ~~~~~~~~~~
 
-With both changes every entry passes on the merged RTL in the project's
-simulator, and every run of the sign-off bench check passes on the RTL of
-``31c4152`` (``signoff run signoff/rtmr.toml --only bench -j 4``). That check
-fails only on three rows of ``signoff/pending`` whose runs now pass.
+Every run of the sign-off bench check passes with both changes on the RTL
+of ``31c4152``, which the merge left unchanged (``signoff run signoff/rtmr.toml --only bench -j 4``). That check
+fails only on three rows of ``signoff/pending`` whose runs now pass. After
+the merge the two changed entries and ``deskew,lane_map_x2,repeat_return``
+pass again in the project's simulator.
 
 .. list-table:: Entries with the new run and check, compiled bench of the sign-off check
    :header-rows: 1
