@@ -475,6 +475,18 @@ reads but no simulated time, and the entry took the same time with and
 without it in the project's simulator (12.9 and 11.2 s, machine shared).
 The list stays at twelve entries.
 
+The sign-off mutant check was run once more on the merged RTL and bench
+(``signoff run signoff/rtmr.toml -j 4 --only mutants``, 802 s). It could not
+judge any mutant, because the entry of ``earlier_return`` and
+``random_resets`` with seed 1 fails with no mutant on, the reset lane's
+stream end that the bench checks added in ``bench9``::
+
+    FAIL 25473.600 ns: tx lane 2: the stream stops 96 bits into a  block, not all zero
+
+The figures of the new runs therefore rest on the hand-made copies above,
+and the check's own draw on the revised RTL was not seen. The lane's check
+was not run after the merge.
+
 Open mutants
 ------------
 
