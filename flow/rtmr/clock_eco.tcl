@@ -103,6 +103,10 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Port budgets refer to the register nearest the mean arrival, which the
+# lines have just moved, so the constraints are read again before repair.
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_timing_helper
 reroute $block
