@@ -693,8 +693,16 @@ lines is joined by the difference of the two elastic fills, converted to
 cycles at one cycle a word at 10 GT/s and up to 2.5 cycles a word at
 5 GT/s. The pair measures only streams that both started at half fill on a
 SKP marker, after training or after a restart (see Restarts below), so the
-fills differ by at most one word and the range of 30 cycles is a range of
-line skew at both rates.
+fills differ by at most one word. The measured ``k`` is the line skew
+stretched by the clock offset (960 UI at -5,600 ppm is 30.17 cycles for
+30 cycles of skew at 10 GT/s), plus the difference of the two lanes' receive
+latencies, which follows where each lane's capture completes its word and
+lay between -0.74 and +0.94 cycles over 40 locks at 10 GT/s, rounded up to
+the next ``tx_clk_div4`` edge. The range of 30 cycles therefore applies to
+``k``. A line skew of up to 28 cycles (89.6 ns) measures 30 or less at every
+lock and offset, at both rates, and pairs. At 29 and 30 cycles a lock can
+measure 31, and the pair then stays held as out of range (see Known
+limitations).
 
 A pair in x2 deskews only if its sets come at least 72 cycles (230.4 ns)
 apart at some point, which takes a SKP interval of at least 18 blocks at
@@ -2142,6 +2150,27 @@ return (see Deskew), and a pair whose skew is out of range sends nothing
 until the skew returns. The far receiver sees both lanes of its
 link stop, which it must recover from in any case, since it has lost one
 lane of a striped stream.
+
+A line skew of 29 or 30 cycles can measure 31 cycles at the delay lines,
+from the clock offset and the difference of the lanes' receive latencies
+(see Deskew). A sweep of the ``skew`` run's last phase over 14 seeds at
+10 GT/s paired in 5 of 14 runs at 29 cycles (the others ended a stream
+inside a data block, as below) and in 2 of 14 at 30 cycles, where 11 runs
+measured 31 and stayed held with range errors. At 5 GT/s, 30 cycles
+measured 31 in 4 of 14 runs. 28 cycles paired in every run at both rates.
+The line skew that the block accepts at every lock is therefore 28 cycles
+(89.6 ns), against the 30 cycles of the deskew range.
+
+The same sweep showed two faults that no bench run covers and that are
+open. In 11 of 132 runs, at reset skews of 25 to 30 cycles, the 10 GT/s gap
+after a long receive reset exceeded the bound of the Test plan by 0.9 to
+1.6 ns: a band restart of the running lane at 17 words fired just after the
+returning lane's first write, before ``rxq_fill`` showed it, and the pair
+restarted three times after the return and loaded one SKP interval late.
+At 5 GT/s a step of the line skew from 28 down to 26 or 27 cycles stayed
+within the two-cycle window of a joint exit, so the pair stayed deskewed
+with its transmit lanes 8.0 ns apart at the pins, beyond the 6.4 ns of the
+alignment table.
 
 A 10 GT/s lane whose words stop inside a data block ends inside it where
 the block's first word has already left its line. That happens only to the
