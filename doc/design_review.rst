@@ -26,7 +26,8 @@ not in the RTL, with the verdict of a fresh review. SR3-1 to SR3-10 come
 from that fresh review of the second round (x2 SKP steering for release 2.0,
 second round), whose six serious rows keep release 1.2's rule in the RTL.
 PR-1 to PR-6 come from a review of the x2 pair restart rule's first RTL,
-worked in bench runs and by hand. A
+worked in bench runs and by hand, and PR-7 to PR-9 from a sweep of the
+skew run's last phase on the rule's final RTL. A
 serious finding loses or corrupts data, stops the link or misses a limit.
 Runs are those of the specification's Test plan. The checks that the x2
 restart rule of release 2.0 changed are listed after the table, as RB-1 to
@@ -1057,6 +1058,34 @@ RB-15.
      - Derived in SKP coordination: 4 words at 10 GT/s and 5 at 5 GT/s for
        groups of up to two sets.
      - ``workload``, ``ppm_x2``, ``skew``
+   * - PR-7
+     - A sweep of the ``skew`` run's last phase (132 runs, seeds 1 to 14)
+       measured 31 cycles at 30 cycles of line skew in 11 of 14 runs at
+       10 GT/s and 4 of 14 at 5 GT/s, so the pair stayed held with range
+       errors: the measured skew adds the clock offset's stretch and up to
+       0.94 cycles of receive-latency difference to the line skew.
+     - serious
+     - Stated in Deskew and Known limitations: the range of 30 cycles
+       applies to the measured skew, and the line skew that pairs at every
+       lock is 28 cycles (89.6 ns). No RTL change, since the 32-word line
+       gives the earlier lane at most 30 cycles.
+     - ``skew`` at 28 cycles; the sweep (``runs/skew_range.rst``)
+   * - PR-8
+     - In 11 of the same 132 runs the 10 GT/s gap after a long receive
+       reset exceeded its bound by 0.9 to 1.6 ns: a band restart of the
+       running lane fired just after the returning lane's first write, and
+       the pair restarted three times and loaded one SKP interval late.
+     - minor
+     - Open, stated in Known limitations. No bench run covers it.
+     - none (the sweep)
+   * - PR-9
+     - At 5 GT/s a step of the line skew from 28 down to 26 or 27 cycles
+       stayed within the two-cycle joint-exit window, so the pair stayed
+       deskewed with its transmit lanes 8.0 ns apart at the pins, beyond
+       the 6.4 ns of the alignment table.
+     - serious
+     - Open, stated in Known limitations. No bench run covers it.
+     - none (the sweep)
 
 Testbench checks changed for the x2 restart rule
 ------------------------------------------------

@@ -405,3 +405,25 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 1,989 cells deskew (synthesis)
      - ``pair_restart_prototype.rst``
+   * - skew sweep of the last phase of the skew run, 27 to 31 cycles at
+       both rates, 132 runs: 28 cycles pairs at every lock, 30 can measure 31
+     - top
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``skew_range.rst``
+   * - top flow with the constraints read again before the routed repair,
+       the new RTL
+     - top
+     - routed, sign-off timing only
+     - +107.5 ps
+     - 0
+     - +17.3 ps
+     - 0
+     - 
+     - 
+     - ``layout_2_0.rst``
