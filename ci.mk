@@ -65,14 +65,16 @@ ci-floorplan: floorplan-check-lane
 # project's own checks on the final files; a failing step does not stop the
 # others, and the target fails if any did. The lane's run comes first, since
 # the top's levels check reads its report. The ECO stage runs only while
-# eco/ holds a patch.
+# eco/ holds a patch. SIGNOFF_FLAGS=--release runs each level against the
+# release bars, where nothing may be open.
 .PHONY: signoff
+SIGNOFF_FLAGS ?=
 
 signoff: final-lane views-lane final-rtmr eco images
 	mkdir -p build/signoff
 	status=0; \
 	for level in lane rtmr; do \
-		$(SIGNOFF) run signoff/$$level.toml > build/signoff/$$level.log 2>&1 || status=1; \
+		$(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) > build/signoff/$$level.log 2>&1 || status=1; \
 		tail -n 1 build/signoff/$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory -k check-all CHECK_STAGE=final || status=1; \
