@@ -202,3 +202,70 @@ views had credited, as flat timing already counted them.
 corner, and so did the skew report at SS and FF (``runs/handoff.rst``).
 ``signoff run --release`` and a run from a clean checkout were not made on
 this build.
+
+Third layout, the pair restart rule
+-----------------------------------
+
+The x2 pair restart rule changed the lane (its elastic buffer, transmit
+encoder and serializer, and the new input ``rxq_restart``) and the top (the
+deskew and the SKP coordinators), so both levels were laid out again from
+synthesis at the RTL freeze, commit ``03d1485``. The lane's new pin stands
+at the east end of the receive word's row on the north edge, and its
+constraints join the lane's other ``tx_clk_div4`` inputs in every mode and
+at the top. Two flow changes followed from the first trial of the top:
+
+* The top's hold margin went from 10 to 20 ps, and the routed repair now
+  reads the constraints again after the delay lines are set. The port
+  budgets refer to the register nearest the mean tx_clk arrival, which the
+  lines move, and the repair had used the reference chosen before routing.
+  The lanes' scan-input hold at FF went from +0.8 ps to +17.3 ps.
+* A flow-only guard band of 20 ps on the same inputs was tried first and
+  made that path worse (-4.9 ps), since the repair took the hold from
+  those endpoints' setup and then gave it back. It was not kept.
+
+Sign-off timing and the figures of the record (``signoff run --only ...
+--record``) on that working build, with four threads in the flow:
+
+.. list-table:: Third layout against the second
+   :header-rows: 1
+
+   * - figure
+     - second layout (``d061a13``)
+     - third layout
+   * - lane setup WNS, SS
+     - +108.2 ps
+     - +109.7 ps
+   * - lane hold WNS, FF
+     - +13.3 ps
+     - +13.6 ps
+   * - lane cells after synthesis
+     - 9,988
+     - 10,019
+   * - lane cell area
+     - 1,576.2 um2
+     - 1,584.1 um2
+   * - lane wire length
+     - 45,472 um
+     - 45,959 um
+   * - top setup WNS, SS
+     - +42.9 ps
+     - +66.1 ps
+   * - top hold WNS, FF
+     - +4.2 ps
+     - +17.3 ps
+   * - top's own cells after synthesis
+     - 9,439
+     - 8,183
+   * - top cell area
+     - 1,713.7 um2
+     - 1,614.7 um2
+   * - top wire length
+     - 132,452 um
+     - 126,320 um
+
+The top lost 1,256 cells with the coordinators' lone steering, the refused
+markers, the drain and the loads with a running lane. The top's power in
+the record was first written without the lanes' own figures, since the
+lane's run on that build was partial, and was written again from the
+clean-checkout run's lane report (``runs/release.rst``). The whole sign-off
+of both levels on these files is the clean-checkout run of release 2.0.

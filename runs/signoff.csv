@@ -55,7 +55,7 @@ rtmr,hold_slack_ns,0.017292
 rtmr,max_delays_ns,3.15
 rtmr,multicycles,10
 rtmr,period_ns,0.8
-rtmr,power_mw,5.3352
+rtmr,power_mw,13.0322
 rtmr,setup_slack_ns,0.066055
 rtmr,synth_cells,8183
 rtmr,timed_endpoints,6266
