@@ -427,3 +427,24 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``layout_2_0.rst``
+   * - release 2.0 from a clean checkout, ``make signoff
+       SIGNOFF_FLAGS=--release``, ``make handoff``, skew report
+     - lane
+     - GDS, sign-off PASS
+     - +109.7 ps
+     - 0
+     - +13.6 ps
+     - 0
+     - 0
+     - 1,584.1 um2, 10,019 cells
+     - ``release.rst``
+   * - release 2.0 from a clean checkout, the same run
+     - top
+     - GDS, sign-off (see the record), check-clocks and check-views fail
+     - +66.1 ps
+     - 0
+     - +17.3 ps
+     - 0
+     - 0
+     - 1,614.7 um2, 8,183 own cells
+     - ``release.rst``

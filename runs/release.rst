@@ -1,11 +1,145 @@
 Releases and their commits
 ==========================
 
-Release 1.0 is commit ``13e4323``, release 1.1 ``c8e3aa2`` and release 1.2
-``8088323``. Each is rebuilt by ``make signoff`` and ``make handoff`` in a
+Release 1.0 is commit ``13e4323``, release 1.1 ``c8e3aa2``, release 1.2
+``8088323`` and release 2.0 ``ca1826a``. Each is rebuilt by ``make signoff`` and ``make handoff`` in a
 clean checkout of its own commit, as recorded below. From release 2.0 on the
 main line holds only the ``lane`` and ``rtmr`` configurations, and the 1.1
 and 1.2 configurations and patches stay in their commits.
+
+Release 2.0 from a clean checkout
+=================================
+
+A clean clone of commit ``bff59a1`` with an empty build folder ran ``make
+signoff SIGNOFF_FLAGS=--release`` in 60 min 26 s, while the CI script ran
+on another clone. It built both levels from synthesis to GDS (the ECO stage
+has no patch and did nothing), ran each level's sign-off against the
+release bars, the lane first, and then the project's own checks on the
+final files. ``make handoff`` (20 min 2 s) ran beside the sign-off once
+both levels were built, and the skew report after it.
+
+The clone had no ``../shared`` beside it when the lane's run started, so
+that run's lock check read N/A. The top's first run then failed only its
+record check: ``power_mw`` read 13.032 mW against 5.3352 mW in
+``runs/signoff.csv``, which the working build had written without the
+lanes' own power, since its lane run was partial. The top's power was
+recorded again in the clone with ``--only power --record`` against the
+clean run's lane report (13.0322 mW), that file was committed as
+``ca1826a``, and the clone was moved to it. ``ca1826a`` differs from
+``bff59a1`` only in ``runs/signoff.csv``, ``signoff/pending`` and this
+folder's layout record, which no build step reads. Both levels' release
+runs were then repeated on the same build with ``../shared`` in place
+(``build/signoff/lane_release`` and ``build/signoff/rtmr_release``).
+Release 2.0 is ``ca1826a``.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release
+   SIGNOFF PASS lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL rtmr (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+           fail power_mw: 13.032, recorded as 5.3352 (within 0.107)
+   PASS check-targets / check-xprop / check-scan / check-dividers / check-flat
+   FAIL check-clocks: 3 of 4 parts passed
+           fail: tx_clk insertion 596.5 ps over 595 ps, latest u_clkgen.axi_phase_reg$_DFF_P_/CLK
+
+   repeated --release runs, commit ca1826a
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtmr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   make handoff
+   FAIL check-views: 9 of 10 parts passed
+           fail: scan_out[6] rising_edge late rise from tx_clk: view 797.2 ps, flat 789.1 ps
+
+   make skew-report CHECK_STAGE=final
+   FAIL skew-report: 1 of 2 parts passed (flat SS fails on the same tx_clk insertion;
+        worst crossing 51.3 ps at SS and 26.9 ps at FF, limit 100 ps)
+
+Every bench entry passes on the RTL and on the synthesized and final
+netlists of both levels (lane 16 bench items and 30 gate-level items, top
+19 and 24). Coverage and mutants pass their bars at both levels. The
+mutant survivors of this draw are the lane's 23 and the top's 5, 10, 18,
+103 and 107, none with an answer.
+
+The tx_clk insertion misses by 1.5 ps at a register of the clock
+generator's free-running branch, which the routed delay lines place 6 ps
+after the lanes' registers (``TX_FREE_OFFSET``). With the new deskew the
+top's tx_clk registers spread from 579.2 to 596.5 ps. The transmit pin
+registers' means (582.1 to 592.4 ps) and every other clock target pass.
+The view of ``scan_out[6]`` misses check-views by 0.2 ps beyond its 1%
+limit, in a view written from the same flat timing. Neither was fixed in
+this release, and both stand in ``signoff/pending``.
+
+.. list-table:: Release 2.0 against releases 1.0 and 1.2 and the 2.0 working build
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, ``13e4323``
+     - release 1.2, ``8088323``
+     - working build, ``d061a13``
+     - release 2.0, ``ca1826a``
+   * - verdict, lane / top
+     - OPEN / OPEN
+     - OPEN / OPEN
+     - OPEN / OPEN
+     - PASS / PASS
+   * - failing bench runs
+     - ``skew``
+     - ``short_resets``
+     - ``short_resets``, ``unpaired_10g``, ``earlier_return``,
+       ``random_resets``
+     - none
+   * - setup WNS, lane / top (sign-off)
+     - +100.2 / +42.9 ps
+     - +100.2 / +4.1 ps
+     - +108.2 / +42.9 ps
+     - +109.7 / +66.1 ps
+   * - hold WNS, lane / top (sign-off)
+     - +12.9 / +11.2 ps
+     - +12.9 / +12.1 ps
+     - +13.3 / +4.2 ps
+     - +13.6 / +17.3 ps
+   * - static IR drop, lane / top
+     - 0.25% / 0.38%
+     - 0.25% / 0.35%
+     - 0.19% / 0.33%
+     - 0.21% / 0.34%
+   * - power, top with lanes
+     - 12.84 mW
+     - 13.02 mW
+     - 12.89 mW
+     - 13.03 mW
+   * - cells after synthesis, lane / top's own
+     - 9,988 / 6,404
+     - 9,988 / 9,032
+     - 9,988 / 9,439
+     - 10,019 / 8,183
+   * - wire length, lane / top
+     - 45,269 / 112,460 um
+     - 45,269 / 124,884 um
+     - 45,472 / 132,452 um
+     - 45,959 / 126,317 um
+   * - flat timing, least PHY transmit setup at SS
+     - +13.3 ps
+     - -68.1 ps
+     - +11.4 ps
+     - +28.0 ps
+   * - tx_clk insertion, SS
+     - 591.5 ps
+     - 592.7 ps
+     - 589.6 ps
+     - 596.5 ps
+   * - ``make handoff``
+     - PASS
+     - PASS
+     - PASS
+     - FAIL (check-views)
+
+Release 2.0 is not signed off as a whole. Both levels pass the sign-off
+command's release bars in runs of 29 min 43 s (lane) and 29 min 25 s (top),
+but the project's clock check misses the tx_clk insertion by 1.5 ps, which
+the skew report repeats, and ``make handoff`` fails on one arc of the
+top's slow view. The review rows PR-8 and PR-9 stay open without a bench
+run (``runs/skew_range.rst``).
 
 Release 1.2 from a clean checkout
 =================================
