@@ -18,8 +18,8 @@ release bars, the lane first, and then the project's own checks on the
 final files. ``make handoff`` (20 min 2 s) ran beside the sign-off once
 both levels were built, and the skew report after it.
 
-The clone had no ``../shared`` beside it when the lane's run started, so
-that run's lock check read N/A. The top's first run then failed only its
+The locked limits were not yet in place beside the clone when the lane's
+run started, so that run's lock check read N/A. The top's first run then failed only its
 record check: ``power_mw`` read 13.032 mW against 5.3352 mW in
 ``runs/signoff.csv``, which the working build had written without the
 lanes' own power, since its lane run was partial. The top's power was
@@ -28,7 +28,7 @@ clean run's lane report (13.0322 mW), that file was committed as
 ``ca1826a``, and the clone was moved to it. ``ca1826a`` differs from
 ``bff59a1`` only in ``runs/signoff.csv``, ``signoff/pending`` and this
 folder's layout record, which no build step reads. Both levels' release
-runs were then repeated on the same build with ``../shared`` in place
+runs were then repeated on the same build with the locked limits in place
 (``build/signoff/lane_release`` and ``build/signoff/rtmr_release``).
 Release 2.0 is ``ca1826a``.
 
