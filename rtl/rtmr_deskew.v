@@ -71,6 +71,7 @@ module rtmr_deskew #(
     wire [1:0] opening;
     wire [1:0] held;
     wire [1:0] slow_next;
+    wire [1:0] slow;
     wire [1:0] graded_in;
     wire [1:0] graded_out;
     reg  [9:0] marks;
@@ -136,6 +137,7 @@ module rtmr_deskew #(
             end
 
             assign slow_next[lane] = (in_valid[lane] & word_marker) ? (word == MARKER_5G) : rate_5g;
+            assign slow[lane] = rate_5g;
 
             wire [4:0] read_address = write_address - 5'd1 - delay;
 
@@ -396,7 +398,7 @@ module rtmr_deskew #(
     wire       again;
 
     assign restart_now = x2_mode & (state == MEASURE) & (&held) & ~(|unconfirmed)
-                         & ((~(|restarting) & (flush | (rejoin & (&running)) | outside0 | outside1)) | again);
+                         & ((~(|restarting) & (flush | outside0 | outside1)) | (rejoin & (&running)) | again);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -458,7 +460,7 @@ module rtmr_deskew #(
         if (rst | ~x2_mode) begin
             both_ran <= 1'b0;
         end else if (restart_now) begin
-            both_ran <= &running;
+            both_ran <= (&running) & ~again;
         end
     end
 
@@ -531,18 +533,26 @@ module rtmr_deskew #(
     end
 
     // Exits are judged on candidate-grade markers alone, since the sets
-    // behind them may lie at other distances on the two lanes. The read
-    // credit of each lane places a word up to a cycle late, so the markers of
-    // one set can leave up to two cycles apart, and a lone exit waits two
-    // cycles for its partner before it counts as a mismatch.
+    // behind them may lie at other distances on the two lanes. At 10 GT/s the
+    // read credit of each lane places a word up to a cycle late, so the
+    // markers of one set can leave up to two cycles apart, and a lone exit
+    // waits two cycles for its partner before it counts as a mismatch. A
+    // 5 GT/s word takes 2.5 cycles, so a pair that slipped by one word leaves
+    // its markers two or three cycles apart, and there a lone exit waits one
+    // cycle only.
     reg  [1:0] unmatched0;
     reg  [1:0] unmatched1;
+    wire       narrow = &slow;
+    wire [1:0] window0 = narrow ? {1'b0, unmatched0[0]} : unmatched0;
+    wire [1:0] window1 = narrow ? {1'b0, unmatched1[0]} : unmatched1;
+    wire       expiring0 = narrow ? unmatched0[0] : unmatched0[1];
+    wire       expiring1 = narrow ? unmatched1[0] : unmatched1[1];
     wire       single0 = graded_out[0] & ~graded_out[1];
     wire       single1 = graded_out[1] & ~graded_out[0];
-    wire       late0 = single0 & (|unmatched1);
-    wire       late1 = single1 & (|unmatched0);
+    wire       late0 = single0 & (|window1);
+    wire       late1 = single1 & (|window0);
     wire       joint_exit = (&graded_out) | late0 | late1;
-    wire       lone_exit = (unmatched0[1] & ~late1) | (unmatched1[1] & ~late0);
+    wire       lone_exit = (expiring0 & ~late1) | (expiring1 & ~late0);
 
     always @(posedge clk) begin
         if (rst | ~x2_mode) begin
