@@ -729,24 +729,37 @@ marker, since two of them lie at least 72 cycles apart and the line holds
 32 words. The markers of closer sets are not judged, because the transmitter
 may place a deferred set at other distances behind its set on the two
 lanes, one block on one lane and two on the other, for example. Graded
-markers that leave the two lines up to two cycles apart make a joint exit.
-The read credit of each lane places a word up to one cycle after its due
-time, so the arrival difference of one set varies over two cycles from set
-to set, and the pairing samples it on one set only. A graded marker with no
-graded partner exit within two cycles before or after it is a lone exit.
-One joint exit clears the count of lone exits, and after four lone exits the
-pair stops being deskewed.
+markers that leave the two lines within the joint window of each other make
+a joint exit. The window is two cycles at 10 GT/s, where the read credit of
+each lane places a word up to one cycle after its due time, so the arrival
+difference of one set can vary over two cycles from set to set while the
+pairing samples it on one set only. It is one cycle at 5 GT/s, where a lane
+word takes 2.5 cycles. A pair whose skew has moved by one word (4 symbols,
+8 ns at the pins) then leaves its graded markers two or three cycles apart,
+and a two-cycle window would take every other set as joint. A graded marker
+with no graded partner exit within the window before or after it is a lone
+exit. One joint exit clears the count of lone exits, and after four lone
+exits the pair stops being deskewed.
+
+Both lanes of a pair start reading at every load on the paired set, with
+the full credit and the same words, so the graded markers of a pair that
+stays deskewed leave the lines in the same cycle. The twelve bench entries
+show no other difference at 5 GT/s and at most one cycle at 10 GT/s.
 
 The rule still detects a loss of deskew. Graded markers of one lane lie at
 least 72 cycles apart, and the exits of one set in the two lines differ by
 the change of skew since the load, so a graded exit can meet only the
 graded exit of its own set in the other line. Where the pair is no longer
-deskewed, that difference is more than two cycles on every set, each
+deskewed, that difference is beyond the window on every set, each
 graded set gives one lone exit for each lane and no joint exit, and the pair
-stops at the second graded set, within two SKP intervals. A set whose graded
+stops at the second graded set, within two SKP intervals. A step of the line
+skew while the pair is deskewed moves the pins by the step in words. At
+10 GT/s a step of three words (9.6 ns) or more stops the pair, and a smaller
+one keeps the pins within the skew bound of SKP coordination (6.4 ns). At
+5 GT/s a step of one word or more stops the pair. A set whose graded
 marker is missing in one lane (a marker lost to a bit error) gives one lone
 exit, and the next joint exit clears it. A single SKP set whose graded
-markers leave the lines more than two cycles apart gives one lone exit for
+markers leave the lines beyond the window gives one lone exit for
 each lane, two in all, and the pair stays deskewed. This is the case of a set that is longer in one lane
 than in the other, followed by a set that restores the skew. A lane whose
 words stop for seven cycles has stopped, since a running buffer leaves at
@@ -811,16 +824,22 @@ in either lane. The pair restarts both read sides again:
   reset, and on entry to x2. A returning lane counts as running from its
   first write into its elastic buffer (``rxq_fill`` above 0), before it
   reads, so that the other lane may still hold the returning lane's first
-  SKP set in its own buffer when it seeks,
+  SKP set in its own buffer when it seeks. This restart does not wait for
+  a running lane that is still seeking after an earlier restart,
 * whenever a held lane whose words run stands outside 8 to 16 words
   (``D/2 - 4`` to ``D/2 + 4``), which keeps the fills of a held pair in band
   at 5,600 ppm for as long as it stays held,
 * when, after a restart at which both lanes ran, the first marker of one
   lane's new stream has come and the other lane has delivered none for 72
-  cycles after it.
+  cycles after it. This restart is not issued again after itself.
 
-Apart from that last case, no restart is issued while a lane that ran at
-the previous one has not yet delivered the first marker of its new stream. A lane still silent 511 cycles
+Apart from the return and that last case, no restart is issued while a
+lane that ran at the previous one has not yet delivered the first marker of
+its new stream. A band restart of the running lane can fire in the few
+cycles between the returning lane's first write and its ``rxq_fill``
+leaving 0. Where the return waited for the running lane's next marker, the
+pair lost up to a SKP interval and could pass the gap bound of the Test
+plan (1.6 ns over it at 10 GT/s). A lane still silent 511 cycles
 after a restart, longer than two SKP intervals and a refill at 5 GT/s,
 counts as stopped, and the pair restarts again when its words return. The
 quiet counts of a restarting lane stay at zero until that first marker, so
@@ -841,8 +860,16 @@ for up to a SKP interval with no action (2 words at 5,600 ppm), so the pair
 would measure the skew with that error. The restart that follows comes 72
 cycles after a group's first marker in the earlier lane, which has by then
 passed both lanes, while the next group lies a SKP interval away in both.
-Both lanes therefore seek and find the next group's first marker, and one
-such restart is enough.
+At the nominal SKP interval both lanes therefore seek and find the next
+group's first marker, and one such restart is enough. Where the SKP
+interval is shorter than 72 cycles, the skew and about 7 cycles of
+pipeline together (24 blocks, or 99 cycles, at 10 GT/s with 24 cycles of
+skew, as in the ``deskew`` run), the next group has already passed the
+earlier lane by then, and each further restart found the two lanes a set
+apart again. The restart is therefore issued only once after each restart
+at which both lanes ran. The lane that found the earlier set has then read
+on for less than one such short SKP interval, so its drift is a fraction of
+a word.
 
 A pair whose skew is out of range stays held. Each of its candidates finds
 no partner and counts a range error, and its fills are kept in band by the
@@ -870,7 +897,9 @@ A receive reset of one lane of a pair in x2 runs as follows:
    seeks its next marker, which is of the same set where the running lane is
    the later one or less than half fill earlier. Otherwise it is the next
    set, and 72 cycles after the reset lane's first marker both read sides
-   are restarted once more and both seek that next set.
+   are restarted once more and both seek that next set. Where a band
+   restart of the running lane came just before the return, its seek does
+   not delay this restart.
 #. The pair pairs on the set after those markers, loads as after training
    (``DESKEW`` shows the later lane at ``p``), and both transmit streams
    start together on the paired set. The SKP coordinator takes the offset
@@ -1033,8 +1062,8 @@ the pair without commands for about one SKP interval. The offset is dropped
 when the pair is no longer deskewed, when ``CTRL.x2`` is cleared, when a
 lane's set number moves by other than one (the count restarted after a
 receive reset), and when a joint exit with both counts trusted measures a
-different offset. As at the deskew, exits up to two cycles apart are joint,
-and the set number of the earlier exit is kept for two cycles. A pair that
+different offset. Exits up to two cycles apart are joint here at both
+rates, and the set number of the earlier exit is kept for two cycles. A pair that
 is deskewed without an offset learns it at the next joint exit with trusted
 counts. Without an offset no command is issued.
 
@@ -1104,8 +1133,9 @@ decision at the load is taken on fills at half, so it takes no action
 against the drift.
 
 Once the pair is deskewed, the words of one set leave the two delay lines
-within two cycles of each other, which is the rounding of the read credit in
-each lane (see Deskew). The crossbar hands them to the two transmit lanes in
+within the joint window of each other, two cycles at 10 GT/s and one at
+5 GT/s, which covers the rounding of the read credit in each lane (see
+Deskew). The crossbar hands them to the two transmit lanes in
 the same cycle. In x2 a gearbox leaves no slot empty while it holds a raw
 word (see Gearbox), so each sends its lane's bits at a fixed rate from its
 start, and the two lanes send the same bits. Both gearboxes start empty on
@@ -1135,7 +1165,10 @@ of the two fills as on ``rxq_fill`` is bounded by the sum of the following:
 That is 4 words at 10 GT/s and 5 words at 5 GT/s for groups of up to two
 sets, and one word more for each further set of a group. A change of the
 lane-to-lane skew at the receive pins while the pair runs moves the
-difference by the change in words until the pair stops and restarts.
+difference, and the skew at the pins, by the change in words until the pair
+stops and restarts. The exit rule of Deskew stops the pair on a change of
+three words or more at 10 GT/s and one word or more at 5 GT/s, so the pins
+stay within the bound below while the pair stays deskewed.
 
 .. list-table:: Transmit pair alignment in x2 while the pair is deskewed (derived)
    :header-rows: 1
@@ -2160,17 +2193,6 @@ measured 31 and stayed held with range errors. At 5 GT/s, 30 cycles
 measured 31 in 4 of 14 runs. 28 cycles paired in every run at both rates.
 The line skew that the block accepts at every lock is therefore 28 cycles
 (89.6 ns), against the 30 cycles of the deskew range.
-
-The same sweep showed two faults that no bench run covers and that are
-open. In 11 of 132 runs, at reset skews of 25 to 30 cycles, the 10 GT/s gap
-after a long receive reset exceeded the bound of the Test plan by 0.9 to
-1.6 ns: a band restart of the running lane at 17 words fired just after the
-returning lane's first write, before ``rxq_fill`` showed it, and the pair
-restarted three times after the return and loaded one SKP interval late.
-At 5 GT/s a step of the line skew from 28 down to 26 or 27 cycles stayed
-within the two-cycle window of a joint exit, so the pair stayed deskewed
-with its transmit lanes 8.0 ns apart at the pins, beyond the 6.4 ns of the
-alignment table.
 
 A 10 GT/s lane whose words stop inside a data block ends inside it where
 the block's first word has already left its line. That happens only to the
