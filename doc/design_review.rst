@@ -1072,20 +1072,38 @@ RB-15.
      - ``skew`` at 28 cycles; the sweep (``runs/skew_range.rst``)
    * - PR-8
      - In 11 of the same 132 runs the 10 GT/s gap after a long receive
-       reset exceeded its bound by 0.9 to 1.6 ns: a band restart of the
-       running lane fired just after the returning lane's first write, and
-       the pair restarted three times and loaded one SKP interval late.
-     - minor
-     - Open, stated in Known limitations. No bench run covers it.
-     - none (the sweep)
+       reset exceeded its bound by 0.9 to 1.6 ns (``skew`` with
+       ``+seed=8``, 1,965.6 ns against 1,964 ns). A band restart of the
+       running lane (fill 17) fired a few cycles after the returning lane's
+       first write, before ``rxq_fill`` showed it. The restart on the
+       return then waited for the running lane's next marker, up to a SKP
+       interval, and the pair restarted three times and loaded one SKP
+       interval late.
+     - serious
+     - The restart on a return no longer waits for a running lane that is
+       still seeking (Deskew, Restarts). The faster return moved the
+       ``deskew`` run's second trial onto a short SKP interval (24 blocks)
+       at 24 cycles of skew, where each second restart on first markers a
+       set apart found the lanes a set apart again. That restart is now
+       issued once after each restart at which both lanes ran. ``skew``
+       with ``+seed=8`` pairs 1,525.9 ns after the return.
+     - ``skew`` with ``+seed=8``, ``deskew``
    * - PR-9
      - At 5 GT/s a step of the line skew from 28 down to 26 or 27 cycles
        stayed within the two-cycle joint-exit window, so the pair stayed
        deskewed with its transmit lanes 8.0 ns apart at the pins, beyond
        the 6.4 ns of the alignment table.
      - serious
-     - Open, stated in Known limitations. No bench run covers it.
-     - none (the sweep)
+     - A 5 GT/s word takes 2.5 cycles, so a step of one word left the
+       graded markers two or three cycles apart, and the sets at two
+       cycles counted as joint exits and cleared the lone exits between
+       them. The joint window is one cycle at 5 GT/s (Deskew), where both
+       lanes read the same words on the same credit after every load and
+       the bench entries show their graded markers leaving in the same
+       cycle. The pair now stops and loads again after the step, also
+       for steps up to 29 and 30 cycles.
+     - the ``skew`` run with the last 5 GT/s phase's reset skew at 26, 27,
+       29 and 30 cycles, seeds 3 and 5 (scratch copies of the testbench)
 
 Testbench checks changed for the x2 restart rule
 ------------------------------------------------
