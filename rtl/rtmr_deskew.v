@@ -387,7 +387,9 @@ module rtmr_deskew #(
     // Restarts of both read sides: once both lanes are held after a stop,
     // when both run again, and when a held lane leaves its band. A returning
     // lane counts as running from its first write, so that the other lane can
-    // still find the returning lane's first SKP set in its own buffer.
+    // still find the returning lane's first SKP set in its own buffer. The
+    // restart on a return does not wait for a lane still seeking, because a
+    // band restart can fire between the first write and rxq_fill showing it.
     wire [1:0] live = ~broken;
     wire [1:0] filling = {fill1 != 5'd0, fill0 != 5'd0};
     wire [1:0] running = live | filling;
@@ -451,7 +453,9 @@ module rtmr_deskew #(
     // First markers of one set after a restart lie less than 72 cycles
     // apart. Where one lane found a later set, the other lane read on while
     // that lane sought, and their fills no longer match, so both restart
-    // again. Both then seek the next set, which neither has reached.
+    // again. Both then seek the next set, which neither has reached. Where
+    // the SKP interval is short against the skew, that set can already have
+    // passed the earlier lane, so this restart is not repeated after itself.
     reg        both_ran;
     reg  [6:0] apart;
     wire       one_restarting = restarting[0] ^ restarting[1];
