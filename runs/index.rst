@@ -416,6 +416,18 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``skew_range.rst``
+   * - deskew fix for PR-8 and PR-9: the restart on a return without
+       waiting for a seek, one repeat restart, a one-cycle joint window at
+       5 GT/s
+     - top
+     - RTL simulation, synthesis
+     - -7.3 ps (synthesis estimate)
+     - 
+     - 
+     - 
+     - 
+     - 8,198 own cells (synthesis)
+     - ``deskew_fix.rst``
    * - top flow with the constraints read again before the routed repair,
        the new RTL
      - top
