@@ -1087,7 +1087,8 @@ RB-15.
        set apart found the lanes a set apart again. That restart is now
        issued once after each restart at which both lanes ran. ``skew``
        with ``+seed=8`` pairs 1,525.9 ns after the return.
-     - ``skew`` with ``+seed=8``, ``deskew``
+     - ``skew`` with ``+seed=8``, ``deskew``; the sweep again
+       (``runs/deskew_fix.rst``)
    * - PR-9
      - At 5 GT/s a step of the line skew from 28 down to 26 or 27 cycles
        stayed within the two-cycle joint-exit window, so the pair stayed
@@ -1103,7 +1104,8 @@ RB-15.
        cycle. The pair now stops and loads again after the step, also
        for steps up to 29 and 30 cycles.
      - the ``skew`` run with the last 5 GT/s phase's reset skew at 26, 27,
-       29 and 30 cycles, seeds 3 and 5 (scratch copies of the testbench)
+       29 and 30 cycles, seeds 3 and 5 (scratch copies of the testbench,
+       ``runs/deskew_fix.rst``)
 
 Testbench checks changed for the x2 restart rule
 ------------------------------------------------
