@@ -1167,8 +1167,9 @@ sets, and one word more for each further set of a group. A change of the
 lane-to-lane skew at the receive pins while the pair runs moves the
 difference, and the skew at the pins, by the change in words until the pair
 stops and restarts. The exit rule of Deskew stops the pair on a change of
-three words or more at 10 GT/s and one word or more at 5 GT/s, so the pins
-stay within the bound below while the pair stays deskewed.
+three words or more at 10 GT/s and one word or more at 5 GT/s, so a pair
+whose pins move beyond the bound below stops within two graded sets and
+loads again.
 
 .. list-table:: Transmit pair alignment in x2 while the pair is deskewed (derived)
    :header-rows: 1
