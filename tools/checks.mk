@@ -30,3 +30,8 @@ define simulate_netlist_random
 		--two-state=random:$(3) $(foreach module,$(5),--two-state-module $(module)) \
 		-f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || (grep -v '^ *Time:' $(4) | tail -20; false)
 endef
+
+# one run of the system testbench, for scripts that fill in the file list,
+# seed, thread count and plusargs
+BENCH_COMMAND = $(SIM_EXE) sim -f {files} --top rtmr_tb --timescale 1ns/1ps --seed {seed} \
+	--threads {threads} --build-threads {threads} {plusargs}
