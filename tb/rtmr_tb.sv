@@ -141,6 +141,10 @@ module rtmr_tb;
     rtmr_tb_deskew_probe u_deskew_probe ();
 `endif
 
+`ifdef RTMR_SKEW_PROBE
+    rtmr_tb_skew_probe u_skew_probe ();
+`endif
+
     rtmr_tb_axi u_axi (
         .tx_clk      (tx_clk),
         .tx_rst_n    (tx_rst_n),
@@ -1074,6 +1078,8 @@ module rtmr_tb;
             "lock_places":    test_lock_places();
             "lost_marker":    test_lost_marker();
             "hold_comma":     test_hold_comma();
+            "skew_step":      test_skew_step();
+            "skew_step_10g":  test_skew_step_10g();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask

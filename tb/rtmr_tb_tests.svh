@@ -1,5 +1,6 @@
 `include "rtmr_tb_review.svh"
 `include "rtmr_tb_random.svh"
+`include "rtmr_tb_faults.svh"
 
     // run for a time, cut short once the run has failed
     task automatic run_for(input real length_ns);
