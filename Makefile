@@ -527,3 +527,4 @@ include tools/equiv.mk
 include eco.mk
 include ci.mk
 include handoff.mk
+include sweep.mk
