@@ -1080,6 +1080,7 @@ module rtmr_tb;
             "hold_comma":     test_hold_comma();
             "skew_step":      test_skew_step();
             "skew_step_10g":  test_skew_step_10g();
+            "restart_race":   test_restart_race();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask
