@@ -1076,16 +1076,19 @@ RB-15.
        running lane fired just after the returning lane's first write, and
        the pair restarted three times and loaded one SKP interval late.
      - minor
-     - Open, stated in Known limitations. No bench run covers it.
-     - none (the sweep)
+     - Open, stated in Known limitations.
+     - ``skew`` at ``+seed=8`` and ``restart_race`` at seed 1
+       (``runs/bench_faults.rst``), both failing; the sweep (``make
+       skew-sweep``)
    * - PR-9
      - At 5 GT/s a step of the line skew from 28 down to 26 or 27 cycles
        stayed within the two-cycle joint-exit window, so the pair stayed
        deskewed with its transmit lanes 8.0 ns apart at the pins, beyond
        the 6.4 ns of the alignment table.
      - serious
-     - Open, stated in Known limitations. No bench run covers it.
-     - none (the sweep)
+     - Open, stated in Known limitations.
+     - ``skew_step`` after ``skew`` at ``+seed=8`` (``runs/bench_faults.rst``),
+       failing; the sweep (``make skew-sweep``)
 
 Testbench checks changed for the x2 restart rule
 ------------------------------------------------

@@ -2121,17 +2121,35 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        that does not follow again is only noted
      - TR-7, RB-12, RB-13, RB-15
      -
+   * - ``skew_step``, ``skew_step_10g``
+     - the ``skew`` run's last 5 GT/s and 10 GT/s conditions without the
+       resets: both pairs trained at 28 cycles of skew, then steps of the
+       later lines by -1, +1, -2 and +2 cycles, twice, while deskewed
+     - after each step the windows close and the pair then runs four SKP
+       intervals with every sink check strict, the pin bound among them,
+       ``DESKEW`` at the new skew and no range or parity error. Fails on the
+       RTL (PR-9)
+     - PR-9
+     -
+   * - ``restart_race``
+     - the ``skew`` run's last 10 GT/s conditions at 25 cycles of skew.
+       Rx lane 1 is reset thirteen times. While the pair is held, the host
+       pair runs at 0 ppm from rx lane 0's fill of 16 words until its next
+       word is due a set time, 0 to 22 cycles in steps of 2, before
+       ``FILL`` shows rx lane 1's first word after the release
+     - the gap bound and ``DESKEW`` after each return. Fails on the RTL at
+       seed 1 (PR-8)
+     - PR-8
+     -
 
 The sign-off runs ``ppm_x1`` with ``ppm_x2`` and ``lost_marker``, ``u3`` with ``warm_reset``,
 ``joint_flush`` and ``relearn_fill``, ``deskew`` with ``lane_map_x2``,
-``registers`` with ``elastic_counts``, ``polling_glitch`` with
-``allow_10g``, ``return_fill`` with ``fill_gap``, ``lane_resets_x2`` and
-``pair_restart``, and ``load_stream`` with ``short_resets``, each group in
-one simulation, so that the bench keeps to twelve runs. ``repeat_return``
-follows ``deskew`` and ``lane_map_x2``, ``repeat_return_10g`` follows
-``registers`` and ``elastic_counts``, ``drain_levels`` follows
-``polling_glitch`` and ``allow_10g``, and ``stream_stop`` follows
-``latency``. Release 1.0's bench
+``repeat_return``, ``return_fill``, ``fill_gap``, ``lane_resets_x2`` and
+``pair_restart``, ``registers`` with ``elastic_counts``, ``repeat_return_10g``, ``polling_glitch``,
+``allow_10g`` and ``drain_levels``, ``load_stream`` with ``short_resets``, and ``skew`` at
+``+seed=8`` with ``skew_step`` and ``skew_step_10g``, each group in one
+simulation, so that the bench keeps to twelve runs. ``stream_stop``
+follows ``latency``. ``skew`` at ``+seed=8`` fails on the gap bound (PR-8). Release 1.0's bench
 lists ``polling_glitch`` with ``allow_10g`` and ``warm_reset`` alone, and
 has none of the runs after ``warm_reset`` in the table.
 
@@ -2161,8 +2179,8 @@ measured 31 in 4 of 14 runs. 28 cycles paired in every run at both rates.
 The line skew that the block accepts at every lock is therefore 28 cycles
 (89.6 ns), against the 30 cycles of the deskew range.
 
-The same sweep showed two faults that no bench run covers and that are
-open. In 11 of 132 runs, at reset skews of 25 to 30 cycles, the 10 GT/s gap
+The same sweep showed two faults that are open, and on which a bench entry
+now fails (Test plan). In 11 of 132 runs, at reset skews of 25 to 30 cycles, the 10 GT/s gap
 after a long receive reset exceeded the bound of the Test plan by 0.9 to
 1.6 ns: a band restart of the running lane at 17 words fired just after the
 returning lane's first write, before ``rxq_fill`` showed it, and the pair

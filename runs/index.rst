@@ -416,6 +416,18 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``skew_range.rst``
+   * - bench entries for PR-8 and PR-9 (``skew`` at seed 8, ``skew_step``,
+       ``restart_race``), failing on the RTL of release 2.0, and ``make
+       skew-sweep``, 114 runs in 215 s, as the skew sweep record found
+     - top
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_faults.rst``
    * - top flow with the constraints read again before the routed repair,
        the new RTL
      - top
