@@ -2135,8 +2135,8 @@ with a fatal error, so the simulator's exit code shows the failure as well.
      - the ``skew`` run's last 10 GT/s conditions at 25 cycles of skew.
        Rx lane 1 is reset thirteen times. While the pair is held, the host
        pair runs at 0 ppm from rx lane 0's fill of 16 words until its next
-       word is due a set time, 0 to 22 cycles in steps of 2, before
-       ``FILL`` shows rx lane 1's first word after the release
+       word is due a set time before ``FILL`` shows rx lane 1's first word
+       after the release, from -2 to 20 cycles in steps of 2
      - the gap bound and ``DESKEW`` after each return. Fails on the RTL at
        seed 1 (PR-8)
      - PR-8

@@ -75,8 +75,8 @@ A first version that also armed the check for a wrong word with no gap
 before it failed on every step at both rates, on words that the cut symbol
 itself corrupts.
 
-The seed-8 entry fails with 6 checks and simulates 265 us in 17.7 s (simulator at
-one thread). The last two are the host pair's windows after the -1 step of
+The seed-8 entry fails with 6 checks and simulates 265 us in 17.7 s
+(simulator at one thread). The last two are the host pair's windows after the -1 step of
 the second round (``FAIL 165711.200 ns: tx lane 2: no steady traffic from
 rx lane 0 after a step of -1 cycles from 28 to 27 cycles``, last common
 ordered set 0.0 ns apart), which was not traced. ``skew`` alone takes
@@ -109,31 +109,33 @@ released just after its next SKP block, and the pair runs fast again so
 that rx lane 0's next word is due a given time before ``FILL`` shows rx lane
 1's first word. Both lanes change rate together, so their line skew stays.
 The first trial times that first word (534 ns after the release), and the
-twelve others place rx lane 0's word 0 to 22 cycles before it, two cycles
-apart. Every trial then runs the existing gap-bound and ``DESKEW`` checks.
+twelve others place rx lane 0's word from 2 cycles after it to 20 cycles
+before it, two cycles apart. Every trial then runs the existing gap-bound and ``DESKEW`` checks.
 
 On the RTL of release 2.0, 9 of the 12 timed trials fail the gap bound, as
-the seed-8 ``skew`` run does::
+the seed-8 ``skew`` run does (all but -2, 12 and 14 cycles)::
 
     FAIL 20909.680 ns: rx_rst_n1, rx lane 0 due at 17 words 0 cycles before rx lane 1's first fill: tx lane 2 paused since 16987.6 ns, still paused 1965.3 ns after rx lane return, bound 1964.0 ns
     BENCH FAIL: 18 failed checks, first: ...
 
 It simulates 85 us in 5.8 s. A trace of the host deskew in a scratch copy
-(not committed) showed the cause in the failing trials: a restart at 17
+(not committed) of a first version of the run showed the cause in its
+failing trials: a restart at 17
 words while ``fill1`` is still 0, ``fill1`` showing 1 six cycles later, and
 two more restarts after it before the load.
 
-The run does not fail at every seed. At seeds 3 and 8 every trial passes,
-with the due times spread over 8 cycles in a first version and over 24 in
-this one, so the entry keeps seed 1. The trace at seed 3 suggests the
+The run does not fail at every seed. At seeds 3 and 8 every trial passes
+(seed 3 also in two earlier versions, with the due times spread over 8 and
+over 24 cycles), so the entry keeps seed 1. The trace at seed 3 suggests the
 reason: the fill of a 10 GT/s lane also moves by a word over each 33-cycle
 period of the transmit gearbox (``fill0`` 14, 15, 14 about every 105 ns),
 so the band restart fires only at the peaks of that pattern, and where a
 peak lies against rx lane 1's first write is set by the lock rather than by
 the offset. A run that also steps rx lane 1's line by a fraction of a block
-between trials might fail at every seed. It was not tried. An earlier version that slowed rx lane 0 alone moved
-the line skew by up to a cycle per trial and failed on a wrong ``DESKEW``
-at seed 8, a fault of the testbench.
+between trials might fail at every seed. It was not tried. An earlier
+version that slowed rx lane 0 alone moved the line skew by up to a cycle
+per trial and failed on a wrong ``DESKEW`` at seed 8, a fault of the
+testbench.
 
 Skew sweep
 ----------
@@ -146,7 +148,9 @@ every measured skew ``k``, in or out of range (``RTMR_SKEW_PROBE``). It runs
 the table below. ``k`` counts every measurement after the slip of the
 swept rate's last phase. A run that times out, ends without a verdict, or
 whose exit code does not match its verdict is a ``SWEEP ERROR`` and the
-target fails. ``SWEEP_FLAGS="--only 5g:26 --seeds 3"`` runs a part.
+target fails. ``SWEEP_FLAGS="--only 5g:26 --seeds 3"`` runs a part. With
+``--timeout 2`` added, one run ended as ``SWEEP ERROR 10g 27 seed 1: timed
+out`` and make stopped with error 1.
 
 The skew sweep record gives 132 runs, but its table and text name 114: the
 rows below, with 26 and 27 cycles at 5 GT/s at seeds 1 to 6. The target
@@ -230,8 +234,19 @@ Commands
 
 Every run used the simulator command of ``tools/README.rst`` at one thread.
 The bench entries ran alone, at most four at a time, with the testbench of
-this branch. ``restart_race`` also ran at seeds 2 (6 of 8 trials of a
-first version failed), 3 and 8 (passed), and at the end of the
-``latency`` entry (9 trials failed). The sweep ran as ``make skew-sweep``. The sign-off command's bench
-check (``--only design,bench``) was started on the top with this list;
-its result is given below.
+this branch. ``restart_race`` also ran at seed 2 in a first version (6 of 8
+timed trials failed), at seeds 3 and 8 (passed), and at the end of the
+``latency`` entry (9 trials failed). The sweep ran as ``make skew-sweep``.
+
+The sign-off command's bench check (``signoff run signoff/rtmr.toml --only
+design,bench``) ran on an earlier state of the list, with the seed-8 entry
+but before ``restart_race`` and the second merge. Its simulator gave the
+seed-8 entry the same 6 failed checks and first line, and every other entry
+passed::
+
+    FAIL  bench        18 of 19 items passed, 718 s
+            fail run/test=skew,skew_step,skew_step_10g,seed=8: BENCH FAIL: 6 failed checks, first: rx_rst_n1 and rx_rst_n2 held 4125 ns ...
+            note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+
+Gate-level runs, coverage and mutants were not run. With failing entries
+they cannot judge, and ``signoff/pending`` lists them.
