@@ -90,7 +90,7 @@ global_route -start_incremental
 delay_line::even_tune $block
 delay_line::level_tune $block
 delay_line::tune $block
-delay_line::free_tune $block
+delay_line::free_tune $block 1
 reroute $block
 extract_parasitics -for_timing -ext_model_file $rules
 delay_line::report $block

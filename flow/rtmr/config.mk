@@ -59,11 +59,14 @@ export TX_CLOCK_ARRIVAL = 579
 export TX_TOP_OFFSET = 12
 # The clock generator's free-running registers are tx_clk sinks under the
 # 595 ps limit, and the top's constraints take their mean for the PHY's
-# capture clock. Levelled with the divided branches, flat timing put them
-# at 597.7 ps, so their own branch is sized to stand 6 ps after the lanes'
-# registers as the line counts them. Flat timing then put them at 587.5 ps,
-# level with the lanes' transmit pin registers.
+# capture clock. Their own branch is sized to put the latest of them
+# 6 ps after the lanes' registers as the line counts them, but no later
+# than 15 ps short of the limit. Sign-off's extraction and the reroute
+# after the tuning put them later than the flow sees them (derived in
+# doc/floorplan.rst, Clock tree).
 export TX_FREE_OFFSET = 6
+export TX_INSERTION_LIMIT = 595
+export TX_FREE_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/rtmr/post_cts.tcl
 # the lanes' scan inputs read about 8 ps less hold at FF in sign-off than

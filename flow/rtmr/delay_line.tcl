@@ -376,7 +376,7 @@ namespace eval delay_line {
     # the 595 ps limit, and the top's constraints take their mean for the
     # PHY's capture clock. Their gate drives one small branch, which the
     # levelling above moves with the divided branches, so on its own it
-    # stands TX_FREE_OFFSET after the lanes' registers, short of the top's
+    # stands a little after the lanes' registers, short of the top's
     # offset.
     proc free_gate {block} {
         foreach iterm [ends $block gates] {
@@ -430,29 +430,51 @@ namespace eval delay_line {
     }
 
     # The cell of each buffer of the free branch, one at a time over two
-    # rounds, that lands its registers nearest their target.
-    proc free_tune {block} {
+    # rounds, that lands its registers nearest their target. On placement
+    # estimates the branch is only aimed, with the mean of its registers
+    # TX_FREE_OFFSET after the lanes' registers. On the routed layout its
+    # latest register is brought nearest that point without passing it,
+    # and never later than TX_FREE_MARGIN short of the insertion limit,
+    # since sign-off's extraction and the reroute after this tuning put
+    # these registers later than the flow sees them here.
+    proc free_tune {block routed} {
         variable drivers
         set registers [free_registers $block]
         set target [expr {[arrival] + $::env(TX_FREE_OFFSET)}]
+        if {$routed} {
+            set target [expr {min($target, $::env(TX_INSERTION_LIMIT) - $::env(TX_FREE_MARGIN))}]
+        }
         for {set round 0} {$round < 2} {incr round} {
             foreach buffer [free_buffers $block] {
                 set best [[$buffer getMaster] getName]
-                set best_miss [expr {abs([mean_arrival $registers slow] - $target)}]
+                set best_cost [free_cost $registers $target $routed]
                 foreach cell $drivers {
                     replace_cell [$buffer getName] $cell
-                    set miss [expr {abs([mean_arrival $registers slow] - $target)}]
-                    if {$miss < $best_miss - 0.05} {
+                    set cost [free_cost $registers $target $routed]
+                    if {$cost < $best_cost - 0.05} {
                         set best $cell
-                        set best_miss $miss
+                        set best_cost $cost
                     }
                 }
                 replace_cell [$buffer getName] $best
             }
         }
-        utl::info FLW 970 [format "free-running registers of the top at %.1f ps, %+.1f ps from their target, on %s" \
-            [mean_arrival $registers slow] [expr {[mean_arrival $registers slow] - $target}] \
+        utl::info FLW 970 [format "free-running registers of the top at %.1f ps, the latest at %.1f ps, target %.1f ps, on %s" \
+            [mean_arrival $registers slow] [free_latest $registers] $target \
             [join [lmap buffer [free_buffers $block] {[$buffer getMaster] getName}] {, }]]
+    }
+
+    proc free_latest {registers} {
+        return [tcl::mathfunc::max {*}[lmap pin $registers {mean_arrival $pin slow}]]
+    }
+
+    # on the routed layout any lateness costs more than every earliness
+    proc free_cost {registers target routed} {
+        if {!$routed} {
+            return [expr {abs([mean_arrival $registers slow] - $target)}]
+        }
+        set miss [expr {[free_latest $registers] - $target}]
+        return [expr {$miss > 0 ? 1000 + $miss : -$miss}]
     }
 
     proc report {block} {

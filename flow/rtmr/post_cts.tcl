@@ -135,7 +135,7 @@ while {[delay_line::miss] < 0 && [llength [delay_line::stages $block]] < 40} {
     estimate_parasitics -placement
 }
 delay_line::tune $block
-delay_line::free_tune $block
+delay_line::free_tune $block 0
 delay_line::report $block
 detailed_placement
 
