@@ -259,8 +259,41 @@ clock in the PHY constraints, which give the transmit outputs 320 ps of
 setup and 80 ps of hold against their mean arrival. They are also held to
 595 ps from the port, while the divided registers have 714 ps, so the
 buffers of their own branch (the free-running gate's delay stage and the
-tree below the gate) are sized to place them 6 ps after the lanes'
-registers, short of the top's whole offset.
+tree below the gate) are sized on the routed layout to place the latest of
+them 6 ps after the lanes' registers or 15 ps before 595 ps, whichever is
+earlier. The second bound is the one that binds.
+
+The flow tunes that branch on its own extraction, before the tuned nets are
+routed again and the design is repaired, while the insertion check reads
+sign-off's extraction. The margin covers what moves the latest register
+between the two. Corners add nothing, because the flow tunes at the slow
+corner with the libraries that the check reads at SS, and the same
+registers stand near 290 ps at FF.
+
+.. list-table:: Margin of the free-running branch, latest register at SS
+   :header-rows: 1
+
+   * - term
+     - release 2.0
+     - trial layout
+   * - reroute and repair after the tuning (flow's extraction)
+     - +4.4 ps
+     - +4.8 ps
+   * - sign-off's extraction over the flow's
+     - +7.8 ps
+     - +8.8 ps
+   * - sum
+     - +12.2 ps
+     - +13.6 ps
+   * - margin
+     - 15 ps
+     -
+
+The margin is the larger sum rounded up (source: Free-running branch under
+the insertion limit). A reroute can also move the trunk to a track that
+sign-off's extraction loads more than the flow's. That delays every
+``tx_clk`` sink alike, by 9 ps in one trial, and the margin does not cover
+it, since the lanes' transmit pin registers would miss the limit first.
 
 Each lane's clock generation splits ``tx_clk`` through gates of one cell into
 the full-rate datapath branch and the ``tx_clk_div2`` and ``tx_clk_div4``
@@ -297,8 +330,8 @@ in the bottom row of the core at the ``rx_clk`` pin.
    * - top ``tx_clk`` registers
      - top port
      - 595 ps
-     - 587.0 to 587.9 ps
-     - Top's free-running clock branch
+     - 587.9 to 589.5 ps
+     - Free-running branch under the insertion limit
    * - top registers through a divider
      - top port
      - 714 ps
