@@ -63,7 +63,7 @@ export TX_TOP_OFFSET = 12
 # 6 ps after the lanes' registers as the line counts them, but no later
 # than 15 ps short of the limit. Sign-off's extraction and the reroute
 # after the tuning put them later than the flow sees them (derived in
-# doc/floorplan.rst, Clock tree).
+# the floorplan and clocking document, Clock tree).
 export TX_FREE_OFFSET = 6
 export TX_INSERTION_LIMIT = 595
 export TX_FREE_MARGIN = 15
