@@ -448,3 +448,14 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 0
      - 1,614.7 um2, 8,183 own cells
      - ``release.rst``
+   * - top's free-running branch held 15 ps under the 595 ps insertion
+       limit, from clock tree synthesis on the release 2.0 build
+     - top
+     - GDS, sign-off timing, check-clocks, check-flat, skew report
+     - +57.1 ps (sign-off timing only)
+     - 0
+     - +17.3 ps (sign-off timing only)
+     - 1 gcell edge over the adjusted capacity by 1 track, with free tracks
+     - 0 (router)
+     - 12,681 um2 with the SRAMs (flow)
+     - ``clock_2_1.rst``
