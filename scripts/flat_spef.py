@@ -4,7 +4,8 @@ A static timer looks up the parasitics of a net that crosses a partition's
 edge on its highest part only. Read one file a level, the wire and the pins
 beyond the edge are lost, so every net that crosses a lane's edge is written
 here as one network: the top's part, then the lane's part from the lane's
-port onwards, joined at the hierarchical pin.
+port onwards, joined at the hierarchical pin. The lane's nodes of such a net
+are numbered on as nodes of the top's net, wherever they are named.
 
 usage: flat_spef.py TOP_SPEF LANE_SPEF OUTPUT LANE_INSTANCE...
 """
@@ -115,19 +116,55 @@ def main():
                     raise SystemExit(f"lane port {port} is on two nets")
                 port_net[port] = net
 
+    def top_node(token):
+        base, suffix = top.node(token)
+        return base if suffix is None else f"{base}:{suffix}"
+
+    # The lane's part of a crossing net takes the top net's name and numbers
+    # on after the top's nodes. OpenSTA drops a coupling capacitor whose node
+    # on the net being read carries the lane net's name (1.16 fF lost at each
+    # lane's scan_out[0]), while the layout tool keeps it.
+    merged = {}
+    renumbered = {}
+    for net in top.nets:
+        name = top.name(net["name"])
+        last = 0
+        for entry in net["cap"] + net["res"]:
+            for token in entry[1:-1]:
+                base, suffix = top.node(token)
+                if base == name and suffix is not None and suffix.isdigit():
+                    last = max(last, int(suffix))
+        for conn in net["conn"]:
+            if conn[0] != "*I":
+                continue
+            base, suffix = top.node(conn[1])
+            if base not in instances or suffix not in port_net:
+                continue
+            lane_net = port_net[suffix]
+            key = (base, id(lane_net))
+            if key in merged:
+                raise SystemExit(f"lane net of {base}:{suffix} reaches two top nets")
+            merged[key] = name
+            lane_name = lane.name(lane_net["name"])
+            offset = last
+            renumbered[(base, lane_name)] = (name, offset)
+            for entry in lane_net["cap"] + lane_net["res"]:
+                for token in entry[1:-1]:
+                    node_base, node_suffix = lane.node(token)
+                    if node_base == lane_name and node_suffix is not None and node_suffix.isdigit():
+                        last = max(last, offset + int(node_suffix))
+
     def lane_node(prefix, token):
         base, suffix = lane.node(token)
         if suffix is None:
             if base not in lane.ports:
                 raise SystemExit(f"lane node {token} is neither a port nor on a net")
             return f"{prefix}:{base}"
+        if suffix.isdigit() and (prefix, base) in renumbered:
+            name, offset = renumbered[(prefix, base)]
+            return f"{name}:{offset + int(suffix)}"
         return f"{prefix}/{base}:{suffix}"
 
-    def top_node(token):
-        base, suffix = top.node(token)
-        return base if suffix is None else f"{base}:{suffix}"
-
-    merged = {}
     written = []
     for net in top.nets:
         name = top.name(net["name"])
@@ -137,12 +174,7 @@ def main():
             if conn[0] == "*I":
                 base, suffix = top.node(conn[1])
                 if base in instances and suffix in port_net:
-                    lane_net = port_net[suffix]
-                    key = (base, id(lane_net))
-                    if key in merged:
-                        raise SystemExit(f"lane net of {base}:{suffix} reaches two top nets")
-                    merged[key] = name
-                    parts.append((base, lane_net))
+                    parts.append((base, port_net[suffix]))
                     continue
                 conns.append(["*I", top_node(conn[1])] + conn[2:])
             else:
