@@ -448,3 +448,14 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 0
      - 1,614.7 um2, 8,183 own cells
      - ``release.rst``
+   * - the top's views of release 2.0 and flat timing with the lanes'
+       coupling capacitors on crossing nets kept, ``make handoff``
+     - top
+     - views of the routed layouts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``views_2_1.rst``
