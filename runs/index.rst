@@ -483,3 +483,14 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 0 (router)
      - 12,681 um2 with the SRAMs (flow)
      - ``clock_2_1.rst``
+   * - the top's views of release 2.0 and flat timing with the lanes'
+       coupling capacitors on crossing nets kept, ``make handoff``
+     - top
+     - views of the routed layouts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``views_2_1.rst``
