@@ -7,7 +7,21 @@
 source $::env(FLOW_DIR)/clock_arrival.tcl
 source $::env(FLOW_DIR)/rtmr/delay_line.tcl
 set block [ord::get_db_block]
-set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# The lines are set on OpenRCX's parasitics of the routed layout, which
+# sign-off reads too. The router's own extraction gave the trunk's nets 12
+# to 20% less capacitance, mostly coupling, which put every tx_clk sink
+# 13 to 18 ps earlier than sign-off times it (runs/clock_2_1.rst).
+proc rcx_parasitics {} {
+    set def $::env(RESULTS_DIR)/5_2_clock_eco.def
+    set spef $::env(RESULTS_DIR)/5_2_clock_eco.spef
+    write_def $def
+    set lefs [concat $::env(TECH_LEF) [glob $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef] $::env(ADDITIONAL_LEFS)]
+    exec env RCX_DEF=$def RCX_SPEF=$spef RCX_LEFS=$lefs RCX_RULES=$::env(PLATFORM_DIR)/rcx_patterns.rules \
+        $::env(EXTRACTION_EXE) -no_splash -no_init -threads 1 -exit $::env(FLOW_DIR)/rcx_spef.tcl \
+        > $::env(LOG_DIR)/5_2_clock_eco_rcx.log 2>@1
+    read_spef $spef
+}
 
 # wires of every net at a stage, a levelled pin or a buffer of the free
 # branch go, and are routed anew
@@ -37,7 +51,7 @@ proc reroute {block} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_clock_eco_drc.rpt -verbose 0
 }
 
-extract_parasitics -for_timing -ext_model_file $rules
+rcx_parasitics
 delay_line::report $block
 set first [lindex [delay_line::stages $block] 0]
 lassign [dict values [clock_arrival [get_pins [$first getName]/A] slow]] input
@@ -83,7 +97,7 @@ if {$port_count != 0 || $level_count != 0 || [tcl::mathfunc::max {*}$even_counts
         }
     }
     reroute $block
-    extract_parasitics -for_timing -ext_model_file $rules
+    rcx_parasitics
 }
 
 global_route -start_incremental
@@ -92,7 +106,7 @@ delay_line::level_tune $block
 delay_line::tune $block
 delay_line::free_tune $block 1
 reroute $block
-extract_parasitics -for_timing -ext_model_file $rules
+rcx_parasitics
 delay_line::report $block
 
 # The repair may not change the clock tree, whose lines are now set.

@@ -50,12 +50,10 @@ export SCAN_CHAINS = tx_clk {8 9}
 # constraints are then read again on the built tree before repair.
 export PRE_CTS_TCL = $(FLOW_DIR)/rtmr/clock_tree.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R
-# The line counts the lanes' latency as their views give it, which the pin
-# registers exceed or miss by up to 9 ps from one lane build to the next.
-# Flat timing with both levels' parasitics joined at the lanes' pins put
-# the means at 590 to 595 ps and the latest at 598.8 ps with 586 ps, so the
-# target is 7 ps lower.
-export TX_CLOCK_ARRIVAL = 579
+# The routed lines are set on OpenRCX's parasitics, as sign-off reads
+# them, at the middle of the PHY's 575 to 595 ps window.
+export EXTRACTION_EXE = openroad
+export TX_CLOCK_ARRIVAL = 585
 export TX_TOP_OFFSET = 12
 # The clock generator's free-running registers are tx_clk sinks under the
 # 595 ps limit, and the top's constraints take their mean for the PHY's
