@@ -18,6 +18,8 @@ import time
 
 # rate, reset skew in cycles, seeds
 SWEEP = [
+    ("10g", 25, range(1, 10)),
+    ("10g", 26, range(1, 10)),
     ("10g", 27, range(1, 7)),
     ("10g", 28, range(1, 15)),
     ("10g", 29, range(1, 15)),
