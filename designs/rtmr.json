@@ -97,8 +97,8 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=latency,stream_stop,lock_places,hold_comma",
-      "+test=ppm_x1,ppm_x2,lost_marker",
+      "+test=latency,stream_stop,lock_places,hold_comma,skp_block_stop",
+      "+test=ppm_x1,ppm_x2,lost_marker,marker_losses",
       "+test=skew",
       "+test=resets,earlier_return,random_resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets,random_resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",

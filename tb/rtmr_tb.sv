@@ -1074,6 +1074,8 @@ module rtmr_tb;
             "lock_places":    test_lock_places();
             "lost_marker":    test_lost_marker();
             "hold_comma":     test_hold_comma();
+            "marker_losses":  test_marker_losses();
+            "skp_block_stop": test_skp_block_stop();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask

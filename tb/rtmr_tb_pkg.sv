@@ -87,6 +87,8 @@ package rtmr_tb_pkg;
     longint      src_longer_set[4] = '{-1, -1, -1, -1};
     // one SKP block of a lane, at this block index, loses its marker to a bit error
     longint      src_hit_set  [4] = '{-1, -1, -1, -1};
+    // and so do the SKP blocks of the next SKP intervals, this many in all
+    int          src_hit_sets [4] = '{1, 1, 1, 1};
 
     // schedules, shared by the two lanes of a pair
     int          skp_blocks   [4] = '{40, 40, 40, 40};

@@ -116,7 +116,9 @@ module rtmr_tb_source #(
             bits[4 + 32 * skp_n +: 32] = {4{SYM_SKPEND}};
             // a bit error in the first SKP symbol of a block of n = 3, which then reads as an
             // ordered set of four words with no marker
-            if (index == src_hit_set[LANE] && skp_n == 3) begin
+            if (src_hit_set[LANE] >= 0 && index >= src_hit_set[LANE] && skp_n == 3 &&
+                (index - src_hit_set[LANE]) % skp_blocks[LANE] == 0 &&
+                (index - src_hit_set[LANE]) / skp_blocks[LANE] < src_hit_sets[LANE]) begin
                 bits[4] = ~bits[4];
                 h10_kind[LANE][slot] = byte'(KIND_HIT);
                 h10_n[LANE][slot] = 0;
