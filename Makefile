@@ -523,6 +523,29 @@ prove-capture-mutant:
 	sed 's/^module rtmr_rx_capture (/module rtmr_rx_capture_mutant (/' $(MUTANT_RTL)/rtmr_rx_capture.v > $(PROVE_MUTANT)/rtmr_rx_capture_mutant.v
 	cd $(PROVE_MUTANT) && timeout $(PROVE_BUDGET) sby -f $(PROVE_UNIT).sby > sby.log 2>&1; status=$$?; tail -3 sby.log; exit $$status
 
+# make prove-front-mutant MUTANT=18 MUTANT_RTL=folder
+# The receive front end of the RTL and of the copy, both clocks free, compared
+# by sequential equivalence from a start of zeros. The checker returns 0 either
+# way, so only its verdict line passes.
+PROVE_FRONT = build/prove/front$(MUTANT)
+FRONT_SOURCES := tests/equiv/rtmr_rx_front_shown.v tests/equiv/rtmr_rx_front.v tests/equiv/rtmr_icg_latch.v \
+	rtl/rtmr_lane_clkgen.v rtl/rtmr_clock_gate.v rtl/rtmr_sync.v rtl/rtmr_reset_sync.v rtl/rtmr_rx_align.v \
+	rtl/rtmr_rx_symbol_step.v rtl/rtmr_dec_8b10b.v rtl/rtmr_scramble_10g.v rtl/rtmr_scramble_5g.v
+FRONT_AIGER = read_verilog -sv $(1) $(FRONT_SOURCES); hierarchy -check -top rtmr_rx_front_shown; proc; flatten; \
+	opt_clean; memory; opt; clk2fflogic; opt; setundef -undriven -zero; setundef -init -zero; dffunmap; techmap; opt; \
+	aigmap; opt_clean; write_aiger -zinit $(2)
+
+.PHONY: prove-front-mutant
+
+prove-front-mutant:
+	rm -rf $(PROVE_FRONT)
+	mkdir -p $(PROVE_FRONT)
+	yosys -q -l $(PROVE_FRONT)/golden.log -p '$(call FRONT_AIGER,rtl/rtmr_rx_capture.v,$(PROVE_FRONT)/golden.aig)' > /dev/null
+	yosys -q -l $(PROVE_FRONT)/mutant.log -p '$(call FRONT_AIGER,$(MUTANT_RTL)/rtmr_rx_capture.v,$(PROVE_FRONT)/mutant.aig)' > /dev/null
+	timeout $(PROVE_BUDGET) yosys-abc -c 'dsec -v $(PROVE_FRONT)/golden.aig $(PROVE_FRONT)/mutant.aig' > $(PROVE_FRONT)/dsec.log 2>&1 || true
+	tail -1 $(PROVE_FRONT)/dsec.log
+	grep -q '^Networks are equivalent' $(PROVE_FRONT)/dsec.log
+
 include tools/equiv.mk
 include eco.mk
 include ci.mk
