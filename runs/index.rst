@@ -448,3 +448,14 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 0
      - 1,614.7 um2, 8,183 own cells
      - ``release.rst``
+   * - release 2.0's surviving mutants: runs for 10 and 103, a proof of the
+       receive front end for 18, and what is open for 5, 23 and 107
+     - both
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants_2_1.rst``
