@@ -123,10 +123,13 @@ open synthesis tool's ABC (``dsec``) then compares the two::
     Property proved using interpolation.  Time =    66.62 sec
     Networks are equivalent.  Time =    77.17 sec
 
+A proof of the aligner alone by property directed reachability, with any
+byte 3 where fewer than four bytes were counted, was still undecided after
+1,200 s, and was dropped for this one.
+
 A control copy that inverts bit 5 of byte 3 where four bytes were counted
 ends ``Networks are NOT EQUIVALENT`` in 64 s and the target fails
-(``build/mutants/c18``).
-Mutant 18 is therefore equivalent at the ports of the front end, which are
+(``build/mutants/c18``). Mutant 18 is therefore equivalent at the ports of the front end, which are
 all that the rest of the lane reads from it. The sign-off check still counts
 it as a survivor, because its own proof does not decide it within a minute.
 
@@ -218,6 +221,12 @@ bench check passes every entry on the RTL (``signoff run signoff/rtmr.toml
 
     PASS  bench        19 of 19 items passed, 1044 s
             note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+
+The lane's bench check passes too (``signoff run signoff/lane.toml --only
+lock,design,bench``, ``build/so_bench_lane``)::
+
+    PASS  bench        16 of 16 items passed, 1158 s
+            note: the runs took 50 s in all; over 40 s makes gatesim and mutants slow
 
 The release run's bench check read the same note at 40 and 44 s. The two
 changed entries add 20 us of simulated time and about 2.7 s, on a machine
