@@ -280,10 +280,15 @@ the new run in 11.6 s::
 
 Mutant 103 fails in its entry as on the hand-made copy.
 
+The lane's mutant check on the new bench (``signoff run signoff/lane.toml -j
+2 --only mutants``, ``build/so_mut_lane``, 1,486 s) leaves 23 alone, as the
+release run did::
+
+    all 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent)
+    control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
 Not run
 -------
 
-* The lane's mutant check. The lane's draw has only 23 unanswered, and the
-  new runs do not reach it.
 * Coverage and the gate-level runs with the new runs.
 * A proof for mutant 5 at the top, and runs for 23 and 107.
