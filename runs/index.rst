@@ -487,6 +487,10 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
        coupling capacitors on crossing nets kept, ``make handoff``
      - top
      - views of the routed layouts
+   * - release 2.0's surviving mutants: runs for 10 and 103, a proof of the
+       receive front end for 18, and what is open for 5, 23 and 107
+     - both
+     - RTL
      - 
      - 
      - 
@@ -494,3 +498,4 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``views_2_1.rst``
+     - ``mutants_2_1.rst``

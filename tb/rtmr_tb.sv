@@ -1081,6 +1081,8 @@ module rtmr_tb;
             "skew_step":      test_skew_step();
             "skew_step_10g":  test_skew_step_10g();
             "restart_race":   test_restart_race();
+            "marker_losses":  test_marker_losses();
+            "skp_block_stop": test_skp_block_stop();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask
