@@ -1102,6 +1102,10 @@ that stood near ``D/2 + 5`` stayed there. The leading lane must be at most
 five sets ahead of the lagging one, or the lagging lane drops the command
 (see Set numbering and commands). At the full range of 30 cycles and sets 18
 symbols (11.25 cycles) apart at 5 GT/s, it is at most three sets ahead.
+A partner may therefore send at most five SKP sets within the pair's skew,
+and the earlier lane's delay line holds at most six markers. Its count of
+held markers has five bits, and 16 sets within one delay line are outside
+what a partner may send, so no run sends them.
 
 The coordinator issues commands only while the pair is deskewed, and in the
 cycle of the load. A held pair therefore takes no SKP action: its lanes
