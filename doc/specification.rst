@@ -2165,8 +2165,8 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        later lines by -1, +1, -2 and +2 cycles, twice, while deskewed
      - after each step the windows close and the pair then runs four SKP
        intervals with every sink check strict, the pin bound among them,
-       ``DESKEW`` at the new skew and no range or parity error. Fails on the
-       RTL (PR-9)
+       ``DESKEW`` at the new skew and no range or parity error. Failed on
+       the RTL of release 2.0 (PR-9)
      - PR-9
      -
    * - ``restart_race``
@@ -2175,19 +2175,35 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        pair runs at 0 ppm from rx lane 0's fill of 16 words until its next
        word is due a set time before ``FILL`` shows rx lane 1's first word
        after the release, from -2 to 20 cycles in steps of 2
-     - the gap bound and ``DESKEW`` after each return. Fails on the RTL at
-       seed 1 (PR-8)
+     - the gap bound and ``DESKEW`` after each return. Failed on the RTL
+       of release 2.0 at seed 1 (PR-8)
      - PR-8
      -
+   * - ``skp_block_stop``
+     - x2 at 10 GT/s. Rx lane 3 goes to electrical idle 230 bits into a
+       SKP block of six SKP words
+     - the transmit stream of its pair ends at a block boundary, with no
+       block cut after its header
+     - RV-5
+     -
+   * - ``marker_losses``
+     - x2, the connector pair deskewed. Four SKP blocks in a row lose their
+       marker on rx lane 3, and later on rx lane 2
+     - the pair leaves the deskewed state (``LINK_STATUS``) after the fourth
+       lone exit and pairs again, with every check of a deskewed pair after
+       that
+     - RV-5
+     -
 
-The sign-off runs ``ppm_x1`` with ``ppm_x2`` and ``lost_marker``, ``u3`` with ``warm_reset``,
+The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``lost_marker`` and ``marker_losses``, ``u3`` with ``warm_reset``,
 ``joint_flush`` and ``relearn_fill``, ``deskew`` with ``lane_map_x2``,
 ``repeat_return``, ``return_fill``, ``fill_gap``, ``lane_resets_x2`` and
 ``pair_restart``, ``registers`` with ``elastic_counts``, ``repeat_return_10g``, ``polling_glitch``,
 ``allow_10g`` and ``drain_levels``, ``load_stream`` with ``short_resets``, and ``skew`` at
 ``+seed=8`` with ``skew_step`` and ``skew_step_10g``, each group in one
-simulation, so that the bench keeps to twelve runs. ``stream_stop``
-follows ``latency``. ``skew`` at ``+seed=8`` fails on the gap bound (PR-8). Release 1.0's bench
+simulation, so that the bench keeps to twelve runs. ``stream_stop``,
+``lock_places``, ``hold_comma`` and ``skp_block_stop`` follow ``latency``.
+Release 1.0's bench
 lists ``polling_glitch`` with ``allow_10g`` and ``warm_reset`` alone, and
 has none of the runs after ``warm_reset`` in the table.
 
