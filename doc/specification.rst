@@ -2187,8 +2187,9 @@ with a fatal error, so the simulator's exit code shows the failure as well.
      - RV-5
      -
    * - ``marker_losses``
-     - x2, the connector pair deskewed. Four SKP blocks in a row lose their
-       marker on rx lane 3, and later on rx lane 2
+     - x2 at 10 GT/s, the connector pair deskewed at +2,000 ppm with rx
+       lane 3 3 cycles later than rx lane 2. Four SKP blocks in a row lose
+       their marker on rx lane 3, and later on rx lane 2
      - the pair leaves the deskewed state (``LINK_STATUS``) after the fourth
        lone exit and pairs again, with every check of a deskewed pair after
        that
