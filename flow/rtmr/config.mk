@@ -59,12 +59,11 @@ export TX_TOP_OFFSET = 12
 # 595 ps limit, and the top's constraints take their mean for the PHY's
 # capture clock. Their own branch is sized to put the latest of them
 # 6 ps after the lanes' registers as the line counts them, but no later
-# than 15 ps short of the limit. Sign-off's extraction and the reroute
-# after the tuning put them later than the flow sees them (derived in
-# the floorplan and clocking document, Clock tree).
+# than 8 ps short of the limit, which covers the reroute and repair after
+# the tuning (derived in the floorplan and clocking document, Clock tree).
 export TX_FREE_OFFSET = 6
 export TX_INSERTION_LIMIT = 595
-export TX_FREE_MARGIN = 15
+export TX_FREE_MARGIN = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/rtmr/post_cts.tcl
 # the lanes' scan inputs read about 8 ps less hold at FF in sign-off than
