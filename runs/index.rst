@@ -440,6 +440,18 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 8,198 own cells (synthesis)
      - ``deskew_fix.rst``
+   * - review of the deskew fix: PR-8 and PR-9 cases at both offset signs,
+       a second reset before the load, the twelve bench entries (all pass)
+       and a list order that fails the return fill band on both RTLs
+     - top
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``review_deskew_fix.rst``
    * - top flow with the constraints read again before the routed repair,
        the new RTL
      - top
