@@ -180,6 +180,10 @@ covers the rows that failed for PR-8 and PR-9 before the fix.
 Not run
 -------
 
+The sign-off command's bench check (``signoff run signoff/rtmr.toml -j 4
+--only lock,design,bench``) passed lock (2 of 2) and design (14 of 14), and
+was then stopped by a 40 minute limit while it still compiled the bench
+(translation 487 s on a loaded machine), so it gave no bench verdict.
 Gate-level runs, coverage, mutants, equivalence, synthesis and layout were
 not run on the fix. No run placed a band restart in exactly the cycle of
 the first write, so that case rests on the RTL alone, and the race at
