@@ -1108,6 +1108,87 @@ RB-15.
        failing before the fix; the sweep again (``make skew-sweep``,
        ``runs/deskew_fix.rst``)
 
+Review of the deskew fix
+------------------------
+
+A fresh review of the fix for PR-8 and PR-9 worked each case through the RTL
+and ran it in a copy of the testbench with a probe of both deskews
+(``runs/review_deskew_fix.rst``). It found no fault in the fix and one older
+minor fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason
+     - run
+   * - DF-1
+     - A band restart of the running lane from 6 cycles after to 5 cycles
+       before the returning lane's first write, stepped by one cycle
+       (PR-8).
+     - note
+     - No fault. Every pause ended at most 1,659.1 ns after the return
+       (bound 1,964 ns). A restart in the cycle of the first write was
+       not placed by any run and rests on the RTL.
+     - ``restart_race`` with its due times stepped by one cycle, seeds 1
+       to 3
+   * - DF-2
+     - PR-8 with the host pair at -5,600 ppm.
+     - note
+     - Not reached: the band restart never fired before the return, since
+       the falling fill stood at 8 words at every return restart. The
+       committed ``restart_race`` waits for a rising fill and covers
+       +5,600 ppm only.
+     - ``restart_race`` with the signs swapped, seeds 1 to 3
+   * - DF-3
+     - Skew steps of 1 and 2 cycles each way while deskewed at 5 GT/s
+       (PR-9).
+     - note
+     - No fault. Most steps stop the pair and it loads again, with its
+       transmit lanes 0.0 ns apart after each load (up to 3.2 ns in
+       release 2.0). Steps of 0.4 and 0.8 words stopped the pair in most
+       cases too, which Deskew now says.
+     - ``skew_step``, seeds 1, 3, 5 and 8, each sign
+   * - DF-4
+     - The same steps at 10 GT/s.
+     - note
+     - No fault. Every step stops each pair, which loads again.
+     - ``skew_step_10g``, seed 8 of each sign, seed 1 swapped
+   * - DF-5
+     - A steady 5 GT/s pair under the one-cycle joint-exit window.
+     - note
+     - No fault. No lone exit and no stop in 88 SKP intervals at either
+       sign, at 0, 13 and 28 cycles of skew, at both SKP spacings.
+     - a steady x2 run, seven at 5 GT/s and three at 10 GT/s; ``ppm_x2``
+       of each sign
+   * - DF-6
+     - A second receive reset between a lane's return and the load.
+     - note
+     - No fault. The worst pause ended 1,584.9 ns after the last release
+       at 10 GT/s (bound 1,964 ns) and 1,640.0 ns at 5 GT/s (bound 2,490
+       ns), and the pair loaded with the right delays.
+     - a second-reset run, 22 trials
+   * - DF-7
+     - A single repeat restart that leaves the first markers a set apart.
+     - note
+     - No fault. A load needs candidates within 30 cycles, each after 72
+       quiet cycles, so a start a set apart cannot pair two sets.
+     - ``restart_race``, the second-reset run, ``deskew``
+   * - DF-8
+     - A deskewed 10 GT/s host pair after a return loads at 15 and 14
+       words and its fill reaches 18 words, beyond the band of 7 to 17
+       (``FAIL 93122.880 ns: ... FILL 09091112, rx lane 0 at 18 words``).
+     - minor
+     - Open, present in release 2.0 as well, and stated in Known
+       limitations. The seek keeps one word above half and the running
+       lane drifts on until the load. The committed entry passes on both
+       RTLs only because its 200 ns samples of ``FILL`` miss the peak. No
+       RTL change in this release.
+     - ``+test=deskew,repeat_return,return_fill,pair_restart``, seed 1, 3
+       failed checks (``runs/review_deskew_fix.rst``)
+
 Testbench checks changed for the x2 restart rule
 ------------------------------------------------
 

@@ -756,7 +756,8 @@ stops at the second graded set, within two SKP intervals. A step of the line
 skew while the pair is deskewed moves the pins by the step in words. At
 10 GT/s a step of three words (9.6 ns) or more stops the pair, and a smaller
 one keeps the pins within the skew bound of SKP coordination (6.4 ns). At
-5 GT/s a step of one word or more stops the pair. A set whose graded
+5 GT/s a step of one word or more stops the pair, and steps of 0.4 and
+0.8 words stopped it in most runs of the review as well. A set whose graded
 marker is missing in one lane (a marker lost to a bit error) gives one lone
 exit, and the next joint exit clears it. A single SKP set whose graded
 markers leave the lines beyond the window gives one lone exit for
@@ -2254,6 +2255,13 @@ moves by one SKP word for those sets and returns after them. The
 ``lost_marker`` run allows at most two of the three common sets after each
 error to carry different SKP counts, and every later common set must carry
 equal counts on both transmit lanes.
+
+After a return at 10 GT/s a pair can load at 15 and 14 words, since the
+seek keeps one word above half and the running lane drifts on until the
+load, and a deskewed pair's fill can then reach 18 words, one beyond the
+band of 7 to 17 words that the runs check. A per-cycle probe showed it in
+release 2.0 and with the deskew fix, while the runs' samples of ``FILL``
+every 200 ns have not caught it (review row DF-8).
 
 A joint decision is judged on the fills as they stand, without the commands
 still queued, so the pair overshoots by the commands in flight, two at the
