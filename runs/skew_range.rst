@@ -148,3 +148,132 @@ the three findings as PR-7 (stated), PR-8 and PR-9 (open):
 The sweep's testbench copies (the last phase's reset skew changed), the
 probe and the logs stayed in a scratch folder and are not committed. The
 other bench entries and the lane level were not run in the sweep.
+
+Sweep again after the deskew fix
+--------------------------------
+
+The sweep is now ``make skew-sweep`` (``sweep.mk`` and
+``scripts/skew_sweep.py``), which copies the checkout's testbench for each
+row with only the last phase's reset skew changed and adds the probe of the
+measured skew. This record's first table names 114 runs, while its text
+counts 132 and places gap overruns at 25 and 26 cycles too, without naming
+their seeds. The target therefore adds 10 GT/s at 25 and 26 cycles with
+seeds 1 to 9, for 132 runs. It ran four at a time at one thread each, once
+on release 2.0's RTL (431 s) and once on the RTL with the deskew fix of
+review rows PR-8 and PR-9 (382 s). No run crashed or timed out.
+
+.. list-table:: Runs passed, ``k`` measured and runs with ``k`` above 30, release 2.0 and the fix
+   :header-rows: 1
+
+   * - rate, skew
+     - passed, 2.0
+     - passed, fix
+     - ``k``, 2.0
+     - ``k``, fix
+     - ``k`` above 30, 2.0 / fix
+     - other failures, 2.0 / fix
+   * - 10 GT/s, 25
+     - 8 of 9
+     - 9 of 9
+     - 24 to 26
+     - 24 to 26
+     - 0 / 0
+     - 1 / 0
+   * - 10 GT/s, 26
+     - 9 of 9
+     - 9 of 9
+     - 25 to 27
+     - 25 to 27
+     - 0 / 0
+     - 0 / 0
+   * - 10 GT/s, 27
+     - 6 of 6
+     - 6 of 6
+     - 26 to 28
+     - 26 to 28
+     - 0 / 0
+     - 0 / 0
+   * - 10 GT/s, 28
+     - 11 of 14
+     - 14 of 14
+     - 26 to 29
+     - 26 to 29
+     - 0 / 0
+     - 3 / 0
+   * - 10 GT/s, 29
+     - 5 of 14
+     - 8 of 14
+     - 28 to 30
+     - 28 to 30
+     - 0 / 0
+     - 9 / 6
+   * - 10 GT/s, 30
+     - 2 of 14
+     - 3 of 14
+     - 29 to 31
+     - 29 to 31
+     - 11 / 9
+     - 1 / 3
+   * - 10 GT/s, 31
+     - 0 of 6
+     - 0 of 6
+     - 30 to 32
+     - 30 to 32
+     - 6 / 6
+     - 0 / 0
+   * - 5 GT/s, 26
+     - 4 of 6
+     - 6 of 6
+     - 24 to 27
+     - 25 to 27
+     - 0 / 0
+     - 2 / 0
+   * - 5 GT/s, 27
+     - 4 of 6
+     - 6 of 6
+     - 25 to 28
+     - 26 to 28
+     - 0 / 0
+     - 2 / 0
+   * - 5 GT/s, 28
+     - 13 of 14
+     - 14 of 14
+     - 25 to 29
+     - 27 to 29
+     - 0 / 0
+     - 1 / 0
+   * - 5 GT/s, 29
+     - 13 of 14
+     - 14 of 14
+     - 26 to 30
+     - 28 to 30
+     - 0 / 0
+     - 1 / 0
+   * - 5 GT/s, 30
+     - 10 of 14
+     - 9 of 14
+     - 27 to 31
+     - 29 to 31
+     - 4 / 5
+     - 0 / 0
+   * - 5 GT/s, 31
+     - 0 of 6
+     - 0 of 6
+     - 29 to 32
+     - 30 to 32
+     - 6 / 6
+     - 0 / 0
+
+On release 2.0's RTL the other failures are as before: gap-bound overruns of
+the long receive reset (10 GT/s at 25 and 28 cycles, and in the 10 GT/s
+phase of two 5 GT/s rows, seed 10 at 28 and seed 8 at 29), the pins 8.0 ns
+apart after the 5 GT/s skew step (26 and 27 cycles, seeds 3 and 5), and
+streams that end inside a data block at 29 and 30 cycles. With the fix
+every row up to 28 cycles passes at both rates, and 29 cycles at 5 GT/s.
+What still fails is what Known limitations states: at 10 GT/s 29 and 30
+cycles end a stream 104 or 72 bits into a data block (6 and 3 runs), and
+``k`` above 30 holds the pair with range errors at 30 and 31 cycles. The
+first lines of every failing run are in the target's log::
+
+   10 GT/s, 29: seed 5: FAIL 97560.800 ns: tx lane 3: the stream stops 104 bits into a block, not all zero
+   10 GT/s, 30: seed 5: FAIL 97557.600 ns: tx lane 3: the stream stops 72 bits into a block, not all zero
