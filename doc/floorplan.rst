@@ -230,9 +230,7 @@ Each branch buffer is the tree's strongest cell and stands in the band's
 lowest row halfway between the pins of its two lanes. A branch buffer is one
 lane pitch (81.216 um) from the centre line and each pin half a lane pitch
 (40.608 um) from its branch buffer (derived), so the four pins see the same
-wire from the port. The lanes' transmit pin registers land within 3.3 ps of
-each other (derived from the 581.5 to 584.8 ps of First pass of both levels
-to GDS).
+wire from the port.
 
 Each SRAM's two clock pins are taken off the tree while it is built, since
 the tree builder would clock them from a tree of their own, well before the
@@ -260,40 +258,35 @@ setup and 80 ps of hold against their mean arrival. They are also held to
 595 ps from the port, while the divided registers have 714 ps, so the
 buffers of their own branch (the free-running gate's delay stage and the
 tree below the gate) are sized on the routed layout to place the latest of
-them 6 ps after the lanes' registers or 15 ps before 595 ps, whichever is
-earlier. The second bound is the one that binds.
+them 6 ps after the lanes' registers or 8 ps before 595 ps, whichever is
+earlier.
 
-The flow tunes that branch on its own extraction, before the tuned nets are
-routed again and the design is repaired, while the insertion check reads
-sign-off's extraction. The margin covers what moves the latest register
-between the two. Corners add nothing, because the flow tunes at the slow
-corner with the libraries that the check reads at SS, and the same
-registers stand near 290 ps at FF.
+The routed lines are set on OpenRCX's parasitics of the routed layout, the
+extraction that sign-off reads. The flow's own extraction gave the trunk's
+nets 12 to 20% less capacitance, so every ``tx_clk`` sink stood 13 to 18
+ps later in sign-off than the lines had placed it, by an amount that moved
+with the trunk's routing from one netlist to the next. With OpenRCX the
+lanes' registers land within 1 ps of where the lines place them. What
+remains between the tuning and the check is the reroute of the tuned nets
+and the repair after it, which moved the free-running branch's latest
+register by -2.2 to +4.8 ps in the trials, so its margin is 8 ps.
 
-.. list-table:: Margin of the free-running branch, latest register at SS
+.. list-table:: Free-running branch, latest register at SS
    :header-rows: 1
 
    * - term
-     - release 2.0
-     - trial layout
-   * - reroute and repair after the tuning (flow's extraction)
-     - +4.4 ps
-     - +4.8 ps
-   * - sign-off's extraction over the flow's
-     - +7.8 ps
-     - +8.8 ps
-   * - sum
-     - +12.2 ps
-     - +13.6 ps
-   * - margin
-     - 15 ps
-     -
+     - figure
+   * - reroute and repair after the tuning
+     - -2.2 to +4.8 ps
+   * - sign-off's extraction over OpenRCX in the flow
+     - within 1 ps
+   * - margin under 595 ps
+     - 8 ps
 
-The margin is the larger sum rounded up (source: Free-running branch under
-the insertion limit). A reroute can also move the trunk to a track that
-sign-off's extraction loads more than the flow's. That delays every
-``tx_clk`` sink alike, by 9 ps in one trial, and the margin does not cover
-it, since the lanes' transmit pin registers would miss the limit first.
+The lanes' transmit pin registers spread by up to 12 ps between lanes,
+since only the lanes that take a levelling stage can be trimmed (source:
+Free-running branch under the insertion limit). The line aims their mean at
+585 ps, so the spread leaves 2 to 5 ps on either side of the window.
 
 Each lane's clock generation splits ``tx_clk`` through gates of one cell into
 the full-rate datapath branch and the ``tx_clk_div2`` and ``tx_clk_div4``
