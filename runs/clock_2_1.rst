@@ -203,3 +203,90 @@ record check compares. The lane was not laid out again. The latest
 ``tx_clk`` sink is now a lane 1 transmit pin register, 0.6 ps under the
 limit. The port's line places it, and it moved from 593.3 to 594.4 ps with
 this layout's routing, so the lanes' side of the limit is now the thin one.
+
+The deskew fix's netlist: the trunk's extraction
+------------------------------------------------
+
+The top laid out again from synthesis with the deskew fix of review rows
+PR-8 and PR-9 (8,198 own cells) and the flow above failed ``make
+check-clocks`` at SS on the lanes' side, by far more than a margin could
+hold::
+
+   tx_clk                     154      583.9      604.1      20.2     595, -
+   fail: tx_clk insertion 604.1 ps over 595 ps, latest u_lane1/u_tx_serial.phy_tx_data[5]$_DFF_P_/CLK
+   fail: phy1 transmit pin registers' mean arrival 603.2 ps outside 575 to 595 ps
+
+The flow had placed the lanes' registers at 582.6 ps. The top's routed
+netlist was read into the router's timer once with its own extraction and
+once with sign-off's parasitics (``parasitics/SS.spef`` of ``signoff run
+--only timing``), with the same libraries, constraints and lane view:
+
+.. list-table:: Arrival at the lanes' clock pins at SS
+   :header-rows: 1
+
+   * - parasitics
+     - u_lane0
+     - u_lane1
+     - u_lane2
+     - u_lane3
+     - lanes' registers, as the line counts them
+   * - the flow's extraction
+     - 437.6 ps
+     - 439.1 ps
+     - 430.7 ps
+     - 430.5 ps
+     - 583.0 ps
+   * - sign-off's extraction
+     - 450.7 ps
+     - 453.4 ps
+     - 447.7 ps
+     - 448.6 ps
+     - 598.6 ps
+
+The whole difference lies on the top's side, on the trunk's long nets below
+the port's line: the root buffer's net carried 19.1 fF in the flow's
+extraction and 21.5 fF in sign-off's, the next level 25.7 and 29.7 fF, and
+the west branch 14.1 and 16.9 fF. In the root net the ground capacitance
+differs by 0.6 fF and the coupling by 1.8 fF. The lane's own latency agrees
+within 1.3 ps between its view and flat timing. Options of the flow's
+extraction (context depth, coupling reach and threshold, LEF resistance, cut
+resistance) left the arrivals unchanged. Sign-off extracts with OpenRCX.
+
+The routed clock ECO now writes a DEF of the routed top, extracts it with
+OpenRCX and the kit's rules, with the cut resistance that the platform's RC
+settings give, and reads that SPEF before each measurement
+(``flow/rcx_spef.tcl``). With the extraction agreeing, the line aims the
+lanes' registers at 585 ps, the middle of the window, as the floorplan
+document always stated (it was 579 ps, set 6 ps low to absorb the
+difference), and the free-running branch's margin drops to 8 ps.
+
+.. list-table:: The deskew fix's netlist, sign-off's extraction at SS
+   :header-rows: 1
+
+   * - figure
+     - the flow's extraction, aim 579 ps, margin 15 ps
+     - OpenRCX in the flow, aim 585 ps, margin 8 ps
+   * - lanes' registers, flow / sign-off
+     - 582.6 / 598.6 ps
+     - 582.8 / 582.6 ps
+   * - lanes' transmit pin registers' means
+     - 597.8 to 603.2 ps
+     - 577.0 to 589.1 ps
+   * - latest ``tx_clk`` sink
+     - 604.1 ps
+     - 590.0 ps
+   * - free-running branch's latest, flow / sign-off
+     - 580.0 ps / not read
+     - 586.7 / 584.5 ps
+   * - top's setup (SS) and hold (FF), sign-off timing
+     - +48.0 ps, +17.2 ps
+     - +51.8 ps, +15.7 ps
+   * - ``make check-clocks``, ``make check-flat``
+     - FAIL, PASS
+     - PASS, PASS
+
+The lanes' pin registers still spread by 12 ps between lanes: the line
+evens the lanes' clock pins with whole stages (lanes 2 and 3 took one) and
+trims only the stages that it added, so lanes 0 and 1 cannot be moved. The
+window leaves 2.0 ps at lane 0 and 5.0 ps at the latest register. That was
+not improved in this release.
