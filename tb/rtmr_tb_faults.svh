@@ -100,6 +100,19 @@
         end
     endtask
 
+    // restart_race's return to the fast rate at a set time. A process of its own rather than a
+    // fork in the task, because a fork there keeps the simulator's model of this module apart
+    // and its build then takes the better part of an hour.
+    real race_fast_at = -1.0;
+    real race_fast_period;
+
+    initial forever begin
+        wait (race_fast_at >= 0.0);
+        #(race_fast_at - $realtime > 0.0 ? race_fast_at - $realtime : 0.0);
+        rx_period_ns[0:1] = '{race_fast_period, race_fast_period};
+        race_fast_at = -1.0;
+    end
+
     task automatic test_restart_race();
         int  lead;
         real word_ns;
@@ -147,12 +160,8 @@
             released = $realtime;
             if (t != 0) begin
                 due = released + fill_delay - lead_cycles * 4.0 * tx_period_ns;
-                fork
-                    begin
-                        #(due - word_ns - $realtime > 0.0 ? due - word_ns - $realtime : 0.0);
-                        rx_period_ns[0:1] = '{fast_period, fast_period};
-                    end
-                join_none
+                race_fast_period = fast_period;
+                race_fast_at = due - word_ns;
             end
 
             first_fill(released, filled);
