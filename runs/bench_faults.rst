@@ -250,3 +250,21 @@ passed::
 
 Gate-level runs, coverage and mutants were not run. With failing entries
 they cannot judge, and ``signoff/pending`` lists them.
+
+Build time of the bench
+-----------------------
+
+With ``restart_race`` in the bench, the sign-off command's build of the bench
+in the simulator did not finish: a whole lane run stopped its bench and
+coverage builds after 60 minutes of compiling (``make had not finished after
+60 minutes``). The generated model held the testbench module apart from the
+model's root, in one 46 MB source file that the build compiled with
+optimisation. A build without ``rtmr_tb_faults.svh``, and one without the
+``fork ... join_none`` of ``restart_race`` (the return to the fast rate at a
+set time), both kept the testbench in the root, as before. That return now
+runs as a process of its own at module level, which the task arms with the
+time and the period. The entry fails on release 2.0's RTL with the same
+first line as before (``FAIL 20909.680 ns: rx_rst_n1, rx lane 0 due at 17
+words 0 cycles before rx lane 1's first fill: ... still paused 1965.3 ns
+after rx lane return, bound 1964.0 ns``) and passes with the deskew fix, in
+the simulator at seed 1.
