@@ -499,6 +499,13 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
        coupling capacitors on crossing nets kept, ``make handoff``
      - top
      - views of the routed layouts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``views_2_1.rst``
    * - release 2.0's surviving mutants: runs for 10 and 103, a proof of the
        receive front end for 18, and what is open for 5, 23 and 107
      - both
@@ -509,5 +516,36 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - 
-     - ``views_2_1.rst``
      - ``mutants_2_1.rst``
+   * - the deskew fix's netlist with the routed clock tuning on OpenRCX's
+       parasitics, lanes aimed at 585 ps, free-running margin 8 ps
+     - top
+     - GDS, sign-off timing, check-clocks, check-flat
+     - +51.8 ps (sign-off)
+     - 0
+     - +15.7 ps (sign-off)
+     - 
+     - 0 (router)
+     - 
+     - ``clock_2_1.rst``
+   * - skew sweep of 132 runs, release 2.0's RTL and the deskew fix
+     - top
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``skew_range.rst``
+   * - working build of release 2.1, whole sign-off runs of both levels,
+       make handoff, check-all, skew report
+     - both
+     - GDS and sign-off
+     - lane +109.7 ps, top +51.8 ps (sign-off)
+     - 0
+     - lane +13.6 ps, top +15.7 ps (sign-off)
+     - 
+     - 0
+     - top 1,690.5 um2 own cells, 8,198 own cells
+     - ``README.rst`` (status)

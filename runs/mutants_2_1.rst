@@ -292,3 +292,26 @@ Not run
 
 * Coverage and the gate-level runs with the new runs.
 * A proof for mutant 5 at the top, and runs for 23 and 107.
+
+Draw on the deskew fix's RTL
+----------------------------
+
+The whole sign-off runs of the working build drew the mutants again on the
+RTL with the deskew fix and judged them on the committed bench list::
+
+   lane: 29 of 30 caught (3 others proved equivalent); control 20 of 20
+   survivor 23 (all): rtl/rtmr_elastic.v:270: bit 6 of a constant inverted in 'next_word == SKP_SET_5G'
+   top: 28 of 30 caught (0 others proved equivalent); control 18 of 20
+   survivor 5 (all): rtl/rtmr_rx_symbol_step.v:61
+   survivor 18 (all): rtl/rtmr_rx_capture.v:56
+   survivor 107 (control): rtl/rtmr_skp_coord.v:83: bit 4 of the held-marker count stuck at 0
+   survivor 109 (control): rtl/rtmr_deskew.v:186: u_deskew_host.line[1].seal_seen stuck at 0
+
+10 and 103 are caught. 109 is new in this draw. It holds one line's
+record of a sealed SKP block at zero, so that line no longer knows that a
+SKP block it carries was closed early. It was not worked on, and has no
+better test or proof. 18 has the decided proof above, which the sign-off
+command's own proof does not reach. 5, 23 and 107 stay as described above;
+for 107 the specification now states that a partner sends at most five
+SKP sets within the pair's skew, so the count's top bit is never reached
+by the specification's inputs, and no proof of that was run.

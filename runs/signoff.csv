@@ -46,20 +46,20 @@ lane_1_2,timed_endpoints,7104
 lane_1_2,wire_length_um,45269.4
 rtmr,bench_lane_bits_per_cycle,32
 rtmr,bench_x1_latency_cycles,12
-rtmr,cell_area_um2,1614.72
+rtmr,cell_area_um2,1690.48
 rtmr,core_area_um2,20450.8
 rtmr,die_area_um2,20633.2
 rtmr,excepted_endpoints,2582
 rtmr,exceptions,26
-rtmr,hold_slack_ns,0.017292
+rtmr,hold_slack_ns,0.01568
 rtmr,max_delays_ns,3.15
 rtmr,multicycles,10
 rtmr,period_ns,0.8
-rtmr,power_mw,13.0322
-rtmr,setup_slack_ns,0.066055
-rtmr,synth_cells,8183
+rtmr,power_mw,5.46602
+rtmr,setup_slack_ns,0.051787
+rtmr,synth_cells,8198
 rtmr,timed_endpoints,6266
-rtmr,wire_length_um,126317
+rtmr,wire_length_um,131894
 rtmr_1_1,bench_lane_bits_per_cycle,32
 rtmr_1_1,bench_x1_latency_cycles,12
 rtmr_1_1,cell_area_um2,1473.56
