@@ -307,10 +307,9 @@ RTL with the deskew fix and judged them on the committed bench list::
    survivor 107 (control): rtl/rtmr_skp_coord.v:83: bit 4 of the held-marker count stuck at 0
    survivor 109 (control): rtl/rtmr_deskew.v:186: u_deskew_host.line[1].seal_seen stuck at 0
 
-10 and 103 are caught. 109 is new in this draw. It holds one line's
-record of a sealed SKP block at zero, so that line no longer knows that a
-SKP block it carries was closed early. It was not worked on, and has no
-better test or proof. 18 has the decided proof above, which the sign-off
+10 and 103 are caught. 109 is new in this draw. It holds ``seal_seen`` of
+one host line at zero where ``seal_here`` is formed. What it changes at the
+pins was not worked out, and it has no better test or proof. 18 has the decided proof above, which the sign-off
 command's own proof does not reach. 5, 23 and 107 stay as described above;
 for 107 the specification now states that a partner sends at most five
 SKP sets within the pair's skew, so the count's top bit is never reached
