@@ -55,7 +55,7 @@ rtmr,hold_slack_ns,0.01568
 rtmr,max_delays_ns,3.15
 rtmr,multicycles,10
 rtmr,period_ns,0.8
-rtmr,power_mw,5.46602
+rtmr,power_mw,13.163
 rtmr,setup_slack_ns,0.051787
 rtmr,synth_cells,8198
 rtmr,timed_endpoints,6266
