@@ -549,3 +549,14 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 0
      - top 1,690.5 um2 own cells, 8,198 own cells
      - ``README.rst`` (status)
+   * - release 2.1 from a clean checkout of ``99fe650``, ``make signoff
+       SIGNOFF_FLAGS=--release``, ``make handoff``, skew report
+     - both
+     - GDS and sign-off, SIGNOFF PASS at both levels
+     - lane +109.7 ps, top +51.8 ps (sign-off)
+     - 0
+     - lane +13.6 ps, top +15.7 ps (sign-off)
+     - 
+     - 0
+     - top 1,690.5 um2 own cells, 8,198 own cells
+     - ``release.rst``

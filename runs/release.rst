@@ -2,10 +2,145 @@ Releases and their commits
 ==========================
 
 Release 1.0 is commit ``13e4323``, release 1.1 ``c8e3aa2``, release 1.2
-``8088323`` and release 2.0 ``ca1826a``. Each is rebuilt by ``make signoff`` and ``make handoff`` in a
+``8088323``, release 2.0 ``ca1826a`` and release 2.1 ``99fe650``. Each is rebuilt by ``make signoff`` and ``make handoff`` in a
 clean checkout of its own commit, as recorded below. From release 2.0 on the
 main line holds only the ``lane`` and ``rtmr`` configurations, and the 1.1
 and 1.2 configurations and patches stay in their commits.
+
+Release 2.1 from a clean checkout
+=================================
+
+A clean clone of commit ``99fe650`` with an empty build folder, and the
+locked limits beside it, built both levels from synthesis to GDS with
+``make final-lane views-lane final-rtmr eco images`` in 2 min 25 s (the
+ECO stage has no patch and did nothing). ``make signoff
+SIGNOFF_FLAGS=--release`` then found every layout up to date and, in 59 min
+37 s, ran each level's sign-off against the release bars, the lane first,
+and the project's own checks on the final files. ``make handoff`` ran
+beside it (13 min 52 s), and the skew report after it (3 min 30 s). Each
+exited with 0. The figures in ``runs/signoff.csv`` came from whole runs of
+both levels on the working build of ``a0ff7e7``, which differs from the
+released commit only in records and documents, and the record check of
+both levels passed on this first run.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtmr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS check-targets / check-xprop / check-scan / check-dividers / check-flat / check-clocks
+           tx_clk insertion 574.1 to 590.0 ps at SS (limit 595 ps)
+           phy0 to phy3 transmit pin registers' means 577.0, 583.0, 587.5, 589.1 ps (575 to 595 ps)
+           least transmit setup +24.9 ps at SS, worst hold +13.6 ps at FF (flat)
+
+   make handoff
+   PASS check-views (and the LEF abstract, the lane's views and the lane inputs at every corner)
+
+   make skew-report CHECK_STAGE=final
+   PASS clocks flat SS, PASS clocks flat FF, PASS skew-report
+           worst crossing pair 53.6 ps at SS and 38.2 ps at FF (limit 100 ps)
+
+The release build's final DEF files of both levels are byte for byte those
+of the working build, so every figure below holds for both. Every project
+check passes and both levels pass the release bars, so release 2.1 is
+signed off. Coverage and mutants pass their bars at both levels.
+
+.. list-table:: Release 2.1 against releases 1.0, 1.2 and 2.0
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, ``13e4323``
+     - release 1.2, ``8088323``
+     - release 2.0, ``ca1826a``
+     - release 2.1, ``99fe650``
+   * - verdict, lane / top
+     - OPEN / OPEN
+     - OPEN / OPEN
+     - PASS / PASS
+     - PASS / PASS
+   * - failing bench runs
+     - ``skew``
+     - ``short_resets``
+     - none (PR-8 and PR-9 had no run)
+     - none
+   * - setup WNS, lane / top (sign-off)
+     - +100.2 / +42.9 ps
+     - +100.2 / +4.1 ps
+     - +109.7 / +66.1 ps
+     - +109.7 / +51.8 ps
+   * - hold WNS, lane / top (sign-off)
+     - +12.9 / +11.2 ps
+     - +12.9 / +12.1 ps
+     - +13.6 / +17.3 ps
+     - +13.6 / +15.7 ps
+   * - clock skew of the top's own registers
+     - 25.2 ps
+     - 62.5 ps
+     - 30.2 ps
+     - 46.3 ps
+   * - static IR drop, lane / top
+     - 0.25% / 0.38%
+     - 0.25% / 0.35%
+     - 0.21% / 0.34%
+     - 0.21% / 0.31%
+   * - power, top with lanes
+     - 12.84 mW
+     - 13.02 mW
+     - 13.03 mW
+     - 13.16 mW
+   * - cells after synthesis, lane / top's own
+     - 9,988 / 6,404
+     - 9,988 / 9,032
+     - 10,019 / 8,183
+     - 10,019 / 8,198
+   * - wire length, lane / top
+     - 45,269 / 112,460 um
+     - 45,269 / 124,884 um
+     - 45,959 / 126,317 um
+     - 45,959 / 131,894 um
+   * - flat timing, least PHY transmit setup at SS
+     - +13.3 ps
+     - -68.1 ps
+     - +28.0 ps
+     - +24.9 ps
+   * - tx_clk insertion, SS
+     - 591.5 ps
+     - 592.7 ps
+     - 596.5 ps (missed)
+     - 590.0 ps
+   * - transmit pin registers' means, SS
+     -
+     -
+     - 582.1 to 592.4 ps
+     - 577.0 to 589.1 ps
+   * - worst crossing pair, SS / FF
+     -
+     -
+     - 51.3 / 26.9 ps
+     - 53.6 / 38.2 ps
+   * - mutants, lane / top
+     -
+     -
+     - 29 of 30, 20 of 20 / 27 of 30, 18 of 20
+     - 29 of 30, 20 of 20 / 28 of 30, 18 of 20
+   * - ``make handoff``
+     - PASS
+     - PASS
+     - FAIL (check-views)
+     - PASS
+
+The top's setup fell by 14 ps against release 2.0, because the PHY outputs
+are timed against the free-running registers' mean, which now stands 4 ps
+before the lanes' registers where it stood 6 ps after them. Its wire grew by
+4%, and its own cell area by 5%, with the deskew fix's netlist and the
+clock ECO's OpenRCX tuning.
+
+Open in release 2.1: the mutant survivors without a better test or decided
+proof (the lane's 23 and the top's 5, 107 and 109, and the top's 18, whose
+decided proof of the whole receive front end the sign-off command's own
+proof does not reach), review row DF-8 (a deskewed 10 GT/s pair's fill can
+reach 18 words after a return), PR-5 and PR-7 as stated in Known
+limitations, and the 12 ps spread of the lanes' transmit pin registers.
 
 Release 2.0 from a clean checkout
 =================================
