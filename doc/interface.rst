@@ -475,9 +475,10 @@ read-only register answers ``OKAY`` and changes nothing.
 Access timing
 ~~~~~~~~~~~~~
 
-Cycles here are ``tx_clk_div2`` cycles, counted from the first cycle in
-which a request is seen at a rising edge. Every handshake output comes from
-a register.
+Cycles here are ``tx_clk_div2`` cycles. Cycle 0 ends at the rising edge
+that first samples the request, and a request that waits behind an access
+is sampled from the cycle after that access's response handshake. Every
+handshake output comes from a register.
 
 * A write is waiting as soon as ``axi_awvalid`` or ``axi_wvalid`` is high, and
   it starts only when both are high. ``axi_awready`` and ``axi_wready`` are

@@ -300,7 +300,8 @@ Aligner, descrambler and decoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The aligner keeps a window of recent raw bits. While unlocked it searches
-every bit offset for its lock pattern, and it writes no words.
+every bit offset for its lock pattern, and it writes no words. A lock
+pattern that ends in the aligner cycle of a loss of lock may be missed.
 
 * At 10 GT/s the pattern is a control header followed by four SKP symbols
   (36 bits), which is exactly the first word of a SKP block. The aligner
@@ -313,7 +314,8 @@ every bit offset for its lock pattern, and it writes no words.
 
 Lock ends on a receive reset, on a change of rate, while
 ``phy_rx_status[1]`` (CDR lock) is low, and on the rules below. The rate
-reaches the aligner through a synchronizer on ``rx_clk_div4``.
+reaches the aligner through a synchronizer on ``rx_clk_div4``. Words that
+the aligner has not written when CDR lock falls may be lost.
 
 At 10 GT/s a SKP block continues after its marker with words of four SKP
 symbols until seven SKP words have been seen. Any other word ends the block
@@ -323,7 +325,10 @@ its first word. Each valid header ends the run of invalid ones. The fourth
 block in a row with an invalid header is not written, and lock is lost.
 
 At 5 GT/s lock is lost after 16 consecutive symbol errors, or on a second
-comma off the symbol boundary with no aligned comma since the first.
+comma off the symbol boundary with no aligned comma since the first. A
+comma is the 7-bit sequence 0011111 or 1100000, and it is aligned when it
+starts on a symbol boundary (as in K28.1, K28.5 and K28.7). Words completed
+within the run of errors that ends the lock may be lost.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -486,7 +491,8 @@ says whether to insert or delete. It passes an input register into a queue
 of four entries, so it can act on a marker read from the second cycle after
 it reaches the port. A command that finds the queue full is dropped.
 Numbers are compared modulo 16 when a marker is read. Every entry that
-names the set being read is then consumed and its action taken, and an
+names the set being read is then consumed and its action taken. Two
+commands for one set are both consumed and one of them acts. An
 entry is dropped without effect when the set nine past its number is read.
 A command can therefore name a set up to six sets beyond the next one to be
 read. The queue is flushed while ``ctl_x2`` is low, and while the read side
@@ -1519,9 +1525,10 @@ it is the first code bit of a lane word of four symbols (40 code bits) that
 starts in the second byte of a raw word and ends in the third raw word after
 it. A bit further into its lane word waits less for the rest of the word and
 as much longer for its place in the transmit stream, so the first bit of a
-word is the worst one. From the ``txq`` port to the transmit pins, the last
-bit of that word takes 22 ``tx_clk`` cycles (5.5 cycles) at 10 GT/s and 25
-(6.25 cycles) at 5 GT/s.
+word is the worst one. From the ``tx_clk_div4`` cycle in which that word is
+on ``txq_word`` to the ``tx_clk`` cycle in which its last byte is at the
+transmit pins, it takes 19 ``tx_clk`` cycles at 10 GT/s and 27 at 5 GT/s.
+Any word takes at most 22 and 29 ``tx_clk`` cycles.
 
 The bits held in the gearbox follow from its start. At 10 GT/s the gearbox
 starts on a first word of 36 bits and a second of 32, sends 32 bits and keeps
