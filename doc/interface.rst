@@ -362,6 +362,9 @@ Each ``ctl_*`` input passes a port register and a local copy, so it acts two
 electrical idle on, LFPS off and U3 off, and the lane acts on these values
 until the copies take the port values.
 
+The three ``sts_*`` outputs change together, and only to a value that the
+status synchronizer showed in two successive ``tx_clk_div2`` samples.
+
 .. list-table:: Lane outputs in reset
    :header-rows: 1
 

@@ -1202,16 +1202,23 @@ host lane 0 and of the active connector lane (2, or 3 when ``CTRL.flip`` is
 set), which the lanes send on ``sts_*`` and the tracker registers once more,
 and it drives each lane's ``ctl_*``.
 
+CDR lock, electrical idle and the aligner's lock cross to the lane's
+``tx_clk_div2`` through one synchronizer, each bit on its own. Bits that
+change together can resolve one sample apart, so a single sample may mix
+old and new values. The lane therefore moves its three ``sts_*`` together,
+and only to a value that the synchronizer showed in two successive samples.
+This adds one ``tx_clk_div2`` cycle to the status path.
+
 A lane shows LFPS while its PHY reports neither electrical idle nor CDR
 lock. It shows data while the PHY reports CDR lock and the aligner is
-locked. A burst is a run of LFPS samples on one side. A burst of fewer than
-16 samples (25.6 ns) counts neither in polling, nor as an LBPM bit, nor as
-a warm reset. The partners' shortest bursts are 24 cycles long. In polling
-and as an LBPM bit a burst counts only if its start was seen in the current
-state, so a burst that runs across a change of state is ignored there. The
-status reaches the tracker through a synchronizer from ``rx_clk``, so a
-burst at the PHY's status pins is seen as its length in ``tx_clk_div2``
-cycles rounded up or down.
+locked. A burst is a run of LFPS samples on one side. A burst at the PHY's
+status pins is seen as its length in ``tx_clk_div2`` cycles rounded up or
+down, and one seen in a single sample is dropped. A burst of two samples
+(3.2 ns) wakes U1, U2 and U3. A burst of fewer than 16 samples (25.6 ns)
+counts neither in polling, nor as an LBPM bit, nor as a warm reset. The
+partners' shortest bursts are 24 cycles long. In polling and as an LBPM bit
+a burst counts only if its start was seen in the current state, so a burst
+that runs across a change of state is ignored there.
 
 .. list-table:: Tracker states
    :header-rows: 1
@@ -1240,8 +1247,8 @@ cycles rounded up or down.
    * - U1, U2
      - 4, 5
      - idle, forwards LFPS
-     - polling on a warm reset. U0 once LFPS has been seen on either side and
-       data is seen on both
+     - polling on a warm reset. U0 once a burst has been seen on either side
+       and data is seen on both
    * - U3
      - 6
      - idle, forwards LFPS, datapath clocks stopped
@@ -1293,11 +1300,11 @@ timeout, and the same burst then ends the low-power state when it reaches
 512 samples. Polling, rate and U0 then follow as after any polling.
 
 On entry to U3 the tracker raises ``ctl_u3``, and the lanes close their
-datapath clock gates. A wake-up LFPS on either side drops ``ctl_u3`` at
-once, while the state stays at 6. Four ``tx_clk_div2`` cycles later the
-tracker starts ``div_sync`` through the top's clock generation, and the
-lanes reopen their gates as given under Clocks, dividers and resets. The
-state moves to U0 when data is then seen on both sides.
+datapath clock gates. The first sample of a burst on either side drops
+``ctl_u3`` at once, while the state stays at 6. Four ``tx_clk_div2`` cycles
+later the tracker starts ``div_sync`` through the top's clock generation,
+and the lanes reopen their gates as given under Clocks, dividers and
+resets. The state moves to U0 when data is then seen on both sides.
 
 Register file
 ~~~~~~~~~~~~~

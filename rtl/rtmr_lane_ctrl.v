@@ -76,15 +76,26 @@ module rtmr_lane_ctrl (
     );
 
     // status port registers
+    // Two bits that change together can resolve one sample apart, so a
+    // single sample may mix old and new bits. The ports move together, and
+    // only to a value seen in two successive samples.
+    reg [2:0] status_previous;
+
+    wire status_steady = (status_sync == status_previous);
+
     always @(posedge clk) begin
         if (rst) begin
+            status_previous <= 3'd0;
             sts_locked <= 1'b0;
             sts_cdr_lock <= 1'b0;
             sts_elec_idle <= 1'b1;
         end else begin
-            sts_locked <= status_sync[0];
-            sts_cdr_lock <= status_sync[1];
-            sts_elec_idle <= ~status_sync[2];
+            status_previous <= status_sync;
+            if (status_steady) begin
+                sts_locked <= status_sync[0];
+                sts_cdr_lock <= status_sync[1];
+                sts_elec_idle <= ~status_sync[2];
+            end
         end
     end
 
