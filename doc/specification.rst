@@ -366,25 +366,30 @@ back at ``D/2``.
 
 In x2 the top restarts the read sides of both lanes of a pair through
 ``rxq_restart`` (see Restarts under Deskew for when). The input passes a
-register on ``tx_clk_div4``, and from the cycle after that register is set
-the read side reads nothing for the stream that it was reading. It then
-seeks a SKP marker. Words are dropped, two in a cycle where neither of them
-is a marker and the fill is above ``D/2``, until the fill is down to
-``D/2``. From there on one word is dropped for each word written, so the
-fill stays at ``D/2`` (11 or 12 as the two sides meet), until a marker
-reaches the head with at most ``D/2 + 1`` words behind it. The extra word
-is one written in the cycle that brings the marker up. A seek that dropped
-the marker for it would start its lane one set later than the other lane
-of the pair, which read on meanwhile. A marker that finds more words behind
-it, which can only happen while the fill is still coming down, is dropped
-as well. Reading starts in the cycle after the seek ends,
-with that marker, once the fill is at ``D/2``. Once the fill is down, the
-seek takes at most one SKP interval and ``D/2`` words, the time for the next
-marker to be written and to move up to the head. Dropped words cost no credit, so reading starts with the full credit,
-as after a reset. A restart does not touch the pointers' crossing, the
-ready handshake or the overflow and underflow counts, and the fill seen on
-``rxq_fill`` only moves towards ``D/2``, so a restart is not a reset. A restart while
-the read side is in reset or waiting for ready has no effect.
+register on ``tx_clk_div4``. From the cycle in which that register is high,
+the read side reads nothing of the stream that it was reading, so
+``rxq_valid`` is low from the edge that ends that cycle. The read side seeks
+a SKP marker from that cycle on. Words are dropped, two in a cycle where
+neither of them is a marker and the fill is above ``D/2``, until the fill is
+down to ``D/2``. From there on one word is dropped for each word written, so
+the fill stays at ``D/2`` (11 or 12 as the two sides meet), until a marker
+reaches the head with at most ``D/2 + 1`` words behind it. The extra word is
+one written in the cycle that brings the marker up. A seek that dropped the
+marker for it would start its lane one set later than the other lane of the
+pair, which read on meanwhile. A marker that finds more words behind it,
+which can only happen while the fill is still coming down, is dropped as
+well. Reading starts in the cycle after the seek ends, with that marker,
+once the fill is at ``D/2``. Once the fill is down, the seek takes at most
+one SKP interval and ``D/2`` words, the time for the next marker to be
+written and to move up to the head. The restart sets the read credit to its
+full 64 bits, and dropped words cost none of it, so reading starts with the
+full credit, as after a reset. While the read side seeks, the fill seen on
+``rxq_fill`` only moves towards ``D/2``. The one exception is a write side
+on a faster clock that completes two words in one read cycle, which can
+raise the fill by one word, also at ``D/2``. A restart does not touch the
+pointers' crossing, the ready handshake or the overflow and underflow
+counts, so a restart is not a reset. A restart while the read side is in
+reset or waiting for ready has no effect.
 
 Both lanes of a pair receive one restart in the same cycle and their words
 differ only by the line skew, so both streams start on a marker at half

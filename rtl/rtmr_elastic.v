@@ -376,12 +376,15 @@ module rtmr_elastic #(
         set_words_next = set_words;
         seeking_next = seeking;
 
-        if (seeking) begin
+        if (seeking || restart_request) begin
             // Words are dropped until a marker is at the head with at most
             // half fill behind it, the fill held at half meanwhile, so that
             // both lanes of a pair start on the same words. A write in the
             // cycle that brings the marker up leaves one word above half,
             // which is kept, or that lane would seek a set later than the other.
+            // The seek takes the restart register's own cycle too, so that
+            // no word of the old stream is read there.
+            seeking_next = 1'b1;
             if (has_one && head_marker && fill <= HALF_FILL + 1) begin
                 seeking_next = 1'b0;
             end else if (has_two && !head_marker && !next_marker && fill > HALF_FILL) begin
@@ -502,9 +505,9 @@ module rtmr_elastic #(
 
     // start at half fill, stop when empty
     always @(posedge rd_clk) begin
-        if (rd_rst || !read_ready || restart_request) begin
+        if (rd_rst || !read_ready) begin
             reading <= 1'b0;
-        end else if (!reading) begin
+        end else if (!reading || restart_request) begin
             reading <= !seeking_next && (fill >= HALF_FILL);
         end else if (slot_underflow) begin
             reading <= 1'b0;
@@ -514,8 +517,6 @@ module rtmr_elastic #(
     always @(posedge rd_clk) begin
         if (rd_rst || !read_ready) begin
             seeking <= 1'b0;
-        end else if (restart_request) begin
-            seeking <= 1'b1;
         end else begin
             seeking <= seeking_next;
         end
@@ -538,12 +539,13 @@ module rtmr_elastic #(
     end
 
     // raw-bit credit, at most 64 bits
+    // a restart sets it full, as the wait after a reset does
     wire [6:0] credit_sum = {1'b0, credit} - {1'b0, slot_cost} + (rate_10g ? 7'd16 : 7'd8);
 
     always @(posedge rd_clk) begin
         if (rd_rst) begin
             credit <= 6'd0;
-        end else if (credit_sum > 7'd32) begin
+        end else if (restart_request || credit_sum > 7'd32) begin
             credit <= 6'd32;
         end else begin
             credit <= credit_sum[5:0];
@@ -552,7 +554,7 @@ module rtmr_elastic #(
 
     // SKP set state
     always @(posedge rd_clk) begin
-        if (rd_rst || !reading) begin
+        if (rd_rst || !reading || restart_request) begin
             set_active <= 1'b0;
             pending_insert <= 1'b0;
             pending_delete <= 1'b0;
@@ -569,7 +571,7 @@ module rtmr_elastic #(
     // a command names a set of the stream being read, so the queue empties
     // when reading stops on an empty buffer and the stream ends
     always @(posedge rd_clk) begin
-        if (rd_rst || !x2 || !reading) begin
+        if (rd_rst || !x2 || !reading || restart_request) begin
             queue_valid <= 4'd0;
             queue_insert <= 4'd0;
             queue_seq <= 16'd0;
