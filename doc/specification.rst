@@ -468,7 +468,12 @@ marker, and it inserts or deletes at most one SKP word in each set.
        ``n = 1`` the deletion lapses.
      - The last SKP word of the block (the marker where ``n = 1``) is sent
        again with its first flag clear, just before the SKPEND word. In a
-       block with ``n = 7`` the insertion lapses.
+       block with ``n = 7`` the insertion lapses. The SKPEND word is the
+       first word after the SKP words with its first flag clear and its
+       control flags set, whatever its symbols, so one that carries the
+       error flag takes the insertion too. A block whose SKPEND word was
+       dropped by an overflow ends on the next block's first word and
+       takes none.
    * - 5 GT/s
      - The whole set is skipped.
      - The set is sent again right after it with its first flag clear, so

@@ -263,7 +263,9 @@ module rtmr_elastic #(
 
     wire head_marker_10g = (head_word == SKP_MARKER_10G);
     wire head_skp_10g = (head_word == SKP_WORD_10G);
-    wire head_end_10g = (head_word == SKP_END_10G);
+    // the aligner ends a SKP block on any other word, so its SKPEND word is
+    // known by the first, count and control fields whatever its symbols
+    wire head_end_10g = (head_word[38:32] == SKP_END_10G[38:32]) && !head_skp_10g;
     wire head_set_5g = (head_word == SKP_SET_5G);
     wire next_skp_10g = (next_word == SKP_WORD_10G);
     wire head_marker = rate_10g ? head_marker_10g : head_set_5g;
