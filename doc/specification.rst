@@ -1068,17 +1068,28 @@ rates, and the set number of the earlier exit is kept for two cycles. A pair tha
 is deskewed without an offset learns it at the next joint exit with trusted
 counts. Without an offset no command is issued.
 
+The offset is also measured on the sets as the lanes read them. A set is
+graded when its lane has read no set in the 72 cycles before it, a 5 GT/s
+set that the lane deleted included. Graded sets of the two lanes read
+within 31 cycles of each other are one set, since graded sets of one lane
+lie at least 72 cycles apart. While the pair is deskewed, such a pair gives
+the offset in the cycle in which the later lane reads its set, and the
+command decided in that cycle already uses it. A graded set that no graded
+set of the other lane joins within 31 cycles drops the offset until the
+next such pair.
+
 A marker lost to a bit error while the pair is deskewed moves that lane's
-set numbers one behind its partner's. The next joint exit with trusted
-counts then measures a new offset, and the offset is dropped and learned
-again, so later commands name one set in both lanes. Commands issued before
-that exit stay queued in the lanes in the old numbering, and in the lane
-that lost the marker each of them acts one set later than in its partner.
-These are the commands for the sets up to two after the later lane's last
-set when the marker was lost, so two common sets can carry different SKP
-counts on the two lanes. The queues cannot be cleared without a command
-code of their own on the lane's port, and the difference lasts one set for
-each command (see Known limitations).
+set numbers one behind its partner's. The partner's copy of the lost set
+then finds no graded set in that lane and drops the offset, so no command
+is issued on the old numbering, and the next graded set gives the new
+offset before its command. Commands issued before the loss stay queued in
+the lanes in the old numbering, and in the lane that lost the marker each
+of them acts one set later than in its partner. They name at most the lost
+set and the set after it, so of the three common sets after the loss the
+first two can carry different SKP counts on the two lanes, and the third
+and every later one carry equal counts, where the common sets after the
+loss are graded. The queues cannot be cleared without a command code of
+their own on the lane's port (see Known limitations).
 
 A command is considered when the set number of the lagging lane of the pair
 moves, and in the cycle of the load, where the lagging lane has just read
@@ -2249,12 +2260,15 @@ stream by its block lock, which the stream opens with a SKP block for.
 
 After a SKP marker is lost to a bit error while the pair is deskewed, the
 commands already queued act one set later in the lane that lost the marker
-than in its partner, so up to two common sets leave the pins with different
-SKP counts on the two lanes (see SKP coordination). The skew at the pins
-moves by one SKP word for those sets and returns after them. The
-``lost_marker`` run allows at most two of the three common sets after each
-error to carry different SKP counts, and every later common set must carry
-equal counts on both transmit lanes.
+than in its partner, so the first two common sets after the loss can leave
+the pins with different SKP counts on the two lanes (see SKP coordination).
+The skew at the pins moves by one SKP word for those sets and returns after
+them. The ``lost_marker`` run allows at most two of the three common sets
+after each error to carry different SKP counts, and every later common set
+must carry equal counts on both transmit lanes. Where another set follows
+the lost one within 72 cycles, as in a group of close sets, that set can
+take the place of the lost one in the pairing of graded sets, and the
+counts can differ until the next graded set of both lanes.
 
 After a return at 10 GT/s a pair can load at 15 and 14 words, since the
 seek keeps one word above half and the running lane drifts on until the

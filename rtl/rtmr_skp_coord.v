@@ -21,6 +21,11 @@ module rtmr_skp_coord #(
 
     localparam [5:0] HALF_SUM = ELASTIC_DEPTH;
 
+    // sets read after 72 cycles without a set in their lane, as the deskew
+    // grades its markers, and the range within which the two lanes read one set
+    localparam [6:0] GRADE_QUIET = 7'd72;
+    localparam [4:0] RANGE = 5'd31;
+
     // The mode bit comes from the register file on tx_clk_div2. It is taken
     // here on this clock first, so that only one register stands on the half
     // cycle path and the cones below start from a full tx_clk_div4 cycle.
@@ -59,6 +64,7 @@ module rtmr_skp_coord #(
     // markers held in each delay line
     wire [7:0]  leaving;
     wire [1:0]  trusted;
+    wire [1:0]  graded;
 
     genvar lane;
     generate
@@ -110,6 +116,19 @@ module rtmr_skp_coord #(
             // number of the set now leaving, counted back from the newest set read
             assign leaving[4*lane +: 4] = seqs[4*lane +: 4] + 4'd1 - held[3:0] - {3'd0, entering};
             assign trusted[lane] = counted;
+
+            // sets read, deleted 5 GT/s sets included
+            reg  [6:0] spacing;
+
+            always @(posedge clk) begin
+                if (rst | ~x2_mode | read[lane]) begin
+                    spacing <= 7'd0;
+                end else if (spacing != GRADE_QUIET) begin
+                    spacing <= spacing + 7'd1;
+                end
+            end
+
+            assign graded[lane] = read[lane] & ~restart[lane] & (spacing == GRADE_QUIET);
         end
     endgenerate
 
@@ -173,6 +192,57 @@ module rtmr_skp_coord #(
         end
     end
 
+    // Graded sets of the two lanes read within the range are one set, so
+    // the offset is known when the later lane reads it, before that read's
+    // command. A graded set left without a partner, as after a lost marker,
+    // drops the offset until the next pair.
+    reg        waiting0;
+    reg        waiting1;
+    reg  [4:0] age0;
+    reg  [4:0] age1;
+    reg  [3:0] graded_set0;
+    reg  [3:0] graded_set1;
+    wire       matched = (graded[0] & graded[1]) | (graded[0] & waiting1) | (graded[1] & waiting0);
+    wire [3:0] matched_set0 = graded[0] ? seq0 : graded_set0;
+    wire [3:0] matched_set1 = graded[1] ? seq1 : graded_set1;
+    wire [3:0] matched_offset = matched_set0 - matched_set1;
+    wire       lapsed = ((waiting0 & (age0 == RANGE)) | (waiting1 & (age1 == RANGE))) & ~matched;
+
+    always @(posedge clk) begin
+        if (rst | ~x2_mode) begin
+            waiting0 <= 1'b0;
+            age0 <= 5'd0;
+            graded_set0 <= 4'd0;
+        end else if (graded[0] & ~matched) begin
+            waiting0 <= 1'b1;
+            age0 <= 5'd1;
+            graded_set0 <= seq0;
+        end else if (matched | lapsed) begin
+            waiting0 <= 1'b0;
+        end else if (waiting0) begin
+            age0 <= age0 + 5'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst | ~x2_mode) begin
+            waiting1 <= 1'b0;
+            age1 <= 5'd0;
+            graded_set1 <= 4'd0;
+        end else if (graded[1] & ~matched) begin
+            waiting1 <= 1'b1;
+            age1 <= 5'd1;
+            graded_set1 <= seq1;
+        end else if (matched | lapsed) begin
+            waiting1 <= 1'b0;
+        end else if (waiting1) begin
+            age1 <= age1 + 5'd1;
+        end
+    end
+
+    wire       relearn = deskewed & matched & ~load;
+    wire       renumbered = relearn & (~offset_known | (matched_offset != offset));
+
     always @(posedge clk) begin
         if (rst | ~x2_mode | jump) begin
             offset_known <= 1'b0;
@@ -183,6 +253,11 @@ module rtmr_skp_coord #(
         end else if (~deskewed) begin
             offset_known <= 1'b0;
             offset <= 4'd0;
+        end else if (relearn) begin
+            offset_known <= 1'b1;
+            offset <= matched_offset;
+        end else if (lapsed) begin
+            offset_known <= 1'b0;
         end else if (joint_exit & ~offset_known) begin
             offset_known <= 1'b1;
             offset <= measured;
@@ -193,8 +268,8 @@ module rtmr_skp_coord #(
 
     // the load decides as a lagging read does, so the first joint action
     // can land two sets after the paired one
-    wire [3:0] offset_now = load ? paired_set0 - paired_set1 : offset;
-    wire       known_now = offset_known | load;
+    wire [3:0] offset_now = load ? paired_set0 - paired_set1 : relearn ? matched_offset : offset;
+    wire       known_now = offset_known | load | relearn;
 
     // lagging lane and target, in lane 0 numbering
     wire [3:0] seq1_common = seq1 + offset_now;
@@ -225,7 +300,7 @@ module rtmr_skp_coord #(
     reg  [3:0] pending_target;
     wire [3:0] beyond = first_target - pending_target;
     wire       reached = ((lag - pending_target) < 4'd8);
-    wire       later_target = ~pending | (~beyond[3] & (beyond != 4'd0));
+    wire       later_target = ~pending | renumbered | (~beyond[3] & (beyond != 4'd0));
     wire [3:0] next_target = pending_target + 4'd1;
     wire [3:0] queued = next_target - lag;
     wire [3:0] target = later_target ? first_target : next_target;
@@ -238,7 +313,7 @@ module rtmr_skp_coord #(
         end else if (issue) begin
             pending <= 1'b1;
             pending_target <= target;
-        end else if (~offset_known) begin
+        end else if (~offset_known | renumbered) begin
             pending <= 1'b0;
             pending_target <= 4'd0;
         end else if (reached) begin
