@@ -721,50 +721,69 @@ the paired set (see Gearbox), and both streams leave deskewed from that set
 on. Words that arrived before the paired marker are not sent, and the load
 clears no presence bits.
 
-While the pair is deskewed, the exits of candidate-grade markers are
-judged. A marker is of candidate grade when it enters its line after 72
-cycles with no marker in that lane, as a candidate does (the pair need
-not be measuring). Each line keeps the write address of its one such
-marker, since two of them lie at least 72 cycles apart and the line holds
-32 words. The markers of closer sets are not judged, because the transmitter
-may place a deferred set at other distances behind its set on the two
-lanes, one block on one lane and two on the other, for example. Graded
-markers that leave the two lines within the joint window of each other make
-a joint exit. The window is two cycles at 10 GT/s, where the read credit of
-each lane places a word up to one cycle after its due time, so the arrival
-difference of one set can vary over two cycles from set to set while the
-pairing samples it on one set only. It is one cycle at 5 GT/s, where a lane
-word takes 2.5 cycles. A pair whose skew has moved by one word (4 symbols,
-8 ns at the pins) then leaves its graded markers two or three cycles apart,
-and a two-cycle window would take every other set as joint. A graded marker
-with no graded partner exit within the window before or after it is a lone
-exit. One joint exit clears the count of lone exits, and after four lone
-exits the pair stops being deskewed.
+While the pair is deskewed, the exits of candidate-grade markers are judged.
+A 5 GT/s set that the lane deletes sends no word, but the lane reports its
+deletion on ``rxq_skp_event`` in the cycle in which the set reaches the head
+of its buffer, at the same place of the stream in both lanes. The slot
+written in that cycle stands for the deleted set's marker in the line, and
+it leaves the line when the read passes it while the lane sends, so a pair
+that deletes its sets is judged as one that reads them. A marker, or the
+place of a deleted set, is of candidate grade when it enters its line after
+72 cycles with neither in that lane (the pair need not be measuring). Only
+markers are candidates. Each line keeps the write address of its one graded
+marker, since two of them lie at least 72 cycles apart and the line holds 32
+words. The markers of closer sets are not judged, because the transmitter
+may place a deferred set at other distances behind its set on the two lanes,
+one block on one lane and two on the other, for example. Graded markers that
+leave the two lines within the joint window of each other make a joint exit.
+The window is two cycles at 10 GT/s, where the read credit of each lane
+places a word up to one cycle after its due time, so the arrival difference
+of one set can vary over two cycles from set to set while the pairing
+samples it on one set only. It is one cycle at 5 GT/s, where a lane word
+takes 2.5 cycles. A pair whose skew has moved by one word (4 symbols, 8 ns
+at the pins) then leaves its graded markers two or three cycles apart, and a
+two-cycle window would take every other set as joint. A graded marker with
+no graded partner exit within the window before or after it is a lone exit.
+One joint exit clears the count of lone exits, and after four lone exits the
+pair stops being deskewed.
 
-Both lanes of a pair start reading at every load on the paired set, with
-the full credit and the same words, so the graded markers of a pair that
-stays deskewed leave the lines in the same cycle. The twelve bench entries
-show no other difference at 5 GT/s and at most one cycle at 10 GT/s.
+Both lanes of a pair start reading at every load on the paired set with
+the same words, so the graded markers of a pair that stays deskewed leave
+the lines in the same cycle where both lanes start with the same credit.
+Where one lane starts with less, its reads stand a fraction of a cycle
+behind the other lane's, and its graded markers leave one cycle after its
+partner's at some sets and never before them. At 5 GT/s the pair therefore
+keeps the order of the first such exit after the load, and from then on an
+exit of the other lane one cycle after its partner's is a lone exit, until
+the next load. Without that rule a step of one word against the offset
+would leave the markers one and two cycles apart in turn, and the joint
+exits at one cycle would clear the lone ones. A step that comes before the
+first such exit sets the order itself where it leaves the markers one and
+two cycles apart, and the pins are then less than two cycles apart, within
+the skew bound of SKP coordination. The twelve bench entries
+show no difference at 5 GT/s while the pair stays deskewed, and at most
+one cycle at 10 GT/s.
 
 The rule still detects a loss of deskew. Graded markers of one lane lie at
 least 72 cycles apart, and the exits of one set in the two lines differ by
-the change of skew since the load, so a graded exit can meet only the
-graded exit of its own set in the other line. Where the pair is no longer
-deskewed, that difference is beyond the window on every set, each
-graded set gives one lone exit for each lane and no joint exit, and the pair
-stops at the second graded set, within two SKP intervals. A step of the line
-skew while the pair is deskewed moves the pins by the step in words. At
-10 GT/s a step of three words (9.6 ns) or more stops the pair, and a smaller
-one keeps the pins within the skew bound of SKP coordination (6.4 ns). At
-5 GT/s a step of one word or more stops the pair, and steps of 0.4 and
-0.8 words stopped it in most runs of the review as well. A set whose graded
-marker is missing in one lane (a marker lost to a bit error) gives one lone
-exit, and the next joint exit clears it. A single SKP set whose graded
-markers leave the lines beyond the window gives one lone exit for
-each lane, two in all, and the pair stays deskewed. This is the case of a set that is longer in one lane
-than in the other, followed by a set that restores the skew. A lane whose
-words stop for seven cycles has stopped, since a running buffer leaves at
-most two empty cycles and a refill to half fill takes longer than seven.
+the change of skew since the load, so a graded exit can meet only the graded
+exit of its own set in the other line. Where the pair is no longer deskewed,
+that difference is beyond the window on every set, each graded set gives one
+lone exit for each lane and no joint exit, and the pair stops at the second
+graded set, within two SKP intervals. A step of the line skew while the pair
+is deskewed moves the pins by the step in words. At 10 GT/s a step of three
+words (9.6 ns) or more stops the pair, and a smaller one keeps the pins
+within the skew bound of SKP coordination (6.4 ns). At 5 GT/s a step of one
+word or more stops the pair, also while the pair deletes its sets and where
+its graded markers trail by one cycle, and steps of 0.4 and 0.8 words
+stopped it in most runs of the review as well. A set whose graded marker is
+missing in one lane (a marker lost to a bit error) gives one lone exit, and
+the next joint exit clears it. A single SKP set whose graded markers leave
+the lines beyond the window gives one lone exit for each lane, two in all,
+and the pair stays deskewed. This is the case of a set that is longer in one
+lane than in the other, followed by a set that restores the skew. A lane
+whose words stop for seven cycles has stopped, since a running buffer leaves
+at most two empty cycles and a refill to half fill takes longer than seven.
 The pair then stops once that lane's stream has ended (see below).
 
 When the pair stops being deskewed, both streams end and both lanes are
@@ -1183,9 +1202,9 @@ sets, and one word more for each further set of a group. A change of the
 lane-to-lane skew at the receive pins while the pair runs moves the
 difference, and the skew at the pins, by the change in words until the pair
 stops and restarts. The exit rule of Deskew stops the pair on a change of
-three words or more at 10 GT/s and one word or more at 5 GT/s, so a pair
-whose pins move beyond the bound below stops within two graded sets and
-loads again.
+three words or more at 10 GT/s and one word or more at 5 GT/s, deleted
+5 GT/s sets included, so a pair whose pins move beyond the bound below
+stops within two graded sets and loads again.
 
 .. list-table:: Transmit pair alignment in x2 while the pair is deskewed (derived)
    :header-rows: 1

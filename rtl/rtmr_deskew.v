@@ -9,6 +9,7 @@ module rtmr_deskew #(
     input      [39:0] in_word1,
     input      [4:0]  fill0,
     input      [4:0]  fill1,
+    input      [1:0]  skp_deleted,
     output     [1:0]  out_valid,
     output     [39:0] out_word0,
     output     [39:0] out_word1,
@@ -72,6 +73,7 @@ module rtmr_deskew #(
     wire [1:0] held;
     wire [1:0] slow_next;
     wire [1:0] slow;
+    wire [1:0] set_in;
     wire [1:0] graded_in;
     wire [1:0] graded_out;
     reg  [9:0] marks;
@@ -349,22 +351,41 @@ module rtmr_deskew #(
             assign marker_in[lane] = in_valid[lane] & word_marker;
             assign marker_out[lane] = sent_word & read_data[45];
 
+            // A 5 GT/s set that the lane deletes sends no word, only its
+            // deletion in the cycle where it reaches the buffer's head. That
+            // cycle takes the marker's place in the line, so that the exits
+            // of a pair that deletes its sets are still judged.
+            assign set_in[lane] = marker_in[lane] | (skp_deleted[lane] & ~in_valid[lane]);
+
             // Candidate-grade markers are at least 72 cycles apart and the
             // line is 32 words long, so one address follows the only such
             // marker in the line until its slot is written again.
             reg        graded_valid;
+            reg        graded_deleted;
             reg  [4:0] graded_address;
             reg        graded_read;
+            reg        passing;
 
             always @(posedge clk) begin
                 if (rst | ~x2_mode) begin
                     graded_valid <= 1'b0;
+                    graded_deleted <= 1'b0;
                     graded_address <= 5'd0;
                 end else if (graded_in[lane]) begin
                     graded_valid <= 1'b1;
+                    graded_deleted <= ~marker_in[lane];
                     graded_address <= write_address;
                 end else if (write_address == graded_address) begin
                     graded_valid <= 1'b0;
+                end
+            end
+
+            // a read that a present word would pass
+            always @(posedge clk) begin
+                if (rst | ~x2_mode | cut) begin
+                    passing <= 1'b0;
+                end else begin
+                    passing <= (~starting | opening[lane]) & ~trim_here;
                 end
             end
 
@@ -376,7 +397,7 @@ module rtmr_deskew #(
                 end
             end
 
-            assign graded_out[lane] = marker_out[lane] & graded_read;
+            assign graded_out[lane] = graded_read & (graded_deleted ? passing & ~cut : marker_out[lane]);
             assign parity_bad[lane] = x2_mode & present & (byte_parity(read_data[39:0]) != read_data[44:40]);
         end
     endgenerate
@@ -492,9 +513,9 @@ module rtmr_deskew #(
     // the pair measures only on streams that started at a restart
     wire measuring = (state == MEASURE) & ~flush & ~rejoin & ~(|restarting);
 
-    assign graded_in = {marker_in[1] & (quiet1 >= CANDIDATE_QUIET), marker_in[0] & (quiet0 >= CANDIDATE_QUIET)};
-    wire candidate0 = graded_in[0] & measuring;
-    wire candidate1 = graded_in[1] & measuring;
+    assign graded_in = {set_in[1] & (quiet1 >= CANDIDATE_QUIET), set_in[0] & (quiet0 >= CANDIDATE_QUIET)};
+    wire candidate0 = graded_in[0] & marker_in[0] & measuring;
+    wire candidate1 = graded_in[1] & marker_in[1] & measuring;
     wire together = candidate0 & candidate1;
     wire lane0_first = candidate1 & waiting0;
     wire lane1_first = candidate0 & waiting1;
@@ -546,6 +567,7 @@ module rtmr_deskew #(
     // cycle only.
     reg  [1:0] unmatched0;
     reg  [1:0] unmatched1;
+    reg  [1:0] trailing;
     wire       narrow = &slow;
     wire [1:0] window0 = narrow ? {1'b0, unmatched0[0]} : unmatched0;
     wire [1:0] window1 = narrow ? {1'b0, unmatched1[0]} : unmatched1;
@@ -553,8 +575,8 @@ module rtmr_deskew #(
     wire       expiring1 = narrow ? unmatched1[0] : unmatched1[1];
     wire       single0 = graded_out[0] & ~graded_out[1];
     wire       single1 = graded_out[1] & ~graded_out[0];
-    wire       late0 = single0 & (|window1);
-    wire       late1 = single1 & (|window0);
+    wire       late0 = single0 & (|window1) & ~(narrow & trailing[1]);
+    wire       late1 = single1 & (|window0) & ~(narrow & trailing[0]);
     wire       joint_exit = (&graded_out) | late0 | late1;
     wire       lone_exit = (expiring0 & ~late1) | (expiring1 & ~late0);
 
@@ -568,12 +590,25 @@ module rtmr_deskew #(
         end
     end
 
+    // At 5 GT/s a load can leave one lane reading a fraction of a cycle
+    // behind the other, so its graded exits trail by one cycle at some sets
+    // and never lead. Once one lane has trailed, an exit of the other lane a
+    // cycle late is lone, since a step of one word against that offset
+    // leaves the exits one and two cycles apart in turn.
+    always @(posedge clk) begin
+        if (rst | ~x2_mode | (state == MEASURE)) begin
+            trailing <= 2'd0;
+        end else if (narrow) begin
+            trailing <= trailing | {late1, late0};
+        end
+    end
+
     // Quiet counts start empty and restart after a break and during a
     // restart, because a stream that starts between two close sets
     // would otherwise offer the second set as a candidate while the other
     // lane offers the first
     always @(posedge clk) begin
-        if (rst | ~x2_mode | broken[0] | marker_in[0] | restarting[0]) begin
+        if (rst | ~x2_mode | broken[0] | set_in[0] | restarting[0]) begin
             quiet0 <= 7'd0;
         end else if (quiet0 != CANDIDATE_QUIET) begin
             quiet0 <= quiet0 + 7'd1;
@@ -581,7 +616,7 @@ module rtmr_deskew #(
     end
 
     always @(posedge clk) begin
-        if (rst | ~x2_mode | broken[1] | marker_in[1] | restarting[1]) begin
+        if (rst | ~x2_mode | broken[1] | set_in[1] | restarting[1]) begin
             quiet1 <= 7'd0;
         end else if (quiet1 != CANDIDATE_QUIET) begin
             quiet1 <= quiet1 + 7'd1;
