@@ -49,6 +49,7 @@ module rtmr_deskew #(
     // same words on which the lane advances its set number
     localparam [39:0] MARKER_10G = {1'b0, 1'b1, 2'd3, 4'hF, 32'hCCCCCCCC};
     localparam [39:0] MARKER_5G = {1'b0, 1'b1, 2'd1, 4'h3, 32'h00003C3C};
+    localparam [39:0] SKP_WORD_10G = {1'b0, 1'b0, 2'd3, 4'hF, 32'hCCCCCCCC};
     localparam [39:0] SKP_END_10G = {1'b0, 1'b0, 2'd3, 4'hF, 32'h33333333};
 
     // even parity, one bit per byte
@@ -200,7 +201,8 @@ module rtmr_deskew #(
                     block_address <= write_address;
                 end else if (in_valid[lane]) begin
                     block_words <= block_words + 2'd1;
-                    if (block_skp ? (word == SKP_END_10G) : (block_words == 2'd3)) begin
+                    // the aligner ends a SKP block with any other word, flagged or not
+                    if (block_skp ? ((word[38:32] == SKP_END_10G[38:32]) & (word != SKP_WORD_10G)) : (block_words == 2'd3)) begin
                         block_open <= 1'b0;
                     end
                 end else if (seal_seen) begin
