@@ -44,13 +44,17 @@ package rtmr_line_pkg;
         return result;
     endfunction
 
-    // 5 GT/s scrambler over one data byte
+    // 5 GT/s scrambler over one symbol, as in USB 3.2 Gen 1: the Galois form of
+    // x^16 + x^5 + x^4 + x^3 + 1. A symbol that is not scrambled still steps it, with zero data
     function automatic scrambled5_t scramble5(input logic [7:0] data, input logic [15:0] state);
         scrambled5_t result;
+        logic        out;
         result.state = state;
         for (int i = 0; i < 8; i++) begin
-            result.data[i] = data[i] ^ result.state[15];
-            result.state = {result.state[14:0], result.state[15] ^ result.state[4] ^ result.state[3] ^ result.state[2]};
+            out = result.state[15];
+            result.data[i] = data[i] ^ out;
+            result.state = {result.state[14:5], result.state[4] ^ out, result.state[3] ^ out, result.state[2] ^ out,
+                            result.state[1:0], out};
         end
         return result;
     endfunction

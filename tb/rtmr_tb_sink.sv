@@ -604,6 +604,9 @@ module rtmr_tb_sink #(
         value = decoded.data;
         k = decoded.k;
         if (!decoded.valid) begin
+            // the descrambler steps over a bad code as over any symbol but SKP
+            plain = scramble5(8'h00, descrambler_5g);
+            descrambler_5g = plain.state;
             bad_symbols++;
             compare_symbol(8'h00, 1'b0, 1'b0, start);
             if (bad_symbols >= 4) begin
@@ -614,12 +617,13 @@ module rtmr_tb_sink #(
         end
         bad_symbols = 0;
         disparity = decoded.rd_after;
-        if (k && value == K_COM)
+        if (k && value == K_COM) begin
             descrambler_5g = SEED_5G;
-        if (!k) begin
+        end else if (!k || value != K_SKP) begin
             plain = scramble5(value, descrambler_5g);
             descrambler_5g = plain.state;
-            value = plain.data;
+            if (!k)
+                value = plain.data;
         end
         compare_symbol(value, k, 1'b1, start);
     endfunction

@@ -250,14 +250,22 @@ module rtmr_tb_source #(
         h5_bit[LANE][slot] = line_pushed;
         h5_symbol[LANE][slot] = kind == KIND_ERROR ? {1'b1, K_EDB} : {k, value};
 
-        if (kind == KIND_COM)
-            scrambler_5g = SEED_5G;
         if (kind == KIND_ERROR) begin
             // a data symbol hit on the line, so the scrambler steps as for the data it replaces
             scrambled = scramble5(value, scrambler_5g);
             scrambler_5g = scrambled.state;
             code = disparity ? CODE_ERROR_POSITIVE : CODE_ERROR_NEGATIVE;
+        end else if (kind == KIND_COM) begin
+            scrambler_5g = SEED_5G;
+            encoded = encode8b10b(value, 1'b1, disparity);
+            code = encoded.code;
+            disparity = encoded.rd;
         end else if (k) begin
+            // K symbols step the scrambler too, all but SKP
+            if (value != K_SKP) begin
+                scrambled = scramble5(8'h00, scrambler_5g);
+                scrambler_5g = scrambled.state;
+            end
             encoded = encode8b10b(value, 1'b1, disparity);
             code = encoded.code;
             disparity = encoded.rd;
