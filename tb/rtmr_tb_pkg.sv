@@ -83,6 +83,11 @@ package rtmr_tb_pkg;
     longint      src_index    [4] = '{0, 0, 0, 0};
     bit          src_alternating[4] = '{0, 0, 0, 0};
     bit          src_com_skp  [4] = '{0, 0, 0, 0};
+    // SKP blocks of a lane with n drawn from skp_n_low to skp_n_high (0 for off), and with one
+    // bit of one SKPEND symbol flipped
+    int          skp_n_low    [4] = '{0, 0, 0, 0};
+    int          skp_n_high   [4] = '{0, 0, 0, 0};
+    bit          src_skpend_hit[4] = '{0, 0, 0, 0};
     // one SKP block of a lane, at this block index, carries three SKP words more
     longint      src_longer_set[4] = '{-1, -1, -1, -1};
     // one SKP block of a lane, at this block index, loses its marker to a bit error

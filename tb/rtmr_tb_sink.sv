@@ -360,6 +360,11 @@ module rtmr_tb_sink #(
         expected_kind = h10_kind[source][slot];
         ok = 0;
         if (expected_kind == KIND_SKP && kind == KIND_SKP) begin
+            if (data[31:0] != h10_payload[source][slot][31:0]) begin
+                mismatch($sformatf("SKP block %0d ends with SKPEND word %08h, sent %08h", expected_index, data[31:0],
+                                   h10_payload[source][slot][31:0]));
+                return;
+            end
             if (skp10_allowed(h10_n[source][slot], length_n)) begin
                 ok = 1;
                 record_set(expected_index, length_n, pin_time(start), h10_n[source][slot], h10_bit[source][slot]);
@@ -398,6 +403,15 @@ module rtmr_tb_sink #(
         end
     endfunction
 
+    // a SKPEND word, also with one symbol hit on the line
+    function automatic bit skpend_word(input logic [31:0] group);
+        int wrong;
+        wrong = 0;
+        for (int i = 0; i < 4; i++)
+            wrong += group[8 * i +: 8] != SYM_SKPEND;
+        return wrong <= 1 && group[31:8] != {3{SYM_SKP}} && group[23:0] != {3{SYM_SKP}};
+    endfunction
+
     function automatic void group_done();
         scrambled10_t plain;
         case (block_kind)
@@ -423,7 +437,8 @@ module rtmr_tb_sink #(
             KIND_SKP: begin
                 if (group == {4{SYM_SKP}} && skp_n < 8) begin
                     skp_n++;
-                end else if (group == {4{SYM_SKPEND}}) begin
+                end else if (skpend_word(group)) begin
+                    payload[31:0] = group;
                     block_done();
                 end else begin
                     compare_block(KIND_BROKEN, skp_n, payload, block_start);

@@ -81,6 +81,8 @@ module rtmr_tb_source #(
         logic [127:0] payload;
         logic [287:0] bits;
         logic [31:0] group;
+        logic [31:0] skpend;
+        logic [31:0] random;
         scrambled10_t scrambled;
         slot = int'(index % H10);
         if (index % skp_blocks[LANE] == 0)
@@ -97,6 +99,8 @@ module rtmr_tb_source #(
         // blocks at both ends of the range, where an insertion or a deletion must lapse
         if (skp_n_edges[LANE])
             skp_n = (index / skp_blocks[LANE]) % 3 == 2 ? 1 : SKP_N_MAX;
+        if (skp_n_low[LANE] != 0)
+            skp_n = skp_n_low[LANE] + int'(mix(run_seed ^ 32'hA5A5, index, LANE / 2) % (skp_n_high[LANE] - skp_n_low[LANE] + 1));
         if (index == src_longer_set[LANE])
             skp_n += 3;
         payload = '0;
@@ -109,11 +113,17 @@ module rtmr_tb_source #(
 
         if (kind == KIND_SKP) begin
             h10_n[LANE][slot] = byte'(skp_n);
-            h10_payload[LANE][slot] = '0;
+            skpend = {4{SYM_SKPEND}};
+            // a line error in one SKPEND symbol
+            if (src_skpend_hit[LANE]) begin
+                random = mix(run_seed ^ 32'h3333, index, LANE);
+                skpend[8 * random[1:0] + random[4:2]] = ~skpend[8 * random[1:0] + random[4:2]];
+            end
+            h10_payload[LANE][slot] = {96'h0, skpend};
             bits[3:0] = HDR_CTRL;
             for (int i = 0; i < skp_n; i++)
                 bits[4 + 32 * i +: 32] = {4{SYM_SKP}};
-            bits[4 + 32 * skp_n +: 32] = {4{SYM_SKPEND}};
+            bits[4 + 32 * skp_n +: 32] = skpend;
             // a bit error in the first SKP symbol of a block of n = 3, which then reads as an
             // ordered set of four words with no marker
             if (src_hit_set[LANE] >= 0 && index >= src_hit_set[LANE] && skp_n == 3 &&
