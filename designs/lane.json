@@ -70,7 +70,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency,stream_stop,lock_places,hold_comma,skp_block_stop",
-      "+test=ppm_x1,ppm_x2,lost_marker,marker_losses",
+      "+test=ppm_x1,ppm_x2,lost_marker,marker_losses,scrambler_5g,skpend_error,skpend_error_x2",
       "+test=skew",
       "+test=resets,earlier_return,random_resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets,random_resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",

@@ -1017,6 +1017,7 @@ module rtmr_tb;
 
     // tests
     `include "rtmr_tb_tests.svh"
+    `include "rtmr_tb_line.svh"
 
     initial begin
         void'($value$plusargs("test=%s", test));
@@ -1083,6 +1084,9 @@ module rtmr_tb;
             "restart_race":   test_restart_race();
             "marker_losses":  test_marker_losses();
             "skp_block_stop": test_skp_block_stop();
+            "scrambler_5g":   test_scrambler_5g();
+            "skpend_error":   test_skpend_error(0);
+            "skpend_error_x2": test_skpend_error(1);
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask
