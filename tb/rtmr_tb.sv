@@ -141,6 +141,10 @@ module rtmr_tb;
     rtmr_tb_deskew_probe u_deskew_probe ();
 `endif
 
+`ifdef RTMR_LINE_PROBE
+    rtmr_tb_line_probe u_line_probe ();
+`endif
+
 `ifdef RTMR_SKEW_PROBE
     rtmr_tb_skew_probe u_skew_probe ();
 `endif

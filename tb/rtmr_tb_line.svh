@@ -1,3 +1,11 @@
+    // The checks of the lane words need rtmr_tb_line_probe, which reaches inside the design and
+    // is therefore built only into the project's own simulator runs, never into the sign-off bench
+`ifdef RTMR_LINE_PROBE
+    localparam bit LINE_PROBE = 1;
+`else
+    localparam bit LINE_PROBE = 0;
+`endif
+
     // USB 3.2 Gen 1 scrambler output after COM on zero data, FF 17 C0 14 B2 E7 02 82
     localparam logic [63:0] SCRAMBLE_5G_START = 64'h8202E7B214C017FF;
     localparam logic [39:0] MARKER_WORD_10G = 40'h7FCCCCCCCC;
@@ -169,17 +177,6 @@
             insert_watch(lane, valid, word, fill, seq, skp_event, underflow);
     endfunction
 
-    always @(negedge dut.clk_div4) begin
-        lane_probe(0, dut.u_lane0.rxq_valid, dut.u_lane0.rxq_word, dut.u_lane0.rxq_fill, dut.u_lane0.rxq_skp_seq,
-                   dut.u_lane0.rxq_skp_event, dut.u_lane0.rxq_underflow);
-        lane_probe(1, dut.u_lane1.rxq_valid, dut.u_lane1.rxq_word, dut.u_lane1.rxq_fill, dut.u_lane1.rxq_skp_seq,
-                   dut.u_lane1.rxq_skp_event, dut.u_lane1.rxq_underflow);
-        lane_probe(2, dut.u_lane2.rxq_valid, dut.u_lane2.rxq_word, dut.u_lane2.rxq_fill, dut.u_lane2.rxq_skp_seq,
-                   dut.u_lane2.rxq_skp_event, dut.u_lane2.rxq_underflow);
-        lane_probe(3, dut.u_lane3.rxq_valid, dut.u_lane3.rxq_word, dut.u_lane3.rxq_fill, dut.u_lane3.rxq_skp_seq,
-                   dut.u_lane3.rxq_skp_event, dut.u_lane3.rxq_underflow);
-    end
-
     task automatic line_defaults();
         for (int l = 0; l < 4; l++) begin
             skp_n_random[l] = 0;
@@ -245,11 +242,16 @@
             fail($sformatf("tx lane %0d carried %0d EDB symbols for 3 code errors", tx, snk_edb[tx]));
         if (window_open[tx])
             fail($sformatf("tx lane %0d does not follow rx lane 0 after the code errors", tx));
-        for (int l = 0; l < 4; l++)
-            if (data_lanes[l] && !word_failed[l] && word_matched[l] < 500)
-                fail($sformatf("rx lane %0d: only %0d data words of rxq_word compared, expected 500 or more", l, word_matched[l]));
-        note($sformatf("data words of rxq_word matched: %0d, %0d, %0d, %0d", word_matched[0], word_matched[1],
-                       word_matched[2], word_matched[3]));
+        if (LINE_PROBE) begin
+            for (int l = 0; l < 4; l++)
+                if (data_lanes[l] && !word_failed[l] && word_matched[l] < 500)
+                    fail($sformatf("rx lane %0d: only %0d data words of rxq_word compared, expected 500 or more", l,
+                                   word_matched[l]));
+            note($sformatf("data words of rxq_word matched: %0d, %0d, %0d, %0d", word_matched[0], word_matched[1],
+                           word_matched[2], word_matched[3]));
+        end else begin
+            note("rxq_word not compared, the line probe is not built");
+        end
         check_link_status(STATE_U0);
         line_defaults();
     endtask
@@ -291,6 +293,8 @@
         end
         sets_compared = '{0, 0};
         pair_misses = '{0, 0};
+        for (int l = 0; l < 4; l++)
+            reg_write(ADDR_ELASTIC + 12'(4 * l), 32'h0, 4'h0);
         insert_lanes = data_lanes;
         insert_check = 1;
         length_ns = x2 ? 12000.0 : 25000.0;
@@ -303,13 +307,27 @@
             #(2.0);
         insert_check = 0;
         early = $realtime < stop;
+        for (int j = 0; j < 4; j++)
+            if (!early)
+                expect_events(j, expected_events(length_ns), "SKPEND words with a line error");
+            else if (snk_active[j])
+                note($sformatf("tx lane %0d: %0d SKP insertions in %0.1f ns", j, snk_inserted[j],
+                               length_ns - (stop - $realtime)));
         if (early) begin
             note($sformatf("run stopped %0.1f ns early at the first underflow or sink failure", stop - $realtime));
-            stop_traffic();
+            for (int j = 0; j < 4; j++)
+                snk_active[j] = 0;
         end
 
         for (int l = 0; l < 4; l++) begin
+            logic [31:0] data;
             if (!data_lanes[l])
+                continue;
+            reg_read(ADDR_ELASTIC + 12'(4 * l), data);
+            if (data[31:16] != 0)
+                fail($sformatf("ELASTIC%0d reads %0d underflows with SKP blocks of n = 2 to 6 and the receive clock 5,600 ppm slow, expected none",
+                               l, data[31:16]));
+            if (!LINE_PROBE)
                 continue;
             note($sformatf("rx lane %0d: %0d markers read below fill %0d, %0d insertions, %0d underflows", l,
                            low_markers[l], INSERT_FILL, insertions[l], underflows[l]));
@@ -321,19 +339,20 @@
             if (pair_misses[pair] != 0)
                 fail($sformatf("rx lanes %0d and %0d: %0d of %0d common SKP sets took a commanded insertion in one lane only",
                                2 * pair, 2 * pair + 1, pair_misses[pair], sets_compared[pair]));
-        if (!early && !x2 && low_markers[0] == 0)
+        if (!LINE_PROBE)
+            note("rxq_skp_event not checked, the line probe is not built");
+        if (LINE_PROBE && !early && !x2 && low_markers[0] == 0)
             fail($sformatf("rx lane 0: no SKP marker read below fill %0d in %0.0f ns, insertion not tested", INSERT_FILL,
                            length_ns));
-        if (!early && x2 && (sets_compared[0] < 10 || insertions[0] == 0))
+        if (LINE_PROBE && !early && x2 && (sets_compared[0] < 10 || insertions[0] == 0))
             fail($sformatf("rx lanes 0 and 1: %0d common sets compared and %0d insertions on rx lane 0, expected 10 sets and an insertion",
                            sets_compared[0], insertions[0]));
-        if (x2)
+        if (LINE_PROBE && x2)
             note($sformatf("common sets compared: %0d on rx lanes 0 and 1, %0d on rx lanes 2 and 3", sets_compared[0],
                            sets_compared[1]));
-        if (link_in_u0) begin
-            for (int j = 0; j < 4; j++)
-                expect_events(j, expected_events(length_ns), "SKPEND words with a line error");
+        if (early)
+            stop_traffic();
+        else
             check_link_status(STATE_U0);
-        end
         line_defaults();
     endtask
