@@ -560,3 +560,16 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 0
      - top 1,690.5 um2 own cells, 8,198 own cells
      - ``release.rst``
+   * - bench runs for USB 3.2 scrambling at 5 GT/s (``scrambler_5g``) and
+       SKP insertion before a hit SKPEND word (``skpend_error``,
+       ``skpend_error_x2``), failing on the RTL of release 2.1, with the
+       line model's 5 GT/s scrambling as USB 3.2 Gen 1's
+     - top
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_2_2_line.rst``
