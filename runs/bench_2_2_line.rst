@@ -143,9 +143,26 @@ three new runs, and entry 3 ran again with the final testbench.
 Sign-off bench
 --------------
 
-``signoff run signoff/lane.toml --only design,bench`` was started on the
-committed testbench. Its design items pass (14 of 14, ``bench/inside``
-included). Its bench result follows below once the run ends.
+``signoff run signoff/lane.toml --only design,bench`` on the committed
+testbench builds and runs the bench in its own simulator. The design items
+pass (14 of 14, ``bench/inside`` included), and the bench fails exactly
+entries 2, 3 and 9, with the same first lines as above, as expected on
+release 2.1's RTL:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 12 s
+   FAIL  bench        13 of 16 items passed, 1741 s
+           fail run/test=latency,stream_stop,lock_places,hold_comma,skp_block_stop: BENCH FAIL: 2 failed checks, first: tx lane 0 (from rx lane 2): symbol 71715 expected 0c7, got 0ae ...
+           fail run/test=ppm_x1,ppm_x2,lost_marker,marker_losses,scrambler_5g,skpend_error,skpend_error_x2: BENCH FAIL: 4 failed checks, first: tx lane 2 (from rx lane 0): symbol 45281 expected 00e, got 0c7 ...
+           fail run/test=registers,elastic_counts,repeat_return_10g,polling_glitch,allow_10g,drain_levels: BENCH FAIL: 5 failed checks, first: tx lane 2 (from rx lane 0): symbol 2507 expected 06a, got 0f3 ...
+           note: the runs took 92 s in all; over 40 s makes gatesim and mutants slow
+
+The runs shared the machine with several other sign-off runs, so the 92 s
+is not comparable with the 44 to 50 s of earlier records. In the
+project's simulator the three new runs take about 6 s on release 2.1's
+RTL, where they stop early, and about 11 s (50 us simulated) on the
+changed copy below, where they pass.
 
 Readings and open points
 ------------------------
