@@ -174,8 +174,9 @@ Readings and open points
 * "Read below the insertion level" is taken from ``rxq_fill`` in the cycle
   in which the marker is on ``rxq_word``, the fill on which the read side
   decides.
-* The sink's far receiver also steps over a bad code as one symbol, which
-  the fault report says of the substituted symbol but not of a bad code.
+* The sink's far receiver also steps over a bad code as one symbol. A USB
+  3.2 receiver steps over the substituted symbol, and a bad code that
+  reaches the far receiver is read the same way.
 * The probe is not part of the sign-off bench, so there the ``rxq_word``
   and ``rxq_skp_event`` checks do not run. The port checks of the three
   runs do.
