@@ -42,7 +42,8 @@ scrambling fault itself:
        expected 06a, got 0f3 (expected around it: 02f 06f 019 1fe 06a 0c2
        01e 04c)``
 
-The other nine entries pass as before on release 2.1's RTL.
+The other nine entries pass as before on release 2.1's RTL, and so do the
+four existing runs of entry 3 ahead of the new ones.
 
 Lane word probe
 ---------------
