@@ -141,6 +141,10 @@ module rtmr_tb;
     rtmr_tb_deskew_probe u_deskew_probe ();
 `endif
 
+`ifdef RTMR_LINE_PROBE
+    rtmr_tb_line_probe u_line_probe ();
+`endif
+
 `ifdef RTMR_SKEW_PROBE
     rtmr_tb_skew_probe u_skew_probe ();
 `endif
@@ -1017,6 +1021,7 @@ module rtmr_tb;
 
     // tests
     `include "rtmr_tb_tests.svh"
+    `include "rtmr_tb_line.svh"
 
     initial begin
         void'($value$plusargs("test=%s", test));
@@ -1083,6 +1088,9 @@ module rtmr_tb;
             "restart_race":   test_restart_race();
             "marker_losses":  test_marker_losses();
             "skp_block_stop": test_skp_block_stop();
+            "scrambler_5g":   test_scrambler_5g();
+            "skpend_error":   test_skpend_error(0);
+            "skpend_error_x2": test_skpend_error(1);
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask
