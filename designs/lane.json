@@ -74,7 +74,7 @@
       "+test=skew",
       "+test=resets,earlier_return,random_resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets,random_resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=u3,warm_reset,joint_flush,relearn_fill",
+      "+test=u3,warm_reset,joint_flush,relearn_fill,u3_stop_together,u1_u2_stop_split,u3_stop_split",
       "+test=deskew,lane_map_x2,repeat_return,return_fill,fill_gap,lane_resets_x2,pair_restart",
       "+test=registers,elastic_counts,repeat_return_10g,polling_glitch,allow_10g,drain_levels",
       "+test=load_stream,unpaired_10g,short_resets",

@@ -1017,6 +1017,7 @@ module rtmr_tb;
 
     // tests
     `include "rtmr_tb_tests.svh"
+    `include "rtmr_tb_u3.svh"
 
     initial begin
         void'($value$plusargs("test=%s", test));
@@ -1083,6 +1084,9 @@ module rtmr_tb;
             "restart_race":   test_restart_race();
             "marker_losses":  test_marker_losses();
             "skp_block_stop": test_skp_block_stop();
+            "u3_stop_together": test_u3_stop(0);
+            "u3_stop_split":  test_u3_stop(1);
+            "u1_u2_stop_split": test_u1_u2_stop_split();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask
