@@ -145,6 +145,10 @@ module rtmr_tb;
     rtmr_tb_skew_probe u_skew_probe ();
 `endif
 
+`ifdef RTMR_U3_PROBE
+    rtmr_tb_u3_probe u_u3_probe ();
+`endif
+
     rtmr_tb_axi u_axi (
         .tx_clk      (tx_clk),
         .tx_rst_n    (tx_rst_n),

@@ -1,34 +1,18 @@
-    // lane probes
-    wire [3:0] probe_ctl_u3 = {dut.u_lane3.ctl_u3, dut.u_lane2.ctl_u3, dut.u_lane1.ctl_u3, dut.u_lane0.ctl_u3};
-    int        probe_div4_edges [4] = '{0, 0, 0, 0};
-    int        probe_rx_div4_edges [4] = '{0, 0, 0, 0};
-    int        probe_u3_exits = 0;
-    real       probe_u3_exit_at = -1.0;
-    real       probe_status_sample_at = -1.0;
+    // rising edges of the top's tx_clk_div2, which axi_phase marks, and of every lane's
+    real div2_rise_at = -1.0;
 
-    always @(posedge dut.u_lane0.clk_div4) probe_div4_edges[0]++;
-    always @(posedge dut.u_lane1.clk_div4) probe_div4_edges[1]++;
-    always @(posedge dut.u_lane2.clk_div4) probe_div4_edges[2]++;
-    always @(posedge dut.u_lane3.clk_div4) probe_div4_edges[3]++;
-    always @(posedge dut.u_lane0.clk_rx_div4) probe_rx_div4_edges[0]++;
-    always @(posedge dut.u_lane1.clk_rx_div4) probe_rx_div4_edges[1]++;
-    always @(posedge dut.u_lane2.clk_rx_div4) probe_rx_div4_edges[2]++;
-    always @(posedge dut.u_lane3.clk_rx_div4) probe_rx_div4_edges[3]++;
-    always @(posedge dut.u_lane0.clk_div2_ctl) probe_status_sample_at = $realtime;
+    always @(negedge tx_clk)
+        if (axi_phase)
+            div2_rise_at = $realtime - tx_period_ns / 2.0;
 
-    always @(posedge dut.u3_exit) begin
-        probe_u3_exits++;
-        probe_u3_exit_at = $realtime;
-    end
+    // the low-power checks that reach inside the design run in the probe when it is built in
+    bit         u3_probe_hold = 0;
+    bit         u3_probe_wake = 0;
+    logic [3:0] u3_probe_expected = 4'h0;
+    string      u3_probe_context = "";
 
     localparam int LINE_STOP_HOLD_SAMPLES = 200;
     localparam int WAKE_BURST_SAMPLES = 24;
-    localparam int WAKE_DROP_SAMPLES = 20;
-
-    function automatic string lane_counts(input int counts [4], input int base [4]);
-        return $sformatf("%0d %0d %0d %0d", counts[0] - base[0], counts[1] - base[1], counts[2] - base[2],
-                         counts[3] - base[3]);
-    endfunction
 
     // With split set, rx lane 0 drops CDR lock one rx_clk edge ahead of raising electrical idle,
     // and the two edges enclose a sampling edge of its status synchronizer. Neither register has
@@ -44,7 +28,7 @@
                 #(0.01);
                 // the source drives at the next falling edge, captured half a period later
                 capture = $realtime - 0.01 + 1.5 * rx_period_ns[0];
-                sample = probe_status_sample_at;
+                sample = div2_rise_at;
                 while (sample < capture + margin)
                     sample += div2_ns();
                 if (sample < capture + rx_period_ns[0] - margin)
@@ -63,20 +47,21 @@
                            capture, capture + rx_period_ns[0], sample));
     endtask
 
-    // the partners stop in U1, U2 or U3 and the line stays idle for 200 samples. Nothing may
-    // wake the link and in U3 the datapath clocks stay stopped
+    // The partners stop in U1, U2 or U3 and the line stays idle for 200 samples, which must
+    // leave the state as it is. In U3 the lanes' lock and elastic fill are registers of the
+    // stopped datapath clocks, so LINK_STATUS and FILL must keep the values of the entry
     task automatic line_stop_in(input int command, input bit split);
         string       context_name;
-        int          div4_before [4];
-        int          rx_div4_before [4];
-        int          exits_before;
         int          seen_before [4];
         real         stopped_at;
-        real         dropped_at;
-        logic [3:0]  dropped_value;
+        real         hold_end;
+        logic [31:0] status_entry;
+        logic [31:0] fill_entry;
         logic [31:0] status;
-        logic [3:0]  expected_u3;
+        logic [31:0] fill;
+        bit          status_bad;
         string       bursts;
+        bit          failed;
 
         context_name = $sformatf("U%0d, rx lane 0 going idle with CDR lock and electrical idle %s", command,
                                  split ? "one status sample apart" : "in one status sample");
@@ -90,49 +75,42 @@
         for (int l = 1; l < 4; l++)
             src_mode[l] = MODE_IDLE;
         #(200.0);
-        expected_u3 = command == 3 ? 4'hF : 4'h0;
-        if (probe_ctl_u3 !== expected_u3)
-            fail($sformatf("%s: ctl_u3 of lanes 3..0 reads %b before the stop, expected %b", context_name,
-                           probe_ctl_u3, expected_u3));
-
-        for (int j = 0; j < 4; j++) begin
-            div4_before[j] = probe_div4_edges[j];
-            rx_div4_before[j] = probe_rx_div4_edges[j];
+        reg_read(ADDR_LINK_STATUS, status_entry);
+        reg_read(ADDR_FILL, fill_entry);
+        for (int j = 0; j < 4; j++)
             seen_before[j] = lfps_seen[j];
-        end
-        exits_before = probe_u3_exits;
-        rx0_line_stop(split, stopped_at);
 
-        dropped_at = -1.0;
-        dropped_value = expected_u3;
-        repeat (LINE_STOP_HOLD_SAMPLES) begin
-            @(posedge dut.u_lane0.clk_div2_ctl);
-            if (probe_ctl_u3 !== expected_u3 && dropped_at < 0.0) begin
-                dropped_at = $realtime;
-                dropped_value = probe_ctl_u3;
-                fail($sformatf("%s: ctl_u3 of lanes 3..0 reads %b at %0.3f ns, %0.1f ns after the stop, expected %b until a wake-up LFPS",
-                               context_name, probe_ctl_u3, $realtime, $realtime - stopped_at, expected_u3));
+        u3_probe_context = context_name;
+        u3_probe_expected = command == 3 ? 4'hF : 4'h0;
+        rx0_line_stop(split, stopped_at);
+        u3_probe_hold = 1;
+
+        // LINK_STATUS and FILL read back to back while the line is idle
+        hold_end = stopped_at + LINE_STOP_HOLD_SAMPLES * div2_ns();
+        failed = 0;
+        while ($realtime < hold_end && !stop_request) begin
+            reg_read(ADDR_LINK_STATUS, status);
+            reg_read(ADDR_FILL, fill);
+            status_bad = status[2:0] != 3'(STATE_U0 + command);
+            if (command == 3 && (status[11:8] != status_entry[11:8] || fill != fill_entry))
+                status_bad = 1;
+            if (status_bad && !failed) begin
+                failed = 1;
+                if (command == 3)
+                    fail($sformatf("%s: LINK_STATUS %08h and FILL %08h at %0.3f ns, %0.1f ns after the stop, expected state 6 and, with the datapath clocks stopped, the locked lanes and fill of U3 entry (%08h, %08h)",
+                                   context_name, status, fill, $realtime, $realtime - stopped_at, status_entry,
+                                   fill_entry));
+                else
+                    fail($sformatf("%s: LINK_STATUS %08h at %0.3f ns, %0.1f ns after the stop, expected state %0d",
+                                   context_name, status, $realtime, $realtime - stopped_at, STATE_U0 + command));
             end
         end
+        u3_probe_hold = 0;
         stop_traffic();
-
-        if (command == 3) begin
-            for (int j = 0; j < 4; j++)
-                if (probe_div4_edges[j] != div4_before[j] || probe_rx_div4_edges[j] != rx_div4_before[j]) begin
-                    fail($sformatf("%s: over %0d samples from the stop at %0.3f ns the lanes' tx_clk_div4 rose %s and rx_clk_div4 %s times, expected none in U3",
-                                   context_name, LINE_STOP_HOLD_SAMPLES, stopped_at,
-                                   lane_counts(probe_div4_edges, div4_before),
-                                   lane_counts(probe_rx_div4_edges, rx_div4_before)));
-                    break;
-                end
-            if (probe_u3_exits != exits_before)
-                fail($sformatf("%s: u3_exit rose %0d times, first at %0.3f ns, %0.1f ns after the stop, expected none without a wake-up LFPS",
-                               context_name, probe_u3_exits - exits_before, probe_u3_exit_at,
-                               probe_u3_exit_at - stopped_at));
-        end
 
         // a source lane that showed neither bit for one rx_clk cycle may have one sample
         // forwarded, since short bursts are forwarded too
+        bursts = "";
         for (int j = 0; j < 4; j++) begin
             if (tx_ctrl[j][2])
                 fail($sformatf("%s: tx lane %0d still sends LFPS at %0.3f ns, %0d samples after the stop", context_name,
@@ -140,6 +118,7 @@
             for (int b = seen_before[j]; b < lfps_seen[j]; b++) begin
                 real length;
                 length = lfps_seen_ns[j][b % 64];
+                bursts = {bursts, $sformatf(" tx lane %0d %0.1f ns at %0.3f ns,", j, length, lfps_seen_at[j][b % 64])};
                 if (!split || length > div2_ns() + 0.01)
                     fail($sformatf("%s: tx lane %0d sent an LFPS burst of %0.1f ns at %0.3f ns, expected %s",
                                    context_name, j, length, lfps_seen_at[j][b % 64],
@@ -147,43 +126,31 @@
             end
         end
 
-        bursts = "";
-        for (int j = 0; j < 4; j++)
-            for (int b = seen_before[j]; b < lfps_seen[j]; b++)
-                bursts = {bursts, $sformatf(" tx lane %0d %0.1f ns at %0.3f ns,", j, lfps_seen_ns[j][b % 64],
-                                            lfps_seen_at[j][b % 64])};
-
-        reg_read(ADDR_LINK_STATUS, status);
-        if (status[2:0] != 3'(STATE_U0 + command) || status[15:12] != 4'hF || status[19:16] != 4'h0)
-            fail($sformatf("%s: LINK_STATUS %08h at %0.3f ns, expected state %0d, lanes 3..0 in electrical idle, none with CDR lock",
-                           context_name, status, $realtime, STATE_U0 + command));
-        note($sformatf("%s: %0d samples idle, ctl_u3 %b, LINK_STATUS %08h, LFPS sent:%s", context_name,
-                       LINE_STOP_HOLD_SAMPLES, probe_ctl_u3, status, bursts == "" ? " none" : bursts));
+        if (status[15:12] != 4'hF || status[19:16] != 4'h0)
+            fail($sformatf("%s: LINK_STATUS %08h at %0.3f ns, expected lanes 3..0 in electrical idle, none with CDR lock",
+                           context_name, status, $realtime));
+        note($sformatf("%s: %0d samples idle, LINK_STATUS %08h, FILL %08h (at entry %08h, %08h), LFPS sent:%s",
+                       context_name, LINE_STOP_HOLD_SAMPLES, status, fill, status_entry, fill_entry,
+                       bursts == "" ? " none" : bursts));
     endtask
 
     // a wake-up burst of 24 samples from the host side, then traffic, and U0
     task automatic line_wake(input int command);
         string      context_name;
-        int         exits_before;
         int         seen_before [4];
         bit         forwarded;
         logic [3:0] waking;
         real        end_at;
 
         context_name = $sformatf("U%0d wake-up by a burst of %0d samples on rx lane 0", command, WAKE_BURST_SAMPLES);
-        exits_before = probe_u3_exits;
         for (int j = 0; j < 4; j++)
             seen_before[j] = lfps_seen[j];
         waking = side_lanes(0, link_x2, link_flip);
+        u3_probe_context = context_name;
+        u3_probe_wake = command == 3;
         lfps_burst(waking, WAKE_BURST_SAMPLES * div2_ns(), 0.0);
         end_at = $realtime;
-        repeat (WAKE_DROP_SAMPLES)
-            @(posedge dut.u_lane0.clk_div2_ctl);
-        if (command == 3) begin
-            if (probe_ctl_u3 !== 4'h0)
-                fail($sformatf("%s: ctl_u3 of lanes 3..0 reads %b at %0.3f ns, %0d samples after the burst, expected 0000",
-                               context_name, probe_ctl_u3, $realtime, WAKE_DROP_SAMPLES));
-        end
+        #(20 * div2_ns());
         forwarded = 0;
         for (int j = 0; j < 4; j++)
             if (snk_source[j] >= 0 && waking[snk_source[j]] && lfps_seen[j] > seen_before[j])
@@ -193,11 +160,11 @@
 
         start_traffic(data_lanes, link_rate_10g);
         wait_state(STATE_U0, 3000.0, context_name);
-        if (command == 3 && probe_u3_exits == exits_before)
-            fail($sformatf("%s: u3_exit did not rise between the burst's end at %0.3f ns and %0.3f ns", context_name,
-                           end_at, $realtime));
+        // the probe, when built in, judges the wake-up at this fall
+        u3_probe_wake = 0;
+        #(div2_ns());
         link_in_u0 = 1;
-        note($sformatf("%s: burst ended at %0.3f ns, ctl_u3 %b", context_name, end_at, probe_ctl_u3));
+        note($sformatf("%s: burst ended at %0.3f ns", context_name, end_at));
     endtask
 
     task automatic test_u3_stop(input bit split);
