@@ -185,6 +185,15 @@ seed 1, at one simulator thread, without the probe.
 
 The times are wall-clock times on a shared machine under load.
 
+The sign-off command's design and bench steps were run once on this tree.
+The design step passes all 14 items, so the bench no longer reaches inside
+the design. The bench step built the testbench in its own simulator and
+passed 15 of 16 items. The one failure is the U3 entry, with the same first
+line at the same time (102153.280 ns), and the other eleven entries pass.
+Its runs took 115 s in all. A first attempt of the same command stopped in
+the build with an internal compiler error (``Bus error signal terminated
+program cc1plus``) and passed on the second attempt without any change.
+
 Not run or not checked
 ----------------------
 
