@@ -190,9 +190,11 @@ The design step passes all 14 items, so the bench no longer reaches inside
 the design. The bench step built the testbench in its own simulator and
 passed 15 of 16 items. The one failure is the U3 entry, with the same first
 line at the same time (102153.280 ns), and the other eleven entries pass.
-Its runs took 115 s in all. A first attempt of the same command stopped in
-the build with an internal compiler error (``Bus error signal terminated
-program cc1plus``) and passed on the second attempt without any change.
+Its runs took 115 s in all. An earlier run of the same command, on the
+first version of the tests with the lane checks in the include file, failed
+the design step on those references, and its bench build stopped with an
+internal compiler error (``Bus error signal terminated program cc1plus``).
+The build of the tree above completed without one.
 
 Not run or not checked
 ----------------------
