@@ -149,6 +149,10 @@ module rtmr_tb;
     rtmr_tb_skew_probe u_skew_probe ();
 `endif
 
+`ifdef RTMR_U3_PROBE
+    rtmr_tb_u3_probe u_u3_probe ();
+`endif
+
     rtmr_tb_axi u_axi (
         .tx_clk      (tx_clk),
         .tx_rst_n    (tx_rst_n),
@@ -1022,6 +1026,7 @@ module rtmr_tb;
     // tests
     `include "rtmr_tb_tests.svh"
     `include "rtmr_tb_line.svh"
+    `include "rtmr_tb_u3.svh"
 
     initial begin
         void'($value$plusargs("test=%s", test));
@@ -1091,6 +1096,9 @@ module rtmr_tb;
             "scrambler_5g":   test_scrambler_5g();
             "skpend_error":   test_skpend_error(0);
             "skpend_error_x2": test_skpend_error(1);
+            "u3_stop_together": test_u3_stop(0);
+            "u3_stop_split":  test_u3_stop(1);
+            "u1_u2_stop_split": test_u1_u2_stop_split();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask
