@@ -165,17 +165,22 @@ An ordered set other than SKP is COM followed by three symbols (four in
 all). A SKP ordered set is exactly two SKP symbols and carries no COM. Every
 other symbol is data.
 
-Data symbols are scrambled. K symbols are not scrambled and do not advance
-the scrambler. The one exception is a received symbol that is decoded as
-EDB because of a code error. It advances the descrambler as a data symbol
-would, so that a single line error does not corrupt the data up to the next
-COM. The scrambler is additive, over ``G(x) = x^16 + x^5 + x^4 + x^3 + 1``,
+Scrambling follows USB 3.2 Gen 1. Data symbols are scrambled and K symbols
+are not. The scrambler is additive, over ``G(x) = x^16 + x^5 + x^4 + x^3 + 1``,
 with 16 state bits ``s[15:0]``. For each bit of a data byte, from bit 0, the
 bit is XORed with ``s[15]`` and the state then moves to
-``{s[14:0], s[15]^s[4]^s[3]^s[2]}``. The state is ``16'hFFFF`` after a reset
-and is loaded with ``16'hFFFF`` at every COM. The receiver takes a COM to be
-a valid K28.5 code. The transmitter takes it to be a symbol with its K flag
-set and the byte ``8'hBC``, in any position of the lane word.
+``{s[14:5], s[4:2]^{3{s[15]}}, s[1:0], s[15]}``. The state is ``16'hFFFF``
+after a reset and is loaded with ``16'hFFFF`` at every COM. Every other
+symbol except SKP advances it by eight steps, K symbols included, and so
+does a received symbol that is decoded as EDB because of a code error. The
+descrambler and the scrambler of a lane therefore step together over every
+symbol, and the SKP words that the elastic buffer inserts or deletes move
+neither of them. On zero data after a COM the scrambled bytes begin
+``FF 17 C0 14 B2 E7 02 82``.
+
+The receiver takes a COM to be a valid K28.5 code and a SKP a valid K28.1
+code. The transmitter takes them to be symbols with the K flag set and the
+byte ``8'hBC`` or ``8'h3C``, in any position of the lane word.
 
 The PHY word enable
 ~~~~~~~~~~~~~~~~~~~

@@ -180,11 +180,11 @@ module rtmr_rx_align (
         .disparity_out (disparity1)
     );
 
-    // an undecodable symbol advances the descrambler as data does, since most symbols are data
+    // every symbol but SKP advances the descrambler, K symbols and code errors included
     wire com0 = k0 && !error0 && (decoded0 == 8'hBC);
     wire com1 = k1 && !error1 && (decoded1 == 8'hBC);
-    wire advance0 = !k0 || error0;
-    wire advance1 = !k1 || error1;
+    wire advance0 = !(k0 && !error0 && (decoded0 == 8'h3C));
+    wire advance1 = !(k1 && !error1 && (decoded1 == 8'h3C));
 
     wire [7:0]  mask_state_5g;
     wire [15:0] next_state_5g;

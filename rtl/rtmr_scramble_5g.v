@@ -13,7 +13,7 @@ module rtmr_scramble_5g (
         bits = 8'd0;
         for (step = 0; step < 8; step = step + 1) begin
             bits[step] = lfsr[15];
-            lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[4] ^ lfsr[3] ^ lfsr[2]};
+            lfsr = {lfsr[14:5], lfsr[4:2] ^ {3{lfsr[15]}}, lfsr[1:0], lfsr[15]};
         end
     end
 

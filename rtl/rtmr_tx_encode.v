@@ -16,6 +16,7 @@ module rtmr_tx_encode (
     localparam [22:0] SEED_10G = 23'h1DBFBC;
     localparam [15:0] SEED_5G = 16'hFFFF;
     localparam [7:0] COM = 8'hBC;
+    localparam [7:0] SKP = 8'h3C;
     localparam [3:0] HEADER_CONTROL = 4'b0011;
     localparam [3:0] HEADER_DATA = 4'b1100;
     localparam [7:0] STORE_BITS = 8'd96;
@@ -120,7 +121,9 @@ module rtmr_tx_encode (
             );
 
             assign scrambled = k ? plain : plain ^ mask;
-            assign state_after = k ? ((plain == COM) ? SEED_5G : state_chain[16*index+15:16*index]) : next_state;
+            assign state_after = (k & (plain == COM)) ? SEED_5G
+                               : (k & (plain == SKP)) ? state_chain[16*index+15:16*index]
+                               : next_state;
             assign state_chain[16*index+31:16*index+16] = symbol_valid[index] ? state_after : state_chain[16*index+15:16*index];
 
             rtmr_enc_8b10b u_enc (
