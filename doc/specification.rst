@@ -570,7 +570,8 @@ store is empty. At 5 GT/s a tail of 8 bits or fewer goes out in the low
 byte of that raw word alone, with the high byte marked invalid, because
 padding it to 16 bits would add 10 or more zeros, a whole code, after the
 last symbol. Bits of a stream that never reached its start level are
-dropped after seven cycles without a word. No bit of a stream therefore
+dropped at the end of the seventh cycle without a word, so a word in the
+eighth cycle finds the store empty. No bit of a stream therefore
 goes out after a pause or ahead of the next stream, which starts from an
 empty store on its paired set. A stream that ends on a block or symbol
 boundary (see Deskew) reaches the pins with that boundary followed by fewer

@@ -198,7 +198,7 @@ module rtmr_tx_encode (
     wire       ending = x2 & started & ~word_valid & (idle != 3'd0) & (store_count < raw_bits[6:0]);
     wire       tail = ending & (store_count != 7'd0);
     wire       low_only = tail & ~rate & (store_count <= 7'd8);
-    wire       stale = x2 & ~word_valid & (idle == 3'd7) & (store_count != 7'd0);
+    wire       stale = x2 & ~word_valid & idle[2] & idle[1] & (store_count != 7'd0);
 
     always @(posedge clk) begin
         if (restart | word_valid) begin
