@@ -522,7 +522,14 @@ as EDB.
 
 The encoder registers the rate. A change of rate clears the gearbox, both
 scramblers, the running disparity and the seed flag as a reset does, and a
-word in flight is dropped. The tracker sets the rate on the move to U0,
+word in flight is dropped. The serializer's byte selects, byte slots and
+rate bit follow the rate from the ``tx_clk_div2`` edge at which it changes,
+while the encoder clears its raw word only at the next ``tx_clk_div4`` edge.
+The serializer's ``tx_clk_div2`` stage therefore takes zero data, marked
+invalid, from the edge at which the rate changes up to and including that
+``tx_clk_div4`` edge. No byte of the old stream goes out valid after the
+change, and the first valid byte at the new rate is the first byte of the
+next stream. The tracker sets the rate on the move to U0,
 while the transmit lanes are still in electrical idle. On a return from U0
 to polling or disabled it clears the rate one ``tx_clk_div2`` cycle before
 it sets electrical idle.

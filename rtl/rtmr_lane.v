@@ -96,6 +96,7 @@ module rtmr_lane #(
     wire [2:0] status_q;
     wire       locked;
     wire       rate_10g;
+    wire       rate_10g_next;
     wire       x2;
     wire       tx_idle;
     wire       tx_lfps;
@@ -114,6 +115,7 @@ module rtmr_lane #(
         .sts_cdr_lock  (sts_cdr_lock),
         .sts_elec_idle (sts_elec_idle),
         .rate_10g      (rate_10g),
+        .rate_10g_next (rate_10g_next),
         .x2            (x2),
         .tx_idle       (tx_idle),
         .tx_lfps       (tx_lfps),
@@ -213,6 +215,7 @@ module rtmr_lane #(
         .rst_tx_free (rst_tx_free),
         .tx_phase    (tx_phase),
         .rate_10g    (rate_10g),
+        .rate_10g_next (rate_10g_next),
         .raw_valid   (raw_valid),
         .raw_low_only (raw_low_only),
         .raw         (raw),

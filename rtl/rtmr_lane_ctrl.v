@@ -15,6 +15,7 @@ module rtmr_lane_ctrl (
     output reg  sts_cdr_lock,
     output reg  sts_elec_idle,
     output reg  rate_10g,
+    output      rate_10g_next,
     output reg  x2,
     output reg  tx_idle,
     output reg  tx_lfps,
@@ -43,6 +44,8 @@ module rtmr_lane_ctrl (
             u3_port_reg <= ctl_u3;
         end
     end
+
+    assign rate_10g_next = rate_10g_port_reg;
 
     // local copies for the lane
     always @(posedge clk) begin

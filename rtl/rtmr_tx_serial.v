@@ -1,7 +1,7 @@
 module rtmr_tx_serial (
-    /* verilator lint_off UNUSEDSIGNAL */
-    // the raw word arrives already registered on the /4 clock, so that clock and its reset drive nothing here
     input             clk_div4,
+    // the raw word arrives already registered on the /4 clock, so its reset drives nothing here
+    /* verilator lint_off UNUSEDSIGNAL */
     input             rst_div4,
     /* verilator lint_on UNUSEDSIGNAL */
     input             clk_div2,
@@ -12,6 +12,7 @@ module rtmr_tx_serial (
     input             rst_tx_free,
     input      [1:0]  tx_phase,
     input             rate_10g,
+    input             rate_10g_next,
     input             raw_valid,
     input             raw_low_only,
     input      [31:0] raw,
@@ -24,6 +25,18 @@ module rtmr_tx_serial (
     // tx_phase is 0 in the tx_clk cycle after a /4 edge and 2 in the cycle after the middle /2 edge.
     // The selects below depend on that numbering.
 
+    // rate of the raw word, as the encoder registers it
+    reg word_rate;
+
+    always @(posedge clk_div4) begin
+        word_rate <= rate_10g;
+    end
+
+    // The byte selects, slots and rate bit follow the rate at once, while the
+    // encoder clears the raw word only at its next edge. The /2 stage therefore
+    // takes nothing from the edge at which the rate changes until that edge.
+    wire drop = (rate_10g_next != rate_10g) | (word_rate != rate_10g);
+
     // /2 stage, with raw[15:0] held through both halves at 5 GT/s
     reg        high_next;
     reg [15:0] half;
@@ -32,8 +45,8 @@ module rtmr_tx_serial (
 
     always @(posedge clk_div2) begin
         high_next <= rate_10g & ~tx_phase[1];
-        half <= high_next ? raw[31:16] : raw[15:0];
-        if (rst_div2) begin
+        half <= drop ? 16'd0 : high_next ? raw[31:16] : raw[15:0];
+        if (rst_div2 | drop) begin
             half_valid <= 1'b0;
             half_low_only <= 1'b0;
         end else begin
