@@ -165,17 +165,22 @@ An ordered set other than SKP is COM followed by three symbols (four in
 all). A SKP ordered set is exactly two SKP symbols and carries no COM. Every
 other symbol is data.
 
-Data symbols are scrambled. K symbols are not scrambled and do not advance
-the scrambler. The one exception is a received symbol that is decoded as
-EDB because of a code error. It advances the descrambler as a data symbol
-would, so that a single line error does not corrupt the data up to the next
-COM. The scrambler is additive, over ``G(x) = x^16 + x^5 + x^4 + x^3 + 1``,
+Scrambling follows USB 3.2 Gen 1. Data symbols are scrambled and K symbols
+are not. The scrambler is additive, over ``G(x) = x^16 + x^5 + x^4 + x^3 + 1``,
 with 16 state bits ``s[15:0]``. For each bit of a data byte, from bit 0, the
 bit is XORed with ``s[15]`` and the state then moves to
-``{s[14:0], s[15]^s[4]^s[3]^s[2]}``. The state is ``16'hFFFF`` after a reset
-and is loaded with ``16'hFFFF`` at every COM. The receiver takes a COM to be
-a valid K28.5 code. The transmitter takes it to be a symbol with its K flag
-set and the byte ``8'hBC``, in any position of the lane word.
+``{s[14:5], s[4:2]^{3{s[15]}}, s[1:0], s[15]}``. The state is ``16'hFFFF``
+after a reset and is loaded with ``16'hFFFF`` at every COM. Every other
+symbol except SKP advances it by eight steps, K symbols included, and so
+does a received symbol that is decoded as EDB because of a code error. The
+descrambler and the scrambler of a lane therefore step together over every
+symbol, and the SKP words that the elastic buffer inserts or deletes move
+neither of them. On zero data after a COM the scrambled bytes begin
+``FF 17 C0 14 B2 E7 02 82``.
+
+The receiver takes a COM to be a valid K28.5 code and a SKP a valid K28.1
+code. The transmitter takes them to be symbols with the K flag set and the
+byte ``8'hBC`` or ``8'h3C``, in any position of the lane word.
 
 The PHY word enable
 ~~~~~~~~~~~~~~~~~~~
@@ -533,7 +538,14 @@ as EDB.
 
 The encoder registers the rate. A change of rate clears the gearbox, both
 scramblers, the running disparity and the seed flag as a reset does, and a
-word in flight is dropped. The tracker sets the rate on the move to U0,
+word in flight is dropped. The serializer's byte selects, byte slots and
+rate bit follow the rate from the ``tx_clk_div2`` edge at which it changes,
+while the encoder clears its raw word only at the next ``tx_clk_div4`` edge.
+The serializer's ``tx_clk_div2`` stage therefore takes zero data, marked
+invalid, from the edge at which the rate changes up to and including that
+``tx_clk_div4`` edge. No byte of the old stream goes out valid after the
+change, and the first valid byte at the new rate is the first byte of the
+next stream. The tracker sets the rate on the move to U0,
 while the transmit lanes are still in electrical idle. On a return from U0
 to polling or disabled it clears the rate one ``tx_clk_div2`` cycle before
 it sets electrical idle.
@@ -581,7 +593,8 @@ store is empty. At 5 GT/s a tail of 8 bits or fewer goes out in the low
 byte of that raw word alone, with the high byte marked invalid, because
 padding it to 16 bits would add 10 or more zeros, a whole code, after the
 last symbol. Bits of a stream that never reached its start level are
-dropped after seven cycles without a word. No bit of a stream therefore
+dropped at the end of the seventh cycle without a word, so a word in the
+eighth cycle finds the store empty. No bit of a stream therefore
 goes out after a pause or ahead of the next stream, which starts from an
 empty store on its paired set. A stream that ends on a block or symbol
 boundary (see Deskew) reaches the pins with that boundary followed by fewer
