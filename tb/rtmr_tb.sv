@@ -1017,6 +1017,7 @@ module rtmr_tb;
 
     // tests
     `include "rtmr_tb_tests.svh"
+    `include "rtmr_tb_pair.svh"
 
     initial begin
         void'($value$plusargs("test=%s", test));
@@ -1083,6 +1084,8 @@ module rtmr_tb;
             "restart_race":   test_restart_race();
             "marker_losses":  test_marker_losses();
             "skp_block_stop": test_skp_block_stop();
+            "deleting_step":  test_deleting_step();
+            "lost_marker_skews": test_lost_marker_skews();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask

@@ -1,0 +1,235 @@
+    // A step of one word (four data symbols of D10.2 on the line) on one lane of the host pair at
+    // 5 GT/s, while both lanes run fast from one partner and delete most of their SKP sets
+    // jointly. The pair must stop at the second graded set after the step, within two SKP
+    // intervals of the step reaching the delay lines. The step moves the pins by one word until
+    // the stop, so a common unit beyond the pin bound may leave the pins only up to that stop.
+    // The latency covers the receive path and the elastic wait at the top of the band (17 words
+    // of 2.5 cycles), the exit of the second set's markers from the lines and a LINK_STATUS read
+    localparam int  STEP_SYMBOLS = 4;
+    localparam real STEP_LATENCY_NS = 3.2 * (5.0 + 17.0 * 2.5 + 32.0) + 40.0;
+
+    longint pin_judged [SETS];
+    real    pin_worst;
+    longint pin_worst_key;
+    real    pin_worst_at;
+
+    function automatic void clear_pin_skew();
+        for (int s = 0; s < SETS; s++)
+            pin_judged[s] = -1;
+        pin_worst = 0.0;
+        pin_worst_key = -1;
+        pin_worst_at = 0.0;
+    endfunction
+
+    // common units of the two transmit lanes that left both pins after a time, each judged once.
+    // Returns the key of a unit beyond the pin bound that left after the deadline, or -1
+    function automatic longint scan_pin_skew(input int tx_lane, input real since, input real deadline,
+                                             output real skew_seen, output real left_at);
+        longint late;
+        int     partner;
+        partner = tx_lane ^ 1;
+        late = -1;
+        for (int s = 0; s < SETS; s++) begin
+            real skew;
+            real later;
+            if (set_key[tx_lane][s] != set_key[partner][s] || pin_judged[s] == set_key[tx_lane][s])
+                continue;
+            if (set_time[tx_lane][s] < since || set_time[partner][s] < since)
+                continue;
+            if (set_length[tx_lane][s] != set_length[partner][s])
+                continue;
+            pin_judged[s] = set_key[tx_lane][s];
+            skew = set_time[tx_lane][s] - set_time[partner][s];
+            if (skew < 0.0)
+                skew = -skew;
+            later = set_time[tx_lane][s] > set_time[partner][s] ? set_time[tx_lane][s] : set_time[partner][s];
+            if (skew > pin_worst) begin
+                pin_worst = skew;
+                pin_worst_key = set_key[tx_lane][s];
+                pin_worst_at = later;
+            end
+            if (skew > pair_skew_bound_ns + 0.001 && later > deadline && late < 0) begin
+                late = set_key[tx_lane][s];
+                skew_seen = skew;
+                left_at = later;
+            end
+        end
+        return late;
+    endfunction
+
+    task automatic deleting_step(input int lane, input int phase, input string reason);
+        logic [31:0] status;
+        logic [31:0] fill;
+        int          tx_lane;
+        real         stepped;
+        real         deadline;
+        real         stopped_at;
+        real         skew;
+        real         left_at;
+        longint      late;
+        bit          reported;
+        bit          late_stop;
+        tx_lane = tx_lane_of(0) & ~1;
+        reg_read(ADDR_LINK_STATUS, status);
+        if (!status[5]) begin
+            fail($sformatf("%s: LINK_STATUS %08h, the host pair not deskewed before the step", reason, status));
+            return;
+        end
+        reg_read(ADDR_FILL, fill);
+
+        // four symbols of filler at a symbol boundary among data symbols
+        while (src_index[lane] % skp_symbols[lane] != phase && !stop_request)
+            @(posedge rx_clk[lane]);
+        clear_pin_skew();
+        src_slip[lane] = 10 * STEP_SYMBOLS;
+        open_windows_from(4'b0011, reason);
+        while (src_slip[lane] != 0 && !stop_request)
+            @(posedge rx_clk[lane]);
+        stepped = $realtime;
+        deadline = stepped + 2.0 * skp_interval_ns() + STEP_LATENCY_NS;
+
+        // LINK_STATUS back to back until the pair stops, or three SKP intervals past the deadline
+        stopped_at = -1.0;
+        reported = 0;
+        late_stop = 0;
+        while (stopped_at < 0.0 && $realtime < deadline + 3.0 * skp_interval_ns() && !stop_request) begin
+            reg_read(ADDR_LINK_STATUS, status);
+            if (!status[5])
+                stopped_at = $realtime;
+            else if ($realtime > deadline && !late_stop) begin
+                fail($sformatf("%s: LINK_STATUS %08h, the host pair still deskewed %0.1f ns after the step, bound %0.1f ns (two SKP intervals of %0.1f ns and %0.1f ns latency)",
+                               reason, status, $realtime - stepped, deadline - stepped, skp_interval_ns(), STEP_LATENCY_NS));
+                late_stop = 1;
+            end
+            late = scan_pin_skew(tx_lane, stepped, deadline, skew, left_at);
+            if (late >= 0 && !reported) begin
+                fail($sformatf("%s: unit %0d leaves tx lanes %0d and %0d %0.1f ns (%0.1f tx_clk) apart at %0.1f ns, %0.1f ns after the step and past the stop bound, pin bound %0.1f ns (%0.0f tx_clk) for a deskewed pair",
+                               reason, late, tx_lane, tx_lane + 1, skew, skew / tx_period_ns, left_at, left_at - stepped,
+                               pair_skew_bound_ns, pair_skew_bound_ns / tx_period_ns));
+                reported = 1;
+            end
+        end
+        note($sformatf("%s: FILL %08h before the step, pair stopped %0.1f ns after it (bound %0.1f ns), pins up to %0.1f ns (%0.1f tx_clk) apart at unit %0d, %0.1f ns after the step",
+                       reason, fill, stopped_at < 0.0 ? -1.0 : stopped_at - stepped, deadline - stepped, pin_worst,
+                       pin_worst / tx_period_ns, pin_worst_key, pin_worst_at - stepped));
+
+        // a pair that never stops is restarted by a receive reset of the stepped lane, so that
+        // the next step starts from a load
+        if (stopped_at < 0.0) begin
+            short_receive_reset(lane, {reason, ", rx_rst_n after the missed stop"});
+            return;
+        end
+        wait_windows(reason);
+    endtask
+
+    // rx lanes 0 and 1 at 3,900 ppm delete about two of every three sets, at 5,600 ppm nearly
+    // every one. The steps alternate between the lanes, so the skew returns to 3 cycles, and
+    // land at several places of the SKP interval
+    int deleting_phases [4] = '{40, 130, 220, 310};
+
+    task automatic test_deleting_step();
+        set_offsets(3900.0, 0.0);
+        set_schedule(40, 340, 0, 96);
+        src_lead_bits = '{0, 3 * credit_per_cycle(0), 0, 0};
+        start_run();
+        link_up(1, 0, 0, 1, 1);
+        run_for(2.0 * skp_interval_ns());
+        check_deskew(0, 3.0);
+        foreach (deleting_phases[t])
+            deleting_step(1 - t % 2, deleting_phases[t],
+                          $sformatf("rx lane %0d one word later at symbol %0d of the SKP interval, 3,900 ppm", 1 - t % 2,
+                                    deleting_phases[t]));
+        rx_period_ns[0:1] = '{period_for_ppm(5600.0), period_for_ppm(5600.0)};
+        run_for(2.0 * skp_interval_ns());
+        for (int t = 0; t < 2; t++)
+            deleting_step(1 - t % 2, deleting_phases[t + 1],
+                          $sformatf("rx lane %0d one word later at symbol %0d of the SKP interval, 5,600 ppm", 1 - t % 2,
+                                    deleting_phases[t + 1]));
+        check_parity_counters();
+    endtask
+
+    // A SKP block of one lane of the host pair at 10 GT/s loses its marker while the pair is
+    // deskewed, at several line skews and at offsets of both signs within 4,000 ppm, each trial
+    // from training. These are the checks of lost_marker, with SKP actions of either kind
+    // counted, so that a slow partner's insertions serve as a fast partner's deletions do
+    int  lost_skews [3] = '{3, 20, 11};
+    real lost_offsets [3] = '{4000.0, -4000.0, 2000.0};
+
+    task automatic lost_marker_trial(input int lane, input string reason);
+        longint      hit;
+        longint      first;
+        int          compared;
+        int          actions_before;
+        int          actions;
+        int          host_tx;
+        int          differed;
+        bit          dropped;
+        logic [31:0] status;
+        host_tx = tx_lane_of(0);
+        hit = (src_index[lane] / skp_blocks[lane] + 2) * skp_blocks[lane];
+        src_hit_set[lane] = hit;
+        pair_reset_start[0] = -1.0;
+        unequal_from[0] = hit;
+        unequal_to[0] = hit + (LOST_MARKER_QUEUED_SETS + 1) * skp_blocks[lane];
+        compared = units_compared[host_tx / 2];
+        differed = unequal_seen[0];
+        actions_before = snk_inserted[host_tx] + snk_deleted[host_tx];
+        units_reported = '{0, 0};
+        units_check = 1;
+        dropped = 0;
+        first = hit / skp_blocks[lane];
+        while (src_index[lane] / skp_blocks[lane] < first + LOST_MARKER_SETS && !stop_request) begin
+            reg_read(ADDR_LINK_STATUS, status);
+            if (!status[5] && !dropped) begin
+                fail($sformatf("%s: LINK_STATUS %08h, the host pair left the deskewed state after one lost marker", reason,
+                               status));
+                dropped = 1;
+            end
+            #(200.0);
+        end
+        units_check = 0;
+        src_hit_set[lane] = -1;
+        unequal_to[0] = 0;
+
+        actions = snk_inserted[host_tx] + snk_deleted[host_tx] - actions_before;
+        note($sformatf("%s: SKP block %0d lost its marker, %0d of the next %0d common SKP sets differ, %0d common SKP sets compared after them, %0d SKP actions on tx lane %0d, %s",
+                       reason, hit, unequal_seen[0] - differed, LOST_MARKER_QUEUED_SETS,
+                       units_compared[host_tx / 2] - compared, actions, host_tx, pair_last[host_tx / 2]));
+        if (unequal_seen[0] - differed > LOST_MARKER_UNEQUAL)
+            fail($sformatf("%s: %0d of the %0d common SKP sets after the error differ, bound %0d", reason,
+                           unequal_seen[0] - differed, LOST_MARKER_QUEUED_SETS, LOST_MARKER_UNEQUAL));
+        if (units_compared[host_tx / 2] - compared < LOST_MARKER_SETS - LOST_MARKER_QUEUED_SETS - 2)
+            fail($sformatf("%s: only %0d common SKP sets compared in %0d SKP intervals, expected %0d or more", reason,
+                           units_compared[host_tx / 2] - compared, LOST_MARKER_SETS,
+                           LOST_MARKER_SETS - LOST_MARKER_QUEUED_SETS - 2));
+        if (actions < LOST_MARKER_SETS / 4)
+            fail($sformatf("%s: only %0d SKP actions on tx lane %0d in %0d SKP intervals, expected %0d or more", reason,
+                           actions, host_tx, LOST_MARKER_SETS, LOST_MARKER_SETS / 4));
+    endtask
+
+    task automatic test_lost_marker_skews();
+        set_schedule(40, 340, 0, 96);
+        for (int l = 0; l < 4; l++) begin
+            skp_n_random[l] = 0;
+            skp_n_edges[l] = 0;
+            skp_gap_blocks[l] = 0;
+        end
+        start_run();
+        foreach (lost_skews[t]) begin
+            int  lane;
+            int  skew;
+            real ppm;
+            lane = t % 2;
+            skew = lost_skews[t];
+            ppm = lost_offsets[t];
+            set_offsets(ppm, 0.0);
+            src_lead_bits = '{skew * credit_per_cycle(1) * (1 - lane), skew * credit_per_cycle(1) * lane, 0, 0};
+            if (t != 0)
+                transmit_reset($sformatf("lost marker trial %0d", t));
+            link_up(1, 0, 1, 1, 1);
+            run_for(4.0 * skp_interval_ns());
+            lost_marker_trial(lane, $sformatf("rx lane %0d, %0d cycles later than rx lane %0d, %0.0f ppm", lane, skew,
+                                              1 - lane, ppm));
+        end
+        check_parity_counters();
+    endtask
