@@ -1,10 +1,8 @@
-    // A step of one word (four data symbols of D10.2 on the line) on one lane of the host pair at
-    // 5 GT/s, while both lanes run fast from one partner and delete most of their SKP sets
-    // jointly. The pair must stop at the second graded set after the step, within two SKP
-    // intervals of the step reaching the delay lines. The step moves the pins by one word until
-    // the stop, so a common unit beyond the pin bound may leave the pins only up to that stop.
-    // The latency covers the receive path and the elastic wait at the top of the band (17 words
-    // of 2.5 cycles), the exit of the second set's markers from the lines and a LINK_STATUS read
+    // A step of one word (four D10.2 data symbols) on one lane of the 5 GT/s host pair while both
+    // lanes delete SKP sets jointly. The pair must stop within two SKP intervals of the step
+    // reaching the lines, and the step moves the pins by one word only up to that stop. The
+    // latency adds the receive path, the elastic wait at the top of the band (17 words of 2.5
+    // cycles), the exit of the second set's markers from the lines and a LINK_STATUS read
     localparam int  STEP_SYMBOLS = 4;
     localparam real STEP_LATENCY_NS = 3.2 * (5.0 + 17.0 * 2.5 + 32.0) + 40.0;
 
@@ -69,12 +67,25 @@
         longint      late;
         bit          reported;
         bit          late_stop;
+        int          deleted [2];
+        real         settle;
         tx_lane = tx_lane_of(0) & ~1;
         reg_read(ADDR_LINK_STATUS, status);
         if (!status[5]) begin
             fail($sformatf("%s: LINK_STATUS %08h, the host pair not deskewed before the step", reason, status));
             return;
         end
+
+        // the pair at the edge of its band, deleting sets jointly
+        deleted = '{snk_deleted[tx_lane], snk_deleted[tx_lane + 1]};
+        settle = $realtime + 10.0 * skp_interval_ns();
+        while ((snk_deleted[tx_lane] - deleted[0] < 2 || snk_deleted[tx_lane + 1] - deleted[1] < 2) &&
+               $realtime < settle && !stop_request)
+            #(20.0);
+        if (snk_deleted[tx_lane] - deleted[0] < 2 || snk_deleted[tx_lane + 1] - deleted[1] < 2)
+            fail($sformatf("%s: tx lanes %0d and %0d deleted %0d and %0d SKP sets in 10 SKP intervals before the step, expected 2 or more on each",
+                           reason, tx_lane, tx_lane + 1, snk_deleted[tx_lane] - deleted[0],
+                           snk_deleted[tx_lane + 1] - deleted[1]));
         reg_read(ADDR_FILL, fill);
 
         // four symbols of filler at a symbol boundary among data symbols
@@ -97,7 +108,7 @@
             if (!status[5])
                 stopped_at = $realtime;
             else if ($realtime > deadline && !late_stop) begin
-                fail($sformatf("%s: LINK_STATUS %08h, the host pair still deskewed %0.1f ns after the step, bound %0.1f ns (two SKP intervals of %0.1f ns and %0.1f ns latency)",
+                fail($sformatf("%s: LINK_STATUS %08h, the host pair still deskewed %0.2f ns after the step, bound %0.2f ns (two SKP intervals of %0.1f ns and %0.1f ns latency)",
                                reason, status, $realtime - stepped, deadline - stepped, skp_interval_ns(), STEP_LATENCY_NS));
                 late_stop = 1;
             end
@@ -122,29 +133,27 @@
         wait_windows(reason);
     endtask
 
-    // rx lanes 0 and 1 at 3,900 ppm delete about two of every three sets, at 5,600 ppm nearly
+    // Rx lanes 0 and 1 at 3,900 ppm delete about two of every three sets, at 5,600 ppm nearly
     // every one. The steps alternate between the lanes, so the skew returns to 3 cycles, and
     // land at several places of the SKP interval
-    int deleting_phases [4] = '{40, 130, 220, 310};
+    int  deleting_phases [4] = '{40, 130, 220, 310};
+    real deleting_offsets [4] = '{3900.0, 3900.0, 5600.0, 5600.0};
 
     task automatic test_deleting_step();
-        set_offsets(3900.0, 0.0);
+        set_offsets(deleting_offsets[0], 0.0);
         set_schedule(40, 340, 0, 96);
         src_lead_bits = '{0, 3 * credit_per_cycle(0), 0, 0};
         start_run();
         link_up(1, 0, 0, 1, 1);
-        run_for(2.0 * skp_interval_ns());
         check_deskew(0, 3.0);
-        foreach (deleting_phases[t])
-            deleting_step(1 - t % 2, deleting_phases[t],
-                          $sformatf("rx lane %0d one word later at symbol %0d of the SKP interval, 3,900 ppm", 1 - t % 2,
-                                    deleting_phases[t]));
-        rx_period_ns[0:1] = '{period_for_ppm(5600.0), period_for_ppm(5600.0)};
-        run_for(2.0 * skp_interval_ns());
-        for (int t = 0; t < 2; t++)
-            deleting_step(1 - t % 2, deleting_phases[t + 1],
-                          $sformatf("rx lane %0d one word later at symbol %0d of the SKP interval, 5,600 ppm", 1 - t % 2,
-                                    deleting_phases[t + 1]));
+        foreach (deleting_phases[t]) begin
+            int lane;
+            lane = 1 - t % 2;
+            rx_period_ns[0:1] = '{period_for_ppm(deleting_offsets[t]), period_for_ppm(deleting_offsets[t])};
+            deleting_step(lane, deleting_phases[t],
+                          $sformatf("rx lane %0d one word later at symbol %0d of the SKP interval, %0.0f ppm", lane,
+                                    deleting_phases[t], deleting_offsets[t]));
+        end
         check_parity_counters();
     endtask
 
