@@ -77,7 +77,8 @@
         end
 
         // the pair at the edge of its band, deleting sets jointly
-        deleted = '{snk_deleted[tx_lane], snk_deleted[tx_lane + 1]};
+        deleted[0] = snk_deleted[tx_lane];
+        deleted[1] = snk_deleted[tx_lane + 1];
         settle = $realtime + 10.0 * skp_interval_ns();
         while ((snk_deleted[tx_lane] - deleted[0] < 2 || snk_deleted[tx_lane + 1] - deleted[1] < 2) &&
                $realtime < settle && !stop_request)
@@ -139,17 +140,24 @@
     int  deleting_phases [4] = '{40, 130, 220, 310};
     real deleting_offsets [4] = '{3900.0, 3900.0, 5600.0, 5600.0};
 
+    // the sign-off simulator takes a function call inside an assignment pattern as 0, so clock
+    // periods and leads are computed first and assigned one by one
     task automatic test_deleting_step();
+        int lead;
+        lead = 3 * credit_per_cycle(0);
         set_offsets(deleting_offsets[0], 0.0);
         set_schedule(40, 340, 0, 96);
-        src_lead_bits = '{0, 3 * credit_per_cycle(0), 0, 0};
+        src_lead_bits = '{0, lead, 0, 0};
         start_run();
         link_up(1, 0, 0, 1, 1);
         check_deskew(0, 3.0);
         foreach (deleting_phases[t]) begin
-            int lane;
+            int  lane;
+            real period;
             lane = 1 - t % 2;
-            rx_period_ns[0:1] = '{period_for_ppm(deleting_offsets[t]), period_for_ppm(deleting_offsets[t])};
+            period = period_for_ppm(deleting_offsets[t]);
+            rx_period_ns[0] = period;
+            rx_period_ns[1] = period;
             deleting_step(lane, deleting_phases[t],
                           $sformatf("rx lane %0d one word later at symbol %0d of the SKP interval, %0.0f ppm", lane,
                                     deleting_phases[t], deleting_offsets[t]));
@@ -232,7 +240,8 @@
             skew = lost_skews[t];
             ppm = lost_offsets[t];
             set_offsets(ppm, 0.0);
-            src_lead_bits = '{skew * credit_per_cycle(1) * (1 - lane), skew * credit_per_cycle(1) * lane, 0, 0};
+            src_lead_bits = '{0, 0, 0, 0};
+            src_lead_bits[lane] = skew * credit_per_cycle(1);
             if (t != 0)
                 transmit_reset($sformatf("lost marker trial %0d", t));
             link_up(1, 0, 1, 1, 1);
