@@ -137,6 +137,14 @@ the entry alike. Run alone, set 600 differs after set 440 (+4,000 ppm,
 
 The other eleven entries pass on release 2.1 with these tests in the tree.
 
+The sign-off bench (design and bench steps only) builds and runs the new
+entry in the sign-off simulator with the same eight failing lines at the
+same times, and the other eleven entries pass there. Its runs took 130 s in
+all. The first attempt stopped the entry at the first step with a loop that
+did not converge: that simulator took a function call inside an assignment
+pattern as 0, which gave rx lane 1 a clock period of 0 and dropped the
+leads. The tests now compute those values first.
+
 Not checked
 -----------
 
