@@ -1027,6 +1027,7 @@ module rtmr_tb;
     `include "rtmr_tb_tests.svh"
     `include "rtmr_tb_line.svh"
     `include "rtmr_tb_u3.svh"
+    `include "rtmr_tb_pair.svh"
 
     initial begin
         void'($value$plusargs("test=%s", test));
@@ -1099,6 +1100,8 @@ module rtmr_tb;
             "u3_stop_together": test_u3_stop(0);
             "u3_stop_split":  test_u3_stop(1);
             "u1_u2_stop_split": test_u1_u2_stop_split();
+            "deleting_step":  test_deleting_step();
+            "lost_marker_skews": test_lost_marker_skews();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask
