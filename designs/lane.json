@@ -69,7 +69,7 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=latency,stream_stop,lock_places,hold_comma,skp_block_stop",
+      "+test=latency,stream_stop,lock_places,hold_comma,skp_block_stop,lane_restart,lone_word_x2,rate_change_x1",
       "+test=ppm_x1,ppm_x2,lost_marker,marker_losses",
       "+test=skew",
       "+test=resets,earlier_return,random_resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",

@@ -1017,6 +1017,7 @@ module rtmr_tb;
 
     // tests
     `include "rtmr_tb_tests.svh"
+    `include "rtmr_tb_lane_port.svh"
 
     initial begin
         void'($value$plusargs("test=%s", test));
@@ -1083,6 +1084,9 @@ module rtmr_tb;
             "restart_race":   test_restart_race();
             "marker_losses":  test_marker_losses();
             "skp_block_stop": test_skp_block_stop();
+            "lane_restart":   test_lane_restart();
+            "lone_word_x2":   test_lone_word_x2();
+            "rate_change_x1": test_rate_change_x1();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask
