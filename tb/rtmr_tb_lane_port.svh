@@ -369,7 +369,9 @@
     // started full at the marker allows it
     localparam int PORT_RESTARTS = 48;
 
-    int port_restart_misses [4] = '{0, 0, 0, 0};
+    int    port_restart_misses [4] = '{0, 0, 0, 0};
+    string port_miss_names [4] = '{"reads at the second edge", "first words other than the marker",
+                                   "fill moves away from half fill", "words read off the credit"};
 
     function automatic void port_restart_miss(input int kind, input string message);
         if (port_restart_misses[kind] == 0)
@@ -483,13 +485,11 @@
             if (stop_request)
                 break;
         end
-        note($sformatf("%0d restarts, %0d words checked against the credit; misses: %0d reads at the second edge, %0d first words not the marker, %0d fill moves away from half, %0d reads off the credit",
-                       PORT_RESTARTS, reads, port_restart_misses[0], port_restart_misses[1], port_restart_misses[2],
-                       port_restart_misses[3]));
+        note($sformatf("%0d restarts, %0d words checked against the credit", PORT_RESTARTS, reads));
         for (int kind = 0; kind < 4; kind++)
             if (port_restart_misses[kind] > 1)
-                fail($sformatf("restart misses of kind %0d: %0d in %0d restarts (first one reported above)", kind,
-                               port_restart_misses[kind], PORT_RESTARTS));
+                fail($sformatf("%0d %s in %0d restarts, the first reported above", port_restart_misses[kind],
+                               port_miss_names[kind], PORT_RESTARTS));
 
         src_mode[0] = MODE_IDLE;
         skp_symbols[0] = 340;
