@@ -1,11 +1,14 @@
-    // a lane outside the top, driven at its own ports. It has its own resets and divider start,
-    // so that each run starts it from a known coding state without touching the top, and it
-    // receives the line of receive lane 0
+    // a lane outside the top, driven at its own ports. It has its own divider start and receives
+    // the line of receive lane 0. Its runs reset it on their own, so that each trial starts from a
+    // known coding state without touching the top, and otherwise it takes the resets of the top
     localparam int         PORT_BYTES = 1024;
     localparam logic [39:0] PORT_MARKER_5G = 40'h5300003C3C;
 
+    bit          port_own_resets = 0;
     logic        port_tx_rst_n = 1'b0;
     logic        port_rx_rst_n = 1'b0;
+    wire         port_lane_tx_rst_n = port_own_resets ? port_tx_rst_n : tx_rst_n;
+    wire         port_lane_rx_rst_n = port_own_resets ? port_rx_rst_n : rx_rst_n[0];
     logic        port_restart = 1'b0;
     logic        port_txq_valid = 1'b0;
     logic [39:0] port_txq_word = '0;
@@ -37,7 +40,7 @@
 
     rtmr_top_clkgen u_port_clkgen (
         .tx_clk           (tx_clk),
-        .tx_rst_n         (port_tx_rst_n),
+        .tx_rst_n         (port_lane_tx_rst_n),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
         .u3_exit          (1'b0),
@@ -52,13 +55,13 @@
 
     rtmr_lane u_port_lane (
         .rx_clk             (rx_clk[0]),
-        .rx_rst_n           (port_rx_rst_n),
+        .rx_rst_n           (port_lane_rx_rst_n),
         .phy_rx_data        (rx_data[0]),
         .phy_rx_status      (rx_status[0]),
         .phy_tx_data        (port_tx_data),
         .phy_tx_ctrl        (port_tx_ctrl),
         .tx_clk             (tx_clk),
-        .tx_rst_n           (port_tx_rst_n),
+        .tx_rst_n           (port_lane_tx_rst_n),
         .div_sync           (port_div_sync),
         .test_mode          (test_mode),
         .scan_en            (scan_en),
@@ -132,6 +135,7 @@
     task automatic port_reset(input bit rate_10g, input bit x2);
         port_tx_rst_n = 1'b0;
         port_rx_rst_n = 1'b0;
+        port_own_resets = 1;
         port_restart = 1'b0;
         port_txq_valid = 1'b0;
         port_txq_word = '0;
@@ -147,6 +151,20 @@
             @(negedge tx_clk);
         port_cycle();
     endtask
+
+    // held in reset, with the controls as in reset, until the top's next reset takes over
+    task automatic port_release();
+        port_txq_valid = 1'b0;
+        port_restart = 1'b0;
+        port_rate_10g = 1'b0;
+        port_x2 = 1'b0;
+        port_tx_idle = 1'b1;
+        port_tx_rst_n = 1'b0;
+        port_rx_rst_n = 1'b0;
+    endtask
+
+    always @(negedge tx_rst_n)
+        port_own_resets = 0;
 
     // lane words to transmit: data blocks at 10 GT/s, words of four data symbols at 5 GT/s
     function automatic logic [39:0] port_word(input bit rate_10g, input int index, input int unsigned salt);
@@ -277,8 +295,7 @@
             end
         if (mismatches > 1)
             fail($sformatf("x2 gearbox: %0d of 6 streams after seven quiet cycles differ from their own coding", mismatches));
-        port_tx_rst_n = 1'b0;
-        port_rx_rst_n = 1'b0;
+        port_release();
     endtask
 
     function automatic bit port_compare_quiet(input bit rate_bit);
@@ -358,8 +375,7 @@
         if (failures > 1)
             fail($sformatf("x1 rate change: %0d of %0d changes send bytes at the new rate other than the new stream's",
                            failures, changes));
-        port_tx_rst_n = 1'b0;
-        port_rx_rst_n = 1'b0;
+        port_release();
     endtask
 
     // Restarts of the read side in x2 at 5 GT/s, the receive clock 5,600 ppm fast and SKP sets 12
@@ -495,6 +511,5 @@
         skp_symbols[0] = 340;
         rx_period_ns[0] = tx_period_ns;
         src_ppm_sign[0] = 0;
-        port_tx_rst_n = 1'b0;
-        port_rx_rst_n = 1'b0;
+        port_release();
     endtask
