@@ -1028,6 +1028,7 @@ module rtmr_tb;
     `include "rtmr_tb_line.svh"
     `include "rtmr_tb_u3.svh"
     `include "rtmr_tb_pair.svh"
+    `include "rtmr_tb_lane_port.svh"
 
     initial begin
         void'($value$plusargs("test=%s", test));
@@ -1102,6 +1103,9 @@ module rtmr_tb;
             "u1_u2_stop_split": test_u1_u2_stop_split();
             "deleting_step":  test_deleting_step();
             "lost_marker_skews": test_lost_marker_skews();
+            "lane_restart":   test_lane_restart();
+            "lone_word_x2":   test_lone_word_x2();
+            "rate_change_x1": test_rate_change_x1();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask
