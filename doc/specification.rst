@@ -776,8 +776,9 @@ no graded partner exit within the window before or after it is a lone exit.
 One joint exit clears the count of lone exits, and after four lone exits the
 pair stops being deskewed.
 
-Both lanes of a pair start reading at every load on the paired set with
-the same words, so the graded markers of a pair that stays deskewed leave
+In x2 the partner sends every ordered set, COM ordered sets as well as SKP
+sets, on both lanes of a pair at the same symbol position. Both lanes of a
+pair start reading at every load on the paired set with the same words, so the graded markers of a pair that stays deskewed leave
 the lines in the same cycle where both lanes start with the same credit.
 Where one lane starts with less, its reads stand a fraction of a cycle
 behind the other lane's, and its graded markers leave one cycle after its
