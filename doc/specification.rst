@@ -1802,7 +1802,9 @@ AXI4-Lite driver, in every run, clocks the fabric side from a 625 MHz clock
 that it aligns to ``axi_phase`` before its first access. A run is selected by
 its name, and a comma-separated list of names runs them one after the other
 in one simulation, each from a full reset. The lane is tested where it
-stands, by the same runs.
+stands, by the same runs, and ``lane_restart``, ``lone_word_x2`` and
+``rate_change_x1`` drive the ports of a second lane that the testbench holds
+on its own.
 
 Every run brings the link up through polling and rate. Its link partners
 send polling LFPS as bursts of 24 ``tx_clk_div2`` cycles with gaps of 32,
@@ -2264,15 +2266,99 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        that
      - RV-5
      -
+   * - ``scrambler_5g``
+     - x1 at 5 GT/s, +-1,000 ppm, partners and far receivers that scramble
+       as USB 3.2 Gen 1 does, one COM in each SKP interval of 340 symbols,
+       three single code errors in the host partner's data, 400 symbols
+       apart
+     - every data symbol after each error at the far receiver, the
+       substituted symbol aside, and the model's first scrambler bytes.
+       Failed on the RTL of release 2.1
+     - PT-1
+     -
+   * - ``skpend_error``, ``skpend_error_x2``
+     - x1 at 10 GT/s, the receive clock 5,600 ppm slow, SKP blocks of n = 2
+       to 6 every 30 blocks, one bit of one SKPEND symbol flipped in every
+       block; in x2 on rx lane 1 only
+     - no gap and no underflow, and in x2 equal units of each common set on
+       both lanes. Failed on the RTL of release 2.1
+     - PT-3
+     -
+   * - ``lane_restart``
+     - the testbench's own lane, reading in x2 at 5 GT/s with the receive
+       clock 5,600 ppm fast and SKP sets 12 symbols apart. 48 one-cycle
+       pulses of ``rxq_restart``: at a random phase, after the fill has risen
+       to 14, and right after a read
+     - ``rxq_valid`` low from the second edge after the pulse until the
+       marker, which is the first word read, ``rxq_fill`` moving only towards
+       12 meanwhile, and every word from the marker on read when a credit
+       that starts full allows it. Failed on the RTL of release 2.1
+     - PT-2
+     -
+   * - ``lone_word_x2``
+     - the testbench's own lane in x2, at both rates: one lane word, exactly
+       seven cycles without a word, then 40 words
+     - the bytes at the pins equal those of the same stream after 20 quiet
+       cycles. Failed on the RTL of release 2.1
+     - PT-4
+     -
+   * - ``rate_change_x1``
+     - the testbench's own lane in x1 with ``ctl_tx_idle`` low: the words
+       stop 0 to 6 cycles before ``ctl_rate_10g`` changes at either
+       ``tx_clk_div2`` edge, in both directions (28 changes), then a new
+       stream at the new rate
+     - every byte marked valid at the new rate is the new stream's, coded as
+       from a reset. Failed on the RTL of release 2.1
+     - PT-5
+     -
+   * - ``deleting_step``
+     - x2 at 5 GT/s, the host pair trained with rx lane 1 three cycles later,
+       SKP sets every 340 symbols, COM ordered sets every 96 symbols at the
+       same places on both lanes, both lanes 3,900 ppm fast so that two of
+       three sets are deleted. After two joint deletions, one lane gets four
+       data symbols more, four times on alternate lanes, the last two at
+       5,600 ppm
+     - the pair stops (``LINK_STATUS``) within two SKP intervals and
+       294.4 ns of the step, and no common set or COM leaves the pins more
+       than 6.4 ns apart after that while the pair is deskewed. Failed on
+       the RTL of release 2.1
+     - PT-6
+     -
+   * - ``lost_marker_skews``
+     - x2 at 10 GT/s, SKP blocks of n = 3 every 40 blocks, three trials at
+       3, 20 and 11 cycles of skew and +4,000, -4,000 and +2,000 ppm, each
+       losing one marker on the later lane
+     - the checks of ``lost_marker``, with insertions counted as well as
+       deletions. Failed on the RTL of release 2.1
+     - PT-7
+     -
+   * - ``u3_stop_split``, ``u3_stop_together``, ``u1_u2_stop_split``
+     - x1 at 10 GT/s, +-2,000 ppm. In U3 (in U1 and U2 for the last run)
+       every partner lane stops, rx lane 0 200 ns after the others, with CDR
+       lock falling one ``rx_clk`` cycle before electrical idle rises, so
+       that the two bits cross one synchronizer sample apart, or in the same
+       cycle. 200 samples of idle line, then a burst of 24 samples
+     - ``LINK_STATUS`` and ``FILL`` keep their values of U3 entry while the
+       line is idle, no lane sends LFPS beyond one sample, and the burst
+       brings the link to U0 within 3 us. ``u3_stop_split`` failed on the
+       RTL of release 2.1
+     - PT-8
+     -
 
-The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``lost_marker`` and ``marker_losses``, ``u3`` with ``warm_reset``,
-``joint_flush`` and ``relearn_fill``, ``deskew`` with ``lane_map_x2``,
-``repeat_return``, ``return_fill``, ``fill_gap``, ``lane_resets_x2`` and
-``pair_restart``, ``registers`` with ``elastic_counts``, ``repeat_return_10g``, ``polling_glitch``,
-``allow_10g`` and ``drain_levels``, ``load_stream`` with ``short_resets``, and ``skew`` at
-``+seed=8`` with ``skew_step`` and ``skew_step_10g``, each group in one
-simulation, so that the bench keeps to twelve runs. ``stream_stop``,
-``lock_places``, ``hold_comma`` and ``skp_block_stop`` follow ``latency``.
+The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``lost_marker``,
+``marker_losses``, ``scrambler_5g``, ``skpend_error`` and
+``skpend_error_x2``, ``u3`` with ``warm_reset``, ``joint_flush``,
+``relearn_fill``, ``u3_stop_together``, ``u1_u2_stop_split`` and
+``u3_stop_split``, ``deskew`` with ``lane_map_x2``, ``repeat_return``,
+``return_fill``, ``fill_gap``, ``lane_resets_x2`` and ``pair_restart``,
+``registers`` with ``elastic_counts``, ``repeat_return_10g``,
+``polling_glitch``, ``allow_10g`` and ``drain_levels``, ``load_stream`` with
+``unpaired_10g`` and ``short_resets``, ``skew`` at ``+seed=8`` with
+``skew_step`` and ``skew_step_10g``, and ``restart_race`` with
+``deleting_step`` and ``lost_marker_skews``, each group in one simulation,
+so that the bench keeps to twelve runs. ``stream_stop``, ``lock_places``,
+``hold_comma``, ``skp_block_stop``, ``lane_restart``, ``lone_word_x2`` and
+``rate_change_x1`` follow ``latency``.
 Release 1.0's bench
 lists ``polling_glitch`` with ``allow_10g`` and ``warm_reset`` alone, and
 has none of the runs after ``warm_reset`` in the table.
