@@ -27,11 +27,13 @@ from that fresh review of the second round (x2 SKP steering for release 2.0,
 second round), whose six serious rows keep release 1.2's rule in the RTL.
 PR-1 to PR-6 come from a review of the x2 pair restart rule's first RTL,
 worked in bench runs and by hand, and PR-7 to PR-9 from a sweep of the
-skew run's last phase on the rule's final RTL. A
-serious finding loses or corrupts data, stops the link or misses a limit.
-Runs are those of the specification's Test plan. The checks that the x2
-restart rule of release 2.0 changed are listed after the table, as RB-1 to
-RB-15.
+skew run's last phase on the rule's final RTL. PT-1 to PT-8 are faults of
+release 2.1 that were driven at the ports of the block or of a lane with
+legal input and traced to the RTL, and PT-9 keeps what was noticed beside
+them and left open. A serious finding loses or corrupts data, stops the
+link or misses a limit. Runs are those of the specification's Test plan.
+The checks that the x2 restart rule of release 2.0 changed are listed after
+the table, as RB-1 to RB-15.
 
 .. list-table::
    :header-rows: 1
@@ -146,9 +148,11 @@ RB-15.
        while the other reads one, so a command for the next set acted on
        different sets in the two lanes.
      - serious
-     - The lanes number their SKP sets. The coordinator learns the offset
-       between the numberings at the deskew output, and each command names a
-       set that neither lane has read, two sets after the later lane's last.
+     - The lanes number their SKP sets. The coordinator takes the offset
+       between the numberings at the load and measures it again on the sets
+       that both lanes read after 72 quiet cycles and at joint exits of the
+       deskew (FP-11, PT-7), and each command names a set that neither lane
+       has read, two sets after the later lane's last.
        Each lane queues up to four commands.
      - ``skew`` run with deferred, closely spaced sets
    * - SR-2
@@ -1027,9 +1031,10 @@ RB-15.
        exits a group, and the pair left after every load (167 failed
        checks).
      - serious
-     - Exits are judged on candidate-grade markers only, and one joint
-       exit clears the count of lone exits. The specification derives why
-       a loss of deskew still stops the pair within two graded sets.
+     - Exits are judged only on candidate-grade markers and on the graded
+       places of deleted 5 GT/s sets (PT-6), and one joint exit clears the
+       count of lone exits. The specification derives why a loss of deskew
+       still stops the pair within two graded sets.
      - ``random_resets`` with per-lane spacing, ``lost_marker``
    * - PR-4
      - The restart on the returning lane's first write let a running lane
@@ -1043,12 +1048,16 @@ RB-15.
        with one word above half fill.
      - ``skew``, ``random_resets``, ``return_fill``
    * - PR-5
-     - After a marker lost while deskewed, commands already queued land one
-       set late in the lane that lost it, and two of the next four common
-       sets differ (``lost_marker``).
+     - After a marker lost while deskewed, commands already queued landed
+       one set late in the lane that lost it, and two of the next four
+       common sets differed (``lost_marker``).
      - minor
-     - Stated in SKP coordination and Known limitations. Clearing queued
-       commands needs a command code of its own on the lane's port.
+     - Stated in SKP coordination and Known limitations. The offset is
+       measured again on the next set that both lanes read after 72 quiet
+       cycles (PT-7), so only the commands queued before the loss act a set
+       apart, on at most the first two of the three common sets after it.
+       Clearing queued commands needs a command code of its own on the
+       lane's port.
      - ``lost_marker``
    * - PR-6
      - The alignment table bounded the fill difference at 3 words, where
@@ -1100,13 +1109,210 @@ RB-15.
        graded markers two or three cycles apart, and the sets at two
        cycles counted as joint exits and cleared the lone exits between
        them. The joint window is one cycle at 5 GT/s (Deskew), where both
-       lanes read the same words on the same credit after every load and
-       the bench entries show their graded markers leaving in the same
-       cycle. The pair now stops and loads again after the step, also
-       for steps up to 29 and 30 cycles.
+       lanes read the same words after every load and the bench entries
+       show their graded markers leaving in the same cycle. Where a load
+       leaves one lane's graded markers a cycle behind the other's, the
+       pair keeps that order, and an exit of the other lane one cycle late
+       is lone (PT-6). The pair now stops and loads again after the step,
+       also for steps up to 29 and 30 cycles.
      - ``skew_step`` and ``skew_step_10g`` (``runs/bench_faults.rst``),
        failing before the fix; the sweep again (``make skew-sweep``,
        ``runs/deskew_fix.rst``)
+   * - PT-1
+     - At 5 GT/s the block scrambled with a sequence other than USB 3.2
+       Gen 1's (``FF FF 28 C1 8A 7C F9 23`` on zero data after COM) and held
+       the scrambler on K symbols. A received code error stepped the
+       descrambler, but the EDB sent in its place did not step the transmit
+       scrambler, so after one line error a USB 3.2 far receiver
+       descrambled every later data symbol wrong up to the next COM.
+     - serious
+     - Both directions scramble as USB 3.2 Gen 1 does (Line coding), with
+       the Galois LFSR of ``x^16 + x^5 + x^4 + x^3 + 1``, loaded with
+       ``16'hFFFF`` at every COM and advanced by every symbol but SKP, K
+       symbols and EDB included. The descrambler and the scrambler of a path
+       therefore step together over every symbol, and on zero data after
+       COM the output begins ``FF 17 C0 14 B2 E7 02 82``. ``scrambler_5g``
+       fails on release 2.1's RTL (``tx lane 2 (from rx lane 0): symbol
+       45281 expected 00e, got 0c7``) and passes on release 2.2's. With the
+       testbench's partners and far receivers scrambling as USB 3.2 does,
+       ``lock_places`` and ``registers`` fail on release 2.1's RTL at the
+       first data symbol after an EDB (``symbol 71715 expected 0c7, got
+       0ae`` and ``symbol 2507 expected 06a, got 0f3``) and pass on release
+       2.2's.
+     - ``scrambler_5g``, ``lock_places``, ``registers`` (Bench runs for
+       5 GT/s scrambling and SKP insertion before a hit SKPEND word)
+   * - PT-2
+     - A restart of the elastic read side (``rxq_restart``) started its
+       seek only at the edge after the restart register was set. In the
+       register's own cycle the read side still read under the old credit,
+       so ``rxq_valid`` was high at the second edge after the pulse with the
+       next word of the old stream, and a cycle without a read let a write
+       raise the fill above half. The restart never set the credit full, so
+       at 5 GT/s a seek of one or two cycles began with the credit that the
+       old stream left, and the first words were read later than a full
+       credit allows.
+     - serious
+     - The seek starts in the cycle in which the restart register is high.
+       That cycle clears reading, the SKP set state and the command queue,
+       and it sets the read credit to its full 64 bits (Elastic buffer).
+       ``rxq_valid`` is low from the second edge after the pulse, and
+       ``rxq_fill`` moves only towards half fill while the read side seeks,
+       but for one word that a faster write clock can add by completing two
+       words in one read cycle, as the specification and the interface
+       reference state. ``lane_restart``, on a lane instance of the
+       testbench's own, fails on release 2.1's RTL (``restart 2: rxq_valid
+       high at the second edge after the pulse with word 5300003c3c,
+       expected low until the marker``) and passes on release 2.2's.
+     - ``lane_restart`` (Bench runs at a lane's own ports)
+   * - PT-3
+     - At 10 GT/s the read side inserted only before a SKPEND word of four
+       clean SKPEND symbols. A SKPEND word that the aligner had flagged for
+       a line error ended the set and dropped the pending insertion, so
+       with the receive clock 5,600 ppm slow no block read below a fill of
+       10 took its insertion and the buffer underflowed. In x2 a commanded
+       insertion lapsed in the lane with the line error only. The deskew
+       likewise closed a SKP block in its line only on the clean SKPEND
+       word, so a pair that stopped after a flagged one could close the
+       block with a second SKPEND word.
+     - serious
+     - The SKPEND word is the first word after the SKP words with its first
+       flag clear and its control flags set, whatever its symbols and error
+       flag (SKP insertion and deletion). A flagged one takes the insertion
+       and goes out unchanged behind the inserted SKP word, and the deskew
+       closes a 10 GT/s SKP block in its line on the same word.
+       ``skpend_error`` fails on release 2.1's RTL (``tx lane 2: gap in the
+       transmit stream``, then ``ELASTIC0 reads 1 underflows``), and so does
+       ``skpend_error_x2`` (``tx lanes 2 and 3: SKP set 48330 has 4 and 3
+       units``). Both pass on release 2.2's. No run stops a pair right after
+       a flagged SKPEND word, so the deskew's close has no run of its own.
+     - ``skpend_error``, ``skpend_error_x2`` (Bench runs for 5 GT/s
+       scrambling and SKP insertion before a hit SKPEND word)
+   * - PT-4
+     - In x2 the gearbox dropped the bits of a stream that never reached
+       its start level only in the eighth cycle without a word. A lone word
+       followed by exactly seven quiet cycles therefore went out ahead of
+       the next stream, which ended one raw word late. At the top an x2
+       stream starts only at a load, more than 72 cycles after the pair's
+       last stream stopped, so the case arises at a lane's own ports only.
+     - minor
+     - The bits are dropped at the end of the seventh cycle without a word,
+       so a word in the eighth cycle finds the store empty at both rates
+       (Gearbox). ``lone_word_x2`` fails on release 2.1's RTL (``x2 at
+       5 GT/s, one 20-bit word then exactly 7 cycles without a word
+       (reference: 20 cycles): byte 0 at the 5 GT/s bit is 6a ..., the
+       stream's own coding gives ac``, all six streams differing) and passes
+       on release 2.2's.
+     - ``lone_word_x2`` (Bench runs at a lane's own ports)
+   * - PT-5
+     - A change of transmit rate sent the last raw word again, marked valid
+       at the new rate. The serializer's byte selects, byte slots and rate
+       bit followed the new rate at once, while the encoder cleared its raw
+       word a ``tx_clk_div4`` edge later and the /2 stage kept its half.
+       From 5 to 10 GT/s the old stream's last raw word went out as four
+       valid bytes, and from 10 to 5 GT/s one or two bytes went out, not
+       all of them the old stream's. At the top the tracker changes the rate
+       only while the transmit lanes are in electrical idle, or one
+       ``tx_clk_div2`` cycle before it as the link leaves U0, so such a byte
+       could reach the PHY only as the link left U0.
+     - minor
+     - The /2 stage takes zero data, marked invalid, from the
+       ``tx_clk_div2`` edge at which the rate changes up to and including
+       the encoder's next ``tx_clk_div4`` edge. No byte of the old stream
+       goes out valid after the change, and the first valid byte at the new
+       rate is the next stream's first (Encoder and scrambler).
+       ``rate_change_x1`` fails on release 2.1's RTL (``x1 change from
+       5 GT/s to 10 GT/s ...: byte 0 at the 10 GT/s bit is a5 ..., the
+       stream's own coding gives cc``, 10 of 28 changes) and passes on
+       release 2.2's.
+     - ``rate_change_x1`` (Bench runs at a lane's own ports)
+   * - PT-6
+     - In x2 at 5 GT/s, with both lanes of a pair from one fast partner
+       deleting most SKP sets jointly, a skew step of one word went
+       unnoticed for several SKP intervals, with the transmit lanes 8.0 ns
+       (10 ``tx_clk``) apart at the pins against 6.4 ns. Lone exits came
+       only from graded markers that left the delay lines, and a deleted
+       5 GT/s set never reaches ``rxq_word``. Where a load left one lane's
+       reads a fraction of a cycle behind the other's, a step of one word
+       against that offset left the graded markers one and two cycles apart
+       in turn, and the joint exits at one cycle cleared the lone ones.
+     - serious
+     - A lane's deletion report on ``rxq_skp_event`` takes the deleted
+       set's marker place in its delay line. That place restarts the lane's
+       quiet count and is graded and judged on exit as a marker is, but it
+       is never a candidate. At 5 GT/s the pair keeps the order of its
+       first one-cycle joint exit after a load, and from then on an exit of
+       the other lane one cycle after its partner's is lone (Deskew, SKP
+       coordination). ``deleting_step`` fails on release 2.1's RTL (``the
+       host pair still deskewed 1655.06 ns after the step, bound 1654.40
+       ns``, then ``unit 5202 leaves tx lanes 2 and 3 8.0 ns (10.0 tx_clk)
+       apart``) and passes on release 2.2's. No run reaches a load that
+       leaves the graded markers a cycle apart (PT-9).
+     - ``deleting_step`` (Bench runs for the x2 skew step and the lost SKP
+       marker)
+   * - PT-7
+     - In x2 at 10 GT/s, after a SKP marker lost to a bit error while the
+       pair was deskewed, the fourth common set after the loss could still
+       carry different SKP counts on the two transmit lanes, beyond the two
+       of three that SKP coordination and Known limitations allow. The
+       coordinator saw the slipped numbering only at a joint exit with
+       trusted counts, after the delay lines, while it issued commands at
+       the lagging lane's reads with the old offset.
+     - minor
+     - Each lane's reads are graded (no set read in the 72 cycles before, a
+       deleted 5 GT/s set included), and graded sets of the two lanes read
+       within 31 cycles of each other give the offset in the cycle of the
+       later read, so the command decided in that cycle already uses it. A
+       graded set that no graded set of the other lane joins drops the
+       offset until the next such pair, and a change of offset clears the
+       pending target. The offset taken at the load and the relearning at a
+       joint exit stay (SKP coordination). ``lost_marker_skews`` fails on
+       release 2.1's RTL (``tx lanes 3 and 2: SKP set 600 has 3 and 2
+       units``, the fourth common set after the loss) and passes on release
+       2.2's. Where another set follows the lost one within 72 cycles, the
+       counts can differ until the next set graded in both lanes (Known
+       limitations).
+     - ``lost_marker_skews`` (Bench runs for the x2 skew step and the lost
+       SKP marker)
+   * - PT-8
+     - CDR lock, electrical idle and the aligner's lock crossed to the
+       lane's ``tx_clk_div2`` as separate bits of one synchronizer, and the
+       tracker recombined them into LFPS and data. When the partners
+       stopped in U3 and CDR lock crossed one sample before electrical
+       idle, the tracker took the one LFPS sample as a wake-up.
+       ``ctl_u3`` fell on every lane, ``u3_exit`` and ``div_sync``
+       followed, and every lane's datapath clocks ran for the rest of the
+       suspend while the state stayed U3, which ``LINK_STATUS`` did not
+       show.
+     - serious
+     - The lane loads its three ``sts_*`` registers together, and only with
+       a value that the synchronizer showed in two successive samples, so
+       no mixed sample reaches the tracker (Link-state tracker, and the
+       interface reference for ``sts_*``). A burst seen in a single sample
+       is dropped, a burst of two samples (3.2 ns) wakes U1, U2 and U3, and
+       the status path is one ``tx_clk_div2`` cycle longer.
+       ``u3_stop_split`` fails on release 2.1's RTL (``LINK_STATUS 0000f016
+       and FILL 000c000c at 102153.280 ns, 46.6 ns after the stop, expected
+       state 6 and, with the datapath clocks stopped, the locked lanes and
+       fill of U3 entry (0001e516, 000d000d)``) and passes on release
+       2.2's. ``u3_stop_together`` and ``u1_u2_stop_split`` pass on both.
+     - ``u3_stop_split``, ``u3_stop_together``, ``u1_u2_stop_split`` (Bench
+       runs for a line going idle in U1, U2 and U3)
+   * - PT-9
+     - Two points were left open beside PT-1 to PT-8. ``lane_resets_x2`` at
+       ``+seed=2``, run as ``+test=deskew,pair_restart,lane_resets_x2`` and
+       not one of the committed entries, reads the host pair's fills at 3
+       to 6 words, below the band of 7 to 17, in its phases that reset rx
+       lane 2 or 3 alone
+       (``rx_rst_n2 alone in x2: FILL 0e0f0507, rx lane 1 at 5 words,
+       expected 7 to 17``). With the testbench as it now stands it ends with
+       23 failed checks on release 2.1's RTL and 35 on release 2.2's. No run
+       of the testbench makes a load that leaves a deskewed 5 GT/s pair's
+       graded markers one cycle apart, so the exit order that PT-6 keeps in
+       that case has no run. ``deleting_step`` covers the deleted sets only.
+     - not graded
+     - Open. The fill case has not been diagnosed. The trailing case rests
+       on the RTL and the specification (Deskew).
+     - none in the committed entries
 
 Review of the deskew fix
 ------------------------
@@ -1296,10 +1502,13 @@ specification's, given in its Test plan.
        stay deskewed, and every common SKP set from the fifth after the
        error on must carry equal units on both transmit lanes.
      - The restart rule keeps the relearning of the set-number offset at a
-       joint exit with trusted counts, so that later commands name one set
-       in both lanes (PR-5). Commands decided before the
-       relearn name up to the third set after the error and land one set
-       late in the lane that lost its marker, so four sets are left out.
+       joint exit with trusted counts, and the coordinator also measures it
+       on the next set that both lanes read after 72 quiet cycles (PT-7),
+       so that later commands name one set in both lanes (PR-5). Only the
+       commands queued before the error land one set late in the lane that
+       lost its marker, on at most the first two of the three common sets
+       after it, and RB-14 checks that bound in place of the four sets left
+       out here.
    * - RB-12
      - ``random_resets`` at 10 GT/s: both lanes of a pair took the first draw
        of the deferred SKP block spacing, and the second draw was made and
