@@ -667,7 +667,8 @@ straight through to the crossbar, and neither pair is deskewed.
 
 In x2 each pair (host lanes 0 and 1, connector lanes 2 and 3) is aligned on
 its SKP markers as they enter the delay lines. Each lane counts the cycles
-since its last marker, up to 72. The count starts at zero after a reset, in
+since its last marker or the place of a 5 GT/s set that it deleted, up to
+72. The count starts at zero after a reset, in
 x1 and whenever the lane's words stop for seven cycles. A marker is a
 candidate when its lane's count has reached 72, so the lane has run for 72
 cycles with no marker before it. A candidate ``k`` cycles (1 to 30) after a
@@ -778,12 +779,12 @@ pair stops being deskewed.
 
 In x2 the partner sends every ordered set, COM ordered sets as well as SKP
 sets, on both lanes of a pair at the same symbol position. Both lanes of a
-pair start reading at every load on the paired set with the same words, so the graded markers of a pair that stays deskewed leave
-the lines in the same cycle where both lanes start with the same credit.
-Where one lane starts with less, its reads stand a fraction of a cycle
-behind the other lane's, and its graded markers leave one cycle after its
-partner's at some sets and never before them. At 5 GT/s the pair therefore
-keeps the order of the first such exit after the load, and from then on an
+pair start reading at every load on the paired set, with the full credit and
+the same words, so the graded markers of a pair that stays deskewed leave
+the lines in the same cycle. Should one lane's reads still stand a fraction
+of a cycle behind the other lane's, its graded markers would leave one cycle
+after its partner's at some sets and never before them. At 5 GT/s the pair
+therefore keeps the order of the first such exit after the load, and from then on an
 exit of the other lane one cycle after its partner's is a lone exit, until
 the next load. Without that rule a step of one word against the offset
 would leave the markers one and two cycles apart in turn, and the joint
@@ -1075,8 +1076,9 @@ SKP coordination
 
 In x2 the coordinator of each pair commands insertions and deletions for
 both lanes, so that the lanes stay aligned. The lanes number their SKP sets
-independently, and the coordinator learns the offset between the two
-numberings at the deskew output.
+independently, and the coordinator keeps the offset between the two
+numberings, taken at the load and measured again on the sets as the lanes
+read them and at joint exits.
 
 Each coordinator takes ``CTRL.x2`` into a register of its own at every
 ``tx_clk_div4`` edge and works only from that copy. The register file runs
@@ -1111,11 +1113,13 @@ read after the load, where waiting for trusted counts and a joint exit left
 the pair without commands for about one SKP interval. The offset is dropped
 when the pair is no longer deskewed, when ``CTRL.x2`` is cleared, when a
 lane's set number moves by other than one (the count restarted after a
-receive reset), and when a joint exit with both counts trusted measures a
-different offset. Exits up to two cycles apart are joint here at both
+receive reset), when a joint exit with both counts trusted measures a
+different offset, and when a graded set finds no graded set of the other
+lane (below). Exits up to two cycles apart are joint here at both
 rates, and the set number of the earlier exit is kept for two cycles. A pair that
-is deskewed without an offset learns it at the next joint exit with trusted
-counts. Without an offset no command is issued.
+is deskewed without an offset learns it at the next pair of graded sets or
+the next joint exit with trusted counts, whichever comes first. Without an
+offset no command is issued.
 
 The offset is also measured on the sets as the lanes read them. A set is
 graded when its lane has read no set in the 72 cycles before it, a 5 GT/s
