@@ -169,18 +169,19 @@ hold its own drop to the block's pins apart from this budget. Each SRAM counts
 0.8 mW, a plan figure, because the kit's SRAM view has placeholder power
 tables. The block's power is the figure of the sign-off power check, taken
 on the final netlists of both levels with their extracted parasitics over
-the testbench's workload run at the signed-off period. It is 13.16 mW at
-release 2.1, the figure that the README gives.
+the testbench's workload run at the signed-off period. The README gives it
+for the release and for the checkout's own build.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds both levels where their sources changed, writes the
 top's views, checks them against the layout and copies every file to
-``build/handoff``. The files are release 2.1's, from the final layouts of
-its own build (``build/rtmr_lane/final`` and ``build/rtmr/final``, the
-top's after its routed clock ECO). The lane's views are copied as well,
-but serve only the top's own flow. The top's LEF matches its final DEF in outline, pins and
+``build/handoff``. The files come from the final layouts of the checkout's
+own build (``build/rtmr_lane/final`` and ``build/rtmr/final``, the top's
+after its routed clock ECO), so a checkout of a release's commit gives that
+release's files. The lane's views are copied as well, but serve only the
+top's own flow. The top's LEF matches its final DEF in outline, pins and
 supply pins. Its timing views are written from flat timing of both levels'
 routed netlists and parasitics and match it within 1% or 0.5 ps at every
 corner, as the lanes' views match the routed lane. The views keep the
