@@ -573,3 +573,51 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``bench_2_2_line.rst``
+   * - bench runs at a lane's own ports for the read side's restart
+       (``lane_restart``), the x2 gearbox's stale bits (``lone_word_x2``) and
+       a change of rate (``rate_change_x1``), failing on the RTL of release 2.1
+     - lane
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_2_2_lane.rst``
+   * - bench runs for a one-word skew step while the pair deletes its sets
+       (``deleting_step``) and a lost SKP marker at several skews
+       (``lost_marker_skews``), failing on the RTL of release 2.1
+     - top
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_2_2_pair.rst``
+   * - bench runs for a line going idle in U1, U2 and U3 with the status
+       bits one synchronizer sample apart (``u3_stop_split``,
+       ``u3_stop_together``, ``u1_u2_stop_split``), failing on the RTL of
+       release 2.1
+     - top
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_2_2_u3.rst``
+   * - the twelve entries on the mended RTL and on release 2.1's RTL with
+       the same testbench
+     - both
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``faults_2_2.rst``
