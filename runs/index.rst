@@ -621,3 +621,16 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``faults_2_2.rst``
+   * - working build of the mended RTL, whole sign-off runs of both levels,
+       check-all, make handoff, skew report
+     - both
+     - GDS and sign-off; SIGNOFF PASS lane, the top passing after its
+       levels and power ran again; check-views fails on the lane's
+       ``test_mode`` arc
+     - lane +91.8 ps, top +59.9 ps (sign-off)
+     - 0
+     - lane +13.9 ps, top +17.2 ps (sign-off)
+     - 
+     - 0
+     - top 1,700.6 um2 own cells, 8,588 own cells
+     - ``layout_2_2.rst``

@@ -1,19 +1,19 @@
 name,figure,value
 lane,bench_lane_bits_per_cycle,32
 lane,bench_x1_latency_cycles,12
-lane,cell_area_um2,1584.1
+lane,cell_area_um2,1603.44
 lane,core_area_um2,2613.96
 lane,die_area_um2,2657.2
 lane,excepted_endpoints,472
 lane,exceptions,26
-lane,hold_slack_ns,0.013601
+lane,hold_slack_ns,0.013919
 lane,max_delays_ns,3
 lane,period_ns,0.8
-lane,power_mw,1.92425
-lane,setup_slack_ns,0.109677
-lane,synth_cells,10019
-lane,timed_endpoints,7136
-lane,wire_length_um,45958.6
+lane,power_mw,1.93687
+lane,setup_slack_ns,0.09177
+lane,synth_cells,10208
+lane,timed_endpoints,7152
+lane,wire_length_um,47066.6
 lane_1_1,bench_lane_bits_per_cycle,32
 lane_1_1,bench_x1_latency_cycles,12
 lane_1_1,cell_area_um2,1574.14
@@ -46,20 +46,20 @@ lane_1_2,timed_endpoints,7104
 lane_1_2,wire_length_um,45269.4
 rtmr,bench_lane_bits_per_cycle,32
 rtmr,bench_x1_latency_cycles,12
-rtmr,cell_area_um2,1690.48
+rtmr,cell_area_um2,1700.6
 rtmr,core_area_um2,20450.8
 rtmr,die_area_um2,20633.2
-rtmr,excepted_endpoints,2582
+rtmr,excepted_endpoints,2734
 rtmr,exceptions,26
-rtmr,hold_slack_ns,0.01568
+rtmr,hold_slack_ns,0.017151
 rtmr,max_delays_ns,3.15
 rtmr,multicycles,10
 rtmr,period_ns,0.8
-rtmr,power_mw,13.163
-rtmr,setup_slack_ns,0.051787
-rtmr,synth_cells,8198
-rtmr,timed_endpoints,6266
-rtmr,wire_length_um,131894
+rtmr,power_mw,13.1416
+rtmr,setup_slack_ns,0.059904
+rtmr,synth_cells,8588
+rtmr,timed_endpoints,6586
+rtmr,wire_length_um,130895
 rtmr_1_1,bench_lane_bits_per_cycle,32
 rtmr_1_1,bench_x1_latency_cycles,12
 rtmr_1_1,cell_area_um2,1473.56
