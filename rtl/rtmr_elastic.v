@@ -40,10 +40,14 @@ module rtmr_elastic #(
     localparam [31:0] HALF_VALUE = DEPTH / 2;
     localparam [31:0] LOW_VALUE = DEPTH / 2 - 2;
     localparam [31:0] HIGH_VALUE = DEPTH / 2 + 2;
+    localparam [31:0] SEEK_HIGHEST_VALUE = DEPTH / 2 + 1;
+    localparam [31:0] SEEK_DOUBLE_VALUE = DEPTH / 2 + 2;
     localparam [CODE_WIDTH-1:0] FULL_FILL = FULL_VALUE[CODE_WIDTH-1:0];
     localparam [CODE_WIDTH-1:0] HALF_FILL = HALF_VALUE[CODE_WIDTH-1:0];
     localparam [CODE_WIDTH-1:0] LOW_FILL = LOW_VALUE[CODE_WIDTH-1:0];
     localparam [CODE_WIDTH-1:0] HIGH_FILL = HIGH_VALUE[CODE_WIDTH-1:0];
+    localparam [CODE_WIDTH-1:0] SEEK_HIGHEST_FILL = SEEK_HIGHEST_VALUE[CODE_WIDTH-1:0];
+    localparam [CODE_WIDTH-1:0] SEEK_DOUBLE_FILL = SEEK_DOUBLE_VALUE[CODE_WIDTH-1:0];
 
     localparam [39:0] SKP_MARKER_10G = {1'b0, 1'b1, 2'd3, 4'hF, 32'hCCCCCCCC};
     localparam [39:0] SKP_WORD_10G = {1'b0, 1'b0, 2'd3, 4'hF, 32'hCCCCCCCC};
@@ -251,7 +255,27 @@ module rtmr_elastic #(
     reg [ADDRESS_WIDTH-1:0] read_address;
     reg [ADDRESS_WIDTH-1:0] read_address_next;
 
-    wire [CODE_WIDTH-1:0] fill = read_ready ? distance(to_count(write_code_sync), read_count) : {CODE_WIDTH{1'b0}};
+    // write count seen by the read side
+    // a seek takes in at most one new word a cycle, so that two words
+    // written in one read cycle cannot raise the fill that it holds at half
+    reg  restart_request;
+    reg  seeking;
+    reg  [CODE_WIDTH-1:0] taken_count;
+
+    wire seek_cycle = seeking | restart_request;
+    wire [CODE_WIDTH-1:0] synced_count = to_count(write_code_sync);
+    wire two_new = (distance(synced_count, taken_count) > {{(CODE_WIDTH - 1){1'b0}}, 1'b1});
+    wire [CODE_WIDTH-1:0] visible_count = (seek_cycle && two_new) ? advance(taken_count, 2'd1) : synced_count;
+
+    always @(posedge rd_clk) begin
+        if (rd_rst || !read_ready) begin
+            taken_count <= {CODE_WIDTH{1'b0}};
+        end else begin
+            taken_count <= visible_count;
+        end
+    end
+
+    wire [CODE_WIDTH-1:0] fill = read_ready ? distance(visible_count, read_count) : {CODE_WIDTH{1'b0}};
     wire has_one = (fill != {CODE_WIDTH{1'b0}});
     wire has_two = (fill > {{(CODE_WIDTH - 1){1'b0}}, 1'b1});
 
@@ -293,8 +317,6 @@ module rtmr_elastic #(
     end
 
     // restart input register
-    reg restart_request;
-
     always @(posedge rd_clk) begin
         if (rd_rst) begin
             restart_request <= 1'b0;
@@ -340,6 +362,13 @@ module rtmr_elastic #(
     wire marker_insert = x2 ? (match_found & match_insert) : (fill < LOW_FILL);
     wire marker_delete = x2 ? (match_found & ~match_insert) : (fill > HIGH_FILL);
 
+    // seek
+    // a marker found in place is read in the same cycle, so that no write
+    // comes between the decision and the read
+    wire marker_due = seeking && !restart_request && head_marker && (fill == HALF_FILL || fill == SEEK_HIGHEST_FILL);
+    wire marker_waits = head_marker && (fill <= HALF_FILL);
+    wire drop_two = (fill >= SEEK_DOUBLE_FILL) && !(next_marker && fill == SEEK_DOUBLE_FILL);
+
     // read slot
     reg        reading;
     reg [5:0]  credit;
@@ -347,7 +376,6 @@ module rtmr_elastic #(
     reg        pending_insert;
     reg        pending_delete;
     reg [2:0]  set_words;
-    reg        seeking;
 
     reg        slot_emit;
     reg [39:0] slot_word;
@@ -361,7 +389,9 @@ module rtmr_elastic #(
     reg        pending_insert_next;
     reg        pending_delete_next;
     reg [2:0]  set_words_next;
-    reg        seeking_next;
+
+    wire read_active = reading | marker_due;
+    wire seeking_next = seek_cycle & ~marker_due;
 
     always @(*) begin
         slot_emit = 1'b0;
@@ -376,25 +406,24 @@ module rtmr_elastic #(
         pending_insert_next = pending_insert;
         pending_delete_next = pending_delete;
         set_words_next = set_words;
-        seeking_next = seeking;
 
-        if (seeking || restart_request) begin
-            // Words are dropped until a marker is at the head with at most
-            // half fill behind it, the fill held at half meanwhile, so that
-            // both lanes of a pair start on the same words. A write in the
-            // cycle that brings the marker up leaves one word above half,
-            // which is kept, or that lane would seek a set later than the other.
-            // The seek takes the restart register's own cycle too, so that
-            // no word of the old stream is read there.
-            seeking_next = 1'b1;
-            if (has_one && head_marker && fill <= HALF_FILL + 1) begin
-                seeking_next = 1'b0;
-            end else if (has_two && !head_marker && !next_marker && fill > HALF_FILL) begin
+        if (seeking_next) begin
+            // Words are dropped until a marker is at the head at half fill or
+            // one word above, two at a time only from two words above half,
+            // so that the fill comes down to half without passing it. A
+            // marker that can still be taken stays at the head, and the word
+            // ahead of one that the next cycle can take is dropped alone, so
+            // that both lanes of a pair start on the same set. The seek takes
+            // the restart register's own cycle too, so that no word of the
+            // old stream is read there.
+            if (marker_waits) begin
+                slot_step = 2'd0;
+            end else if (drop_two) begin
                 slot_step = 2'd2;
             end else if (fill >= HALF_FILL) begin
                 slot_step = 2'd1;
             end
-        end else if (reading) begin
+        end else if (read_active) begin
             if (pending_insert && !rate_10g) begin
                 // 5 GT/s insertion repeats the set just read
                 if (credit >= repeat_cost) begin
@@ -556,7 +585,7 @@ module rtmr_elastic #(
 
     // SKP set state
     always @(posedge rd_clk) begin
-        if (rd_rst || !reading || restart_request) begin
+        if (rd_rst || !read_active || restart_request) begin
             set_active <= 1'b0;
             pending_insert <= 1'b0;
             pending_delete <= 1'b0;
@@ -573,7 +602,7 @@ module rtmr_elastic #(
     // a command names a set of the stream being read, so the queue empties
     // when reading stops on an empty buffer and the stream ends
     always @(posedge rd_clk) begin
-        if (rd_rst || !x2 || !reading || restart_request) begin
+        if (rd_rst || !x2 || !read_active || restart_request) begin
             queue_valid <= 4'd0;
             queue_insert <= 4'd0;
             queue_seq <= 16'd0;
