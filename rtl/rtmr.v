@@ -104,6 +104,7 @@ module rtmr (
     wire [1:0]   range_error;
     wire [3:0]   marker_in;
     wire [3:0]   marker_out;
+    wire [3:0]   marker_damaged;
     wire [3:0]   candidate;
     wire [1:0]   load;
     wire [1:0]   pair_restart;
@@ -297,6 +298,7 @@ module rtmr (
         .range_err  (range_error[0]),
         .marker_in  (marker_in[1:0]),
         .marker_out (marker_out[1:0]),
+        .damaged    (marker_damaged[1:0]),
         .candidate  (candidate[1:0]),
         .load       (load[0]),
         .restart    (pair_restart[0])
@@ -322,6 +324,7 @@ module rtmr (
         .range_err  (range_error[1]),
         .marker_in  (marker_in[3:2]),
         .marker_out (marker_out[3:2]),
+        .damaged    (marker_damaged[3:2]),
         .candidate  (candidate[3:2]),
         .load       (load[1]),
         .restart    (pair_restart[1])
@@ -335,6 +338,7 @@ module rtmr (
         .deskewed   (deskewed[0]),
         .marker_in  (marker_in[1:0]),
         .marker_out (marker_out[1:0]),
+        .damaged    (marker_damaged[1:0]),
         .candidate  (candidate[1:0]),
         .load       (load[0]),
         .seq0       (rxq_skp_seq[3:0]),
@@ -354,6 +358,7 @@ module rtmr (
         .deskewed   (deskewed[1]),
         .marker_in  (marker_in[3:2]),
         .marker_out (marker_out[3:2]),
+        .damaged    (marker_damaged[3:2]),
         .candidate  (candidate[3:2]),
         .load       (load[1]),
         .seq0       (rxq_skp_seq[11:8]),

@@ -20,6 +20,7 @@ module rtmr_deskew #(
     output            range_err,
     output     [1:0]  marker_in,
     output     [1:0]  marker_out,
+    output     [1:0]  damaged,
     output     [1:0]  candidate,
     output            load,
     output reg        restart
@@ -118,6 +119,7 @@ module rtmr_deskew #(
 
     // delay lines
     genvar lane;
+    genvar position;
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : line
             wire [39:0] word = in_words[40*lane +: 40];
@@ -352,6 +354,24 @@ module rtmr_deskew #(
             // Every register that these reach is cleared in x1.
             assign marker_in[lane] = in_valid[lane] & word_marker;
             assign marker_out[lane] = sent_word & read_data[45];
+
+            // A SKP marker hit by a bit error still leaves a word in its place:
+            // one with the error flag, a 10 GT/s first word with three SKP symbols,
+            // or a 5 GT/s first word that opens with a SKP, which is a lone SKP.
+            // A COM ordered set may carry SKP symbols behind its COM, so at 5 GT/s
+            // only the opening symbol counts.
+            wire [7:0] skp_code = rate_5g ? 8'h3C : 8'hCC;
+            wire [3:0] skp_symbol;
+
+            for (position = 0; position < 4; position = position + 1) begin : symbol
+                assign skp_symbol[position] = word[32 + position] & (word[8*position +: 8] == skp_code);
+            end
+
+            wire skp_block = (skp_symbol[0] & skp_symbol[1] & (skp_symbol[2] | skp_symbol[3]))
+                             | (skp_symbol[2] & skp_symbol[3] & (skp_symbol[0] | skp_symbol[1]));
+            wire skp_opening = rate_5g ? skp_symbol[0] : skp_block;
+
+            assign damaged[lane] = in_valid[lane] & ~word_marker & (word[39] | (word[38] & skp_opening));
 
             // A 5 GT/s set that the lane deletes sends no word, only its
             // deletion in the cycle where it reaches the buffer's head. That

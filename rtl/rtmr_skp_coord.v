@@ -7,6 +7,7 @@ module rtmr_skp_coord #(
     input            deskewed,
     input      [1:0] marker_in,
     input      [1:0] marker_out,
+    input      [1:0] damaged,
     input      [1:0] candidate,
     input            load,
     input      [3:0] seq0,
@@ -75,6 +76,7 @@ module rtmr_skp_coord #(
             wire       settled = quiet[5];
             wire       entering = marker_in[lane];
             wire       exiting = marker_out[lane];
+            wire       suspect = damaged[lane];
 
             // a marker leaves, or is discarded, at most 32 cycles after it
             // enters, so after 32 quiet cycles the line holds none. The count
@@ -92,7 +94,7 @@ module rtmr_skp_coord #(
                     end else if (exiting & ~entering & (held != 5'd0)) begin
                         held <= held - 5'd1;
                     end
-                    if (entering) begin
+                    if (entering | suspect) begin
                         quiet <= 6'd0;
                     end else if (~settled) begin
                         quiet <= quiet + 6'd1;
@@ -102,9 +104,11 @@ module rtmr_skp_coord #(
 
             // a set read with no marker entering is a 5 GT/s set that the lane
             // deleted. It moves the set number past the markers still held, so
-            // their numbers are not trusted until the line has emptied
+            // their numbers are not trusted until the line has emptied. A damaged
+            // marker may stand for a set that the lane never counted, so the
+            // markers behind it are not trusted either
             always @(posedge clk) begin
-                if (rst | ~x2_mode | ~deskewed) begin
+                if (rst | ~x2_mode | ~deskewed | suspect) begin
                     counted <= 1'b0;
                 end else if (settled) begin
                     counted <= 1'b1;
@@ -117,11 +121,13 @@ module rtmr_skp_coord #(
             assign leaving[4*lane +: 4] = seqs[4*lane +: 4] + 4'd1 - held[3:0] - {3'd0, entering};
             assign trusted[lane] = counted;
 
-            // sets read, deleted 5 GT/s sets included
+            // sets read, deleted 5 GT/s sets and damaged markers included. A set
+            // lost to a bit error would otherwise leave the set behind it graded,
+            // and that set would pair with the other lane's copy of the lost one
             reg  [6:0] spacing;
 
             always @(posedge clk) begin
-                if (rst | ~x2_mode | read[lane]) begin
+                if (rst | ~x2_mode | read[lane] | suspect) begin
                     spacing <= 7'd0;
                 end else if (spacing != GRADE_QUIET) begin
                     spacing <= spacing + 7'd1;
@@ -217,7 +223,7 @@ module rtmr_skp_coord #(
             waiting0 <= 1'b1;
             age0 <= 5'd1;
             graded_set0 <= seq0;
-        end else if (matched | lapsed) begin
+        end else if (matched | lapsed | damaged[0]) begin
             waiting0 <= 1'b0;
         end else if (waiting0) begin
             age0 <= age0 + 5'd1;
@@ -233,7 +239,7 @@ module rtmr_skp_coord #(
             waiting1 <= 1'b1;
             age1 <= 5'd1;
             graded_set1 <= seq1;
-        end else if (matched | lapsed) begin
+        end else if (matched | lapsed | damaged[1]) begin
             waiting1 <= 1'b0;
         end else if (waiting1) begin
             age1 <= age1 + 5'd1;
@@ -243,8 +249,14 @@ module rtmr_skp_coord #(
     wire       relearn = deskewed & matched & ~load;
     wire       renumbered = relearn & (~offset_known | (matched_offset != offset));
 
+    // A damaged marker can hide a lost set, after which the two numberings
+    // no longer differ by the offset. The offset is dropped at once, before
+    // any later read can decide a command on it, and is learned again from
+    // the next graded pair or trusted joint exit.
+    wire       doubt = |damaged;
+
     always @(posedge clk) begin
-        if (rst | ~x2_mode | jump) begin
+        if (rst | ~x2_mode | jump | doubt) begin
             offset_known <= 1'b0;
             offset <= 4'd0;
         end else if (load) begin
@@ -269,7 +281,7 @@ module rtmr_skp_coord #(
     // the load decides as a lagging read does, so the first joint action
     // can land two sets after the paired one
     wire [3:0] offset_now = load ? paired_set0 - paired_set1 : relearn ? matched_offset : offset;
-    wire       known_now = offset_known | load | relearn;
+    wire       known_now = (offset_known | load | relearn) & ~doubt;
 
     // lagging lane and target, in lane 0 numbering
     wire [3:0] seq1_common = seq1 + offset_now;
