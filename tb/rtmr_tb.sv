@@ -1106,6 +1106,7 @@ module rtmr_tb;
             "lane_restart":   test_lane_restart();
             "lone_word_x2":   test_lone_word_x2();
             "rate_change_x1": test_rate_change_x1();
+            "restart_seek":   test_restart_seek();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask

@@ -513,3 +513,136 @@
         src_ppm_sign[0] = 0;
         port_release();
     endtask
+
+    // Restarts of the read side in x2 at 10 GT/s with the receive clock 5,600 ppm fast, no SKP
+    // commands, SKP blocks of n = 1 to 7 and one pulse every 300 tx_clk_div4 cycles, so that the
+    // fill often stands above half fill when one takes effect. Each restart is checked from its
+    // second edge: rxq_valid low until a marker is read, rxq_fill only moving towards half fill
+    // meanwhile (11 and 12 count as half fill, as the two sides meet), and the marker read first
+    // with rxq_fill at 12, or at 13 for a word written as the marker came up
+    localparam logic [39:0] PORT_MARKER_10G = 40'h7FCCCCCCCC;
+    localparam int SEEK_PERIOD_CYCLES = 300;
+    localparam int SEEK_RESTARTS = 16;
+    int seek_intervals [4] = '{10, 20, 30, 40};
+
+    int    seek_misses [4] = '{0, 0, 0, 0};
+    string seek_miss_names [4] = '{"reads before a marker", "fills that move away from half fill",
+                                   "markers read off half fill", "seeks without a marker"};
+
+    function automatic void seek_miss(input int kind, input string message);
+        if (seek_misses[kind] == 0)
+            fail(message);
+        seek_misses[kind]++;
+    endfunction
+
+    function automatic int seek_offset(input int fill);
+        if (fill > HALF_FILL)
+            return fill - HALF_FILL;
+        if (fill < HALF_FILL - 1)
+            return HALF_FILL - 1 - fill;
+        return 0;
+    endfunction
+
+    task automatic test_restart_seek();
+        int read_fills [26];
+        int start_fills [26];
+        int restarts;
+        int wait_cycles;
+        seek_misses = '{0, 0, 0, 0};
+        read_fills = '{default: 0};
+        start_fills = '{default: 0};
+        restarts = 0;
+        rx_period_ns[0] = period_for_ppm(5600.0);
+        src_ppm_sign[0] = 1;
+        skp_n_low[0] = 1;
+        skp_n_high[0] = SKP_N_MAX;
+        start_run();
+
+        foreach (seek_intervals[i]) begin
+            string context_name;
+            context_name = $sformatf("x2 at 10 GT/s, +5600 ppm, SKP blocks every %0d blocks", seek_intervals[i]);
+            skp_blocks[0] = seek_intervals[i];
+            src_mode[0] = MODE_IDLE;
+            src_rate_10g[0] = 1;
+            src_start[0] = 0;
+            port_reset(1'b1, 1'b1);
+            src_mode[0] = MODE_DATA;
+
+            // lock and first read at half fill
+            wait_cycles = 0;
+            while (port_rxq_valid !== 1'b1 && wait_cycles < 2000) begin
+                port_cycle();
+                wait_cycles++;
+            end
+            if (port_rxq_valid !== 1'b1) begin
+                fail($sformatf("%s: the lane did not start reading within 2000 tx_clk_div4 cycles", context_name));
+                break;
+            end
+            repeat (200)
+                port_cycle();
+
+            for (int r = 0; r < SEEK_RESTARTS; r++) begin
+                int  previous_fill;
+                int  fill;
+                int  k;
+                bit  started;
+                string restart_name;
+                restart_name = $sformatf("%s, restart %0d", context_name, r);
+
+                // the pulse, driven after edge E0 and taken at E1
+                port_restart = 1'b1;
+                port_cycle();
+                port_restart = 1'b0;
+                restarts++;
+                previous_fill = int'(port_rxq_fill);
+                started = 0;
+                for (k = 2; k <= SEEK_PERIOD_CYCLES; k++) begin
+                    port_cycle();
+                    fill = int'(port_rxq_fill);
+                    if (k == 2)
+                        start_fills[fill]++;
+                    if (started)
+                        continue;
+                    if (port_rxq_valid === 1'b1) begin
+                        started = 1;
+                        if (k == 2 || port_rxq_word !== PORT_MARKER_10G)
+                            seek_miss(0, $sformatf("%s: word %010h read %0d edges after the pulse, expected rxq_valid low until the marker %010h",
+                                                   restart_name, port_rxq_word, k, PORT_MARKER_10G));
+                        else if (fill != HALF_FILL && fill != HALF_FILL + 1)
+                            seek_miss(2, $sformatf("%s: marker read %0d edges after the pulse with rxq_fill at %0d (%0d at the edge before), expected %0d, or %0d for a word written as the marker came up",
+                                                   restart_name, k, fill, previous_fill, HALF_FILL, HALF_FILL + 1));
+                        read_fills[fill]++;
+                    end else if (k >= 3 && (seek_offset(fill) > seek_offset(previous_fill) ||
+                                            (previous_fill > HALF_FILL && fill < HALF_FILL - 1) ||
+                                            (previous_fill < HALF_FILL - 1 && fill > HALF_FILL))) begin
+                        seek_miss(1, $sformatf("%s: rxq_fill moved from %0d to %0d at edge %0d after the pulse with no word read, expected only towards half fill (%0d)",
+                                               restart_name, previous_fill, fill, k, HALF_FILL));
+                    end
+                    previous_fill = fill;
+                end
+                if (!started)
+                    seek_miss(3, $sformatf("%s: no word read within %0d tx_clk_div4 cycles of the pulse", restart_name,
+                                           SEEK_PERIOD_CYCLES));
+                if (stop_request)
+                    break;
+            end
+            if (stop_request)
+                break;
+        end
+
+        note($sformatf("%0d restarts, rxq_fill 12 to 16 at the second edge: %0d %0d %0d %0d %0d, first words read at rxq_fill 11 to 15: %0d %0d %0d %0d %0d",
+                       restarts, start_fills[12], start_fills[13], start_fills[14], start_fills[15], start_fills[16],
+                       read_fills[11], read_fills[12], read_fills[13], read_fills[14], read_fills[15]));
+        for (int kind = 0; kind < 4; kind++)
+            if (seek_misses[kind] > 1)
+                fail($sformatf("%0d %s in %0d restarts, the first reported above", seek_misses[kind],
+                               seek_miss_names[kind], restarts));
+
+        src_mode[0] = MODE_IDLE;
+        skp_blocks[0] = 40;
+        skp_n_low[0] = 0;
+        skp_n_high[0] = 0;
+        rx_period_ns[0] = tx_period_ns;
+        src_ppm_sign[0] = 0;
+        port_release();
+    endtask
