@@ -153,6 +153,10 @@ module rtmr_tb;
     rtmr_tb_u3_probe u_u3_probe ();
 `endif
 
+`ifdef RTMR_STATUS_PROBE
+    rtmr_tb_status_probe u_status_probe ();
+`endif
+
     rtmr_tb_axi u_axi (
         .tx_clk      (tx_clk),
         .tx_rst_n    (tx_rst_n),
@@ -1107,6 +1111,7 @@ module rtmr_tb;
             "lone_word_x2":   test_lone_word_x2();
             "rate_change_x1": test_rate_change_x1();
             "restart_seek":   test_restart_seek();
+            "u3_status_skew": test_u3_status_skew();
             default:          fail($sformatf("unknown test %s", name));
         endcase
     endtask

@@ -186,3 +186,137 @@
         line_stop_in(2, 1);
         line_wake(2);
     endtask
+
+    // U3 stops of rx lane 0 with the electrical idle bit's path into the status synchronizer
+    // longer than the CDR lock bit's. Only the probe (RTMR_STATUS_PROBE) gives the two paths
+    // their times, from +idle_path_ps and +cdr_path_ps
+    localparam int STATUS_PHASES = 16;
+
+    real   idle_path_ns = 0.1;
+    real   cdr_path_ns = 0.1;
+    bit    status_probe_built = 0;
+    bit    status_probe_hold = 0;
+    bit    status_probe_end = 0;
+    string status_probe_context = "";
+
+    initial begin
+        int picoseconds;
+        if ($value$plusargs("idle_path_ps=%d", picoseconds))
+            idle_path_ns = real'(picoseconds) / 1000.0;
+        if ($value$plusargs("cdr_path_ps=%d", picoseconds))
+            cdr_path_ns = real'(picoseconds) / 1000.0;
+    end
+
+    int    status_misses [2] = '{0, 0};
+    string status_miss_names [2] = '{"stops with LINK_STATUS or FILL changed", "stops with LFPS at the transmit pins"};
+
+    function automatic void status_miss(input int kind, input string message);
+        if (status_misses[kind] == 0)
+            fail(message);
+        status_misses[kind]++;
+    endfunction
+
+    // rx lane 0 stops so that its CDR lock bit reaches the status synchronizer lead_ns ahead of
+    // a sampling edge, a rising edge of tx_clk_div2. Electrical idle follows by the difference
+    // of the two paths
+    task automatic rx0_stop_at(input real lead_ns, output real stopped_at);
+        real capture;
+        real sample;
+        forever begin
+            @(negedge rx_clk[0]);
+            #(0.01);
+            capture = $realtime - 0.01 + 1.5 * rx_period_ns[0];
+            sample = div2_rise_at;
+            while (sample <= capture + cdr_path_ns)
+                sample += div2_ns();
+            if (sample - capture - cdr_path_ns > lead_ns - 0.01 && sample - capture - cdr_path_ns < lead_ns + 0.01)
+                break;
+        end
+        src_mode[0] = MODE_IDLE;
+        @(negedge rx_clk[0]);
+        stopped_at = $realtime;
+    endtask
+
+    task automatic status_stop_in_u3(input int phase);
+        string       context_name;
+        int          seen_before [4];
+        real         stopped_at;
+        real         hold_end;
+        logic [31:0] status_entry;
+        logic [31:0] fill_entry;
+        logic [31:0] status;
+        logic [31:0] fill;
+        bit          changed;
+        string       bursts;
+
+        context_name = $sformatf("U3 stop %0d, rx lane 0 electrical idle path %0.0f ps, CDR lock path %0.0f ps", phase,
+                                 1000.0 * idle_path_ns, 1000.0 * cdr_path_ns);
+        for (int j = 0; j < 4; j++)
+            snk_active[j] = 0;
+        link_in_u0 = 0;
+        reg_write(ADDR_LINK_CMD, 32'd3);
+        wait_state(STATE_U0 + 3, 2000.0, "LINK_CMD 3");
+
+        // every partner lane but rx lane 0 stops at once
+        for (int l = 1; l < 4; l++)
+            src_mode[l] = MODE_IDLE;
+        #(200.0);
+        reg_read(ADDR_LINK_STATUS, status_entry);
+        reg_read(ADDR_FILL, fill_entry);
+        for (int j = 0; j < 4; j++)
+            seen_before[j] = lfps_seen[j];
+
+        status_probe_context = context_name;
+        rx0_stop_at((100.0 * phase + 50.0) / 1000.0, stopped_at);
+        status_probe_hold = 1;
+
+        // LINK_STATUS and FILL read back to back while the line is idle
+        hold_end = stopped_at + LINE_STOP_HOLD_SAMPLES * div2_ns();
+        changed = 0;
+        while ($realtime < hold_end && !stop_request) begin
+            reg_read(ADDR_LINK_STATUS, status);
+            reg_read(ADDR_FILL, fill);
+            if (!changed && (status[2:0] != 3'(STATE_U0 + 3) || status[11:8] != status_entry[11:8] || fill != fill_entry)) begin
+                changed = 1;
+                status_miss(0, $sformatf("%s: LINK_STATUS %08h and FILL %08h at %0.3f ns, %0.1f ns after the stop, expected state 6 and, with the datapath clocks stopped, the locked lanes and fill of U3 entry (%08h, %08h)",
+                                         context_name, status, fill, $realtime, $realtime - stopped_at, status_entry,
+                                         fill_entry));
+            end
+        end
+        status_probe_hold = 0;
+        stop_traffic();
+
+        bursts = "";
+        for (int j = 0; j < 4; j++)
+            for (int b = seen_before[j]; b < lfps_seen[j]; b++)
+                bursts = {bursts, $sformatf(" tx lane %0d %0.1f ns at %0.3f ns,", j, lfps_seen_ns[j][b % 64],
+                                            lfps_seen_at[j][b % 64])};
+        if (bursts != "")
+            status_miss(1, $sformatf("%s: LFPS at the transmit pins after the stop:%s expected none", context_name, bursts));
+        if (status[15:12] != 4'hF || status[19:16] != 4'h0)
+            fail($sformatf("%s: LINK_STATUS %08h at %0.3f ns, expected lanes 3..0 in electrical idle, none with CDR lock",
+                           context_name, status, $realtime));
+    endtask
+
+    task automatic test_u3_status_skew();
+        status_misses = '{0, 0};
+        set_offsets(2000.0, -2000.0);
+        set_schedule(20, 120, 0, 40);
+        start_run();
+        if (!status_probe_built) begin
+            fail("u3_status_skew needs the status path probe (RTMR_STATUS_PROBE), which gives the paths their times");
+            return;
+        end
+        link_up(0, 0, 1, 1, 1);
+        for (int phase = 0; phase < STATUS_PHASES && !stop_request; phase++) begin
+            status_stop_in_u3(phase);
+            line_wake(3);
+        end
+        status_probe_end = 1;
+        #(1.0);
+        status_probe_end = 0;
+        for (int kind = 0; kind < 2; kind++)
+            if (status_misses[kind] > 1)
+                fail($sformatf("%0d %s in %0d, the first reported above", status_misses[kind], status_miss_names[kind],
+                               STATUS_PHASES));
+    endtask
