@@ -18,8 +18,10 @@ endef
 ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
 # a Tcl script on a saved stage: $(call pnr_script,script,log)
+# TIMING_SETTINGS names the settings that a script sources where its timing
+# must match the sign-off timer's.
 define pnr_script
-	$(PNR_EXE) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -20 $(2); false)
+	TIMING_SETTINGS=$(CURDIR)/tools/timing.tcl $(PNR_EXE) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -20 $(2); false)
 endef
 
 # overflow lines of the router's global routes in a log: $(call route_overflow,log)
