@@ -144,7 +144,7 @@ $(LANE)/views/rtmr_lane.lef: $(LANE_RESULTS)/6_final.odb flow/lane/abstract.tcl
 	ABSTRACT_ODB=$(LANE_RESULTS)/6_final.odb ABSTRACT_LEF=$@ \
 	$(call pnr_script,flow/lane/abstract.tcl,$(LANE)/views/abstract_lef.log)
 
-$(LANE)/views/rtmr_lane_%.lib: $(LANE_RESULTS)/6_final.odb $(LANE)/views/abstract.sdc flow/lane/abstract.tcl \
+$(LANE)/views/rtmr_lane_%.lib: $(LANE_RESULTS)/6_final.odb $(LANE)/views/abstract.sdc flow/lane/abstract.tcl tools/timing.tcl \
 		flow/view_arcs.tcl scripts/liberty_reader.tcl
 	ABSTRACT_LIBS="$($(call uppercase,$*)_LIBS)" ABSTRACT_ODB=$(LANE_RESULTS)/6_final.odb \
 	ABSTRACT_SDC=$(LANE)/views/abstract.sdc ABSTRACT_LIB=$@ \

@@ -41,7 +41,7 @@ $(CI_LANE_VIEWS)/rtmr_lane.lef: $(LANE_RESULTS)/3_place.odb flow/lane/abstract.t
 	ABSTRACT_ODB=$(LANE_RESULTS)/3_place.odb ABSTRACT_LEF=$@ \
 	$(call pnr_script,flow/lane/abstract.tcl,$(CI_LANE_VIEWS)/abstract_lef.log)
 
-$(CI_LANE_VIEWS)/rtmr_lane_%.lib: $(LANE_RESULTS)/3_place.odb flow/lane/abstract.tcl flow/view_arcs.tcl
+$(CI_LANE_VIEWS)/rtmr_lane_%.lib: $(LANE_RESULTS)/3_place.odb flow/lane/abstract.tcl flow/view_arcs.tcl tools/timing.tcl
 	mkdir -p $(dir $@)
 	grep -v set_driving_cell $(LANE_RESULTS)/3_place.sdc > $(CI_LANE_VIEWS)/abstract_$*.sdc
 	ABSTRACT_LIBS="$($(call uppercase,$*)_LIBS)" ABSTRACT_ODB=$(LANE_RESULTS)/3_place.odb ABSTRACT_PLACED=1 \

@@ -10,6 +10,7 @@ if {[info exists ::env(ABSTRACT_LEF)]} {
 
 if {[info exists ::env(ABSTRACT_LIB)]} {
     source [file join [file dirname [info script]] .. view_arcs.tcl]
+    source $::env(TIMING_SETTINGS)
     foreach library $::env(ABSTRACT_LIBS) {
         read_liberty $library
     }
