@@ -111,10 +111,20 @@ set_max_delay 3000 -ignore_clock_latency -from [get_cells u_elastic.storage*] \
 set_false_path -hold -from [get_cells u_elastic.storage*] -to [get_clocks tx_clk_div4]
 
 # status synchronizers
-# CDR lock and electrical idle from the receive pin register and the
-# aligner's lock are level signals, each through its own two-flop
-# synchronizer on the control /2 clock.
-set_max_delay 3000 -ignore_clock_latency -from [get_clocks {rx_clk rx_clk_div4}] \
+# CDR lock and electrical idle can change in the same rx_clk cycle at the
+# receive pin register, and each crosses as a level through its own two-flop
+# synchronizer on the control /2 clock. Their paths are bounded to 1,000 ps
+# so that two bits that change together reach the synchronizer less than
+# one 1,600 ps sample apart, leaving 600 ps for the rx_clk and tx_clk_div2
+# skews and the flops' setup and hold. A mixed value then lasts one sample,
+# and the two-sample filter behind the synchronizer drops it.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] \
+    -to [get_cells u_ctrl.u_status_sync.stage1_reg*]
+
+# The aligner's lock falls at least one rx_clk cycle after CDR lock and
+# rises long after it, so it never changes in the same cycle as the PHY
+# status and keeps the bound of the other synchronizers.
+set_max_delay 3000 -ignore_clock_latency -from [get_clocks rx_clk_div4] \
     -to [get_cells u_ctrl.u_status_sync.stage1_reg*]
 set_false_path -hold -from [get_clocks {rx_clk rx_clk_div4}] \
     -to [get_cells u_ctrl.u_status_sync.stage1_reg*]

@@ -48,11 +48,18 @@ set_false_path -hold -from [get_ports {tx_rst_n rx_rst_n}]
 
 # The two clock ports stay unrelated in shift, and no chain crosses
 # between them, so the crossings keep their functional bounds. These are
-# the write pointer and the status towards the transmit side.
+# the write pointer and the aligner's lock towards the transmit side.
 set_max_delay 3000 -ignore_clock_latency -from [get_clocks rx_clk] \
-    -to [get_cells {u_elastic.u_write_code_sync.stage1_reg* u_elastic.u_overflow_code_sync.stage1_reg* u_ctrl.u_status_sync.stage1_reg*}]
+    -to [get_cells {u_elastic.u_write_code_sync.stage1_reg* u_elastic.u_overflow_code_sync.stage1_reg*}]
+set_max_delay 3000 -ignore_clock_latency -from [get_cells u_rx_align.locked_reg*] \
+    -to [get_cells u_ctrl.u_status_sync.stage1_reg*]
 set_false_path -hold -from [get_clocks rx_clk] \
     -to [get_cells {u_elastic.u_write_code_sync.stage1_reg* u_elastic.u_overflow_code_sync.stage1_reg* u_ctrl.u_status_sync.stage1_reg*}]
+
+# Shift clocks the aligner from rx_clk too, so the PHY status keeps its
+# functional bound by its pin register.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_rx_capture.status_reg*] \
+    -to [get_cells u_ctrl.u_status_sync.stage1_reg*]
 
 # read pointer, ready and control towards the receive side, as above
 set_max_delay 3000 -ignore_clock_latency -from [get_clocks tx_clk] \
