@@ -3,6 +3,7 @@
 # the lanes as timing views lost up to 38 ps on some lane outputs' arcs,
 # although the same session timed those paths as flat timing does.
 source [file join [file dirname [info script]] .. .. scripts flat_design.tcl]
+source $env(TIMING_SETTINGS)
 
 set lanes [read_flat_design]
 read_flat_constraints $lanes
