@@ -1156,10 +1156,8 @@ the table, as RB-1 to RB-15.
        That cycle clears reading, the SKP set state and the command queue,
        and it sets the read credit to its full 64 bits (Elastic buffer).
        ``rxq_valid`` is low from the second edge after the pulse, and
-       ``rxq_fill`` moves only towards half fill while the read side seeks,
-       but for one word that a faster write clock can add by completing two
-       words in one read cycle, as the specification and the interface
-       reference state. ``lane_restart``, on a lane instance of the
+       ``rxq_fill`` moves only towards half fill while the read side seeks
+       (PT-10). ``lane_restart``, on a lane instance of the
        testbench's own, fails on release 2.1's RTL (``restart 2: rxq_valid
        high at the second edge after the pulse with word 5300003c3c,
        expected low until the marker``) and passes on release 2.2's.
@@ -1268,9 +1266,8 @@ the table, as RB-1 to RB-15.
        joint exit stay (SKP coordination). ``lost_marker_skews`` fails on
        release 2.1's RTL (``tx lanes 3 and 2: SKP set 600 has 3 and 2
        units``, the fourth common set after the loss) and passes on release
-       2.2's. Where another set follows the lost one within 72 cycles, the
-       counts can differ until the next set graded in both lanes (Known
-       limitations).
+       2.2's. A set that follows the lost one within 72 cycles is taken up
+       in PT-11.
      - ``lost_marker_skews`` (Bench runs for the x2 skew step and the lost
        SKP marker)
    * - PT-8
@@ -1289,8 +1286,8 @@ the table, as RB-1 to RB-15.
        no mixed sample reaches the tracker (Link-state tracker, and the
        interface reference for ``sts_*``). A burst seen in a single sample
        is dropped, a burst of two samples (3.2 ns) wakes U1, U2 and U3, and
-       the status path is one ``tx_clk_div2`` cycle longer.
-       ``u3_stop_split`` fails on release 2.1's RTL (``LINK_STATUS 0000f016
+       the status path is one ``tx_clk_div2`` cycle longer. The filter
+       relies on the bound of PT-12. ``u3_stop_split`` fails on release 2.1's RTL (``LINK_STATUS 0000f016
        and FILL 000c000c at 102153.280 ns, 46.6 ns after the stop, expected
        state 6 and, with the datapath clocks stopped, the locked lanes and
        fill of U3 entry (0001e516, 000d000d)``) and passes on release
@@ -1313,6 +1310,45 @@ the table, as RB-1 to RB-15.
      - Open. The fill case has not been diagnosed. The trailing case rests
        on the RTL and the specification (Deskew).
      - none in the committed entries
+   * - PT-10
+     - During a seek the read side dropped two words in a cycle only where
+       neither the head nor the next word was a marker, and one where either
+       was, even with the fill too high for that marker to be taken. A read
+       cycle in which a write side on a fast receive clock completed two
+       words then raised ``rxq_fill``. A seek that ended on a marker at
+       ``D/2 + 1`` read it only in the next cycle, after up to two more
+       writes, so reading could start at ``D/2 + 3``.
+     - serious
+     - While it seeks, the read side takes in at most one new word a cycle
+       from the synchronized write pointer, drops two words a cycle from
+       ``D/2 + 2`` up (the word ahead of a marker alone at ``D/2 + 2``) and
+       one at ``D/2`` and ``D/2 + 1``, and reads the marker in the cycle
+       that finds it at ``D/2`` or ``D/2 + 1`` (Elastic buffer).
+       ``restart_seek`` fails on the RTL before the fix at seeds 1 to 12
+       (``restart 15: rxq_fill moved from 11 to 13 at edge 29 after the
+       pulse with no word read, expected only towards half fill (12)``) and
+       passes after it.
+     - ``restart_seek`` (Bench runs for the elastic seek and the U3
+       status paths)
+   * - PT-12
+     - The two-sample status filter of PT-8 drops a mixed value only if the
+       bits that change together reach the synchronizer less than one
+       sample apart. The constraints bounded each status path to 3,000 ps
+       and not their difference, so a layout that passed sign-off could
+       let electrical idle arrive up to two 1,600 ps samples after CDR lock.
+       A mixed LFPS value then lasted two samples and woke the link from
+       U3 with the state left at U3.
+     - serious
+     - CDR lock and electrical idle are bounded to 1,000 ps each from the
+       receive pin register to the synchronizer, so they resolve at most
+       one sample apart (Link-state tracker). The aligner's lock, which
+       never changes in the same ``rx_clk`` cycle as the PHY status, keeps
+       3,000 ps. The RTL is unchanged. ``u3_status_skew``, a probe run that
+       delays the electrical idle path, fails with 2,000 and 2,900 ps
+       (``LINK_STATUS 0000f016 and FILL 000b000c ... expected state 6``,
+       3 and 12 of 16 stops) and passes with 1,100 ps and below.
+     - ``u3_status_skew`` (probe run, Bench runs for the elastic seek and
+       the U3 status paths)
 
 Review of the deskew fix
 ------------------------

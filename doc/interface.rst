@@ -290,16 +290,17 @@ Lane ports
        register at the next edge, and from the cycle after that edge the
        read side reads nothing, so ``rxq_valid`` is low from the second edge
        after the top drives the pulse. From that same cycle the read side
-       drops words until a SKP marker is at its head with at most half fill
-       and one word behind it, and reads on from that marker at half fill
+       drops words until a SKP marker is at its head with the fill at half
+       fill or one word above, and it reads that marker in the same cycle
        with the full read credit, which the restart sets, within one SKP
        interval and 12 words. The SKP command queue is flushed,
        ``rxq_skp_seq`` keeps its count and the dropped markers are not
-       counted. ``rxq_fill`` only moves towards half fill meanwhile, but for
-       one word that a faster receive clock can add by writing two words in
-       one cycle. The register is cleared by the read side's reset, and a
-       pulse during that reset or before the buffer's ready rises has no
-       effect. The top drives it from a ``tx_clk_div4`` register in x2 only
+       counted. Meanwhile ``rxq_fill`` only moves towards half fill. From
+       above it falls by at most two words a cycle and never below 12, from
+       below it rises by at most one word a cycle, and at half fill it shows
+       11 or 12. The marker is read with ``rxq_fill`` at 12 or 13. The
+       register is cleared by the read side's reset, and a pulse during that
+       reset or before the buffer's ready rises has no effect. The top drives it from a ``tx_clk_div4`` register in x2 only
    * - ``txq_valid``
      - in
      - 1

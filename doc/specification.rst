@@ -379,27 +379,33 @@ In x2 the top restarts the read sides of both lanes of a pair through
 register on ``tx_clk_div4``. From the cycle in which that register is high,
 the read side reads nothing of the stream that it was reading, so
 ``rxq_valid`` is low from the edge that ends that cycle. The read side seeks
-a SKP marker from that cycle on. Words are dropped, two in a cycle where
-neither of them is a marker and the fill is above ``D/2``, until the fill is
-down to ``D/2``. From there on one word is dropped for each word written, so
-the fill stays at ``D/2`` (11 or 12 as the two sides meet), until a marker
-reaches the head with at most ``D/2 + 1`` words behind it. The extra word is
-one written in the cycle that brings the marker up. A seek that dropped the
-marker for it would start its lane one set later than the other lane of the
-pair, which read on meanwhile. A marker that finds more words behind it,
-which can only happen while the fill is still coming down, is dropped as
-well. Reading starts in the cycle after the seek ends, with that marker,
-once the fill is at ``D/2``. Once the fill is down, the seek takes at most
-one SKP interval and ``D/2`` words, the time for the next marker to be
-written and to move up to the head. The restart sets the read credit to its
-full 64 bits, and dropped words cost none of it, so reading starts with the
-full credit, as after a reset. While the read side seeks, the fill seen on
-``rxq_fill`` only moves towards ``D/2``. The one exception is a write side
-on a faster clock that completes two words in one read cycle, which can
-raise the fill by one word, also at ``D/2``. A restart does not touch the
-pointers' crossing, the ready handshake or the overflow and underflow
-counts, so a restart is not a reset. A restart while the read side is in
-reset or waiting for ready has no effect.
+a SKP marker from that cycle on. While it seeks, it takes in at most one new
+word a cycle from the synchronized write pointer. A write side on a faster
+clock that completes two words in one read cycle therefore adds the second
+word to the fill a cycle later. Two words are dropped in a cycle while the
+fill is ``D/2 + 2`` or more, one at ``D/2 + 1`` and at ``D/2``, and none
+below ``D/2``. The fill comes down to ``D/2 + 1`` without passing ``D/2``,
+falls from there in a cycle without a write, and then stays at ``D/2`` (11
+or 12 as the two sides meet). The seek ends on a marker at the head with the
+fill at ``D/2`` or ``D/2 + 1``, and that marker is read in the same cycle,
+with no write between the decision and the read. A marker is read at
+``D/2 + 1`` rather than dropped, because a seek that dropped it would start
+its lane one set later than the other lane of the pair, which read on
+meanwhile. For the same reason the word ahead of a marker is dropped alone
+where the fill is ``D/2 + 2``. A marker that finds a higher fill is dropped,
+and a marker at the head below ``D/2`` stays there until the fill reaches
+``D/2``. No word is read in the restart register's own cycle, so a marker at
+the head in that cycle is kept where the fill is ``D/2`` or less and dropped
+where it is more. Once the fill is down, the seek takes at most one SKP
+interval and ``D/2`` words, the time for the next marker to be written and
+to move up to the head. The restart sets the read credit to its full 64
+bits, and dropped words cost none of it, so reading starts with the full
+credit, as after a reset. While the read side seeks, the fill seen on
+``rxq_fill`` only moves towards ``D/2``, and reading starts with the marker
+at ``D/2`` or ``D/2 + 1``. A restart does not touch the pointers' crossing,
+the ready handshake or the overflow and underflow counts, so a restart is
+not a reset. A restart while the read side is in reset or waiting for ready
+has no effect.
 
 Both lanes of a pair receive one restart in the same cycle and their words
 differ only by the line skew, so both streams start on a marker at half
@@ -1267,11 +1273,18 @@ set), which the lanes send on ``sts_*`` and the tracker registers once more,
 and it drives each lane's ``ctl_*``.
 
 CDR lock, electrical idle and the aligner's lock cross to the lane's
-``tx_clk_div2`` through one synchronizer, each bit on its own. Bits that
-change together can resolve one sample apart, so a single sample may mix
-old and new values. The lane therefore moves its three ``sts_*`` together,
-and only to a value that the synchronizer showed in two successive samples.
-This adds one ``tx_clk_div2`` cycle to the status path.
+``tx_clk_div2`` through one synchronizer, each bit on its own. CDR lock and
+electrical idle leave the ``rx_clk`` pin register and can change in the same
+cycle. Each of their paths to the synchronizer is bounded to 1,000 ps, so
+they arrive less than one 1,600 ps sample apart, with 600 ps left for the
+``rx_clk`` and ``tx_clk_div2`` skews and the flops' setup and hold, and
+resolve at most one sample apart. The aligner's lock never changes in the
+same ``rx_clk`` cycle as the PHY status and keeps the 3,000 ps bound of the
+other synchronizers. A single sample may mix old and new values, and two
+successive samples never show the same mixed value. The lane therefore
+moves its three ``sts_*`` together, and only to a value that the
+synchronizer showed in two successive samples. This adds one
+``tx_clk_div2`` cycle to the status path.
 
 A lane shows LFPS while its PHY reports neither electrical idle nor CDR
 lock. It shows data while the PHY reports CDR lock and the aligner is
@@ -2348,6 +2361,29 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        RTL of release 2.1
      - PT-8
      -
+   * - ``restart_seek``
+     - the testbench's own lane in x2 at 10 GT/s, the receive clock
+       5,600 ppm fast, SKP blocks of n = 1 to 7 every 10, 20, 30 and 40
+       blocks, no SKP commands, 64 one-cycle pulses of ``rxq_restart``, one
+       every 300 ``tx_clk_div4`` cycles
+     - ``rxq_valid`` low from the second edge after the pulse until the
+       marker, which is the first word read, with ``rxq_fill`` at 12 or 13,
+       and ``rxq_fill`` only moving towards half fill (11 or 12) meanwhile.
+       Failed on the RTL before PT-10 was fixed
+     - PT-10
+     -
+   * - ``u3_status_skew`` (probe run, outside the sign-off bench)
+     - x1 at 10 GT/s, +-2,000 ppm, 16 U3 stops of rx lane 0 with CDR lock
+       falling and electrical idle rising in one ``rx_clk`` cycle, CDR lock
+       reaching the status synchronizer 50 to 1,550 ps before a
+       ``tx_clk_div2`` edge, the electrical idle path at the time under test
+       and the CDR lock path at 100 ps
+     - ``ctl_u3`` 1111, no ``u3_exit``, ``ctl_tx_lfps`` 0000, datapath
+       clocks stopped, state 6 with ``LINK_STATUS`` and ``FILL`` unchanged,
+       and no LFPS at the pins until the wake-up burst. Fails at 2,000 and
+       2,900 ps and passes at 1,100 ps, above the 1,000 ps bound
+     - PT-12
+     -
 
 The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``lost_marker``,
 ``marker_losses``, ``scrambler_5g``, ``skpend_error`` and
@@ -2359,7 +2395,7 @@ The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``lost_marker``,
 ``polling_glitch``, ``allow_10g`` and ``drain_levels``, ``load_stream`` with
 ``unpaired_10g`` and ``short_resets``, ``skew`` at ``+seed=8`` with
 ``skew_step`` and ``skew_step_10g``, and ``restart_race`` with
-``deleting_step`` and ``lost_marker_skews``, each group in one simulation,
+``deleting_step``, ``lost_marker_skews`` and ``restart_seek``, each group in one simulation,
 so that the bench keeps to twelve runs. ``stream_stop``, ``lock_places``,
 ``hold_comma``, ``skp_block_stop``, ``lane_restart``, ``lone_word_x2`` and
 ``rate_change_x1`` follow ``latency``.
