@@ -1128,27 +1128,36 @@ the next joint exit with trusted counts, whichever comes first. Without an
 offset no command is issued.
 
 The offset is also measured on the sets as the lanes read them. A set is
-graded when its lane has read no set in the 72 cycles before it, a 5 GT/s
-set that the lane deleted included. Graded sets of the two lanes read
-within 31 cycles of each other are one set, since graded sets of one lane
-lie at least 72 cycles apart. While the pair is deskewed, such a pair gives
-the offset in the cycle in which the later lane reads its set, and the
-command decided in that cycle already uses it. A graded set that no graded
-set of the other lane joins within 31 cycles drops the offset until the
-next such pair.
+graded when its lane has read no set and passed no damaged marker in the 72
+cycles before it, a 5 GT/s set that the lane deleted included. A damaged
+marker is the word that a SKP marker hit by a bit error leaves in its
+place: a word with its error flag set, a 10 GT/s first word that is not a
+marker and carries three or more SKP symbols, or a 5 GT/s first word that
+opens with a SKP symbol. Graded sets of the two lanes read within 31 cycles
+of each other are one set, since graded sets of one lane lie at least 72
+cycles apart. While the pair is deskewed, such a pair gives the offset in
+the cycle in which the later lane reads its set, and the command decided in
+that cycle already uses it. A graded set that no graded set of the other
+lane joins within 31 cycles drops the offset until the next such pair.
 
 A marker lost to a bit error while the pair is deskewed moves that lane's
-set numbers one behind its partner's. The partner's copy of the lost set
-then finds no graded set in that lane and drops the offset, so no command
-is issued on the old numbering, and the next graded set gives the new
-offset before its command. Commands issued before the loss stay queued in
-the lanes in the old numbering, and in the lane that lost the marker each
-of them acts one set later than in its partner. They name at most the lost
-set and the set after it, so of the three common sets after the loss the
-first two can carry different SKP counts on the two lanes, and the third
-and every later one carry equal counts, where the common sets after the
-loss are graded. The queues cannot be cleared without a command code of
-their own on the lane's port (see Known limitations).
+set numbers one behind its partner's. The damaged marker that it leaves
+drops the offset in the cycle in which it enters the delay line, and no
+command is decided in that cycle. The lane's held count is not trusted
+again until 32 cycles pass without a marker or damaged marker entering its
+line. The set behind the lost one is not graded, so it cannot pair with
+the partner's copy of the lost set, and the offset is learned again from
+the next pair of graded sets or joint exit with trusted counts. A damaged
+marker that hides no lost set also drops the offset, and the pair then
+issues no command until its next graded pair, up to about two SKP
+intervals. Commands issued before the loss stay queued in the lanes in the
+old numbering, and in the lane that lost the marker each of them acts one
+set later than in its partner. A command can name a set up to four sets
+beyond the lagging lane's last set, and where the partner had already read
+the lost set and the set after it, a queued command names the second set
+after the loss. The third common set after the loss can then carry
+different SKP counts on the two lanes (see Known limitations). The queues
+cannot be cleared without a command code of their own on the lane's port.
 
 A command is considered when the set number of the lagging lane of the pair
 moves, and in the cycle of the load, where the lagging lane has just read
@@ -2443,15 +2452,19 @@ stream by its block lock, which the stream opens with a SKP block for.
 
 After a SKP marker is lost to a bit error while the pair is deskewed, the
 commands already queued act one set later in the lane that lost the marker
-than in its partner, so the first two common sets after the loss can leave
-the pins with different SKP counts on the two lanes (see SKP coordination).
-The skew at the pins moves by one SKP word for those sets and returns after
-them. The ``lost_marker`` run allows at most two of the three common sets
-after each error to carry different SKP counts, and every later common set
-must carry equal counts on both transmit lanes. Where another set follows
-the lost one within 72 cycles, as in a group of close sets, that set can
-take the place of the lost one in the pairing of graded sets, and the
-counts can differ until the next graded set of both lanes.
+than in its partner, so common sets after the loss can leave the pins with
+different SKP counts on the two lanes (see SKP coordination). The skew at
+the pins moves by one SKP word for those sets and returns after them. The
+rule that only the first two of the three common sets after the loss may
+differ does not hold where a command was queued for the second set after
+the lost one: with a deferred SKP block one to three blocks behind each
+scheduled one at 10 GT/s, the third common set differed in 22 of 108
+losses of a sweep outside the committed testbench. The ``lost_marker``
+runs and ``lost_marker_deferred`` allow at most two of the three common
+sets after each error to carry different SKP counts, and every later common
+set must carry equal counts on both transmit lanes. A loss is recognized
+by the damaged marker left in its place, so a marker that several bit
+errors turn into a valid word of another kind is outside this bound.
 
 After a return at 10 GT/s a pair can load at 15 and 14 words, since the
 seek keeps one word above half and the running lane drifts on until the
