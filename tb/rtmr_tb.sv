@@ -1103,6 +1103,7 @@ module rtmr_tb;
             "u1_u2_stop_split": test_u1_u2_stop_split();
             "deleting_step":  test_deleting_step();
             "lost_marker_skews": test_lost_marker_skews();
+            "lost_marker_deferred": test_lost_marker_deferred();
             "lane_restart":   test_lane_restart();
             "lone_word_x2":   test_lone_word_x2();
             "rate_change_x1": test_rate_change_x1();

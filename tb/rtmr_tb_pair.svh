@@ -251,3 +251,176 @@
         end
         check_parity_counters();
     endtask
+
+    // Scheduled SKP blocks of rx lane 2 at 10 GT/s get a bad header while both pairs are
+    // deskewed, so that each such set arrives as a data block and the lane numbers its sets one
+    // more behind rx lane 3. Every set is followed by a deferred set one to three blocks later,
+    // at distances that may differ between the two lanes of a pair, so the lane's next set after
+    // a loss is a deferred one. Of the three common sets after each loss at most two may carry
+    // different SKP counts, and every later common set must carry equal counts on both transmit
+    // lanes. The connector partner runs 3,370 ppm slow, so the pair inserts at about every
+    // other set. Each trial loses three markers, 10 to 12 SKP intervals apart
+    localparam int DEFERRED_TRIALS = 6;
+    localparam int DEFERRED_LOSSES = 3;
+    localparam int DEFERRED_SETS = 8;
+    localparam int DEFERRED_LATER_SETS = 10;
+    int deferred_gap2 [DEFERRED_TRIALS] = '{2, 1, 3, 1, 3, 2};
+    int deferred_gap3 [DEFERRED_TRIALS] = '{2, 1, 3, 3, 1, 1};
+    int deferred_later [DEFERRED_TRIALS] = '{3, 2, 3, 2, 3, 2};
+    int deferred_skews [DEFERRED_TRIALS] = '{20, 14, 5, 20, 11, 2};
+
+    // the partner's sets in order, each set followed by its deferred set
+    function automatic longint next_common_key(input longint key);
+        if (key % skp_blocks[2] == 0)
+            return key + 1;
+        return key - 1 + skp_blocks[2];
+    endfunction
+
+    task automatic deferred_loss(input string reason, output int actions);
+        int          tx [2];
+        longint      hit;
+        longint      key;
+        int          common;
+        int          differed;
+        int          later_differed;
+        int          missing;
+        int          actions_before;
+        bit          dropped;
+        logic [31:0] status;
+        logic [31:0] errors [2];
+        tx[0] = tx_lane_of(2);
+        tx[1] = tx_lane_of(3);
+        reg_write(ADDR_ERRORS + 12'(4 * 2), 32'h0, 4'h0);
+        reg_write(ADDR_ERRORS + 12'(4 * 3), 32'h0, 4'h0);
+
+        // the loss, at a scheduled set two to four SKP intervals ahead
+        hit = (src_index[2] / skp_blocks[2] + 2 + longint'(next_random() % 3)) * skp_blocks[2];
+        src_hit_header[2] = 1;
+        src_hit_sets[2] = 1;
+        src_hit_set[2] = hit;
+        pair_reset_start[1] = -1.0;
+        unequal_from[1] = hit;
+        unequal_to[1] = hit + skp_blocks[2] + 2;
+        units_reported = '{0, 0};
+        units_check = 1;
+        actions_before = snk_inserted[tx[0]] + snk_deleted[tx[0]];
+
+        // common sets judged in the partner's order as both sinks record them
+        key = hit + 1;
+        common = 0;
+        differed = 0;
+        later_differed = 0;
+        missing = 0;
+        dropped = 0;
+        while (src_index[2] < hit + DEFERRED_SETS * skp_blocks[2] && !stop_request) begin
+            reg_read(ADDR_LINK_STATUS, status);
+            if (status[6:5] != 2'b11 && !dropped) begin
+                fail($sformatf("%s: LINK_STATUS %08h, a pair left the deskewed state after one lost marker", reason, status));
+                dropped = 1;
+            end
+            forever begin
+                int slot;
+                int words [2];
+                slot = int'(key % SETS);
+                if (set_key[tx[0]][slot] != key || set_key[tx[1]][slot] != key) begin
+                    if (src_index[2] < key + 2 * skp_blocks[2])
+                        break;
+                    missing++;
+                end else begin
+                    common++;
+                    words[0] = set_length[tx[0]][slot];
+                    words[1] = set_length[tx[1]][slot];
+                    if (words[0] != words[1] && common <= LOST_MARKER_QUEUED_SETS) begin
+                        differed++;
+                    end else if (words[0] != words[1]) begin
+                        if (later_differed == 0)
+                            fail($sformatf("%s: common SKP set %0d, number %0d after the loss at block %0d, leaves tx lanes %0d and %0d with %0d and %0d SKP words, only the first %0d may differ",
+                                           reason, key, common, hit, tx[0], tx[1], words[0], words[1],
+                                           LOST_MARKER_QUEUED_SETS));
+                        later_differed++;
+                    end
+                end
+                key = next_common_key(key);
+            end
+            run_sampling_fills(200.0);
+        end
+        units_check = 0;
+        src_hit_set[2] = -1;
+        src_hit_header[2] = 0;
+        unequal_to[1] = 0;
+
+        // one error word from the bad header, and nothing else counted
+        reg_read(ADDR_ERRORS + 12'(4 * 2), errors[0]);
+        reg_read(ADDR_ERRORS + 12'(4 * 3), errors[1]);
+        if (errors[0][23:0] != 24'd1 || errors[1][23:0] != 24'd0)
+            fail($sformatf("%s: ERRORS2 %08h and ERRORS3 %08h, expected one error word on rx lane 2 and no parity error",
+                           reason, errors[0], errors[1]));
+
+        actions = snk_inserted[tx[0]] + snk_deleted[tx[0]] - actions_before;
+        note($sformatf("%s: SKP block %0d arrived as a data block, %0d of the first %0d common SKP sets after it differ, %0d later ones compared and %0d of them differ, %0d not common, %0d SKP actions on tx lane %0d, range errors %0d and %0d",
+                       reason, hit, differed, LOST_MARKER_QUEUED_SETS, common - LOST_MARKER_QUEUED_SETS, later_differed,
+                       missing, actions, tx[0], errors[0][31:24], errors[1][31:24]));
+        if (differed > LOST_MARKER_UNEQUAL)
+            fail($sformatf("%s: %0d of the first %0d common SKP sets after the loss at block %0d differ, bound %0d", reason,
+                           differed, LOST_MARKER_QUEUED_SETS, hit, LOST_MARKER_UNEQUAL));
+        if (common - LOST_MARKER_QUEUED_SETS < DEFERRED_LATER_SETS)
+            fail($sformatf("%s: only %0d common SKP sets compared after the first %0d, expected %0d or more", reason,
+                           common - LOST_MARKER_QUEUED_SETS, LOST_MARKER_QUEUED_SETS, DEFERRED_LATER_SETS));
+    endtask
+
+    // each trial from training. +deferred_trial=N runs trial N alone
+    task automatic test_lost_marker_deferred();
+        int only;
+        bit trained;
+        set_schedule(40, 340, 0, 96);
+        for (int l = 0; l < 4; l++) begin
+            skp_n_random[l] = 0;
+            skp_n_edges[l] = 0;
+        end
+        set_offsets(392.0, -3370.0);
+        deferred_common = 1;
+        only = plusarg_int("deferred_trial", -1);
+        trained = 0;
+        start_run();
+        for (int t = 0; t < DEFERRED_TRIALS; t++) begin
+            int    later;
+            int    lead;
+            int    actions;
+            int    loss_actions;
+            string reason;
+            if (only >= 0 && t != only)
+                continue;
+            later = deferred_later[t];
+            skp_gap_blocks[0] = deferred_gap3[t];
+            skp_gap_blocks[1] = deferred_gap2[t];
+            skp_gap_blocks[2] = deferred_gap2[t];
+            skp_gap_blocks[3] = deferred_gap3[t];
+            src_lead_bits = '{0, 0, 0, 0};
+            lead = 7 * credit_per_cycle(1);
+            src_lead_bits[1] = lead;
+            lead = deferred_skews[t] * credit_per_cycle(1);
+            src_lead_bits[later] = lead;
+            reason = $sformatf("trial %0d, deferred sets %0d and %0d blocks behind on rx lanes 2 and 3, rx lane %0d %0d cycles later",
+                               t, deferred_gap2[t], deferred_gap3[t], later, deferred_skews[t]);
+            if (trained)
+                transmit_reset(reason);
+            trained = 1;
+            // each trial has the watchdog of a test
+            test_deadline = $realtime + watchdog_ns;
+            link_up(1, 0, 1, 1, 1);
+            check_deskew(5 - later, real'(deferred_skews[t]), {reason, ": "});
+            run_sampling_fills(2.0 * skp_interval_ns());
+            actions = 0;
+            for (int loss = 0; loss < DEFERRED_LOSSES; loss++) begin
+                deferred_loss(reason, loss_actions);
+                actions += loss_actions;
+            end
+            if (actions < DEFERRED_LOSSES * DEFERRED_SETS / 4)
+                fail($sformatf("%s: only %0d SKP actions on the connector pair in %0d SKP intervals, expected %0d or more",
+                               reason, actions, DEFERRED_LOSSES * DEFERRED_SETS, DEFERRED_LOSSES * DEFERRED_SETS / 4));
+        end
+        for (int l = 0; l < 4; l++)
+            skp_gap_blocks[l] = 0;
+        deferred_common = 0;
+        check_parity_counters();
+    endtask

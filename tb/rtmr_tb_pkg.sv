@@ -94,6 +94,8 @@ package rtmr_tb_pkg;
     longint      src_hit_set  [4] = '{-1, -1, -1, -1};
     // and so do the SKP blocks of the next SKP intervals, this many in all
     int          src_hit_sets [4] = '{1, 1, 1, 1};
+    // the error hits the block's header instead, so that the block arrives as a data block
+    bit          src_hit_header[4] = '{0, 0, 0, 0};
 
     // schedules, shared by the two lanes of a pair
     int          skp_blocks   [4] = '{40, 40, 40, 40};
@@ -104,6 +106,10 @@ package rtmr_tb_pkg;
     int          skp_gap      [4] = '{0, 0, 0, 0};
     int          skp_gap_blocks[4] = '{0, 0, 0, 0};
     int          com_symbols  [4] = '{96, 96, 96, 96};
+    // A deferred SKP block is keyed and timed at the pins as if it came one block behind its
+    // set, so that the sinks compare it as one set where the two lanes of a pair defer it by
+    // different distances
+    bit          deferred_common = 0;
 
     // LFPS bursts sent on each receive lane and seen on each transmit lane
     int          lfps_sent    [4] = '{0, 0, 0, 0};

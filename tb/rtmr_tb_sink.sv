@@ -300,6 +300,18 @@ module rtmr_tb_sink #(
         end
     endfunction
 
+    // one block of 132 bits at 10 GT/s
+    localparam real BLOCK_NS = 13.2;
+
+    // a deferred SKP block as one block behind its set, where deferred_common asks for it
+    function automatic longint set_key_of(input longint index);
+        int behind;
+        behind = int'(index % skp_blocks[source]);
+        if (deferred_common && skp_gap_blocks[source] != 0 && behind == skp_gap_blocks[source])
+            return index - behind + 1;
+        return index;
+    endfunction
+
     // 10 GT/s comparison, one block at a time
     function automatic void compare_block(input int kind, input int length_n, input logic [127:0] data, input longint start);
         int     slot;
@@ -366,8 +378,11 @@ module rtmr_tb_sink #(
                 return;
             end
             if (skp10_allowed(h10_n[source][slot], length_n)) begin
+                longint key;
+                key = set_key_of(expected_index);
                 ok = 1;
-                record_set(expected_index, length_n, pin_time(start), h10_n[source][slot], h10_bit[source][slot]);
+                record_set(key, length_n, pin_time(start) - real'(expected_index - key) * BLOCK_NS,
+                           h10_n[source][slot], h10_bit[source][slot]);
             end else if (strict()) begin
                 fail($sformatf("tx lane %0d: SKP block %0d sent with n = %0d for n = %0d", LANE, expected_index,
                                length_n, h10_n[source][slot]));

@@ -17,6 +17,11 @@ module rtmr_tb_source #(
     longint        line_pushed;
     longint        index;
     logic [22:0]   scrambler_10g;
+    // A block with a bad header is descrambled as a data block, so the receiver keeps stepping
+    // its descrambler where the partner seeds its scrambler again after the SKP block. The
+    // receiver's state is kept apart until the next control block, where both seed again
+    logic [22:0]   received_10g;
+    bit            received_apart;
     logic [15:0]   scrambler_5g;
     logic          disparity;
     bit            after_control;
@@ -47,6 +52,8 @@ module rtmr_tb_source #(
         last_error = 0;
         part_step = 0;
         scrambler_10g = SEED_10G;
+        received_10g = SEED_10G;
+        received_apart = 0;
         scrambler_5g = SEED_5G;
         disparity = 0;
         after_control = 1;
@@ -84,6 +91,8 @@ module rtmr_tb_source #(
         logic [31:0] skpend;
         logic [31:0] random;
         scrambled10_t scrambled;
+        scrambled10_t received;
+        bit          hit;
         slot = int'(index % H10);
         if (index % skp_blocks[LANE] == 0)
             kind = KIND_SKP;
@@ -124,15 +133,32 @@ module rtmr_tb_source #(
             for (int i = 0; i < skp_n; i++)
                 bits[4 + 32 * i +: 32] = {4{SYM_SKP}};
             bits[4 + 32 * skp_n +: 32] = skpend;
+            hit = src_hit_set[LANE] >= 0 && index >= src_hit_set[LANE] && skp_n == 3 &&
+                  (index - src_hit_set[LANE]) % skp_blocks[LANE] == 0 &&
+                  (index - src_hit_set[LANE]) / skp_blocks[LANE] < src_hit_sets[LANE];
             // a bit error in the first SKP symbol of a block of n = 3, which then reads as an
             // ordered set of four words with no marker
-            if (src_hit_set[LANE] >= 0 && index >= src_hit_set[LANE] && skp_n == 3 &&
-                (index - src_hit_set[LANE]) % skp_blocks[LANE] == 0 &&
-                (index - src_hit_set[LANE]) / skp_blocks[LANE] < src_hit_sets[LANE]) begin
+            if (hit && !src_hit_header[LANE]) begin
                 bits[4] = ~bits[4];
                 h10_kind[LANE][slot] = byte'(KIND_HIT);
                 h10_n[LANE][slot] = 0;
                 h10_payload[LANE][slot] = bits[131:4];
+            end
+            // a bit error in the header, so that the block is descrambled as a data block and
+            // leaves as one, with the data that a receiver then reads
+            received_apart = 0;
+            if (hit && src_hit_header[LANE]) begin
+                bits[0] = ~bits[0];
+                received_10g = after_control ? SEED_10G : scrambler_10g;
+                for (int i = 0; i < 4; i++) begin
+                    received = scramble10(bits[4 + 32 * i +: 32], received_10g);
+                    received_10g = received.state;
+                    payload[32 * i +: 32] = received.data;
+                end
+                received_apart = 1;
+                h10_kind[LANE][slot] = byte'(KIND_DATA);
+                h10_n[LANE][slot] = 0;
+                h10_payload[LANE][slot] = payload;
             end
             push_bits(bits, 4 + 32 * (skp_n + 1));
             after_control = 1;
@@ -152,6 +178,7 @@ module rtmr_tb_source #(
             bits[131:4] = payload;
             push_bits(bits, 132);
             after_control = 1;
+            received_apart = 0;
             src_words[LANE] += 4;
             src_word_bits[LANE] += 132;
         end else begin
@@ -171,6 +198,14 @@ module rtmr_tb_source #(
                 scrambled = scramble10(payload[32 * i +: 32], scrambler_10g);
                 scrambler_10g = scrambled.state;
                 bits[4 + 32 * i +: 32] = scrambled.data;
+            end
+            if (received_apart) begin
+                for (int i = 0; i < 4; i++) begin
+                    received = scramble10(bits[4 + 32 * i +: 32], received_10g);
+                    received_10g = received.state;
+                    payload[32 * i +: 32] = received.data;
+                end
+                h10_payload[LANE][slot] = payload;
             end
             push_bits(bits, 132);
             src_words[LANE] += 4;
@@ -333,6 +368,7 @@ module rtmr_tb_source #(
         line_count = 0;
         line_pushed = src_bytes[LANE] * 8;
         scrambler_10g = SEED_10G;
+        received_apart = 0;
         scrambler_5g = SEED_5G;
         disparity = 0;
         after_control = 1;
