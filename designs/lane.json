@@ -79,7 +79,7 @@
       "+test=registers,elastic_counts,repeat_return_10g,polling_glitch,allow_10g,drain_levels",
       "+test=load_stream,unpaired_10g,short_resets",
       "+test=skew,skew_step,skew_step_10g +seed=8",
-      "+test=restart_race,deleting_step,lost_marker_skews"
+      "+test=restart_race,deleting_step,lost_marker_skews,lost_marker_deferred"
     ],
     "timescale": "1ns/1fs"
   },
