@@ -1052,13 +1052,17 @@ the table, as RB-1 to RB-15.
        one set late in the lane that lost it, and two of the next four
        common sets differed (``lost_marker``).
      - minor
-     - Stated in SKP coordination and Known limitations. The offset is
-       measured again on the next set that both lanes read after 72 quiet
-       cycles (PT-7), so only the commands queued before the loss act a set
-       apart, on at most the first two of the three common sets after it.
-       Clearing queued commands needs a command code of its own on the
-       lane's port.
-     - ``lost_marker``
+     - Open in part. The offset is measured again on the next set that
+       both lanes read after 72 quiet cycles (PT-7), and a damaged marker
+       drops it at once (PT-11), so only the commands queued before the loss
+       act a set apart. Such a command can name the second set after the
+       loss, so the third common set can differ (Known limitations).
+       Clearing or correcting queued commands needs a command code of its
+       own on the lane's port, or commands issued to each lane at a
+       different time. Bounding a command's target to two sets past the
+       lagging lane was tried in a scratch copy and loses actions in groups
+       of three or more sets, so it was not taken.
+     - ``lost_marker``, ``lost_marker_deferred``
    * - PR-6
      - The alignment table bounded the fill difference at 3 words, where
        4 were seen at 5 GT/s and two back-to-back actions in one lane can
@@ -1330,6 +1334,26 @@ the table, as RB-1 to RB-15.
        passes after it.
      - ``restart_seek`` (Bench runs for the elastic seek and the U3
        status paths)
+   * - PT-11
+     - In x2 at 10 GT/s with a deferred SKP block one to three blocks behind
+       each scheduled one, the lane that lost a marker read the deferred set
+       as its next graded set. It paired with the other lane's copy of the
+       lost set, the pair kept the old offset, and a command decided there
+       made the fourth common set after the loss carry different SKP counts.
+     - serious
+     - A damaged marker, the word that a lost marker leaves, drops the
+       offset in the cycle in which it enters the delay line, blocks that
+       cycle's command, restarts the lane's grading and ends the trust of
+       its count, so no command is issued in the old numbering after the
+       loss (SKP coordination). ``lost_marker_deferred`` fails on the RTL
+       before the fix (39 of 108 losses break the rule; ``trial 0, ...
+       common SKP set 27400, number 4 after the loss at block 27320, leaves
+       tx lanes 0 and 1 with 4 and 3 SKP words, only the first 3 may
+       differ``) and passes after it. Open in part: commands queued before
+       the loss can still name the second set after it, so the third common
+       set can differ (Known limitations).
+     - ``lost_marker_deferred`` (Bench run for a lost SKP marker with
+       deferred SKP blocks)
    * - PT-12
      - The two-sample status filter of PT-8 drops a mixed value only if the
        bits that change together reach the synchronizer less than one

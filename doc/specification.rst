@@ -2393,6 +2393,24 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        2,900 ps and passes at 1,100 ps, above the 1,000 ps bound
      - PT-12
      -
+   * - ``lost_marker_deferred``
+     - x2 at 10 GT/s, SKP blocks of n = 3 every 40 blocks, each followed by
+       a deferred SKP block of n = 3 one to three blocks later, at equal or
+       different distances on the two lanes of a pair. Host partner
+       +392 ppm, connector partner -3,370 ppm, up to 20 cycles of skew on
+       the connector pair and 7 on the host pair. Six trials from training,
+       each with three scheduled SKP blocks of rx lane 2 whose header is made
+       invalid, so that their sets arrive as data blocks
+     - both pairs deskewed throughout, at most two of the three common SKP
+       sets after each loss with different SKP counts on the two transmit
+       lanes, and equal counts at every later common set (at least 10
+       compared after each loss). One error word in ``ERRORS2`` and none in
+       ``ERRORS3`` for each loss, at least 6 SKP actions on the connector
+       pair in each trial, and the pair skew and fill bounds. A deferred
+       block that the two lanes carry at different distances is compared
+       as one common set. Failed on the RTL before PT-11 was fixed
+     - PR-5, PT-11
+     -
 
 The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``lost_marker``,
 ``marker_losses``, ``scrambler_5g``, ``skpend_error`` and
@@ -2404,7 +2422,8 @@ The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``lost_marker``,
 ``polling_glitch``, ``allow_10g`` and ``drain_levels``, ``load_stream`` with
 ``unpaired_10g`` and ``short_resets``, ``skew`` at ``+seed=8`` with
 ``skew_step`` and ``skew_step_10g``, and ``restart_race`` with
-``deleting_step``, ``lost_marker_skews`` and ``restart_seek``, each group in one simulation,
+``deleting_step``, ``lost_marker_skews``, ``restart_seek`` and
+``lost_marker_deferred``, each group in one simulation,
 so that the bench keeps to twelve runs. ``stream_stop``, ``lock_places``,
 ``hold_comma``, ``skp_block_stop``, ``lane_restart``, ``lone_word_x2`` and
 ``rate_change_x1`` follow ``latency``.
