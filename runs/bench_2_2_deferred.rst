@@ -191,3 +191,6 @@ only. A marker lost on the host pair, a lost 5 GT/s set with deferred sets
 behind it, and groups of more than two sets were not driven. Trial 2 (three
 blocks behind on both lanes, 5 cycles of skew) never broke the rule on
 593d381 in these runs. The sign-off bench was not run with the new entry.
+Verilator's lint of the testbench passes, but its build of the testbench
+for a run was stopped after 40 minutes, unfinished, so the test has not
+run in Verilator.
