@@ -379,27 +379,33 @@ In x2 the top restarts the read sides of both lanes of a pair through
 register on ``tx_clk_div4``. From the cycle in which that register is high,
 the read side reads nothing of the stream that it was reading, so
 ``rxq_valid`` is low from the edge that ends that cycle. The read side seeks
-a SKP marker from that cycle on. Words are dropped, two in a cycle where
-neither of them is a marker and the fill is above ``D/2``, until the fill is
-down to ``D/2``. From there on one word is dropped for each word written, so
-the fill stays at ``D/2`` (11 or 12 as the two sides meet), until a marker
-reaches the head with at most ``D/2 + 1`` words behind it. The extra word is
-one written in the cycle that brings the marker up. A seek that dropped the
-marker for it would start its lane one set later than the other lane of the
-pair, which read on meanwhile. A marker that finds more words behind it,
-which can only happen while the fill is still coming down, is dropped as
-well. Reading starts in the cycle after the seek ends, with that marker,
-once the fill is at ``D/2``. Once the fill is down, the seek takes at most
-one SKP interval and ``D/2`` words, the time for the next marker to be
-written and to move up to the head. The restart sets the read credit to its
-full 64 bits, and dropped words cost none of it, so reading starts with the
-full credit, as after a reset. While the read side seeks, the fill seen on
-``rxq_fill`` only moves towards ``D/2``. The one exception is a write side
-on a faster clock that completes two words in one read cycle, which can
-raise the fill by one word, also at ``D/2``. A restart does not touch the
-pointers' crossing, the ready handshake or the overflow and underflow
-counts, so a restart is not a reset. A restart while the read side is in
-reset or waiting for ready has no effect.
+a SKP marker from that cycle on. While it seeks, it takes in at most one new
+word a cycle from the synchronized write pointer. A write side on a faster
+clock that completes two words in one read cycle therefore adds the second
+word to the fill a cycle later. Two words are dropped in a cycle while the
+fill is ``D/2 + 2`` or more, one at ``D/2 + 1`` and at ``D/2``, and none
+below ``D/2``. The fill comes down to ``D/2 + 1`` without passing ``D/2``,
+falls from there in a cycle without a write, and then stays at ``D/2`` (11
+or 12 as the two sides meet). The seek ends on a marker at the head with the
+fill at ``D/2`` or ``D/2 + 1``, and that marker is read in the same cycle,
+with no write between the decision and the read. A marker is read at
+``D/2 + 1`` rather than dropped, because a seek that dropped it would start
+its lane one set later than the other lane of the pair, which read on
+meanwhile. For the same reason the word ahead of a marker is dropped alone
+where the fill is ``D/2 + 2``. A marker that finds a higher fill is dropped,
+and a marker at the head below ``D/2`` stays there until the fill reaches
+``D/2``. No word is read in the restart register's own cycle, so a marker at
+the head in that cycle is kept where the fill is ``D/2`` or less and dropped
+where it is more. Once the fill is down, the seek takes at most one SKP
+interval and ``D/2`` words, the time for the next marker to be written and
+to move up to the head. The restart sets the read credit to its full 64
+bits, and dropped words cost none of it, so reading starts with the full
+credit, as after a reset. While the read side seeks, the fill seen on
+``rxq_fill`` only moves towards ``D/2``, and reading starts with the marker
+at ``D/2`` or ``D/2 + 1``. A restart does not touch the pointers' crossing,
+the ready handshake or the overflow and underflow counts, so a restart is
+not a reset. A restart while the read side is in reset or waiting for ready
+has no effect.
 
 Both lanes of a pair receive one restart in the same cycle and their words
 differ only by the line skew, so both streams start on a marker at half
@@ -1122,27 +1128,36 @@ the next joint exit with trusted counts, whichever comes first. Without an
 offset no command is issued.
 
 The offset is also measured on the sets as the lanes read them. A set is
-graded when its lane has read no set in the 72 cycles before it, a 5 GT/s
-set that the lane deleted included. Graded sets of the two lanes read
-within 31 cycles of each other are one set, since graded sets of one lane
-lie at least 72 cycles apart. While the pair is deskewed, such a pair gives
-the offset in the cycle in which the later lane reads its set, and the
-command decided in that cycle already uses it. A graded set that no graded
-set of the other lane joins within 31 cycles drops the offset until the
-next such pair.
+graded when its lane has read no set and passed no damaged marker in the 72
+cycles before it, a 5 GT/s set that the lane deleted included. A damaged
+marker is the word that a SKP marker hit by a bit error leaves in its
+place: a word with its error flag set, a 10 GT/s first word that is not a
+marker and carries three or more SKP symbols, or a 5 GT/s first word that
+opens with a SKP symbol. Graded sets of the two lanes read within 31 cycles
+of each other are one set, since graded sets of one lane lie at least 72
+cycles apart. While the pair is deskewed, such a pair gives the offset in
+the cycle in which the later lane reads its set, and the command decided in
+that cycle already uses it. A graded set that no graded set of the other
+lane joins within 31 cycles drops the offset until the next such pair.
 
 A marker lost to a bit error while the pair is deskewed moves that lane's
-set numbers one behind its partner's. The partner's copy of the lost set
-then finds no graded set in that lane and drops the offset, so no command
-is issued on the old numbering, and the next graded set gives the new
-offset before its command. Commands issued before the loss stay queued in
-the lanes in the old numbering, and in the lane that lost the marker each
-of them acts one set later than in its partner. They name at most the lost
-set and the set after it, so of the three common sets after the loss the
-first two can carry different SKP counts on the two lanes, and the third
-and every later one carry equal counts, where the common sets after the
-loss are graded. The queues cannot be cleared without a command code of
-their own on the lane's port (see Known limitations).
+set numbers one behind its partner's. The damaged marker that it leaves
+drops the offset in the cycle in which it enters the delay line, and no
+command is decided in that cycle. The lane's held count is not trusted
+again until 32 cycles pass without a marker or damaged marker entering its
+line. The set behind the lost one is not graded, so it cannot pair with
+the partner's copy of the lost set, and the offset is learned again from
+the next pair of graded sets or joint exit with trusted counts. A damaged
+marker that hides no lost set also drops the offset, and the pair then
+issues no command until its next graded pair, up to about two SKP
+intervals. Commands issued before the loss stay queued in the lanes in the
+old numbering, and in the lane that lost the marker each of them acts one
+set later than in its partner. A command can name a set up to four sets
+beyond the lagging lane's last set, and where the partner had already read
+the lost set and the set after it, a queued command names the second set
+after the loss. The third common set after the loss can then carry
+different SKP counts on the two lanes (see Known limitations). The queues
+cannot be cleared without a command code of their own on the lane's port.
 
 A command is considered when the set number of the lagging lane of the pair
 moves, and in the cycle of the load, where the lagging lane has just read
@@ -1267,11 +1282,18 @@ set), which the lanes send on ``sts_*`` and the tracker registers once more,
 and it drives each lane's ``ctl_*``.
 
 CDR lock, electrical idle and the aligner's lock cross to the lane's
-``tx_clk_div2`` through one synchronizer, each bit on its own. Bits that
-change together can resolve one sample apart, so a single sample may mix
-old and new values. The lane therefore moves its three ``sts_*`` together,
-and only to a value that the synchronizer showed in two successive samples.
-This adds one ``tx_clk_div2`` cycle to the status path.
+``tx_clk_div2`` through one synchronizer, each bit on its own. CDR lock and
+electrical idle leave the ``rx_clk`` pin register and can change in the same
+cycle. Each of their paths to the synchronizer is bounded to 1,000 ps, so
+they arrive less than one 1,600 ps sample apart, with 600 ps left for the
+``rx_clk`` and ``tx_clk_div2`` skews and the flops' setup and hold, and
+resolve at most one sample apart. The aligner's lock never changes in the
+same ``rx_clk`` cycle as the PHY status and keeps the 3,000 ps bound of the
+other synchronizers. A single sample may mix old and new values, and two
+successive samples never show the same mixed value. The lane therefore
+moves its three ``sts_*`` together, and only to a value that the
+synchronizer showed in two successive samples. This adds one
+``tx_clk_div2`` cycle to the status path.
 
 A lane shows LFPS while its PHY reports neither electrical idle nor CDR
 lock. It shows data while the PHY reports CDR lock and the aligner is
@@ -2348,6 +2370,29 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        RTL of release 2.1
      - PT-8
      -
+   * - ``restart_seek``
+     - the testbench's own lane in x2 at 10 GT/s, the receive clock
+       5,600 ppm fast, SKP blocks of n = 1 to 7 every 10, 20, 30 and 40
+       blocks, no SKP commands, 64 one-cycle pulses of ``rxq_restart``, one
+       every 300 ``tx_clk_div4`` cycles
+     - ``rxq_valid`` low from the second edge after the pulse until the
+       marker, which is the first word read, with ``rxq_fill`` at 12 or 13,
+       and ``rxq_fill`` only moving towards half fill (11 or 12) meanwhile.
+       Failed on the RTL before PT-10 was fixed
+     - PT-10
+     -
+   * - ``u3_status_skew`` (probe run, outside the sign-off bench)
+     - x1 at 10 GT/s, +-2,000 ppm, 16 U3 stops of rx lane 0 with CDR lock
+       falling and electrical idle rising in one ``rx_clk`` cycle, CDR lock
+       reaching the status synchronizer 50 to 1,550 ps before a
+       ``tx_clk_div2`` edge, the electrical idle path at the time under test
+       and the CDR lock path at 100 ps
+     - ``ctl_u3`` 1111, no ``u3_exit``, ``ctl_tx_lfps`` 0000, datapath
+       clocks stopped, state 6 with ``LINK_STATUS`` and ``FILL`` unchanged,
+       and no LFPS at the pins until the wake-up burst. Fails at 2,000 and
+       2,900 ps and passes at 1,100 ps, above the 1,000 ps bound
+     - PT-12
+     -
 
 The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``lost_marker``,
 ``marker_losses``, ``scrambler_5g``, ``skpend_error`` and
@@ -2359,7 +2404,7 @@ The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``lost_marker``,
 ``polling_glitch``, ``allow_10g`` and ``drain_levels``, ``load_stream`` with
 ``unpaired_10g`` and ``short_resets``, ``skew`` at ``+seed=8`` with
 ``skew_step`` and ``skew_step_10g``, and ``restart_race`` with
-``deleting_step`` and ``lost_marker_skews``, each group in one simulation,
+``deleting_step``, ``lost_marker_skews`` and ``restart_seek``, each group in one simulation,
 so that the bench keeps to twelve runs. ``stream_stop``, ``lock_places``,
 ``hold_comma``, ``skp_block_stop``, ``lane_restart``, ``lone_word_x2`` and
 ``rate_change_x1`` follow ``latency``.
@@ -2407,15 +2452,19 @@ stream by its block lock, which the stream opens with a SKP block for.
 
 After a SKP marker is lost to a bit error while the pair is deskewed, the
 commands already queued act one set later in the lane that lost the marker
-than in its partner, so the first two common sets after the loss can leave
-the pins with different SKP counts on the two lanes (see SKP coordination).
-The skew at the pins moves by one SKP word for those sets and returns after
-them. The ``lost_marker`` run allows at most two of the three common sets
-after each error to carry different SKP counts, and every later common set
-must carry equal counts on both transmit lanes. Where another set follows
-the lost one within 72 cycles, as in a group of close sets, that set can
-take the place of the lost one in the pairing of graded sets, and the
-counts can differ until the next graded set of both lanes.
+than in its partner, so common sets after the loss can leave the pins with
+different SKP counts on the two lanes (see SKP coordination). The skew at
+the pins moves by one SKP word for those sets and returns after them. The
+rule that only the first two of the three common sets after the loss may
+differ does not hold where a command was queued for the second set after
+the lost one: with a deferred SKP block one to three blocks behind each
+scheduled one at 10 GT/s, the third common set differed in 22 of 108
+losses of a sweep outside the committed testbench. The ``lost_marker``
+runs and ``lost_marker_deferred`` allow at most two of the three common
+sets after each error to carry different SKP counts, and every later common
+set must carry equal counts on both transmit lanes. A loss is recognized
+by the damaged marker left in its place, so a marker that several bit
+errors turn into a valid word of another kind is outside this bound.
 
 After a return at 10 GT/s a pair can load at 15 and 14 words, since the
 seek keeps one word above half and the running lane drifts on until the
