@@ -276,10 +276,14 @@
         return key - 1 + skp_blocks[2];
     endfunction
 
-    task automatic deferred_loss(input string reason, output int actions);
+    // Up to two of the first window common sets after the loss may differ. lose_deferred puts
+    // the bad header on the deferred set of a group instead of the scheduled one
+    task automatic deferred_loss(input string reason, input int window, input bit lose_deferred, output int actions);
         int          tx [2];
         longint      hit;
+        longint      lost;
         longint      key;
+        string       differing;
         int          common;
         int          differed;
         int          later_differed;
@@ -293,20 +297,29 @@
         reg_write(ADDR_ERRORS + 12'(4 * 2), 32'h0, 4'h0);
         reg_write(ADDR_ERRORS + 12'(4 * 3), 32'h0, 4'h0);
 
-        // the loss, at a scheduled set two to four SKP intervals ahead
+        // the loss, at a set two to four SKP intervals ahead
         hit = (src_index[2] / skp_blocks[2] + 2 + longint'(next_random() % 3)) * skp_blocks[2];
+        lost = hit;
+        if (lose_deferred) begin
+            hit += skp_gap_blocks[2];
+            lost++;
+        end
+        key = lost;
+        for (int i = 0; i < window; i++)
+            key = next_common_key(key);
         src_hit_header[2] = 1;
         src_hit_sets[2] = 1;
         src_hit_set[2] = hit;
         pair_reset_start[1] = -1.0;
-        unequal_from[1] = hit;
-        unequal_to[1] = hit + skp_blocks[2] + 2;
+        unequal_from[1] = lost;
+        unequal_to[1] = key + 1;
         units_reported = '{0, 0};
         units_check = 1;
         actions_before = snk_inserted[tx[0]] + snk_deleted[tx[0]];
 
         // common sets judged in the partner's order as both sinks record them
-        key = hit + 1;
+        key = next_common_key(lost);
+        differing = "";
         common = 0;
         differed = 0;
         later_differed = 0;
@@ -330,13 +343,14 @@
                     common++;
                     words[0] = set_length[tx[0]][slot];
                     words[1] = set_length[tx[1]][slot];
-                    if (words[0] != words[1] && common <= LOST_MARKER_QUEUED_SETS) begin
+                    if (words[0] != words[1])
+                        differing = $sformatf("%s %0d", differing, common);
+                    if (words[0] != words[1] && common <= window) begin
                         differed++;
                     end else if (words[0] != words[1]) begin
                         if (later_differed == 0)
                             fail($sformatf("%s: common SKP set %0d, number %0d after the loss at block %0d, leaves tx lanes %0d and %0d with %0d and %0d SKP words, only the first %0d may differ",
-                                           reason, key, common, hit, tx[0], tx[1], words[0], words[1],
-                                           LOST_MARKER_QUEUED_SETS));
+                                           reason, key, common, hit, tx[0], tx[1], words[0], words[1], window));
                         later_differed++;
                     end
                 end
@@ -357,20 +371,23 @@
                            reason, errors[0], errors[1]));
 
         actions = snk_inserted[tx[0]] + snk_deleted[tx[0]] - actions_before;
-        note($sformatf("%s: SKP block %0d arrived as a data block, %0d of the first %0d common SKP sets after it differ, %0d later ones compared and %0d of them differ, %0d not common, %0d SKP actions on tx lane %0d, range errors %0d and %0d",
-                       reason, hit, differed, LOST_MARKER_QUEUED_SETS, common - LOST_MARKER_QUEUED_SETS, later_differed,
-                       missing, actions, tx[0], errors[0][31:24], errors[1][31:24]));
+        note($sformatf("%s: SKP block %0d arrived as a data block, %0d of the first %0d common SKP sets after it differ, %0d later ones compared and %0d of them differ, %0d not common, %0d SKP actions on tx lane %0d, range errors %0d and %0d, differing common sets:%s",
+                       reason, hit, differed, window, common - window, later_differed, missing, actions, tx[0],
+                       errors[0][31:24], errors[1][31:24], differing == "" ? " none" : differing));
         if (differed > LOST_MARKER_UNEQUAL)
             fail($sformatf("%s: %0d of the first %0d common SKP sets after the loss at block %0d differ, bound %0d", reason,
-                           differed, LOST_MARKER_QUEUED_SETS, hit, LOST_MARKER_UNEQUAL));
-        if (common - LOST_MARKER_QUEUED_SETS < DEFERRED_LATER_SETS)
+                           differed, window, hit, LOST_MARKER_UNEQUAL));
+        if (common - window < DEFERRED_LATER_SETS)
             fail($sformatf("%s: only %0d common SKP sets compared after the first %0d, expected %0d or more", reason,
-                           common - LOST_MARKER_QUEUED_SETS, LOST_MARKER_QUEUED_SETS, DEFERRED_LATER_SETS));
+                           common - window, window, DEFERRED_LATER_SETS));
     endtask
 
-    // each trial from training. +deferred_trial=N runs trial N alone
-    task automatic test_lost_marker_deferred();
+    // each trial from training. +deferred_trial=N runs trial N alone. With third set each trial
+    // also loses three deferred sets after its three scheduled ones, and the third common set
+    // after every loss must carry equal counts as well
+    task automatic test_lost_marker_deferred(input bit third);
         int only;
+        int losses;
         bit trained;
         set_schedule(40, 340, 0, 96);
         for (int l = 0; l < 4; l++) begin
@@ -380,6 +397,7 @@
         set_offsets(392.0, -3370.0);
         deferred_common = 1;
         only = plusarg_int("deferred_trial", -1);
+        losses = third ? 2 * DEFERRED_LOSSES : DEFERRED_LOSSES;
         trained = 0;
         start_run();
         for (int t = 0; t < DEFERRED_TRIALS; t++) begin
@@ -411,13 +429,18 @@
             check_deskew(5 - later, real'(deferred_skews[t]), {reason, ": "});
             run_sampling_fills(2.0 * skp_interval_ns());
             actions = 0;
-            for (int loss = 0; loss < DEFERRED_LOSSES; loss++) begin
-                deferred_loss(reason, loss_actions);
+            for (int loss = 0; loss < losses; loss++) begin
+                if (!third)
+                    deferred_loss(reason, LOST_MARKER_QUEUED_SETS, 0, loss_actions);
+                else if (loss < DEFERRED_LOSSES)
+                    deferred_loss({reason, ", scheduled set lost"}, LOST_MARKER_UNEQUAL, 0, loss_actions);
+                else
+                    deferred_loss({reason, ", deferred set lost"}, LOST_MARKER_UNEQUAL, 1, loss_actions);
                 actions += loss_actions;
             end
-            if (actions < DEFERRED_LOSSES * DEFERRED_SETS / 4)
+            if (actions < losses * DEFERRED_SETS / 4)
                 fail($sformatf("%s: only %0d SKP actions on the connector pair in %0d SKP intervals, expected %0d or more",
-                               reason, actions, DEFERRED_LOSSES * DEFERRED_SETS, DEFERRED_LOSSES * DEFERRED_SETS / 4));
+                               reason, actions, losses * DEFERRED_SETS, losses * DEFERRED_SETS / 4));
         end
         for (int l = 0; l < 4; l++)
             skp_gap_blocks[l] = 0;
