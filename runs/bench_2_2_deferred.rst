@@ -194,3 +194,125 @@ blocks behind on both lanes, 5 cycles of skew) never broke the rule on
 Verilator's lint of the testbench passes, but its build of the testbench
 for a run was stopped after 40 minutes, unfinished, so the test has not
 run in Verilator.
+
+lost_marker_third
+-----------------
+
+The rule for a lost marker is stricter than what ``lost_marker_deferred``
+checks. Only the first two of the three common sets after the loss may carry
+different SKP counts, so the third and every later common set must carry
+equal counts. ``lost_marker_third`` checks that form. It runs the six
+trials above from training, with the same offsets, skews and distances of
+the deferred blocks. Each trial first loses three scheduled sets on rx lane
+2, as ``lost_marker_deferred`` does, and then three deferred sets, by the
+same bad header on the deferred block of a group two to four SKP intervals
+ahead. After a lost deferred set the common sets are counted from the next
+scheduled set. The checks are those of ``lost_marker_deferred``, with the
+third common set after each loss judged with the later ones, so that a
+difference there fails (``only the first 2 may differ``) and the sink's own
+comparison of that set fails as well. Each loss's note lists the numbers of
+the common sets that differed.
+
+The test is not in either design file. It fails on the present RTL, where a
+command queued before the loss can name the second set after the lost one
+(SKP coordination and Known limitations), so it stays out of the sign-off
+entries as a listed miss. ``lost_marker_deferred`` was run at seeds 1 to 5 on the RTL of 2395415
+with the testbench before and after this change, and printed the same notes
+and checks and ``BENCH PASS`` each time. The ``restart_race`` entry also
+passes with the changed testbench.
+
+The runs were made with the simulator on one thread, ``+seed=1`` to
+``+seed=10``, on the RTL of 2395415 and on that of 593d381.
+
+.. list-table:: Losses that break the strict rule (third or a later common set differing)
+   :header-rows: 1
+
+   * - trial
+     - deferred blocks, later lane and skew
+     - 2395415, scheduled set lost
+     - 2395415, deferred set lost
+     - 593d381, scheduled set lost
+     - 593d381, deferred set lost
+   * - 0
+     - 2 and 2, rx lane 3, 20 cycles
+     - 9 of 30
+     - 0 of 30
+     - 16 of 30
+     - 18 of 30
+   * - 1
+     - 1 and 1, rx lane 2, 14 cycles
+     - 5 of 30
+     - 14 of 30
+     - 19 of 30
+     - 12 of 30
+   * - 2
+     - 3 and 3, rx lane 3, 5 cycles
+     - 0 of 30
+     - 0 of 30
+     - 14 of 30
+     - 4 of 30
+   * - 3
+     - 1 and 3, rx lane 2, 20 cycles
+     - 9 of 30
+     - 6 of 30
+     - 16 of 30
+     - 16 of 30
+   * - 4
+     - 3 and 1, rx lane 3, 11 cycles
+     - 0 of 30
+     - 0 of 30
+     - 16 of 29
+     - 8 of 24
+   * - 5
+     - 2 and 1, rx lane 2, 2 cycles
+     - 0 of 30
+     - 0 of 30
+     - 5 of 14
+     - 0 of 10
+   * - all
+     -
+     - 23 of 180
+     - 20 of 180
+     - 86 of 163
+     - 58 of 154
+
+On 2395415 every run ends ``BENCH FAIL`` (2 to 14 failed checks, 1 to 7
+losses a run). In each of the 43 losses the third common set differs by one
+SKP word (35 times 4 and 3 words, 8 times 2 and 3), together with the first
+set after a scheduled loss (15 times) or the second after a deferred loss (12
+times), or alone. No common set after the third differed, so the weaker rule
+held in all 360 losses. Seed 1 fails with:
+
+.. code-block:: text
+
+   FAIL 8080.800 ns: tx lanes 1 and 0: SKP set 601 has 3 and 4 units
+   FAIL 8212.480 ns: trial 0, deferred sets 2 and 2 blocks behind on rx lanes 2 and 3, rx lane 3 20 cycles later, scheduled set lost: common SKP set 601, number 3 after the loss at block 560, leaves tx lanes 0 and 1 with 4 and 3 SKP words, only the first 2 may differ
+   FAIL 77545.280 ns: trial 1, deferred sets 1 and 1 blocks behind on rx lanes 2 and 3, rx lane 2 14 cycles later, deferred set lost: common SKP set 5840, number 3 after the loss at block 5761, leaves tx lanes 0 and 1 with 4 and 3 SKP words, only the first 2 may differ
+   FAIL 133930.880 ns: trial 3, deferred sets 1 and 3 blocks behind on rx lanes 2 and 3, rx lane 2 20 cycles later, scheduled set lost: common SKP set 10081, number 3 after the loss at block 10040, leaves tx lanes 0 and 1 with 4 and 3 SKP words, only the first 2 may differ
+   BENCH FAIL: 6 failed checks, first: tx lanes 1 and 0: SKP set 601 has 3 and 4 units
+
+On 593d381 every run fails, and 56 of the 144 losses break the weaker rule
+too (a fourth common set differing, or all three of the first three). Six
+runs reached the limit of 40 failed checks and stopped before their last
+trial ended, so fewer losses were judged there. In trial 4 of five runs
+(seeds 1, 3, 5, 6 and 8) the connector pair also left the pins 9.6 ns apart
+against the 6.4 ns bound, and four of them then showed gaps in the transmit
+stream:
+
+.. code-block:: text
+
+   FAIL 180763.200 ns: tx lanes 1 and 0: ordered set 13608 leaves 9.600 ns apart, bound 6.4 ns
+   FAIL 181192.000 ns: tx lane 1: gap in the transmit stream
+
+That was not seen on 2395415 and was not traced further. A run takes 242 us
+of simulated time and 18 to 75 s on one thread with three runs side by side.
+
+Not run for lost_marker_third
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The losses are on rx lane 2 only and at 10 GT/s only. A lost 5 GT/s set,
+losses on the host pair, groups of more than two sets, deferral distances
+that change from group to group and a scheduled and a deferred set lost in
+one group were not driven. The test was not run in Verilator, and a
+Verilator lint of the changed testbench was stopped after 10 minutes,
+unfinished, with no error reported by then.
