@@ -2411,6 +2411,17 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        as one common set. Failed on the RTL before PT-11 was fixed
      - PR-5, PT-11
      -
+   * - ``lost_marker_third`` (outside the sign-off bench)
+     - the six trials of ``lost_marker_deferred``, each losing three
+       scheduled sets and then three deferred sets on rx lane 2 by a bad
+       header
+     - the checks of ``lost_marker_deferred``, except that only the first
+       two common sets after each loss may carry different SKP counts, and
+       the third and every later common set must carry equal counts. Fails
+       on the present RTL in 43 of 360 losses at seeds 1 to 10, always at
+       the third common set
+     - PR-5
+     -
 
 The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``lost_marker``,
 ``marker_losses``, ``scrambler_5g``, ``skpend_error`` and
@@ -2476,12 +2487,15 @@ different SKP counts on the two lanes (see SKP coordination). The skew at
 the pins moves by one SKP word for those sets and returns after them. The
 rule that only the first two of the three common sets after the loss may
 differ does not hold where a command was queued for the second set after
-the lost one: with a deferred SKP block one to three blocks behind each
-scheduled one at 10 GT/s, the third common set differed in 22 of 108
-losses of a sweep outside the committed testbench. The ``lost_marker``
-runs and ``lost_marker_deferred`` allow at most two of the three common
-sets after each error to carry different SKP counts, and every later common
-set must carry equal counts on both transmit lanes. A loss is recognized
+the lost one. ``lost_marker_third``, which checks the rule in that strict
+form and loses scheduled and deferred sets at 10 GT/s with a deferred SKP
+block one to three blocks behind each scheduled one, finds the third common
+set differing in 43 of 360 losses at seeds 1 to 10, and no later common set
+differing. It fails on the present RTL and is kept outside the sign-off
+entries. The ``lost_marker`` runs and ``lost_marker_deferred`` allow at
+most two of the three common sets after each error to carry different SKP
+counts, and every later common set must carry equal counts on both
+transmit lanes. A loss is recognized
 by the damaged marker left in its place, so a marker that several bit
 errors turn into a valid word of another kind is outside this bound.
 
