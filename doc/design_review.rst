@@ -1061,8 +1061,10 @@ the table, as RB-1 to RB-15.
        own on the lane's port, or commands issued to each lane at a
        different time. Bounding a command's target to two sets past the
        lagging lane was tried in a scratch copy and loses actions in groups
-       of three or more sets, so it was not taken.
-     - ``lost_marker``, ``lost_marker_deferred``
+       of three or more sets, so it was not taken. ``lost_marker_third``
+       checks the strict form and fails on the present RTL.
+     - ``lost_marker``, ``lost_marker_deferred``, ``lost_marker_third``
+       (failing, outside the sign-off entries)
    * - PR-6
      - The alignment table bounded the fill difference at 3 words, where
        4 were seen at 5 GT/s and two back-to-back actions in one lane can

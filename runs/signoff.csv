@@ -46,20 +46,20 @@ lane_1_2,timed_endpoints,7104
 lane_1_2,wire_length_um,45269.4
 rtmr,bench_lane_bits_per_cycle,32
 rtmr,bench_x1_latency_cycles,12
-rtmr,cell_area_um2,1700.6
+rtmr,cell_area_um2,1705.9
 rtmr,core_area_um2,20450.8
 rtmr,die_area_um2,20633.2
 rtmr,excepted_endpoints,2734
 rtmr,exceptions,26
-rtmr,hold_slack_ns,0.017151
+rtmr,hold_slack_ns,0.018486
 rtmr,max_delays_ns,3.15
 rtmr,multicycles,10
 rtmr,period_ns,0.8
 rtmr,power_mw,13.1416
-rtmr,setup_slack_ns,0.059904
-rtmr,synth_cells,8588
+rtmr,setup_slack_ns,0.041968
+rtmr,synth_cells,8771
 rtmr,timed_endpoints,6586
-rtmr,wire_length_um,130895
+rtmr,wire_length_um,133324
 rtmr_1_1,bench_lane_bits_per_cycle,32
 rtmr_1_1,bench_x1_latency_cycles,12
 rtmr_1_1,cell_area_um2,1473.56
