@@ -1,19 +1,19 @@
 name,figure,value
 lane,bench_lane_bits_per_cycle,32
 lane,bench_x1_latency_cycles,12
-lane,cell_area_um2,1603.44
+lane,cell_area_um2,1596.79
 lane,core_area_um2,2613.96
 lane,die_area_um2,2657.2
-lane,excepted_endpoints,472
-lane,exceptions,26
-lane,hold_slack_ns,0.013919
-lane,max_delays_ns,3
+lane,excepted_endpoints,556
+lane,exceptions,29
+lane,hold_slack_ns,0.013311
+lane,max_delays_ns,4
 lane,period_ns,0.8
 lane,power_mw,1.93687
-lane,setup_slack_ns,0.09177
-lane,synth_cells,10208
-lane,timed_endpoints,7152
-lane,wire_length_um,47066.6
+lane,setup_slack_ns,0.090173
+lane,synth_cells,10175
+lane,timed_endpoints,7176
+lane,wire_length_um,46991.3
 lane_1_1,bench_lane_bits_per_cycle,32
 lane_1_1,bench_x1_latency_cycles,12
 lane_1_1,cell_area_um2,1574.14
