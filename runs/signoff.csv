@@ -9,7 +9,7 @@ lane,exceptions,29
 lane,hold_slack_ns,0.013311
 lane,max_delays_ns,4
 lane,period_ns,0.8
-lane,power_mw,1.93687
+lane,power_mw,1.93748
 lane,setup_slack_ns,0.090173
 lane,synth_cells,10175
 lane,timed_endpoints,7176
