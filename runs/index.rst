@@ -634,3 +634,29 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 0
      - top 1,700.6 um2 own cells, 8,588 own cells
      - ``layout_2_2.rst``
+   * - bench runs for the elastic read side's seek (``restart_seek``),
+       failing on the RTL of ``593d381``, and the probe run of the status
+       bits resolving apart in U3 (``u3_status_skew``) at the status path
+       times of the old and new bounds
+     - both
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_2_2_seek_status.rst``
+   * - bench runs for a lost SKP marker with deferred SKP blocks
+       (``lost_marker_deferred``, failing on the RTL of ``593d381``) and the
+       strict form of the rule (``lost_marker_third``, failing on the
+       present RTL)
+     - top
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_2_2_deferred.rst``
