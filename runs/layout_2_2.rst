@@ -117,3 +117,74 @@ lane's quiet count held), 106 (``rtmr_skp_coord.v:89``) and 108
 (``rtmr_deskew.v:189``, the seal of a stopped SKP block). None has a better
 test yet. The U3 stop runs drive the status bits of rx lane 0 only, which
 is why 14 survives in lane 1.
+
+Layout of release 2.2
+---------------------
+
+The mends of review rows PT-10 to PT-12 (the elastic seek, the damaged SKP
+marker in the coordinator and the status path bound) and the view writers'
+timing setting went through the whole flow of both levels again from
+synthesis, with the floorplan, outlines, pin order and scripts unchanged,
+at four threads, in a working build of ``2395415`` whose layout inputs
+equal those of ``e4ce020``. The lane took 1 min 48 s and the top's views
+and layout 2 min 52 s. The clean-checkout build of ``e4ce020`` for the
+release gave final DEF files of both levels byte for byte equal to these.
+
+.. image:: rtmr_2_2_release.png
+   :width: 600
+
+.. list-table:: Layout of release 2.2 against the working build of ``593d381``
+   :header-rows: 1
+
+   * - figure
+     - ``593d381``
+     - release 2.2
+     - run
+   * - cells after synthesis, lane / top's own
+     - 10,208 / 8,588
+     - 10,175 / 8,771
+     - sign-off, size
+   * - setup WNS at SS, lane / top
+     - +91.8 / +59.9 ps
+     - +90.2 / +42.0 ps
+     - sign-off, slack
+   * - hold WNS at FF, lane / top
+     - +13.9 / +17.2 ps
+     - +13.3 / +18.5 ps
+     - sign-off, slack
+   * - wire length, lane / top
+     - 47,067 / 130,895 um
+     - 46,991 / 133,324 um
+     - sign-off, routing
+   * - tx_clk insertion from the top's port, SS
+     - 593.8 ps
+     - 589.8 ps
+     - ``make check-clocks``, flow parasitics
+   * - transmit pin registers' means, SS
+     - 582.6 to 589.8 ps
+     - 581.7 to 587.5 ps
+     - ``make check-clocks``, flow parasitics
+   * - flat timing, least PHY transmit setup at SS
+     - +32.8 ps
+     - +9.6 ps (lane 3)
+     - ``make check-flat``, flow parasitics
+
+The sign-off figures come from runs of the size, placement, routing, slack,
+exceptions and constrained checks of each level with ``--record``, and the
+lane's power (1.937 mW) from a run of its power check, on the working build.
+The columns for ``593d381`` are from its whole runs and from
+``CHECK_STAGE=final``. The project checks of the new layout ran with
+``CHECK_STAGE=routed`` and all passed. The least transmit setup in flat
+timing fell to +9.6 ps at lane 3's PHY pins. On the layout of ``593d381``
+the same check with the flow's parasitics gave the four lanes within 2 ps of
+its figures with the sign-off command's parasitics, so the margin was
+judged enough to keep, and the release's own run of the check with the
+sign-off parasitics is in the release record.
+
+``make handoff`` passes its view check on the new layout, all ten parts,
+now that the view writers time the inputs of a gate that carry one signal
+one at a time, as the sign-off timer does. In the lane, ``test_mode``
+reaches two AO32 gates through two inputs each, and the joint switching of
+those inputs had added 4.0 and 6.4 ps to the view's arc. The lane's
+``test_mode`` setup arc at SS is now 418.1 ps rising and 401.1 ps falling,
+as in flat timing.
