@@ -660,3 +660,15 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``bench_2_2_deferred.rst``
+   * - release 2.2 from a clean checkout of ``e4ce020``: make signoff
+       SIGNOFF_FLAGS=--release, make handoff, skew report
+     - both
+     - GDS and sign-off; SIGNOFF PASS lane and top against the release bars,
+       every project check, check-views and the skew report passing
+     - lane +90.2 ps, top +42.0 ps (sign-off)
+     - 0
+     - lane +13.3 ps, top +18.5 ps (sign-off)
+     - 
+     - 0
+     - top 1,705.9 um2 own cells, 8,771 own cells
+     - ``release.rst``

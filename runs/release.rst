@@ -2,10 +2,104 @@ Releases and their commits
 ==========================
 
 Release 1.0 is commit ``13e4323``, release 1.1 ``c8e3aa2``, release 1.2
-``8088323``, release 2.0 ``ca1826a`` and release 2.1 ``99fe650``. Each is rebuilt by ``make signoff`` and ``make handoff`` in a
+``8088323``, release 2.0 ``ca1826a``, release 2.1 ``99fe650`` and release
+2.2 ``e4ce020``. Each is rebuilt by ``make signoff`` and ``make handoff`` in a
 clean checkout of its own commit, as recorded below. From release 2.0 on the
 main line holds only the ``lane`` and ``rtmr`` configurations, and the 1.1
 and 1.2 configurations and patches stay in their commits.
+
+Release 2.2 from a clean checkout
+=================================
+
+A clean clone of commit ``e4ce020`` with an empty build folder, and the
+locked limits beside it, ran ``make signoff SIGNOFF_FLAGS=--release`` in
+2 h 50 min 48 s: both levels from synthesis to GDS, each level's sign-off
+against the release bars, the lane first, and the project's own checks on
+the final files. ``make handoff`` ran beside the top's sign-off once the
+layouts were built (24 min 41 s), and the skew report after the sign-off
+(6 min 29 s). None failed. A CI run of ``.ci/run`` on a clean clone of the
+same commit with an empty home folder, on the same machine at the same
+time, printed CI PASS in 63 min 3 s.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtmr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record  17 of 17 items passed (lane); PASS  record  18 of 18 items passed (top)
+   PASS check-targets / check-xprop / check-scan / check-dividers / check-flat / check-clocks
+           tx_clk insertion 583.5 to 592.4 ps at SS (limit 595 ps)
+           phy0 to phy3 transmit pin registers' means 590.9, 590.3, 586.8, 585.6 ps (575 to 595 ps)
+           least transmit setup +7.9 ps at SS (lane 3), worst hold +13.8 ps at FF (flat)
+
+   make handoff
+   PASS check-views (the LEF abstract, the lane's views and the lane inputs at every corner)
+
+   make skew-report CHECK_STAGE=final
+   PASS clocks flat SS, PASS clocks flat FF, PASS skew-report
+           worst crossing pair 52.0 ps at SS and 25.7 ps at FF (limit 100 ps)
+
+The final DEF files of both levels are byte for byte those of the working
+build in ``runs/layout_2_2.rst``, whose figures ``runs/signoff.csv`` holds,
+and the record check of both levels passed. Every project check passes and
+both levels pass the release bars, so release 2.2 is signed off. Coverage
+is 100% of lines and 98.5% of branches in the lane, and 99.5% and 98.5% at
+the top.
+
+.. list-table:: Release 2.2 against release 2.1
+   :header-rows: 1
+
+   * - figure
+     - release 2.1, ``99fe650``
+     - release 2.2, ``e4ce020``
+   * - verdict, lane / top
+     - PASS / PASS
+     - PASS / PASS
+   * - setup WNS, lane / top (sign-off)
+     - +109.7 / +51.8 ps
+     - +90.2 / +42.0 ps
+   * - hold WNS, lane / top (sign-off)
+     - +13.6 / +15.7 ps
+     - +13.3 / +18.5 ps
+   * - clock skew, lane / top's own registers
+     - 11.1 / 46.3 ps
+     - 11.9 / 26.9 ps
+   * - static IR drop, lane / top
+     - 0.21% / 0.31%
+     - 0.19% / 0.42%
+   * - power, lane / top with lanes
+     - 1.92 / 13.16 mW
+     - 1.94 / 13.16 mW
+   * - cells after synthesis, lane / top's own
+     - 10,019 / 8,198
+     - 10,175 / 8,771
+   * - wire length, lane / top
+     - 45,959 / 131,894 um
+     - 46,991 / 133,324 um
+   * - flat timing, least PHY transmit setup at SS
+     - +24.9 ps
+     - +7.9 ps
+   * - tx_clk insertion, SS
+     - 590.0 ps
+     - 592.4 ps
+   * - worst crossing pair, SS / FF
+     - 53.6 / 38.2 ps
+     - 52.0 / 25.7 ps
+   * - mutants, lane / top
+     - 29 of 30, 20 of 20 / 28 of 30, 18 of 20
+     - 29 of 30, 20 of 20 / 26 of 30, 17 of 20
+   * - ``make handoff``
+     - PASS
+     - PASS
+
+Open in release 2.2. The rule that only the first two of the three common
+SKP sets after a lost marker may differ does not hold:
+``lost_marker_third``, outside the sign-off entries, fails in 43 of 360
+losses (review row PR-5, ``runs/bench_2_2_deferred.rst``). Mutant survivors
+without a better test: the lane's 24 (``rtmr_elastic.v:296``) and the top's
+4, 9, 14, 18, 94, 108 and 110. PT-9 is not diagnosed. The least PHY
+transmit setup in flat timing is +7.9 ps at lane 3, the smallest margin of
+the release.
 
 Release 2.1 from a clean checkout
 =================================
