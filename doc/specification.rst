@@ -688,7 +688,8 @@ It counts a range error when the other lane had no marker at all within 30
 cycles before or after it. The range of 30 cycles is 96 ns, which is 30
 words at 10 GT/s and 12 words at 5 GT/s. Each lane's candidates count on
 their own, so a pair whose lanes both run out of range counts two range
-errors for each SKP set.
+errors for each SKP set that arrives while neither lane restarts, the first
+set of each restarted stream excepted (see Restarts below).
 
 The candidate interval makes the pairing correct at any set spacing. Let
 ``R`` be the range and ``j`` the largest change in the timing of one lane
@@ -932,7 +933,11 @@ A pair whose skew is out of range stays held. Each of its candidates finds
 no partner and counts a range error, and its fills are kept in band by the
 same restarts. It pairs at the first candidate that finds its partner in
 range after the skew comes back, at the latest on the set after the first
-marker that follows the next restart.
+marker that follows the next restart. A restart clears a candidate that is
+still waiting out the range, the seek that follows can drop a marker, and
+each lane's first candidate after it is the first set that follows 72
+cycles of its new stream. Each restart of a held pair therefore leaves up
+to two sets without range errors.
 
 A receive reset of one lane of a pair in x2 runs as follows:
 
@@ -2136,8 +2141,10 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        3 moved 40 cycles later, out of range, for six SKP sets, and rx lane 2
        moved as far
      - traffic against the model, the connector pair deskewed throughout the
-       two lone exits, ``ERRORS2`` counting two range errors a set (within
-       two) while out of range, and the pair following again afterwards
+       two lone exits, ``ERRORS2`` counting two range errors for each SKP
+       set that arrives out of range while neither lane restarts, the first
+       set of each restarted stream excepted (over six sets, within two),
+       and the pair following again afterwards
      -
      - a lone exit that ends the deskewed state, range errors counted for
        one lane of the connector pair only
