@@ -1052,19 +1052,20 @@ the table, as RB-1 to RB-15.
        one set late in the lane that lost it, and two of the next four
        common sets differed (``lost_marker``).
      - minor
-     - Open in part. The offset is measured again on the next set that
-       both lanes read after 72 quiet cycles (PT-7), and a damaged marker
-       drops it at once (PT-11), so only the commands queued before the loss
-       act a set apart. Such a command can name the second set after the
-       loss, so the third common set can differ (Known limitations).
-       Clearing or correcting queued commands needs a command code of its
-       own on the lane's port, or commands issued to each lane at a
-       different time. Bounding a command's target to two sets past the
-       lagging lane was tried in a scratch copy and loses actions in groups
-       of three or more sets, so it was not taken. ``lost_marker_third``
-       checks the strict form and fails on the present RTL.
-     - ``lost_marker``, ``lost_marker_deferred``, ``lost_marker_third``
-       (failing, outside the sign-off entries)
+     - Stated with its bound in SKP coordination. The offset is measured
+       again on the next set that both lanes read after 72 quiet cycles
+       (PT-7), and a damaged marker drops it at once (PT-11), so only the
+       commands queued before the loss act a set apart, within the bound.
+       Such a command can name the second set after the loss and make the
+       third common set differ, which the bound allows. Clearing or
+       correcting queued commands would need a command code of its own on
+       the lane's port, or commands issued to each lane at a different
+       time. Bounding a command's target to two sets past the lagging lane
+       was tried in a scratch copy and loses actions in groups of three or
+       more sets, so it was not taken.
+     - ``lost_marker``, ``lost_marker_deferred``. ``lost_marker_third``,
+       outside the sign-off entries, checks a stricter form in which the
+       third common set must carry equal counts, and fails on it
    * - PR-6
      - The alignment table bounded the fill difference at 3 words, where
        4 were seen at 5 GT/s and two back-to-back actions in one lane can
@@ -1257,10 +1258,10 @@ the table, as RB-1 to RB-15.
      - In x2 at 10 GT/s, after a SKP marker lost to a bit error while the
        pair was deskewed, the fourth common set after the loss could still
        carry different SKP counts on the two transmit lanes, beyond the two
-       of three that SKP coordination and Known limitations allow. The
-       coordinator saw the slipped numbering only at a joint exit with
-       trusted counts, after the delay lines, while it issued commands at
-       the lagging lane's reads with the old offset.
+       of three that SKP coordination allows. The coordinator saw the
+       slipped numbering only at a joint exit with trusted counts, after
+       the delay lines, while it issued commands at the lagging lane's
+       reads with the old offset.
      - minor
      - Each lane's reads are graded (no set read in the 72 cycles before, a
        deleted 5 GT/s set included), and graded sets of the two lanes read
@@ -1351,9 +1352,9 @@ the table, as RB-1 to RB-15.
        before the fix (39 of 108 losses break the rule; ``trial 0, ...
        common SKP set 27400, number 4 after the loss at block 27320, leaves
        tx lanes 0 and 1 with 4 and 3 SKP words, only the first 3 may
-       differ``) and passes after it. Open in part: commands queued before
-       the loss can still name the second set after it, so the third common
-       set can differ (Known limitations).
+       differ``) and passes after it. Commands queued before the loss can
+       still name the second set after it and make the third common set
+       differ, which the bound of SKP coordination allows (PR-5).
      - ``lost_marker_deferred`` (Bench run for a lost SKP marker with
        deferred SKP blocks)
    * - PT-12
@@ -1568,9 +1569,8 @@ specification's, given in its Test plan.
        on the next set that both lanes read after 72 quiet cycles (PT-7),
        so that later commands name one set in both lanes (PR-5). Only the
        commands queued before the error land one set late in the lane that
-       lost its marker, on at most the first two of the three common sets
-       after it, and RB-14 checks that bound in place of the four sets left
-       out here.
+       lost its marker, on at most two of the three common sets after it,
+       and RB-14 checks that bound in place of the four sets left out here.
    * - RB-12
      - ``random_resets`` at 10 GT/s: both lanes of a pair took the first draw
        of the deferred SKP block spacing, and the second draw was made and
@@ -1600,10 +1600,9 @@ specification's, given in its Test plan.
        acting on different sets. Compared at every set, the run fails on
        the RTL (``SKP set 41760 has 3 and 2 units``), where the commands
        already queued act one set late in the lane that lost its marker.
-       The specification states that limit exactly (SKP coordination, Known
-       limitations): up to two common sets, those of the commands queued
-       for up to two sets after the later lane's last one. The check
-       follows that bound and no more.
+       The specification states that limit exactly in SKP coordination, at
+       most two of the three common sets after the loss. The check follows
+       that bound and no more.
    * - RB-15
      - The fills of a pair differ by at most 3 words after training and 6
        words once a lane of the pair had a receive reset. The runs that

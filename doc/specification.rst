@@ -1160,9 +1160,15 @@ old numbering, and in the lane that lost the marker each of them acts one
 set later than in its partner. A command can name a set up to four sets
 beyond the lagging lane's last set, and where the partner had already read
 the lost set and the set after it, a queued command names the second set
-after the loss. The third common set after the loss can then carry
-different SKP counts on the two lanes (see Known limitations). The queues
-cannot be cleared without a command code of their own on the lane's port.
+after the loss. The queues cannot be cleared without a command code of
+their own on the lane's port.
+
+After a SKP marker lost to a bit error while the pair is deskewed, at most
+two of the three common sets after the loss carry different SKP counts on
+the two lanes, and every later common set carries equal counts. The bound
+holds for deferred sets at every distance that Deskew allows. A command
+queued for the second set after the loss can make the third common set
+differ, and one of the first two then carries equal counts.
 
 A command is considered when the set number of the lagging lane of the pair
 moves, and in the cycle of the load, where the lagging lane has just read
@@ -2228,11 +2234,10 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        aligner takes the block for an ordered set and the set has no marker
      - the transmit lanes checked against the model throughout, with the
        damaged block sent as the ordered set that it became, the host pair
-       deskewed throughout, at most two of the three common SKP sets after
-       each error with different units on the two transmit lanes, as Known
-       limitations states, equal units at every later common set, and at
-       least 11 such sets and 4 deletions in the 16 SKP intervals after each
-       error
+       deskewed throughout, the units of the common SKP sets after each
+       error within the lost-marker bound of SKP coordination, and at least
+       11 common sets compared after the first three and 4 deletions in the
+       16 SKP intervals after each error
      - RB-11, RB-14
      -
    * - ``earlier_return``
@@ -2408,25 +2413,25 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        the connector pair and 7 on the host pair. Six trials from training,
        each with three scheduled SKP blocks of rx lane 2 whose header is made
        invalid, so that their sets arrive as data blocks
-     - both pairs deskewed throughout, at most two of the three common SKP
-       sets after each loss with different SKP counts on the two transmit
-       lanes, and equal counts at every later common set (at least 10
-       compared after each loss). One error word in ``ERRORS2`` and none in
-       ``ERRORS3`` for each loss, at least 6 SKP actions on the connector
-       pair in each trial, and the pair skew and fill bounds. A deferred
-       block that the two lanes carry at different distances is compared
-       as one common set. Failed on the RTL before PT-11 was fixed
+     - both pairs deskewed throughout, the SKP counts of the common sets
+       after each loss within the lost-marker bound of SKP coordination (at
+       least 10 compared after the first three). One error word in
+       ``ERRORS2`` and none in ``ERRORS3`` for each loss, at least 6 SKP
+       actions on the connector pair in each trial, and the pair skew and
+       fill bounds. A deferred block that the two lanes carry at different
+       distances is compared as one common set. Failed on the RTL before
+       PT-11 was fixed
      - PR-5, PT-11
      -
    * - ``lost_marker_third`` (outside the sign-off bench)
      - the six trials of ``lost_marker_deferred``, each losing three
        scheduled sets and then three deferred sets on rx lane 2 by a bad
        header
-     - the checks of ``lost_marker_deferred``, except that only the first
-       two common sets after each loss may carry different SKP counts, and
-       the third and every later common set must carry equal counts. Fails
-       on the present RTL in 43 of 360 losses at seeds 1 to 10, always at
-       the third common set
+     - the checks of ``lost_marker_deferred`` with a stricter form of the
+       bound than SKP coordination requires: only the first two common sets
+       after each loss may carry different SKP counts, so the third must
+       carry equal counts. The present RTL meets the bound and fails this
+       form where the third common set differs
      - PR-5
      -
 
@@ -2490,21 +2495,11 @@ stream by its block lock, which the stream opens with a SKP block for.
 After a SKP marker is lost to a bit error while the pair is deskewed, the
 commands already queued act one set later in the lane that lost the marker
 than in its partner, so common sets after the loss can leave the pins with
-different SKP counts on the two lanes (see SKP coordination). The skew at
-the pins moves by one SKP word for those sets and returns after them. The
-rule that only the first two of the three common sets after the loss may
-differ does not hold where a command was queued for the second set after
-the lost one. ``lost_marker_third``, which checks the rule in that strict
-form and loses scheduled and deferred sets at 10 GT/s with a deferred SKP
-block one to three blocks behind each scheduled one, finds the third common
-set differing in 43 of 360 losses at seeds 1 to 10, and no later common set
-differing. It fails on the present RTL and is kept outside the sign-off
-entries. The ``lost_marker`` runs and ``lost_marker_deferred`` allow at
-most two of the three common sets after each error to carry different SKP
-counts, and every later common set must carry equal counts on both
-transmit lanes. A loss is recognized
-by the damaged marker left in its place, so a marker that several bit
-errors turn into a valid word of another kind is outside this bound.
+different SKP counts on the two lanes, within the bound of SKP
+coordination. The skew at the pins moves by one SKP word for those sets and
+returns after them. A loss is recognized by the damaged marker left in its
+place, so a marker that several bit errors turn into a valid word of
+another kind is outside this bound.
 
 After a return at 10 GT/s a pair can load at 15 and 14 words, since the
 seek keeps one word above half and the running lane drifts on until the

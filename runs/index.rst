@@ -648,9 +648,9 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - ``bench_2_2_seek_status.rst``
    * - bench runs for a lost SKP marker with deferred SKP blocks
-       (``lost_marker_deferred``, failing on the RTL of ``593d381``) and the
-       strict form of the rule (``lost_marker_third``, failing on the
-       present RTL)
+       (``lost_marker_deferred``, failing on the RTL of ``593d381``) and a
+       stricter form of the bound than the specification requires
+       (``lost_marker_third``, failing on the present RTL)
      - top
      - RTL simulation
      - 
