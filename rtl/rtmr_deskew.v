@@ -373,11 +373,12 @@ module rtmr_deskew #(
 
             assign damaged[lane] = in_valid[lane] & ~word_marker & (word[39] | (word[38] & skp_opening));
 
-            // A 5 GT/s set that the lane deletes sends no word, only its
-            // deletion in the cycle where it reaches the buffer's head. That
+            // A 5 GT/s set that the lane deletes sends no word of its own, only
+            // its deletion, alone or with the word read in the same cycle. That
             // cycle takes the marker's place in the line, so that the exits
-            // of a pair that deletes its sets are still judged.
-            assign set_in[lane] = marker_in[lane] | (skp_deleted[lane] & ~in_valid[lane]);
+            // of a pair that deletes its sets are still judged. A 10 GT/s
+            // deletion drops a SKP word inside a set and is no set.
+            assign set_in[lane] = marker_in[lane] | (skp_deleted[lane] & (~in_valid[lane] | rate_5g));
 
             // Candidate-grade markers are at least 72 cycles apart and the
             // line is 32 words long, so one address follows the only such

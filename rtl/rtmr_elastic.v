@@ -42,12 +42,14 @@ module rtmr_elastic #(
     localparam [31:0] HIGH_VALUE = DEPTH / 2 + 2;
     localparam [31:0] SEEK_HIGHEST_VALUE = DEPTH / 2 + 1;
     localparam [31:0] SEEK_DOUBLE_VALUE = DEPTH / 2 + 2;
+    localparam [31:0] BEHIND_HIGH_VALUE = DEPTH / 2 + 3;
     localparam [CODE_WIDTH-1:0] FULL_FILL = FULL_VALUE[CODE_WIDTH-1:0];
     localparam [CODE_WIDTH-1:0] HALF_FILL = HALF_VALUE[CODE_WIDTH-1:0];
     localparam [CODE_WIDTH-1:0] LOW_FILL = LOW_VALUE[CODE_WIDTH-1:0];
     localparam [CODE_WIDTH-1:0] HIGH_FILL = HIGH_VALUE[CODE_WIDTH-1:0];
     localparam [CODE_WIDTH-1:0] SEEK_HIGHEST_FILL = SEEK_HIGHEST_VALUE[CODE_WIDTH-1:0];
     localparam [CODE_WIDTH-1:0] SEEK_DOUBLE_FILL = SEEK_DOUBLE_VALUE[CODE_WIDTH-1:0];
+    localparam [CODE_WIDTH-1:0] BEHIND_HIGH_FILL = BEHIND_HIGH_VALUE[CODE_WIDTH-1:0];
 
     localparam [39:0] SKP_MARKER_10G = {1'b0, 1'b1, 2'd3, 4'hF, 32'hCCCCCCCC};
     localparam [39:0] SKP_WORD_10G = {1'b0, 1'b0, 2'd3, 4'hF, 32'hCCCCCCCC};
@@ -362,6 +364,11 @@ module rtmr_elastic #(
     wire marker_insert = x2 ? (match_found & match_insert) : (fill < LOW_FILL);
     wire marker_delete = x2 ? (match_found & ~match_insert) : (fill > HIGH_FILL);
 
+    // a 5 GT/s set behind a word read in the same slot, judged on the fill
+    // without that word
+    wire next_set_5g = (next_word == SKP_SET_5G);
+    wire behind_delete = x2 ? (match_found & ~match_insert) : (fill > BEHIND_HIGH_FILL);
+
     // seek
     // a marker found in place is read in the same cycle, so that no write
     // comes between the decision and the read
@@ -482,10 +489,20 @@ module rtmr_elastic #(
                     end
                 end
             end else if (head_set_5g && marker_delete) begin
-                // 5 GT/s deletion skips the whole set and costs nothing
-                slot_step = 2'd1;
+                // A deleted set gives its slot to the word behind it, so that
+                // no word that the credit allows waits on a deletion. A set
+                // behind it keeps a slot of its own, because the lane reports
+                // one set a cycle.
                 slot_marker = 1'b1;
                 slot_deleted = 1'b1;
+                if (has_two && !next_set_5g && credit >= next_cost) begin
+                    slot_emit = 1'b1;
+                    slot_word = next_word;
+                    slot_step = 2'd2;
+                    slot_cost = next_cost;
+                end else begin
+                    slot_step = 2'd1;
+                end
             end else if (credit >= head_cost) begin
                 slot_emit = 1'b1;
                 slot_step = 2'd1;
@@ -493,6 +510,11 @@ module rtmr_elastic #(
                 if (head_set_5g) begin
                     slot_marker = 1'b1;
                     pending_insert_next = marker_insert;
+                end else if (has_two && next_set_5g && behind_delete) begin
+                    // a deleted set behind the word goes in the same slot
+                    slot_step = 2'd2;
+                    slot_marker = 1'b1;
+                    slot_deleted = 1'b1;
                 end
             end
         end
@@ -569,15 +591,21 @@ module rtmr_elastic #(
         end
     end
 
-    // raw-bit credit, at most 64 bits
-    // a restart sets it full, as the wait after a reset does
+    // raw-bit credit
+    // A restart sets it full, as the wait after a reset does. It is held at
+    // 64 bits only in cycles without a word to read. While the lane reads,
+    // a slot left by a deleted set keeps its credit for the words behind it,
+    // because credit lost there would lower the gearbox for good.
     wire [6:0] credit_sum = {1'b0, credit} - {1'b0, slot_cost} + (rate_10g ? 7'd16 : 7'd8);
+    wire       credit_held = !read_active || seeking_next || slot_underflow;
 
     always @(posedge rd_clk) begin
         if (rd_rst) begin
             credit <= 6'd0;
-        end else if (restart_request || credit_sum > 7'd32) begin
+        end else if (restart_request || (credit_held && credit_sum > 7'd32)) begin
             credit <= 6'd32;
+        end else if (credit_sum[6]) begin
+            credit <= 6'd63;
         end else begin
             credit <= credit_sum[5:0];
         end

@@ -4,6 +4,7 @@ module rtmr_skp_coord #(
     input            clk,
     input            rst,
     input            x2,
+    input            rate_10g,
     input            deskewed,
     input      [1:0] marker_in,
     input      [1:0] marker_out,
@@ -27,16 +28,20 @@ module rtmr_skp_coord #(
     localparam [6:0] GRADE_QUIET = 7'd72;
     localparam [4:0] RANGE = 5'd31;
 
-    // The mode bit comes from the register file on tx_clk_div2. It is taken
-    // here on this clock first, so that only one register stands on the half
-    // cycle path and the cones below start from a full tx_clk_div4 cycle.
+    // The mode and rate bits come from the register file and the tracker on
+    // tx_clk_div2. They are taken here on this clock first, so that only one
+    // register stands on the half cycle path and the cones below start from a
+    // full tx_clk_div4 cycle.
     reg        x2_mode;
+    reg        mode_5g;
 
     always @(posedge clk) begin
         if (rst) begin
             x2_mode <= 1'b0;
+            mode_5g <= 1'b0;
         end else begin
             x2_mode <= x2;
+            mode_5g <= ~rate_10g;
         end
     end
 
@@ -66,6 +71,7 @@ module rtmr_skp_coord #(
     wire [7:0]  leaving;
     wire [1:0]  trusted;
     wire [1:0]  graded;
+    wire [1:0]  busy;
 
     genvar lane;
     generate
@@ -135,6 +141,10 @@ module rtmr_skp_coord #(
             end
 
             assign graded[lane] = read[lane] & ~restart[lane] & (spacing == GRADE_QUIET);
+
+            // a 5 GT/s set read in the last three cycles, as inside a group
+            // of sets sent back to back
+            assign busy[lane] = mode_5g & (read[lane] | (spacing < 7'd3));
         end
     endgenerate
 
@@ -291,7 +301,13 @@ module rtmr_skp_coord #(
     wire       lagging_read = (read[1] & lane0_leads) | (read[0] & lane1_leads) | load;
     wire [3:0] lead = lane0_leads ? seq0 : seq1_common;
     wire [3:0] lag = lane0_leads ? seq1_common : seq0;
-    wire [3:0] first_target = lead + 4'd2;
+
+    // A command reaches a lane's queue three cycles after the read that
+    // issues it. A leading lane inside a group of 5 GT/s sets can read a set
+    // in each of those cycles, so its target then lies four sets ahead
+    // instead of two. At 10 GT/s sets lie further apart.
+    wire       lead_busy = lane0_leads ? busy[0] : busy[1];
+    wire [3:0] first_target = lead + (lead_busy ? 4'd4 : 4'd2);
 
     // The pair is steered on the sum of its fills. After a receive reset
     // the two fills can stand 5 words apart, where a band on each fill alone
@@ -316,7 +332,12 @@ module rtmr_skp_coord #(
     wire [3:0] next_target = pending_target + 4'd1;
     wire [3:0] queued = next_target - lag;
     wire [3:0] target = later_target ? first_target : next_target;
-    wire       issue = known_now & ~jump & lagging_read & (want_insert | want_delete) & (later_target | (queued <= 4'd4));
+
+    // a target more than seven sets past the lagging lane's last one is
+    // taken there for an old one and dropped
+    wire [3:0] ahead = target - lag;
+    wire       issue = known_now & ~jump & lagging_read & (want_insert | want_delete) & (later_target | (queued <= 4'd4))
+                       & ~ahead[3];
 
     always @(posedge clk) begin
         if (rst | ~x2_mode) begin

@@ -19,9 +19,10 @@ module rtmr_tx_encode (
     localparam [7:0] SKP = 8'h3C;
     localparam [3:0] HEADER_CONTROL = 4'b0011;
     localparam [3:0] HEADER_DATA = 4'b1100;
-    localparam [7:0] STORE_BITS = 8'd96;
+    localparam [7:0] STORE_BITS = 8'd144;
     localparam [6:0] STEADY_10G = 7'd32;
     localparam [6:0] STEADY_5G = 7'd12;
+    localparam [7:0] GROUP_5G = 8'd60;
 
     // lane input register
     reg        word_valid;
@@ -146,7 +147,7 @@ module rtmr_tx_encode (
 
     // gearbox, oldest bit in bit 0
     reg [STORE_BITS-1:0] store;
-    reg [6:0]            store_count;
+    reg [7:0]            store_count;
     reg                  running;
 
     wire [39:0]  word_code;
@@ -154,24 +155,24 @@ module rtmr_tx_encode (
     wire [7:0]   total;
     wire [7:0]   limit;
     wire         take;
-    wire [127:0] joined;
+    wire [175:0] joined;
     wire [7:0]   level;
     wire [7:0]   raw_bits;
-    wire [6:0]   left;
+    wire [7:0]   left;
     wire         send;
     wire [STORE_BITS-1:0] remain;
 
     assign word_code = rate ? code_10g : code_5g;
     assign word_bits = {2'b00, rate ? bits_10g : bits_5g};
-    assign total = {1'b0, store_count} + word_bits;
+    assign total = store_count + word_bits;
     assign raw_bits = rate ? 8'd32 : 8'd16;
 
-    // under the read credit the store plus the incoming word never exceeds 124 bits, so this limit is
-    // never reached in operation. A word beyond it is dropped whole and the coding state does not move.
+    // under the read credit the store plus the incoming word stays below this limit in operation. A
+    // word beyond it is dropped whole and the coding state does not move.
     assign limit = STORE_BITS + raw_bits;
     assign take = word_valid & (total <= limit);
-    assign joined = {32'd0, store} | ({88'd0, take ? word_code : 40'd0} << store_count);
-    assign level = take ? total : {1'b0, store_count};
+    assign joined = {32'd0, store} | ({136'd0, take ? word_code : 40'd0} << store_count);
+    assign level = take ? total : store_count;
 
     // In x1 steady traffic a word finds at least 32 bits (10 GT/s) or 12 bits
     // (5 GT/s) ahead of it. Less follows a break in mid-stream, such as a
@@ -180,12 +181,14 @@ module rtmr_tx_encode (
     // a word is left empty once, which adds one raw word. In x2 no slot is
     // left, because a slot in one lane of the pair would skew the pair.
     wire [6:0] steady_ahead = rate ? STEADY_10G : STEADY_5G;
-    wire       below_steady = ~x2 & running & word_valid & (store_count < steady_ahead);
+    wire       below_steady = ~x2 & running & word_valid & (store_count < {1'b0, steady_ahead});
 
     // In x2 every stream leaves the deskew hold with the read credit already
-    // spent, so at 5 GT/s the start waits for 12 bits more. At 10 GT/s two raw
-    // words are enough, and more would overrun the store.
-    wire [7:0] start_bits = {raw_bits[6:0], 1'b0} + ((x2 & ~rate) ? {1'b0, STEADY_5G} : 8'd0);
+    // spent, so at 5 GT/s the start waits for 12 bits more, and 48 bits more
+    // for the slots that deleted SKP sets of a group of five take without a
+    // word. At 10 GT/s two raw words are enough, since a deleted SKP word
+    // always gives its slot to the word behind it.
+    wire [7:0] start_bits = {raw_bits[6:0], 1'b0} + ((x2 & ~rate) ? GROUP_5G : 8'd0);
 
     // In x2 a started store holds a raw word while words arrive at the
     // credit's pace, so less than a raw word in a second cycle without a word
@@ -195,10 +198,10 @@ module rtmr_tx_encode (
     // would form a code of zeros.
     reg  [2:0] idle;
     reg        started;
-    wire       ending = x2 & started & ~word_valid & (idle != 3'd0) & (store_count < raw_bits[6:0]);
-    wire       tail = ending & (store_count != 7'd0);
-    wire       low_only = tail & ~rate & (store_count <= 7'd8);
-    wire       stale = x2 & ~word_valid & idle[2] & idle[1] & (store_count != 7'd0);
+    wire       ending = x2 & started & ~word_valid & (idle != 3'd0) & (store_count < raw_bits);
+    wire       tail = ending & (store_count != 8'd0);
+    wire       low_only = tail & ~rate & (store_count <= 8'd8);
+    wire       stale = x2 & ~word_valid & idle[2] & idle[1] & (store_count != 8'd0);
 
     always @(posedge clk) begin
         if (restart | word_valid) begin
@@ -217,28 +220,27 @@ module rtmr_tx_encode (
     end
 
     assign send = tail | (~below_steady & (running ? (level >= raw_bits) : (level >= start_bits)));
-    // the difference is at most 96, so seven bits hold it even where level is 128
-    assign left = level[6:0] - raw_bits[6:0];
-    assign remain = rate ? joined[127:32] : joined[111:16];
+    assign left = level - raw_bits;
+    assign remain = rate ? joined[175:32] : joined[159:16];
 
     always @(posedge clk) begin
         if (restart | stale | (ending & ~tail)) begin
             store <= {STORE_BITS{1'b0}};
-            store_count <= 7'd0;
+            store_count <= 8'd0;
             running <= 1'b0;
             raw_valid <= 1'b0;
             raw_low_only <= 1'b0;
             raw <= 32'd0;
         end else if (send) begin
             store <= remain;
-            store_count <= tail ? 7'd0 : left;
+            store_count <= tail ? 8'd0 : left;
             running <= ~tail;
             raw_valid <= 1'b1;
             raw_low_only <= low_only;
             raw <= rate ? joined[31:0] : {16'd0, joined[15:0]};
         end else begin
             store <= joined[STORE_BITS-1:0];
-            store_count <= level[6:0];
+            store_count <= level;
             running <= 1'b0;
             raw_valid <= 1'b0;
             raw_low_only <= 1'b0;
