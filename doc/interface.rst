@@ -249,13 +249,15 @@ Lane ports
      - out
      - 4
      - ``tx_clk_div4``
-     - number of the last SKP set read. It moves with the set's marker
-       word, and also for a deleted 5 GT/s set
+     - number of the last SKP set read. It moves by one with the set's
+       marker word, and also for a deleted 5 GT/s set, at most once a cycle
    * - ``rxq_skp_event``
      - out
      - 2
      - ``tx_clk_div4``
-     - bit 0 a SKP word was inserted, bit 1 one was deleted, for one cycle
+     - bit 0 a SKP word was inserted, bit 1 one was deleted, for one cycle.
+       A deleted 5 GT/s set can share its cycle with the word read ahead of
+       it or behind it, with ``rxq_valid`` high
    * - ``rxq_overflow``
      - out
      - 2

@@ -366,7 +366,6 @@ module rtmr_elastic #(
 
     // a 5 GT/s set behind a word read in the same slot, judged on the fill
     // without that word
-    wire next_set_5g = (next_word == SKP_SET_5G);
     wire behind_delete = x2 ? (match_found & ~match_insert) : (fill > BEHIND_HIGH_FILL);
 
     // seek
@@ -495,7 +494,7 @@ module rtmr_elastic #(
                 // one set a cycle.
                 slot_marker = 1'b1;
                 slot_deleted = 1'b1;
-                if (has_two && !next_set_5g && credit >= next_cost) begin
+                if (has_two && !next_marker && credit >= next_cost) begin
                     slot_emit = 1'b1;
                     slot_word = next_word;
                     slot_step = 2'd2;
@@ -510,7 +509,7 @@ module rtmr_elastic #(
                 if (head_set_5g) begin
                     slot_marker = 1'b1;
                     pending_insert_next = marker_insert;
-                end else if (has_two && next_set_5g && behind_delete) begin
+                end else if (has_two && next_marker && behind_delete) begin
                     // a deleted set behind the word goes in the same slot
                     slot_step = 2'd2;
                     slot_marker = 1'b1;

@@ -19,7 +19,7 @@ module rtmr_tx_encode (
     localparam [7:0] SKP = 8'h3C;
     localparam [3:0] HEADER_CONTROL = 4'b0011;
     localparam [3:0] HEADER_DATA = 4'b1100;
-    localparam [7:0] STORE_BITS = 8'd144;
+    localparam [7:0] STORE_BITS = 8'd128;
     localparam [6:0] STEADY_10G = 7'd32;
     localparam [6:0] STEADY_5G = 7'd12;
     localparam [7:0] GROUP_5G = 8'd60;
@@ -155,7 +155,7 @@ module rtmr_tx_encode (
     wire [7:0]   total;
     wire [7:0]   limit;
     wire         take;
-    wire [175:0] joined;
+    wire [159:0] joined;
     wire [7:0]   level;
     wire [7:0]   raw_bits;
     wire [7:0]   left;
@@ -171,7 +171,7 @@ module rtmr_tx_encode (
     // word beyond it is dropped whole and the coding state does not move.
     assign limit = STORE_BITS + raw_bits;
     assign take = word_valid & (total <= limit);
-    assign joined = {32'd0, store} | ({136'd0, take ? word_code : 40'd0} << store_count);
+    assign joined = {32'd0, store} | ({120'd0, take ? word_code : 40'd0} << store_count);
     assign level = take ? total : store_count;
 
     // In x1 steady traffic a word finds at least 32 bits (10 GT/s) or 12 bits
@@ -221,7 +221,7 @@ module rtmr_tx_encode (
 
     assign send = tail | (~below_steady & (running ? (level >= raw_bits) : (level >= start_bits)));
     assign left = level - raw_bits;
-    assign remain = rate ? joined[175:32] : joined[159:16];
+    assign remain = rate ? joined[159:32] : joined[143:16];
 
     always @(posedge clk) begin
         if (restart | stale | (ending & ~tail)) begin
