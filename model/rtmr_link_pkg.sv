@@ -70,9 +70,9 @@ package rtmr_link_pkg;
         return n_out == n_in - 1 && n_in >= 2;
     endfunction
 
-    // SKP ordered sets out for one set in at 5 GT/s
-    function automatic bit skp5_allowed(input int sets_out);
-        return sets_out >= 0 && sets_out <= 2;
+    // SKP ordered sets out for sets_in sent back to back at 5 GT/s, each kept, deleted or repeated
+    function automatic bit skp5_allowed(input int sets_out, input int sets_in = 1);
+        return sets_out >= 0 && sets_out <= 2 * sets_in;
     endfunction
 
     // 5 GT/s lane words gather data symbols in fours and give every ordered set a word of its own

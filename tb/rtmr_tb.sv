@@ -917,7 +917,12 @@ module rtmr_tb;
     endfunction
 
     function automatic int fill_difference_bound();
-        return FILL_DIFFERENCE[link_rate_10g];
+        int largest;
+        largest = 2;
+        for (int l = 0; l < 4; l++)
+            if (!link_rate_10g && skp_group_high[l] > largest)
+                largest = skp_group_high[l];
+        return FILL_DIFFERENCE[link_rate_10g] + largest - 2;
     endfunction
 
     // A lane of a pair stops. Both transmit lanes of the pair may pause from here on, each stream

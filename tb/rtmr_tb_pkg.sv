@@ -106,6 +106,15 @@ package rtmr_tb_pkg;
     int          skp_gap      [4] = '{0, 0, 0, 0};
     int          skp_gap_blocks[4] = '{0, 0, 0, 0};
     int          com_symbols  [4] = '{96, 96, 96, 96};
+    // 5 GT/s SKP ordered sets sent back to back at the start of each interval, as many as
+    // drawn from skp_group_low to skp_group_high for that interval
+    int          skp_group_low [4] = '{1, 1, 1, 1};
+    int          skp_group_high[4] = '{1, 1, 1, 1};
+    // one COM ordered set at a drawn place in each com_symbols of the interval, where it fits,
+    // and with com_before_group the last one five data symbols ahead of the next group, so that
+    // the data before the group ends in a word of one symbol
+    bit          com_scattered[4] = '{0, 0, 0, 0};
+    bit          com_before_group[4] = '{0, 0, 0, 0};
     // A deferred SKP block is keyed and timed at the pins as if it came one block behind its
     // set, so that the sinks compare it as one set where the two lanes of a pair defer it by
     // different distances
@@ -152,12 +161,14 @@ package rtmr_tb_pkg;
     string       pair_last    [2] = '{"no set seen on both lanes", "no set seen on both lanes"};
     // bounds of a deskewed pair after every load: 2 tx_clk_div4 cycles at the transmit pins for the
     // same bit, and FILL_DIFFERENCE words between the two fills at 5 and 10 GT/s. The difference
-    // grows by one word for each set of a group beyond two, and no run sends larger groups
+    // grows by one word for each set of a group beyond two
     real         pair_skew_bound_ns = 6.4;
     localparam int FILL_DIFFERENCE [2] = '{5, 4};
     bit          gap_check = 1;
     int          snk_inserted [4] = '{0, 0, 0, 0};
     int          snk_deleted  [4] = '{0, 0, 0, 0};
+    // 5 GT/s groups that left the pins with two or more of their sets deleted
+    int          snk_group_deletions[4] = '{0, 0, 0, 0};
     int          snk_edb      [4] = '{0, 0, 0, 0};
     int          snk_sets     [4] = '{0, 0, 0, 0};
     bit          snk_start_check[4] = '{0, 0, 0, 0};

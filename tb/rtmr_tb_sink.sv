@@ -59,6 +59,7 @@ module rtmr_tb_sink #(
     bit           settled = 0;
     bit           in_set = 0;
     int           set_count = 0;
+    int           set_sets = 1;
     longint       set_index = 0;
     real          set_start = 0.0;
     longint       set_start_bit = 0;
@@ -194,9 +195,11 @@ module rtmr_tb_sink #(
         change = length - length_in;
         snk_sets[LANE]++;
         if (change > 0)
-            snk_inserted[LANE]++;
+            snk_inserted[LANE] += change;
         if (change < 0)
-            snk_deleted[LANE]++;
+            snk_deleted[LANE] -= change;
+        if (change <= -2)
+            snk_group_deletions[LANE]++;
         // in x1, once the buffer has acted in the direction of the offset it stays in its own band,
         // so an action the other way is a fault. Before that the fill may still move from its start
         if (fresh(source_bit))
@@ -523,17 +526,30 @@ module rtmr_tb_sink #(
         end
     endfunction
 
-    // 5 GT/s comparison, one symbol at a time
+    // 5 GT/s comparison, one symbol at a time. SKP sets sent back to back carry no mark of
+    // their own, so such a group is compared as one set of its total length
+    function automatic int sets_from(input longint position);
+        int sets;
+        sets = 0;
+        while (sets < 8 && h5_index[source][int'((position + 2 * sets) % H5)] == position + 2 * sets &&
+               h5_kind[source][int'((position + 2 * sets) % H5)] == KIND_SKP)
+            sets++;
+        return sets;
+    endfunction
+
     function automatic void finish_set();
         in_set = 0;
-        if (set_count % 2 != 0 || !skp5_allowed(set_count / 2)) begin
-            mismatch($sformatf("SKP set %0d sent as %0d SKP symbols", set_index, set_count));
+        if (set_count % 2 != 0 || !skp5_allowed(set_count / 2, set_sets)) begin
+            if (set_sets == 1)
+                mismatch($sformatf("SKP set %0d sent as %0d SKP symbols", set_index, set_count));
+            else
+                mismatch($sformatf("SKP group %0d of %0d sets sent as %0d SKP symbols", set_index, set_sets, set_count));
             return;
         end
-        record_set(set_index, set_count / 2, set_start, 1, h5_bit[source][int'(set_index % H5)]);
+        record_set(set_index, set_count / 2, set_start, set_sets, h5_bit[source][int'(set_index % H5)]);
         if (set_count != 0)
             account(set_start_bit, h5_bit[source][int'(set_index % H5)], 10 * set_count, 0, 1);
-        expected_index += 2;
+        expected_index += 2 * set_sets;
         last_matched = expected_index - 1;
     endfunction
 
@@ -578,8 +594,11 @@ module rtmr_tb_sink #(
         if (in_set) begin
             if (k && value == K_SKP) begin
                 set_count++;
-                if (set_count > 4)
+                if (set_count > 4 * set_sets && set_sets == 1)
                     mismatch($sformatf("SKP set %0d grew beyond two ordered sets", set_index));
+                else if (set_count > 4 * set_sets)
+                    mismatch($sformatf("SKP group %0d of %0d sets grew beyond %0d ordered sets", set_index, set_sets,
+                                       2 * set_sets));
                 return;
             end
             finish_set();
@@ -596,6 +615,7 @@ module rtmr_tb_sink #(
                 break;
             in_set = 1;
             set_index = expected_index;
+            set_sets = sets_from(expected_index);
             set_count = 0;
             set_start = pin_time(start);
             set_start_bit = start;

@@ -214,23 +214,45 @@ module rtmr_tb_source #(
         index++;
     endfunction
 
-    // 5 GT/s symbol of the schedule
+    // 5 GT/s symbol of the schedule. Both lanes of a pair draw the same groups and places
+    function automatic int group_sets(input longint interval);
+        int low;
+        int high;
+        low = skp_group_low[LANE];
+        high = skp_group_high[LANE];
+        if (high <= low)
+            return low;
+        return low + int'(mix(run_seed ^ 32'h6A6A, interval, LANE / 2) % (high - low + 1));
+    endfunction
+
     function automatic int symbol_kind(input longint position);
         int period;
         int offset;
+        int sets;
         int com_start;
         period = skp_symbols[LANE];
         offset = int'(position % period);
-        if (offset == 0)
-            return KIND_SKP;
-        if (offset == 1)
-            return KIND_SKP_2ND;
+        sets = group_sets(position / period);
+        if (offset < 2 * sets)
+            return offset % 2 == 0 ? KIND_SKP : KIND_SKP_2ND;
         if (skp_gap[LANE] != 0 && offset == skp_gap[LANE])
             return KIND_SKP;
         if (skp_gap[LANE] != 0 && offset == skp_gap[LANE] + 1)
             return KIND_SKP_2ND;
         // ordered sets fewer than about three symbols apart may lose a word in the aligner
-        com_start = skp_gap[LANE] != 0 ? skp_gap[LANE] + 6 : 6;
+        com_start = skp_gap[LANE] != 0 ? skp_gap[LANE] + 6 : 2 * sets + 4;
+        if (com_scattered[LANE] && offset >= com_start) begin
+            int window;
+            int place;
+            window = (offset - com_start) / com_symbols[LANE];
+            place = com_start + window * com_symbols[LANE] +
+                    int'(mix(run_seed ^ 32'hC0C0, position / period * 16 + window, LANE / 2) % (com_symbols[LANE] - 8));
+            if (com_before_group[LANE] && window == (period - 9 - com_start) / com_symbols[LANE])
+                place = period - 9;
+            if (place + 8 > period || offset < place || offset >= place + 4)
+                return KIND_DATA;
+            return offset == place ? KIND_COM : KIND_COM_BODY;
+        end
         if (offset >= com_start && offset + 4 <= period) begin
             int place;
             place = (offset - com_start) % com_symbols[LANE];
