@@ -1114,6 +1114,8 @@ module rtmr_tb;
             "lost_marker_skews": test_lost_marker_skews();
             "lost_marker_deferred": test_lost_marker_deferred(0);
             "lost_marker_third": test_lost_marker_deferred(1);
+            "skp_groups_5g":  test_skp_groups_5g(0);
+            "skp_groups_5g_long": test_skp_groups_5g(1);
             "lane_restart":   test_lane_restart();
             "lone_word_x2":   test_lone_word_x2();
             "rate_change_x1": test_rate_change_x1();

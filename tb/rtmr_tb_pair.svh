@@ -447,3 +447,135 @@
         deferred_common = 0;
         check_parity_counters();
     endtask
+
+    // SKP ordered sets sent in groups back to back at 5 GT/s, both pairs fast. A pair may delete
+    // every set of a group, so a lane can read nothing for as many cycles in a row as the group
+    // holds sets, while each gearbox must still send a raw word in every cycle. The groups hold
+    // two sets, or two to five in the long run, and the later lanes lag by 7 and 16 cycles. In
+    // the long run the connector pair runs at the low end of the offsets, 2,000 ppm
+    localparam int  GROUP_SKEWS [2] = '{7, 16};
+    localparam int  GROUP_LATER [2] = '{1, 2};
+    localparam real GROUP_RUN_NS [2] = '{200000.0, 100000.0};
+    localparam real GROUP_TAIL_NS = 2000.0;
+
+    task automatic test_skp_groups_5g(input bit long_groups);
+        real         ppm [2];
+        real         length_ns;
+        real         stop;
+        real         started;
+        real         failed_at;
+        int          failures_before;
+        int          deletions_before [4];
+        int          groups_before [4];
+        int          no_errors [4];
+        bit          reported [2];
+        string       reason;
+        ppm[0] = plusarg_ns("host_ppm", 5600.0);
+        ppm[1] = plusarg_ns("connector_ppm", long_groups ? 2000.0 : 5600.0);
+        length_ns = plusarg_ns("groups_ns", GROUP_RUN_NS[long_groups]);
+        set_offsets(ppm[0], ppm[1]);
+        set_schedule(40, 340, 0, 100);
+        for (int l = 0; l < 4; l++) begin
+            skp_group_low[l] = 2;
+            skp_group_high[l] = long_groups ? 5 : 2;
+            com_scattered[l] = 1;
+            com_before_group[l] = !long_groups;
+        end
+        src_lead_bits = '{0, 0, 0, 0};
+        for (int pair = 0; pair < 2; pair++) begin
+            int lead;
+            lead = GROUP_SKEWS[pair] * credit_per_cycle(0);
+            src_lead_bits[GROUP_LATER[pair]] = lead;
+        end
+        reason = $sformatf("SKP sets in groups of %s at %0.0f and %0.0f ppm", long_groups ? "2 to 5" : "2", ppm[0], ppm[1]);
+        failures_before = fail_count;
+        start_run();
+        link_up(1, 0, 0, 1, 1);
+        for (int pair = 0; pair < 2; pair++)
+            check_deskew(GROUP_LATER[pair] ^ 1, real'(GROUP_SKEWS[pair]), {reason, ": "});
+
+        // every symbol and every raw word slot strictly checked by the sinks, FILL and LINK_STATUS
+        // read every 200 ns. A failing run ends shortly after its first failure
+        test_deadline = $realtime + length_ns + watchdog_ns;
+        clear_observations();
+        clear_pair_figures();
+        for (int j = 0; j < 4; j++) begin
+            deletions_before[j] = snk_deleted[j];
+            groups_before[j] = snk_group_deletions[j];
+        end
+        reported = '{0, 0};
+        failed_at = -1.0;
+        started = $realtime;
+        stop = started + length_ns;
+        while ($realtime < stop && !stop_request) begin
+            logic [31:0] fill;
+            logic [31:0] status;
+            reg_read(ADDR_FILL, fill);
+            reg_read(ADDR_LINK_STATUS, status);
+            for (int pair = 0; pair < 2; pair++) begin
+                int difference;
+                if (!status[5 + pair] && !reported[pair]) begin
+                    fail($sformatf("%s: LINK_STATUS %08h, pair of rx lanes %0d and %0d no longer deskewed %0.1f ns into the run",
+                                   reason, status, 2 * pair, 2 * pair + 1, $realtime - started));
+                    reported[pair] = 1;
+                end
+                difference = int'(fill[16 * pair +: 5]) - int'(fill[16 * pair + 8 +: 5]);
+                if (difference < 0)
+                    difference = -difference;
+                if (!pair_following(pair))
+                    continue;
+                if (difference > pair_worst_fill[pair])
+                    pair_worst_fill[pair] = difference;
+                if (difference > fill_difference_bound())
+                    fail($sformatf("FILL %08h: rx lanes %0d and %0d differ by %0d words, bound %0d after the load", fill,
+                                   2 * pair, 2 * pair + 1, difference, fill_difference_bound()));
+            end
+            if (fail_count != failures_before && failed_at < 0.0) begin
+                failed_at = $realtime;
+                stop = $realtime + GROUP_TAIL_NS;
+            end
+            #(200.0);
+        end
+        if (failed_at >= 0.0)
+            note($sformatf("%s: steady run stopped %0.1f ns in, %0.1f ns after a failed check was seen", reason,
+                           $realtime - started, GROUP_TAIL_NS));
+        length_ns = $realtime - started;
+
+        // deletions at the rate of each pair's offset, with two or more sets of one group deleted
+        // in at least one group of eight
+        for (int j = 0; j < 4; j++) begin
+            int deleted;
+            int grouped;
+            int minimum;
+            deleted = snk_deleted[j] - deletions_before[j];
+            grouped = snk_group_deletions[j] - groups_before[j];
+            minimum = int'(length_ns * ppm[snk_source[j] / 2] * 1.0e-6 / 4.0 * 0.7) - 6;
+            note($sformatf("%s: tx lane %0d from rx lane %0d, %0d SKP deletions, %0d groups with two or more sets deleted",
+                           reason, j, snk_source[j], deleted, grouped));
+            if (failed_at >= 0.0)
+                continue;
+            if (deleted < minimum)
+                fail($sformatf("%s: tx lane %0d shows %0d SKP deletions, expected at least %0d", reason, j, deleted,
+                               minimum));
+            if (grouped < minimum / 8)
+                fail($sformatf("%s: tx lane %0d shows %0d groups with two or more sets deleted, expected at least %0d",
+                               reason, j, grouped, minimum / 8));
+        end
+        report_pair_figures(reason);
+        no_errors = '{0, 0, 0, 0};
+        check_error_counters(no_errors);
+        check_range_counters(reason);
+        check_link_status(STATE_U0);
+        if (failed_at < 0.0) begin
+            check_skp_counter(0, 2);
+            check_skp_counter(3, 2);
+        end
+
+        for (int l = 0; l < 4; l++) begin
+            skp_group_low[l] = 1;
+            skp_group_high[l] = 1;
+            com_scattered[l] = 0;
+            com_before_group[l] = 0;
+        end
+        src_lead_bits = '{0, 0, 0, 0};
+    endtask
