@@ -1890,11 +1890,12 @@ In every x2 run a set that both lanes of a pair carry must leave their pins
 within the skew bound of SKP coordination (6.4 ns for the same bit). Wherever
 a run reads ``FILL``, every 200 ns or back to back, the two fills of each
 pair must differ by at most 4 words at 10 GT/s and 5 words at 5 GT/s, the
-bound of SKP coordination for sets in groups of up to two, which no run
-exceeds. It applies after training and after every load alike. A sample
-counts while both transmit lanes of the pair
-follow the model in step, from shortly after each load until the pair next
-stops, since the fills of a held pair are bounded only by each lane's band.
+bound of SKP coordination for sets in groups of up to two, with one word
+more for each further set of a group in ``skp_groups_5g_long``. It applies
+after training and after every load alike. A sample counts while both
+transmit lanes of the pair follow the model in step, from shortly after each
+load until the pair next stops, since the fills of a held pair are bounded
+only by each lane's band.
 ``workload``, ``ppm_x2`` and ``skew`` print, for each pair, the worst skew of
 a common set at the pins (in ns, UI and ``tx_clk`` cycles) and the worst fill
 difference in words, ``skew`` once for each of its four parts. The other x2
@@ -2422,13 +2423,37 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        the third common set
      - PR-5
      -
+   * - ``skp_groups_5g``, ``skp_groups_5g_long``
+     - x2 at 5 GT/s, rx lane 1 7 cycles and rx lane 2 16 cycles later than
+       their partners. Every 340 symbols a group of SKP ordered sets sent
+       back to back, two sets in ``skp_groups_5g`` and two to five, drawn
+       for each interval, in ``skp_groups_5g_long``. One COM ordered set at
+       a drawn place in each 100 symbols where it fits, at the same symbol
+       positions on both lanes of a pair. In ``skp_groups_5g`` the last COM
+       ordered set of each interval ends five data symbols before the
+       group, so that the data before it ends in a word of one symbol. Both
+       pairs at +5,600 ppm for 200 us, or the host pair at +5,600 ppm and
+       the connector pair at +2,000 ppm for 100 us in
+       ``skp_groups_5g_long``
+     - every symbol at the far receivers against the model, with no empty
+       raw word slot and no code error, a group of sets allowed any length
+       up to twice its sets and the same length on both lanes of a pair,
+       both pairs deskewed throughout (``LINK_STATUS`` read every 200 ns),
+       the pair skew and fill bounds, deletions at the rate of each pair's
+       offset with two or more sets of one group deleted in at least one
+       group of eight, no error word, parity or range error, and ``SKP0``
+       and ``SKP3`` against the sets at the pins. Both fail on the RTL of
+       release 2.2
+     -
+     -
 
 The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``lost_marker``,
 ``marker_losses``, ``scrambler_5g``, ``skpend_error`` and
-``skpend_error_x2``, ``u3`` with ``warm_reset``, ``joint_flush``,
-``relearn_fill``, ``u3_stop_together``, ``u1_u2_stop_split`` and
-``u3_stop_split``, ``deskew`` with ``lane_map_x2``, ``repeat_return``,
-``return_fill``, ``fill_gap``, ``lane_resets_x2`` and ``pair_restart``,
+``skpend_error_x2``, ``skew`` with ``skp_groups_5g_long``, ``u3`` with
+``warm_reset``, ``joint_flush``, ``relearn_fill``, ``u3_stop_together``,
+``u1_u2_stop_split``, ``u3_stop_split`` and ``skp_groups_5g``, ``deskew``
+with ``lane_map_x2``, ``repeat_return``, ``return_fill``, ``fill_gap``,
+``lane_resets_x2`` and ``pair_restart``,
 ``registers`` with ``elastic_counts``, ``repeat_return_10g``,
 ``polling_glitch``, ``allow_10g`` and ``drain_levels``, ``load_stream`` with
 ``unpaired_10g`` and ``short_resets``, ``skew`` at ``+seed=8`` with
