@@ -767,7 +767,9 @@ module rtmr_tb;
         int          inserted_before;
         int          deleted_before;
         int          sets_before;
+        int          net;
         bit          steady;
+        bit          grouped;
         logic [31:0] data;
         tx_lane = -1;
         for (int j = 0; j < 4; j++)
@@ -786,10 +788,20 @@ module rtmr_tb;
             wait_next_set(tx_lane);
         #(skp_interval_ns() / 4.0);
         reg_read(ADDR_SKP + 12'(4 * rx_lane), data);
+        // a group of SKP sets sent back to back shows only its net change at the pins
+        grouped = 0;
+        for (int l = 0; l < 4; l++)
+            if (!link_rate_10g && skp_group_high[l] > 1)
+                grouped = 1;
+        net = (snk_inserted[tx_lane] - inserted_before) - (snk_deleted[tx_lane] - deleted_before);
         if (!steady || window_open[tx_lane] || snk_sets[tx_lane] - sets_before != sets)
             fail($sformatf("SKP%0d not checked: tx lane %0d did not carry %0d SKP sets in steady traffic", rx_lane,
                            tx_lane, sets));
-        else if (data[15:0] != snk_inserted[tx_lane] - inserted_before || data[31:16] != snk_deleted[tx_lane] - deleted_before)
+        else if (grouped && int'(data[15:0]) - int'(data[31:16]) != net)
+            fail($sformatf("SKP%0d reads %0d inserted and %0d deleted, tx lane %0d showed a net change of %0d sets",
+                           rx_lane, data[15:0], data[31:16], tx_lane, net));
+        else if (!grouped && (data[15:0] != snk_inserted[tx_lane] - inserted_before ||
+                              data[31:16] != snk_deleted[tx_lane] - deleted_before))
             fail($sformatf("SKP%0d reads %0d inserted and %0d deleted, tx lane %0d showed %0d and %0d", rx_lane,
                            data[15:0], data[31:16], tx_lane, snk_inserted[tx_lane] - inserted_before,
                            snk_deleted[tx_lane] - deleted_before));
