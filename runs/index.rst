@@ -672,3 +672,15 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 0
      - top 1,705.9 um2 own cells, 8,771 own cells
      - ``release.rst``
+   * - bench runs for SKP ordered sets sent in groups at 5 GT/s
+       (``skp_groups_5g``, ``skp_groups_5g_long``), failing on the RTL of
+       ``e4ce020`` at every seed
+     - top
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_2_3_groups.rst``
