@@ -2442,8 +2442,8 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        the pair skew and fill bounds, deletions at the rate of each pair's
        offset with two or more sets of one group deleted in at least one
        group of eight, no error word, parity or range error, and ``SKP0``
-       and ``SKP3`` against the sets at the pins. Both fail on the RTL of
-       release 2.2
+       and ``SKP3`` against the net change of the sets at the pins. Both
+       fail on the RTL of release 2.2
      -
      -
 
