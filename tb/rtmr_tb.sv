@@ -767,7 +767,9 @@ module rtmr_tb;
         int          inserted_before;
         int          deleted_before;
         int          sets_before;
+        int          net;
         bit          steady;
+        bit          grouped;
         logic [31:0] data;
         tx_lane = -1;
         for (int j = 0; j < 4; j++)
@@ -786,10 +788,20 @@ module rtmr_tb;
             wait_next_set(tx_lane);
         #(skp_interval_ns() / 4.0);
         reg_read(ADDR_SKP + 12'(4 * rx_lane), data);
+        // a group of SKP sets sent back to back shows only its net change at the pins
+        grouped = 0;
+        for (int l = 0; l < 4; l++)
+            if (!link_rate_10g && skp_group_high[l] > 1)
+                grouped = 1;
+        net = (snk_inserted[tx_lane] - inserted_before) - (snk_deleted[tx_lane] - deleted_before);
         if (!steady || window_open[tx_lane] || snk_sets[tx_lane] - sets_before != sets)
             fail($sformatf("SKP%0d not checked: tx lane %0d did not carry %0d SKP sets in steady traffic", rx_lane,
                            tx_lane, sets));
-        else if (data[15:0] != snk_inserted[tx_lane] - inserted_before || data[31:16] != snk_deleted[tx_lane] - deleted_before)
+        else if (grouped && int'(data[15:0]) - int'(data[31:16]) != net)
+            fail($sformatf("SKP%0d reads %0d inserted and %0d deleted, tx lane %0d showed a net change of %0d sets",
+                           rx_lane, data[15:0], data[31:16], tx_lane, net));
+        else if (!grouped && (data[15:0] != snk_inserted[tx_lane] - inserted_before ||
+                              data[31:16] != snk_deleted[tx_lane] - deleted_before))
             fail($sformatf("SKP%0d reads %0d inserted and %0d deleted, tx lane %0d showed %0d and %0d", rx_lane,
                            data[15:0], data[31:16], tx_lane, snk_inserted[tx_lane] - inserted_before,
                            snk_deleted[tx_lane] - deleted_before));
@@ -917,7 +929,12 @@ module rtmr_tb;
     endfunction
 
     function automatic int fill_difference_bound();
-        return FILL_DIFFERENCE[link_rate_10g];
+        int largest;
+        largest = 2;
+        for (int l = 0; l < 4; l++)
+            if (!link_rate_10g && skp_group_high[l] > largest)
+                largest = skp_group_high[l];
+        return FILL_DIFFERENCE[link_rate_10g] + largest - 2;
     endfunction
 
     // A lane of a pair stops. Both transmit lanes of the pair may pause from here on, each stream
@@ -1109,6 +1126,8 @@ module rtmr_tb;
             "lost_marker_skews": test_lost_marker_skews();
             "lost_marker_deferred": test_lost_marker_deferred(0);
             "lost_marker_third": test_lost_marker_deferred(1);
+            "skp_groups_5g":  test_skp_groups_5g(0);
+            "skp_groups_5g_long": test_skp_groups_5g(1);
             "lane_restart":   test_lane_restart();
             "lone_word_x2":   test_lone_word_x2();
             "rate_change_x1": test_rate_change_x1();
