@@ -435,11 +435,16 @@ Read credit
 
 Four 10 GT/s lane words make 132 raw bits, not 128, so the transmit gearbox
 of the destination lane cannot take a word in every cycle. The read side
-paces itself to that gearbox with a raw-bit credit, kept in pairs of bits,
-reset to 0 and capped at 64 bits. A word is read when the credit at the
-start of the cycle is at least its cost. In every ``tx_clk_div4`` cycle the
-credit then grows by the raw bits that a transmit lane sends in a cycle (32
-at 10 GT/s, 16 at 5 GT/s), loses the cost of the word read, and is capped.
+paces itself to that gearbox with a raw-bit credit, kept in pairs of bits
+and reset to 0. A word is read when the credit at the start of the cycle is
+at least its cost. In every ``tx_clk_div4`` cycle the credit then grows by
+the raw bits that a transmit lane sends in a cycle (32 at 10 GT/s, 16 at
+5 GT/s) and loses the cost of the word read. It is capped at 64 bits in a
+cycle in which the read side has no word to read: before reading starts,
+while it seeks and at an underflow. While it reads, the credit is kept
+whole, up to 126 bits, so that a cycle left without a word by a deleted
+5 GT/s set lowers the gearbox's store only until the words behind catch
+up.
 
 .. list-table:: Read cost of a word
    :header-rows: 1
@@ -451,9 +456,9 @@ at 10 GT/s, 16 at 5 GT/s), loses the cost of the word read, and is capped.
    * - 5 GT/s
      - 10 for each symbol that the count gives
 
-A deleted 5 GT/s set costs nothing. A deleted 10 GT/s SKP word gives its
-cycle to the word behind it, which costs as usual, and an inserted word
-costs as a read word does. The credit grows while the read side waits for
+A deleted SKP word or 5 GT/s set costs nothing and gives its cycle to the
+word behind it, which costs as usual, and an inserted word costs as a read
+word does. The credit grows while the read side waits for
 half fill, so reading starts with the full 64 bits. The words then arrive
 at the gearbox at exactly the rate at which it sends them, so the excess of
 a fast receive clock builds up in the elastic buffer, where the fill band
@@ -491,7 +496,12 @@ marker, and it inserts or deletes at most one SKP word in each set.
        dropped by an overflow ends on the next block's first word and
        takes none.
    * - 5 GT/s
-     - The whole set is skipped.
+     - The whole set is skipped. The word behind it is read in the same
+       cycle where it is written, is no set and the credit covers it. A set
+       behind a word that is read is skipped in that word's cycle, decided
+       in x1 on the fill less that word (above ``D/2 + 3``). Each cycle
+       takes at most one set, so in a group of sets deleted back to back
+       every set beyond the second leaves a cycle without a word.
      - The set is sent again right after it with its first flag clear, so
        each set keeps exactly one marker.
 
@@ -503,9 +513,9 @@ Set numbering and commands
 
 The read side numbers the SKP sets that it reads with a 4-bit count,
 ``rxq_skp_seq``. The count is 0 after a reset of the read side, so the first
-set read after it is number 1. The count moves when a set's marker is read,
-and also for a 5 GT/s set that is deleted, although no marker then reaches
-``rxq_word``.
+set read after it is number 1. The count moves by one when a set's marker is
+read, and also for a 5 GT/s set that is deleted, although no marker then
+reaches ``rxq_word``. It moves at most once in a cycle.
 
 A command from the top names a set by its number (``rxq_skp_cmd_seq``) and
 says whether to insert or delete. It passes an input register into a queue
@@ -560,10 +570,10 @@ Gearbox
 ~~~~~~~
 
 The gearbox packs the coded bits, in order, into 32-bit raw words at
-10 GT/s and 16-bit raw words at 5 GT/s, from a store of 96 bits. It starts
+10 GT/s and 16-bit raw words at 5 GT/s, from a store of 128 bits. It starts
 once the bits that it holds, together with the word arriving in the same
-cycle, make two raw words, and in x2 at 5 GT/s two raw words and 12 bits
-(44 bits). It then sends one raw word in every cycle while it holds one.
+cycle, make two raw words, and in x2 at 5 GT/s two raw words and 60 bits
+(92 bits). It then sends one raw word in every cycle while it holds one.
 When it runs empty it stops, marks the raw word invalid with zero data, and
 waits for its start level again.
 
@@ -583,12 +593,27 @@ only would skew the pair by a raw word at the pins. The credit never falls
 below 32 bits (10 GT/s) or 16 bits (5 GT/s) while a lane reads, so a stream
 that starts at the start level holds more than a word of the largest cost
 plus a raw word, and words arriving at the credit's pace keep it from
-running empty. The larger start at 5 GT/s gives that margin (44 + 16 bits
-against 40 + 16). A 5 GT/s deletion reads nothing in its slot whatever the
-credit, and credit above the cap of 64 bits is lost there, so a stream with
-many deletions can still run empty once. The runs have not shown it. At 10 GT/s two raw words and 32 bits already give it,
-and a start at 96 bits would fill the store to its limit of 128 bits and
-drop a word. The start level in x1 is unchanged, so the x1 latency is too.
+running empty. At 5 GT/s 12 bits more than two raw words give that margin
+(44 + 16 bits against 40 + 16). At 10 GT/s two raw words and 32 bits
+already give it.
+
+SKP actions keep words arriving at the credit's pace. An inserted word
+costs as a read word does, and a deleted SKP word or 5 GT/s set gives its
+cycle to the word behind it or is skipped in the cycle of the word ahead of
+it, so single sets and groups of two deleted sets leave no cycle without a
+word. The read side takes one set a cycle, so in a group of up to five
+5 GT/s sets deleted back to back the third to fifth sets each leave a cycle
+without a word, where the credit might have read one. Those cycles keep
+their credit, so the words behind follow as soon as the group is passed,
+and the store is lower by at most three raw words, 48 bits, until they
+arrive. The start in x2 at 5 GT/s holds these 48 bits above the 44 bits
+above. The store of 128 bits takes that start together with the swing of
+the credit and the largest word below its 5 GT/s limit of 144 bits, store and
+arriving word together. A deskewed
+pair's transmit streams therefore carry every symbol but the deleted SKP
+sets without a break, for sets in groups of up to five and every offset up
+to 5,600 ppm. The start at 5 GT/s adds three cycles to the x2 latency. The
+start level in x1 is unchanged, so the x1 latency is too.
 
 In x2 a stream ends when the pair stops (see Deskew). A started store holds
 a raw word in every cycle of a running x2 stream (see above), so a cycle
@@ -760,9 +785,10 @@ clears no presence bits.
 
 While the pair is deskewed, the exits of candidate-grade markers are judged.
 A 5 GT/s set that the lane deletes sends no word, but the lane reports its
-deletion on ``rxq_skp_event`` in the cycle in which the set reaches the head
-of its buffer, at the same place of the stream in both lanes. The slot
-written in that cycle stands for the deleted set's marker in the line, and
+deletion on ``rxq_skp_event`` in the cycle in which it reads the set, alone
+or with the word ahead of it or behind it, at the same place of the stream
+in both lanes. The slot written in that cycle stands for the deleted set's
+marker in the line, whether or not it holds a word, and
 it leaves the line when the read passes it while the lane sends, so a pair
 that deletes its sets is judged as one that reads them. A marker, or the
 place of a deleted set, is of candidate grade when it enters its line after
@@ -1178,20 +1204,27 @@ fills of a pair can stand a few words apart, and a band on each fill alone
 would then want an insertion for the lower fill and a deletion for the
 higher one at once. At 5,600 ppm one action a set only just outruns
 the drift, so the sum settles at the edge of the band, which is therefore
-narrow. Without a dead band every set acts at low offsets, and a run of 5
-GT/s deletions can then empty a gearbox (see Gearbox). The command names the
-set two after the later of the two lanes' last sets, which neither lane has
-read, in each lane's own numbering, and both lanes receive it in the same
-cycle. A command is issued only for a later set than the last one commanded,
+narrow. Without a dead band every set acts even at low offsets. The command
+names the set two after the later of the two lanes' last sets, which neither
+lane has read, in each lane's own numbering, and both lanes receive it in
+the same cycle. A command reaches the lanes' queues three cycles after the
+read that issues it, and a lane inside a group of 5 GT/s sets sent back to
+back can read a set in each of those cycles. Where the later lane has read
+a 5 GT/s set in the last three cycles, the command therefore names the set
+four after its last one, so that both lanes act on it or neither does. A
+command is issued only for a later set than the last one commanded,
 so closely spaced sets never command one set twice. Where the set two after
 the later lane's last one is not later, the command names the set after the
 last one commanded, as long as the lagging lane then holds at most four
 commands, one for each entry of its queue. Every set that the lagging lane
-reads can therefore act. With one command for each group of close sets, the
+reads can therefore act, apart from those passed over inside a group of
+5 GT/s sets. With one command for each group of close sets, the
 pair could not win back what it drifted while it had no offset, and a fill
-that stood near ``D/2 + 5`` stayed there. The leading lane must be at most
-five sets ahead of the lagging one, or the lagging lane drops the command
-(see Set numbering and commands). At the full range of 30 cycles and sets 18
+that stood near ``D/2 + 5`` stayed there. No command names a set more than
+seven past the lagging lane's last one, which that lane would drop (see Set
+numbering and commands), so the leading lane must be at most five sets
+ahead of the lagging one for the set two after it to act, and at most three
+for the set four after it. At the full range of 30 cycles and sets 18
 symbols (11.25 cycles) apart at 5 GT/s, it is at most three sets ahead.
 A partner may therefore send at most five SKP sets within the pair's skew,
 and the earlier lane's delay line holds at most six markers. Its count of
@@ -1220,7 +1253,8 @@ word against about 0.92 words per 40 blocks), and at 5 GT/s at the nominal
 interval the margin is as small. A pair at the nominal interval therefore
 holds its fills but wins back less than 0.1 word a set. Where sets come in
 groups, as with a deferred set behind each one, every set of the group can
-act. A restarted pair drifts from half fill without an action from the
+act, except that in a group of 5 GT/s sets sent back to back the sets
+between a command's read and its target do not. A restarted pair drifts from half fill without an action from the
 start of its streams to the first action, the set after the paired set and
 two more, about three SKP intervals or 2.8 words at 5,600 ppm and 10 GT/s,
 and the fills of both lanes settle that far from half fill. The first joint
