@@ -1376,6 +1376,40 @@ the table, as RB-1 to RB-15.
        3 and 12 of 16 stops) and passes with 1,100 ps and below.
      - ``u3_status_skew`` (probe run, Bench runs for the elastic seek and
        the U3 status paths)
+   * - PT-13
+     - In x2 at 5 GT/s a deletion read nothing in its slot, and read credit
+       above 64 bits was lost there, so deletions lowered the transmit
+       store for good. Where a partner sent its SKP sets in groups of two
+       and the pair deleted both, the two cycles without a word found less
+       than a raw word stored, and the x2 end rule ended both streams of
+       the pair in mid-flow.
+     - serious
+     - A deleted 5 GT/s set gives its cycle to the word behind it or is
+       skipped in the cycle of the word ahead of it, one set a cycle. The
+       credit is capped only in cycles without a word to read. The x2 start
+       at 5 GT/s holds 48 bits more for the cycles that sets beyond the
+       second of a group of five take, from a store of 128 bits (Read
+       credit, SKP insertion and deletion, Gearbox). ``skp_groups_5g`` fails
+       on the RTL of ``e4ce020`` (``tx lane 2: gap in the transmit stream``)
+       and passes on the mended RTL.
+     - ``skp_groups_5g``, ``skp_groups_5g_long`` (Bench runs for grouped
+       SKP deletions at 5 GT/s)
+   * - PT-14
+     - In x2 at 5 GT/s with SKP sets in groups of three to five sent back
+       to back, a command reached the lanes' queues three cycles after the
+       read that issued it, while the leading lane could read a set in each
+       of those cycles. The leading lane then read the commanded set before
+       the command arrived, and only the lagging lane acted on it.
+     - serious
+     - Where the leading lane read a 5 GT/s set in the last three cycles,
+       the command names the set four after its last one instead of two,
+       and no command names a set more than seven past the lagging lane's
+       last one (SKP coordination). ``skp_groups_5g_long`` fails on the RTL
+       of ``e4ce020`` and on the mended gearbox with the old coordinator
+       (``tx lanes 2 and 3: SKP set 2380 has 8 and 7 units``) and passes on
+       the mended RTL.
+     - ``skp_groups_5g_long`` (Bench runs for grouped SKP deletions at
+       5 GT/s)
 
 Review of the deskew fix
 ------------------------
