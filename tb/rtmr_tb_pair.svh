@@ -488,6 +488,13 @@
             src_lead_bits[GROUP_LATER[pair]] = lead;
         end
         reason = $sformatf("SKP sets in groups of %s at %0.0f and %0.0f ppm", long_groups ? "2 to 5" : "2", ppm[0], ppm[1]);
+
+        // +groups_seed=N draws the groups, COM places and data from N and from the start of the
+        // streams, so that a run later in a list of runs carries the same case as alone at +seed=N
+        if ($value$plusargs("groups_seed=%d", run_seed)) begin
+            draws_from_start = 1;
+            note($sformatf("%s: groups, COM places and data drawn from seed %0d", reason, run_seed));
+        end
         failures_before = fail_count;
         start_run();
         link_up(1, 0, 0, 1, 1);
@@ -578,4 +585,6 @@
             com_before_group[l] = 0;
         end
         src_lead_bits = '{0, 0, 0, 0};
+        run_seed = seed;
+        draws_from_start = 0;
     endtask

@@ -115,6 +115,9 @@ package rtmr_tb_pkg;
     // the data before the group ends in a word of one symbol
     bit          com_scattered[4] = '{0, 0, 0, 0};
     bit          com_before_group[4] = '{0, 0, 0, 0};
+    // 5 GT/s symbols drawn by their place in the stream, counted from its start as in a run
+    // that comes first in its list, rather than by their index
+    bit          draws_from_start = 0;
     // A deferred SKP block is keyed and timed at the pins as if it came one block behind its
     // set, so that the sinks compare it as one set where the two lanes of a pair defer it by
     // different distances

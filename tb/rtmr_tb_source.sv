@@ -225,14 +225,22 @@ module rtmr_tb_source #(
         return low + int'(mix(run_seed ^ 32'h6A6A, interval, LANE / 2) % (high - low + 1));
     endfunction
 
+    function automatic longint drawn_position(input longint position);
+        if (draws_from_start)
+            return position - src_start[LANE] + 2 * skp_symbols[LANE];
+        return position;
+    endfunction
+
     function automatic int symbol_kind(input longint position);
         int period;
         int offset;
         int sets;
         int com_start;
+        longint drawn;
         period = skp_symbols[LANE];
         offset = int'(position % period);
-        sets = group_sets(position / period);
+        drawn = drawn_position(position);
+        sets = group_sets(drawn / period);
         if (offset < 2 * sets)
             return offset % 2 == 0 ? KIND_SKP : KIND_SKP_2ND;
         if (skp_gap[LANE] != 0 && offset == skp_gap[LANE])
@@ -246,7 +254,7 @@ module rtmr_tb_source #(
             int place;
             window = (offset - com_start) / com_symbols[LANE];
             place = com_start + window * com_symbols[LANE] +
-                    int'(mix(run_seed ^ 32'hC0C0, position / period * 16 + window, LANE / 2) % (com_symbols[LANE] - 8));
+                    int'(mix(run_seed ^ 32'hC0C0, drawn / period * 16 + window, LANE / 2) % (com_symbols[LANE] - 8));
             if (com_before_group[LANE] && window == (period - 9 - com_start) / com_symbols[LANE])
                 place = period - 9;
             if (place + 8 > period || offset < place || offset >= place + 4)
@@ -295,7 +303,7 @@ module rtmr_tb_source #(
             value = K_SKP;
             k = 1;
         end else begin
-            random = mix(run_seed, index, 32'h500 + LANE);
+            random = mix(run_seed, drawn_position(index), 32'h500 + LANE);
             value = random[7:0];
             // D10.2 on the line, which reads as valid D21.5 one bit off, so that only commas show a slip
             if (src_alternating[LANE]) begin
