@@ -99,7 +99,7 @@
       "+test=workload",
       "+test=latency,stream_stop,lock_places,hold_comma,skp_block_stop,lane_restart,lone_word_x2,rate_change_x1",
       "+test=ppm_x1,ppm_x2,lost_marker,marker_losses,scrambler_5g,skpend_error,skpend_error_x2",
-      "+test=skew,skp_groups_5g_long",
+      "+test=skew,skp_groups_5g_long +groups_seed=165",
       "+test=resets,earlier_return,random_resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets,random_resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=u3,warm_reset,joint_flush,relearn_fill,u3_stop_together,u1_u2_stop_split,u3_stop_split,skp_groups_5g",

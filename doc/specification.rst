@@ -2495,7 +2495,8 @@ with a fatal error, so the simulator's exit code shows the failure as well.
 
 The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``lost_marker``,
 ``marker_losses``, ``scrambler_5g``, ``skpend_error`` and
-``skpend_error_x2``, ``skew`` with ``skp_groups_5g_long``, ``u3`` with
+``skpend_error_x2``, ``skew`` with ``skp_groups_5g_long`` at
+``+groups_seed=165``, ``u3`` with
 ``warm_reset``, ``joint_flush``, ``relearn_fill``, ``u3_stop_together``,
 ``u1_u2_stop_split``, ``u3_stop_split`` and ``skp_groups_5g``, ``deskew``
 with ``lane_map_x2``, ``repeat_return``, ``return_fill``, ``fill_gap``,
