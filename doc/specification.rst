@@ -2486,8 +2486,8 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        up to twice its sets and the same length on both lanes of a pair,
        both pairs deskewed throughout (``LINK_STATUS`` read every 200 ns),
        the pair skew and fill bounds, deletions at the rate of each pair's
-       offset with two or more sets of one group deleted in at least one
-       group of eight, no error word, parity or range error, and ``SKP0``
+       offset, at least one group with two or more sets deleted on each
+       lane, no error word, parity or range error, and ``SKP0``
        and ``SKP3`` against the net change of the sets at the pins. Both
        fail on the RTL of release 2.2
      -

@@ -548,8 +548,9 @@
                            $realtime - started, GROUP_TAIL_NS));
         length_ns = $realtime - started;
 
-        // deletions at the rate of each pair's offset, with two or more sets of one group deleted
-        // in at least one group of eight
+        // Deletions at the rate of each pair's offset. The sets between a command's read and its
+        // target do not act, so no count of groups that lose two or more sets is promised. One such
+        // group on each lane shows that the run reached its case
         for (int j = 0; j < 4; j++) begin
             int deleted;
             int grouped;
@@ -564,9 +565,9 @@
             if (deleted < minimum)
                 fail($sformatf("%s: tx lane %0d shows %0d SKP deletions, expected at least %0d", reason, j, deleted,
                                minimum));
-            if (grouped < minimum / 8)
-                fail($sformatf("%s: tx lane %0d shows %0d groups with two or more sets deleted, expected at least %0d",
-                               reason, j, grouped, minimum / 8));
+            if (grouped == 0)
+                fail($sformatf("%s: tx lane %0d shows no group with two or more sets deleted, so the run missed its case",
+                               reason, j));
         end
         report_pair_figures(reason);
         no_errors = '{0, 0, 0, 0};
