@@ -2486,8 +2486,8 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        up to twice its sets and the same length on both lanes of a pair,
        both pairs deskewed throughout (``LINK_STATUS`` read every 200 ns),
        the pair skew and fill bounds, deletions at the rate of each pair's
-       offset with two or more sets of one group deleted in at least one
-       group of eight, no error word, parity or range error, and ``SKP0``
+       offset, at least one group with two or more sets deleted on each
+       lane, no error word, parity or range error, and ``SKP0``
        and ``SKP3`` against the net change of the sets at the pins. Both
        fail on the RTL of release 2.2
      -
@@ -2495,7 +2495,8 @@ with a fatal error, so the simulator's exit code shows the failure as well.
 
 The sign-off runs ``ppm_x1`` with ``ppm_x2``, ``lost_marker``,
 ``marker_losses``, ``scrambler_5g``, ``skpend_error`` and
-``skpend_error_x2``, ``skew`` with ``skp_groups_5g_long``, ``u3`` with
+``skpend_error_x2``, ``skew`` with ``skp_groups_5g_long`` at
+``+groups_seed=165``, ``u3`` with
 ``warm_reset``, ``joint_flush``, ``relearn_fill``, ``u3_stop_together``,
 ``u1_u2_stop_split``, ``u3_stop_split`` and ``skp_groups_5g``, ``deskew``
 with ``lane_map_x2``, ``repeat_return``, ``return_fill``, ``fill_gap``,

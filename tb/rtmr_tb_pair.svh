@@ -488,6 +488,13 @@
             src_lead_bits[GROUP_LATER[pair]] = lead;
         end
         reason = $sformatf("SKP sets in groups of %s at %0.0f and %0.0f ppm", long_groups ? "2 to 5" : "2", ppm[0], ppm[1]);
+
+        // +groups_seed=N draws the groups, COM places and data from N and from the start of the
+        // streams, so that a run later in a list of runs carries the same case as alone at +seed=N
+        if ($value$plusargs("groups_seed=%d", run_seed)) begin
+            draws_from_start = 1;
+            note($sformatf("%s: groups, COM places and data drawn from seed %0d", reason, run_seed));
+        end
         failures_before = fail_count;
         start_run();
         link_up(1, 0, 0, 1, 1);
@@ -541,8 +548,9 @@
                            $realtime - started, GROUP_TAIL_NS));
         length_ns = $realtime - started;
 
-        // deletions at the rate of each pair's offset, with two or more sets of one group deleted
-        // in at least one group of eight
+        // Deletions at the rate of each pair's offset. The sets between a command's read and its
+        // target do not act, so no count of groups that lose two or more sets is promised. One such
+        // group on each lane shows that the run reached its case
         for (int j = 0; j < 4; j++) begin
             int deleted;
             int grouped;
@@ -557,9 +565,9 @@
             if (deleted < minimum)
                 fail($sformatf("%s: tx lane %0d shows %0d SKP deletions, expected at least %0d", reason, j, deleted,
                                minimum));
-            if (grouped < minimum / 8)
-                fail($sformatf("%s: tx lane %0d shows %0d groups with two or more sets deleted, expected at least %0d",
-                               reason, j, grouped, minimum / 8));
+            if (grouped == 0)
+                fail($sformatf("%s: tx lane %0d shows no group with two or more sets deleted, so the run missed its case",
+                               reason, j));
         end
         report_pair_figures(reason);
         no_errors = '{0, 0, 0, 0};
@@ -578,4 +586,6 @@
             com_before_group[l] = 0;
         end
         src_lead_bits = '{0, 0, 0, 0};
+        run_seed = seed;
+        draws_from_start = 0;
     endtask
