@@ -8,7 +8,8 @@ while the pair stays deskewed (Gearbox). Two new tests in
 ``tb/rtmr_tb_pair.svh`` drive such groups at the top's PHY ports and check
 the transmit pins. ``skp_groups_5g`` joins the ``u3`` entry and
 ``skp_groups_5g_long`` the ``skew`` entry in both design files, so the bench
-keeps twelve entries. Both fail on the RTL of ``e4ce020`` (release 2.2).
+keeps twelve entries. Both fail on the RTL of ``e4ce020`` (release 2.2) and
+pass on the mended RTL of ``0c0837c`` and ``85b3024``.
 
 Stimulus
 --------
@@ -50,6 +51,15 @@ the steady run, against 47 to 139 us with the place before the group. The
 plusargs ``+host_ppm=``, ``+connector_ppm=`` and ``+groups_ns=`` change the
 offsets and the length.
 
+The draws follow the symbol index, which a list of runs carries on from the
+runs before it, so a run late in a bench entry does not repeat the case
+that the same seed gives alone. ``+groups_seed=N`` draws the groups, COM
+places and data from seed N, counted from the start of the streams. A run
+with it repeats the case of ``+seed=N`` alone, wherever it stands in a list,
+and only the clock phases and reset release times differ. Without it every
+run draws as before. The ``skew`` entry runs ``skp_groups_5g_long`` at
+``+groups_seed=165`` (see The command race in the entries).
+
 Checks
 ------
 
@@ -63,9 +73,11 @@ the same length. ``LINK_STATUS`` and ``FILL`` are read every 200 ns, and both
 pairs must stay deskewed within the pair fill bound, 5 words and one more
 for each set of a group beyond two. The pin skew bound of 6.4 ns applies to
 every common group and COM ordered set. At the end each lane must show
-deletions at 70% of its offset's rate, less 6, and two or more deletions in
-one group in at least one group of eight, with no error word, parity error
-or range error and ``SKP0`` and ``SKP3`` against the pins. A failing run
+deletions at 70% of its offset's rate, less 6, and the run at least one
+group with two or more sets deleted, with no error word, parity error or
+range error and ``SKP0`` and ``SKP3`` against the pins. Before the runs on
+the mended RTL each lane had to show such groups in one group in eight of
+its deletions (see Groups with two or more deletions). A failing run
 stops 2 us after its first failed check, so it costs little time.
 
 The testbench change that carries the groups leaves the other runs as they
@@ -312,17 +324,313 @@ This fault was not traced further.
 Result on the mended RTL
 ------------------------
 
-Not yet run. This section is kept for the runs of both tests on the mended
-RTL, alone at seeds 1 to 12 and in their bench entries.
+Both tests were run alone at seeds 1 to 24 on the mended RTL (``85b3024``)
+with the simulator on one thread, five runs side by side, each pinned to a
+core of its own while a sign-off run of the design held the other cores, so
+the wall times spread by a factor of two or more. Every run passed.
+
+.. list-table:: Runs alone on the mended RTL
+   :header-rows: 1
+
+   * - seed
+     - ``skp_groups_5g``
+     - ``skp_groups_5g_long``
+     - groups with two or more sets deleted in ``skp_groups_5g_long``,
+       tx lanes 2 and 0
+   * - 1
+     - pass, 55.0 s
+     - pass, 12.9 s
+     - 38 and 12
+   * - 2
+     - pass, 22.0 s
+     - pass, 21.1 s
+     - 40 and 8
+   * - 3
+     - pass, 55.5 s
+     - pass, 31.4 s
+     - 37 and 10
+   * - 4
+     - pass, 39.9 s
+     - pass, 20.4 s
+     - 36 and 9
+   * - 5
+     - pass, 43.5 s
+     - pass, 19.8 s
+     - 42 and 7
+   * - 6
+     - pass, 53.5 s
+     - pass, 27.2 s
+     - 31 and 7
+   * - 7
+     - pass, 30.7 s
+     - pass, 21.5 s
+     - 39 and 8
+   * - 8
+     - pass, 41.3 s
+     - pass, 21.9 s
+     - 33 and 3
+   * - 9
+     - pass, 42.7 s
+     - pass, 21.6 s
+     - 36 and 4
+   * - 10
+     - pass, 26.5 s
+     - pass, 20.8 s
+     - 41 and 6
+   * - 11
+     - pass, 27.9 s
+     - pass, 12.6 s
+     - 39 and 5
+   * - 12
+     - pass, 20.0 s
+     - pass, 15.4 s
+     - 34 and 12
+   * - 13
+     - pass, 27.5 s
+     - pass, 12.8 s
+     - 41 and 14
+   * - 14
+     - pass, 32.3 s
+     - pass, 14.0 s
+     - 36 and 9
+   * - 15
+     - pass, 21.0 s
+     - pass, 20.7 s
+     - 36 and 9
+   * - 16
+     - pass, 28.8 s
+     - pass, 18.5 s
+     - 40 and 14
+   * - 17
+     - pass, 22.0 s
+     - pass, 19.5 s
+     - 39 and 9
+   * - 18
+     - pass, 27.2 s
+     - pass, 13.2 s
+     - 34 and 7
+   * - 19
+     - pass, 49.0 s
+     - pass, 30.6 s
+     - 37 and 12
+   * - 20
+     - pass, 28.7 s
+     - pass, 18.3 s
+     - 40 and 10
+   * - 21
+     - pass, 29.1 s
+     - pass, 25.4 s
+     - 38 and 11
+   * - 22
+     - pass, 27.5 s
+     - pass, 21.0 s
+     - 32 and 9
+   * - 23
+     - pass, 46.6 s
+     - pass, 29.8 s
+     - 37 and 9
+   * - 24
+     - pass, 31.8 s
+     - pass, 32.8 s
+     - 43 and 11
+
+In ``skp_groups_5g`` every lane deleted 276 to 297 sets in its 200 us and
+showed 61 to 89 groups with both sets deleted. In ``skp_groups_5g_long`` the
+host lanes deleted 141 to 152 sets and the connector lanes 51 to 79, against
+minimums of 92 and 29. The fills of a pair stood up to 5 words apart in
+``skp_groups_5g`` (bound 5) and up to 6 in ``skp_groups_5g_long`` (bound 8),
+and common sets left the pins 0.0 ns apart in every run.
+``skp_groups_5g_long`` also passed alone at seeds 25 to 100 with the checks
+of the first version, and at ``+seed=2`` with groups drawn from seeds 101 to
+250 with one group with two or more deletions required on each lane. The
+run at seed 1 gives the same figures with the testbench before
+``+groups_seed`` was added, and the ``u3`` entry on ``e4ce020`` gives the
+same failing lines as in the table of that RTL above, so runs without the
+plusarg draw as before.
+
+.. list-table:: Bench entries that hold the two tests, one thread each
+   :header-rows: 1
+
+   * - entry
+     - mended RTL
+     - mended read side, coordinator of ``e4ce020``
+     - RTL of ``e4ce020``
+   * - ``skew`` with ``skp_groups_5g_long`` at ``+groups_seed=165``
+     - 33.6 s, BENCH PASS
+     - 20.2 s, BENCH FAIL
+     - 22.2 s, BENCH FAIL
+   * - ``skew`` with ``skp_groups_5g_long``, as first committed
+     - 31.1 s, BENCH PASS
+     - 32.0 s, BENCH PASS
+     - 14.9 s, BENCH FAIL (table above)
+   * - ``u3`` with ``skp_groups_5g``
+     - 48.9 s, BENCH PASS
+     - 49.9 s, BENCH PASS
+     - 27.3 s, BENCH FAIL
+
+The ``skew`` entry fails as follows:
+
+.. code-block:: text
+
+   mended read side, coordinator of e4ce020
+   note 110454.880 ns: SKP sets in groups of 2 to 5 at 5600 and 2000 ppm: groups, COM places and data drawn from seed 165
+   FAIL 138714.400 ns: tx lane 2: gap in the transmit stream
+   FAIL 138714.400 ns: tx lane 3: gap in the transmit stream
+   note 138814.880 ns: SKP sets in groups of 2 to 5 at 5600 and 2000 ppm: tx lanes 2 and 3 leave the pins up to 4.0 ns apart (20 UI, 5.0 tx_clk cycles), fills of rx lanes 2 and 3 differ by up to 4 words
+   BENCH FAIL: 288 failed checks, first: tx lane 2: gap in the transmit stream
+
+   RTL of e4ce020
+   FAIL 126608.800 ns: tx lane 0: gap in the transmit stream
+   FAIL 126608.800 ns: tx lane 1: gap in the transmit stream
+   note 128872.480 ns: SKP sets in groups of 2 to 5 at 5600 and 2000 ppm: steady run stopped 10368.0 ns in, 2000.0 ns after a failed check was seen
+   BENCH FAIL: 10 failed checks, first: tx lane 0: gap in the transmit stream
+
+On ``e4ce020`` the connector pair breaks first with a gap, as in the runs
+on that RTL above. On the copy with the old coordinator the host pair breaks
+about 20 us into the steady run, and its common sets had left the pins up to
+4.0 ns apart, one 5 GT/s set, where the mended RTL keeps them 0.0 ns apart.
+
+All twelve entries pass on the mended RTL with the simulator, one thread
+each, in 4.9 to 67.5 s of wall time, ``deskew`` the longest.
+
+The command race in the entries
+-------------------------------
+
+The coordinator of ``e4ce020`` named the set two after the leading lane's
+last one even where that lane was inside a group of sets sent back to back.
+The command reached the queues three cycles later, after the leading lane
+had read its target, so one lane acted on the set and the other did not. No
+committed entry showed this. To look for it, the mended RTL was copied with
+``rtl/rtmr_skp_coord.v`` of ``e4ce020`` and without the ``rate_10g``
+connections of the two coordinator instances in ``rtl/rtmr.v``. The ``skew``
+entry as first committed passed on that copy. Alone at seed 11 the copy
+fails as ``e4ce020`` did:
+
+.. code-block:: text
+
+   FAIL 4617.600 ns: tx lanes 2 and 3: SKP set 2380 has 8 and 7 units
+   FAIL 5947.200 ns: tx lane 3: gap in the transmit stream
+   BENCH FAIL: 293 failed checks, first: tx lanes 2 and 3: SKP set 2380 has 8 and 7 units
+
+On the copy ``skp_groups_5g_long`` ran with groups drawn from seeds 1 to 100
+at ``+seed=1`` and from 101 to 250 at ``+seed=2``. It failed at 6 and 8 of
+them on the streams or the group lengths, where the mended RTL passes. Each
+such case was run again at other seeds, which change the clock phases and
+reset release times but not the draws:
+
+.. list-table:: Cases of the race on the copy
+   :header-rows: 1
+
+   * - groups drawn from seed
+     - failing alone
+     - failing in the ``skew`` entry, entry seeds 1 to 15
+     - first failure
+   * - 165
+     - 29 of 30 seeds
+     - 15
+     - a gap on tx lane 2 or 3 (21 runs), ``SKP set ... has 5 and 4
+       units`` (7), the host pair no longer deskewed (1)
+   * - 11
+     - 26 of 30
+     - 12
+     - ``SKP set 2380 has 8 and 7 units``
+   * - 194
+     - 26 of 30
+     - not run
+     - no steady traffic on tx lane 2 after training (25 runs), a gap
+       (1)
+   * - 143
+     - 8 of 10
+     - not run
+     - a group with one set more on one lane (4), a gap (3), the host
+       pair no longer deskewed (1)
+   * - 169, 67, 105, 217, 250, 14, 51, 16, 80, 164
+     - 1 to 7 of 10
+     - not run
+     - various
+   * - 29
+     - 1 of 8
+     - not run
+     - ``SKP set 24140 has 7 and 6 units``
+
+The ``skew`` entry now draws its groups from seed 165, which failed at every
+entry seed and passes on the mended RTL at entry seeds 1 to 5 and alone at
+seeds 1 to 10. At seed 11 the first failure names the race directly, but the
+copy passed at 4 of 30 phases. Two more copies of the mended RTL show which
+part of the coordinator's mend the case needs. With the first target always
+two after the leading lane's last set, groups of seeds 11 and 165 fail as on
+the copy above, at 5 and 6 of seeds 1 to 6 with the same first lines. With
+the limit of seven sets past the lagging lane removed, both pass at seeds 1
+to 6. The entry therefore catches the target inside groups.
+
+Groups with two or more deletions
+---------------------------------
+
+The first version required two or more deletions in one group in one group
+of eight of each lane's minimum of deletions: 3 groups on the connector
+lanes of ``skp_groups_5g_long``, 11 on its host lanes and 23 in
+``skp_groups_5g``. On the mended RTL ``skp_groups_5g_long`` failed it at
+seed 155:
+
+.. code-block:: text
+
+   FAIL 106743.680 ns: SKP sets in groups of 2 to 5 at 5600 and 2000 ppm: tx lane 0 shows 2 groups with two or more sets deleted, expected at least 3
+
+SKP coordination promises no such count. A command is decided at each set
+that the lagging lane reads, on the sum of the two fills, and inside a
+group of 5 GT/s sets sent back to back the sets between a command's read
+and its target do not act. On the connector pair, 16 cycles apart, the
+leading lane has read the whole group before the lagging lane reads its
+first set, so the first command of a group names the second set of the next
+group. Two deletions in one group then need a group of three or more sets
+and a sum that stays above the band for two reads of the group before it,
+and the draws decide how often that happens.
+
+.. list-table:: Groups with two or more sets deleted in ``skp_groups_5g_long`` on the mended RTL
+   :header-rows: 1
+
+   * - runs
+     - connector lanes, 2,000 ppm
+     - host lanes, 5,600 ppm
+     - failing the bound of the first version
+   * - seeds 1 to 100
+     - 3 to 15
+     - 28 to 47
+     - none
+   * - seed 155
+     - 2
+     - 29
+     - connector lanes (bound 3)
+   * - ``+seed=2``, groups drawn from seeds 101 to 250
+     - 1 to 17
+     - 28 to 46
+     - 5 runs, connector lanes
+
+A correct design can therefore miss the bound, and at 2,000 ppm it can come
+close to no such group on a pair. The check now requires one such group in
+the whole run, on any lane, which shows only that the run reached its case.
+It fails with ``no transmit lane shows a group with two or more sets
+deleted, so the run missed its case``, as a run cut to 400 ns does. An
+intermediate form that required one on each lane passed these runs too,
+two of them with exactly one. The deletion rate and every check at the pins
+are unchanged, and seed 155 now passes. In ``skp_groups_5g`` both pairs run
+at 5,600 ppm with groups of two and showed 61 to 89 such groups a lane at
+seeds 1 to 24.
 
 Not run
 -------
 
-Offsets between +2,000 and +5,600 ppm other than those two, slow partners
-(insertions in groups) and groups on the connector pair at +5,600 ppm in the
-long test were not driven. The sinks judge a group by its length, so they
-cannot tell which of its sets took an action, and a set deleted in one lane
-with its neighbour deleted in the other passes. ``SKP<i>`` is compared only
-as a net count where groups are sent, and ``FILL`` is sampled every 200 ns,
-not in every cycle. The mend was not available, so neither test has passed on
-a design that is meant to pass.
+The sign-off command's bench check, which builds the testbench in
+Verilator, was not run, because a sign-off run of the whole design held the
+machine. Verilator read the testbench with ``+groups_seed`` in lint mode
+without an error (15 minutes on one thread). Offsets between +2,000 and
++5,600 ppm other than those two, slow partners (insertions in groups) and
+groups on the connector pair at +5,600 ppm in the long test were not
+driven. The sinks judge a group by its length, so they cannot tell which of
+its sets took an action, and a set deleted in one lane with its neighbour
+deleted in the other passes. ``SKP<i>`` is compared only as a net count
+where groups are sent, and ``FILL`` is sampled every 200 ns, not in every
+cycle. The pin skew bound of 6.4 ns is wider than one 5 GT/s set (4 ns), so
+a pair that slips by one set passes the pin check, as the failing run on the
+copy shows, and only the group lengths and the later break catch it.
+``skp_groups_5g`` in the ``u3`` entry still draws by symbol index.

@@ -684,3 +684,17 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``bench_2_3_groups.rst``
+   * - bench runs of ``skp_groups_5g`` and ``skp_groups_5g_long`` on the
+       mended RTL of ``85b3024``, passing at seeds 1 to 24, with the
+       ``skew`` entry drawing a case of the coordinator's command race
+       (``+groups_seed=165``) and the count of groups with two or more
+       deletions made a coverage check
+     - top
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_2_3_groups.rst``
