@@ -607,13 +607,15 @@ and the draws decide how often that happens.
      - 5 runs, connector lanes
 
 A correct design can therefore miss the bound, and at 2,000 ppm it can come
-close to no such group on a pair. The check now requires one such group in
-the whole run, on any lane, which shows only that the run reached its case.
-It fails with ``no transmit lane shows a group with two or more sets
-deleted, so the run missed its case``, as a run cut to 400 ns does. An
-intermediate form that required one on each lane passed these runs too,
-two of them with exactly one. The deletion rate and every check at the pins
-are unchanged, and seed 155 now passes. In ``skp_groups_5g`` both pairs run
+close to no such group on a pair. The check now requires one such group on
+each lane, which shows that the run reached its case. It passed every run
+above, two of them with exactly one such group on a connector lane, and
+seed 155 passes. A later form that requires one such group in the whole
+run, on any lane, and fails with ``no transmit lane shows a group with two
+or more sets deleted, so the run missed its case`` when the run is cut to
+400 ns, was written after the release commit was taken and is not in it,
+so the check on each lane stands close to zero on the connector pair. The
+deletion rate and every check at the pins are unchanged. In ``skp_groups_5g`` both pairs run
 at 5,600 ppm with groups of two and showed 61 to 89 such groups a lane at
 seeds 1 to 24.
 
