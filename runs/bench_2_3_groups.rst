@@ -619,6 +619,47 @@ deletion rate and every check at the pins are unchanged. In ``skp_groups_5g`` bo
 at 5,600 ppm with groups of two and showed 61 to 89 such groups a lane at
 seeds 1 to 24.
 
+Gearbox store in the grouped runs
+---------------------------------
+
+The store's range at 5 GT/s in x2 was measured with a probe module bound
+into each transmit encoder in a copy of the testbench, which is not
+committed. It kept, for the started x2 streams at 5 GT/s, the least store
+after a send, the largest store plus arriving word, and the count of stream
+ends and empty slots. The copies ran the runs of the first version of the
+grouped tests, alone, at one thread each.
+
+.. list-table:: Store range, mended RTL, over all four transmit lanes
+   :header-rows: 1
+
+   * - runs
+     - store
+     - least store after a send
+     - largest store and arriving word
+     - limit at 5 GT/s
+   * - ``skp_groups_5g_long`` seeds 1 to 36
+     - 144 bits
+     - 20 bits
+     - 120 bits
+     - 160 bits
+   * - ``skp_groups_5g_long`` seeds 37 to 96, ``skp_groups_5g`` seeds 1 to 30
+     - 144 bits
+     - 20 bits
+     - 136 bits
+     - 160 bits
+   * - ``skp_groups_5g_long`` seeds 1 to 160, ``skp_groups_5g`` seeds 1 to 100
+     - 128 bits
+     - 20 bits
+     - 136 bits
+     - 144 bits
+
+No stream ended and no slot was left empty in these runs. The largest
+figure, 136 bits, came from ``skp_groups_5g`` at seed 11, whose streams
+started high and kept at least 82 bits after a send. The least, 20 bits,
+came from runs with groups of three to five. The runs set the margins: 4
+bits above a raw word at the bottom and 8 bits below the limit at the top.
+No bound was derived.
+
 Not run
 -------
 
