@@ -1246,7 +1246,8 @@ buffer from then until the lane's words stop, and the pair stays deskewed
 until seven cycles after that. Joint decisions in that window are judged on
 that view. The offset and the last commanded set are dropped when the pair
 is no longer deskewed, and a command at the next load starts afresh from
-the set two after the later lane's paired set.
+the set two after the later lane's paired set, or four after it inside a
+group of 5 GT/s sets as above.
 
 At 5,600 ppm one SKP action per set about balances the drift at 10 GT/s (a
 word against about 0.92 words per 40 blocks), and at 5 GT/s at the nominal
