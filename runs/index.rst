@@ -698,3 +698,16 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``bench_2_3_groups.rst``
+   * - layout of the grouped-deletion mend (PT-13, PT-14) from synthesis,
+       figures recorded with --record, check-all with CHECK_STAGE=final
+     - both
+     - GDS and sign-off checks of size, placement, routing, parasitics,
+       slack, exceptions, constrained and the lane's power; every project
+       check passing
+     - lane +101.1 ps, top +44.6 ps (sign-off)
+     - 0
+     - lane +13.7 ps, top +15.2 ps (sign-off)
+     - 
+     - 0
+     - top 1,708.2 um2 own cells, 8,790 own cells
+     - ``layout_2_3.rst``
