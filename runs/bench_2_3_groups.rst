@@ -664,8 +664,9 @@ Not run
 -------
 
 The sign-off command's bench check, which builds the testbench in
-Verilator, was not run, because a sign-off run of the whole design held the
-machine. Verilator read the testbench with ``+groups_seed`` in lint mode
+Verilator, was not run with these runs while they were written. It ran
+later in the release run of ``30e85b7`` and passed at both levels (lane 16
+of 16 items, top 19 of 19, ``runs/release.rst``). Verilator read the testbench with ``+groups_seed`` in lint mode
 without an error (15 minutes on one thread). Offsets between +2,000 and
 +5,600 ppm other than those two, slow partners (insertions in groups) and
 groups on the connector pair at +5,600 ppm in the long test were not

@@ -2,11 +2,97 @@ Releases and their commits
 ==========================
 
 Release 1.0 is commit ``13e4323``, release 1.1 ``c8e3aa2``, release 1.2
-``8088323``, release 2.0 ``ca1826a``, release 2.1 ``99fe650`` and release
-2.2 ``e4ce020``. Each is rebuilt by ``make signoff`` and ``make handoff`` in a
+``8088323``, release 2.0 ``ca1826a``, release 2.1 ``99fe650``, release 2.2
+``e4ce020`` and release 2.3 ``30e85b7``. Each is rebuilt by ``make signoff`` and ``make handoff`` in a
 clean checkout of its own commit, as recorded below. From release 2.0 on the
 main line holds only the ``lane`` and ``rtmr`` configurations, and the 1.1
 and 1.2 configurations and patches stay in their commits.
+
+Release 2.3 from a clean checkout
+=================================
+
+A clean clone of commit ``30e85b7`` with an empty build folder, and the
+locked limits beside it, ran ``make signoff SIGNOFF_FLAGS=--release`` in
+3 h 1 min 31 s: both levels from synthesis to GDS, each level's sign-off
+against the release bars, the lane first, and the project's own checks on
+the final files. ``make handoff`` ran beside the lane's sign-off once the
+layouts were built (37 min 38 s), and the skew report with ``CHECK_STAGE=final`` once the top's sign-off had written its parasitics (9 min 6 s). A CI
+run of ``.ci/run`` on a clean clone of the same commit with an empty home
+folder, on the same machine at the same time, printed CI PASS in 66 min
+31 s.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtmr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record  17 of 17 items passed (lane); PASS  record  18 of 18 items passed (top)
+   PASS check-targets / check-xprop / check-scan / check-dividers / check-flat / check-clocks
+           tx_clk insertion 580.1 to 588.3 ps at SS (limit 595 ps)
+           phy0 to phy3 transmit pin registers' means 581.6, 581.4, 581.8, 586.1 ps (575 to 595 ps)
+           least transmit setup +18.2 ps at SS (lane 3), worst hold +14.3 ps at FF (flat)
+
+   make handoff
+   PASS check-views (the LEF abstract, the lane's views and the lane inputs at every corner)
+
+   make skew-report CHECK_STAGE=final
+   PASS clocks flat SS, PASS clocks flat FF, PASS skew-report
+           worst crossing pair 46.8 ps at SS and 22.4 ps at FF (limit 100 ps)
+
+The final DEF files of both levels are byte for byte those of the working
+build in ``runs/layout_2_3.rst``, whose figures ``runs/signoff.csv`` holds.
+The record check of both levels passed. Every project check passes and both
+levels pass the release bars, so release 2.3 is signed off. The skew report
+was run by hand in the release checkout with ``CHECK_STAGE=final``; the
+release script's own call after the sign-off ran it without that setting,
+on placed netlists, and was stopped.
+
+.. list-table:: Release 2.3 against release 2.2
+   :header-rows: 1
+
+   * - figure
+     - release 2.2, ``e4ce020``
+     - release 2.3, ``30e85b7``
+   * - verdict, lane / top
+     - PASS / PASS
+     - PASS / PASS
+   * - setup WNS, lane / top (sign-off)
+     - +90.2 / +42.0 ps
+     - +101.1 / +44.6 ps
+   * - hold WNS, lane / top (sign-off)
+     - +13.3 / +18.5 ps
+     - +13.7 / +15.2 ps
+   * - clock skew, lane / top's own registers
+     - 11.9 / 26.9 ps
+     - 7.3 / 27.1 ps
+   * - static IR drop, lane / top
+     - 0.19% / 0.42%
+     - 0.24% / 0.35%
+   * - power, lane / top with lanes
+     - 1.937 / 13.16 mW
+     - 1.960 / 13.25 mW
+   * - cells after synthesis, lane / top's own
+     - 10,175 / 8,771
+     - 10,394 / 8,790
+   * - wire length, lane / top
+     - 46,991 / 133,324 um
+     - 47,513 / 131,632 um
+   * - coverage, lane / top, lines and branches
+     - 100, 98.5 / 99.5, 98.5%
+     - 99.8, 98.4 / 99.1, 98.2%
+   * - mutants caught, lane / top, all and control
+     - 29 of 30, 20 of 20 / 26 of 30, 17 of 20
+     - 29 of 30, 20 of 20 / 26 of 30, 17 of 20
+   * - tx_clk insertion from the top's port, SS
+     - 592.4 ps
+     - 588.3 ps
+   * - flat timing, least PHY transmit setup at SS / worst hold at FF
+     - +7.9 / +13.8 ps
+     - +18.2 / +14.3 ps
+
+The lane's coverage leaves two lines of ``rtl/rtmr_elastic.v`` unrun, the
+saturation of the read credit at 126 bits, which no run reaches. Mutant survivors: the lane's 29 (``rtmr_rx_align.v:61``) and the top's 3, 9, 14, 18, 94, 108 and 110, as in ``README.rst``. The top's power of 13.25 mW counts each lane at its own run's 1.96 mW and lies within 2% of the figure recorded for release 2.2, which the record check compared.
+
 
 Release 2.2 from a clean checkout
 =================================
