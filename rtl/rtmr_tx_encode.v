@@ -192,16 +192,19 @@ module rtmr_tx_encode (
 
     // In x2 a started store holds a raw word while words arrive at the
     // credit's pace, so less than a raw word in a second cycle without a word
-    // ends the stream. The bits left go out at once, padded with zeros, so
-    // that none leads the next stream. At 5 GT/s a tail of 8 bits or fewer
-    // goes out in the low byte alone, since a padding of 10 bits or more
-    // would form a code of zeros.
+    // ends the stream. A started stream sends a raw word in every cycle
+    // without a word while it holds one, and the bits left then go out at
+    // once, padded with zeros, so that none leads the next stream. At 5 GT/s
+    // a tail of 8 bits or fewer goes out in the low byte alone, since a
+    // padding of 10 bits or more would form a code of zeros. Only a stream
+    // that never started is dropped, at the seventh cycle without a word.
     reg  [2:0] idle;
     reg        started;
-    wire       ending = x2 & started & ~word_valid & (idle != 3'd0) & (store_count < raw_bits);
+    wire       draining = x2 & started & ~word_valid;
+    wire       ending = draining & (idle != 3'd0) & (store_count < raw_bits);
     wire       tail = ending & (store_count != 8'd0);
     wire       low_only = tail & ~rate & (store_count <= 8'd8);
-    wire       stale = x2 & ~word_valid & idle[2] & idle[1] & (store_count != 8'd0);
+    wire       stale = x2 & ~started & ~word_valid & idle[2] & idle[1] & (store_count != 8'd0);
 
     always @(posedge clk) begin
         if (restart | word_valid) begin
@@ -212,14 +215,14 @@ module rtmr_tx_encode (
     end
 
     always @(posedge clk) begin
-        if (restart | ending | stale) begin
+        if (restart | ending) begin
             started <= 1'b0;
         end else if (send) begin
             started <= 1'b1;
         end
     end
 
-    assign send = tail | (~below_steady & (running ? (level >= raw_bits) : (level >= start_bits)));
+    assign send = tail | (~below_steady & ((running | draining) ? (level >= raw_bits) : (level >= start_bits)));
     assign left = level - raw_bits;
     assign remain = rate ? joined[159:32] : joined[143:16];
 
