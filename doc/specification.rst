@@ -618,19 +618,22 @@ start level in x1 is unchanged, so the x1 latency is too.
 In x2 a stream ends when the pair stops (see Deskew). A started store holds
 a raw word in every cycle of a running x2 stream (see above), so a cycle
 without a word that finds less than a raw word in the store, after another
-cycle without a word, ends the stream. The bits left, the end of the last
-block or symbol, then go out in one more raw word padded with zeros, and the
-store is empty. At 5 GT/s a tail of 8 bits or fewer goes out in the low
-byte of that raw word alone, with the high byte marked invalid, because
-padding it to 16 bits would add 10 or more zeros, a whole code, after the
-last symbol. Bits of a stream that never reached its start level are
-dropped at the end of the seventh cycle without a word, so a word in the
-eighth cycle finds the store empty. No bit of a stream therefore
-goes out after a pause or ahead of the next stream, which starts from an
-empty store on its paired set. A stream that ends on a block or symbol
-boundary (see Deskew) reaches the pins with that boundary followed by fewer
-than 32 zeros at 10 GT/s and fewer than 8 at 5 GT/s. In x1 none of this
-applies, and the gearbox keeps its bits across a break as before.
+cycle without a word, ends the stream. Until then a started stream sends a
+raw word in every cycle without a word while its store holds one, however
+many cycles that takes, which at 5 GT/s can be more than seven. The bits
+left, the end of the last block or symbol, then go out in one more raw word
+padded with zeros, and the store is empty. At 5 GT/s a tail of 8 bits or
+fewer goes out in the low byte of that raw word alone, with the high byte
+marked invalid, because padding it to 16 bits would add 10 or more zeros, a
+whole code, after the last symbol. Bits of a stream that never reached its
+start level are dropped at the end of the seventh cycle without a word, so
+a word in the eighth cycle finds the store empty. A started stream's bits
+are never dropped. No bit of a stream therefore goes out after a pause or
+ahead of the next stream, which starts from an empty store on its paired
+set. A stream that ends on a block or symbol boundary (see Deskew) reaches
+the pins with that boundary followed by fewer than 32 zeros at 10 GT/s and
+fewer than 8 at 5 GT/s. In x1 none of this applies, and the gearbox keeps
+its bits across a break as before.
 
 Serializer
 ~~~~~~~~~~
