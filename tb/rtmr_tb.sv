@@ -1130,6 +1130,7 @@ module rtmr_tb;
             "skp_groups_5g_long": test_skp_groups_5g(1);
             "lane_restart":   test_lane_restart();
             "lone_word_x2":   test_lone_word_x2();
+            "stream_end_x2":  test_stream_end_x2();
             "rate_change_x1": test_rate_change_x1();
             "restart_seek":   test_restart_seek();
             "u3_status_skew": test_u3_status_skew();

@@ -1,7 +1,7 @@
     // a lane outside the top, driven at its own ports. It has its own divider start and receives
     // the line of receive lane 0. Its runs reset it on their own, so that each trial starts from a
     // known coding state without touching the top, and otherwise it takes the resets of the top
-    localparam int         PORT_BYTES = 1024;
+    localparam int         PORT_BYTES = 16384;
     localparam logic [39:0] PORT_MARKER_5G = 40'h5300003C3C;
 
     bit          port_own_resets = 0;
@@ -310,6 +310,492 @@
         end
         return matched == port_reference_count;
     endfunction
+
+    // x2 stream ends. Streams of lane words at the read credit's pace, each from the full credit
+    // of a restart and followed by quiet cycles. The coded bits of a stream that reached its
+    // start level must all reach the pins in order, followed by fewer zeros than a raw word
+    // leaves (8 at 5 GT/s, where a tail of 8 bits or fewer goes out in the low byte alone,
+    // and 32 at 10 GT/s). A stream that never started must leave nothing at the pins. The next
+    // stream then shows that the store was left empty
+    localparam int END_WORDS = 4096;
+    localparam int END_BITS = 8 * PORT_BYTES;
+    localparam int END_QUIET_CYCLES = 16;
+    localparam int END_CANDIDATES = 4000;
+    localparam int END_WORDS_5G = 150;
+    localparam int END_BLOCKS_10G = 40;
+    localparam int END_CREDIT_MAX = 126;
+    localparam int END_STORE_BITS = 128;
+    // the lowest store that a started 5 GT/s stream of the traffic below holds after its
+    // last word, where lone SKP symbols keep the credit high ahead of a deleted group
+    localparam int END_LOWEST_5G = 48;
+    localparam int KNOWN_WORDS = 2642;
+    localparam int KNOWN_STORE = 110;
+
+    logic [39:0] end_word [END_WORDS];
+    int          end_skip [END_WORDS];
+    int          end_words = 0;
+
+    // the encoder's coding state, which runs on across streams
+    logic [22:0] end_scrambler_10g;
+    bit          end_reseed;
+    bit          end_block_control;
+    logic [15:0] end_scrambler_5g;
+    logic        end_disparity;
+    bit          end_expected [END_BITS];
+    int          end_expected_count = 0;
+    int          end_misses = 0;
+    int          end_streams = 0;
+
+    function automatic void end_reset_coding();
+        end_scrambler_10g = SEED_10G;
+        end_reseed = 1;
+        end_block_control = 1;
+        end_scrambler_5g = SEED_5G;
+        end_disparity = 1'b0;
+    endfunction
+
+    function automatic void end_push(input logic [39:0] bits, input int count);
+        for (int i = 0; i < count; i++) begin
+            end_expected[end_expected_count] = bits[i];
+            end_expected_count++;
+        end
+    endfunction
+
+    // the coded bits of one lane word, by the line coding of each rate
+    function automatic void end_code(input bit rate_10g, input logic [39:0] word);
+        if (rate_10g) begin
+            bit           control;
+            logic [31:0]  payload;
+            scrambled10_t scrambled;
+            control = word[38] ? word[32] : end_block_control;
+            payload = word[31:0];
+            if (!control) begin
+                scrambled = scramble10(word[31:0], end_reseed ? SEED_10G : end_scrambler_10g);
+                payload = scrambled.data;
+                end_scrambler_10g = scrambled.state;
+            end
+            if (word[38])
+                end_push(40'(control ? HDR_CTRL : HDR_DATA), 4);
+            end_push(40'(payload), 32);
+            end_block_control = control;
+            end_reseed = control;
+            return;
+        end
+        for (int i = 0; i <= int'(word[37:36]); i++) begin
+            logic [7:0]  value;
+            logic        k;
+            scrambled5_t scrambled;
+            encoded_t    encoded;
+            value = word[8 * i +: 8];
+            k = word[32 + i];
+            if (!k) begin
+                scrambled = scramble5(value, end_scrambler_5g);
+                end_scrambler_5g = scrambled.state;
+                value = scrambled.data;
+            end else if (value == K_COM) begin
+                end_scrambler_5g = SEED_5G;
+            end else if (value != K_SKP) begin
+                scrambled = scramble5(8'h00, end_scrambler_5g);
+                end_scrambler_5g = scrambled.state;
+            end
+            encoded = encode8b10b(value, k, end_disparity);
+            end_disparity = encoded.rd;
+            end_push(40'(encoded.code), 10);
+        end
+    endfunction
+
+    function automatic void end_add(input logic [39:0] word, input int skips = 0);
+        end_word[end_words] = word;
+        end_skip[end_words] = skips;
+        end_words++;
+    endfunction
+
+    function automatic int end_sum();
+        int bits;
+        bits = 0;
+        for (int w = 0; w < end_words; w++)
+            bits += port_cost(1'b0, end_word[w]);
+        return bits;
+    endfunction
+
+    function automatic logic [39:0] end_data_5g(input int symbols, input logic [31:0] data);
+        logic [31:0] kept;
+        kept = symbols >= 4 ? data : data & ((32'd1 << (8 * symbols)) - 32'd1);
+        return {1'b0, 1'b0, 2'(symbols - 1), 4'h0, kept};
+    endfunction
+
+    // 5 GT/s: words of four data symbols and ordered sets in words of their own, each set two
+    // data words or more after the one before. A shorter data word may close ahead of a set.
+    // A group of one to five SKP sets comes every 60 to 90 words, as at the SKP interval, and
+    // single SKP sets, lone SKP symbols and COM sets come between. Sets of a group are deleted
+    // only once the stream has reached its start level. The first two sets of a run of deleted
+    // sets take no cycle, and each further one leaves a cycle without a word that keeps its
+    // credit
+    function automatic void end_stream_5g(input int words, input int unsigned salt);
+        int          until_set;
+        int          until_group;
+        int          deleted;
+        bit          close_sets;
+        logic [31:0] draw;
+        end_words = 0;
+        deleted = 0;
+        draw = mix(salt, 64'(words), 32'hE5D0);
+        until_set = int'(draw[7:0]) % 6;
+        until_group = int'(draw[15:8]) % 72;
+        // every second stream holds its sets close, mostly lone SKP symbols, and deletes whole
+        // groups, which keeps the credit high and the store low
+        close_sets = salt % 2 == 0;
+        while (end_words < words) begin
+            int step;
+            step = end_words;
+            draw = mix(salt, 64'(step), 32'hE5D1);
+            until_group--;
+            if (until_set > 0) begin
+                end_add(end_data_5g(4, mix(salt, 64'(step), 32'hE5D2)), deleted);
+                deleted = 0;
+                until_set--;
+                continue;
+            end
+            if (draw[1:0] != 2'd0 && end_words + 1 < words) begin
+                end_add(end_data_5g(int'(draw[1:0]), mix(salt, 64'(step), 32'hE5D3)), deleted);
+                deleted = 0;
+            end
+            until_set = close_sets ? 2 : 2 + int'(draw[23:20]);
+            if (until_group <= 0) begin
+                int sets;
+                int run;
+                sets = 1 + int'(draw[4:2]) % 5;
+                run = 0;
+                for (int s = 0; s < sets && end_words < words; s++) begin
+                    if ((close_sets ? s + 1 < sets || draw[30] : draw[8 + 2 * s +: 2] != 2'd0) && end_sum() >= 92) begin
+                        run++;
+                        if (run > 2)
+                            deleted++;
+                    end else begin
+                        end_add(PORT_MARKER_5G, deleted);
+                        deleted = 0;
+                        run = 0;
+                    end
+                end
+                until_group = 60 + int'(draw[31:27]);
+                continue;
+            end
+            case (close_sets && draw[3:2] != 2'd0 ? 1 : int'(draw[3:2]))
+                0: end_add(PORT_MARKER_5G, deleted);
+                1: end_add({1'b0, 1'b1, 2'b00, 4'b0001, 24'h0, K_SKP}, deleted);
+                default: end_add({1'b0, 1'b1, 2'b11, 4'b0001, draw[31:8], K_COM}, deleted);
+            endcase
+            deleted = 0;
+        end
+    endfunction
+
+    // 10 GT/s: whole blocks. Data blocks, control blocks, and SKP blocks of one to seven SKP
+    // words closed by a SKPEND word
+    function automatic void end_stream_10g(input int blocks, input int unsigned salt);
+        end_words = 0;
+        for (int b = 0; b < blocks; b++) begin
+            logic [31:0] draw;
+            draw = mix(salt, 64'(b), 32'hE10D);
+            if (draw[2:0] == 3'd0) begin
+                end_add(40'h7FCCCCCCCC);
+                for (int w = 0; w < int'(draw[5:3]) % 7; w++)
+                    end_add(40'h3FCCCCCCCC);
+                end_add(40'h3F33333333);
+            end else begin
+                for (int w = 0; w < 4; w++)
+                    end_add({1'b0, w == 0, 2'b11, draw[3:1] == 3'd1 ? 4'hF : 4'h0,
+                             mix(salt, 64'(4 * b + w), 32'hE10E)});
+            end
+        end
+    endfunction
+
+    // The gearbox as the specification gives it, with the words at the credit's pace. For each
+    // leading part of the stream, which is itself a stream, it keeps the store after the cycle
+    // of that part's last word, whether the part reached its start level, and whether the
+    // store ran below a raw word or above its limit on the way, which no stream may
+    int end_store_after [END_WORDS + 1];
+    bit end_started_after [END_WORDS + 1];
+    bit end_broken_after [END_WORDS + 1];
+
+    function automatic int end_store(input bit rate_10g, output bit started, output bit broken);
+        int credit;
+        int index;
+        int skips;
+        int store;
+        int raw_bits;
+        int level;
+        raw_bits = rate_10g ? 32 : 16;
+        credit = 64;
+        index = 0;
+        skips = end_skip[0];
+        store = 0;
+        started = 0;
+        broken = 0;
+        while (index < end_words) begin
+            int taken;
+            taken = 0;
+            if (skips > 0) begin
+                skips--;
+            end else if (credit >= port_cost(rate_10g, end_word[index])) begin
+                taken = port_cost(rate_10g, end_word[index]);
+                credit -= taken;
+                index++;
+                skips = index < end_words ? end_skip[index] : 0;
+            end
+            credit += raw_bits;
+            if (credit > END_CREDIT_MAX)
+                credit = END_CREDIT_MAX;
+            level = store + taken;
+            if (level > END_STORE_BITS + raw_bits)
+                broken = 1;
+            if (started ? level >= raw_bits : level >= (rate_10g ? 64 : 92)) begin
+                started = 1;
+                level -= raw_bits;
+            end else if (started) begin
+                broken = 1;
+            end
+            store = level;
+            if (taken != 0) begin
+                end_store_after[index] = store;
+                end_started_after[index] = started;
+                end_broken_after[index] = broken;
+            end
+        end
+        return store;
+    endfunction
+
+    task automatic end_drive(input bit rate_10g);
+        int credit;
+        int index;
+        int skips;
+        credit = 64;
+        index = 0;
+        skips = end_skip[0];
+        while (index < end_words) begin
+            if (skips > 0) begin
+                port_txq_valid = 1'b0;
+                skips--;
+            end else if (credit >= port_cost(rate_10g, end_word[index])) begin
+                port_txq_valid = 1'b1;
+                port_txq_word = end_word[index];
+                credit -= port_cost(rate_10g, end_word[index]);
+                index++;
+                skips = index < end_words ? end_skip[index] : 0;
+            end else begin
+                port_txq_valid = 1'b0;
+            end
+            credit += rate_10g ? 32 : 16;
+            if (credit > END_CREDIT_MAX)
+                credit = END_CREDIT_MAX;
+            port_cycle();
+        end
+        port_txq_valid = 1'b0;
+    endtask
+
+    function automatic void end_miss(input string message);
+        if (end_misses == 0)
+            fail(message);
+        else
+            note(message);
+        end_misses++;
+    endfunction
+
+    // the bits at the pins against the stream's coding, then the padding
+    function automatic void end_check(input bit rate_10g, input bit started, input string context_name);
+        int  bits;
+        int  zeros;
+        int  limit;
+        bit  value;
+        bits = 8 * port_count;
+        limit = rate_10g ? 32 : 8;
+        for (int b = 0; b < port_count; b++)
+            if (port_byte[b][8] != rate_10g) begin
+                end_miss($sformatf("%s: byte %0d at %0.3f ns marked with the %s bit", context_name, b, port_byte_at[b],
+                                   port_rate_name(!rate_10g)));
+                return;
+            end
+        if (!started) begin
+            if (port_count != 0)
+                end_miss($sformatf("%s: %0d bytes at the pins from %0.3f ns, none expected from a stream that never reached its start level",
+                                   context_name, port_count, port_byte_at[0]));
+            return;
+        end
+        for (int i = 0; i < end_expected_count && i < bits; i++) begin
+            value = port_byte[i / 8][i % 8];
+            if (value != end_expected[i]) begin
+                end_miss($sformatf("%s: bit %0d at the pins is %b at %0.3f ns, the stream's coding gives %b",
+                                   context_name, i, value, port_byte_at[i / 8], end_expected[i]));
+                return;
+            end
+        end
+        if (bits < end_expected_count) begin
+            end_miss($sformatf("%s: %0d of its %0d coded bits reached the pins, the last %0d never did", context_name,
+                               bits, end_expected_count, end_expected_count - bits));
+            return;
+        end
+        zeros = bits - end_expected_count;
+        for (int i = end_expected_count; i < bits; i++)
+            if (port_byte[i / 8][i % 8]) begin
+                end_miss($sformatf("%s: bit %0d, %0d bits after the last coded bit, is 1 at %0.3f ns, expected zeros only",
+                                   context_name, i, i - end_expected_count, port_byte_at[i / 8]));
+                return;
+            end
+        if (zeros >= limit)
+            end_miss($sformatf("%s: %0d zero bits after the last coded bit, expected fewer than %0d", context_name, zeros,
+                               limit));
+    endfunction
+
+    // one stream from the full credit, then the quiet cycles, then its check
+    task automatic end_trial(input bit rate_10g, input string context_name);
+        bit started;
+        bit broken;
+        int store;
+        store = end_store(rate_10g, started, broken);
+        end_expected_count = 0;
+        for (int w = 0; w < end_words; w++)
+            end_code(rate_10g, end_word[w]);
+        port_count = 0;
+        port_capture = 1;
+        end_drive(rate_10g);
+        repeat (END_QUIET_CYCLES)
+            port_cycle();
+        port_capture = 0;
+        end_check(rate_10g, started, $sformatf("x2 at %s, %s, %0d words, %0d coded bits, store %0d bits after the last word%s",
+                                               port_rate_name(rate_10g), context_name, end_words, end_expected_count,
+                                               store, started ? "" : ", never started"));
+        end_streams++;
+    endtask
+
+    // Streams drawn at full length, and the leading part of each that ends where the store
+    // after its last word takes a value not seen yet. At 10 GT/s a part ends at a block
+    // boundary. The values wanted are every one from the lowest that a started stream reaches
+    // to the store's size, and at 5 GT/s every whole number of symbols below the start level
+    int end_salt [2][256];
+    int end_length [2][256];
+    int end_chosen [2] = '{0, 0};
+
+    task automatic end_choose(input bit rate_10g);
+        bit    covered [2][END_STORE_BITS + 1];
+        bit    refused;
+        string missing;
+        string reached;
+        for (int store = 0; store <= END_STORE_BITS; store++) begin
+            covered[0][store] = 0;
+            covered[1][store] = 0;
+        end
+        refused = 0;
+        for (int c = 1; c <= END_CANDIDATES; c++) begin
+            bit started;
+            bit broken;
+            if (rate_10g)
+                end_stream_10g(END_BLOCKS_10G, c);
+            else
+                end_stream_5g(END_WORDS_5G, c);
+            void'(end_store(rate_10g, started, broken));
+            for (int length = 1; length <= end_words; length++) begin
+                int store;
+                if (rate_10g && length < end_words && !end_word[length][38])
+                    continue;
+                if (end_broken_after[length]) begin
+                    if (!refused)
+                        fail($sformatf("x2 at %s: the first %0d words of drawn stream %0d run the gearbox model below a raw word or above its limit",
+                                       port_rate_name(rate_10g), length, c));
+                    refused = 1;
+                    break;
+                end
+                store = end_store_after[length];
+                if (store > END_STORE_BITS || covered[end_started_after[length]][store])
+                    continue;
+                covered[end_started_after[length]][store] = 1;
+                end_salt[rate_10g][end_chosen[rate_10g]] = c;
+                end_length[rate_10g][end_chosen[rate_10g]] = length;
+                end_chosen[rate_10g]++;
+            end
+        end
+
+        missing = "";
+        reached = "";
+        for (int store = 0; store <= END_STORE_BITS; store++) begin
+            bit need_started;
+            bit need_dropped;
+            need_started = rate_10g ? store >= 36 && store <= 64 && store % 4 == 0 :
+                           store >= END_LOWEST_5G && store % 2 == 0;
+            need_dropped = !rate_10g && store > 0 && store < 92 && store % 10 == 0;
+            if (need_started && !covered[1][store])
+                missing = {missing, $sformatf(" %0d", store)};
+            if (need_dropped && !covered[0][store])
+                missing = {missing, $sformatf(" %0d (never started)", store)};
+            if (covered[1][store])
+                reached = {reached, $sformatf(" %0d", store)};
+            if (covered[0][store])
+                reached = {reached, $sformatf(" %0d (never started)", store)};
+        end
+        note($sformatf("x2 at %s: %0d streams chosen from %0d drawn, store after the last word:%s",
+                       port_rate_name(rate_10g), end_chosen[rate_10g], END_CANDIDATES, reached));
+        if (missing.len() != 0)
+            fail($sformatf("x2 at %s: the drawn streams leave store values unreached:%s", port_rate_name(rate_10g),
+                           missing));
+    endtask
+
+    // a chosen stream, drawn at full length and cut to its leading part
+    function automatic void end_stream_chosen(input bit rate_10g, input int chosen);
+        if (rate_10g)
+            end_stream_10g(END_BLOCKS_10G, end_salt[1][chosen]);
+        else
+            end_stream_5g(END_WORDS_5G, end_salt[0][chosen]);
+        end_words = end_length[rate_10g][chosen];
+    endfunction
+
+    // the 5 GT/s stream of 2,642 words that ends with 110 bits in the store: nine words of
+    // four data symbols, a data word of two closed by a SKP set, and the SKP set, over and
+    // over, and at the end a data word of one symbol and a SKP set
+    function automatic void end_stream_known();
+        end_words = 0;
+        for (int w = 0; w < KNOWN_WORDS - 2; w++) begin
+            if (w % 11 == 0)
+                end_add(end_data_5g(2, mix(32'd7, 64'(w), 32'hE5D4)));
+            else if (w % 11 == 1)
+                end_add(PORT_MARKER_5G);
+            else
+                end_add(end_data_5g(4, mix(32'd7, 64'(w), 32'hE5D4)));
+        end
+        end_add(end_data_5g(1, mix(32'd7, 64'(KNOWN_WORDS), 32'hE5D4)));
+        end_add(PORT_MARKER_5G);
+    endfunction
+
+    task automatic test_stream_end_x2();
+        bit started;
+        bit broken;
+        int store;
+        end_misses = 0;
+        end_streams = 0;
+        end_chosen = '{0, 0};
+        start_run();
+        for (int r = 0; r < 2; r++) begin
+            bit rate_10g;
+            rate_10g = r == 1;
+            end_choose(rate_10g);
+            port_reset(rate_10g, 1'b1);
+            end_reset_coding();
+            if (!rate_10g) begin
+                end_stream_known();
+                store = end_store(1'b0, started, broken);
+                if (store != KNOWN_STORE || broken)
+                    fail($sformatf("x2 at 5 GT/s: the stream of %0d words leaves %0d bits in the model's store, expected %0d",
+                                   KNOWN_WORDS, store, KNOWN_STORE));
+                end_trial(1'b0, "the long stream");
+            end
+            for (int s = 0; s < end_chosen[r] && !stop_request; s++) begin
+                end_stream_chosen(rate_10g, s);
+                end_trial(rate_10g, $sformatf("drawn stream %0d", end_salt[r][s]));
+            end
+        end
+        note($sformatf("%0d streams checked at the pins", end_streams));
+        if (end_misses > 1)
+            fail($sformatf("x2 stream ends: %0d of %0d streams differ at the pins, the first reported above", end_misses,
+                           end_streams));
+        port_release();
+    endtask
 
     // x1 rate change: a stream at the old rate stops at a div2 edge or 1 to 6 tx_clk_div4 cycles
     // before it, ctl_rate_10g toggles at that edge, and a new stream follows at the new rate. The
