@@ -709,17 +709,23 @@ module rtmr_tb_sink #(
     endfunction
 
     // A stream that stops in x2 ends at a block or symbol boundary and leaves no bits behind, so
-    // the next one opens with its paired SKP set. The pins carry whole raw words, so zeros may
-    // fill the last one
+    // the next one opens with its paired SKP set. Zeros may fill its last raw word, fewer than
+    // 32 at 10 GT/s and fewer than 8 at 5 GT/s, where a tail of 8 bits or fewer goes out alone
     function automatic bit at_boundary();
         return rate_10g ? phase == PHASE_HEADER && count == 0 : symbol_bits == 0;
     endfunction
 
     function automatic void stream_end_check();
-        if (!locked || at_boundary() || (trail_zero && trail_bits < (rate_10g ? 32 : 16)))
+        int zeros;
+        zeros = rate_10g ? 32 : 8;
+        if (!locked || at_boundary() || (trail_zero && trail_bits < zeros))
             return;
-        fail($sformatf("tx lane %0d: the stream stops %0d bits into a %s, %s", LANE, trail_bits,
-                       rate_10g ? "block" : "symbol", trail_zero ? "all zero" : "not all zero"));
+        if (trail_zero)
+            fail($sformatf("tx lane %0d: the stream that stopped at %0.1f ns ends with %0d zero bits after its last whole %s, expected fewer than %0d",
+                           LANE, snk_last_valid[LANE], trail_bits, rate_10g ? "block" : "symbol", zeros));
+        else
+            fail($sformatf("tx lane %0d: the stream that stopped at %0.1f ns stops %0d bits into a %s, not all zero", LANE,
+                           snk_last_valid[LANE], trail_bits, rate_10g ? "block" : "symbol"));
     endfunction
 
     function automatic void stream_start_check();
@@ -803,8 +809,11 @@ module rtmr_tb_sink #(
                     if (empty_cycles == PAUSE_CYCLES) begin
                         snk_in_pause[LANE] = 1;
                         snk_paused_at[LANE] = snk_last_valid[LANE];
-                        if (snk_restart_check[LANE]) begin
+                        // An x2 stream at 5 GT/s ends on a symbol wherever the sink follows it, unless
+                        // electrical idle, a reset or a rate change cut it, all of which set idle
+                        if (snk_restart_check[LANE] || (link_x2 && !rate_10g && !tx_ctrl[1]))
                             stream_end_check();
+                        if (snk_restart_check[LANE]) begin
                             restart_due = 1;
                             restart_count = 0;
                         end
