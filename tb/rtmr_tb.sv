@@ -1123,6 +1123,7 @@ module rtmr_tb;
             "u3_stop_split":  test_u3_stop(1);
             "u1_u2_stop_split": test_u1_u2_stop_split();
             "deleting_step":  test_deleting_step();
+            "pair_stops_5g":  test_pair_stops_5g();
             "lost_marker_skews": test_lost_marker_skews();
             "lost_marker_deferred": test_lost_marker_deferred(0);
             "lost_marker_third": test_lost_marker_deferred(1);

@@ -589,3 +589,86 @@
         run_seed = seed;
         draws_from_start = 0;
     endtask
+
+    // Stops of the 5 GT/s host pair while both pairs are deskewed. Rx lane 0's PHY shows
+    // electrical idle at a symbol of the SKP interval that moves from stop to stop, and its line
+    // comes back 400 ns later at rx lane 1's next symbol. Between the stops one lane of the pair
+    // gets one word (four data symbols) more on its line, alternately, which stops the pair as
+    // well. Transmit lanes 2 and 3 end a stream at each stop, and the sinks check every such end
+    // at the pins. SKP sets come in groups of two, so each stream opens on two sets and its
+    // gearbox starts a cycle later than behind a single set, which leaves more than six raw
+    // words in the store after every word of four symbols
+    localparam int  STOP_TRIALS = 6;
+    localparam real STOP_IDLE_NS = 400.0;
+    int stop_phases [STOP_TRIALS] = '{23, 131, 250, 77, 190, 305};
+
+    task automatic idle_stop(input int lane, input int phase, input string reason);
+        int  partner;
+        real released;
+        partner = lane ^ 1;
+        while (src_index[lane] % skp_symbols[lane] != phase && !stop_request)
+            @(posedge rx_clk[lane]);
+        src_mode[lane] = MODE_IDLE;
+        pair_outage_start(lane / 2, reason);
+        #(STOP_IDLE_NS);
+        src_start[lane] = src_index[partner] + 1;
+        src_mode[lane] = MODE_DATA;
+        released = $realtime;
+        pair_outage_end(lane / 2, released, reason);
+        wait_windows(reason);
+        pair_outage_close(lane / 2);
+    endtask
+
+    task automatic word_step(input int lane, input int phase, input string reason);
+        logic [31:0] status;
+        real         stepped;
+        real         deadline;
+        while (src_index[lane] % skp_symbols[lane] != phase && !stop_request)
+            @(posedge rx_clk[lane]);
+        src_slip[lane] = 10 * STEP_SYMBOLS;
+        open_windows_from(pair_of(lane), reason);
+        while (src_slip[lane] != 0 && !stop_request)
+            @(posedge rx_clk[lane]);
+        stepped = $realtime;
+        deadline = stepped + 2.0 * skp_interval_ns() + STEP_LATENCY_NS;
+        reg_read(ADDR_LINK_STATUS, status);
+        while (status[5 + lane / 2] && $realtime < deadline && !stop_request)
+            reg_read(ADDR_LINK_STATUS, status);
+        if (status[5 + lane / 2])
+            fail($sformatf("%s: LINK_STATUS %08h, the pair still deskewed %0.1f ns after the step, bound %0.1f ns", reason,
+                           status, $realtime - stepped, deadline - stepped));
+        wait_windows(reason);
+    endtask
+
+    task automatic test_pair_stops_5g();
+        int lead;
+        set_offsets(2000.0, -2000.0);
+        set_schedule(40, 340, 0, 96);
+        for (int l = 0; l < 4; l++) begin
+            skp_group_low[l] = 2;
+            skp_group_high[l] = 2;
+        end
+        lead = int'(3.0 * credit_per_cycle(0));
+        src_lead_bits = '{0, lead, lead, 0};
+        start_run();
+        link_up(1, 0, 0, 1, 1);
+        run_sampling_fills(4.0 * skp_interval_ns());
+        foreach (stop_phases[t]) begin
+            string reason;
+            reason = $sformatf("rx lane 0 in electrical idle from symbol %0d of its SKP interval", stop_phases[t]);
+            idle_stop(0, stop_phases[t], reason);
+            run_sampling_fills(2.0 * skp_interval_ns());
+            reason = $sformatf("a step of one word on rx lane %0d at symbol %0d of its SKP interval", t % 2,
+                               deleting_phases[t % 4]);
+            word_step(t % 2, deleting_phases[t % 4], reason);
+            run_sampling_fills(2.0 * skp_interval_ns());
+            if (stop_request)
+                break;
+        end
+        check_parity_counters();
+        for (int l = 0; l < 4; l++) begin
+            skp_group_low[l] = 1;
+            skp_group_high[l] = 1;
+        end
+        src_lead_bits = '{0, 0, 0, 0};
+    endtask
