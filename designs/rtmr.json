@@ -97,7 +97,7 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=latency,stream_stop,lock_places,hold_comma,skp_block_stop,lane_restart,lone_word_x2,rate_change_x1",
+      "+test=latency,stream_stop,lock_places,hold_comma,skp_block_stop,lane_restart,lone_word_x2,rate_change_x1,stream_end_x2",
       "+test=ppm_x1,ppm_x2,lost_marker,marker_losses,scrambler_5g,skpend_error,skpend_error_x2",
       "+test=skew,skp_groups_5g_long +groups_seed=165",
       "+test=resets,earlier_return,random_resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
@@ -105,7 +105,7 @@
       "+test=u3,warm_reset,joint_flush,relearn_fill,u3_stop_together,u1_u2_stop_split,u3_stop_split,skp_groups_5g",
       "+test=deskew,lane_map_x2,repeat_return,return_fill,fill_gap,lane_resets_x2,pair_restart",
       "+test=registers,elastic_counts,repeat_return_10g,polling_glitch,allow_10g,drain_levels",
-      "+test=load_stream,unpaired_10g,short_resets",
+      "+test=load_stream,unpaired_10g,short_resets,pair_stops_5g",
       "+test=skew,skew_step,skew_step_10g +seed=8",
       "+test=restart_race,deleting_step,lost_marker_skews,restart_seek,lost_marker_deferred"
     ],
