@@ -1874,9 +1874,9 @@ AXI4-Lite driver, in every run, clocks the fabric side from a 625 MHz clock
 that it aligns to ``axi_phase`` before its first access. A run is selected by
 its name, and a comma-separated list of names runs them one after the other
 in one simulation, each from a full reset. The lane is tested where it
-stands, by the same runs, and ``lane_restart``, ``lone_word_x2`` and
-``rate_change_x1`` drive the ports of a second lane that the testbench holds
-on its own.
+stands, by the same runs, and ``lane_restart``, ``lone_word_x2``,
+``stream_end_x2`` and ``rate_change_x1`` drive the ports of a second lane that
+the testbench holds on its own.
 
 Every run brings the link up through polling and rate. Its link partners
 send polling LFPS as bursts of 24 ``tx_clk_div2`` cycles with gaps of 32,
@@ -1916,13 +1916,14 @@ block and its ready handshake. At 5 GT/s the same sum, with 115 cycles, gives
 three SKP intervals and 450 ns (2,490 ns). The running lane's gap is therefore
 its partner's absence and at most the gap bound. A pause is 64 ``tx_clk``
 cycles (16 ``tx_clk_div4`` cycles) or more without a valid byte, so that the
-padded raw word that ends a stream, sent up to seven cycles after its last
+padded raw word that ends a stream, sent up to eight cycles after its last
 word, counts with the stream. A stream that stops in these runs must end at a
 block boundary at 10 GT/s or a symbol boundary at 5 GT/s, followed at most by
-zeros up to the end of its last raw word, since the pins carry whole raw
-words. The next stream must open with a SKP set, the header and first SKP
-symbols of a SKP block or a K28.1 code, so that no bits of the old stream go
-out ahead of it. Until both lanes follow the model in step again, a word that
+the zeros that Gearbox allows. At 5 GT/s in x2 the runs check each stream end
+in this way wherever a sink follows the stream and the pins do not show
+electrical idle. The next stream must open with a SKP set, the header and
+first SKP symbols of a SKP block or a K28.1 code, so that no bits of the old
+stream go out ahead of it. Until both lanes follow the model in step again, a word that
 differs from the model with no empty slot before it fails, and a common SKP
 set that both lanes received after the reset must have the same units on both.
 A held pair takes no SKP action, which the runs check on ``SKP<i>``, cleared
@@ -2376,6 +2377,22 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        cycles. Failed on the RTL of release 2.1
      - PT-4
      -
+   * - ``stream_end_x2``
+     - the testbench's own lane in x2 at both rates, streams of lane words at
+       the read credit's pace from the full credit, each followed by 16 cycles
+       without a word. At 5 GT/s a stream of 2,642 words that leaves 110 bits
+       in the store after its last word, and drawn streams with ordered sets,
+       shorter data words and deleted sets in groups of up to five, cut where
+       the store after the last word takes every even value from 48 to 128
+       bits, or every multiple of 10 bits up to 90 in a stream that never
+       reaches the start level. At 10 GT/s whole blocks, with every store from
+       36 to 64 bits
+     - every coded bit of a started stream at the pins in order, followed by
+       no more zeros than Gearbox allows, no byte from a stream that never
+       started, and the next stream from its own first bit. Failed on the RTL
+       of release 2.3
+     -
+     -
    * - ``rate_change_x1``
      - the testbench's own lane in x1 with ``ctl_tx_idle`` low: the words
        stop 0 to 6 cycles before ``ctl_rate_10g`` changes at either
@@ -2397,6 +2414,18 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        than 6.4 ns apart after that while the pair is deskewed. Failed on
        the RTL of release 2.1
      - PT-6
+     -
+   * - ``pair_stops_5g``
+     - x2 at 5 GT/s, the host partner at +2,000 ppm and the connector partner
+       at -2,000 ppm, rx lanes 1 and 2 three cycles later, SKP sets in groups
+       of two. Six times rx lane 0 shows electrical idle for 400 ns, from a
+       different symbol of its SKP interval each time, and after each return
+       one lane of the host pair gets four data symbols more, alternately
+     - every stream end of transmit lanes 2 and 3 at the pins as above, each
+       pause within the gap bound, the next stream opening with a SKP set, the
+       pair stopped within two SKP intervals and 294.4 ns of each step and
+       following again. Failed on the RTL of release 2.3
+     -
      -
    * - ``lost_marker_skews``
      - x2 at 10 GT/s, SKP blocks of n = 3 every 40 blocks, three trials at
@@ -2504,13 +2533,13 @@ with ``lane_map_x2``, ``repeat_return``, ``return_fill``, ``fill_gap``,
 ``lane_resets_x2`` and ``pair_restart``,
 ``registers`` with ``elastic_counts``, ``repeat_return_10g``,
 ``polling_glitch``, ``allow_10g`` and ``drain_levels``, ``load_stream`` with
-``unpaired_10g`` and ``short_resets``, ``skew`` at ``+seed=8`` with
-``skew_step`` and ``skew_step_10g``, and ``restart_race`` with
+``unpaired_10g``, ``short_resets`` and ``pair_stops_5g``, ``skew`` at
+``+seed=8`` with ``skew_step`` and ``skew_step_10g``, and ``restart_race`` with
 ``deleting_step``, ``lost_marker_skews``, ``restart_seek`` and
 ``lost_marker_deferred``, each group in one simulation,
 so that the bench keeps to twelve runs. ``stream_stop``, ``lock_places``,
-``hold_comma``, ``skp_block_stop``, ``lane_restart``, ``lone_word_x2`` and
-``rate_change_x1`` follow ``latency``.
+``hold_comma``, ``skp_block_stop``, ``lane_restart``, ``lone_word_x2``,
+``rate_change_x1`` and ``stream_end_x2`` follow ``latency``.
 Release 1.0's bench
 lists ``polling_glitch`` with ``allow_10g`` and ``warm_reset`` alone, and
 has none of the runs after ``warm_reset`` in the table.

@@ -179,10 +179,10 @@ package rtmr_tb_pkg;
     real         snk_synced_at[4] = '{0.0, 0.0, 0.0, 0.0};
 
     // pauses of each transmit stream, 64 tx_clk cycles or more without a valid byte, so that the
-    // padded raw word that ends a stream, up to seven tx_clk_div4 cycles after its last word,
+    // padded raw word that ends a stream, up to eight tx_clk_div4 cycles after its last word,
     // counts with it. Where snk_restart_check is set, a stream must end at a block or symbol
-    // boundary, followed at most by zeros up to the end of its raw word, and start again with a
-    // SKP set
+    // boundary, followed by fewer zeros than its last raw word leaves, and start again with a
+    // SKP set. At 5 GT/s in x2 every stream end that a sink follows is checked so
     localparam int PAUSE_CYCLES = 64;
     bit          snk_restart_check[4] = '{0, 0, 0, 0};
     bit          snk_in_pause [4] = '{0, 0, 0, 0};
