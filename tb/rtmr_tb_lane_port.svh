@@ -426,7 +426,7 @@
 
     // 5 GT/s: words of four data symbols and ordered sets in words of their own, each set two
     // data words or more after the one before. A shorter data word may close ahead of a set.
-    // A group of one to five SKP sets comes every 60 to 90 words, as at the SKP interval, and
+    // A group of one to five SKP sets comes every 60 to 91 words, as at the SKP interval, and
     // single SKP sets, lone SKP symbols and COM sets come between. Sets of a group are deleted
     // only once the stream has reached its start level. The first two sets of a run of deleted
     // sets take no cycle, and each further one leaves a cycle without a word that keeps its
@@ -509,10 +509,10 @@
         end
     endfunction
 
-    // The gearbox as the specification gives it, with the words at the credit's pace. For each
-    // leading part of the stream, which is itself a stream, it keeps the store after the cycle
-    // of that part's last word, whether the part reached its start level, and whether the
-    // store ran below a raw word or above its limit on the way, which no stream may
+    // A model of the gearbox, with the words at the credit's pace. For each leading part of the
+    // stream, which is itself a stream, it keeps the store after the cycle of that part's last
+    // word, whether the part reached its start level, and whether the store ran below a raw
+    // word or above its limit on the way, which no stream may
     int end_store_after [END_WORDS + 1];
     bit end_started_after [END_WORDS + 1];
     bit end_broken_after [END_WORDS + 1];
