@@ -711,3 +711,15 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 0
      - top 1,708.2 um2 own cells, 8,790 own cells
      - ``layout_2_3.rst``
+   * - bench runs for the end of x2 streams at 5 GT/s (``stream_end_x2``,
+       ``pair_stops_5g`` and the sinks' stream end check), failing on the
+       encoder of ``30e85b7`` and passing on the RTL of ``29745e0``
+     - both
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_2_4_stream_end.rst``
