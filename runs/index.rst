@@ -723,3 +723,16 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 
      - 
      - ``bench_2_4_stream_end.rst``
+   * - layout of the x2 stream end mend (PT-15) from synthesis, figures
+       recorded with --record, check-all with CHECK_STAGE=final
+     - both
+     - GDS and sign-off checks of size, placement, routing, parasitics,
+       slack, exceptions, constrained and the lane's power; every project
+       check and the skew report passing
+     - lane +105.3 ps, top +50.7 ps (sign-off)
+     - 0
+     - lane +12.7 ps, top +14.2 ps (sign-off)
+     - 
+     - 0
+     - top 1,726.7 um2 own cells, 8,824 own cells
+     - ``layout_2_4.rst``

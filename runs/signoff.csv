@@ -1,19 +1,19 @@
 name,figure,value
 lane,bench_lane_bits_per_cycle,32
 lane,bench_x1_latency_cycles,12
-lane,cell_area_um2,1629.37
+lane,cell_area_um2,1629.18
 lane,core_area_um2,2613.96
 lane,die_area_um2,2657.2
 lane,excepted_endpoints,556
 lane,exceptions,29
-lane,hold_slack_ns,0.013723
+lane,hold_slack_ns,0.01267
 lane,max_delays_ns,4
 lane,period_ns,0.8
-lane,power_mw,1.96028
-lane,setup_slack_ns,0.101119
-lane,synth_cells,10394
+lane,power_mw,1.96628
+lane,setup_slack_ns,0.105308
+lane,synth_cells,10387
 lane,timed_endpoints,7308
-lane,wire_length_um,47512.9
+lane,wire_length_um,47622.6
 lane_1_1,bench_lane_bits_per_cycle,32
 lane_1_1,bench_x1_latency_cycles,12
 lane_1_1,cell_area_um2,1574.14
@@ -46,20 +46,20 @@ lane_1_2,timed_endpoints,7104
 lane_1_2,wire_length_um,45269.4
 rtmr,bench_lane_bits_per_cycle,32
 rtmr,bench_x1_latency_cycles,12
-rtmr,cell_area_um2,1708.16
+rtmr,cell_area_um2,1726.67
 rtmr,core_area_um2,20450.8
 rtmr,die_area_um2,20633.2
 rtmr,excepted_endpoints,2734
 rtmr,exceptions,26
-rtmr,hold_slack_ns,0.015182
+rtmr,hold_slack_ns,0.014174
 rtmr,max_delays_ns,3.15
 rtmr,multicycles,10
 rtmr,period_ns,0.8
 rtmr,power_mw,13.1416
-rtmr,setup_slack_ns,0.044553
-rtmr,synth_cells,8790
+rtmr,setup_slack_ns,0.050745
+rtmr,synth_cells,8824
 rtmr,timed_endpoints,6594
-rtmr,wire_length_um,131632
+rtmr,wire_length_um,132749
 rtmr_1_1,bench_lane_bits_per_cycle,32
 rtmr_1_1,bench_x1_latency_cycles,12
 rtmr_1_1,cell_area_um2,1473.56
