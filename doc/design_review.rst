@@ -1410,6 +1410,25 @@ the table, as RB-1 to RB-15.
        the mended RTL.
      - ``skp_groups_5g_long`` (Bench runs for grouped SKP deletions at
        5 GT/s)
+   * - PT-15
+     - In x2 the gearbox cleared its store at the seventh cycle without a
+       word also for a started, running stream, ahead of its tail. With the
+       5 GT/s start at 92 bits and a store of 128 bits, a running store can
+       hold more than the six raw words that go out before that cycle, so
+       an x2 5 GT/s stream that stopped with more than 96 bits stored lost
+       its last bits at the pins, as where a pair stops at a partner's
+       electrical idle.
+     - serious
+     - A started x2 stream sends a raw word in every cycle without a word
+       while its store holds one, then its tail, and only a stream that
+       never started is dropped at the seventh cycle without a word
+       (Gearbox). ``stream_end_x2`` fails on the RTL of ``30e85b7``
+       (``96016 of its 96030 coded bits reached the pins, the last 14
+       never did``), and so does ``pair_stops_5g`` (``tx lane 2: the
+       stream that stopped at 13434.8 ns stops 2 bits into a symbol, not
+       all zero``). Both pass on the mended RTL.
+     - ``stream_end_x2``, ``pair_stops_5g`` (Bench runs for the end of x2
+       streams at 5 GT/s)
 
 Review of the deskew fix
 ------------------------
