@@ -511,10 +511,14 @@
 
     // A model of the gearbox, with the words at the credit's pace. For each leading part of the
     // stream, which is itself a stream, it keeps the store after the cycle of that part's last
-    // word, whether the part reached its start level, and whether the store ran below a raw
-    // word or above its limit on the way, which no stream may
+    // word, whether the part reached its start level, whether its store was still running, how
+    // often a started store stopped in mid-stream, and whether the store ended the stream early or
+    // ran above its limit on the way. A stop sends nothing until the start level comes back, or
+    // until a cycle without a word finds a raw word in a started store
     int end_store_after [END_WORDS + 1];
     bit end_started_after [END_WORDS + 1];
+    bit end_running_after [END_WORDS + 1];
+    int end_stops_after [END_WORDS + 1];
     bit end_broken_after [END_WORDS + 1];
 
     function automatic int end_store(input bit rate_10g, output bit started, output bit broken);
@@ -524,15 +528,23 @@
         int store;
         int raw_bits;
         int level;
+        int quiet;
+        int stops;
+        bit running;
         raw_bits = rate_10g ? 32 : 16;
         credit = 64;
         index = 0;
         skips = end_skip[0];
         store = 0;
+        quiet = 0;
+        stops = 0;
+        running = 0;
         started = 0;
         broken = 0;
         while (index < end_words) begin
             int taken;
+            bit draining;
+            bit send;
             taken = 0;
             if (skips > 0) begin
                 skips--;
@@ -545,19 +557,29 @@
             credit += raw_bits;
             if (credit > END_CREDIT_MAX)
                 credit = END_CREDIT_MAX;
+            quiet = taken == 0 ? quiet + 1 : 0;
             level = store + taken;
             if (level > END_STORE_BITS + raw_bits)
                 broken = 1;
-            if (started ? level >= raw_bits : level >= (rate_10g ? 64 : 92)) begin
+
+            // a second cycle without a word and less than a raw word ends the stream
+            draining = started && taken == 0;
+            if (draining && quiet > 1 && level < raw_bits)
+                broken = 1;
+            send = (running || draining) ? level >= raw_bits : level >= (rate_10g ? 64 : 92);
+            if (send) begin
                 started = 1;
                 level -= raw_bits;
-            end else if (started) begin
-                broken = 1;
+            end else if (running) begin
+                stops++;
             end
+            running = send;
             store = level;
             if (taken != 0) begin
                 end_store_after[index] = store;
                 end_started_after[index] = started;
+                end_running_after[index] = running;
+                end_stops_after[index] = stops;
                 end_broken_after[index] = broken;
             end
         end
@@ -696,7 +718,7 @@
                 int store;
                 if (rate_10g && length < end_words && !end_word[length][38])
                     continue;
-                if (end_broken_after[length]) begin
+                if (end_broken_after[length] || end_stops_after[length] != 0) begin
                     if (!refused)
                         fail($sformatf("x2 at %s: the first %0d words of drawn stream %0d run the gearbox model below a raw word or above its limit",
                                        port_rate_name(rate_10g), length, c));
@@ -763,6 +785,52 @@
         end_add(PORT_MARKER_5G);
     endfunction
 
+    // Streams that stop once in mid-stream and resume below the start level. A started stream
+    // drains its store in quiet cycles, then one word leaves less than a raw word, a single cycle
+    // without a word stops the store, and the resuming words end the stream with the store
+    // between a raw word and the start level. At 5 GT/s each row holds the 40-bit words ahead,
+    // the quiet cycles before the word that leaves the store low, its symbols, the symbols of up
+    // to three resuming words and the store after the last word. At 10 GT/s each row holds the
+    // words of whole and cut blocks, one quiet cycle before the last two words and the store
+    localparam int PAUSE_STREAMS_5G = 7;
+    localparam int PAUSE_STREAMS_10G = 3;
+    int pause_5g [PAUSE_STREAMS_5G][7] = '{'{3, 6, 3, 1, 1, 1, 20}, '{3, 5, 1, 1, 2, 0, 32}, '{4, 5, 1, 1, 1, 3, 44},
+                                           '{3, 5, 1, 1, 4, 0, 52}, '{4, 6, 2, 1, 1, 4, 64}, '{4, 6, 2, 1, 2, 4, 74},
+                                           '{4, 6, 1, 4, 4, 0, 90}};
+    int pause_10g [PAUSE_STREAMS_10G][2] = '{'{6, 40}, '{9, 44}, '{13, 48}};
+
+    function automatic void end_stream_paused(input bit rate_10g, input int row);
+        end_words = 0;
+        if (rate_10g) begin
+            int words;
+            words = pause_10g[row][0];
+            for (int w = 0; w < words; w++)
+                end_add({1'b0, w % 4 == 0, 2'b11, 4'h0, mix(32'd11 + row, 64'(w), 32'hE10F)},
+                        w == words - 2 || w == words - 1 ? 1 : 0);
+            return;
+        end
+        for (int w = 0; w < pause_5g[row][0]; w++)
+            end_add(end_data_5g(4, mix(32'd11 + row, 64'(w), 32'hE5D5)));
+        end_add(end_data_5g(pause_5g[row][2], mix(32'd11 + row, 64'(end_words), 32'hE5D5)), pause_5g[row][1]);
+        for (int r = 3; r < 6 && pause_5g[row][r] != 0; r++)
+            end_add(end_data_5g(pause_5g[row][r], mix(32'd11 + row, 64'(end_words), 32'hE5D5)), r == 3 ? 1 : 0);
+    endfunction
+
+    task automatic end_trial_paused(input bit rate_10g, input int row);
+        bit started;
+        bit broken;
+        int store;
+        int expected;
+        end_stream_paused(rate_10g, row);
+        expected = rate_10g ? pause_10g[row][1] : pause_5g[row][6];
+        store = end_store(rate_10g, started, broken);
+        if (store != expected || !started || broken || end_running_after[end_words] ||
+            end_stops_after[end_words] != 1)
+            fail($sformatf("x2 at %s: paused stream %0d leaves %0d bits in the model's store after %0d stops, expected %0d after one stop with the store stopped",
+                           port_rate_name(rate_10g), row, store, end_stops_after[end_words], expected));
+        end_trial(rate_10g, $sformatf("stream %0d stopped once and resumed below its start level", row));
+    endtask
+
     task automatic test_stream_end_x2();
         bit started;
         bit broken;
@@ -780,11 +848,13 @@
             if (!rate_10g) begin
                 end_stream_known();
                 store = end_store(1'b0, started, broken);
-                if (store != KNOWN_STORE || broken)
+                if (store != KNOWN_STORE || broken || end_stops_after[end_words] != 0)
                     fail($sformatf("x2 at 5 GT/s: the stream of %0d words leaves %0d bits in the model's store, expected %0d",
                                    KNOWN_WORDS, store, KNOWN_STORE));
                 end_trial(1'b0, "the long stream");
             end
+            for (int row = 0; row < (rate_10g ? PAUSE_STREAMS_10G : PAUSE_STREAMS_5G); row++)
+                end_trial_paused(rate_10g, row);
             for (int s = 0; s < end_chosen[r] && !stop_request; s++) begin
                 end_stream_chosen(rate_10g, s);
                 end_trial(rate_10g, $sformatf("drawn stream %0d", end_salt[r][s]));
