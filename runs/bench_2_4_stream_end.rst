@@ -158,6 +158,29 @@ entries side by side:
 The new runs add 33 us of simulated time to the ``latency`` entry (274 us)
 and 70 us to the ``load_stream`` entry (231 us).
 
+Streams that stop in mid-stream
+-------------------------------
+
+``stream_end_x2`` also drives seven 5 GT/s and three 10 GT/s streams that
+stop once in mid-stream on a single cycle without a word, with less than a
+raw word in the store, and then resume with words that leave 20 to 90 bits
+(40 to 48 bits at 10 GT/s) in the store, below the start level. Such a
+store is started but not running, and only the ``draining`` term of the
+send condition lets it send. A copy of the mended RTL with ``running ?`` in
+place of ``(running | draining) ?`` fails all ten, and the bits left in its
+store lead the next stream. The encoder of ``30e85b7`` fails them too (27 of
+69 streams differ), because it drops them at the seventh cycle without a
+word.
+
+.. code-block:: text
+
+   +test=stream_end_x2, send condition without draining
+   FAIL 19438.400 ns: x2 at 5 GT/s, stream 0 stopped once and resumed below its start level, 7 words, 180 coded bits, store 20 bits after the last word: 160 of its 180 coded bits reached the pins, the last 20 never did
+   FAIL 34347.200 ns: x2 stream ends: 10 of 69 streams differ at the pins, the first reported above
+
+The mended RTL passes them, and the twelve entries pass again with the
+simulator. The ``latency`` entry runs 1 us longer (275 us).
+
 Not run
 -------
 
