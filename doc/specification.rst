@@ -2389,7 +2389,10 @@ with a fatal error, so the simulator's exit code shows the failure as well.
        the store after the last word takes every even value from 48 to 128
        bits, or every multiple of 10 bits up to 90 in a stream that never
        reaches the start level. At 10 GT/s whole blocks, with every store from
-       36 to 64 bits
+       36 to 64 bits. At both rates, streams that stop once in mid-stream on a
+       single cycle without a word, with less than a raw word in the store,
+       and then resume with words that leave 20 to 90 bits (5 GT/s) or 40 to
+       48 bits (10 GT/s) in the store, below the start level
      - every coded bit of a started stream at the pins in order, followed by
        no more zeros than Gearbox allows, no byte from a stream that never
        started, and the next stream from its own first bit. Failed on the RTL
