@@ -185,13 +185,16 @@ Not run
 -------
 
 The sign-off command's bench check, which builds the testbench in Verilator,
-was not run. Verilator read the testbench in lint mode without an error in
-22 minutes on one thread, with the warnings of the testbench before the
-change and four more of the same width kind in the two new loops that wait
-for a symbol of the SKP interval. No netlist was simulated. The lane-port
-run deletes no set before a stream reaches its start level and sends no
-ordered sets closer than two data words, so stores below 48 bits after the
-last word of a started stream are not driven. ``pair_stops_5g`` stops the
+was not run on these commits. Verilator read the testbench of ``c8aea7e``,
+before the streams that stop once were added, in lint mode without an
+error in 22 minutes on one thread, with the warnings of the testbench
+before the change and four more of the same width kind in the two new
+loops that wait for a symbol of the SKP interval. No netlist was
+simulated. The lane-port run deletes no set before a stream reaches its
+start level and sends no ordered sets closer than two data words, so a
+stream that keeps the credit's pace to its end never leaves less than
+48 bits after its last word; only the streams that stop once leave 20 to
+44 bits. ``pair_stops_5g`` stops the
 host pair only, at one offset. The 10 GT/s stream ends at the top keep the
 check they had, in the runs that arm it. The sink check leaves out streams
 that end under electrical idle, so a stream cut by a reset or a rate change
