@@ -736,3 +736,27 @@ clocks, scan flops, clock gates, 5% derates and uncertainty in.
      - 0
      - top 1,726.7 um2 own cells, 8,824 own cells
      - ``layout_2_4.rst``
+   * - release 2.3 from a clean checkout of ``30e85b7``: make signoff
+       SIGNOFF_FLAGS=--release, make handoff, skew report
+     - both
+     - GDS and sign-off; SIGNOFF PASS lane and top against the release bars,
+       every project check, check-views and the skew report passing
+     - lane +101.1 ps, top +44.6 ps (sign-off)
+     - 0
+     - lane +13.7 ps, top +15.2 ps (sign-off)
+     - 
+     - 0
+     - top 1,708.2 um2 own cells, 8,790 own cells
+     - ``release.rst``
+   * - release 2.4 from a clean checkout of ``db88a12``: make signoff
+       SIGNOFF_FLAGS=--release, make handoff, skew report
+     - both
+     - GDS and sign-off; SIGNOFF PASS lane and top against the release bars,
+       every project check, check-views and the skew report passing
+     - lane +105.3 ps, top +50.7 ps (sign-off)
+     - 0
+     - lane +12.7 ps, top +14.2 ps (sign-off)
+     - 
+     - 0
+     - top 1,726.7 um2 own cells, 8,824 own cells
+     - ``release.rst``

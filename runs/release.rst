@@ -3,10 +3,104 @@ Releases and their commits
 
 Release 1.0 is commit ``13e4323``, release 1.1 ``c8e3aa2``, release 1.2
 ``8088323``, release 2.0 ``ca1826a``, release 2.1 ``99fe650``, release 2.2
-``e4ce020`` and release 2.3 ``30e85b7``. Each is rebuilt by ``make signoff`` and ``make handoff`` in a
+``e4ce020``, release 2.3 ``30e85b7`` and release 2.4 ``db88a12``. Each is rebuilt by ``make signoff`` and ``make handoff`` in a
 clean checkout of its own commit, as recorded below. From release 2.0 on the
 main line holds only the ``lane`` and ``rtmr`` configurations, and the 1.1
 and 1.2 configurations and patches stay in their commits.
+
+Release 2.4 from a clean checkout
+=================================
+
+A clean clone of commit ``db88a12`` with an empty build folder, and the
+locked limits beside it, ran ``make signoff SIGNOFF_FLAGS=--release`` in
+2 h 22 min 5 s: both levels from synthesis to GDS, each level's sign-off
+against the release bars, the lane first, and the project's own checks on
+the final files. ``make handoff`` ran beside the lane's sign-off once the
+layouts were built (21 min 44 s), and ``make skew-report CHECK_STAGE=final``
+after the sign-off (5 min 11 s). None failed. A CI run of ``.ci/run`` on a
+clean clone of the same commit with an empty home folder, on the same
+machine at the same time, printed CI PASS in 52 min 55 s.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtmr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record  17 of 17 items passed (lane); PASS  record  18 of 18 items passed (top)
+   PASS check-targets / check-xprop / check-scan / check-dividers / check-flat / check-clocks
+           tx_clk insertion 578.7 to 586.1 ps at SS (limit 595 ps), tx_clk_div4 up to 628.8 ps (limit 714 ps)
+           phy0 to phy3 transmit pin registers' means 581.0, 582.0, 582.7, 582.3 ps (575 to 595 ps)
+           least transmit setup +23.9 ps at SS (lane 2), worst hold +12.7 ps at FF (flat)
+
+   make handoff
+   PASS check-views (the LEF abstract, the lane's views and the lane inputs at every corner)
+
+   make skew-report CHECK_STAGE=final
+   PASS clocks flat SS, PASS clocks flat FF, PASS skew-report
+           worst crossing pair 51.3 ps at SS and 18.5 ps at FF (limit 100 ps)
+
+The final DEF files of both levels are byte for byte those of the working
+build in ``runs/layout_2_4.rst``, whose figures ``runs/signoff.csv`` holds.
+The record check of both levels passed; the top's power of 13.24 mW, which
+counts each lane at its own run's 1.966 mW, lies within 0.8% of the
+13.14 mW recorded for release 2.3. Every project check passes and both
+levels pass the release bars, so release 2.4 is signed off.
+
+.. list-table:: Release 2.4 against release 2.3
+   :header-rows: 1
+
+   * - figure
+     - release 2.3, ``30e85b7``
+     - release 2.4, ``db88a12``
+   * - verdict, lane / top
+     - PASS / PASS
+     - PASS / PASS
+   * - setup WNS, lane / top (sign-off)
+     - +101.1 / +44.6 ps
+     - +105.3 / +50.7 ps
+   * - hold WNS, lane / top (sign-off)
+     - +13.7 / +15.2 ps
+     - +12.7 / +14.2 ps
+   * - clock skew, lane / top's own registers
+     - 7.3 / 27.1 ps
+     - 8.0 / 29.2 ps
+   * - static IR drop, lane / top
+     - 0.24% / 0.35%
+     - 0.20% / 0.32%
+   * - power, lane / top with lanes
+     - 1.960 / 13.25 mW
+     - 1.966 / 13.24 mW
+   * - cells after synthesis, lane / top's own
+     - 10,394 / 8,790
+     - 10,387 / 8,824
+   * - wire length, lane / top
+     - 47,513 / 131,632 um
+     - 47,623 / 132,749 um
+   * - coverage, lane / top, lines and branches
+     - 99.8, 98.4 / 99.1, 98.2%
+     - 99.8, 98.4 / 99.1, 98.2%
+   * - mutants caught, lane / top, all and control
+     - 29 of 30, 20 of 20 / 26 of 30, 17 of 20
+     - 30 of 30, 20 of 20 / 26 of 30, 17 of 20
+   * - tx_clk insertion from the top's port, SS
+     - 588.3 ps
+     - 586.1 ps
+   * - flat timing, least PHY transmit setup at SS / worst hold at FF
+     - +18.2 / +14.3 ps
+     - +23.9 / +12.7 ps
+   * - skew report, worst crossing pair at SS / FF
+     - 46.8 / 22.4 ps
+     - 51.3 / 18.5 ps
+
+The lane's coverage leaves the read credit's saturation at 126 bits
+(``rtl/rtmr_elastic.v`` lines 606 and 607) unrun. The lane's mutant 29
+(``rtmr_rx_align.v:61``), a survivor in release 2.3, was proved equivalent
+by the sign-off command in this run and in the CI run, while a run of the
+same check on the working build, with release 2.3's bench entries, left it
+as a survivor; the proof is not decided the same way in every run, so it
+stays listed as open. The top's survivors are 3, 9, 14, 18, 94, 108 and
+110, as in release 2.3.
+
 
 Release 2.3 from a clean checkout
 =================================
